@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds the findings of that review, the second those of a later reading of the plan, and the third those found while the specification was written and the design was built. Each fault was shown with a failing case, and the specification carries the fix. The last column names the test or run that covers the row, and says when that test does not exist yet.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds the findings of that review, the second those of a later reading of the plan, the third those found while the specification was written and the design was built, and the fourth those of the review of the side-serial seed lanes, the architecture change that row D7 led to. Each fault was shown with a failing case, and the specification carries the fix. The last column names the test or run that covers the row, and says when that test does not exist yet.
 
 First review
 ------------
@@ -146,5 +146,49 @@ Found while specifying and building
    * - D7
      - critical
      - The plan's units, built to its schedule, need 84,287 logic cells after packing against the device's 83,640 (second full-size run), although every unit was reduced without changing an output bit. The seed lanes alone take a third of the device, and carry chains add about 8,800 cells in packing.
-     - Not fixed. Candidates: the seed lanes serving both sides through one comparator set at twice the processing clock, which changes the clock plan, and a seed sorter that merges sorted ring lists. Each needs its own review before it is built.
-     - Second and third full-size run records. At 98.5% after the sorter change the design places on two of three seeds, but the router congests and the placement estimate misses every link and processing clock.
+     - The seed lanes take the minus side and then the plus side through one set of comparisons and window sums at the processing clock, which costs three cycles of latency from the reserve. The tower store writes each deskew entry's corrected towers as soon as they are known, so the minus side starts three cycles earlier. The change was reviewed in turn (rows L1 to L6).
+     - Third and fourth full-size run records. At 98.5% the design placed on two of three seeds but the router congested. With the side-serial lanes it packs into 83% of the logic cells.
+
+Review of the side-serial seed lanes
+------------------------------------
+
+The change of row D7 was worked through cycle by cycle against the specification's schedule, the unit interfaces and the transmit buffer, and its budget was recomputed. Per-entry corrected loads, lane data validity, the sorter, overlap, framer and energy-sum timing, the transmit queue depth and a reset in the middle of an event were found sound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - L1
+     - critical
+     - A lane cleared its delayed comparisons only when the compare enable was low. With the sides back to back, the plus side's rings 0 and 1 took the comparisons of the minus side's rings 5 and 4 as their rings below, so a plus seed in ring 0 or 1 was lost whenever that minus tower was higher.
+     - The delayed comparisons of one ring below are replaced by values that block no seed in the cycle after a side's ring 0 is loaded, and those of two rings below in that cycle and the next, on either side. The window slots of rings below ring 0 are loaded with zeros.
+     - Seed-lane unit testbench with side-boundary records. Expectations made as a lane that joins both sides in one loop would see them fail there, with every mismatch in rings 0, 1, 4 or 5.
+   * - L2
+     - major
+     - The transmitter wrote the header word one cycle after frame_ready. With the frames three cycles later, the header's margin fell to between 1.67 and 2.67 cycles, and a marker given six gearing cycles late after a restart made the header read before it was written. In the event-grid bench with the framer delayed, one extra cycle passed at every phase, two failed at three of nine phases and three failed at all.
+     - The header word is written in the frame_ready cycle, and a late marker is given at most three gearing cycles (two processing cycles) late. A marker jumped by more is not given and its event is not sent.
+     - Event-grid testbench: the framer delayed by two cycles passes at four phases, delayed by four it fails. Delayed by three it failed at five of eight phases when measured. Top-level runs upstream_jump and common_shift.
+   * - L3
+     - minor
+     - The lane's two-part load was not written down, so a change in the tower store's order of entries would break the lanes without any check failing.
+     - The specification states when each group of corrected towers is valid, and the lanes and the tower store check the package's schedule at elaboration.
+     - Tower-store and seed-lane unit testbenches, core testbench schedule check.
+   * - L4
+     - minor
+     - The sorter's end of insertion was fixed at one cycle. The plus side ends six cycles later, so a shared constant either dropped its last rings or inserted the minus side's slots twice.
+     - The sorter takes its side's ring-0 cycle as a parameter and ends its insertions nine cycles later. The minus side's jets are held from cycle 22 and the plus side's from 28.
+     - Sorter unit testbench built for each side, with resets around the first ring, the last ring and the output load.
+   * - L5
+     - minor
+     - The change was expected to save about 12,000 logic cells. Counted per comparator and adder, it saves about 10,600, leaving about 71,800 cells (86%), and about 73,000 with the later pileup-density word.
+     - None needed. The saving is measured rather than estimated.
+     - Fourth full-size run record: 69,460 logic cells after packing (83%).
+   * - L6
+     - minor
+     - The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates are formed in cycles 40 to 43. A pileup-density word that read the estimates there would take the next event's values.
+     - None yet. The density word must hold a copy of the estimates per event.
+     - Not built. Listed as a known issue.

@@ -316,19 +316,19 @@ Margin before the status read, marker cycle included       2.7     40
 Status read and four tower reads                           5       45
 Event number vote and link gating                          1       46
 Ring sums, pileup estimate and subtraction                 6       52
-Seed lanes, one ring per cycle                             8       60
-Seed sort                                                  5       65
-Overlap correction, two jets per cycle                     11      76
-Calibration and final sort                                 5       81
-Rank lookup, framer, transmit buffer write                 4       85
-Reserve                                                    4       89
+Seed lanes, minus side then plus side, one ring per cycle  11      63
+Seed sort                                                  5       68
+Overlap correction, two jets per cycle                     11      79
+Calibration and final sort                                 5       84
+Rank lookup, framer, header into the transmit buffer       5       89
+Reserve                                                    0       89
 Margin before the transmit buffer read, marker included    3       92
 Transmit gearbox and ODDRX2F to the pin                    4       96
 =========================================================  ======  =======
 
-The schedule cycle ``s`` used in the unit interfaces below is ``s = cycle - 40``. Every stage accepts a new event every 32 cycles. The energy sums run beside the jet path and must be complete, Ht included, by cycle 83 (``s = 43``). The framer's complete frames, with their CRC, are ready at ``s = 45``. A stage that overruns its allotment takes the cycles from the reserve and the table is changed with it.
+The schedule cycle ``s`` used in the unit interfaces below is ``s = cycle - 40``. Every stage accepts a new event every 32 cycles. The energy sums run beside the jet path and must be complete, Ht included, by cycle 86 (``s = 46``). The framer's complete frames, with their CRC, are ready at ``s = 48``. A stage that overruns its allotment takes the cycles from the reserve and the table is changed with it.
 
-Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and the next write to the same slot comes four events later, so four slots give three event intervals of margin. The transmit buffer holds two frames per link, written by cycle 85 and read from cycle 92.
+Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and the next write to the same slot comes four events later, so four slots give three event intervals of margin. The transmit buffer holds two frames per link. The header word is written at the end of cycle 88, together with ``frame_ready``, and the other words follow one per cycle, while the header is read from cycle 92 and the later words two cycles apart, so the header has the least margin. After a re-acquisition the grid may give an event marker up to three gearing cycles (two processing cycles) late, and such an event takes those cycles from this margin. A marker that a restart has jumped by more than that is not given, and its event is not sent.
 
 Clocks
 ------
@@ -410,23 +410,25 @@ Unit interfaces
 
 The processing-domain units share the clock ``clock`` (80 MHz), the synchronous reset ``reset`` and the one-cycle pulse ``event_start`` at ``s = 0``. A unit's outputs are registered and held until the same point of the next event. Multi-dimensional buses are packed, side outermost, then ring, then column.
 
-==================================  =====================================  ========  ===============================================
-Signal                              Width                                  Valid at  From, to
-==================================  =====================================  ========  ===============================================
-raw_tower[2][6][36]                 10 each                                s = 6     tower store to energy sums and spy buffer
-corrected_tower[2][6][36]           10 each                                s = 12    tower store to seed lanes and overlap units
-event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 6     tower store to framer
-seed_valid[2][36], window_sum       1, 15 each, with seed_ring (3)         s <= 20   seed lanes to sorters, one ring per cycle
-jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 25    sorter to overlap unit, per side
-final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 41    overlap unit to framer, per side
-calibrated_et[16]                   10 each, calibrated_valid[16]          s = 41    overlap unit to energy sums (Ht), per side
-et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 43    energy sums to framer
-frame_word[3][16]                   12 each                                s = 45    framer to transmit buffer
-==================================  =====================================  ========  ===============================================
+==================================  =====================================  =========  ===============================================
+Signal                              Width                                  Valid at   From, to
+==================================  =====================================  =========  ===============================================
+raw_tower[2][6][36]                 10 each                                s = 6      tower store to energy sums and spy buffer
+corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes and overlap units
+event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 6      tower store to framer
+seed_valid[2][36], window_sum       1, 15 each, seed_strobe[2], seed_ring  s = 12-23  seed lanes to sorters, one ring per cycle
+jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 28     sorter to overlap unit, per side
+final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 44     overlap unit to framer, per side
+calibrated_et[16]                   10 each, calibrated_valid[16]          s = 44     overlap unit to energy sums (Ht), per side
+et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 46     energy sums to framer
+frame_word[3][16]                   12 each                                s = 48     framer to transmit buffer
+==================================  =====================================  =========  ===============================================
 
 A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes come at least two processing cycles apart, which the register bus guarantees, because a write that meets a read of the same block RAM word is held for one cycle. Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
 
-The seed lanes deliver the rings in order, one per cycle with ``seed_strobe`` high, in six consecutive cycles that end by ``s = 20``. The sorter, the overlap units and the framer keep the cycles of the latency budget.
+The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
+
+The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
 
 Verification rules
 ------------------

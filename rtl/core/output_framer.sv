@@ -48,8 +48,9 @@ module output_framer import salado_pkg::*; #(
 
   // EARLY INPUTS
   // The header and link flags are replaced at s = 6 of the next event, which is s = 38 of
-  // this one. They are held from s = 24, with the seed overflow, because a copy taken
-  // before s = 13 would be overwritten by the next event before the frames load.
+  // this one. They are copied at s = 28 with the seed overflow, which both sorters hold by
+  // then, because a copy taken before s = 15 would be overwritten by the next event before
+  // the frames load.
   logic [11:0] header;
   logic tower_clamped_held, disagreement_held, no_majority_held, overflow_held;
   logic [5:0] zeroed_held;
@@ -157,7 +158,7 @@ module output_framer import salado_pkg::*; #(
 
   // CRC
   // The CRC is linear in its inputs, so each frame's CRC is put together from parts as they
-  // become known: the header from s = 25, the energy link at s = 43, and each round of jets
+  // become known: the header from s = 29, the energy link at s = 46, and each round of jets
   // in the cycle its ranks leave the block RAM. The last part goes straight into the frames.
   logic [11:0] header_crc, header_crc_value, energy_crc, energy_crc_value;
   logic [SIDES-1:0][ROUNDS-1:0][11:0] round_crc;

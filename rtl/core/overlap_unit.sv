@@ -28,16 +28,16 @@ module overlap_unit
   localparam int FIRST_PAIR = JETS_READY;
   localparam int PAIR_IDLE = 31;
 
-  // The schedule is fixed by event_start. jets_ready marks the same cycle as
-  // FIRST_PAIR and is not needed.
+  // The schedule is fixed by event_start, so jets_ready is not needed. The
+  // minus side's sorter raises it before FIRST_PAIR and holds its jets.
   logic unused_ready;
   assign unused_ready = jets_ready;
 
   // SCHEDULE
   // The pairs and the outputs run past the next event_start, so they count
-  // on their own from s = 25.
+  // on their own from s = 28.
   logic [5:0] step;        // s, from 1 on
-  logic [4:0] pair_step;   // s - 25
+  logic [4:0] pair_step;   // s - 28
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -57,8 +57,8 @@ module overlap_unit
       pair_step <= pair_step + 5'd1;
   end
 
-  // Pair p of jets 2p and 2p + 1 is in stage A at s = 25 + p, in stage B one
-  // cycle later and so on to stage I at s = 33 + p.
+  // Pair p of jets 2p and 2p + 1 is in stage A at s = 28 + p, in stage B one
+  // cycle later and so on to stage I at s = 36 + p.
   function automatic logic in_stage(logic [4:0] now, logic [4:0] delay);
     return now >= delay && now < delay + 5'(JETS / 2);
   endfunction
@@ -113,7 +113,7 @@ module overlap_unit
   end
 
   // STAGE A, pair select and window decode
-  // The jets arrive at s = 25 and pair 0 must reach the claim map at s = 26,
+  // The jets are read at s = 28 and pair 0 must reach the claim map at s = 29,
   // so the pair select feeds the window decode directly. Column and ring come
   // from tables on the position, which keeps carry chains out of this stage.
   localparam int POSITIONS = 1 << POSITION_WIDTH;
@@ -203,7 +203,7 @@ module overlap_unit
   // STAGE B, claim map and table read
   // The map holds every tower in the window of a jet already taken. Its update
   // is the only loop in the unit. Bits are only ever set, so each one loads a
-  // constant on its own enable, and the map is cleared at s = 25.
+  // constant on its own enable, and the map is cleared at s = 28.
   logic [COLUMNS-1:0][RINGS-1:0] claim_map;
 
   always_comb begin
@@ -421,7 +421,7 @@ module overlap_unit
   end
 
   // OUTPUTS
-  // Loaded at the end of s = 40 with the last pair, so straight from the
+  // Loaded at the end of s = 43 with the last pair, so straight from the
   // insertion and collection logic.
   logic load_outputs;
 

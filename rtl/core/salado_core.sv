@@ -122,7 +122,7 @@ module salado_core import salado_pkg::*; (
   );
 
   // SEED LANES
-  logic                                            seed_strobe;
+  logic [SIDES-1:0]                                seed_strobe;
   logic [2:0]                                      seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0]                   seed_valid;
   logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0]    window_sum;
@@ -156,11 +156,11 @@ module salado_core import salado_pkg::*; (
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar side = 0; side < SIDES; side++) begin : g_side
-    seed_sorter sorter (
+    seed_sorter #(.FIRST_RING(SEED_FIRST_RING + side * SEED_SIDE_OFFSET)) sorter (
       .clock,
       .reset,
       .event_start,
-      .seed_strobe,
+      .seed_strobe  (seed_strobe[side]),
       .seed_ring,
       .seed_valid   (seed_valid[side]),
       .window_sum   (window_sum[side]),

@@ -25,12 +25,14 @@ package salado_pkg;
 
   // SCHEDULE, cycles after event_start
   localparam int RAW_READY = 6;
+  localparam int CORRECTED_FIRST = 9;          // minus side rings 0 to 2, one entry per cycle after
   localparam int CORRECTED_READY = 12;
-  localparam int SEED_FIRST_RING = 15;
-  localparam int JETS_READY = 25;
-  localparam int FINAL_READY = 41;
-  localparam int SUMS_READY = 43;
-  localparam int FRAMES_READY = 45;
+  localparam int SEED_FIRST_RING = 12;         // minus side ring 0
+  localparam int SEED_SIDE_OFFSET = 6;         // plus side ring 0 at SEED_FIRST_RING + 6
+  localparam int JETS_READY = 28;
+  localparam int FINAL_READY = 44;
+  localparam int SUMS_READY = 46;
+  localparam int FRAMES_READY = 48;
 
   // PARAMETER DEFAULTS
   localparam logic [9:0] SEED_THRESHOLD_DEFAULT = 10'd1;

@@ -5,33 +5,56 @@ module seed_lanes import salado_pkg::*; (
   input  logic event_start,
   input  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower,
   input  logic [9:0] seed_threshold,
-  output logic seed_strobe,
+  output logic [SIDES-1:0] seed_strobe,
   output logic [2:0] seed_ring,
   output logic [SIDES-1:0][COLUMNS-1:0] seed_valid,
   output logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0] window_sum
 );
 
+  // A side's rings 0 to 2 load in the cycle before its ring 0 is compared,
+  // which is three cycles before the ring's seeds leave the lanes.
+  localparam int FIRST_LOAD = SEED_FIRST_RING - 3;
+  localparam int LAST_STROBE = SEED_FIRST_RING + SEED_SIDE_OFFSET + RINGS - 1;
+
+  if (FIRST_LOAD < CORRECTED_FIRST) begin : early
+    $error("seed_lanes: the minus side is loaded before the tower store holds it");
+  end
+
+  if (SEED_SIDE_OFFSET < RINGS) begin : overlap
+    $error("seed_lanes: the plus side starts before the minus side ends");
+  end
+
   // SCHEDULE
-  logic [19:1] at;  // at[k] is high in cycle s = k
+  logic [LAST_STROBE-1:1] at;  // at[k] is high in cycle s = k
+  logic [SIDES-1:0][3:0] feed;
+  logic compare;
+  logic [SIDES-1:0] strobe_next;
   logic [2:0] ring_next;
 
   always_ff @(posedge clock) begin
     if (reset) at <= '0;
-    else       at <= {at[18:1], event_start};
+    else       at <= {at[LAST_STROBE-2:1], event_start};
   end
 
   always_comb begin
     ring_next = '0;
-    for (int ring = 1; ring < RINGS; ring++)
-      if (at[SEED_FIRST_RING - 1 + ring]) ring_next = 3'(ring);
+    for (int side = 0; side < SIDES; side++) begin
+      for (int index = 0; index < 4; index++)
+        feed[side][index] = at[FIRST_LOAD + side * SEED_SIDE_OFFSET + index];
+      strobe_next[side] = |at[SEED_FIRST_RING + side * SEED_SIDE_OFFSET - 1 +: RINGS];
+      for (int ring = 1; ring < RINGS; ring++)
+        if (at[SEED_FIRST_RING + side * SEED_SIDE_OFFSET - 1 + ring]) ring_next = 3'(ring);
+    end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      seed_strobe <= 1'b0;
+      compare <= 1'b0;
+      seed_strobe <= '0;
       seed_ring <= '0;
     end else begin
-      seed_strobe <= |at[SEED_FIRST_RING + RINGS - 2:SEED_FIRST_RING - 1];
+      compare <= |at[FIRST_LOAD +: SEED_SIDE_OFFSET + RINGS];
+      seed_strobe <= strobe_next;
       seed_ring <= ring_next;
     end
   end
@@ -41,13 +64,13 @@ module seed_lanes import salado_pkg::*; (
   always_ff @(posedge clock) threshold <= seed_threshold == '0 ? TOWER_WIDTH'(1) : seed_threshold;
 
   // LANES
-  logic [COLUMNS-1:0][SIDES-1:0][2:0][TOWER_WIDTH-1:0] rows;
-  logic [COLUMNS-1:0][SIDES-1:0][12:0] column_sum;
-  logic [COLUMNS-1:0][SIDES-1:0][13:0] pair_sum;
-  logic [COLUMNS-1:0][SIDES-1:0][1:0] right_later_wins;
-  logic [COLUMNS-1:0][SIDES-1:0][4:0] upper_one_later_wins, upper_two_later_wins;
-  logic [COLUMNS-1:0][SIDES-1:0] lane_seed;
-  logic [COLUMNS-1:0][SIDES-1:0][SUM_WIDTH-1:0] lane_sum;
+  logic [COLUMNS-1:0][2:0][TOWER_WIDTH-1:0] rows;
+  logic [COLUMNS-1:0][12:0] column_sum;
+  logic [COLUMNS-1:0][13:0] pair_sum;
+  logic [COLUMNS-1:0][1:0] right_later_wins;
+  logic [COLUMNS-1:0][4:0] upper_one_later_wins, upper_two_later_wins;
+  logic [COLUMNS-1:0] lane_seed;
+  logic [COLUMNS-1:0][SUM_WIDTH-1:0] lane_sum;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : lane
     localparam int LEFT_TWO = (column + COLUMNS - 2) % COLUMNS;
@@ -56,29 +79,25 @@ module seed_lanes import salado_pkg::*; (
     localparam int RIGHT_TWO = (column + 2) % COLUMNS;
 
     logic [SIDES-1:0][RINGS-1:0][TOWER_WIDTH-1:0] tower;
-    logic [SIDES-1:0][1:0] left_later_wins;
-    logic [SIDES-1:0][3:0] lower_one_later_wins, lower_two_later_wins;
+    logic [1:0] left_later_wins;
+    logic [3:0] lower_one_later_wins, lower_two_later_wins;
 
     // A neighbour at offset dc compared this column at its own offset -dc, index 2 - dc.
     always_comb begin
-      for (int side = 0; side < SIDES; side++) begin
+      for (int side = 0; side < SIDES; side++)
         for (int ring = 0; ring < RINGS; ring++) tower[side][ring] = corrected_tower[side][ring][column];
-        left_later_wins[side] = {right_later_wins[LEFT_TWO][side][1], right_later_wins[LEFT_ONE][side][0]};
-        lower_one_later_wins[side] = {upper_one_later_wins[RIGHT_TWO][side][0],
-                                      upper_one_later_wins[RIGHT_ONE][side][1],
-                                      upper_one_later_wins[LEFT_ONE][side][3],
-                                      upper_one_later_wins[LEFT_TWO][side][4]};
-        lower_two_later_wins[side] = {upper_two_later_wins[RIGHT_TWO][side][0],
-                                      upper_two_later_wins[RIGHT_ONE][side][1],
-                                      upper_two_later_wins[LEFT_ONE][side][3],
-                                      upper_two_later_wins[LEFT_TWO][side][4]};
-      end
+      left_later_wins = {right_later_wins[LEFT_TWO][1], right_later_wins[LEFT_ONE][0]};
+      lower_one_later_wins = {upper_one_later_wins[RIGHT_TWO][0], upper_one_later_wins[RIGHT_ONE][1],
+                              upper_one_later_wins[LEFT_ONE][3], upper_one_later_wins[LEFT_TWO][4]};
+      lower_two_later_wins = {upper_two_later_wins[RIGHT_TWO][0], upper_two_later_wins[RIGHT_ONE][1],
+                              upper_two_later_wins[LEFT_ONE][3], upper_two_later_wins[LEFT_TWO][4]};
     end
 
     seed_lane finder (
       .clock          (clock),
       .reset          (reset),
-      .start          (at[CORRECTED_READY - 1]),
+      .feed           (feed),
+      .compare        (compare),
       .threshold      (threshold),
       .tower          (tower),
       .rows           (rows[column]),
@@ -99,13 +118,9 @@ module seed_lanes import salado_pkg::*; (
     );
   end
 
-  always_comb begin
-    for (int side = 0; side < SIDES; side++) begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        seed_valid[side][column] = lane_seed[column][side];
-        window_sum[side][column] = lane_sum[column][side];
-      end
-    end
-  end
+  // Both sides come from the same registers, and only the strobe says which
+  // side is meant.
+  assign seed_valid = {SIDES{lane_seed}};
+  assign window_sum = {SIDES{lane_sum}};
 
 endmodule

@@ -1,7 +1,9 @@
 // Sorts the seeds of one side and keeps the sixteen highest.
 module seed_sorter
   import salado_pkg::*;
-(
+#(
+  parameter int FIRST_RING = SEED_FIRST_RING  // cycle of this side's ring 0
+) (
   input  logic clock,
   input  logic reset,
   input  logic event_start,
@@ -19,9 +21,13 @@ module seed_sorter
   localparam int GROUPS = COLUMNS / 3;  // aligned three-column groups
   localparam int FEED = 3;              // slots inserted per cycle
   localparam int IDLE = 63;
-  localparam int FIRST_HALF_DONE = SEED_FIRST_RING + 2;  // s = 17
-  localparam int LAST_RING = SEED_FIRST_RING + 5;        // s = 20
-  localparam int LAST_INSERT = JETS_READY - 1;           // s = 24
+  localparam int FIRST_HALF_DONE = FIRST_RING + 2;  // ring 2
+  localparam int LAST_RING = FIRST_RING + 5;
+  localparam int LAST_INSERT = LAST_RING + 4;         // jets held from five cycles after the last ring
+
+  if (LAST_INSERT + 1 > JETS_READY) begin : late
+    $error("seed_sorter: jets are not ready when the overlap units read them");
+  end
 
   typedef struct packed {
     logic valid;
@@ -79,8 +85,8 @@ module seed_sorter
   seed_t slot [2][GROUPS];
   logic [1:0] half_start;
   logic [1:0] half_active;
-  logic [1:0] half_last;    // last ring of the half, s = 17 or 20
-  logic [1:0] half_shift;   // s = 17, 18 for the first half, 20 to 22 for the second
+  logic [1:0] half_last;    // last ring of the half
+  logic [1:0] half_shift;   // two cycles from ring 2, three from ring 5
   seed_t last_ring [GROUPS];
 
   assign half_start = {seed_ring == 3'd3, seed_ring == 3'd0};
@@ -109,7 +115,7 @@ module seed_sorter
         end
   end
 
-  // FEED, three slots per cycle from s = 17 to 23
+  // FEED, three slots per cycle for seven cycles from ring 2
   // Every lane has its own copy of the gates, because one copy drives some
   // two hundred loads. Each copy also excludes a different step that never
   // occurs in operation, which keeps synthesis from merging the copies.
@@ -134,7 +140,7 @@ module seed_sorter
   end
 
   // PRELOAD
-  // The list is empty at s = 17, so slots 9 to 11 of the first half are put in
+  // The list is empty at ring 2, so slots 9 to 11 of the first half are put in
   // order and written into its first three entries without an insertion. This
   // gives the seven insertions room for the other 21 slots.
   logic preload_gate;
@@ -234,7 +240,7 @@ module seed_sorter
     .inserted
   );
 
-  // The entries and the lanes are empty at s = 17, so the preload is ORed into
+  // The entries and the lanes are empty at ring 2, so the preload is ORed into
   // the insertion result rather than selected, to keep a multiplexer out of
   // the loop.
   always_ff @(posedge clock) begin

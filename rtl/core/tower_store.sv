@@ -39,6 +39,12 @@ module tower_store import salado_pkg::*; (
   endfunction
 
   // SCHEDULE
+  // The pipeline below writes the raw towers at the end of s = 5 and entry k's
+  // corrected towers at the end of s = 8 + k.
+  if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != CORRECTED_FIRST + 3) begin : schedule
+    $error("tower_store: the package schedule differs from the store's pipeline");
+  end
+
   logic [12:1] at;  // at[k] is high in cycle s = k
 
   always_ff @(posedge clock) begin
@@ -46,8 +52,8 @@ module tower_store import salado_pkg::*; (
     else       at <= {at[11:1], event_start};
   end
 
-  assign raw_ready = at[6];
-  assign corrected_ready = at[12];
+  assign raw_ready = at[RAW_READY];
+  assign corrected_ready = at[CORRECTED_READY];
 
   // DESKEW READS
   // The status read at s = 0 takes its address straight from event_start and
@@ -112,13 +118,23 @@ module tower_store import salado_pkg::*; (
       candidate_next[bit_index] = !({1'b0, eligible_count} >= {ones[bit_index], 1'b0});
   end
 
+  // Each pair of number bits is compared in one LUT that is kept, because ABC9
+  // otherwise spends about 15 LUTs on a link's comparison instead of 11.
+  (* keep *) logic [COLUMNS-1:0][5:0] pair_differs;
+
+  always_comb begin
+    for (int link = 0; link < COLUMNS; link++)
+      for (int pair = 0; pair < 6; pair++)
+        pair_differs[link][pair] = number[link][2 * pair +: 2] != candidate_next[2 * pair +: 2];
+  end
+
   always_ff @(posedge clock) begin
     if (at[3]) begin
       bias <= 7'(63) - 7'(eligible_count[COUNT_WIDTH-1:1]);
       zeroed_base <= 7'(COLUMNS + 63) - 7'(eligible_count[COUNT_WIDTH-1:1]);
       candidate <= candidate_next;
       for (int link = 0; link < COLUMNS; link++)
-        agree[link] <= eligible[link] && number[link] == candidate_next;
+        agree[link] <= eligible[link] && pair_differs[link] == '0;
     end
   end
 
@@ -264,15 +280,14 @@ module tower_store import salado_pkg::*; (
   end
 
   // CORRECTED TOWERS
-  // 108 subtractors take the entries in turn from s = 8 to s = 11, and the first
-  // three results wait in a chain so that every output changes at s = 11 only.
-  // An estimate above 1023, or an event without a majority, is replaced by 1023,
-  // which leaves every tower at zero. The difference and the comparison share
-  // one carry chain.
+  // 108 subtractors take the entries in turn from s = 8 to s = 11, and each
+  // entry's results are written the same cycle, so that the seed lanes can start
+  // on the minus side's first rings at s = 9. An estimate above 1023, or an
+  // event without a majority, is replaced by 1023, which leaves every tower at
+  // zero. The difference and the comparison share one carry chain.
   logic [ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;
   logic [COLUMNS-1:0][ENTRY_TOWERS-1:0] below;
   entry_towers_t difference;
-  entry_towers_t [2:0] finished;
 
   always_comb begin
     for (int k = 0; k < ENTRY_TOWERS; k++)
@@ -286,22 +301,15 @@ module tower_store import salado_pkg::*; (
   end
 
   always_ff @(posedge clock) begin
-    for (int link = 0; link < COLUMNS; link++)
-      for (int k = 0; k < ENTRY_TOWERS; k++)
-        finished[0][link][k] <= below[link][k] ? '0 : difference[link][k];
-    if (at[9] | at[10]) finished[2:1] <= finished[1:0];
-  end
-
-  always_ff @(posedge clock) begin
-    for (int link = 0; link < COLUMNS; link++) begin
-      for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        if (at[11]) begin
-          corrected_tower[0][k][link] <= finished[2][link][k];
-          corrected_tower[0][3 + k][link] <= finished[1][link][k];
-          corrected_tower[1][k][link] <= finished[0][link][k];
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int link = 0; link < COLUMNS; link++) begin
+        for (int k = 0; k < ENTRY_TOWERS; k++) begin
+          int side, ring;
+          side = entry / 2;
+          ring = 3 * (entry % 2) + k;
+          if (at[8 + entry] && below[link][k]) corrected_tower[side][ring][link] <= '0;
+          else if (at[8 + entry])              corrected_tower[side][ring][link] <= difference[link][k];
         end
-        if (at[11] && below[link][k]) corrected_tower[1][3 + k][link] <= '0;
-        else if (at[11])               corrected_tower[1][3 + k][link] <= difference[link][k];
       end
     end
   end

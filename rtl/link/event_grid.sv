@@ -507,13 +507,13 @@ module event_grid #(
   // EVENT MARKER
   // The marker of index n toggles MARKER_CYCLE cycles into interval n + 1.
   // A restart can jump over that cycle, so a marker still open is given up
-  // to MARKER_LATE cycles late. Six cycles are the four processing cycles of
-  // the latency reserve. A marker whose output slot would start less than an
+  // to MARKER_LATE cycles late. Three cycles are the two processing cycles
+  // that the transmit buffer's margin holds above its minimum. A marker whose output slot would start less than an
   // interval after the previous marker's slot is dropped with its frame.
   // A slot starts at four bits per grid cycle plus grid_bit, so the test is
   // exact to the bit, and the processing domain never sees two event starts
   // closer than 32 cycles.
-  localparam int MARKER_LATE = 6;
+  localparam int MARKER_LATE = 3;
 
   logic [6:0] since_marker;
   logic [1:0] marker_bit;                     // grid_bit of the last marker

@@ -27,12 +27,20 @@ module output_transmitter import salado_pkg::*; #(
 
   // WRITE SIDE
   // The framer holds its words for a whole event, so they are written one
-  // per cycle after frame_ready, into the slot of the event's index.
+  // per cycle from the frame_ready cycle on, into the slot of the event's
+  // index. Word 0 goes in with frame_ready itself, because the header is read
+  // first and the schedule leaves no cycle to register the start. write_word
+  // wraps to zero after word 15, so it needs no multiplexer for word 0.
   logic [1:0][7:0] index_queue;
   logic [1:0]      queue_count;
+  logic            write_start;
   logic            writing;
   logic [3:0]      write_word;
   logic            write_slot;
+  logic            buffer_slot;
+
+  assign write_start = frame_ready && queue_count != 2'd0;
+  assign buffer_slot = write_start ? index_queue[0][0] : write_slot;
 
   always_ff @(posedge processing_clock) begin
     if (processing_reset) begin
@@ -42,16 +50,16 @@ module output_transmitter import salado_pkg::*; #(
       write_word  <= '0;
       write_slot  <= 1'b0;
     end else begin
-      if (frame_ready && queue_count != 2'd0) begin
+      if (write_start) begin
         writing    <= 1'b1;
-        write_word <= '0;
+        write_word <= 4'd1;
         write_slot <= index_queue[0][0];
       end else if (writing) begin
         write_word <= write_word + 4'd1;
         if (write_word == 4'd15) writing <= 1'b0;
       end
 
-      case ({event_start, frame_ready && queue_count != 2'd0})
+      case ({event_start, write_start})
         2'b10: begin
           index_queue[queue_count[0]] <= expected_index;
           if (queue_count != 2'd2) queue_count <= queue_count + 2'd1;
@@ -75,9 +83,9 @@ module output_transmitter import salado_pkg::*; #(
   (* ram_style = "block" *) logic [35:0] buffer [32];
 
   always_ff @(posedge processing_clock)
-    if (writing)
-      buffer[{write_slot, write_word}] <= {frame_word[2][write_word], frame_word[1][write_word],
-                                           frame_word[0][write_word]};
+    if (write_start || writing)
+      buffer[{buffer_slot, write_word}] <= {frame_word[2][write_word], frame_word[1][write_word],
+                                            frame_word[0][write_word]};
 
   // TRANSMIT CADENCE
   // tx is the frame cycle of the group that enters the output register, so

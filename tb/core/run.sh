@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/core_tb
+build=${CORE_TB_BUILD:-build/core_tb}
 mkdir -p "$build/logs"
 failures=0
 scenarios=(typical dense_pileup overlapping_jets tied_jets saturated wrap_seeds max_occupancy empty random_params

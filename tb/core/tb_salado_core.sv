@@ -5,6 +5,13 @@ module tb_salado_core;
 
   localparam int MAX_EVENTS = 4096;
 
+  // The package must carry the schedule of the specification
+  initial begin
+    if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != 12 || SEED_FIRST_RING != 12
+        || SEED_SIDE_OFFSET != 6 || JETS_READY != 28 || FINAL_READY != 44 || SUMS_READY != 46 || FRAMES_READY != 48)
+      $fatal(1, "salado_pkg schedule differs from the specification");
+  end
+
   logic clock = 1'b0;
   logic reset = 1'b1;
   logic event_start = 1'b0;

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import random
+import re
 import sys
 from pathlib import Path
 from types import SimpleNamespace
@@ -18,6 +19,17 @@ WRITE_SETTLE = 40            # a held write lands one cycle late
 READ_FIRST = 5               # coefficient group 0 is read at s = 5, one group per cycle
 TOWERS_PER_GROUP = 24
 COEFFICIENT_MIN, COEFFICIENT_MAX = -(1 << 17), (1 << 17) - 1
+
+
+def package_schedule(path=ROOT / "rtl" / "core" / "salado_pkg.sv"):
+    values = dict(re.findall(r"localparam int (\w+_READY) = (\d+);", path.read_text()))
+    try:
+        return int(values["SUMS_READY"]), int(values["FRAMES_READY"])
+    except KeyError as missing:
+        sys.exit(f"{path} has no {missing}")
+
+
+SUMS_READY, FRAMES_READY = package_schedule()
 
 
 def hexes(values, digits):
@@ -167,7 +179,7 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
 
     # RESETS IN MID-TRAFFIC
     # An event cut by a reset must not report, the next starts in the first cycle after it
-    for offset in (3, 20, 42, 43, 44):
+    for offset in (3, 20, SUMS_READY - 1, SUMS_READY, SUMS_READY + 1):
         event(rng.choice(tower_patterns(rng)), random_calibrated(rng), 10, gap=offset)
         program.reset(cycle, 4)
         cycle += 4
@@ -246,7 +258,7 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
 
     checked = 0
     for index, (start, lines, expected) in enumerate(expectations):
-        survives = event_survives(program, start, 43)
+        survives = event_survives(program, start, SUMS_READY)
         if corrupt and index == len(expectations) // 2:
             expected = list(expected)
             expected[3] ^= 1
@@ -369,7 +381,7 @@ def framer_program(rng, rank_file, corrupt):
               (result.et, result.ex, result.ey, result.met, result.met_phi, result.ht))
 
     # RESETS IN MID-TRAFFIC
-    for offset in (5, 30, 44, 45, 46):
+    for offset in (5, 30, FRAMES_READY - 1, FRAMES_READY, FRAMES_READY + 1):
         event(random_final(), random_flags(), random_energy(), gap=offset)
         program.reset(cycle, 3)
         cycle += 3
@@ -405,7 +417,7 @@ def framer_program(rng, rank_file, corrupt):
 
     checked = 0
     for index, (start, lines, expected) in enumerate(expectations):
-        survives = event_survives(program, start, 45)
+        survives = event_survives(program, start, FRAMES_READY)
         if corrupt and index == len(expectations) // 2:
             expected = list(expected)
             expected[13] ^= 0x800

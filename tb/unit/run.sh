@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/unit_tb
+BUILD=${UNIT_TB_BUILD:-build/unit_tb}
 LOGS=$BUILD/logs
 mkdir -p "$LOGS"
 failures=0
@@ -24,72 +24,92 @@ fi
 
 # BUILD
 build() {
-  local top=$1
-  shift
-  for source in "$@"; do
-    [ -f "$source" ] || { fail "$top: missing source $source"; return 1; }
+  local name=$1 top=$2
+  shift 2
+  local options=()
+  while [ $# -gt 0 ] && [ "${1#-G}" != "$1" ]; do
+    options+=("$1")
+    shift
   done
-  rm -rf "${BUILD:?}/$top"
+  for source in "$@"; do
+    [ -f "$source" ] || { fail "$name: missing source $source"; return 1; }
+  done
+  rm -rf "${BUILD:?}/$name"
   if ! timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
-      --x-assign unique --x-initial unique -Itb/unit -y rtl/core --top-module "$top" \
-      -Mdir "$BUILD/$top" -o sim -j 8 rtl/core/salado_pkg.sv "$@" "tb/unit/$top.sv" \
-      > "$LOGS/$top.build.log" 2>&1; then
-    fail "$top: Verilator build, see $LOGS/$top.build.log"
+      --x-assign unique --x-initial unique -Itb/unit -y rtl/core --top-module "$top" "${options[@]}" \
+      -Mdir "$BUILD/$name" -o sim -j 8 rtl/core/salado_pkg.sv "$@" "tb/unit/$top.sv" \
+      > "$LOGS/$name.build.log" 2>&1; then
+    fail "$name: Verilator build, see $LOGS/$name.build.log"
     return 1
   fi
 }
 
 # RUNS
 simulate() {
-  local top=$1 vectors=$2 log=$3
+  local name=$1 vectors=$2 log=$3
   shift 3
-  timeout 600 "$BUILD/$top/sim" +vectors="$vectors" +verilator+rand+reset+2 "$@" > "$log" 2>&1
+  timeout 600 "$BUILD/$name/sim" +vectors="$vectors" +verilator+rand+reset+2 "$@" > "$log" 2>&1
 }
 
 check_clean() {
-  local top=$1 vectors=$2 seed=$3
-  local log="$LOGS/$top.$(basename "$(dirname "$vectors")").seed$seed.log"
-  if simulate "$top" "$vectors" "$log" +verilator+seed+"$seed" && grep -q "mismatches 0 " "$log" && grep -qx PASS "$log"; then
-    echo "$(grep "^$top " "$log"), seed $seed"
+  local name=$1 top=$2 vectors=$3 seed=$4
+  shift 4
+  local extra="$*"
+  local log="$LOGS/$name.$(basename "$(dirname "$vectors")").seed$seed${extra:+.${extra//[^a-z0-9]/_}}.log"
+  if simulate "$name" "$vectors" "$log" +verilator+seed+"$seed" "$@" && grep -q "mismatches 0 " "$log" \
+      && grep -qx PASS "$log"; then
+    echo "$name: $(grep "^$top " "$log" | cut -d' ' -f2-), seed $seed${1:+, $*}"
   else
     grep "^$top " "$log" || tail -n 5 "$log"
     grep "^MISMATCH" "$log" | head -n 40
-    fail "$top on $vectors, see $log"
+    fail "$name on $vectors${1:+ with $*}, see $log"
   fi
 }
 
 check_fault() {
-  local top=$1 vectors=$2 kind=$3
-  local log="$LOGS/$top.fault_$kind.log"
-  if simulate "$top" "$vectors" "$log" +verilator+seed+1 +fault="$kind"; then
-    fail "$top with +fault=$kind passed"
+  local name=$1 top=$2 vectors=$3 kind=$4
+  local log="$LOGS/$name.fault_$kind.log"
+  if simulate "$name" "$vectors" "$log" +verilator+seed+1 +fault="$kind"; then
+    fail "$name with +fault=$kind passed"
   elif grep -q "^fault injected" "$log" && grep -Eq "^$top .*[(, ]$kind [1-9]" "$log"; then
-    echo "$top +fault=$kind: caught, $(grep -o "mismatches [0-9]* (.*)" "$log")"
+    echo "$name +fault=$kind: caught, $(grep -o "mismatches [0-9]* (.*)" "$log")"
   else
     tail -n 5 "$log"
-    fail "$top with +fault=$kind did not fail in the $kind checker, see $log"
+    fail "$name with +fault=$kind did not fail in the $kind checker, see $log"
   fi
 }
 
-# SORTER_SOURCES and OVERLAP_SOURCES can name other files for the unit under test
-for unit in sorter overlap; do
+# Each sorter is built for its own side's ring-0 cycle, SEED_FIRST_RING = 12 for the minus
+# side and SEED_FIRST_RING + SEED_SIDE_OFFSET = 18 for the plus side. Extra resets land
+# just before the first ring, after the last ring, and around the cycle the results load.
+# SORTER_SOURCES and OVERLAP_SOURCES can name other files for the unit under test.
+read -r -a sorter_sources <<< "${SORTER_SOURCES:-rtl/core/seed_sorter.sv}"
+read -r -a overlap_sources <<< "${OVERLAP_SOURCES:-rtl/core/overlap_unit.sv}"
+benches=(
+  "tb_seed_sorter_minus|tb_seed_sorter|sorter|-GFIRST_RING=12|11 18 21 22"
+  "tb_seed_sorter_plus|tb_seed_sorter|sorter|-GFIRST_RING=18|17 24 27 28"
+  "tb_overlap_unit|tb_overlap_unit|overlap||27 28 43 44"
+)
+for entry in "${benches[@]}"; do
+  IFS='|' read -r name top unit option resets <<< "$entry"
   if [ "$unit" = sorter ]; then
-    top=tb_seed_sorter
-    read -r -a sources <<< "${SORTER_SOURCES:-rtl/core/seed_sorter.sv}"
+    sources=("${sorter_sources[@]}")
   else
-    top=tb_overlap_unit
-    read -r -a sources <<< "${OVERLAP_SOURCES:-rtl/core/overlap_unit.sv}"
+    sources=("${overlap_sources[@]}")
   fi
-  build "$top" "${sources[@]}" || continue
+  build "$name" "$top" $option "${sources[@]}" || continue
 
   for seed in 1 2; do
-    check_clean "$top" "tests/cases/unit/$unit.hex" "$seed"
+    check_clean "$name" "$top" "tests/cases/unit/$unit.hex" "$seed"
+  done
+  for at in $resets; do
+    check_clean "$name" "$top" "tests/cases/unit/$unit.hex" 1 +reset_record=10 +reset_at="$at" +reset_cycles=1
   done
   for kind in data ready hold reset; do
-    check_fault "$top" "tests/cases/unit/$unit.hex" "$kind"
+    check_fault "$name" "$top" "tests/cases/unit/$unit.hex" "$kind"
   done
   for vectors in tests/cases/*/"$unit".{hex,txt}; do
-    [ "$vectors" = "tests/cases/unit/$unit.hex" ] || [ ! -f "$vectors" ] || check_clean "$top" "$vectors" 1
+    [ "$vectors" = "tests/cases/unit/$unit.hex" ] || [ ! -f "$vectors" ] || check_clean "$name" "$top" "$vectors" 1
   done
 done
 

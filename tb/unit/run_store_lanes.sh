@@ -57,8 +57,16 @@ mutate() {
   fi
 }
 
-build tb_tower_store "$out/tb_tower_store" "${store[@]}"
-build tb_seed_lanes "$out/tb_seed_lanes" "${lanes[@]}"
+# The builds are independent, so they run side by side
+wait_all() {
+  local pid
+  for pid in "$@"; do wait "$pid" || exit 1; done
+}
+
+build tb_tower_store "$out/tb_tower_store" "${store[@]}" &
+store_build=$!
+build tb_seed_lanes "$out/tb_seed_lanes" "${lanes[@]}" &
+wait_all $store_build $!
 "$out/tb_tower_store/Vtb_tower_store" +vectors="$out/vectors/store.vec"
 "$out/tb_seed_lanes/Vtb_seed_lanes" +vectors="$out/vectors/lanes.vec"
 
@@ -68,6 +76,18 @@ build tb_seed_lanes "$out/tb_seed_lanes" "${lanes[@]}"
 must_fail "planted tower store vector" "$out/tb_tower_store/Vtb_tower_store" +vectors="$out/vectors/store_planted.vec"
 must_fail "planted seed lane vector" "$out/tb_seed_lanes/Vtb_seed_lanes" +vectors="$out/vectors/lanes_planted.vec"
 
+# The side boundary records expected as a lane that joins the two sides' rings in one
+# loop of twelve would see them. Every mismatch must lie in rings 0, 1, 4 or 5.
+must_fail "seed lane expectations with a leak across the side boundary" \
+  "$out/tb_seed_lanes/Vtb_seed_lanes" +vectors="$out/vectors/lanes_leak.vec" +max_messages=100000
+boundary='^MISMATCH record [0-9]+ s = [0-9]+ side [01] ring [0145] column'
+if ! grep -Eq "$boundary" "$out/must_fail.log" || grep "^MISMATCH" "$out/must_fail.log" | grep -Evq "$boundary"; then
+  grep "^MISMATCH" "$out/must_fail.log" | head -n 20
+  echo "run_store_lanes: the leak was not caught at the side boundary alone" >&2
+  exit 1
+fi
+echo "side boundary: $(grep -Ec "$boundary" "$out/must_fail.log") mismatches, all in rings 0, 1, 4 and 5"
+
 mkdir -p "$out/mutant"
 mutate rtl/core/tower_store.sv "$out/mutant/tower_store.sv" \
   "bias <= 7'(63)" "bias <= 7'(64)"
@@ -75,10 +95,16 @@ mutate rtl/core/tower_store.sv "$out/mutant/tower_store_limit.sv" \
   "no_majority || estimate\\[k\\]\\[15:TOWER_WIDTH\\] != '0" "no_majority"
 mutate rtl/core/tower_store.sv "$out/mutant/tower_store_vote.sv" "no_majority || estimate" "estimate"
 mutate rtl/core/seed_lane.sv "$out/mutant/seed_lane.sv" "if (offset < 2) begin" "if (offset < 3) begin"
-build tb_tower_store "$out/mutant/tb_tower_store" "$out/mutant/tower_store.sv"
-build tb_tower_store "$out/mutant/tb_tower_store_limit" "$out/mutant/tower_store_limit.sv"
-build tb_tower_store "$out/mutant/tb_tower_store_vote" "$out/mutant/tower_store_vote.sv"
-build tb_seed_lanes "$out/mutant/tb_seed_lanes" "$out/mutant/seed_lane.sv" rtl/core/seed_lanes.sv
+pids=()
+build tb_tower_store "$out/mutant/tb_tower_store" "$out/mutant/tower_store.sv" &
+pids+=($!)
+build tb_tower_store "$out/mutant/tb_tower_store_limit" "$out/mutant/tower_store_limit.sv" &
+pids+=($!)
+build tb_tower_store "$out/mutant/tb_tower_store_vote" "$out/mutant/tower_store_vote.sv" &
+pids+=($!)
+build tb_seed_lanes "$out/mutant/tb_seed_lanes" "$out/mutant/seed_lane.sv" rtl/core/seed_lanes.sv &
+pids+=($!)
+wait_all "${pids[@]}"
 must_fail "tower store with a tie counted as a majority" \
   "$out/mutant/tb_tower_store/Vtb_tower_store" +vectors="$out/vectors/store.vec"
 must_fail "tower store with estimates above 1023 wrapped" \

@@ -9,6 +9,13 @@ module tb_energy_sums;
   localparam int CORDIC_INTERVAL = 8;
   localparam int TAIL_CYCLES = 100;
 
+  // The package must carry the schedule of the specification
+  initial begin
+    if (RAW_READY != 6 || FINAL_READY != 44 || SUMS_READY != 46)
+      $fatal(1, "salado_pkg schedule: RAW_READY %0d, FINAL_READY %0d, SUMS_READY %0d",
+             RAW_READY, FINAL_READY, SUMS_READY);
+  end
+
   logic clock;
   logic reset = 1'b0;
   logic event_start = 1'b0;

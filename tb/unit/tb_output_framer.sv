@@ -7,6 +7,13 @@ module tb_output_framer;
   localparam int TAIL_CYCLES = 100;
   localparam int LINKS = 3;
 
+  // The package must carry the schedule of the specification
+  initial begin
+    if (RAW_READY != 6 || JETS_READY != 28 || FINAL_READY != 44 || SUMS_READY != 46 || FRAMES_READY != 48)
+      $fatal(1, "salado_pkg schedule: RAW_READY %0d, JETS_READY %0d, FINAL_READY %0d, SUMS_READY %0d, FRAMES_READY %0d",
+             RAW_READY, JETS_READY, FINAL_READY, SUMS_READY, FRAMES_READY);
+  end
+
   logic clock;
   logic reset = 1'b0;
   logic event_start = 1'b0;

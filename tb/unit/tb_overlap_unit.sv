@@ -1,13 +1,19 @@
 module tb_overlap_unit;
   import salado_pkg::*;
 
-  // Unit schedule from the specification, so that a wrong package value is caught
   localparam int EVENT_PERIOD = 32;
-  localparam int TOWERS_AT = 12;    // corrected towers and calibration change
-  localparam int JETS_AT = 25;      // jets_ready
-  localparam int LATENCY = 41;      // final_ready
+  localparam int JETS_AT = JETS_READY;
+  localparam int LATENCY = FINAL_READY;
+  localparam int CALIBRATION_AT = 20;
   localparam int FIRST_START = 6;   // initial reset covers cycles 0 to 5
   localparam int TOWERS = RINGS * COLUMNS;
+
+  // The package must carry the schedule of the specification
+  initial begin
+    if (CORRECTED_FIRST != 9 || CORRECTED_READY != 12 || JETS_READY != 28 || FINAL_READY != 44)
+      $fatal(1, "salado_pkg schedule: CORRECTED_FIRST %0d, CORRECTED_READY %0d, JETS_READY %0d, FINAL_READY %0d",
+             CORRECTED_FIRST, CORRECTED_READY, JETS_READY, FINAL_READY);
+  end
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -290,23 +296,28 @@ module tb_overlap_unit;
   endtask
 
   // STIMULUS
-  // The towers and the calibration of an event change together at s = 12, and the jets at
-  // s = 24, as the tower store and the sorter deliver them.
+  // Rings 0 to 2 of an event's towers change at s = 9 on the minus side and s = 11 on the plus
+  // side, rings 3 to 5 a cycle later, as the tower store delivers them. The jets change at
+  // s = 28. The calibration changes at s = 20, after the previous event's final jets have
+  // loaded (s = 43, which is s = 11 of this event) and before this event's first jet pair.
   task automatic drive_cycle(int cycle);
     int k;
     int s;
+    int side;
     reset = reset_map[cycle];
     event_start = 1'b0;
     jets_ready = 1'b0;
     if (cycle < FIRST_START) return;
     k = (cycle - FIRST_START) / EVENT_PERIOD;
     s = (cycle - FIRST_START) % EVENT_PERIOD;
+    side = k < record_count ? record_side[k] : 0;
     event_start = s == 0;
-    if (s == TOWERS_AT) begin
-      for (int p = 0; p < TOWERS; p++)
-        corrected_tower[p % RINGS][p / RINGS] = k < record_count ? records[k].towers[p] : '0;
-      if (k < record_count) calibration = records[k].calibration;
-    end
+    for (int group = 0; group < 2; group++)
+      if (s == CORRECTED_FIRST + 2 * side + group)
+        for (int p = 0; p < TOWERS; p++)
+          if (p % RINGS / 3 == group)
+            corrected_tower[p % RINGS][p / RINGS] = k < record_count ? records[k].towers[p] : '0;
+    if (s == CALIBRATION_AT && k < record_count) calibration = records[k].calibration;
     if (s == JETS_AT) begin
       jets_ready = 1'b1;
       for (int j = 0; j < JETS; j++) begin

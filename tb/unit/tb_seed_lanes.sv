@@ -2,13 +2,21 @@ module tb_seed_lanes;
   import salado_pkg::*;
 
   localparam int EVENT_INTERVAL = 32;  // processing cycles
+  localparam int ENTRIES = 4;          // corrected tower groups, minus rings 0-2 first
+
+  // The package must carry the schedule of the specification
+  initial begin
+    if (CORRECTED_FIRST != 9 || SEED_FIRST_RING != 12 || SEED_SIDE_OFFSET != 6)
+      $fatal(1, "salado_pkg schedule: CORRECTED_FIRST %0d, SEED_FIRST_RING %0d, SEED_SIDE_OFFSET %0d",
+             CORRECTED_FIRST, SEED_FIRST_RING, SEED_SIDE_OFFSET);
+  end
 
   logic clock = 1'b0;
   logic reset = 1'b1;
   logic event_start = 1'b0;
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower = '0;
   logic [9:0] seed_threshold = '0;
-  logic seed_strobe;
+  logic [SIDES-1:0] seed_strobe;
   logic [2:0] seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0] seed_valid;
   logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0] window_sum;
@@ -95,66 +103,80 @@ module tb_seed_lanes;
     report(text);
   endtask
 
+  function automatic int first_ring(input int side);
+    return SEED_FIRST_RING + side * SEED_SIDE_OFFSET;
+  endfunction
+
+  // A side's seeds and sums carry meaning only while its own strobe is high
   task automatic check_cycle(input int current, input int s);
-    bit strobe = current >= 0 && s >= SEED_FIRST_RING && s < SEED_FIRST_RING + RINGS;
+    logic [SIDES-1:0] strobe;
+    for (int side = 0; side < SIDES; side++)
+      strobe[side] = current >= 0 && s >= first_ring(side) && s < first_ring(side) + RINGS;
     if (seed_strobe !== strobe)
-      fail($sformatf("record %0d s = %0d: seed_strobe %b", current, s, seed_strobe));
-    if (!strobe) begin
-      if (seed_valid !== '0 || window_sum !== '0)
-        fail($sformatf("record %0d s = %0d: seeds outside the strobe", current, s));
-      return;
-    end
-    begin
-      int ring = s - SEED_FIRST_RING;
+      fail($sformatf("MISMATCH record %0d s = %0d: seed_strobe %b, expected %b", current, s, seed_strobe, strobe));
+
+    for (int side = 0; side < SIDES; side++) begin
+      int ring;
+      if (!strobe[side]) continue;
+      ring = s - first_ring(side);
       if (seed_ring !== 3'(ring))
-        fail($sformatf("record %0d s = %0d: seed_ring %0d", current, s, seed_ring));
-      for (int side = 0; side < SIDES; side++) begin
-        for (int column = 0; column < COLUMNS; column++) begin
-          logic wanted_valid = records[current].valid[ring][side][column];
-          logic [SUM_WIDTH-1:0] wanted_sum = records[current].sum[ring][side][column];
-          if (seed_valid[side][column] !== wanted_valid || window_sum[side][column] !== wanted_sum)
-            fail($sformatf("record %0d side %0d ring %0d column %0d: seed %b sum %0d, model %b %0d",
-                           current, side, ring, column, seed_valid[side][column], window_sum[side][column],
-                           wanted_valid, wanted_sum));
-          if (seed_valid[side][column] === 1'b1) seeds_seen++;
-        end
+        fail($sformatf("MISMATCH record %0d s = %0d side %0d: seed_ring %0d, expected %0d", current, s, side,
+                       seed_ring, ring));
+      for (int column = 0; column < COLUMNS; column++) begin
+        logic wanted_valid = records[current].valid[ring][side][column];
+        logic [SUM_WIDTH-1:0] wanted_sum = records[current].sum[ring][side][column];
+        if (seed_valid[side][column] !== wanted_valid
+            || (wanted_valid && window_sum[side][column] !== wanted_sum))
+          fail($sformatf("MISMATCH record %0d s = %0d side %0d ring %0d column %0d: seed %b sum %0d, model %b %0d",
+                         current, s, side, ring, column, seed_valid[side][column], window_sum[side][column],
+                         wanted_valid, wanted_sum));
+        if (seed_valid[side][column] === 1'b1) seeds_seen++;
       end
       ring_checks++;
     end
   endtask
 
   // STIMULUS
-  // The towers change at s = 12, as the tower store's do, and are scrambled
-  // from s = 13 to show that every lane takes them in one register stage.
+  // Tower group k of an event is applied at s = 9 + k and held until the same cycle of the
+  // next event, as the tower store does. Outside an event the towers are noise. The
+  // threshold changes at event_start, ten cycles clear of any comparison.
   string vector_path;
+
+  task automatic load_group(input int record, input int group);
+    for (int ring = 3 * (group % 2); ring < 3 * (group % 2) + 3; ring++)
+      corrected_tower[group / 2][ring] = records[record].towers[group / 2][ring];
+  endtask
 
   initial begin
     int next;
     int current;
     int s;
     int reset_left;
-    bit first_after_reset;
+    bit flushing;
 
     reset = 1'b1;
     if (!$value$plusargs("vectors=%s", vector_path)) $fatal(1, "no +vectors=FILE given");
+    void'($value$plusargs("max_messages=%d", message_limit));
     load_records(vector_path);
 
     next = 0;
     current = -1;
     s = 0;
     reset_left = 4;
-    first_after_reset = 1'b0;
+    flushing = 1'b0;
 
-    while (next < records.size() || (current >= 0 && s < SEED_FIRST_RING + RINGS)) begin
+    while (next < records.size() || (current >= 0 && s < first_ring(SIDES - 1) + RINGS)) begin
       @(negedge clock);
       event_start = 1'b0;
       s++;
 
       // RESET
+      // The outputs are cleared from the cycle after reset is first sampled until the
+      // next event starts.
+      if (reset) flushing = 1'b1;
       if (reset_left > 0) begin
         reset_left--;
         reset = reset_left > 0;
-        first_after_reset = !reset;
       end else if (current >= 0 && records[current].reset_at == s) begin
         reset = 1'b1;
         reset_left = records[current].reset_cycles;
@@ -164,36 +186,39 @@ module tb_seed_lanes;
       // EVENT START
       if (!reset && next < records.size() && (current < 0 || s == records[next].gap)) begin
         event_start = 1'b1;
+        seed_threshold = records[next].threshold;
         current = next;
         next++;
         s = 0;
       end
 
-      if (current >= 0 && s == CORRECTED_READY) begin
-        corrected_tower = records[current].towers;
-        seed_threshold = records[current].threshold;
-      end else if (current < 0 || s > CORRECTED_READY) begin
+      if (current < 0) begin
         foreach (corrected_tower[side, ring, column]) corrected_tower[side][ring][column] = 10'($urandom());
+      end else begin
+        for (int group = 0; group < ENTRIES; group++)
+          if (s == CORRECTED_FIRST + group) load_group(current, group);
       end
 
       #1;
-      if (first_after_reset) begin
-        if (seed_strobe !== 1'b0 || seed_valid !== '0) fail("seed outputs are not cleared by reset");
+      if (flushing) begin
+        if (seed_strobe !== '0 || seed_valid !== '0)
+          fail($sformatf("MISMATCH after reset: seed_strobe %b, seed_valid %018h %018h", seed_strobe,
+                         seed_valid[1], seed_valid[0]));
         reset_checks++;
-        first_after_reset = 1'b0;
       end
+      if (event_start) flushing = 1'b0;
       if (!reset) check_cycle(current, s);
     end
 
     repeat (40) begin
       @(negedge clock);
-      if (seed_strobe || seed_valid != '0) fail("seeds with no event");
+      if (seed_strobe !== '0) fail($sformatf("MISMATCH seed_strobe %b with no event", seed_strobe));
     end
 
     $display("tb_seed_lanes: %0d records, %0d ring checks, %0d seeds seen, %0d reset checks, %0d errors",
              records.size(), ring_checks, seeds_seen, reset_checks, errors);
     if (errors != 0) $fatal(1, "tb_seed_lanes FAILED");
-    if (ring_checks == 0 || seeds_seen == 0) $fatal(1, "tb_seed_lanes checked nothing");
+    if (ring_checks == 0 || seeds_seen == 0 || reset_checks == 0) $fatal(1, "tb_seed_lanes checked nothing");
     $display("tb_seed_lanes PASSED");
     $finish;
   end

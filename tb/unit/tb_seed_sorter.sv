@@ -1,11 +1,21 @@
 module tb_seed_sorter;
   import salado_pkg::*;
 
-  // Unit schedule from the specification, so that a wrong package value is caught
+  // SEED_FIRST_RING for the minus side's sorter, SEED_FIRST_RING + SEED_SIDE_OFFSET for the plus side's
+  parameter int FIRST_RING = SEED_FIRST_RING;
+
   localparam int EVENT_PERIOD = 32;
-  localparam int SEED_RING_0 = 15;  // ring r at s = 15 + r
-  localparam int LATENCY = 25;      // jets_ready
-  localparam int FIRST_START = 6;   // initial reset covers cycles 0 to 5
+  localparam int LATENCY = FIRST_RING + RINGS - 1 + 5;  // jets loaded five cycles after the last ring
+  localparam int FIRST_START = 6;                       // initial reset covers cycles 0 to 5
+
+  // The package must carry the schedule of the specification
+  initial begin
+    if (SEED_FIRST_RING != 12 || SEED_SIDE_OFFSET != 6 || JETS_READY != 28)
+      $fatal(1, "salado_pkg schedule: SEED_FIRST_RING %0d, SEED_SIDE_OFFSET %0d, JETS_READY %0d",
+             SEED_FIRST_RING, SEED_SIDE_OFFSET, JETS_READY);
+    if (FIRST_RING != SEED_FIRST_RING && FIRST_RING != SEED_FIRST_RING + SEED_SIDE_OFFSET)
+      $fatal(1, "FIRST_RING %0d is neither side's", FIRST_RING);
+  end
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -20,7 +30,7 @@ module tb_seed_sorter;
   logic seed_overflow;
   logic jets_ready;
 
-  seed_sorter dut (.*);
+  seed_sorter #(.FIRST_RING(FIRST_RING)) dut (.*);
 
   always #6.25 clock = ~clock;
 
@@ -138,6 +148,7 @@ module tb_seed_sorter;
   bit fault_done;
   int fault_record = -1;
   int hold_cycles;
+  int read_checks;  // checks at s = JETS_READY, where the overlap units read the jets
 
   function automatic string describe(logic [23:0] word);
     return $sformatf("valid %0d position %0d (column %0d ring %0d) sum %0d",
@@ -235,6 +246,7 @@ module tb_seed_sorter;
       if (clean[k]) begin
         check_outputs(k, cycle, 1'b1);
         checked_records++;
+        if (LATENCY == JETS_READY) read_checks++;
         mode = HOLD;
         held = k;
         hold_cycles = 0;
@@ -244,6 +256,7 @@ module tb_seed_sorter;
     end else if (mode == HOLD) begin
       hold_cycles++;
       check_outputs(held, cycle, 1'b0);
+      if (cycle - start_cycle(held) == JETS_READY) read_checks++;
     end else if (mode == FLUSH) begin
       check_flush(cycle, 1'b0, "after reset, before the first complete event");
     end
@@ -257,8 +270,8 @@ module tb_seed_sorter;
     k = (cycle - FIRST_START) / EVENT_PERIOD;
     s = (cycle - FIRST_START) % EVENT_PERIOD;
     event_start = cycle >= FIRST_START && s == 0;
-    if (cycle >= FIRST_START && s >= SEED_RING_0 && s < SEED_RING_0 + RINGS) begin
-      int ring = s - SEED_RING_0;
+    if (cycle >= FIRST_START && s >= FIRST_RING && s < FIRST_RING + RINGS) begin
+      int ring = s - FIRST_RING;
       seed_strobe = 1'b1;
       seed_ring = 3'(ring);
       for (int column = 0; column < COLUMNS; column++) begin
@@ -295,11 +308,11 @@ module tb_seed_sorter;
     end
 
     errors = data_errors + hold_errors + ready_errors + reset_errors;
-    $display("tb_seed_sorter %s: records %0d, checked %0d, checks %0d, mismatches %0d (data %0d, ready %0d, hold %0d, reset %0d)",
-             name, record_count, checked_records, checks, errors, data_errors, ready_errors, hold_errors,
-             reset_errors);
+    $display("tb_seed_sorter %s first ring at s = %0d: records %0d, checked %0d, checks %0d, read at s = %0d %0d, mismatches %0d (data %0d, ready %0d, hold %0d, reset %0d)",
+             name, FIRST_RING, record_count, checked_records, checks, JETS_READY, read_checks, errors, data_errors,
+             ready_errors, hold_errors, reset_errors);
     if (fault != "" && !fault_done) $fatal(1, "fault %s was never injected", fault);
-    if (checks == 0 || checked_records == 0) $fatal(1, "nothing was checked");
+    if (checks == 0 || checked_records == 0 || read_checks == 0) $fatal(1, "nothing was checked");
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;

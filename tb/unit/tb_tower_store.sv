@@ -2,6 +2,14 @@ module tb_tower_store;
   import salado_pkg::*;
 
   localparam int EVENT_INTERVAL = 32;  // processing cycles
+  localparam int ENTRIES = 4;          // corrected tower groups, minus rings 0-2 first
+
+  // The package must carry the schedule of the specification
+  initial begin
+    if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != 12)
+      $fatal(1, "salado_pkg schedule: RAW_READY %0d, CORRECTED_FIRST %0d, CORRECTED_READY %0d",
+             RAW_READY, CORRECTED_FIRST, CORRECTED_READY);
+  end
 
   logic clock = 1'b0;
   logic reset = 1'b1;
@@ -144,62 +152,70 @@ module tb_tower_store;
     report(text);
   endtask
 
-  task automatic compare_towers(input string name, input int record, input towers_t actual, input towers_t wanted);
-    for (int side = 0; side < SIDES; side++)
-      for (int ring = 0; ring < RINGS; ring++)
-        for (int column = 0; column < COLUMNS; column++)
-          if (actual[side][ring][column] !== wanted[side][ring][column])
-            fail($sformatf("record %0d: %s[%0d][%0d][%0d] is %0h, model %0h", record, name, side, ring,
-                           column, actual[side][ring][column], wanted[side][ring][column]));
+  task automatic compare_towers(input string name, input int record, input int s, input towers_t actual,
+                                input towers_t wanted, input int side, input int first_ring, input int last_ring);
+    for (int ring = first_ring; ring <= last_ring; ring++)
+      for (int column = 0; column < COLUMNS; column++)
+        if (actual[side][ring][column] !== wanted[side][ring][column])
+          fail($sformatf("MISMATCH record %0d s = %0d: %s[%0d][%0d][%0d] is %0h, model %0h", record, s, name, side,
+                         ring, column, actual[side][ring][column], wanted[side][ring][column]));
   endtask
 
-  task automatic compare_flags(input int record);
+  task automatic compare_flags(input int record, input int s);
     record_t wanted = records[record];
     if (link_good !== wanted.good)
-      fail($sformatf("record %0d: link_good %09h, model %09h", record, link_good, wanted.good));
+      fail($sformatf("MISMATCH record %0d s = %0d: link_good %09h, model %09h", record, s, link_good, wanted.good));
     if (event_number !== wanted.number)
-      fail($sformatf("record %0d: event_number %03h, model %03h", record, event_number, wanted.number));
+      fail($sformatf("MISMATCH record %0d s = %0d: event_number %03h, model %03h", record, s, event_number,
+                     wanted.number));
     if ({tower_clamped, number_disagreement, no_majority} !== wanted.flags)
-      fail($sformatf("record %0d: flags %03b, model %03b", record,
+      fail($sformatf("MISMATCH record %0d s = %0d: flags %03b, model %03b", record, s,
                      {tower_clamped, number_disagreement, no_majority}, wanted.flags));
     if (zeroed_count !== wanted.zeroed)
-      fail($sformatf("record %0d: zeroed_count %0d, model %0d", record, zeroed_count, wanted.zeroed));
+      fail($sformatf("MISMATCH record %0d s = %0d: zeroed_count %0d, model %0d", record, s, zeroed_count,
+                     wanted.zeroed));
   endtask
 
   // Checks one cycle. current is the record whose event started s cycles ago,
-  // previous the one before it while its outputs must still hold.
+  // previous the one before it while its outputs must still hold. Each output
+  // belongs to the current record from its own valid cycle on and to the
+  // previous record before it.
   task automatic check_cycle(input int current, input int s, input int previous);
     bit live = current >= 0;
     bit reading = live && s >= 0 && s <= 4;
+    int owner;
     if (deskew_read_enable !== reading)
-      fail($sformatf("record %0d s = %0d: deskew_read_enable %b", current, s, deskew_read_enable));
+      fail($sformatf("MISMATCH record %0d s = %0d: deskew_read_enable %b", current, s, deskew_read_enable));
     if (reading) begin
       logic [4:0] address = {records[current].index[1:0], s == 0 ? 3'd4 : 3'(s - 1)};
       if (deskew_read_address !== address)
-        fail($sformatf("record %0d s = %0d: read address %0h, expected %0h", current, s,
+        fail($sformatf("MISMATCH record %0d s = %0d: read address %0h, expected %0h", current, s,
                        deskew_read_address, address));
     end
     if (raw_ready !== (live && s == RAW_READY))
-      fail($sformatf("record %0d s = %0d: raw_ready %b", current, s, raw_ready));
+      fail($sformatf("MISMATCH record %0d s = %0d: raw_ready %b", current, s, raw_ready));
     if (corrected_ready !== (live && s == CORRECTED_READY))
-      fail($sformatf("record %0d s = %0d: corrected_ready %b", current, s, corrected_ready));
-    if (live && s == RAW_READY) begin
-      compare_towers("raw_tower", current, raw_tower, records[current].raw);
-      compare_flags(current);
-      raw_checks++;
+      fail($sformatf("MISMATCH record %0d s = %0d: corrected_ready %b", current, s, corrected_ready));
+
+    // RAW TOWERS AND FLAGS
+    owner = live && s >= RAW_READY ? current : previous;
+    if (owner >= 0) begin
+      for (int side = 0; side < SIDES; side++)
+        compare_towers(owner == current ? "raw_tower" : "held raw_tower", owner, s, raw_tower,
+                       records[owner].raw, side, 0, RINGS - 1);
+      compare_flags(owner, s);
+      if (owner == current && s == RAW_READY) raw_checks++;
+      else hold_checks++;
     end
-    if (live && s == CORRECTED_READY) begin
-      compare_towers("corrected_tower", current, corrected_tower, records[current].corrected);
-      corrected_checks++;
-    end
-    if (previous >= 0 && s == RAW_READY - 1) begin
-      compare_towers("held raw_tower", previous, raw_tower, records[previous].raw);
-      compare_flags(previous);
-      hold_checks++;
-    end
-    if (previous >= 0 && s == CORRECTED_READY - 1) begin
-      compare_towers("held corrected_tower", previous, corrected_tower, records[previous].corrected);
-      hold_checks++;
+
+    // CORRECTED TOWERS, one deskew entry per cycle
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      owner = live && s >= CORRECTED_FIRST + entry ? current : previous;
+      if (owner < 0) continue;
+      compare_towers(owner == current ? "corrected_tower" : "held corrected_tower", owner, s, corrected_tower,
+                     records[owner].corrected, entry / 2, 3 * (entry % 2), 3 * (entry % 2) + 2);
+      if (owner == current && s == CORRECTED_FIRST + entry) corrected_checks++;
+      else hold_checks++;
     end
   endtask
 
@@ -217,6 +233,7 @@ module tb_tower_store;
     reset = 1'b1;
 
     if (!$value$plusargs("vectors=%s", vector_path)) $fatal(1, "no +vectors=FILE given");
+    void'($value$plusargs("max_messages=%d", message_limit));
     load_records(vector_path);
     foreach (buffer[link, address]) buffer[link][address] = '0;
 
@@ -263,7 +280,7 @@ module tb_tower_store;
       if (first_after_reset) begin
         if (link_good !== '0 || event_number !== '0 || zeroed_count !== '0
             || {tower_clamped, number_disagreement, no_majority} !== '0)
-          fail("flags are not cleared by reset");
+          fail("MISMATCH flags are not cleared by reset");
         reset_checks++;
         first_after_reset = 1'b0;
       end
@@ -272,7 +289,7 @@ module tb_tower_store;
 
     repeat (40) begin
       @(negedge clock);
-      if (raw_ready || corrected_ready || deskew_read_enable) fail("activity with no event");
+      if (raw_ready || corrected_ready || deskew_read_enable) fail("MISMATCH activity with no event");
     end
 
     $display("tb_tower_store: %0d records, %0d raw checks, %0d corrected checks, %0d hold checks, %0d reset checks, %0d errors",
