@@ -12,6 +12,7 @@ module tb_event_grid;
   real phase_ns = 0.7;                        // data edge after the ECLK edge
   real processing_phase_ns = 1.0;             // processing clock edge after an ECLK edge
   int  corrupt = 0;
+  int  frame_delay = 0;                       // processing cycles, as after a late marker
   int  errors = 0;
   int  skew [LINKS] = '{5, 0, 17, 9, 2, 20, 11, 3, 14};   // bits after the earliest link
 
@@ -19,6 +20,7 @@ module tb_event_grid;
     void'($value$plusargs("PHASE_NS=%f", phase_ns));
     void'($value$plusargs("PROCESSING_PHASE_NS=%f", processing_phase_ns));
     void'($value$plusargs("CORRUPT=%d", corrupt));
+    void'($value$plusargs("FRAME_DELAY=%d", frame_delay));
   end
 
   // CLOCKS
@@ -129,8 +131,9 @@ module tb_event_grid;
   );
 
   // PROCESSING DOMAIN
-  // The framer is a counter here: frame_ready at s = 45 with a header that
-  // names the event index.
+  // The framer is a counter here: frame_ready at s = FRAMES_READY with a
+  // header that names the event index. FRAME_DELAY moves it later by as many
+  // cycles as a marker given late by the grid takes from the transmit margin.
   logic processing_reset = 1'b1;
   logic event_start;
   logic [7:0] expected_index;
@@ -151,7 +154,7 @@ module tb_event_grid;
       s_index.push_back(expected_index);
     end
     foreach (s_count[j]) s_count[j]++;
-    if (s_count.size() > 0 && s_count[0] == 45) begin
+    if (s_count.size() > 0 && s_count[0] == FRAMES_READY + frame_delay) begin
       automatic logic [7:0] index = s_index.pop_front();
       void'(s_count.pop_front());
       frame_ready <= 1'b1;
