@@ -38,7 +38,7 @@ First review
      - major
      - A two-flop capture of the processing marker in the gearing domain could fall on coincident edges, so the output moved by 8.33 ns between relocks.
      - The grid and the transmitters share bank 3's gearing clock, and the output header leaves 576 bit times after the reference. Buffer margins absorb the marker cycle.
-     - Link bench phase sweep over 12 phases and both CLKDIVF start phases, top-level relock runs. Skew sweep: not run.
+     - Link bench phase sweep over 12 phases and both CLKDIVF start phases, top-level relock runs. Top-level sweep of the processing clock tree skew from 0 to 8.33 ns in nine steps with both CLKDIVF start phases and 20 relocks each (`tb/top/run.sh full`), and four of its runs with two relocks in the short runs.
    * - R6
      - major
      - Two jets per cycle can need the same five tower-table banks, 120 read bits per cycle, against 16 EBRs.

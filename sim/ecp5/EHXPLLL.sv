@@ -99,11 +99,13 @@ module EHXPLLL #(
     // Plusargs: EHXPLLL_LOCK_NS sets the lock delay, EHXPLLL_PHASE_NS fixes
     // the phase of all outputs against CLKI after every lock, and otherwise
     // a new phase is drawn at each lock from ECP5_SEED (default 1) and the
-    // instance path. RST and STDBY act only with PLLRST_ENA and STDBY_ENABLE
+    // instance path. EHXPLLL_CLKOS_SKEW_NS delays CLKOS alone, as a longer
+    // clock tree behind it would. RST and STDBY act only with PLLRST_ENA and STDBY_ENABLE
     // set to "ENABLED", as on the device.
     real lock_delay_ns;
     real fixed_phase_ns;
     bit phase_is_fixed = 1'b0;
+    real clkos_skew_ns = 0.0;
     int unsigned random_state;
 
     initial begin : options
@@ -115,6 +117,8 @@ module EHXPLLL #(
             $display("%m: lock delay %0.1f ns", lock_delay_ns);
         if ($value$plusargs("EHXPLLL_PHASE_NS=%f", fixed_phase_ns))
             phase_is_fixed = 1'b1;
+        if ($value$plusargs("EHXPLLL_CLKOS_SKEW_NS=%f", clkos_skew_ns))
+            $display("%m: CLKOS delayed by %0.3f ns", clkos_skew_ns);
 
         seed = 1;
         void'($value$plusargs("ECP5_SEED=%d", seed));
@@ -277,6 +281,10 @@ module EHXPLLL #(
         logic clock;
         assign clocks[index] = clock;
 
+        function automatic real skew_ns();
+            return index == 1 ? clkos_skew_ns : 0.0;
+        endfunction
+
         if (ENABLED) begin : running
             initial begin : edges
                 longint edge_index;
@@ -290,13 +298,13 @@ module EHXPLLL #(
                     epoch = lock_epoch;
 
                     // First rising edge after now
-                    ticks_now = ($realtime - anchor_ns - phase_offset_ns) / tick_ns + real'(anchor_tick);
+                    ticks_now = ($realtime - anchor_ns - phase_offset_ns - skew_ns()) / tick_ns + real'(anchor_tick);
                     edge_index = longint'($floor((ticks_now - real'(SHIFT)) / real'(HALF_TICKS))) + 1;
                     if (edge_index % 2 != 0)
                         edge_index = edge_index + 1;
 
                     while (LOCK && lock_epoch == epoch) begin
-                        target_ns = anchor_ns + phase_offset_ns +
+                        target_ns = anchor_ns + phase_offset_ns + skew_ns() +
                                     real'(edge_index * HALF_TICKS + SHIFT - anchor_tick) * tick_ns;
                         if (target_ns > $realtime)
                             #(target_ns - $realtime);

@@ -142,6 +142,18 @@ def short_runs(build, wanted):
         runs.append(("typical_relock", "pass", folder,
                      ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]))
 
+    # Two steps of the processing clock tree skew sweep, with both CLKDIVF start phases
+    skew_names = [f"skew_{step}_divider_{divider_phase}_short" for step in (2, 6) for divider_phase in (0, 1)]
+    if any(map(wanted, skew_names)):
+        folder = os.path.join(cases, "typical_skew")
+        scenario_case(folder, "typical", 230, 4)
+        for step in (2, 6):
+            for divider_phase in (0, 1):
+                runs.append((f"skew_{step}_divider_{divider_phase}_short", "pass", folder,
+                             ["+SEED=12", "+ECP5_SEED=12", phase_plusarg(12), f"+CLKDIVF_PHASE={divider_phase}",
+                              f"+EHXPLLL_CLKOS_SKEW_NS={25.0 / 3 * step / 8:.3f}", "+LOSS_AT=60", "+LOSS_COUNT=2",
+                              "+LOSS_EVERY=80"]))
+
     runs.append(("oscillator_drift", "pass", typical,
                  ["+SEED=7", "+ECP5_SEED=7", "+OSC_PPM=-100", "+OSC_DRIFT_PPM=100", "+OSC_DRIFT_US=6",
                   "+RXC_PPM=100"]))
@@ -186,6 +198,21 @@ def full_runs(build, events, wanted):
             folder = os.path.join(cases, name)
             split_case(folder, name, early, events, 1)
             runs += [(run_name, expect, folder, plusargs) for run_name, expect, plusargs in group]
+
+    # Processing clock tree skew over one gearing period, 0 to 8.333 ns in nine steps, with both CLKDIVF
+    # start phases and 20 relocks each. The runs share one case and +SEED, so the power-up group
+    # check holds every output header of all 18 runs to one offset from its reference header.
+    skew_runs = [(f"skew_{step}_divider_{divider_phase}", step, divider_phase)
+                 for step in range(9) for divider_phase in (0, 1)]
+    skew_runs = [run for run in skew_runs if wanted(run[0])]
+    if skew_runs:
+        folder = os.path.join(cases, "typical_skew")
+        scenario_case(folder, "typical", 60 + 20 * 80 + 40, 4)
+        for run_name, step, divider_phase in skew_runs:
+            runs.append((run_name, "pass", folder,
+                         ["+SEED=12", "+ECP5_SEED=12", phase_plusarg(12), f"+CLKDIVF_PHASE={divider_phase}",
+                          f"+EHXPLLL_CLKOS_SKEW_NS={25.0 / 3 * step / 8:.3f}", "+LOSS_AT=60", "+LOSS_COUNT=20",
+                          "+LOSS_EVERY=80"]))
     return runs
 
 

@@ -70,6 +70,7 @@ tb_pll|+ECP5_SEED=11 +EHXPLLL_LOCK_NS=2000|pass
 tb_pll|+FAULT=jitter|lock_time
 tb_pll|+FAULT=reference_frequency|output_frequencies
 tb_pll|+FAULT=relation_probe|clkos_clkop_relation
+tb_pll|+EHXPLLL_CLKOS_SKEW_NS=1.0|clkos_clkop_relation
 tb_pll|+FAULT=no_loss|unlock_on_loss
 tb_pll|+EHXPLLL_PHASE_NS=3.0|relock_new_phase
 tb_pll|+FAULT=small_step|unlock_on_step
