@@ -753,6 +753,7 @@ module tb_salado_jf_top;
   int mismatches = 0;
   int missing = 0;
   int latency_violations = 0;
+  int off_grid_restarts = 0;                       // restart patterns after a clock loss
   int unexpected = 0;
   int duplicates = 0;
   int first_compared_event = -1;
@@ -771,6 +772,7 @@ module tb_salado_jf_top;
     int resume_event [MAX_LOSSES];
     real resume_ns [MAX_LOSSES];
     int nearest;
+    bit frame_on_grid [];
     real offset;
     real best;
     real distance;
@@ -782,6 +784,7 @@ module tb_salado_jf_top;
 
     row_frame = new[rows * OUTPUTS];
     row_checked = new[rows];
+    frame_on_grid = new[frames];
     for (int index = 0; index < rows * OUTPUTS; index++)
       row_frame[index] = -1;
 
@@ -807,6 +810,8 @@ module tb_salado_jf_top;
           nearest = index;
         end
       end
+      frame_on_grid[frame] = nearest >= 0 && frame_time[frame] - expected_start_ns(nearest) >= window_ns &&
+                             frame_time[frame] - expected_start_ns(nearest) < window_ns + BIT_NS;
       if (nearest < 0 || best > FRAME_BITS * BIT_NS / 2.0) begin
         unexpected++;
         if (unexpected <= 10)
@@ -827,12 +832,15 @@ module tb_salado_jf_top;
     end
 
     // Comparison stops at each clock loss and resumes a fixed number of events after the
-    // first frame that leaves once the clock is back
+    // first frame that leaves once the clock is back. The pins stay low until the transmitters
+    // restart, and the low stretch before their first idle words can decode as a frame of
+    // zeros with a good CRC. Such a pattern lies off the output grid, so only frames inside
+    // the header window of an event count here.
     for (int loss = 0; loss < losses; loss++) begin
       resume_event[loss] = -1;
       resume_ns[loss] = 0.0;
       for (int frame = 0; frame < frames; frame++)
-        if (frame_time[frame] > loss_end_ns[loss] &&
+        if (frame_time[frame] > loss_end_ns[loss] && frame_on_grid[frame] &&
             (loss + 1 == losses || frame_time[frame] < loss_start_ns[loss + 1]) &&
             (resume_event[loss] < 0 || frame_time[frame] < resume_ns[loss])) begin
           resume_ns[loss] = frame_time[frame];
@@ -841,6 +849,13 @@ module tb_salado_jf_top;
             for (int output_index = 0; output_index < OUTPUTS; output_index++)
               if (row_frame[index * OUTPUTS + output_index] == frame)
                 resume_event[loss] = row_event[index];
+        end
+      for (int frame = 0; frame < frames; frame++)
+        if (frame_time[frame] > loss_end_ns[loss] && !frame_on_grid[frame] &&
+            (resume_event[loss] == -1 || frame_time[frame] < resume_ns[loss])) begin
+          off_grid_restarts++;
+          $display("top_tb: NOTE frame on link_out[%0d] at %0.3f ns, before the first after the clock loss, lies off the output grid",
+                   frame_output[frame], frame_time[frame]);
         end
       if (resume_event[loss] == -1) begin
         recovery_failures++;
@@ -973,11 +988,11 @@ module tb_salado_jf_top;
     end
     if (report_file != "") begin
       handle = $fopen(report_file, "w");
-      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d",
+      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d restart_patterns=%0d",
                 failed ? "FAIL" : "PASS", compared_events, compared, mismatches, missing, latency_violations,
                 first_compared_event, offset_min_ns * 1000.0, offset_max_ns * 1000.0, window_ns * 1000.0, offset_moved,
                 unexpected, framing_errors, crc_errors, unknown_samples, off_grid_edges, recovery_failures, host_writes,
-                host_errors);
+                host_errors, off_grid_restarts);
       $fclose(handle);
     end
     $finish;
