@@ -40,7 +40,9 @@ module energy_sums import salado_pkg::*; #(
   // SCHEDULE
   logic [SUMS_READY-1:1] step;                         // step[k] is high in cycle s = k
 
-  always_ff @(posedge clock)
+  // Kept, because the other units' schedule registers are identical and synthesis
+  // would merge them into one register whose loads span the die.
+  (* keep *) always_ff @(posedge clock)
     if (reset) step <= '0;
     else step <= {step[SUMS_READY-2:1], event_start};
 

@@ -42,7 +42,9 @@ module output_framer import salado_pkg::*; #(
   // SCHEDULE
   logic [FRAMES_READY-1:1] step;                       // step[k] is high in cycle s = k
 
-  always_ff @(posedge clock)
+  // Kept, because the other units' schedule registers are identical and synthesis
+  // would merge them into one register whose loads span the die.
+  (* keep *) always_ff @(posedge clock)
     if (reset) step <= '0;
     else step <= {step[FRAMES_READY-2:1], event_start};
 

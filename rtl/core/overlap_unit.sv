@@ -39,7 +39,9 @@ module overlap_unit
   logic [5:0] step;        // s, from 1 on
   logic [4:0] pair_step;   // s - 28
 
-  always_ff @(posedge clock) begin
+  // Both counters are kept, so that the two sides' units, which are identical,
+  // keep a copy each instead of sharing one across the die.
+  (* keep *) always_ff @(posedge clock) begin
     if (reset)
       step <= 6'(IDLE);
     else if (event_start)
@@ -48,7 +50,7 @@ module overlap_unit
       step <= step + 6'd1;
   end
 
-  always_ff @(posedge clock) begin
+  (* keep *) always_ff @(posedge clock) begin
     if (reset)
       pair_step <= 5'(PAIR_IDLE);
     else if (step == 6'(FIRST_PAIR - 1))

@@ -31,7 +31,9 @@ module seed_lanes import salado_pkg::*; (
   logic [SIDES-1:0] strobe_next;
   logic [2:0] ring_next;
 
-  always_ff @(posedge clock) begin
+  // Kept, because the other units' schedule registers are identical and synthesis
+  // would merge them into one register whose loads span the die.
+  (* keep *) always_ff @(posedge clock) begin
     if (reset) at <= '0;
     else       at <= {at[LAST_STROBE-2:1], event_start};
   end

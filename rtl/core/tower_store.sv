@@ -47,7 +47,9 @@ module tower_store import salado_pkg::*; (
 
   logic [12:1] at;  // at[k] is high in cycle s = k
 
-  always_ff @(posedge clock) begin
+  // Kept, because the other units' schedule registers are identical and synthesis
+  // would merge them into one register whose loads span the die.
+  (* keep *) always_ff @(posedge clock) begin
     if (reset) at <= '0;
     else       at <= {at[11:1], event_start};
   end
