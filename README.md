@@ -49,34 +49,40 @@ It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis databa
 
 ## Status
 
-Figures are from commit df73ace unless a line names another commit. The run records in runs/ give the commands.
+Every figure names the commit it comes from. The run records in runs/ give the commands.
 
 Met:
 
 - The pin plan is frozen: 40 LVDS pairs on banks 2, 3, 6 and 7 at 2.5 V, the PHY group and the oscillator in bank 7, and four slot straps. A routed I/O skeleton with the real PLL, edge clock and DDR cells placed, routed and packed with every clock met (run record of the I/O skeleton, `make skeleton`). `scripts/check_pinout.py` fails on any change of a pin, I/O standard or input clock frequency.
 - The bit-exact model passes 264 tests written from the specification, with an independent tower-ownership reference for the overlap rule (`python3 -m pytest tests/model`).
-- The processing core matches the model frame for frame on 14 scenarios, random parameters and masked links included (`bash tb/core/run.sh`).
-- At the pins, the whole top level matches the model on 52 short runs (commit 4588e31): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, two bunch-clock losses with recovery, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). In full mode, two links held constant for 10,000 events match over 10,073 events. Every output header leaves within one bit-wide window of 576 bit times after its reference header, measured over a 36-seed phase sweep, and never moves within a run.
-- Every unit meets its clock out of context with a third of margin or more: processing units at 107 MHz, the link receiver, event grid and transmitter at 160 MHz, on two seeds each (`make ooc`, run record of every unit alone, commit 4bf47ef).
+- The seed lanes take the minus side and then the plus side through one comparator set (design review, row D7 and rows L1 to L6), at commit 297a7ac. The unit benches, with a sorter bench for each side and side-boundary records for the lanes, and the core bench on 14 scenarios match the model (`make unit core`, run record of the side-serial lanes).
+- At the pins, the whole top level matches the model on 56 short runs (commit 6e7dad2): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
+- Full-length runs (RTL of commit 297a7ac, bench of commit 09e9ddf): all 55 runs of `tb/top/run.sh full` pass at 2,000 events a case, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
+- Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`).
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
 
 Open:
 
-- The whole design is too full to close. At commit 6f40164 it packs into 82,374 of 83,640 logic cells (98.5%) and places on two of three seeds, but the estimate after placement gives 57.5 MHz on the processing clock (80 needed), 100.4 and 43.0 MHz on the left and right gearing clocks (120 needed), and the router was still congested when this landed (third full-size run record). No clock is met in the full device, and no routed figure exists.
+- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on three static-placer seeds, but the estimate after placement gives 43.7 to 53.4 MHz on the processing clock (80 needed), 88.2 to 112.2 and 58.8 to 61.0 MHz on the left and right gearing clocks (120 needed), and neither router finished (fourth full-size run record). No clock but the oscillator, Ethernet and bunch clocks is met, and no routed figure exists.
 - The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
-- Release runs are not made: four seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test, the Icarus four-state run and the bitstream of the whole design.
+- Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test, the Icarus four-state run and the bitstream of the whole design.
 
 ## Known issues
 
-- **Size.** 82,374 of 83,640 logic cells (98.5%) after packing at commit 6f40164, and 84,287 at df73ace. Out of context, after packing, the units take: link receivers 17,640 (customer estimate 7,900), tower store 7,190 (4,200), seed lanes 27,231 (21,600), seed sorters 2 x 6,076 (6,000 for both), overlap units 2 x 5,057 (3,600 for both), energy sums 7,478 (3,000). At commit f5857ba the sorter is 5,167 and the overlap unit 4,918. The seed lanes' 936 tower comparisons are the largest single cost. Further reduction needs structural changes (lanes at twice the processing clock, a merging sorter) that first go through the design review.
+- **Routing at full size.** Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 still had 113,384 overused wires after three iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). The placement spreads the tower store, the overlap units with their block RAM and the right-side receivers across the die. A floorplan of the receivers at their banks is written (flow/floorplan.py) and is being tried.
+- **Timing at full size.** Placement estimates only, see Open above. The largest cause found was one merged schedule register with 4,378 loads over 132 tiles, fixed at commit 6e7dad2 by keeping each unit's register. The tower store's read address to the 36 deskew buffers (169 tiles) and the right-side reset (2,913 loads) are the next.
+- **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 4,918 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
+- **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. Both meet their clocks and passed both seeds at commit 4bf47ef.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
-- **CI time.** Synthesis alone took 11.4 minutes at df73ace. `make test` from a clean clone with an empty HOME passed in 21.8 minutes at commit 4588e31, with synthesis beside the simulations and three placer runs sharing the machine, against the aim of 20 minutes.
-- **Timing at full size.** Not met on any clock but the oscillator, Ethernet and bunch-monitor clocks, and only as a placement estimate; see Open above. The reductions of review row D7 and a floorplan come first.
+- **CI time.** `make test` from a clean clone with an empty HOME passed in 21.8 minutes at commit 4588e31, against the aim of 20 minutes.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
+- **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
+- **Transmit margin.** The header word of each output frame has between 0 and 1 processing cycle of margin left after a marker given late by the grid after a restart (event-grid bench, framer delayed by two cycles passes, by three fails at five of eight phases).
+- **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Host interface.** Ethernet, the register bus, the spy buffer, the soft-reset tag, host loading of the stored offsets and the realign tags are not built. The host protocol's replay and ordering rules are to be model-checked before that RTL is written. Design-review row R9 is therefore untested.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension). A yosys elaboration of the top ran in Icarus and showed unknown outputs, traced to the core's write strobes, which now start low; the run was not repeated.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
-- **Tests not made.** A sweep of clock-tree skew with 20 relocks per step (R5), the latest-link latency check at the pins (S5), the 50 ms recovery run with the real wait lengths, and the full-length runs (`tb/top/run.sh full` was run at 200 events, and its 10,000-event stuck-link run alone).
+- **Tests not made.** The latest-link latency check at the pins (S5), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
