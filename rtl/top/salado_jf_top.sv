@@ -227,7 +227,10 @@ module salado_jf_top import salado_pkg::*; #(
 
     assign sclk  = RIGHT ? right_sclk : left_sclk;
     assign eclk  = RIGHT ? right_eclk : left_eclk;
-    assign reset = RIGHT ? right_reset : left_reset;
+
+    // Each receiver releases its own reset, because one synchronizer per side
+    // drove some 2,900 loads across the die.
+    reset_synchronizer reset_sync (.clock(sclk), .reset_in(bunch_reset), .reset_out(reset));
 
     link_rx #(
       .DELAY_VALUE(64)
