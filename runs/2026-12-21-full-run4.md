@@ -1,6 +1,6 @@
 # Fourth full-size run: the side-serial design places at 83%, timing far off, router congested
 
-With the side-serial seed lanes the whole design packs into 83% of the logic cells, and every static-placer seed places it in about 28 minutes. The estimate after placement misses the processing clock by a third and the right-side gearing clock by half. Neither router finished: router1 was stopped with 93% of its arcs unrouted, and router2 was still resolving overuse when this record landed.
+With the side-serial seed lanes the whole design packs into 83% of the logic cells, and every static-placer seed places it in about 28 minutes. The estimate after placement misses the processing clock by a third and the right-side gearing clock by half. Neither router finished: router1 was stopped with 93% of its arcs unrouted, and router2 with over 110,000 overused wires, no longer falling.
 
 ```
 bash flow/synth.sh                                                    # RTL of commit 297a7ac
@@ -45,10 +45,10 @@ Figures are nextpnr's estimate after placement, in MHz. The oscillator (25 MHz),
 |---|---|---|
 | router1 | 1 | 284,409 arcs, 264,121 still unrouted after 79,000 iterations (374 s of routing) |
 | router1 | 2 | 263,380 still unrouted after 126,000 iterations (856 s) |
-| router2 | 1 | overused wires 136,699, 119,178, 113,384 in iterations 1 to 3, about 12 minutes each |
-| router2 | 2 | overused wires 141,183, 125,879, 123,553 in iterations 1 to 3 |
+| router2 | 1 | overused wires 136,699, 119,178, 113,384 and 115,713 in iterations 1 to 4, about 12 minutes each, then stopped |
+| router2 | 2 | overused wires 141,183, 125,879, 123,553 in iterations 1 to 3, then stopped |
 
-Router1 was stopped, because its rate would have needed many hours. The router2 runs were left running.
+Router1 was stopped, because its rate would have needed many hours. Router2 was stopped on seed 2 after three iterations to free the machine, and on seed 1 when its overuse rose again in the fourth iteration.
 
 ## Cause
 
@@ -69,7 +69,7 @@ long_nets: 126810 driven nets, 0 cells without a BEL, 7075 nets reach 40 tiles o
    139      3  g_link[29].move
 ```
 
-- **Merged schedule registers.** The tower store, the seed lanes, the energy sums and the framer each count the event's cycles in a shift register of `event_start`. They are identical, so synthesis merged them, and one register (`core.framer.step[5]`) drove 4,378 loads spread over 132 tiles. Every stage's enables hang on such a net. This is the clearest single cause, and it is fixed in the next run by keeping each unit's register.
+- **One enable for all raw towers.** `core.framer.step[5]` drove 4,378 loads over 132 tiles. The four units' identical schedule registers had been merged into it, but most of its loads are the tower store's own 4,320 raw-tower flip-flops, which all load in one cycle. Keeping each unit's register apart (next run) therefore changed little.
 - **The tower store spans the die.** It reads all 36 deskew buffers, which sit at the four banks, and feeds the lanes, the overlap tables and the energy sums. Its read address (fanout 226) runs 169 tiles. 1,990 of the long nets are the store's.
 - **Overlap units spread with their block RAM.** Each unit's 36 tower-table EBRs are placed over several EBR rows, and its logic follows them, up to 123 tiles apart.
 - **Right gearing clock.** Logic of bank 2 and 3 receivers lies far from its pins (for example `g_link[29].move`, 139 tiles), and the right-side reset reaches 2,913 loads over 198 tiles.
