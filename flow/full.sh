@@ -37,7 +37,7 @@ done
 step ecppack --input build/pnr/seed1/salado_jf_top.config --bit build/pnr/seed1/salado_jf_top.bit
 
 # PLACEMENT PICTURE
-step python3 scripts/plot_placement.py build/pnr/seed1/routed.json build/pnr/seed1/placement.png
+step python3 scripts/plot_placement.py build/pnr/seed1/placed.json build/pnr/seed1/placement.png
 
 # UNITS ALONE AND THE I/O SKELETON
 step bash flow/ooc_all.sh
