@@ -179,3 +179,19 @@ slot_id[1]    H3            7     PL26B  LVCMOS25  in         static strap
 slot_id[2]    J3            7     PL26C  LVCMOS25  in         static strap
 slot_id[3]    K3            7     PL26D  LVCMOS25  in         static strap
 ============  ====  ======  ====  =====  ========  =========  ==================================
+
+Floorplan
+---------
+
+Each bank's nine receivers and their deskew buffers are placed in a region of the die next to the bank, and the event grid and the transmitters share the bank 3 region, so that the gearing-clock paths stay short. ``flow/floorplan.py`` sets the regions before placement. Tile coordinates count from the upper left corner of the die.
+
+======  =====================  =====================================
+Region  Tiles (x, y)           Contents
+======  =====================  =====================================
+bank7   (1, 1) to (36, 47)     receivers 0 to 8
+bank6   (1, 47) to (36, 93)    receivers 9 to 17
+bank3   (90, 47) to (125, 93)  receivers 18 to 26, grid, transmitters
+bank2   (90, 1) to (125, 47)   receivers 27 to 35
+======  =====================  =====================================
+
+The processing units are not constrained yet. The intended floorplan puts the tower store just inside the receivers, the seed lanes in a folded ring across the middle of the die, and the sorters and overlap units at the centre.
