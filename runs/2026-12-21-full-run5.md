@@ -22,7 +22,7 @@ Synthesis gives 45,337 LUT4, 8,858 CCU2C, 44,094 flip-flops (78 more than the fo
 | C | static, 2 | banks | 51.62 | 95.34 | 81.14 |
 | fourth run | static, 1 to 3 | none | 43.68 to 53.35 | 88.24 to 112.17 | 58.78 to 60.98 |
 
-Figures are nextpnr's estimate after placement, in MHz. The static placer honours the regions, as the picture of run C shows, with the right-side gearing logic (brown) at banks 2 and 3 and the left (pink) at banks 6 and 7. Run B, the heap placer with the floorplan on seed 1, was still spreading after an hour (legal HPWL 1,140,984 at its seventh iteration) and is not in the table.
+Figures are nextpnr's estimate after placement, in MHz. The static placer honours the regions, as the picture of run C shows, with the right-side gearing logic (brown) at banks 2 and 3 and the left (pink) at banks 6 and 7. Run B, the heap placer with the floorplan on seed 1, was still spreading after 80 minutes (legal HPWL 1,157,595 at its thirteenth iteration) and was stopped; it is not in the table.
 
 ![placement of run C](2026-12-21-full-run5-placement.png)
 
@@ -51,7 +51,7 @@ nextpnr prints no path before routing, so `scripts/placed_paths.py` ranks the pa
 
 ## Routing
 
-Router2 on run C had 140,450 overused wires after its first iteration, as many as without the floorplan (134,352 in run A). Run A's router was stopped to free the machine for the sixth run.
+Router2 on run C had 140,450 and 123,222 overused wires after its first two iterations, as many as without the floorplan (134,352 after the first in run A). Both routers were stopped to free the machine for the next runs.
 
 ## Not run
 
