@@ -148,6 +148,11 @@ Found while specifying and building
      - The plan's units, built to its schedule, need 84,287 logic cells after packing against the device's 83,640 (second full-size run), although every unit was reduced without changing an output bit. The seed lanes alone take a third of the device, and carry chains add about 8,800 cells in packing.
      - The seed lanes take the minus side and then the plus side through one set of comparisons and window sums at the processing clock, which costs three cycles of latency from the reserve. The tower store writes each deskew entry's corrected towers as soon as they are known, so the minus side starts three cycles earlier. The change was reviewed in turn (rows L1 to L6).
      - Third and fourth full-size run records. At 98.5% the design placed on two of three seeds but the router congested. With the side-serial lanes it packs into 83% of the logic cells.
+   * - D8
+     - minor
+     - After a bunch-clock loss the output pins stay low until the transmitters restart. On two of eight losses in a 2,000-event relock run the low stretch before the first idle words decoded as a frame of zero words with a good CRC, 83 ns off the output grid, because the CRC of zero words is zero. A receiver that hunts the idle words takes it as a frame.
+     - None in the card yet. The top-level bench starts its recovery count on the first frame inside an event's header window and counts the others as restart patterns. Listed as a known issue.
+     - Full-length run split_16_20_relock (six restart patterns, no miss).
 
 Review of the side-serial seed lanes
 ------------------------------------
