@@ -183,7 +183,7 @@ slot_id[3]    K3            7     PL26D  LVCMOS25  in         static strap
 Floorplan
 ---------
 
-Each bank's nine receivers and their deskew buffers are placed in a region of the die next to the bank, and the event grid and the transmitters share the bank 3 region, so that the gearing-clock paths stay short. ``flow/floorplan.py`` sets the regions before placement. Tile coordinates count from the upper left corner of the die.
+Each bank's nine receivers and their deskew buffers are placed in a region of the die next to the bank, the event grid and the transmitters share the bank 3 region, and the left grid follower lies on the left side, so that the gearing-clock paths stay short. ``flow/floorplan.py`` sets the regions before placement. Tile coordinates count from the upper left corner of the die.
 
 ======  =====================  =====================================
 Region  Tiles (x, y)           Contents
@@ -192,6 +192,7 @@ bank7   (1, 1) to (36, 47)     receivers 0 to 8
 bank6   (1, 47) to (36, 93)    receivers 9 to 17
 bank3   (90, 47) to (125, 93)  receivers 18 to 26, grid, transmitters
 bank2   (90, 1) to (125, 47)   receivers 27 to 35
+left    (1, 1) to (36, 93)     left grid follower
 ======  =====================  =====================================
 
-The processing units are not constrained yet. The intended floorplan puts the tower store just inside the receivers, the seed lanes in a folded ring across the middle of the die, and the sorters and overlap units at the centre.
+The processing units are not constrained yet. A region for the tower store alone stalled the static placer's legaliser. The intended floorplan puts the tower store just inside the receivers, the seed lanes in a folded ring across the middle of the die, and the sorters and overlap units at the centre.

@@ -9,6 +9,13 @@ BANK_REGIONS = [
 ]
 EXTRA = {"bank3": ("grid.", "transmitter.")}
 
+# The left grid follower serves both left banks, and its synchronizers were
+# placed beside the right grid. A region for the tower store stalled the
+# static placer's strict legaliser, so the store has none.
+UNIT_REGIONS = [
+    ("left", 1, 1, 36, 93, ("left_grid.",)),
+]
+
 # The cell map's iterator has no __iter__ of its own, so it is stepped by hand.
 names = []
 cells = iter(ctx.cells)
@@ -17,9 +24,10 @@ while True:
         names.append(str(next(cells).first))
     except StopIteration:
         break
-for region, x0, y0, x1, y1, links in BANK_REGIONS:
+regions = [(region, x0, y0, x1, y1, tuple(f"g_link[{link}]." for link in links) + EXTRA.get(region, ()))
+           for region, x0, y0, x1, y1, links in BANK_REGIONS] + UNIT_REGIONS
+for region, x0, y0, x1, y1, prefixes in regions:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    prefixes = tuple(f"g_link[{link}]." for link in links) + EXTRA.get(region, ())
     constrained = 0
     for name in names:
         if name.startswith(prefixes):

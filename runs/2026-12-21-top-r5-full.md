@@ -7,7 +7,7 @@ bash tb/top/run.sh short                                      # 56 runs, CI
 JOBS=8 TOP_TB_BUILD=build/top_tb_full bash tb/top/run.sh full  # 55 runs, 2,000 events a case
 ```
 
-The RTL is that of commit 297a7ac. The full list ran twice: first on the bench of commit bd7d2a4, then on that of the fix (the following commit).
+The RTL is that of commit 297a7ac. The full list ran twice on it: first on the bench of commit bd7d2a4, then on that of the fix (commit 09e9ddf). It ran a third time at commit cdd6681, after the schedule registers were kept apart and each receiver got its own reset synchronizer, and all 55 runs passed again with the same header offsets.
 
 ## Clock tree skew
 
