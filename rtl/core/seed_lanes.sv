@@ -26,8 +26,6 @@ module seed_lanes import salado_pkg::*; (
 
   // SCHEDULE
   logic [LAST_STROBE-1:1] at;  // at[k] is high in cycle s = k
-  logic [SIDES-1:0][3:0] feed;
-  logic compare;
   logic [SIDES-1:0] strobe_next;
   logic [2:0] ring_next;
 
@@ -41,8 +39,6 @@ module seed_lanes import salado_pkg::*; (
   always_comb begin
     ring_next = '0;
     for (int side = 0; side < SIDES; side++) begin
-      for (int index = 0; index < 4; index++)
-        feed[side][index] = at[FIRST_LOAD + side * SEED_SIDE_OFFSET + index];
       strobe_next[side] = |at[SEED_FIRST_RING + side * SEED_SIDE_OFFSET - 1 +: RINGS];
       for (int ring = 1; ring < RINGS; ring++)
         if (at[SEED_FIRST_RING + side * SEED_SIDE_OFFSET - 1 + ring]) ring_next = 3'(ring);
@@ -51,11 +47,9 @@ module seed_lanes import salado_pkg::*; (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      compare <= 1'b0;
       seed_strobe <= '0;
       seed_ring <= '0;
     end else begin
-      compare <= |at[FIRST_LOAD +: SEED_SIDE_OFFSET + RINGS];
       seed_strobe <= strobe_next;
       seed_ring <= ring_next;
     end
@@ -95,11 +89,29 @@ module seed_lanes import salado_pkg::*; (
                               upper_two_later_wins[LEFT_ONE][3], upper_two_later_wins[LEFT_TWO][4]};
     end
 
+    // Each lane keeps its own copy of the load and compare enables, one
+    // register from the schedule, because a shared copy drove some 1,900
+    // loads around the ring and was the most congested net of the design.
+    logic [SIDES-1:0][3:0] lane_feed;
+    logic lane_compare;
+
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset) begin
+        lane_feed <= '0;
+        lane_compare <= 1'b0;
+      end else begin
+        for (int side = 0; side < SIDES; side++)
+          for (int index = 0; index < 4; index++)
+            lane_feed[side][index] <= at[FIRST_LOAD + side * SEED_SIDE_OFFSET + index - 1];
+        lane_compare <= |at[FIRST_LOAD +: SEED_SIDE_OFFSET + RINGS];
+      end
+    end
+
     seed_lane finder (
       .clock          (clock),
       .reset          (reset),
-      .feed           (feed),
-      .compare        (compare),
+      .feed           (lane_feed),
+      .compare        (lane_compare),
       .threshold      (threshold),
       .tower          (tower),
       .rows           (rows[column]),
