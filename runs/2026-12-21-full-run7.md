@@ -1,0 +1,47 @@
+# Seventh full-size run: router2's congestion map, and the lane enables per lane
+
+Every router2 run so far started with 134,000 to 140,000 overused wires. To see where, we placed the sixth run's design again (commit e1f63e0, seed 1, bank and left grid regions) with `--router2-heatmap` and read the maps of the first iteration. The most congested nets of the whole design are the seed lanes' shared load enables, so each lane now keeps its own copy (commit baf842a), and the design was placed and routed again.
+
+```
+PLACEMENT_JSON=placed.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed N --placer static \
+  --router router2 --router2-heatmap heat --pre-place flow/floorplan.py --pre-route flow/dump_placement.py ...
+sort -t, -k2 -n -r heat_congestion_by_net_1.csv | head
+```
+
+## Congestion after the first iteration, commit e1f63e0
+
+```
+core.lanes.at[15],2007
+core.lanes.at[9],1940
+$PACKER_VCC_NET,1004
+core.g_side[1].overlap.step_LUT4_D_3_Z[2],891
+core.lanes.lane[0].finder.slot_TRELLIS_FF_Q_18_DI_LUT4_Z_1_D[1],884
+core.g_side[0].overlap.step_LUT4_D_2_Z[2],853
+...
+core.store.at[5],780
+core.lanes.at[17],771
+```
+
+`core.lanes.at[9]` and `at[15]` are the load enables of the minus and plus sides' rings 0 to 2, and `at[10]` to `at[12]` and `at[16]` to `at[18]` the later rings, each shared by the 36 lanes and some 1,900 flip-flops around the ring. The `overlap.step` terms are the decoded write index of the overlap units' tower tables, which select one of six columns for every bank and ring. The congestion of all 70,985 nets sums to 445,770, so these nets are the worst single ones but not most of the total. By position, the congestion is highest left of the middle of the die, at x = 16 to 80 and y = 16 to 48, where most of the processing units lie:
+
+```
+congestion per 16 x 16 tiles, x down, y across
+  3178   5233   5894   4536   4233   2861
+  3960  11167  11341   7634   6648   3077
+  4889  10553  11434   8438   5780   4450
+  5792  12397  12493   8456   6143   5146
+  6507  12021   9184  10213   8244   5106
+  5993   9956   7043   6360   5951   3798
+  5485   6980   5229   7335   5566   4091
+  3112   3959   2841   4278   4481   4130
+```
+
+## Lane enables per lane, commit baf842a
+
+Each lane registers its own load and compare enables from the schedule, so the shared registers drive 36 loads each, at a cost of 324 flip-flops (44,417 in all). The lane bench, the core bench and the 56 short top-level runs pass unchanged.
+
+RESULT
+
+## Not run
+
+Routed timing, hold, the bitstream.
