@@ -64,14 +64,14 @@ Met:
 
 Open:
 
-- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the floorplan that `flow/pnr.sh` uses and per-link resets (commit e1f63e0, seeds 1 and 2), the estimates after placement are 42 to 50 MHz on the processing clock (80 needed), 88 to 101 and 83 to 102 MHz on the left and right gearing clocks (120 needed). Only the oscillator, Ethernet and bunch clocks pass (fourth to sixth full-size run records).
+- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the floorplan that `flow/pnr.sh` uses and per-link resets (commit e1f63e0, seeds 1 and 2), the estimates after placement are 42 to 50 MHz on the processing clock (80 needed), 88 to 101 and 83 to 102 MHz on the left and right gearing clocks (120 needed). Only the oscillator, Ethernet and bunch clocks pass (fourth to seventh full-size run records).
 - The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test, the Icarus four-state run and the bitstream of the whole design.
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
-- **Timing at full size.** Placement estimates only, from four placement runs with different changes (fourth to sixth full-size run records): at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
+- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). Its congestion map put the seed lanes' shared load enables first among all nets; with a copy per lane (commit baf842a) router2 comes down to 93,000 to 99,000 overused wires after three iterations and then stalls (seventh full-size run record). The overlap units' tower-table write-index decode now leads the map. At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
+- **Timing at full size.** Placement estimates only, from five placement runs with different changes (fourth to seventh full-size run records): at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
 - **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 4,918 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
 - **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. Both meet their clocks and passed both seeds at commit 4bf47ef.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.

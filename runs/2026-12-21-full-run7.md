@@ -1,6 +1,6 @@
 # Seventh full-size run: router2's congestion map, and the lane enables per lane
 
-Every router2 run so far started with 134,000 to 140,000 overused wires. To see where, we placed the sixth run's design again (commit e1f63e0, seed 1, bank and left grid regions) with `--router2-heatmap` and read the maps of the first iteration. The most congested nets of the whole design are the seed lanes' shared load enables, so each lane now keeps its own copy (commit baf842a), and the design was placed and routed again.
+Every router2 run so far started with 134,000 to 140,000 overused wires. To see where, we placed the sixth run's design again (commit e1f63e0, seed 1, bank and left grid regions) with `--router2-heatmap` and read the maps of the first iteration. The most congested nets of the whole design are the seed lanes' shared load enables, so each lane now keeps its own copy (commit baf842a), and the design was placed and routed again on seeds 1 and 2 with six threads each.
 
 ```
 PLACEMENT_JSON=placed.json nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed N --placer static \
@@ -40,7 +40,25 @@ congestion per 16 x 16 tiles, x down, y across
 
 Each lane registers its own load and compare enables from the schedule, so the shared registers drive 36 loads each, at a cost of 324 flip-flops (44,417 in all). The lane bench, the core bench and the 56 short top-level runs pass unchanged.
 
-RESULT
+| Seed | Processing (80 MHz) | Left gearing (120) | Right gearing (120) | Overused wires, router2 iterations 1 to 4 |
+|---|---|---|---|---|
+| 1 | 46.17 | 84.54 | 85.43 | 132,738, 107,018, 97,804, 98,882 |
+| 2 | 41.98 | 96.13 | 72.10 | 131,387, 103,670, 93,550, 92,549 |
+| sixth run, left grid step, seed 2 | 42.31 | 87.76 | 102.40 | 133,839, 113,747, 106,731, 108,188 |
+
+Clock figures are nextpnr's estimates after placement, in MHz. With the lane enables per lane the congestion of all nets after the first iteration falls from 445,770 to 417,576 on seed 1, and the overuse after the third iteration is 8 to 12% lower than on seed 2 of the sixth run, but router2 still stalls near 93,000 to 99,000 overused wires. The lanes' enables no longer appear among the most congested nets. The overlap units' write-index decode now leads:
+
+```
+$PACKER_VCC_NET,1519
+core.g_side[0].overlap.step_LUT4_D_1_Z[2],816
+core.g_side[1].overlap.step_LUT4_D_1_Z[3],810
+...
+core.store.at[5],656
+```
+
+The estimates after placement are within the spread of the earlier seeds. The placement picture of seed 1:
+
+![placement of seed 1](2026-12-21-full-run7-placement.png)
 
 ## Not run
 
