@@ -75,22 +75,37 @@ module overlap_unit
   // own. Port A is written from s = 12 to 17 and later serves the first jet of
   // each pair, port B the second. A tower that is not claimed is cleared by the
   // output reset of its port, which does the masking.
-  logic table_write;
-  logic [2:0] write_index;
+  logic [BANKS-1:0] table_write;
+  logic [BANKS-1:0][2:0] write_index;
+  logic [BANKS-1:0][5:0] bank_step;
   logic [2:0] read_address_b [2][BANKS];
   logic [BANKS-1:0][RINGS-1:0] claim [2];
   logic [TOWER_WIDTH-1:0] write_data [BANKS][RINGS];
   logic [TOWER_WIDTH-1:0] table_data [2][BANKS][RINGS];
 
-  assign table_write = step >= 6'(FIRST_WRITE) && step < 6'(FIRST_WRITE + BANK_DEPTH);
-  assign write_index = 3'(step - 6'(FIRST_WRITE));
+  // Each bank counts the schedule on its own copy of step, because one shared
+  // write-index decode drove every bank's write multiplexers and led the
+  // router's congestion map.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset)
+        bank_step[bank] <= 6'(IDLE);
+      else if (event_start)
+        bank_step[bank] <= 6'd1;
+      else if (bank_step[bank] != 6'(IDLE))
+        bank_step[bank] <= bank_step[bank] + 6'd1;
+    end
+
+    assign table_write[bank] = bank_step[bank] >= 6'(FIRST_WRITE) && bank_step[bank] < 6'(FIRST_WRITE + BANK_DEPTH);
+    assign write_index[bank] = 3'(bank_step[bank] - 6'(FIRST_WRITE));
+  end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++)
       for (int ring = 0; ring < RINGS; ring++) begin
         write_data[bank][ring] = '0;
         for (int index = 0; index < BANK_DEPTH; index++)
-          if (write_index == 3'(index))
+          if (write_index[bank] == 3'(index))
             write_data[bank][ring] = corrected_tower[ring][BANKS * index + bank];
       end
   end
@@ -102,10 +117,10 @@ module overlap_unit
         .DEPTH(8)
       ) tower_bank (
         .clock,
-        .write_enable(table_write),
-        .address_a(table_write ? write_index : read_address_b[0][bank]),
+        .write_enable(table_write[bank]),
+        .address_a(table_write[bank] ? write_index[bank] : read_address_b[0][bank]),
         .write_data(write_data[bank][ring]),
-        .clear_a(!table_write && !claim[0][bank][ring]),
+        .clear_a(!table_write[bank] && !claim[0][bank][ring]),
         .read_data_a(table_data[0][bank][ring]),
         .address_b(read_address_b[1][bank]),
         .clear_b(!claim[1][bank][ring]),
