@@ -56,11 +56,11 @@ Met:
 - The pin plan is frozen: 40 LVDS pairs on banks 2, 3, 6 and 7 at 2.5 V, the PHY group and the oscillator in bank 7, and four slot straps. A routed I/O skeleton with the real PLL, edge clock and DDR cells placed, routed and packed with every clock met (run record of the I/O skeleton, `make skeleton`). `scripts/check_pinout.py` fails on any change of a pin, I/O standard or input clock frequency.
 - The bit-exact model passes 264 tests written from the specification, with an independent tower-ownership reference for the overlap rule (`python3 -m pytest tests/model`).
 - The seed lanes take the minus side and then the plus side through one comparator set (design review, row D7 and rows L1 to L6), at commit 297a7ac. The unit benches, with a sorter bench for each side and side-boundary records for the lanes, and the core bench on 14 scenarios match the model (`make unit core`, run record of the side-serial lanes).
-- At the pins, the whole top level matches the model on 56 short runs (commit baf842a): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
+- At the pins, the whole top level matches the model on 56 short runs (commit cdadd3a): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` pass at 2,000 events a case, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
 - Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`).
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
-- `make test` from a clean clone with an empty HOME passed in 7.5 minutes at commit baf842a, beside one synthesis and two placer runs (11.2 minutes at commit f51b1ad beside three placer runs).
+- `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit cdadd3a, beside one synthesis and two placer runs (11.2 minutes at commit f51b1ad beside three placer runs).
 
 Open:
 
@@ -70,10 +70,10 @@ Open:
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). Its congestion map put the seed lanes' shared load enables first among all nets; with a copy per lane (commit baf842a) router2 comes down to 93,000 to 99,000 overused wires after three iterations and then stalls (seventh full-size run record). The overlap units' tower-table write-index decode now leads the map. At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
+- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). Its congestion map put the seed lanes' shared load enables first among all nets; with a copy per lane (commit baf842a) router2 comes down to 93,000 to 99,000 overused wires after three iterations and then stalls (seventh full-size run record). The overlap units' tower-table write-index decode then led the map, and each bank now has its own schedule counter (commit cdadd3a), whose effect on routing is in the seventh run record. At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
 - **Timing at full size.** Placement estimates only, from five placement runs with different changes (fourth to seventh full-size run records): at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
 - **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 4,918 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
-- **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. Both meet their clocks and passed both seeds at commit 4bf47ef.
+- **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. With a schedule counter per tower-table bank (commit cdadd3a) the overlap unit takes 5,127 LUT4 and reaches 108.6 and 102.7 MHz. Both units meet their clocks and passed both seeds at commit 4bf47ef.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.

@@ -56,7 +56,7 @@ core.g_side[1].overlap.step_LUT4_D_1_Z[3],810
 core.store.at[5],656
 ```
 
-The estimates after placement are within the spread of the earlier seeds. The placement picture of seed 1:
+The estimates after placement are within the spread of the earlier seeds. Both routers were stopped after their fourth iteration to place the next change, a copy of the overlap units' schedule counter per tower-table bank (commit cdadd3a). The placement picture of seed 1:
 
 ![placement of seed 1](2026-12-21-full-run7-placement.png)
 
