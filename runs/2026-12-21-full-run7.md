@@ -60,6 +60,26 @@ The estimates after placement are within the spread of the earlier seeds. Both r
 
 ![placement of seed 1](2026-12-21-full-run7-placement.png)
 
+## Schedule counter per tower-table bank, commit cdadd3a
+
+| Seed | Processing (80 MHz) | Left gearing (120) | Right gearing (120) | Overused wires, router2 iterations 1 to 3 |
+|---|---|---|---|---|
+| 1 | 48.11 | 103.47 | 88.72 | 132,466, 105,734, 96,453 |
+| 2 | 52.65 | 96.13 | 93.34 | 136,832, 113,703, 105,934 |
+
+The overlap decode leaves the top of the map, and the congestion of all nets after the first iteration falls again, to 402,462 on seed 1. The overuse after three iterations does not fall with it: seed 1 is 1% better than with the lane change alone and seed 2 13% worse, so the seeds differ more than this change. The most congested nets are now the tower store's raw and corrected tower enables and the processing reset, none above 815:
+
+```
+$PACKER_VCC_NET,1112
+core.store.at[5],815
+$PACKER_GND_NET,639
+core.store.at[8],638
+processing_reset,579
+core.sums.group_select[7],542
+```
+
+The congestion is now spread over many ordinary nets rather than a few control nets, so further gains must come from the placement of the processing units or from less logic. The routers were stopped after the third iteration, when this record landed.
+
 ## Not run
 
 Routed timing, hold, the bitstream.
