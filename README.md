@@ -71,7 +71,7 @@ Open:
 ## Known issues
 
 - **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). Its congestion map put the seed lanes' shared load enables first among all nets; with a copy per lane (commit baf842a) router2 comes down to 93,000 to 99,000 overused wires after three iterations and then stalls (seventh full-size run record). The overlap units' tower-table write-index decode then led the map. With a schedule counter per bank (commit cdadd3a) no single net stands out any more, and router2 is at 96,453 and 105,934 overused wires after three iterations on seeds 1 and 2. At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
-- **Timing at full size.** Placement estimates only, from five placement runs with different changes (fourth to seventh full-size run records): at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
+- **Timing at full size.** Placement estimates only, from the placements of the fourth to seventh full-size runs, each with a different change: at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
 - **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 4,918 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
 - **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. With a schedule counter per tower-table bank (commit cdadd3a) the overlap unit takes 5,127 LUT4 and reaches 108.6 and 102.7 MHz. Both units meet their clocks and passed both seeds at commit 4bf47ef.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
