@@ -1,5 +1,13 @@
 # nextpnr-ecp5 --pre-place script: receivers and deskew buffers at their banks.
 # Tile coordinates of the LFE5U-85F: X 0 to 126 from the left, Y 0 to 94 from the top.
+#
+# FLOORPLAN_COLUMNS=lanes adds one band per phi column for its seed lane, and
+# FLOORPLAN_COLUMNS=store puts the tower store's cells of that column into the
+# same band. Only the heap placer honours regions while it spreads, and the
+# static placer's strict legaliser stalls on the bands.
+import os
+import re
+from collections import Counter
 
 BANK_REGIONS = [
     ("bank7", 1, 1, 36, 47, range(0, 9)),      # left, upper
@@ -10,20 +18,66 @@ BANK_REGIONS = [
 EXTRA = {"bank3": ("grid.", "transmitter.")}
 
 # The left grid follower serves both left banks, and its synchronizers were
-# placed beside the right grid. A region for the tower store stalled the
-# static placer's strict legaliser, so the store has none.
+# placed beside the right grid.
 UNIT_REGIONS = [
     ("left", 1, 1, 36, 93, ("left_grid.",)),
 ]
 
-# The cell map's iterator has no __iter__ of its own, so it is stepped by hand.
-names = []
-cells = iter(ctx.cells)
-while True:
-    try:
-        names.append(str(next(cells).first))
-    except StopIteration:
-        break
+# Columns 0 to 17 run down the left side and 35 to 18 down the right side,
+# as the links do, and each band reaches from the die edge to near the middle.
+COLUMN_X = {"left": (1, 45), "right": (81, 125)}
+COLUMN_ROWS = (1, 93)
+
+# Store nets named by tower index, and the column each index belongs to
+STORE_NETS = [
+    (re.compile(r"^core\.store\.(?:arrived|held|gated|saturated|difference)\[(\d+)\]$"), lambda i: i // 30),
+    (re.compile(r"^core\.store\.waiting\[(\d+)\]$"), lambda i: i % 1080 // 30),
+    (re.compile(r"^core\.(?:corrected_tower|raw_tower)\[(\d+)\]$"), lambda i: i // 10 % 36),
+    (re.compile(r"^deskew_read_data\[(\d+)\]$"), lambda i: i // 36),
+    (re.compile(r"^core\.store\.number\[(\d+)\]$"), lambda i: i // 12),
+]
+
+columns = os.environ.get("FLOORPLAN_COLUMNS", "none")
+if columns not in ("none", "lanes", "store"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_COLUMNS must be none, lanes or store, not {columns}")
+
+
+def pairs(mapping):
+    # The map iterators of the bindings have no __iter__ of their own.
+    iterator = iter(mapping)
+    return [(str(pair.first), pair.second) for pair in iter(lambda: next(iterator, None), None)]
+
+
+def column_band(column):
+    half = "left" if column < 18 else "right"
+    index = column if column < 18 else 35 - column
+    first, last = COLUMN_ROWS
+    rows = last - first + 1
+    x0, x1 = COLUMN_X[half]
+    return x0, first + index * rows // 18, x1, first + (index + 1) * rows // 18 - 1
+
+
+def store_column(cell):
+    votes = Counter()
+    for _, port in pairs(cell.ports):
+        if port.net is None:
+            continue
+        net = str(port.net.name)
+        for pattern, column_of in STORE_NETS:
+            found = pattern.match(net)
+            if found:
+                votes[column_of(int(found.group(1)))] += 1
+                break
+    if not votes:
+        return None
+    column, count = votes.most_common(1)[0]
+    return column if 2 * count > sum(votes.values()) else None
+
+
+cells = dict(pairs(ctx.cells))
+names = list(cells)
+
+# BANKS
 regions = [(region, x0, y0, x1, y1, tuple(f"g_link[{link}]." for link in links) + EXTRA.get(region, ()))
            for region, x0, y0, x1, y1, links in BANK_REGIONS] + UNIT_REGIONS
 for region, x0, y0, x1, y1, prefixes in regions:
@@ -36,3 +90,25 @@ for region, x0, y0, x1, y1, prefixes in regions:
     print(f"floorplan: {constrained} cells in {region} ({x0}, {y0}) to ({x1}, {y1})")
     if constrained == 0:
         raise RuntimeError(f"floorplan: no cell matched region {region}")
+
+# COLUMN BANDS
+if columns != "none":
+    lane = re.compile(r"^core\.lanes\.lane\[(\d+)\]\.")
+    for column in range(36):
+        ctx.createRectangularRegion(f"column{column}", *column_band(column))
+    placed = Counter()
+    for name in names:
+        match = lane.match(name)
+        if match:
+            column = int(match.group(1))
+        elif columns == "store" and name.startswith("core.store."):
+            column = store_column(cells[name])
+        else:
+            column = None
+        if column is not None:
+            ctx.constrainCellToRegion(name, f"column{column}")
+            placed[column] += 1
+    if len(placed) != 36:
+        raise RuntimeError(f"floorplan: only {len(placed)} of 36 column bands have cells")
+    print(f"floorplan: {sum(placed.values())} cells in 36 column bands ({columns}), "
+          f"{min(placed.values())} to {max(placed.values())} a band")

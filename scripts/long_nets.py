@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--distance", type=int, default=40, help="tiles, Manhattan, to count a net as long")
     parser.add_argument("--depth", type=int, default=3, help="hierarchy levels of the group name")
     parser.add_argument("--most", type=int, default=25)
+    parser.add_argument("--wirelength", action="store_true",
+                        help="also sum each net's bounding box (HPWL) by unit and by bus, indices left out")
     arguments = parser.parse_args()
 
     with open(arguments.placed) as handle:
@@ -60,12 +62,25 @@ def main():
 
     # DISTANCES
     rows = []
+    by_unit = defaultdict(int)
+    by_bus = defaultdict(lambda: [0, 0])
     for bit, driver in drivers.items():
         if driver not in position or not sinks.get(bit):
             continue
         x0, y0 = position[driver]
-        far = max(abs(position[s][0] - x0) + abs(position[s][1] - y0) for s in sinks[bit] if s in position)
-        rows.append((far, len(sinks[bit]), net_name.get(bit, f"bit {bit}"), driver))
+        placed = [position[s] for s in sinks[bit] if s in position]
+        if not placed:
+            continue
+        far = max(abs(x - x0) + abs(y - y0) for x, y in placed)
+        name = net_name.get(bit, f"bit {bit}")
+        rows.append((far, len(sinks[bit]), name, driver))
+        xs = [x0] + [x for x, _ in placed]
+        ys = [y0] + [y for _, y in placed]
+        box = max(xs) - min(xs) + max(ys) - min(ys)
+        by_unit[hierarchy(driver, 2)] += box
+        bus = by_bus[re.sub(r"_(TRELLIS|LUT4|CCU2C|DP16KD|MULT18).*", "", re.sub(r"\[\d+\]", "[]", name))]
+        bus[0] += box
+        bus[1] += 1
 
     groups = defaultdict(lambda: [0, 0])
     for far, fanout, name, driver in rows:
@@ -82,6 +97,16 @@ def main():
     print(f"\n{'tiles':>6} {'fanout':>6}  net")
     for far, fanout, name, driver in sorted(rows, reverse=True)[:arguments.most]:
         print(f"{far:6d} {fanout:6d}  {name}")
+
+    if arguments.wirelength:
+        total = sum(by_unit.values())
+        print(f"\nwirelength: {total} tiles of bounding box (HPWL) over all nets")
+        print(f"{'tiles':>8} {'share':>6}  driver unit")
+        for name, box in sorted(by_unit.items(), key=lambda item: -item[1])[:arguments.most]:
+            print(f"{box:8d} {100 * box / total:5.1f}%  {name}")
+        print(f"\n{'tiles':>8} {'nets':>6} {'mean':>6}  bus")
+        for name, (box, count) in sorted(by_bus.items(), key=lambda item: -item[1][0])[:arguments.most]:
+            print(f"{box:8d} {count:6d} {box / count:6.1f}  {name}")
 
 
 if __name__ == "__main__":
