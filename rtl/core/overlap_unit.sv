@@ -50,13 +50,19 @@ module overlap_unit
       step <= step + 6'd1;
   end
 
+  logic first_pair;        // pair_step = 0
+
   (* keep *) always_ff @(posedge clock) begin
-    if (reset)
+    if (reset) begin
       pair_step <= 5'(PAIR_IDLE);
-    else if (step == 6'(FIRST_PAIR - 1))
-      pair_step <= '0;
-    else if (pair_step != 5'(PAIR_IDLE))
-      pair_step <= pair_step + 5'd1;
+      first_pair <= 1'b0;
+    end else begin
+      first_pair <= step == 6'(FIRST_PAIR - 1);
+      if (step == 6'(FIRST_PAIR - 1))
+        pair_step <= '0;
+      else if (pair_step != 5'(PAIR_IDLE))
+        pair_step <= pair_step + 5'd1;
+    end
   end
 
   // Pair p of jets 2p and 2p + 1 is in stage A at s = 28 + p, in stage B one
@@ -160,6 +166,22 @@ module overlap_unit
 
   assign pair = 3'(pair_step);
 
+  // Pair 0 takes jets 0 and 1 straight from the sorter, which holds every jet
+  // from s = 28 on. The later pairs are selected and looked up in the tables
+  // one cycle ahead, so that no select stands in front of a table.
+  logic [2:0] next_pair;
+  logic [5:0] column_next [2];
+  logic [2:0] ring_next [2];
+
+  assign next_pair = pair + 3'd1;
+
+  always_ff @(posedge clock) begin
+    for (int jet = 0; jet < 2; jet++) begin
+      column_next[jet] <= COLUMN_OF[jet_position[2 * next_pair + 3'(jet)]];
+      ring_next[jet] <= RING_OF[jet_position[2 * next_pair + 3'(jet)]];
+    end
+  end
+
   // The windows must be empty outside the pairs, because the claim map takes
   // every window it sees. The decode below applies valid_a itself, so the
   // tables take the position ahead of the gate.
@@ -168,8 +190,8 @@ module overlap_unit
       valid_a[jet] = in_stage(pair_step, 5'd0) && jet_valid[2 * pair + 3'(jet)];
       position_a[jet] = valid_a[jet] ? jet_position[2 * pair + 3'(jet)] : '0;
       sum_a[jet] = valid_a[jet] ? jet_sum[2 * pair + 3'(jet)] : '0;
-      column_a[jet] = COLUMN_OF[jet_position[2 * pair + 3'(jet)]];
-      ring_a[jet] = RING_OF[jet_position[2 * pair + 3'(jet)]];
+      column_a[jet] = first_pair ? COLUMN_OF[jet_position[jet]] : column_next[jet];
+      ring_a[jet] = first_pair ? RING_OF[jet_position[jet]] : ring_next[jet];
     end
   end
 

@@ -102,6 +102,7 @@ module output_transmitter import salado_pkg::*; #(
   logic [5:0] tx_grid;
   logic [5:0] tx;
   logic [5:0] tx_next;
+  logic       tx_last;                        // tx = 47, registered with tx
   logic [1:0] phase;
   logic [3:0] read_word;
 
@@ -143,17 +144,18 @@ module output_transmitter import salado_pkg::*; #(
   logic [1:0] hold_shift;
   logic [1:0] send_shift;
 
-  assign rejoin     = hold && releasing && tx == 6'd47;
+  assign rejoin     = hold && releasing && tx_last;
   assign send_shift = hold ? hold_shift : shift;
 
   always_comb begin
     if (cadence_reset)                   tx_next = '0;
-    else if (reset || (hold && !rejoin)) tx_next = tx == 6'd47 ? 6'd0 : tx + 6'd1;
+    else if (reset || (hold && !rejoin)) tx_next = tx_last ? 6'd0 : tx + 6'd1;
     else                                 tx_next = tx_grid;
   end
 
   always_ff @(posedge clock) begin
     tx        <= tx_next;
+    tx_last   <= tx_next == 6'd47;
     phase     <= PHASE[tx_next];
     read_word <= NEXT_WORD[tx_next];
   end
@@ -230,7 +232,7 @@ module output_transmitter import salado_pkg::*; #(
         end
       end
 
-      if (tx == 6'd47) sending <= sending_next;
+      if (tx_last) sending <= sending_next;
     end
   end
 
@@ -241,7 +243,7 @@ module output_transmitter import salado_pkg::*; #(
     if (cadence_reset) begin
       word <= {3{IDLE_WORD_0}};
     end else if (phase == 2'd2) begin
-      automatic logic frame = (tx == 6'd47 ? sending_next && !(rejoin && tx_grid != 6'd0) : sending) && !reset;
+      automatic logic frame = (tx_last ? sending_next && !(rejoin && tx_grid != 6'd0) : sending) && !reset;
       for (int link = 0; link < 3; link++)
         if (frame && read_word < 4'd14) word[link] <= read_data[12 * link +: 12];
         else                            word[link] <= read_word[0] ? IDLE_WORD_1 : IDLE_WORD_0;
