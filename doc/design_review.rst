@@ -100,7 +100,7 @@ Second review
      - major
      - A link with a stored offset of two crossings that arrived two crossings late had its status written after the buffer read.
      - The window is bounded to two crossings after the reference, offset included, and the status read moved to cycle 40 to cover the synchronizer guard band.
-     - Model test and top-level run outside_window. Top-level run with the latest link: not built yet.
+     - Model test and top-level run outside_window. Top-level run latest_link_relock: one link of every bank 23 bits after the reference, the latest header outside the guard band, through two relocks. A header inside the late guard band (24 to 32 bits), whose acceptance the model leaves to the design, is not run.
 
 Found while specifying and building
 -----------------------------------

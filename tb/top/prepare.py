@@ -8,8 +8,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from salado.case import write_case  # noqa: E402
-from salado.generator import SCENARIOS, build_run, make_run, typical_grid  # noqa: E402
-from salado.links import LINKS, REFERENCE_LINKS  # noqa: E402
+from salado.generator import SCENARIOS, build_run, default_delays, make_run, typical_grid  # noqa: E402
+from salado.links import LINKS, REFERENCE_LINKS, WINDOW_LATE  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 
 ORIGIN = "tb/top/prepare.py"
@@ -36,6 +36,22 @@ def split_delays(rng, early):
 def split_case(folder, name, early, events, seed):
     rng = random.Random(f"{name}:{seed}")
     run = build_run(name, seed, rng, events, typical_grid, delays=split_delays(rng, early))
+    write_case(run, folder, ORIGIN)
+
+
+def latest_delays(rng):
+    """One link of every bank one bit before the late guard band, the latest header the model decides."""
+    delays = default_delays(rng)
+    reference = min(delays[link] for link in REFERENCE_LINKS)
+    for first in range(0, LINKS, 9):
+        bank = [link for link in range(first, first + 9) if delays[link] != reference]
+        delays[rng.choice(bank)] = reference + WINDOW_LATE - 1
+    return delays
+
+
+def latest_case(folder, name, events, seed):
+    rng = random.Random(f"{name}:{seed}")
+    run = build_run(name, seed, rng, events, typical_grid, delays=latest_delays(rng))
     write_case(run, folder, ORIGIN)
 
 
@@ -135,6 +151,13 @@ def short_runs(build, wanted):
         split_case(folder, "split_18_18_relock", 18, 230, 2)
         runs.append(("split_18_18_relock", "pass", folder,
                      ["+SEED=5", "+ECP5_SEED=5", phase_plusarg(5), "+LOSS_AT=60", "+LOSS_COUNT=2", "+LOSS_EVERY=80"]))
+
+    # The latest links with two relocks, whose status must still be written before the read
+    if wanted("latest_link_relock"):
+        folder = os.path.join(cases, "latest_link_relock")
+        latest_case(folder, "latest_link_relock", 230, 1)
+        runs.append(("latest_link_relock", "pass", folder,
+                     ["+SEED=8", "+ECP5_SEED=8", phase_plusarg(8), "+LOSS_AT=60", "+LOSS_COUNT=2", "+LOSS_EVERY=80"]))
 
     if wanted("typical_relock"):
         folder = os.path.join(cases, "typical_relock")

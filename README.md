@@ -56,24 +56,23 @@ Met:
 - The pin plan is frozen: 40 LVDS pairs on banks 2, 3, 6 and 7 at 2.5 V, the PHY group and the oscillator in bank 7, and four slot straps. A routed I/O skeleton with the real PLL, edge clock and DDR cells placed, routed and packed with every clock met (run record of the I/O skeleton, `make skeleton`). `scripts/check_pinout.py` fails on any change of a pin, I/O standard or input clock frequency.
 - The bit-exact model passes 264 tests written from the specification, with an independent tower-ownership reference for the overlap rule (`python3 -m pytest tests/model`).
 - The seed lanes take the minus side and then the plus side through one comparator set (design review, row D7 and rows L1 to L6), at commit 297a7ac. The unit benches, with a sorter bench for each side and side-boundary records for the lanes, and the core bench on 14 scenarios match the model (`make unit core`, run record of the side-serial lanes).
-- At the pins, the whole top level matches the model on 56 short runs (commit cdadd3a): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
+- At the pins, the whole top level matches the model on 56 short runs (commit 1be7dc0), and on a 57th with the latest link of every bank through two relocks (`latest_link_relock`, design review row S5): every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` pass at 2,000 events a case, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
-- Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`).
+- Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`). The overlap unit reaches 136.5 to 144.0 MHz (107 needed) and the output transmitter 162.2 to 164.7 MHz (160 needed) on seeds 1 to 3 at commit 1be7dc0 (`flow/ooc.sh`, run record of the overlap unit and transmitter out of context).
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
 - `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit cdadd3a, beside one synthesis and two placer runs (11.2 minutes at commit f51b1ad beside three placer runs).
 
 Open:
 
-- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the floorplan that `flow/pnr.sh` uses and per-link resets (commit e1f63e0, seeds 1 and 2), the estimates after placement are 42 to 50 MHz on the processing clock (80 needed), 88 to 101 and 83 to 102 MHz on the left and right gearing clocks (120 needed). Only the oscillator, Ethernet and bunch clocks pass (fourth to seventh full-size run records).
+- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the floorplan that `flow/pnr.sh` uses (commit cdadd3a, seeds 1 and 2), the estimates after placement are 48.1 and 52.7 MHz on the processing clock (80 needed), 103.5 and 96.1 MHz on the left and 88.7 and 93.3 MHz on the right gearing clock (120 needed). Only the oscillator, Ethernet and bunch clocks pass. Router2 left to run does not converge (fourth to eighth full-size run records, known issues).
 - The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test, the Icarus four-state run and the bitstream of the whole design.
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations, and router2 stayed above 110,000 overused wires after four iterations of about 12 minutes (commit 297a7ac, fourth full-size run record). With the bank floorplan and per-link resets router2 still starts at 134,000 to 140,000 (fifth and sixth run records). Its congestion map put the seed lanes' shared load enables first among all nets; with a copy per lane (commit baf842a) router2 comes down to 93,000 to 99,000 overused wires after three iterations and then stalls (seventh full-size run record). The overlap units' tower-table write-index decode then led the map. With a schedule counter per bank (commit cdadd3a) no single net stands out any more, and router2 is at 96,453 and 105,934 overused wires after three iterations on seeds 1 and 2. At 83% of the logic cells the routing demand of the tower store, which spans the die, and of the overlap units, spread with their 36 block RAMs each, is more than the router resolves in a session. A region for the tower store stalled the static placer's legaliser. The next steps are a floorplan of the processing units that the legaliser accepts, a smaller link receiver, and a route left to run for many hours.
+- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations (commit 297a7ac, fourth full-size run record). Router2 starts every run at 131,000 to 141,000 overused wires. Per-lane enables (commit baf842a) and per-bank overlap counters (commit cdadd3a) took the single worst nets off its congestion map, but left unstopped on the design of commit cdadd3a it goes from 132,466 overused wires to 95,342 in four iterations and then rises again, to 105,770 after the sixth, while its routes grow longer (eighth full-size run record). About 64% to 72% of the device's length-2 and length-6 wires are then in use. By bounding box the tower store drives a third of all wire and the seed lanes a fifth, the link receivers 9%. The lanes' neighbour buses average about 60 tiles, because the cells of one lane spread over up to 80 tiles (10th to 90th percentile) and the lanes of the right-hand columns lie between X = 36 and 80, 30 to 80 tiles from their deskew buffers, and the store's per-column stages are pulled apart between the deskew buffers at the banks and their consumers (the lane of the column, both overlap units and the energy sums). Neither placer keeps a lane in a band of its own: the static placer's legaliser stalls on such regions and the heap placer reports the band of column 0 as unplaceable (eighth run record). What limits the route is therefore the wiring of the tower distribution itself, which the next step must change: fewer bits carried across the die per event, and units whose placement follows the columns.
 - **Timing at full size.** Placement estimates only, from the placements of the fourth to seventh full-size runs, each with a different change: at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
-- **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 4,918 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
-- **Out-of-context margin.** On seed 2 the overlap unit reaches 102.4 MHz (target 107, the jet select through the window decode) and the transmitter 156.6 MHz (target 160, in the gearing domain), at commit 297a7ac. With a schedule counter per tower-table bank (commit cdadd3a) the overlap unit takes 5,127 LUT4 and reaches 108.6 and 102.7 MHz. Both units meet their clocks and passed both seeds at commit 4bf47ef.
+- **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,358 at commit 1be7dc0 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
@@ -84,5 +83,5 @@ Open:
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension). A yosys elaboration of the top ran in Icarus and showed unknown outputs, traced to the core's write strobes, which now start low; the run was not repeated.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
-- **Tests not made.** The latest-link latency check at the pins (S5), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
+- **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.

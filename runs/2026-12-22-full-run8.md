@@ -48,6 +48,16 @@ wirelength: 961920 tiles of bounding box (HPWL) over all nets
 The link receivers drive 9% of the wire between them, so a smaller receiver would free logic cells but little routing. Two kinds of bus take most of it:
 
 - **Lane neighbours.** `rows` and `slot` connect each lane with the lanes two columns either side, and their mean length is 55 to 62 tiles, so neighbouring lanes lie far apart. Lane 3's window flip-flops, for example, lie between Y = 31 and Y = 59 at the left edge, while the lanes were planned as a ring in column order.
+  The medians and spreads (10th to 90th percentile) of some lanes' cells, of the corrected-tower registers of their column and the position of their deskew buffer, on seed 1:
+
+  ```
+  column  lane median, spread X, Y   corrected median, spread   buffer
+       2  (45, 27)      63, 36       (78, 47)      34, 43       (33, 22)
+       8  (35, 39)      79, 22       (74, 52)      25, 42       (35, 22)
+      19  (43, 32)      52, 42       (65, 42)      81, 59       (98, 70)
+      28  (66, 56)      55, 52       (24, 68)       7, 26       (100, 22)
+  ```
+
 - **Tower-store pipeline.** Each column's towers pass through the store's stages and end in four sets of corrected-tower registers that feed the lane of the column and both overlap units, and in raw-tower registers that feed the energy sums. The stages of one column are pulled apart between the deskew buffer at the bank and these consumers, so `gated` and `difference` average about 50 tiles.
 
 ## Column bands
