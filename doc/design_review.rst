@@ -95,7 +95,7 @@ Second review
      - major
      - Link-status levels synchronized into the processing domain could zero the frame before a failure, or part of it, depending on skew and synchronizer phase.
      - Each event is gated only by its own slot's status entry, matched on the event index, and an idle failure acts from the next frame.
-     - Model frame rules. Top-level run with a link dying after a good frame at several phases: not built yet.
+     - Model frame rules. Top-level run dying_links: one link of every bank dies right after a good frame, at header phases of -10, 0, 11 and 22 bits from the reference, four times each.
    * - S5
      - major
      - A link with a stored offset of two crossings that arrived two crossings late had its status written after the buffer read.

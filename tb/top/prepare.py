@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, typical_grid  # noqa: E402
-from salado.links import LINKS, REFERENCE_LINKS, WINDOW_LATE  # noqa: E402
+from salado.links import LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 
 ORIGIN = "tb/top/prepare.py"
@@ -53,6 +53,21 @@ def latest_case(folder, name, events, seed):
     rng = random.Random(f"{name}:{seed}")
     run = build_run(name, seed, rng, events, typical_grid, delays=latest_delays(rng))
     write_case(run, folder, ORIGIN)
+
+
+def dying_case(folder, name, events, seed):
+    """One link of every bank dies right after a good frame, each at its own header phase."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = default_delays(rng)
+    reference = min(delays[link] for link in REFERENCE_LINKS)
+    chosen = [rng.choice([link for link in range(first, first + 9) if delays[link] != reference])
+              for first in range(0, LINKS, 9)]
+    faults = []
+    for index, (link, offset) in enumerate(zip(chosen, (-10, 0, 11, 22))):
+        delays[link] = reference + offset
+        for event in range(20 + 6 * index, events - 30, 45):
+            faults.append(Fault(event, link, "dead", length=1 + index, value=index % 2))
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
 
 
 def scenario_case(folder, scenario, events, seed):
@@ -158,6 +173,12 @@ def short_runs(build, wanted):
         latest_case(folder, "latest_link_relock", 230, 1)
         runs.append(("latest_link_relock", "pass", folder,
                      ["+SEED=8", "+ECP5_SEED=8", phase_plusarg(8), "+LOSS_AT=60", "+LOSS_COUNT=2", "+LOSS_EVERY=80"]))
+
+    # Deaths right after a good frame at four header phases, whose last good frame must be kept
+    if wanted("dying_links"):
+        folder = os.path.join(cases, "dying_links")
+        dying_case(folder, "dying_links", 200, 1)
+        runs.append(("dying_links", "pass", folder, ["+SEED=9", "+ECP5_SEED=9"]))
 
     if wanted("typical_relock"):
         folder = os.path.join(cases, "typical_relock")
