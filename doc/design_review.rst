@@ -85,7 +85,7 @@ Second review
      - major
      - A power-up with the earliest bank 3 link dead made a later header the reference, so the output crossing depended on which links were alive.
      - Offsets are host-readable and host-loadable, measured only when every bank 3 link is Locked, and a reference taken without them is flagged provisional and replaced.
-     - Model test of acquisition with a link dead and with loaded offsets. Top-level run: not built yet.
+     - Model test of acquisition with a link dead and with loaded offsets. Top-level full run late_reference_link: the earliest bank 3 link is dead past the acquisition time-out, the card acquires on a provisional reference one bit later and takes the reference again when the link locks. Top-level run with loaded offsets: not built yet (no register bus).
    * - S3
      - major
      - A link whose sampling point drifted failed its CRC in every frame while its idle words still matched, so it stayed Locked and contributed zeros for ever.

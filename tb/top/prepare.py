@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, typical_grid  # noqa: E402
-from salado.links import LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
+from salado.links import ACQUIRE_TIMEOUT, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 
 ORIGIN = "tb/top/prepare.py"
@@ -67,6 +67,21 @@ def dying_case(folder, name, events, seed):
         delays[link] = reference + offset
         for event in range(20 + 6 * index, events - 30, 45):
             faults.append(Fault(event, link, "dead", length=1 + index, value=index % 2))
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
+
+
+def late_reference_case(folder, name, events, seed):
+    """The earliest bank 3 link is dead past the acquisition time-out, so the first reference is provisional."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = default_delays(rng)
+    reference = min(delays[link] for link in REFERENCE_LINKS)
+    earliest = next(link for link in REFERENCE_LINKS if delays[link] == reference)
+    # The provisional reference is one bit later, so that no header falls into a guard band of either
+    others = [link for link in REFERENCE_LINKS if link != earliest]
+    for link in others:
+        delays[link] = max(delays[link], reference + 1)
+    delays[rng.choice(others)] = reference + 1
+    faults = [Fault(0, earliest, "dead", length=ACQUIRE_TIMEOUT + 44, value=0)]
     write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
 
 
@@ -228,6 +243,12 @@ def full_runs(build, events, wanted):
         folder = os.path.join(cases, "stuck_link_10000")
         scenario_case(folder, "stuck_link", 10100, 1)
         runs.append(("stuck_link_10000", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
+
+    # Acquisition without the earliest bank 3 link, and the reference taken again when it locks
+    if wanted("late_reference_link"):
+        folder = os.path.join(cases, "late_reference_link")
+        late_reference_case(folder, "late_reference_link", ACQUIRE_TIMEOUT + 140, 1)
+        runs.append(("late_reference_link", "pass", folder, ["+SEED=10", "+ECP5_SEED=10"]))
 
     # Up to eight clock losses, each followed by at least 60 events of the stream
     loss_every = max((events - 80) // 8, 80)
