@@ -60,7 +60,7 @@ Met:
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` then listed pass at 2,000 events a case, and the 56th added since (`late_reference_link`, a provisional reference replaced when the earliest bank 3 link locks, design review row S2) passes at commit 78d2474, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
 - Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`). The overlap unit reaches 136.5 to 144.0 MHz (107 needed) and the output transmitter 162.2 to 164.7 MHz (160 needed) on seeds 1 to 3 at commit 1be7dc0 (`flow/ooc.sh`, run record of the overlap unit and transmitter out of context).
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
-- `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit cdadd3a, beside one synthesis and two placer runs (11.2 minutes at commit f51b1ad beside three placer runs).
+- `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit a92dbd1, beside two full-size routers (also 8.3 minutes at commit cdadd3a).
 
 Open:
 
@@ -72,7 +72,7 @@ Open:
 
 - **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations (commit 297a7ac, fourth full-size run record). Router2 starts every run at 131,000 to 141,000 overused wires. Per-lane enables (commit baf842a) and per-bank overlap counters (commit cdadd3a) took the single worst nets off its congestion map, but left unstopped on the design of commit cdadd3a it goes from 132,466 overused wires to 95,342 in four iterations and then rises again, to 105,770 after the sixth, while its routes grow longer (eighth full-size run record). About 64% to 72% of the device's length-2 and length-6 wires are then in use. By bounding box the tower store drives a third of all wire and the seed lanes a fifth, the link receivers 9%. The lanes' neighbour buses average about 60 tiles, because the cells of one lane spread over up to 80 tiles (10th to 90th percentile) and the lanes of the right-hand columns lie between X = 36 and 80, 30 to 80 tiles from their deskew buffers, and the store's per-column stages are pulled apart between the deskew buffers at the banks and their consumers (the lane of the column, both overlap units and the energy sums). Neither placer keeps a lane in a band of its own: the static placer's legaliser stalls on such regions and the heap placer reports the band of column 0 as unplaceable (eighth run record). What limits the route is therefore the wiring of the tower distribution itself, which the next step must change: fewer bits carried across the die per event, and units whose placement follows the columns.
 - **Timing at full size.** Placement estimates only, from the placements of the fourth to seventh full-size runs, each with a different change: at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. The worst left-side paths run through window logic that synthesis shares between receivers of both left banks.
-- **Size.** 69,460 of 83,640 logic cells (83%) after packing at commit 297a7ac, from 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,358 at commit 1be7dc0 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
+- **Size.** 70,708 of 83,640 logic cells (84.5%) after packing at commit a92dbd1 (`make pack` in CI), 69,460 (83%) at commit 297a7ac and 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,358 at commit 1be7dc0 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
