@@ -19,6 +19,8 @@ SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D", "ALU54B", "TRELL
               "SIOLOGIC", "DCCA", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DELAYF", "ECLKBRIDGECS", "TRELLIS_RAMW"}
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLKW", "CLKR", "CLK0", "CLK1", "CLK2", "CLK3", "SCLK", "ECLK"}
 CARRY = {("FCO", "FCI")}
+PORT_B = re.compile(r"^(AD|DI|CE|OCE|WE|RST|CS)B")
+READ_PORT = re.compile(r"^(ADR|CER|OCER|CSR|RST)")
 
 
 def main():
@@ -67,9 +69,16 @@ def main():
         (x0, y0), (x1, y1) = position[source], position[sink_cell]
         return NET_BASE + NET_PER_TILE * (abs(x1 - x0) + abs(y1 - y0))
 
-    def clock_of(cell):
-        for port in CLOCK_PINS:
-            bits = cell["connections"].get(port)
+    def clock_of(cell, port):
+        # A block RAM has a clock per port, so each pin takes the clock of its own side.
+        if cell["type"] == "DP16KD":
+            pins = ["CLKB" if PORT_B.match(port) else "CLKA"]
+        elif cell["type"] == "PDPW16KD":
+            pins = ["CLKR" if READ_PORT.match(port) else "CLKW"]
+        else:
+            pins = sorted(CLOCK_PINS)
+        for pin in pins:
+            bits = cell["connections"].get(pin)
             if bits and isinstance(bits[0], int):
                 return net_name.get(bits[0], "?")
         return None
@@ -136,7 +145,7 @@ def main():
             cell = cells[name]
             if cell["type"] not in SEQUENTIAL or port in CLOCK_PINS:
                 continue
-            clock = clock_of(cell)
+            clock = clock_of(cell, port)
             if clock is None:
                 continue
             time = arrival[bit][0] + net_delay(bit, source, name, port, source_port) + SETUP

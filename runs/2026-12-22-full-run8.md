@@ -60,6 +60,22 @@ The link receivers drive 9% of the wire between them, so a smaller receiver woul
 
 - **Tower-store pipeline.** Each column's towers pass through the store's stages and end in four sets of corrected-tower registers that feed the lane of the column and both overlap units, and in raw-tower registers that feed the energy sums. The stages of one column are pulled apart between the deskew buffer at the bank and these consumers, so `gated` and `difference` average about 50 tiles.
 
+## Clocks after placement
+
+nextpnr's estimates are those of the seventh run: processing 48.11 and 52.65 MHz (80 needed), left gearing 103.47 and 96.13, right gearing 88.72 and 93.34 MHz (120 needed) on seeds 1 and 2. `scripts/placed_paths.py` on seed 1, with its rough delay model, ranks these paths first:
+
+```
+== $glbnet$processing_clk: worst 16.75 ns estimated
+            0.40  core.no_majority   [core.store.no_majority_TRELLIS_FF_Q at (108, 36)]
+            4.63  core.store.no_majority_LUT4_D_2_Z[3]   [at (59, 13)]        limit of the subtraction
+            7.57  core.store.difference_CCU2C_S1_248 ... [at (80, 13)]        ten carry steps
+   16.75 ns  to core.store.corrected_tower_TRELLIS_FF_Q_1120.LSR             floor at zero
+== $glbnet$left_sclk: worst 9.08 ns, inside receiver 0 (frame timing to the confirmation and bias logic)
+== $glbnet$right_sclk: 9.81 ns from grid_cycle[0] (94, 48) to g_link[25].receiver.missing_pending CE
+```
+
+The processing path crosses the die twice: the no-majority flag sits at X = 108, the subtraction limit at X = 59 and the subtractors of one column at X = 80, because the store's per-column cells are spread (above). The script used to give each block RAM pin the clock of whichever RAM clock pin it found first, so some read-port pins were counted in the gearing domain. It now takes the clock of the pin's own port (for example CEB with CLKB), and the first-ranked left path of this run changed from a deskew read enable to the receiver path above. Paths from the oscillator-domain I/O reset into the I/O cells' resets rank higher on the right clock (10.4 ns), but they cross clock domains, which the script does not tell apart, and are left out here.
+
 ## Column bands
 
 We tried to give each column a band of the die, as the floorplan of the plan intends. Each band is one eighteenth of the die height, columns 0 to 17 downwards on the left and 35 to 18 downwards on the right (`FLOORPLAN_COLUMNS` in `flow/floorplan.py`). The store's cells are given the column of the tower-indexed nets they connect to.
