@@ -98,3 +98,11 @@ The static placer spreads the cells without regard to regions, and its strict le
 | Each deskew buffer bound to a block RAM site in column order (rows 22, 46, 70 and 82 at X 24 to 35 and 91 to 102), no bands | static, 1 | HPWL 942,541, lane rows still 58.3 tiles on average, router2 131,807 and 107,431 overused wires in iterations 1 and 2, stopped |
 
 Binding block RAM, which no chain or legaliser moves, is safe, but the lanes do not follow their buffers into column order, because each lane's towers also feed both overlap units and the energy sums, whose block RAM and multipliers lie elsewhere.
+
+## What follows
+
+The measurements point at the tower distribution rather than at any single net or at the receivers. Each event moves 4,320 corrected and 4,320 raw tower bits from the store's registers to the 36 lanes, to both overlap units' block RAM and to the energy sums, and the placer spreads every column's stages to meet all of them. A floorplan alone has not changed that with either placer. The next change must carry fewer bits across the die per event and keep each column's stages and lane in one place by their connections, and it changes the architecture, so it needs its own design review before the RTL.
+
+## Not run
+
+Routed timing, hold and the bitstream, since no route finished. The heap placer without column bands was not run again (the fifth run stopped it after an hour).
