@@ -96,6 +96,7 @@ The static placer spreads the cells without regard to regions, and its strict le
 | Lane bands from the die edge | heap, 1 | `Unable to find legal placement for cell 'core.lanes.lane[0].lane_feed_TRELLIS_FF_Q_5_DI_LUT4_Z_1'` after 34,758,877 attempts, in the band of column 0 (rows 2 to 5, 1,408 logic cells for a lane of about 260) |
 | Lane and store bands from the die edge | heap, 1 and 2 | the same error |
 | Lane bands widened by five rows either way, overlapping their neighbours, `--placer-heap-cell-placement-timeout 0` | heap, 1 | no progress past the first iteration of the main analytical placer in 65 minutes, stopped |
+| A 25 by 25 tile box per lane around the median of its cells in the unconstrained placement of seed 1 | static, 1 | strict legaliser still running after 15 minutes, stopped |
 | No bands, the store's cells of each column in the region of its link's bank | static, 1 | HPWL after block RAM legalisation 950,534 against 725,810, then the strict legaliser still running after 15 minutes, stopped |
 | Each deskew buffer bound to a block RAM site in column order (rows 22, 46, 70 and 82 at X 24 to 35 and 91 to 102), no bands | static, 1 | HPWL 942,541, lane rows still 58.3 tiles on average, router2 131,807 and 107,431 overused wires in iterations 1 and 2, stopped |
 
