@@ -70,7 +70,7 @@ Open:
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations (commit 297a7ac, fourth full-size run record). Router2 starts every run at 131,000 to 141,000 overused wires. Per-lane enables (commit baf842a) and per-bank overlap counters (commit cdadd3a) took the single worst nets off its congestion map, but left unstopped on the design of commit cdadd3a it goes from 132,466 overused wires to 95,342 in four iterations and then rises again, to 105,770 after the sixth, while its routes grow longer (eighth full-size run record). About 64% to 72% of the device's length-2 and length-6 wires are then in use. By bounding box the tower store drives a third of all wire and the seed lanes a fifth, the link receivers 9%. The lanes' neighbour buses average about 60 tiles, because the cells of one lane spread over up to 80 tiles (10th to 90th percentile) and the lanes of the right-hand columns lie between X = 36 and 80, 30 to 80 tiles from their deskew buffers, and the store's per-column stages are pulled apart between the deskew buffers at the banks and their consumers (the lane of the column, both overlap units and the energy sums). Neither placer keeps a lane in a band of its own: the static placer's legaliser stalls on such regions and the heap placer reports the band of column 0 as unplaceable (eighth run record). What limits the route is therefore the wiring of the tower distribution itself, which the next step must change: fewer bits carried across the die per event, and units whose placement follows the columns.
+- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations (commit 297a7ac, fourth full-size run record). Router2 starts every run at 131,000 to 141,000 overused wires. Per-lane enables (commit baf842a) and per-bank overlap counters (commit cdadd3a) took the single worst nets off its congestion map, but left unstopped on the design of commit cdadd3a it goes from 132,466 overused wires to 95,342 in four iterations and then rises in every iteration, to 120,636 after the eighth (2 hours 39 minutes of routing), while its routes grow longer, and seed 2 rises from its third iteration to 123,641 after the seventh (eighth full-size run record). About 64% to 72% of the device's length-2 and length-6 wires are then in use. By bounding box the tower store drives a third of all wire and the seed lanes a fifth, the link receivers 9%. The lanes' neighbour buses average about 60 tiles, because the cells of one lane spread over up to 80 tiles (10th to 90th percentile) and the lanes of the right-hand columns lie between X = 36 and 80, 30 to 80 tiles from their deskew buffers, and the store's per-column stages are pulled apart between the deskew buffers at the banks and their consumers (the lane of the column, both overlap units and the energy sums). Neither placer keeps a lane in a band of its own: the static placer's legaliser stalls on such regions and the heap placer reports the band of column 0 as unplaceable (eighth run record). What limits the route is therefore the wiring of the tower distribution itself, which the next step must change: fewer bits carried across the die per event, and units whose placement follows the columns.
 - **Timing at full size.** Placement estimates only, from the placements of the fourth to seventh full-size runs, each with a different change: at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. In the eighth run the first-ranked one goes from the no-majority flag (X = 108) through the subtraction limit (X = 59) and one column's subtractors (X = 80) to the floor at zero. The worst gearing paths lie inside a receiver's alignment logic and from the grid cycle to the receivers' watchdogs.
 - **Size.** 70,708 of 83,640 logic cells (84.5%) after packing at commit a92dbd1 (`make pack` in CI), 69,460 (83%) at commit 297a7ac and 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,358 at commit 1be7dc0 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
