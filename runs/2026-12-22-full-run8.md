@@ -17,9 +17,9 @@ python3 scripts/long_nets.py placed.json --depth 2 --wirelength
 | Wires in use, seed 1 | 1,324,929 | 1,403,688 | 1,439,271 | 1,471,035 | 1,496,512 | 1,518,103 | 1,539,231 | 1,556,191 |
 | Overused wires, seed 2 | 136,832 | 113,703 | 105,934 | 106,496 | 110,535 | 115,582 | 123,641 | |
 
-The run was made twice with the same result, since the tools are deterministic for a seed: first for six iterations, then again from 00:36 with seven threads per seed, when placement took 14.5 minutes and routing ran for 2 hours 39 minutes until it was stopped. The estimates after placement are those of the seventh run (processing 48.11 and 52.65 MHz). From the fourth iteration on, the overuse of seed 1 rises in every iteration while the routes grow longer, although router2 doubles the weight of present congestion every iteration, and seed 2 rises from its third. Router2 has no iteration limit, so it would not have ended: the placement needs more wire than the device has where it needs it.
+The run was made twice with the same result, since the tools are deterministic for a seed: first for six iterations, then again with seven threads per seed, when placement took 14.5 minutes and routing ran for 2 hours 39 minutes until it was stopped. The estimates after placement are those of the seventh run (processing 48.11 and 52.65 MHz). From the fourth iteration on, the overuse of seed 1 rises in every iteration while the routes grow longer, although router2 doubles the weight of present congestion every iteration, and seed 2 rises from its third. Router2 has no iteration limit and stops only when no wire is overused, so on this trend it does not end. The placement needs more wire than the device has where it needs it.
 
-The congestion by wire type after the third iteration shows where. Of the length-2 wires, 21,600 vertical and 11,500 horizontal ones carry two or more nets, and of the length-6 wires 15,600 horizontal and 8,100 vertical ones. By the same counts, 64% to 72% of all length-2 and length-6 wires of the device carry at least one net.
+The congestion by wire type that the seventh run wrote for the same placement (`--router2-heatmap`, third iteration) shows where. Of the length-2 wires, 21,600 vertical and 11,500 horizontal ones carry two or more nets, and of the length-6 wires 15,600 horizontal and 8,100 vertical ones. By the same counts, 64% to 72% of all length-2 and length-6 wires of the device carry at least one net.
 
 ## Where the wire goes
 
