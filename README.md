@@ -60,7 +60,7 @@ Met:
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` then listed pass at 2,000 events a case, and the 56th added since (`late_reference_link`, a provisional reference replaced when the earliest bank 3 link locks, design review row S2) passes at commit 78d2474, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
 - Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`). The overlap unit reaches 136.5 to 144.0 MHz (107 needed) and the output transmitter 162.2 to 164.7 MHz (160 needed) on seeds 1 to 3 at commit 1be7dc0 (`flow/ooc.sh`, run record of the overlap unit and transmitter out of context).
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
-- `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit a92dbd1, beside two full-size routers (also 8.3 minutes at commit cdadd3a).
+- `make test` from a clean clone with an empty HOME passed in 9.4 minutes at commit 7ca0a3c beside an Icarus compile, and in 8.3 minutes at commit a92dbd1 beside two full-size routers.
 
 Open:
 
