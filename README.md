@@ -81,7 +81,7 @@ Open:
 - **Host interface.** Ethernet, the register bus, the spy buffer, the soft-reset tag, host loading of the stored offsets and the realign tags are not built. The host protocol's replay and ordering rules are to be model-checked before that RTL is written. Design-review row R9 is therefore untested.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
-- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. An earlier run showed unknown outputs traced to the core's write strobes, which now start low. Repeated at commit f31060e on the typical case, it still fails: the output pins are unknown for a moment when the transmitters start (4.9 us) and again from 16.0 us, when the first frames are due, 691 unknown samples in all, and no frame is found. Probes at commit e9d13d9 show the event grid's stored offsets already unknown before the first acquisition (15.9 us), and the grid's acquired flag, cycle and index turning unknown at the acquisition (16.0 us). The offsets are cleared only by the power-on offset reset, the oscillator-domain power-on reset taken through a synchronizer into the right gearing domain, and in the simulation that reset shows no rising edge. Whether this is the simulation's start-up order or a real dependence on the device's initial flip-flop values has not been settled, and no change was made.
+- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. An earlier run showed unknown outputs traced to the core's write strobes, which now start low. Repeated at commit f31060e on the typical case, it still fails: the output pins are unknown for a moment when the transmitters start (4.9 us) and again from 16.0 us, when the first frames are due, 691 unknown samples in all, and no frame is found. Probes at commit e9d13d9 show the event grid's stored offsets already unknown before the first acquisition (15.9 us), and the grid's acquired flag, cycle and index turning unknown at the acquisition (16.0 us). The offsets are cleared only by the power-on offset reset, the oscillator-domain power-on reset taken through a synchronizer into the right gearing domain, and in the simulation they are never cleared. Whether this is the simulation's start-up order or a real dependence on the device's initial flip-flop values has not been settled, and no change was made.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
 - **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
