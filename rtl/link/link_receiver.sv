@@ -70,6 +70,26 @@ module link_receiver import salado_pkg::*; #(
     match_skip = match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
   end
 
+  // SHORT ARITHMETIC
+  // Counters and small sums are written out as ripple logic, which maps to
+  // LUTs rather than carry chains. A chain this short costs more cells,
+  // since the packer adds one at each end of it.
+  function automatic logic [7:0] count_step(input logic [7:0] value, input logic down);
+    logic carry = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      count_step[b] = value[b] ^ carry;
+      carry &= value[b] ^ down;
+    end
+  endfunction
+
+  function automatic logic [8:0] ripple_add(input logic [8:0] a, input logic [8:0] b, input logic carry_in);
+    logic carry = carry_in;
+    for (int i = 0; i < 9; i++) begin
+      ripple_add[i] = a[i] ^ b[i] ^ carry;
+      carry = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+  endfunction
+
   // FRAME TIMING
   // Cycle 47 holds the last idle bit in history[skip]. The observation
   // window of a frame is its cycles 46 and 47 and cycle 0 of the next one.
@@ -95,12 +115,12 @@ module link_receiver import salado_pkg::*; #(
     count_first         <= frame_count == 5'd0;
     count_lower         <= frame_count < 5'd8;
     count_middle        <= frame_count == 5'd8;
-    count_scan          <= frame_count < 5'd15;
+    count_scan          <= !frame_count[4] && frame_count[3:0] != 4'd15;
     count_settle        <= frame_count == 5'd15;
     count_confirm       <= frame_count == 5'd17;
     ended_lower         <= ended_count < 5'd8;
     ended_middle        <= ended_count == 5'd8;
-    ended_upper         <= ended_count >= 5'd8 && ended_count < 5'd15;
+    ended_upper         <= ended_count[4:3] == 2'b01 && ended_count[2:0] != 3'd7;
     ended_first_confirm <= ended_count == 5'd16;
     ended_last          <= ended_count == 5'd17;
   end
@@ -145,15 +165,15 @@ module link_receiver import salado_pkg::*; #(
         delay_load_n <= 1'b0;
       end else if (remaining != '0) begin
         delay_move <= 1'b1;
-        steps_left <= remaining - 6'd1;
+        steps_left <= 6'(count_step(8'(remaining), 1'b1));
       end
     end
   end
 
-  // tap count, one adder for both directions
+  // tap count
   always_ff @(posedge clock) begin
     if (reset || (plan_load && !delay_move)) tap <= 7'(LOAD_TAP);
-    else if (delay_move)                     tap <= tap + {{6{delay_direction}}, 1'b1};
+    else if (delay_move)                     tap <= 7'(count_step(8'(tap), delay_direction));
   end
 
   // EYE SCAN
@@ -174,8 +194,12 @@ module link_receiver import salado_pkg::*; #(
   logic [3:0] lower_code;
 
   // Settle plan for each centre sum low + high: steps from tap 64 to the
-  // centre tap 9 (low + high) / 2, clamped to taps 23 to 105.
-  function automatic logic [28:0][6:0] settle_table();
+  // centre tap 9 (low + high) / 2, clamped to taps 23 to 105. The last
+  // entry stays at tap 64 and serves as the home plan after a reset.
+  localparam logic [4:0] HOME_RESET = 5'd31;
+
+  function automatic logic [31:0][6:0] settle_table();
+    settle_table = '0;
     for (int sum = 0; sum <= 28; sum++) begin
       int centre = 9 * sum / 2;
       if (centre < 23) centre = 23;
@@ -184,14 +208,13 @@ module link_receiver import salado_pkg::*; #(
     end
   endfunction
 
-  localparam logic [28:0][6:0] SETTLE = settle_table();
+  localparam logic [31:0][6:0] SETTLE = settle_table();
 
   logic       chosen;
   logic [4:0] chosen_sum;
   logic [3:0] chosen_code;
   logic [4:0] settle_index;
-  logic       home_down;                      // tap of the last Lock, from tap 64
-  logic [5:0] home_count;
+  logic [4:0] home_index;                     // settle plan of the last Lock
   logic       confirm_first;
 
   // Of a run below and a run above tap 64, the lower one is nearer unless
@@ -225,7 +248,8 @@ module link_receiver import salado_pkg::*; #(
   logic                   crc_good;
   logic                   crc_checked;
   logic [CRC_HISTORY-1:0] crc_history;
-  logic [4:0]             crc_count;
+  logic [2:0]             crc_count;          // failures in crc_history, 0 to CRC_LIMIT
+  logic                   crc_limit;
 
   function automatic logic [11:0] crc_step(input logic [11:0] register, input logic [3:0] bits);
     for (int b = 3; b >= 0; b--)
@@ -236,6 +260,10 @@ module link_receiver import salado_pkg::*; #(
   // STATE MACHINE
   logic [1:0] skip_next;
   logic       late_match;                     // pattern just after a failing Locked frame
+  logic       lock_start;                     // second confirmation frame found the pattern
+
+  assign lock_start = state == ALIGNMENT && confirm_first && count_confirm && end_window && match_any
+                      && match_code == chosen_code;
 
   always_ff @(posedge clock) begin
     plan_load  <= 1'b0;
@@ -259,17 +287,14 @@ module link_receiver import salado_pkg::*; #(
       lower_last      <= '0;
       lower_code      <= '0;
       chosen          <= 1'b0;
-      home_down       <= 1'b0;
-      home_count      <= '0;
+      home_index      <= HOME_RESET;
       confirm_first   <= 1'b0;
       plan_count      <= '0;
       plan_down       <= 1'b0;
-      crc_history     <= '0;
-      crc_count       <= '0;
     end else begin
-      frame_cycle <= frame_cycle == 6'd47 ? 6'd0 : frame_cycle + 6'd1;
+      frame_cycle <= frame_cycle == 6'd47 ? 6'd0 : 6'(count_step(8'(frame_cycle), 1'b0));
       if (frame_cycle == 6'd47) begin
-        frame_count <= frame_count + 5'd1;
+        frame_count <= 5'(count_step(8'(frame_count), 1'b0));
         ended_count <= frame_count;
       end
       if (realign) realign_pending <= 1'b1;
@@ -358,8 +383,7 @@ module link_receiver import salado_pkg::*; #(
           // step found the pattern
           if (frame_cycle == 6'd3 && count_settle) begin
             plan_steps <= 1'b1;
-            if (chosen) {plan_down, plan_count} <= SETTLE[settle_index];
-            else        {plan_down, plan_count} <= {home_down, home_count};
+            {plan_down, plan_count} <= SETTLE[settle_index];
           end
 
           if (frame_cycle == 6'd47 && realign_pending) begin
@@ -368,24 +392,17 @@ module link_receiver import salado_pkg::*; #(
           end
 
           // The second confirmation frame restarts the frame timing on the pattern.
-          if (confirm_first && count_confirm && end_window && match_any && match_code == chosen_code) begin
+          if (lock_start) begin
             frame_cycle <= '0;
             state       <= LOCKED;
-            crc_history <= '0;
-            crc_count   <= '0;
-            home_down   <= plan_down;
-            home_count  <= plan_count;
+            home_index  <= settle_index;
           end
         end
 
         LOCKED: begin
-          if (crc_checked) begin
-            crc_history <= {crc_history[CRC_HISTORY-2:0], !crc_good};
-            crc_count   <= crc_count + 5'(!crc_good) - 5'(crc_history[CRC_HISTORY-1]);
-          end
           // A pattern that ends up to three bits after this frame is
           // visible only now, and it belongs to the first Search period.
-          if (frame_cycle == 6'd47 && (!match[skip] || crc_count >= 5'(CRC_LIMIT) || realign_pending)) begin
+          if (frame_cycle == 6'd47 && (!match[skip] || crc_limit || realign_pending)) begin
             state           <= SEARCH;
             realign_pending <= 1'b0;
             if (late_match) begin
@@ -405,15 +422,39 @@ module link_receiver import salado_pkg::*; #(
   always_ff @(posedge clock) begin
     if (!reset && state == ALIGNMENT && frame_cycle == 6'd2 && count_settle) begin
       chosen_code <= take_lower ? lower_code : run_code;
-      chosen_sum  <= {2'b00, take_lower ? ~lower_last : run_first}
-                     + {!take_lower, joined, take_lower && !joined ? ~lower_first : run_last};
+      chosen_sum  <= 5'(ripple_add(9'({take_lower ? ~lower_last : run_first}),
+                                  9'({!take_lower, joined, take_lower && !joined ? ~lower_first : run_last}), 1'b0));
     end
   end
 
-  // The gate keeps synthesis from turning the table into a ROM whose read
+  // Without a run the index is that of the last Lock's plan. The selection
+  // also keeps synthesis from turning the table into a ROM whose read
   // register takes the place of chosen_sum, which put the table into the
   // path of the sum.
-  assign settle_index = chosen ? chosen_sum : 5'd0;
+  assign settle_index = chosen ? chosen_sum : home_index;
+
+  // CRC FAILURE COUNT
+  // crc_checked comes only in Locked. The check that reaches CRC_LIMIT also
+  // ends Locked before the next one, so the count never passes the limit
+  // and three bits hold it.
+  if (CRC_LIMIT != 4) begin : crc_limit_check
+    $error("the CRC failure count is written out for a limit of 4");
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || lock_start) begin
+      crc_history <= '0;
+      crc_count   <= '0;
+    end else if (crc_checked) begin
+      crc_history <= {crc_history[CRC_HISTORY-2:0], !crc_good};
+      if (!crc_good && !crc_history[CRC_HISTORY-1])
+        crc_count <= {crc_count[1:0] == 2'b11, crc_count[1] ^ crc_count[0], !crc_count[0]};
+      else if (crc_good && crc_history[CRC_HISTORY-1])
+        crc_count <= {1'b0, crc_count[1] ~^ crc_count[0], !crc_count[0]};
+    end
+  end
+
+  assign crc_limit = crc_count[2];
 
   // Skip follows the pattern that starts Search's last frame, Alignment or Locked.
   assign late_match = state == LOCKED && frame_cycle == 6'd47 && !match[skip] && !realign_pending
@@ -423,8 +464,7 @@ module link_receiver import salado_pkg::*; #(
     skip_next = skip;
     if ((state == SEARCH && !deferred && match_any) || late_match)
       skip_next = match_skip;
-    if (state == ALIGNMENT && confirm_first && count_confirm && end_window && match_any && match_code == chosen_code)
-      skip_next = match_skip;
+    if (lock_start) skip_next = match_skip;
   end
 
   always_ff @(posedge clock) begin
@@ -471,7 +511,7 @@ module link_receiver import salado_pkg::*; #(
   always_ff @(posedge clock) begin
     bias <= 3'(skip_next) + 3'(grid_bit);
     if (frame_cycle == 6'd0) begin
-      raw_position  <= {wrapped_cycle, 2'b00} - 9'(bias);
+      raw_position  <= ripple_add({wrapped_cycle, 2'b00}, ~9'(bias), 1'b1);
       raw_wrap      <= wrap;
       raw_in_window <= PLACEMENT[{grid_cycle, bias}][0];
       raw_index     <= grid_index;
@@ -509,7 +549,7 @@ module link_receiver import salado_pkg::*; #(
 
   assign count_event[0] = !reset && crc_checked && !crc_good;
   assign count_event[1] = !reset && state == LOCKED && frame_cycle == 6'd47
-                          && (!match[skip] || crc_count >= 5'(CRC_LIMIT) || realign_pending);
+                          && (!match[skip] || crc_limit || realign_pending);
   assign count_event[2] = !reset && header_strobe && !in_window;
   assign last_step = step == STEP_WIDTH'(COUNTER_WIDTH - 1);
 
@@ -540,7 +580,8 @@ module link_receiver import salado_pkg::*; #(
   // Word w of a Locked frame is in aligned[11:0] at frame cycle 3w + 4, so
   // the tower entries are complete at cycles 13, 22, 31 and 40 and the CRC
   // word at 43. The CRC takes the nibbles of words 0 to 13 at cycles 1 to
-  // 42, so a good frame leaves a zero remainder.
+  // 42, so a good frame leaves a zero remainder. The CRC register runs on
+  // through cycle 47 without a hold, because only cycle 43 reads it.
   logic       tower_write;
   logic [1:0] tower_entry;
   logic       status_write;
@@ -552,8 +593,8 @@ module link_receiver import salado_pkg::*; #(
   always_ff @(posedge clock) begin
     nibble  <= history[{3'b000, skip} +: 4];
     aligned <= {aligned[31:0], nibble};
-    if (frame_cycle == 6'd0)       crc <= CRC_INITIAL;
-    else if (frame_cycle <= 6'd42) crc <= crc_step(crc, nibble);
+    if (frame_cycle == 6'd0) crc <= CRC_INITIAL;
+    else                     crc <= crc_step(crc, nibble);
     if (frame_cycle == 6'd4) event_number <= aligned[11:0];
   end
 
