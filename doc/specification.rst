@@ -414,7 +414,8 @@ The processing-domain units share the clock ``clock`` (80 MHz), the synchronous 
 Signal                              Width                                  Valid at   From, to
 ==================================  =====================================  =========  ===============================================
 raw_tower[2][6][36]                 10 each                                s = 6      tower store to energy sums and spy buffer
-corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes and overlap units
+corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes
+lane_tower[36]                      10 each, tower_first[2]                s = 10-21  seed lanes to overlap units, one ring per cycle
 event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 6      tower store to framer
 seed_valid[2][36], window_sum       1, 15 each, seed_strobe[2], seed_ring  s = 12-23  seed lanes to sorters, one ring per cycle
 jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 28     sorter to overlap unit, per side
@@ -428,7 +429,9 @@ A reset of the processing domain ends every event in flight. A unit drives its v
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 
-The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
+The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``.
+
+The overlap units take their tower tables from the lanes rather than from the tower store, so that each column sends one tower per cycle towards them instead of twelve. Each lane puts the corrected tower of its column that it is testing on ``lane_tower``: ring ``r`` of the minus side at ``s = 10 + r``, with ``tower_first[0]`` high at ``s = 10`` only, and ring ``r`` of the plus side at ``s = 16 + r``, with ``tower_first[1]`` high at ``s = 16`` only. In other cycles ``lane_tower`` carries no meaning. An overlap unit takes the six rings that start with its side's ``tower_first`` pulse and writes them into its tower table in the eleven cycles after the pulse, so the plus side's table is complete at ``s = 27``, before the first jet pair is read at ``s = 29``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
 
 Verification rules
 ------------------

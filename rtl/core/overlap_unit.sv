@@ -5,7 +5,8 @@ module overlap_unit
   input  logic clock,
   input  logic reset,
   input  logic event_start,
-  input  logic [RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower,
+  input  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower,      // ring r at tower_first + r
+  input  logic tower_first,                                    // ring 0 of this side
   input  logic jets_ready,
   input  logic [JETS-1:0] jet_valid,
   input  logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum,
@@ -24,7 +25,7 @@ module overlap_unit
   localparam int BANK_DEPTH = COLUMNS / BANKS;
   localparam int TOWERS = BANKS * RINGS;          // read per jet, one bank unused
   localparam int IDLE = 63;
-  localparam int FIRST_WRITE = CORRECTED_READY;
+  localparam int LAST_WRITE = RINGS + BANK_DEPTH - 2;  // bank_step of the last table write
   localparam int FIRST_PAIR = JETS_READY;
   localparam int PAIR_IDLE = 31;
 
@@ -78,32 +79,55 @@ module overlap_unit
   // TOWER TABLE
   // Bank b holds columns b, b + 6, ... b + 30, so the five columns of a window
   // sit in five different banks, and each ring of a bank is a block RAM of its
-  // own. Port A is written from s = 12 to 17 and later serves the first jet of
-  // each pair, port B the second. A tower that is not claimed is cleared by the
-  // output reset of its port, which does the masking.
-  logic [BANKS-1:0] table_write;
-  logic [BANKS-1:0][2:0] write_index;
-  logic [BANKS-1:0][5:0] bank_step;
+  // own. Port A is written in the eleven cycles after tower_first and later
+  // serves the first jet of each pair, port B the second. A tower that is not
+  // claimed is cleared by the output reset of its port, which does the masking.
+  //
+  // The lanes deliver one ring of every column per cycle. Column 6i + b is
+  // delayed by i cycles more than column b, so ring r's block RAM of bank b
+  // takes column 6i + b at tower_first + 1 + r + i, one write a cycle, and each
+  // column needs one tower of wire to this unit instead of its six rings.
+  logic [BANKS-1:0][RINGS-1:0] table_write;
+  logic [BANKS-1:0][RINGS-1:0][2:0] write_index;
+  logic [BANKS-1:0][3:0] bank_step;  // cycles since tower_first, less one
   logic [2:0] read_address_b [2][BANKS];
   logic [BANKS-1:0][RINGS-1:0] claim [2];
   logic [TOWER_WIDTH-1:0] write_data [BANKS][RINGS];
   logic [TOWER_WIDTH-1:0] table_data [2][BANKS][RINGS];
+  logic [BANK_DEPTH-1:0][BANKS-1:0][TOWER_WIDTH-1:0] delayed;
 
-  // Each bank counts the schedule on its own copy of step, because one shared
-  // write-index decode drove every bank's write multiplexers and led the
-  // router's congestion map.
+  // Column 6i + b reaches the tables after i + 1 registers, the first of which
+  // takes the wire from the lanes.
+  for (genvar index = 0; index < BANK_DEPTH; index++) begin : g_delay
+    logic [index:0][BANKS-1:0][TOWER_WIDTH-1:0] stage;
+
+    always_ff @(posedge clock) begin
+      stage[0] <= lane_tower[BANKS * index +: BANKS];
+      for (int depth = 1; depth <= index; depth++) stage[depth] <= stage[depth - 1];
+    end
+
+    assign delayed[index] = stage[index];
+  end
+
+  // Each bank counts on its own copy, because one shared decode drove every
+  // bank's write multiplexers and led the router's congestion map.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
     (* keep *) always_ff @(posedge clock) begin
       if (reset)
-        bank_step[bank] <= 6'(IDLE);
-      else if (event_start)
-        bank_step[bank] <= 6'd1;
-      else if (bank_step[bank] != 6'(IDLE))
-        bank_step[bank] <= bank_step[bank] + 6'd1;
+        bank_step[bank] <= 4'(LAST_WRITE + 1);
+      else if (tower_first)
+        bank_step[bank] <= '0;
+      else if (bank_step[bank] <= 4'(LAST_WRITE))
+        bank_step[bank] <= bank_step[bank] + 4'd1;
     end
 
-    assign table_write[bank] = bank_step[bank] >= 6'(FIRST_WRITE) && bank_step[bank] < 6'(FIRST_WRITE + BANK_DEPTH);
-    assign write_index[bank] = 3'(bank_step[bank] - 6'(FIRST_WRITE));
+    // A step below the ring wraps to 11 or more, so one compare covers both ends.
+    for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring_write
+      logic [3:0] offset;
+      assign offset = bank_step[bank] - 4'(ring);
+      assign table_write[bank][ring] = offset < 4'(BANK_DEPTH);
+      assign write_index[bank][ring] = 3'(offset);
+    end
   end
 
   always_comb begin
@@ -111,8 +135,8 @@ module overlap_unit
       for (int ring = 0; ring < RINGS; ring++) begin
         write_data[bank][ring] = '0;
         for (int index = 0; index < BANK_DEPTH; index++)
-          if (write_index[bank] == 3'(index))
-            write_data[bank][ring] = corrected_tower[ring][BANKS * index + bank];
+          if (write_index[bank][ring] == 3'(index))
+            write_data[bank][ring] = delayed[index][bank];
       end
   end
 
@@ -123,10 +147,10 @@ module overlap_unit
         .DEPTH(8)
       ) tower_bank (
         .clock,
-        .write_enable(table_write[bank]),
-        .address_a(table_write[bank] ? write_index[bank] : read_address_b[0][bank]),
+        .write_enable(table_write[bank][ring]),
+        .address_a(table_write[bank][ring] ? write_index[bank][ring] : read_address_b[0][bank]),
         .write_data(write_data[bank][ring]),
-        .clear_a(!table_write[bank] && !claim[0][bank][ring]),
+        .clear_a(!table_write[bank][ring] && !claim[0][bank][ring]),
         .read_data_a(table_data[0][bank][ring]),
         .address_b(read_address_b[1][bank]),
         .clear_b(!claim[1][bank][ring]),

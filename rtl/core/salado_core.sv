@@ -122,6 +122,8 @@ module salado_core import salado_pkg::*; (
   );
 
   // SEED LANES
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0]             lane_tower;
+  logic [SIDES-1:0]                                tower_first;
   logic [SIDES-1:0]                                seed_strobe;
   logic [2:0]                                      seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0]                   seed_valid;
@@ -133,6 +135,8 @@ module salado_core import salado_pkg::*; (
     .event_start,
     .corrected_tower,
     .seed_threshold,
+    .lane_tower,
+    .tower_first,
     .seed_strobe,
     .seed_ring,
     .seed_valid,
@@ -175,7 +179,8 @@ module salado_core import salado_pkg::*; (
       .clock,
       .reset,
       .event_start,
-      .corrected_tower (corrected_tower[side]),
+      .lane_tower,
+      .tower_first     (tower_first[side]),
       .jets_ready      (jets_ready[side]),
       .jet_valid       (jet_valid[side]),
       .jet_sum         (jet_sum[side]),

@@ -5,6 +5,8 @@ module seed_lanes import salado_pkg::*; (
   input  logic event_start,
   input  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower,
   input  logic [9:0] seed_threshold,
+  output logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower,  // centre tower of each lane
+  output logic [SIDES-1:0] tower_first,                    // lane_tower holds ring 0 of the side
   output logic [SIDES-1:0] seed_strobe,
   output logic [2:0] seed_ring,
   output logic [SIDES-1:0][COLUMNS-1:0] seed_valid,
@@ -49,9 +51,11 @@ module seed_lanes import salado_pkg::*; (
     if (reset) begin
       seed_strobe <= '0;
       seed_ring <= '0;
+      tower_first <= '0;
     end else begin
       seed_strobe <= strobe_next;
       seed_ring <= ring_next;
+      for (int side = 0; side < SIDES; side++) tower_first[side] <= at[FIRST_LOAD + side * SEED_SIDE_OFFSET];
     end
   end
 
@@ -134,6 +138,10 @@ module seed_lanes import salado_pkg::*; (
 
   // Both sides come from the same registers, and only the strobe says which
   // side is meant.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_centre
+    assign lane_tower[column] = rows[column][0];
+  end
+
   assign seed_valid = {SIDES{lane_seed}};
   assign window_sum = {SIDES{lane_sum}};
 

@@ -108,6 +108,20 @@ for entry in "${benches[@]}"; do
   for kind in data ready hold reset; do
     check_fault "$name" "$top" "tests/cases/unit/$unit.hex" "$kind"
   done
+  # Lane towers a cycle off their pulse must spoil the results
+  if [ "$unit" = overlap ]; then
+    for shift in -1 1; do
+      log="$LOGS/$name.tower_shift$shift.log"
+      if simulate "$name" "tests/cases/unit/$unit.hex" "$log" +verilator+seed+1 +tower_shift="$shift"; then
+        fail "$name with lane towers $shift cycles off their pulse passed"
+      elif grep -Eq "^$top .*\(data [1-9]" "$log"; then
+        echo "$name +tower_shift=$shift: caught, $(grep -o "mismatches [0-9]* (.*)" "$log")"
+      else
+        tail -n 5 "$log"
+        fail "$name with +tower_shift=$shift did not fail on the results, see $log"
+      fi
+    done
+  fi
   for vectors in tests/cases/*/"$unit".{hex,txt}; do
     [ "$vectors" = "tests/cases/unit/$unit.hex" ] || [ ! -f "$vectors" ] || check_clean "$name" "$top" "$vectors" 1
   done

@@ -88,6 +88,22 @@ if ! grep -Eq "$boundary" "$out/must_fail.log" || grep "^MISMATCH" "$out/must_fa
 fi
 echo "side boundary: $(grep -Ec "$boundary" "$out/must_fail.log") mismatches, all in rings 0, 1, 4 and 5"
 
+# Lane tower expectations moved by a cycle, and tower_first held low through the first
+# event after each reset, must each fail in that check alone.
+for entry in "first|^MISMATCH record .*: tower_first" "tower|^MISMATCH record .*: lane_tower" \
+    "reset|^MISMATCH after reset s = [0-9]+: tower_first"; do
+  fault=${entry%%|*}
+  pattern=${entry#*|}
+  must_fail "seed lane bench with +fault=$fault" \
+    "$out/tb_seed_lanes/Vtb_seed_lanes" +vectors="$out/vectors/lanes.vec" +fault="$fault" +max_messages=100000
+  if ! grep -Eq "$pattern" "$out/must_fail.log" || grep "^MISMATCH" "$out/must_fail.log" | grep -Evq "$pattern"; then
+    grep "^MISMATCH" "$out/must_fail.log" | head -n 20
+    echo "run_store_lanes: +fault=$fault did not fail in its own check" >&2
+    exit 1
+  fi
+  echo "+fault=$fault: $(grep -c "^MISMATCH" "$out/must_fail.log") mismatches"
+done
+
 mkdir -p "$out/mutant"
 mutate rtl/core/tower_store.sv "$out/mutant/tower_store.sv" \
   "bias <= 7'(63)" "bias <= 7'(64)"

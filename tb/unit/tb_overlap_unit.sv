@@ -6,6 +6,7 @@ module tb_overlap_unit;
   localparam int LATENCY = FINAL_READY;
   localparam int CALIBRATION_AT = 20;
   localparam int FIRST_START = 6;   // initial reset covers cycles 0 to 5
+  localparam int LANE_FIRST_RING = 10;  // minus side ring 0 on lane_tower, plus side six later
   localparam int TOWERS = RINGS * COLUMNS;
 
   // The package must carry the schedule of the specification
@@ -18,7 +19,8 @@ module tb_overlap_unit;
   logic clock = 1'b0;
   logic reset = 1'b1;
   logic event_start = 1'b0;
-  logic [RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower = '0;
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower = '0;
+  logic tower_first = 1'b0;
   logic jets_ready = 1'b0;
   logic [JETS-1:0] jet_valid = '0;
   logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum = '0;
@@ -296,10 +298,43 @@ module tb_overlap_unit;
   endtask
 
   // STIMULUS
-  // Rings 0 to 2 of an event's towers change at s = 9 on the minus side and s = 11 on the plus
-  // side, rings 3 to 5 a cycle later, as the tower store delivers them. The jets change at
+  // Outside its own side's six cycles lane_tower carries the other side of the same event,
+  // where the file holds it, or noise, so a tower taken in the wrong cycle spoils the result.
+  // The lanes stay silent from a reset until the next event_start. The jets change at
   // s = 28. The calibration changes at s = 20, after the previous event's final jets have
   // loaded (s = 43, which is s = 11 of this event) and before this event's first jet pair.
+  bit lanes_quiet = 1'b1;
+  int tower_shift;  // moves the towers off their pulse to prove the bench
+
+  function automatic int lane_first(int side);
+    return LANE_FIRST_RING + side * RINGS;
+  endfunction
+
+  function automatic int partner(int k);
+    for (int other = k - 1; other <= k + 1; other += 2)
+      if (other >= 0 && other < record_count && record_event[other] == record_event[k]
+          && record_side[other] != record_side[k])
+        return other;
+    return -1;
+  endfunction
+
+  task automatic drive_lanes(int k, int s, int side);
+    foreach (lane_tower[column]) lane_tower[column] = TOWER_WIDTH'($urandom());
+    tower_first = 1'b0;
+    if (lanes_quiet) return;
+
+    tower_first = s == lane_first(side);
+    for (int lane_side = 0; lane_side < SIDES; lane_side++) begin
+      int ring = s - lane_first(lane_side) - tower_shift;
+      int source = lane_side == side ? k : (k < record_count ? partner(k) : -1);
+      if (ring < 0 || ring >= RINGS) continue;
+      if (lane_side == side && k >= record_count) lane_tower = '0;
+      else if (source >= 0)
+        for (int column = 0; column < COLUMNS; column++)
+          lane_tower[column] = records[source].towers[RINGS * column + ring];
+    end
+  endtask
+
   task automatic drive_cycle(int cycle);
     int k;
     int s;
@@ -307,16 +342,17 @@ module tb_overlap_unit;
     reset = reset_map[cycle];
     event_start = 1'b0;
     jets_ready = 1'b0;
-    if (cycle < FIRST_START) return;
+    if (reset) lanes_quiet = 1'b1;
+    if (cycle < FIRST_START) begin
+      drive_lanes(0, 0, 0);
+      return;
+    end
     k = (cycle - FIRST_START) / EVENT_PERIOD;
     s = (cycle - FIRST_START) % EVENT_PERIOD;
     side = k < record_count ? record_side[k] : 0;
     event_start = s == 0;
-    for (int group = 0; group < 2; group++)
-      if (s == CORRECTED_FIRST + 2 * side + group)
-        for (int p = 0; p < TOWERS; p++)
-          if (p % RINGS / 3 == group)
-            corrected_tower[p % RINGS][p / RINGS] = k < record_count ? records[k].towers[p] : '0;
+    if (event_start && !reset) lanes_quiet = 1'b0;
+    drive_lanes(k, s, side);
     if (s == CALIBRATION_AT && k < record_count) calibration = records[k].calibration;
     if (s == JETS_AT) begin
       jets_ready = 1'b1;
@@ -336,6 +372,8 @@ module tb_overlap_unit;
     if (!$value$plusargs("vectors=%s", name)) $fatal(1, "no +vectors=FILE given");
     void'($value$plusargs("fault=%s", fault));
     if (!(fault inside {"", "data", "ready", "hold", "reset"})) $fatal(1, "unknown fault %s", fault);
+    if ($value$plusargs("tower_shift=%d", tower_shift))
+      $display("lane towers driven %0d cycles after their tower_first slot", tower_shift);
     void'($value$plusargs("max_messages=%d", message_limit));
     open_vectors(name);
     load_records();

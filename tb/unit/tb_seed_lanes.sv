@@ -3,6 +3,7 @@ module tb_seed_lanes;
 
   localparam int EVENT_INTERVAL = 32;  // processing cycles
   localparam int ENTRIES = 4;          // corrected tower groups, minus rings 0-2 first
+  localparam int LANE_FIRST_RING = 10; // minus side ring 0 on lane_tower, plus side six later
 
   // The package must carry the schedule of the specification
   initial begin
@@ -16,6 +17,8 @@ module tb_seed_lanes;
   logic event_start = 1'b0;
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower = '0;
   logic [9:0] seed_threshold = '0;
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower;
+  logic [SIDES-1:0] tower_first;
   logic [SIDES-1:0] seed_strobe;
   logic [2:0] seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0] seed_valid;
@@ -96,7 +99,9 @@ module tb_seed_lanes;
 
   // CHECKS
   int errors;
-  int ring_checks, seeds_seen, reset_checks;
+  int ring_checks, seeds_seen, reset_checks, tower_checks;
+  string fault = "";
+  int first_shift, tower_shift;
 
   task automatic fail(input string text);
     errors++;
@@ -107,9 +112,14 @@ module tb_seed_lanes;
     return SEED_FIRST_RING + side * SEED_SIDE_OFFSET;
   endfunction
 
+  function automatic int lane_first(input int side);
+    return LANE_FIRST_RING + side * RINGS;
+  endfunction
+
   // A side's seeds and sums carry meaning only while its own strobe is high
   task automatic check_cycle(input int current, input int s);
     logic [SIDES-1:0] strobe;
+    logic [SIDES-1:0] pulse;
     for (int side = 0; side < SIDES; side++)
       strobe[side] = current >= 0 && s >= first_ring(side) && s < first_ring(side) + RINGS;
     if (seed_strobe !== strobe)
@@ -134,6 +144,23 @@ module tb_seed_lanes;
       end
       ring_checks++;
     end
+
+    // Lane towers
+    for (int side = 0; side < SIDES; side++)
+      pulse[side] = current >= 0 && s == lane_first(side) + first_shift;
+    if (tower_first !== pulse)
+      fail($sformatf("MISMATCH record %0d s = %0d: tower_first %b, expected %b", current, s, tower_first, pulse));
+
+    for (int side = 0; side < SIDES; side++) begin
+      int ring = s - lane_first(side) - tower_shift;
+      if (current < 0 || ring < 0 || ring >= RINGS) continue;
+      for (int column = 0; column < COLUMNS; column++)
+        if (lane_tower[column] !== records[current].towers[side][ring][column])
+          fail($sformatf("MISMATCH record %0d s = %0d side %0d ring %0d column %0d: lane_tower %0d, expected %0d",
+                         current, s, side, ring, column, lane_tower[column],
+                         records[current].towers[side][ring][column]));
+      tower_checks++;
+    end
   endtask
 
   // STIMULUS
@@ -153,10 +180,15 @@ module tb_seed_lanes;
     int s;
     int reset_left;
     bit flushing;
+    int quiet_starts;
 
     reset = 1'b1;
     if (!$value$plusargs("vectors=%s", vector_path)) $fatal(1, "no +vectors=FILE given");
     void'($value$plusargs("max_messages=%d", message_limit));
+    void'($value$plusargs("fault=%s", fault));
+    if (!(fault inside {"", "first", "tower", "reset"})) $fatal(1, "unknown fault %s", fault);
+    first_shift = int'(fault == "first");
+    tower_shift = int'(fault == "tower");
     load_records(vector_path);
 
     next = 0;
@@ -164,6 +196,7 @@ module tb_seed_lanes;
     s = 0;
     reset_left = 4;
     flushing = 1'b0;
+    quiet_starts = 0;
 
     while (next < records.size() || (current >= 0 && s < first_ring(SIDES - 1) + RINGS)) begin
       @(negedge clock);
@@ -173,7 +206,10 @@ module tb_seed_lanes;
       // RESET
       // The outputs are cleared from the cycle after reset is first sampled until the
       // next event starts.
-      if (reset) flushing = 1'b1;
+      if (reset) begin
+        flushing = 1'b1;
+        quiet_starts = fault == "reset" ? 2 : 1;
+      end
       if (reset_left > 0) begin
         reset_left--;
         reset = reset_left > 0;
@@ -206,19 +242,28 @@ module tb_seed_lanes;
                          seed_valid[1], seed_valid[0]));
         reset_checks++;
       end
-      if (event_start) flushing = 1'b0;
+      if (quiet_starts > 0) begin
+        if (tower_first !== '0)
+          fail($sformatf("MISMATCH after reset s = %0d: tower_first %b, expected 00", s, tower_first));
+        reset_checks++;
+      end
+      if (event_start) begin
+        flushing = 1'b0;
+        if (quiet_starts > 0) quiet_starts--;
+      end
       if (!reset) check_cycle(current, s);
     end
 
     repeat (40) begin
       @(negedge clock);
       if (seed_strobe !== '0) fail($sformatf("MISMATCH seed_strobe %b with no event", seed_strobe));
+      if (tower_first !== '0) fail($sformatf("MISMATCH tower_first %b with no event", tower_first));
     end
 
-    $display("tb_seed_lanes: %0d records, %0d ring checks, %0d seeds seen, %0d reset checks, %0d errors",
-             records.size(), ring_checks, seeds_seen, reset_checks, errors);
+    $display("tb_seed_lanes: %0d records, %0d ring checks, %0d lane tower rings, %0d seeds seen, %0d reset checks, %0d errors",
+             records.size(), ring_checks, tower_checks, seeds_seen, reset_checks, errors);
     if (errors != 0) $fatal(1, "tb_seed_lanes FAILED");
-    if (ring_checks == 0 || seeds_seen == 0 || reset_checks == 0) $fatal(1, "tb_seed_lanes checked nothing");
+    if (ring_checks == 0 || tower_checks == 0 || seeds_seen == 0 || reset_checks == 0) $fatal(1, "tb_seed_lanes checked nothing");
     $display("tb_seed_lanes PASSED");
     $finish;
   end
