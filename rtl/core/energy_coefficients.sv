@@ -11,14 +11,14 @@ module energy_coefficients import salado_pkg::*; #(
   input  logic [8:0] write_address,                   // side*216 + ring*36 + column
   input  logic [17:0] write_data,
   input  logic read_enable,
-  input  logic [4:0] read_group,                      // towers 24*group to 24*group + 23
+  input  logic [4:0] read_group,                      // see tower_address
   output logic [2*LANES-1:0][17:0] cosine, sine       // two cycles after the read
 );
 
   localparam int ENTRIES = SIDES * RINGS * COLUMNS;
   localparam int STREAMS = 2 * LANES;
 
-  if (STREAMS * GROUPS != ENTRIES || LANES % 4 != 0) begin : bad_split
+  if (STREAMS * GROUPS != ENTRIES || STREAMS != 2 * COLUMNS / 3 || GROUPS != 3 * SIDES * RINGS / 2) begin : bad_split
     $error("energy_coefficients: lanes and groups must cover the towers");
   end
 
@@ -39,7 +39,14 @@ module energy_coefficients import salado_pkg::*; #(
   initial held_valid = 1'b0;
 
   assign host_write = write_enable && !reset && write_address < 9'(ENTRIES);
-  assign collision = read_enable && write_address / 9'(STREAMS) == 9'(read_group);
+  // A write is held when its side and ring are read by any lane in this cycle,
+  // which covers every word read and a few more.
+  logic [4:0] write_row, even_row, odd_row;
+
+  assign write_row = 5'(write_address / 9'(COLUMNS));
+  assign even_row = read_group < 5'(SIDES * RINGS) ? read_group : read_group - 5'(SIDES * RINGS);
+  assign odd_row = read_group < 5'(SIDES * RINGS) ? read_group : read_group - 5'(RINGS);
+  assign collision = read_enable && (write_row == even_row || write_row == odd_row);
 
   always_ff @(posedge clock) begin
     if (reset) held_valid <= 1'b0;
@@ -65,34 +72,33 @@ module energy_coefficients import salado_pkg::*; #(
     end
 
   // LANE RAMS
-  // Lane q reads word 12*group + q, which holds the coefficients of towers 24*group + 2q
-  // and 24*group + 2q + 1. The word is a multiple of four plus q mod 4, so three sums serve
-  // all lanes.
-  logic [LANES/4-1:0][5:0] word_base;
-
-  always_comb
-    for (int quarter = 0; quarter < LANES / 4; quarter++)
-      word_base[quarter] = 6'({read_group, 1'b0} + read_group + 6'(quarter));
+  // Lane q reads the word of streams 2q and 2q + 1 for the group, which holds
+  // their two coefficients side by side because the streams take neighbouring
+  // columns of one side and ring.
+  logic [LANES-1:0][7:0] read_word;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_ram
     (* no_rw_check *) logic [17:0] cosine_ram [512];
     (* no_rw_check *) logic [17:0] sine_ram [512];
-    logic [7:0] word;
     logic [1:0][17:0] cosine_word, sine_word;
 
     initial $readmemh(COSINE_FILE, cosine_ram);
     initial $readmemh(SINE_FILE, sine_ram);
 
-    assign word = {word_base[lane / 4], 2'(lane % 4)};
+    always_comb begin
+      read_word[lane] = '0;
+      for (int group = 0; group < GROUPS; group++)
+        if (read_group == 5'(group)) read_word[lane] = 8'(tower_address(2 * lane, group) / 2);
+    end
 
     always_ff @(posedge clock) begin
       if (ram_write && !ram_component) cosine_ram[ram_address] <= ram_data;
-      cosine_word <= {cosine_ram[{word, 1'b1}], cosine_ram[{word, 1'b0}]};
+      cosine_word <= {cosine_ram[{read_word[lane], 1'b1}], cosine_ram[{read_word[lane], 1'b0}]};
     end
 
     always_ff @(posedge clock) begin
       if (ram_write && ram_component) sine_ram[ram_address] <= ram_data;
-      sine_word <= {sine_ram[{word, 1'b1}], sine_ram[{word, 1'b0}]};
+      sine_word <= {sine_ram[{read_word[lane], 1'b1}], sine_ram[{read_word[lane], 1'b0}]};
     end
 
     // Registered again because the block RAM output is too slow to reach a multiplier

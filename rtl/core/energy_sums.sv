@@ -48,7 +48,7 @@ module energy_sums import salado_pkg::*; #(
 
   // The coefficients are read a cycle ahead of the tower selection.
   logic read_active, group_active;
-  logic [4:0] read_group, group;                       // towers 24*group to 24*group + 23
+  logic [4:0] read_group, group;                       // see tower_address
   logic [GROUPS-1:0] group_select;                     // one-hot copy of group
 
   always_ff @(posedge clock)
@@ -94,8 +94,8 @@ module energy_sums import salado_pkg::*; #(
     );
 
   // TOWER SELECTION
-  // Stream k takes towers k, k + 24, k + 48 and so on, in file order. Group tags are
-  // {last, valid}.
+  // Stream k takes tower tower_address(k, g) in group g, so that each selection
+  // draws on two neighbouring columns only. Group tags are {last, valid}.
   logic [SIDES*RINGS*COLUMNS-1:0][TOWER_WIDTH-1:0] raw_flat;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] stream_tower;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower;
@@ -108,7 +108,7 @@ module energy_sums import salado_pkg::*; #(
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_tower[stream] = '0;
       for (int index = 0; index < GROUPS; index++)
-        stream_tower[stream] |= raw_flat[index*STREAMS + stream] & {TOWER_WIDTH{group_select[index]}};
+        stream_tower[stream] |= raw_flat[tower_address(stream, index)] & {TOWER_WIDTH{group_select[index]}};
     end
 
   always_ff @(posedge clock) begin

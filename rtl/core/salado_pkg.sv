@@ -34,6 +34,30 @@ package salado_pkg;
   localparam int SUMS_READY = 46;
   localparam int FRAMES_READY = 48;
 
+  // ENERGY SUM STREAMS
+  // Stream s of the energy sums takes tower tower_address(s, g) in group g.
+  // Each group of six columns feeds four streams, and each stream draws on
+  // two columns of its group only: columns 6i + p and 6i + 4 + p take all
+  // twelve rings, and 6i + 2 + p gives its minus side to one stream and its
+  // plus side to another. Streams 2q and 2q + 1 read neighbouring columns of
+  // one side and ring, so one coefficient word serves both.
+  function automatic int tower_address(int stream, int group);
+    int lane, sextet, parity, side, ring, column;
+    lane = stream / 2;
+    parity = stream % 2;
+    sextet = lane / 2;
+    if (group < SIDES * RINGS) begin
+      side = group / RINGS;
+      ring = group % RINGS;
+      column = 6 * sextet + 4 * (lane % 2) + parity;
+    end else begin
+      side = lane % 2;
+      ring = group - SIDES * RINGS;
+      column = 6 * sextet + 2 + parity;
+    end
+    return (side * RINGS + ring) * COLUMNS + column;
+  endfunction
+
   // PARAMETER DEFAULTS
   localparam logic [9:0] SEED_THRESHOLD_DEFAULT = 10'd1;
   localparam logic [9:0] HT_THRESHOLD_DEFAULT = 10'd10;

@@ -171,8 +171,11 @@ module tb_energy_sums;
   int collisions, held_writes;
 
   always @(posedge clock) begin
-    if (dut.coefficients.ram_write && dut.coefficients.read_enable
-        && dut.coefficients.ram_address / 9'd24 == 9'(dut.coefficients.read_group)) begin
+    logic read_now;
+    read_now = 1'b0;
+    for (int lane = 0; lane < 12; lane++)
+      if (dut.coefficients.read_word[lane] == dut.coefficients.ram_address[8:1]) read_now = 1'b1;
+    if (dut.coefficients.ram_write && dut.coefficients.read_enable && read_now) begin
       report($sformatf("coefficient write to %0d in the cycle its group %0d is read",
                        dut.coefficients.ram_address, dut.coefficients.read_group));
       collisions++;
