@@ -238,7 +238,11 @@ module output_transmitter import salado_pkg::*; #(
 
   // GEARBOX
   // On a rejoin that moves the cadence, the slot of the old cadence that would
-  // start now carries idle words.
+  // start now carries idle words. The I/O cells sample transmit_data from the
+  // first edge of the clock, before the cadence reset has acted, so its
+  // configuration value is given here.
+  initial transmit_data = '0;
+
   always_ff @(posedge clock) begin
     if (cadence_reset) begin
       word <= {3{IDLE_WORD_0}};

@@ -7,6 +7,10 @@ module reset_synchronizer (
 
   (* async_reg = "true" *) logic [1:0] stages;
 
+  // Asserted by the configuration, so that a domain whose clock starts after
+  // the power-on pulse still sees its reset.
+  initial stages = '1;
+
   always_ff @(posedge clock or posedge reset_in) begin
     if (reset_in) stages <= '1;
     else          stages <= {stages[0], 1'b0};
