@@ -253,12 +253,10 @@ module tower_store import salado_pkg::*; (
   // PILEUP ESTIMATE
   // One multiplier per ring of an entry serves the four entries in turn. Each
   // entry's coefficients are held for one cycle and cleared otherwise, so an OR
-  // selects them without a multiplexer. The product goes straight into a
-  // flip-flop, because the multiplier's own delay is a third of the cycle.
+  // selects them without a multiplexer.
   logic [3:0][ENTRY_TOWERS-1:0][15:0] entry_coefficient;
   logic [ENTRY_TOWERS-1:0][15:0] coefficient;
   logic [ENTRY_TOWERS-1:0][31:0] product;
-  logic [ENTRY_TOWERS-1:0][15:0] estimate;  // entry k at s = 8 + k
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < 4; entry++) begin
@@ -277,27 +275,37 @@ module tower_store import salado_pkg::*; (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < ENTRY_TOWERS; k++) estimate[k] <= product[k][31:16];
+  // SUBTRACTION LIMIT
+  // The limit is registered straight from the product, in one copy per bank of
+  // nine columns, because a single copy behind the no-majority gate fanned out
+  // to all 108 subtractors and led the placed paths. An estimate above 1023,
+  // or an event without a majority, gives 1023, which leaves every tower at
+  // zero. No-majority is settled from s = 6, before the first product.
+  localparam int LIMIT_COPIES = 4;
+  localparam int COPY_COLUMNS = COLUMNS / LIMIT_COPIES;
+
+  logic [LIMIT_COPIES-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;  // entry k at s = 8 + k
+
+  for (genvar copy = 0; copy < LIMIT_COPIES; copy++) begin : g_limit
+    (* keep *) always_ff @(posedge clock) begin
+      for (int k = 0; k < ENTRY_TOWERS; k++)
+        limit[copy][k] <= no_majority || product[k][31:16 + TOWER_WIDTH] != '0 ? '1 : product[k][16 +: TOWER_WIDTH];
+    end
   end
 
   // CORRECTED TOWERS
   // 108 subtractors take the entries in turn from s = 8 to s = 11, and each
   // entry's results are written the same cycle, so that the seed lanes can start
-  // on the minus side's first rings at s = 9. An estimate above 1023, or an
-  // event without a majority, is replaced by 1023, which leaves every tower at
-  // zero. The difference and the comparison share one carry chain.
-  logic [ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;
+  // on the minus side's first rings at s = 9. The difference and the comparison
+  // share one carry chain.
   logic [COLUMNS-1:0][ENTRY_TOWERS-1:0] below;
   entry_towers_t difference;
 
   always_comb begin
-    for (int k = 0; k < ENTRY_TOWERS; k++)
-      limit[k] = no_majority || estimate[k][15:TOWER_WIDTH] != '0 ? '1 : estimate[k][TOWER_WIDTH-1:0];
     for (int link = 0; link < COLUMNS; link++) begin
       for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        below[link][k] = !(waiting[2][link][k] >= limit[k]);
-        difference[link][k] = waiting[2][link][k] - limit[k];
+        below[link][k] = !(waiting[2][link][k] >= limit[link / COPY_COLUMNS][k]);
+        difference[link][k] = waiting[2][link][k] - limit[link / COPY_COLUMNS][k];
       end
     end
   end
