@@ -1,4 +1,5 @@
-# nextpnr-ecp5 --pre-place script: receivers and deskew buffers at their banks.
+# nextpnr-ecp5 --pre-place script: receivers and deskew buffers at their banks,
+# each deskew buffer on a block RAM in its column's order along the edge.
 # Tile coordinates of the LFE5U-85F: X 0 to 126 from the left, Y 0 to 94 from the top.
 #
 # FLOORPLAN_COLUMNS=lanes adds one band per phi column for its seed lane, and
@@ -90,6 +91,40 @@ for region, x0, y0, x1, y1, prefixes in regions:
     print(f"floorplan: {constrained} cells in {region} ({x0}, {y0}) to ({x1}, {y1})")
     if constrained == 0:
         raise RuntimeError(f"floorplan: no cell matched region {region}")
+
+# DESKEW BUFFERS
+# Each buffer is bound to one of the six block RAMs of its bank region nearest
+# the centre of the die, on the block RAM row nearest its column's place along
+# the edge, so that the columns leave the banks in order. Block RAM is placed
+# before the logic and never moved, so this binding does not stall the
+# legaliser as regions of logic do.
+BUFFER_SITES = 6
+sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        location = ctx.getBelLocation(bel)
+        sites.setdefault(location.y, []).append((location.x, str(bel)))
+inner_left = BANK_REGIONS[0][3]
+inner_right = BANK_REGIONS[2][1]
+used = Counter()
+for column in range(36):
+    index = column if column < 18 else 35 - column
+    first, last = COLUMN_ROWS
+    centre = first + (index + 0.5) * (last - first + 1) / 18
+    row = min(sites, key=lambda y: (abs(y - centre), y))
+    if column < 18:
+        row_sites = sorted(site for site in sites[row] if site[0] <= inner_left)[-BUFFER_SITES:]
+    else:
+        row_sites = sorted(site for site in sites[row] if site[0] >= inner_right)[:BUFFER_SITES][::-1]
+    slot = used[(column < 18, row)]
+    used[(column < 18, row)] += 1
+    if slot >= len(row_sites):
+        raise RuntimeError(f"floorplan: no block RAM left on row {row} for the buffer of column {column}")
+    name = f"g_link[{column}].buffer.memory.0.0"
+    if name not in cells:
+        raise RuntimeError(f"floorplan: no cell {name}")
+    ctx.bindBel(row_sites[slot][1], cells[name], STRENGTH_USER)
+print(f"floorplan: {sum(used.values())} deskew buffers bound to block RAM rows {sorted(set(row for _, row in used))}")
 
 # COLUMN BANDS
 if columns != "none":
