@@ -49,7 +49,7 @@ module energy_sums import salado_pkg::*; #(
   // The coefficients are read a cycle ahead of the tower selection.
   logic read_active, group_active;
   logic [4:0] read_group, group;                       // see tower_address
-  logic [GROUPS-1:0] group_select;                     // one-hot copy of group
+  logic [LANES-1:0][GROUPS-1:0] group_select;         // one-hot copy of group per lane
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -71,12 +71,18 @@ module energy_sums import salado_pkg::*; #(
     if (reset) begin
       group_active <= 1'b0;
       group <= '0;
-      group_select <= '0;
     end else begin
       group_active <= read_active;
       group <= read_group;
-      group_select <= read_active ? GROUPS'(1) << read_group : '0;
     end
+
+  // Each lane keeps its own copy, because one copy of each select bit reached
+  // all 240 tower bits and led the router's congestion map.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    (* keep *) always_ff @(posedge clock)
+      if (reset) group_select[lane] <= '0;
+      else       group_select[lane] <= read_active ? GROUPS'(1) << read_group : '0;
+  end
 
   // COEFFICIENTS
   logic [STREAMS-1:0][17:0] cosine, sine;
@@ -108,7 +114,7 @@ module energy_sums import salado_pkg::*; #(
     for (int stream = 0; stream < STREAMS; stream++) begin
       stream_tower[stream] = '0;
       for (int index = 0; index < GROUPS; index++)
-        stream_tower[stream] |= raw_flat[tower_address(stream, index)] & {TOWER_WIDTH{group_select[index]}};
+        stream_tower[stream] |= raw_flat[tower_address(stream, index)] & {TOWER_WIDTH{group_select[stream / 2][index]}};
     end
 
   always_ff @(posedge clock) begin

@@ -54,6 +54,27 @@ module tower_store import salado_pkg::*; (
     else       at <= {at[11:1], event_start};
   end
 
+  // Each bank of nine columns loads its raw and corrected towers on its own
+  // copy of the schedule, because one copy enabled 4,320 flip-flops around the
+  // die and led the router's congestion map.
+  localparam int LOAD_BANKS = 4;
+  localparam int BANK_COLUMNS = COLUMNS / LOAD_BANKS;
+
+  logic [LOAD_BANKS-1:0] raw_load;                  // s = 5
+  logic [LOAD_BANKS-1:0][3:0] corrected_load;       // entry k at s = 8 + k
+
+  for (genvar bank = 0; bank < LOAD_BANKS; bank++) begin : g_load
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset) begin
+        raw_load[bank] <= 1'b0;
+        corrected_load[bank] <= '0;
+      end else begin
+        raw_load[bank] <= at[4];
+        corrected_load[bank] <= at[10:7];
+      end
+    end
+  end
+
   assign raw_ready = at[RAW_READY];
   assign corrected_ready = at[CORRECTED_READY];
 
@@ -195,12 +216,12 @@ module tower_store import salado_pkg::*; (
   always_ff @(posedge clock) begin
     for (int link = 0; link < COLUMNS; link++) begin
       for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        if (at[5] && !good[link]) begin
+        if (raw_load[link / BANK_COLUMNS] && !good[link]) begin
           raw_tower[0][k][link] <= '0;
           raw_tower[0][3 + k][link] <= '0;
           raw_tower[1][k][link] <= '0;
           raw_tower[1][3 + k][link] <= '0;
-        end else if (at[5]) begin
+        end else if (raw_load[link / BANK_COLUMNS]) begin
           raw_tower[0][k][link] <= gated[link][k];
           raw_tower[0][3 + k][link] <= held[link][k];
           raw_tower[1][k][link] <= arrived[link][k];
@@ -281,12 +302,9 @@ module tower_store import salado_pkg::*; (
   // to all 108 subtractors and led the placed paths. An estimate above 1023,
   // or an event without a majority, gives 1023, which leaves every tower at
   // zero. No-majority is settled from s = 6, before the first product.
-  localparam int LIMIT_COPIES = 4;
-  localparam int COPY_COLUMNS = COLUMNS / LIMIT_COPIES;
+  logic [LOAD_BANKS-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;  // entry k at s = 8 + k
 
-  logic [LIMIT_COPIES-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;  // entry k at s = 8 + k
-
-  for (genvar copy = 0; copy < LIMIT_COPIES; copy++) begin : g_limit
+  for (genvar copy = 0; copy < LOAD_BANKS; copy++) begin : g_limit
     (* keep *) always_ff @(posedge clock) begin
       for (int k = 0; k < ENTRY_TOWERS; k++)
         limit[copy][k] <= no_majority || product[k][31:16 + TOWER_WIDTH] != '0 ? '1 : product[k][16 +: TOWER_WIDTH];
@@ -304,8 +322,8 @@ module tower_store import salado_pkg::*; (
   always_comb begin
     for (int link = 0; link < COLUMNS; link++) begin
       for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        below[link][k] = !(waiting[2][link][k] >= limit[link / COPY_COLUMNS][k]);
-        difference[link][k] = waiting[2][link][k] - limit[link / COPY_COLUMNS][k];
+        below[link][k] = !(waiting[2][link][k] >= limit[link / BANK_COLUMNS][k]);
+        difference[link][k] = waiting[2][link][k] - limit[link / BANK_COLUMNS][k];
       end
     end
   end
@@ -317,8 +335,10 @@ module tower_store import salado_pkg::*; (
           int side, ring;
           side = entry / 2;
           ring = 3 * (entry % 2) + k;
-          if (at[8 + entry] && below[link][k]) corrected_tower[side][ring][link] <= '0;
-          else if (at[8 + entry])              corrected_tower[side][ring][link] <= difference[link][k];
+          if (corrected_load[link / BANK_COLUMNS][entry] && below[link][k])
+            corrected_tower[side][ring][link] <= '0;
+          else if (corrected_load[link / BANK_COLUMNS][entry])
+            corrected_tower[side][ring][link] <= difference[link][k];
         end
       end
     end
