@@ -23,8 +23,6 @@ module tower_store import salado_pkg::*; (
 
   localparam int ENTRY_TOWERS = 3;                  // towers per 36-bit entry
   localparam int COUNT_WIDTH = $clog2(COLUMNS + 1);
-  localparam int GROUP = 2;                         // towers per partial ring sum
-  localparam int GROUPS = COLUMNS / GROUP;
   localparam logic [2:0] STATUS_ENTRY = 3'd4;
 
   typedef logic [COLUMNS-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] entry_towers_t;
@@ -250,64 +248,77 @@ module tower_store import salado_pkg::*; (
   end
 
   // RING SUMS
-  logic [ENTRY_TOWERS-1:0][GROUPS-1:0][TOWER_WIDTH:0] partial_sum;
+  // Each bank's nine towers are summed next to their columns, so that only
+  // four partial sums per ring cross the die.
+  localparam int PARTIAL_WIDTH = TOWER_WIDTH + 4;
+
+  function automatic logic [PARTIAL_WIDTH-1:0] bank_sum(input logic [BANK_COLUMNS-1:0][TOWER_WIDTH-1:0] towers);
+    logic [BANK_COLUMNS-1:0][PARTIAL_WIDTH-1:0] level;
+    int count;
+    for (int index = 0; index < BANK_COLUMNS; index++) level[index] = PARTIAL_WIDTH'(towers[index]);
+    count = BANK_COLUMNS;
+    while (count > 1) begin
+      for (int index = 0; index < count / 2; index++) level[index] = level[2 * index] + level[2 * index + 1];
+      if (count % 2 == 1) level[count / 2] = level[count - 1];
+      count = (count + 1) / 2;
+    end
+    return level[0];
+  endfunction
+
+  logic [ENTRY_TOWERS-1:0][LOAD_BANKS-1:0][PARTIAL_WIDTH-1:0] partial_sum;
   logic [ENTRY_TOWERS-1:0][15:0] ring_sum;
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < ENTRY_TOWERS; k++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        logic [TOWER_WIDTH:0] total;
-        total = '0;
-        for (int member = 0; member < GROUP; member++)
-          total += (TOWER_WIDTH + 1)'(gated[GROUP * group + member][k]);
-        partial_sum[k][group] <= total;
+      for (int bank = 0; bank < LOAD_BANKS; bank++) begin
+        logic [BANK_COLUMNS-1:0][TOWER_WIDTH-1:0] towers;
+        for (int member = 0; member < BANK_COLUMNS; member++) towers[member] = gated[BANK_COLUMNS * bank + member][k];
+        partial_sum[k][bank] <= bank_sum(towers);
       end
     end
     for (int k = 0; k < ENTRY_TOWERS; k++) begin
       logic [15:0] total;
       total = '0;
-      for (int group = 0; group < GROUPS; group++) total += 16'(partial_sum[k][group]);
+      for (int bank = 0; bank < LOAD_BANKS; bank++) total += 16'(partial_sum[k][bank]);
       ring_sum[k] <= total;
     end
   end
 
   // PILEUP ESTIMATE
-  // One multiplier per ring of an entry serves the four entries in turn. Each
-  // entry's coefficients are held for one cycle and cleared otherwise, so an OR
-  // selects them without a multiplexer.
-  logic [3:0][ENTRY_TOWERS-1:0][15:0] entry_coefficient;
+  // One multiplier per ring of an entry serves the four entries in turn, with
+  // each entry's coefficient registered the cycle before its product. The
+  // product goes straight into the limit below, because the multiplier's own
+  // delay is a third of the cycle.
   logic [ENTRY_TOWERS-1:0][15:0] coefficient;
   logic [ENTRY_TOWERS-1:0][31:0] product;
 
   always_ff @(posedge clock) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        if (at[6 + entry]) entry_coefficient[entry][k] <= pileup_coefficient[entry / 2][3 * (entry % 2) + k];
-        else               entry_coefficient[entry][k] <= '0;
-      end
+    for (int k = 0; k < ENTRY_TOWERS; k++) begin
+      coefficient[k] <= '0;
+      for (int entry = 0; entry < 4; entry++)
+        if (at[6 + entry]) coefficient[k] <= pileup_coefficient[entry / 2][3 * (entry % 2) + k];
     end
   end
 
   always_comb begin
-    for (int k = 0; k < ENTRY_TOWERS; k++) begin
-      coefficient[k] = entry_coefficient[0][k] | entry_coefficient[1][k] | entry_coefficient[2][k]
-                       | entry_coefficient[3][k];
-      product[k] = ring_sum[k] * coefficient[k];
-    end
+    for (int k = 0; k < ENTRY_TOWERS; k++) product[k] = ring_sum[k] * coefficient[k];
   end
 
   // SUBTRACTION LIMIT
-  // The limit is registered straight from the product, in one copy per bank of
-  // nine columns, because a single copy behind the no-majority gate fanned out
-  // to all 108 subtractors and led the placed paths. An estimate above 1023,
-  // or an event without a majority, gives 1023, which leaves every tower at
-  // zero. No-majority is settled from s = 6, before the first product.
+  // The estimate is registered straight from the product, in one copy per bank
+  // of nine columns, because a single copy behind the no-majority gate fanned
+  // out to all 108 subtractors and led the placed paths. An estimate above
+  // 1023, or an event without a majority, sets clear_all, which leaves every
+  // tower at zero. No-majority is settled from s = 6, before the first product.
   logic [LOAD_BANKS-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;  // entry k at s = 8 + k
+  logic [LOAD_BANKS-1:0][ENTRY_TOWERS-1:0][1:0] clear_all;
 
   for (genvar copy = 0; copy < LOAD_BANKS; copy++) begin : g_limit
     (* keep *) always_ff @(posedge clock) begin
-      for (int k = 0; k < ENTRY_TOWERS; k++)
-        limit[copy][k] <= no_majority || product[k][31:16 + TOWER_WIDTH] != '0 ? '1 : product[k][16 +: TOWER_WIDTH];
+      for (int k = 0; k < ENTRY_TOWERS; k++) begin
+        limit[copy][k] <= product[k][16 +: TOWER_WIDTH];
+        clear_all[copy][k] <= {|product[k][31:28], no_majority || |product[k][27:26]};
+      end
     end
   end
 
@@ -322,7 +333,8 @@ module tower_store import salado_pkg::*; (
   always_comb begin
     for (int link = 0; link < COLUMNS; link++) begin
       for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        below[link][k] = !(waiting[2][link][k] >= limit[link / BANK_COLUMNS][k]);
+        below[link][k] = !(waiting[2][link][k] >= limit[link / BANK_COLUMNS][k])
+                         || clear_all[link / BANK_COLUMNS][k] != '0;
         difference[link][k] = waiting[2][link][k] - limit[link / BANK_COLUMNS][k];
       end
     end

@@ -108,8 +108,8 @@ mkdir -p "$out/mutant"
 mutate rtl/core/tower_store.sv "$out/mutant/tower_store.sv" \
   "bias <= 7'(63)" "bias <= 7'(64)"
 mutate rtl/core/tower_store.sv "$out/mutant/tower_store_limit.sv" \
-  "no_majority || product\\[k\\]\\[31:16 + TOWER_WIDTH\\] != '0" "no_majority"
-mutate rtl/core/tower_store.sv "$out/mutant/tower_store_vote.sv" "no_majority || product" "product"
+  "{|product\\[k\\]\\[31:28\\], no_majority || |product\\[k\\]\\[27:26\\]}" "{1'b0, no_majority}"
+mutate rtl/core/tower_store.sv "$out/mutant/tower_store_vote.sv" "no_majority || |product" "|product"
 mutate rtl/core/seed_lane.sv "$out/mutant/seed_lane.sv" "if (offset < 2) begin" "if (offset < 3) begin"
 pids=()
 build tb_tower_store "$out/mutant/tb_tower_store" "$out/mutant/tower_store.sv" &
