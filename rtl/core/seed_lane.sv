@@ -3,7 +3,7 @@ module seed_lane import salado_pkg::*; (
   input  logic clock,
   input  logic reset,
   input  logic [SIDES-1:0][3:0] feed,                          // feed[side][k] loads ring k + 2 into slot 4
-  input  logic compare,                                        // s = 10 to 21
+  input  logic [SIDES-1:0] compare,                            // minus s = 10 to 15, plus 16 to 21
   input  logic [TOWER_WIDTH-1:0] threshold,                    // at least 1
   input  logic [SIDES-1:0][RINGS-1:0][TOWER_WIDTH-1:0] tower,  // own column
 
@@ -26,7 +26,7 @@ module seed_lane import salado_pkg::*; (
   input  logic [3:0] lower_one_later_wins,                     // ring r-1 at dc = -2, -1, 1, 2
   input  logic [3:0] lower_two_later_wins,                     // ring r-2
 
-  output logic seed_valid,                                     // minus ring r at s = 12 + r, plus at 18 + r
+  output logic [SIDES-1:0] seed_valid,                         // minus ring r at s = 12 + r, plus at 18 + r
   output logic [SUM_WIDTH-1:0] window_sum
 );
 
@@ -88,13 +88,15 @@ module seed_lane import salado_pkg::*; (
   localparam logic [4:0] NEUTRAL = 5'b11100;
 
   logic threshold_ok;
+  logic [SIDES-1:0] side_now;     // side of the ring in the decide stage
   logic [1:0] right;
   logic [4:0] upper_one, upper_two, upper_one_late, upper_two_middle, upper_two_late;
 
   always_ff @(posedge clock) begin
     logic [TOWER_WIDTH-1:0] centre;
     centre = slot[2];
-    threshold_ok <= compare && !reset && centre >= threshold;
+    threshold_ok <= compare != '0 && !reset && centre >= threshold;
+    side_now <= compare;
     for (int offset = 0; offset < 5; offset++) begin
       if (offset < 2) begin
         upper_one[offset] <= centre >= window_rows[offset][1];
@@ -134,12 +136,14 @@ module seed_lane import salado_pkg::*; (
            && upper_two_late[2] && lower_two_later_wins == 4'b0011;
   end
 
+  // Each side has its own valid bit, so that the two sorters' input logic
+  // differs and synthesis does not share it between them across the die.
   always_ff @(posedge clock) begin
     if (reset || !seed) begin
-      seed_valid <= 1'b0;
+      seed_valid <= '0;
       window_sum <= '0;
     end else begin
-      seed_valid <= 1'b1;
+      seed_valid <= side_now;
       window_sum <= total;
     end
   end

@@ -69,7 +69,7 @@ module seed_lanes import salado_pkg::*; (
   logic [COLUMNS-1:0][13:0] pair_sum;
   logic [COLUMNS-1:0][1:0] right_later_wins;
   logic [COLUMNS-1:0][4:0] upper_one_later_wins, upper_two_later_wins;
-  logic [COLUMNS-1:0] lane_seed;
+  logic [COLUMNS-1:0][SIDES-1:0] lane_seed;
   logic [COLUMNS-1:0][SUM_WIDTH-1:0] lane_sum;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : lane
@@ -97,17 +97,18 @@ module seed_lanes import salado_pkg::*; (
     // register from the schedule, because a shared copy drove some 1,900
     // loads around the ring and was the most congested net of the design.
     logic [SIDES-1:0][3:0] lane_feed;
-    logic lane_compare;
+    logic [SIDES-1:0] lane_compare;
 
     (* keep *) always_ff @(posedge clock) begin
       if (reset) begin
         lane_feed <= '0;
-        lane_compare <= 1'b0;
+        lane_compare <= '0;
       end else begin
         for (int side = 0; side < SIDES; side++)
           for (int index = 0; index < 4; index++)
             lane_feed[side][index] <= at[FIRST_LOAD + side * SEED_SIDE_OFFSET + index - 1];
-        lane_compare <= |at[FIRST_LOAD +: SEED_SIDE_OFFSET + RINGS];
+        for (int side = 0; side < SIDES; side++)
+          lane_compare[side] <= |at[FIRST_LOAD + side * SEED_SIDE_OFFSET +: RINGS];
       end
     end
 
@@ -136,13 +137,15 @@ module seed_lanes import salado_pkg::*; (
     );
   end
 
-  // Both sides come from the same registers, and only the strobe says which
-  // side is meant.
+  // Both sides' sums come from the same registers, and the valid bits and
+  // strobes say which side is meant.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_centre
     assign lane_tower[column] = rows[column][0];
+    for (genvar side = 0; side < SIDES; side++) begin : g_side_valid
+      assign seed_valid[side][column] = lane_seed[column][side];
+    end
   end
 
-  assign seed_valid = {SIDES{lane_seed}};
   assign window_sum = {SIDES{lane_sum}};
 
 endmodule
