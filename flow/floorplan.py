@@ -1,5 +1,6 @@
 # nextpnr-ecp5 --pre-place script: receivers and deskew buffers at their banks,
-# each deskew buffer on a block RAM in its column's order along the edge.
+# each deskew buffer on a block RAM in its column's order along the edge, and
+# the overlap units' tower tables bank by bank on the middle block RAM rows.
 # Tile coordinates of the LFE5U-85F: X 0 to 126 from the left, Y 0 to 94 from the top.
 #
 # FLOORPLAN_COLUMNS=lanes adds one band per phi column for its seed lane, and
@@ -125,6 +126,30 @@ for column in range(36):
         raise RuntimeError(f"floorplan: no cell {name}")
     ctx.bindBel(row_sites[slot][1], cells[name], STRENGTH_USER)
 print(f"floorplan: {sum(used.values())} deskew buffers bound to block RAM rows {sorted(set(row for _, row in used))}")
+
+# TOWER TABLES
+# The six ring RAMs of each overlap bank are bound side by side, three banks a
+# row on the two middle block RAM rows, the minus side's unit left of the die's
+# centre and the plus side's right of it, nearest the centre first. Left to
+# the placer, one bank's RAMs were scattered over the whole width of the die,
+# so that every write and read of the bank crossed it.
+TABLE_ROWS = (46, 70)
+MIDDLE_X = 66                                   # gap between the block RAM columns
+taken = {str(cell.bel) for cell in cells.values() if cell.bel is not None}
+for side in range(2):
+    for part, row in enumerate(TABLE_ROWS):
+        free = [(x, name) for x, name in sites[row] if name not in taken and (x < MIDDLE_X) == (side == 0)]
+        row_sites = sorted(free, key=lambda site: abs(site[0] - MIDDLE_X))[:18]
+        if len(row_sites) < 18:
+            raise RuntimeError(f"floorplan: only {len(row_sites)} free block RAMs on row {row} for overlap unit {side}")
+        for slot, (_, site) in enumerate(row_sites):
+            name = (f"core.g_side[{side}].overlap.g_bank[{3 * part + slot // 6}].g_ring[{slot % 6}]"
+                    ".tower_bank.memory.0.0")
+            if name not in cells:
+                raise RuntimeError(f"floorplan: no cell {name}")
+            ctx.bindBel(site, cells[name], STRENGTH_USER)
+            taken.add(site)
+print("floorplan: 72 tower-table block RAMs bound on rows", TABLE_ROWS)
 
 # COLUMN BANDS
 if columns != "none":
