@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds the findings of that review, the second those of a later reading of the plan, the third those found while the specification was written and the design was built, and the fourth those of the review of the side-serial seed lanes, the architecture change that row D7 led to. Each fault was shown with a failing case, and the specification carries the fix. The last column names the test or run that covers the row, and says when that test does not exist yet.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds the findings of that review, the second those of a later reading of the plan, the third those found while the specification was written and the design was built, the fourth those of the review of the side-serial seed lanes, the architecture change that row D7 led to, and the fifth those of the review of the tower distribution, which changed after the full-size runs could not route. Each fault was shown with a failing case, and the specification carries the fix. The last column names the test or run that covers the row, and says when that test does not exist yet.
 
 First review
 ------------
@@ -197,3 +197,42 @@ The change of row D7 was worked through cycle by cycle against the specification
      - The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates are formed in cycles 40 to 43. A pileup-density word that read the estimates there would take the next event's values.
      - None yet. The density word must hold a copy of the estimates per event.
      - Not built. Listed as a known issue.
+
+Review of the tower distribution
+--------------------------------
+
+No full-size route finished because every column's towers went from the tower store to its lane, to both overlap units and, through multiplier streams that each drew on three columns 12 apart, to the energy sums, so the placer spread each column's logic over the die (eighth full-size run record). Two changes were proposed. The energy sums take one stream per column, and the overlap units take their tower tables from the towers that the lanes are testing, one ring per cycle. Both were worked through against the specification's schedule, block RAM ports and resets. The table writes (ring ``r`` of bank ``b`` written at ``tower_first + 1 + r + i``, the plus side's last write at ``s = 27``, the first read at ``s = 29``, the next event's first write at ``s = 43`` after the last read at ``s = 36``), a reset in any cycle of the writes or of the sums' groups, and a held coefficient write in a reset were found sound. A held write is not lost in a reset, because the reset is synchronous and the write reaches the block RAM in the cycle after it was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - T1
+     - major
+     - One stream per column needs 72 coefficients of 18 bits per table and cycle, 1,296 bits, which at 36 bits per block RAM read is 36 EBRs instead of 24, and 72 multipliers instead of 48. Placed, the design's wirelength rose from 961,920 to 1,221,725 tiles (27%), because the 81 multipliers and 152 block RAMs could no longer sit where their columns pulled them, and the multiplier streams ran 103 tiles on average.
+     - The sums keep 24 streams, 48 multipliers and 24 EBRs, and each stream draws on two neighbouring columns instead of three columns 12 apart. Each group of six columns feeds four streams.
+     - Energy-sum unit bench with its write-hazard probe, core bench. Run record of the tower distribution.
+   * - T2
+     - minor
+     - The 36-input product trees of one stream per column add about 720 to 870 LUT4 over the 24-input trees.
+     - Removed with row T1.
+     - Synthesis figures in the run record of the tower distribution.
+   * - T3
+     - minor
+     - With 72 multipliers in the products, none of the unit's share is left for the CORDIC gain.
+     - Removed with row T1. The gain is a shift-and-add in logic.
+     - Energy-sum unit bench (5,013 CORDIC vectors).
+   * - T4
+     - minor
+     - The plan marked the groups valid and last only. A reset that cut an event after some of its groups had been added, with the accumulators cleared only by the last group, would add those groups to the next event.
+     - The accumulators and the group tags are cleared by the reset, so the first event after it starts from zero.
+     - Energy-sum unit bench, reset records.
+   * - T5
+     - minor
+     - With streams on neighbouring columns, the words read in one cycle are no longer one run of host addresses, so the old check of the write's group against the group being read missed writes into words being read, and a held write could meet a read of its word in the next cycle.
+     - A write is held when its side and ring are read by any lane in that cycle. The words read in two consecutive groups never meet, so the held write goes in the next cycle.
+     - Energy-sum unit bench, write-hazard probe on every lane's read word, and its mutant without the hold.

@@ -58,21 +58,22 @@ Met:
 - The seed lanes take the minus side and then the plus side through one comparator set (design review, row D7 and rows L1 to L6), at commit 297a7ac. The unit benches, with a sorter bench for each side and side-boundary records for the lanes, and the core bench on 14 scenarios match the model (`make unit core`, run record of the side-serial lanes).
 - At the pins, the whole top level matches the model on all 58 short runs (commit a92dbd1, `make test` from a clean clone), among them the latest link of every bank through two relocks (`latest_link_relock`, design review row S5) and a link of every bank dying right after a good frame at four header phases (`dying_links`, row S4). They cover every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` then listed pass at 2,000 events a case, and the 56th added since (`late_reference_link`, a provisional reference replaced when the earliest bank 3 link locks, design review row S2) passes at commit 78d2474, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
-- Out of context, with a third of margin over the clock on both seeds: tower store, seed lanes, seed sorter and event grid (commit 297a7ac), energy sums, framer and link receiver (commit 4bf47ef) (`make ooc`). The overlap unit reaches 136.5 to 144.0 MHz (107 needed) and the output transmitter 162.2 to 164.7 MHz (160 needed) on seeds 1 to 3 at commit 1be7dc0 (`flow/ooc.sh`, run record of the overlap unit and transmitter out of context).
+- Out of context, with a third of margin over the clock on both seeds (`flow/ooc.sh`, nowidelut, seeds 1 and 2, RTL of commit 50e6660): tower store 112.7 and 109.9 MHz, seed lanes 144.9 and 128.3, seed sorter 117.4 and 121.8, overlap unit 135.3 and 127.0, energy sums 110.4 and 111.4 (107 needed each), output transmitter 162.2 and 163.5 MHz (160 needed). The link receiver reaches 199.9, 185.6 and 191.9 MHz on seeds 1 to 3 at commit 6c493a9, and the event grid and framer passed at commits 297a7ac and 4bf47ef (`make ooc`, run record of every unit alone).
+- The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the top, typical case) passes at commit b6cea92: 99 frames compared with no mismatch, no missing frame and no unknown output sample after the outputs start.
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
 - `make test` from a clean clone with an empty HOME passed in 9.4 minutes at commit 7ca0a3c beside an Icarus compile, and in 8.3 minutes at commit a92dbd1 beside two full-size routers.
 
 Open:
 
-- The whole design does not close at full size. At commit 297a7ac it packs into 69,460 of 83,640 logic cells (83%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the floorplan that `flow/pnr.sh` uses (commit cdadd3a, seeds 1 and 2), the estimates after placement are 48.1 and 52.7 MHz on the processing clock (80 needed), 103.5 and 96.1 MHz on the left and 88.7 and 93.3 MHz on the right gearing clock (120 needed). Only the oscillator, Ethernet and bunch clocks pass. Router2 left to run does not converge (fourth to eighth full-size run records, known issues).
+- The whole design does not close at full size. At commit 3f2357b it packs into 67,961 of 83,640 logic cells (81%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the committed floorplan the estimates after placement are 59.4 to 63.9 MHz on the processing clock (80 needed), 91.1 to 108.3 MHz on the left and 91.4 to 102.4 MHz on the right gearing clock (120 needed), seeds 1 to 3. Only the oscillator, Ethernet and bunch clocks pass. Router2 falls to about a third of the eighth run's overuse and then diverges (fourth to ninth full-size run records, known issues).
 - The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
-- Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test, the Icarus four-state run and the bitstream of the whole design.
+- Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. Router1 left 264,121 of 284,409 arcs unrouted after 79,000 iterations (commit 297a7ac, fourth full-size run record). Router2 starts every run at 131,000 to 141,000 overused wires. Per-lane enables (commit baf842a) and per-bank overlap counters (commit cdadd3a) took the single worst nets off its congestion map, but left unstopped on the design of commit cdadd3a it goes from 132,466 overused wires to 95,342 in four iterations and then rises in every iteration, to 120,636 after the eighth (2 hours 39 minutes of routing), while its routes grow longer, and seed 2 rises from its third iteration to 123,641 after the seventh (eighth full-size run record). About 64% to 72% of the device's length-2 and length-6 wires are then in use. By bounding box the tower store drives a third of all wire and the seed lanes a fifth, the link receivers 9%. The lanes' neighbour buses average about 60 tiles, because the cells of one lane spread over up to 80 tiles (10th to 90th percentile) and the lanes of the right-hand columns lie between X = 36 and 80, 30 to 80 tiles from their deskew buffers, and the store's per-column stages are pulled apart between the deskew buffers at the banks and their consumers (the lane of the column, both overlap units and the energy sums). Neither placer keeps a lane in a band of its own: the static placer's legaliser stalls on such regions and the heap placer reports the band of column 0 as unplaceable (eighth run record). What limits the route is therefore the wiring of the tower distribution itself, which the next step must change: fewer bits carried across the die per event, and units whose placement follows the columns.
-- **Timing at full size.** Placement estimates only, from the placements of the fourth to seventh full-size runs, each with a different change: at best 53.4 MHz on the processing clock (80 needed), 112.2 on the left and 108.8 MHz on the right gearing clock (120 needed), each on a different run. The worst processing paths run through the tower store's event-number vote and its subtractors, whose cells are scattered over the die. In the eighth run the first-ranked one goes from the no-majority flag (X = 108) through the subtraction limit (X = 59) and one column's subtractors (X = 80) to the floor at zero. The worst gearing paths lie inside a receiver's alignment logic and from the grid cycle to the receivers' watchdogs.
-- **Size.** 70,708 of 83,640 logic cells (84.5%) after packing at commit a92dbd1 (`make pack` in CI), 69,460 (83%) at commit 297a7ac and 82,374 (98.5%) at commit 6f40164. Out of context the units take: link receivers 36 x 490 (customer estimate 7,900 for all), tower store 7,154 (4,200), seed lanes 15,133 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,358 at commit 1be7dc0 (3,600 for both), energy sums 7,478 (3,000). The link receivers are the largest excess over the estimate.
+- **Routing at full size.** No route of the whole design has finished. On the committed flow at commit 3f2357b (ninth full-size run record, run H) router2 falls from 110,327 overused wires to 32,266 in seven iterations on seed 3 (34,355 on seed 2) and then rises in every iteration, to 82,040 after the 21st, so it does not end. The eighth run's design stopped falling at 95,342. The tower distribution was changed for this (design review, rows T1 to T5): the overlap units take their tables from the towers the lanes test, one ring per cycle, the energy streams each draw on two neighbouring columns, and the floorplan binds the deskew buffers in column order and the overlap units' tower-table RAMs bank by bank. The wirelength after placement fell from 961,920 to 630,929 tiles. The best run, on the design of commit 612c02c, reached 22,800 overused wires before rising (run G); the later per-bank ring sums and per-side valid bits raised the wirelength to between 671,000 and 685,000 on every seed tried, and reverting the ring sums was not yet placed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre. The link receivers take 394 logic cells each at commit 6c493a9 (490 before).
+- **Timing at full size.** Placement estimates only. On the committed flow at commit 3f2357b the processing clock reaches 63.9, 59.7 and 59.4 MHz on seeds 1 to 3 (80 needed), the left gearing clock 108.3, 91.1 and 106.8 MHz and the right 102.4, 102.0 and 91.4 MHz (120 needed); the best processing estimate of any run is 65.4 MHz (run G). The first-ranked processing paths now run inside one seed sorter, from the lanes' ring number through the compaction and insertion compare, 13.7 ns with the sorter's cells spread over 30 tiles, although the sorter alone reaches 117 to 122 MHz. The earlier first-ranked path from the no-majority flag through the subtraction limit is gone (commit 56838ca). The worst gearing paths lie inside a receiver's alignment logic and from the grid cycle to the receivers' watchdogs.
+- **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): link receivers 36 x 394 logic cells (customer estimate 7,900 for all), tower store 7,305 (4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,381 (3,600 for both), energy sums 7,574 (3,000). The link receivers are still the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
@@ -81,7 +82,7 @@ Open:
 - **Host interface.** Ethernet, the register bus, the spy buffer, the soft-reset tag, host loading of the stored offsets and the realign tags are not built. The host protocol's replay and ordering rules are to be model-checked before that RTL is written. Design-review row R9 is therefore untested.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
-- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. An earlier run showed unknown outputs traced to the core's write strobes, which now start low. Repeated at commit f31060e on the typical case, it still fails: the output pins are unknown for a moment when the transmitters start (4.9 us) and again from 16.0 us, when the first frames are due, 691 unknown samples in all, and no frame is found. Probes at commit e9d13d9 show the event grid's stored offsets already unknown before the first acquisition (15.9 us), and the grid's acquired flag, cycle and index turning unknown at the acquisition (16.0 us). The offsets are cleared only by the power-on offset reset, the oscillator-domain power-on reset taken through a synchronizer into the right gearing domain, and in the simulation they are never cleared. Whether this is the simulation's start-up order or a real dependence on the device's initial flip-flop values has not been settled, and no change was made.
+- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The run also reports 6 framing errors and 3 unexpected frames before the first compared event, which the bench does not count as failures and which were not examined further. Only the typical case is run, not the netlist.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
 - **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
