@@ -56,12 +56,12 @@ Met:
 - The pin plan is frozen: 40 LVDS pairs on banks 2, 3, 6 and 7 at 2.5 V, the PHY group and the oscillator in bank 7, and four slot straps. A routed I/O skeleton with the real PLL, edge clock and DDR cells placed, routed and packed with every clock met (run record of the I/O skeleton, `make skeleton`). `scripts/check_pinout.py` fails on any change of a pin, I/O standard or input clock frequency.
 - The bit-exact model passes 264 tests written from the specification, with an independent tower-ownership reference for the overlap rule (`python3 -m pytest tests/model`).
 - The seed lanes take the minus side and then the plus side through one comparator set (design review, row D7 and rows L1 to L6), at commit 297a7ac. The unit benches, with a sorter bench for each side and side-boundary records for the lanes, and the core bench on 14 scenarios match the model (`make unit core`, run record of the side-serial lanes).
-- At the pins, the whole top level matches the model on all 58 short runs (commit a92dbd1, `make test` from a clean clone), among them the latest link of every bank through two relocks (`latest_link_relock`, design review row S5) and a link of every bank dying right after a good frame at four header phases (`dying_links`, row S4). They cover every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
+- At the pins, the whole top level matches the model on all 58 short runs (commit 3f2357b, `make test` from a clean clone), among them the latest link of every bank through two relocks (`latest_link_relock`, design review row S5) and a link of every bank dying right after a good frame at four header phases (`dying_links`, row S4). They cover every scenario class, two links held constant, power-ups with random PLL and CLKDIVF phases, link splits of 16/20 and 18/18, twelve link phases over a full bit, bunch-clock losses with recovery, two steps of the clock tree skew sweep, a drifting oscillator, and a re-acquisition after an upstream jump (`bash tb/top/run.sh short`). Every output header leaves within one bit-wide window of 576 bit times after its reference header and never moves within a run.
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` then listed pass at 2,000 events a case, and the 56th added since (`late_reference_link`, a provisional reference replaced when the earliest bank 3 link locks, design review row S2) passes at commit 78d2474, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
 - Out of context, with a third of margin over the clock on both seeds (`flow/ooc.sh`, nowidelut, seeds 1 and 2, RTL of commit 50e6660): tower store 112.7 and 109.9 MHz, seed lanes 144.9 and 128.3, seed sorter 117.4 and 121.8, overlap unit 135.3 and 127.0, energy sums 110.4 and 111.4 (107 needed each), output transmitter 162.2 and 163.5 MHz (160 needed). The link receiver reaches 199.9, 185.6 and 191.9 MHz on seeds 1 to 3 at commit 6c493a9, and the event grid and framer passed at commits 297a7ac and 4bf47ef (`make ooc`, run record of every unit alone).
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the top, typical case) passes at commit b6cea92: 99 frames compared with no mismatch, no missing frame and no unknown output sample after the outputs start.
 - `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
-- `make test` from a clean clone with an empty HOME passed in 9.4 minutes at commit 7ca0a3c beside an Icarus compile, and in 8.3 minutes at commit a92dbd1 beside two full-size routers.
+- `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit 3f2357b (all 58 short top-level runs, the unit, core and link benches and the four planted faults), in 9.4 minutes at commit 7ca0a3c beside an Icarus compile.
 
 Open:
 
