@@ -34,10 +34,11 @@ fi
 out=build/pnr/seed$seed
 mkdir -p "$out"
 start=$(date +%s)
+# Router1, because router2 diverges on this design (tenth full-size run record).
 # The floorplan keeps each bank's receivers at the bank. The placement is
 # written before routing, so that a route that never ends can still be drawn.
 PLACEMENT_JSON="$out/placed.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
-  --placer static --router router2 --threads 4 \
+  --placer static --router router1 --threads 4 \
   --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
   --lpf constraints/salado_jf.lpf --json "$netlist" \
   --textcfg "$out/$top.config" --report "$out/report.json" --write "$out/routed.json" \

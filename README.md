@@ -65,14 +65,14 @@ Met:
 
 Open:
 
-- The whole design does not close at full size. At commit 3f2357b it packs into 67,961 of 83,640 logic cells (81%) and places on every static-placer seed tried, but no route has finished, so no routed figure, hold figure or bitstream exists. With the committed floorplan the estimates after placement are 59.4 to 63.9 MHz on the processing clock (80 needed), 91.1 to 108.3 MHz on the left and 91.4 to 102.4 MHz on the right gearing clock (120 needed), seeds 1 to 3. Only the oscillator, Ethernet and bunch clocks pass. Router2 falls to about a third of the eighth run's overuse and then diverges (fourth to ninth full-size run records, known issues).
+- The whole design routes but does not close timing at full size. The committed design and flow of commit a2002f5 routed completely with router1 on seed 3 in 3.7 hours (tenth full-size run record): processing clock 75.80 MHz (80 needed), right gearing clock 115.92 MHz (120 needed), left gearing clock 129.35 MHz (120 needed), oscillator, Ethernet and bunch clocks pass. 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. No hold figure and no bitstream exist yet, and only one seed was routed. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` now uses router1.
 - The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
-- **Routing at full size.** No route of the whole design has finished. On the committed flow at commit 3f2357b (ninth full-size run record, run H) router2 falls from 110,327 overused wires to 32,266 in seven iterations on seed 3 (34,355 on seed 2) and then rises in every iteration, to 82,040 after the 21st, so it does not end. The eighth run's design stopped falling at 95,342. The tower distribution was changed for this (design review, rows T1 to T5): the overlap units take their tables from the towers the lanes test, one ring per cycle, the energy streams each draw on two neighbouring columns, and the floorplan binds the deskew buffers in column order and the overlap units' tower-table RAMs bank by bank. The wirelength after placement fell from 961,920 to 630,929 tiles. The best run, on the design of commit 612c02c, reached 22,800 overused wires before rising (run G); the later per-bank ring sums and per-side valid bits raised the wirelength to between 671,000 and 685,000 on every seed tried, and reverting the ring sums was not yet placed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre. The link receivers take 394 logic cells each at commit 6c493a9 (490 before).
-- **Timing at full size.** Placement estimates only. On the committed flow at commit 3f2357b the processing clock reaches 63.9, 59.7 and 59.4 MHz on seeds 1 to 3 (80 needed), the left gearing clock 108.3, 91.1 and 106.8 MHz and the right 102.4, 102.0 and 91.4 MHz (120 needed); the best processing estimate of any run is 65.4 MHz (run G). The first-ranked processing paths now run inside one seed sorter, from the lanes' ring number through the compaction and insertion compare, 13.7 ns with the sorter's cells spread over 30 tiles, although the sorter alone reaches 117 to 122 MHz. The earlier first-ranked path from the no-majority flag through the subtraction limit is gone (commit 56838ca). The worst gearing paths lie inside a receiver's alignment logic and from the grid cycle to the receivers' watchdogs.
+- **Timing at full size.** One routed seed (tenth full-size run record, commit a2002f5, router1, seed 3): the processing clock reaches 75.80 MHz against 80 and the right gearing clock 115.92 MHz against 120. The processing path runs from a deskew buffer's block RAM read port (4.26 ns clock to output, output register not used) through six LUT levels of the tower store's clamp, 13.19 ns; the gearing path runs inside link 32's receiver from its state through the confirm count and skip decision to its bias register, eight LUT levels with 6.61 ns of routing, although the receiver alone reaches 185 to 200 MHz. Placement estimates, which the routed figures exceed, were 59.4 to 63.9 MHz and 91.4 to 108.3 MHz on seeds 1 to 3 (ninth run record).
+- **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
 - **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): link receivers 36 x 394 logic cells (customer estimate 7,900 for all), tower store 7,305 (4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,381 (3,600 for both), energy sums 7,574 (3,000). The link receivers are still the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
