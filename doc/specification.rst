@@ -416,7 +416,7 @@ Signal                              Width                                  Valid
 raw_tower[2][6][36]                 10 each                                s = 6      tower store to energy sums and spy buffer
 corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes
 lane_tower[36]                      10 each, tower_first[2]                s = 10-21  seed lanes to overlap units, one ring per cycle
-event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 6      tower store to framer
+event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 7      tower store to framer
 seed_valid[2][36], window_sum       1, 15 each, seed_strobe[2], seed_ring  s = 12-23  seed lanes to sorters, one ring per cycle
 jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 28     sorter to overlap unit, per side
 final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 44     overlap unit to framer, per side

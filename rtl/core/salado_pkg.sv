@@ -25,6 +25,7 @@ package salado_pkg;
 
   // SCHEDULE, cycles after event_start
   localparam int RAW_READY = 6;
+  localparam int FLAGS_READY = 7;
   localparam int CORRECTED_FIRST = 9;          // minus side rings 0 to 2, one entry per cycle after
   localparam int CORRECTED_READY = 12;
   localparam int SEED_FIRST_RING = 12;         // minus side ring 0

@@ -32,14 +32,11 @@ module tower_store import salado_pkg::*; (
     for (int link = 0; link < COLUMNS; link++) count_ones += COUNT_WIDTH'(bits[link]);
   endfunction
 
-  function automatic logic [COLUMNS-1:0] over_any(input logic [COLUMNS-1:0][ENTRY_TOWERS-1:0] flags);
-    for (int link = 0; link < COLUMNS; link++) over_any[link] = |flags[link];
-  endfunction
-
   // SCHEDULE
-  // The pipeline below writes the raw towers at the end of s = 5 and entry k's
-  // corrected towers at the end of s = 8 + k.
-  if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != CORRECTED_FIRST + 3) begin : schedule
+  // The pipeline below writes the raw towers at the end of s = 5, the flags at
+  // the end of s = 6 and entry k's corrected towers at the end of s = 8 + k.
+  if (RAW_READY != 6 || FLAGS_READY != 7 || CORRECTED_FIRST != 9 || CORRECTED_READY != CORRECTED_FIRST + 3)
+  begin : schedule
     $error("tower_store: the package schedule differs from the store's pipeline");
   end
 
@@ -203,8 +200,8 @@ module tower_store import salado_pkg::*; (
 
   always_ff @(posedge clock) begin
     for (int link = 0; link < COLUMNS; link++) begin
-      if (at[2])               clamped[link] <= |over[link];
-      else if (at[3] | at[4])  clamped[link] <= clamped[link] | (|over[link]);
+      if (at[2])                      clamped[link] <= |over[link];
+      else if (at[3] | at[4] | at[5]) clamped[link] <= clamped[link] | (|over[link]);
     end
   end
 
@@ -229,6 +226,9 @@ module tower_store import salado_pkg::*; (
     end
   end
 
+  // The flags follow the raw towers by one cycle, so that the clamp of the
+  // last entry is registered before the OR over all links. Straight from the
+  // block RAM read port that path failed the processing clock.
   always_ff @(posedge clock) begin
     if (reset) begin
       link_good <= '0;
@@ -237,10 +237,10 @@ module tower_store import salado_pkg::*; (
       number_disagreement <= 1'b0;
       no_majority <= 1'b0;
       zeroed_count <= '0;
-    end else if (at[5]) begin
+    end else if (at[6]) begin
       link_good <= good;
       event_number <= majority ? candidate : '0;
-      tower_clamped <= (good & (clamped | over_any(over))) != '0;
+      tower_clamped <= (good & clamped) != '0;
       number_disagreement <= majority && disagreement;
       no_majority <= !majority;
       zeroed_count <= majority ? 6'(zeroed_base - agree_total) : 6'(COLUMNS);
@@ -309,7 +309,7 @@ module tower_store import salado_pkg::*; (
   // of nine columns, because a single copy behind the no-majority gate fanned
   // out to all 108 subtractors and led the placed paths. An estimate above
   // 1023, or an event without a majority, sets clear_all, which leaves every
-  // tower at zero. No-majority is settled from s = 6, before the first product.
+  // tower at zero. No-majority is settled from s = 7, the cycle of the first product.
   logic [LOAD_BANKS-1:0][ENTRY_TOWERS-1:0][TOWER_WIDTH-1:0] limit;  // entry k at s = 8 + k
   logic [LOAD_BANKS-1:0][ENTRY_TOWERS-1:0][1:0] clear_all;
 

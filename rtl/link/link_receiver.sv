@@ -488,6 +488,10 @@ module link_receiver import salado_pkg::*; #(
 
   localparam logic [511:0][1:0] PLACEMENT = placement_tables();
 
+  // Only a Locked frame's cycle 0 reads the bias. Skip changes before such a
+  // cycle only at lock_start, so the bias is taken from skip, or from the
+  // match at lock_start, rather than from skip_next, whose decision path
+  // failed the right gearing clock at full size.
   logic [2:0]        bias;                    // skip + grid_bit
   logic              wrap;
   logic [6:0]        wrapped_cycle;           // grid cycle less 48 on a wrap
@@ -509,7 +513,7 @@ module link_receiver import salado_pkg::*; #(
   end
 
   always_ff @(posedge clock) begin
-    bias <= 3'(skip_next) + 3'(grid_bit);
+    bias <= lock_start ? 3'(match_skip) + 3'(grid_bit) : 3'(skip) + 3'(grid_bit);
     if (frame_cycle == 6'd0) begin
       raw_position  <= ripple_add({wrapped_cycle, 2'b00}, ~9'(bias), 1'b1);
       raw_wrap      <= wrap;

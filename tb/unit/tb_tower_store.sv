@@ -203,10 +203,11 @@ module tb_tower_store;
       for (int side = 0; side < SIDES; side++)
         compare_towers(owner == current ? "raw_tower" : "held raw_tower", owner, s, raw_tower,
                        records[owner].raw, side, 0, RINGS - 1);
-      compare_flags(owner, s);
       if (owner == current && s == RAW_READY) raw_checks++;
       else hold_checks++;
     end
+    owner = live && s >= FLAGS_READY ? current : previous;
+    if (owner >= 0) compare_flags(owner, s);
 
     // CORRECTED TOWERS, one deskew entry per cycle
     for (int entry = 0; entry < ENTRIES; entry++) begin
