@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize a nextpnr-ecp5 log and fail on a missed clock or a missing section."""
+"""Summarize a nextpnr-ecp5 log and fail on a missed clock, a hold violation or a missing section."""
 import argparse
 import json
 import re
@@ -8,7 +8,13 @@ import sys
 EXPECTED_CLOCKS = ["processing_clk", "left_sclk", "right_sclk", "ethernet_clk", "rgmii_rxc", "osc_clk"]
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "IOLOGIC",
              "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA"]
-FREQUENCY = re.compile(r"Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+# A clock that fails after routing is printed as an error, so every prefix is taken and the last line wins.
+FREQUENCY = re.compile(r"(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz "
+                       r"\((PASS|FAIL) at ([0-9.]+) MHz\)")
+# nextpnr prints the count only when it is not zero, so a clean log has neither line.
+HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (?:clock|path) (.*?):?$")
+ERROR = re.compile(r"ERROR: (.*)$")
 USAGE = re.compile(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 
 
@@ -68,6 +74,29 @@ def main():
     for expected in args.expect:
         if not any(expected in name for name in clocks):
             failed.append(f"expected clock {expected} is not timed")
+
+    # hold and other errors
+    hold_count = 0
+    hold_paths = set()
+    errors = set()
+    for line in lines:
+        count = HOLD_COUNT.search(line)
+        path = HOLD_PATH.search(line)
+        error = ERROR.search(line)
+        if count:
+            hold_count = max(hold_count, int(count.group(1)))
+        if path:
+            hold_paths.add(path.group(1))
+        elif error and not FREQUENCY.search(line):
+            errors.add(error.group(1).strip())
+    print(f"hold violations reported: {hold_count}")
+    if hold_count or hold_paths:
+        failed.append(f"hold violations reported by nextpnr: {max(hold_count, len(hold_paths))}")
+    for path in sorted(hold_paths):
+        failed.append(f"hold violation for {path}")
+    for message in sorted(errors):
+        failed.append(f"nextpnr error: {message}")
+
     if args.report:
         try:
             json.load(open(args.report))

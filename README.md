@@ -74,7 +74,7 @@ Open:
 - **Timing at full size.** One routed seed (tenth full-size run record, commit a2002f5, router1, seed 3): the processing clock reaches 75.80 MHz against 80 and the right gearing clock 115.92 MHz against 120. The processing path runs from a deskew buffer's block RAM read port (4.26 ns clock to output, output register not used) through six LUT levels of the tower store's clamp, 13.19 ns; the gearing path runs inside link 32's receiver from its state through the confirm count and skip decision to its bias register, eight LUT levels with 6.61 ns of routing, although the receiver alone reaches 185 to 200 MHz. Placement estimates, which the routed figures exceed, were 59.4 to 63.9 MHz and 91.4 to 108.3 MHz on seeds 1 to 3 (ninth run record).
 - **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
 - **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): link receivers 36 x 394 logic cells (customer estimate 7,900 for all), tower store 7,305 (4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,381 (3,600 for both), energy sums 7,574 (3,000). The link receivers are still the largest excess over the estimate.
-- **Hold.** nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run. The check cannot run, and it counts as failed.
+- **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. No routed run of the whole design has a hold result yet. Hold therefore stays a listed check that cannot run in full.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
 - **Transmit margin.** The header word of each output frame has between 0 and 1 processing cycle of margin left after a marker given late by the grid after a restart (event-grid bench, framer delayed by two cycles passes, by three fails at five of eight phases).
