@@ -125,7 +125,7 @@ module salado_core import salado_pkg::*; (
   logic [COLUMNS-1:0][TOWER_WIDTH-1:0]             lane_tower;
   logic [SIDES-1:0]                                tower_first;
   logic [SIDES-1:0]                                seed_strobe;
-  logic [2:0]                                      seed_ring;
+  logic [SIDES-1:0][2:0]                           seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0]                   seed_valid;
   logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0]    window_sum;
 
@@ -165,7 +165,7 @@ module salado_core import salado_pkg::*; (
       .reset,
       .event_start,
       .seed_strobe  (seed_strobe[side]),
-      .seed_ring,
+      .seed_ring    (seed_ring[side]),
       .seed_valid   (seed_valid[side]),
       .window_sum   (window_sum[side]),
       .jet_valid    (jet_valid[side]),

@@ -8,7 +8,7 @@ module seed_lanes import salado_pkg::*; (
   output logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower,  // centre tower of each lane
   output logic [SIDES-1:0] tower_first,                    // lane_tower holds ring 0 of the side
   output logic [SIDES-1:0] seed_strobe,
-  output logic [2:0] seed_ring,
+  output logic [SIDES-1:0][2:0] seed_ring,                 // one copy per sorter
   output logic [SIDES-1:0][COLUMNS-1:0] seed_valid,
   output logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0] window_sum
 );
@@ -50,12 +50,20 @@ module seed_lanes import salado_pkg::*; (
   always_ff @(posedge clock) begin
     if (reset) begin
       seed_strobe <= '0;
-      seed_ring <= '0;
       tower_first <= '0;
     end else begin
       seed_strobe <= strobe_next;
-      seed_ring <= ring_next;
       for (int side = 0; side < SIDES; side++) tower_first[side] <= at[FIRST_LOAD + side * SEED_SIDE_OFFSET];
+    end
+  end
+
+  // Each sorter has its own ring number, because with one register synthesis
+  // shared the sorters' position lookup and compaction, and the placed paths
+  // of one sorter ran through the other.
+  for (genvar side = 0; side < SIDES; side++) begin : g_ring
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset) seed_ring[side] <= '0;
+      else       seed_ring[side] <= ring_next;
     end
   end
 

@@ -77,12 +77,19 @@ module tower_store import salado_pkg::*; (
   // The status read at s = 0 takes its address straight from event_start and
   // expected_index, because the schedule leaves no cycle to register it.
   logic [1:0] slot;
-  logic [7:0] expected;
+  logic [LOAD_BANKS-1:0][7:0] expected;
 
   always_ff @(posedge clock) begin
     if (reset)            slot <= '0;
     else if (event_start) slot <= expected_index[1:0];
-    if (event_start) expected <= expected_index;
+  end
+
+  // One copy of the expected index per bank of nine links, because a single
+  // copy reached the status comparisons all around the die and then the
+  // vote's registers in the middle, two long wires in one cycle.
+  for (genvar bank = 0; bank < LOAD_BANKS; bank++) begin : g_expected
+    (* keep *) always_ff @(posedge clock)
+      if (event_start) expected[bank] <= expected_index;
   end
 
   assign deskew_read_enable = event_start | (|at[4:1]);
@@ -100,7 +107,7 @@ module tower_store import salado_pkg::*; (
       logic [22:0] status;  // index, number and the three good bits
       logic accepted;
       status = deskew_read_data[link][35:13];
-      accepted = status[22:15] == expected && &status[2:0] && !link_mask[link];
+      accepted = status[22:15] == expected[link / BANK_COLUMNS] && &status[2:0] && !link_mask[link];
       if (at[1]) eligible[link] <= accepted;
       if (at[1] && !accepted) number[link] <= '0;
       else if (at[1])         number[link] <= status[14:3];

@@ -95,34 +95,32 @@ module link_receiver import salado_pkg::*; #(
   // window of a frame is its cycles 46 and 47 and cycle 0 of the next one.
   logic [5:0] frame_cycle;
   logic [4:0] frame_count;                    // Alignment frame, 0 to 18
-  logic [4:0] ended_count;                    // the frame before frame_count
+  logic [2:0] ended_step;                     // the frame before frame_count, within its half
 
   // Frame count decodes, registered, so they hold from cycle 1 of a frame
-  // to cycle 0 of the next.
+  // to cycle 0 of the next. In Alignment the ended frame is always the one
+  // before frame_count, so its flags are the count flags one cycle late,
+  // read at cycle 1.
   logic       count_first;                    // frame 0
   logic       count_lower;                    // frames 0 to 7
   logic       count_middle;                   // frame 8
   logic       count_scan;                     // frames 0 to 14
   logic       count_settle;                   // frame 15
-  logic       count_confirm;                  // frame 17
-  logic       ended_lower;                    // frames 0 to 7 ended
+  logic       count_confirm;                  // frame 17, so frame 16 ended
+  logic       ended_scan;                     // frames 0 to 14 ended
   logic       ended_middle;                   // frame 8 ended
-  logic       ended_upper;                    // frames 8 to 14 ended
-  logic       ended_first_confirm;            // frame 16 ended
   logic       ended_last;                     // frame 17 ended
 
   always_ff @(posedge clock) begin
-    count_first         <= frame_count == 5'd0;
-    count_lower         <= frame_count < 5'd8;
-    count_middle        <= frame_count == 5'd8;
-    count_scan          <= !frame_count[4] && frame_count[3:0] != 4'd15;
-    count_settle        <= frame_count == 5'd15;
-    count_confirm       <= frame_count == 5'd17;
-    ended_lower         <= ended_count < 5'd8;
-    ended_middle        <= ended_count == 5'd8;
-    ended_upper         <= ended_count[4:3] == 2'b01 && ended_count[2:0] != 3'd7;
-    ended_first_confirm <= ended_count == 5'd16;
-    ended_last          <= ended_count == 5'd17;
+    count_first   <= frame_count == 5'd0;
+    count_lower   <= frame_count < 5'd8;
+    count_middle  <= frame_count == 5'd8;
+    count_scan    <= !frame_count[4] && frame_count[3:0] != 4'd15;
+    count_settle  <= frame_count == 5'd15;
+    count_confirm <= frame_count == 5'd17;
+    ended_scan    <= count_scan;
+    ended_middle  <= count_middle;
+    ended_last    <= count_confirm;
   end
 
   logic       deferred;                       // Search frame after a pattern inside a period
@@ -139,15 +137,16 @@ module link_receiver import salado_pkg::*; #(
   // A step is MOVE high for one cycle and low for the next, and the DELAYF
   // steps on the falling edge. A plan comes only while MOVE is idle, so
   // DIRECTION never changes while MOVE is high, and its first step starts
-  // at once to leave the settle frame as much room as possible.
+  // at once to leave the settle frame as much room as possible. A plan
+  // writes its step count straight into steps_left, where the next cycle
+  // finds it, and DIRECTION follows from plan_down in that cycle.
   logic       plan_load;
   logic       plan_steps;
-  logic [5:0] plan_count;
   logic       plan_down;
+  logic       plan_scan;                      // scan plan now, at cycle 1
+  logic       plan_settle;                    // settle plan now, at cycle 3
+  logic [5:0] plan_count;
   logic [5:0] steps_left;
-  logic [5:0] remaining;
-
-  assign remaining = plan_steps ? plan_count : steps_left;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -157,16 +156,16 @@ module link_receiver import salado_pkg::*; #(
       steps_left      <= '0;
     end else begin
       delay_load_n <= 1'b1;
-      steps_left   <= remaining;
       if (plan_steps) delay_direction <= plan_down;
       if (delay_move) begin
         delay_move <= 1'b0;
       end else if (plan_load) begin
         delay_load_n <= 1'b0;
-      end else if (remaining != '0) begin
+      end else if (steps_left != '0) begin
         delay_move <= 1'b1;
-        steps_left <= 6'(count_step(8'(remaining), 1'b1));
+        steps_left <= 6'(count_step(8'(steps_left), 1'b1));
       end
+      if (plan_scan || plan_settle) steps_left <= plan_count;
     end
   end
 
@@ -261,9 +260,22 @@ module link_receiver import salado_pkg::*; #(
   logic [1:0] skip_next;
   logic       late_match;                     // pattern just after a failing Locked frame
   logic       lock_start;                     // second confirmation frame found the pattern
+  logic       expected_cycle;                 // the cycle of chosen_code's pattern end
 
-  assign lock_start = state == ALIGNMENT && confirm_first && count_confirm && end_window && match_any
-                      && match_code == chosen_code;
+  // Alignment never restarts the frame timing before lock_start, so the
+  // cycle that chosen_code expects is decoded a cycle early, which keeps
+  // the cycle decode off lock_start.
+  always_ff @(posedge clock) begin
+    case (chosen_code[3:2])
+      2'd0:    expected_cycle <= frame_cycle == 6'd45;
+      2'd1:    expected_cycle <= frame_cycle == 6'd46;
+      2'd2:    expected_cycle <= frame_cycle == 6'd47;
+      default: expected_cycle <= 1'b0;
+    endcase
+  end
+
+  assign lock_start = state == ALIGNMENT && confirm_first && count_confirm && expected_cycle && match_any
+                      && match_skip == chosen_code[1:0];
 
   always_ff @(posedge clock) begin
     plan_load  <= 1'b0;
@@ -272,7 +284,7 @@ module link_receiver import salado_pkg::*; #(
       state           <= SEARCH;
       frame_cycle     <= '0;
       frame_count     <= '0;
-      ended_count     <= '0;
+      ended_step      <= '0;
       deferred        <= 1'b0;
       realign_pending <= 1'b0;
       observed        <= 1'b0;
@@ -289,13 +301,12 @@ module link_receiver import salado_pkg::*; #(
       chosen          <= 1'b0;
       home_index      <= HOME_RESET;
       confirm_first   <= 1'b0;
-      plan_count      <= '0;
       plan_down       <= 1'b0;
     end else begin
       frame_cycle <= frame_cycle == 6'd47 ? 6'd0 : 6'(count_step(8'(frame_cycle), 1'b0));
       if (frame_cycle == 6'd47) begin
         frame_count <= 5'(count_step(8'(frame_count), 1'b0));
-        ended_count <= frame_count;
+        ended_step  <= frame_count[2:0];
       end
       if (realign) realign_pending <= 1'b1;
 
@@ -337,7 +348,6 @@ module link_receiver import salado_pkg::*; #(
             plan_load  <= count_first || count_middle || count_settle;
             plan_steps <= count_scan;
             plan_down  <= count_lower;
-            plan_count <= count_first ? 6'd1 : count_middle ? 6'd8 : 6'd9;
           end
 
           if (end_window && match_any && !observed) begin
@@ -350,15 +360,15 @@ module link_receiver import salado_pkg::*; #(
           // observation is dropped here.
           if (frame_cycle == 6'd1) observed <= 1'b0;
           if (frame_cycle == 6'd1 && !count_first) begin
-            if (ended_lower || ended_upper) begin
+            if (ended_scan) begin
               if (!run_found || ended_middle) begin
                 run_found <= observed;
                 run_open  <= observed;
                 run_code  <= observed_code;
-                run_first <= ended_count[2:0];
-                run_last  <= ended_count[2:0];
+                run_first <= ended_step;
+                run_last  <= ended_step;
               end else if (observed && run_open && observed_code == run_code) begin
-                run_last <= ended_count[2:0];
+                run_last <= ended_step;
               end else begin
                 run_open <= 1'b0;
               end
@@ -369,7 +379,7 @@ module link_receiver import salado_pkg::*; #(
               lower_first <= run_first;
               lower_last  <= run_last;
             end
-            if (ended_first_confirm)
+            if (count_confirm)
               confirm_first <= observed && observed_code == chosen_code && chosen;
             if (ended_last) begin
               state <= SEARCH;
@@ -381,9 +391,9 @@ module link_receiver import salado_pkg::*; #(
 
           // settle steps from the LOADN, back to the last Locked tap when no
           // step found the pattern
-          if (frame_cycle == 6'd3 && count_settle) begin
+          if (plan_settle) begin
             plan_steps <= 1'b1;
-            {plan_down, plan_count} <= SETTLE[settle_index];
+            plan_down  <= SETTLE[settle_index][6];
           end
 
           if (frame_cycle == 6'd47 && realign_pending) begin
@@ -395,11 +405,14 @@ module link_receiver import salado_pkg::*; #(
           if (lock_start) begin
             frame_cycle <= '0;
             state       <= LOCKED;
-            home_index  <= settle_index;
           end
         end
 
         LOCKED: begin
+          // The choice holds through Locked, and the home plan is read only
+          // in Alignment, so it is copied here rather than at lock_start.
+          home_index <= chosen_sum;
+
           // A pattern that ends up to three bits after this frame is
           // visible only now, and it belongs to the first Search period.
           if (frame_cycle == 6'd47 && (!match[skip] || crc_limit || realign_pending)) begin
@@ -433,16 +446,22 @@ module link_receiver import salado_pkg::*; #(
   // path of the sum.
   assign settle_index = chosen ? chosen_sum : home_index;
 
+  // plan step counts
+  assign plan_scan   = state == ALIGNMENT && frame_cycle == 6'd1 && count_scan;
+  assign plan_settle = state == ALIGNMENT && frame_cycle == 6'd3 && count_settle;
+  assign plan_count  = plan_settle ? SETTLE[settle_index][5:0] : count_first ? 6'd1 : count_middle ? 6'd8 : 6'd9;
+
   // CRC FAILURE COUNT
   // crc_checked comes only in Locked. The check that reaches CRC_LIMIT also
   // ends Locked before the next one, so the count never passes the limit
-  // and three bits hold it.
+  // and three bits hold it. Only Locked reads the count, so it is cleared
+  // in every other state rather than at lock_start.
   if (CRC_LIMIT != 4) begin : crc_limit_check
     $error("the CRC failure count is written out for a limit of 4");
   end
 
   always_ff @(posedge clock) begin
-    if (reset || lock_start) begin
+    if (reset || state != LOCKED) begin
       crc_history <= '0;
       crc_count   <= '0;
     end else if (crc_checked) begin
@@ -489,19 +508,18 @@ module link_receiver import salado_pkg::*; #(
   localparam logic [511:0][1:0] PLACEMENT = placement_tables();
 
   // Only a Locked frame's cycle 0 reads the bias. Skip changes before such a
-  // cycle only at lock_start, so the bias is taken from skip, or from the
-  // match at lock_start, rather than from skip_next, whose decision path
-  // failed the right gearing clock at full size.
+  // cycle only at lock_start, where the match has the skip of chosen_code,
+  // so the bias is taken from chosen_code in Alignment and from skip
+  // otherwise. Neither skip_next nor lock_start, whose decision path failed
+  // the right gearing clock at full size, reaches it.
   logic [2:0]        bias;                    // skip + grid_bit
   logic              wrap;
   logic [6:0]        wrapped_cycle;           // grid cycle less 48 on a wrap
   logic signed [8:0] raw_position;
   logic              raw_wrap;
-  logic              raw_in_window;
   logic [7:0]        raw_index;
   logic              header_taken;
   logic [7:0]        frame_index;
-  logic              frame_in_window;
   logic              in_window;
 
   always_comb begin
@@ -513,12 +531,11 @@ module link_receiver import salado_pkg::*; #(
   end
 
   always_ff @(posedge clock) begin
-    bias <= lock_start ? 3'(match_skip) + 3'(grid_bit) : 3'(skip) + 3'(grid_bit);
+    bias <= 3'(state == ALIGNMENT ? chosen_code[1:0] : skip) + 3'(grid_bit);
     if (frame_cycle == 6'd0) begin
-      raw_position  <= ripple_add({wrapped_cycle, 2'b00}, ~9'(bias), 1'b1);
-      raw_wrap      <= wrap;
-      raw_in_window <= PLACEMENT[{grid_cycle, bias}][0];
-      raw_index     <= grid_index;
+      raw_position <= ripple_add({wrapped_cycle, 2'b00}, ~9'(bias), 1'b1);
+      raw_wrap     <= wrap;
+      raw_index    <= grid_index;
     end
   end
 
@@ -610,7 +627,6 @@ module link_receiver import salado_pkg::*; #(
       in_window          <= 1'b1;
       header_skip        <= '0;
       frame_index        <= '0;
-      frame_in_window    <= 1'b0;
       window_miss        <= 1'b0;
       tower_write        <= 1'b0;
       tower_entry        <= '0;
@@ -626,20 +642,23 @@ module link_receiver import salado_pkg::*; #(
       status_write  <= state == LOCKED && frame_cycle == 6'd43;
       crc_checked   <= state == LOCKED && frame_cycle == 6'd43;
 
+      // The window flag is read from the header strobe on, so it is taken
+      // at cycle 0, a cycle before the position.
+      if (state == LOCKED && frame_cycle == 6'd0)
+        in_window <= PLACEMENT[{grid_cycle, bias}][0];
+
       if (header_taken) begin
         header_position <= raw_position;
-        in_window       <= raw_in_window;
         frame_index     <= raw_index + 8'(raw_wrap);
         header_skip     <= skip;
       end
 
       if (header_strobe) begin
-        frame_in_window <= in_window;
-        window_miss     <= !in_window;
+        window_miss <= !in_window;
       end
 
-      if (frame_cycle == 6'd0) tower_entry <= '0;
-      else if (tower_write)    tower_entry <= tower_entry + 2'd1;
+      // entry e is written after cycle 9e + 12, whose low two bits are e
+      tower_entry <= frame_cycle[1:0];
 
       if (frame_cycle == 6'd0) clamped <= 1'b0;
       else if (tower_write && (aligned[35:34] != '0 || aligned[23:22] != '0 || aligned[11:10] != '0))
@@ -683,8 +702,9 @@ module link_receiver import salado_pkg::*; #(
       write_address = {frame_index[1:0], 1'b0, tower_entry};
       write_data    = aligned;
     end else if (status_write) begin
+      // The frame's header strobe has always set window_miss by now.
       write_address = {frame_index[1:0], 3'd4};
-      write_data    = {frame_index, event_number, crc_good, 1'b1, frame_in_window, clamped,
+      write_data    = {frame_index, event_number, crc_good, 1'b1, !window_miss, clamped,
                        12'(header_position)};
     end else begin
       write_address = {missing_index[1:0], 3'd4};

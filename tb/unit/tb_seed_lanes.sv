@@ -20,7 +20,7 @@ module tb_seed_lanes;
   logic [COLUMNS-1:0][TOWER_WIDTH-1:0] lane_tower;
   logic [SIDES-1:0] tower_first;
   logic [SIDES-1:0] seed_strobe;
-  logic [2:0] seed_ring;
+  logic [SIDES-1:0][2:0] seed_ring;
   logic [SIDES-1:0][COLUMNS-1:0] seed_valid;
   logic [SIDES-1:0][COLUMNS-1:0][SUM_WIDTH-1:0] window_sum;
 
@@ -129,9 +129,9 @@ module tb_seed_lanes;
       int ring;
       if (!strobe[side]) continue;
       ring = s - first_ring(side);
-      if (seed_ring !== 3'(ring))
-        fail($sformatf("MISMATCH record %0d s = %0d side %0d: seed_ring %0d, expected %0d", current, s, side,
-                       seed_ring, ring));
+      if (seed_ring !== {SIDES{3'(ring)}})
+        fail($sformatf("MISMATCH record %0d s = %0d side %0d: seed_ring %0h, expected %0d on each side", current,
+                       s, side, seed_ring, ring));
       for (int column = 0; column < COLUMNS; column++) begin
         logic wanted_valid = records[current].valid[ring][side][column];
         logic [SUM_WIDTH-1:0] wanted_sum = records[current].sum[ring][side][column];
