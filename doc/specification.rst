@@ -226,6 +226,27 @@ Search uses the tap that the last Alignment set, or tap 64 after a reset. The ta
 
 In frame terms, an Alignment succeeds when at least one of its 15 scan frames and both of its last 2 frames carry correct idle words, whatever frame 16 carries. This holds when the eye is open over at least a quarter of the scan, as in every test.
 
+Out of context (run record of the link receiver area, commit 43f1232), one receiver takes 377 LUT4 after synthesis, 383 logic cells after packing and 430 flip-flops, and reaches 188.3 and 202.4 MHz on seeds 1 and 2. The 36 receivers take 13,788 logic cells against the estimate of 7,900 LUTs for receivers, word alignment, CRC and deskew logic. We derived what each part needs, counting each LUT4 in the part whose registers it alone feeds, so the derived figures are lower bounds:
+
+=============================  ===========================================================  =======  =====  ===
+Part                           Derivation                                                   Derived  LUT4   FF
+=============================  ===========================================================  =======  =====  ===
+Pattern search                 four 24-bit compares with the idle pattern                   32       27     31
+Gearbox and CRC                four 4:1 bit selects, CRC-12 step with load, zero test       28       28     66
+CRC failure history            16-frame history, count of 0 to 4                            5        5      19
+Frame timing and state         cycle and frame counters, decodes, three states              39       45     30
+Delay stepping and tap         tap and step counters, settle table of 32 x 7 bits           48       60     19
+Eye scan record                run record enables, code compare                             15       18     28
+Eye choice                     nearest run, 5-bit sum, code select, confirmation            28       39     16
+Header position and window     bias, wrap and window tests, subtraction, index increment    30       31     44
+Fault counters                 step counter, event decodes, three serial adders             22       26     160
+Deskew writes and watchdog     36-bit three-way data select, address, seen table            72       72     17
+Shared between parts                                                                        -        26     -
+Total                                                                                       319      377    430
+=============================  ===========================================================  =======  =====  ===
+
+The parts that the estimate covers come to 177 LUT4. The eye scan with its tap control (117), the header position and window test (31) and the fault counters (26) make up the rest, so the estimate leaves out about half of the receiver's function. The counters keep their next value in binary and in Gray code beside the output register (144 flip-flops for the three), which costs fewer LUTs than parallel Gray counters.
+
 Frame rules
 ~~~~~~~~~~~
 
