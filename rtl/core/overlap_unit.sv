@@ -25,7 +25,6 @@ module overlap_unit
   localparam int BANK_DEPTH = COLUMNS / BANKS;
   localparam int TOWERS = BANKS * RINGS;          // read per jet, one bank unused
   localparam int IDLE = 63;
-  localparam int LAST_WRITE = RINGS + BANK_DEPTH - 2;  // bank_step of the last table write
   localparam int FIRST_PAIR = JETS_READY;
   localparam int PAIR_IDLE = 31;
 
@@ -66,6 +65,31 @@ module overlap_unit
     end
   end
 
+  // Select codes for pick_bit of the pair and of the next pair, a cycle ahead
+  logic [2:0] pair_following;
+  logic [3:0] pair_group, next_group;
+  logic pair_low, next_low;
+
+  assign pair_following = step == 6'(FIRST_PAIR - 1) ? 3'd0 : 3'(pair_step) + 3'd1;
+
+  always_ff @(posedge clock) begin
+    pair_low <= pair_following[0];
+    pair_group <= 4'b1 << pair_following[2:1];
+    next_low <= !pair_following[0];
+    next_group <= 4'b1 << 2'(pair_following[2:1] + 2'(pair_following[0]));
+  end
+
+  // One of eight inputs in four LUT4. Each step either picks one of its two
+  // inputs, when its group bit is set, or passes the low select bit on, so
+  // group must be one-hot.
+  function automatic logic pick_bit(logic [7:0] data, logic low, logic [3:0] group);
+    logic chain;
+    chain = low;
+    for (int level = 0; level < 4; level++)
+      chain = group[level] ? data[2 * level + 32'(chain)] : chain;
+    return chain;
+  endfunction
+
   // Pair p of jets 2p and 2p + 1 is in stage A at s = 28 + p, in stage B one
   // cycle later and so on to stage I at s = 36 + p.
   function automatic logic in_stage(logic [4:0] now, logic [4:0] delay);
@@ -89,7 +113,7 @@ module overlap_unit
   // column needs one tower of wire to this unit instead of its six rings.
   logic [BANKS-1:0][RINGS-1:0] table_write;
   logic [BANKS-1:0][RINGS-1:0][2:0] write_index;
-  logic [BANKS-1:0][3:0] bank_step;  // cycles since tower_first, less one
+  logic [BANKS-1:0][RINGS-1:0] write_low;  // write_index 0 or 1
   logic [2:0] read_address_b [2][BANKS];
   logic [BANKS-1:0][RINGS-1:0] claim [2];
   logic [TOWER_WIDTH-1:0] write_data [BANKS][RINGS];
@@ -109,35 +133,46 @@ module overlap_unit
     assign delayed[index] = stage[index];
   end
 
-  // Each bank counts on its own copy, because one shared decode drove every
-  // bank's write multiplexers and led the router's congestion map.
+  // Ring 0 of each bank counts its own writes, and ring r repeats ring r - 1
+  // one cycle later. Each bank keeps its own copy, because one shared decode
+  // drove every bank's write multiplexers and led the router's congestion map.
+  // A tower_first also stops the writes still running in the later rings.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
     (* keep *) always_ff @(posedge clock) begin
       if (reset)
-        bank_step[bank] <= 4'(LAST_WRITE + 1);
+        table_write[bank][0] <= 1'b0;
       else if (tower_first)
-        bank_step[bank] <= '0;
-      else if (bank_step[bank] <= 4'(LAST_WRITE))
-        bank_step[bank] <= bank_step[bank] + 4'd1;
-    end
+        table_write[bank][0] <= 1'b1;
+      else if (write_index[bank][0] == 3'(BANK_DEPTH - 1))
+        table_write[bank][0] <= 1'b0;
+      write_index[bank][0] <= tower_first ? 3'd0 : write_index[bank][0] + 3'd1;
+      write_low[bank][0] <= tower_first || write_index[bank][0] == 3'd0;
 
-    // A step below the ring wraps to 11 or more, so one compare covers both ends.
-    for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring_write
-      logic [3:0] offset;
-      assign offset = bank_step[bank] - 4'(ring);
-      assign table_write[bank][ring] = offset < 4'(BANK_DEPTH);
-      assign write_index[bank][ring] = 3'(offset);
+      for (int ring = 1; ring < RINGS; ring++) begin
+        if (reset || tower_first)
+          table_write[bank][ring] <= 1'b0;
+        else
+          table_write[bank][ring] <= table_write[bank][ring - 1];
+        write_index[bank][ring] <= write_index[bank][ring - 1];
+        write_low[bank][ring] <= write_low[bank][ring - 1];
+      end
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      for (int ring = 0; ring < RINGS; ring++) begin
-        write_data[bank][ring] = '0;
-        for (int index = 0; index < BANK_DEPTH; index++)
-          if (write_index[bank][ring] == 3'(index))
-            write_data[bank][ring] = delayed[index][bank];
+  // one of the six delayed columns for each ring's block RAM
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pick
+    for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring_pick
+      always_comb begin
+        for (int bit_index = 0; bit_index < TOWER_WIDTH; bit_index++) begin
+          logic [7:0] column_bits;
+          column_bits = '0;
+          for (int index = 0; index < BANK_DEPTH; index++)
+            column_bits[index] = delayed[index][bank][bit_index];
+          write_data[bank][ring][bit_index] = pick_bit(column_bits, write_index[bank][ring][0],
+              {1'b0, write_index[bank][ring][2:1], write_low[bank][ring]});
+        end
       end
+    end
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -181,28 +216,36 @@ module overlap_unit
   localparam column_table_t COLUMN_OF = column_table();
   localparam ring_table_t RING_OF = ring_table();
 
-  logic [2:0] pair;
   logic [1:0] valid_a;
   logic [POSITION_WIDTH-1:0] position_a [2];
   logic [5:0] column_a [2];
   logic [2:0] ring_a [2];
   logic [SUM_WIDTH-1:0] sum_a [2];
 
-  assign pair = 3'(pair_step);
-
   // Pair 0 takes jets 0 and 1 straight from the sorter, which holds every jet
   // from s = 28 on. The later pairs are selected and looked up in the tables
   // one cycle ahead, so that no select stands in front of a table.
-  logic [2:0] next_pair;
+  logic [POSITION_WIDTH-1:0] position_next [2];
+  logic [POSITION_WIDTH-1:0] position_pair [2];
+  logic [POSITION_WIDTH-1:0] position_picked [2];
   logic [5:0] column_next [2];
   logic [2:0] ring_next [2];
 
-  assign next_pair = pair + 3'd1;
+  always_comb begin
+    for (int jet = 0; jet < 2; jet++)
+      for (int bit_index = 0; bit_index < POSITION_WIDTH; bit_index++) begin
+        logic [7:0] position_bits;
+        for (int index = 0; index < JETS / 2; index++)
+          position_bits[index] = jet_position[2 * index + jet][bit_index];
+        position_picked[jet][bit_index] = pick_bit(position_bits, next_low, next_group);
+      end
+  end
 
   always_ff @(posedge clock) begin
     for (int jet = 0; jet < 2; jet++) begin
-      column_next[jet] <= COLUMN_OF[jet_position[2 * next_pair + 3'(jet)]];
-      ring_next[jet] <= RING_OF[jet_position[2 * next_pair + 3'(jet)]];
+      position_next[jet] <= position_picked[jet];
+      column_next[jet] <= COLUMN_OF[position_picked[jet]];
+      ring_next[jet] <= RING_OF[position_picked[jet]];
     end
   end
 
@@ -211,9 +254,17 @@ module overlap_unit
   // tables take the position ahead of the gate.
   always_comb begin
     for (int jet = 0; jet < 2; jet++) begin
-      valid_a[jet] = in_stage(pair_step, 5'd0) && jet_valid[2 * pair + 3'(jet)];
-      position_a[jet] = valid_a[jet] ? jet_position[2 * pair + 3'(jet)] : '0;
-      sum_a[jet] = valid_a[jet] ? jet_sum[2 * pair + 3'(jet)] : '0;
+      logic [7:0] valid_bits, sum_bits;
+      for (int index = 0; index < JETS / 2; index++)
+        valid_bits[index] = jet_valid[2 * index + jet];
+      valid_a[jet] = in_stage(pair_step, 5'd0) && pick_bit(valid_bits, pair_low, pair_group);
+      position_pair[jet] = first_pair ? jet_position[jet] : position_next[jet];
+      position_a[jet] = valid_a[jet] ? position_pair[jet] : '0;
+      for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+        for (int index = 0; index < JETS / 2; index++)
+          sum_bits[index] = jet_sum[2 * index + jet][bit_index];
+        sum_a[jet][bit_index] = pick_bit(sum_bits, pair_low, pair_group);
+      end
       column_a[jet] = first_pair ? COLUMN_OF[jet_position[jet]] : column_next[jet];
       ring_a[jet] = first_pair ? RING_OF[jet_position[jet]] : ring_next[jet];
     end
@@ -260,7 +311,11 @@ module overlap_unit
     valid_b <= valid_a;
     ring_b <= ring_a;
     position_b <= position_a;
-    sum_b <= sum_a;
+    for (int jet = 0; jet < 2; jet++)
+      if (valid_a[jet])
+        sum_b[jet] <= sum_a[jet];
+      else
+        sum_b[jet] <= '0;
   end
 
   // STAGE B, claim map and table read
@@ -269,22 +324,30 @@ module overlap_unit
   // constant on its own enable, and the map is cleared at s = 28.
   logic [COLUMNS-1:0][RINGS-1:0] claim_map;
 
+  // A window holds at most one column of each bank. Where both windows of the
+  // pair hold the same column of a bank, the second jet loses the rings of
+  // that column that lie in the first jet's window.
+  logic [BANKS-1:0] shared_column;
+
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
+    for (int bank = 0; bank < BANKS; bank++) begin
+      shared_column[bank] = 1'b0;
+      for (int index = 0; index < BANK_DEPTH; index++)
+        shared_column[bank] = shared_column[bank]
+            || (column_window_b[0][BANKS * index + bank] && column_window_b[1][BANKS * index + bank]);
+
       for (int ring = 0; ring < RINGS; ring++) begin
-        claim[0][bank][ring] = 1'b0;
-        claim[1][bank][ring] = 1'b0;
-        for (int index = 0; index < BANK_DEPTH; index++) begin
-          claim[0][bank][ring] = claim[0][bank][ring]
-              || (column_window_b[0][BANKS * index + bank] && claim_map[BANKS * index + bank][ring]);
-          claim[1][bank][ring] = claim[1][bank][ring]
-              || (column_window_b[1][BANKS * index + bank]
-                  && (claim_map[BANKS * index + bank][ring]
-                      || (column_window_b[0][BANKS * index + bank] && ring_window_b[0][ring])));
-        end
-        claim[0][bank][ring] = claim[0][bank][ring] && ring_window_b[0][ring];
-        claim[1][bank][ring] = claim[1][bank][ring] && ring_window_b[1][ring];
+        logic [1:0] held;
+        held = '0;
+        for (int index = 0; index < BANK_DEPTH; index++)
+          for (int jet = 0; jet < 2; jet++)
+            held[jet] = held[jet]
+                || (column_window_b[jet][BANKS * index + bank] && claim_map[BANKS * index + bank][ring]);
+        claim[0][bank][ring] = ring_window_b[0][ring] && held[0];
+        claim[1][bank][ring] = ring_window_b[1][ring]
+            && (held[1] || (shared_column[bank] && ring_window_b[0][ring]));
       end
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -305,7 +368,8 @@ module overlap_unit
   logic [2:0] ring_c [2];
   logic [2:0] ring_d [2];
   logic [2:0] ring_e [2];
-  logic [2:0] ring_f [2];
+  logic [2:0] ring_group_f [2];    // one-hot ring / 2, the select code of pick_bit
+  logic [1:0] ring_low_f;
   logic [POSITION_WIDTH-1:0] position_c [2];
   logic [POSITION_WIDTH-1:0] position_d [2];
   logic [POSITION_WIDTH-1:0] position_e [2];
@@ -323,7 +387,10 @@ module overlap_unit
     ring_c <= ring_b;
     ring_d <= ring_c;
     ring_e <= ring_d;
-    ring_f <= ring_e;
+    for (int jet = 0; jet < 2; jet++) begin
+      ring_group_f[jet] <= 3'b1 << ring_e[jet][2:1];
+      ring_low_f[jet] <= ring_e[jet][0];
+    end
     position_c <= position_b;
     position_d <= position_c;
     position_e <= position_d;
@@ -331,12 +398,20 @@ module overlap_unit
   end
 
   // STAGES C TO E, claimed sum
-  // Each adder of stage C takes two towers straight from the table. A sum of
-  // more operands becomes carry-save logic in LUTs, so the wide levels keep to
-  // two operands.
+  // Each adder of stage C takes two towers straight from the table, and the
+  // later stages add three sums each on two carry chains.
   logic [TOWER_WIDTH:0] sum_of_two [2][TOWERS / 2];
   logic [TOWER_WIDTH+2:0] sum_of_six [2][TOWERS / 6];
   logic [TOWER_WIDTH+4:0] sum_of_eighteen [2][2];
+
+  // The low bit is added apart. This gives the first sum a second reader,
+  // which keeps yosys from merging both additions into carry-save logic in
+  // LUTs, at about one LUT4 per bit and operand.
+  function automatic logic [15:0] sum_of_three(logic [14:0] first, logic [14:0] second, logic [14:0] third);
+    logic [15:0] partial;
+    partial = 16'(first) + 16'(second);
+    return {partial[15:1] + 15'(third[14:1]) + 15'(partial[0] & third[0]), partial[0] ^ third[0]};
+  endfunction
 
   always_ff @(posedge clock) begin
     for (int jet = 0; jet < 2; jet++) begin
@@ -345,11 +420,11 @@ module overlap_unit
           sum_of_two[jet][(RINGS * bank + ring) / 2] <= 11'(table_data[jet][bank][ring])
               + 11'(table_data[jet][bank][ring + 1]);
       for (int group = 0; group < TOWERS / 6; group++)
-        sum_of_six[jet][group] <= 13'(sum_of_two[jet][3 * group]) + 13'(sum_of_two[jet][3 * group + 1])
-            + 13'(sum_of_two[jet][3 * group + 2]);
+        sum_of_six[jet][group] <= 13'(sum_of_three(15'(sum_of_two[jet][3 * group]),
+            15'(sum_of_two[jet][3 * group + 1]), 15'(sum_of_two[jet][3 * group + 2])));
       for (int group = 0; group < 2; group++)
-        sum_of_eighteen[jet][group] <= 15'(sum_of_six[jet][3 * group]) + 15'(sum_of_six[jet][3 * group + 1])
-            + 15'(sum_of_six[jet][3 * group + 2]);
+        sum_of_eighteen[jet][group] <= 15'(sum_of_three(15'(sum_of_six[jet][3 * group]),
+            15'(sum_of_six[jet][3 * group + 1]), 15'(sum_of_six[jet][3 * group + 2])));
     end
   end
 
@@ -365,7 +440,13 @@ module overlap_unit
       logic [SUM_WIDTH+1:0] difference;
       difference = 17'(sum_f[jet]) - 17'(sum_of_eighteen[jet][0]) - 17'(sum_of_eighteen[jet][1]);
       corrected_g[jet] <= difference[SUM_WIDTH+1] ? '0 : difference[SUM_WIDTH-1:0];
-      coefficient_g[jet] <= calibration[ring_f[jet]];
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        logic [7:0] coefficient_bits;
+        coefficient_bits = '0;
+        for (int ring = 0; ring < RINGS; ring++)
+          coefficient_bits[ring] = calibration[ring][bit_index];
+        coefficient_g[jet][bit_index] <= pick_bit(coefficient_bits, ring_low_f[jet], {1'b0, ring_group_f[jet]});
+      end
     end
     valid_g <= valid_f;
     position_g <= position_f;
