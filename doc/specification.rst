@@ -454,6 +454,33 @@ The seed lanes take the minus side first and then the plus side through one set 
 
 The overlap units take their tower tables from the lanes rather than from the tower store, so that each column sends one tower per cycle towards them instead of twelve. Each lane puts the corrected tower of its column that it is testing on ``lane_tower``: ring ``r`` of the minus side at ``s = 10 + r``, with ``tower_first[0]`` high at ``s = 10`` only, and ring ``r`` of the plus side at ``s = 16 + r``, with ``tower_first[1]`` high at ``s = 16`` only. In other cycles ``lane_tower`` carries no meaning. An overlap unit takes the six rings that start with its side's ``tower_first`` pulse and writes them into its tower table in the eleven cycles after the pulse, so the plus side's table is complete at ``s = 27``, before the first jet pair is read at ``s = 29``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
 
+Unit sizes
+----------
+
+Logic is counted as LUT4 after ``synth_ecp5 -nowidelut``, with a carry cell as two, and as logic cells after packing. Each unit was synthesized, placed and routed alone with ``flow/ooc.sh``. The link receiver's size is derived under Receiver above.
+
+Overlap unit
+~~~~~~~~~~~~
+
+Each jet reads 36 block RAM ports, so two parts of the unit are set by the tower table and not by the jet count. A one-of-six select with an encoded select needs three LUT4 per bit, and a one-of-eight select four.
+
+- The table write takes one of six delayed columns for each of the 36 rings of the banks, 360 bits, so it needs 1,080 LUT4.
+- The claimed sums add 36 towers per jet in 35 two-operand adders, 864 for both jets of a pair.
+- The claim bits need five LUT4 per block RAM port once the column shared by both jets is formed per bank, 384 in all, and the claim map one per bit, 216.
+- Pair select, position tables, window and bank address decode need about 610, and the correction, the coefficient select, the clamp and the final sort about 700.
+
+=========================  =======  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit 7be6955   
+=========================  =======  ==================  ==================
+LUT4 after synthesis       3,950    5,091               4,184
+Logic cells after packing           5,381               4,538
+Flip-flops                 3,420    3,291               3,475
+Block RAM, multipliers     36, 2    36, 2               36, 2
+Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz
+=========================  =======  ==================  ==================
+
+The two units take about 9,100 logic cells against the estimate of 3,600 for both. The table write and the claimed sums alone need 3,888 for the two, so the estimate cannot be met with this tower table. The figures and commands are in the run record of the overlap unit area.
+
 Verification rules
 ------------------
 
