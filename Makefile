@@ -13,7 +13,7 @@ CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sor
 RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
-.PHONY: all test checks implementation lint tools model-tests tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean
+.PHONY: all test checks implementation lint tools model model-tests tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean
 
 all: test
 
@@ -38,6 +38,10 @@ lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module $(TOP) $(RTL_SOURCES) $(SIM_PRIMITIVES)
 
 # MODEL
+# The Murphi models of the host protocol run outside CI, about three minutes.
+model:
+	bash formal/host_protocol/run.sh
+
 model-tests:
 	python3 -m pytest -q tests/model tests/docs
 

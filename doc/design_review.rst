@@ -58,7 +58,7 @@ First review
      - major
      - Spy arm, flag clear and soft reset were not idempotent, so a repeated request replaced a capture, erased a fault, or reset the card twice.
      - Counters are never cleared, one-shot actions carry tags, and the soft-reset tag lives in the oscillator domain with the reply sent first.
-     - Top-level run with dropped replies and repeated arm, realign and soft reset: not built yet (the Ethernet unit is not built).
+     - Murphi models of the messages and of the register bus (``make model``, run record of the host protocol model check): a tag that only had to differ from the last one let a late copy act again, so a tag now acts only when 1 to 127 ahead; the bus master waits 16 quiet cycles after a reset. Top-level run with dropped replies and repeated arm, realign and soft reset: not built yet (the request engine is not built).
    * - R10
      - minor
      - The energy-sum estimate left out the coefficient RAM and the product trees.

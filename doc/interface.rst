@@ -57,7 +57,7 @@ The assumed figures are marked as such. They must be replaced by the PHY's data 
 Host protocol
 -------------
 
-The card answers ARP and one UDP request and reply protocol on port 50000. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. A one-shot action is a write of a host-chosen tag, and it acts only when the tag differs from the last one written there.
+The card answers ARP and one UDP request and reply protocol on port 50000, and sends each reply to the MAC address, IP address and UDP port that its request came from. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. The card keeps no record of past requests.
 
 Request and reply
 ~~~~~~~~~~~~~~~~~
@@ -86,9 +86,38 @@ Status  Meaning
 4       time-out: the domain behind the register has no clock
 5       refused: the spy buffer is not frozen
 6       refused: write to a read-only register
+7       refused: the tag is not ahead of the register's last tag, no action
 ======  ===========================================================================
 
-Operations are carried out in order. A request whose operation count or length is wrong is dropped with no reply. A request arriving while the previous one is still being carried out is dropped, and the host repeats it.
+Operations are carried out in order. A request whose operation count or length is wrong is dropped with no reply. The card handles one request at a time, from its arrival until its reply has been sent and, when the request took a new soft-reset tag, until the bunch domains are held in reset. A request arriving in that time is dropped with no reply, and the host repeats it.
+
+Status 3 and 4 are given at once, with no effect, when the oscillator domain already holds the processing domain in reset: 4 while the bunch clock is absent and 3 otherwise. A reset or clock loss that begins during an access also ends it with status 3 or 4, and the write may then have been done once. The 2 us time-out gives status 4 with the same meaning. Because every write is idempotent, the host repeats such an operation, with the same tag for a one-shot action, once the clock register shows the bunch domains running.
+
+One-shot actions
+~~~~~~~~~~~~~~~~
+
+A soft reset, a link realign and a spy arm are each a write of a host-chosen 8-bit tag. The card compares the tag with the last tag taken by that register and acts only when the new tag is ahead of it, that is when ``(tag - last) mod 256`` lies between 1 and 127. Only then does the register take the write, the realign register its link field included.
+
+=======================================  ======  ========================================
+Tag written                              Status  Effect
+=======================================  ======  ========================================
+1 to 127 ahead of the last tag           0       the register takes the write and acts
+equal to the last tag                    0       none, as for a repeated request
+128 to 255 ahead, that is older          7       none, as for a late copy of an old request
+=======================================  ======  ========================================
+
+The tag registers hold 0 after power-on, and no reset other than power-on changes them. The comparison is made where the write is stored, in the oscillator domain for the soft reset and in the processing domain for realign and spy arm. A rule that acted on any tag different from the last would let a late copy of an earlier request act a second time after a later tag, which the model check showed for one host and for two (run record of the host protocol model check).
+
+Host rules
+~~~~~~~~~~
+
+Since the card keeps no record of requests, the hosts must follow these rules:
+
+- A host gives every new request a new sequence number and repeats a request unchanged, sequence number included. It takes the first reply that carries the sequence number of its outstanding request and discards every other reply, which can be a late reply to an earlier request or a second reply to a repeat.
+- A host sends its next request only after the reply to the previous one, or after giving up on it.
+- Each one-shot register has one owning host at a time. The owner reads the register and writes the tag one above it. Two hosts writing one register can lose an action without an error, because with equal tags the second write does nothing, and a realign of another link is then not made.
+- A bunch-domain reset disarms the spy buffer and keeps the spy_arm tag. A host that finds the buffer neither armed nor frozen arms it again with a new tag.
+- A soft reset goes last in its request. Processing-domain operations after a newly taken soft-reset tag in the same request are refused with status 3 and have no effect, since the reset follows the reply.
 
 Registers
 ---------
@@ -136,19 +165,32 @@ Case                                                    Outcome
 table or parameter write while running                  refused with status 2, no effect
 read of a table while running                           done, returns the value in use
 write of the run bit while running                      done, the next event after the write uses the stopped state (no effect on the datapath)
-access to a processing register while it is in reset    status 3, no effect
-access while the bunch clock is absent                  status 4 after 2 us, no effect
-same tag written twice                                  the second write does nothing
+access to a processing register while it is in reset    status 3 at once, no effect
+access while the bunch clock is absent                  status 4 within 2 us, no effect
+reset or clock loss beginning during an access          status 3 or 4, and the write may have been done once
+last tag written again (a repeated request)             status 0, nothing happens
+older tag written (a late copy of an earlier request)   status 7, nothing happens
+realign with the last tag and another link              status 0, nothing happens, and the register keeps its link
+one one-shot register written by two hosts              each write is judged alone, in arrival order. Tag 5 from host A and then 6 from host B both act, and a repeat of A's 5 then gets status 7. If B's 6 arrives first, A's 5 gets status 7 and does not act
 realign of a link already realigning                    with a new tag, the link restarts Search at its next frame
 spy read while armed or capturing                       status 5, data zero
 spy arm while capturing                                 with a new tag, the capture restarts with the next event, and the partial capture is lost
-soft reset                                              the reply is sent first, then the bunch domains reset, and the Ethernet keeps running
+spy arm followed by a bunch-domain reset                the buffer is disarmed and keeps the tag, so only a new tag arms it again
+soft reset                                              the reply is sent first, then the bunch domains reset while the Ethernet keeps running. The next request is taken once the bunch domains are held in reset
+operation after a new soft-reset tag in its request     status 3 and no effect for a processing register
+Ethernet reset after a new soft-reset tag               the request is dropped without a reply, and the soft reset acts at once
 offset write                                            used at the next acquisition only
-two requests from two hosts                             carried out in arrival order, each operation alone; the order between hosts is free
+request arriving while another is handled               dropped, no reply
+two requests from two hosts                             the first to arrive is carried out. The other is dropped when it arrives before the first reply has been sent. The order between hosts is free
+late copy of a request already answered                 carried out again: reads return current values, writes store the same values, one-shot tags do nothing, and the host discards the reply
 counter read while it increments                        a value from before or after the increment, never a mix (Gray-coded crossing)
 ======================================================  ==================================================================================================
 
 Reset of each domain
 --------------------
 
-The behaviour of each domain's reset is in the specification. Seen from the host, a bunch-domain reset stops the outputs (idle words only), leaves every register marked "kept" unchanged, and sets the link states to Search. The outputs return at the same latency from the stored offsets. An Ethernet reset drops the request being handled, without a reply, and leaves the trigger path untouched.
+The behaviour of each domain's reset is in the specification. Seen from the host, a bunch-domain reset stops the outputs (idle words only), leaves every register marked "kept" unchanged, and sets the link states to Search. The outputs return at the same latency from the stored offsets. The three tag registers keep their tags, although realign and spy_arm lie in the processing domain, because a cleared tag would let a repeated request act again. The reset disarms the spy buffer and ends every realignment in progress, since every link restarts in Search.
+
+While the processing domain is held in reset, its registers answer status 3 or 4 (Host protocol). An access that arrives in the first cycle after the release is carried out normally.
+
+An Ethernet reset drops the request being handled, without a reply, and leaves the trigger path untouched. A soft reset whose tag that request had already taken acts at once, so that it never waits for the reply of a later request. When the host repeats the request, its soft-reset tag does nothing.

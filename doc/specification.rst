@@ -388,6 +388,22 @@ bunch and PLL lock to oscillator                        toggle and level synchro
 fault counters to ethernet                              Gray-coded counters
 ======================================================  ============================================================
 
+Host protocol model
+~~~~~~~~~~~~~~~~~~~
+
+The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run record of the host protocol model check). The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset. The register bus model holds the bus master, the two-flop synchronizers, the two-stage slave, the soft-reset and reply toggles, one three-operation request with a repeat, two clock losses and one Ethernet reset, with one or two Ethernet edges per processing edge. They check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, and that the engine and the bus always return to idle.
+
+The register bus follows these rules:
+
+- The master starts an access only after request and acknowledge have both been low for 16 Ethernet cycles. The model fails with 6 or 7 cycles and passes with 8, because after an Ethernet reset the aborted access's late acknowledge was taken as the answer to the next one.
+- While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
+- After the 2 us time-out the master goes on to the next operation.
+- The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.
+- The slave stores a tag and starts its action in the same stage. The tag registers have a power-on reset only.
+- The soft-reset tag is compared in the oscillator domain. The reset acts on a second toggle that the engine gives after the reply's last byte, or at once on an Ethernet reset, and the engine takes no new request until the reset is asserted.
+
+The models leave out the realign register's link field, reads, the run bit, spy reads and malformed requests, hosts choosing equal tags and the wrap of the tag window, more than one copy or disturbance per run in the message model, the length of the time-out and the oscillator's speed, and metastability beyond one cycle, which only the margin between 8 and 16 cycles covers.
+
 Resets and recovery
 -------------------
 
