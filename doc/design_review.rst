@@ -150,9 +150,9 @@ Found while specifying and building
      - Third and fourth full-size run records. At 98.5% the design placed on two of three seeds but the router congested. With the side-serial lanes it packs into 83% of the logic cells.
    * - D8
      - minor
-     - After a bunch-clock loss the output pins stay low until the transmitters restart. On two of eight losses in a 2,000-event relock run the low stretch before the first idle words decoded as a frame of zero words with a good CRC, 83 ns off the output grid, because the CRC of zero words is zero. A receiver that hunts the idle words takes it as a frame.
-     - None in the card yet. The top-level bench starts its recovery count on the first frame inside an event's header window and counts the others as restart patterns. Listed as a known issue.
-     - Full-length run split_16_20_relock (six restart patterns, no miss).
+     - After a bunch-clock loss the output pins stay low until the transmitters restart. On two of eight losses in a 2,000-event relock run the low stretch before the first idle words decoded as a frame of zero words with a good CRC (0xC00 with the preset 0xFFF), 83 ns off the output grid. The transmitter's last 4-bit group into the serializer was never cleared while the clocks were stopped and left on the first edge after the restart, so that with the zero bits of the cadence reset it formed that CRC.
+     - The cadence reset forces the serializer input low at once. The top-level bench fails on any frame that decodes off the output grid, and on any break of the idle pattern other than those the specification allows.
+     - Short run check_restart_frame (the pattern planted after a clock loss must fail the bench). Full-length runs split_16_20_relock and split_18_18_relock at 2,000 events with no off-grid frame; before the fix the same bench fails split_16_20_relock with six.
 
 Review of the side-serial seed lanes
 ------------------------------------

@@ -35,7 +35,18 @@ Every input link must carry frames at 480 Mb/s derived from the same bunch clock
 Output links
 ~~~~~~~~~~~~
 
-Each output frame's header leaves 48 crossings (576 bit times) after its reference header, for every event. The output links repeat the two idle words whenever no frame is due, so a receiver can stay word-aligned through resets.
+Each output frame's header leaves 48 crossings (576 bit times) after its reference header, for every event. The output frames carry the same CRC as the input frames (specification, CRC), with the initial value 0xFFF. A frame of zero words would need the CRC 0xC00, so a stretch of low pins never passes as a frame, and a receiver must take only frames whose CRC holds.
+
+=================================================  ============================================
+Card state                                         Output line
+=================================================  ============================================
+edge clocks stopped, at power-up or a clock loss   low
+bunch domains in reset, grid not yet acquired      idle words at the transmitter's own cadence
+grid acquired, no frame due                        idle words on the output grid
+grid acquired, frame due                           the frame, header on the output grid
+=================================================  ============================================
+
+The idle pattern is broken once on each link when the grid first acquires after a reset, because the idle words then move onto the output grid, and once at a re-acquisition that moves the reference (specification, Output). A receiver hunts the idle words again after each break.
 
 RGMII timing budget
 ~~~~~~~~~~~~~~~~~~~

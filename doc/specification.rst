@@ -320,7 +320,7 @@ Among the links that are good for the event, the event number held by more than 
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The first of them is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames are guaranteed to match the model from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The first of them is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames are guaranteed to match the model from the eighth event after the acquisition.
 
 Latency budget
 --------------
@@ -341,7 +341,7 @@ Seed lanes, minus side then plus side, one ring per cycle  11      63
 Seed sort                                                  5       68
 Overlap correction, two jets per cycle                     11      79
 Calibration and final sort                                 5       84
-Rank lookup, framer, header into the transmit buffer       5       89
+Rank lookup, framer, word 1 into the transmit buffer       5       89
 Reserve                                                    0       89
 Margin before the transmit buffer read, marker included    3       92
 Transmit gearbox and ODDRX2F to the pin                    4       96
@@ -349,7 +349,13 @@ Transmit gearbox and ODDRX2F to the pin                    4       96
 
 The schedule cycle ``s`` used in the unit interfaces below is ``s = cycle - 40``. Every stage accepts a new event every 32 cycles. The energy sums run beside the jet path and must be complete, Ht included, by cycle 86 (``s = 46``). The framer's complete frames, with their CRC, are ready at ``s = 48``. A stage that overruns its allotment takes the cycles from the reserve and the table is changed with it.
 
-Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and the next write to the same slot comes four events later, so four slots give three event intervals of margin. The transmit buffer holds two frames per link. The header word is written at the end of cycle 88, together with ``frame_ready``, and the other words follow one per cycle, while the header is read from cycle 92 and the later words two cycles apart, so the header has the least margin. After a re-acquisition the grid may give an event marker up to three gearing cycles (two processing cycles) late, and such an event takes those cycles from this margin. A marker that a restart has jumped by more than that is not given, and its event is not sent.
+Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and the next write to the same slot comes four events later, so four slots give three event intervals of margin. The transmit buffer holds two frames per link, one slot per event index parity.
+
+- The header word is the event number (0x000 without a majority), which the framer gives from ``s = 29``. It is written into the event's slot at the end of cycle 70 (``s = 30``) and read from cycle 92. The previous event's words are all written by the end of cycle 68, and the slot's previous frame, two events back, has been read by cycle 56.
+- Word 1 is written at the end of cycle 88, together with ``frame_ready``, and words 2 to 13 follow one per cycle. Words 14 and 15 are not written, because the transmitter inserts the idle words itself.
+- The header is read from cycle 92 and each later word two cycles after the one before, so word 1 (read from cycle 94) has the least margin, five cycles, of which the marker capture takes up to one.
+
+After a re-acquisition the grid may give an event marker up to three gearing cycles (two processing cycles) late, and such an event takes those cycles from this margin, which leaves word 1 two to three whole cycles and the header at least 18. The event-grid testbench delays the whole processing schedule to check this. At eight clock phases it passes with the schedule up to four cycles late, and at five cycles word 1 is read before it is written on two of the phases. A marker that a restart has jumped by more than two processing cycles is not given, and its event is not sent.
 
 Clocks
 ------
@@ -459,7 +465,7 @@ jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 2
 final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 44     overlap unit to framer, per side
 calibrated_et[16]                   10 each, calibrated_valid[16]          s = 44     overlap unit to energy sums (Ht), per side
 et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 46     energy sums to framer
-frame_word[3][16]                   12 each                                s = 48     framer to transmit buffer
+frame_word[3][16]                   12 each, frame_ready                   s = 48     framer to transmit buffer, word 0 from s = 29
 ==================================  =====================================  =========  ===============================================
 
 A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes come at least two processing cycles apart, which the register bus guarantees, because a write that meets a read of the same block RAM word is held for one cycle. Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.

@@ -212,12 +212,17 @@ module output_framer import salado_pkg::*; #(
     assign frame[link] = {IDLE_WORD_1, IDLE_WORD_0, crc, payload[link]};
   end
 
+  // The header word is given from s = 29, long before the rest, so that the transmit
+  // buffer can take it early. The header is the first word read on the other side.
   always_ff @(posedge clock)
     if (reset) begin
       frame_word <= '0;
       frame_ready <= 1'b0;
     end else begin
-      if (step[FRAMES_READY-1]) frame_word <= frame;
+      for (int link = 0; link < 3; link++) begin
+        if (step[JETS_READY]) frame_word[link][0] <= no_majority ? 12'h000 : event_number;
+        if (step[FRAMES_READY-1]) frame_word[link][FRAME_WORDS-1:1] <= frame[link][FRAME_WORDS-1:1];
+      end
       frame_ready <= step[FRAMES_READY-1];
     end
 

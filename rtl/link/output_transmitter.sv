@@ -26,11 +26,21 @@ module output_transmitter import salado_pkg::*; #(
 );
 
   // WRITE SIDE
-  // The framer holds its words for a whole event, so they are written one
-  // per cycle from the frame_ready cycle on, into the slot of the event's
-  // index. Word 0 goes in with frame_ready itself, because the header is read
-  // first and the schedule leaves no cycle to register the start. write_word
-  // wraps to zero after word 15, so it needs no multiplexer for word 0.
+  // The header word is the event number, on frame_word from s = 29, and it is read
+  // first, so it goes into the event's slot at s = 30, some twenty cycles ahead of its
+  // read. The previous event's words are all written by then, and the slot's last
+  // reader, two events back, has sent it. Words 1 to 13 follow from the frame_ready
+  // cycle on, one per cycle. Words 14 and 15 are never written, because the gearbox
+  // sends its own idle words there. write_word rests at 1 and is set to 0 only for the
+  // header cycle. Words 2 to 13 are selected a cycle ahead into next_data, which keeps
+  // the word multiplexer out of the path to the block RAM.
+  localparam int HEADER_WRITE = JETS_READY + 2;
+  localparam logic [3:0] LAST_WRITTEN = 4'd13;
+
+  logic [4:0]      since_start;               // s, held at 31
+  logic            header_slot;
+  logic            header_next;
+  logic            header_write;
   logic [1:0][7:0] index_queue;
   logic [1:0]      queue_count;
   logic            write_start;
@@ -38,25 +48,47 @@ module output_transmitter import salado_pkg::*; #(
   logic [3:0]      write_word;
   logic            write_slot;
   logic            buffer_slot;
+  logic [35:0]     next_data;
+  logic [35:0]     write_data;
 
+  assign header_next = since_start == 5'(HEADER_WRITE - 1);
   assign write_start = frame_ready && queue_count != 2'd0;
   assign buffer_slot = write_start ? index_queue[0][0] : write_slot;
 
   always_ff @(posedge processing_clock) begin
     if (processing_reset) begin
-      index_queue <= '0;
-      queue_count <= '0;
-      writing     <= 1'b0;
-      write_word  <= '0;
-      write_slot  <= 1'b0;
+      since_start <= '1;
+      header_slot <= 1'b0;
+    end else if (event_start) begin
+      since_start <= 5'd1;
+      header_slot <= expected_index[0];
+    end else if (since_start != '1) begin
+      since_start <= since_start + 5'd1;
+    end
+  end
+
+  always_ff @(posedge processing_clock) begin
+    if (processing_reset) begin
+      index_queue  <= '0;
+      queue_count  <= '0;
+      header_write <= 1'b0;
+      writing      <= 1'b0;
+      write_word   <= 4'd1;
+      write_slot   <= 1'b0;
     end else begin
+      header_write <= header_next;
       if (write_start) begin
         writing    <= 1'b1;
-        write_word <= 4'd1;
+        write_word <= 4'd2;
         write_slot <= index_queue[0][0];
       end else if (writing) begin
-        write_word <= write_word + 4'd1;
-        if (write_word == 4'd15) writing <= 1'b0;
+        write_word <= write_word == LAST_WRITTEN ? 4'd1 : write_word + 4'd1;
+        if (write_word == LAST_WRITTEN) writing <= 1'b0;
+      end else if (header_next) begin
+        write_word <= 4'd0;
+        write_slot <= header_slot;
+      end else begin
+        write_word <= 4'd1;
       end
 
       case ({event_start, write_start})
@@ -82,10 +114,19 @@ module output_transmitter import salado_pkg::*; #(
 
   (* ram_style = "block" *) logic [35:0] buffer [32];
 
+  always_ff @(posedge processing_clock) begin
+    automatic logic [3:0] next_word = write_word + 4'd1;
+    next_data <= {frame_word[2][next_word], frame_word[1][next_word], frame_word[0][next_word]};
+  end
+
+  always_comb begin
+    if (header_write)     write_data = {frame_word[2][0], frame_word[1][0], frame_word[0][0]};
+    else if (write_start) write_data = {frame_word[2][1], frame_word[1][1], frame_word[0][1]};
+    else                  write_data = next_data;
+  end
+
   always_ff @(posedge processing_clock)
-    if (write_start || writing)
-      buffer[{buffer_slot, write_word}] <= {frame_word[2][write_word], frame_word[1][write_word],
-                                            frame_word[0][write_word]};
+    if (header_write || write_start || writing) buffer[{buffer_slot, write_word}] <= write_data;
 
   // TRANSMIT CADENCE
   // tx is the frame cycle of the group that enters the output register, so
@@ -135,8 +176,11 @@ module output_transmitter import salado_pkg::*; #(
   // timing. The cadence then runs free, with the old bit shift, until the
   // last of them has left, and rejoins the grid at the end of that slot. A
   // frame of the new grid that starts within two cycles of the rejoin is
-  // decided while the old cadence still runs.
+  // decided while the old cadence still runs. After a reset the cadence is
+  // held the same way until the grid acquires, so the idle words move once,
+  // at the acquisition, and not also when the reset ends.
   logic       hold;
+  logic       waiting;                        // reset, no acquisition yet
   logic       releasing;                      // no old frame left, rejoin at tx 47
   logic       rejoin;                         // last old cycle, cadence takes the grid
   logic [1:0] hold_index;                     // next slot of the old cadence
@@ -180,7 +224,7 @@ module output_transmitter import salado_pkg::*; #(
   always_comb begin
     grid_slot   = 2'(grid_index - 8'd2);
     old_decide  = hold && tx == 6'd45 && old_pending != '0;
-    grid_decide = tx_grid == 6'd46 && !old_decide && (!hold || releasing || tx == 6'd45);
+    grid_decide = tx_grid == 6'd46 && !old_decide && !waiting && (!hold || releasing || tx == 6'd45);
   end
 
   always_ff @(posedge clock) begin
@@ -189,11 +233,12 @@ module output_transmitter import salado_pkg::*; #(
       sending_next <= 1'b0;
       read_slot    <= 1'b0;
       send_index   <= '0;
-      hold         <= 1'b0;
+      hold         <= 1'b1;
+      waiting      <= 1'b1;
       releasing    <= 1'b0;
       hold_index   <= '0;
       old_pending  <= '0;
-      hold_shift   <= '0;
+      hold_shift   <= shift;
     end else begin
       if (grid_decide) begin
         sending_next <= frame_due[grid_slot];
@@ -209,7 +254,7 @@ module output_transmitter import salado_pkg::*; #(
           hold_index   <= hold_index + 2'd1;
           old_pending  <= {1'b0, old_pending[1]};
         end else begin
-          releasing <= 1'b1;
+          releasing <= !waiting;
           if (!grid_decide) sending_next <= 1'b0;
         end
       end
@@ -222,6 +267,7 @@ module output_transmitter import salado_pkg::*; #(
       if (restarted) begin
         automatic logic [1:0] index = grid_decide ? grid_slot + 2'd1 : send_index;
         hold        <= 1'b1;
+        waiting     <= 1'b0;
         releasing   <= 1'b0;
         if (!hold) begin
           hold_index  <= index;
@@ -238,11 +284,7 @@ module output_transmitter import salado_pkg::*; #(
 
   // GEARBOX
   // On a rejoin that moves the cadence, the slot of the old cadence that would
-  // start now carries idle words. The I/O cells sample transmit_data from the
-  // first edge of the clock, before the cadence reset has acted, so its
-  // configuration value is given here.
-  initial transmit_data = '0;
-
+  // start now carries idle words.
   always_ff @(posedge clock) begin
     if (cadence_reset) begin
       word <= {3{IDLE_WORD_0}};
@@ -254,19 +296,27 @@ module output_transmitter import salado_pkg::*; #(
     end
   end
 
+  logic [2:0][3:0] group;
+
   always_ff @(posedge clock) begin
     if (cadence_reset) begin
-      previous      <= '0;
-      transmit_data <= '0;
+      previous <= '0;
+      group    <= '0;
     end else begin
       for (int link = 0; link < 3; link++) begin
         automatic logic [3:0] current = word[link][11 - 4 * int'(phase) -: 4];
         automatic logic [7:0] joined = {previous[link], current};
-        automatic logic [3:0] group = joined[3 + int'(send_shift) -: 4];
-        previous[link]      <= current;
-        transmit_data[link] <= {group[0], group[1], group[2], group[3]};
+        automatic logic [3:0] shifted = joined[3 + int'(send_shift) -: 4];
+        previous[link] <= current;
+        group[link]    <= {shifted[0], shifted[1], shifted[2], shifted[3]};
       end
     end
   end
+
+  // The cadence reset forces the I/O cells' input low at once. The clock can
+  // stop before the reset is clocked in, and the stale group would then leave
+  // on the first edge after the restart. With the low pins before it, such a
+  // group can complete a frame of zero words that ends in their CRC (0xC00).
+  assign transmit_data = cadence_reset ? '0 : group;
 
 endmodule

@@ -66,13 +66,19 @@ tb_event_grid|+PHASE_NS=0.7 +PROCESSING_PHASE_NS=1.0|PASS
 tb_event_grid|+PHASE_NS=1.3 +PROCESSING_PHASE_NS=3.0|PASS
 tb_event_grid|+PHASE_NS=1.9 +PROCESSING_PHASE_NS=5.5|PASS
 tb_event_grid|+CORRUPT=1|FAIL
-tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0 +FRAME_DELAY=2|PASS
-tb_event_grid|+PHASE_NS=0.7 +PROCESSING_PHASE_NS=1.0 +FRAME_DELAY=2|PASS
-tb_event_grid|+PHASE_NS=1.3 +PROCESSING_PHASE_NS=3.0 +FRAME_DELAY=2|PASS
-tb_event_grid|+PHASE_NS=1.9 +PROCESSING_PHASE_NS=5.5 +FRAME_DELAY=2|PASS
-tb_event_grid|+PHASE_NS=0.2 +PROCESSING_PHASE_NS=0.5 +FRAME_DELAY=4|FAIL
+tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0 +FRAME_DELAY=6|FAIL
 LIST
 )
+
+# TRANSMIT MARGIN
+# A marker may come two processing cycles late, so the transmit buffer must
+# still be written in time with the schedule one cycle later than that, at
+# eight clock phases.
+for step in $(seq 0 7); do
+  phase=$(python3 -c "print(f'{0.03 + 0.25 * $step:.2f}')")
+  processing=$(python3 -c "print(f'{0.4 + 0.75 * $step:.2f}')")
+  cases+=$'\n'"tb_event_grid|+PHASE_NS=$phase +PROCESSING_PHASE_NS=$processing +CLKDIVF_PHASE=$((step % 2)) +FRAME_DELAY=3|PASS"
+done
 
 index=0
 while IFS='|' read -r bench plusargs expected; do

@@ -131,12 +131,18 @@ module tb_event_grid;
   );
 
   // PROCESSING DOMAIN
-  // The framer is a counter here: frame_ready at s = FRAMES_READY with a
-  // header that names the event index. FRAME_DELAY moves it later by as many
-  // cycles as a marker given late by the grid takes from the transmit margin.
+  // The framer is a counter here. It gives the header, which names the event
+  // index, from s = JETS_READY + 1 and the other words with frame_ready at
+  // s = FRAMES_READY, as the real framer does. FRAME_DELAY moves the whole
+  // schedule behind the marker, framer and transmit buffer writes alike, by
+  // as many cycles as a marker given late by the grid takes from the margin.
   logic processing_reset = 1'b1;
   logic event_start;
   logic [7:0] expected_index;
+  logic late_start;
+  logic [7:0] late_index;
+  logic [31:0] start_delay = '0;
+  logic [31:0][7:0] index_delay = '0;
   logic frame_ready = 1'b0;
   logic [2:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_word = '0;
   int   s_count [$];
@@ -148,19 +154,34 @@ module tb_event_grid;
   );
 
   always @(posedge processing_clock) begin
+    start_delay <= {start_delay[30:0], event_start};
+    index_delay <= {index_delay[30:0], expected_index};
+  end
+  assign late_start = frame_delay == 0 ? event_start : start_delay[frame_delay - 1];
+  assign late_index = frame_delay == 0 ? expected_index : index_delay[frame_delay - 1];
+
+  // Each word names its event, so that a word left from two events before is caught
+  function automatic logic [11:0] mock_word(int index, int link, int word);
+    return 12'(index * 16 + word * 3 + link);
+  endfunction
+
+  always @(posedge processing_clock) begin
     frame_ready <= 1'b0;
-    if (event_start) begin
+    if (late_start) begin
       s_count.push_back(0);
-      s_index.push_back(expected_index);
+      s_index.push_back(late_index);
     end
-    foreach (s_count[j]) s_count[j]++;
-    if (s_count.size() > 0 && s_count[0] == FRAMES_READY + frame_delay) begin
+    foreach (s_count[j]) begin
+      s_count[j]++;
+      if (s_count[j] == JETS_READY + 1)
+        for (int l = 0; l < 3; l++) frame_word[l][0] <= {4'hA, s_index[j]};
+    end
+    if (s_count.size() > 0 && s_count[0] == FRAMES_READY) begin
       automatic logic [7:0] index = s_index.pop_front();
       void'(s_count.pop_front());
       frame_ready <= 1'b1;
       for (int l = 0; l < 3; l++) begin
-        frame_word[l][0] <= {4'hA, index};
-        for (int w = 1; w < 14; w++) frame_word[l][w] <= 12'(w * 3 + l);
+        for (int w = 1; w < 14; w++) frame_word[l][w] <= mock_word(index, l, w);
         frame_word[l][14] <= IDLE_WORD_0;
         frame_word[l][15] <= IDLE_WORD_1;
       end
@@ -176,7 +197,7 @@ module tb_event_grid;
 
   output_transmitter transmitter (
     .processing_clock(processing_clock), .processing_reset(processing_reset),
-    .event_start(event_start), .expected_index(expected_index),
+    .event_start(late_start), .expected_index(late_index),
     .frame_ready(frame_ready), .frame_word(frame_word),
     .clock(sclk), .cadence_reset(cadence_reset), .reset(reset), .grid_cycle(grid_cycle), .grid_bit(grid_bit), .grid_index(grid_index),
     .frame_due(frame_due), .restarted(restarted), .transmit_data(transmit_data)
@@ -225,6 +246,10 @@ module tb_event_grid;
   real         latency_first = 0.0;
   real         offset_first = 0.0;
   int          tap_first = 0;
+  logic [155:0] body = '0;                    // words 1 to 13 after a header
+  int          body_left = 0;
+  int          body_index = 0;
+  int          bodies_checked = 0;
 
   function automatic real sample_edge(input real arrival);
     return ($floor(arrival / BIT_NS + 1.0e-6) + 1.0) * BIT_NS;
@@ -235,6 +260,17 @@ module tb_event_grid;
     shift = {shift[34:0], link_out};
     for (int j = 35; j > 0; j--) bit_times[j] = bit_times[j - 1];
     bit_times[0] = $realtime - BIT_NS / 2.0;
+    if (body_left > 0) begin
+      body = {body[154:0], link_out};
+      body_left--;
+      if (body_left == 0) begin
+        for (int w = 1; w < 14; w++)
+          if (body[155 - 12 * (w - 1) -: 12] !== mock_word(body_index, 0, w))
+            fail($sformatf("word %0d of the frame of index %0d is %03h, expected %03h", w, body_index,
+                           body[155 - 12 * (w - 1) -: 12], mock_word(body_index, 0, w)));
+        bodies_checked++;
+      end
+    end
     if (shift[35:12] == {IDLE_WORD_0, IDLE_WORD_1} && shift[11:8] == 4'hA) begin
       automatic int n = int'(shift[7:0]);
       automatic int k = index_frame[n];
@@ -242,6 +278,8 @@ module tb_event_grid;
         automatic real sampled = sample_edge(frame_time[k] + real'(tap[REFERENCE]) * 0.025);
         automatic real latency = (bit_times[11] - sampled) / BIT_NS;
         automatic real offset = (bit_times[11] - frame_time[k]) / BIT_NS - 576.0;
+        body_left = 156;
+        body_index = n;
         if (corrupt != 0) latency += 1.0;
         if (headers_checked == 0) begin
           latency_first = latency;
@@ -281,6 +319,7 @@ module tb_event_grid;
         fail($sformatf("offset of link %0d is %0d, skew %0d", 18 + i, signed'(offsets[i][8:0]), skew[i]));
     end
     if (headers_checked < 40) fail($sformatf("only %0d output headers", headers_checked));
+    if (bodies_checked < 40) fail($sformatf("only %0d whole output frames", bodies_checked));
     if (starts_checked < 40) fail($sformatf("only %0d event starts", starts_checked));
     $display("MEASURE phase %.3f ns, tap %0d, offset from the pin %.3f bits, event_start at cycle %.2f",
              phase_ns, tap_first, offset_first, start_first);

@@ -195,11 +195,12 @@ def short_runs(build, wanted):
         dying_case(folder, "dying_links", 200, 1)
         runs.append(("dying_links", "pass", folder, ["+SEED=9", "+ECP5_SEED=9"]))
 
+    relock_folder = os.path.join(cases, "typical_relock")
+    relock_plusargs = ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]
+    if wanted("typical_relock") or wanted("check_restart_frame"):
+        scenario_case(relock_folder, "typical", 230, 3)
     if wanted("typical_relock"):
-        folder = os.path.join(cases, "typical_relock")
-        scenario_case(folder, "typical", 230, 3)
-        runs.append(("typical_relock", "pass", folder,
-                     ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]))
+        runs.append(("typical_relock", "pass", relock_folder, relock_plusargs))
 
     # Two steps of the processing clock tree skew sweep, with both CLKDIVF start phases
     skew_names = [f"skew_{step}_divider_{divider_phase}_short" for step in (2, 6) for divider_phase in (0, 1)]
@@ -220,6 +221,8 @@ def short_runs(build, wanted):
     # The checkers' own tests must fail
     runs.append(("check_bad_word", "fail", typical, ["+SEED=1", "+ECP5_SEED=1", "+BAD_WORD=1"]))
     runs.append(("check_bad_latency", "fail", typical, ["+SEED=1", "+ECP5_SEED=1", "+LATENCY_SHIFT_BITS=1"]))
+    # A frame of zero words with its CRC, off the grid before the idle words that follow a clock loss
+    runs.append(("check_restart_frame", "fail", relock_folder, relock_plusargs + ["+PLANT_RESTART_FRAME=1"]))
     # A table write with the run bit still set must be refused and flagged
     path = os.path.join(build, "writes", "check_refused_write.txt")
     write_host_file(path, [(0x11, 1), (0x10, 0), (0x10, 1)])

@@ -102,9 +102,9 @@ fi
 
 # RESULTS
 # A checker's own test counts only when the run finished and its planted fault was caught:
-# one more mismatched word than the typical case of the same seed, every frame late, or a
-# refused host write. A listed known miss is run and judged like any other, and passing it
-# fails the runner so that the list stays true.
+# one more mismatched word than the typical case of the same seed, every frame late, a
+# frame off the output grid, or a refused host write. A listed known miss is run and
+# judged like any other, and passing it fails the runner so that the list stays true.
 failed=0
 misses=0
 field() { sed -n "s/.*[ ^]$2=\([-0-9]*\).*/\1/p" "$1" 2>/dev/null || true; }
@@ -130,6 +130,10 @@ while read -r name expect folder rest; do
         [ "$words" -eq $(( $(field "$baseline" mismatches) + 1 )) ] || verdict=FAILED ;;
     fail:check_bad_latency)
       [ "$result" = FAIL ] && [ -n "$late" ] && [ "$late" -gt 0 ] && [ "$late" = "$frames" ] || verdict=FAILED ;;
+    fail:check_restart_frame)
+      planted=$(field "$report" off_grid_frames)
+      [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] ||
+        verdict=FAILED ;;
     fail:check_refused_write)
       errors=$(field "$report" host_errors)
       [ "$result" = FAIL ] && [ -n "$errors" ] && [ "$errors" -gt 0 ] || verdict=FAILED ;;

@@ -84,6 +84,7 @@ module tb_salado_jf_top;
   real window_ns = 1.600;                          // W, header offset window [W, W + one bit)
   int latency_shift_bits = 0;
   int bad_word = 0;
+  int plant_restart_frame = 0;
   int loss_at = -1;                                // event interval of the first loss
   int loss_count = 1;
   int loss_every = 100;
@@ -117,6 +118,7 @@ module tb_salado_jf_top;
     void'($value$plusargs("WINDOW_PS=%f", window_ns));
     void'($value$plusargs("LATENCY_SHIFT_BITS=%d", latency_shift_bits));
     void'($value$plusargs("BAD_WORD=%d", bad_word));
+    void'($value$plusargs("PLANT_RESTART_FRAME=%d", plant_restart_frame));
     void'($value$plusargs("LOSS_AT=%d", loss_at));
     void'($value$plusargs("LOSS_COUNT=%d", loss_count));
     void'($value$plusargs("LOSS_EVERY=%d", loss_every));
@@ -653,7 +655,8 @@ module tb_salado_jf_top;
   int frame_position [$];
   bit frame_crc_good [$];
   logic [11:0] frame_word [$];                   // 16 per frame
-  int framing_errors = 0;
+  real break_time [$];                           // word alignment lost
+  int break_output [$];
   int crc_errors = 0;
 
   function automatic logic [11:0] recorded_word(int output_index, int position);
@@ -736,10 +739,8 @@ module tb_salado_jf_top;
         end
         position += FRAME_BITS;
       end else begin
-        framing_errors++;
-        if (framing_errors <= 10)
-          $display("top_tb: NOTE link_out[%0d] word alignment lost at %0.3f ns", output_index,
-                   out_time[output_index * capacity + position]);
+        break_time.push_back(out_time[output_index * capacity + position]);
+        break_output.push_back(output_index);
         aligned = 1'b0;
         hunt_from = position;
         position++;
@@ -753,9 +754,12 @@ module tb_salado_jf_top;
   int mismatches = 0;
   int missing = 0;
   int latency_violations = 0;
-  int off_grid_restarts = 0;                       // restart patterns after a clock loss
+  int off_grid_frames = 0;
   int unexpected = 0;
+  int after_case = 0;                              // on the grid after the last expected event
   int duplicates = 0;
+  int framing_errors = 0;
+  int accepted_breaks = 0;
   int first_compared_event = -1;
   real first_compared_ns = 0.0;
   real offset_min_ns = 1.0e9;
@@ -773,6 +777,8 @@ module tb_salado_jf_top;
     real resume_ns [MAX_LOSSES];
     int nearest;
     bit frame_on_grid [];
+    int window_breaks [];
+    real first_grid_ns;
     real offset;
     real best;
     real distance;
@@ -798,8 +804,13 @@ module tb_salado_jf_top;
           $display("top_tb: expected word 5 of link 0 of event %0d is corrupted on purpose", row_event[index]);
         end
 
-    // Match every frame to the event whose start it lies nearest
+    // Match every frame to the event whose start it lies nearest. A frame is on the output
+    // grid when its header leaves in the window of a slot of that event's grid, as after the
+    // last event of the case. Where a re-acquisition moves the grid, the card may take the new
+    // grid one event after the model does, so the neighbouring events' grids count too.
     for (int frame = 0; frame < frames; frame++) begin
+      int slots;
+      real residual;
       nearest = -1;
       best = 1.0e30;
       for (int index = 0; index < rows; index++) begin
@@ -810,12 +821,33 @@ module tb_salado_jf_top;
           nearest = index;
         end
       end
-      frame_on_grid[frame] = nearest >= 0 && frame_time[frame] - expected_start_ns(nearest) >= window_ns &&
-                             frame_time[frame] - expected_start_ns(nearest) < window_ns + BIT_NS;
-      if (nearest < 0 || best > FRAME_BITS * BIT_NS / 2.0) begin
+      offset = frame_time[frame] - expected_start_ns(nearest);
+      slots = int'($floor((offset - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS)));
+      offset = offset - slots * FRAME_BITS * BIT_NS;
+      frame_on_grid[frame] = 1'b0;
+      for (int index = nearest - 1; index <= nearest + 1; index++)
+        if (index >= 0 && index < rows) begin
+          residual = frame_time[frame] - expected_start_ns(index);
+          residual = residual - FRAME_BITS * BIT_NS *
+                     $floor((residual - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS));
+          if (residual >= window_ns && residual < window_ns + BIT_NS)
+            frame_on_grid[frame] = 1'b1;
+        end
+      if (!frame_on_grid[frame]) begin
+        off_grid_frames++;
+        if (off_grid_frames <= print_limit)
+          $display("top_tb: ERROR frame on link_out[%0d] at %0.3f ns, header %03h, lies %0.0f ps off the output grid",
+                   frame_output[frame], frame_time[frame], frame_word[frame * FRAME_WORDS], (offset - window_ns) * 1000.0);
+      end
+      if (slots > 0 && nearest == rows - 1 && frame_on_grid[frame]) begin
+        after_case++;
+        if (after_case <= OUTPUTS)
+          $display("top_tb: NOTE frame on link_out[%0d] at %0.3f ns, header %03h, follows the last expected event",
+                   frame_output[frame], frame_time[frame], frame_word[frame * FRAME_WORDS]);
+      end else if (slots != 0) begin
         unexpected++;
-        if (unexpected <= 10)
-          $display("top_tb: NOTE frame on link_out[%0d] at %0.3f ns matches no expected event",
+        if (unexpected <= print_limit)
+          $display("top_tb: ERROR frame on link_out[%0d] at %0.3f ns matches no expected event",
                    frame_output[frame], frame_time[frame]);
       end else if (row_frame[nearest * OUTPUTS + frame_output[frame]] >= 0) begin
         duplicates++;
@@ -826,16 +858,12 @@ module tb_salado_jf_top;
       if ($test$plusargs("SHOW_FRAMES"))
         $display("top_tb: frame on link_out[%0d] at %0.3f ns, header %03h, CRC %s, nearest event %0d at %0.0f ps",
                  frame_output[frame], frame_time[frame], frame_word[frame * FRAME_WORDS],
-                 frame_crc_good[frame] ? "good" : "bad",
-                 nearest < 0 ? -1 : row_event[nearest],
-                 nearest < 0 ? 0.0 : (frame_time[frame] - expected_start_ns(nearest)) * 1000.0);
+                 frame_crc_good[frame] ? "good" : "bad", row_event[nearest],
+                 (frame_time[frame] - expected_start_ns(nearest)) * 1000.0);
     end
 
     // Comparison stops at each clock loss and resumes a fixed number of events after the
-    // first frame that leaves once the clock is back. The pins stay low until the transmitters
-    // restart, and the low stretch before their first idle words can decode as a frame of
-    // zeros with a good CRC. Such a pattern lies off the output grid, so only frames inside
-    // the header window of an event count here.
+    // first frame on the grid that leaves once the clock is back
     for (int loss = 0; loss < losses; loss++) begin
       resume_event[loss] = -1;
       resume_ns[loss] = 0.0;
@@ -850,13 +878,6 @@ module tb_salado_jf_top;
               if (row_frame[index * OUTPUTS + output_index] == frame)
                 resume_event[loss] = row_event[index];
         end
-      for (int frame = 0; frame < frames; frame++)
-        if (frame_time[frame] > loss_end_ns[loss] && !frame_on_grid[frame] &&
-            (resume_event[loss] == -1 || frame_time[frame] < resume_ns[loss])) begin
-          off_grid_restarts++;
-          $display("top_tb: NOTE frame on link_out[%0d] at %0.3f ns, before the first after the clock loss, lies off the output grid",
-                   frame_output[frame], frame_time[frame]);
-        end
       if (resume_event[loss] == -1) begin
         recovery_failures++;
         $display("top_tb: ERROR no frame after the bunch clock returned at %0.3f ns", loss_end_ns[loss]);
@@ -867,6 +888,49 @@ module tb_salado_jf_top;
           recovery_failures++;
           $display("top_tb: ERROR recovery took more than %0.1f us", recovery_max_us);
         end
+      end
+    end
+
+    // BREAKS IN THE IDLE PATTERN
+    // Each output may lose word alignment once when the grid first acquires, twice for a
+    // clock loss (the pins fall, then the grid acquires again), and once where a
+    // re-acquisition moves the output grid, up to an event after the model moves it.
+    // Windows: power-up, loss w at 1 + w, and the step into row r at 1 + losses + r.
+    first_grid_ns = 1.0e30;
+    for (int frame = 0; frame < frames; frame++)
+      if (frame_on_grid[frame] && frame_time[frame] < first_grid_ns && (losses == 0 || frame_time[frame] < loss_start_ns[0]))
+        first_grid_ns = frame_time[frame];
+    window_breaks = new[(1 + losses + rows) * OUTPUTS];
+    foreach (window_breaks[index]) window_breaks[index] = 0;
+    for (int index = 0; index < break_time.size(); index++) begin
+      int window;
+      int output_index;
+      real time_ns;
+      time_ns = break_time[index];
+      output_index = break_output[index];
+      window = -1;
+      if (time_ns < first_grid_ns && window_breaks[output_index] < 1)
+        window = 0;
+      for (int loss = 0; loss < losses && window < 0; loss++)
+        if (time_ns >= loss_start_ns[loss] - FRAME_BITS * BIT_NS &&
+            (resume_event[loss] == -1 || time_ns < resume_ns[loss]) &&
+            window_breaks[(1 + loss) * OUTPUTS + output_index] < 2)
+          window = 1 + loss;
+      for (row = 1; row < rows && window < 0; row++)
+        if (row_start_bit[row] - row_start_bit[row - 1] != FRAME_BITS * (row_event[row] - row_event[row - 1]) &&
+            time_ns >= expected_start_ns(row - 1) && time_ns < expected_start_ns(row) + 2 * FRAME_BITS * BIT_NS &&
+            window_breaks[(1 + losses + row) * OUTPUTS + output_index] < 1)
+          window = 1 + losses + row;
+      if (window >= 0) begin
+        window_breaks[window * OUTPUTS + output_index]++;
+        accepted_breaks++;
+        if (accepted_breaks <= 3 * OUTPUTS)
+          $display("top_tb: NOTE link_out[%0d] word alignment lost at %0.3f ns, %s", output_index, time_ns,
+                   window == 0 ? "before the first frame" : window <= losses ? "at a clock loss" : "at a move of the output grid");
+      end else begin
+        framing_errors++;
+        if (framing_errors <= print_limit)
+          $display("top_tb: ERROR link_out[%0d] word alignment lost at %0.3f ns", output_index, time_ns);
       end
     end
 
@@ -951,11 +1015,34 @@ module tb_salado_jf_top;
     end
   endtask
 
+  // Planted restart pattern for the checker's own test: the CRC of zero words just before
+  // the first idle words after the first clock loss, after zeros as the pins give them
+  task automatic plant_frame(int output_index);
+    int first;
+    logic [11:0] crc;
+    first = -1;
+    for (int position = 168; position + 24 <= recorded[output_index] && first < 0; position++)
+      if (losses > 0 && out_time[output_index * capacity + position] > loss_end_ns[0] &&
+          {recorded_word(output_index, position), recorded_word(output_index, position + 12)} == IDLE_PATTERN)
+        first = position;
+    if (first < 0) begin
+      $display("top_tb: ERROR no idle words after a clock loss on link_out[%0d] to plant a frame before", output_index);
+      return;
+    end
+    crc = crc12('0);
+    for (int index = 0; index < 168; index++)
+      out_value[output_index * capacity + first - 168 + index] = index < 156 ? 1'b0 : crc[167 - index];
+    $display("top_tb: frame of zero words planted on link_out[%0d] at %0.3f ns", output_index,
+             out_time[output_index * capacity + first - 168]);
+  endtask
+
   task automatic finish_run(bit aborted);
     int handle;
     bit failed;
     bit offset_moved;
     real dump_ns;
+    for (int output_index = 0; output_index < OUTPUTS && plant_restart_frame != 0; output_index++)
+      plant_frame(output_index);
     for (int output_index = 0; output_index < OUTPUTS; output_index++)
       split_frames(output_index);
     if ($value$plusargs("DUMP_NS=%f", dump_ns))
@@ -967,11 +1054,12 @@ module tb_salado_jf_top;
       $display("top_tb: ERROR the header offset moved by %0.0f ps within the run",
                (offset_max_ns - offset_min_ns) * 1000.0);
     failed = aborted || mismatches > 0 || missing > 0 || latency_violations > 0 || duplicates > 0 || offset_moved ||
-             crc_errors > 0 ||
+             crc_errors > 0 || off_grid_frames > 0 || unexpected > 0 || framing_errors > 0 ||
              unknown_samples > 0 || off_grid_edges > 0 || recovery_failures > 0 || compared == 0 || host_errors > 0;
     $display("top_tb: bits recorded %0d %0d %0d", recorded[0], recorded[1], recorded[2]);
-    $display("top_tb: frames found %0d, framing errors %0d, CRC errors %0d, unexpected %0d, duplicates %0d",
-             frames, framing_errors, crc_errors, unexpected, duplicates);
+    $display("top_tb: frames found %0d, off the grid %0d, unexpected %0d, duplicates %0d, after the case %0d, CRC errors %0d",
+             frames, off_grid_frames, unexpected, duplicates, after_case, crc_errors);
+    $display("top_tb: idle pattern breaks accepted %0d, framing errors %0d", accepted_breaks, framing_errors);
     $display("top_tb: events compared %0d, frames compared %0d, mismatched words %0d, missing frames %0d, latency violations %0d",
              compared_events, compared, mismatches, missing, latency_violations);
     if (first_compared_event >= 0)
@@ -988,11 +1076,11 @@ module tb_salado_jf_top;
     end
     if (report_file != "") begin
       handle = $fopen(report_file, "w");
-      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d restart_patterns=%0d",
+      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d off_grid_frames=%0d after_case=%0d breaks=%0d",
                 failed ? "FAIL" : "PASS", compared_events, compared, mismatches, missing, latency_violations,
                 first_compared_event, offset_min_ns * 1000.0, offset_max_ns * 1000.0, window_ns * 1000.0, offset_moved,
                 unexpected, framing_errors, crc_errors, unknown_samples, off_grid_edges, recovery_failures, host_writes,
-                host_errors, off_grid_restarts);
+                host_errors, off_grid_frames, after_case, accepted_breaks);
       $fclose(handle);
     end
     $finish;

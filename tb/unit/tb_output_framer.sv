@@ -167,7 +167,7 @@ module tb_output_framer;
 
   initial begin
     int last_cycle;
-    int next_start, next_flags, next_overflow, next_jets, next_sums, next_ready, next_write;
+    int next_start, next_flags, next_overflow, next_jets, next_sums, next_header, next_ready, next_write;
     bit holding;
     frames_t held;
 
@@ -178,6 +178,7 @@ module tb_output_framer;
     next_overflow = 0;
     next_jets = 0;
     next_sums = 0;
+    next_header = 0;
     next_ready = 0;
     next_write = 0;
     holding = 1'b0;
@@ -238,6 +239,23 @@ module tb_output_framer;
       end
 
       // OUTPUTS
+      // The header word leads the rest of its frame and replaces the held one
+      if (next_header < event_cycle.size() && event_cycle[next_header] + JETS_READY + 1 == cycle) begin
+        if (event_check[next_header]) begin
+          bit header_good = 1'b1;
+          for (int link = 0; link < LINKS; link++)
+            if (frame_word[link][0] !== event_frames[next_header][link][0]) begin
+              report($sformatf("cycle %0d: event at %0d link %0d header is %03h, expected %03h", cycle,
+                               event_cycle[next_header], link, frame_word[link][0], event_frames[next_header][link][0]));
+              header_good = 1'b0;
+            end
+          if (header_good) passed++;
+          else failed++;
+        end
+        for (int link = 0; link < LINKS; link++) held[link][0] = event_frames[next_header][link][0];
+        next_header++;
+      end
+
       ready_due = 1'b0;
       ready_checked = 1'b0;
       if (next_ready < event_cycle.size() && event_cycle[next_ready] + FRAMES_READY == cycle) begin

@@ -76,13 +76,11 @@ Open:
 - **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): link receivers 36 x 394 logic cells (customer estimate 7,900 for all), tower store 7,305 (4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,381 (3,600 for both), energy sums 7,574 (3,000). The link receivers are still the largest excess over the estimate.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. No routed run of the whole design has a hold result yet. Hold therefore stays a listed check that cannot run in full.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
-- **Restart pattern on the outputs.** While the transmitters are held after a bunch-clock loss, the output pins stay low, and the low stretch before the first idle words can decode as a frame of zero words with header 0x000 and a good CRC, because the CRC of zero words is zero. It lies off the output grid. The top-level bench counts such patterns and does not compare them. A receiver that hunts the idle words would take one such frame.
-- **Transmit margin.** The header word of each output frame has between 0 and 1 processing cycle of margin left after a marker given late by the grid after a restart (event-grid bench, framer delayed by two cycles passes, by three fails at five of eight phases).
 - **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Host interface.** Ethernet, the register bus, the spy buffer, the soft-reset tag, host loading of the stored offsets and the realign tags are not built. The host protocol's replay and ordering rules are to be model-checked before that RTL is written. Design-review row R9 is therefore untested.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
-- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The run also reports 6 framing errors and 3 unexpected frames before the first compared event, which the bench does not count as failures and which were not examined further. Only the typical case is run, not the netlist.
+- **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
 - **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
