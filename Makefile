@@ -13,7 +13,7 @@ CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sor
 RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
-.PHONY: all test checks implementation lint tools model model-tests tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean
+.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean
 
 all: test
 
@@ -25,7 +25,7 @@ test: tools
 	@echo "make test: every step passed"
 
 checks:
-	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core link top faults
+	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core link host top faults
 
 implementation:
 	$(MAKE) --no-print-directory -j1 synth pack
@@ -34,8 +34,15 @@ tools:
 	@bash scripts/require_tools.sh
 
 # LINT
+# The host units are not yet in the top level, so they are linted on their own.
+HOST_NETWORK := $(addprefix rtl/host/,cdc_fifo.sv crc32_byte.sv mac_receive.sv mac_transmit.sv network_core.sv \
+  packet_receive.sv receive_clock_monitor.sv request_buffer.sv rgmii_receive.sv udp_endpoint.sv) rtl/top/reset_synchronizer.sv
+
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module $(TOP) $(RTL_SOURCES) $(SIM_PRIMITIVES)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module udp_endpoint $(HOST_NETWORK) \
+	  sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module spy_buffer rtl/core/salado_pkg.sv rtl/host/spy_buffer.sv
 
 # MODEL
 # The Murphi models of the host protocol run outside CI, about three minutes.
@@ -67,6 +74,9 @@ core:
 
 link:
 	bash tb/link/run.sh
+
+host:
+	bash tb/host/run.sh
 
 top:
 	bash tb/top/run.sh short

@@ -68,7 +68,7 @@ The assumed figures are marked as such. They must be replaced by the PHY's data 
 Host protocol
 -------------
 
-The card answers ARP and one UDP request and reply protocol on port 50000, and sends each reply to the MAC address, IP address and UDP port that its request came from. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. The card keeps no record of past requests.
+The card answers ARP and one UDP request and reply protocol on port 50000, and sends each reply to the MAC address, IP address and UDP port that its request came from. Its own MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), where slot is the value of the slot straps, so the sixteen cards of a crate differ. It answers ARP for its own address only, sends no ARP requests and no ICMP, and takes IPv4 without options or fragments. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. The card keeps no record of past requests.
 
 Request and reply
 ~~~~~~~~~~~~~~~~~

@@ -390,6 +390,11 @@ ethernet and processing, registers                      request and acknowledge 
 ethernet to oscillator, soft-reset tag                  toggle handshake
 processing to ethernet, spy buffer                      dual-clock DP16KD, read only while frozen
 rgmii_rx to ethernet                                    asynchronous FIFO with Gray pointers
+FIFO flush request, ethernet to rgmii_rx                reset synchronizer, works without RXC
+FIFO flush acknowledge, rgmii_rx to ethernet            two-flop synchronizer
+RXC presence, rgmii_rx to ethernet                      divided toggle through two flops, 511-cycle time-out
+slot straps to ethernet                                 two-flop synchronizers, read once after each reset
+spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
 fault counters to ethernet                              Gray-coded counters
 ======================================================  ============================================================
@@ -422,7 +427,7 @@ oscillator                                    power-on                          
 bunch domains (edge, gearing, processing)     clock monitor, host soft reset              pipelines, link states, partial event, output frames         tables, parameters, run state, stored offsets, fault counters
 one link                                      loss of its idle words, CRC rule, host      that link's alignment, for Search and Alignment              everything else
 ethernet                                      power-on, loss of its PLL lock              MAC, UDP and bus master state                                the trigger path, untouched
-rgmii_rx                                      ethernet reset, loss of RXC                 receive FIFO                                                 nothing else
+rgmii_rx                                      ethernet reset, loss of RXC                 receive FIFO entries, the cut frame counted once             FIFO pointers, except on loss of RXC
 ============================================  ==========================================  ===========================================================  ================================================================
 
 During a bunch-domain reset the output links repeat the idle words. The tables, parameters and stored offsets are kept because they live in registers and block RAM that only power-on clears.
@@ -502,6 +507,69 @@ Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz
 =========================  =======  ==================  ==================
 
 The two units take about 9,100 logic cells against the estimate of 3,600 for both. The table write and the claimed sums alone need 3,888 for the two, so the estimate cannot be met with this tower table. The figures and commands are in the run record of the overlap unit area.
+
+Host units
+----------
+
+The host units below are built and tested alone. The request engine, the register bus and the register blocks are not yet part of the top level.
+
+Host network layer
+~~~~~~~~~~~~~~~~~~
+
+The network layer (``udp_endpoint``) takes the PHY's RGMII, checks every frame and hands the UDP payload of a good request to the request engine, one byte per cycle. It answers ARP requests for the card's own address and sends the engine's replies. The receive side runs on ``rgmii_rxc`` as far as a 16-entry FIFO with Gray pointers, and everything after the FIFO runs on the ethernet clock. The card's MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), from the slot straps read after each Ethernet reset.
+
+==================  =====  =====  ======================================================================
+Port                Dir    Width  Meaning
+==================  =====  =====  ======================================================================
+clock               in     1      ethernet clock, 125 MHz
+reset               in     1      ethernet reset
+rx_clock            in     1      ``rgmii_rxc``
+rx_reset            in     1      receive reset, synchronous to ``rx_clock``
+slot                in     4      slot straps
+rgmii_rxd           in     4      receive data pads, IDDRX1F inside the layer
+rgmii_rx_ctl        in     1      receive control pad, RX_DV on the rising edge, RX_DV xor RX_ER falling
+rgmii_txc           out    1      transmit clock, ODDRX1F of 1 and 0
+rgmii_txd           out    4      transmit data pads, low nibble on the rising edge
+rgmii_tx_ctl        out    1      transmit control pad, TX_EN on both edges
+request_valid       out    1      a payload byte is on ``request_data``
+request_data        out    8      payload byte, in order from the magic number
+request_first       out    1      first byte of the request
+request_last        out    1      last byte of the request
+request_length      out    16     payload length in bytes, held from the first byte to the last
+request_ready       in     1      the engine takes the byte in this cycle
+reply_start         in     1      one cycle, a reply of ``reply_length`` bytes for the last request
+reply_length        in     16     reply payload length, 8 + 8n, at most 1,472
+reply_data          in     8      reply payload byte, taken while ``reply_read`` is high
+reply_read          out    1      the layer takes ``reply_data`` in this cycle
+reply_done          out    1      one cycle after the last FCS byte has left the FCS stage
+frames_received     out    16     frames with good FCS and length
+fcs_errors          out    16     frames with a bad FCS
+runt_frames         out    16     frames below 64 bytes
+oversize_frames     out    16     frames above 1,518 bytes
+receive_errors      out    16     bursts with RX_ER, and frames cut by a receive reset
+ignored_frames      out    16     good frames that are neither a request nor an ARP request for the card
+requests_dropped    out    16     good requests not delivered
+frames_transmitted  out    16     ARP and UDP frames sent
+==================  =====  =====  ======================================================================
+
+A request is delivered once its whole frame has passed the FCS, header and length checks. Delivery starts only if ``request_ready`` is high at that moment, no other request is being delivered, and no reply is waiting for its frame to start. Otherwise the request is dropped and counted. The engine drives ``request_ready`` from a register, because it selects the RAM read address in the same cycle. A reply frame is built while it is sent, so the layer reads ``reply_data`` from frame byte 42 on. A waiting UDP reply goes out before a held ARP reply, and a newer ARP request replaces the held one. Each bad frame is counted once, in the order receive error, oversize, runt, FCS error. The counters wrap and only the configuration clears them.
+
+Neither reset alone moves a FIFO pointer. A receive reset stops the writes, and the receive side then waits for RX_DV low and ends the cut frame with an error mark, so that frame is dropped and counted once. The Ethernet reset empties the FIFO by reading entries without passing them on. The pointers are cleared only by a flush handshake that the read side starts at configuration and when ``rgmii_rxc`` is lost: a monitor in the ethernet domain sees a divided copy of RXC stop for 511 cycles (4.1 us), holds the receive domain in reset, asserted without a clock and released on RXC, and lets it go 511 cycles after RXC has returned without a gap.
+
+The layer was sized as follows:
+
+- The FIFO reader takes one entry per cycle. A burst of at most 1,527 entries gains 0.3 entries at a clock offset of 200 ppm, and pointer synchronization lets the writer see about 6, so 16 entries leave 10 spare.
+- The largest UDP payload in a 1,518-byte frame is 1,472 bytes. The request ring is one DP16KD of 2,048 bytes, so a protocol request (at most 520 bytes) and any following payload fit together and a delivery is never overwritten.
+- A reply to n operations takes 62 + 8n byte times on the wire (574 for n = 64).
+
+Out of context without the I/O cells (``flow/ooc.sh network_core 167 nowidelut 1 2`` with the layer's files, run record of the host units), the layer takes 1,616 LUT4, 1,141 flip-flops and one block RAM, and the ethernet clock reaches 177.9 and 186.8 MHz and ``rgmii_rxc`` 288.4 and 276.5 MHz on seeds 1 and 2, against 167 MHz.
+
+Spy buffer
+~~~~~~~~~~
+
+The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 24 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 7 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. The 144 tower words of an event fill 18 memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Read data follow a read by 6 ethernet cycles.
+
+An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2``) it takes 1,362 LUT4, 1,251 flip-flops and 20 block RAMs, at 209.2 and 210.6 MHz on the processing side and 170.0 and 174.6 MHz on the ethernet side.
 
 Verification rules
 ------------------

@@ -17,7 +17,10 @@ module energy_sums import salado_pkg::*; #(
   output logic [23:0] met,
   output logic [11:0] met_phi,
   output logic [14:0] ht,
-  output logic sums_ready
+  output logic sums_ready,
+  output logic [23:0][TOWER_WIDTH-1:0] spy_tower,   // tower streams of one group, for the spy buffer
+  output logic [4:0] spy_group,
+  output logic spy_valid
 );
 
   localparam int LANES = 12;
@@ -106,6 +109,7 @@ module energy_sums import salado_pkg::*; #(
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] stream_tower;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower;
   logic [1:0] tower_tag;
+  logic [4:0] tower_group;
 
   assign raw_flat = raw_tower;
 
@@ -120,6 +124,7 @@ module energy_sums import salado_pkg::*; #(
   always_ff @(posedge clock) begin
     tower <= stream_tower;
     tower_tag <= {group == 5'(GROUPS - 1), group_active};
+    tower_group <= group;
   end
 
   // MULTIPLIERS
@@ -238,5 +243,10 @@ module energy_sums import salado_pkg::*; #(
       end
       sums_ready <= step[SUMS_READY-1];
     end
+
+  // SPY BUFFER TAP
+  assign spy_tower = tower;
+  assign spy_group = tower_group;
+  assign spy_valid = tower_tag[0];
 
 endmodule

@@ -15,7 +15,11 @@ module salado_core import salado_pkg::*; (
   input  logic [19:0] host_write_address,
   input  logic [31:0] host_write_data,
   output logic host_write_refused,                     // one cycle after a refused write
-  output logic running
+  output logic running,
+  output logic [23:0][TOWER_WIDTH-1:0] spy_tower,      // energy sums' tower streams, one group a cycle
+  output logic [4:0] spy_group,
+  output logic spy_valid,
+  output logic [11:0] event_number                     // s = 7
 );
 
   // HOST WRITES
@@ -89,7 +93,6 @@ module salado_core import salado_pkg::*; (
   // TOWER STORE
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower;
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower;
-  logic [11:0] event_number;
   logic        tower_clamped;
   logic        number_disagreement;
   logic        no_majority;
@@ -225,7 +228,10 @@ module salado_core import salado_pkg::*; (
     .met,
     .met_phi,
     .ht,
-    .sums_ready
+    .sums_ready,
+    .spy_tower,
+    .spy_group,
+    .spy_valid
   );
 
   // FRAMER

@@ -298,6 +298,10 @@ module salado_jf_top import salado_pkg::*; #(
   logic [COLUMNS-1:0] link_good;
   logic       host_write_refused;
   logic       run_bit;
+  logic [23:0][9:0] spy_tower;                // spy buffer taps
+  logic [4:0] spy_group;
+  logic       spy_valid;
+  logic [11:0] event_number;
 
   event_marker marker (
     .clock         (processing_clk),
@@ -324,7 +328,11 @@ module salado_jf_top import salado_pkg::*; #(
     .host_write_address (20'd0),
     .host_write_data    (32'd0),
     .host_write_refused (host_write_refused),
-    .running            (run_bit)
+    .running            (run_bit),
+    .spy_tower          (spy_tower),
+    .spy_group          (spy_group),
+    .spy_valid          (spy_valid),
+    .event_number       (event_number)
   );
 
   // OUTPUT LINKS
@@ -402,7 +410,8 @@ module salado_jf_top import salado_pkg::*; #(
                                lock_present, running, clock_losses, acquired, provisional, acquisitions, offsets,
                                link_state, link_tap, link_skip, delay_limit, crc_failures, realignments, window_errors,
                                header_strobe[17:0], header_strobe[35:27], header_position[17:0],
-                               header_position[35:27], header_skip[17:0], header_skip[35:27]};
+                               header_position[35:27], header_skip[17:0], header_skip[35:27], spy_tower, spy_group,
+                               spy_valid, event_number};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

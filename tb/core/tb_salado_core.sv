@@ -28,6 +28,12 @@ module tb_salado_core;
   logic [31:0] host_write_data = '0;
   logic host_write_refused;
   logic running;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0][TOWER_WIDTH-1:0] spy_tower;
+  logic [4:0] spy_group;
+  logic spy_valid;
+  logic [11:0] event_number;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   salado_core dut (.*);
 

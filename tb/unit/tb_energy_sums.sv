@@ -33,6 +33,11 @@ module tb_energy_sums;
   logic [11:0] met_phi;
   logic [14:0] ht;
   logic sums_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0][TOWER_WIDTH-1:0] spy_tower;
+  logic [4:0] spy_group;
+  logic spy_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   energy_sums #(.COSINE_FILE(COSINE_FILE), .SINE_FILE(SINE_FILE)) dut (.*);
 

@@ -1,0 +1,464 @@
+// Spy buffer of 64 consecutive events, written by the processing clock and read by the host.
+module spy_buffer import salado_pkg::*; #(
+  parameter int STREAMS = 24,                     // energy sums' tower streams
+  parameter int GROUPS = 18
+) (
+  input  logic clock,                             // processing
+  input  logic reset,
+  input  logic event_start,
+  input  logic arm,
+  input  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower,
+  input  logic [4:0] tower_group,
+  input  logic tower_valid,
+  input  logic [COLUMNS-1:0] link_good,
+  input  logic [11:0] event_number,
+  input  logic frame_ready,
+  input  logic [2:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_word,
+  output logic armed,
+  output logic frozen,
+  output logic [11:0] first_event_number,
+
+  input  logic read_clock,                        // ethernet
+  input  logic read_enable,
+  input  logic [13:0] read_address,               // 256 event + word
+  output logic [31:0] read_data,
+  output logic read_frozen
+);
+
+  localparam int EVENTS = 64;
+  localparam int TRIPLES = STREAMS / 3;           // three towers per 36-bit word
+  localparam int ENTRIES = 8;                     // per event in a 512-word block RAM
+
+  // Every triple keeps two groups in a shared tail memory and the rest in two
+  // memories of its own, so the layout holds only for this stream count.
+  if (STREAMS != 3 * TRIPLES || TRIPLES != 8 || GROUPS - 2 != 2 * ENTRIES) begin : layout
+    $error("spy_buffer: the memory layout needs 24 streams in 18 groups");
+  end
+
+  // CAPTURE CONTROL
+  // Frames are due 48 cycles after their event_start, so up to two events
+  // wait for their frames. pending[0] is the oldest, as {captured, slot}.
+  logic [6:0] started;                            // events begun since the arm
+  logic capturing;
+  logic [5:0] event_slot;
+  logic [1:0] pending_count;
+  logic [1:0][6:0] pending;
+  logic frame_writing;
+  logic [2:0] frame_entry;
+  logic [ENTRIES-1:0] frame_select;               // one-hot frame_entry
+  logic [5:0] frame_slot;
+  logic capture_next;
+  logic [6:0] pending_entry;
+  logic pending_pop;
+  logic [1:0][6:0] pending_kept;
+  logic frame_last;
+
+  // An arm in the cycle of event_start captures that event, because the
+  // tower store starts its tower reads one cycle later.
+  assign capture_next = arm || (armed && started < 7'(EVENTS));
+  assign pending_entry = {capture_next, arm ? 6'd0 : started[5:0]};
+  assign pending_pop = frame_ready && pending_count != 2'd0;
+  assign frame_last = frame_writing && frame_entry == 3'(ENTRIES - 1);
+
+  always_comb begin
+    pending_kept = pending;
+    if (arm) begin
+      pending_kept[0][6] = 1'b0;
+      pending_kept[1][6] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      armed <= 1'b0;
+      frozen <= 1'b0;
+      started <= '0;
+      capturing <= 1'b0;
+      event_slot <= '0;
+      pending_count <= '0;
+      pending <= '0;
+      frame_writing <= 1'b0;
+      frame_entry <= '0;
+      frame_slot <= '0;
+    end else begin
+      // events
+      if (event_start) begin
+        capturing <= capture_next;
+        if (capture_next) begin
+          event_slot <= pending_entry[5:0];
+          started <= 7'(pending_entry[5:0]) + 7'd1;
+        end
+      end else if (arm) begin
+        capturing <= 1'b0;
+        started <= '0;
+      end
+
+      // frame queue
+      pending[0] <= pending_pop ? pending_kept[1] : pending_kept[0];
+      pending[1] <= pending_kept[1];
+      if (event_start) begin
+        if (pending_count == 2'd0 || (pending_count == 2'd1 && pending_pop)) pending[0] <= pending_entry;
+        else pending[1] <= pending_entry;
+      end
+      pending_count <= pending_count + 2'(event_start) - 2'(pending_pop);
+
+      // frame writer, eight cycles per event
+      if (frame_writing) frame_entry <= frame_entry + 3'd1;
+      if (frame_last) frame_writing <= 1'b0;
+      if (pending_pop && pending_kept[0][6]) begin
+        frame_writing <= 1'b1;
+        frame_entry <= '0;
+        frame_slot <= pending_kept[0][5:0];
+      end
+
+      // state
+      if (arm) begin
+        armed <= 1'b1;
+        frozen <= 1'b0;
+        frame_writing <= 1'b0;
+      end else if (frame_last && frame_slot == 6'(EVENTS - 1)) begin
+        armed <= 1'b0;
+        frozen <= 1'b1;
+      end
+    end
+  end
+
+  // TOWER WRITES
+  // The stream is registered once here, because the energy sums sit elsewhere
+  // on the die. The spare bits of group 0 carry the good-link mask and the event
+  // number, which the tower store holds from s = 7 to the next event's s = 7.
+  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower_held;
+  logic [4:0] group_held;
+  logic write_towers;
+  logic [47:0] tag_held;                          // {event_number, link_good}
+  logic [TRIPLES-1:0][35:0] triple_word;
+  logic [1:0][35:0] tail_word;
+
+  always_ff @(posedge clock) begin
+    tower_held <= tower;
+    group_held <= tower_group;
+    tag_held <= {event_number, link_good};
+    write_towers <= !reset && !arm && capturing && tower_valid;
+  end
+
+  always_ff @(posedge clock)
+    if (reset || arm) first_event_number <= '0;
+    else if (write_towers && group_held == '0 && event_slot == '0) first_event_number <= tag_held[47:36];
+
+  for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_word
+    assign triple_word[triple] = {tag_held[6*triple +: 6], tower_held[3*triple + 2], tower_held[3*triple + 1],
+                                  tower_held[3*triple]};
+  end
+
+  // Triple t keeps groups 2t and 2t + 1 in tail memory t mod 2, so each tail
+  // memory takes one word per cycle and a tower pair split over two triples
+  // always lies in two different memories.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_tail_word
+    assign tail_word[parity] = triple_word[{group_held[3:2], 1'(parity)}];
+  end
+
+  // ADDRESS TABLES
+  typedef enum logic [2:0] {ZERO, TOWERS, MASK_LOW, MASK_HIGH, NUMBER, FRAMES} kind_t;
+
+  typedef logic [255:0][4:0] group_table_t;
+  typedef logic [255:0][3:0] lane_table_t;
+  typedef logic [31:0][11:0] frame_table_t;
+  typedef logic [TRIPLES-1:0][31:0][3:0] own_table_t;
+  typedef logic [15:0][13:0] lane_source_t;
+
+  // Word w holds towers 2w and 2w + 1, found in group g of streams 2 lane and
+  // 2 lane + 1. Both tables are built from tower_address, so the read side
+  // follows the sums' stream order.
+  function automatic group_table_t build_group_table();
+    group_table_t result = '0;
+    for (int stream = 0; stream < STREAMS; stream += 2)
+      for (int group = 0; group < GROUPS; group++) result[tower_address(stream, group) / 2] = 5'(group);
+    return result;
+  endfunction
+
+  function automatic lane_table_t build_lane_table();
+    lane_table_t result = '0;
+    for (int stream = 0; stream < STREAMS; stream += 2)
+      for (int group = 0; group < GROUPS; group++) result[tower_address(stream, group) / 2] = 4'(stream / 2);
+    return result;
+  endfunction
+
+  // A tower pair must be two streams of one lane, in one group
+  function automatic logic pairs_split();
+    pairs_split = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream += 2)
+      for (int group = 0; group < GROUPS; group++)
+        if (tower_address(stream, group) % 2 != 0 || tower_address(stream + 1, group) != tower_address(stream, group) + 1)
+          pairs_split = 1'b1;
+  endfunction
+
+  if (pairs_split()) begin : pairs
+    $error("spy_buffer: tower_address does not keep the towers of a register word in one lane");
+  end
+
+  // Frame word pair p (word 224 + p) reads entries 2p / 3 and (2p + 1) / 3, as
+  // {entry in memory 0, entry in memory 1, low {memory, position}, high {memory, position}}
+  function automatic frame_table_t build_frame_table();
+    frame_table_t result = '0;
+    for (int pair = 0; pair < 3 * FRAME_WORDS / 2; pair++) begin
+      int low_entry, high_entry;
+      low_entry = 2 * pair / 3;
+      high_entry = (2 * pair + 1) / 3;
+      result[pair] = {3'((low_entry % 2 == 0 ? low_entry : high_entry) / 2),
+                      3'((low_entry % 2 == 1 ? low_entry : high_entry) / 2),
+                      1'(low_entry % 2), 2'(2 * pair % 3), 1'(high_entry % 2), 2'((2 * pair + 1) % 3)};
+    end
+    return result;
+  endfunction
+
+  // Index of group g in triple t's own memories, the upper eight in the second.
+  // Groups 2t and 2t + 1 are in the tail memory instead.
+  function automatic own_table_t build_own_table();
+    own_table_t result = '0;
+    for (int triple = 0; triple < TRIPLES; triple++)
+      for (int group = 0; group < GROUPS; group++)
+        result[triple][group] = 4'(group > 2 * triple + 1 ? group - 2 : group);
+    return result;
+  endfunction
+
+  // Lane q's streams 2q and 2q + 1 lie in triples 2q / 3 and (2q + 1) / 3, as
+  // {triple mask, low {triple parity, position}, high {triple parity, position}}
+  function automatic lane_source_t build_lane_source();
+    lane_source_t result = '0;
+    for (int lane = 0; lane < STREAMS / 2; lane++) begin
+      int low, high;
+      low = 2 * lane;
+      high = 2 * lane + 1;
+      result[lane][13:6] = TRIPLES'(1) << (low / 3) | TRIPLES'(1) << (high / 3);
+      result[lane][5:0] = {1'(low / 3 % 2), 2'(low % 3), 1'(high / 3 % 2), 2'(high % 3)};
+    end
+    return result;
+  endfunction
+
+  localparam group_table_t TOWER_GROUP = build_group_table();
+  localparam lane_table_t TOWER_LANE = build_lane_table();
+  localparam frame_table_t FRAME_DECODE = build_frame_table();
+  localparam own_table_t OWN_INDEX = build_own_table();
+  localparam lane_source_t LANE_SOURCE = build_lane_source();
+  localparam logic [11:0] NUMBER_DECODE = {3'((2 * FRAME_WORDS + 12) / 6), 3'd0, 3'd0, 3'((2 * FRAME_WORDS + 12) % 3)};
+
+  // READ REQUEST
+  (* async_reg = "true" *) logic [1:0] frozen_sync;
+
+  // The configuration leaves both domains' copies low, so the ethernet side
+  // sees a known level before the first processing reset.
+  initial begin
+    frozen = 1'b0;
+    frozen_sync = '0;
+  end
+
+  always_ff @(posedge read_clock) frozen_sync <= {frozen_sync[0], frozen};
+
+  assign read_frozen = frozen_sync[1];
+
+  logic requested;
+  logic [13:0] request_address;
+  logic request_frozen;
+
+  always_ff @(posedge read_clock) begin
+    requested <= read_enable;
+    request_address <= read_address;
+    request_frozen <= read_frozen;
+  end
+
+  // DECODE
+  // A read issued while the buffer is not frozen returns zero.
+  logic [7:0] request_word;
+  kind_t request_kind;
+
+  assign request_word = request_address[7:0];
+
+  always_comb
+    if (!request_frozen)                                 request_kind = ZERO;
+    else if (request_word < 8'd216)                      request_kind = TOWERS;
+    else if (request_word == 8'd216)                     request_kind = MASK_LOW;
+    else if (request_word == 8'd217)                     request_kind = MASK_HIGH;
+    else if (request_word == 8'd218)                     request_kind = NUMBER;
+    else if (request_word >= 8'd224 && request_word < 8'd248) request_kind = FRAMES;
+    else                                                 request_kind = ZERO;
+
+  logic decoded;
+  logic [5:0] decode_event;
+  kind_t decode_kind;
+  logic [4:0] decode_group;                       // 0 for the mask and number
+  logic [3:0] decode_lane;
+  logic [11:0] decode_frame;
+
+  always_ff @(posedge read_clock) begin
+    decoded <= requested;
+    decode_event <= request_address[13:8];
+    decode_kind <= request_kind;
+    decode_group <= TOWER_GROUP[request_word];
+    decode_lane <= TOWER_LANE[request_word];
+    decode_frame <= request_kind == NUMBER ? NUMBER_DECODE : FRAME_DECODE[request_word[4:0]];
+  end
+
+  // MEMORIES
+  // The host takes read data only while the buffer is frozen, when nothing is
+  // written, so the read port needs no synchronization of the data.
+  logic [TRIPLES-1:0][1:0][35:0] own_data;
+  logic [1:0][35:0] tail_data;
+  logic [1:0][35:0] frame_data;
+  logic [TRIPLES-1:0] decode_tail, decode_upper;
+
+  for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_own
+    logic [3:0] write_index, read_index;
+
+    assign write_index = OWN_INDEX[triple][group_held];
+    assign read_index = OWN_INDEX[triple][decode_group];
+    assign decode_tail[triple] = decode_group[4:1] == 4'(triple);
+    assign decode_upper[triple] = read_index[3];
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* ram_style = "block" *) logic [35:0] memory [EVENTS * ENTRIES];
+
+      always_ff @(posedge clock)
+        if (write_towers && group_held[4:1] != 4'(triple) && write_index[3] == 1'(half))
+          memory[{event_slot, write_index[2:0]}] <= triple_word[triple];
+
+      always_ff @(posedge read_clock)
+        if (decoded) own_data[triple][half] <= memory[{decode_event, read_index[2:0]}];
+    end
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_tail
+    (* ram_style = "block" *) logic [35:0] memory [EVENTS * ENTRIES];
+
+    always_ff @(posedge clock)
+      if (write_towers && group_held < 5'(2 * TRIPLES) && group_held[1] == 1'(parity))
+        memory[{event_slot, group_held[3:2], group_held[0]}] <= tail_word[parity];
+
+    always_ff @(posedge read_clock)
+      if (decoded) tail_data[parity] <= memory[{decode_event, decode_group[3:2], decode_group[0]}];
+  end
+
+  // Frame entry e holds concatenated frame words 3e to 3e + 2, link 0 first,
+  // and lies in frame memory e mod 2. Both memories write in the same cycle.
+  // The AND-OR on a one-hot select takes fewer LUTs than an indexed mux.
+  logic [3*FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_flat;
+  logic [1:0][35:0] frame_pair;
+
+  assign frame_flat = frame_word;
+
+  always_ff @(posedge clock) frame_select <= frame_writing && !frame_last ? frame_select << 1 : ENTRIES'(1);
+
+  always_comb begin
+    frame_pair = '0;
+    for (int entry = 0; entry < ENTRIES; entry++)
+      frame_pair |= frame_flat[6*entry +: 6] & {72{frame_select[entry]}};
+  end
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_frame
+    (* ram_style = "block" *) logic [35:0] memory [EVENTS * ENTRIES];
+
+    always_ff @(posedge clock)
+      if (frame_writing) memory[{frame_slot, frame_entry}] <= frame_pair[parity];
+
+    always_ff @(posedge read_clock)
+      if (decoded) frame_data[parity] <= memory[{decode_event, decode_frame[11-3*parity -: 3]}];
+  end
+
+  // MEMORY SELECTION
+  // Only the memories that hold the pair keep their word, the others are
+  // cleared as they are registered, so the towers of even and of odd triples
+  // each come out of an OR. The two triples of a pair are adjacent, so one is
+  // even and the other odd. The mask and number take bits 35:30 of tail memory 0 and of the
+  // first own memory of triples 1 to 7 at group 0, which all stay selected.
+  logic [TRIPLES-1:0] pair_triples;
+  logic fetched;
+  kind_t fetch_kind;
+  logic [5:0] fetch_lane_source;
+  logic [5:0] fetch_frame;
+  logic [TRIPLES-1:0][1:0] fetch_own;
+  logic [1:0] fetch_tail;
+
+  assign pair_triples = decode_kind == TOWERS ? LANE_SOURCE[decode_lane][13:6] : '1;
+
+  always_ff @(posedge read_clock) begin
+    fetched <= decoded;
+    fetch_kind <= decode_kind;
+    fetch_lane_source <= LANE_SOURCE[decode_lane][5:0];
+    fetch_frame <= decode_frame[5:0];
+    for (int triple = 0; triple < TRIPLES; triple++)
+      for (int half = 0; half < 2; half++)
+        fetch_own[triple][half] <= pair_triples[triple] && !decode_tail[triple] && decode_upper[triple] == 1'(half);
+    for (int parity = 0; parity < 2; parity++)
+      fetch_tail[parity] <= (pair_triples & decode_tail & (parity == 0 ? 8'h55 : 8'hAA)) != '0;
+  end
+
+  // READ PIPELINE
+  // The block RAM outputs go straight into flip-flops, whose synchronous
+  // clear does the selection, because the clock-to-output delay leaves too
+  // little of the ethernet cycle for logic.
+  logic held;
+  kind_t held_kind;
+  logic [5:0] held_lane_source;
+  logic [5:0] held_frame;
+  logic [TRIPLES-1:0][1:0][35:0] own_held;
+  logic [1:0][35:0] tail_held;
+  logic [1:0][35:0] frame_held;
+
+  always_ff @(posedge read_clock) begin
+    held <= fetched;
+    held_kind <= fetch_kind;
+    held_lane_source <= fetch_lane_source;
+    held_frame <= fetch_frame;
+    for (int triple = 0; triple < TRIPLES; triple++)
+      for (int half = 0; half < 2; half++)
+        own_held[triple][half] <= fetch_own[triple][half] ? own_data[triple][half] : '0;
+    for (int parity = 0; parity < 2; parity++)
+      tail_held[parity] <= fetch_tail[parity] ? tail_data[parity] : '0;
+    frame_held <= frame_data;
+  end
+
+  // SELECTION
+  logic [1:0][2:0][TOWER_WIDTH-1:0] side_towers;   // OR over even and over odd triples
+  logic [47:0] read_spare;
+
+  always_comb begin
+    side_towers[0] = tail_held[0][29:0];
+    side_towers[1] = tail_held[1][29:0];
+    for (int triple = 0; triple < TRIPLES; triple++)
+      side_towers[triple % 2] |= own_held[triple][0][29:0] | own_held[triple][1][29:0];
+    read_spare[5:0] = tail_held[0][35:30];
+    for (int triple = 1; triple < TRIPLES; triple++) read_spare[6*triple +: 6] = own_held[triple][0][35:30];
+  end
+
+  logic selected;
+  kind_t selected_kind;
+  logic [TOWER_WIDTH-1:0] tower_low, tower_high;
+  logic [47:0] spare;
+  logic [WORD_WIDTH-1:0] frame_low, frame_high;
+  logic [2:0][WORD_WIDTH-1:0] low_words, high_words;
+
+  assign low_words = frame_held[held_frame[5]];
+  assign high_words = frame_held[held_frame[2]];
+
+  always_ff @(posedge read_clock) begin
+    selected <= held;
+    selected_kind <= held_kind;
+    tower_low <= side_towers[held_lane_source[5]][held_lane_source[4:3]];
+    tower_high <= side_towers[held_lane_source[2]][held_lane_source[1:0]];
+    spare <= read_spare;
+    frame_low <= low_words[held_frame[4:3]];
+    frame_high <= high_words[held_frame[1:0]];
+  end
+
+  // OUTPUT
+  always_ff @(posedge read_clock)
+    if (selected)
+      case (selected_kind)
+        TOWERS:    read_data <= {6'd0, tower_high, 6'd0, tower_low};
+        MASK_LOW:  read_data <= spare[31:0];
+        MASK_HIGH: read_data <= {28'd0, spare[35:32]};
+        NUMBER:    read_data <= {4'd0, frame_high, 4'd0, spare[47:36]};
+        FRAMES:    read_data <= {4'd0, frame_high, 4'd0, frame_low};
+        default:   read_data <= '0;
+      endcase
+
+endmodule
