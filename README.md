@@ -65,19 +65,19 @@ Met:
 
 Open:
 
-- The whole design routes but does not close timing at full size. The committed design and flow of commit a2002f5 routed completely with router1 on seed 3 in 3.7 hours (tenth full-size run record): processing clock 75.80 MHz (80 needed), right gearing clock 115.92 MHz (120 needed), left gearing clock 129.35 MHz (120 needed), oscillator, Ethernet and bunch clocks pass. 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. No hold figure and no bitstream exist yet, and only one seed was routed. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` now uses router1.
-- The Ethernet MAC, the UDP register protocol, the register bus master and the spy buffer are not built. The processing core has its register slave, and the top-level testbench drives it directly in place of the bus.
+- The whole design routes but does not close timing at full size. Commit 4293d8b routed with router1 on seed 4 in 3.5 hours (eleventh full-size run record, `bash flow/pnr.sh route 4`): both gearing clocks pass (right 128.77 MHz, left 132.61 MHz, 120 needed), oscillator, Ethernet and bunch clocks pass, and the processing clock reaches 74.88 MHz against 80. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Its configuration packs into a bitstream with ecppack. The other seeds of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
+- The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus and the register blocks are not committed yet, and the top-level testbench still drives the core's register port directly.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
-- **Timing at full size.** One routed seed (tenth full-size run record, commit a2002f5, router1, seed 3): the processing clock reaches 75.80 MHz against 80 and the right gearing clock 115.92 MHz against 120. The processing path runs from a deskew buffer's block RAM read port (4.26 ns clock to output, output register not used) through six LUT levels of the tower store's clamp, 13.19 ns; the gearing path runs inside link 32's receiver from its state through the confirm count and skip decision to its bias register, eight LUT levels with 6.61 ns of routing, although the receiver alone reaches 185 to 200 MHz. Placement estimates, which the routed figures exceed, were 59.4 to 63.9 MHz and 91.4 to 108.3 MHz on seeds 1 to 3 (ninth run record).
-- **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
-- **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): link receivers 36 x 394 logic cells (customer estimate 7,900 for all), tower store 7,305 (4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), overlap units 2 x 5,381 (3,600 for both), energy sums 7,574 (3,000). The link receivers are still the largest excess over the estimate.
+- **Timing at full size.** The processing clock reaches 74.88 MHz against 80 on seed 4 of commit 4293d8b (eleventh full-size run record). The failing path runs inside the minus side's seed sorter, from the lanes' ring number through the compaction and the insertion compare to the sorter's lane register, 13.35 ns with 10.33 ns of routing, because the sorter's cells spread over most of the left half of the die; the sorter alone reaches 117 to 122 MHz. Commit 43f1232 gives each sorter its own ring number, which removes the logic the two sorters shared, but does not keep a sorter's cells together. Both paths of the tenth run (tower store clamp, receiver bias) no longer fail. Only one seed of the commit has routed.
+- **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs on the tenth run and 3.3 hours for 289,192 on the eleventh, so a route still costs most of the aim of about two hours twice over. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
+- **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): tower store 7,305 (customer estimate 4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), energy sums 7,574 (3,000). The link receivers take 36 x 383 logic cells at commit 43f1232 (7,900 for all) and the overlap units 2 x 4,538 at commit 7be6955 (3,600 for both); the specification derives both part by part (Receiver, Unit sizes) and shows that the estimates leave out function the units need (run records of the receiver and overlap unit areas).
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. No routed run of the whole design has a hold result yet. Hold therefore stays a listed check that cannot run in full.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
-- **Host interface.** Ethernet, the register bus, the spy buffer, the soft-reset tag, host loading of the stored offsets and the realign tags are not built. The host protocol's replay and ordering rules are to be model-checked before that RTL is written. Design-review row R9 is therefore untested.
+- **Host interface.** The network layer and the spy buffer are not in the top level, and the spy buffer has no committed testbench. The request engine, register bus, register blocks, host loading of the stored offsets, table reads and the top-level host tests (design review rows R9, D4 at the pins, S2 host load) are not done, so row R9 is untested at the pins. Icarus 13 aborts on the network layer's transmit header tables, so the four-state run cannot include it as written. The receiver's `count_confirm` and `confirm_first` can be stale in the first Alignment cycle, so lock_start could in principle fire there; comparison runs never saw it, and it is not proved impossible.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
