@@ -60,7 +60,7 @@ Met:
 - Full-length runs (commit cdd6681): all 55 runs of `tb/top/run.sh full` then listed pass at 2,000 events a case, and the 56th added since (`late_reference_link`, a provisional reference replaced when the earliest bank 3 link locks, design review row S2) passes at commit 78d2474, with no frame missing or late, including two links held constant for 10,000 events, relocks with eight clock losses, six power-ups per link split, and the clock tree skew sweep of review row R5 from 0 to 8.33 ns with both CLKDIVF start phases and 20 relocks each, where all 18 runs give one header offset (2959 to 2960 ps) (run record of the skew sweep and full-length runs).
 - Out of context, with a third of margin over the clock on both seeds (`flow/ooc.sh`, nowidelut, seeds 1 and 2, RTL of commit 50e6660): tower store 112.7 and 109.9 MHz, seed lanes 144.9 and 128.3, seed sorter 117.4 and 121.8, overlap unit 135.3 and 127.0, energy sums 110.4 and 111.4 (107 needed each), output transmitter 162.2 and 163.5 MHz (160 needed). The link receiver reaches 199.9, 185.6 and 191.9 MHz on seeds 1 to 3 at commit 6c493a9, and the event grid and framer passed at commits 297a7ac and 4bf47ef (`make ooc`, run record of every unit alone).
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the top, typical case) passes at commit b6cea92: 99 frames compared with no mismatch, no missing frame and no unknown output sample after the outputs start.
-- `make lint` is clean, the documents parse cleanly, and four planted faults (three in the RTL, one in the pin plan) are each caught.
+- `make lint` is clean and the documents parse cleanly. Eleven planted faults are drawn by `scripts/draw_faults.py` from fixed operator lists (`tests/faults/faults.csv`): three in the framer and CRC, one in the pin plan, one in each hard unit (overlap unit, seed sorter, seed lane, tower store, event grid, link receiver) and one in the flow settings, checked by the unit, core and top-level benches and by `tests/flow/test_flow_settings.py`. Nine are caught; F9 and F10 survive their checks and are listed as known misses (`python3 scripts/run_faults.py`, 419 s at commit 660304e with the table added, on a loaded machine).
 - `make test` from a clean clone with an empty HOME passed in 8.3 minutes at commit 3f2357b (all 58 short top-level runs, the unit, core and link benches and the four planted faults), in 9.4 minutes at commit 7ca0a3c beside an Icarus compile.
 
 Open:
@@ -83,4 +83,5 @@ Open:
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
 - **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
+- **Planted faults that survive.** F9 (event grid, `>` to `>=` in the marker clear) survives its top-level subset, which never reaches a restart where the two differ, and is not shown equivalent. F10 (link receiver, delay plans never loaded) survives because the receivers then lock at another tap whose frames still match and the subset compares frames only; the full short list catches it. Both stay active and are listed in `tests/faults/known_misses.txt`; the benches lack a check of the locked tap and a restart that moves the grid earlier by part of a cycle.
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
