@@ -38,11 +38,16 @@ tools:
 HOST_NETWORK := $(addprefix rtl/host/,cdc_fifo.sv crc32_byte.sv mac_receive.sv mac_transmit.sv network_core.sv \
   packet_receive.sv receive_clock_monitor.sv request_buffer.sv rgmii_receive.sv udp_endpoint.sv) rtl/top/reset_synchronizer.sv
 
+HOST_REGISTERS := rtl/core/salado_pkg.sv rtl/link/sync_level.sv $(addprefix rtl/host/,request_engine.sv \
+  register_bus_master.sv register_bus_slave.sv bus_decoder.sv oscillator_registers.sv processing_registers.sv)
+
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module $(TOP) $(RTL_SOURCES) $(SIM_PRIMITIVES)
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module udp_endpoint $(HOST_NETWORK) \
 	  sim/ecp5/IDDRX1F.sv sim/ecp5/ODDRX1F.sv
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module spy_buffer rtl/core/salado_pkg.sv rtl/host/spy_buffer.sv
+	for top in request_engine register_bus_master register_bus_slave bus_decoder oscillator_registers processing_registers; do \
+	  verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt --top-module $$top $(HOST_REGISTERS); done
 
 # MODEL
 # The Murphi models of the host protocol run outside CI, about three minutes.

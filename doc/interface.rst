@@ -85,7 +85,7 @@ Offset   Bytes   Request field
 8        8 x n   operations: opcode (4 bits), address (28 bits), data (32 bits)
 =======  ======  ==================================================================
 
-Opcode 1 reads and opcode 2 writes. The reply has the same header, with the request's sequence number, and one 8-byte result per operation: a status byte, three zero bytes and the read data (zero for a write).
+Opcode 1 reads and opcode 2 writes, and any other opcode gets status 1 with no access. The reply has the same header, with the request's sequence number, and one 8-byte result per operation: a status byte, three zero bytes and the read data (zero for a write).
 
 ======  ===========================================================================
 Status  Meaning
@@ -143,6 +143,10 @@ Address            Name         Access  Domain        Content                   
 0x00002            clock        R       oscillator    0 bunch clock present, 1 PLL locked, 2 bunch domains running,      power-on
                                                       31:16 clock losses since power-on
 0x00003            soft_reset   RW      oscillator    7:0 tag. A new tag resets the bunch domains, after the reply       power-on: 0
+0x00004            net_frames   R       ethernet      31:16 frames received, 15:0 frames transmitted                     power-on: 0
+0x00005            net_errors   R       ethernet      31:16 FCS errors, 15:0 runt frames                                 power-on: 0
+0x00006            net_sizes    R       ethernet      31:16 oversize frames, 15:0 receive errors                         power-on: 0
+0x00007            net_drops    R       ethernet      31:16 ignored frames, 15:0 requests dropped                        power-on: 0
 0x00010            run          RW      processing    0 run. Tables and parameters are writable only while it is 0       kept, power-on: 1
 0x00011            seed_thr     RW      processing    9:0 seed_threshold                                                 kept, power-on: 1
 0x00012            ht_thr       RW      processing    9:0 ht_threshold                                                   kept, power-on: 10

@@ -406,7 +406,7 @@ The replay and ordering rules of the host protocol, the register bus crossing an
 
 The register bus follows these rules:
 
-- The master starts an access only after request and acknowledge have both been low for 16 Ethernet cycles. The model fails with 6 or 7 cycles and passes with 8, because after an Ethernet reset the aborted access's late acknowledge was taken as the answer to the next one.
+- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain, twice the slave's synchronizer and far-side delay in each. The model fails with 6 or 7 cycles and passes with 8 at the processing clock, because after an Ethernet reset the aborted access's late acknowledge was taken as the answer to the next one. The busy level, high from the slave's capture until it is idle again, was added in the RTL because a far side may take up to 16 target cycles, longer than the quiet time; the models do not hold it.
 - While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
 - After the 2 us time-out the master goes on to the next operation.
 - The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.

@@ -9,7 +9,7 @@ module clock_monitor #(
   input  logic        reset,             // power-on
   input  logic        bunch_toggle,      // divided bunch clock, asynchronous
   input  logic        pll_locked,        // asynchronous
-  input  logic [7:0]  soft_reset_tag,    // host, ethernet domain through its handshake
+  input  logic [7:0]  soft_reset_tag,    // oscillator_registers, moves only after the reply
   input  logic        mdio,              // PHY management data, asynchronous
 
   output logic        edge_stop,         // to both ECLKSYNCB

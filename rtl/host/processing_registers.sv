@@ -1,0 +1,202 @@
+// Processing-domain registers behind the register bus slave.
+module processing_registers (
+  input  logic        clock,                  // processing
+  input  logic        reset,                  // bunch-domain reset
+
+  input  logic        access_valid,           // register bus slave
+  input  logic        access_write,
+  input  logic [27:0] access_address,
+  input  logic [31:0] access_write_data,
+  output logic        access_done,
+  output logic [2:0]  access_status,
+  output logic [31:0] access_read_data,
+
+  output logic        host_write_enable,      // salado_core host port
+  output logic [19:0] host_write_address,
+  output logic [31:0] host_write_data,
+  input  logic        host_write_refused,
+  input  logic        running,
+  input  logic [35:0] link_mask,
+
+  input  logic        grid_acquired,          // right gearing, asynchronous
+  input  logic        grid_provisional,
+  input  logic [15:0] grid_acquisitions,
+
+  input  logic        spy_armed,              // spy buffer
+  input  logic        spy_frozen,
+  input  logic [11:0] spy_first_event,
+  output logic        spy_arm_pulse,
+
+  output logic [35:0] realign_pulse
+);
+
+  localparam logic [2:0] DONE = 3'd0;
+  localparam logic [2:0] NO_REGISTER = 3'd1;
+  localparam logic [2:0] WHILE_RUNNING = 3'd2;
+  localparam logic [2:0] READ_ONLY = 3'd6;
+  localparam logic [2:0] OLDER_TAG = 3'd7;
+
+  typedef enum logic [3:0] {
+    NONE,
+    RUN,
+    MASK_LOW,
+    MASK_HIGH,
+    WRITE_ONLY,                               // core registers with no read port yet
+    GRID,
+    REALIGN,
+    SPY_ARM,
+    SPY_STATUS,
+    LINK_STATUS
+  } register_t;
+
+  // ADDRESS DECODE
+  // The ranges are matched on hex digits, because constant compares of the
+  // whole address each take a carry chain.
+  register_t   kind;
+
+  always_comb begin
+    kind = NONE;
+    casez (access_address)
+      28'h0000010:                           kind = RUN;
+      28'h0000011, 28'h0000012:              kind = WRITE_ONLY;
+      28'h0000013:                           kind = MASK_LOW;
+      28'h0000014:                           kind = MASK_HIGH;
+      28'h000002?, 28'h000003?:              if (access_address[3:2] != 2'b11) kind = WRITE_ONLY;
+      28'h0000040:                           kind = GRID;
+      28'h0000060:                           kind = REALIGN;
+      28'h0000061:                           kind = SPY_ARM;
+      28'h0000062:                           kind = SPY_STATUS;
+      28'h000010?, 28'h000011?:              kind = LINK_STATUS;
+      28'h000012?:                           if (access_address[3:2] == 2'b00) kind = LINK_STATUS;
+      28'h00010??, 28'h00012??:              kind = WRITE_ONLY;
+      28'h00011??, 28'h00013??:              if (access_address[7:4] <= 4'hA) kind = WRITE_ONLY;
+      28'h0004???, 28'h0005???, 28'h0006???: kind = WRITE_ONLY;
+      default: ;
+    endcase
+  end
+
+  // CAPTURE AND CORE WRITE
+  logic        stage_valid;
+  logic        stage_write;
+  register_t   stage_kind;
+  logic [13:0] stage_data;                    // link and tag fields
+  logic        core_register;
+
+  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, WRITE_ONLY};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage_valid       <= 1'b0;
+      host_write_enable <= 1'b0;
+    end else begin
+      stage_valid       <= access_valid;
+      host_write_enable <= access_valid && access_write && core_register;
+    end
+    stage_write        <= access_write;
+    stage_kind         <= kind;
+    stage_data         <= access_write_data[13:0];
+    host_write_address <= access_address[19:0];
+    host_write_data    <= access_write_data;
+  end
+
+  // ONE-SHOT TAGS
+  // The tags are set only by the configuration and keep their value through
+  // bunch-domain resets, so that a repeated request never acts twice. A tag
+  // is stored in the same cycle as its pulse starts, and not at all in reset.
+  logic [7:0] realign_tag;
+  logic [5:0] realign_link;
+  logic [7:0] spy_arm_tag;
+  logic [7:0] tag_step;
+  logic       tag_ahead;
+  logic       tag_write;
+
+  initial begin
+    realign_tag  = '0;
+    realign_link = '0;
+    spy_arm_tag  = '0;
+  end
+
+  assign tag_step  = stage_data[7:0] - (stage_kind == REALIGN ? realign_tag : spy_arm_tag);
+  assign tag_ahead = tag_step != 8'd0 && !tag_step[7];
+  assign tag_write = !reset && stage_valid && stage_write && tag_ahead;
+
+  always_ff @(posedge clock) begin
+    if (tag_write && stage_kind == REALIGN) begin
+      realign_tag  <= stage_data[7:0];
+      realign_link <= stage_data[13:8];
+    end
+    if (tag_write && stage_kind == SPY_ARM) spy_arm_tag <= stage_data[7:0];
+  end
+
+  // A link field above 35 shifts the pulse out, so no link realigns
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      realign_pulse <= '0;
+      spy_arm_pulse <= 1'b0;
+    end else begin
+      realign_pulse <= tag_write && stage_kind == REALIGN ? 36'd1 << stage_data[13:8] : '0;
+      spy_arm_pulse <= tag_write && stage_kind == SPY_ARM;
+    end
+  end
+
+  // GRID STATUS CROSSING
+  // The acquisition count moves at most once in several events, so a sample
+  // that equals the one before it is never a mix of two counts.
+  (* async_reg = "true" *) logic [17:0] grid_meta;
+  (* async_reg = "true" *) logic [17:0] grid_sync;
+  logic [15:0] acquisitions_last;
+  logic [15:0] acquisitions;
+
+  always_ff @(posedge clock) begin
+    grid_meta         <= {grid_provisional, grid_acquired, grid_acquisitions};
+    grid_sync         <= grid_meta;
+    acquisitions_last <= grid_sync[15:0];
+    if (grid_sync[15:0] == acquisitions_last) acquisitions <= acquisitions_last;
+  end
+
+  // READ DATA AND STATUS
+  // A core write learns its status one cycle later from host_write_refused.
+  // The read data is held until the next access, so it is valid with done.
+  logic       result_valid;
+  logic       result_core;
+  logic [2:0] result_status;
+
+  always_ff @(posedge clock) begin
+    if (reset) result_valid <= 1'b0;
+    else       result_valid <= stage_valid;
+    result_core <= host_write_enable;
+
+    case (stage_kind)
+      RUN, MASK_LOW, MASK_HIGH: result_status <= DONE;
+      GRID, SPY_STATUS:         result_status <= stage_write ? READ_ONLY : DONE;
+      REALIGN, SPY_ARM:         result_status <= stage_write && tag_step[7] ? OLDER_TAG : DONE;
+      LINK_STATUS:              result_status <= stage_write ? READ_ONLY : NO_REGISTER;
+      default:                  result_status <= NO_REGISTER;
+    endcase
+
+    if (stage_valid) begin
+      access_read_data <= '0;
+      if (!stage_write) begin
+        case (stage_kind)
+          RUN:        access_read_data <= {31'd0, running};
+          MASK_LOW:   access_read_data <= link_mask[31:0];
+          MASK_HIGH:  access_read_data <= {28'd0, link_mask[35:32]};
+          GRID:       access_read_data <= {acquisitions, 14'd0, grid_sync[17:16]};
+          REALIGN:    access_read_data <= {18'd0, realign_link, realign_tag};
+          SPY_ARM:    access_read_data <= {24'd0, spy_arm_tag};
+          SPY_STATUS: access_read_data <= {4'd0, spy_first_event, 14'd0, spy_frozen, spy_armed};
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) access_done <= 1'b0;
+    else       access_done <= result_valid;
+    if (!result_core)            access_status <= result_status;
+    else if (host_write_refused) access_status <= WHILE_RUNNING;
+    else                         access_status <= DONE;
+  end
+
+endmodule
