@@ -66,7 +66,7 @@ Met:
 Open:
 
 - The whole design routes but does not close timing at full size. Commit 4293d8b routed with router1 on seed 4 in 3.5 hours (eleventh full-size run record, `bash flow/pnr.sh route 4`): both gearing clocks pass (right 128.77 MHz, left 132.61 MHz, 120 needed), oscillator, Ethernet and bunch clocks pass, and the processing clock reaches 74.88 MHz against 80. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Its configuration packs into a bitstream with ecppack. The other seeds of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
-- The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails 6 of its 25 runs on the RTL of commit aa73df2 (the six clean runs, on three mismatches listed under Host interface) and catches all 18 planted faults. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
+- The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails 6 of its 25 runs on the RTL of commit f58c41d (the six clean runs, on three mismatches listed under Host interface) and catches all 18 planted faults. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
