@@ -394,6 +394,7 @@ FIFO flush request, ethernet to rgmii_rx                reset synchronizer, work
 FIFO flush acknowledge, rgmii_rx to ethernet            two-flop synchronizer
 RXC presence, rgmii_rx to ethernet                      divided toggle through two flops, 511-cycle time-out
 slot straps to ethernet                                 two-flop synchronizers, read once after each reset
+cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
 fault counters to ethernet                              Gray-coded counters

@@ -19,7 +19,11 @@ module salado_core import salado_pkg::*; (
   output logic [23:0][TOWER_WIDTH-1:0] spy_tower,      // energy sums' tower streams, one group a cycle
   output logic [4:0] spy_group,
   output logic spy_valid,
-  output logic [11:0] event_number                     // s = 7
+  output logic [11:0] event_number,                    // s = 7
+  output logic [9:0] seed_threshold,                   // parameters for host reads
+  output logic [9:0] ht_threshold,
+  output logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient,
+  output logic [SIDES-1:0][RINGS-1:0][15:0] calibration
 );
 
   // HOST WRITES
@@ -72,11 +76,6 @@ module salado_core import salado_pkg::*; (
   assign running = run_bit;
 
   // PARAMETERS
-  logic [9:0] seed_threshold;
-  logic [9:0] ht_threshold;
-  logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient;
-  logic [SIDES-1:0][RINGS-1:0][15:0] calibration;
-
   parameter_registers parameters (
     .clock,
     .reset,

@@ -17,6 +17,7 @@ module oscillator_registers (
   input  logic [15:0] clock_losses,
 
   input  logic        reply_toggle,           // ethernet, asynchronous
+  input  logic        access_cut,             // bus master, asynchronous
   output logic [7:0]  soft_reset_request      // to clock_monitor soft_reset_tag
 );
 
@@ -53,20 +54,27 @@ module oscillator_registers (
   // The clock monitor resets the bunch domains when the released tag
   // changes, so a toggle without a new tag does nothing.
   (* async_reg = "true" *) logic [1:0] reply_sync;
+  (* async_reg = "true" *) logic [1:0] cut_sync;
   logic reply_seen;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       reply_sync <= '0;
+      cut_sync   <= '0;
       reply_seen <= 1'b0;
     end else begin
       reply_sync <= {reply_sync[0], reply_toggle};
+      cut_sync   <= {cut_sync[0], access_cut};
       reply_seen <= reply_sync[1];
     end
   end
 
+  // A tag taken by an access that an Ethernet reset cut is released at
+  // once, because the engine never learns of it and no reply follows. The
+  // tag is stored at least two cycles after the request of the next access
+  // is seen, and by then cut_sync is low.
   always_ff @(posedge clock) begin
-    if (!reset && reply_sync[1] != reply_seen) soft_reset_request <= soft_reset_tag;
+    if (!reset && (reply_sync[1] != reply_seen || cut_sync[1])) soft_reset_request <= soft_reset_tag;
   end
 
   // REGISTER ACCESS

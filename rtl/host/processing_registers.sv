@@ -17,6 +17,10 @@ module processing_registers (
   input  logic        host_write_refused,
   input  logic        running,
   input  logic [35:0] link_mask,
+  input  logic [9:0]  seed_threshold,
+  input  logic [9:0]  ht_threshold,
+  input  logic [11:0][15:0] pileup_coefficient,  // index 6 side + ring
+  input  logic [11:0][15:0] calibration,
 
   input  logic        grid_acquired,          // right gearing, asynchronous
   input  logic        grid_provisional,
@@ -41,6 +45,7 @@ module processing_registers (
     RUN,
     MASK_LOW,
     MASK_HIGH,
+    PARAMETER,
     WRITE_ONLY,                               // core registers with no read port yet
     GRID,
     REALIGN,
@@ -58,10 +63,10 @@ module processing_registers (
     kind = NONE;
     casez (access_address)
       28'h0000010:                           kind = RUN;
-      28'h0000011, 28'h0000012:              kind = WRITE_ONLY;
+      28'h0000011, 28'h0000012:              kind = PARAMETER;
       28'h0000013:                           kind = MASK_LOW;
       28'h0000014:                           kind = MASK_HIGH;
-      28'h000002?, 28'h000003?:              if (access_address[3:2] != 2'b11) kind = WRITE_ONLY;
+      28'h000002?, 28'h000003?:              if (access_address[3:2] != 2'b11) kind = PARAMETER;
       28'h0000040:                           kind = GRID;
       28'h0000060:                           kind = REALIGN;
       28'h0000061:                           kind = SPY_ARM;
@@ -82,7 +87,7 @@ module processing_registers (
   logic [13:0] stage_data;                    // link and tag fields
   logic        core_register;
 
-  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, WRITE_ONLY};
+  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, WRITE_ONLY};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -154,6 +159,20 @@ module processing_registers (
     if (grid_sync[15:0] == acquisitions_last) acquisitions <= acquisitions_last;
   end
 
+  // PARAMETER READ SELECT
+  logic [3:0]  parameter_index;
+  logic [15:0] parameter_value;
+
+  assign parameter_index = host_write_address[3:0];
+
+  always_comb begin
+    unique case (host_write_address[5:4])
+      2'b01:   parameter_value = {6'd0, parameter_index[0] ? seed_threshold : ht_threshold};
+      2'b10:   parameter_value = pileup_coefficient[parameter_index];
+      default: parameter_value = calibration[parameter_index];
+    endcase
+  end
+
   // READ DATA AND STATUS
   // A core write learns its status one cycle later from host_write_refused.
   // The read data is held until the next access, so it is valid with done.
@@ -167,7 +186,8 @@ module processing_registers (
     result_core <= host_write_enable;
 
     case (stage_kind)
-      RUN, MASK_LOW, MASK_HIGH: result_status <= DONE;
+      RUN, MASK_LOW, MASK_HIGH,
+      PARAMETER:                result_status <= DONE;
       GRID, SPY_STATUS:         result_status <= stage_write ? READ_ONLY : DONE;
       REALIGN, SPY_ARM:         result_status <= stage_write && tag_step[7] ? OLDER_TAG : DONE;
       LINK_STATUS:              result_status <= stage_write ? READ_ONLY : NO_REGISTER;
@@ -181,6 +201,7 @@ module processing_registers (
           RUN:        access_read_data <= {31'd0, running};
           MASK_LOW:   access_read_data <= link_mask[31:0];
           MASK_HIGH:  access_read_data <= {28'd0, link_mask[35:32]};
+          PARAMETER:  access_read_data <= {16'd0, parameter_value};
           GRID:       access_read_data <= {acquisitions, 14'd0, grid_sync[17:16]};
           REALIGN:    access_read_data <= {18'd0, realign_link, realign_tag};
           SPY_ARM:    access_read_data <= {24'd0, spy_arm_tag};

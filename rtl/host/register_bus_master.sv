@@ -28,7 +28,8 @@ module register_bus_master #(
   input  logic        acknowledge,        // asynchronous
   input  logic        busy,               // asynchronous
   input  logic [2:0]  acknowledge_status, // held while acknowledge is high
-  input  logic [31:0] acknowledge_read_data
+  input  logic [31:0] acknowledge_read_data,
+  output logic        access_cut          // to the target, asynchronous
 );
 
   localparam logic [2:0] STATUS_IN_RESET = 3'd3;
@@ -111,6 +112,22 @@ module register_bus_master #(
   always_ff @(posedge clock) begin
     if (state != WAIT) timer <= '0;
     else               timer <= timer + 1'b1;
+  end
+
+  // CUT ACCESS
+  // An Ethernet reset that drops the request, or that meets bus_done, cuts
+  // an access that the far side may carry out late or has already done, and
+  // whose result the engine never takes. Access_cut stays high until the
+  // quiet time after it has passed, so the far side can tell that access from
+  // the next one, whose request never rises before access_cut falls.
+  initial begin
+    request    = 1'b0;
+    access_cut = 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset && (request || bus_done)) access_cut <= 1'b1;
+    else if (!reset && quiet_done)      access_cut <= 1'b0;
   end
 
   // ADDRESS AND DATA

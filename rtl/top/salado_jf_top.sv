@@ -302,6 +302,10 @@ module salado_jf_top import salado_pkg::*; #(
   logic [4:0] spy_group;
   logic       spy_valid;
   logic [11:0] event_number;
+  logic [9:0] seed_threshold;                 // parameters for host reads
+  logic [9:0] ht_threshold;
+  logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient;
+  logic [SIDES-1:0][RINGS-1:0][15:0] calibration;
 
   event_marker marker (
     .clock         (processing_clk),
@@ -332,7 +336,11 @@ module salado_jf_top import salado_pkg::*; #(
     .spy_tower          (spy_tower),
     .spy_group          (spy_group),
     .spy_valid          (spy_valid),
-    .event_number       (event_number)
+    .event_number       (event_number),
+    .seed_threshold     (seed_threshold),
+    .ht_threshold       (ht_threshold),
+    .pileup_coefficient (pileup_coefficient),
+    .calibration        (calibration)
   );
 
   // OUTPUT LINKS
@@ -411,7 +419,8 @@ module salado_jf_top import salado_pkg::*; #(
                                link_state, link_tap, link_skip, delay_limit, crc_failures, realignments, window_errors,
                                header_strobe[17:0], header_strobe[35:27], header_position[17:0],
                                header_position[35:27], header_skip[17:0], header_skip[35:27], spy_tower, spy_group,
-                               spy_valid, event_number};
+                               spy_valid, event_number, seed_threshold, ht_threshold, pileup_coefficient,
+                               calibration};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -33,6 +33,10 @@ module tb_salado_core;
   logic [4:0] spy_group;
   logic spy_valid;
   logic [11:0] event_number;
+  logic [9:0] seed_threshold;
+  logic [9:0] ht_threshold;
+  logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient;
+  logic [SIDES-1:0][RINGS-1:0][15:0] calibration;
   /* verilator lint_on UNUSEDSIGNAL */
 
   salado_core dut (.*);

@@ -183,6 +183,17 @@ module tb_request_engine;
   logic        spy_frozen = 1'b1;
   logic [11:0] spy_first_event = 12'h0;
   logic [35:0] link_mask;
+  logic        access_cut [2];
+  logic [9:0]  seed_view, ht_view;
+  logic [11:0][15:0] pileup_view, calib_view;
+  always @(posedge processing_clock) begin
+    seed_view = core.stored.exists(20'h11) ? core.stored[20'h11][9:0] : 10'd1;
+    ht_view = core.stored.exists(20'h12) ? core.stored[20'h12][9:0] : 10'd10;
+    for (int k = 0; k < 12; k++) begin
+      pileup_view[k] = core.stored.exists(20'(32'h20 + k)) ? core.stored[20'(32'h20 + k)][15:0] : 16'd1820;
+      calib_view[k] = core.stored.exists(20'(32'h30 + k)) ? core.stored[20'(32'h30 + k)][15:0] : 16'd4096;
+    end
+  end
 
   request_engine #(.BUILD(BUILD)) engine (
     .clock             (ethernet_clock),
@@ -271,7 +282,8 @@ module tb_request_engine;
       .acknowledge          (bus_acknowledge[t]),
       .busy                 (bus_busy[t]),
       .acknowledge_status   (bus_acknowledge_status[t]),
-      .acknowledge_read_data(bus_acknowledge_read_data[t])
+      .acknowledge_read_data(bus_acknowledge_read_data[t]),
+      .access_cut           (access_cut[t])
     );
 
     register_bus_slave slave (
@@ -313,6 +325,7 @@ module tb_request_engine;
     .running           (bunch_running),
     .clock_losses      (clock_losses),
     .reply_toggle      (reply_toggle),
+    .access_cut        (access_cut[0]),
     .soft_reset_request(soft_reset_tag)
   );
 
@@ -332,6 +345,10 @@ module tb_request_engine;
     .host_write_refused(host_write_refused),
     .running           (core_running),
     .link_mask         (link_mask),
+    .seed_threshold    (seed_view),
+    .ht_threshold      (ht_view),
+    .pileup_coefficient(pileup_view),
+    .calibration       (calib_view),
     .grid_acquired     (grid_acquired),
     .grid_provisional  (grid_provisional),
     .grid_acquisitions (grid_acquisitions),

@@ -66,7 +66,7 @@ Met:
 Open:
 
 - The whole design routes but does not close timing at full size. Commit 4293d8b routed with router1 on seed 4 in 3.5 hours (eleventh full-size run record, `bash flow/pnr.sh route 4`): both gearing clocks pass (right 128.77 MHz, left 132.61 MHz, 120 needed), oscillator, Ethernet and bunch clocks pass, and the processing clock reaches 74.88 MHz against 80. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Its configuration packs into a bitstream with ecppack. The other seeds of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
-- The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails 6 of its 25 runs on the RTL of commit f58c41d (the six clean runs, on three mismatches listed under Host interface) and catches all 18 planted faults. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
+- The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails its 6 clean runs (19 of 25 runs pass, all 18 planted faults are caught) only on the offset registers, listed under Host register blocks. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
@@ -77,7 +77,7 @@ Open:
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. No routed run of the whole design has a hold result yet. Hold therefore stays a listed check that cannot run in full.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
-- **Host register blocks.** The engine testbench finds three mismatches: a soft reset is lost when the Ethernet reset lands 4 to 26 cycles after the soft-reset write's start (the oscillator register has taken the tag but the engine has not yet seen it taken, so the reset never acts and the host's repeat does nothing); reads of seed_thr, ht_thr, pileup and calib answer status 1 because the core has no read port for them; and the offset registers answer status 1 because host loading of the stored offsets is not built. The bench is kept out of `make test` until these are fixed. The bus master waits for a busy level from the slave as well as for its quiet time, which the Murphi models do not hold.
+- **Host register blocks.** The engine testbench found three mismatches. Two are fixed: a soft reset lost when the Ethernet reset landed 4 to 26 cycles after the soft-reset write's start (the master now signals a cut access, and the oscillator block then releases a taken tag at once), and parameter reads that answered status 1 (the core now exposes its parameters). The offset registers still answer status 1, because host loading of the stored offsets is not built, so the bench's six clean runs fail and the bench is kept out of `make test`. The bench's wiring was extended for the two new ports, its expectations unchanged. The bus master waits for a busy level from the slave as well as for its quiet time, which the Murphi models do not hold.
 - **Host interface.** The network layer and the spy buffer are not in the top level, and the spy buffer has no committed testbench. The request engine, register bus, register blocks, host loading of the stored offsets, table reads and the top-level host tests (design review rows R9, D4 at the pins, S2 host load) are not done, so row R9 is untested at the pins. Icarus 13 aborts on the network layer's transmit header tables, so the four-state run cannot include it as written. The receiver's `count_confirm` and `confirm_first` can be stale in the first Alignment cycle, so lock_start could in principle fire there; comparison runs never saw it, and it is not proved impossible.
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
 - **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
