@@ -84,5 +84,6 @@ Open:
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
 - **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
+- **Transmitter margin out of context.** After the header moved to s = 30 (commit bb36713) the output transmitter alone reaches 159.9, 164.2, 161.0, 163.1 and 164.1 MHz on seeds 1 to 5 (`flow/ooc.sh output_transmitter 160`), so seed 1 misses the third of margin over 120 MHz by 0.1 MHz, on the block RAM read to the word register in the gearing clock, which the change did not touch.
 - **Planted faults that survive.** F9 (event grid, `>` to `>=` in the marker clear) survives its top-level subset, which never reaches a restart where the two differ, and is not shown equivalent. F10 (link receiver, delay plans never loaded) survives because the receivers then lock at another tap whose frames still match and the subset compares frames only; the full short list catches it. Both stay active and are listed in `tests/faults/known_misses.txt`; the benches lack a check of the locked tap and a restart that moves the grid earlier by part of a cycle.
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
