@@ -65,13 +65,13 @@ Met:
 
 Open:
 
-- The whole design routes but does not close timing at full size. Commit 4293d8b routed with router1 on seed 4 in 3.5 hours (eleventh full-size run record, `bash flow/pnr.sh route 4`): both gearing clocks pass (right 128.77 MHz, left 132.61 MHz, 120 needed), oscillator, Ethernet and bunch clocks pass, and the processing clock reaches 74.88 MHz against 80. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Its configuration packs into a bitstream with ecppack. The other seeds of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
+- The whole design routes but no seed meets every clock. Commit 4293d8b routed with router1 on seeds 4 and 3 in 3.5 and 4.4 hours (eleventh full-size run record, `bash flow/pnr.sh route N`). Seed 4 meets both gearing clocks (right 128.77 MHz, left 132.61 MHz, 120 needed) and misses the processing clock (74.88 MHz against 80); seed 3 meets the processing clock (85.38 MHz) and the right gearing clock (131.03 MHz) and misses the left gearing clock (115.50 MHz). Oscillator, Ethernet and bunch clocks pass on both. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Both configurations pack into a bitstream with ecppack. Seeds 1 and 2 of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
 - The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails its 6 clean runs (19 of 25 runs pass, all 18 planted faults are caught) only on the offset registers, listed under Host register blocks. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
 - Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
-- **Timing at full size.** The processing clock reaches 74.88 MHz against 80 on seed 4 of commit 4293d8b (eleventh full-size run record). The failing path runs inside the minus side's seed sorter, from the lanes' ring number through the compaction and the insertion compare to the sorter's lane register, 13.35 ns with 10.33 ns of routing, because the sorter's cells spread over most of the left half of the die; the sorter alone reaches 117 to 122 MHz. Commit 43f1232 gives each sorter its own ring number, which removes the logic the two sorters shared, but does not keep a sorter's cells together. Both paths of the tenth run (tower store clamp, receiver bias) no longer fail. Only one seed of the commit has routed.
+- **Timing at full size.** The processing clock reaches 74.88 MHz against 80 on seed 4 of commit 4293d8b (eleventh full-size run record). The failing path runs inside the minus side's seed sorter, from the lanes' ring number through the compaction and the insertion compare to the sorter's lane register, 13.35 ns with 10.33 ns of routing, because the sorter's cells spread over most of the left half of the die; the sorter alone reaches 117 to 122 MHz. Commit 43f1232 gives each sorter its own ring number, which removes the logic the two sorters shared, but does not keep a sorter's cells together. Both paths of the tenth run (tower store clamp, receiver bias) no longer fail. On seed 3 the same sorter path passes (11.71 ns) and the left gearing clock fails instead, at 115.50 MHz, in the left grid follower, whose cells the floorplan holds only to the whole left half, so that its cycle counter's reset path ran from the lower to the upper left bank and back (7.26 ns of routing).
 - **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs on the tenth run and 3.3 hours for 289,192 on the eleventh, so a route still costs most of the aim of about two hours twice over. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
 - **Size.** 67,961 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs and 57 multipliers after packing at commit 3f2357b (ninth run record), 70,708 (84.5%) at commit a92dbd1. Out of context at commit 50e6660 the units take (LUT4 after synthesis): tower store 7,305 (customer estimate 4,200), seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both), energy sums 7,574 (3,000). The link receivers take 36 x 383 logic cells at commit 43f1232 (7,900 for all) and the overlap units 2 x 4,538 at commit 7be6955 (3,600 for both); the specification derives both part by part (Receiver, Unit sizes) and shows that the estimates leave out function the units need (run records of the receiver and overlap unit areas).
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. No routed run of the whole design has a hold result yet. Hold therefore stays a listed check that cannot run in full.

@@ -1,4 +1,4 @@
-# Eleventh full-size run: both gearing clocks met, processing clock at 74.9 MHz
+# Eleventh full-size run: every clock met on one seed or another, none on all
 
 The tenth run failed two clocks on one path each: a deskew buffer's block RAM read through six LUT levels of the tower store's clamp (processing clock, 13.19 ns), and link 32's receiver from its state through the confirm count and skip decision to its bias register (right gearing clock, 8.63 ns). Commit 4293d8b took both out at their cause without a cycle of latency:
 
@@ -43,7 +43,28 @@ Info: Max frequency for clock            '$glbnet$right_sclk': 128.77 MHz (PASS 
 
 Both gearing clocks now pass. The right gearing clock's worst path runs from the grid's cycle counter to its frame-due register (2.34 ns logic, 5.43 ns routing), and the left one's inside link 11's receiver from its run record to the eye choice's sum (2.19 ns logic, 5.35 ns routing).
 
-## Processing path
+## Result, seed 3
+
+Seed 3 finished 53 minutes later (15,957 s, routing 14,998 s) and also packs with ecppack. It meets the processing clock and misses the left gearing clock.
+
+| Clock | Seed 3 | Seed 4 | Needed |
+|---|---|---|---|
+| processing | 85.38 MHz | 74.88 MHz | 80.00 |
+| right gearing | 131.03 MHz | 128.77 MHz | 120.02 |
+| left gearing | 115.50 MHz | 132.61 MHz | 120.02 |
+| oscillator | 198.06 MHz | 216.59 MHz | 25.00 |
+| Ethernet | 794.91 MHz | 957.85 MHz | 125.00 |
+| bunch | 591.72 MHz | 701.26 MHz | 40.00 |
+
+```
+ERROR: Max frequency for clock             '$glbnet$left_sclk': 115.50 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock        '$glbnet$processing_clk': 85.38 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$right_sclk': 131.03 MHz (PASS at 120.02 MHz)
+```
+
+On seed 3 the left gearing clock fails in the left grid follower: from its cycle counter at (24, 87) to logic at (24, 32) and back to the counter's reset at (27, 86), 1.40 ns of logic and 7.26 ns of routing. The follower is only held to the whole left half of the die (floorplan region `left`), so its cells were split between the two left banks. Its processing path is the same sorter path as seed 4's, at 11.71 ns (8.63 ns routing), which passes.
+
+## Processing path, seed 4
 
 ```
 Info:   clk-to-q  0.40  0.40 Source core.lanes.seed_ring_TRELLIS_FF_Q.Q
@@ -58,4 +79,4 @@ The processing clock now fails inside the minus side's sorter: from the lanes' r
 
 ## Not finished in this record
 
-Seeds 1 to 3 of this commit and seeds 1 and 3 of commit 43f1232 (per-side ring number, per-bank expected index, the smaller receiver) were still routing when this record was written. The overlap unit's reduction (commit 7be6955) and the host units are not in either design. The summary also fails on `rgmii_rxc`, which is not timed because the network layer is not yet in the top level.
+Seeds 1 and 2 of this commit and seeds 1 and 3 of commit 43f1232 (per-side ring number, per-bank expected index, the smaller receiver) were still routing when this record was written. The overlap unit's reduction (commit 7be6955) and the host units are not in either design. The summary also fails on `rgmii_rxc`, which is not timed because the network layer is not yet in the top level.
