@@ -20,9 +20,11 @@ BANK_REGIONS = [
 EXTRA = {"bank3": ("grid.", "transmitter.")}
 
 # The left grid follower serves both left banks, and its synchronizers were
-# placed beside the right grid.
+# placed beside the right grid. It is held between the two banks, because held
+# only to the left half its counter and reset logic split between the banks
+# and failed the left gearing clock (eleventh full-size run, seed 3).
 UNIT_REGIONS = [
-    ("left", 1, 1, 36, 93, ("left_grid.",)),
+    ("left", 1, 38, 24, 56, ("left_grid.",)),
 ]
 
 # Columns 0 to 17 run down the left side and 35 to 18 down the right side,
