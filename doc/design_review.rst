@@ -100,7 +100,7 @@ Second review
      - major
      - A link with a stored offset of two crossings that arrived two crossings late had its status written after the buffer read.
      - The window is bounded to two crossings after the reference, offset included, and the status read moved to cycle 40 to cover the synchronizer guard band.
-     - Model test and top-level run outside_window. Top-level run latest_link_relock: one link of every bank 23 bits after the reference, the latest header outside the guard band, through two relocks. A header inside the late guard band (24 to 32 bits), whose acceptance the model leaves to the design, is not run.
+     - Model test and top-level run outside_window. Top-level run latest_link_relock: one link of every bank 23 bits after the reference, the latest header outside the guard band, through two relocks. Short run late_guard_band with two relocks: right-side links at +24 (accepted) and +25 (rejected) to the bit, a bank 7 link at +28 and a bank 6 link at +32, whose left-side outcome the model gives per stretch between clock losses; a window limit moved to +25 fails it.
 
 Found while specifying and building
 -----------------------------------
@@ -116,8 +116,8 @@ Found while specifying and building
    * - D1
      - major
      - The plan tracked the eye slowly after lock, but a link has one sampler. Moving the tap to find the eye's edges corrupts data, so tracking cannot be done in service.
-     - The tap is held while Locked. A drift of about half a bit makes the idle words fail, and the link realigns with 19 zero frames.
-     - Listed as a known issue. Top-level drift run: not built yet.
+     - The tap is held while Locked. A drift across one bit edge makes the idle words fail, and the link realigns with 20 zero frames when the sample moves later and 21 when it moves earlier, which the model predicts from the injected drift alone.
+     - Short and 2,000-event top-level run eye_drift: a bank 6 and a bank 2 link drift by a whole bit at the pins, later and then earlier, and the card matches the model; check_drift_late, the same moves one frame late, must fail.
    * - D2
      - minor
      - The plan's majority left the result open when no number held a majority, so the model and the RTL could choose differently.

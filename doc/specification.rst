@@ -222,7 +222,7 @@ Each input pair passes through DELAYF and IDDRX2F, which deliver four bits per g
 
 A run is a sequence of scan steps that found the pattern at one bit offset. The chosen run is the one that contains tap 64, or else the one whose nearest end is closest to tap 64, with the lower run taken on a tie, and its centre is clamped to taps 23 to 105. Choosing the eye nearest a fixed tap, rather than the widest one, keeps the delay from the pin to the sample within one bit time of a fixed value for every link phase, so the output instant does not depend on which of two eyes the scan saw first.
 
-Search uses the tap that the last Alignment set, or tap 64 after a reset. The tap is held while Locked, and a phase drift of about half a bit period makes the idle words fail, so the link realigns.
+Search uses the tap that the last Alignment set, or tap 64 after a reset. The tap is held while Locked, so a phase drift of about half a bit period moves the sample across a bit edge and the link realigns. From that point the receiver sees one bit repeated (the drift makes the link later) or one bit lost (earlier), and the frame rules below give the outcome. When the crossing falls in words 0 to 13, that frame fails its CRC and its idle words fail. A repeated bit then costs ``R + 1`` further zero frames, as a one-bit slip does. A lost bit costs ``R + 2``, because the next idle pattern ends one bit before the end of the Search period, so Alignment starts one period later. The drift run moves one link's phase by a whole bit over words 2 to 11 of a frame, so that the sample crosses exactly one edge inside that frame and ends at its old place in the bit.
 
 In frame terms, an Alignment succeeds when at least one of its 15 scan frames and both of its last 2 frames carry correct idle words, whatever frame 16 carries. This holds when the eye is open over at least a quarter of the scan, as in every test.
 
@@ -285,10 +285,16 @@ The grid acquires again, keeping the stored offsets, when for four consecutive e
 
 Step 1 applies to these acquisitions too, with the 256 event intervals counted from the event that completes the four. The second condition catches a restart upstream that moves every header by less than the window, which would otherwise leave the latency wrong by the shift with no flag. Each acquisition increments a counter and sets a status bit.
 
+Each condition is judged on the event's own headers. The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. For a move of less than 76 bit times that point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
+
+- The headers of ``e + 1`` are judged against the old reference.
+- The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing only at the boundary of ``e + 2``, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
+- Event ``e + 1`` does not count towards a re-acquisition, because it was collected before the grid moved.
+
 Windows
 ~~~~~~~
 
-A link's header is in its window when it starts between 12 bit times before and 24 bit times after the reference (one crossing before and two after). This bound applies to every link and includes the offset, so no link may be stored or arrive later than two crossings after the reference. The links of banks 6 and 7 on the left side see the grid through a synchronizer in the left gearing clock, so their decision is exact only outside a guard band of 8 bit times at each edge. The right-side links are judged exactly, and the tests keep the guard band for every link. A header between -20 and -12 or between +24 and +32 bit times may be accepted or rejected. Tests place no header in the guard bands. A header outside its window is zeroed and counted.
+A link's header is in its window when it starts between 12 bit times before and 24 bit times after the reference (one crossing before and two after). This bound applies to every link and includes the offset, so no link may be stored or arrive later than two crossings after the reference. The links of banks 6 and 7 on the left side see the grid through a synchronizer in the left gearing clock, so their decision is exact only outside a guard band of 8 bit times at each edge. The right-side links (banks 2 and 3) are judged exactly, guard bands included, so a header at +24 is accepted and one at +25 rejected. On the left side a header between -20 and -12 or between +24 and +32 bit times may be accepted or rejected. A left-side header accepted at up to +32 must still be written to the deskew buffer before its status is read. Tests place a left-side header in a guard band only where they accept either decision for it, the same for every header of that link until the next clock loss, because the left gearing clock restarts with another phase to the grid. A header outside its window is zeroed and counted.
 
 Deskew buffer
 ~~~~~~~~~~~~~
@@ -320,7 +326,7 @@ Among the links that are good for the event, the event number held by more than 
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The first of them is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames are guaranteed to match the model from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
 
 Latency budget
 --------------
@@ -576,5 +582,9 @@ Verification rules
 ------------------
 
 - The model computes every output frame from the injected inputs and the fault schedule. The testbench compares every output frame with it, checks that each output header leaves 576 bit times after its reference header, and that no event is lost.
-- After a clock loss, a re-acquisition or a power-up, comparison starts at the eighth event after the grid acquires.
-- The guard bands of the windows are avoided by the generator.
+- After a clock loss or a power-up, comparison starts at the eighth event after the grid acquires.
+- After a re-acquisition, comparison starts at the event that completed the four. The next event is compared when the reference moved later, and must not be sent when it moved earlier.
+- A re-acquisition that leaves a provisional reference is the exception. It follows the first lock of a link that has not been Locked since the reset, whose Search periods run on the receiver's own timing, so that lock can fall a frame either side of the model's. Comparison then starts at the eighth event after it.
+- The generator keeps left-side headers out of the guard bands, apart from the late guard band run. It places two bank 2 headers at +24 and +25, a bank 3 header at +24, a bank 7 header at +28 and a bank 6 header at +32, through two clock losses.
+- The drift run moves a bank 6 and a bank 2 link by one bit later and one bit earlier, and the drifting link must contribute zeros for the frames that the receiver rules give.
+- One full-mode run loses the bunch clock with the top level's own recovery counters and a PLL lock of 15 ms. Its first output frame at the fixed latency must leave within 50 ms of the clock's return.

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, make_run  # noqa: E402
+from salado.links import ALIGNMENT_FRAMES  # noqa: E402
 
 ORIGIN = "scripts/gen_cases.py"
 
@@ -37,7 +38,25 @@ CASES = (
     ("common_shift", 1, 110),
     ("masked_links", 1, 60),
     ("stuck_link", 1, 70),
+    ("eye_drift", 1, 110),
 )
+
+
+def drift_errors(run, results):
+    """Events where a drifting link's zeros differ from the specification's count.
+
+    A drift one bit later acts as a repeated bit inside the frame, which zeroes that frame and
+    R + 1 more. One bit earlier loses a bit, so the next idle pattern ends inside the Search
+    period and Alignment starts a period later, R + 2 more.
+    """
+    errors = []
+    for fault in (fault for fault in run.faults if fault.kind == "drift"):
+        last = fault.event + ALIGNMENT_FRAMES + (1 if fault.value > 0 else 2)
+        for event in range(fault.event - 1, min(last + 2, run.events)):
+            zeroed = results[event].reasons[fault.link] != "good"
+            if zeroed != (fault.event <= event <= last):
+                errors.append((fault.link, event, results[event].reasons[fault.link]))
+    return errors
 
 
 def main():
@@ -57,7 +76,12 @@ def main():
         folder = os.path.join(arguments.out, name)
         if os.path.isdir(folder):
             shutil.rmtree(folder)
-        results = write_case(make_run(name, seed, events), folder, ORIGIN)
+        run = make_run(name, seed, events)
+        results = write_case(run, folder, ORIGIN)
+        errors = drift_errors(run, results)
+        if errors:
+            print(f"{name}: drifting links zeroed against the rule at (link, event, reason) {errors}")
+            return 1
         compared = sum(1 for result in results if result is not None and result.care)
         print(f"{name:18s} {events:4d} events {compared:4d} compared")
     return 0

@@ -2,7 +2,7 @@ import os
 
 from .generator import guard_band_headers, link_inputs, simulate
 from .params import write_params
-from .streams import write_expected, write_link_streams
+from .streams import write_expected, write_link_moves, write_link_streams
 from .vectors import write_overlap_vectors, write_sorter_vectors
 
 
@@ -23,7 +23,7 @@ def describe_run(run, path, origin):
 
 def write_case(run, folder, origin="python3 -m salado"):
     inputs = link_inputs(run)
-    guarded = guard_band_headers(inputs)
+    guarded = guard_band_headers(inputs, run.guard_decisions)
     if guarded:
         event, link, offset = guarded[0]
         raise ValueError(f"{run.name}: {len(guarded)} headers in the window guard bands, "
@@ -31,6 +31,7 @@ def write_case(run, folder, origin="python3 -m salado"):
     os.makedirs(folder, exist_ok=True)
     results = simulate(run, inputs)
     write_link_streams(run, os.path.join(folder, "links.txt"), origin)
+    write_link_moves(run, os.path.join(folder, "moves.txt"), origin)
     write_expected(run, results, os.path.join(folder, "expected.txt"), origin)
     write_sorter_vectors(results, os.path.join(folder, "sorter.txt"), origin)
     write_overlap_vectors(results, run.params, os.path.join(folder, "overlap.txt"), origin)

@@ -20,6 +20,7 @@ class Run:
     delays: list                 # [link], bits
     faults: list = field(default_factory=list)
     params: Params = field(default_factory=Params)
+    guard_decisions: dict = field(default_factory=dict)   # left-side link -> accepted in a guard band
 
     @property
     def events(self):
@@ -384,7 +385,14 @@ SHIFT_BLOCK = 60
 def _shift_all(rng, events, shift, jump_numbers, name):
     """Move every link by the same number of bits, back and forth, once per block."""
     if jump_numbers:
+        # Left-side headers stay clear of the band in which the second event after the restart
+        # may be judged against either reference
         delays = default_delays(rng)
+        reference = min(delays[link] for link in REFERENCE_LINKS)
+        allowed = [*range(-10, link_layer.LEFT_OLD_BEFORE), *range(link_layer.LEFT_NEW_FROM, 23)]
+        for link in link_layer.LEFT_LINKS:
+            if link_layer.LEFT_OLD_BEFORE <= delays[link] - reference < link_layer.LEFT_NEW_FROM:
+                delays[link] = reference + rng.choice(allowed)
     else:
         delays = default_delays(rng, early=-10 + abs(shift), late=22 - abs(shift))
     current = list(delays)
@@ -428,6 +436,28 @@ def stuck_link(rng, events):
     return build_run("stuck_link", 0, rng, events, typical_grid, delays=delays, faults=faults)
 
 
+BANK_2_LINKS = tuple(range(27, 36))
+
+
+def eye_drift(rng, events):
+    """A bank 6 and a bank 2 link each drift one bit later and back while Locked.
+
+    The phase at the pins moves by a whole bit over words 2 to 11 of one frame, so the sample
+    crosses one bit edge inside that frame, after about half a bit, and ends where it started
+    in its bit. The receiver then sees a repeated or lost bit (Fault kind drift, word 6).
+    """
+    delays = default_delays(rng)
+    reference = min(delays[link] for link in REFERENCE_LINKS)
+    movers = [rng.choice([link for link in bank if -9 <= delays[link] - reference <= 20])
+              for bank in (BANK_6_LINKS, BANK_2_LINKS)]
+    faults = []
+    for first, last in _blocks(events):
+        for offset, link, value in ((2, movers[0], 1), (8, movers[1], -1), (40, movers[0], -1), (46, movers[1], 1)):
+            if first + offset + link_layer.ALIGNMENT_FRAMES + 2 < last:
+                faults.append(Fault(first + offset, link, "drift", word=6, bit=5, value=value))
+    return build_run("eye_drift", 0, rng, events, typical_grid, delays=delays, faults=faults)
+
+
 def masked_links(rng, events):
     params = Params.default()
     masked = rng.sample(range(LINKS), 3) + [rng.choice(REFERENCE_LINKS)]
@@ -461,6 +491,7 @@ SCENARIOS = {
     "common_shift": common_shift,
     "masked_links": masked_links,
     "stuck_link": stuck_link,
+    "eye_drift": eye_drift,
 }
 
 
@@ -474,18 +505,23 @@ def make_run(name, seed, events):
 # SIMULATION
 
 def link_inputs(run):
-    return LinkLayer(run.params).run(run.sent_events(), run.faults, run.delays)
+    return LinkLayer(run.params, run.guard_decisions).run(run.sent_events(), run.faults, run.delays)
 
 
-def guard_band_headers(inputs):
-    """Locked headers whose window decision the design does not guarantee, as (event, link, offset)."""
+def guard_band_headers(inputs, decided=()):
+    """Locked headers whose window decision the design does not guarantee, as (event, link, offset).
+
+    The right-side links are judged exactly, and a left-side link in `decided` has its decision
+    given with the run.
+    """
     found = []
     for item in inputs:
-        for link, offset in enumerate(item.headers):
-            if offset is None:
-                continue
-            if link_layer.WINDOW_EARLY - link_layer.GUARD <= offset <= link_layer.WINDOW_EARLY or \
-                    link_layer.WINDOW_LATE <= offset <= link_layer.WINDOW_LATE + link_layer.GUARD:
+        found += [(item.event, link, offset) for link, offset in item.switch_band]
+        if not item.headers:
+            continue
+        for link in link_layer.LEFT_LINKS:
+            offset = item.headers[link]
+            if offset is not None and link not in decided and link_layer.in_guard_band(offset):
                 found.append((item.event, link, offset))
     return found
 

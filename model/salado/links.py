@@ -16,13 +16,18 @@ WINDOW_EARLY = -12
 WINDOW_LATE = 24
 GUARD = 8
 REFERENCE_LINKS = tuple(range(18, 27))
+LEFT_LINKS = tuple(range(18))
+# A left-side header of the second event after a restart is judged against the old reference
+# before this bit of the new one, and against the new one from LEFT_NEW_FROM on
+LEFT_OLD_BEFORE = 6
+LEFT_NEW_FROM = 16
 REACQUIRE_EVENTS = 4
 ACQUIRE_TIMEOUT = 256
 CARE_AFTER = 8
 LATENCY_BITS = 576
 PATTERN = format(frame_format.IDLE_PATTERN, "024b")
 
-FAULT_KINDS = ("crc", "header", "idle", "slip", "dead", "delay", "number", "mask")
+FAULT_KINDS = ("crc", "header", "idle", "slip", "dead", "delay", "number", "mask", "drift")
 REASONS = ("good", "crc", "search", "alignment", "window", "disagree", "masked", "no_majority")
 
 LOCKED, SEARCH, ALIGNMENT = 0, 1, 2
@@ -56,6 +61,7 @@ class EventInputs:
     headers: list = field(default_factory=list)
     acquisition: bool = False
     provisional: bool = False
+    switch_band: list = field(default_factory=list)
 
 
 # SENDER SIDE
@@ -77,8 +83,13 @@ def _frame_words(number, towers, faults):
     return words
 
 
-def link_stream(sent_link, faults, delay, total_bits=None, idle_starts=None):
-    """Bit string of one link in the common bit base, first bit first."""
+def link_stream(sent_link, faults, delay, total_bits=None, idle_starts=None, received=False):
+    """Bit string of one link in the common bit base, first bit first.
+
+    A drift moves the link's phase at the pins by one bit, which leaves the sent bits alone.
+    The receiver, whose sample then crosses a bit edge, sees it as a bit repeated (value 1)
+    or lost (value -1) at its word and bit, so `received` applies it that way.
+    """
     events = len(sent_link)
     if total_bits is None:
         total_bits = (events + 1) * FRAME_BITS
@@ -107,12 +118,14 @@ def link_stream(sent_link, faults, delay, total_bits=None, idle_starts=None):
         # A slip repeats one bit, so the rest of the stream arrives one bit later.
         idle_start = start + 168
         for fault in event_faults:
-            if fault.kind == "slip":
+            repeated = fault.kind == "slip" or (received and fault.kind == "drift" and fault.value > 0)
+            lost = received and fault.kind == "drift" and fault.value < 0
+            if repeated or lost:
                 index = 12 * (1 if fault.word is None else fault.word) + 11 - (0 if fault.bit is None else fault.bit)
-                bits = bits[:index + 1] + bits[index:]
-                slips += 1
+                bits = bits[:index + 1] + bits[index:] if repeated else bits[:index] + bits[index + 1:]
+                slips += 1 if repeated else -1
                 if index < 168:
-                    idle_start += 1
+                    idle_start += 1 if repeated else -1
         if event <= dead_until:
             bits = dead_value * len(bits)
         elif idle_starts is not None:
@@ -205,6 +218,14 @@ class Receiver:
 
 # EVENT GRID
 
+def _in_window(offset):
+    return WINDOW_EARLY <= offset <= WINDOW_LATE
+
+
+def in_guard_band(offset):
+    return WINDOW_EARLY - GUARD <= offset <= WINDOW_EARLY or WINDOW_LATE <= offset <= WINDOW_LATE + GUARD
+
+
 def _majority(values):
     if not values:
         return None
@@ -213,8 +234,12 @@ def _majority(values):
 
 
 class LinkLayer:
-    def __init__(self, params):
+    """guard_decisions maps a left-side link to the window decision taken for its headers in a
+    guard band, which the specification leaves to the design."""
+
+    def __init__(self, params, guard_decisions=None):
         self.params = params
+        self.guard_decisions = guard_decisions or {}
 
     def receivers(self, sent_events, faults, delays):
         per_link = [[] for _ in range(LINKS)]
@@ -223,7 +248,7 @@ class LinkLayer:
                 per_link[fault.link].append(fault)
         receivers = []
         for link in range(LINKS):
-            stream = link_stream(sent_events[link], per_link[link], delays[link])
+            stream = link_stream(sent_events[link], per_link[link], delays[link], received=True)
             receivers.append(Receiver(stream, delays[link]))
         return receivers
 
@@ -248,6 +273,8 @@ class LinkLayer:
         first_locked = None
         displaced = 0
         pending = None
+        old_base = None
+        moved_at = None
         results = []
 
         for event in range(events):
@@ -282,6 +309,26 @@ class LinkLayer:
                 centre = reference
                 periods = [receivers[link].period(centre) for link in range(LINKS)]
 
+            # The grid moves between the headers of the two events that follow a re-acquisition,
+            # so the first of them is judged against the old reference although it is sent at the
+            # new one, and the left side keeps the old timing until the boundary of the second.
+            old_reference = None if moved_at is None else old_base + FRAME_BITS * event
+            judged = [reference] * LINKS
+            switch_band = []
+            if moved_at is not None and event == moved_at + 1:
+                judged = [old_reference] * LINKS
+                periods = [receivers[link].period(old_reference) for link in range(LINKS)]
+            elif moved_at is not None and event == moved_at + 2:
+                for link in LEFT_LINKS:
+                    start, kind, _ = periods[link]
+                    if start is None or kind != LOCKED:
+                        continue
+                    if start - reference < LEFT_OLD_BEFORE:
+                        judged[link] = old_reference
+                    elif start - reference < LEFT_NEW_FROM and \
+                            _in_window(start - reference) != _in_window(start - old_reference):
+                        switch_band.append((link, start - reference))
+
             # LINK STATUS
             reasons = []
             candidates = {}
@@ -289,14 +336,14 @@ class LinkLayer:
             outside = 0
             for link in range(LINKS):
                 start, kind, data = periods[link]
-                headers.append(None if start is None or kind != LOCKED else start - reference)
+                headers.append(None if start is None or kind != LOCKED else start - judged[link])
                 if mask >> link & 1:
                     reasons.append("masked")
                 elif kind == SEARCH:
                     reasons.append("search")
                 elif kind == ALIGNMENT:
                     reasons.append("alignment")
-                elif not WINDOW_EARLY <= start - reference <= WINDOW_LATE:
+                elif not self._accepted(link, start - judged[link]):
                     reasons.append("window")
                     outside += 1
                 elif not data[0]:
@@ -328,8 +375,9 @@ class LinkLayer:
 
             care = event >= last_acquisition + CARE_AFTER
             results.append(EventInputs(event, True, reference, raw, 0 if number is None else number, flags,
-                                       reasons, care, headers, acquisition, provisional))
-            if acquisition:
+                                       reasons, care, headers, acquisition, provisional, switch_band))
+            # The event after an acquisition was collected before the grid moved, so it counts for nothing
+            if acquisition or event == last_acquisition + 1:
                 continue
 
             # RE-ACQUISITION
@@ -344,6 +392,8 @@ class LinkLayer:
                     pending = event
             if pending is not None and reference_locked and (all_locked or event - pending >= ACQUIRE_TIMEOUT):
                 new_reference, provisional = self._acquire(periods, reference_locked, offsets, all_locked)
+                old_base = reference_base
+                moved_at = event
                 reference_base = new_reference - FRAME_BITS * event
                 results[-1].care = False
                 results[-1].acquisition = True
@@ -351,6 +401,11 @@ class LinkLayer:
                 pending = None
                 displaced = 0
         return results
+
+    def _accepted(self, link, offset):
+        if link in self.guard_decisions and link in LEFT_LINKS and in_guard_band(offset):
+            return self.guard_decisions[link]
+        return _in_window(offset)
 
     def _acquire(self, periods, reference_locked, offsets, all_locked):
         headers = {link: periods[link][0] for link in reference_locked}

@@ -4,6 +4,8 @@ module event_grid #(
   parameter int LINKS = 36,
   parameter int COLLECT_CYCLE = 26,    // headers of the interval are all in by here
   parameter int MARKER_CYCLE = 6,      // one interval plus this after the boundary
+  parameter int LEVEL_CYCLE = 31,      // link levels of the interval are all in by here
+  parameter int RESTART_CYCLE = 33,    // cycle of the new timing at which the grid moves
   parameter int ACQUIRE_TIMEOUT = 256, // event intervals
   parameter int REACQUIRE_EVENTS = 4
 ) (
@@ -14,7 +16,9 @@ module event_grid #(
   // bank 3 receivers, same clock
   input  logic [REFERENCE_LINKS-1:0]             header_strobe,
   input  logic [REFERENCE_LINKS-1:0][8:0]        header_position,
-  input  logic [REFERENCE_LINKS-1:0][1:0]        header_skip,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [REFERENCE_LINKS-1:0][1:0]        header_skip,    // unused, the restart comes from the position
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // every link, synchronized levels
   input  logic [LINKS-1:0]                       link_locked,
@@ -233,13 +237,15 @@ module event_grid #(
   logic [2:0]  displaced;
   logic        pending;
   logic [8:0]  pending_age;
-  logic        waiting;                       // for the chosen link's next header
-  logic [SELECT_BITS-1:0] chosen;
-  logic [REFERENCE_LINKS-1:0] chosen_mask;     // one-hot copy of chosen
+  logic        waiting;                       // for the restart cycle
   logic signed [9:0] chosen_offset;
+  logic signed [8:0] chosen_position;
   logic        chosen_provisional;
   logic [6:0]  locked_count;
   logic [6:0]  outside_count;
+  logic [6:0]  locked_taken;
+  logic [6:0]  outside_taken;
+  logic        pass_stale;                    // the grid moved after the snapshot
   logic        decide_stored;                 // a Locked link has a valid offset
   logic [SELECT_BITS-1:0] decide_link;
   logic        decide_all;
@@ -278,21 +284,34 @@ module event_grid #(
                    + 7'(outside_part[3]) + 7'(outside_part[4]) + 7'(outside_part[5]);
   end
 
-  // The strobe comes two cycles after the header's frame cycle 0, and the
-  // grid restarts on the chosen link's next header, its offset before it.
-  // The restart values are registered, since the chosen link, its offset and
-  // its skip hold for at least a frame before that header.
-  logic [1:0]        chosen_skip;
-  logic signed [9:0] chosen_lead;             // skip plus offset, in bits
-  logic signed [8:0] restart_cycles;
+  // The counts are taken once per interval, when a header 80 bits late has
+  // reached them through the left synchronizers and one 80 bits early in the
+  // next interval has not, so each decision sees its own event's headers.
+  always_ff @(posedge clock)
+    if (grid_cycle == 6'(LEVEL_CYCLE)) begin
+      locked_taken  <= locked_count;
+      outside_taken <= outside_count;
+    end
 
-  always_comb restart_cycles = 9'((chosen_lead + 10'sd3) >>> 2) + 9'sd3;
+  // RESTART VALUES
+  // The chosen link's header lay at chosen_position under the current grid
+  // and must lie at its offset under the new one, so the grid moves by the
+  // offset less the position. The move is made at the old cycle restart_at,
+  // chosen so that the new grid then stands at RESTART_CYCLE. That cycle lies
+  // between the last header of one event and the first of the next, so no
+  // event is judged on both grids. A move 76 bits earlier or more would need
+  // the restart before its values settle, and it then comes an event later.
+  logic signed [10:0] restart_lead;           // 4 - grid_bit + offset - position
+  logic [5:0]         restart_at;
+
+  assign restart_cycle = 6'(RESTART_CYCLE);
 
   always_ff @(posedge clock) begin
-    chosen_skip   <= header_skip[chosen];
-    chosen_lead   <= 10'(chosen_skip) + chosen_offset;
-    restart_bit   <= 2'(-chosen_lead);
-    restart_cycle <= 6'(restart_cycles < 0 ? restart_cycles + 9'sd48 : restart_cycles);
+    automatic int steps = (int'(restart_lead) + 3) >>> 2;
+    automatic int at = RESTART_CYCLE - steps;
+    restart_lead <= 11'sd4 - 11'(grid_bit) + 11'(chosen_offset) - 11'(chosen_position);
+    restart_bit  <= 2'(-restart_lead);
+    restart_at   <= 6'(at >= 48 ? at - 48 : at < 0 ? at + 48 : at);
   end
 
   // The new interval keeps the index of the old interval whose boundary lies
@@ -315,11 +334,10 @@ module event_grid #(
     else                                 restart_step <= 8'd0;
   end
 
-  // A header within five cycles of the choice would meet stale restart
-  // values, so the grid then waits for the chosen link's following header.
+  // The restart values settle three cycles after the decision.
   logic [2:0] restart_settle;
 
-  assign restart = waiting && restart_settle == '0 && |(header_strobe & chosen_mask);
+  assign restart = waiting && restart_settle == '0 && grid_cycle == restart_at;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -341,10 +359,10 @@ module event_grid #(
       pending            <= 1'b0;
       pending_age        <= '0;
       waiting            <= 1'b0;
-      chosen             <= '0;
-      chosen_mask        <= '0;
       restart_settle     <= '0;
       chosen_offset      <= '0;
+      chosen_position    <= '0;
+      pass_stale         <= 1'b0;
       chosen_provisional <= 1'b0;
       offset_store       <= 1'b0;
       decide_stored      <= 1'b0;
@@ -355,6 +373,8 @@ module event_grid #(
     end else begin
       offset_store <= 1'b0;
       if (restart_settle != '0) restart_settle <= restart_settle - 3'd1;
+      if (restart)        pass_stale <= 1'b1;
+      else if (collected) pass_stale <= 1'b0;
 
       if (check_valid && check_ok && !earliest_found) begin
         earliest_found <= 1'b1;
@@ -433,66 +453,60 @@ module event_grid #(
           decide_link    <= lowest_found ? (majority ? vote_link : lowest) : (earliest_found ? earliest : lowest);
           decide_all     <= all_locked;
           decide_any     <= any_locked;
-          decide_moved   <= (locked_count != 0 && 2 * int'(outside_count) > int'(locked_count))
+          decide_moved   <= (locked_taken != 0 && 2 * int'(outside_taken) > int'(locked_taken))
                             || (majority && vote_value != 0);
         end
 
+        // A pass whose snapshot the grid has since moved decides nothing. The
+        // event that completes a re-acquisition's four acquires at once, so
+        // the grid moves before the next event's status is read.
         DECIDE: begin
-          automatic logic want = 1'b0;
-          automatic logic timed_out;
+          automatic logic starting = 1'b0;
+          automatic logic [8:0] age = pending ? pending_age : '0;
+          automatic logic want;
+          automatic logic timed_out = timing && timeout == 9'(ACQUIRE_TIMEOUT);
           pass <= IDLE;
 
-          // first acquisition waits for every bank 3 link or the time-out
-          if (decide_any) timing <= 1'b1;
-          if (timing && timeout != 9'(ACQUIRE_TIMEOUT)) timeout <= timeout + 1'b1;
-          timed_out = timing && timeout == 9'(ACQUIRE_TIMEOUT);
+          if (!pass_stale) begin
+            // first acquisition waits for every bank 3 link or the time-out
+            if (decide_any) timing <= 1'b1;
+            if (timing && timeout != 9'(ACQUIRE_TIMEOUT)) timeout <= timeout + 1'b1;
 
-          if (!acquired || pending) begin
-            if (pending && pending_age != 9'(ACQUIRE_TIMEOUT)) pending_age <= pending_age + 1'b1;
-            want = decide_any && (decide_all || (!acquired && timed_out)
-                                  || (pending && pending_age == 9'(ACQUIRE_TIMEOUT)));
-          end else begin
             // re-acquisition after four displaced events in a row
-            if (decide_moved) begin
-              if (int'(displaced) == REACQUIRE_EVENTS - 1) begin
-                pending     <= 1'b1;
-                pending_age <= '0;
-                displaced   <= '0;
-              end else begin
-                displaced <= displaced + 1'b1;
-              end
-            end else begin
-              displaced <= '0;
+            if (acquired && !pending) begin
+              if (!decide_moved)                                  displaced <= '0;
+              else if (int'(displaced) == REACQUIRE_EVENTS - 1) starting = 1'b1;
+              else                                                displaced <= displaced + 1'b1;
+              if (provisional && decide_all) starting = 1'b1;
             end
-            if (provisional && decide_all) begin
-              pending     <= 1'b1;
-              pending_age <= '0;
+            if (starting) displaced <= '0;
+            if (pending || starting) begin
+              pending <= 1'b1;
+              if (age != 9'(ACQUIRE_TIMEOUT)) pending_age <= age + 1'b1;
             end
-          end
 
-          if (want && !waiting) begin
-            waiting            <= 1'b1;
-            chosen             <= decide_link;
-            restart_settle     <= 3'd5;
-            chosen_mask        <= REFERENCE_LINKS'(1) << decide_link;
-            chosen_offset      <= decide_stored ? 10'(signed'(offsets[decide_link][8:0])) : '0;
-            chosen_provisional <= !decide_stored && !decide_all;
-            if (decide_all && !decide_stored) offset_store <= 1'b1;
+            want = decide_any && (!acquired ? decide_all || timed_out
+                                            : (pending || starting) && (decide_all || age == 9'(ACQUIRE_TIMEOUT)));
+            if (want && !waiting) begin
+              waiting            <= 1'b1;
+              restart_settle     <= 3'd3;
+              chosen_offset      <= decide_stored ? 10'(signed'(offsets[decide_link][8:0])) : '0;
+              chosen_position    <= position[decide_link];
+              chosen_provisional <= !decide_stored && !decide_all;
+              if (decide_all && !decide_stored) offset_store <= 1'b1;
+            end
           end
         end
 
         default: pass <= IDLE;
       endcase
 
-      // the chosen link's next header moves the grid
       if (restart) begin
         waiting     <= 1'b0;
         acquired    <= 1'b1;
         provisional <= chosen_provisional;
         pending     <= 1'b0;
         displaced   <= '0;
-      end else if (waiting && !link_locked[18 + int'(chosen)]) begin
-        waiting <= 1'b0;
       end
     end
   end

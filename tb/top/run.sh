@@ -67,12 +67,16 @@ case "$MODE" in
   *) echo "run.sh: mode must be short, full [events] or icarus"; exit 1 ;;
 esac
 
-# Known misses, one a line: run name, then the reason
+# Known misses, one a line: run name, then the reason. A name written mode:name holds in that mode only.
 declare -A known
 [ -f "$KNOWN_MISSES" ] || { echo "run.sh: $KNOWN_MISSES missing"; exit 1; }
 while read -r name reason; do
   [ -n "$name" ] || continue
   [ -n "$reason" ] || { echo "run.sh: $KNOWN_MISSES: no reason given for $name"; exit 1; }
+  case "$name" in
+    short:* | full:*) [ "${name%%:*}" = "$MODE" ] || continue; name=${name#*:} ;;
+    *:*) echo "run.sh: $KNOWN_MISSES: unknown mode in $name"; exit 1 ;;
+  esac
   known[$name]=$reason
 done < "$KNOWN_MISSES"
 
@@ -83,6 +87,14 @@ verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-a
   --top-module $TOP -Mdir $BUILD/obj -o sim tb/top/$TOP.sv "${SOURCES[@]}" "${PRIMITIVES[@]}" \
   > $BUILD/build.log 2>&1 || { grep -E "%Error|error:" $BUILD/build.log | head -40; echo "run.sh: build FAILED"; exit 1; }
 
+# Runs marked +REAL_WAITS take the top level's own recovery counters, in a second build
+if grep -q -- "+REAL_WAITS" $RUNS/runs.txt; then
+  verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
+    -DTB_TOP_PARAMETERS= --top-module $TOP -Mdir $BUILD/obj_real -o sim tb/top/$TOP.sv "${SOURCES[@]}" \
+    "${PRIMITIVES[@]}" > $BUILD/build_real.log 2>&1 ||
+    { grep -E "%Error|error:" $BUILD/build_real.log | head -40; echo "run.sh: build with real waits FAILED"; exit 1; }
+fi
+
 # RUNS
 mkdir -p $RUNS/logs
 rm -f $RUNS/logs/*
@@ -90,7 +102,9 @@ run_one() {
   local name=$1 expect=$2 folder=$3
   shift 3
   local start=$SECONDS
-  timeout "$LIMIT" "$BUILD/obj/sim" +CASE="$folder" +REPORT="$RUNS/logs/$name.report" "$@" \
+  local sim=$BUILD/obj/sim
+  case " $* " in *" +REAL_WAITS "*) sim=$BUILD/obj_real/sim ;; esac
+  timeout "$LIMIT" "$sim" +CASE="$folder" +REPORT="$RUNS/logs/$name.report" "$@" \
     > "$RUNS/logs/$name.log" 2>&1
   echo "$?" > "$RUNS/logs/$name.status"
   echo $((SECONDS - start)) > "$RUNS/logs/$name.seconds"
@@ -102,9 +116,11 @@ fi
 
 # RESULTS
 # A checker's own test counts only when the run finished and its planted fault was caught:
-# one more mismatched word than the typical case of the same seed, every frame late, a
-# frame off the output grid, or a refused host write. A listed known miss is run and
-# judged like any other, and passing it fails the runner so that the list stays true.
+# one more mismatched word than the typical case of the same seed, every frame late, the
+# three frames of the first event after a re-acquisition late, mismatched words and no frame
+# missing when the phase moves come a frame late, a frame off the output grid, or a refused
+# host write. A listed known miss is run and judged like any other, and passing it fails the
+# runner so that the list stays true.
 failed=0
 misses=0
 field() { sed -n "s/.*[ ^]$2=\([-0-9]*\).*/\1/p" "$1" 2>/dev/null || true; }
@@ -130,6 +146,10 @@ while read -r name expect folder rest; do
         [ "$words" -eq $(( $(field "$baseline" mismatches) + 1 )) ] || verdict=FAILED ;;
     fail:check_bad_latency)
       [ "$result" = FAIL ] && [ -n "$late" ] && [ "$late" -gt 0 ] && [ "$late" = "$frames" ] || verdict=FAILED ;;
+    fail:check_late_reacquisition)
+      [ "$result" = FAIL ] && [ "$late" = 3 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] || verdict=FAILED ;;
+    fail:check_drift_late)
+      [ "$result" = FAIL ] && [ -n "$words" ] && [ "$words" -gt 0 ] && [ "$lost" = 0 ] || verdict=FAILED ;;
     fail:check_restart_frame)
       planted=$(field "$report" off_grid_frames)
       [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] ||
@@ -157,6 +177,14 @@ for name in "${!known[@]}"; do
     [ "$MODE" = full ] || [ -n "${ONLY:-}" ] || failed=$((failed + 1))
   fi
 done
+
+# Recovery at the real waits, against the specification's 50 ms
+while read -r name expect folder rest; do
+  case " $rest " in *" +REAL_WAITS "*) ;; *) continue ;; esac
+  recovery=$(sed -n 's/.* recovery_us=\([0-9.]*\).*/\1/p' "$RUNS/logs/$name.report" 2>/dev/null)
+  echo "run.sh: $name: first output frame ${recovery:-none} us after the bunch clock returned, limit 50000 us" \
+    | tee -a $RUNS/summary.txt
+done < $RUNS/runs.txt
 
 window=$(cat $RUNS/logs/*.report 2>/dev/null | sed -n 's/.* window_ps=\([-0-9]*\).*/\1/p' | head -1)
 echo "run.sh: header offset after the reference header plus 576 bit times, over every run: ${window_low:-none} to ${window_high:-none} ps, window ${window:-unknown} ps plus one bit" \

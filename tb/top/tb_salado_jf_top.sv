@@ -85,6 +85,8 @@ module tb_salado_jf_top;
   int latency_shift_bits = 0;
   int bad_word = 0;
   int plant_restart_frame = 0;
+  int late_reacquisition = 0;
+  int model_care = 0;                              // compare after a re-acquisition as the model's care says
   int loss_at = -1;                                // event interval of the first loss
   int loss_count = 1;
   int loss_every = 100;
@@ -92,9 +94,12 @@ module tb_salado_jf_top;
   real recovery_max_us = 200.0;
   int reference_link = -1;
   int resume_after = 7;                            // events after the first frame of a recovery
+  int gap_at = -1;                                 // stream interval after which the links fall silent
+  int gap_intervals = 0;
   real offset_spread_ns = 0.020;                   // header offset may not move within a run
   int print_limit = 40;                            // error lines of each kind
   string host_writes_file = "";
+  string moves_file = "";
   bit options_read = 1'b0;
 
   initial begin
@@ -119,6 +124,8 @@ module tb_salado_jf_top;
     void'($value$plusargs("LATENCY_SHIFT_BITS=%d", latency_shift_bits));
     void'($value$plusargs("BAD_WORD=%d", bad_word));
     void'($value$plusargs("PLANT_RESTART_FRAME=%d", plant_restart_frame));
+    void'($value$plusargs("LATE_REACQUISITION=%d", late_reacquisition));
+    void'($value$plusargs("MODEL_CARE=%d", model_care));
     void'($value$plusargs("LOSS_AT=%d", loss_at));
     void'($value$plusargs("LOSS_COUNT=%d", loss_count));
     void'($value$plusargs("LOSS_EVERY=%d", loss_every));
@@ -126,9 +133,12 @@ module tb_salado_jf_top;
     void'($value$plusargs("RECOVERY_MAX_US=%f", recovery_max_us));
     void'($value$plusargs("REFERENCE_LINK=%d", reference_link));
     void'($value$plusargs("RESUME_AFTER=%d", resume_after));
+    void'($value$plusargs("GAP_AT=%d", gap_at));
+    void'($value$plusargs("GAP_INTERVALS=%d", gap_intervals));
     void'($value$plusargs("OFFSET_SPREAD_PS=%f", offset_spread_ns));
     void'($value$plusargs("PRINT_LIMIT=%d", print_limit));
     void'($value$plusargs("HOST_WRITES=%s", host_writes_file));
+    void'($value$plusargs("MOVES=%s", moves_file));
     // Plusargs in picoseconds are read as reals and scaled here
     if ($test$plusargs("ZONE_PS=")) zone_ns = zone_ns / 1000.0;
     if ($test$plusargs("PHASE_MARGIN_PS=")) phase_margin_ns = phase_margin_ns / 1000.0;
@@ -270,6 +280,61 @@ module tb_salado_jf_top;
   // Host writes of the case, address and data in hexadecimal, one pair a line
   logic [19:0] host_write_address [$];
   logic [31:0] host_write_data [$];
+
+  // Alternative expectations, for headers whose window decision the specification leaves open.
+  // Each has the rows of expected.txt with other words, and the run must match one of them
+  // (or expected.txt) on every compared frame.
+  int alternatives = 0;
+  logic [11:0] alternative_word [];              // [(alternative * rows + row) * ROW_WORDS + word]
+  string alternative_path [$];
+
+  task automatic load_alternatives();
+    string list;
+    int start;
+    int handle;
+    int event_index, care, start_bit;
+    logic [11:0] word;
+    if (!$value$plusargs("ALTERNATIVES=%s", list))
+      return;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ":") begin
+        alternative_path.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+    alternatives = alternative_path.size();
+    alternative_word = new[alternatives * rows * ROW_WORDS];
+    for (int alternative = 0; alternative < alternatives; alternative++) begin
+      int row;
+      handle = $fopen(alternative_path[alternative], "r");
+      if (handle == 0) begin
+        $display("top_tb: ERROR cannot open %s", alternative_path[alternative]);
+        $fatal(1);
+      end
+      skip_comment(handle);
+      row = 0;
+      while ($fscanf(handle, "%d %d %d", event_index, care, start_bit) == 3) begin
+        if (row >= rows || event_index != row_event[row] || start_bit != row_start_bit[row]) begin
+          $display("top_tb: ERROR %s row %0d does not follow expected.txt", alternative_path[alternative], row);
+          $fatal(1);
+        end
+        for (int index = 0; index < ROW_WORDS; index++) begin
+          if ($fscanf(handle, "%h", word) != 1) begin
+            $display("top_tb: ERROR %s event %0d has fewer than %0d words", alternative_path[alternative], event_index,
+                     ROW_WORDS);
+            $fatal(1);
+          end
+          alternative_word[(alternative * rows + row) * ROW_WORDS + index] = word;
+        end
+        row++;
+      end
+      if (!$feof(handle) || row != rows) begin
+        $display("top_tb: ERROR %s holds %0d of %0d rows", alternative_path[alternative], row, rows);
+        $fatal(1);
+      end
+      $fclose(handle);
+    end
+  endtask
 
   task automatic load_host_writes();
     int handle;
@@ -471,6 +536,8 @@ module tb_salado_jf_top;
     wait (options_read);
     load_host_writes();
     load_case();
+    load_alternatives();
+    load_moves();
     if (reference_link < 0)
       reference_link = find_reference_link();
 
@@ -518,13 +585,69 @@ module tb_salado_jf_top;
                  drift_amplitude_ns[link] * 1000.0);
     for (int index = 0; index < losses; index++)
       $display("top_tb: bunch clock lost from %0.3f to %0.3f ns", loss_start_ns[index], loss_end_ns[index]);
+    if ($test$plusargs("SHOW_GRID"))
+      for (int row = 0; row < rows; row++)
+        $display("top_tb: event %0d care %0d, reference header at %0.3f ns", row_event[row], row_care[row],
+                 expected_start_ns(row) - LATENCY_BITS * BIT_NS);
     -> stream_go;
   end
+
+  // The links fall silent for a whole number of intervals from GAP_AT on, and the case resumes
+  // after the gap, so that a long recovery needs no frames in its case
+  function automatic int gap_bits(int position);
+    return gap_at >= 0 && position >= gap_at * FRAME_BITS ? gap_intervals * FRAME_BITS : 0;
+  endfunction
+
+  // Phase moves of single links, each a linear ramp over a span of bits
+  int move_link [$];
+  int move_from [$];
+  int move_length [$];
+  real move_ns [$];
+
+  task automatic load_moves();
+    int handle;
+    int link, from, length;
+    real size_ps;
+    if (moves_file == "")
+      return;
+    handle = $fopen(moves_file, "r");
+    if (handle == 0) begin
+      $display("top_tb: ERROR cannot open %s", moves_file);
+      $fatal(1);
+    end
+    skip_comment(handle);
+    while ($fscanf(handle, "%d %d %d %f", link, from, length, size_ps) == 4) begin
+      move_link.push_back(link);
+      move_from.push_back(from);
+      move_length.push_back(length);
+      move_ns.push_back(size_ps / 1000.0);
+    end
+    if (!$feof(handle) || move_link.size() == 0) begin
+      $display("top_tb: ERROR %s cannot be read after move %0d", moves_file, move_link.size());
+      $fatal(1);
+    end
+    $fclose(handle);
+    for (int index = 0; index < move_link.size(); index++)
+      $display("top_tb: link %0d moves by %0.0f ps over bits %0d to %0d", move_link[index], move_ns[index] * 1000.0,
+               move_from[index], move_from[index] + move_length[index]);
+  endtask
+
+  function automatic real moved_ns(int link, int position);
+    real total;
+    total = 0.0;
+    for (int index = 0; index < move_link.size(); index++)
+      if (move_link[index] == link && position >= move_from[index] + move_length[index])
+        total += move_ns[index];
+      else if (move_link[index] == link && position > move_from[index])
+        total += move_ns[index] * (position - move_from[index]) / move_length[index];
+    return total;
+  endfunction
 
   function automatic real link_edge_ns(int link, int position);
     real nominal;
     real elapsed;
-    nominal = stream_start_ns + position * BIT_NS + link_phase_ns[link];
+    nominal = stream_start_ns + (position + gap_bits(position)) * BIT_NS + link_phase_ns[link] +
+              moved_ns(link, position);
     if (drift_amplitude_ns[link] == 0.0)
       return nominal;
     elapsed = nominal - stream_start_ns;
@@ -576,7 +699,7 @@ module tb_salado_jf_top;
 
   initial begin
     wait (rows > 0);
-    capacity = (intervals + 16) * FRAME_BITS + 64;
+    capacity = (intervals + gap_intervals + 16) * FRAME_BITS + 64;
     capacity = capacity + int'($ceil((start_margin_ns + startup_timeout_us * 1000.0 +
                                       losses * loss_ns + host_write_address.size() * 25.0) / BIT_NS));
     out_value = new[OUTPUTS * capacity];
@@ -639,6 +762,27 @@ module tb_salado_jf_top;
       end
     end
   end
+
+  // GRID TRACE
+  // Restarts, markers and event starts with their times, for +SHOW_GRID
+`ifndef TB_FLAT_DESIGN
+  always @(posedge dut.right_sclk)
+    if ($test$plusargs("SHOW_GRID")) begin
+      if (dut.grid.restart)
+        $display("top_tb: grid restart at %0.3f ns, cycle %0d bit %0d index %0d to cycle %0d bit %0d",
+                 $realtime, dut.grid.grid_cycle, dut.grid.grid_bit, dut.grid.grid_index, dut.grid.restart_cycle,
+                 dut.grid.restart_bit);
+      if (dut.grid.pass == dut.grid.DECIDE && dut.grid.acquired)
+        $display("top_tb: grid decision at %0.3f ns, cycle %0d index %0d, moved %0d displaced %0d pending %0d",
+                 $realtime, dut.grid.grid_cycle, dut.grid.grid_index, dut.grid.decide_moved,
+                 dut.grid.displaced, dut.grid.pending);
+    end
+
+  always @(posedge dut.processing_clk)
+    if ($test$plusargs("SHOW_GRID") && dut.event_start)
+      $display("top_tb: event start at %0.3f ns, index %0d, grid cycle %0d", $realtime, dut.expected_index,
+               dut.grid_cycle);
+`endif
 
   // Four-state check of every output at each bunch clock edge after the outputs first move
   always @(posedge bunch_clk)
@@ -765,9 +909,27 @@ module tb_salado_jf_top;
   real offset_min_ns = 1.0e9;
   real offset_max_ns = -1.0e9;
   int recovery_failures = 0;
+  int dropped_sent = 0;                            // frames of an event that a re-acquisition drops
+  real recovery_ns = 0.0;                          // longest, bunch clock back to the first frame
+
+  // Clock losses that begin before the row's frame ends
+  function automatic int row_segment(int row);
+    int count;
+    count = 0;
+    for (int loss = 0; loss < losses; loss++)
+      if (expected_start_ns(row) + FRAME_BITS * BIT_NS > loss_start_ns[loss])
+        count++;
+    return count;
+  endfunction
+
+  // The model's reference moves between this row and the one before
+  function automatic bit moved_row(int row);
+    return row > 0 && row_start_bit[row] - row_start_bit[row - 1] != FRAME_BITS * (row_event[row] - row_event[row - 1]);
+  endfunction
 
   function automatic real expected_start_ns(int row);
-    return stream_start_ns + (row_start_bit[row] + latency_shift_bits) * BIT_NS + link_phase_ns[reference_link];
+    return stream_start_ns + (row_start_bit[row] + gap_bits(row_start_bit[row] - LATENCY_BITS) + latency_shift_bits) * BIT_NS +
+           link_phase_ns[reference_link];
   endfunction
 
   task automatic score();
@@ -804,10 +966,18 @@ module tb_salado_jf_top;
           $display("top_tb: expected word 5 of link 0 of event %0d is corrupted on purpose", row_event[index]);
         end
 
+    // Expectation one event late at the first re-acquisition, for the checker's own test
+    if (late_reacquisition != 0)
+      for (int index = 1; index < rows; index++)
+        if (moved_row(index)) begin
+          row_start_bit[index] = row_start_bit[index - 1] + FRAME_BITS * (row_event[index] - row_event[index - 1]);
+          $display("top_tb: event %0d expected at the old reference on purpose", row_event[index]);
+          break;
+        end
+
     // Match every frame to the event whose start it lies nearest. A frame is on the output
     // grid when its header leaves in the window of a slot of that event's grid, as after the
-    // last event of the case. Where a re-acquisition moves the grid, the card may take the new
-    // grid one event after the model does, so the neighbouring events' grids count too.
+    // last event of the case.
     for (int frame = 0; frame < frames; frame++) begin
       int slots;
       real residual;
@@ -825,14 +995,11 @@ module tb_salado_jf_top;
       slots = int'($floor((offset - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS)));
       offset = offset - slots * FRAME_BITS * BIT_NS;
       frame_on_grid[frame] = 1'b0;
-      for (int index = nearest - 1; index <= nearest + 1; index++)
-        if (index >= 0 && index < rows) begin
-          residual = frame_time[frame] - expected_start_ns(index);
-          residual = residual - FRAME_BITS * BIT_NS *
-                     $floor((residual - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS));
-          if (residual >= window_ns && residual < window_ns + BIT_NS)
-            frame_on_grid[frame] = 1'b1;
-        end
+      residual = frame_time[frame] - expected_start_ns(nearest);
+      residual = residual - FRAME_BITS * BIT_NS *
+                 $floor((residual - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS));
+      if (residual >= window_ns && residual < window_ns + BIT_NS)
+        frame_on_grid[frame] = 1'b1;
       if (!frame_on_grid[frame]) begin
         off_grid_frames++;
         if (off_grid_frames <= print_limit)
@@ -884,6 +1051,8 @@ module tb_salado_jf_top;
       end else begin
         $display("top_tb: first frame after the clock loss at %0.3f ns, %0.3f us after the clock returned, event %0d",
                  resume_ns[loss], (resume_ns[loss] - loss_end_ns[loss]) / 1000.0, resume_event[loss]);
+        if (resume_ns[loss] - loss_end_ns[loss] > recovery_ns)
+          recovery_ns = resume_ns[loss] - loss_end_ns[loss];
         if (resume_ns[loss] - loss_end_ns[loss] > recovery_max_us * 1000.0) begin
           recovery_failures++;
           $display("top_tb: ERROR recovery took more than %0.1f us", recovery_max_us);
@@ -894,7 +1063,7 @@ module tb_salado_jf_top;
     // BREAKS IN THE IDLE PATTERN
     // Each output may lose word alignment once when the grid first acquires, twice for a
     // clock loss (the pins fall, then the grid acquires again), and once where a
-    // re-acquisition moves the output grid, up to an event after the model moves it.
+    // re-acquisition moves the output grid, before the first frame at the new grid.
     // Windows: power-up, loss w at 1 + w, and the step into row r at 1 + losses + r.
     first_grid_ns = 1.0e30;
     for (int frame = 0; frame < frames; frame++)
@@ -917,8 +1086,8 @@ module tb_salado_jf_top;
             window_breaks[(1 + loss) * OUTPUTS + output_index] < 2)
           window = 1 + loss;
       for (row = 1; row < rows && window < 0; row++)
-        if (row_start_bit[row] - row_start_bit[row - 1] != FRAME_BITS * (row_event[row] - row_event[row - 1]) &&
-            time_ns >= expected_start_ns(row - 1) && time_ns < expected_start_ns(row) + 2 * FRAME_BITS * BIT_NS &&
+        if (moved_row(row) && time_ns >= expected_start_ns(row - 1) &&
+            time_ns < expected_start_ns(row) + 2 * FRAME_BITS * BIT_NS &&
             window_breaks[(1 + losses + row) * OUTPUTS + output_index] < 1)
           window = 1 + losses + row;
       if (window >= 0) begin
@@ -934,8 +1103,31 @@ module tb_salado_jf_top;
       end
     end
 
-    for (row = 0; row < rows; row++) begin
+    // After a re-acquisition the model leaves eight events uncompared, but the card must
+    // follow the specification from the event that completed the four (the last row at the
+    // old reference). The first row at the new reference is sent only when the reference
+    // moved later, and no frame may be found for it otherwise.
+    for (row = 0; row < rows; row++)
       row_checked[row] = row_care[row];
+    for (row = 1; row < rows && model_care == 0; row++)
+      if (moved_row(row)) begin
+        int moved_bits;
+        moved_bits = row_start_bit[row] - row_start_bit[row - 1] - FRAME_BITS * (row_event[row] - row_event[row - 1]);
+        for (int index = row - 1; index < rows && row_event[index] < row_event[row] + 8; index++)
+          row_checked[index] = 1;
+        if (moved_bits < 0) begin
+          row_checked[row] = 0;
+          for (int output_index = 0; output_index < OUTPUTS; output_index++)
+            if (row_frame[row * OUTPUTS + output_index] >= 0) begin
+              dropped_sent++;
+              $display("top_tb: ERROR event %0d was sent on link_out[%0d], although the re-acquisition moved the reference %0d bits earlier",
+                       row_event[row], output_index, -moved_bits);
+            end
+        end
+        $display("top_tb: re-acquisition moves the reference by %0d bits from event %0d, compared from event %0d",
+                 moved_bits, row_event[row], row_event[row - 1]);
+      end
+    for (row = 0; row < rows; row++) begin
       for (int loss = 0; loss < losses; loss++)
         if (expected_start_ns(row) + FRAME_BITS * BIT_NS > loss_start_ns[loss] &&
             (resume_event[loss] < 0 || row_event[row] < resume_event[loss] + resume_after))
@@ -949,6 +1141,40 @@ module tb_salado_jf_top;
                      loss_start_ns[loss], row_event[row], expected_start_ns(row));
             break;
           end
+
+    // The expectation that the frames match best becomes the one compared, chosen again after
+    // each clock loss, because the left gearing clock restarts with another phase to the grid
+    if (alternatives > 0)
+      for (int segment = 0; segment <= losses; segment++) begin
+        int best;
+        int best_count;
+        best = -1;
+        best_count = 0;
+        for (int alternative = -1; alternative < alternatives; alternative++) begin
+          int count;
+          count = 0;
+          for (row = 0; row < rows; row++)
+            for (int output_index = 0; output_index < OUTPUTS && row_checked[row] != 0 &&
+                 row_segment(row) == segment; output_index++)
+              if (row_frame[row * OUTPUTS + output_index] >= 0)
+                for (int word = 0; word < FRAME_WORDS; word++)
+                  if (frame_word[row_frame[row * OUTPUTS + output_index] * FRAME_WORDS + word] !==
+                      (alternative < 0 ? row_word[row * ROW_WORDS + output_index * FRAME_WORDS + word] :
+                       alternative_word[(alternative * rows + row) * ROW_WORDS + output_index * FRAME_WORDS + word]))
+                    count++;
+          if (alternative < 0 || count < best_count) begin
+            best = alternative;
+            best_count = count;
+          end
+        end
+        $display("top_tb: events after %0d clock losses compared against %s, %0d mismatched words", segment,
+                 best < 0 ? "expected.txt" : alternative_path[best], best_count);
+        if (best >= 0)
+          for (row = 0; row < rows; row++)
+            if (row_segment(row) == segment)
+              for (int word = 0; word < ROW_WORDS; word++)
+                row_word[row * ROW_WORDS + word] = alternative_word[(best * rows + row) * ROW_WORDS + word];
+      end
 
     for (row = 0; row < rows; row++) begin
       if (row_checked[row] == 0)
@@ -1055,7 +1281,8 @@ module tb_salado_jf_top;
                (offset_max_ns - offset_min_ns) * 1000.0);
     failed = aborted || mismatches > 0 || missing > 0 || latency_violations > 0 || duplicates > 0 || offset_moved ||
              crc_errors > 0 || off_grid_frames > 0 || unexpected > 0 || framing_errors > 0 ||
-             unknown_samples > 0 || off_grid_edges > 0 || recovery_failures > 0 || compared == 0 || host_errors > 0;
+             unknown_samples > 0 || off_grid_edges > 0 || recovery_failures > 0 || compared == 0 || host_errors > 0 ||
+             dropped_sent > 0;
     $display("top_tb: bits recorded %0d %0d %0d", recorded[0], recorded[1], recorded[2]);
     $display("top_tb: frames found %0d, off the grid %0d, unexpected %0d, duplicates %0d, after the case %0d, CRC errors %0d",
              frames, off_grid_frames, unexpected, duplicates, after_case, crc_errors);
@@ -1076,11 +1303,11 @@ module tb_salado_jf_top;
     end
     if (report_file != "") begin
       handle = $fopen(report_file, "w");
-      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d off_grid_frames=%0d after_case=%0d breaks=%0d",
+      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d off_grid_frames=%0d after_case=%0d breaks=%0d dropped=%0d recovery_us=%0.3f",
                 failed ? "FAIL" : "PASS", compared_events, compared, mismatches, missing, latency_violations,
                 first_compared_event, offset_min_ns * 1000.0, offset_max_ns * 1000.0, window_ns * 1000.0, offset_moved,
                 unexpected, framing_errors, crc_errors, unknown_samples, off_grid_edges, recovery_failures, host_writes,
-                host_errors, off_grid_frames, after_case, accepted_breaks);
+                host_errors, off_grid_frames, after_case, accepted_breaks, dropped_sent, recovery_ns / 1000.0);
       $fclose(handle);
     end
     $finish;
@@ -1090,8 +1317,8 @@ module tb_salado_jf_top;
     real end_ns;
     @(stream_go);
     end_ns = expected_start_ns(rows - 1) + 3 * FRAME_BITS * BIT_NS;
-    if (end_ns < stream_start_ns + (intervals + 3) * FRAME_BITS * BIT_NS)
-      end_ns = stream_start_ns + (intervals + 3) * FRAME_BITS * BIT_NS;
+    if (end_ns < stream_start_ns + (intervals + gap_intervals + 3) * FRAME_BITS * BIT_NS)
+      end_ns = stream_start_ns + (intervals + gap_intervals + 3) * FRAME_BITS * BIT_NS;
     wait_until(end_ns);
     // Close the run of the last value on every output
     for (int output_index = 0; output_index < OUTPUTS; output_index++)

@@ -79,11 +79,11 @@ Open:
 - **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Host register blocks.** The engine testbench found three mismatches. Two are fixed: a soft reset lost when the Ethernet reset landed 4 to 26 cycles after the soft-reset write's start (the master now signals a cut access, and the oscillator block then releases a taken tag at once), and parameter reads that answered status 1 (the core now exposes its parameters). The offset registers still answer status 1, because host loading of the stored offsets is not built, so the bench's six clean runs fail and the bench is kept out of `make test`. The bench's wiring was extended for the two new ports, its expectations unchanged. The bus master waits for a busy level from the slave as well as for its quiet time, which the Murphi models do not hold.
 - **Host interface.** The network layer and the spy buffer are not in the top level, and the spy buffer has no committed testbench. The request engine, register bus, register blocks, host loading of the stored offsets, table reads and the top-level host tests (design review rows R9, D4 at the pins, S2 host load) are not done, so row R9 is untested at the pins. Icarus 13 aborts on the network layer's transmit header tables, so the four-state run cannot include it as written. The receiver's `count_confirm` and `confirm_first` can be stale in the first Alignment cycle, so lock_start could in principle fire there; comparison runs never saw it, and it is not proved impossible.
-- **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1). A drift of about half a bit makes the link realign with 19 zero frames. The drift run of that row was not made.
-- **Re-acquisition timing.** After a displacement the card acquires one event later than the model in common_shift and a +60-bit jump. The frames concerned fall in the eight events that are not compared, so no run fails.
+- **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows. The card does not track the eye in service.
+- **Re-acquisition.** The grid now acquires again at the event that completes the four displaced events, as the specification says, and the bench compares from that event (common_shift, upstream_jump, and check_late_reacquisition, which must fail). Two exceptions remain. When the reference moves earlier by part of a gearing cycle, the last frame at the old reference leaves with its last idle word broken (0x172 instead of 0x176), a fault in the transmitter's rejoin; the short run common_shift_earlier and the full-length common_shift are listed in tb/top/known_misses.txt. The left-side grid copy takes the new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one and between 6 and 16 bits the outcome is undefined (specification, Event grid). late_reference_link keeps the eight-event rule, because the first lock of a link runs on the receiver's free-running Search timing.
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models.
-- **Tests not made.** A link inside the late guard band at the pins (the latest-link run of S5 stops one bit before it), the 50 ms recovery run with the real wait lengths, and full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run).
+- **Tests not made.** Full-length runs longer than 2,000 events a case (apart from the 10,000-event stuck-link run). The recovery at the real wait lengths (`recovery_real_waits`, full list) assumes a 15 ms PLL lock, the specification's assumed data-sheet figure, and measured 15,174.7 us from the bunch clock's return to the first output frame at the fixed latency, against 50 ms.
 - **Transmitter margin out of context.** After the header moved to s = 30 (commit bb36713) the output transmitter alone reaches 159.9, 164.2, 161.0, 163.1 and 164.1 MHz on seeds 1 to 5 (`flow/ooc.sh output_transmitter 160`), so seed 1 misses the third of margin over 120 MHz by 0.1 MHz, on the block RAM read to the word register in the gearing clock, which the change did not touch.
 - **Planted faults that survive.** F9 (event grid, `>` to `>=` in the marker clear) survives its top-level subset, which never reaches a restart where the two differ, and is not shown equivalent. F10 (link receiver, delay plans never loaded) survives because the receivers then lock at another tap whose frames still match and the subset compares frames only; the full short list catches it. Both stay active and are listed in `tests/faults/known_misses.txt`; the benches lack a check of the locked tap and a restart that moves the grid earlier by part of a cycle.
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.

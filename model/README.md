@@ -53,6 +53,7 @@ Arrays of towers are indexed `[side][ring][column]`, and a position within a sid
 | `dead` | `length`, `value` | the line is held at `value` (0 or 1) for `length` frames |
 | `delay` | `value` | the link delay becomes `value` bits from this event on |
 | `mask` | `length` | the link is masked by the host for `length` events |
+| `drift` | `word`, `bit`, `value` | none at the pins, where the testbench moves the phase by one bit (`moves.txt`). The receiver sees the bit repeated (`value` 1) or lost (`value` -1) |
 
 Bit numbers count from the LSB of the word (11 is sent first). A later delay inserts zero fillers before the frame, and an earlier one drops the tail of the previous frame. Slips add to the delay.
 
@@ -78,9 +79,9 @@ This gives the counts of the specification for a slip (the frame fails, then exa
 
 Frames are judged on the bits received, so a cut idle or CRC word still passes when the new bits happen to match the dropped ones. A cut of 3 bits into the idle words, for example, passes whenever the header starts with the same 3 bits, and the realignment then begins a frame later. Shifts of about half a frame are ambiguous, and the generator keeps every shift below 80 bits.
 
-The grid acquires at the first event at which every unmasked bank 3 link is Locked. The reference is the earliest of their headers and the offsets of those links are stored. Before that, event `n` is taken as bit interval `n` of the stream file. After it, a link's frame for event `n` is the one whose header lies within 96 bits of the reference. It is good when the link is unmasked, Locked, its header lies from -12 to +24 bits of the reference (both ends included) and its CRC passes. The vote follows the specification. Re-acquisition counts consecutive events on which more than half of the unmasked Locked links are outside their windows, or more than half of the Locked bank 3 links with valid offsets show the same nonzero displacement. With zero Locked links neither condition holds. The fourth such event is still judged against the old reference, and the new one applies from the next event. Provisional acquisition after 256 events and the later acquisition by rule 3 are modelled but no committed case reaches them.
+The grid acquires at the first event at which every unmasked bank 3 link is Locked. The reference is the earliest of their headers and the offsets of those links are stored. Before that, event `n` is taken as bit interval `n` of the stream file. After it, a link's frame for event `n` is the one whose header lies within 96 bits of the reference. It is good when the link is unmasked, Locked, its header lies from -12 to +24 bits of the reference (both ends included) and its CRC passes. The vote follows the specification. Re-acquisition counts consecutive events on which more than half of the unmasked Locked links are outside their windows, or more than half of the Locked bank 3 links with valid offsets show the same nonzero displacement. With zero Locked links neither condition holds. The fourth such event is still judged against the old reference, and the new one sets the output from the next event, `e + 1`. The headers of `e + 1` are judged against the old reference. In `e + 2` a left-side header (links 0 to 17) that starts less than 6 bits after the new reference is judged against the old one, and `write_case` refuses a run with a left-side header from 6 to 15 bits there whose two decisions differ (`switch_band`). The event after an acquisition does not count towards the next one. Provisional acquisition after 256 events and the later acquisition by rule 3 are modelled but no committed case reaches them.
 
-`care` is 0 from the acquisition event to seven events after it, and 1 from the eighth.
+`care` is 0 from the acquisition event to seven events after it, and 1 from the eighth. After a re-acquisition the top-level testbench compares from the acquisition event on, as the specification requires, and finds it where `output_start_bit` moves.
 
 ## File formats
 
@@ -95,6 +96,7 @@ Every committed file begins with a `//` or `#` line that names its generator.
 | `params.txt` | `seed_threshold=` and `ht_threshold=` in decimal, `link_mask=` in hex |
 | `*.mem` | one hex entry per line, `$readmemh` format |
 | `run.txt` | scenario, seed, delays and fault list, for reading only |
+| `moves.txt` | for each drift, `link first_bit bits ps`: the link's phase at the pins moves by `ps` over `bits` bits from `first_bit`, words 2 to 11 of the frame |
 
 All numbers in the vector files are hex. In the `S` lines the window sum is given for every tower, so an unused entry still carries a value.
 
@@ -108,7 +110,7 @@ All numbers in the vector files are hex. In the `S` lines the window sum is give
 
 ## Scenarios
 
-Every scenario is seeded from its name and seed, so a case is reproducible. Fault scenarios repeat their pattern every 80 events (60 for the two shift scenarios), so long runs keep the same mix. The generator changes a tower word wherever the data would copy the idle pattern, and `write_case` refuses a run that puts a Locked header in a window guard band. Accepted headers are placed from -10 to +22 bits and rejected ones at -23 or earlier, or at +35 or later.
+Every scenario is seeded from its name and seed, so a case is reproducible. Fault scenarios repeat their pattern every 80 events (60 for the two shift scenarios), so long runs keep the same mix. The generator changes a tower word wherever the data would copy the idle pattern, and `write_case` refuses a run that puts a left-side Locked header in a window guard band, unless `Run.guard_decisions` gives the decision taken there for that link. The right-side links are judged exactly, guard bands included. Accepted headers are placed from -10 to +22 bits and rejected ones at -23 or earlier, or at +35 or later.
 
 | Scenario | Content |
 |---|---|
@@ -128,7 +130,8 @@ Every scenario is seeded from its name and seed, so a case is reproducible. Faul
 | `outside_window` | links fixed late and early, and links that leave their window and return |
 | `number_disagree` | 1 to 3 wrong numbers, an 18 to 18 split and a 17 to 19 split |
 | `step_1_wrap`, `step_16_wrap` | event numbers stepping 1 or 16 across 4095 |
-| `upstream_jump` | every link moves 45 to 70 bits and the numbers jump |
+| `upstream_jump` | every link moves 45 to 70 bits and the numbers jump, with no left-side link 6 to 15 bits after the reference |
 | `common_shift` | every link moves by the same few bits |
 | `masked_links` | three links and one bank 3 link masked from the start |
 | `stuck_link` | a bank 6 link and the bank 3 link that sets the reference held at opposite values from events 28 and 29, and released so that both are good in the last 8 events (52 from 400 events on), which gives 10,000 held frames in 10,100 events |
+| `eye_drift` | a bank 6 link drifts one bit later and a bank 2 link one bit earlier, and both drift back 38 events later, once per 80 events |
