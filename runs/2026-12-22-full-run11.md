@@ -64,7 +64,7 @@ Info: Max frequency for clock            '$glbnet$right_sclk': 131.03 MHz (PASS 
 
 On seed 3 the left gearing clock fails in the left grid follower: from its cycle counter at (24, 87) to logic at (24, 32) and back to the counter's reset at (27, 86), 1.40 ns of logic and 7.26 ns of routing. The follower is only held to the whole left half of the die (floorplan region `left`), so its cells were split between the two left banks. Its processing path is the same sorter path as seed 4's, at 11.71 ns (8.63 ns routing), which passes.
 
-The follower is now held to a region between the two left banks, X 1 to 24 and Y 38 to 56 (flow/floorplan.py). With that region the design of commit 43f1232 placed on seed 3 without stalling the legaliser (80 cells in the region, wirelength 788,486 after legalisation); it was not routed.
+The follower is now held to a region between the two left banks, X 1 to 24 and Y 38 to 56 (flow/floorplan.py). With that region the design of commit 43f1232 placed on seed 3 without stalling the legaliser (80 cells in the region, wirelength 788,486 after legalisation). Its placement estimate for the left gearing clock is 104.07 MHz, against 89.80 MHz for seed 3 of this run without the region, on a design that also differs by commit 43f1232; estimates run below the routed figures. It was not routed.
 
 ## Processing path, seed 4
 
