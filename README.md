@@ -67,7 +67,7 @@ Open:
 
 - The whole design routes but no seed meets every clock. Commit 4293d8b routed with router1 on seeds 4 and 3 in 3.5 and 4.4 hours (eleventh full-size run record, `bash flow/pnr.sh route N`). Seed 4 meets both gearing clocks (right 128.77 MHz, left 132.61 MHz, 120 needed) and misses the processing clock (74.88 MHz against 80); seed 3 meets the processing clock (85.38 MHz) and the right gearing clock (131.03 MHz) and misses the left gearing clock (115.50 MHz). Oscillator, Ethernet and bunch clocks pass on both. 68,067 of 83,640 logic cells (81%), 45,648 flip-flops, 140 block RAMs, 57 multipliers. Both configurations pack into a bitstream with ecppack. Seeds 1 and 2 of that commit and two seeds of commit 43f1232 had not finished routing when these figures were written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
 - The host interface is built in parts but not yet in the top level. The Ethernet network layer (RGMII, MAC, ARP, IPv4, UDP) passes its independent testbench (`bash tb/host/run.sh`, 6 clean runs and 18 planted expectations, commit a108012), and the spy buffer is written (run record of the host network layer and spy buffer). The host protocol was model-checked in Murphi before the request engine was written (`make model`, run record of the host protocol model check). The request engine, the register bus master and slave and the oscillator and processing register blocks are written from that model's rules; their independent testbench (`bash tb/host_engine/run.sh`, about 40 s, not yet in `make test`) fails its 6 clean runs (19 of 25 runs pass, all 18 planted faults are caught) only on the offset registers, listed under Host register blocks. None of these blocks is in the top level, and the top-level testbench still drives the core's register port directly.
-- Release runs are not made: four routed seeds, hold, the crossing report in routed delays, 90% line coverage, the netlist smoke test and the bitstream of the whole design. The Icarus four-state run passes on the typical case only.
+- Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test. Two routed seeds of commit 4293d8b pack into bitstreams with ecppack, and their logs carry no hold line, which covers data paths only (run record of the hold probe). The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
