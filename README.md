@@ -61,7 +61,7 @@ Met:
 - Out of context, with a third of margin over the clock on both seeds (`flow/ooc.sh`, nowidelut, seeds 1 and 2, RTL of commit 50e6660): tower store 112.7 and 109.9 MHz, seed lanes 144.9 and 128.3, seed sorter 117.4 and 121.8, overlap unit 135.3 and 127.0, energy sums 110.4 and 111.4 (107 needed each), output transmitter 162.2 and 163.5 MHz (160 needed). The link receiver reaches 199.9, 185.6 and 191.9 MHz on seeds 1 to 3 at commit 6c493a9, and the event grid and framer passed at commits 297a7ac and 4bf47ef (`make ooc`, run record of every unit alone).
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the top, typical case) passes with the output-link changes of commit bb36713: 99 frames compared with no mismatch, no unknown output sample, no off-grid frame and only the idle breaks that the specification allows.
 - `make lint` is clean and the documents parse cleanly. Eleven planted faults are drawn by `scripts/draw_faults.py` from fixed operator lists (`tests/faults/faults.csv`): three in the framer and CRC, one in the pin plan, one in each hard unit (overlap unit, seed sorter, seed lane, tower store, event grid, link receiver) and one in the flow settings, checked by the unit, core and top-level benches and by `tests/flow/test_flow_settings.py`. Nine are caught; F9 and F10 survive their checks and are listed as known misses (`python3 scripts/run_faults.py`, 419 s at commit 660304e with the table added, on a loaded machine).
-- `make test` from a clean clone with an empty HOME passed in 15.5 minutes at commit 2bfe7de on a machine loaded by four routes (all 59 short top-level runs, among them `check_restart_frame`, which must fail; the unit, core, link and network-layer benches; eleven planted faults, nine caught and two listed), and in 8.3 minutes at commit 3f2357b before the host units and the new faults.
+- `make test` from a clean clone with an empty HOME passed in 14.8 minutes at commit 418ad90 on a machine loaded by routes (64 short top-level runs, one listed miss), and in 15.5 minutes at commit 2bfe7de (all 59 short top-level runs, among them `check_restart_frame`, which must fail; the unit, core, link and network-layer benches; eleven planted faults, nine caught and two listed), and in 8.3 minutes at commit 3f2357b before the host units and the new faults.
 
 Open:
 
