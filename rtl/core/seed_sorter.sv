@@ -77,6 +77,26 @@ module seed_sorter
     end
   end
 
+  // KNOWN-RING COMPACTION
+  // The feed, the preload and the slot shift take the compaction only at the
+  // last ring of a half, ring 2 or ring 5, so their positions come from a
+  // local register instead of the ring number. The ring number's register
+  // sits with the lanes, and its path through the position lookup, the
+  // compaction and the order network to the lane registers was the processing
+  // clock's worst path at full size (eleventh full-size run, seed 4).
+  function automatic seed_t compact_at(input int group, input logic second_half);
+    seed_t result;
+    result = '0;
+    for (int offset = 0; offset < 3; offset++)
+      if (seed_valid[3 * group + offset])
+        result = result | seed_t'{
+            valid: 1'b1,
+            sum: window_sum[3 * group + offset],
+            position: second_half ? POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS - 1)
+                                  : POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS / 2 - 1)};
+    return result;
+  endfunction
+
   // SLOTS
   // Each half holds twelve slots. Once the last ring of a half has arrived the
   // slots move up three places per cycle, so that the feed always takes slots
@@ -101,7 +121,7 @@ module seed_sorter
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++)
-      last_ring[group] = half_last != '0 ? compact[group] : '0;
+      last_ring[group] = half_last != '0 ? compact_at(group, half_last[1]) : '0;
   end
 
   always_ff @(posedge clock) begin
@@ -120,12 +140,14 @@ module seed_sorter
   // two hundred loads. Each copy also excludes a different step that never
   // occurs in operation, which keeps synthesis from merging the copies.
   logic [2:0] feed_gate [FEED];  // last ring, first half, second half
+  logic feed_second [FEED];      // the last ring is ring 5
   seed_t feed_next [FEED];
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < FEED; lane++) begin
       feed_gate[lane][0] <= (step == 6'(FIRST_HALF_DONE - 1) || step == 6'(LAST_RING - 1))
           && step != 6'(40 + lane);
+      feed_second[lane] <= step == 6'(LAST_RING - 1) && step != 6'(40 + lane);
       feed_gate[lane][1] <= step >= 6'(FIRST_HALF_DONE - 1) && step <= 6'(LAST_RING - 2)
           && step != 6'(40 + lane);
       feed_gate[lane][2] <= step >= 6'(LAST_RING - 1) && step <= 6'(LAST_INSERT - 2)
@@ -135,7 +157,7 @@ module seed_sorter
 
   always_comb begin
     for (int lane = 0; lane < FEED; lane++)
-      feed_next[lane] = (feed_gate[lane][0] ? compact[lane] : '0)
+      feed_next[lane] = (feed_gate[lane][0] ? compact_at(lane, feed_second[lane]) : '0)
           | (feed_gate[lane][1] ? slot[0][lane] : '0) | (feed_gate[lane][2] ? slot[1][lane] : '0);
   end
 
@@ -151,7 +173,8 @@ module seed_sorter
 
   always_comb begin
     for (int index = 0; index < FEED; index++)
-      preload_next[index] = preload_gate ? slot[0][GROUPS - FEED + index] | compact[GROUPS - FEED + index] : '0;
+      preload_next[index] = preload_gate
+          ? slot[0][GROUPS - FEED + index] | compact_at(GROUPS - FEED + index, 1'b0) : '0;
   end
 
   // ORDER WITHIN THE TRIPLES
