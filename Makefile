@@ -10,7 +10,7 @@ TOP := salado_jf_top
 DEVICE := --85k --package CABGA756 --speed 8
 
 CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
-RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
 .PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean

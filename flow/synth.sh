@@ -8,7 +8,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 sources=(rtl/core/salado_pkg.sv)
-for file in rtl/core/*.sv rtl/link/*.sv rtl/io/*.sv rtl/top/*.sv; do
+for file in rtl/core/*.sv rtl/link/*.sv rtl/io/*.sv rtl/top/*.sv rtl/host/*.sv; do
   [ "$file" = rtl/core/salado_pkg.sv ] || sources+=("$file")
 done
 

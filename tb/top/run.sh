@@ -14,7 +14,7 @@ for tool in verilator python3 timeout; do
 done
 
 SOURCES=(rtl/core/salado_pkg.sv)
-for file in rtl/core/*.sv rtl/link/*.sv rtl/io/*.sv rtl/top/*.sv; do
+for file in rtl/core/*.sv rtl/link/*.sv rtl/io/*.sv rtl/top/*.sv rtl/host/*.sv; do
   [ "$file" = rtl/core/salado_pkg.sv ] || SOURCES+=("$file")
 done
 PRIMITIVES=(sim/ecp5/*.sv)
