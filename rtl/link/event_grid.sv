@@ -33,6 +33,7 @@ module event_grid #(
 
   // grid
   output logic [5:0]                             grid_cycle,
+  output logic [1:0][5:0]                        bank_cycle,     // copies for links 18-26 and 27-35
   output logic [1:0]                             grid_bit,
   output logic [7:0]                             grid_index,
   output logic [7:0]                             grid_index_gray,
@@ -73,6 +74,17 @@ module event_grid #(
   end
 
   always_ff @(posedge clock) grid_index_gray <= grid_index ^ (grid_index >> 1);
+
+  // Each bank of receivers has its own copy of the cycle, because with one
+  // register synthesis shared the receivers' window decode between the two
+  // banks, and the placed paths ran from one bank to the other and back.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_cycle
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset)        bank_cycle[bank] <= '0;
+      else if (restart) bank_cycle[bank] <= restart_cycle;
+      else              bank_cycle[bank] <= bank_cycle[bank] == 6'd47 ? 6'd0 : bank_cycle[bank] + 6'd1;
+    end
+  end
 
   // HEADER COLLECTION
   // Positions are relative to the current grid, so after an acquisition the

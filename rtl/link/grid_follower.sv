@@ -7,6 +7,7 @@ module grid_follower #(
   input  logic [7:0] index_gray,       // right gearing domain, registered there
   input  logic [1:0] grid_bit,         // right gearing domain, changes only at acquisition
   output logic [5:0] grid_cycle,
+  output logic [1:0][5:0] bank_cycle,  // copies for links 0-8 and 9-17
   output logic [1:0] grid_bit_local,
   output logic [7:0] grid_index
 );
@@ -39,6 +40,15 @@ module grid_follower #(
         grid_cycle <= grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1;
         if (grid_cycle == 6'd47) grid_index <= grid_index + 8'd1;
       end
+    end
+  end
+
+  // One copy of the cycle per bank of receivers, as in the event grid
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_cycle
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset)                      bank_cycle[bank] <= '0;
+      else if (gray_sync != gray_last) bank_cycle[bank] <= 6'(SYNC_CYCLES);
+      else                            bank_cycle[bank] <= bank_cycle[bank] == 6'd47 ? 6'd0 : bank_cycle[bank] + 6'd1;
     end
   end
 

@@ -125,6 +125,7 @@ module salado_jf_top import salado_pkg::*; #(
 
   // EVENT GRID
   logic [5:0]  grid_cycle;
+  logic [1:0][5:0] right_bank_cycle;
   logic [1:0]  grid_bit;
   logic [7:0]  grid_index;
   logic [7:0]  grid_index_gray;
@@ -138,6 +139,7 @@ module salado_jf_top import salado_pkg::*; #(
   logic [REFERENCE_LINKS-1:0][9:0] offsets;
 
   logic [5:0]  left_grid_cycle;
+  logic [1:0][5:0] left_bank_cycle;
   logic [1:0]  left_grid_bit;
   logic [7:0]  left_grid_index;
 
@@ -179,6 +181,7 @@ module salado_jf_top import salado_pkg::*; #(
     .offset_value    (10'd0),
     .offsets         (offsets),
     .grid_cycle      (grid_cycle),
+    .bank_cycle      (right_bank_cycle),
     .grid_bit        (grid_bit),
     .grid_index      (grid_index),
     .grid_index_gray (grid_index_gray),
@@ -197,6 +200,7 @@ module salado_jf_top import salado_pkg::*; #(
     .index_gray    (grid_index_gray),
     .grid_bit      (grid_bit),
     .grid_cycle    (left_grid_cycle),
+    .bank_cycle    (left_bank_cycle),
     .grid_bit_local(left_grid_bit),
     .grid_index    (left_grid_index)
   );
@@ -258,7 +262,7 @@ module salado_jf_top import salado_pkg::*; #(
       .delay_load_n   (load_n),
       .delay_move     (move),
       .delay_direction(direction),
-      .grid_cycle     (RIGHT ? grid_cycle : left_grid_cycle),
+      .grid_cycle     (RIGHT ? right_bank_cycle[link >= 27] : left_bank_cycle[link >= 9]),
       .grid_bit       (RIGHT ? grid_bit : left_grid_bit),
       .grid_index     (RIGHT ? grid_index : left_grid_index),
       .realign        (1'b0),

@@ -13,6 +13,7 @@ module tb_event_grid;
   real processing_phase_ns = 1.0;             // processing clock edge after an ECLK edge
   int  corrupt = 0;
   int  frame_delay = 0;                       // processing cycles, as after a late marker
+  int  bank_cycle_fault = 0;                  // expect the receivers' cycle copies to differ
   int  errors = 0;
   int  skew [LINKS] = '{5, 0, 17, 9, 2, 20, 11, 3, 14};   // bits after the earliest link
 
@@ -21,6 +22,7 @@ module tb_event_grid;
     void'($value$plusargs("PROCESSING_PHASE_NS=%f", processing_phase_ns));
     void'($value$plusargs("CORRUPT=%d", corrupt));
     void'($value$plusargs("FRAME_DELAY=%d", frame_delay));
+    void'($value$plusargs("BANK_CYCLE_FAULT=%d", bank_cycle_fault));
   end
 
   // CLOCKS
@@ -119,14 +121,15 @@ module tb_event_grid;
   logic restarted, acquired, provisional;
   logic [15:0] acquisitions;
   logic [LINKS-1:0][9:0] offsets;
+  logic [1:0][5:0] bank_cycle;
 
   event_grid grid (
     .clock(sclk), .reset(reset), .offset_reset(offset_reset),
     .header_strobe(strobe), .header_position(position), .header_skip(header_skip),
     .link_locked({9'd0, locked, 18'd0}), .link_window_miss({9'd0, window_miss, 18'd0}), .link_mask('0),
     .offset_write(1'b0), .offset_link(4'd0), .offset_value(10'd0), .offsets(offsets),
-    .grid_cycle(grid_cycle), .grid_bit(grid_bit), .grid_index(grid_index), .grid_index_gray(grid_index_gray),
-    .marker_toggle(marker_toggle), .marker_index(marker_index), .frame_due(frame_due),
+    .grid_cycle(grid_cycle), .bank_cycle(bank_cycle), .grid_bit(grid_bit), .grid_index(grid_index),
+    .grid_index_gray(grid_index_gray), .marker_toggle(marker_toggle), .marker_index(marker_index), .frame_due(frame_due),
     .restarted(restarted), .acquired(acquired), .provisional(provisional), .acquisitions(acquisitions)
   );
 
@@ -210,6 +213,14 @@ module tb_event_grid;
     $display("FAIL %s", message);
     errors++;
   endtask
+
+  // The receivers' copies of the grid cycle equal the grid's own on every cycle
+  int bank_cycle_checks = 0;
+  always @(posedge sclk) begin
+    bank_cycle_checks++;
+    if (bank_cycle !== {2{grid_cycle}} ^ {6'd0, 6'(bank_cycle_fault != 0)})
+      fail($sformatf("bank cycle copies %0d and %0d, grid cycle %0d", bank_cycle[1], bank_cycle[0], grid_cycle));
+  end
 
   // index to frame, from the earliest link's status entries
   int index_frame [256];
