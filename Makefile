@@ -82,6 +82,7 @@ link:
 
 host:
 	bash tb/host/run.sh
+	bash tb/spy/run.sh
 
 top:
 	bash tb/top/run.sh short
