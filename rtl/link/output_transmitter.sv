@@ -186,10 +186,11 @@ module output_transmitter import salado_pkg::*; #(
   logic [1:0] hold_index;                     // next slot of the old cadence
   logic [1:0] old_pending;                    // due frames of hold_index and the slot after
   logic [1:0] hold_shift;
+  logic       shift_late;                     // first group after a rejoin that lowers the shift
   logic [1:0] send_shift;
 
   assign rejoin     = hold && releasing && tx_last;
-  assign send_shift = hold ? hold_shift : shift;
+  assign send_shift = hold || shift_late ? hold_shift : shift;
 
   always_comb begin
     if (cadence_reset)                   tx_next = '0;
@@ -239,6 +240,7 @@ module output_transmitter import salado_pkg::*; #(
       hold_index   <= '0;
       old_pending  <= '0;
       hold_shift   <= shift;
+      shift_late   <= 1'b0;
     end else begin
       if (grid_decide) begin
         sending_next <= frame_due[grid_slot];
@@ -258,6 +260,11 @@ module output_transmitter import salado_pkg::*; #(
           if (!grid_decide) sending_next <= 1'b0;
         end
       end
+      // A rejoin that lowers the shift keeps the old one for one more group,
+      // because that group still carries the last bits of the old slot's
+      // final idle word. The lower shift then drops bits of the first idle
+      // word on the new grid instead.
+      shift_late <= rejoin && shift < hold_shift;
       if (rejoin) begin
         hold      <= 1'b0;
         releasing <= 1'b0;
@@ -283,18 +290,29 @@ module output_transmitter import salado_pkg::*; #(
   end
 
   // GEARBOX
-  // On a rejoin that moves the cadence, the slot of the old cadence that would
-  // start now carries idle words.
+  // The block RAM output goes straight into word, and the idle words are put
+  // in behind it, to keep a LUT off the RAM's unregistered output. On a rejoin
+  // that moves the cadence, the slot of the old cadence that would start now
+  // carries idle words.
+  logic        word_idle;
+  logic        idle_odd;                      // IDLE_WORD_1 rather than IDLE_WORD_0
+  logic [11:0] idle_word;
+
+  always_ff @(posedge clock)
+    if (phase == 2'd2) word <= read_data;
+
   always_ff @(posedge clock) begin
     if (cadence_reset) begin
-      word <= {3{IDLE_WORD_0}};
+      word_idle <= 1'b1;
+      idle_odd  <= 1'b0;
     end else if (phase == 2'd2) begin
       automatic logic frame = (tx_last ? sending_next && !(rejoin && tx_grid != 6'd0) : sending) && !reset;
-      for (int link = 0; link < 3; link++)
-        if (frame && read_word < 4'd14) word[link] <= read_data[12 * link +: 12];
-        else                            word[link] <= read_word[0] ? IDLE_WORD_1 : IDLE_WORD_0;
+      word_idle <= !(frame && read_word < 4'd14);
+      idle_odd  <= read_word[0];
     end
   end
+
+  assign idle_word = idle_odd ? IDLE_WORD_1 : IDLE_WORD_0;
 
   logic [2:0][3:0] group;
 
@@ -304,7 +322,8 @@ module output_transmitter import salado_pkg::*; #(
       group    <= '0;
     end else begin
       for (int link = 0; link < 3; link++) begin
-        automatic logic [3:0] current = word[link][11 - 4 * int'(phase) -: 4];
+        automatic logic [11:0] sent = word_idle ? idle_word : word[link];
+        automatic logic [3:0] current = sent[11 - 4 * int'(phase) -: 4];
         automatic logic [7:0] joined = {previous[link], current};
         automatic logic [3:0] shifted = joined[3 + int'(send_shift) -: 4];
         previous[link] <= current;
