@@ -34,7 +34,7 @@ tools:
 	@bash scripts/require_tools.sh
 
 # LINT
-# The host units are not yet in the top level, so they are linted on their own.
+# The host units are also linted on their own, as their unit benches build them.
 HOST_NETWORK := $(addprefix rtl/host/,cdc_fifo.sv crc32_byte.sv mac_receive.sv mac_transmit.sv network_core.sv \
   packet_receive.sv receive_clock_monitor.sv request_buffer.sv rgmii_receive.sv udp_endpoint.sv) rtl/top/reset_synchronizer.sv
 
@@ -83,6 +83,7 @@ link:
 host:
 	bash tb/host/run.sh
 	bash tb/spy/run.sh
+	bash tb/host_engine/run.sh
 
 top:
 	bash tb/top/run.sh short

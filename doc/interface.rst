@@ -21,11 +21,13 @@ rgmii_rx_ctl        in     LVCMOS25     rgmii_rxc    receive control, DDR
 rgmii_txc           out    LVCMOS25     125 MHz      transmit clock, from ODDRX1F
 rgmii_txd[3:0]      out    LVCMOS25     rgmii_txc    transmit data, DDR
 rgmii_tx_ctl        out    LVCMOS25     rgmii_txc    transmit control, DDR
-phy_mdc             out    LVCMOS25     2.5 MHz      management clock
-phy_mdio            inout  LVCMOS25     phy_mdc      management data
-phy_reset_n         out    LVCMOS25     oscillator   PHY reset, low after power-on
+phy_mdc             out    LVCMOS25     static       management clock, held low
+phy_mdio            inout  LVCMOS25     static       management data, released
+phy_reset_n         out    LVCMOS25     oscillator   PHY reset, low for 10 ms after power-on
 slot_id[3:0]        in     LVCMOS25     static       crate slot strap, pulled up, sets the card's MAC and IP address
 ==================  =====  ===========  ===========  ===========================================================
+
+The card makes no PHY management access, so the PHY must come up from its straps in RGMII-ID at 1000 Mb/s, as the RGMII timing budget assumes.
 
 Input links
 ~~~~~~~~~~~
@@ -58,7 +60,7 @@ Quantity                                         Value          Source
 ===============================================  =============  ============
 RXC period                                       8.0 ns
 PHY receive skew, data to RXC, with its delay    1.2 to 2.8 ns  assumed, PHY data sheet class
-Card setup and hold at IDDRX1F                   not measured   the Ethernet unit is not built yet
+Card setup and hold at IDDRX1F                   not measured   no routed run with the Ethernet unit yet
 Transmit skew, TXD to TXC at the pins            under 0.5 ns   assumed, matched ODDRX1F paths
 PHY transmit delay applied to TXC                2.0 ns         assumed, RGMII-ID
 ===============================================  =============  ============
@@ -133,7 +135,7 @@ Since the card keeps no record of requests, the hosts must follow these rules:
 Registers
 ---------
 
-Addresses are of 32-bit words. Writable tables and parameters accept writes only while the run bit is clear. All of them keep their contents through bunch-domain resets and clock loss, and power-on loads the defaults of the specification.
+Addresses are of 32-bit words. Writable tables, parameters and offsets accept writes only while the run bit is clear. All of them keep their contents through bunch-domain resets and clock loss, and power-on loads the defaults of the specification.
 
 =================  ===========  ======  ============  =================================================================  ==============================
 Address            Name         Access  Domain        Content                                                            Reset
@@ -169,6 +171,8 @@ Address            Name         Access  Domain        Content                   
 0x10000-0x13FFF    spy          R       ethernet      64 events of 256 words, below                                      not cleared
 =================  ===========  ======  ============  =================================================================  ==============================
 
+In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 14 processing cycles.
+
 The spy buffer captures 64 consecutive events, starting with the first event whose tower read begins after the arm. Each event takes 256 words: words 0 to 215 hold the raw towers two per word (tower ``2k`` in bits 9:0 and ``2k + 1`` in bits 25:16, tower index 216 side + 36 ring + column), words 216 and 217 the good-link mask, word 218 the event number and flags, and words 224 to 247 the three output frames, two 12-bit words per register word. The buffer then freezes until it is armed again.
 
 Requests that meet
@@ -194,7 +198,8 @@ spy arm followed by a bunch-domain reset                the buffer is disarmed a
 soft reset                                              the reply is sent first, then the bunch domains reset while the Ethernet keeps running. The next request is taken once the bunch domains are held in reset
 operation after a new soft-reset tag in its request     status 3 and no effect for a processing register
 Ethernet reset after a new soft-reset tag               the request is dropped without a reply, and the soft reset acts at once
-offset write                                            used at the next acquisition only
+offset write                                            used at the next acquisition. A valid offset also enters the displacement rule at once (specification, Event grid), so offsets that differ from the measured ones by one amount on more than half of the links start an acquisition after four events
+offset write as the grid stores measured offsets        the measured offsets are kept and the write is lost, although it was answered with status 0
 request arriving while another is handled               dropped, no reply
 two requests from two hosts                             the first to arrive is carried out. The other is dropped when it arrives before the first reply has been sent. The order between hosts is free
 late copy of a request already answered                 carried out again: reads return current values, writes store the same values, one-shot tags do nothing, and the host discards the reply

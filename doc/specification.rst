@@ -373,8 +373,8 @@ bunch        40 MHz     LVDS pair on the upper-left PLL input        PLL referen
 edge         240 MHz    PLL CLKOP (VCO 480 MHz) through ECLKSYNCB    IDDRX2F and ODDRX2F, one per side
 gearing      120 MHz    CLKDIVF divide-by-2 of each side's edge      gearboxes, alignment, CRC, deskew writes, transmit reads
 processing   80 MHz     PLL CLKOS                                    tower store to framer, register bus slave
-oscillator   25 MHz     LVCMOS input                                 clock monitor, reset sequencer, soft-reset tag
-ethernet     125 MHz    second PLL from the oscillator               MAC transmit, UDP, register bus master, spy read
+oscillator   25 MHz     LVCMOS input                                 clock monitor, reset sequencer, soft-reset tag, clock register
+ethernet     125 MHz    second PLL from the oscillator               MAC transmit, UDP, request engine, register bus masters, spy and counter reads
 rgmii_rx     125 MHz    PHY RXC                                      MAC receive
 ===========  =========  ===========================================  =====================================================
 
@@ -391,11 +391,17 @@ processing to right gearing, output frames              dual-clock buffer read a
 grid event marker, right gearing to processing          two-flop capture of a toggle, one cycle of uncertainty
 grid event index, right to left gearing                 Gray-coded index through two flops
 link headers and states, left gearing to the grid       level and toggle synchronizers, acquisition decisions only
-link status levels to processing and ethernet           two-flop synchronizers, host status only
-ethernet and processing, registers                      request and acknowledge handshake with a time-out
+link status, left and right gearing to processing       one link selected by the held address, two flops, taken when two samples agree
+stored offsets, right gearing to processing             one offset selected by the held address, two flops, taken when two samples agree
+grid status, right gearing to processing                two flops, the count taken when two samples agree
+stored offset write, processing to right gearing        toggle through two flops, link and value held from the toggle
+realign strobe, processing to left and right gearing    toggle through two flops on each side, link number held from the toggle
+ethernet and processing or oscillator, registers        request and acknowledge handshake with a time-out
+oscillator resets and clock presence to ethernet        two-flop synchronizers in the bus masters and the request engine
 ethernet to oscillator, soft-reset tag                  toggle handshake
 processing to ethernet, spy buffer                      dual-clock DP16KD, read only while frozen
 rgmii_rx to ethernet                                    asynchronous FIFO with Gray pointers
+ethernet reset to rgmii_rx                              reset synchronizer
 FIFO flush request, ethernet to rgmii_rx                reset synchronizer, works without RXC
 FIFO flush acknowledge, rgmii_rx to ethernet            two-flop synchronizer
 RXC presence, rgmii_rx to ethernet                      divided toggle through two flops, 511-cycle time-out
@@ -403,8 +409,10 @@ slot straps to ethernet                                 two-flop synchronizers, 
 cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
-fault counters to ethernet                              Gray-coded counters
+fault counters, left and right gearing to ethernet      Gray-coded counters, one selected by the held address, through two flops
 ======================================================  ============================================================
+
+Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. A Gray-coded counter then changes in one bit and gives the count before or after an increment. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 14 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
 
 Host protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -433,11 +441,13 @@ Domain                                        Reset by                          
 oscillator                                    power-on                                    everything                                                   nothing
 bunch domains (edge, gearing, processing)     clock monitor, host soft reset              pipelines, link states, partial event, output frames         tables, parameters, run state, stored offsets, fault counters
 one link                                      loss of its idle words, CRC rule, host      that link's alignment, for Search and Alignment              everything else
-ethernet                                      power-on, loss of its PLL lock              MAC, UDP and bus master state                                the trigger path, untouched
+ethernet                                      power-on, loss of its PLL lock              MAC, UDP, engine, bus masters, counter and spy reads         the trigger path, untouched
 rgmii_rx                                      ethernet reset, loss of RXC                 receive FIFO entries, the cut frame counted once             FIFO pointers, except on loss of RXC
 ============================================  ==========================================  ===========================================================  ================================================================
 
 During a bunch-domain reset the output links repeat the idle words. The tables, parameters and stored offsets are kept because they live in registers and block RAM that only power-on clears.
+
+On the host side we reset the processing register slave, the processing registers and reads and the spy capture with the bunch domains, and the oscillator slave and registers at power-on only. The one-shot tags, the run bit and the spy memory have no reset but the configuration. A host strobe reaches the gearing domains as a toggle, so a reset of either side alone never shows as a strobe. A realign that arrives while its side is in reset is dropped, since every link restarts in Search anyway. An offset write is kept through a bunch-domain reset, because its crossing is reset by power-on only, and reaches the grid when the right gearing clock runs again.
 
 Clock loss and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,8 +41,8 @@ module bus_decoder (
   assign processing_start = bus_start && !oscillator_register && !spy_window;
 
   // SPY WINDOW
-  // The spy read port is not connected yet, so the whole window answers as
-  // a buffer that is not frozen.
+  // A spy access reaches the decoder only while the buffer is not frozen,
+  // because ethernet_reads answers the others.
   always_ff @(posedge clock) begin
     if (reset) spy_done <= 1'b0;
     else       spy_done <= bus_start && spy_window;

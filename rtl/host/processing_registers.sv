@@ -31,7 +31,11 @@ module processing_registers (
   input  logic [11:0] spy_first_event,
   output logic        spy_arm_pulse,
 
-  output logic [35:0] realign_pulse
+  output logic [35:0] realign_pulse,
+
+  output logic        offset_write,           // event grid stored offsets
+  output logic [3:0]  offset_link,            // 0 to 8 for links 18 to 26
+  output logic [9:0]  offset_value            // 9 valid, 8:0 signed bits
 );
 
   localparam logic [2:0] DONE = 3'd0;
@@ -46,6 +50,7 @@ module processing_registers (
     MASK_LOW,
     MASK_HIGH,
     PARAMETER,
+    OFFSET,
     WRITE_ONLY,                               // core registers with no read port yet
     GRID,
     REALIGN,
@@ -68,6 +73,8 @@ module processing_registers (
       28'h0000014:                           kind = MASK_HIGH;
       28'h000002?, 28'h000003?:              if (access_address[3:2] != 2'b11) kind = PARAMETER;
       28'h0000040:                           kind = GRID;
+      28'h000004?:                           if (access_address[3]) kind = OFFSET;
+      28'h0000050:                           kind = OFFSET;
       28'h0000060:                           kind = REALIGN;
       28'h0000061:                           kind = SPY_ARM;
       28'h0000062:                           kind = SPY_STATUS;
@@ -85,6 +92,7 @@ module processing_registers (
   logic        stage_write;
   register_t   stage_kind;
   logic [13:0] stage_data;                    // link and tag fields
+  logic        stage_offset_valid;
   logic        core_register;
 
   assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, WRITE_ONLY};
@@ -100,8 +108,19 @@ module processing_registers (
     stage_write        <= access_write;
     stage_kind         <= kind;
     stage_data         <= access_write_data[13:0];
+    stage_offset_valid <= access_write_data[31];
     host_write_address <= access_address[19:0];
     host_write_data    <= access_write_data;
+  end
+
+  // STORED OFFSETS
+  // Refused like a table write while the run bit is set. Reads are answered
+  // in front of this block.
+  always_ff @(posedge clock) begin
+    if (reset) offset_write <= 1'b0;
+    else       offset_write <= stage_valid && stage_write && stage_kind == OFFSET && !running;
+    offset_link  <= 4'(host_write_address[4:0] - 5'h08);
+    offset_value <= {stage_offset_valid, stage_data[8:0]};
   end
 
   // ONE-SHOT TAGS
@@ -131,6 +150,14 @@ module processing_registers (
       realign_link <= stage_data[13:8];
     end
     if (tag_write && stage_kind == SPY_ARM) spy_arm_tag <= stage_data[7:0];
+  end
+
+  // The strobes start low, as the configuration leaves them, because the
+  // toggle crossings behind them sample them before the first reset edge.
+  initial begin
+    realign_pulse = '0;
+    spy_arm_pulse = 1'b0;
+    offset_write  = 1'b0;
   end
 
   // A link field above 35 shifts the pulse out, so no link realigns
@@ -191,6 +218,7 @@ module processing_registers (
       GRID, SPY_STATUS:         result_status <= stage_write ? READ_ONLY : DONE;
       REALIGN, SPY_ARM:         result_status <= stage_write && tag_step[7] ? OLDER_TAG : DONE;
       LINK_STATUS:              result_status <= stage_write ? READ_ONLY : NO_REGISTER;
+      OFFSET:                   result_status <= !stage_write ? NO_REGISTER : running ? WHILE_RUNNING : DONE;
       default:                  result_status <= NO_REGISTER;
     endcase
 

@@ -35,7 +35,8 @@ module link_receiver import salado_pkg::*; #(
   output logic                     window_miss,     // last Locked header outside its window
   output logic [COUNTER_WIDTH-1:0] crc_failures,    // Gray code, for the Ethernet domain
   output logic [COUNTER_WIDTH-1:0] realignments,    // Gray code
-  output logic [COUNTER_WIDTH-1:0] window_errors    // Gray code
+  output logic [COUNTER_WIDTH-1:0] window_errors,   // Gray code
+  output logic [7:0]               event_index      // of the last frame, for host status
 );
 
   localparam logic [1:0] SEARCH = 2'd0;
@@ -593,6 +594,7 @@ module link_receiver import salado_pkg::*; #(
     end
   end
 
+  assign event_index   = frame_index;
   assign crc_failures  = gray[0];
   assign realignments  = gray[1];
   assign window_errors = gray[2];

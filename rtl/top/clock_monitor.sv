@@ -55,8 +55,8 @@ module clock_monitor #(
   end
 
   // MDIO LEVEL
-  // Kept although nothing reads it before the register bus exists, so that
-  // synthesis keeps the input side of phy_mdio.
+  // Kept although no register reads it, so that synthesis keeps the input
+  // side of phy_mdio.
   (* keep *) logic mdio_sync;
 
   sync_level mdio_capture (.clock(clock), .in(mdio), .out(mdio_sync));

@@ -5,7 +5,8 @@ module salado_jf_top import salado_pkg::*; #(
   parameter int LOCK_CYCLES = 2 ** 12,        // PLL lock held
   parameter int PHY_RESET_CYCLES = 250_000,   // 10 ms
   parameter int TRANSMIT_LEAD = 20,           // see output_transmitter
-  parameter int MARKER_CYCLE = 6              // see event_grid
+  parameter int MARKER_CYCLE = 6,             // see event_grid
+  parameter logic [31:0] BUILD = 32'd0        // host register 0x00001
 ) (
   input  logic [35:0] link_in,
   output logic [2:0]  link_out,
@@ -33,7 +34,11 @@ module salado_jf_top import salado_pkg::*; #(
   logic [3:0] power_on = '0;
   logic [2:0] bunch_divider = '0;
   /* verilator lint_on PROCASSINIT */
+  // Resets that are synchronous to their own domain also start reset
+  // synchronizers and synchronized levels in others.
+  /* verilator lint_off SYNCASYNCNET */
   logic       osc_reset;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge osc_clk) power_on <= {power_on[2:0], 1'b1};
   assign osc_reset = ~power_on[3];
@@ -56,12 +61,15 @@ module salado_jf_top import salado_pkg::*; #(
   // CLOCK MONITOR AND RESET SEQUENCE
   logic        edge_stop;
   logic        io_reset;
+  /* verilator lint_off SYNCASYNCNET */
   logic        bunch_reset;
+  /* verilator lint_on SYNCASYNCNET */
   logic        bunch_present;
   logic        lock_present;
   logic        running;
   logic [15:0] clock_losses;
   logic        mdio_level;
+  logic [7:0]  soft_reset_tag;
 
   clock_monitor #(
     .STABLE_CYCLES   (STABLE_CYCLES),
@@ -72,7 +80,7 @@ module salado_jf_top import salado_pkg::*; #(
     .reset         (osc_reset),
     .bunch_toggle  (bunch_divider[2]),
     .pll_locked    (bunch_locked),
-    .soft_reset_tag(8'd0),
+    .soft_reset_tag(soft_reset_tag),
     .mdio          (phy_mdio),
     .edge_stop     (edge_stop),
     .io_reset      (io_reset),
@@ -113,7 +121,9 @@ module salado_jf_top import salado_pkg::*; #(
   logic left_reset;
   logic right_reset;
   logic processing_reset;
+  /* verilator lint_off SYNCASYNCNET */
   logic offset_reset;
+  /* verilator lint_on SYNCASYNCNET */
   logic cadence_reset;                        // transmit cadence, with the edge clocks
 
   reset_synchronizer left_reset_sync (.clock(left_sclk), .reset_in(bunch_reset), .reset_out(left_reset));
@@ -137,6 +147,9 @@ module salado_jf_top import salado_pkg::*; #(
   logic        provisional;
   logic [15:0] acquisitions;
   logic [REFERENCE_LINKS-1:0][9:0] offsets;
+  logic        grid_offset_write;
+  logic [3:0]  grid_offset_link;
+  logic [9:0]  grid_offset_value;
 
   logic [5:0]  left_grid_cycle;
   logic [1:0][5:0] left_bank_cycle;
@@ -176,9 +189,9 @@ module salado_jf_top import salado_pkg::*; #(
     .link_locked     (link_locked_right),
     .link_window_miss(link_window_miss_right),
     .link_mask       (link_mask_right),
-    .offset_write    (1'b0),
-    .offset_link     (4'd0),
-    .offset_value    (10'd0),
+    .offset_write    (grid_offset_write),
+    .offset_link     (grid_offset_link),
+    .offset_value    (grid_offset_value),
     .offsets         (offsets),
     .grid_cycle      (grid_cycle),
     .bank_cycle      (right_bank_cycle),
@@ -216,6 +229,8 @@ module salado_jf_top import salado_pkg::*; #(
   logic [35:0][15:0]       realignments;
   logic [35:0][15:0]       window_errors;
   logic [35:0]             delay_limit;
+  logic [35:0][7:0]        link_index;
+  logic [35:0]             realign;
 
   for (genvar link = 0; link < 36; link++) begin : g_link
     localparam bit RIGHT = link >= SIDE_LINKS;
@@ -265,7 +280,7 @@ module salado_jf_top import salado_pkg::*; #(
       .grid_cycle     (RIGHT ? right_bank_cycle[link >= 27] : left_bank_cycle[link >= 9]),
       .grid_bit       (RIGHT ? grid_bit : left_grid_bit),
       .grid_index     (RIGHT ? grid_index : left_grid_index),
-      .realign        (1'b0),
+      .realign        (realign[link]),
       .write_enable   (write_enable),
       .write_address  (write_address),
       .write_data     (write_data),
@@ -279,7 +294,8 @@ module salado_jf_top import salado_pkg::*; #(
       .window_miss    (link_window_miss[link]),
       .crc_failures   (crc_failures[link]),
       .realignments   (realignments[link]),
-      .window_errors  (window_errors[link])
+      .window_errors  (window_errors[link]),
+      .event_index    (link_index[link])
     );
 
     deskew_buffer buffer (
@@ -300,6 +316,9 @@ module salado_jf_top import salado_pkg::*; #(
   logic       frame_ready;
   logic [2:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_word;
   logic [COLUMNS-1:0] link_good;
+  logic       host_write_enable;
+  logic [19:0] host_write_address;
+  logic [31:0] host_write_data;
   logic       host_write_refused;
   logic       run_bit;
   logic [23:0][9:0] spy_tower;                // spy buffer taps
@@ -332,9 +351,9 @@ module salado_jf_top import salado_pkg::*; #(
     .frame_ready        (frame_ready),
     .frame_word         (frame_word),
     .link_mask          (link_mask),
-    .host_write_enable  (1'b0),
-    .host_write_address (20'd0),
-    .host_write_data    (32'd0),
+    .host_write_enable  (host_write_enable),
+    .host_write_address (host_write_address),
+    .host_write_data    (host_write_data),
     .host_write_refused (host_write_refused),
     .running            (run_bit),
     .spy_tower          (spy_tower),
@@ -380,13 +399,13 @@ module salado_jf_top import salado_pkg::*; #(
     );
   end
 
-  // ETHERNET
-  // The Ethernet unit is not built yet. The PHY sees an idle transmit
-  // interface with a running clock, MDC low and MDIO released. The clock
-  // monitor samples MDIO as a status level.
+  // ETHERNET CLOCK AND RESETS
   logic ethernet_clk;
   logic ethernet_locked;
+  /* verilator lint_off SYNCASYNCNET */
   logic ethernet_reset;
+  /* verilator lint_on SYNCASYNCNET */
+  logic receive_reset;
 
   ethernet_pll ethernet (
     .reference     (osc_clk),
@@ -396,35 +415,462 @@ module salado_jf_top import salado_pkg::*; #(
 
   reset_synchronizer ethernet_reset_sync (.clock(ethernet_clk), .reset_in(~ethernet_locked),
                                           .reset_out(ethernet_reset));
+  reset_synchronizer receive_reset_sync (.clock(rgmii_rxc), .reset_in(ethernet_reset), .reset_out(receive_reset));
 
-  ddr_out txc_launch (.clock(ethernet_clk), .reset(ethernet_reset), .data(2'b01), .pad(rgmii_txc));
+  // NETWORK LAYER
+  logic        request_valid, request_first, request_last, request_ready;
+  logic [7:0]  request_data;
+  logic [15:0] request_length;
+  logic        reply_start, reply_read, reply_done;
+  logic [15:0] reply_length;
+  logic [7:0]  reply_data;
+  logic [15:0] frames_received, fcs_errors, runt_frames, oversize_frames, receive_errors, ignored_frames,
+               requests_dropped, frames_transmitted;
 
-  assign rgmii_txd    = '0;
-  assign rgmii_tx_ctl = 1'b0;
-  assign phy_mdc      = 1'b0;
+  udp_endpoint network (
+    .clock             (ethernet_clk),
+    .reset             (ethernet_reset),
+    .rx_clock          (rgmii_rxc),
+    .rx_reset          (receive_reset),
+    .slot              (slot_id),
+    .rgmii_rxd         (rgmii_rxd),
+    .rgmii_rx_ctl      (rgmii_rx_ctl),
+    .rgmii_txc         (rgmii_txc),
+    .rgmii_txd         (rgmii_txd),
+    .rgmii_tx_ctl      (rgmii_tx_ctl),
+    .request_valid     (request_valid),
+    .request_first     (request_first),
+    .request_last      (request_last),
+    .request_data      (request_data),
+    .request_length    (request_length),
+    .request_ready     (request_ready),
+    .reply_start       (reply_start),
+    .reply_length      (reply_length),
+    .reply_data        (reply_data),
+    .reply_read        (reply_read),
+    .reply_done        (reply_done),
+    .frames_received   (frames_received),
+    .fcs_errors        (fcs_errors),
+    .runt_frames       (runt_frames),
+    .oversize_frames   (oversize_frames),
+    .receive_errors    (receive_errors),
+    .ignored_frames    (ignored_frames),
+    .requests_dropped  (requests_dropped),
+    .frames_transmitted(frames_transmitted)
+  );
 
-  // MDIO output enable, low until the management master exists. It is kept,
-  // because synthesis folds a constant release into no driver at all and
-  // then turns the pin into an output.
+  // REQUEST ENGINE
+  logic        bus_start, bus_write, bus_done;
+  logic [27:0] bus_address;
+  logic [31:0] bus_write_data, bus_read_data;
+  logic [2:0]  bus_status;
+  logic        soft_reset_taken;
+  logic        reply_toggle;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        reply_sent;                    // the toggle carries it
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  request_engine #(
+    .BUILD(BUILD)
+  ) engine (
+    .clock             (ethernet_clk),
+    .reset             (ethernet_reset),
+    .request_valid     (request_valid),
+    .request_first     (request_first),
+    .request_last      (request_last),
+    .request_data      (request_data),
+    .request_length    (request_length),
+    .request_ready     (request_ready),
+    .reply_start       (reply_start),
+    .reply_length      (reply_length),
+    .reply_data        (reply_data),
+    .reply_read        (reply_read),
+    .reply_done        (reply_done),
+    .bus_start         (bus_start),
+    .bus_write         (bus_write),
+    .bus_address       (bus_address),
+    .bus_write_data    (bus_write_data),
+    .bus_done          (bus_done),
+    .bus_status        (bus_status),
+    .bus_read_data     (bus_read_data),
+    .soft_reset_taken  (soft_reset_taken),
+    .reply_sent        (reply_sent),
+    .reply_toggle      (reply_toggle),
+    .soft_reset_active (bunch_reset),
+    .frames_received   (frames_received),
+    .fcs_errors        (fcs_errors),
+    .runt_frames       (runt_frames),
+    .oversize_frames   (oversize_frames),
+    .receive_errors    (receive_errors),
+    .ignored_frames    (ignored_frames),
+    .requests_dropped  (requests_dropped),
+    .frames_transmitted(frames_transmitted)
+  );
+
+  // ETHERNET-DOMAIN READS AND DECODE
+  logic        decoder_start, decoder_done;
+  logic [2:0]  decoder_status;
+  logic [31:0] decoder_read_data;
+  logic        spy_read_enable;
+  logic [13:0] spy_read_address;
+  logic [31:0] spy_read_data;
+  logic        spy_read_frozen;
+
+  ethernet_reads local_reads (
+    .clock            (ethernet_clk),
+    .reset            (ethernet_reset),
+    .bus_start        (bus_start),
+    .bus_write        (bus_write),
+    .bus_address      (bus_address),
+    .bus_done         (bus_done),
+    .bus_status       (bus_status),
+    .bus_read_data    (bus_read_data),
+    .decoder_start    (decoder_start),
+    .decoder_done     (decoder_done),
+    .decoder_status   (decoder_status),
+    .decoder_read_data(decoder_read_data),
+    .spy_read_enable  (spy_read_enable),
+    .spy_read_address (spy_read_address),
+    .spy_read_data    (spy_read_data),
+    .spy_frozen       (spy_read_frozen),
+    .crc_failures     (crc_failures),
+    .realignments     (realignments),
+    .window_errors    (window_errors)
+  );
+
+  logic        oscillator_start, oscillator_done, oscillator_taken;
+  logic [2:0]  oscillator_status;
+  logic [31:0] oscillator_read_data;
+  logic        processing_start, processing_done;
+  logic [2:0]  processing_status;
+  logic [31:0] processing_read_data;
+
+  bus_decoder decoder (
+    .clock               (ethernet_clk),
+    .reset               (ethernet_reset),
+    .bus_start           (decoder_start),
+    .bus_write           (bus_write),
+    .bus_address         (bus_address),
+    .bus_done            (decoder_done),
+    .bus_status          (decoder_status),
+    .bus_read_data       (decoder_read_data),
+    .soft_reset_taken    (soft_reset_taken),
+    .oscillator_start    (oscillator_start),
+    .oscillator_done     (oscillator_done),
+    .oscillator_status   (oscillator_status),
+    .oscillator_read_data(oscillator_read_data),
+    .oscillator_taken    (oscillator_taken),
+    .processing_start    (processing_start),
+    .processing_done     (processing_done),
+    .processing_status   (processing_status),
+    .processing_read_data(processing_read_data)
+  );
+
+  // OSCILLATOR REGISTER BUS
+  // The quiet time is twice the slave's synchronizer and register delay at
+  // 25 MHz, counted in ethernet cycles.
+  logic        oscillator_request, oscillator_request_write;
+  logic [27:0] oscillator_request_address;
+  logic [31:0] oscillator_request_write_data;
+  logic        oscillator_acknowledge, oscillator_busy;
+  logic [2:0]  oscillator_acknowledge_status;
+  logic [31:0] oscillator_acknowledge_read_data;
+  logic        oscillator_cut;
+  logic        oscillator_access_valid, oscillator_access_write, oscillator_access_done;
+  logic [27:0] oscillator_access_address;
+  logic [31:0] oscillator_access_write_data, oscillator_access_read_data;
+  logic [2:0]  oscillator_access_status;
+
+  register_bus_master #(
+    .QUIET_CYCLES(36)
+  ) oscillator_master (
+    .clock                (ethernet_clk),
+    .reset                (ethernet_reset),
+    .bus_start            (oscillator_start),
+    .bus_write            (bus_write),
+    .bus_address          (bus_address),
+    .bus_write_data       (bus_write_data),
+    .bus_done             (oscillator_done),
+    .bus_status           (oscillator_status),
+    .bus_read_data        (oscillator_read_data),
+    .bus_taken            (oscillator_taken),
+    .target_in_reset      (osc_reset),
+    .target_clock_absent  (1'b0),
+    .request              (oscillator_request),
+    .request_write        (oscillator_request_write),
+    .request_address      (oscillator_request_address),
+    .request_write_data   (oscillator_request_write_data),
+    .acknowledge          (oscillator_acknowledge),
+    .busy                 (oscillator_busy),
+    .acknowledge_status   (oscillator_acknowledge_status),
+    .acknowledge_read_data(oscillator_acknowledge_read_data),
+    .access_cut           (oscillator_cut)
+  );
+
+  register_bus_slave oscillator_slave (
+    .clock                (osc_clk),
+    .reset                (osc_reset),
+    .request              (oscillator_request),
+    .request_write        (oscillator_request_write),
+    .request_address      (oscillator_request_address),
+    .request_write_data   (oscillator_request_write_data),
+    .acknowledge          (oscillator_acknowledge),
+    .busy                 (oscillator_busy),
+    .acknowledge_status   (oscillator_acknowledge_status),
+    .acknowledge_read_data(oscillator_acknowledge_read_data),
+    .access_valid         (oscillator_access_valid),
+    .access_write         (oscillator_access_write),
+    .access_address       (oscillator_access_address),
+    .access_write_data    (oscillator_access_write_data),
+    .access_done          (oscillator_access_done),
+    .access_status        (oscillator_access_status),
+    .access_read_data     (oscillator_access_read_data)
+  );
+
+  oscillator_registers oscillator_block (
+    .clock             (osc_clk),
+    .reset             (osc_reset),
+    .access_valid      (oscillator_access_valid),
+    .access_write      (oscillator_access_write),
+    .access_address    (oscillator_access_address),
+    .access_write_data (oscillator_access_write_data),
+    .access_done       (oscillator_access_done),
+    .access_status     (oscillator_access_status),
+    .access_read_data  (oscillator_access_read_data),
+    .bunch_present     (bunch_present),
+    .lock_present      (lock_present),
+    .running           (running),
+    .clock_losses      (clock_losses),
+    .reply_toggle      (reply_toggle),
+    .access_cut        (oscillator_cut),
+    .soft_reset_request(soft_reset_tag)
+  );
+
+  // PROCESSING REGISTER BUS
+  logic        processing_request, processing_request_write;
+  logic [27:0] processing_request_address;
+  logic [31:0] processing_request_write_data;
+  logic        processing_acknowledge, processing_busy;
+  logic [2:0]  processing_acknowledge_status;
+  logic [31:0] processing_acknowledge_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        processing_cut;                // the processing registers keep no soft-reset tag
+  logic        processing_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        access_valid, access_write, access_done;
+  logic [27:0] access_address;
+  logic [31:0] access_write_data, access_read_data;
+  logic [2:0]  access_status;
+
+  register_bus_master processing_master (
+    .clock                (ethernet_clk),
+    .reset                (ethernet_reset),
+    .bus_start            (processing_start),
+    .bus_write            (bus_write),
+    .bus_address          (bus_address),
+    .bus_write_data       (bus_write_data),
+    .bus_done             (processing_done),
+    .bus_status           (processing_status),
+    .bus_read_data        (processing_read_data),
+    .bus_taken            (processing_taken),
+    .target_in_reset      (bunch_reset),
+    .target_clock_absent  (!bunch_present),
+    .request              (processing_request),
+    .request_write        (processing_request_write),
+    .request_address      (processing_request_address),
+    .request_write_data   (processing_request_write_data),
+    .acknowledge          (processing_acknowledge),
+    .busy                 (processing_busy),
+    .acknowledge_status   (processing_acknowledge_status),
+    .acknowledge_read_data(processing_acknowledge_read_data),
+    .access_cut           (processing_cut)
+  );
+
+  register_bus_slave processing_slave (
+    .clock                (processing_clk),
+    .reset                (processing_reset),
+    .request              (processing_request),
+    .request_write        (processing_request_write),
+    .request_address      (processing_request_address),
+    .request_write_data   (processing_request_write_data),
+    .acknowledge          (processing_acknowledge),
+    .busy                 (processing_busy),
+    .acknowledge_status   (processing_acknowledge_status),
+    .acknowledge_read_data(processing_acknowledge_read_data),
+    .access_valid         (access_valid),
+    .access_write         (access_write),
+    .access_address       (access_address),
+    .access_write_data    (access_write_data),
+    .access_done          (access_done),
+    .access_status        (access_status),
+    .access_read_data     (access_read_data)
+  );
+
+  // PROCESSING REGISTERS
+  logic              register_valid, register_done;
+  logic [2:0]        register_status;
+  logic [31:0]       register_read_data;
+  logic [35:0][23:0] link_status;
+  logic              spy_armed, spy_frozen, spy_arm_pulse;
+  logic [11:0]       spy_first_event;
+  logic [35:0]       realign_pulse;
+  logic              offset_write;
+  logic [3:0]        offset_link;
+  logic [9:0]        offset_value;
+
+  for (genvar link = 0; link < 36; link++) begin : g_status
+    assign link_status[link] = {link_index[link], 2'd0, 4'(link_skip[link]), link_tap[link],
+                                !link_window_miss[link], link_state[link]};
+  end
+
+  processing_reads status_reads (
+    .clock             (processing_clk),
+    .reset             (processing_reset),
+    .access_valid      (access_valid),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_done       (access_done),
+    .access_status     (access_status),
+    .access_read_data  (access_read_data),
+    .register_valid    (register_valid),
+    .register_done     (register_done),
+    .register_status   (register_status),
+    .register_read_data(register_read_data),
+    .offsets           (offsets),
+    .link_status       (link_status)
+  );
+
+  processing_registers processing_block (
+    .clock             (processing_clk),
+    .reset             (processing_reset),
+    .access_valid      (register_valid),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (register_done),
+    .access_status     (register_status),
+    .access_read_data  (register_read_data),
+    .host_write_enable (host_write_enable),
+    .host_write_address(host_write_address),
+    .host_write_data   (host_write_data),
+    .host_write_refused(host_write_refused),
+    .running           (run_bit),
+    .link_mask         (link_mask),
+    .seed_threshold    (seed_threshold),
+    .ht_threshold      (ht_threshold),
+    .pileup_coefficient(pileup_coefficient),
+    .calibration       (calibration),
+    .grid_acquired     (acquired),
+    .grid_provisional  (provisional),
+    .grid_acquisitions (acquisitions),
+    .spy_armed         (spy_armed),
+    .spy_frozen        (spy_frozen),
+    .spy_first_event   (spy_first_event),
+    .spy_arm_pulse     (spy_arm_pulse),
+    .realign_pulse     (realign_pulse),
+    .offset_write      (offset_write),
+    .offset_link       (offset_link),
+    .offset_value      (offset_value)
+  );
+
+  // SPY BUFFER
+  spy_buffer spy (
+    .clock             (processing_clk),
+    .reset             (processing_reset),
+    .event_start       (event_start),
+    .arm               (spy_arm_pulse),
+    .tower             (spy_tower),
+    .tower_group       (spy_group),
+    .tower_valid       (spy_valid),
+    .link_good         (link_good),
+    .event_number      (event_number),
+    .frame_ready       (frame_ready),
+    .frame_word        (frame_word),
+    .armed             (spy_armed),
+    .frozen            (spy_frozen),
+    .first_event_number(spy_first_event),
+    .read_clock        (ethernet_clk),
+    .read_enable       (spy_read_enable),
+    .read_address      (spy_read_address),
+    .read_data         (spy_read_data),
+    .read_frozen       (spy_read_frozen)
+  );
+
+  // HOST STROBES TO THE GEARING DOMAINS
+  // A realign crosses as a toggle with its link number, once for each side,
+  // and a stored offset write as a toggle with its link and value. The
+  // offset crossing is reset by power-on only, so a write that a bunch-domain
+  // reset meets still reaches the grid when the clock returns.
+  logic       realign_strobe;
+  logic [5:0] realign_link;
+  logic       left_realign, right_realign;
+  logic [5:0] left_realign_link, right_realign_link;
+
+  always_comb begin
+    realign_link = '0;
+    for (int link = 0; link < 36; link++)
+      if (realign_pulse[link]) realign_link = 6'(link);
+  end
+
+  assign realign_strobe = |realign_pulse;
+
+  toggle_crossing #(.WIDTH(6)) left_realign_crossing (
+    .source_clock (processing_clk),
+    .source_strobe(realign_strobe),
+    .source_data  (realign_link),
+    .target_clock (left_sclk),
+    .target_reset (left_reset),
+    .target_strobe(left_realign),
+    .target_data  (left_realign_link)
+  );
+
+  toggle_crossing #(.WIDTH(6)) right_realign_crossing (
+    .source_clock (processing_clk),
+    .source_strobe(realign_strobe),
+    .source_data  (realign_link),
+    .target_clock (right_sclk),
+    .target_reset (right_reset),
+    .target_strobe(right_realign),
+    .target_data  (right_realign_link)
+  );
+
+  for (genvar link = 0; link < 36; link++) begin : g_realign
+    if (link < SIDE_LINKS) begin : g_left
+      assign realign[link] = left_realign && left_realign_link == 6'(link);
+    end else begin : g_right
+      assign realign[link] = right_realign && right_realign_link == 6'(link);
+    end
+  end
+
+  toggle_crossing #(.WIDTH(14)) offset_crossing (
+    .source_clock (processing_clk),
+    .source_strobe(offset_write),
+    .source_data  ({offset_link, offset_value}),
+    .target_clock (right_sclk),
+    .target_reset (offset_reset),
+    .target_strobe(grid_offset_write),
+    .target_data  ({grid_offset_link, grid_offset_value})
+  );
+
+  // PHY MANAGEMENT
+  // No management access is specified, so MDC stays low and MDIO released.
+  // The output enable is kept, because synthesis folds a constant release
+  // into no driver at all and then turns the pin into an output. The clock
+  // monitor samples MDIO as a status level.
   /* verilator lint_off PROCASSINIT */
   (* keep *) logic mdio_enable = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge osc_clk) mdio_enable <= 1'b0;
 
+  assign phy_mdc  = 1'b0;
   assign phy_mdio = mdio_enable ? 1'b0 : 1'bz;
 
-  // Host status and counters are kept for the register bus.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_host;
+  wire unused;
 
-  assign unused_host = ^{link_good, host_write_refused, run_bit, mdio_level, rgmii_rxc, rgmii_rxd, rgmii_rx_ctl, slot_id, bunch_present,
-                               lock_present, running, clock_losses, acquired, provisional, acquisitions, offsets,
-                               link_state, link_tap, link_skip, delay_limit, crc_failures, realignments, window_errors,
-                               header_strobe[17:0], header_strobe[35:27], header_position[17:0],
-                               header_position[35:27], header_skip[17:0], header_skip[35:27], spy_tower, spy_group,
-                               spy_valid, event_number, seed_threshold, ht_threshold, pileup_coefficient,
-                               calibration};
+  assign unused = ^{mdio_level, delay_limit, left_grid_cycle, header_strobe[17:0], header_strobe[35:27],
+                         header_position[17:0], header_position[35:27], header_skip[17:0], header_skip[35:27]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

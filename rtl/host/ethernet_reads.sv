@@ -1,0 +1,146 @@
+// Spy words and link fault counters read in the ethernet domain, in front of the bus decoder.
+module ethernet_reads (
+  input  logic        clock,              // ethernet, 125 MHz
+  input  logic        reset,
+
+  // request engine
+  input  logic        bus_start,
+  input  logic        bus_write,
+  input  logic [27:0] bus_address,        // held until bus_done
+  output logic        bus_done,
+  output logic [2:0]  bus_status,
+  output logic [31:0] bus_read_data,
+
+  // bus_decoder, every other access
+  output logic        decoder_start,
+  input  logic        decoder_done,
+  input  logic [2:0]  decoder_status,
+  input  logic [31:0] decoder_read_data,
+
+  // spy buffer read port
+  output logic        spy_read_enable,
+  output logic [13:0] spy_read_address,
+  input  logic [31:0] spy_read_data,
+  input  logic        spy_frozen,         // ethernet domain
+
+  // link receivers, Gray code, asynchronous
+  input  logic [35:0][15:0] crc_failures,
+  input  logic [35:0][15:0] realignments,
+  input  logic [35:0][15:0] window_errors
+);
+
+  localparam logic [2:0] DONE = 3'd0;
+  localparam logic [2:0] NO_REGISTER = 3'd1;
+  localparam logic [2:0] READ_ONLY = 3'd6;
+  localparam int SPY_CYCLES = 8;          // spy read data follow the read by 6 cycles
+  localparam int COUNTER_CYCLES = 5;      // select register, two synchronizer stages, settling
+
+  // ADDRESS DECODE
+  logic       spy_window;
+  logic       counter_window;
+  logic [5:0] counter_link;
+  logic [1:0] counter_kind;               // 0 CRC, 1 realign, 2 window, 3 disagreement
+  logic       own;
+
+  assign spy_window     = bus_address[27:14] == 14'd4;
+  assign counter_window = bus_address[27:8] == 20'h00002 && bus_address[7:4] <= 4'h8;
+  assign counter_link   = bus_address[7:2];
+  assign counter_kind   = bus_address[1:0];
+
+  // A spy access while the buffer is not frozen goes on to the decoder,
+  // which answers it with status 5.
+  assign own           = counter_window || (spy_window && spy_frozen);
+  assign decoder_start = bus_start && !own;
+
+  // COUNTER SELECT AND SYNCHRONIZER
+  // The address is held through the access, so the selected counter is a
+  // single Gray-coded value and at most one of its bits can change while it
+  // is sampled. A one-hot select with an AND-OR takes fewer LUTs than an
+  // indexed multiplexer over the 108 counters.
+  logic [2:0][35:0]       counter_select;
+  logic [2:0][35:0][15:0] counters;
+  logic [15:0]            selected_gray;
+  (* async_reg = "true" *) logic [15:0] gray_meta;
+  (* async_reg = "true" *) logic [15:0] gray_stable;
+  logic [15:0]            count;
+
+  assign counters = {window_errors, realignments, crc_failures};
+
+  always_ff @(posedge clock)
+    for (int kind = 0; kind < 3; kind++)
+      for (int link = 0; link < 36; link++)
+        counter_select[kind][link] <= counter_kind == 2'(kind) && counter_link == 6'(link);
+
+  always_comb begin
+    selected_gray = '0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int link = 0; link < 36; link++)
+        selected_gray |= counters[kind][link] & {16{counter_select[kind][link]}};
+  end
+
+  always_ff @(posedge clock) begin
+    gray_meta   <= selected_gray;
+    gray_stable <= gray_meta;
+  end
+
+  always_comb
+    for (int bit_index = 0; bit_index < 16; bit_index++) count[bit_index] = ^(gray_stable >> bit_index);
+
+  // ACCESS
+  logic       busy;
+  logic [3:0] wait_count;
+  logic       spy_access;
+  logic       answered;                   // status known at the start, no wait
+  logic [2:0] answer;
+  logic       finished;
+
+  assign finished = busy && (answered || wait_count == 4'(spy_access ? SPY_CYCLES : COUNTER_CYCLES));
+
+  assign spy_read_address = bus_address[13:0];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy            <= 1'b0;
+      spy_read_enable <= 1'b0;
+    end else begin
+      spy_read_enable <= 1'b0;
+      if (bus_start && own) begin
+        busy            <= 1'b1;
+        wait_count      <= '0;
+        spy_access      <= spy_window;
+        answered        <= bus_write || (counter_window && counter_kind == 2'd3);
+        answer          <= bus_write && !(counter_window && counter_kind == 2'd3) ? READ_ONLY : NO_REGISTER;
+        spy_read_enable <= spy_window && !bus_write;
+      end else if (busy) begin
+        wait_count <= wait_count + 1'b1;
+        if (finished) busy <= 1'b0;
+      end
+    end
+  end
+
+  // RESULT
+  logic [2:0]  own_status;
+  logic [31:0] own_read_data;
+  logic        own_done;
+
+  assign bus_done = decoder_done || own_done;
+
+  always_ff @(posedge clock) begin
+    own_done <= !reset && finished;
+    if (finished) begin
+      own_status    <= answered ? answer : DONE;
+      own_read_data <= answered ? '0 : spy_access ? spy_read_data : {16'd0, count};
+    end
+  end
+
+  always_comb begin
+    if (decoder_done) begin
+      bus_status    = decoder_status;
+      bus_read_data = decoder_read_data;
+    end else begin
+      bus_status    = own_status;
+      bus_read_data = own_read_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Stored offsets and link status read in the processing domain, in front of the processing registers.
+module processing_reads (
+  input  logic        clock,              // processing
+  input  logic        reset,              // bunch-domain reset
+
+  // register bus slave
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [27:0] access_address,
+  output logic        access_done,
+  output logic [2:0]  access_status,
+  output logic [31:0] access_read_data,
+
+  // processing_registers, every other access
+  output logic        register_valid,
+  input  logic        register_done,
+  input  logic [2:0]  register_status,
+  input  logic [31:0] register_read_data,
+
+  // gearing domains, asynchronous
+  input  logic [8:0][9:0]   offsets,      // event grid, links 18 to 26
+  input  logic [35:0][23:0] link_status   // register layout
+);
+
+  localparam logic [2:0] DONE = 3'd0;
+  localparam int SETTLE_CYCLES = 3;       // select settled and through the synchronizer
+  localparam int LAST_CYCLE = 14;
+
+  // ADDRESS DECODE
+  logic       offset_read;
+  logic       status_read;
+  logic [3:0] offset_index;
+  logic [5:0] status_index;
+
+  assign offset_index = 4'(access_address[3:0] - 4'h8);
+  assign status_index = access_address[5:0];
+  assign offset_read  = !access_write && access_address >= 28'h0000048 && access_address <= 28'h0000050;
+  assign status_read  = !access_write && access_address[27:6] == 22'h000004 && access_address[5:0] <= 6'd35;
+
+  assign register_valid = access_valid && !offset_read && !status_read;
+
+  // SAMPLING
+  // The one-hot select is held from the capture on. A multi-bit field can
+  // change while it is sampled, so a value is taken once two samples in a
+  // row agree. Each source changes at most once in two gearing cycles, so
+  // this takes a few cycles, and LAST_CYCLE bounds it.
+  logic        busy;
+  logic        from_offsets;
+  logic [8:0]  offset_select;
+  logic [35:0] status_select;
+  logic [23:0] selected;
+  (* async_reg = "true" *) logic [23:0] sample_meta;
+  (* async_reg = "true" *) logic [23:0] sample_stable;
+  logic [23:0] sample_last;
+  logic [3:0]  wait_count;
+  logic        finished;
+
+  always_comb begin
+    selected = '0;
+    for (int link = 0; link < 9; link++) selected[9:0] |= offsets[link] & {10{offset_select[link]}};
+    for (int link = 0; link < 36; link++) selected |= link_status[link] & {24{status_select[link]}};
+  end
+
+  always_ff @(posedge clock) begin
+    sample_meta   <= selected;
+    sample_stable <= sample_meta;
+    sample_last   <= sample_stable;
+  end
+
+  assign finished = busy && wait_count >= 4'(SETTLE_CYCLES)
+                    && (sample_stable == sample_last || wait_count == 4'(LAST_CYCLE));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      busy          <= 1'b0;
+      offset_select <= '0;
+      status_select <= '0;
+    end else if (access_valid && (offset_read || status_read)) begin
+      busy         <= 1'b1;
+      from_offsets <= offset_read;
+      for (int link = 0; link < 9; link++) offset_select[link] <= offset_read && offset_index == 4'(link);
+      for (int link = 0; link < 36; link++) status_select[link] <= status_read && status_index == 6'(link);
+      wait_count   <= '0;
+    end else if (busy) begin
+      wait_count <= wait_count + 1'b1;
+      if (finished) busy <= 1'b0;
+    end
+  end
+
+  // RESULT
+  logic        own_done;
+  logic [31:0] own_read_data;
+
+  always_ff @(posedge clock) begin
+    own_done <= !reset && finished;
+    if (finished) own_read_data <= from_offsets ? {sample_stable[9], 22'd0, sample_stable[8:0]}
+                                                : {8'd0, sample_stable};
+  end
+
+  assign access_done      = own_done || register_done;
+  assign access_status    = own_done ? DONE : register_status;
+  assign access_read_data = own_done ? own_read_data : register_read_data;
+
+endmodule
