@@ -409,7 +409,9 @@ begin
 end;
 
 -- A pending soft reset acts at once when the Ethernet domain is reset, so it
--- never waits for the reply of a later request.
+-- never waits for the reply of a later request. A soft-reset write that the
+-- reset cuts lands within a few oscillator cycles, long before another
+-- request can arrive, so here it acts with the reset or not at all.
 rule "ethernet reset"
   disturbances < disturbance_limit
 ==>

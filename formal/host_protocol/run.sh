@@ -10,7 +10,7 @@ failed=0
 for tool in rumur cc timeout sed grep; do
   command -v "$tool" >/dev/null || { echo "FAIL tool $tool not found"; exit 1; }
 done
-for model in messages register_bus; do
+for model in messages register_bus soft_reset; do
   [ -f "$here/$model.m" ] || { echo "FAIL missing $here/$model.m"; exit 1; }
 done
 
@@ -45,7 +45,7 @@ check() {
   timeout "$limit" "$out/$name" >"$log" 2>&1
   rc=$?
   local figures
-  figures=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | sed 's/^[[:space:]]*//; s/\.$//')
+  figures=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -n 1 | sed 's/^[[:space:]]*//; s/\.$//')
   if [ "$rc" -eq 124 ]; then
     echo "FAIL $name: time-out after $limit s"; failed=1; return
   fi
@@ -57,7 +57,7 @@ check() {
       echo "FAIL $name: exit $rc, see $log"; failed=1
     fi
   else
-    if [ "$rc" -eq 1 ] && grep -qF "$expect" "$log" && grep -q 'error trace' "$log"; then
+    if [ "$rc" -eq 1 ] && grep -qF "$expect" "$log" && grep -qE 'error trace|violated' "$log"; then
       echo "PASS $name: breaks \"$expect\" ($figures)"
     else
       echo "FAIL $name: did not break \"$expect\", exit $rc, see $log"; failed=1
@@ -68,12 +68,19 @@ check() {
 # MODELS
 check messages messages stuck pass
 check register_bus register_bus off pass
+check soft_reset soft_reset off pass
 
 # FINDINGS
 check messages_tag_differs messages stuck "each spy-arm tag acts at most once" \
   's/^  tag_rule_newer : true;/  tag_rule_newer : false;/'
 check register_bus_quiet_7 register_bus off "acknowledge without a write" \
-  's/^  quiet_limit : 8; /  quiet_limit : 7; /'
+  's/^  quiet_cycles : 16; /  quiet_cycles : 7; /'
+check register_bus_no_busy register_bus off "stale acknowledge taken as done" \
+  's/^  plant_no_busy : false; /  plant_no_busy : true; /'
+check soft_reset_quiet_15 soft_reset off "stale acknowledge taken as done" \
+  's/^  quiet_cycles : 36; /  quiet_cycles : 15; /'
+check soft_reset_no_busy_27 soft_reset off "acknowledge without a write" \
+  's/^  quiet_cycles : 36; /  quiet_cycles : 27; /' 's/^  plant_no_busy : false; /  plant_no_busy : true; /'
 
 # PLANTED BUGS
 check messages_tag_not_stored messages stuck "at most once" \
@@ -83,13 +90,19 @@ check messages_refused_stores_tag messages stuck "each spy-arm tag acts at most 
 check messages_reset_before_reply messages stuck "reply sent after the soft reset it came before" \
   's/^  plant_reset_before_reply : false;/  plant_reset_before_reply : true;/'
 check register_bus_no_quiet register_bus off "slave takes data of another request" \
-  's/^  plant_no_quiet : false;/  plant_no_quiet : true;/'
+  's/^  quiet_cycles : 16; /  quiet_cycles : 0; /'
 check register_bus_tag_cleared register_bus off "the spy-arm tag acts at most once" \
   's/^  plant_tag_cleared_by_reset : false;/  plant_tag_cleared_by_reset : true;/'
 check register_bus_action_at_compare register_bus off "the spy-arm tag acts at most once" \
-  's/^  plant_action_at_compare : false;/  plant_action_at_compare : true;/'
-check register_bus_reset_at_soft_write register_bus off "soft reset acts before the reply" \
-  's/^  plant_reset_at_soft_write : false;/  plant_reset_at_soft_write : true;/'
+  's/^  plant_action_at_compare : false; /  plant_action_at_compare : true; /'
+check soft_reset_no_quiet soft_reset off "slave takes data of another request" \
+  's/^  quiet_cycles : 36; /  quiet_cycles : 0; /'
+check soft_reset_no_access_cut soft_reset off "a cut soft reset waits for a later access" \
+  's/^  plant_no_access_cut : false;/  plant_no_access_cut : true;/'
+check soft_reset_release_at_soft_write soft_reset off "soft reset acts before the reply" \
+  's/^  plant_release_at_soft_write : false;/  plant_release_at_soft_write : true;/'
+check soft_reset_short_bunch_reset soft_reset off "the request always completes" \
+  's/^  plant_short_bunch_reset : false; /  plant_short_bunch_reset : true; /'
 
 if [ "$failed" -ne 0 ]; then
   echo "FAIL host protocol models"
