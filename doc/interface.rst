@@ -197,7 +197,7 @@ spy arm while capturing                                 with a new tag, the capt
 spy arm followed by a bunch-domain reset                the buffer is disarmed and keeps the tag, so only a new tag arms it again
 soft reset                                              the reply is sent first, then the bunch domains reset while the Ethernet keeps running. The next request is taken once the bunch domains are held in reset
 operation after a new soft-reset tag in its request     status 3 and no effect for a processing register
-Ethernet reset after a new soft-reset tag               the request is dropped without a reply, and the soft reset acts at once
+Ethernet reset after a new soft-reset tag               the request is dropped without a reply, and the soft reset acts at once, before the next access to an oscillator register
 offset write                                            used at the next acquisition. A valid offset also enters the displacement rule at once (specification, Event grid), so offsets that differ from the measured ones by one amount on more than half of the links start an acquisition after four events
 offset write as the grid stores measured offsets        the measured offsets are kept and the write is lost, although it was answered with status 0
 request arriving while another is handled               dropped, no reply
@@ -213,4 +213,4 @@ The behaviour of each domain's reset is in the specification. Seen from the host
 
 While the processing domain is held in reset, its registers answer status 3 or 4 (Host protocol). An access that arrives in the first cycle after the release is carried out normally.
 
-An Ethernet reset drops the request being handled, without a reply, and leaves the trigger path untouched. A soft reset whose tag that request had already taken acts at once, so that it never waits for the reply of a later request. When the host repeats the request, its soft-reset tag does nothing.
+An Ethernet reset drops the request being handled, without a reply, and leaves the trigger path untouched. A soft reset whose tag that request had already taken, also by a write that the reset cut, acts at once, so that it never waits for the reply of a later request. When the host repeats the request, its soft-reset tag does nothing.

@@ -398,7 +398,7 @@ stored offset write, processing to right gearing        toggle through two flops
 realign strobe, processing to left and right gearing    toggle through two flops on each side, link number held from the toggle
 ethernet and processing or oscillator, registers        request and acknowledge handshake with a time-out
 oscillator resets and clock presence to ethernet        two-flop synchronizers in the bus masters and the request engine
-ethernet to oscillator, soft-reset tag                  toggle handshake
+reply toggle, ethernet to oscillator                    two flops, releases a taken soft-reset tag
 processing to ethernet, spy buffer                      dual-clock DP16KD, read only while frozen
 rgmii_rx to ethernet                                    asynchronous FIFO with Gray pointers
 ethernet reset to rgmii_rx                              reset synchronizer
@@ -412,23 +412,31 @@ bunch and PLL lock to oscillator                        toggle and level synchro
 fault counters, left and right gearing to ethernet      Gray-coded counters, one selected by the held address, through two flops
 ======================================================  ============================================================
 
+Inside each IDDRX2F and ODDRX2F the edge clock hands the data to the gearing clock of its side, which the side's CLKDIVF divides from the same edge clock and starts while the ECLKSYNCB holds it stopped, so the two are related by construction. nextpnr-ecp5 gives the edge clock no timing and every sink of a global clock 0 ns (run record of the hold probe), so neither this transfer nor the skew of the gearing and processing trees at the deskew buffers and the transmit buffers is timed by a tool here. Both buffers are dual-clock block RAM read at a fixed grid time, which leaves whole cycles between write and read, and the transfers inside the I/O cells are checked only in simulation against the primitive models.
+
 Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. A Gray-coded counter then changes in one bit and gives the count before or after an increment. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 14 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
 
 Host protocol model
 ~~~~~~~~~~~~~~~~~~~
 
-The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run record of the host protocol model check). The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset. The register bus model holds the bus master, the two-flop synchronizers, the two-stage slave, the soft-reset and reply toggles, one three-operation request with a repeat, two clock losses and one Ethernet reset, with one or two Ethernet edges per processing edge. They check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, and that the engine and the bus always return to idle.
+The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run records of the host protocol model check and of the model with the busy level). Three models are run:
+
+- The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset.
+- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level and a link_status read that takes 3 to 14 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
+- The soft-reset model holds the oscillator master and slave with the busy level, the soft-reset tag, access_cut, the reply toggle, the clock monitor's restart and the engine's wait for the bunch reset, with four to six Ethernet edges per oscillator edge.
+
+The first flop of each request, busy, acknowledge and access_cut synchronizer may resolve one edge late. The models check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, that a soft-reset tag taken by a cut access is released before the next oscillator access, and that the engine and the bus always return to idle.
 
 The register bus follows these rules:
 
-- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain, twice the slave's synchronizer and far-side delay in each. The model fails with 6 or 7 cycles and passes with 8 at the processing clock, because after an Ethernet reset the aborted access's late acknowledge was taken as the answer to the next one. The busy level, high from the slave's capture until it is idle again, was added in the RTL because a far side may take up to 16 target cycles, longer than the quiet time; the models do not hold it.
+- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain. With the busy level the models fail at 7 and pass at 8 cycles towards the processing domain, and fail at 15 and pass at 16 towards the oscillator domain, because after an Ethernet reset the cut access's late acknowledge was taken as the answer to the next one. Without the busy level the processing master fails even at 40, because a link_status read holds the slave for up to 16 processing cycles, so the busy level is required there.
 - While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
 - After the 2 us time-out the master goes on to the next operation.
 - The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.
 - The slave stores a tag and starts its action in the same stage. The tag registers have a power-on reset only.
-- The soft-reset tag is compared in the oscillator domain. The reset acts on a second toggle that the engine gives after the reply's last byte, or at once on an Ethernet reset, and the engine takes no new request until the reset is asserted.
+- The soft-reset tag is written over the oscillator register bus and compared there. The reset acts on the reply toggle that the engine gives after the reply's last byte, or at once on an Ethernet reset, and the engine takes no new request until the reset is asserted. An Ethernet reset that cuts an oscillator access raises access_cut until its quiet time has passed, so a tag taken by the cut write is released at once.
 
-The models leave out the realign register's link field, reads, the run bit, spy reads and malformed requests, hosts choosing equal tags and the wrap of the tag window, more than one copy or disturbance per run in the message model, the length of the time-out and the oscillator's speed, and metastability beyond one cycle, which only the margin between 8 and 16 cycles covers.
+The models leave out any meeting of the two masters, which share only the engine and the bunch reset, the realign register's link field, read data, status 3 against 4 and status 7, the run bit, spy reads and malformed requests, hosts choosing equal tags and the wrap of the tag window, more than one copy or disturbance per run in the message model, the length of the time-out, oscillator edges outside four to six Ethernet edges, and metastability of more than one edge or on the reset, reply and soft_reset_active synchronizers.
 
 Resets and recovery
 -------------------
