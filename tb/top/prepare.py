@@ -3,15 +3,19 @@ import argparse
 import os
 import random
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, simulate, typical_grid  # noqa: E402
 from salado.links import ACQUIRE_TIMEOUT, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 from salado.streams import write_expected  # noqa: E402
+
+import host_cases  # noqa: E402
 
 ORIGIN = "tb/top/prepare.py"
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -118,30 +122,32 @@ def scenario_case(folder, scenario, events, seed):
 
 # HOST WRITES
 # The bench forces these into the core's register port before the streams start, in place
-# of the register bus. Every scalar parameter is written, and each table that differs from
-# its power-on default.
+# of the register bus, or the host sends them over Ethernet. Every scalar parameter is
+# written, and each table entry that differs from its power-on default.
 
-def host_writes(params):
+def host_writes(params, run_bit=True):
     defaults = Params.default()
-    writes = [(0x10, 0), (0x11, params.seed_threshold), (0x12, params.ht_threshold),
-              (0x13, params.link_mask & 0xFFFFFFFF), (0x14, params.link_mask >> 32)]
+    writes = [(0x10, 0)] if run_bit else []
+    writes += [(0x11, params.seed_threshold), (0x12, params.ht_threshold),
+               (0x13, params.link_mask & 0xFFFFFFFF), (0x14, params.link_mask >> 32)]
     for side in range(2):
         for ring in range(6):
             writes.append((0x20 + 6 * side + ring, params.pileup_coefficient[side][ring]))
             writes.append((0x30 + 6 * side + ring, params.calibration[side][ring]))
     for name, base in (("cosine", 0x1000), ("sine", 0x1200)):
-        table = getattr(params, name)
-        if table != getattr(defaults, name):
-            for side in range(2):
-                for ring in range(6):
-                    for column in range(36):
-                        writes.append((base + 216 * side + 36 * ring + column, table[side][ring][column] & 0x3FFFF))
-    if params.rank_table != defaults.rank_table:
+        table, default = getattr(params, name), getattr(defaults, name)
         for side in range(2):
             for ring in range(6):
-                for et in range(1024):
+                for column in range(36):
+                    if table[side][ring][column] != default[side][ring][column]:
+                        writes.append((base + 216 * side + 36 * ring + column, table[side][ring][column] & 0x3FFFF))
+    for side in range(2):
+        for ring in range(6):
+            for et in range(1024):
+                if params.rank_table[side][ring][et] != defaults.rank_table[side][ring][et]:
                     writes.append((0x4000 + 1024 * (6 * side + ring) + et, params.rank_table[side][ring][et]))
-    writes.append((0x10, 1))
+    if run_bit:
+        writes.append((0x10, 1))
     return writes
 
 
@@ -196,12 +202,114 @@ def phase_plusarg(seed):
     return f"+EHXPLLL_PHASE_NS={random.Random(f'pll:{seed}').uniform(0.0, 25.0):.3f}"
 
 
+# HOST RUNS
+# A host on the RGMII pins loads, reads and resets the card while the links run. Each run
+# has a check run beside it in which one expectation of every check is wrong and must fail.
+
+def host_runs(build, wanted, full=False):
+    cases = os.path.join(build, "cases")
+    runs = []
+
+    def folder_of(name):
+        return os.path.join(cases, name)
+
+    def wants(name):
+        return wanted(name) or wanted("check_" + name)
+
+    masked = 5
+
+    # The cases take most of the preparation time, so they are written in parallel
+    jobs = {}
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        if wants("host_load"):
+            # In full mode every table entry is loaded and every spy word read, about 14 ms at the pins
+            jobs["host_load"] = pool.submit(host_cases.load_case, folder_of("host_load"), "host_load",
+                                            24000 if full else 2400, 1, ORIGIN, full)
+        if wants("host_r9"):
+            jobs["host_r9"] = pool.submit(host_cases.masked_case, folder_of("host_r9"), "host_r9",
+                                          3000, 1, ORIGIN, masked)
+        if wants("host_resets"):
+            jobs["host_resets"] = pool.submit(host_cases.reset_case, folder_of("host_resets"), "host_resets",
+                                              1500, 1, ORIGIN)
+        if wants("host_offsets"):
+            jobs["host_offsets"] = pool.submit(host_cases.offsets_case, folder_of("host_offsets"), "host_offsets",
+                                               ACQUIRE_TIMEOUT + 140, 1, ORIGIN)
+        made = {name: job.result() for name, job in jobs.items()}
+
+    def add(name, folder, plusargs, check_plusargs):
+        runs.append((name, "pass", folder, plusargs))
+        runs.append(("check_" + name, "fail", folder, check_plusargs + plusargs))
+
+    # Loads of every parameter and part of every table, spy capture and protocol errors, slot 3
+    if wants("host_load"):
+        folder = folder_of("host_load")
+        run = made["host_load"]
+        load = os.path.join(folder, "host_load.txt")
+        write_host_file(load, host_writes(run.params, run_bit=False))
+        offsets = os.path.join(folder, "host_offsets.txt")
+        write_host_file(offsets, host_cases.measured_offsets(run))
+        plusargs = ["+HOST_TEST=load", f"+HOST_LOAD={load}", f"+HOST_MEASURED={offsets}",
+                    f"+HOST_SPY={os.path.join(folder, 'spy.txt')}", "+SLOT=3", "+OTHER_SLOT=12",
+                    f"+HOST_BUDGET_US={12000 if full else 3000}", "+SEED=2", "+ECP5_SEED=2"]
+        if full:
+            plusargs.append("+HOST_SPY_FULL=1")
+        add("host_load", folder, plusargs, ["+HOST_CORRUPT"])
+
+    # Dropped, repeated and reordered requests with spy arm, realign and soft reset, slot 12
+    if wants("host_r9"):
+        folder = folder_of("host_r9")
+        run = made["host_r9"]
+        load = os.path.join(folder, "host_load.txt")
+        write_host_file(load, host_writes(run.params, run_bit=False))
+        add("host_r9", folder, ["+HOST_TEST=r9", f"+HOST_LOAD={load}", f"+MASKED_LINK={masked}",
+                                f"+HOST_SPY={os.path.join(folder, 'spy.txt')}", "+SLOT=12", "+OTHER_SLOT=3",
+                                "+HOST_BUDGET_US=1000", "+SEED=3", "+ECP5_SEED=3"], ["+HOST_CORRUPT"])
+
+    # A reset of each domain in mid traffic, with accesses across it, slot 0
+    if wants("host_resets"):
+        folder = folder_of("host_resets")
+        add("host_resets", folder, ["+HOST_TEST=resets", "+SLOT=0", "+OTHER_SLOT=15", "+LOSS_AT=250",
+                                    "+LOSS_COUNT=1", "+LOSS_NS=20000", "+HOST_BUDGET_US=1000", "+SEED=4",
+                                    "+ECP5_SEED=4", phase_plusarg(4)], ["+HOST_CORRUPT"])
+
+    # Offsets loaded before a power-up with the earliest bank 3 link dead, slot 15. Its check run
+    # leaves the load out, so the card acquires a provisional reference one bit late.
+    if wants("host_offsets"):
+        folder = folder_of("host_offsets")
+        offsets, alternatives = made["host_offsets"]
+        path = os.path.join(folder, "host_offsets.txt")
+        write_host_file(path, offsets)
+        plusargs = ["+HOST_TEST=offsets", f"+HOST_OFFSETS={path}", "+ALTERNATIVES=" + ":".join(alternatives),
+                    "+SLOT=15", "+OTHER_SLOT=0",
+                    "+HOST_BUDGET_US=1000", "+SEED=10", "+ECP5_SEED=10"]
+        runs.append(("host_offsets", "pass", folder, plusargs))
+        runs.append(("check_host_offsets", "fail", folder, ["+HOST_SKIP_OFFSETS=1"] + plusargs))
+
+    # Table entries read back after a write, slot 7
+    if wanted("host_tables"):
+        defaults = Params.default()
+        writes = []
+        for table in range(12):
+            side, ring = divmod(table, 6)
+            writes.append((0x1000 + 216 * side + 36 * ring + table, defaults.cosine[side][ring][table] & 0x3FFFF))
+            writes.append((0x1200 + 216 * side + 36 * ring + 35 - table, defaults.sine[side][ring][35 - table] & 0x3FFFF))
+            # Ranks of jet Et above what the case's jets reach
+            writes.append((0x4000 + 1024 * table + 1000 + table, 63 - table))
+        path = os.path.join(build, "writes", "host_tables.txt")
+        write_host_file(path, writes)
+        runs.append(("host_tables", "pass", os.path.join(CASES, "typical"),
+                     ["+HOST_TEST=tables", f"+HOST_LOAD={path}", "+SLOT=7", "+OTHER_SLOT=8", "+HOST_BUDGET_US=500",
+                      "+SEED=1", "+ECP5_SEED=1"]))
+    return [run for run in runs if wanted(run[0])]
+
+
 # RUN LISTS
 # Each line: run name, pass or fail expected, case folder, plusargs.
 
 def short_runs(build, wanted):
     cases = os.path.join(build, "cases")
-    runs = []
+    # The host runs are the longest, so they start first
+    runs = host_runs(build, wanted)
     for name in sorted(os.listdir(CASES)):
         folder = os.path.join(CASES, name)
         if os.path.isfile(os.path.join(folder, "links.txt")) and wanted(name):
@@ -308,7 +416,9 @@ def short_runs(build, wanted):
 
 def full_runs(build, events, wanted):
     cases = os.path.join(build, "cases")
-    runs = []
+    # Only the load differs from the short list, with whole tables and every spy word
+    runs = host_runs(build, lambda name: name == "host_load" and wanted(name + "_full"), full=True)
+    runs = [(name + "_full", expect, folder, plusargs) for name, expect, folder, plusargs in runs]
     for scenario in sorted(SCENARIOS):
         if scenario == "stuck_link" or not wanted(scenario):
             continue

@@ -18,7 +18,9 @@ for file in rtl/core/*.sv rtl/link/*.sv rtl/io/*.sv rtl/top/*.sv rtl/host/*.sv; 
   [ "$file" = rtl/core/salado_pkg.sv ] || SOURCES+=("$file")
 done
 PRIMITIVES=(sim/ecp5/*.sv)
-for file in rtl/top/salado_jf_top.sv "${PRIMITIVES[@]}"; do
+# The host model of the network layer's bench drives the RGMII pins
+BENCH=(tb/host/host_frames_pkg.sv tb/host/frame_scoreboard_pkg.sv tb/host/rgmii_host.sv tb/top/$TOP.sv)
+for file in rtl/top/salado_jf_top.sv "${PRIMITIVES[@]}" "${BENCH[@]}" tb/top/host_tests.sv; do
   [ -f "$file" ] || { echo "run.sh: $file missing"; exit 1; }
 done
 
@@ -30,7 +32,7 @@ if [ "$MODE" = icarus ]; then
     command -v "$tool" >/dev/null || { echo "run.sh: $tool not found"; exit 1; }
   done
   mkdir -p $BUILD/icarus
-  if iverilog -g2012 -o $BUILD/icarus/rtl -s $TOP tb/top/$TOP.sv "${SOURCES[@]}" "${PRIMITIVES[@]}" \
+  if iverilog -g2012 -DTB_NO_HOST -o $BUILD/icarus/rtl -s $TOP tb/top/$TOP.sv "${SOURCES[@]}" "${PRIMITIVES[@]}" \
       > $BUILD/icarus/rtl.log 2>&1; then
     DESIGN=()
   else
@@ -45,7 +47,7 @@ if [ "$MODE" = icarus ]; then
     DESIGN=(-DTB_TOP_PARAMETERS= -DTB_FLAT_DESIGN $BUILD/icarus/salado_jf_top.v)
   fi
   if [ ${#DESIGN[@]} -gt 0 ]; then
-    iverilog -g2012 -o $BUILD/icarus/sim -s $TOP "${DESIGN[@]}" tb/top/$TOP.sv "${PRIMITIVES[@]}" \
+    iverilog -g2012 -DTB_NO_HOST -o $BUILD/icarus/sim -s $TOP "${DESIGN[@]}" tb/top/$TOP.sv "${PRIMITIVES[@]}" \
       > $BUILD/icarus/compile.log 2>&1 || { head -40 $BUILD/icarus/compile.log; echo "run.sh: icarus compile FAILED"; exit 1; }
   else
     cp $BUILD/icarus/rtl $BUILD/icarus/sim
@@ -83,14 +85,17 @@ done < "$KNOWN_MISSES"
 # BUILD AND RUNS
 # REPORT_ONLY=1 judges the logs of the last runs again, for example against another list
 if [ "${REPORT_ONLY:-0}" != 1 ]; then
+# The host sequences take most of the C++ build, so a list without host runs leaves them out.
+HOST_DEFINES=()
+grep -q -- "+HOST_TEST=" $RUNS/runs.txt || HOST_DEFINES=(-DTB_NO_HOST)
 verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
-  --top-module $TOP -Mdir $BUILD/obj -o sim tb/top/$TOP.sv "${SOURCES[@]}" "${PRIMITIVES[@]}" \
+  "${HOST_DEFINES[@]}" -Itb/top --top-module $TOP -Mdir $BUILD/obj -o sim "${BENCH[@]}" "${SOURCES[@]}" "${PRIMITIVES[@]}" \
   > $BUILD/build.log 2>&1 || { grep -E "%Error|error:" $BUILD/build.log | head -40; echo "run.sh: build FAILED"; exit 1; }
 
 # Runs marked +REAL_WAITS take the top level's own recovery counters, in a second build
 if grep -q -- "+REAL_WAITS" $RUNS/runs.txt; then
   verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
-    -DTB_TOP_PARAMETERS= --top-module $TOP -Mdir $BUILD/obj_real -o sim tb/top/$TOP.sv "${SOURCES[@]}" \
+    -DTB_TOP_PARAMETERS= -Itb/top --top-module $TOP -Mdir $BUILD/obj_real -o sim "${BENCH[@]}" "${SOURCES[@]}" \
     "${PRIMITIVES[@]}" > $BUILD/build_real.log 2>&1 ||
     { grep -E "%Error|error:" $BUILD/build_real.log | head -40; echo "run.sh: build with real waits FAILED"; exit 1; }
 fi
@@ -118,8 +123,9 @@ fi
 # A checker's own test counts only when the run finished and its planted fault was caught:
 # one more mismatched word than the typical case of the same seed, every frame late, the
 # three frames of the first event after a re-acquisition late, mismatched words and no frame
-# missing when the phase moves come a frame late, a frame off the output grid, or a refused
-# host write. A listed known miss is run and judged like any other, and passing it fails the
+# missing when the phase moves come a frame late, a frame off the output grid, a refused
+# host write, late frames without the host's offset load, or every planted host check
+# failing. A listed known miss is run and judged like any other, and passing it fails the
 # runner so that the list stays true.
 failed=0
 misses=0
@@ -157,6 +163,12 @@ while read -r name expect folder rest; do
     fail:check_refused_write)
       errors=$(field "$report" host_errors)
       [ "$result" = FAIL ] && [ -n "$errors" ] && [ "$errors" -gt 0 ] || verdict=FAILED ;;
+    fail:check_host_offsets*)
+      [ "$result" = FAIL ] && [ -n "$late" ] && [ "$late" -gt 0 ] || verdict=FAILED ;;
+    fail:check_host_*)
+      planted=$(field "$report" host_planted); fired=$(field "$report" host_planted_fired)
+      [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$fired" = "$planted" ] ||
+        verdict=FAILED ;;
     *) [ "$result" = FAIL ] || verdict=FAILED ;;
   esac
   if [ -n "${known[$name]+listed}" ]; then

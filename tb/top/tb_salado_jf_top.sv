@@ -36,9 +36,15 @@ module tb_salado_jf_top;
   wire [OUTPUTS-1:0] link_out;
   logic bunch_clk = 1'b0;
   logic osc_clk = 1'b0;
+`ifdef TB_NO_HOST
   logic rgmii_rxc = 1'b0;
   logic [3:0] rgmii_rxd = 4'h0;
   logic rgmii_rx_ctl = 1'b0;
+`else
+  wire rgmii_rxc;
+  wire [3:0] rgmii_rxd;
+  wire rgmii_rx_ctl;
+`endif
   wire rgmii_txc;
   wire [3:0] rgmii_txd;
   wire rgmii_tx_ctl;
@@ -146,6 +152,7 @@ module tb_salado_jf_top;
     if ($test$plusargs("WINDOW_PS=")) window_ns = window_ns / 1000.0;
     if ($test$plusargs("OFFSET_SPREAD_PS=")) offset_spread_ns = offset_spread_ns / 1000.0;
     if (loss_count > MAX_LOSSES) loss_count = MAX_LOSSES;
+    read_host_options();
     options_read = 1'b1;
   end
 
@@ -287,6 +294,7 @@ module tb_salado_jf_top;
   int alternatives = 0;
   logic [11:0] alternative_word [];              // [(alternative * rows + row) * ROW_WORDS + word]
   string alternative_path [$];
+  string expected_name = "expected.txt";
 
   task automatic load_alternatives();
     string list;
@@ -468,6 +476,43 @@ module tb_salado_jf_top;
 `endif
   endtask
 
+`ifndef TB_NO_HOST
+`include "host_tests.sv"
+`else
+  bit host_mode = 1'b0;
+  real host_budget_us = 0.0;
+  real soft_reset_ns [$];
+  function automatic bit in_soft_reset(real time_ns);
+    return 1'b0;
+  endfunction
+  bit host_done = 1'b0;
+  real host_done_ns = 0.0;
+  function automatic void read_host_options();
+  endfunction
+  task automatic host_prepare(int host);
+  endtask
+  task automatic run_host_sequence();
+  endtask
+  function automatic bit plant(string check);
+    return 1'b0;
+  endfunction
+  function automatic void host_check_failed(string check, string message);
+  endfunction
+  function automatic void judge_arrivals();
+  endfunction
+  function automatic int host_check_errors();
+    return 0;
+  endfunction
+  function automatic void report_host_checks();
+  endfunction
+  function automatic int host_planted();
+    return 0;
+  endfunction
+  function automatic int planted_fired();
+    return 0;
+  endfunction
+`endif
+
   // CLOCKS
   real stream_start_ns = -1.0;                   // bit 0 of every stream, on a bunch rising edge
   real loss_start_ns [MAX_LOSSES];
@@ -492,6 +537,10 @@ module tb_salado_jf_top;
     end
   end
 
+  // The oscillator rests low from osc_stop_ns for its length, which costs the Ethernet PLL its lock
+  real osc_stop_ns = -1.0;
+  real osc_stop_length_ns = 0.0;
+
   initial begin : oscillator
     real now_ns;
     real ppm;
@@ -501,10 +550,14 @@ module tb_salado_jf_top;
       ppm = osc_ppm + osc_drift_ppm * $sin(2.0 * PI * now_ns / (osc_drift_period_us * 1000.0));
       now_ns = now_ns + 20.0 / (1.0 + ppm * 1.0e-6);
       wait_until(now_ns);
-      osc_clk = !osc_clk;
+      if (osc_stop_ns >= 0.0 && now_ns >= osc_stop_ns && now_ns < osc_stop_ns + osc_stop_length_ns)
+        osc_clk = 1'b0;
+      else
+        osc_clk = !osc_clk;
     end
   end
 
+`ifdef TB_NO_HOST
   initial begin : rgmii_receive_clock
     real now_ns;
     wait (options_read);
@@ -515,6 +568,7 @@ module tb_salado_jf_top;
       rgmii_rxc = !rgmii_rxc;
     end
   end
+`endif
 
   // OUTPUT GRID AND LINK PHASES
   // Search runs at tap 64 only, and the model expects it to find the first idle words. Each
@@ -547,7 +601,10 @@ module tb_salado_jf_top;
       $display("top_tb: ERROR no output activity within %0.1f us of power-on", startup_timeout_us);
       finish_run(1'b1);
     end
-    write_parameters();
+    if (host_mode)
+      host_prepare(1);
+    else
+      write_parameters();
 
     random_state[SETUP_STATE] = seed * 2654435761 + 12345;
     if (random_state[SETUP_STATE] == 0) random_state[SETUP_STATE] = 1;
@@ -590,6 +647,10 @@ module tb_salado_jf_top;
         $display("top_tb: event %0d care %0d, reference header at %0.3f ns", row_event[row], row_care[row],
                  expected_start_ns(row) - LATENCY_BITS * BIT_NS);
     -> stream_go;
+    if (host_mode)
+      fork
+        run_host_sequence();
+      join_none
   end
 
   // The links fall silent for a whole number of intervals from GAP_AT on, and the case resumes
@@ -695,13 +756,17 @@ module tb_salado_jf_top;
   real out_time [];
   int unknown_samples = 0;
   int off_grid_edges = 0;
+  real off_grid_time [$];
+  real off_grid_bits [$];
+  int off_grid_output [$];
   bit checking_unknowns = 1'b0;
 
   initial begin
     wait (rows > 0);
     capacity = (intervals + gap_intervals + 16) * FRAME_BITS + 64;
     capacity = capacity + int'($ceil((start_margin_ns + startup_timeout_us * 1000.0 +
-                                      losses * loss_ns + host_write_address.size() * 25.0) / BIT_NS));
+                                      losses * loss_ns + host_write_address.size() * 25.0 +
+                                      host_budget_us * 1000.0) / BIT_NS));
     out_value = new[OUTPUTS * capacity];
     out_time = new[OUTPUTS * capacity];
   end
@@ -748,12 +813,12 @@ module tb_salado_jf_top;
           bits = (now_ns - last_edge_ns[index]) / BIT_NS;
           // Edges within a clock loss come from a stopped or unlocked PLL and a run over a loss
           // may end on another grid, so only short runs outside the losses are held to it
+          // They are judged at the end, once every soft reset's time is known
           if (bits < 200.0 && !in_loss(now_ns) && !in_loss(last_edge_ns[index]) &&
               (bits - $floor(bits + 0.5) > 0.1 || bits - $floor(bits + 0.5) < -0.1)) begin
-            off_grid_edges++;
-            if (off_grid_edges <= 10)
-              $display("top_tb: ERROR link_out[%0d] edge off the bit grid at %0.3f ns (%0.3f bits)",
-                       index, now_ns, bits);
+            off_grid_time.push_back(now_ns);
+            off_grid_bits.push_back(bits);
+            off_grid_output.push_back(index);
           end
           record_run(index, last_value[index], last_edge_ns[index], int'($floor(bits + 0.5)));
         end
@@ -912,12 +977,54 @@ module tb_salado_jf_top;
   int dropped_sent = 0;                            // frames of an event that a re-acquisition drops
   real recovery_ns = 0.0;                          // longest, bunch clock back to the first frame
 
-  // Clock losses that begin before the row's frame ends
+  // PAUSES
+  // Clock losses and soft resets, in time order. A soft reset's pause starts at its reply and
+  // ends where the first expected frame after it is missing, which must happen within four
+  // event intervals.
+  int pauses = 0;
+  real pause_start_ns [];
+  real pause_end_ns [];
+  real score_until_ns = 1.0e30;                    // rows whose frame ends later are not compared
+
+  task automatic build_pauses(int row_frame []);
+    int taken;
+    int next_loss;
+    pauses = losses + soft_reset_ns.size();
+    pause_start_ns = new[pauses];
+    pause_end_ns = new[pauses];
+    taken = 0;
+    next_loss = 0;
+    for (int index = 0; index < pauses; index++) begin
+      if (next_loss < losses && (taken >= soft_reset_ns.size() || loss_start_ns[next_loss] < soft_reset_ns[taken])) begin
+        pause_start_ns[index] = loss_start_ns[next_loss];
+        pause_end_ns[index] = loss_end_ns[next_loss];
+        next_loss++;
+      end else begin
+        pause_start_ns[index] = soft_reset_ns[taken];
+        pause_end_ns[index] = -1.0;
+        for (int row = 0; row < rows && pause_end_ns[index] < 0.0; row++)
+          if (expected_start_ns(row) >= soft_reset_ns[taken] &&
+              expected_start_ns(row) < soft_reset_ns[taken] + 4 * FRAME_BITS * BIT_NS && row_frame[row * OUTPUTS] < 0 &&
+              row_frame[row * OUTPUTS + 1] < 0 && row_frame[row * OUTPUTS + 2] < 0)
+            pause_end_ns[index] = expected_start_ns(row);
+        if (pause_end_ns[index] < 0.0) begin
+          host_check_failed("soft_reset", $sformatf("no output frame is missing after the soft reset answered at %0.3f ns",
+                                                    soft_reset_ns[taken]));
+          pause_end_ns[index] = soft_reset_ns[taken];
+        end else
+          $display("top_tb: outputs stop after the soft reset answered at %0.3f ns, first missing frame at %0.3f ns",
+                   soft_reset_ns[taken], pause_end_ns[index]);
+        taken++;
+      end
+    end
+  endtask
+
+  // Clock losses and soft resets that begin before the row's frame ends
   function automatic int row_segment(int row);
     int count;
     count = 0;
-    for (int loss = 0; loss < losses; loss++)
-      if (expected_start_ns(row) + FRAME_BITS * BIT_NS > loss_start_ns[loss])
+    for (int loss = 0; loss < pauses; loss++)
+      if (expected_start_ns(row) + FRAME_BITS * BIT_NS > pause_start_ns[loss])
         count++;
     return count;
   endfunction
@@ -935,8 +1042,8 @@ module tb_salado_jf_top;
   task automatic score();
     int row_frame [];
     int row_checked [];
-    int resume_event [MAX_LOSSES];
-    real resume_ns [MAX_LOSSES];
+    int resume_event [];
+    real resume_ns [];
     int nearest;
     bit frame_on_grid [];
     int window_breaks [];
@@ -958,7 +1065,7 @@ module tb_salado_jf_top;
 
     // Corrupted expectation for the checker's own test
     bad_row = -1;
-    if (bad_word != 0)
+    if (bad_word != 0 || (host_mode && plant("trigger")))
       for (int index = 0; index < rows && bad_row < 0; index++)
         if (row_care[index] != 0) begin
           bad_row = index;
@@ -1031,12 +1138,15 @@ module tb_salado_jf_top;
 
     // Comparison stops at each clock loss and resumes a fixed number of events after the
     // first frame on the grid that leaves once the clock is back
-    for (int loss = 0; loss < losses; loss++) begin
+    build_pauses(row_frame);
+    resume_event = new[pauses];
+    resume_ns = new[pauses];
+    for (int loss = 0; loss < pauses; loss++) begin
       resume_event[loss] = -1;
       resume_ns[loss] = 0.0;
       for (int frame = 0; frame < frames; frame++)
-        if (frame_time[frame] > loss_end_ns[loss] && frame_on_grid[frame] &&
-            (loss + 1 == losses || frame_time[frame] < loss_start_ns[loss + 1]) &&
+        if (frame_time[frame] > pause_end_ns[loss] && frame_on_grid[frame] &&
+            (loss + 1 == pauses || frame_time[frame] < pause_start_ns[loss + 1]) &&
             (resume_event[loss] < 0 || frame_time[frame] < resume_ns[loss])) begin
           resume_ns[loss] = frame_time[frame];
           resume_event[loss] = -2;
@@ -1047,13 +1157,13 @@ module tb_salado_jf_top;
         end
       if (resume_event[loss] == -1) begin
         recovery_failures++;
-        $display("top_tb: ERROR no frame after the bunch clock returned at %0.3f ns", loss_end_ns[loss]);
+        $display("top_tb: ERROR no frame after the bunch clock returned at %0.3f ns", pause_end_ns[loss]);
       end else begin
         $display("top_tb: first frame after the clock loss at %0.3f ns, %0.3f us after the clock returned, event %0d",
-                 resume_ns[loss], (resume_ns[loss] - loss_end_ns[loss]) / 1000.0, resume_event[loss]);
-        if (resume_ns[loss] - loss_end_ns[loss] > recovery_ns)
-          recovery_ns = resume_ns[loss] - loss_end_ns[loss];
-        if (resume_ns[loss] - loss_end_ns[loss] > recovery_max_us * 1000.0) begin
+                 resume_ns[loss], (resume_ns[loss] - pause_end_ns[loss]) / 1000.0, resume_event[loss]);
+        if (resume_ns[loss] - pause_end_ns[loss] > recovery_ns)
+          recovery_ns = resume_ns[loss] - pause_end_ns[loss];
+        if (resume_ns[loss] - pause_end_ns[loss] > recovery_max_us * 1000.0) begin
           recovery_failures++;
           $display("top_tb: ERROR recovery took more than %0.1f us", recovery_max_us);
         end
@@ -1064,12 +1174,12 @@ module tb_salado_jf_top;
     // Each output may lose word alignment once when the grid first acquires, twice for a
     // clock loss (the pins fall, then the grid acquires again), and once where a
     // re-acquisition moves the output grid, before the first frame at the new grid.
-    // Windows: power-up, loss w at 1 + w, and the step into row r at 1 + losses + r.
+    // Windows: power-up, loss w at 1 + w, and the step into row r at 1 + pauses + r.
     first_grid_ns = 1.0e30;
     for (int frame = 0; frame < frames; frame++)
-      if (frame_on_grid[frame] && frame_time[frame] < first_grid_ns && (losses == 0 || frame_time[frame] < loss_start_ns[0]))
+      if (frame_on_grid[frame] && frame_time[frame] < first_grid_ns && (pauses == 0 || frame_time[frame] < pause_start_ns[0]))
         first_grid_ns = frame_time[frame];
-    window_breaks = new[(1 + losses + rows) * OUTPUTS];
+    window_breaks = new[(1 + pauses + rows) * OUTPUTS];
     foreach (window_breaks[index]) window_breaks[index] = 0;
     for (int index = 0; index < break_time.size(); index++) begin
       int window;
@@ -1080,22 +1190,22 @@ module tb_salado_jf_top;
       window = -1;
       if (time_ns < first_grid_ns && window_breaks[output_index] < 1)
         window = 0;
-      for (int loss = 0; loss < losses && window < 0; loss++)
-        if (time_ns >= loss_start_ns[loss] - FRAME_BITS * BIT_NS &&
+      for (int loss = 0; loss < pauses && window < 0; loss++)
+        if (time_ns >= pause_start_ns[loss] - FRAME_BITS * BIT_NS &&
             (resume_event[loss] == -1 || time_ns < resume_ns[loss]) &&
             window_breaks[(1 + loss) * OUTPUTS + output_index] < 2)
           window = 1 + loss;
       for (row = 1; row < rows && window < 0; row++)
         if (moved_row(row) && time_ns >= expected_start_ns(row - 1) &&
             time_ns < expected_start_ns(row) + 2 * FRAME_BITS * BIT_NS &&
-            window_breaks[(1 + losses + row) * OUTPUTS + output_index] < 1)
-          window = 1 + losses + row;
+            window_breaks[(1 + pauses + row) * OUTPUTS + output_index] < 1)
+          window = 1 + pauses + row;
       if (window >= 0) begin
         window_breaks[window * OUTPUTS + output_index]++;
         accepted_breaks++;
         if (accepted_breaks <= 3 * OUTPUTS)
           $display("top_tb: NOTE link_out[%0d] word alignment lost at %0.3f ns, %s", output_index, time_ns,
-                   window == 0 ? "before the first frame" : window <= losses ? "at a clock loss" : "at a move of the output grid");
+                   window == 0 ? "before the first frame" : window <= pauses ? "at a clock loss" : "at a move of the output grid");
       end else begin
         framing_errors++;
         if (framing_errors <= print_limit)
@@ -1128,24 +1238,26 @@ module tb_salado_jf_top;
                  moved_bits, row_event[row], row_event[row - 1]);
       end
     for (row = 0; row < rows; row++) begin
-      for (int loss = 0; loss < losses; loss++)
-        if (expected_start_ns(row) + FRAME_BITS * BIT_NS > loss_start_ns[loss] &&
+      if (expected_start_ns(row) + FRAME_BITS * BIT_NS > score_until_ns)
+        row_checked[row] = 0;
+      for (int loss = 0; loss < pauses; loss++)
+        if (expected_start_ns(row) + FRAME_BITS * BIT_NS > pause_start_ns[loss] &&
             (resume_event[loss] < 0 || row_event[row] < resume_event[loss] + resume_after))
           row_checked[row] = 0;
     end
-    if (losses > 0)
-      for (int loss = 0; loss < losses; loss++)
+    if (pauses > 0)
+      for (int loss = 0; loss < pauses; loss++)
         for (row = 0; row < rows; row++)
-          if (row_checked[row] != 0 && expected_start_ns(row) > loss_end_ns[loss]) begin
+          if (row_checked[row] != 0 && expected_start_ns(row) > pause_end_ns[loss]) begin
             $display("top_tb: first event compared after the clock loss of %0.3f ns: %0d at %0.3f ns",
-                     loss_start_ns[loss], row_event[row], expected_start_ns(row));
+                     pause_start_ns[loss], row_event[row], expected_start_ns(row));
             break;
           end
 
     // The expectation that the frames match best becomes the one compared, chosen again after
     // each clock loss, because the left gearing clock restarts with another phase to the grid
     if (alternatives > 0)
-      for (int segment = 0; segment <= losses; segment++) begin
+      for (int segment = 0; segment <= pauses; segment++) begin
         int best;
         int best_count;
         best = -1;
@@ -1167,8 +1279,8 @@ module tb_salado_jf_top;
             best_count = count;
           end
         end
-        $display("top_tb: events after %0d clock losses compared against %s, %0d mismatched words", segment,
-                 best < 0 ? "expected.txt" : alternative_path[best], best_count);
+        $display("top_tb: events after %0d clock pauses compared against %s, %0d mismatched words", segment,
+                 best < 0 ? expected_name : alternative_path[best], best_count);
         if (best >= 0)
           for (row = 0; row < rows; row++)
             if (row_segment(row) == segment)
@@ -1271,6 +1383,15 @@ module tb_salado_jf_top;
       plant_frame(output_index);
     for (int output_index = 0; output_index < OUTPUTS; output_index++)
       split_frames(output_index);
+    foreach (off_grid_time[index])
+      if (!in_soft_reset(off_grid_time[index])) begin
+        off_grid_edges++;
+        if (off_grid_edges <= 10)
+          $display("top_tb: ERROR link_out[%0d] edge off the bit grid at %0.3f ns (%0.3f bits)",
+                   off_grid_output[index], off_grid_time[index], off_grid_bits[index]);
+      end else
+        $display("top_tb: NOTE link_out[%0d] edge off the bit grid at %0.3f ns (%0.3f bits), in a soft reset",
+                 off_grid_output[index], off_grid_time[index], off_grid_bits[index]);
     if ($value$plusargs("DUMP_NS=%f", dump_ns))
       dump_words(dump_ns);
     if (!aborted)
@@ -1283,6 +1404,16 @@ module tb_salado_jf_top;
              crc_errors > 0 || off_grid_frames > 0 || unexpected > 0 || framing_errors > 0 ||
              unknown_samples > 0 || off_grid_edges > 0 || recovery_failures > 0 || compared == 0 || host_errors > 0 ||
              dropped_sent > 0;
+    // The trigger outputs count as one named check of the host runs
+    if (host_mode) begin
+      if (failed)
+        host_check_failed("trigger", "the trigger outputs differ from the model");
+      if (!host_done)
+        host_check_failed("sequence", "the host sequence did not finish within the case");
+      judge_arrivals();
+      report_host_checks();
+      failed = failed || host_check_errors() > 0;
+    end
     $display("top_tb: bits recorded %0d %0d %0d", recorded[0], recorded[1], recorded[2]);
     $display("top_tb: frames found %0d, off the grid %0d, unexpected %0d, duplicates %0d, after the case %0d, CRC errors %0d",
              frames, off_grid_frames, unexpected, duplicates, after_case, crc_errors);
@@ -1303,11 +1434,12 @@ module tb_salado_jf_top;
     end
     if (report_file != "") begin
       handle = $fopen(report_file, "w");
-      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d off_grid_frames=%0d after_case=%0d breaks=%0d dropped=%0d recovery_us=%0.3f",
+      $fdisplay(handle, "result=%s compared_events=%0d compared=%0d mismatches=%0d missing=%0d latency=%0d first=%0d offset_min_ps=%0.0f offset_max_ps=%0.0f window_ps=%0.0f moved=%0d unexpected=%0d framing=%0d crc=%0d unknown=%0d off_grid=%0d recovery=%0d host_writes=%0d host_errors=%0d off_grid_frames=%0d after_case=%0d breaks=%0d dropped=%0d recovery_us=%0.3f host_checks_failed=%0d host_planted=%0d host_planted_fired=%0d",
                 failed ? "FAIL" : "PASS", compared_events, compared, mismatches, missing, latency_violations,
                 first_compared_event, offset_min_ns * 1000.0, offset_max_ns * 1000.0, window_ns * 1000.0, offset_moved,
                 unexpected, framing_errors, crc_errors, unknown_samples, off_grid_edges, recovery_failures, host_writes,
-                host_errors, off_grid_frames, after_case, accepted_breaks, dropped_sent, recovery_ns / 1000.0);
+                host_errors, off_grid_frames, after_case, accepted_breaks, dropped_sent, recovery_ns / 1000.0,
+                host_check_errors(), host_planted(), planted_fired());
       $fclose(handle);
     end
     $finish;
@@ -1319,6 +1451,15 @@ module tb_salado_jf_top;
     end_ns = expected_start_ns(rows - 1) + 3 * FRAME_BITS * BIT_NS;
     if (end_ns < stream_start_ns + (intervals + gap_intervals + 3) * FRAME_BITS * BIT_NS)
       end_ns = stream_start_ns + (intervals + gap_intervals + 3) * FRAME_BITS * BIT_NS;
+    // A host run ends soon after its sequence, and the events after that are not compared
+    if (host_mode) begin
+      while (!host_done && $realtime < end_ns)
+        #1000.0;
+      if (host_done && host_done_ns + 6 * FRAME_BITS * BIT_NS < end_ns) begin
+        end_ns = host_done_ns + 6 * FRAME_BITS * BIT_NS;
+        score_until_ns = host_done_ns + 2 * FRAME_BITS * BIT_NS;
+      end
+    end
     wait_until(end_ns);
     // Close the run of the last value on every output
     for (int output_index = 0; output_index < OUTPUTS; output_index++)
