@@ -102,15 +102,34 @@ module tower_store import salado_pkg::*; (
   logic [COLUMNS-1:0] eligible;
   logic [COLUMNS-1:0][11:0] number;
 
+  // The index comparison is kept as four LUTs of two bits each and their AND,
+  // because ABC9 otherwise spends 9 to 12 LUT4 per link on the status check
+  // instead of 7.
+  (* keep *) logic [COLUMNS-1:0][3:0] index_pair_same;
+  (* keep *) logic [COLUMNS-1:0] index_same;
+
+  always_comb begin
+    for (int link = 0; link < COLUMNS; link++) begin
+      for (int pair = 0; pair < 4; pair++)
+        index_pair_same[link][pair] = deskew_read_data[link][28 + 2 * pair +: 2]
+                                      == expected[link / BANK_COLUMNS][2 * pair +: 2];
+      index_same[link] = &index_pair_same[link];
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int link = 0; link < COLUMNS; link++) begin
-      logic [22:0] status;  // index, number and the three good bits
+      logic [14:0] status;  // number and the three good bits
       logic accepted;
-      status = deskew_read_data[link][35:13];
-      accepted = status[22:15] == expected[link / BANK_COLUMNS] && &status[2:0] && !link_mask[link];
-      if (at[1]) eligible[link] <= accepted;
-      if (at[1] && !accepted) number[link] <= '0;
-      else if (at[1])         number[link] <= status[14:3];
+      status = deskew_read_data[link][27:13];
+      accepted = index_same[link] && &status[2:0] && !link_mask[link];
+      if (at[1] && !accepted) begin
+        eligible[link] <= 1'b0;
+        number[link] <= '0;
+      end else if (at[1]) begin
+        eligible[link] <= 1'b1;
+        number[link] <= status[14:3];
+      end
     end
   end
 
@@ -121,7 +140,7 @@ module tower_store import salado_pkg::*; (
   logic [11:0][COUNT_WIDTH-1:0] ones;
   logic [COUNT_WIDTH-1:0] eligible_count;
   logic [11:0] candidate_next, candidate;
-  logic [COLUMNS-1:0] agree;
+  logic [COLUMNS-1:0] dissenting;                  // not an eligible link with the candidate
   logic [COUNT_WIDTH:0] bias, agree_total, zeroed_base;
   logic majority;
   logic [COLUMNS-1:0] good;
@@ -138,9 +157,20 @@ module tower_store import salado_pkg::*; (
     end
   end
 
+  // The count is compared with half the eligible links in LUTs, written out
+  // bit by bit, because each comparison on a carry chain of its own took
+  // twelve logic cells with the chain's feed cells.
+  function automatic logic above_half(input logic [COUNT_WIDTH-1:0] count, input logic [COUNT_WIDTH-1:0] total);
+    logic [COUNT_WIDTH-1:0] half;
+    half = total >> 1;
+    above_half = 1'b0;
+    for (int bit_index = 0; bit_index < COUNT_WIDTH; bit_index++)
+      above_half = (count[bit_index] & !half[bit_index]) | (!(count[bit_index] ^ half[bit_index]) & above_half);
+  endfunction
+
   always_comb begin
     for (int bit_index = 0; bit_index < 12; bit_index++)
-      candidate_next[bit_index] = !({1'b0, eligible_count} >= {ones[bit_index], 1'b0});
+      candidate_next[bit_index] = above_half(ones[bit_index], eligible_count);
   end
 
   // Each pair of number bits is compared in one LUT that is kept, because ABC9
@@ -159,7 +189,7 @@ module tower_store import salado_pkg::*; (
       zeroed_base <= 7'(COLUMNS + 63) - 7'(eligible_count[COUNT_WIDTH-1:1]);
       candidate <= candidate_next;
       for (int link = 0; link < COLUMNS; link++)
-        agree[link] <= eligible[link] && pair_differs[link] == '0;
+        dissenting[link] <= !eligible[link] || pair_differs[link] != '0;
     end
   end
 
@@ -169,13 +199,13 @@ module tower_store import salado_pkg::*; (
   // majority and saves a comparison after the count.
   always_ff @(posedge clock) begin
     if (at[4]) begin
-      agree_total <= 7'(count_ones(agree)) + bias;
-      disagreement <= (eligible & ~agree) != '0;
+      agree_total <= 7'(count_ones(~dissenting)) + bias;
+      disagreement <= (eligible & dissenting) != '0;
     end
   end
 
   assign majority = agree_total[COUNT_WIDTH];
-  assign good = majority ? agree : '0;
+  assign good = majority ? ~dissenting : '0;
 
   // TOWER PIPELINE
   // Entries pass arrived, held and gated one cycle apart, so the three ring
@@ -201,14 +231,16 @@ module tower_store import salado_pkg::*; (
     arrived <= saturated;
     held <= arrived;
     for (int link = 0; link < COLUMNS; link++)
-      gated[link] <= agree[link] ? held[link] : '0;
+      gated[link] <= dissenting[link] ? '0 : held[link];
     waiting <= {waiting[1:0], gated};
   end
 
+  // A clamp sets the flag through the flip-flop's set, and s = 1 clears it
+  // through the enable, which leaves two LUTs per link.
   always_ff @(posedge clock) begin
     for (int link = 0; link < COLUMNS; link++) begin
-      if (at[2])                      clamped[link] <= |over[link];
-      else if (at[3] | at[4] | at[5]) clamped[link] <= clamped[link] | (|over[link]);
+      if (|at[5:2] && |over[link]) clamped[link] <= 1'b1;
+      else if (at[1])              clamped[link] <= 1'b0;
     end
   end
 
@@ -247,7 +279,7 @@ module tower_store import salado_pkg::*; (
     end else if (at[6]) begin
       link_good <= good;
       event_number <= majority ? candidate : '0;
-      tower_clamped <= (good & clamped) != '0;
+      tower_clamped <= majority && (~dissenting & clamped) != '0;
       number_disagreement <= majority && disagreement;
       no_majority <= !majority;
       zeroed_count <= majority ? 6'(zeroed_base - agree_total) : 6'(COLUMNS);
@@ -255,39 +287,54 @@ module tower_store import salado_pkg::*; (
   end
 
   // RING SUMS
-  // Each bank's nine towers are summed next to their columns, so that only
-  // four partial sums per ring cross the die.
-  localparam int PARTIAL_WIDTH = TOWER_WIDTH + 4;
+  // Each group of six columns is summed next to its columns, and the six
+  // partial sums of a ring are added in the next cycle, three adder levels in
+  // each cycle.
+  localparam int SUM_GROUPS = 6;
+  localparam int GROUP_COLUMNS = COLUMNS / SUM_GROUPS;
+  localparam int PARTIAL_WIDTH = TOWER_WIDTH + 3;
 
-  function automatic logic [PARTIAL_WIDTH-1:0] bank_sum(input logic [BANK_COLUMNS-1:0][TOWER_WIDTH-1:0] towers);
-    logic [BANK_COLUMNS-1:0][PARTIAL_WIDTH-1:0] level;
+  if (GROUP_COLUMNS != SUM_GROUPS) begin : sum_groups
+    $error("tower_store: one adder tree must serve the groups and the ring");
+  end
+
+  // A constant low bit under each operand keeps the sum's readers on a slice
+  // of it. Yosys then maps every addition to its own carry chain instead of
+  // merging the tree into carry-save logic in LUTs, which took half as many
+  // LUT4 again.
+  function automatic logic [15:0] add_pair(input logic [15:0] first, input logic [15:0] second);
+    logic [16:0] sum;
+    sum = {first, 1'b1} + {second, 1'b0};
+    return 16'(sum >> 1);
+  endfunction
+
+  function automatic logic [15:0] tree_sum(input logic [SUM_GROUPS-1:0][15:0] operands);
+    logic [SUM_GROUPS-1:0][15:0] level;
     int count;
-    for (int index = 0; index < BANK_COLUMNS; index++) level[index] = PARTIAL_WIDTH'(towers[index]);
-    count = BANK_COLUMNS;
+    level = operands;
+    count = SUM_GROUPS;
     while (count > 1) begin
-      for (int index = 0; index < count / 2; index++) level[index] = level[2 * index] + level[2 * index + 1];
+      for (int index = 0; index < count / 2; index++) level[index] = add_pair(level[2 * index], level[2 * index + 1]);
       if (count % 2 == 1) level[count / 2] = level[count - 1];
       count = (count + 1) / 2;
     end
     return level[0];
   endfunction
 
-  logic [ENTRY_TOWERS-1:0][LOAD_BANKS-1:0][PARTIAL_WIDTH-1:0] partial_sum;
+  logic [ENTRY_TOWERS-1:0][SUM_GROUPS-1:0][PARTIAL_WIDTH-1:0] partial_sum;
   logic [ENTRY_TOWERS-1:0][15:0] ring_sum;
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < ENTRY_TOWERS; k++) begin
-      for (int bank = 0; bank < LOAD_BANKS; bank++) begin
-        logic [BANK_COLUMNS-1:0][TOWER_WIDTH-1:0] towers;
-        for (int member = 0; member < BANK_COLUMNS; member++) towers[member] = gated[BANK_COLUMNS * bank + member][k];
-        partial_sum[k][bank] <= bank_sum(towers);
+      logic [SUM_GROUPS-1:0][15:0] partials;
+      for (int group = 0; group < SUM_GROUPS; group++) begin
+        logic [GROUP_COLUMNS-1:0][15:0] towers;
+        for (int member = 0; member < GROUP_COLUMNS; member++)
+          towers[member] = 16'(gated[GROUP_COLUMNS * group + member][k]);
+        partial_sum[k][group] <= PARTIAL_WIDTH'(tree_sum(towers));
+        partials[group] = 16'(partial_sum[k][group]);
       end
-    end
-    for (int k = 0; k < ENTRY_TOWERS; k++) begin
-      logic [15:0] total;
-      total = '0;
-      for (int bank = 0; bank < LOAD_BANKS; bank++) total += 16'(partial_sum[k][bank]);
-      ring_sum[k] <= total;
+      ring_sum[k] <= tree_sum(partials);
     end
   end
 
