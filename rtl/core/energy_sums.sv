@@ -50,25 +50,35 @@ module energy_sums import salado_pkg::*; #(
     else step <= {step[SUMS_READY-2:1], event_start};
 
   // The coefficients are read a cycle ahead of the tower selection.
-  logic read_active, group_active;
-  logic [4:0] read_group, group;                       // see tower_address
-  logic [LANES-1:0][GROUPS-1:0] group_select;         // one-hot copy of group per lane
+  logic read_active, group_active, next_active;
+  logic [4:0] read_group, group, next_group;           // see tower_address
+  logic [LANES-1:0] first_select;                      // group 0 selected
+  logic [GROUPS-1:1] next_clear;
+  logic [LANES-1:0][GROUPS-1:1] read_clear;            // one-cold copy of read_group
+  logic reset_delayed;
 
-  always_ff @(posedge clock)
+  always_comb
     if (reset) begin
-      read_active <= 1'b0;
-      read_group <= '0;
+      next_active = 1'b0;
+      next_group = '0;
     end else if (step[RAW_READY-2]) begin
-      read_active <= 1'b1;
-      read_group <= '0;
-    end else if (read_active) begin
-      if (read_group == 5'(GROUPS - 1)) begin
-        read_active <= 1'b0;
-        read_group <= '0;
-      end else begin
-        read_group <= read_group + 5'd1;
-      end
+      next_active = 1'b1;
+      next_group = '0;
+    end else if (read_active && read_group != 5'(GROUPS - 1)) begin
+      next_active = 1'b1;
+      next_group = read_group + 5'd1;
+    end else begin
+      next_active = 1'b0;
+      next_group = '0;
     end
+
+  always_comb
+    for (int index = 1; index < GROUPS; index++) next_clear[index] = !(next_active && next_group == 5'(index));
+
+  always_ff @(posedge clock) begin
+    read_active <= next_active;
+    read_group <= next_group;
+  end
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -79,12 +89,17 @@ module energy_sums import salado_pkg::*; #(
       group <= read_group;
     end
 
+  // The early towers below see a reset a cycle late, so the towers are also cleared
+  // in the cycle after it.
+  always_ff @(posedge clock) reset_delayed <= reset;
+
   // Each lane keeps its own copy, because one copy of each select bit reached
   // all 240 tower bits and led the router's congestion map.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    (* keep *) always_ff @(posedge clock)
-      if (reset) group_select[lane] <= '0;
-      else       group_select[lane] <= read_active ? GROUPS'(1) << read_group : '0;
+    (* keep *) always_ff @(posedge clock) begin
+      first_select[lane] <= !reset && read_active && read_group == '0;
+      read_clear[lane] <= next_clear;
+    end
   end
 
   // COEFFICIENTS
@@ -106,6 +121,7 @@ module energy_sums import salado_pkg::*; #(
   // Stream k takes tower tower_address(k, g) in group g, so that each selection
   // draws on two neighbouring columns only. Group tags are {last, valid}.
   logic [SIDES*RINGS*COLUMNS-1:0][TOWER_WIDTH-1:0] raw_flat;
+  logic [STREAMS-1:0][GROUPS-1:1][TOWER_WIDTH-1:0] early_tower;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] stream_tower;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower;
   logic [1:0] tower_tag;
@@ -113,16 +129,26 @@ module energy_sums import salado_pkg::*; #(
 
   assign raw_flat = raw_tower;
 
-  // An AND-OR selection on the one-hot group takes fewer 4-input LUTs than a mux tree.
+  // Groups 1 to 17 are captured a cycle early, at s = 5 + g, into flip-flops that
+  // read_clear holds at zero, so each stream bit is an OR of 17 flip-flops and one
+  // gated tower, half the LUTs of an AND-OR on every tower. This needs the raw towers
+  // to hold from s = 6 to s = 23. Group 0 is gated directly, because at s = 5 the raw
+  // towers still hold the previous event.
+  always_ff @(posedge clock)
+    for (int stream = 0; stream < STREAMS; stream++)
+      for (int index = 1; index < GROUPS; index++)
+        if (read_clear[stream / 2][index]) early_tower[stream][index] <= '0;
+        else early_tower[stream][index] <= raw_flat[tower_address(stream, index)];
+
   always_comb
     for (int stream = 0; stream < STREAMS; stream++) begin
-      stream_tower[stream] = '0;
-      for (int index = 0; index < GROUPS; index++)
-        stream_tower[stream] |= raw_flat[tower_address(stream, index)] & {TOWER_WIDTH{group_select[stream / 2][index]}};
+      stream_tower[stream] = raw_flat[tower_address(stream, 0)] & {TOWER_WIDTH{first_select[stream / 2]}};
+      for (int index = 1; index < GROUPS; index++) stream_tower[stream] |= early_tower[stream][index];
     end
 
   always_ff @(posedge clock) begin
-    tower <= stream_tower;
+    if (reset_delayed) tower <= '0;
+    else tower <= stream_tower;
     tower_tag <= {group == 5'(GROUPS - 1), group_active};
     tower_group <= group;
   end
