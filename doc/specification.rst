@@ -511,6 +511,55 @@ Unit sizes
 
 Logic is counted as LUT4 after ``synth_ecp5 -nowidelut``, with a carry cell as two, and as logic cells after packing. Each unit was synthesized, placed and routed alone with ``flow/ooc.sh``. The link receiver's size is derived under Receiver above.
 
+Tower store
+~~~~~~~~~~~
+
+The store's size is set by the 108 towers of a deskew entry, which it saturates, sums, subtracts from and holds in every cycle from ``s = 2`` to ``s = 11``, and not by the vote.
+
+- Saturation takes one LUT4 per bit of the last entry, which goes from the deskew buffers straight into the raw towers, so 1,080. The earlier entries pass through the same LUTs.
+- The 108 subtractors take five carry cells each, and each corrected tower has its own reset gate for each of the four entries, so 1,512.
+- Each ring sum needs 35 two-operand adders on carry chains, 1,338 for the three rings. As carry-save logic in LUTs the same sums took 2,061.
+- The vote counts 14 sets of 36 bits at about 58 LUT4 each, compares 12 of the counts with half the eligible links, and compares every eligible number with the candidate in 8 LUT4 per link, about 1,200 in all.
+- The status checks need 7 LUT4 per link (252) and the coefficient select 3 per bit (144). The clamp and output flags, the schedule and the limit take about 160.
+
+The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, the first three entries wait in 3,240 bits for the last one at ``s = 5``, and another 3,240 bits carry each entry to its subtractor. Reading the subtractors' inputs from the raw towers instead would need a one-of-four select, three LUT4 per bit. nextpnr adds a feed-in and a feed-out cell to every carry chain, so the logic cells exceed the LUT4 count by four per chain.
+
+=========================  =======  ==================  ==================
+Figure                     Derived  Commit 43f1232      Commit 97063c9
+=========================  =======  ==================  ==================
+LUT4 after synthesis       5,730    6,680               5,788
+Logic cells after packing  6,640    7,282               6,702
+Flip-flops                 16,360   16,297              16,363
+Block RAM, multipliers     0, 3     0, 3                0, 3
+Fmax, seeds 1 and 2        107      120.1, 109.5 MHz    120.5, 124.3 MHz
+=========================  =======  ==================  ==================
+
+The store needs about 5,700 LUT4 against the estimate of 4,200. Saturation, the subtractors and the ring sums alone need 3,930, so the estimate cannot be met with this schedule.
+
+Energy sums
+~~~~~~~~~~~
+
+The energy sums read 24 raw towers per cycle in 18 groups, in the stream order that the spy buffer also stores, so most of the unit is set by that order and by the 48 products per cycle.
+
+- Each of the 240 stream bits takes one of 18 towers. An AND-OR on a one-hot group needs 36 LUT inputs per bit, that is 12 LUT4 and 2,880 in all. Groups 1 to 17 are instead captured a cycle early, at ``s = 5 + g``, into flip-flops that a per-lane clear holds at zero outside their group, so each bit is an OR of 17 flip-flops and the gated tower of group 0. This takes 6 LUT4 and 17 flip-flops per bit, 1,440 LUT4 and 4,080 flip-flops in all. It needs ``raw_tower`` to hold from ``s = 6`` to ``s = 23``, which the tower store gives because it loads the raw towers only at the end of ``s = 5``.
+- The cosine and sine trees add 24 products of 28 bits in 23 adders each, 702 LUT4 per tree on carry chains, and the tower tree needs 288.
+- Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC, with four rotations of 70 bits and the selection of their shifts by pass, needs about 1,020.
+- nextpnr adds a feed-in and a feed-out carry cell to every carry chain, so each of the 133 chains costs four logic cells more after packing than after synthesis.
+
+The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
+
+=========================  =======  ==================  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48
+=========================  =======  ==================  ==================  ==================
+LUT4 after synthesis       5,500    7,036               7,024               5,590
+Logic cells after packing           7,574               7,562               6,128
+Flip-flops                          5,165               5,170               9,251
+Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50
+Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz
+=========================  =======  ==================  ==================  ==================
+
+The unit takes about 6,100 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
+
 Overlap unit
 ~~~~~~~~~~~~
 

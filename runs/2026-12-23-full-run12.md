@@ -86,4 +86,4 @@ Seeds 2, 3 and 4 of the same commit were still routing when this record was writ
 
 ## Not in this run
 
-The host interface (commit e4e66d6), the output transmitter's rejoin fix (commit e8c537d) and the smaller tower store and energy sums came after the design that was routed, so the committed top level has not been placed or routed. With all of them the whole design synthesizes to 48,407 LUT4, 8,794 CCU2C and 60,229 flip-flops and packs into 71,636 of 83,640 logic cells (85%), against 66,048 (79%) for this run (`make test` synthesis and packing on the tree of the tower store and energy sums commits).
+The host interface (commit e4e66d6), the output transmitter's rejoin fix (commit e8c537d) and the smaller tower store and energy sums came after the design that was routed, so the committed top level has not been placed or routed. With all of them the whole design synthesizes to 48,407 LUT4, 8,794 CCU2C and 60,229 flip-flops and packs into 71,636 of 83,640 logic cells (85%), against 66,048 (79%) for this run (`make test` synthesis and packing on the tree of commit 5a23f48).
