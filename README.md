@@ -54,7 +54,7 @@ Every figure names the commit it comes from. The run records in runs/ give the c
 
 Met:
 
-- Every clock of the trigger path is met at full size on one seed. Commit a76c6ec, seed 1, routed with router1 in 4.1 hours: processing 87.47 MHz (80 needed), right gearing 132.43 and left gearing 141.36 MHz (120.02 needed), oscillator, Ethernet and bunch clocks pass, no hold line, 66,048 of 83,640 logic cells (79%), and the configuration packs with ecppack (twelfth full-size run record, `bash flow/pnr.sh route 1`). That design has no host interface, so `rgmii_rxc` is not timed and the route summary fails on it.
+- Every clock of the trigger path is met at full size on three seeds. Commit a76c6ec, seeds 1, 2 and 4, routed with router1 in 4.1 to 4.4 hours: processing 87.47, 87.80 and 87.51 MHz (80 needed), right gearing 132.43, 129.65 and 133.37 and left gearing 141.36, 137.25 and 135.69 MHz (120.02 needed), oscillator, Ethernet and bunch clocks pass, no hold line, 66,048 of 83,640 logic cells (79%), and each configuration packs with ecppack (twelfth full-size run record, `bash flow/pnr.sh route 1`). That design has no host interface, so `rgmii_rxc` is not timed and the route summary fails on it.
 - The host interface is in the top level (commit e4e66d6): network layer on the RGMII pins, request engine, register bus into the processing and oscillator domains, host registers, stored-offset load, link status and counter reads, and the spy buffer. The top-level host runs at the pins (commit e3bc7d5, `bash tb/top/run.sh short`) cover design review rows R9, D4 and S2: table loads over Ethernet with the outputs matched against the model loaded alike, repeated, late and reordered one-shot requests, two slot addresses and ARP, 864 spy words against the model, a bunch-clock loss, an Ethernet reset and an RXC loss in mid request, and a stored-offset load with the earliest bank 3 link dead at power-up. Each host check fails on a planted expectation. The engine bench (`bash tb/host_engine/run.sh`) and the spy buffer bench (`bash tb/spy/run.sh`) pass and run in `make host`.
 - The pin plan is frozen: 40 LVDS pairs on banks 2, 3, 6 and 7 at 2.5 V, the PHY group and the oscillator in bank 7, and four slot straps. A routed I/O skeleton with the real PLL, edge clock and DDR cells placed, routed and packed with every clock met (run record of the I/O skeleton, `make skeleton`). `scripts/check_pinout.py` fails on any change of a pin, I/O standard or input clock frequency.
 - The bit-exact model passes 264 tests written from the specification, with an independent tower-ownership reference for the overlap rule (`python3 -m pytest tests/model`).
@@ -68,13 +68,13 @@ Met:
 
 Open:
 
-- The committed top level, with the host interface, the transmitter fix and the smaller tower store and energy sums, has not been placed or routed. It packs into 71,636 of 83,640 logic cells (85%) and 60,229 flip-flops (tree of commit 5a23f48, `make pack`), against 79% for the routed design of the twelfth run. Seeds 2 to 4 of commit a76c6ec had not finished routing when the record was written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
+- The committed top level, with the host interface, the transmitter fix and the smaller tower store and energy sums, has not been placed or routed. It packs into 71,636 of 83,640 logic cells (85%) and 60,229 flip-flops (tree of commit 5a23f48, `make pack`), against 79% for the routed design of the twelfth run. Seed 3 of commit a76c6ec had not finished routing when the record was written. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
 - Reads of the cosine, sine and rank tables and of the disagreement counters are not built and answer status 1, so the top-level run host_tables fails and is listed in tb/top/known_misses.txt. The interface document requires these reads.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test. Two routed seeds of commit 4293d8b pack into bitstreams with ecppack, and their logs carry no hold line, which covers data paths only (run record of the hold probe). The Icarus four-state run passes on the typical case only.
 
 ## Known issues
 
-- **Timing at full size.** Seed 1 of commit a76c6ec meets every trigger-path clock (twelfth full-size run record). The processing clock's worst path there runs from a deskew buffer's output through the tower store's eligibility check to the reset of a stored number, 11.43 ns with 5.98 ns of routing, and the sorters still spread over up to 46 columns each. Only one seed finished, and the design with the host (85% of the logic cells) has not been routed, so closure of the committed design is not shown.
+- **Timing at full size.** Seeds 1, 2 and 4 of commit a76c6ec meet every trigger-path clock (twelfth full-size run record). The processing clock's worst path there runs from a deskew buffer's output through the tower store's eligibility check to the reset of a stored number, 11.43 ns with 5.98 ns of routing, and the sorters still spread over up to 46 columns each. The design with the host (85% of the logic cells) has not been routed, so closure of the committed design is not shown.
 - **Routing time and router2.** Router1 took 3.7 hours for 288,403 arcs on the tenth run, 3.3 hours for 289,192 on the eleventh and 3.8 hours on the twelfth (seed 1, on a loaded machine), so a route still costs about twice the aim of two hours. Router2 falls to between 22,800 and 32,266 overused wires and then rises in every iteration on every run tried (fourth to tenth full-size run records), also with the per-bank ring sums reverted (24,921 and 27,505, tenth run record); that revert lowers the wirelength after placement by 2 to 4% and is not committed. The remaining congestion lies in the overlap units (16%) and the sorters (15%) right of the die's centre.
 - **Size.** 66,048 of 83,640 logic cells (79%) in the routed design of commit a76c6ec (twelfth run record), and 71,636 (85%) with 60,229 flip-flops, 167 block RAMs and 57 multipliers once the host interface is in (tree of commit 5a23f48, `make pack`). Out of context at commit 50e6660 the units take (LUT4 after synthesis): seed lanes 15,205 (21,600), seed sorters 2 x 5,164 (6,000 for both). The tower store now takes 5,788 LUT4 and 6,702 logic cells (customer estimate 4,200 LUT4) and the energy sums 5,590 LUT4 and 6,128 logic cells (3,000), at commits 97063c9 and 5a23f48; the specification derives both (Unit sizes), and neither estimate can be met with the schedule and the stream count. The host interface takes about 5,700 LUT4 and 22 block RAMs against a budget of about 4,500 LUT4 and 24. The link receivers take 36 x 383 logic cells at commit 43f1232 (7,900 for all) and the overlap units 2 x 4,538 at commit 7be6955 (3,600 for both); the specification derives both part by part (Receiver, Unit sizes) and shows that the estimates leave out function the units need (run records of the receiver and overlap unit areas).
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary now fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Seed 1 of the twelfth run reports no hold violation, which covers data paths in general routing only. Hold therefore stays a listed check that cannot run in full.

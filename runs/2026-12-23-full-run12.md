@@ -82,7 +82,18 @@ The summary still fails, on `rgmii_rxc`, which this design does not time because
 
 The processing clock's worst path now runs from link 30's deskew buffer output (4.26 ns clock to output) through the tower store's eligibility and status checks to the reset of a stored number, 11.43 ns with 5.45 ns of logic and 5.98 ns of routing, across the right half from (102, 22) to (53, 48). The sorter path of the eleventh run is no longer first. The gearing clocks' worst paths stay inside one receiver each (link 22 and link 14, run record to eye-choice sum), 7.55 and 7.07 ns.
 
-Seeds 2, 3 and 4 of the same commit were still routing when this record was written, with 15,570, 44,715 and 14,754 arcs left after 13,991, 13,273 and 13,284 s.
+Seeds 4 and 2 finished later (14,636 and 15,802 s) and also meet every clock that the design holds, with no hold line, and both pack with ecppack:
+
+| Clock | Seed 1 | Seed 2 | Seed 4 | Needed |
+|---|---|---|---|---|
+| processing | 87.47 MHz | 87.80 MHz | 87.51 MHz | 80.00 |
+| right gearing | 132.43 | 129.65 | 133.37 | 120.02 |
+| left gearing | 141.36 | 137.25 | 135.69 | 120.02 |
+| oscillator | 228.57 | 203.83 | 212.18 | 25.00 |
+| Ethernet | 794.91 | 771.01 | 1041.67 | 125.00 |
+| bunch | 839.63 | 768.64 | 839.63 | 40.00 |
+
+On seed 2 the processing clock's worst path is again a deskew buffer's output into the tower store (11.39 ns, 6.10 ns routing), and on seed 4 the minus side sorter from lane 31's seed flag (11.42 ns, 8.75 ns routing). Seed 3 was still routing when this record was written.
 
 ## Not in this run
 
