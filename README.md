@@ -64,7 +64,7 @@ Met:
 - Out of context, with a third of margin over the clock on both seeds (`flow/ooc.sh`, nowidelut, seeds 1 and 2, RTL of commit 50e6660): seed lanes 144.9 and 128.3, seed sorter 117.4 and 121.8, overlap unit 135.3 and 127.0 (107 needed each). At commits 97063c9 and 5a23f48 the tower store reaches 120.5 and 124.3 MHz and the energy sums 116.0 and 109.4, and at commit e8c537d the output transmitter 166.6 and 181.7 MHz (160 needed, seeds 3 and 4 also pass). The link receiver reaches 199.9, 185.6 and 191.9 MHz on seeds 1 to 3 at commit 6c493a9, and the event grid and framer passed at commits 297a7ac and 4bf47ef (`make ooc`, run record of every unit alone).
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the top, typical case) passed with the transmitter fix of commit e8c537d and a one-line bench change that Icarus 13 needs (a string in a conditional expression): no mismatch, no unknown output sample, no off-grid frame and only the idle breaks that the specification allows, in 21 minutes. With the host in the top level it passed on a scratch copy of the bench only; it was not run on the committed bench of commit e3bc7d5.
 - `make lint` is clean and the documents parse cleanly. Eleven planted faults are drawn by `scripts/draw_faults.py` from fixed operator lists (`tests/faults/faults.csv`): three in the framer and CRC, one in the pin plan, one in each hard unit (overlap unit, seed sorter, seed lane, tower store, event grid, link receiver) and one in the flow settings, checked by the unit, core and top-level benches and by `tests/flow/test_flow_settings.py`. Nine are caught; F9 and F10 survive their checks and are listed as known misses (`python3 scripts/run_faults.py`, 419 s at commit 660304e with the table added, on a loaded machine).
-- `make test` passed on the tree of commit e4e66d6 in 16.6 minutes (a work tree, not a clean clone) and in 54.2 minutes with the host runs on a work tree equal to commit 5a23f48 apart from the no-host build of the fault subsets, which that commit added afterwards (the 13-run subset then builds and runs in 76 s instead of about 21 minutes). From a clean clone with an empty HOME it passed in 14.8 minutes at commit 418ad90 on a machine loaded by routes (64 short top-level runs, one listed miss), and in 15.5 minutes at commit 2bfe7de (all 59 short top-level runs, among them `check_restart_frame`, which must fail; the unit, core, link and network-layer benches; eleven planted faults, nine caught and two listed), and in 8.3 minutes at commit 3f2357b before the host units and the new faults.
+- `.ci/run` (`make test`) from a clean clone with an empty HOME passed in 38.1 minutes at commit 767083c, with the host runs at the pins (one listed miss) and the planted faults in 316 s. `make test` passed on the tree of commit e4e66d6 in 16.6 minutes (a work tree, not a clean clone) and in 54.2 minutes with the host runs on a work tree equal to commit 5a23f48 apart from the no-host build of the fault subsets, which that commit added afterwards (the 13-run subset then builds and runs in 76 s instead of about 21 minutes). From a clean clone with an empty HOME it passed in 14.8 minutes at commit 418ad90 on a machine loaded by routes (64 short top-level runs, one listed miss), and in 15.5 minutes at commit 2bfe7de (all 59 short top-level runs, among them `check_restart_frame`, which must fail; the unit, core, link and network-layer benches; eleven planted faults, nine caught and two listed), and in 8.3 minutes at commit 3f2357b before the host units and the new faults.
 
 Open:
 
@@ -81,7 +81,7 @@ Open:
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason, and a listed miss that passes fails too. The list is empty since the design packs.
 - **Pileup-density word.** The overlap stages now run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Host interface.** Reads of the tables and the disagreement counters are not built (see Open). The card makes no PHY management access (MDC held low, MDIO released), so the PHY must come up from its straps in RGMII-ID. A soft reset restarts the edge clocks, so the outputs go low for its length, as after a clock loss, where the interface's output table names idle words only. An offset write in the cycle in which the grid stores measured offsets is lost after status 0 (interface, Requests that meet). If the spy buffer unfreezes in the one Ethernet cycle between the engine's status check and the read, the host gets status 0 with zero data. Not run at the pins: two hosts writing one one-shot register, an Ethernet reset right after a new soft-reset tag, and the stored-offset case after a bunch-domain reset instead of a power-up. The processing and oscillator domains cannot be reset alone, so their resets are tested only with the bunch domains and at power-up. The Icarus four-state run elaborates the top without the host bench (`TB_NO_HOST`). The receiver's `count_confirm` and `confirm_first` can be stale in the first Alignment cycle, so lock_start could in principle fire there; comparison runs never saw it, and it is not proved impossible.
-- **CI time.** With the host in the top level the top-level bench's Verilator build takes about 21 minutes on a loaded machine, most of it one C++ file holding the testbench's host sequences, so `make test` runs longer than the 20-minute aim (54.2 minutes on the tree of commit 5a23f48 before the fault subsets left the host sequences out; not measured since, and not from a clean clone).
+- **CI time.** With the host in the top level the top-level bench's Verilator build takes about 21 minutes on a loaded machine, most of it one C++ file holding the testbench's host sequences, so `make test` runs longer than the 20-minute aim (38.1 minutes from a clean clone at commit 767083c on a machine shared with one route).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows. The card does not track the eye in service.
 - **Re-acquisition.** The grid now acquires again at the event that completes the four displaced events, as the specification says, and the bench compares from that event (common_shift, upstream_jump, and check_late_reacquisition, which must fail). The transmitter's rejoin no longer breaks the last idle word of the old reference's last frame when the reference moves earlier (commit e8c537d; common_shift_earlier and the full-length common_shift pass). One exception remains. The left-side grid copy takes the new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one and between 6 and 16 bits the outcome is undefined (specification, Event grid). late_reference_link keeps the eight-event rule, because the first lock of a link runs on the receiver's free-running Search timing.
 - **Four-state run.** Icarus 13 cannot read the RTL (it rejects variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top. It passed at commit b6cea92 once the reset synchronizers start asserted and the transmit data start at zero, as the configuration leaves them (before, the event grid's stored offsets stayed unknown because the power-on pulse ended before the right gearing clock ran). The 6 framing errors it used to report were two idle-word jumps per link, one when the bunch reset ended and one at acquisition; the idle words now keep the transmitter's cadence until the grid acquires, and the bench fails on any break of the idle pattern that the specification does not allow. The 3 unexpected frames were no-majority frames after the case's last event. Only the typical case is run, not the netlist.
