@@ -88,15 +88,30 @@ if [ "${REPORT_ONLY:-0}" != 1 ]; then
 # The host sequences take most of the C++ build, so a list without host runs leaves them out.
 HOST_DEFINES=()
 grep -q -- "+HOST_TEST=" $RUNS/runs.txt || HOST_DEFINES=(-DTB_NO_HOST)
-verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
-  "${HOST_DEFINES[@]}" -Itb/top --top-module $TOP -Mdir $BUILD/obj -o sim "${BENCH[@]}" "${SOURCES[@]}" "${PRIMITIVES[@]}" \
-  > $BUILD/build.log 2>&1 || { grep -E "%Error|error:" $BUILD/build.log | head -40; echo "run.sh: build FAILED"; exit 1; }
+# gcc takes about 20 minutes to optimize the one huge coroutine that holds the
+# host sequences, and 1 minute without optimization, so a generated file above
+# 8 MB is compiled at -O0. The design's own files stay optimized.
+build_bench() {
+  local folder=$1 log=$2
+  shift 2
+  verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
+    "$@" -Itb/top --top-module $TOP -Mdir "$folder" -o sim "${BENCH[@]}" "${SOURCES[@]}" "${PRIMITIVES[@]}" > "$log" 2>&1 || return 1
+  : > "$folder/unoptimized.mk"
+  for file in "$folder"/*.cpp; do
+    [ "$(stat -c %s "$file")" -le 8000000 ] && continue
+    # The precompiled header holds the optimized build's macros, so this file reads the plain header
+    echo "$(basename "${file%.cpp}").o: private OPT_FAST = -O0" >> "$folder/unoptimized.mk"
+    echo "$(basename "${file%.cpp}").o: private VK_PCH_I_FAST = -include V${TOP}__pch.h" >> "$folder/unoptimized.mk"
+  done
+  make -C "$folder" -j "$JOBS" -f V$TOP.mk -f unoptimized.mk >> "$log" 2>&1
+}
+
+build_bench $BUILD/obj $BUILD/build.log "${HOST_DEFINES[@]}" ||
+  { grep -E "%Error|error:" $BUILD/build.log | head -40; echo "run.sh: build FAILED"; exit 1; }
 
 # Runs marked +REAL_WAITS take the top level's own recovery counters, in a second build
 if grep -q -- "+REAL_WAITS" $RUNS/runs.txt; then
-  verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial fast \
-    -DTB_TOP_PARAMETERS= -Itb/top --top-module $TOP -Mdir $BUILD/obj_real -o sim "${BENCH[@]}" "${SOURCES[@]}" \
-    "${PRIMITIVES[@]}" > $BUILD/build_real.log 2>&1 ||
+  build_bench $BUILD/obj_real $BUILD/build_real.log -DTB_TOP_PARAMETERS= ||
     { grep -E "%Error|error:" $BUILD/build_real.log | head -40; echo "run.sh: build with real waits FAILED"; exit 1; }
 fi
 
