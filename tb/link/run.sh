@@ -52,7 +52,7 @@ run_case() {
 }
 
 # CASES
-# bench | plusargs | expected verdict
+# bench | plusargs | expected verdict | line that a planted failure must print
 cases=$(cat <<'LIST'
 tb_link_receiver|+PHASE_NS=0.0|PASS
 tb_link_receiver|+PHASE_NS=0.5|PASS
@@ -60,6 +60,7 @@ tb_link_receiver|+PHASE_NS=1.0 +CLKDIVF_PHASE=1|PASS
 tb_link_receiver|+PHASE_NS=1.5|PASS
 tb_link_receiver|+PHASE_NS=2.0 +CLKDIVF_PHASE=1|PASS
 tb_link_receiver|+CORRUPT=1|FAIL
+tb_link_receiver|+PHASE_NS=0.7 +PLANT_TAP=1|FAIL|FAIL locked tap
 tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0|PASS
 tb_event_grid|+PHASE_NS=0.2 +PROCESSING_PHASE_NS=0.5|PASS
 tb_event_grid|+PHASE_NS=0.7 +PROCESSING_PHASE_NS=1.0|PASS
@@ -68,6 +69,19 @@ tb_event_grid|+PHASE_NS=1.9 +PROCESSING_PHASE_NS=5.5|PASS
 tb_event_grid|+CORRUPT=1|FAIL
 tb_event_grid|+BANK_CYCLE_FAULT=1|FAIL
 tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0 +FRAME_DELAY=6|FAIL
+LIST
+)
+
+# RE-ACQUISITION EARLIER BY PART OF A CYCLE
+# Every link moves earlier by at most the grid bit, so the marker after the
+# restart comes exactly one interval after the last one, with a lower bit,
+# and its event must not be sent. The lead sets the grid bit.
+cases+=$'\n'$(cat <<'LIST'
+tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1|PASS
+tb_event_grid|+PHASE_NS=0.2 +LEAD_BITS=42 +JUMP=1 +JUMP_BITS=2 +CLKDIVF_PHASE=1|PASS
+tb_event_grid|+PHASE_NS=1.3 +LEAD_BITS=43 +JUMP=1 +JUMP_BITS=1|PASS
+tb_event_grid|+PHASE_NS=1.9 +LEAD_BITS=43 +PROCESSING_PHASE_NS=5.5 +JUMP=1|PASS
+tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1 +PLANT_IDLE=1|FAIL|carries more than idle words
 LIST
 )
 
@@ -82,11 +96,12 @@ for step in $(seq 0 7); do
 done
 
 index=0
-while IFS='|' read -r bench plusargs expected; do
+while IFS='|' read -r bench plusargs expected message; do
   index=$((index + 1))
-  verdict=$(run_case "$bench" "$plusargs" "$out/logs/$bench-$index.log")
-  [ "$verdict" = "$expected" ]
-  result $? "$bench $plusargs: $verdict, expected $expected"
+  log="$out/logs/$bench-$index.log"
+  verdict=$(run_case "$bench" "$plusargs" "$log")
+  [ "$verdict" = "$expected" ] && { [ -z "$message" ] || grep -q "$message" "$log"; }
+  result $? "$bench $plusargs: $verdict, expected $expected${message:+ with \"$message\"}"
 done <<< "$cases"
 
 # PHASE SWEEP

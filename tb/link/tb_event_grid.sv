@@ -6,7 +6,7 @@ module tb_event_grid;
 
   localparam real BIT_NS = 2.083;             // the simulator's 1 ps step makes 25 / 12 ns exactly this
   localparam int LINKS = 9;
-  localparam int FRAMES = 120;
+  localparam int MAX_FRAMES = 180;
 
   // OPTIONS
   real phase_ns = 0.7;                        // data edge after the ECLK edge
@@ -14,6 +14,11 @@ module tb_event_grid;
   int  corrupt = 0;
   int  frame_delay = 0;                       // processing cycles, as after a late marker
   int  bank_cycle_fault = 0;                  // expect the receivers' cycle copies to differ
+  int  jump = 0;                              // every link moves earlier after the first acquisition
+  int  jump_size = 0;                         // bits, the grid bit when zero
+  int  lead = 40;                             // bits before the first frame
+  int  plant_idle = 0;                        // one bit of the dropped slot made wrong on purpose
+  int  frames = 120;
   int  errors = 0;
   int  skew [LINKS] = '{5, 0, 17, 9, 2, 20, 11, 3, 14};   // bits after the earliest link
 
@@ -23,6 +28,11 @@ module tb_event_grid;
     void'($value$plusargs("CORRUPT=%d", corrupt));
     void'($value$plusargs("FRAME_DELAY=%d", frame_delay));
     void'($value$plusargs("BANK_CYCLE_FAULT=%d", bank_cycle_fault));
+    void'($value$plusargs("JUMP=%d", jump));
+    void'($value$plusargs("JUMP_BITS=%d", jump_size));
+    void'($value$plusargs("LEAD_BITS=%d", lead));
+    void'($value$plusargs("PLANT_IDLE=%d", plant_idle));
+    if (jump != 0) frames = MAX_FRAMES;
   end
 
   // CLOCKS
@@ -60,23 +70,30 @@ module tb_event_grid;
 
   logic [LINKS-1:0] pad = '0;
   int  bit_count = 0;
-  real frame_time [FRAMES];                   // first bit of frame k on the earliest link
+  real frame_time [MAX_FRAMES];               // first bit of frame k on the earliest link
+
+  // An upstream restart moves every link jump_bits earlier from bit jump_from
+  // of the common base on, so those bits are never sent.
+  int  jump_from = -1;
+  int  jump_bits = 0;
+  int  jump_frame = MAX_FRAMES;               // frames after this one arrive early
 
   // Bit b of the common base is frame b / 192, bit b % 192. Link i lags by skew[i].
   // A zero delay is left out, since Verilator then woke the DELAYF models
   // late for some edges and no link found its idle words.
   always @(eclk) begin
     automatic logic [LINKS-1:0] next_pad;
+    automatic int base = bit_count - lead + (jump_from >= 0 && bit_count >= jump_from ? jump_bits : 0);
     if (phase_ns > 0.0) #(phase_ns);
     for (int i = 0; i < LINKS; i++) begin
-      automatic int position = bit_count - skew[i] - 40;
+      automatic int position = base - skew[i];
       automatic int k = position >= 0 ? position / 192 : -1;
-      automatic logic [191:0] bits = k >= 0 && k < FRAMES ? frame_bits(k) : '0;
-      next_pad[i] = k >= 0 && k < FRAMES ? bits[191 - position % 192] : 1'b0;
+      automatic logic [191:0] bits = k >= 0 && k < frames ? frame_bits(k) : '0;
+      next_pad[i] = k >= 0 && k < frames ? bits[191 - position % 192] : 1'b0;
     end
     pad = next_pad;
-    if (bit_count >= 40 && (bit_count - 40) % 192 == 0 && (bit_count - 40) / 192 < FRAMES)
-      frame_time[(bit_count - 40) / 192] = $realtime;
+    if (base >= 0 && base % 192 == 0 && base / 192 < frames)
+      frame_time[base / 192] = $realtime;
     bit_count++;
   end
 
@@ -227,8 +244,32 @@ module tb_event_grid;
   initial foreach (index_frame[n]) index_frame[n] = -1;
 
   always @(posedge sclk)
-    if (write_enable[1] && write_address[1][2:0] == 3'd4 && write_data[1][14])
+    if (write_enable[1] && write_address[1][2:0] == 3'd4 && write_data[1][15] && write_data[1][14])
       index_frame[write_data[1][35:28]] = int'(write_data[1][27:16] - 12'h0A5);
+
+  // RE-ACQUISITION
+  // The event of the last marker before the second restart is the last sent
+  // at the old reference, and the next index must not be sent at all.
+  int         restarts = 0;
+  logic [7:0] last_old_index = '0;
+  int         boundary_markers = 0;
+
+  always @(posedge sclk) begin
+    if (restarted) begin
+      restarts++;
+      if (restarts == 2) last_old_index = marker_index;
+    end
+    // a marker exactly one interval after the last one, with the grid bit lowered since
+    if (!reset && grid.marker_open && grid.since_marker == 7'd47 + grid.lateness && grid.grid_bit < grid.marker_bit)
+      boundary_markers++;
+  end
+
+  // Bits by which an event's reference lies after its own early header
+  function automatic int old_shift(input logic [7:0] index, input int k);
+    if (k <= jump_frame) return 0;
+    if (restarts < 2 || signed'(8'(index - last_old_index)) <= 0) return jump_bits;
+    return 0;
+  endfunction
 
   // event start against the reference header
   int  starts_checked = 0;
@@ -236,7 +277,8 @@ module tb_event_grid;
   always @(posedge processing_clock) begin
     if (event_start && acquired && index_frame[expected_index] >= 0 && starts_checked < 1000) begin
       // event_start is seen by the edge that ends this cycle, so the cycle began one period earlier
-      automatic real cycles = ($realtime - 6.0 * BIT_NS - frame_time[index_frame[expected_index]]) / (6.0 * BIT_NS);
+      automatic real cycles = ($realtime - 6.0 * BIT_NS - frame_time[index_frame[expected_index]]) / (6.0 * BIT_NS)
+                              - real'(old_shift(expected_index, index_frame[expected_index])) / 6.0;
       if (starts_checked == 0) start_first = cycles;
       if (cycles < 40.0 || cycles >= 42.0)
         fail($sformatf("event_start of index %0d at %.2f cycles", expected_index, cycles));
@@ -257,28 +299,68 @@ module tb_event_grid;
   real         latency_first = 0.0;
   real         offset_first = 0.0;
   int          tap_first = 0;
-  logic [155:0] body = '0;                    // words 1 to 13 after a header
+  logic [179:0] body = '0;                    // words 1 to 15 after a header
   int          body_left = 0;
   int          body_index = 0;
   int          bodies_checked = 0;
+  logic [167:0] recent = '0;                  // words 0 to 13 of a frame that may follow no idle words
+  logic        old_last_whole = 1'b0;
+  logic        resumed = 1'b0;
+  logic        sent [$];                      // every output bit
+  int          header_start [256] = '{default: -1};
 
   function automatic real sample_edge(input real arrival);
     return ($floor(arrival / BIT_NS + 1.0e-6) + 1.0) * BIT_NS;
   endfunction
 
+  // Idle words from the end of one frame to the next header, in the cadence of
+  // the first and then in that of the second, which allows one break.
+  function automatic logic idle_gap(input int from, input int to);
+    localparam logic [23:0] PATTERN = {IDLE_WORD_0, IDLE_WORD_1};
+    int old_end = to;
+    int new_start = from;
+    if (from < 0 || to < from || to > sent.size()) return 1'b0;
+    for (int j = to - 1; j >= from; j--)
+      if (sent[j] !== PATTERN[23 - (((j - to) % 24 + 24) % 24)]) begin
+        new_start = j + 1;
+        break;
+      end
+    for (int j = from; j < to; j++)
+      if (sent[j] !== PATTERN[23 - (j - from) % 24]) begin
+        old_end = j;
+        break;
+      end
+    return new_start <= old_end;
+  endfunction
+
   always @(eclk) begin
     #(BIT_NS / 2.0);
     shift = {shift[34:0], link_out};
+    sent.push_back(link_out);
     for (int j = 35; j > 0; j--) bit_times[j] = bit_times[j - 1];
     bit_times[0] = $realtime - BIT_NS / 2.0;
+    recent = {recent[166:0], link_out};
+    if (restarts >= 2 && recent[167:156] == {4'hA, 8'(last_old_index + 8'd1)}) begin
+      automatic logic whole = 1'b1;
+      for (int w = 1; w < 14; w++) whole &= recent[167 - 12 * w -: 12] == mock_word(last_old_index + 8'd1, 0, w);
+      if (whole)
+        fail($sformatf("the frame of index %0d was sent, although the re-acquisition moved the reference %0d bits earlier",
+                       8'(last_old_index + 8'd1), jump_bits));
+    end
     if (body_left > 0) begin
-      body = {body[154:0], link_out};
+      body = {body[178:0], link_out};
       body_left--;
       if (body_left == 0) begin
-        for (int w = 1; w < 14; w++)
-          if (body[155 - 12 * (w - 1) -: 12] !== mock_word(body_index, 0, w))
+        automatic logic whole = 1'b1;
+        for (int w = 1; w < 16; w++) begin
+          automatic logic [11:0] expected = w == 14 ? IDLE_WORD_0 : w == 15 ? IDLE_WORD_1 : mock_word(body_index, 0, w);
+          if (body[179 - 12 * (w - 1) -: 12] !== expected) begin
+            whole = 1'b0;
             fail($sformatf("word %0d of the frame of index %0d is %03h, expected %03h", w, body_index,
-                           body[155 - 12 * (w - 1) -: 12], mock_word(body_index, 0, w)));
+                           body[179 - 12 * (w - 1) -: 12], expected));
+          end
+        end
+        if (restarts >= 2 && 8'(body_index) == last_old_index) old_last_whole = whole;
         bodies_checked++;
       end
     end
@@ -287,9 +369,16 @@ module tb_event_grid;
       automatic int k = index_frame[n];
       if (k >= 0) begin
         automatic real sampled = sample_edge(frame_time[k] + real'(tap[REFERENCE]) * 0.025);
-        automatic real latency = (bit_times[11] - sampled) / BIT_NS;
-        automatic real offset = (bit_times[11] - frame_time[k]) / BIT_NS - 576.0;
-        body_left = 156;
+        automatic real latency = (bit_times[11] - sampled) / BIT_NS - real'(old_shift(8'(n), k));
+        automatic real offset = (bit_times[11] - frame_time[k]) / BIT_NS - 576.0 - real'(old_shift(8'(n), k));
+        header_start[n] = sent.size() - 12;
+        if (restarts >= 2 && 8'(n) == 8'(last_old_index + 8'd2) && !resumed) begin
+          resumed = 1'b1;
+          if (plant_idle != 0) sent[header_start[n] - 30] = !sent[header_start[n] - 30];
+          if (!idle_gap(header_start[last_old_index] + 192, header_start[n]))
+            fail($sformatf("the slot of index %0d carries more than idle words", 8'(last_old_index + 8'd1)));
+        end
+        body_left = 180;
         body_index = n;
         if (corrupt != 0) latency += 1.0;
         if (headers_checked == 0) begin
@@ -316,14 +405,31 @@ module tb_event_grid;
     reset = 1'b0;
     processing_reset = 1'b0;
 
-    wait (bit_count > 40 + 192 * (FRAMES - 2));
+    if (jump != 0) begin
+      wait (acquired);
+      @(posedge sclk);
+      jump_bits  = jump_size != 0 ? jump_size : int'(grid_bit);
+      jump_frame = (bit_count - lead) / 192 + 6;
+      jump_from  = lead + 192 * jump_frame + 96;
+      $display("upstream restart %0d bits earlier from frame %0d, grid bit %0d", jump_bits, jump_frame, grid_bit);
+      if (jump_bits == 0) fail("grid bit 0 after the first acquisition, so no move earlier within one cycle");
+    end
+
+    wait (bit_count > lead + 192 * (frames - 2));
     if (!acquired) begin
       fail("no acquisition");
       for (int i = 0; i < LINKS; i++)
         $display("link %0d: state %0d, tap %0d, skip %0d", 18 + i, state[i], tap[i], skip[i]);
     end
     if (provisional) fail("provisional reference with every link Locked");
-    if (acquisitions != 16'd1) fail($sformatf("%0d acquisitions", acquisitions));
+    if (acquisitions != 16'(jump != 0 ? 2 : 1)) fail($sformatf("%0d acquisitions", acquisitions));
+    if (jump != 0) begin
+      if (boundary_markers == 0) fail("no marker came exactly one interval after the last with a lower grid bit");
+      if (!old_last_whole) fail($sformatf("the frame of index %0d did not leave whole at the old reference", last_old_index));
+      if (!resumed) fail($sformatf("no frame of index %0d at the new reference", 8'(last_old_index + 8'd2)));
+      $display("re-acquisition %0d bits earlier: index %0d last at the old reference, %0d boundary markers",
+               jump_bits, last_old_index, boundary_markers);
+    end
     for (int i = 0; i < LINKS; i++) begin
       if (!offsets[i][9]) fail($sformatf("offset of link %0d not valid", 18 + i));
       if (int'(signed'(offsets[i][8:0])) != skew[i])

@@ -11,11 +11,13 @@ module tb_link_receiver;
   // OPTIONS
   real phase_ns = 0.7;                        // data edge after the ECLK edge
   int  corrupt = 0;                           // 1: one expectation is made wrong on purpose
+  int  plant_tap = 0;                         // 1: the expected tap is one scan step too high
   int  errors = 0;
 
   initial begin
     void'($value$plusargs("PHASE_NS=%f", phase_ns));
     void'($value$plusargs("CORRUPT=%d", corrupt));
+    void'($value$plusargs("PLANT_TAP=%d", plant_tap));
   end
 
   // CLOCKS
@@ -170,6 +172,69 @@ module tb_link_receiver;
     errors++;
   endtask
 
+  // EYE CHOICE
+  // Scan step t samples at tap 9t, and with a clean stream every step finds
+  // the idle words at the bit offset of the bit it samples. A sample within a
+  // few picoseconds of a bit edge may take either bit, so both are allowed,
+  // and so are both roundings of a centre that falls between two taps.
+  localparam real TAP_NS = 0.025;
+  localparam real EDGE_NS = 0.005;
+
+  // run through tap 64, else the one whose nearer end is closest, the lower on a tie
+  function automatic int chosen_sum(input int bit_at [15]);
+    int best_sum = -1;
+    int best_distance = 1000;
+    int first = 0;
+    for (int step = 1; step <= 15; step++)
+      if (step == 15 || bit_at[step] != bit_at[step - 1]) begin
+        automatic int last = step - 1;
+        automatic int distance = first <= 7 && last >= 8 ? 0 : last <= 7 ? 64 - 9 * last : 9 * first - 64;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best_sum = first + last;
+        end
+        first = step;
+      end
+    return best_sum;
+  endfunction
+
+  function automatic logic [127:0] allowed_taps(input real phase);
+    int bit_at [15];
+    int other [15];
+    int unsure [$];
+    logic [127:0] taps = '0;
+    for (int step = 0; step < 15; step++) begin
+      automatic real arrival = phase + TAP_NS * 9 * step;
+      automatic real into = arrival - BIT_NS * $floor(arrival / BIT_NS);
+      bit_at[step] = int'($floor(arrival / BIT_NS));
+      other[step] = bit_at[step];
+      if (into < EDGE_NS) other[step] = bit_at[step] - 1;
+      if (BIT_NS - into < EDGE_NS) other[step] = bit_at[step] + 1;
+      if (other[step] != bit_at[step]) unsure.push_back(step);
+    end
+    for (int choice = 0; choice < (1 << unsure.size()); choice++) begin
+      automatic int bits [15] = bit_at;
+      automatic int sum;
+      foreach (unsure[i])
+        if (choice[i]) bits[unsure[i]] = other[unsure[i]];
+      sum = chosen_sum(bits);
+      for (int up = 0; up <= 1; up++) begin
+        automatic int centre = (9 * sum + up) / 2;
+        if (centre < 23) centre = 23;
+        if (centre > 105) centre = 105;
+        taps[centre] = 1'b1;
+      end
+    end
+    return plant_tap != 0 ? taps << 9 : taps;
+  endfunction
+
+  function automatic string tap_list(input logic [127:0] taps);
+    string text = "";
+    for (int t = 0; t < 128; t++)
+      if (taps[t]) text = {text, text == "" ? "" : " ", $sformatf("%0d", t)};
+    return text;
+  endfunction
+
   // state changes and the alignment length
   logic [1:0] state_previous = 2'd0;
   int         cycle = 0;
@@ -190,12 +255,18 @@ module tb_link_receiver;
       if (state_previous == 2'd1 && state == 2'd2) begin
         automatic int length = cycle - search_end_cycle;
         automatic int found = -1;
+        automatic logic [127:0] allowed = allowed_taps(phase_ns);
+        automatic int line_tap = receiver_io.delay.tap;
         // the frame whose idle words Search found ended at the pins just before
         for (int k = 0; k < next_frame; k++)
           if (frame_time[k] > 0.0 && frame_time[k] + 192.0 * BIT_NS < search_end_time) found = k;
         alignments++;
         $display("%0t: Locked after %0d cycles of Alignment, tap %0d, skip %0d, frame %0d found",
                  $realtime, length, tap, skip, found);
+        if (!allowed[line_tap])
+          fail($sformatf("locked tap %0d, the eye choice gives %s", line_tap, tap_list(allowed)));
+        if (int'(tap) != line_tap)
+          fail($sformatf("receiver reports tap %0d, the delay line is at %0d", tap, line_tap));
         if (length < 18 * 48 - 1 || length > 18 * 48 + 1)
           fail($sformatf("Alignment took %0d cycles, not 18 frames", length));
         expected_first.push_back(found + 19);
