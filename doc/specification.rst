@@ -409,7 +409,7 @@ slot straps to ethernet                                 two-flop synchronizers, 
 cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
-fault counters, left and right gearing to ethernet      Gray-coded counters, one selected by the held address, through two flops
+fault counters, gearing and processing to ethernet      Gray-coded counters, one selected by the held address, through two flops
 ======================================================  ============================================================
 
 Inside each IDDRX2F and ODDRX2F the edge clock hands the data to the gearing clock of its side, which the side's CLKDIVF divides from the same edge clock and starts while the ECLKSYNCB holds it stopped, so the two are related by construction. nextpnr-ecp5 gives the edge clock no timing and every sink of a global clock 0 ns (run record of the hold probe), so neither this transfer nor the skew of the gearing and processing trees at the deskew buffers and the transmit buffers is timed by a tool here. Both buffers are dual-clock block RAM read at a fixed grid time, which leaves whole cycles between write and read, and the transfers inside the I/O cells are checked only in simulation against the primitive models.
@@ -490,6 +490,7 @@ raw_tower[2][6][36]                 10 each                                s = 6
 corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes
 lane_tower[36]                      10 each, tower_first[2]                s = 10-21  seed lanes to overlap units, one ring per cycle
 event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 7      tower store to framer
+link_disagreement[36]               1 each                                 s = 7      tower store to disagreement counters
 seed_valid[2][36], window_sum       1, 15 each, seed_strobe[2], seed_ring  s = 12-23  seed lanes to sorters, one ring per cycle
 jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 28     sorter to overlap unit, per side
 final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 44     overlap unit to framer, per side
@@ -505,6 +506,43 @@ The tower store loads its corrected towers one deskew entry at a time, so the mi
 The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``, of which each sorter has its own copy. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``.
 
 The overlap units take their tower tables from the lanes rather than from the tower store, so that each column sends one tower per cycle towards them instead of twelve. Each lane puts the corrected tower of its column that it is testing on ``lane_tower``: ring ``r`` of the minus side at ``s = 10 + r``, with ``tower_first[0]`` high at ``s = 10`` only, and ring ``r`` of the plus side at ``s = 16 + r``, with ``tower_first[1]`` high at ``s = 16`` only. In other cycles ``lane_tower`` carries no meaning. An overlap unit takes the six rings that start with its side's ``tower_first`` pulse and writes them into its tower table in the eleven cycles after the pulse, so the plus side's table is complete at ``s = 27``, before the first jet pair is read at ``s = 29``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
+
+Host port of the core
+~~~~~~~~~~~~~~~~~~~~~
+
+The processing registers reach the tables and parameters through the host port of ``salado_core``, and the core gives them the disagreement counts. Addresses are those of the register map.
+
+==================  =====  ======  =================================================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  =================================================================
+host_write_enable   in     1       one cycle, a write of ``host_write_data`` to ``host_write_address``
+host_write_address  in     20      register address
+host_write_data     in     32      write data
+host_write_refused  out    1       one cycle after a table or parameter write while the run bit is set
+host_read_enable    in     1       one cycle, a read of the entry at ``host_read_address``
+host_read_address   in     15      cosine, sine or rank address only
+host_read_done      out    1       one cycle, with the entry in ``host_read_data``
+host_read_data      out    32      the entry in its low bits, zero above
+disagreements       out    36x16   disagreement count of each link, Gray code
+==================  =====  ======  =================================================================
+
+Writes are taken only while the run bit is clear and refused otherwise, as above. A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
+
+- A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 5`` to ``s = 22`` and leave the port free in the other 14 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
+- A rank read uses the second read port of the minus side's copy of the rank tables, which holds the tables of both sides. The framer reads that port in the rounds at ``s = 44`` to ``s = 46`` and uses each round's ranks in the cycle after it, so a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
+
+The time of a table read from the slave's ``access_valid`` to ``access_done`` is given below in processing cycles, against 3 for an ordinary register read.
+
+============  ===========  =======  =======
+Table         Port in use  Wait     Total
+============  ===========  =======  =======
+cosine, sine  18 of 32     0 to 18  9 to 27
+rank          3 of 32      0 to 3   8 to 11
+============  ===========  =======  =======
+
+The longest read, 27 cycles or 338 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
+
+The tower store gives ``link_disagreement`` at ``s = 7`` and holds it until the next event. Bit ``n`` is set when link ``n`` was eligible for the vote, the event had a majority and the link carried another number, which is the condition of the disagreement flag taken per link. The disagreement counters count these events in 16 bits per link. They wrap, only the configuration clears them, and they keep their counts through bunch-domain resets. Each counter holds its next value in binary and in Gray code beside its output register, as the receivers' fault counters do. It loads the Gray value at ``s = 7`` and works out the following value one bit per cycle in the next 16 cycles. Event markers come at least 30 cycles apart, so the work ends before the next count. An event that meets it is not counted, which only an event right after a reset can do. Out of context the 36 counters take 153 LUT4 and 1,776 flip-flops.
 
 Unit sizes
 ----------

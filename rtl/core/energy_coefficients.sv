@@ -12,7 +12,12 @@ module energy_coefficients import salado_pkg::*; #(
   input  logic [17:0] write_data,
   input  logic read_enable,
   input  logic [4:0] read_group,                      // see tower_address
-  output logic [2*LANES-1:0][17:0] cosine, sine       // two cycles after the read
+  output logic [2*LANES-1:0][17:0] cosine, sine,      // two cycles after the read
+  input  logic host_read_enable,                      // one cycle
+  input  logic host_read_component,
+  input  logic [8:0] host_read_address,
+  output logic host_read_done,                        // one cycle, with host_read_data
+  output logic [17:0] host_read_data
 );
 
   localparam int ENTRIES = SIDES * RINGS * COLUMNS;
@@ -71,6 +76,34 @@ module energy_coefficients import salado_pkg::*; #(
       ram_data = write_data;
     end
 
+  // HOST READS
+  // A host read waits for a cycle in which the lanes read no group and then
+  // takes lane 0's read port, since every lane holds both tables. Its words
+  // reach the multipliers with a tower of zero and no valid tag.
+  logic host_pending, host_issue;
+  logic [1:0] host_delay;                             // issued one and two cycles ago
+  logic host_component;
+  logic [8:0] host_address;
+
+  assign host_issue = host_pending && !read_enable;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      host_pending <= 1'b0;
+      host_delay <= '0;
+      host_read_done <= 1'b0;
+    end else begin
+      host_pending <= (host_pending || host_read_enable) && !host_issue;
+      host_delay <= {host_delay[0], host_issue};
+      host_read_done <= host_delay[1];
+    end
+    if (host_read_enable) begin
+      host_component <= host_read_component;
+      host_address <= host_read_address;
+    end
+    if (host_delay[1]) host_read_data <= host_component ? sine[host_address[0]] : cosine[host_address[0]];
+  end
+
   // LANE RAMS
   // Lane q reads the word of streams 2q and 2q + 1 for the group, which holds
   // their two coefficients side by side because the streams take neighbouring
@@ -89,6 +122,7 @@ module energy_coefficients import salado_pkg::*; #(
       read_word[lane] = '0;
       for (int group = 0; group < GROUPS; group++)
         if (read_group == 5'(group)) read_word[lane] = 8'(tower_address(2 * lane, group) / 2);
+      if (lane == 0 && host_issue) read_word[lane] = host_address[8:1];
     end
 
     always_ff @(posedge clock) begin

@@ -12,6 +12,11 @@ module energy_sums import salado_pkg::*; #(
   input  logic coefficient_write_component,
   input  logic [8:0] coefficient_write_address,
   input  logic [17:0] coefficient_write_data,
+  input  logic coefficient_read_enable,            // host read, one cycle
+  input  logic coefficient_read_component,
+  input  logic [8:0] coefficient_read_address,
+  output logic coefficient_read_done,              // one cycle, with coefficient_read_data
+  output logic [17:0] coefficient_read_data,
   output logic [18:0] et,
   output logic signed [23:0] ex, ey,
   output logic [23:0] met,
@@ -114,7 +119,12 @@ module energy_sums import salado_pkg::*; #(
       .write_data(coefficient_write_data),
       .read_enable(read_active),
       .read_group,
-      .cosine, .sine
+      .cosine, .sine,
+      .host_read_enable(coefficient_read_enable),
+      .host_read_component(coefficient_read_component),
+      .host_read_address(coefficient_read_address),
+      .host_read_done(coefficient_read_done),
+      .host_read_data(coefficient_read_data)
     );
 
   // TOWER SELECTION

@@ -1,4 +1,4 @@
-// Rank tables for the jets of one side, with one read port shared with host writes.
+// Rank tables for the jets of one side, with one read port shared with host writes and one with host reads.
 module framer_rank_table import salado_pkg::*; #(
   parameter RANK_FILE = "rtl/tables/rank_table.mem"
 ) (
@@ -7,6 +7,8 @@ module framer_rank_table import salado_pkg::*; #(
   input  logic [13:0] write_address,                  // (side*6 + ring)*1024 + jet_et
   input  logic [RANK_WIDTH-1:0] write_data,
   input  logic [1:0][13:0] read_address,
+  input  logic host_read,                             // port 1 takes host_address instead
+  input  logic [13:0] host_address,
   output logic [1:0][RANK_WIDTH-1:0] rank
 );
 
@@ -21,8 +23,10 @@ module framer_rank_table import salado_pkg::*; #(
   initial $readmemh(RANK_FILE, table_ram);
 
   logic [13:0] shared_address;
+  logic [13:0] second_address;
 
   assign shared_address = write_enable ? write_address : read_address[0];
+  assign second_address = host_read ? host_address : read_address[1];
 
   always_ff @(posedge clock) begin
     if (write_enable) table_ram[shared_address] <= write_data;
@@ -30,6 +34,6 @@ module framer_rank_table import salado_pkg::*; #(
   end
 
   always_ff @(posedge clock)
-    rank[1] <= table_ram[read_address[1]];
+    rank[1] <= table_ram[second_address];
 
 endmodule

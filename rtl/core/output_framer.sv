@@ -18,6 +18,10 @@ module output_framer import salado_pkg::*; #(
   input  logic rank_write_enable,
   input  logic [13:0] rank_write_address,             // (side*6 + ring)*1024 + jet_et
   input  logic [RANK_WIDTH-1:0] rank_write_data,
+  input  logic rank_read_enable,                      // host read, one cycle
+  input  logic [13:0] rank_read_address,              // (side*6 + ring)*1024 + jet_et
+  output logic rank_read_done,                        // one cycle, with rank_read_data
+  output logic [RANK_WIDTH-1:0] rank_read_data,
   output logic [2:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_word,
   output logic frame_ready
 );
@@ -80,6 +84,8 @@ module output_framer import salado_pkg::*; #(
   logic [SIDES-1:0][SENT_JETS-1:0][2:0] jet_ring;
   logic [SIDES-1:0][SENT_JETS-1:0][RANK_WIDTH-1:0] jet_rank;
   logic [SIDES-1:0][1:0][RANK_WIDTH-1:0] table_rank;
+  logic host_issue;                                    // host read on port 1 of the minus side's copy
+  logic [13:0] host_address;
 
   for (genvar side = 0; side < SIDES; side++) begin : side_lookup
     logic [1:0][13:0] read_address;
@@ -113,6 +119,8 @@ module output_framer import salado_pkg::*; #(
       .write_address(rank_write_address),
       .write_data(rank_write_data),
       .read_address,
+      .host_read(side == 0 && host_issue),
+      .host_address,
       .rank
     );
 
@@ -129,6 +137,28 @@ module output_framer import salado_pkg::*; #(
           if (index < ROUNDS - 1 && step[FINAL_READY+index+1])
             jet_rank[side][2*index + port] <= rank[port];
         end
+  end
+
+  // HOST READS
+  // A host read waits for a cycle outside the rounds. The copy of either side
+  // holds every table. The ranks of each round are used in the cycle after
+  // their read, so a host read right after the last round leaves them intact.
+  logic host_pending, host_delay;
+
+  assign host_issue = host_pending && round == '0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      host_pending <= 1'b0;
+      host_delay <= 1'b0;
+      rank_read_done <= 1'b0;
+    end else begin
+      host_pending <= (host_pending || rank_read_enable) && !host_issue;
+      host_delay <= host_issue;
+      rank_read_done <= host_delay;
+    end
+    if (rank_read_enable) host_address <= rank_read_address;
+    if (host_delay) rank_read_data <= table_rank[0][1];
   end
 
   // FRAMES

@@ -15,6 +15,10 @@ module salado_core import salado_pkg::*; (
   input  logic [19:0] host_write_address,
   input  logic [31:0] host_write_data,
   output logic host_write_refused,                     // one cycle after a refused write
+  input  logic host_read_enable,                       // register bus slave, table addresses only
+  input  logic [14:0] host_read_address,
+  output logic host_read_done,                         // one cycle, with host_read_data
+  output logic [31:0] host_read_data,
   output logic running,
   output logic [23:0][TOWER_WIDTH-1:0] spy_tower,      // energy sums' tower streams, one group a cycle
   output logic [4:0] spy_group,
@@ -23,7 +27,8 @@ module salado_core import salado_pkg::*; (
   output logic [9:0] seed_threshold,                   // parameters for host reads
   output logic [9:0] ht_threshold,
   output logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient,
-  output logic [SIDES-1:0][RINGS-1:0][15:0] calibration
+  output logic [SIDES-1:0][RINGS-1:0][15:0] calibration,
+  output logic [COLUMNS-1:0][15:0] disagreements       // Gray code, for the Ethernet domain
 );
 
   // HOST WRITES
@@ -75,6 +80,32 @@ module salado_core import salado_pkg::*; (
   assign table_write = host_write_address >= 20'h00011 && host_write_address <= 20'h06FFF;
   assign running = run_bit;
 
+  // HOST READS
+  // Only table addresses come with host_read_enable, so bit 14 marks the rank
+  // tables and bit 9 the sine. Each unit answers once the datapath leaves its
+  // read port free.
+  logic        coefficient_read;
+  logic        rank_read;
+  logic [13:0] read_address;
+  logic        coefficient_read_done;
+  logic [17:0] coefficient_read_data;
+  logic        rank_read_done;
+  logic [RANK_WIDTH-1:0] rank_read_data;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      coefficient_read <= 1'b0;
+      rank_read        <= 1'b0;
+      host_read_done   <= 1'b0;
+    end else begin
+      coefficient_read <= host_read_enable && !host_read_address[14];
+      rank_read        <= host_read_enable && host_read_address[14];
+      host_read_done   <= coefficient_read_done || rank_read_done;
+    end
+    read_address   <= host_read_address[13:0];
+    host_read_data <= coefficient_read_done ? 32'(coefficient_read_data) : 32'(rank_read_data);
+  end
+
   // PARAMETERS
   parameter_registers parameters (
     .clock,
@@ -96,6 +127,7 @@ module salado_core import salado_pkg::*; (
   logic        number_disagreement;
   logic        no_majority;
   logic [5:0]  zeroed_count;
+  logic [COLUMNS-1:0] link_disagreement;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        raw_ready;           // schedule markers, kept for probes
   logic        corrected_ready;
@@ -119,8 +151,18 @@ module salado_core import salado_pkg::*; (
     .no_majority,
     .zeroed_count,
     .link_good,
+    .link_disagreement,
     .raw_ready,
     .corrected_ready
+  );
+
+  // DISAGREEMENT COUNTERS
+  disagreement_counters counters (
+    .clock,
+    .reset,
+    .event_start,
+    .link_disagreement,
+    .disagreements
   );
 
   // SEED LANES
@@ -221,6 +263,11 @@ module salado_core import salado_pkg::*; (
     .coefficient_write_component(sine_write),
     .coefficient_write_address  (9'(write_address[11:0] - (sine_write ? 12'h200 : 12'h000))),
     .coefficient_write_data     (write_data[17:0]),
+    .coefficient_read_enable    (coefficient_read),
+    .coefficient_read_component (read_address[9]),
+    .coefficient_read_address   (read_address[8:0]),
+    .coefficient_read_done,
+    .coefficient_read_data,
     .et,
     .ex,
     .ey,
@@ -257,6 +304,10 @@ module salado_core import salado_pkg::*; (
     .rank_write_enable  (rank_write),
     .rank_write_address (14'(write_address[15:0] - 16'h4000)),
     .rank_write_data    (write_data[RANK_WIDTH-1:0]),
+    .rank_read_enable   (rank_read),
+    .rank_read_address  (read_address[13:0]),
+    .rank_read_done,
+    .rank_read_data,
     .frame_word,
     .frame_ready
   );

@@ -17,6 +17,7 @@ module tower_store import salado_pkg::*; (
   output logic no_majority,
   output logic [5:0] zeroed_count,
   output logic [COLUMNS-1:0] link_good,
+  output logic [COLUMNS-1:0] link_disagreement,  // eligible links against the majority, s = 7
   output logic raw_ready,
   output logic corrected_ready
 );
@@ -271,6 +272,7 @@ module tower_store import salado_pkg::*; (
   always_ff @(posedge clock) begin
     if (reset) begin
       link_good <= '0;
+      link_disagreement <= '0;
       event_number <= '0;
       tower_clamped <= 1'b0;
       number_disagreement <= 1'b0;
@@ -278,6 +280,7 @@ module tower_store import salado_pkg::*; (
       zeroed_count <= '0;
     end else if (at[6]) begin
       link_good <= good;
+      link_disagreement <= majority ? eligible & dissenting : '0;
       event_number <= majority ? candidate : '0;
       tower_clamped <= majority && (~dissenting & clamped) != '0;
       number_disagreement <= majority && disagreement;

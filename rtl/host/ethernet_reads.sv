@@ -26,11 +26,11 @@ module ethernet_reads (
   // link receivers, Gray code, asynchronous
   input  logic [35:0][15:0] crc_failures,
   input  logic [35:0][15:0] realignments,
-  input  logic [35:0][15:0] window_errors
+  input  logic [35:0][15:0] window_errors,
+  input  logic [35:0][15:0] disagreements       // processing domain, Gray code, asynchronous
 );
 
   localparam logic [2:0] DONE = 3'd0;
-  localparam logic [2:0] NO_REGISTER = 3'd1;
   localparam logic [2:0] READ_ONLY = 3'd6;
   localparam int SPY_CYCLES = 8;          // spy read data follow the read by 6 cycles
   localparam int COUNTER_CYCLES = 5;      // select register, two synchronizer stages, settling
@@ -56,24 +56,24 @@ module ethernet_reads (
   // The address is held through the access, so the selected counter is a
   // single Gray-coded value and at most one of its bits can change while it
   // is sampled. A one-hot select with an AND-OR takes fewer LUTs than an
-  // indexed multiplexer over the 108 counters.
-  logic [2:0][35:0]       counter_select;
-  logic [2:0][35:0][15:0] counters;
+  // indexed multiplexer over the 144 counters.
+  logic [3:0][35:0]       counter_select;
+  logic [3:0][35:0][15:0] counters;
   logic [15:0]            selected_gray;
   (* async_reg = "true" *) logic [15:0] gray_meta;
   (* async_reg = "true" *) logic [15:0] gray_stable;
   logic [15:0]            count;
 
-  assign counters = {window_errors, realignments, crc_failures};
+  assign counters = {disagreements, window_errors, realignments, crc_failures};
 
   always_ff @(posedge clock)
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < 4; kind++)
       for (int link = 0; link < 36; link++)
         counter_select[kind][link] <= counter_kind == 2'(kind) && counter_link == 6'(link);
 
   always_comb begin
     selected_gray = '0;
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < 4; kind++)
       for (int link = 0; link < 36; link++)
         selected_gray |= counters[kind][link] & {16{counter_select[kind][link]}};
   end
@@ -90,8 +90,7 @@ module ethernet_reads (
   logic       busy;
   logic [3:0] wait_count;
   logic       spy_access;
-  logic       answered;                   // status known at the start, no wait
-  logic [2:0] answer;
+  logic       answered;                   // a write, refused without a wait
   logic       finished;
 
   assign finished = busy && (answered || wait_count == 4'(spy_access ? SPY_CYCLES : COUNTER_CYCLES));
@@ -108,8 +107,7 @@ module ethernet_reads (
         busy            <= 1'b1;
         wait_count      <= '0;
         spy_access      <= spy_window;
-        answered        <= bus_write || (counter_window && counter_kind == 2'd3);
-        answer          <= bus_write && !(counter_window && counter_kind == 2'd3) ? READ_ONLY : NO_REGISTER;
+        answered        <= bus_write;
         spy_read_enable <= spy_window && !bus_write;
       end else if (busy) begin
         wait_count <= wait_count + 1'b1;
@@ -128,7 +126,7 @@ module ethernet_reads (
   always_ff @(posedge clock) begin
     own_done <= !reset && finished;
     if (finished) begin
-      own_status    <= answered ? answer : DONE;
+      own_status    <= answered ? READ_ONLY : DONE;
       own_read_data <= answered ? '0 : spy_access ? spy_read_data : {16'd0, count};
     end
   end

@@ -15,6 +15,10 @@ module processing_registers (
   output logic [19:0] host_write_address,
   output logic [31:0] host_write_data,
   input  logic        host_write_refused,
+  output logic        host_read_enable,       // table addresses only
+  output logic [14:0] host_read_address,
+  input  logic        host_read_done,
+  input  logic [31:0] host_read_data,
   input  logic        running,
   input  logic [35:0] link_mask,
   input  logic [9:0]  seed_threshold,
@@ -51,7 +55,7 @@ module processing_registers (
     MASK_HIGH,
     PARAMETER,
     OFFSET,
-    WRITE_ONLY,                               // core registers with no read port yet
+    TABLE,                                    // read through the core's host read port
     GRID,
     REALIGN,
     SPY_ARM,
@@ -80,9 +84,9 @@ module processing_registers (
       28'h0000062:                           kind = SPY_STATUS;
       28'h000010?, 28'h000011?:              kind = LINK_STATUS;
       28'h000012?:                           if (access_address[3:2] == 2'b00) kind = LINK_STATUS;
-      28'h00010??, 28'h00012??:              kind = WRITE_ONLY;
-      28'h00011??, 28'h00013??:              if (access_address[7:4] <= 4'hA) kind = WRITE_ONLY;
-      28'h0004???, 28'h0005???, 28'h0006???: kind = WRITE_ONLY;
+      28'h00010??, 28'h00012??:              kind = TABLE;
+      28'h00011??, 28'h00013??:              if (access_address[7:4] <= 4'hA) kind = TABLE;
+      28'h0004???, 28'h0005???, 28'h0006???: kind = TABLE;
       default: ;
     endcase
   end
@@ -95,7 +99,7 @@ module processing_registers (
   logic        stage_offset_valid;
   logic        core_register;
 
-  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, WRITE_ONLY};
+  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, TABLE};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -200,6 +204,31 @@ module processing_registers (
     endcase
   end
 
+  // TABLE READS
+  // The core answers a table read once the datapath leaves the table's read
+  // port free, within 24 cycles. A read left without an answer for 48 cycles,
+  // as in a bench without the core, gets status 1.
+  localparam int TABLE_READ_CYCLES = 48;
+
+  logic       table_waiting;
+  logic [5:0] table_wait_count;
+  logic       table_answer;
+
+  assign table_answer = table_waiting && (host_read_done || table_wait_count == 6'(TABLE_READ_CYCLES - 1));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      host_read_enable <= 1'b0;
+      table_waiting    <= 1'b0;
+    end else begin
+      host_read_enable <= access_valid && !access_write && kind == TABLE;
+      if (host_read_enable)  table_waiting <= 1'b1;
+      else if (table_answer) table_waiting <= 1'b0;
+    end
+    table_wait_count  <= host_read_enable ? '0 : table_wait_count + 1'b1;
+    host_read_address <= access_address[14:0];
+  end
+
   // READ DATA AND STATUS
   // A core write learns its status one cycle later from host_write_refused.
   // The read data is held until the next access, so it is valid with done.
@@ -209,7 +238,7 @@ module processing_registers (
 
   always_ff @(posedge clock) begin
     if (reset) result_valid <= 1'b0;
-    else       result_valid <= stage_valid;
+    else       result_valid <= (stage_valid && !host_read_enable) || table_answer;
     result_core <= host_write_enable;
 
     case (stage_kind)
@@ -218,6 +247,7 @@ module processing_registers (
       GRID, SPY_STATUS:         result_status <= stage_write ? READ_ONLY : DONE;
       REALIGN, SPY_ARM:         result_status <= stage_write && tag_step[7] ? OLDER_TAG : DONE;
       LINK_STATUS:              result_status <= stage_write ? READ_ONLY : NO_REGISTER;
+      TABLE:                    result_status <= host_read_done ? DONE : NO_REGISTER;
       OFFSET:                   result_status <= !stage_write ? NO_REGISTER : running ? WHILE_RUNNING : DONE;
       default:                  result_status <= NO_REGISTER;
     endcase
@@ -238,6 +268,7 @@ module processing_registers (
         endcase
       end
     end
+    if (table_waiting && host_read_done) access_read_data <= host_read_data;
   end
 
   always_ff @(posedge clock) begin

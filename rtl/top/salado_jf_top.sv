@@ -320,6 +320,10 @@ module salado_jf_top import salado_pkg::*; #(
   logic [19:0] host_write_address;
   logic [31:0] host_write_data;
   logic       host_write_refused;
+  logic       host_read_enable;
+  logic [14:0] host_read_address;
+  logic       host_read_done;
+  logic [31:0] host_read_data;
   logic       run_bit;
   logic [23:0][9:0] spy_tower;                // spy buffer taps
   logic [4:0] spy_group;
@@ -329,6 +333,7 @@ module salado_jf_top import salado_pkg::*; #(
   logic [9:0] ht_threshold;
   logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient;
   logic [SIDES-1:0][RINGS-1:0][15:0] calibration;
+  logic [35:0][15:0] disagreements;           // Gray code
 
   event_marker marker (
     .clock         (processing_clk),
@@ -355,6 +360,10 @@ module salado_jf_top import salado_pkg::*; #(
     .host_write_address (host_write_address),
     .host_write_data    (host_write_data),
     .host_write_refused (host_write_refused),
+    .host_read_enable   (host_read_enable),
+    .host_read_address  (host_read_address),
+    .host_read_done     (host_read_done),
+    .host_read_data     (host_read_data),
     .running            (run_bit),
     .spy_tower          (spy_tower),
     .spy_group          (spy_group),
@@ -363,7 +372,8 @@ module salado_jf_top import salado_pkg::*; #(
     .seed_threshold     (seed_threshold),
     .ht_threshold       (ht_threshold),
     .pileup_coefficient (pileup_coefficient),
-    .calibration        (calibration)
+    .calibration        (calibration),
+    .disagreements      (disagreements)
   );
 
   // OUTPUT LINKS
@@ -535,7 +545,8 @@ module salado_jf_top import salado_pkg::*; #(
     .spy_frozen       (spy_read_frozen),
     .crc_failures     (crc_failures),
     .realignments     (realignments),
-    .window_errors    (window_errors)
+    .window_errors    (window_errors),
+    .disagreements    (disagreements)
   );
 
   logic        oscillator_start, oscillator_done, oscillator_taken;
@@ -754,6 +765,10 @@ module salado_jf_top import salado_pkg::*; #(
     .host_write_address(host_write_address),
     .host_write_data   (host_write_data),
     .host_write_refused(host_write_refused),
+    .host_read_enable  (host_read_enable),
+    .host_read_address (host_read_address),
+    .host_read_done    (host_read_done),
+    .host_read_data    (host_read_data),
     .running           (run_bit),
     .link_mask         (link_mask),
     .seed_threshold    (seed_threshold),

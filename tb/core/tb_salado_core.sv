@@ -27,8 +27,13 @@ module tb_salado_core;
   logic [19:0] host_write_address = '0;
   logic [31:0] host_write_data = '0;
   logic host_write_refused;
+  logic host_read_enable = 1'b0;
+  logic [14:0] host_read_address = '0;
   logic running;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic host_read_done;
+  logic [31:0] host_read_data;
+  logic [COLUMNS-1:0][15:0] disagreements;
   logic [23:0][TOWER_WIDTH-1:0] spy_tower;
   logic [4:0] spy_group;
   logic spy_valid;

@@ -343,6 +343,10 @@ module tb_request_engine;
     .host_write_address(host_write_address),
     .host_write_data   (host_write_data),
     .host_write_refused(host_write_refused),
+    .host_read_enable  (),
+    .host_read_address (),
+    .host_read_done    (1'b0),
+    .host_read_data    (32'd0),
     .running           (core_running),
     .link_mask         (link_mask),
     .seed_threshold    (seed_view),
@@ -833,8 +837,9 @@ module tb_request_engine;
   end
 
   // TARGET WATCH
-  // A target must answer within 16 of its cycles, one access at a time, and
-  // writes reach it at least two of its cycles apart.
+  // A target must answer one access at a time, within 16 of its cycles, and
+  // writes reach it at least two of its cycles apart. A table read with no
+  // core behind the processing registers waits 48 cycles for its status 1.
   typedef struct {
     realtime     at;
     bit          write;
@@ -843,6 +848,10 @@ module tb_request_engine;
     logic [2:0]  status;
     logic [31:0] read_data;
   } target_access_t;
+
+  function automatic bit table_address(input logic [27:0] address);
+    return address >= 28'h01000 && address <= 28'h013AF || address >= 28'h04000 && address <= 28'h06FFF;
+  endfunction
 
   target_access_t target_accesses [2][$];
   target_access_t target_starts [2][$];         // at access_valid, kept for the tests
@@ -917,7 +926,7 @@ module tb_request_engine;
           end
           open_cycle = -1;
         end
-        if (open_cycle >= 0 && cycle - open_cycle > 16) begin
+        if (open_cycle >= 0 && cycle - open_cycle > (t == 1 && table_address(pending.address) ? 52 : 16)) begin
           check_failed("target_done", $sformatf("no access_done %0d cycles after access_valid", cycle - open_cycle));
           open_cycle = -1;
         end

@@ -27,6 +27,9 @@ module tb_energy_sums;
   logic coefficient_write_component = 1'b0;
   logic [8:0] coefficient_write_address = '0;
   logic [17:0] coefficient_write_data = '0;
+  logic coefficient_read_enable = 1'b0;
+  logic coefficient_read_component = 1'b0;
+  logic [8:0] coefficient_read_address = '0;
   logic [18:0] et;
   logic signed [23:0] ex, ey;
   logic [23:0] met;
@@ -37,6 +40,8 @@ module tb_energy_sums;
   logic [23:0][TOWER_WIDTH-1:0] spy_tower;
   logic [4:0] spy_group;
   logic spy_valid;
+  logic coefficient_read_done;
+  logic [17:0] coefficient_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
   energy_sums #(.COSINE_FILE(COSINE_FILE), .SINE_FILE(SINE_FILE)) dut (.*);

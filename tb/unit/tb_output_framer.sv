@@ -32,6 +32,12 @@ module tb_output_framer;
   logic rank_write_enable = 1'b0;
   logic [13:0] rank_write_address = '0;
   logic [5:0] rank_write_data = '0;
+  logic rank_read_enable = 1'b0;
+  logic [13:0] rank_read_address = '0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rank_read_done;
+  logic [5:0] rank_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LINKS-1:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame_word;
   logic frame_ready;
 

@@ -28,6 +28,9 @@ module tb_tower_store;
   logic no_majority;
   logic [5:0] zeroed_count;
   logic [COLUMNS-1:0] link_good;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COLUMNS-1:0] link_disagreement;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic raw_ready;
   logic corrected_ready;
 
