@@ -373,6 +373,13 @@ def short_runs(build, wanted):
         scenario_case(folder, "common_shift", 110, 9)
         runs.append(("common_shift_earlier", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
 
+    # A common shift 1 bit earlier. These seeds put the grid bit at 1 before it, so the grid keeps its
+    # cycle and the first event at the new reference falls due one interval less one bit after the last old one
+    if wanted("common_shift_within_cycle"):
+        folder = os.path.join(cases, "common_shift_within_cycle")
+        scenario_case(folder, "common_shift", 110, 8)
+        runs.append(("common_shift_within_cycle", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
+
     relock_folder = os.path.join(cases, "typical_relock")
     relock_plusargs = ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]
     if wanted("typical_relock") or wanted("check_restart_frame"):
@@ -407,6 +414,9 @@ def short_runs(build, wanted):
     runs.append(("check_drift_late", "fail", drift, ["+SEED=1", "+ECP5_SEED=1"] + move_plusargs(drift, 1, build)))
     # A frame of zero words with its CRC, off the grid before the idle words that follow a clock loss
     runs.append(("check_restart_frame", "fail", relock_folder, relock_plusargs + ["+PLANT_RESTART_FRAME=1"]))
+    # The frame before a re-acquisition 60 bits earlier, less those 60 bits, in the idle slot after it
+    runs.append(("check_cut_frame", "fail", os.path.join(CASES, "upstream_jump"),
+                 ["+SEED=1", "+ECP5_SEED=1", "+PLANT_CUT_FRAME=1"]))
     # A table write with the run bit still set must be refused and flagged
     path = os.path.join(build, "writes", "check_refused_write.txt")
     write_host_file(path, [(0x11, 1), (0x10, 0), (0x10, 1)])

@@ -175,6 +175,10 @@ while read -r name expect folder rest; do
       planted=$(field "$report" off_grid_frames)
       [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] ||
         verdict=FAILED ;;
+    fail:check_cut_frame)
+      planted=$(field "$report" framing)
+      [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] ||
+        verdict=FAILED ;;
     fail:check_refused_write)
       errors=$(field "$report" host_errors)
       [ "$result" = FAIL ] && [ -n "$errors" ] && [ "$errors" -gt 0 ] || verdict=FAILED ;;

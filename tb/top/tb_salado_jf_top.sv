@@ -91,6 +91,7 @@ module tb_salado_jf_top;
   int latency_shift_bits = 0;
   int bad_word = 0;
   int plant_restart_frame = 0;
+  int plant_cut_frame = 0;
   int late_reacquisition = 0;
   int model_care = 0;                              // compare after a re-acquisition as the model's care says
   int loss_at = -1;                                // event interval of the first loss
@@ -130,6 +131,7 @@ module tb_salado_jf_top;
     void'($value$plusargs("LATENCY_SHIFT_BITS=%d", latency_shift_bits));
     void'($value$plusargs("BAD_WORD=%d", bad_word));
     void'($value$plusargs("PLANT_RESTART_FRAME=%d", plant_restart_frame));
+    void'($value$plusargs("PLANT_CUT_FRAME=%d", plant_cut_frame));
     void'($value$plusargs("LATE_REACQUISITION=%d", late_reacquisition));
     void'($value$plusargs("MODEL_CARE=%d", model_care));
     void'($value$plusargs("LOSS_AT=%d", loss_at));
@@ -866,6 +868,8 @@ module tb_salado_jf_top;
   logic [11:0] frame_word [$];                   // 16 per frame
   real break_time [$];                           // word alignment lost
   int break_output [$];
+  int break_skipped [$];                         // bits from the break to the next idle pair, -1 for none
+  int break_frame [$];                           // frame kept where the hunt ends, -1 for none
   int crc_errors = 0;
 
   function automatic logic [11:0] recorded_word(int output_index, int position);
@@ -908,24 +912,33 @@ module tb_salado_jf_top;
   // Word alignment comes from the idle words. At a pair boundary anything but the idle pair
   // starts a frame, which must end in the idle pair. When it does not, the stream is hunted
   // again, and the frame that ends in the first idle pair found is kept if its CRC holds.
+  // Each break keeps the length of its hunt and that frame for the scoreboard.
   task automatic split_frames(int output_index);
     int position;
     int total;
     int hunt_from;
+    int hunt_break;
     bit aligned;
     total = recorded[output_index];
     position = 0;
     aligned = 1'b0;
     hunt_from = 0;
+    hunt_break = -1;
     while (position + 24 <= total) begin
       if (!aligned) begin
         if ({recorded_word(output_index, position), recorded_word(output_index, position + 12)} ==
             IDLE_PATTERN) begin
           aligned = 1'b1;
+          if (hunt_break >= 0)
+            break_skipped[hunt_break] = position - hunt_from;
           if (position >= 168 && position - 168 >= hunt_from - 23 &&
               {recorded_word(output_index, position - 168), recorded_word(output_index, position - 156)} !=
-              IDLE_PATTERN && frame_crc_ok(output_index, position - 168))
+              IDLE_PATTERN && frame_crc_ok(output_index, position - 168)) begin
             add_frame(output_index, position - 168);
+            if (hunt_break >= 0)
+              break_frame[hunt_break] = frames - 1;
+          end
+          hunt_break = -1;
           position += 24;
         end else
           position++;
@@ -950,6 +963,9 @@ module tb_salado_jf_top;
       end else begin
         break_time.push_back(out_time[output_index * capacity + position]);
         break_output.push_back(output_index);
+        break_skipped.push_back(-1);
+        break_frame.push_back(-1);
+        hunt_break = break_time.size() - 1;
         aligned = 1'b0;
         hunt_from = position;
         position++;
@@ -1046,7 +1062,9 @@ module tb_salado_jf_top;
     real resume_ns [];
     int nearest;
     bit frame_on_grid [];
+    bit frame_compared [];
     int window_breaks [];
+    int break_window [];
     real first_grid_ns;
     real offset;
     real best;
@@ -1060,6 +1078,7 @@ module tb_salado_jf_top;
     row_frame = new[rows * OUTPUTS];
     row_checked = new[rows];
     frame_on_grid = new[frames];
+    frame_compared = new[frames];
     for (int index = 0; index < rows * OUTPUTS; index++)
       row_frame[index] = -1;
 
@@ -1181,6 +1200,7 @@ module tb_salado_jf_top;
         first_grid_ns = frame_time[frame];
     window_breaks = new[(1 + pauses + rows) * OUTPUTS];
     foreach (window_breaks[index]) window_breaks[index] = 0;
+    break_window = new[break_time.size()];
     for (int index = 0; index < break_time.size(); index++) begin
       int window;
       int output_index;
@@ -1200,12 +1220,16 @@ module tb_salado_jf_top;
             time_ns < expected_start_ns(row) + 2 * FRAME_BITS * BIT_NS &&
             window_breaks[(1 + pauses + row) * OUTPUTS + output_index] < 1)
           window = 1 + pauses + row;
+      break_window[index] = window;
       if (window >= 0) begin
         window_breaks[window * OUTPUTS + output_index]++;
         accepted_breaks++;
-        if (accepted_breaks <= 3 * OUTPUTS)
+        if (accepted_breaks <= 3 * OUTPUTS && window > pauses)
+          $display("top_tb: NOTE link_out[%0d] word alignment lost at %0.3f ns, at a move of the output grid, idle pair after %0d bits",
+                   output_index, time_ns, break_skipped[index]);
+        else if (accepted_breaks <= 3 * OUTPUTS)
           $display("top_tb: NOTE link_out[%0d] word alignment lost at %0.3f ns, %s", output_index, time_ns,
-                   window == 0 ? "before the first frame" : window <= pauses ? "at a clock loss" : "at a move of the output grid");
+                   window == 0 ? "before the first frame" : "at a clock loss");
       end else begin
         framing_errors++;
         if (framing_errors <= print_limit)
@@ -1303,6 +1327,7 @@ module tb_salado_jf_top;
           continue;
         end
         compared++;
+        frame_compared[frame] = 1'b1;
         if (first_compared_event < 0) begin
           first_compared_event = row_event[row];
           first_compared_ns = frame_time[frame];
@@ -1329,6 +1354,35 @@ module tb_salado_jf_top;
                        row_event[row], output_index, word, expected, actual, frame_time[frame]);
           end
         end
+      end
+    end
+
+    // HUNTS AFTER A MOVE
+    // After a break at a move of the output grid the idle pair must return within 24 bits, or
+    // right behind a whole frame that starts within 24 bits of the break, passes its CRC and is
+    // compared. Any other hunt skipped a frame that the move cut short or lost.
+    foreach (break_time[index]) begin
+      int skipped;
+      int frame;
+      string behind;
+      skipped = break_skipped[index];
+      frame = break_frame[index];
+      if (break_window[index] <= pauses || (skipped >= 0 && skipped < 24) ||
+          (frame >= 0 && skipped < 24 + 168 && frame_compared[frame]))
+        continue;
+      accepted_breaks--;
+      framing_errors++;
+      if (framing_errors <= print_limit && skipped < 0)
+        $display("top_tb: ERROR link_out[%0d] word alignment lost at %0.3f ns at a move of the output grid, and no idle pair follows",
+                 break_output[index], break_time[index]);
+      else if (framing_errors <= print_limit) begin
+        behind = "no frame with a good CRC";
+        if (frame >= 0 && frame_compared[frame])
+          behind = "a frame that starts too late";
+        else if (frame >= 0)
+          behind = "a frame that is not compared";
+        $display("top_tb: ERROR link_out[%0d] word alignment lost at %0.3f ns at a move of the output grid, and the idle pair returns %0d bits later behind %s",
+                 break_output[index], break_time[index], skipped, behind);
       end
     end
   endtask
@@ -1374,6 +1428,41 @@ module tb_salado_jf_top;
              out_time[output_index * capacity + first - 168]);
   endtask
 
+  // Planted cut frame for the checker's own test: the idle slot after the first move earlier
+  // gets the frame of the event before it, less the bits that the move took from the slot
+  task automatic plant_cut(int output_index);
+    int row;
+    int old_header;
+    int new_header;
+    int cut;
+    row = -1;
+    for (int index = 1; index < rows && row < 0; index++)
+      if (moved_row(index) &&
+          row_start_bit[index] - row_start_bit[index - 1] < FRAME_BITS * (row_event[index] - row_event[index - 1]))
+        row = index;
+    old_header = -1;
+    new_header = -1;
+    for (int position = 0; position < recorded[output_index] && row > 0 && new_header < 0; position++) begin
+      if (old_header < 0 && out_time[output_index * capacity + position] >= expected_start_ns(row - 1) + window_ns)
+        old_header = position;
+      if (out_time[output_index * capacity + position] >= expected_start_ns(row) + window_ns)
+        new_header = position;
+    end
+    cut = 0;
+    if (new_header >= 0 && old_header >= 0 && new_header + FRAME_BITS <= recorded[output_index] &&
+        {recorded_word(output_index, old_header + 168), recorded_word(output_index, old_header + 180)} == IDLE_PATTERN &&
+        {recorded_word(output_index, new_header + 168), recorded_word(output_index, new_header + 180)} == IDLE_PATTERN)
+      cut = old_header + FRAME_BITS * (row_event[row] - row_event[row - 1]) - new_header;
+    if (cut <= 0 || cut >= 168) begin
+      $display("top_tb: ERROR no idle slot after a move earlier on link_out[%0d] to plant a cut frame in", output_index);
+      return;
+    end
+    for (int index = cut; index < 168; index++)
+      out_value[output_index * capacity + new_header + index] = out_value[output_index * capacity + old_header + index];
+    $display("top_tb: frame of event %0d less its first %0d bits planted on link_out[%0d] at %0.3f ns", row_event[row - 1],
+             cut, output_index, out_time[output_index * capacity + new_header + cut]);
+  endtask
+
   task automatic finish_run(bit aborted);
     int handle;
     bit failed;
@@ -1381,6 +1470,8 @@ module tb_salado_jf_top;
     real dump_ns;
     for (int output_index = 0; output_index < OUTPUTS && plant_restart_frame != 0; output_index++)
       plant_frame(output_index);
+    if (plant_cut_frame != 0)
+      plant_cut(0);
     for (int output_index = 0; output_index < OUTPUTS; output_index++)
       split_frames(output_index);
     foreach (off_grid_time[index])
