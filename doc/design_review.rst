@@ -58,7 +58,7 @@ First review
      - major
      - Spy arm, flag clear and soft reset were not idempotent, so a repeated request replaced a capture, erased a fault, or reset the card twice.
      - Counters are never cleared, one-shot actions carry tags, and the soft-reset tag lives in the oscillator domain with the reply sent first.
-     - Murphi models of the messages and of the register bus (``make model``, run record of the host protocol model check): a tag that only had to differ from the last one let a late copy act again, so a tag now acts only when 1 to 127 ahead; the bus master waits 16 quiet cycles after a reset. The register bus and soft-reset models were brought up to the built bus with its busy level, the 36-cycle oscillator quiet time and the cut access (run record of the model with the busy level). Top-level runs host_r9 and host_resets at the RGMII pins: repeated requests and late copies of spy arm, realign and soft reset act once, older tags get status 7 across the tag wrap, a second host's request during a long request gets no reply and is counted, counters never decrease, and a bunch-clock loss, an Ethernet reset and an RXC loss in mid request give the documented outcome. check_host_r9 and check_host_resets must fail on planted expectations. Two hosts writing one register and an Ethernet reset right after a new soft-reset tag are not run at the pins.
+     - Murphi models of the messages and of the register bus (``make model``, run record of the host protocol model check): a tag that only had to differ from the last one let a late copy act again, so a tag now acts only when 1 to 127 ahead; the bus master waits 16 quiet cycles after a reset. The register bus and soft-reset models were brought up to the built bus with its busy level, the 36-cycle oscillator quiet time and the cut access (run record of the model with the busy level). Top-level runs host_r9, host_meet and host_resets at the RGMII pins: repeated requests and late copies of spy arm, realign and soft reset act once, older tags get status 7 across the tag wrap, a second host's request during a long request gets no reply and is counted, counters never decrease, and each link's disagreement counter grows between two reads by the model's count of the events between them, within the events that may fall on either side of a read or inside a reset. In host_meet two hosts write realign, spy_arm and soft_reset in both orders. The first host's tag and the second's next one both act, a repeat of the first then gets status 7, and an older tag after a newer one gets status 7 and does nothing, as the link's realignment count, the spy status and the grid's acquisition count show. An Ethernet reset, made by a skipped oscillator pulse that drops the second PLL's lock, that cuts the reply to a new soft-reset tag or a later access of the same request drops the request without a reply, the bunch domains are in reset at the next read of the clock register, and the repeated request does nothing. A bunch-clock loss, an Ethernet reset and an RXC loss in mid request give the documented outcome, and a read that reaches the processing slave in the first cycle after a soft reset ends is done normally (host_resets). check_host_r9, check_host_meet and check_host_resets must fail on planted expectations. The register bus model also passes with reads of up to 48 cycles, which covers the table reads.
    * - R10
      - minor
      - The energy-sum estimate left out the coefficient RAM and the product trees.
@@ -85,7 +85,7 @@ Second review
      - major
      - A power-up with the earliest bank 3 link dead made a later header the reference, so the output crossing depended on which links were alive.
      - Offsets are host-readable and host-loadable, measured only when every bank 3 link is Locked, and a reference taken without them is flagged provisional and replaced.
-     - Model test of acquisition with a link dead and with loaded offsets. Top-level full run late_reference_link: the earliest bank 3 link is dead past the acquisition time-out, the card acquires on a provisional reference one bit later and takes the reference again when the link locks. Top-level run host_offsets: offsets loaded over Ethernet before power-up, with the earliest bank 3 link dead for 300 events, give the output instant of the all-links-alive reference and no provisional acquisition; check_host_offsets, without the load, must fail. The same with a bunch-domain reset instead of a power-up is not run.
+     - Model test of acquisition with a link dead and with loaded offsets. Top-level full run late_reference_link: the earliest bank 3 link is dead past the acquisition time-out, the card acquires on a provisional reference one bit later and takes the reference again when the link locks. Top-level run host_offsets: offsets loaded over Ethernet before power-up, with the earliest bank 3 link dead for 300 events, give the output instant of the all-links-alive reference and no provisional acquisition; check_host_offsets, without the load, must fail. Top-level run host_offsets_reset: the card measures the offsets at a power-up with every link alive, and with the earliest bank 3 link then dead across a bunch-clock loss and across a soft reset, past the acquisition time-out each time, it acquires again on the kept offsets, never provisionally, and every compared frame leaves at the power-up instant. check_offsets_reset, with the offsets cleared before each reset, must fail because its frames leave one bit late, off the output grid.
    * - S3
      - major
      - A link whose sampling point drifted failed its CRC in every frame while its idle words still matched, so it stayed Locked and contributed zeros for ever.
@@ -132,7 +132,7 @@ Found while specifying and building
      - minor
      - Sixteen cards load one image, so with no board identity they share one MAC and IP address and cannot be told apart on the network.
      - Four strap inputs (slot_id) were added to the pin plan before it was frozen, and the addresses will be derived from them.
-     - Pin check. The network layer's bench with two strap values. Top-level runs at slots 3, 12, 0 and 15 (host_load, host_r9, host_resets, host_offsets): ARP and requests are answered for the card's own MAC and IP address only, and a request to another slot's address gets no reply.
+     - Pin check. The network layer's bench with two strap values. Top-level runs at slots 3, 12, 0, 15, 5 and 9 (host_load, host_r9, host_resets, host_offsets, host_meet, host_offsets_reset): ARP and requests are answered for the card's own MAC and IP address only, and a request to another slot's address gets no reply.
    * - D5
      - major
      - The plan put an ECLKSYNCB and a CLKDIVF in every link bank. The router could not reach a second divider on either side, so four bank clocks do not route.

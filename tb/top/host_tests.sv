@@ -27,11 +27,15 @@
   string host_spy_file = "";
   string host_offsets_file = "";
   string host_measured_file = "";
+  string host_disagree_file = "";
   int host_slot = 15;
   int host_other_slot = 3;
   int host_masked_link = -1;
   int host_spy_full = 0;                           // every word of the 64 events, else a part
   int host_skip_offsets = 0;
+  int dead_link = -1;                              // bank 3 link held dead across the resets
+  int dead_events = 0;
+  int soft_reset_event = -1;
   real host_budget_us = 0.0;
   bit host_corrupt = 1'b0;                         // one expectation of every check made wrong
   bit host_mode = 1'b0;
@@ -42,6 +46,10 @@
     void'($value$plusargs("HOST_SPY=%s", host_spy_file));
     void'($value$plusargs("HOST_OFFSETS=%s", host_offsets_file));
     void'($value$plusargs("HOST_MEASURED=%s", host_measured_file));
+    void'($value$plusargs("HOST_DISAGREE=%s", host_disagree_file));
+    void'($value$plusargs("DEAD_LINK=%d", dead_link));
+    void'($value$plusargs("DEAD_EVENTS=%d", dead_events));
+    void'($value$plusargs("SOFT_RESET_EVENT=%d", soft_reset_event));
     void'($value$plusargs("SLOT=%d", host_slot));
     void'($value$plusargs("OTHER_SLOT=%d", host_other_slot));
     void'($value$plusargs("MASKED_LINK=%d", host_masked_link));
@@ -265,6 +273,37 @@
   // busy or in reset.
   task automatic exchange(int host, host_ops_t operations, output host_results_t results,
                           input bit repeats_allowed = 1'b0, input int attempts = 4, input real limit_ns = -1.0);
+    if (exchange_wanted)
+      check_failed("sequence", "two exchanges at once");
+    exchange_host = host;
+    exchange_operations = operations;
+    exchange_repeats = repeats_allowed;
+    exchange_attempts = attempts;
+    exchange_limit_ns = limit_ns;
+    exchange_wanted = 1'b1;
+    wait (!exchange_wanted);
+    results = exchange_results;
+  endtask
+
+  // The simulator inlines a task at every call, so every exchange is made by one process and
+  // the callers only hand it their request
+  int exchange_host;
+  host_ops_t exchange_operations;
+  host_results_t exchange_results;
+  bit exchange_repeats;
+  int exchange_attempts;
+  real exchange_limit_ns;
+  bit exchange_wanted = 1'b0;
+
+  initial forever begin
+    wait (exchange_wanted);
+    exchange_once(exchange_host, exchange_operations, exchange_results, exchange_repeats, exchange_attempts,
+                  exchange_limit_ns);
+    exchange_wanted = 1'b0;
+  end
+
+  task automatic exchange_once(int host, host_ops_t operations, output host_results_t results,
+                               input bit repeats_allowed, input int attempts, input real limit_ns);
     logic [15:0] sequence_number;
     octets_t request;
     real sent_ns;
@@ -681,13 +720,31 @@
   logic [31:0] counter_first [int];
   logic [31:0] counter_last [int];
 
+  // The counter reads are made by one process too
+  int counter_host = 1;
+  string counter_when = "";
+  bit counter_wanted = 1'b0;
+
   task automatic read_counters(int host, string when);
+    counter_host = host;
+    counter_when = when;
+    counter_wanted = 1'b1;
+    wait (!counter_wanted);
+  endtask
+
+  initial forever begin
+    wait (counter_wanted);
+    read_all_counters(counter_host, counter_when);
+    counter_wanted = 1'b0;
+  end
+
+  task automatic read_all_counters(int host, string when);
     host_ops_t operations;
     host_results_t results;
     int addresses [$];
     for (int address = 'h04; address <= 'h07; address++)
       addresses.push_back(address);
-    // The disagreement counters are not built (interface, Registers)
+    // The disagreement counters follow in a request of their own
     for (int address = 'h200; address < 'h290; address++)
       if (address % 4 != 3)
         addresses.push_back(address);
@@ -705,33 +762,228 @@
       for (int index = start; index < addresses.size() && index < start + 64; index++)
         operations.push_back(read_op(addresses[index]));
       exchange(host, operations, results);
-      foreach (results[position]) begin
-        int address;
-        address = addresses[start + position];
-        if (results[position].status != 0) begin
-          check_failed("counter", $sformatf("%s: read of %05h gave status %0d", when, address,
-                                            results[position].status));
+      foreach (results[position])
+        void'(take_counter(when, addresses[start + position], results[position]));
+    end
+    read_disagreements(host, when);
+  endtask
+
+  function automatic bit take_counter(string when, int address, host_result_t result);
+    if (result.status != 0) begin
+      check_failed("counter", $sformatf("%s: read of %05h gave status %0d", when, address, result.status));
+      return 1'b0;
+    end
+    if (counter_last.exists(address))
+      for (int half = 0; half < 2; half++) begin
+        logic [15:0] old_value, new_value;
+        old_value = counter_last[address][16 * half +: 16];
+        new_value = result.data[16 * half +: 16];
+        if (address == 'h02 && half == 0)
           continue;
-        end
-        if (counter_last.exists(address))
-          for (int half = 0; half < 2; half++) begin
-            logic [15:0] old_value, new_value;
-            old_value = counter_last[address][16 * half +: 16];
-            new_value = results[position].data[16 * half +: 16];
-            if (address == 'h02 && half == 0)
-              continue;
-            if (plant("counter"))
-              new_value = old_value - 16'd1;
-            if (16'(new_value - old_value) >= 16'h8000)
-              check_failed("counter", $sformatf("%s: counter %05h bits %0d:%0d went from %0d to %0d", when, address,
-                                                16 * half + 15, 16 * half, old_value, new_value));
+        if (plant("counter"))
+          new_value = old_value - 16'd1;
+        if (16'(new_value - old_value) >= 16'h8000)
+          check_failed("counter", $sformatf("%s: counter %05h bits %0d:%0d went from %0d to %0d", when, address,
+                                            16 * half + 15, 16 * half, old_value, new_value));
+      end
+    if (!counter_first.exists(address))
+      counter_first[address] = result.data;
+    counter_last[address] = result.data;
+    return 1'b1;
+  endfunction
+
+  // DISAGREEMENTS
+  // The model's entries, one per link and event with another event number: 1 when it counts
+  // a disagreement, 0 when the link is zeroed for another reason, 2 when the link is masked.
+  // An event is counted between its reference header at the pins and its output header.
+  localparam real COUNT_EARLY_NS = LATENCY_BITS * BIT_NS + 50.0;
+  localparam real COUNT_LATE_NS = 50.0;
+
+  int disagree_event [$];
+  int disagree_link [$];
+  int disagree_counted [$];
+  bit disagree_loaded = 1'b0;
+
+  // Bunch-domain resets, from the reset until the outputs are back, in which the card's
+  // link states need not follow the model
+  real count_pause_start [$];
+  real count_pause_end [$];                        // -1 while open
+  int counted_losses = 0;
+
+  // Previous read, with the span in which the card can have made it
+  bit disagree_valid = 1'b0;
+  logic [15:0] disagree_count [LINKS];
+  real disagree_first_ns = 0.0;
+  real disagree_last_ns = 0.0;
+  string disagree_when = "";
+
+  task automatic read_disagree_file();
+    int handle;
+    int event_index, link, counted;
+    disagree_loaded = 1'b1;
+    handle = $fopen(host_disagree_file, "r");
+    if (handle == 0) begin
+      check_failed("disagreement", $sformatf("cannot open %s", host_disagree_file));
+      return;
+    end
+    skip_comment(handle);
+    while ($fscanf(handle, "%d %d %d", event_index, link, counted) == 3) begin
+      if (link < 0 || link >= LINKS || counted < 0 || counted > 2)
+        check_failed("disagreement", $sformatf("%s: entry %0d %0d %0d", host_disagree_file, event_index, link,
+                                               counted));
+      disagree_event.push_back(event_index);
+      disagree_link.push_back(link);
+      disagree_counted.push_back(counted);
+    end
+    if (!$feof(handle))
+      check_failed("disagreement", $sformatf("%s cannot be read after entry %0d", host_disagree_file,
+                                             disagree_event.size()));
+    $fclose(handle);
+  endtask
+
+  function automatic real event_output_ns(int event_index);
+    int row;
+    row = event_index - row_event[0];
+    if (row >= 0 && row < rows && row_event[row] == event_index)
+      return expected_start_ns(row);
+    for (row = 0; row < rows; row++)
+      if (row_event[row] == event_index)
+        return expected_start_ns(row);
+    return expected_start_ns(0) + (event_index - row_event[0]) * FRAME_BITS * BIT_NS;
+  endfunction
+
+  function automatic bit in_count_pause(real from_ns, real to_ns);
+    foreach (count_pause_start[index])
+      if (count_pause_start[index] < to_ns && (count_pause_end[index] < 0.0 || count_pause_end[index] > from_ns))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The earliest start, within 30 us, of a read that no counted event can straddle
+  function automatic real quiet_read_ns(real from_ns, real length_ns);
+    real start_ns;
+    real output_ns;
+    bit moved;
+    start_ns = from_ns;
+    do begin
+      moved = 1'b0;
+      foreach (disagree_event[index])
+        if (disagree_counted[index] == 1) begin
+          output_ns = event_output_ns(disagree_event[index]);
+          if (output_ns + COUNT_LATE_NS > start_ns && output_ns - COUNT_EARLY_NS < start_ns + length_ns) begin
+            start_ns = output_ns + COUNT_LATE_NS;
+            moved = 1'b1;
           end
-        if (!counter_first.exists(address))
-          counter_first[address] = results[position].data;
-        counter_last[address] = results[position].data;
+        end
+    end while (moved && start_ns < from_ns + 30000.0);
+    return start_ns;
+  endfunction
+
+  task automatic read_disagreements(int host, string when);
+    host_ops_t operations;
+    host_results_t results;
+    octets_t request;
+    logic [15:0] sequence_number;
+    logic [15:0] counts [LINKS];
+    bit answered;
+    bit valid;
+    real first_ns, last_ns, quiet_ns;
+    if (host_disagree_file == "") begin
+      check_failed("disagreement", $sformatf("%s: the run gives no model disagreements", when));
+      return;
+    end
+    if (!disagree_loaded)
+      read_disagree_file();
+    // The request, the 36 reads and the reply take about 15 us
+    quiet_ns = quiet_read_ns($realtime, 16000.0);
+    if (quiet_ns < $realtime + 30000.0)
+      wait_time(quiet_ns);
+
+    for (int link = 0; link < LINKS; link++)
+      operations.push_back(read_op('h203 + 4 * link));
+    send_request(host, operations, request, sequence_number);
+    phy.wait_wire_empty();
+    first_ns = $realtime;
+    collect_reply(host, request, operations, first_ns, results, answered);
+    if (!answered) begin
+      check_failed("reply", $sformatf("%s: no reply to the read of the disagreement counters", when));
+      check_failed("disagreement", $sformatf("%s: counters not read", when));
+      disagree_valid = 1'b0;
+      return;
+    end
+    // The reads are made before the reply's first byte
+    last_ns = last_reply_ns - (42 + 8 + 8 * LINKS) * 8.0;
+    valid = 1'b1;
+    foreach (results[link]) begin
+      valid = take_counter(when, 'h203 + 4 * link, results[link]) && valid;
+      counts[link] = results[link].data[15:0];
+    end
+    if (!valid) begin
+      check_failed("disagreement", $sformatf("%s: the counters cannot be compared with the model", when));
+      disagree_valid = 1'b0;
+      return;
+    end
+    if (disagree_valid)
+      compare_disagreements(when, counts, first_ns, last_ns);
+    disagree_valid = 1'b1;
+    disagree_count = counts;
+    disagree_first_ns = first_ns;
+    disagree_last_ns = last_ns;
+    disagree_when = when;
+  endtask
+
+  // Growth of each counter against the model's events between the two reads. An event that
+  // may fall on either side of a read, or in a reset, widens the bound by one.
+  function automatic void compare_disagreements(string when, logic [15:0] counts [LINKS], real first_ns,
+                                                real last_ns);
+    int lower [LINKS];
+    int upper [LINKS];
+    int grown, total, total_lower, total_upper;
+    real output_ns;
+    bit maybe, surely;
+    string open_events;
+    open_events = "";
+    foreach (lower[link]) begin
+      lower[link] = 0;
+      upper[link] = 0;
+    end
+    foreach (disagree_event[index]) begin
+      output_ns = event_output_ns(disagree_event[index]);
+      maybe = output_ns + COUNT_LATE_NS > disagree_first_ns && output_ns - COUNT_EARLY_NS < last_ns;
+      surely = output_ns - COUNT_EARLY_NS > disagree_last_ns && output_ns + COUNT_LATE_NS < first_ns;
+      if (in_count_pause(output_ns - COUNT_EARLY_NS, output_ns + COUNT_LATE_NS)) begin
+        if (maybe && disagree_counted[index] != 2) begin
+          upper[disagree_link[index]]++;
+          open_events = {open_events, $sformatf(" %0d/%0d in a reset", disagree_event[index], disagree_link[index])};
+        end
+      end else if (disagree_counted[index] == 1) begin
+        lower[disagree_link[index]] += surely;
+        upper[disagree_link[index]] += maybe;
+        if (maybe && !surely)
+          open_events = {open_events, $sformatf(" %0d/%0d at a read", disagree_event[index], disagree_link[index])};
       end
     end
-  endtask
+    if (plant("disagreement")) begin
+      lower[0] = upper[0] + 1;
+      upper[0] = lower[0];
+    end
+    total = 0;
+    total_lower = 0;
+    total_upper = 0;
+    foreach (counts[link]) begin
+      grown = int'(16'(counts[link] - disagree_count[link]));
+      total += grown;
+      total_lower += lower[link];
+      total_upper += upper[link];
+      if (grown < lower[link] || grown > upper[link])
+        check_failed("disagreement", $sformatf("%s to %s: link %0d counted %0d disagreements, the model %0d to %0d",
+                                               disagree_when, when, link, grown, lower[link], upper[link]));
+    end
+    if (open_events != "")
+      open_events = {", open (event/link):", open_events};
+    $display("top_tb: host: disagreements from %s to %s: %0d counted, the model gives %0d to %0d%s", disagree_when,
+             when, total, total_lower, total_upper, open_events);
+  endfunction
 
   int counter_first_sent, counter_last_sent;
   int counter_first_arrivals, counter_last_arrivals;
@@ -1078,12 +1330,18 @@
       expect_status("soft_reset", $sformatf("%s: read after a new soft-reset tag", what), results[1], acts ? 3 : 0);
     if (!acts && plant("soft_reset"))
       acts = 1'b1;
-    if (acts) begin
-      soft_reset_ns.push_back(last_reply_ns);
-      soft_window_end_ns.push_back(-1.0);
-      $display("top_tb: host: %s: soft reset tag %0d answered at %0.3f ns", what, tag, $realtime);
-    end
+    if (acts)
+      soft_reset_answered($sformatf("%s: soft reset tag %0d", what, tag));
   endtask
+
+  // The scoreboard pauses from the reply, and the disagreement counts from a little before it
+  function automatic void soft_reset_answered(string what);
+    soft_reset_ns.push_back(last_reply_ns);
+    soft_window_end_ns.push_back(-1.0);
+    count_pause_start.push_back(last_reply_ns - 1000.0);
+    count_pause_end.push_back(-1.0);
+    $display("top_tb: host: %s answered at %0.3f ns", what, last_reply_ns);
+  endfunction
 
   // The outputs are compared again from the eighth event after the return, so the host waits
   // for that before a repeat, whose absence of effect the scoreboard then sees
@@ -1092,6 +1350,10 @@
     foreach (soft_window_end_ns[index])
       if (soft_window_end_ns[index] < 0.0)
         soft_window_end_ns[index] = $realtime + 12 * FRAME_BITS * BIT_NS;
+    for (; counted_losses < losses && loss_start_ns[counted_losses] < $realtime; counted_losses++) begin
+      count_pause_start.push_back(loss_start_ns[counted_losses]);
+      count_pause_end.push_back(-1.0);
+    end
     wait_running(host, 400.0, what);
     for (int look = 0; look < 100; look++) begin
       read_one(host, 'h40, result);
@@ -1102,6 +1364,9 @@
     if (!(result.status == 0 && result.data[0]))
       check_failed("running", $sformatf("%s: grid not acquired", what));
     #(12 * FRAME_BITS * BIT_NS);
+    foreach (count_pause_end[index])
+      if (count_pause_end[index] < 0.0)
+        count_pause_end[index] = $realtime;
   endtask
 
   // SEQUENCES
@@ -1328,6 +1593,7 @@
     wait_outputs_back(host, "soft reset");
     soft_reset(host, 8'd1, 0, 1'b0, "repeated", 1'b0, 1'b1);
     #(20 * FRAME_BITS * BIT_NS);
+    first_cycle_access(host);
 
     // ETHERNET RESET
     // The oscillator stops for 1 us, so the Ethernet PLL loses its lock. A request being
@@ -1398,6 +1664,426 @@
     return 18;
   endfunction
 
+  // ONE-SHOT REGISTERS FROM TWO HOSTS
+  // Each write is judged alone, in arrival order. Host A's tag and then host B's next one both
+  // act, and a repeat of A's request then gets status 7. With B's tag first, A's gets status 7.
+  task automatic one_shot(int host, int address, logic [31:0] data, string what, output octets_t request,
+                          output host_result_t result);
+    host_results_t results;
+    logic [15:0] sequence_number;
+    bit answered;
+    real sent_ns;
+    sent_ns = $realtime;
+    send_request(host, '{write_op(address, data)}, request, sequence_number);
+    collect_reply(host, request, '{write_op(address, 0)}, sent_ns, results, answered);
+    result = '{status: 8'hFF, data: 32'h0};
+    if (!answered)
+      check_failed("reply", $sformatf("%s: no reply", what));
+    else
+      result = results[0];
+  endtask
+
+  task automatic one_shot_again(int host, int address, octets_t request, output host_result_t result);
+    host_results_t results;
+    resend(host, request, '{write_op(address, 0)}, results);
+    result = results[0];
+  endtask
+
+  function automatic void expect_count(string check, string what, int count, int expected);
+    if (plant(check))
+      expected++;
+    if (count != expected)
+      check_failed(check, $sformatf("%s: %0d, expected %0d", what, count, expected));
+  endfunction
+
+  // Five writes to each register: A's tag one ahead, B's two ahead, A's request again, B's
+  // four ahead and A's three ahead, the last one for a realign of a link that contributes,
+  // whose action would show at the outputs
+  typedef struct {
+    bit second;                                    // host B, else host A
+    int ahead;                                     // tag above the register's tag before the writes
+    bit repeated;
+    bit other_link;
+    int status;
+    bit acts;
+  } meet_step_t;
+
+  function automatic meet_step_t meet_step(int index);
+    case (index)
+      0: return '{second: 1'b0, ahead: 1, repeated: 1'b0, other_link: 1'b0, status: 0, acts: 1'b1};
+      1: return '{second: 1'b1, ahead: 2, repeated: 1'b0, other_link: 1'b0, status: 0, acts: 1'b1};
+      2: return '{second: 1'b0, ahead: 1, repeated: 1'b1, other_link: 1'b0, status: 7, acts: 1'b0};
+      3: return '{second: 1'b1, ahead: 4, repeated: 1'b0, other_link: 1'b0, status: 0, acts: 1'b1};
+      default: return '{second: 1'b0, ahead: 3, repeated: 1'b0, other_link: 1'b1, status: 7, acts: 1'b0};
+    endcase
+  endfunction
+
+  // An action is seen as a realignment of the link, a new capture of the spy buffer or a new
+  // acquisition of the grid, and each register's count of them must match
+  task automatic meet_register(int first, int second, int address, string check);
+    host_results_t results;
+    host_result_t result;
+    octets_t request, first_request;
+    meet_step_t step;
+    logic [7:0] last;
+    logic [31:0] data;
+    int link, host, realignments, acquisitions, spy_row, previous_row;
+    real sent_ns;
+    string what;
+    link = address == 'h60 ? host_masked_link : 0;
+    exchange(first, '{read_op(address), read_op('h201 + 4 * link), read_op('h40)}, results);
+    last = results[0].data[7:0];
+    realignments = results[1].data[15:0];
+    acquisitions = results[2].data[31:16];
+    previous_row = -1;
+    for (int index = 0; index < 5; index++) begin
+      step = meet_step(index);
+      host = step.second ? second : first;
+      data = address == 'h60 ? {18'h0, 6'(step.other_link ? (link == 0 ? 1 : 0) : link), last + 8'(step.ahead)} :
+                               {24'h0, last + 8'(step.ahead)};
+      what = $sformatf("%s %0d ahead from host %s", check, step.ahead, step.second ? "B" : "A");
+      if (step.repeated)
+        what = {what, ", repeated"};
+      sent_ns = $realtime;
+      if (step.repeated)
+        one_shot_again(host, address, first_request, result);
+      else
+        one_shot(host, address, data, what, request, result);
+      if (index == 0)
+        first_request = request;
+      expect_status(check, what, result, step.status);
+      if (address == 'h60)
+        expect_realign(host, data[13:8], step.acts, what);
+      else if (address == 'h61 && step.acts) begin
+        spy_frozen(host, sent_ns, $realtime, spy_row);
+        if (spy_row <= previous_row)
+          check_failed(check, $sformatf("%s: no new capture", what));
+        previous_row = spy_row;
+      end else if (address == 'h61) begin
+        // An arm that acted would show the buffer armed at once
+        read_spy_status(host, result);
+        expect_value(check, {what, ": spy status"}, result,
+                     {4'h0, 12'(row_word[row_of_spy(previous_row) * ROW_WORDS]), 16'h2}, 32'h0FFF_0003);
+      end else if (step.acts) begin
+        soft_reset_answered(what);
+        wait_outputs_back(host, what);
+      end else
+        #(20 * FRAME_BITS * BIT_NS);
+    end
+
+    exchange(second, '{read_op(address), read_op('h201 + 4 * link), read_op('h40)}, results);
+    data = address == 'h60 ? {18'h0, 6'(link), last + 8'd4} : {24'h0, last + 8'd4};
+    expect_value(check, "register after both hosts", results[0], data, address == 'h60 ? 32'h3FFF : 32'hFF);
+    if (address == 'h60)
+      expect_count(check, $sformatf("realignments of link %0d", link), int'(16'(results[1].data[15:0] - realignments)),
+                   3);
+    if (address == 'h03)
+      expect_count(check, "acquisitions", int'(results[2].data[31:16]) - acquisitions, 3);
+  endtask
+
+  // ACCESS IN THE FIRST CYCLE AFTER A RESET
+  // This monitor takes no part in the checks at the pins. It records when each bunch-domain
+  // reset began and ended, whether the register bus presented an access to the processing
+  // slave in the first cycle after the end, and when each access request rose, which the
+  // next attempt uses to place its probe.
+  int release_cycles = 0;
+  real reset_start_ns [$];
+  real release_ns [$];
+  bit release_request [$];
+  real request_rise_ns [$];
+
+  always @(posedge dut.bunch_reset)
+    reset_start_ns.push_back($realtime);
+
+  always @(posedge dut.processing_request)
+    request_rise_ns.push_back($realtime);
+
+  always @(posedge dut.processing_clk)
+    if (dut.processing_reset !== 1'b0)
+      release_cycles = 0;
+    else if (release_cycles == 0) begin
+      release_cycles = 1;
+      release_ns.push_back($realtime);
+      release_request.push_back(dut.processing_request === 1'b1);
+    end
+
+  // The probe's reads are answered with status 3 about every 176 ns while the bunch domains
+  // are in reset. An access meets the first cycle only when the bus master issues it after
+  // it has seen the release and before the slave's first edge, a window of a few ns, so each
+  // attempt moves the probe by the distance by which the previous one missed.
+  task automatic first_cycle_access(int host);
+    host_ops_t operations;
+    host_results_t results;
+    host_result_t result;
+    logic [31:0] value;
+    logic [7:0] tag;
+    int starts, releases, first_done;
+    bit reached, refused;
+    real delay_ns, rise_ns, deadline;
+    read_one(host, PROBE_ADDRESS, result);
+    value = result.data;
+    repeat (24) operations.push_back(read_op(PROBE_ADDRESS));
+    delay_ns = 900.0;
+    reached = 1'b0;
+    for (int attempt = 0; attempt < 6 && !reached; attempt++) begin
+      read_one(host, 'h03, result);
+      tag = result.data[7:0] + 8'd1;
+      starts = reset_start_ns.size();
+      releases = release_ns.size();
+      soft_reset(host, tag, 0, 1'b1, $sformatf("first-cycle attempt %0d", attempt));
+      deadline = $realtime + 5000.0;
+      while (reset_start_ns.size() == starts && $realtime < deadline)
+        #10.0;
+      if (reset_start_ns.size() == starts) begin
+        check_failed("first_cycle", $sformatf("attempt %0d: the soft reset did not start", attempt));
+        break;
+      end
+      wait_time(reset_start_ns[starts] + delay_ns);
+      exchange(host, operations, results, 1'b1);
+
+      // Status 3 until the reset ends, then every read done with the register's value
+      first_done = -1;
+      refused = 1'b0;
+      foreach (results[index]) begin
+        if (results[index].status == 3 && first_done < 0) begin
+          refused = 1'b1;
+          continue;
+        end
+        if (first_done < 0 && refused)
+          first_done = index;
+        if (results[index].status != 0 || results[index].data[9:0] != value[9:0])
+          check_failed("first_cycle", $sformatf("attempt %0d: read %0d gave status %0d data %08h, expected %08h",
+                                                attempt, index, results[index].status, results[index].data, value));
+      end
+      if (release_ns.size() <= releases) begin
+        check_failed("first_cycle", $sformatf("attempt %0d: the reset did not end", attempt));
+        break;
+      end
+      rise_ns = -1.0;
+      foreach (request_rise_ns[index])
+        if (rise_ns < 0.0 && request_rise_ns[index] > release_ns[releases] - 40.0)
+          rise_ns = request_rise_ns[index];
+      reached = release_request[releases] && first_done >= 0;
+      $display("top_tb: host: first-cycle attempt %0d: reset %0.3f to %0.3f ns, probe +%0.0f ns, %s, read %0d done first",
+               attempt, reset_start_ns[starts], release_ns[releases], delay_ns,
+               reached ? "an access in the first cycle" : "no access in the first cycle", first_done);
+      $display("top_tb: host: first-cycle attempt %0d: the request rose %0.1f ns after the slave's first edge", attempt,
+               rise_ns - release_ns[releases]);
+      if (reached)
+        expect_value("first_cycle", "read that met the first cycle after the reset", results[first_done], value,
+                     32'h3FF);
+      else if (refused && first_done < 0)
+        delay_ns += 2000.0;
+      else if (rise_ns >= 0.0)
+        delay_ns -= rise_ns - (release_ns[releases] - 10.0);
+      wait_outputs_back(host, $sformatf("first-cycle attempt %0d", attempt));
+    end
+    if (!reached)
+      check_failed("first_cycle", "no read met the first cycle after a soft reset in six attempts");
+  endtask
+
+  // ETHERNET RESET AFTER A NEW SOFT-RESET TAG
+  // One missing oscillator pulse costs the Ethernet PLL its lock, which resets the Ethernet
+  // domain while the oscillator domain runs on. At the pins the reset shows as TXC stopping.
+  real txc_edge_ns = -1.0;
+  real tx_frame_start_ns [$];
+
+  always @(posedge rgmii_txc)
+    txc_edge_ns = $realtime;
+
+  always @(posedge rgmii_tx_ctl)
+    tx_frame_start_ns.push_back($realtime);
+
+  task automatic ethernet_reset_after_tag(int host, bit in_reply, string what);
+    host_ops_t operations;
+    host_results_t results;
+    host_result_t result;
+    octets_t request;
+    logic [15:0] sequence_number;
+    logic [7:0] tag;
+    int acquisitions, frames_before;
+    real sent_ns, cut_ns, back_ns, deadline;
+    exchange(host, '{read_op('h03), read_op('h40)}, results);
+    tag = results[0].data[7:0] + 8'd1;
+    acquisitions = results[1].data[31:16];
+
+    // The reply follows the write at once, or after 40 reads of the clock register
+    operations.push_back(write_op('h03, {24'h0, tag}));
+    if (!in_reply)
+      repeat (40) operations.push_back(read_op('h02));
+    phy.monitoring = 1'b0;
+    phy.tx_error_allowed = 1'b1;
+    frames_before = tx_frame_start_ns.size();
+    send_request(host, operations, request, sequence_number);
+    sent_ns = $realtime;
+    phy.wait_wire_empty();
+    if (in_reply) begin
+      deadline = $realtime + 10000.0;
+      while (tx_frame_start_ns.size() == frames_before && $realtime < deadline)
+        #4.0;
+      #100.0;
+    end else
+      #3000.0;
+    osc_stop_ns = $realtime;
+    osc_stop_length_ns = 40.0;
+
+    deadline = $realtime + 1000.0;
+    while ($realtime - txc_edge_ns < 20.0 && $realtime < deadline)
+      #4.0;
+    cut_ns = txc_edge_ns;
+    count_pause_start.push_back(cut_ns);
+    count_pause_end.push_back(-1.0);
+    if (in_reply && !(tx_frame_start_ns.size() == frames_before + 1 && rgmii_tx_ctl === 1'b1))
+      check_failed("sequence", $sformatf("%s: the Ethernet reset did not cut the reply", what));
+    if (!in_reply && tx_frame_start_ns.size() != frames_before)
+      check_failed("sequence", $sformatf("%s: a frame left before the Ethernet reset", what));
+    deadline = $realtime + 20000.0;
+    while (txc_edge_ns <= cut_ns && $realtime < deadline)
+      #4.0;
+    back_ns = txc_edge_ns;
+    if (back_ns <= cut_ns)
+      check_failed("ethernet_soft_reset", $sformatf("%s: TXC stopped at %0.3f ns and did not return", what, cut_ns));
+    $display("top_tb: host: %s: TXC stopped at %0.3f ns and returned at %0.3f ns", what, cut_ns, back_ns);
+    #200.0;
+    phy.monitoring = 1'b1;
+    phy.tx_error_allowed = 1'b0;
+    // The outputs must stop within four events of the Ethernet domain's return
+    soft_reset_ns.push_back(back_ns);
+    soft_window_end_ns.push_back(-1.0);
+
+    // The bunch domains are held in reset before the next access to an oscillator register
+    exchange(host, '{read_op('h02)}, results, 1'b1, 4, 5000.0);
+    expect_value("ethernet_soft_reset", $sformatf("%s: clock register at the next access", what), results[0], 32'h3,
+                 32'h7);
+    wait_outputs_back(host, what);
+    exchange(host, '{read_op('h40), read_op('h03)}, results);
+    expect_value("ethernet_soft_reset", $sformatf("%s: grid register after the reset", what), results[0],
+                 {16'(acquisitions + 1), 16'h1}, 32'hFFFF_0003);
+    expect_value("ethernet_soft_reset", $sformatf("%s: soft-reset tag", what), results[1], {24'h0, tag}, 32'hFF);
+    foreach (arrivals[index])
+      if (!arrivals[index].arp && arrivals[index].host == host && arrivals[index].sequence_number == sequence_number)
+        check_failed("ethernet_soft_reset", $sformatf("%s: the cut request was answered at %0.3f ns", what,
+                                                      arrivals[index].at));
+
+    // The host repeats the request, and its tag does nothing
+    resend(host, request, operations, results);
+    expect_status("ethernet_soft_reset", $sformatf("%s: repeated soft-reset tag", what), results[0], 0);
+    for (int index = 1; index < results.size(); index++)
+      if (results[index].status != 0)
+        check_failed("ethernet_soft_reset", $sformatf("%s: read %0d of the repeat gave status %0d", what, index,
+                                                      results[index].status));
+    #(20 * FRAME_BITS * BIT_NS);
+    read_one(host, 'h40, result);
+    expect_value("ethernet_soft_reset", $sformatf("%s: grid register after the repeat", what), result,
+                 {16'(acquisitions + 1), 16'h1}, 32'hFFFF_0003);
+  endtask
+
+  task automatic sequence_meet(int host);
+    wait_time(first_care_ns());
+    read_counters(host, "start");
+    for (int index = 0; index < 3; index++) begin
+      string check;
+      check = "meet_realign";
+      if (index == 1)
+        check = "meet_spy";
+      if (index == 2) begin
+        check = "meet_soft_reset";
+        read_counters(host, "before the soft resets");
+        expect_frame_counts("meet");
+      end
+      meet_register(host, host + 1, index == 0 ? 'h60 : index == 1 ? 'h61 : 'h03, check);
+    end
+    for (int index = 0; index < 2; index++) begin
+      string what;
+      what = "Ethernet reset in the reply";
+      if (index == 1)
+        what = "Ethernet reset in the reads after the tag";
+      ethernet_reset_after_tag(host, index == 0, what);
+    end
+    read_counters(host, "end");
+  endtask
+
+  // STORED OFFSETS ACROSS BUNCH-DOMAIN RESETS (S2)
+  // The check run clears the offsets before each reset, as a card would find them after a
+  // power-up without a load
+  task automatic clear_offsets(int host);
+    host_ops_t operations;
+    host_results_t results;
+    operations.push_back(write_op('h10, 32'h0));
+    for (int index = 0; index < 9; index++)
+      operations.push_back(write_op('h48 + index, 32'h0));
+    operations.push_back(write_op('h10, 32'h1));
+    exchange(host, operations, results);
+    $display("top_tb: host: stored offsets cleared on purpose at %0.3f ns", $realtime);
+  endtask
+
+  task automatic expect_kept_offsets(int host, string what);
+    host_ops_t operations;
+    host_results_t results;
+    for (int index = 0; index < load_address.size(); index++)
+      operations.push_back(read_op(load_address[index]));
+    exchange(host, operations, results);
+    foreach (results[index])
+      expect_value("offsets", $sformatf("%s, offset %05h", what, load_address[index]), results[index],
+                   load_data[index], 32'h8000_01FF);
+  endtask
+
+  task automatic expect_grid(int host, int acquisitions, string what);
+    host_result_t result;
+    read_one(host, 'h40, result);
+    expect_value("grid", what, result, {16'(acquisitions), 16'h1}, 32'hFFFF_0003);
+  endtask
+
+  // The dead link locks again, on its own Search timing, and must not move the reference
+  task automatic expect_dead_link_back(int host, int death, int acquisitions, string what);
+    host_result_t result;
+    wait_time(event_output_ns(death + dead_events + 40));
+    read_one(host, 'h100 + dead_link, result);
+    expect_value("grid", $sformatf("%s: state of link %0d", what, dead_link), result, 32'h2, 32'h3);
+    expect_grid(host, acquisitions, $sformatf("%s: grid register", what));
+  endtask
+
+  task automatic sequence_offsets_reset(int host);
+    real start_ns;
+    int death;
+    string what;
+    if (dead_link < 0 || dead_events <= 0 || soft_reset_event < 0 || losses == 0 || host_measured_file == "") begin
+      check_failed("sequence", "the run gives no dead link, soft reset, clock loss or measured offsets");
+      return;
+    end
+    wait_time(first_care_ns());
+    read_load_file(host_measured_file);
+    expect_grid(host, 1, "grid register after power-up");
+    expect_kept_offsets(host, "measured at power-up");
+
+    // A clock loss, then a soft reset
+    for (int index = 0; index < 2; index++) begin
+      if (host_skip_offsets != 0)
+        clear_offsets(host);
+      if (index == 0) begin
+        what = "clock loss with the earliest bank 3 link dead";
+        death = loss_at - 1;
+        start_ns = loss_start_ns[0] - 1000.0;
+      end else begin
+        what = "soft reset with the earliest bank 3 link dead";
+        death = soft_reset_event;
+        start_ns = event_output_ns(soft_reset_event) - LATENCY_BITS * BIT_NS;
+      end
+      if ($realtime > start_ns)
+        check_failed("sequence", $sformatf("the host reached the %s too late", what));
+      if (index == 0)
+        wait_time(loss_end_ns[0] + 1000.0);
+      else begin
+        wait_time(start_ns);
+        soft_reset(host, 8'd1, 0, 1'b1, what);
+      end
+      wait_outputs_back(host, what);
+      expect_grid(host, 2 + index, {what, ": grid register"});
+      expect_kept_offsets(host, {what, ": kept"});
+      expect_dead_link_back(host, death, 2 + index, what);
+    end
+  endtask
+
   task automatic run_host_sequence();
     int host;
     host = 1;
@@ -1408,6 +2094,8 @@
       "r9": sequence_r9(host);
       "resets": sequence_resets(host);
       "offsets": sequence_offsets(host);
+      "meet": sequence_meet(host);
+      "offsets_reset": sequence_offsets_reset(host);
       "tables": wait_time(first_care_ns() + 12 * FRAME_BITS * BIT_NS);
       default: check_failed("sequence", $sformatf("unknown host test %s", host_test));
     endcase

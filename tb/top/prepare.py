@@ -104,14 +104,7 @@ def dying_case(folder, name, events, seed):
 def late_reference_case(folder, name, events, seed):
     """The earliest bank 3 link is dead past the acquisition time-out, so the first reference is provisional."""
     rng = random.Random(f"{name}:{seed}")
-    delays = default_delays(rng)
-    reference = min(delays[link] for link in REFERENCE_LINKS)
-    earliest = next(link for link in REFERENCE_LINKS if delays[link] == reference)
-    # The provisional reference is one bit later, so that no header falls into a guard band of either
-    others = [link for link in REFERENCE_LINKS if link != earliest]
-    for link in others:
-        delays[link] = max(delays[link], reference + 1)
-    delays[rng.choice(others)] = reference + 1
+    delays, _, earliest = host_cases.late_reference_delays(rng)
     faults = [Fault(0, earliest, "dead", length=ACQUIRE_TIMEOUT + 44, value=0)]
     write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
 
@@ -206,6 +199,13 @@ def phase_plusarg(seed):
 # A host on the RGMII pins loads, reads and resets the card while the links run. Each run
 # has a check run beside it in which one expectation of every check is wrong and must fail.
 
+# The earliest bank 3 link of host_offsets_reset dies just before a clock loss and at a soft
+# reset, and stays dead until after the grid has acquired on the acquisition time-out
+LOSS_EVENT = 80
+SOFT_RESET_EVENT = 520
+DEAD_EVENTS = ACQUIRE_TIMEOUT + 90
+
+
 def host_runs(build, wanted, full=False):
     cases = os.path.join(build, "cases")
     runs = []
@@ -230,10 +230,17 @@ def host_runs(build, wanted, full=False):
                                           3000, 1, ORIGIN, masked)
         if wants("host_resets"):
             jobs["host_resets"] = pool.submit(host_cases.reset_case, folder_of("host_resets"), "host_resets",
-                                              1500, 1, ORIGIN)
+                                              1800, 1, ORIGIN)
         if wants("host_offsets"):
             jobs["host_offsets"] = pool.submit(host_cases.offsets_case, folder_of("host_offsets"), "host_offsets",
                                                ACQUIRE_TIMEOUT + 140, 1, ORIGIN)
+        if wants("host_meet"):
+            jobs["host_meet"] = pool.submit(host_cases.masked_case, folder_of("host_meet"), "host_meet",
+                                            3000, 1, ORIGIN, masked)
+        if wanted("host_offsets_reset") or wanted("check_offsets_reset"):
+            jobs["host_offsets_reset"] = pool.submit(host_cases.reset_offsets_case, folder_of("host_offsets_reset"),
+                                                     "host_offsets_reset", 960, 1, ORIGIN,
+                                                     (LOSS_EVENT - 1, SOFT_RESET_EVENT), DEAD_EVENTS)
         made = {name: job.result() for name, job in jobs.items()}
 
     def add(name, folder, plusargs, check_plusargs):
@@ -249,7 +256,8 @@ def host_runs(build, wanted, full=False):
         offsets = os.path.join(folder, "host_offsets.txt")
         write_host_file(offsets, host_cases.measured_offsets(run))
         plusargs = ["+HOST_TEST=load", f"+HOST_LOAD={load}", f"+HOST_MEASURED={offsets}",
-                    f"+HOST_SPY={os.path.join(folder, 'spy.txt')}", "+SLOT=3", "+OTHER_SLOT=12",
+                    f"+HOST_SPY={os.path.join(folder, 'spy.txt')}",
+                    f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}", "+SLOT=3", "+OTHER_SLOT=12",
                     f"+HOST_BUDGET_US={12000 if full else 3000}", "+SEED=2", "+ECP5_SEED=2"]
         if full:
             plusargs.append("+HOST_SPY_FULL=1")
@@ -262,13 +270,15 @@ def host_runs(build, wanted, full=False):
         load = os.path.join(folder, "host_load.txt")
         write_host_file(load, host_writes(run.params, run_bit=False))
         add("host_r9", folder, ["+HOST_TEST=r9", f"+HOST_LOAD={load}", f"+MASKED_LINK={masked}",
-                                f"+HOST_SPY={os.path.join(folder, 'spy.txt')}", "+SLOT=12", "+OTHER_SLOT=3",
+                                f"+HOST_SPY={os.path.join(folder, 'spy.txt')}",
+                                f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}", "+SLOT=12", "+OTHER_SLOT=3",
                                 "+HOST_BUDGET_US=1000", "+SEED=3", "+ECP5_SEED=3"], ["+HOST_CORRUPT"])
 
     # A reset of each domain in mid traffic, with accesses across it, slot 0
     if wants("host_resets"):
         folder = folder_of("host_resets")
-        add("host_resets", folder, ["+HOST_TEST=resets", "+SLOT=0", "+OTHER_SLOT=15", "+LOSS_AT=250",
+        add("host_resets", folder, ["+HOST_TEST=resets", f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}",
+                                    "+SLOT=0", "+OTHER_SLOT=15", "+LOSS_AT=250",
                                     "+LOSS_COUNT=1", "+LOSS_NS=20000", "+HOST_BUDGET_US=1000", "+SEED=4",
                                     "+ECP5_SEED=4", phase_plusarg(4)], ["+HOST_CORRUPT"])
 
@@ -284,6 +294,33 @@ def host_runs(build, wanted, full=False):
                     "+HOST_BUDGET_US=1000", "+SEED=10", "+ECP5_SEED=10"]
         runs.append(("host_offsets", "pass", folder, plusargs))
         runs.append(("check_host_offsets", "fail", folder, ["+HOST_SKIP_OFFSETS=1"] + plusargs))
+
+    # One-shot registers written by two hosts, and Ethernet resets right after a new soft-reset
+    # tag, slot 5
+    if wants("host_meet"):
+        folder = folder_of("host_meet")
+        run = made["host_meet"]
+        load = os.path.join(folder, "host_load.txt")
+        write_host_file(load, host_writes(run.params, run_bit=False))
+        add("host_meet", folder, ["+HOST_TEST=meet", f"+HOST_LOAD={load}", f"+MASKED_LINK={masked}",
+                                  f"+HOST_SPY={os.path.join(folder, 'spy.txt')}",
+                                  f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}", "+SLOT=5", "+OTHER_SLOT=6",
+                                  "+HOST_BUDGET_US=1200", "+SEED=5", "+ECP5_SEED=5"], ["+HOST_CORRUPT"])
+
+    # Offsets measured at power-up, then the earliest bank 3 link dead across a clock loss and
+    # across a soft reset, slot 9. Its check run clears the offsets before each reset, so the
+    # card acquires a provisional reference one bit late and its frames leave off the output grid.
+    if wanted("host_offsets_reset") or wanted("check_offsets_reset"):
+        folder = folder_of("host_offsets_reset")
+        offsets, alternatives, dead_link = made["host_offsets_reset"]
+        path = os.path.join(folder, "host_measured.txt")
+        write_host_file(path, offsets)
+        plusargs = ["+HOST_TEST=offsets_reset", f"+HOST_MEASURED={path}", "+ALTERNATIVES=" + ":".join(alternatives),
+                    f"+DEAD_LINK={dead_link}", f"+DEAD_EVENTS={DEAD_EVENTS}", f"+SOFT_RESET_EVENT={SOFT_RESET_EVENT}",
+                    f"+LOSS_AT={LOSS_EVENT}", "+LOSS_COUNT=1", "+SLOT=9", "+OTHER_SLOT=10", "+HOST_BUDGET_US=1000",
+                    "+SEED=11", "+ECP5_SEED=11", phase_plusarg(11)]
+        runs.append(("host_offsets_reset", "pass", folder, plusargs))
+        runs.append(("check_offsets_reset", "fail", folder, ["+HOST_SKIP_OFFSETS=1"] + plusargs))
 
     # Table entries read back after a write, slot 7
     if wanted("host_tables"):

@@ -88,9 +88,10 @@ if [ "${REPORT_ONLY:-0}" != 1 ]; then
 # The host sequences take most of the C++ build, so a list without host runs leaves them out.
 HOST_DEFINES=()
 grep -q -- "+HOST_TEST=" $RUNS/runs.txt || HOST_DEFINES=(-DTB_NO_HOST)
-# gcc takes about 20 minutes to optimize the one huge coroutine that holds the
-# host sequences, and 1 minute without optimization, so a generated file above
-# 8 MB is compiled at -O0. The design's own files stay optimized.
+# gcc spends about 20 minutes optimizing the one huge coroutine of the bench's
+# initial block that holds the host sequences, and about a minute without
+# optimization, so a generated file holding an initial-block coroutine longer
+# than 20,000 lines is compiled at -O0. The design's own code stays optimized.
 build_bench() {
   local folder=$1 log=$2
   shift 2
@@ -98,7 +99,9 @@ build_bench() {
     "$@" -Itb/top --top-module $TOP -Mdir "$folder" -o sim "${BENCH[@]}" "${SOURCES[@]}" "${PRIMITIVES[@]}" > "$log" 2>&1 || return 1
   : > "$folder/unoptimized.mk"
   for file in "$folder"/*.cpp; do
-    [ "$(stat -c %s "$file")" -le 8000000 ] && continue
+    awk '/^[^ \t#\/].*\{$/ { start = NR; initial = /_eval_initial_.*Vtiming/ }
+         /^}$/ { if (start && initial && NR - start > 20000) found = 1; start = 0 }
+         END { exit !found }' "$file" || continue
     # The precompiled header holds the optimized build's macros, so this file reads the plain header
     echo "$(basename "${file%.cpp}").o: private OPT_FAST = -O0" >> "$folder/unoptimized.mk"
     echo "$(basename "${file%.cpp}").o: private VK_PCH_I_FAST = -include V${TOP}__pch.h" >> "$folder/unoptimized.mk"
@@ -179,6 +182,9 @@ while read -r name expect folder rest; do
       planted=$(field "$report" framing)
       [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] && [ "$words" = 0 ] && [ "$lost" = 0 ] ||
         verdict=FAILED ;;
+    fail:check_offsets_reset)
+      planted=$(field "$report" off_grid_frames)
+      [ "$result" = FAIL ] && [ -n "$planted" ] && [ "$planted" -gt 0 ] || verdict=FAILED ;;
     fail:check_refused_write)
       errors=$(field "$report" host_errors)
       [ "$result" = FAIL ] && [ -n "$errors" ] && [ "$errors" -gt 0 ] || verdict=FAILED ;;
