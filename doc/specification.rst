@@ -689,7 +689,7 @@ Verification rules
 - The model computes every output frame from the injected inputs and the fault schedule. The testbench compares every output frame with it, checks that each output header leaves 576 bit times after its reference header, and that no event is lost.
 - After a clock loss or a power-up, comparison starts at the eighth event after the grid acquires.
 - After a re-acquisition, comparison starts at the event that completed the four. The next event is compared when the reference moved later, and must not be sent when it moved earlier.
-- A re-acquisition that leaves a provisional reference is the exception. It follows the first lock of a link that has not been Locked since the reset, whose Search periods run on the receiver's own timing, so that lock can fall a frame either side of the model's. Comparison then starts at the eighth event after it.
+- A re-acquisition that leaves a provisional reference is the exception. It follows the first lock of a link that has not been Locked since the reset, whose Search periods run on the receiver's own timing, while the model's fall on the frames. The card therefore locks in the model's frame or one frame later and can decide the re-acquisition one event after the model, so the model's first event at the new reference may leave whole at the old reference, and the bench accepts it at either. Comparison starts at the eighth event after the re-acquisition.
 - The generator keeps left-side headers out of the guard bands, apart from the late guard band run. It places two bank 2 headers at +24 and +25, a bank 3 header at +24, a bank 7 header at +28 and a bank 6 header at +32, through two clock losses.
 - The drift run moves a bank 6 and a bank 2 link by one bit later and one bit earlier, and the drifting link must contribute zeros for the frames that the receiver rules give.
 - One full-mode run loses the bunch clock with the top level's own recovery counters and a PLL lock of 15 ms. Its first output frame at the fixed latency must leave within 50 ms of the clock's return.

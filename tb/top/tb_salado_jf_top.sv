@@ -1050,6 +1050,10 @@ module tb_salado_jf_top;
     return row > 0 && row_start_bit[row] - row_start_bit[row - 1] != FRAME_BITS * (row_event[row] - row_event[row - 1]);
   endfunction
 
+  function automatic int reference_move_bits(int row);
+    return row_start_bit[row] - row_start_bit[row - 1] - FRAME_BITS * (row_event[row] - row_event[row - 1]);
+  endfunction
+
   function automatic real expected_start_ns(int row);
     return stream_start_ns + (row_start_bit[row] + gap_bits(row_start_bit[row] - LATENCY_BITS) + latency_shift_bits) * BIT_NS +
            link_phase_ns[reference_link];
@@ -1125,6 +1129,13 @@ module tb_salado_jf_top;
       residual = residual - FRAME_BITS * BIT_NS *
                  $floor((residual - window_ns + FRAME_BITS * BIT_NS / 2.0) / (FRAME_BITS * BIT_NS));
       if (residual >= window_ns && residual < window_ns + BIT_NS)
+        frame_on_grid[frame] = 1'b1;
+      // A link that locks for the first time since the reset searches on its receiver's own
+      // frame timing, so it can lock one frame after the model, whose Search periods fall on
+      // the frames. The re-acquisition that replaces a provisional reference is then decided
+      // an event late, and the model's first event at the new reference leaves at the old one.
+      if (model_care != 0 && moved_row(nearest) && residual + reference_move_bits(nearest) * BIT_NS >= window_ns &&
+          residual + reference_move_bits(nearest) * BIT_NS < window_ns + BIT_NS)
         frame_on_grid[frame] = 1'b1;
       if (!frame_on_grid[frame]) begin
         off_grid_frames++;
