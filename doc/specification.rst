@@ -581,22 +581,25 @@ The energy sums read 24 raw towers per cycle in 18 groups, in the stream order t
 
 - Each of the 240 stream bits takes one of 18 towers. An AND-OR on a one-hot group needs 36 LUT inputs per bit, that is 12 LUT4 and 2,880 in all. Groups 1 to 17 are instead captured a cycle early, at ``s = 5 + g``, into flip-flops that a per-lane clear holds at zero outside their group, so each bit is an OR of 17 flip-flops and the gated tower of group 0. This takes 6 LUT4 and 17 flip-flops per bit, 1,440 LUT4 and 4,080 flip-flops in all. It needs ``raw_tower`` to hold from ``s = 6`` to ``s = 23``, which the tower store gives because it loads the raw towers only at the end of ``s = 5``.
 - The cosine and sine trees add 24 products of 28 bits in 23 adders each, 702 LUT4 per tree on carry chains, and the tower tree needs 288.
-- Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC, with four rotations of 70 bits and the selection of their shifts by pass, needs about 1,020.
-- nextpnr adds a feed-in and a feed-out carry cell to every carry chain, so each of the 133 chains costs four logic cells more after packing than after synthesis.
+- Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC runs two passes through four stages of two rotations, so that every shift is a choice of two and takes one LUT4 per bit together with the direction. Its eight rotations of 70 bits need about 1,220 LUT4.
+- The multipliers read their own 240-bit copy of the streams, because a register shared with the tower tree was placed far from the multiplier rows.
+- nextpnr adds a feed-in and a feed-out carry cell to every carry chain, so each of the 145 chains costs four logic cells more after packing than after synthesis.
 
 The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
 
-=========================  =======  ==================  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48
-=========================  =======  ==================  ==================  ==================
-LUT4 after synthesis       5,500    7,036               7,024               5,590
-Logic cells after packing           7,574               7,562               6,128
-Flip-flops                          5,165               5,170               9,251
-Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50
-Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz
-=========================  =======  ==================  ==================  ==================
+=========================  =======  ==================  ==================  ==================  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Two-pass CORDIC
+=========================  =======  ==================  ==================  ==================  ==================  ==================
+LUT4 after synthesis       5,700    7,036               7,024               5,590               5,653               5,874
+Logic cells after packing           7,574               7,562               6,128               6,191               6,460
+Flip-flops                          5,165               5,170               9,251               9,283               9,668
+Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50              24, 50              24, 50
+Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz
+=========================  =======  ==================  ==================  ==================  ==================  ==================
 
-The unit takes about 6,100 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
+Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz with the two-pass CORDIC. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read are now decoded a cycle early.
+
+The unit takes about 6,500 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
 
 Overlap unit
 ~~~~~~~~~~~~

@@ -12,6 +12,8 @@ module energy_coefficients import salado_pkg::*; #(
   input  logic [17:0] write_data,
   input  logic read_enable,
   input  logic [4:0] read_group,                      // see tower_address
+  input  logic next_read_enable,                      // read_enable and read_group of the next cycle
+  input  logic [4:0] next_read_group,
   output logic [2*LANES-1:0][17:0] cosine, sine,      // two cycles after the read
   input  logic host_read_enable,                      // one cycle
   input  logic host_read_component,
@@ -44,14 +46,27 @@ module energy_coefficients import salado_pkg::*; #(
   initial held_valid = 1'b0;
 
   assign host_write = write_enable && !reset && write_address < 9'(ENTRIES);
-  // A write is held when its side and ring are read by any lane in this cycle,
-  // which covers every word read and a few more.
-  logic [4:0] write_row, even_row, odd_row;
 
-  assign write_row = 5'(write_address / 9'(COLUMNS));
-  assign even_row = read_group < 5'(SIDES * RINGS) ? read_group : read_group - 5'(SIDES * RINGS);
-  assign odd_row = read_group < 5'(SIDES * RINGS) ? read_group : read_group - 5'(RINGS);
-  assign collision = read_enable && (write_row == even_row || write_row == odd_row);
+  // A write is held when its side and ring are read by any lane in this cycle,
+  // which covers every word read and a few more. The rows being read are decoded a
+  // cycle early, because the decode from read_group reached the block RAM write
+  // enables through nine LUT levels.
+  logic [3:0] write_row, next_even_row, next_odd_row;
+  logic [15:0] read_rows;                              // side*6 + ring, one bit per row
+
+  assign write_row = 4'(write_address / 9'(COLUMNS));
+  assign next_even_row = 4'(next_read_group < 5'(SIDES * RINGS) ? next_read_group : next_read_group - 5'(SIDES * RINGS));
+  assign next_odd_row = 4'(next_read_group < 5'(SIDES * RINGS) ? next_read_group : next_read_group - 5'(RINGS));
+
+  always_ff @(posedge clock) begin
+    read_rows <= '0;
+    if (next_read_enable) begin
+      read_rows[next_even_row] <= 1'b1;
+      read_rows[next_odd_row] <= 1'b1;
+    end
+  end
+
+  assign collision = read_rows[write_row];
 
   always_ff @(posedge clock) begin
     if (reset) held_valid <= 1'b0;

@@ -96,7 +96,7 @@ module energy_sums import salado_pkg::*; #(
 
   // The early towers below see a reset a cycle late, so the towers are also cleared
   // in the cycle after it.
-  always_ff @(posedge clock) reset_delayed <= reset;
+  (* keep *) always_ff @(posedge clock) reset_delayed <= reset;
 
   // Each lane keeps its own copy, because one copy of each select bit reached
   // all 240 tower bits and led the router's congestion map.
@@ -119,6 +119,8 @@ module energy_sums import salado_pkg::*; #(
       .write_data(coefficient_write_data),
       .read_enable(read_active),
       .read_group,
+      .next_read_enable(next_active),
+      .next_read_group(next_group),
       .cosine, .sine,
       .host_read_enable(coefficient_read_enable),
       .host_read_component(coefficient_read_component),
@@ -163,14 +165,26 @@ module energy_sums import salado_pkg::*; #(
     tower_group <= group;
   end
 
+  // The multipliers take their own copy of the towers, because a register shared with
+  // the tower tree was placed far from the multiplier rows. The copy has its own reset
+  // register, and both reset registers are kept, or synthesis merges the copy into tower.
+  logic [STREAMS-1:0][TOWER_WIDTH-1:0] multiplier_tower;
+  logic multiplier_reset;
+
+  (* keep *) always_ff @(posedge clock) multiplier_reset <= reset;
+
+  (* keep *) always_ff @(posedge clock)
+    if (multiplier_reset) multiplier_tower <= '0;
+    else multiplier_tower <= stream_tower;
+
   // MULTIPLIERS
   logic [STREAMS-1:0][PRODUCT_WIDTH-1:0] cosine_product, sine_product;
   logic [1:0] product_tag;
 
   always_ff @(posedge clock) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      cosine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, tower[stream]}) * $signed(cosine[stream]));
-      sine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, tower[stream]}) * $signed(sine[stream]));
+      cosine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, multiplier_tower[stream]}) * $signed(cosine[stream]));
+      sine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, multiplier_tower[stream]}) * $signed(sine[stream]));
     end
     product_tag <= tower_tag;
   end

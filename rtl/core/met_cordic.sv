@@ -1,4 +1,4 @@
-// Missing Et magnitude and direction by a vectoring CORDIC, folded to four passes.
+// Missing Et magnitude and direction by a vectoring CORDIC, folded to two passes.
 module met_cordic (
   input  logic clock, reset,
   input  logic start,                                 // ex and ey valid, at most once in 8 cycles
@@ -8,11 +8,9 @@ module met_cordic (
 );
 
   localparam int STEPS = 16;
-  localparam int PASSES = 4;
   localparam int STEPS_PER_STAGE = 2;
-  localparam int STAGES = STEPS / PASSES / STEPS_PER_STAGE;
-  localparam int STRIDE = STAGES * STEPS_PER_STAGE;   // steps from one pass to the next
-  localparam int PASS_BITS = $clog2(PASSES);
+  localparam int STAGES = STEPS / 2 / STEPS_PER_STAGE;
+  localparam int STRIDE = STAGES * STEPS_PER_STAGE;   // steps from the first pass to the second
   localparam logic [15:0] ANGLE [STEPS] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
@@ -33,23 +31,8 @@ module met_cordic (
     return 16'(({z, 1'b1} + {angle ^ {16{subtract}}, subtract}) >> 1);
   endfunction
 
-  // Step s of a stage is step s + STRIDE * p in pass p, so its shift is a fixed one followed
-  // by one shift for each pass bit.
-  function automatic logic [26:0] shift(logic [26:0] value, int step, logic [PASS_BITS-1:0] pass);
-    logic [26:0] result;
-    result = 27'($signed(value) >>> step);
-    for (int bit_index = PASS_BITS - 1; bit_index >= 0; bit_index--)
-      if (pass[bit_index]) result = 27'($signed(result) >>> (STRIDE << bit_index));
-    return result;
-  endfunction
-
-  // The first step of a stage takes its shifted operands from a one-hot pick, so that the
-  // pass and, in the first stage, the loop-back cost a single LUT level.
-  function automatic logic [26:0] pick(logic [PASSES-1:0][26:0] candidate, logic [PASSES-1:0] select);
-    logic [26:0] result;
-    result = '0;
-    for (int index = 0; index < PASSES; index++) result |= candidate[index] & {27{select[index]}};
-    return result;
+  function automatic logic [26:0] shift(logic [26:0] value, int step, logic second);
+    return second ? 27'($signed(value) >>> (step + STRIDE)) : 27'($signed(value) >>> step);
   endfunction
 
   function automatic vector_t rotate(vector_t v, logic [26:0] x_shifted, y_shifted, logic [15:0] angle);
@@ -67,64 +50,52 @@ module met_cordic (
   // a half-turn, so ex > 0 starts from (ex, ey) at angle 32768.
   vector_t [STAGES:0] vector;
   logic [STAGES:0] valid;
-  logic [STAGES:1][PASS_BITS-1:0] pass;
-  logic [STAGES:1][PASSES-1:0] pass_select;            // one-hot copy of pass
+  logic [STAGES:1] second;                            // vector holds the second pass
 
   always_ff @(posedge clock)
     if (ex > 0) vector[0] <= '{x: 27'(ex), y: 27'(ey), z: 16'd32768};
     else vector[0] <= '{x: -27'(ex), y: -27'(ey), z: 16'd0};
 
   // ROTATIONS
-  // The loop-back select and the first stage's pass are taken from the stage before the
-  // last, a cycle early, so that registers drive the first stage's muxes directly. Pass 0
-  // of the first stage always comes from the start register.
+  // Two passes through four stages make every shift a choice of two, which shares one LUT
+  // with the direction in front of each adder. With four passes the two chained rotations
+  // of a stage had five LUT levels and missed 107 MHz out of context. The loop-back select
+  // is taken from the stage before the last, a cycle early, so that a register drives the
+  // first stage's muxes directly.
   logic loop_back, last_pass;
-  logic [PASS_BITS-1:0] first_pass;
-  logic [PASSES-1:0] first_select;
 
-  if (STAGES < 2) begin : one_stage
-    $error("met_cordic: the loop-back select needs at least two stages");
-  end
-
-  always_ff @(posedge clock) begin
+  always_ff @(posedge clock)
     if (reset) loop_back <= 1'b0;
-    else loop_back <= valid[STAGES-1] && pass[STAGES-1] != PASS_BITS'(PASSES - 1);
-    if (valid[STAGES-1] && pass[STAGES-1] != PASS_BITS'(PASSES - 1)) first_pass <= pass[STAGES-1] + 1'b1;
-    else first_pass <= '0;
-    if (valid[STAGES-1] && pass[STAGES-1] != PASS_BITS'(PASSES - 1)) first_select <= pass_select[STAGES-1] << 1;
-    else first_select <= PASSES'(1);
-  end
+    else loop_back <= valid[STAGES-1] && !second[STAGES-1];
 
-  assign last_pass = valid[STAGES] && pass[STAGES] == PASS_BITS'(PASSES - 1);
+  assign last_pass = valid[STAGES] && second[STAGES];
 
   always_ff @(posedge clock) begin
     for (int stage = 0; stage < STAGES; stage++) begin
       vector_t value;
-      logic [PASS_BITS-1:0] current;
-      logic [PASSES-1:0] current_select;
-      logic [PASSES-1:0][26:0] x_candidate, y_candidate;
+      logic [26:0] x_shifted, y_shifted;
+      logic current;
       int step;
 
       step = stage * STEPS_PER_STAGE;
+      current = stage > 0 ? second[stage] : loop_back;
       value = stage > 0 ? vector[stage] : loop_back ? vector[STAGES] : vector[0];
-      current = stage > 0 ? pass[stage] : first_pass;
-      current_select = stage > 0 ? pass_select[stage] : first_select;
-      for (int index = 0; index < PASSES; index++) begin
-        logic [26:0] x_source, y_source;
-        x_source = stage == 0 && index == 0 ? vector[0].x : vector[stage == 0 ? STAGES : stage].x;
-        y_source = stage == 0 && index == 0 ? vector[0].y : vector[stage == 0 ? STAGES : stage].y;
-        x_candidate[index] = 27'($signed(x_source) >>> (step + STRIDE * index));
-        y_candidate[index] = 27'($signed(y_source) >>> (step + STRIDE * index));
+      if (stage > 0) begin
+        x_shifted = shift(value.x, step, current);
+        y_shifted = shift(value.y, step, current);
+      end else begin
+        x_shifted = loop_back ? 27'($signed(vector[STAGES].x) >>> (step + STRIDE))
+                              : 27'($signed(vector[0].x) >>> step);
+        y_shifted = loop_back ? 27'($signed(vector[STAGES].y) >>> (step + STRIDE))
+                              : 27'($signed(vector[0].y) >>> step);
       end
-      value = rotate(value, pick(x_candidate, current_select), pick(y_candidate, current_select),
-                     ANGLE[step + STRIDE * int'(current)]);
+      value = rotate(value, x_shifted, y_shifted, ANGLE[step + (current ? STRIDE : 0)]);
 
       for (step = stage * STEPS_PER_STAGE + 1; step < (stage + 1) * STEPS_PER_STAGE; step++)
         value = rotate(value, shift(value.x, step, current), shift(value.y, step, current),
-                       ANGLE[step + STRIDE * int'(current)]);
+                       ANGLE[step + (current ? STRIDE : 0)]);
       vector[stage+1] <= value;
-      pass[stage+1] <= current;
-      pass_select[stage+1] <= current_select;
+      second[stage+1] <= current;
     end
 
     if (reset) valid <= '0;
