@@ -588,7 +588,7 @@ The energy sums read 24 raw towers per cycle in 18 groups, in the stream order t
 The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
 
 =========================  =======  ==================  ==================  ==================  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Two-pass CORDIC
+Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Commit ef5c2bf
 =========================  =======  ==================  ==================  ==================  ==================  ==================
 LUT4 after synthesis       5,700    7,036               7,024               5,590               5,653               5,874
 Logic cells after packing           7,574               7,562               6,128               6,191               6,460
@@ -597,7 +597,7 @@ Block RAM, multipliers     24, 50   24, 50              24, 50              24, 
 Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz
 =========================  =======  ==================  ==================  ==================  ==================  ==================
 
-Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz with the two-pass CORDIC. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read are now decoded a cycle early.
+Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read are now decoded a cycle early.
 
 The unit takes about 6,500 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
 
