@@ -48,7 +48,7 @@ grid acquired, no frame due                        idle words on the output grid
 grid acquired, frame due                           the frame, header on the output grid
 =================================================  ============================================
 
-The idle pattern is broken once on each link when the grid first acquires after a reset, because the idle words then move onto the output grid, and once at a re-acquisition that moves the reference (specification, Output). A receiver hunts the idle words again after each break.
+The idle pattern is broken once on each link when the grid first acquires after a reset, because the idle words then move onto the output grid, and once at a re-acquisition that moves the reference (specification, Output). After a re-acquisition the idle pair returns within 24 bit times of the break, or, when the reference moved later by fewer than 24 bit times, right behind the frame of the first event at the new reference, which starts within those 24 bit times. A receiver hunts the idle words again after each break.
 
 RGMII timing budget
 ~~~~~~~~~~~~~~~~~~~
