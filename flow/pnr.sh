@@ -37,11 +37,16 @@ start=$(date +%s)
 # Router1, because router2 diverges on this design (tenth full-size run record).
 # The floorplan keeps each bank's receivers at the bank. The placement is
 # written before routing, so that a route that never ends can still be drawn.
-PLACEMENT_JSON="$out/placed.json" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
+# The static placer's strict legalisation can run without end on a design it
+# cannot legalise (thirteenth full-size run record), so a run is stopped after
+# PNR_TIME_LIMIT seconds and then fails on its missing report.
+limit=${PNR_TIME_LIMIT:-28800}
+PLACEMENT_JSON="$out/placed.json" timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
   --placer static --router router1 --threads 4 \
   --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
   --lpf constraints/salado_jf.lpf --json "$netlist" \
   --textcfg "$out/$top.config" --report "$out/report.json" --write "$out/routed.json" \
   --log "$out/nextpnr.log" --quiet || true
 echo "elapsed_seconds $(( $(date +%s) - start ))" > "$out/elapsed.txt"
+[ "$(( $(date +%s) - start ))" -lt "$limit" ] || echo "pnr.sh: place and route stopped after $limit s" >&2
 python3 scripts/summarize_pnr.py --route "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
