@@ -60,7 +60,7 @@ Met:
 - Out of context, nowidelut: the energy sums reach 123.6, 117.1, 123.9 and 123.7 MHz on seeds 1 to 4 at commit ef5c2bf (107 needed), the processing registers 176.3 and 166.2, the output framer 120.5 and 111.2 and the disagreement counters 305.7 and 260.1 MHz at commit 370c2c4 (seeds 1 and 2). The seed lanes, sorters and overlap units pass at commit 50e6660, the tower store at 97063c9, the transmitter at e8c537d and the receiver at 6c493a9 (run record of every unit alone and the specification's unit sizes).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the whole top with the host, typical case, bench without the host sequences) passed at commit f44c79a: no mismatch, no unknown output sample, no off-grid frame.
-- `.ci/run` from a clean clone with an empty HOME passed in 13.6 minutes at commit b73cc14, on a machine shared with placement runs. The top bench's build with the host sequences takes about a minute of C++ instead of 21, because the generated file that holds them is compiled without optimization (commit f44c79a).
+- `.ci/run` from a clean clone with an empty HOME passed in 12.0 minutes at commit 199a213 (79 short top-level runs, eleven planted faults caught in 153 s), on a machine shared with three placement runs. The top bench's build with the host sequences takes about a minute of C++ instead of 21, because the generated file that holds them is compiled without optimization (commit f44c79a).
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 264 tests. `make lint` is clean.
 
 Open:

@@ -37,14 +37,14 @@ The twelfth run's static placement, with the same floorplan, took about 15 minut
 
 ## Cause
 
-To tell which change stopped the placement, three variants of commit 2249dc4 and the twelfth run's design as a control were synthesized and placed with the committed flow on seed 1 (`PNR_TIME_LIMIT=3600 bash flow/pnr.sh route 1` in a copy of each tree), on a machine otherwise nearly idle:
+To tell which change stopped the placement, three variants of commit 2249dc4 and the twelfth run's design as a control were synthesized and placed with the committed flow on seed 1 (`PNR_TIME_LIMIT=3600 bash flow/pnr.sh route 1` in a copy of each tree), on a machine otherwise nearly idle. The time limit stopped the first variant and failed its summary; the other two were stopped by hand at the same time.
 
 | Design | Logic cells | Flip-flops | Strict legalisation |
 |---|---|---|---|
 | a76c6ec, the twelfth run's design (control) | 66,048 (79%) | 45,763 (55%) | done, placement written 8.3 minutes after synthesis |
-| e4e66d6, host added, tower store and energy sums as before | 73,847 (88%) | 56,082 (67%) | not done after 28 minutes, stopped by the time limit |
-| 2249dc4 with the tower store of e4e66d6 | 72,430 (86%) | 60,163 (71%) | not done after 28 minutes, stopped by the time limit |
-| 2249dc4 with the energy sums of 97063c9 | 73,055 (87%) | 56,148 (67%) | not done after 28 minutes, stopped by the time limit |
+| e4e66d6, host added, tower store and energy sums as before | 73,847 (88%) | 56,082 (67%) | not done after 60 minutes, stopped |
+| 2249dc4 with the tower store of e4e66d6 | 72,430 (86%) | 60,163 (71%) | not done after 60 minutes, stopped |
+| 2249dc4 with the energy sums of 97063c9 | 73,055 (87%) | 56,148 (67%) | not done after 60 minutes, stopped |
 
 Every variant at 86% of the logic cells or more stalls, whether its flip-flops fill 67% or 71% of the device, and the control at 78% places in minutes. No single commit is the cause. The host interface, about 5,700 LUT4, took the design past the density at which this placer's strict legaliser still finds legal slots, and the energy sums' early capture and the tower store's carry chains moved it by only a point either way.
 
