@@ -89,7 +89,7 @@ top:
 	bash tb/top/run.sh short
 
 # SYNTHESIS AND PLACEMENT
-$(BUILD)/synth/$(TOP).json: $(RTL_SOURCES) $(wildcard rtl/tables/*.mem) flow/synth.sh
+$(BUILD)/synth/$(TOP).json: $(RTL_SOURCES) $(wildcard rtl/tables/*.mem) flow/synth.sh flow/open_carry.py sim/ecp5/CCU2C.sv
 	bash flow/synth.sh
 
 synth: $(BUILD)/synth/$(TOP).json

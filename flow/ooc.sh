@@ -29,10 +29,12 @@ done
 sources+=(${OOC_EXTRA_SOURCES:-})
 
 yosys -q -l "$out/yosys.log" -p "
-  read_slang ${sources[*]} --top $module
-  synth_ecp5 -$lut_mode -top $module -json $out/$module.json
+  read_slang --blackboxed-module CCU2C $root/sim/ecp5/CCU2C.sv ${sources[*]} --top $module
+  synth_ecp5 -$lut_mode -top $module -json $out/$module.yosys.json
   tee -q -o $out/cells.txt stat
 "
+# The carry chain ends that no output needs are opened as in flow/synth.sh.
+python3 "$root/flow/open_carry.py" --top "$module" "$out/$module.yosys.json" "$out/$module.json" > "$out/open_carry.txt"
 
 # PLACE AND ROUTE, one process per seed
 pids=()

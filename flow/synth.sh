@@ -15,10 +15,17 @@ done
 # SYNTHESIS
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$out/yosys.log" -p "
-  read_slang -v $cells --empty-blackboxes ${sources[*]} --top $top
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  read_slang -v $cells --empty-blackboxes --blackboxed-module CCU2C sim/ecp5/CCU2C.sv ${sources[*]} --top $top
+  synth_ecp5 -nowidelut -top $top -json $out/$top.yosys.json
   tee -q -o $out/utilisation.txt stat
 "
+
+# CARRY CHAIN ENDS
+# nextpnr adds a feed-in and a feed-out cell to every chain whose carry ends
+# are connected, and yosys connects them all; flow/open_carry.py opens those
+# that no output needs, and checks each rewritten chain head.
+python3 flow/open_carry.py --self-test
+python3 flow/open_carry.py --top "$top" "$out/$top.yosys.json" "$out/$top.json" | tee "$out/open_carry.txt"
 
 # PIN PLAN AGAINST THE NETLIST
 python3 scripts/check_pinout.py --netlist "$out/$top.json" --top "$top"

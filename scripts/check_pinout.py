@@ -170,7 +170,10 @@ def rtl_netlist(sources, top, workdir):
         raise PinoutError("yosys is not on PATH, so the top-level ports cannot be read")
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     output = Path(workdir) / "ports.json"
-    script = (f"read_slang -v {datdir}/ecp5/cells_bb.v --empty-blackboxes {' '.join(map(str, sources))} "
+    # The carry cell that rtl/core/carry_compare.sv places is not in yosys's black-box list.
+    carry_cell = Path(__file__).resolve().parents[1] / "sim/ecp5/CCU2C.sv"
+    script = (f"read_slang -v {datdir}/ecp5/cells_bb.v --empty-blackboxes --blackboxed-module CCU2C {carry_cell} "
+              f"{' '.join(map(str, sources))} "
               f"--top {top}; hierarchy -top {top}; write_json {output}")
     result = subprocess.run([yosys, "-q", "-p", script], capture_output=True, text=True, timeout=600)
     if result.returncode != 0:

@@ -92,22 +92,55 @@ module seed_lane import salado_pkg::*; (
   logic [1:0] right;
   logic [4:0] upper_one, upper_two, upper_one_late, upper_two_middle, upper_two_late;
 
-  always_ff @(posedge clock) begin
+  // The thirteen comparisons of the centre run on two carry chains, which
+  // take fewer logic cells than thirteen inferred ones (carry_compare).
+  logic [5:0][TOWER_WIDTH-1:0] first_one, second_one;   // threshold, then ring r+1
+  logic [6:0][TOWER_WIDTH-1:0] first_two, second_two;   // ring r+2, then the centres to the right
+  logic [5:0] result_one;
+  logic [6:0] result_two;
+
+  always_comb begin
     logic [TOWER_WIDTH-1:0] centre;
     centre = slot[2];
-    threshold_ok <= compare != '0 && !reset && centre >= threshold;
-    side_now <= compare;
+    first_one[0] = centre;
+    second_one[0] = threshold;
     for (int offset = 0; offset < 5; offset++) begin
       if (offset < 2) begin
-        upper_one[offset] <= centre >= window_rows[offset][1];
-        upper_two[offset] <= centre >= window_rows[offset][2];
+        first_one[offset + 1] = centre;
+        second_one[offset + 1] = window_rows[offset][1];
+        first_two[offset] = centre;
+        second_two[offset] = window_rows[offset][2];
       end else begin
-        upper_one[offset] <= window_rows[offset][1] >= centre;
-        upper_two[offset] <= window_rows[offset][2] >= centre;
+        first_one[offset + 1] = window_rows[offset][1];
+        second_one[offset + 1] = centre;
+        first_two[offset] = window_rows[offset][2];
+        second_two[offset] = centre;
       end
     end
-    right[0] <= window_rows[3][0] >= centre;
-    right[1] <= window_rows[4][0] >= centre;
+    first_two[5] = window_rows[3][0];
+    second_two[5] = centre;
+    first_two[6] = window_rows[4][0];
+    second_two[6] = centre;
+  end
+
+  carry_compare #(.WIDTH(TOWER_WIDTH), .COUNT(6)) compare_one (
+    .first (first_one),
+    .second(second_one),
+    .result(result_one)
+  );
+
+  carry_compare #(.WIDTH(TOWER_WIDTH), .COUNT(7)) compare_two (
+    .first (first_two),
+    .second(second_two),
+    .result(result_two)
+  );
+
+  always_ff @(posedge clock) begin
+    threshold_ok <= compare != '0 && !reset && result_one[0];
+    side_now <= compare;
+    upper_one <= result_one[5:1];
+    upper_two <= result_two[4:0];
+    right <= result_two[6:5];
     column_sum <= 13'(slot[0]) + 13'(slot[1]) + 13'(slot[2]) + 13'(slot[3]) + 13'(slot[4]);
 
     if (second_ring != '0) upper_one_late <= NEUTRAL;

@@ -14,7 +14,7 @@ for file in rtl/core/*.sv; do
   [ "$file" = rtl/core/salado_pkg.sv ] || sources+=("$file")
 done
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_salado_core -Mdir "$build/obj" \
-    -o sim -j 8 "${sources[@]}" tb/core/tb_salado_core.sv > "$build/logs/build.log" 2>&1; then
+    -o sim -j 8 "${sources[@]}" sim/ecp5/CCU2C.sv tb/core/tb_salado_core.sv > "$build/logs/build.log" 2>&1; then
   echo "FAIL: Verilator build, see $build/logs/build.log"
   exit 1
 fi

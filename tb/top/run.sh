@@ -38,7 +38,7 @@ if [ "$MODE" = icarus ]; then
   else
     echo "run.sh: Icarus does not compile the RTL ($(grep -c -E 'error|sorry' $BUILD/icarus/rtl.log) messages in $BUILD/icarus/rtl.log), using the yosys elaboration"
     yosys -q -l $BUILD/icarus/yosys.log -p "
-      read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes ${SOURCES[*]} --top salado_jf_top -G STABLE_CYCLES=64 -G LOCK_CYCLES=32 -G PHY_RESET_CYCLES=16
+      read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes --blackboxed-module CCU2C sim/ecp5/CCU2C.sv ${SOURCES[*]} --top salado_jf_top -G STABLE_CYCLES=64 -G LOCK_CYCLES=32 -G PHY_RESET_CYCLES=16
       hierarchy -top salado_jf_top
       proc
       opt_clean

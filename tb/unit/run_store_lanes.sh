@@ -10,7 +10,7 @@ cd "$root"
 
 package=rtl/core/salado_pkg.sv
 store=(rtl/core/tower_store.sv)
-lanes=(rtl/core/seed_lane.sv rtl/core/seed_lanes.sv)
+lanes=(rtl/core/carry_compare.sv sim/ecp5/CCU2C.sv rtl/core/seed_lane.sv rtl/core/seed_lanes.sv)
 
 # LINT
 cat > "$out/lint.vlt" <<'EOF'
@@ -118,7 +118,7 @@ build tb_tower_store "$out/mutant/tb_tower_store_limit" "$out/mutant/tower_store
 pids+=($!)
 build tb_tower_store "$out/mutant/tb_tower_store_vote" "$out/mutant/tower_store_vote.sv" &
 pids+=($!)
-build tb_seed_lanes "$out/mutant/tb_seed_lanes" "$out/mutant/seed_lane.sv" rtl/core/seed_lanes.sv &
+build tb_seed_lanes "$out/mutant/tb_seed_lanes" rtl/core/carry_compare.sv sim/ecp5/CCU2C.sv "$out/mutant/seed_lane.sv" rtl/core/seed_lanes.sv &
 pids+=($!)
 wait_all "${pids[@]}"
 must_fail "tower store with a tie counted as a majority" \
