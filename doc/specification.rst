@@ -549,6 +549,23 @@ Unit sizes
 
 Logic is counted as LUT4 after ``synth_ecp5 -nowidelut``, with a carry cell as two, and as logic cells after packing. Each unit was synthesized, placed and routed alone with ``flow/ooc.sh``. The link receiver's size is derived under Receiver above.
 
+Carry chains
+~~~~~~~~~~~~
+
+yosys ties the carry input of every chain to a constant and gives every last carry output a net, and nextpnr then adds a feed-in carry cell before the chain and a feed-out carry cell after it, two logic cells each. ``flow/open_carry.py`` runs on the netlist after yosys, in the full flow and out of context. It leaves a carry output that nothing reads unconnected, and where a chain head has a constant carry input and nothing reads its first sum, it folds the constant into the head's first half, whose LUT4 then gives 0 and whose LUT2 gives the half's carry out, so the carry input is left unconnected. The pass checks every rewritten head on all values of its inputs and of the carry input, and changes no output that is read.
+
+``rtl/core/carry_compare.sv`` places unsigned comparisons on one chain, one half per bit. The first half of each comparison starts it from its LUT2 and passes the result of the comparison before to its sum, so ``COUNT`` comparisons of ``WIDTH`` bits take ``COUNT * WIDTH + 1`` halves and no feed cell, against 14 logic cells for an inferred 10-bit comparison. Each seed lane runs its thirteen comparisons on two such chains. The chain is proved equal to ``>=`` and ``>`` for every input (``tests/flow``).
+
+===================================  ==============  ======================================================
+Figure, whole design after packing   Logic cells     Command and commit
+===================================  ==============  ======================================================
+Before the pass                      72,707 (86.9%)  ``make pack``, commit ef5c2bf
+With the pass, lanes unchanged       69,701 (83.3%)  ``make pack``, commit e3c7437 with the pass of d61f2e8
+With the pass and the lanes' chains  68,855 (82.3%)  nextpnr packing, commit d61f2e8
+===================================  ==============  ======================================================
+
+At commit d61f2e8 the pass opens 474 carry inputs and 702 carry outputs and keeps 545 carry inputs, those of adders whose first sum is read. The seed lanes alone take 13,119 logic cells and reach 159.1 and 138.5 MHz on seeds 1 and 2 (``flow/ooc.sh seed_lanes 107 nowidelut 1 2``).
+
 Tower store
 ~~~~~~~~~~~
 
@@ -560,7 +577,7 @@ The store's size is set by the 108 towers of a deskew entry, which it saturates,
 - The vote counts 14 sets of 36 bits at about 58 LUT4 each, compares 12 of the counts with half the eligible links, and compares every eligible number with the candidate in 8 LUT4 per link, about 1,200 in all.
 - The status checks need 7 LUT4 per link (252) and the coefficient select 3 per bit (144). The clamp and output flags, the schedule and the limit take about 160.
 
-The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, the first three entries wait in 3,240 bits for the last one at ``s = 5``, and another 3,240 bits carry each entry to its subtractor. Reading the subtractors' inputs from the raw towers instead would need a one-of-four select, three LUT4 per bit. nextpnr adds a feed-in and a feed-out cell to every carry chain, so the logic cells exceed the LUT4 count by four per chain.
+The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, the first three entries wait in 3,240 bits for the last one at ``s = 5``, and another 3,240 bits carry each entry to its subtractor. Reading the subtractors' inputs from the raw towers instead would need a one-of-four select, three LUT4 per bit. nextpnr adds a feed-in and a feed-out cell to every carry chain whose carry ends are connected, so in the figures below, all made before commit d61f2e8, the logic cells exceed the LUT4 count by four per chain. From that commit on, flow/open_carry.py opens the carry ends that no output needs (Carry chains, below).
 
 =========================  =======  ==================  ==================
 Figure                     Derived  Commit 43f1232      Commit 97063c9
@@ -583,7 +600,7 @@ The energy sums read 24 raw towers per cycle in 18 groups, in the stream order t
 - The cosine and sine trees add 24 products of 28 bits in 23 adders each, 702 LUT4 per tree on carry chains, and the tower tree needs 288.
 - Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC runs two passes through four stages of two rotations, so that every shift is a choice of two and takes one LUT4 per bit together with the direction. Its eight rotations of 70 bits need about 1,220 LUT4.
 - The multipliers read their own 240-bit copy of the streams, because a register shared with the tower tree was placed far from the multiplier rows.
-- nextpnr adds a feed-in and a feed-out carry cell to every carry chain, so each of the 145 chains costs four logic cells more after packing than after synthesis.
+- nextpnr adds a feed-in and a feed-out carry cell to every carry chain whose carry ends are connected, so in the figures below, all made before commit d61f2e8, each of the 145 chains costs four logic cells more after packing than after synthesis.
 
 The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
 
