@@ -34,16 +34,17 @@ Each probe reached `Strict legalising` after 4 to 10 minutes of global placement
 | the two above with the pass | 66,713 (79.8%), 65,531 (78.3%) | 54,796 (65%), 53,470 (63%) | neither done after 45 minutes |
 | d61f2e8 with `synth_ecp5 -nolutram` (no distributed RAM, 168 block RAMs) | 68,854 (82.3%) | 62,534 (74.8%) | not done after 30 minutes |
 | d61f2e8 with every host cell deleted (not functional) | 62,544 (74.8%) | 58,926 (70%) | not done after 50 minutes |
+| the same with the energy sums' 4,080 early-capture flip-flops bypassed (not functional) | 62,544 (74.8%) | 54,846 (65%) | not done after 35 minutes |
 
 ## What the probes show
 
-The logic-cell count is not the limit on its own: the design with the host deleted stalls at 74.8% of the logic cells, and the probes with the host at 78.3% and 79.8% stall too, while the control at 79% placed. Neither the host nor its distributed RAM is the cause, and disconnecting every synchronous LSR, which leaves 24 clock and reset groups instead of 1,624, does not help either. Every stalled probe holds at least 52,805 flip-flops, and the control 45,763, so the flip-flop count or something else that came into the core between commits a76c6ec and e3c7437 is still possible, but bypassing 9,739 flip-flops at 82.3% of the logic cells did not help.
+The logic-cell count is not the limit on its own: the design with the host deleted stalls at 74.8% of the logic cells, and the probes with the host at 78.3% and 79.8% stall too, while the control at 79% placed. Neither the host, nor its distributed RAM, nor the energy sums' early capture with its per-lane clears is the cause, and disconnecting every synchronous LSR, which leaves 24 clock and reset groups instead of 1,624, does not help either. Every stalled probe holds at least 52,805 flip-flops, and the control 45,763, so the flip-flop count or something else that came into the core between commits a76c6ec and e3c7437 is still possible, but bypassing 9,739 flip-flops at 82.3% of the logic cells did not help.
 
 nextpnr-ecp5 accepts the flip-flops of one logic tile only if all eight share their clock and LSR net, and the two of one slice only if they share their clock enable. Packed that way, commit e3c7437 with the pass needs at least 9,016 of the 10,455 logic tiles for its flip-flops (86.2%), of which 9,584 flip-flop places are lost to 1,624 clock and LSR groups, 404 of them with a single flip-flop. The strict legaliser places one cell at a time, rips up only unclustered cells one at a time, and retries without limit, so a flip-flop that finds no tile of its group with a free place and no empty tile can keep it searching without end. This is a reading of nextpnr's placer source; no probe shows which cell it was searching for, because the installed binary has no symbols and its placer debug output prints nothing during strict legalisation.
 
 ## What follows
 
-A bisection between commits a76c6ec and e3c7437 with the control's flip-flop count, and a probe of the control with flip-flops added, would tell the flip-flop count apart from a change in the core. The eight single-flip-flop LSR groups of each receiver and the per-lane clears of the energy sums' early capture are the largest losses of flip-flop places. None of these was run.
+A bisection between commits a76c6ec and e3c7437 with the control's flip-flop count, and a probe of the control with flip-flops added, would tell the flip-flop count apart from a change in the core. The eight single-flip-flop LSR groups of each receiver are the largest remaining loss of flip-flop places. None of these was run.
 
 ## Not run
 
