@@ -7,6 +7,11 @@
 # FLOORPLAN_COLUMNS=store puts the tower store's cells of that column into the
 # same band. Only the heap placer honours regions while it spreads, and the
 # static placer's strict legaliser stalls on the bands.
+#
+# FLOORPLAN_REGIONS=none leaves out the bank and left-grid regions and keeps
+# only the block RAM bindings: the static placer spreads cells without regard
+# to regions, and with them it does not legalise even a netlist whose
+# flip-flops all share one clock (run record of the fifteenth attempt).
 import os
 import re
 from collections import Counter
@@ -42,6 +47,9 @@ STORE_NETS = [
 ]
 
 columns = os.environ.get("FLOORPLAN_COLUMNS", "none")
+regions_mode = os.environ.get("FLOORPLAN_REGIONS", "banks")
+if regions_mode not in ("banks", "none"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_REGIONS must be banks or none, not {regions_mode}")
 if columns not in ("none", "lanes", "store"):
     raise RuntimeError(f"floorplan: FLOORPLAN_COLUMNS must be none, lanes or store, not {columns}")
 
@@ -84,7 +92,7 @@ names = list(cells)
 # BANKS
 regions = [(region, x0, y0, x1, y1, tuple(f"g_link[{link}]." for link in links) + EXTRA.get(region, ()))
            for region, x0, y0, x1, y1, links in BANK_REGIONS] + UNIT_REGIONS
-for region, x0, y0, x1, y1, prefixes in regions:
+for region, x0, y0, x1, y1, prefixes in (regions if regions_mode == "banks" else []):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     constrained = 0
     for name in names:

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-mode=${1:?usage: flow/pnr.sh pack|route [SEED]}
+mode=${1:?usage: flow/pnr.sh pack|place|route [SEED]}
 seed=${2:-1}
 top=${TOP:-salado_jf_top}
 netlist=build/synth/$top.json
@@ -30,23 +30,49 @@ if [ "$mode" = pack ]; then
 fi
 
 # PLACE AND ROUTE, one seed
-[ "$mode" = route ] || { echo "pnr.sh: unknown mode $mode" >&2; exit 2; }
+case "$mode" in place|route) ;; *) echo "pnr.sh: unknown mode $mode" >&2; exit 2 ;; esac
 out=build/pnr/seed$seed
 mkdir -p "$out"
 start=$(date +%s)
-# Router1, because router2 diverges on this design (tenth full-size run record).
-# The floorplan keeps each bank's receivers at the bank. The placement is
-# written before routing, so that a route that never ends can still be drawn.
-# The static placer's strict legalisation can run without end on a design it
-# cannot legalise (thirteenth full-size run record), so a run is stopped after
-# PNR_TIME_LIMIT seconds and then fails on its missing report.
 limit=${PNR_TIME_LIMIT:-28800}
-PLACEMENT_JSON="$out/placed.json" timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
-  --placer static --router router1 --threads 4 \
-  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
-  --lpf constraints/salado_jf.lpf --json "$netlist" \
-  --textcfg "$out/$top.config" --report "$out/report.json" --write "$out/routed.json" \
-  --log "$out/nextpnr.log" --quiet || true
-echo "elapsed_seconds $(( $(date +%s) - start ))" > "$out/elapsed.txt"
+device=(--85k --package CABGA756 --speed 8 --lpf constraints/salado_jf.lpf)
+: > "$out/elapsed.txt"
+stamp() { echo "$1 $(( $(date +%s) - start ))" >> "$out/elapsed.txt"; }
+
+# Placement in two steps (run record of the fifteenth attempt). The static
+# placer's strict legalisation places one cell at a time and searches without
+# end for a flip-flop whose clock and LSR group has no room left in any tile,
+# which at 75% of the flip-flops it does on this design, and it does not
+# legalise logic regions either. So it places a copy of the netlist whose
+# flip-flops have constant enables and no LSR, with the block RAM bindings of
+# the floorplan and no logic regions; flow/ff_legalise.py moves flip-flops until
+# every tile and slice is legal for the real controls; the real netlist is
+# bound to that placement, and the placer's annealing refines it.
+python3 flow/uniform_controls.py "$netlist" "$out/uniform.json"
+FLOORPLAN_REGIONS=none timeout "$limit" nextpnr-ecp5 "${device[@]}" --seed "$seed" --placer static --threads 4 \
+  --pre-place flow/floorplan.py --json "$out/uniform.json" --no-route --write "$out/first_placed.json" \
+  --log "$out/first.log" --quiet || { echo "pnr.sh: first placement failed, see $out/first.log" >&2; exit 1; }
+stamp first_placement
+nextpnr-ecp5 "${device[@]}" --pack-only --json "$netlist" --write "$out/packed.json" --log "$out/pack.log" --quiet
+python3 flow/ff_legalise.py map "$out/first_placed.json" "$out/packed.json" "$out/placement_map.json" \
+  | tee "$out/ff_legalise.txt"
+stamp ff_legalise
+rm -f "$out/uniform.json" "$out/packed.json" "$out/first_placed.json"
+
+# Router1, because router2 diverges on this design (tenth full-size run record).
+# The placement is written before routing, so that a route that never ends can
+# still be drawn; nextpnr checks every tile after placement and stops on a bad one.
+route=(--router router1 --textcfg "$out/$top.config" --write "$out/routed.json")
+[ "$mode" = route ] || route=(--no-route --write "$out/placed_full.json")
+PLACEMENT_MAP="$out/placement_map.json" PLACEMENT_JSON="$out/placed.json" timeout "$limit" \
+  nextpnr-ecp5 "${device[@]}" --seed "$seed" --placer static --threads 4 "${route[@]}" \
+  --pre-place flow/bind_placement.py --pre-route flow/dump_placement.py --json "$netlist" \
+  --report "$out/report.json" --log "$out/nextpnr.log" --quiet || true
+stamp "$mode"
 [ "$(( $(date +%s) - start ))" -lt "$limit" ] || echo "pnr.sh: place and route stopped after $limit s" >&2
-python3 scripts/summarize_pnr.py --route "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
+if [ "$mode" = place ]; then
+  python3 flow/ff_legalise.py check "$out/placed_full.json" | tee "$out/ff_check.txt"
+  python3 scripts/summarize_pnr.py --place "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
+else
+  python3 scripts/summarize_pnr.py --route "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
+fi

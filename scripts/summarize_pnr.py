@@ -40,6 +40,7 @@ def main():
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--pack", action="store_true")
     mode.add_argument("--route", action="store_true")
+    mode.add_argument("--place", action="store_true", help="a --no-route run: the clocks are the placer's estimate")
     parser.add_argument("--report")
     parser.add_argument("--expect", nargs="*", default=EXPECTED_CLOCKS)
     args = parser.parse_args()
@@ -66,6 +67,8 @@ def main():
             clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     if not clocks:
         failed.append("no clock frequency lines in the log")
+    if args.place:
+        print("clock frequencies are nextpnr's estimate after placement, not routed figures")
     print("clock                                  fmax MHz  target MHz  result")
     for name, (fmax, result, target) in sorted(clocks.items()):
         print(f"{name:<38}{fmax:>9.2f}  {target:>10.2f}  {result}")
