@@ -35,7 +35,6 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 start=$(date +%s)
 limit=${PNR_TIME_LIMIT:-28800}
-device=(--85k --package CABGA756 --speed 8 --lpf constraints/salado_jf.lpf)
 : > "$out/elapsed.txt"
 stamp() { echo "$1 $(( $(date +%s) - start ))" >> "$out/elapsed.txt"; }
 
@@ -49,11 +48,11 @@ stamp() { echo "$1 $(( $(date +%s) - start ))" >> "$out/elapsed.txt"; }
 # every tile and slice is legal for the real controls; the real netlist is
 # bound to that placement, and the placer's annealing refines it.
 python3 flow/uniform_controls.py "$netlist" "$out/uniform.json"
-FLOORPLAN_REGIONS=none timeout "$limit" nextpnr-ecp5 "${device[@]}" --seed "$seed" --placer static --threads 4 \
-  --pre-place flow/floorplan.py --json "$out/uniform.json" --no-route --write "$out/first_placed.json" \
+FLOORPLAN_REGIONS=none timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --placer static --threads 4 \
+  --lpf constraints/salado_jf.lpf --pre-place flow/floorplan.py --json "$out/uniform.json" --no-route --write "$out/first_placed.json" \
   --log "$out/first.log" --quiet || { echo "pnr.sh: first placement failed, see $out/first.log" >&2; exit 1; }
 stamp first_placement
-nextpnr-ecp5 "${device[@]}" --pack-only --json "$netlist" --write "$out/packed.json" --log "$out/pack.log" --quiet
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --pack-only --lpf constraints/salado_jf.lpf --json "$netlist" --write "$out/packed.json" --log "$out/pack.log" --quiet
 python3 flow/ff_legalise.py map "$out/first_placed.json" "$out/packed.json" "$out/placement_map.json" \
   | tee "$out/ff_legalise.txt"
 stamp ff_legalise
@@ -65,8 +64,8 @@ rm -f "$out/uniform.json" "$out/packed.json" "$out/first_placed.json"
 route=(--router router1 --textcfg "$out/$top.config" --write "$out/routed.json")
 [ "$mode" = route ] || route=(--no-route --write "$out/placed_full.json")
 PLACEMENT_MAP="$out/placement_map.json" PLACEMENT_JSON="$out/placed.json" timeout "$limit" \
-  nextpnr-ecp5 "${device[@]}" --seed "$seed" --placer static --threads 4 "${route[@]}" \
-  --pre-place flow/bind_placement.py --pre-route flow/dump_placement.py --json "$netlist" \
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --placer static --threads 4 "${route[@]}" \
+  --lpf constraints/salado_jf.lpf --pre-place flow/bind_placement.py --pre-route flow/dump_placement.py --json "$netlist" \
   --report "$out/report.json" --log "$out/nextpnr.log" --quiet || true
 stamp "$mode"
 [ "$(( $(date +%s) - start ))" -lt "$limit" ] || echo "pnr.sh: place and route stopped after $limit s" >&2

@@ -43,8 +43,11 @@ def test_makefile_device():
 
 
 def test_runs_synthesize_without_wide_luts():
+    # one synth_ecp5 run in two parts, split before the flip-flop mapping (flow/small_resets.py)
     found = commands("flow/synth.sh", "synth_ecp5")
-    assert len(found) == 1 and re.search(r"synth_ecp5\s+-nowidelut\b", found[0]), found
+    assert found and all(re.search(r"synth_ecp5\s+-nowidelut\b", line) for line in found), found
+    parts = [re.search(r"-run\s+(\S+)", line) for line in found]
+    assert len(found) == 1 and parts[0] is None or [p and p.group(1) for p in parts] == ["begin:map_ffs", "map_ffs:"], found
     units = commands("flow/ooc_all.sh", "flow/ooc.sh")
     assert units and all(re.search(r"flow/ooc\.sh\s+\S+\s+\S+\s+nowidelut\b", line) for line in units), units
 
