@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flip-flop legalisation between the two placements of flow/place.sh.
+"""Flip-flop legalisation between the two placements of flow/pnr.sh.
 
   ff_legalise.py map BASE_PLACED.json REAL_PACKED.json OUT_MAP.json
   ff_legalise.py check PLACED.json

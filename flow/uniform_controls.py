@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write a copy of a yosys netlist in which every flip-flop has a constant clock
-enable and no set or reset, for the first placement of flow/place.sh.
+enable and no set or reset, for the first placement of flow/pnr.sh.
 
 nextpnr-ecp5's static placer legalises one cell at a time, and a logic tile
 takes flip-flops of one clock and one LSR net only, and a slice flip-flops of

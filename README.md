@@ -34,7 +34,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis database, Verilator 5.046, Icarus Verilog, and Python 3.11 with pytest. `.ci/run` installs what is missing and then calls `make test`. The build output goes to `build/`, which we keep as a link to a folder under /var/cache so that it survives a new checkout.
+It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis database, Verilator 5.046, Icarus Verilog, and Python 3.11 with pytest and NumPy. `.ci/run` installs what is missing and then calls `make test`. The build output goes to `build/`, which we keep as a link to a folder under /var/cache so that it survives a new checkout.
 
 `make test` runs, in this order: Verilator lint of the whole top, the model tests, the default-table check, the pin check and its self-test, the primitive models' tests, the unit testbenches, the core testbench, the link testbench, the network layer, spy buffer and request engine benches, the short top-level runs (host runs at the RGMII pins among them) and the planted faults. Synthesis of the whole design and packing for the device run beside them.
 
@@ -43,7 +43,7 @@ It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis databa
 | `make lint` | Verilator -Wall on the RTL of the top level |
 | `make synth` | yosys synth_ecp5 of the whole design |
 | `make pack` | nextpnr-ecp5 --pack-only with the pin plan |
-| `make pnr SEED=n` | place and route with one seed |
+| `make pnr SEED=n` | place and route with one seed (`bash flow/pnr.sh place n` stops after placement) |
 | `make skeleton` | the routed I/O skeleton that proved the pin plan |
 | `make ooc` | every unit alone, out of context, at a third above its clock |
 | `make full` | the release runs: four seeds, bitstream, every unit alone, the skeleton, long simulations |
@@ -60,18 +60,18 @@ Met:
 - Out of context, nowidelut: the energy sums reach 123.6, 117.1, 123.9 and 123.7 MHz on seeds 1 to 4 at commit ef5c2bf (107 needed), the processing registers 176.3 and 166.2, the output framer 120.5 and 111.2 and the disagreement counters 305.7 and 260.1 MHz at commit 370c2c4 (seeds 1 and 2). The seed lanes, sorters and overlap units pass at commit 50e6660, the tower store at 97063c9, the transmitter at e8c537d and the receiver at 6c493a9 (run record of every unit alone and the specification's unit sizes).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the whole top with the host, typical case, bench without the host sequences) passed at commit f44c79a: no mismatch, no unknown output sample, no off-grid frame.
-- `.ci/run` from a clean clone with an empty HOME passed in 13.4 minutes at commit 17ef14f (79 short top-level runs, eleven planted faults caught in 178 s, the carry-chain proofs and pass tests), on a machine shared with one placement probe. The top bench's build with the host sequences takes about a minute of C++ instead of 21, because the generated file that holds them is compiled without optimization (commit f44c79a).
+- `.ci/run` from a clean clone with an empty HOME passed in 13.3 minutes at commit e8c27a2, with the split synthesis and the flip-flop step's tests, on a machine shared with one placement run.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 264 tests. `make lint` is clean.
 
 Open:
 
-- The committed design does not place. At commit d61f2e8 it packs into 68,855 of 83,640 logic cells (82.3%) and 62,544 flip-flops (74.8%), and the static placer's strict legalisation did not finish in 90 minutes. Probes down to 74.8% of the logic cells, without the host, without its distributed RAM, without synchronous LSR nets or with 9,739 fewer flip-flops, all stalled as well, while the twelfth run's design at 79% and 55% places in minutes (run record of the fourteenth attempt). So no clock of the design with the host is shown met at full size, and no route, bitstream or placement picture of it exists.
+- The design with the host places, but far from its clocks, and is not routed. `bash flow/pnr.sh place 1` at commit 4cef53b placed it in 27.6 minutes in two steps (run record of the fifteenth attempt): 69,303 logic cells (82.9%) and 62,544 flip-flops (74.8%), every tile legal, with nextpnr's estimates after placement of 38.4 MHz for the processing clock (80), 79.5 and 57.7 MHz for the left and right gearing clocks (120) and 76.1 MHz for Ethernet (125); RGMII receive, oscillator and bunch pass. So no clock of the design with the host is shown met at full size, and no route or bitstream of it exists.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test.
 
 ## Known issues
 
-- **Placement and size.** The design does not place (thirteenth full-size run record and run record of the fourteenth attempt). Commit d61f2e8 removed 3,852 logic cells without changing an output: `flow/open_carry.py` opens the carry-chain ends that nextpnr would feed and that no output needs, and the seed lanes' comparisons run on two carry chains per lane, so the design packs into 68,855 logic cells (82.3%) instead of 72,707. It still stalls in strict legalisation, and so do probes at 74.8 to 83.3% of the logic cells with the host deleted, with the distributed RAM moved to block RAM, with every synchronous LSR disconnected, with the energy sums' early-capture flip-flops bypassed, or with 52,805 to 58,044 flip-flops, while the twelfth run's design at 79% and 45,763 flip-flops places. The logic-cell count alone is therefore not the limit, as the thirteenth run record had concluded. The cause is not found: the flip-flop count, the 1,624 clock and LSR groups that nextpnr packs one to a logic tile (at least 9,016 of 10,455 tiles at commit e3c7437 with the pass), or a change in the core since commit a76c6ec remain, and a bisection from that commit is the next step. Out of context the tower store takes 5,788 LUT4 and the energy sums 5,874 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 383 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
+- **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts). Its logic regions stall it even on a copy whose flip-flops share one clock, since it spreads cells without regard to regions; and without regions it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable, the design fills 74.8% of the flip-flops, and the legaliser places one cell at a time and stops ripping up after one pass. The twelfth run's design with 8,000 more flip-flops of one existing group stalls too, so it is the flip-flop density, not a change in the core. The flow now makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`, 984 clock and LSR groups instead of 1,624, 448 more logic cells), places a copy with constant flip-flop controls, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist. That placement is legal but its timing estimates are about half the targets; the path reports that would give the cause come only after routing, and the gearing logic, no longer held at the banks by regions, lies in the die's corners. A route of it (router1, about four hours on earlier runs) was not started. Out of context the tower store takes 5,788 LUT4 and the energy sums 5,874 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 383 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). The largest flip-flop users are the tower store (16,395), the receivers (15,485, of which 5,184 are the serial error counters), the energy sums (9,667) and the overlap units (8,848). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
 - **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
 - **Timing at full size.** The processing clock's worst paths of the twelfth run ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing) and through the minus side's sorter, whose cells spread over up to 46 columns.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
