@@ -1,5 +1,5 @@
 # nextpnr-ecp5 --pre-route script: writes the placement before routing starts, in the
-# shape of nextpnr's own JSON (cells with NEXTPNR_BEL, connections and netnames), so that
+# shape of nextpnr's own JSON (cells with NEXTPNR_BEL, parameters, connections and netnames), so that
 # scripts/plot_placement.py and scripts/long_nets.py can read a run that never finishes.
 # The file name comes from the environment variable PLACEMENT_JSON.
 import json
@@ -33,7 +33,10 @@ for name, cell in pairs(ctx.cells):
         connections[port_name] = [net_index[str(port.net.name)]]
         directions[port_name] = {0: "input", 1: "output"}.get(int(port.type), "inout")
     bel = cell.bel or ""
-    cells[name] = {"type": str(cell.type), "attributes": {"NEXTPNR_BEL": str(bel)},
+    # The parameters are written as text, which is enough for the tile and
+    # slice checks of flow/ff_legalise.py (CLKMUX, LSRMUX, SRMODE, CEMUX, GSR, MODE).
+    parameters = {str(key): str(value) for key, value in pairs(cell.params)}
+    cells[name] = {"type": str(cell.type), "attributes": {"NEXTPNR_BEL": str(bel)}, "parameters": parameters,
                    "connections": connections, "port_directions": directions}
 
 path = os.environ["PLACEMENT_JSON"]

@@ -2,7 +2,7 @@
 """Flip-flop legalisation between the two placements of flow/pnr.sh.
 
   ff_legalise.py map BASE_PLACED.json REAL_PACKED.json OUT_MAP.json
-  ff_legalise.py check PLACED.json
+  ff_legalise.py check PLACED.json [MAP.json]
 
 The first placement is made on a copy of the netlist whose flip-flops have no
 clock enable and no LSR (flow/uniform_controls.py), so it is legal for every
@@ -20,8 +20,15 @@ group with room, or else at the nearest tile whose other flip-flops cost
 least to move, which then belongs to its group. The result maps every cell
 name to a bel, for flow/bind_placement.py.
 
+The two netlists are packed apart, and nextpnr numbers the carry feed cells it
+adds ($nextpnr_CCU2C_N) in a different order in each, so those cells are
+matched by their place in the chain, never by name.
+
 `check` reads a placement written by nextpnr and fails on any tile or slice
-that breaks these rules or on a paired flip-flop away from its LUT.
+that breaks these rules, on a paired flip-flop away from its LUT, or on a
+carry link between logic cells that are not next to each other on the chain.
+Given the map, it also fails on any cell other than a logic cell that is not
+where the map put it.
 
 A tile is taken over at most once, so the step ends. On the design without
 flow/small_resets.py (1,624 clock and LSR groups) it runs out of tiles; with
@@ -67,6 +74,55 @@ def slice_key(cell):
     """What the two flip-flops of one slice share besides the tile key."""
     p = cell["parameters"]
     return (net(cell, "CE"), p.get("CEMUX", "CE"), p.get("GSR", "DISABLED"))
+
+
+FEED_CELL = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
+
+
+def carry_links(cells):
+    """Carry successor and predecessor of every logic cell on a chain."""
+    driver, after, before = {}, {}, {}
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_COMB" and net(cell, "FCO") is not None:
+            driver[net(cell, "FCO")] = name
+    for name, cell in cells.items():
+        source = driver.get(net(cell, "FCI")) if cell["type"] == "TRELLIS_COMB" else None
+        if source is not None:
+            after[source] = name
+            before[name] = source
+    return after, before
+
+
+def feed_keys(cells):
+    """A name-free key for each carry feed cell: the first named cell found along
+    its chain, forwards or else backwards, and the number of steps to it."""
+    after, before = carry_links(cells)
+    keys = {}
+    for name in cells:
+        if not FEED_CELL.match(name):
+            continue
+        for direction, links in (("before", after), ("after", before)):
+            step, cell = 0, name
+            while cell in links and FEED_CELL.match(cell):
+                cell, step = links[cell], step + 1
+            if not FEED_CELL.match(cell):
+                keys[name] = (direction, cell, step)
+                break
+        else:
+            raise SystemExit(f"ff_legalise: carry feed cell {name} is on no chain with a named cell")
+    if len(set(keys.values())) != len(keys):
+        raise SystemExit("ff_legalise: two carry feed cells share one place in a chain")
+    return keys
+
+
+def feed_names(base, real):
+    """Names of the base netlist's carry feed cells in the real netlist."""
+    base_keys, real_keys = feed_keys(base), feed_keys(real)
+    real_by_key = {key: name for name, key in real_keys.items()}
+    if set(base_keys.values()) != set(real_by_key):
+        raise SystemExit(f"ff_legalise: the carry feed cells differ, {len(base_keys)} in the first placement "
+                         f"and {len(real_keys)} in the real netlist")
+    return {name: real_by_key[key] for name, key in base_keys.items()}
 
 
 def parse_bel(name):
@@ -342,14 +398,42 @@ def violations(real, place):
             parsed = parse_bel(place.get(name))
             if lut is None or parsed is None or comb_site.get(lut) != (parsed[0], parsed[1], parsed[2], parsed[4]):
                 problems.append(f"{name}: packed with {lut} but not in its logic cell")
+    # A carry link runs from K0 to K1 of a slice, from K1 to K0 of the next
+    # slice, and from slice D to slice A of the tile to the right.
+    after, _ = carry_links(real)
+    for source, sink in after.items():
+        if source not in comb_site or sink not in comb_site:
+            problems.append(f"{source}: carry link to {sink} without a logic cell place")
+            continue
+        x, y, s, k = comb_site[source]
+        if k == 0:
+            expected = (x, y, s, 1)
+        elif s < 3:
+            expected = (x, y, s + 1, 0)
+        else:
+            expected = (x + 1, y, 0, 0)
+        if comb_site[sink] != expected:
+            problems.append(f"{source}: carry link to {sink} at {comb_site[sink]}, not at {expected}")
     return problems
+
+
+def moved_cells(cells, mapping):
+    """Cells other than logic cells that are not on the bel the map gave them."""
+    return [f"{name}: at {cell['attributes'].get('NEXTPNR_BEL')}, mapped to {mapping[name]}"
+            for name, cell in cells.items()
+            if cell["type"] not in ("TRELLIS_COMB", "TRELLIS_FF") and name in mapping
+            and cell["attributes"].get("NEXTPNR_BEL") != mapping[name]]
 
 
 def main():
     if len(sys.argv) >= 2 and sys.argv[1] == "map" and len(sys.argv) == 5:
         base, real_path, out = sys.argv[2:]
-        place = {n: c["attributes"].get("NEXTPNR_BEL") for n, c in load_cells(base).items()}
+        base_cells = load_cells(base)
         real = load_cells(real_path)
+        renamed = feed_names(base_cells, real)
+        place = {renamed.get(n, n): c["attributes"].get("NEXTPNR_BEL") for n, c in base_cells.items()}
+        moved = sum(1 for old, new in renamed.items() if old != new)
+        print(f"ff_legalise: {len(renamed)} carry feed cells matched by chain, {moved} under another name")
         missing = [n for n, c in real.items() if c["type"] in ("TRELLIS_FF", "TRELLIS_COMB") and not place.get(n)]
         if missing:
             raise SystemExit(f"ff_legalise: {len(missing)} logic cells have no first placement, e.g. {missing[:3]}")
@@ -359,12 +443,14 @@ def main():
             raise SystemExit(f"ff_legalise: {len(problems)} rule breaks left, e.g. {problems[:3]}")
         json.dump(result, open(out, "w"))
         print(f"ff_legalise: {len(result)} cells mapped to bels, no rule broken")
-    elif len(sys.argv) == 3 and sys.argv[1] == "check":
+    elif len(sys.argv) in (3, 4) and sys.argv[1] == "check":
         cells = load_cells(sys.argv[2])
         place = {n: c["attributes"].get("NEXTPNR_BEL") for n, c in cells.items()}
         if not any(place.values()):
             raise SystemExit("ff_legalise: the netlist holds no placement")
         problems = violations(cells, place)
+        if len(sys.argv) == 4:
+            problems += moved_cells(cells, json.load(open(sys.argv[3])))
         for p in problems[:20]:
             print(p)
         if problems:

@@ -39,8 +39,7 @@ COLUMN_ROWS = (1, 93)
 
 # Store nets named by tower index, and the column each index belongs to
 STORE_NETS = [
-    (re.compile(r"^core\.store\.(?:arrived|held|gated|saturated|difference)\[(\d+)\]$"), lambda i: i // 30),
-    (re.compile(r"^core\.store\.waiting\[(\d+)\]$"), lambda i: i % 1080 // 30),
+    (re.compile(r"^core\.store\.(?:arrived|held|gated|reread|saturated|difference)\[(\d+)\]$"), lambda i: i // 30),
     (re.compile(r"^core\.(?:corrected_tower|raw_tower)\[(\d+)\]$"), lambda i: i // 10 % 36),
     (re.compile(r"^deskew_read_data\[(\d+)\]$"), lambda i: i // 36),
     (re.compile(r"^core\.store\.number\[(\d+)\]$"), lambda i: i // 12),
@@ -109,12 +108,18 @@ for region, x0, y0, x1, y1, prefixes in (regions if regions_mode == "banks" else
 # the edge, so that the columns leave the banks in order. Block RAM is placed
 # before the logic and never moved, so this binding does not stall the
 # legaliser as regions of logic do.
+def bel_rows(bel_type):
+    """Sites of one bel type by row, as (x, bel name)."""
+    rows = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == bel_type:
+            location = ctx.getBelLocation(bel)
+            rows.setdefault(location.y, []).append((location.x, str(bel)))
+    return rows
+
+
 BUFFER_SITES = 6
-sites = {}
-for bel in ctx.getBels():
-    if str(ctx.getBelType(bel)) == "DP16KD":
-        location = ctx.getBelLocation(bel)
-        sites.setdefault(location.y, []).append((location.x, str(bel)))
+sites = bel_rows("DP16KD")
 inner_left = BANK_REGIONS[0][3]
 inner_right = BANK_REGIONS[2][1]
 used = Counter()
@@ -160,6 +165,79 @@ for side in range(2):
             ctx.bindBel(site, cells[name], STRENGTH_USER)
             taken.add(site)
 print("floorplan: 72 tower-table block RAMs bound on rows", TABLE_ROWS)
+
+# ENERGY SUMS, TABLES AND BUFFERS
+# Left to the placer, the energy sums' coefficient RAMs and multipliers and
+# the other block RAMs spread over whole rows, away from their logic, and the
+# transmit buffer landed on the left side (run record of the sixteenth attempt).
+# Each energy-sum lane takes four neighbouring multipliers on the DSP row above
+# the die's middle, leaving the sites nearest the centre to the tower store,
+# and its two coefficient RAMs the nearest block RAMs on the row above that.
+# The rank tables go between the overlap units and bank 3, the transmit buffer
+# beside bank 3, the request buffers beside the PHY in bank 7, and the spy
+# buffer's RAMs between the Ethernet logic and the die's centre.
+SUMS_ROW, COEFFICIENT_ROW = 34, 22
+CENTRE_SITES = 4
+row_multipliers = sorted(bel_rows("MULT18X18D")[SUMS_ROW])
+centre = set(sorted(row_multipliers, key=lambda site: abs(site[0] - MIDDLE_X))[:CENTRE_SITES])
+row_multipliers = [site for site in row_multipliers if site not in centre]
+
+product = re.compile(r"^core\.sums\.(cosine|sine)\[(\d+)\]$")
+lane_multipliers = {}
+for name, cell in cells.items():
+    if str(cell.type) != "MULT18X18D" or not name.startswith("core.sums."):
+        continue
+    found = set()
+    for _, port in pairs(cell.ports):
+        match = product.match(str(port.net.name)) if port.net is not None else None
+        if match:
+            found.add((match.group(1), int(match.group(2)) // 18))
+    if len(found) != 1:
+        continue                                # the CORDIC's multipliers
+    component, stream = found.pop()
+    lane_multipliers.setdefault(stream // 2, []).append((stream % 2, component, name))
+if sorted(lane_multipliers) != list(range(12)) or any(len(v) != 4 for v in lane_multipliers.values()):
+    raise RuntimeError(f"floorplan: energy-sum multipliers not found as 12 lanes of four")
+lane_x = {}
+for lane in range(12):
+    for slot, (_, _, name) in enumerate(sorted(lane_multipliers[lane])):
+        x, site = row_multipliers[4 * lane + slot]
+        ctx.bindBel(site, cells[name], STRENGTH_USER)
+    lane_x[lane] = row_multipliers[4 * lane + 1][0]
+
+taken = {str(cell.bel) for cell in cells.values() if cell.bel is not None}
+
+
+def bind_near(name, x, rows):
+    """Bind a block RAM to the free site of rows nearest to column x of the first row."""
+    if name not in cells:
+        raise RuntimeError(f"floorplan: no cell {name}")
+    free = [(abs(site_x - x) + abs(row - rows[0]), site) for row in rows for site_x, site in sites[row]
+            if site not in taken]
+    if not free:
+        raise RuntimeError(f"floorplan: no free block RAM for {name} on rows {rows}")
+    site = min(free)[1]
+    ctx.bindBel(site, cells[name], STRENGTH_USER)
+    taken.add(site)
+
+
+for lane in range(12):
+    for component in ("cosine", "sine"):
+        bind_near(f"core.sums.coefficients.lane_ram[{lane}].{component}_ram.0.0", lane_x[lane], (COEFFICIENT_ROW, 46))
+ranks = sorted(name for name in cells if name.startswith("core.framer.") and str(cells[name].type) == "DP16KD")
+for name in ranks:
+    bind_near(name, 84, (82, 70))
+bind_near("transmitter.buffer.0.0", 112, (82, 70))
+for name in ("engine.memory.0.0", "network.core.requests.memory.0.0"):
+    bind_near(name, 0, (22, 46))
+spy = sorted(name for name in cells if name.startswith("spy.") and str(cells[name].type) == "DP16KD")
+for name in spy:
+    bind_near(name, 30, (22, 46, 70, 82))
+loose = [name for name, cell in cells.items()
+         if str(cell.type) == "DP16KD" and (cell.bel is None or str(cell.bel) == "")]
+if loose:
+    raise RuntimeError(f"floorplan: block RAMs without a place, e.g. {loose[:3]}")
+print(f"floorplan: 48 energy-sum multipliers on row {SUMS_ROW}, {24 + len(ranks) + len(spy) + 3} more block RAMs bound")
 
 # COLUMN BANDS
 if columns != "none":

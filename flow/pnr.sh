@@ -70,8 +70,9 @@ PLACEMENT_MAP="$out/placement_map.json" PLACEMENT_JSON="$out/placed.json" timeou
 stamp "$mode"
 [ "$(( $(date +%s) - start ))" -lt "$limit" ] || echo "pnr.sh: place and route stopped after $limit s" >&2
 if [ "$mode" = place ]; then
-  python3 flow/ff_legalise.py check "$out/placed_full.json" | tee "$out/ff_check.txt"
+  python3 flow/ff_legalise.py check "$out/placed_full.json" "$out/placement_map.json" | tee "$out/ff_check.txt"
   python3 scripts/summarize_pnr.py --place "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
 else
+  python3 flow/ff_legalise.py check "$out/placed.json" "$out/placement_map.json" | tee "$out/ff_check.txt"
   python3 scripts/summarize_pnr.py --route "$out/nextpnr.log" --report "$out/report.json" | tee "$out/summary.txt"
 fi

@@ -92,3 +92,54 @@ def test_two_carry_fed_flip_flops_with_different_enables_cannot_be_legalised():
     place["carry2_ff"] = "X2/Y1/SLICEB.FF1"
     with pytest.raises(SystemExit):
         ff_legalise.legalise(real, place, log=lambda *_: None)
+
+
+def chain_cell(fci=None, fco=None):
+    connections = {"F": [], "A": [1]}
+    if fci is not None:
+        connections["FCI"] = [fci]
+    if fco is not None:
+        connections["FCO"] = [fco]
+    return {"type": "TRELLIS_COMB", "parameters": {"MODE": "CCU2"}, "connections": connections}
+
+
+def two_chains(first_feed, second_feed):
+    """Two chains, each fed by a nextpnr feed cell pair whose number the caller picks."""
+    cells = {}
+    for feed, head, base in ((first_feed, "head_a", 200), (second_feed, "head_b", 300)):
+        cells[f"$nextpnr_CCU2C_{feed}$CCU2_COMB0"] = chain_cell(fco=base)
+        cells[f"$nextpnr_CCU2C_{feed}$CCU2_COMB1"] = chain_cell(fci=base, fco=base + 1)
+        cells[head] = chain_cell(fci=base + 1, fco=base + 2)
+        cells[head + "_next"] = chain_cell(fci=base + 2)
+    return cells
+
+
+def test_a_carry_link_between_distant_cells_is_a_violation():
+    cells = two_chains(1, 2)
+    place = {"$nextpnr_CCU2C_1$CCU2_COMB0": "X5/Y5/SLICED.K0", "$nextpnr_CCU2C_1$CCU2_COMB1": "X5/Y5/SLICED.K1",
+             "head_a": "X6/Y5/SLICEA.K0", "head_a_next": "X6/Y5/SLICEA.K1",
+             "$nextpnr_CCU2C_2$CCU2_COMB0": "X9/Y9/SLICEA.K0", "$nextpnr_CCU2C_2$CCU2_COMB1": "X9/Y9/SLICEA.K1",
+             "head_b": "X9/Y9/SLICEB.K0", "head_b_next": "X9/Y9/SLICEB.K1"}
+    assert ff_legalise.violations(cells, place) == []
+    place["head_b"], place["head_b_next"] = "X2/Y2/SLICEB.K0", "X2/Y2/SLICEB.K1"
+    assert any("carry link" in p for p in ff_legalise.violations(cells, place))
+
+
+def test_feed_cells_are_matched_by_their_chain_not_their_number():
+    base = two_chains(1, 2)
+    real = two_chains(2, 1)              # the real packing numbered the chains the other way
+    renamed = ff_legalise.feed_names(base, real)
+    assert renamed["$nextpnr_CCU2C_1$CCU2_COMB0"] == "$nextpnr_CCU2C_2$CCU2_COMB0"
+    assert renamed["$nextpnr_CCU2C_2$CCU2_COMB1"] == "$nextpnr_CCU2C_1$CCU2_COMB1"
+    del real["$nextpnr_CCU2C_1$CCU2_COMB0"]
+    with pytest.raises(SystemExit):
+        ff_legalise.feed_names(base, real)
+
+
+def test_a_hard_cell_away_from_its_mapped_bel_is_reported():
+    cells = {"sync": {"type": "ECLKSYNCB", "attributes": {"NEXTPNR_BEL": "X0/Y46/ECLKSYNC0_BK7"}},
+             "lut": {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X5/Y5/SLICEA.K0"}}}
+    mapping = {"sync": "X0/Y46/ECLKSYNC0_BK7", "lut": "X6/Y6/SLICEA.K0"}
+    assert ff_legalise.moved_cells(cells, mapping) == []          # logic cells may move
+    mapping["sync"] = "X0/Y46/BRGECLKSYNC1"
+    assert len(ff_legalise.moved_cells(cells, mapping)) == 1
