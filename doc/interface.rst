@@ -183,6 +183,7 @@ Case                                                    Outcome
 ======================================================  ==================================================================================================
 table or parameter write while running                  refused with status 2, no effect
 read of a table while running                           done, returns the value in use
+table read after a write of the same entry              done, returns the written value, also as the next operation of the same request
 write of the run bit while running                      done, the next event after the write uses the stopped state (no effect on the datapath)
 access to a processing register while it is in reset    status 3 at once, no effect
 access while the bunch clock is absent                  status 4 within 2 us, no effect

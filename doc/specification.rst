@@ -355,7 +355,7 @@ Transmit gearbox and ODDRX2F to the pin                    4       96
 
 The schedule cycle ``s`` used in the unit interfaces below is ``s = cycle - 40``. Every stage accepts a new event every 32 cycles. The energy sums run beside the jet path and must be complete, Ht included, by cycle 86 (``s = 46``). The framer's complete frames, with their CRC, are ready at ``s = 48``. A stage that overruns its allotment takes the cycles from the reserve and the table is changed with it.
 
-Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and the next write to the same slot comes four events later, so four slots give three event intervals of margin. The transmit buffer holds two frames per link, one slot per event index parity.
+Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and its four tower entries are read a second time from cycle 46 to 50 for the subtractors. The next write to the same slot comes four events later, so four slots still give well over two event intervals of margin. The transmit buffer holds two frames per link, one slot per event index parity.
 
 - The header word is the event number (0x000 without a majority), which the framer gives from ``s = 29``. It is written into the event's slot at the end of cycle 70 (``s = 30``) and read from cycle 92. The previous event's words are all written by the end of cycle 68, and the slot's previous frame, two events back, has been read by cycle 56.
 - Word 1 is written at the end of cycle 88, together with ``frame_ready``, and words 2 to 13 follow one per cycle. Words 14 and 15 are not written, because the transmitter inserts the idle words itself.
@@ -409,7 +409,7 @@ slot straps to ethernet                                 two-flop synchronizers, 
 cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
-fault counters, gearing and processing to ethernet      Gray-coded counters, one selected by the held address, through two flops
+fault counters, gearing and processing to ethernet      Gray-coded counters, one selected by the held address, through a partial-OR register and two flops
 ======================================================  ============================================================
 
 Inside each IDDRX2F and ODDRX2F the edge clock hands the data to the gearing clock of its side, which the side's CLKDIVF divides from the same edge clock and starts while the ECLKSYNCB holds it stopped, so the two are related by construction. nextpnr-ecp5 gives the edge clock no timing and every sink of a global clock 0 ns (run record of the hold probe), so neither this transfer nor the skew of the gearing and processing trees at the deskew buffers and the transmit buffers is timed by a tool here. Both buffers are dual-clock block RAM read at a fixed grid time, which leaves whole cycles between write and read, and the transfers inside the I/O cells are checked only in simulation against the primitive models.
@@ -499,7 +499,7 @@ et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 4
 frame_word[3][16]                   12 each, frame_ready                   s = 48     framer to transmit buffer, word 0 from s = 29
 ==================================  =====================================  =========  ===============================================
 
-A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes come at least two processing cycles apart, which the register bus guarantees, because a write that meets a read of the same block RAM word is held for one cycle. Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
+A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. The register bus leaves at least 22 (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 
@@ -526,7 +526,20 @@ host_read_data      out    32      the entry in its low bits, zero above
 disagreements       out    36x16   disagreement count of each link, Gray code
 ==================  =====  ======  =================================================================
 
-Writes are taken only while the run bit is clear and refused otherwise, as above. A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
+Writes are taken only while the run bit is clear and refused otherwise, as above. The core registers the decode of a write once, and each table unit then takes the write into registers of its own next to its block RAMs, so that no path from the shared write registers reaches a block RAM. A write therefore reaches its target a few cycles after ``host_write_enable``, which is high in cycle 0, while the slave's ``acknowledge`` rises in cycle 3:
+
+=================  ========================================
+Target             Written at the end of cycle
+=================  ========================================
+run bit            0
+parameters         1
+rank tables        2
+cosine, sine       4, or 5 when the write is held
+=================  ========================================
+
+A write that a table unit has taken completes even if a reset follows, so a write answered with status 0 is never lost. The next access reaches the core no sooner than cycle 22 at the nominal clocks. The master sees ``acknowledge`` through two flip-flops and drops ``request``, and the slave sees that through two more and clears ``busy`` from cycle 7. The master raises ``request`` again only after it has seen ``busy`` low through two flip-flops and waited its quiet time of 16 ethernet cycles, at least 144 ns after ``busy`` falls, so the slave first samples it in cycle 19. Its synchronizer, its capture register and the processing registers bring the access to the core three cycles later. A table read issued right after a write's acknowledge, in the same request or the next, therefore returns the new entry.
+
+A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
 
 - A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 5`` to ``s = 22`` and leave the port free in the other 14 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
 - A rank read uses the second read port of the minus side's copy of the rank tables, which holds the tables of both sides. The framer reads that port in the rounds at ``s = 44`` to ``s = 46`` and uses each round's ranks in the cycle after it, so a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
@@ -571,23 +584,27 @@ Tower store
 
 The store's size is set by the 108 towers of a deskew entry, which it saturates, sums, subtracts from and holds in every cycle from ``s = 2`` to ``s = 11``, and not by the vote.
 
-- Saturation takes one LUT4 per bit of the last entry, which goes from the deskew buffers straight into the raw towers, so 1,080. The earlier entries pass through the same LUTs.
+- Saturation takes one LUT4 per bit of the last entry, which goes from the deskew buffers straight into the raw towers, so 1,080. The earlier entries and the second reads pass through the same LUTs.
 - The 108 subtractors take five carry cells each, and each corrected tower has its own reset gate for each of the four entries, so 1,512.
 - Each ring sum needs 35 two-operand adders on carry chains, 1,338 for the three rings. As carry-save logic in LUTs the same sums took 2,061.
 - The vote counts 14 sets of 36 bits at about 58 LUT4 each, compares 12 of the counts with half the eligible links, and compares every eligible number with the candidate in 8 LUT4 per link, about 1,200 in all.
 - The status checks need 7 LUT4 per link (252) and the coefficient select 3 per bit (144). The clamp and output flags, the schedule and the limit take about 160.
 
-The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, the first three entries wait in 3,240 bits for the last one at ``s = 5``, and another 3,240 bits carry each entry to its subtractor. Reading the subtractors' inputs from the raw towers instead would need a one-of-four select, three LUT4 per bit. nextpnr adds a feed-in and a feed-out cell to every carry chain whose carry ends are connected, so in the figures below, all made before commit d61f2e8, the logic cells exceed the LUT4 count by four per chain. From that commit on, flow/open_carry.py opens the carry ends that no output needs (Carry chains, below).
+The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, and the first three entries wait in 3,240 bits for the last one at ``s = 5``. The subtractors do not take their entries from that pipeline but from a second read of the deskew buffers, because each buffer still holds the event's slot and its read port is idle after ``s = 4``. Entry ``k`` is read again at ``s = 6 + k``, and its saturated towers are registered once, in 1,080 bits whose synchronous reset is the link's agreement gate, so that they meet the entry's limit at ``s = 8 + k``. Carrying the entries from the first reads to the subtractors took 3,240 bits, and reading them from the raw towers would need a one-of-four select, three LUT4 per bit.
 
-=========================  =======  ==================  ==================
-Figure                     Derived  Commit 43f1232      Commit 97063c9
-=========================  =======  ==================  ==================
-LUT4 after synthesis       5,730    6,680               5,788
-Logic cells after packing  6,640    7,282               6,702
-Flip-flops                 16,360   16,297              16,363
-Block RAM, multipliers     0, 3     0, 3                0, 3
-Fmax, seeds 1 and 2        107      120.1, 109.5 MHz    120.5, 124.3 MHz
-=========================  =======  ==================  ==================
+The second reads also enter the saturation pipeline from ``s = 8``. By then the last entry has left it for the ring sums and the clamp flags have been taken at ``s = 6``, so the raw towers, the sums, the limits and the flags see the first reads only. The second reads need each link's slot to hold until ``s = 9``, which the deskew depth gives (Latency budget).
+
+nextpnr adds a feed-in and a feed-out cell to every carry chain whose carry ends are connected, so in the two commit columns below, made before commit d61f2e8, the logic cells exceed the LUT4 count by four per chain. From that commit on, flow/open_carry.py opens the carry ends that no output needs (Carry chains, above). The last column was made with ``flow/ooc.sh tower_store 107 nowidelut 1 2`` on the store with the second reads.
+
+=========================  =======  ==================  ==================  ==================
+Figure                     Derived  Commit 43f1232      Commit 97063c9      Second reads
+=========================  =======  ==================  ==================  ==================
+LUT4 after synthesis       5,730    6,680               5,788               5,821
+Logic cells after packing  6,640    7,282               6,702               6,493
+Flip-flops                 14,200   16,297              16,363              14,242
+Block RAM, multipliers     0, 3     0, 3                0, 3                0, 3
+Fmax, seeds 1 and 2        107      120.1, 109.5 MHz    120.5, 124.3 MHz    125.7, 121.2 MHz
+=========================  =======  ==================  ==================  ==================
 
 The store needs about 5,700 LUT4 against the estimate of 4,200. Saturation, the subtractors and the ring sums alone need 3,930, so the estimate cannot be met with this schedule.
 
@@ -600,21 +617,23 @@ The energy sums read 24 raw towers per cycle in 18 groups, in the stream order t
 - The cosine and sine trees add 24 products of 28 bits in 23 adders each, 702 LUT4 per tree on carry chains, and the tower tree needs 288.
 - Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC runs two passes through four stages of two rotations, so that every shift is a choice of two and takes one LUT4 per bit together with the direction. Its eight rotations of 70 bits need about 1,220 LUT4.
 - The multipliers read their own 240-bit copy of the streams, because a register shared with the tower tree was placed far from the multiplier rows.
-- nextpnr adds a feed-in and a feed-out carry cell to every carry chain whose carry ends are connected, so in the figures below, all made before commit d61f2e8, each of the 145 chains costs four logic cells more after packing than after synthesis.
+- nextpnr adds a feed-in and a feed-out carry cell to every carry chain whose carry ends are connected, so in the commit columns below, all made before commit d61f2e8, each of the 145 chains costs four logic cells more after packing than after synthesis.
 
 The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
 
-=========================  =======  ==================  ==================  ==================  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Commit ef5c2bf
-=========================  =======  ==================  ==================  ==================  ==================  ==================
-LUT4 after synthesis       5,700    7,036               7,024               5,590               5,653               5,874
-Logic cells after packing           7,574               7,562               6,128               6,191               6,460
-Flip-flops                          5,165               5,170               9,251               9,283               9,668
-Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50              24, 50              24, 50
-Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz
-=========================  =======  ==================  ==================  ==================  ==================  ==================
+=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Commit ef5c2bf      Local write stages
+=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
+LUT4 after synthesis       5,700    7,036               7,024               5,590               5,653               5,874               5,795
+Logic cells after packing           7,574               7,562               6,128               6,191               6,460               6,009
+Flip-flops                          5,165               5,170               9,251               9,283               9,668               9,723
+Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50              24, 50              24, 50              24, 50
+Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz    120.3, 118.0 MHz
+=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
 
-Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read are now decoded a cycle early.
+Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read were then decoded a cycle early. In the placed full design the host writes then set the worst processing paths, 18.2 and 16.5 ns against 12.5 ns by the estimate of ``scripts/placed_paths.py`` on seeds 1 and 2. They ran from the shared write registers through the division by 36 that gave the row, the compare with the rows being read and the held-write select into the byte enables of the lane RAMs, 21 logic levels in all. The unit now takes each write through three register stages of its own (Host port of the core). The row comes from a 128-word table on the address above its two low bits, because the division alone took 8.6 ns out of context, and the write is compared with the groups of the next cycle, so the lane RAMs' write addresses and data come straight from registers and their byte enables through one LUT4.
+
+The last column was made with ``flow/ooc.sh energy_sums 107 nowidelut 1 2``. The same command on the unit before the write stages gives 5,874 LUT4, 6,090 logic cells, 9,668 flip-flops and 119.3 and 125.8 MHz. After the change the worst path of both seeds lies in the CORDIC, which the change leaves alone, so the lower figure of seed 2 comes from the placement and not from the write path.
 
 The unit takes about 6,500 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
 
@@ -699,7 +718,7 @@ Out of context without the I/O cells (``flow/ooc.sh network_core 167 nowidelut 1
 Spy buffer
 ~~~~~~~~~~
 
-The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 24 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 7 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. The 144 tower words of an event fill 18 memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Read data follow a read by 6 ethernet cycles.
+The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 24 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 7 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. The 144 tower words of an event fill 18 memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Read data follow a read by 7 ethernet cycles.
 
 An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2``) it takes 1,362 LUT4, 1,251 flip-flops and 20 block RAMs, at 209.2 and 210.6 MHz on the processing side and 170.0 and 174.6 MHz on the ethernet side.
 

@@ -33,63 +33,91 @@ module energy_coefficients import salado_pkg::*; #(
   // A block RAM read and write of one word in the same cycle gives an undefined read, so a
   // write to the group being read waits one cycle. The group moves on every cycle, so the
   // held write never collides again, provided writes come at least two cycles apart.
-  logic host_write, collision;
-  logic held_valid;
-  logic held_component;
-  logic [8:0] held_address;
-  logic [17:0] held_data;
+  // The write is captured, decoded and checked in registers of its own before it reaches
+  // the lane RAMs, because the shared write bus and the lane RAMs lie far apart on the die.
+  logic write_request;
+  logic request_component;
+  logic [8:0] request_address;
+  logic [17:0] request_data;
+  logic pending_write;
+  logic pending_component;
+  logic [8:0] pending_address;
+  logic [17:0] pending_data;
+  logic [4:0] row_group, ring_group;                  // the two groups that read the row written
+  logic collision;
+  logic ram_valid, ram_blocked;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic held_valid;                                   // a held write in this cycle, for the benches
+  /* verilator lint_on UNUSEDSIGNAL */
   logic ram_write, ram_component;
   logic [8:0] ram_address;
   logic [17:0] ram_data;
 
-  // Cleared at power-on, because a held write reaches the tables even during a reset
-  initial held_valid = 1'b0;
-
-  assign host_write = write_enable && !reset && write_address < 9'(ENTRIES);
-
-  // A write is held when its side and ring are read by any lane in this cycle,
-  // which covers every word read and a few more. The rows being read are decoded a
-  // cycle early, because the decode from read_group reached the block RAM write
-  // enables through nine LUT levels.
-  logic [3:0] write_row, next_even_row, next_odd_row;
-  logic [15:0] read_rows;                              // side*6 + ring, one bit per row
-
-  assign write_row = 4'(write_address / 9'(COLUMNS));
-  assign next_even_row = 4'(next_read_group < 5'(SIDES * RINGS) ? next_read_group : next_read_group - 5'(SIDES * RINGS));
-  assign next_odd_row = 4'(next_read_group < 5'(SIDES * RINGS) ? next_read_group : next_read_group - 5'(RINGS));
-
-  always_ff @(posedge clock) begin
-    read_rows <= '0;
-    if (next_read_enable) begin
-      read_rows[next_even_row] <= 1'b1;
-      read_rows[next_odd_row] <= 1'b1;
-    end
+  // Cleared at power-on, because a write in flight reaches the tables even during a reset
+  initial begin
+    write_request = 1'b0;
+    pending_write = 1'b0;
+    ram_valid = 1'b0;
+    ram_blocked = 1'b0;
+    held_valid = 1'b0;
   end
 
-  assign collision = read_rows[write_row];
-
-  always_ff @(posedge clock) begin
-    if (reset) held_valid <= 1'b0;
-    else held_valid <= host_write && (collision || held_valid);
-    if (host_write) begin
-      held_component <= write_component;
-      held_address <= write_address;
-      held_data <= write_data;
-    end
+  // Capture
+  // Kept, because the framer captures the same address and data bits and synthesis
+  // would merge the copies into one set of registers with loads across the die.
+  (* keep *) always_ff @(posedge clock) begin
+    write_request <= write_enable && !reset;
+    request_component <= write_component;
+    request_address <= write_address;
+    request_data <= write_data;
   end
 
-  always_comb
-    if (held_valid) begin
-      ram_write = 1'b1;
-      ram_component = held_component;
-      ram_address = held_address;
-      ram_data = held_data;
+  // Row decode
+  // Row r = side*6 + ring is read by group r, and again by group r + 12 (minus side)
+  // or r + 6 (plus side), where each group reads one ring of both sides. A row holds
+  // 36 entries, so the address above its two low bits gives both groups from a table
+  // of 128 words. A division by 36 became carry chains in series, 8.6 ns out of context.
+  typedef logic [9:0] group_table_t [128];                // ring_group, row_group
+
+  function automatic group_table_t group_table();
+    group_table_t table_value;
+    for (int quarter = 0; quarter < 128; quarter++) begin
+      int row;
+      row = quarter / (COLUMNS / 4);
+      table_value[quarter] = {5'(row + (row < RINGS ? SIDES * RINGS : RINGS)), 5'(row)};
+    end
+    return table_value;
+  endfunction
+
+  localparam group_table_t READ_GROUPS = group_table();
+
+  always_ff @(posedge clock) begin
+    pending_write <= write_request && request_address < 9'(ENTRIES);
+    pending_component <= request_component;
+    pending_address <= request_address;
+    pending_data <= request_data;
+    {ring_group, row_group} <= READ_GROUPS[request_address[8:2]];
+  end
+
+  // Collision check
+  // The write is compared with the groups of the next cycle, so that the RAM write
+  // enables start from registers.
+  assign collision = pending_write && next_read_enable && (next_read_group == row_group || next_read_group == ring_group);
+
+  always_ff @(posedge clock)
+    if (ram_valid && ram_blocked) begin
+      ram_blocked <= 1'b0;
+      held_valid <= 1'b1;
     end else begin
-      ram_write = host_write && !collision;
-      ram_component = write_component;
-      ram_address = write_address;
-      ram_data = write_data;
+      ram_valid <= pending_write;
+      ram_blocked <= collision;
+      held_valid <= 1'b0;
+      ram_component <= pending_component;
+      ram_address <= pending_address;
+      ram_data <= pending_data;
     end
+
+  assign ram_write = ram_valid && !ram_blocked;
 
   // HOST READS
   // A host read waits for a cycle in which the lanes read no group and then

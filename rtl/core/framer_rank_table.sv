@@ -22,14 +22,32 @@ module framer_rank_table import salado_pkg::*; #(
 
   initial $readmemh(RANK_FILE, table_ram);
 
+  // HOST WRITES
+  // Each copy takes the write into registers of its own a cycle later, so that the port A
+  // select starts from a register placed near its block RAMs and not from the shared bus.
+  logic table_write;
+  logic [13:0] table_address;
+  logic [RANK_WIDTH-1:0] table_data;
+
+  // Cleared at power-on, because the register has no reset
+  initial table_write = 1'b0;
+
+  // Kept, because the other copy and the coefficient store capture the same bits
+  (* keep *) always_ff @(posedge clock) begin
+    table_write <= write_enable;
+    table_address <= write_address;
+    table_data <= write_data;
+  end
+
+  // PORTS
   logic [13:0] shared_address;
   logic [13:0] second_address;
 
-  assign shared_address = write_enable ? write_address : read_address[0];
+  assign shared_address = table_write ? table_address : read_address[0];
   assign second_address = host_read ? host_address : read_address[1];
 
   always_ff @(posedge clock) begin
-    if (write_enable) table_ram[shared_address] <= write_data;
+    if (table_write) table_ram[shared_address] <= table_data;
     rank[0] <= table_ram[shared_address];
   end
 

@@ -33,14 +33,16 @@ module salado_core import salado_pkg::*; (
 
   // HOST WRITES
   // Tables and parameters take writes only while the run bit is clear. The
-  // decode is registered once, so every table sees its write a cycle late.
+  // decode is registered once here, and each table unit registers the write
+  // again in its own stages. The table bases 0x1000, 0x1200 and 0x4000 have
+  // no bits in the entry field, so each table takes the low address bits.
   logic        run_bit;
   logic        table_write;
   logic        parameter_write;
   logic        cosine_write;
   logic        sine_write;
   logic        rank_write;
-  logic [15:0] write_address;
+  logic [13:0] write_address;
   logic [31:0] write_data;
 
   // The run bit is kept through bunch-domain resets, so only the
@@ -61,7 +63,7 @@ module salado_core import salado_pkg::*; (
     sine_write         <= 1'b0;
     rank_write         <= 1'b0;
     host_write_refused <= 1'b0;
-    write_address      <= host_write_address[15:0];
+    write_address      <= host_write_address[13:0];
     write_data         <= host_write_data;
     if (host_write_enable && !reset) begin
       if (host_write_address == 20'h00010) begin
@@ -261,7 +263,7 @@ module salado_core import salado_pkg::*; (
     .ht_threshold,
     .coefficient_write_enable   (cosine_write || sine_write),
     .coefficient_write_component(sine_write),
-    .coefficient_write_address  (9'(write_address[11:0] - (sine_write ? 12'h200 : 12'h000))),
+    .coefficient_write_address  (write_address[8:0]),
     .coefficient_write_data     (write_data[17:0]),
     .coefficient_read_enable    (coefficient_read),
     .coefficient_read_component (read_address[9]),
@@ -302,7 +304,7 @@ module salado_core import salado_pkg::*; (
     .met_phi,
     .ht,
     .rank_write_enable  (rank_write),
-    .rank_write_address (14'(write_address[15:0] - 16'h4000)),
+    .rank_write_address (write_address),
     .rank_write_data    (write_data[RANK_WIDTH-1:0]),
     .rank_read_enable   (rank_read),
     .rank_read_address  (read_address[13:0]),

@@ -93,9 +93,25 @@ module tower_store import salado_pkg::*; (
       if (event_start) expected[bank] <= expected_index;
   end
 
-  assign deskew_read_enable = event_start | (|at[4:1]);
+  // Tower entries are read at s = 1 to 4 and again at s = 6 to 9. Their
+  // enable and entry are registered a cycle ahead, which leaves one gate
+  // before the 36 read ports.
+  logic tower_read;
+  logic [1:0] tower_entry;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tower_read <= 1'b0;
+      tower_entry <= '0;
+    end else begin
+      tower_read <= event_start | (|at[3:1]) | (|at[8:5]);
+      tower_entry <= {at[2] | at[3] | at[7] | at[8], at[1] | at[3] | at[6] | at[8]};
+    end
+  end
+
+  assign deskew_read_enable = event_start | tower_read;
   assign deskew_read_address = event_start ? {expected_index[1:0], STATUS_ENTRY}
-                                           : {slot, 1'b0, at[3] | at[4], at[2] | at[4]};
+                                           : {slot, 1'b0, tower_entry};
 
   // LINK STATUS
   // An ineligible link's number is cleared on capture, which takes one logic
@@ -212,9 +228,12 @@ module tower_store import salado_pkg::*; (
   // Entries pass arrived, held and gated one cycle apart, so the three ring
   // adders see entry k at s = 5 + k. Gating by agreement alone is enough for the
   // sums, because without a majority every raw and corrected tower is zero.
+  // The second read of entry k is gated into reread, which the subtractors
+  // take at s = 8 + k. The same data enters arrived from s = 8, after the
+  // last entry has left it for the ring sums and outside the clamp window.
   logic [COLUMNS-1:0][ENTRY_TOWERS-1:0] over;
   entry_towers_t saturated, arrived, held, gated;
-  entry_towers_t [2:0] waiting;  // entry k leaves at s = 8 + k
+  entry_towers_t reread;  // entry k at s = 8 + k
   logic [COLUMNS-1:0] clamped;
 
   always_comb begin
@@ -231,9 +250,10 @@ module tower_store import salado_pkg::*; (
   always_ff @(posedge clock) begin
     arrived <= saturated;
     held <= arrived;
-    for (int link = 0; link < COLUMNS; link++)
+    for (int link = 0; link < COLUMNS; link++) begin
       gated[link] <= dissenting[link] ? '0 : held[link];
-    waiting <= {waiting[1:0], gated};
+      reread[link] <= dissenting[link] ? '0 : saturated[link];
+    end
   end
 
   // A clamp sets the flag through the flip-flop's set, and s = 1 clears it
@@ -390,9 +410,9 @@ module tower_store import salado_pkg::*; (
   always_comb begin
     for (int link = 0; link < COLUMNS; link++) begin
       for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        below[link][k] = !(waiting[2][link][k] >= limit[link / BANK_COLUMNS][k])
+        below[link][k] = !(reread[link][k] >= limit[link / BANK_COLUMNS][k])
                          || clear_all[link / BANK_COLUMNS][k] != '0;
-        difference[link][k] = waiting[2][link][k] - limit[link / BANK_COLUMNS][k];
+        difference[link][k] = reread[link][k] - limit[link / BANK_COLUMNS][k];
       end
     end
   end

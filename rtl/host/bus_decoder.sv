@@ -6,7 +6,7 @@ module bus_decoder (
   // request engine
   input  logic        bus_start,
   input  logic        bus_write,
-  input  logic [27:0] bus_address,        // held until bus_done
+  input  logic [27:0] bus_address,        // from a cycle before bus_start until bus_done
   output logic        bus_done,
   output logic [2:0]  bus_status,
   output logic [31:0] bus_read_data,
@@ -34,8 +34,13 @@ module bus_decoder (
   logic spy_done;
   logic soft_reset_write;
 
-  assign oscillator_register = bus_address[27:1] == 27'd1;
-  assign spy_window          = bus_address[27:14] == 14'd4;
+  // ADDRESS DECODE
+  // The address settles a cycle before bus_start, so the decodes are
+  // registered and each start takes one gate.
+  always_ff @(posedge clock) begin
+    oscillator_register <= bus_address[27:1] == 27'd1;
+    spy_window          <= bus_address[27:14] == 14'd4;
+  end
 
   assign oscillator_start = bus_start && oscillator_register;
   assign processing_start = bus_start && !oscillator_register && !spy_window;

@@ -6,7 +6,7 @@ module ethernet_reads (
   // request engine
   input  logic        bus_start,
   input  logic        bus_write,
-  input  logic [27:0] bus_address,        // held until bus_done
+  input  logic [27:0] bus_address,        // from a cycle before bus_start until bus_done
   output logic        bus_done,
   output logic [2:0]  bus_status,
   output logic [31:0] bus_read_data,
@@ -32,8 +32,10 @@ module ethernet_reads (
 
   localparam logic [2:0] DONE = 3'd0;
   localparam logic [2:0] READ_ONLY = 3'd6;
-  localparam int SPY_CYCLES = 8;          // spy read data follow the read by 6 cycles
-  localparam int COUNTER_CYCLES = 5;      // select register, two synchronizer stages, settling
+  localparam int SPY_CYCLES = 9;          // spy read data follow the read by 7 cycles
+  localparam int COUNTER_CYCLES = 6;      // select register, partial OR, two synchronizer stages, settling
+  localparam int GROUP_LINKS = 9;         // counters in one partial OR
+  localparam int GROUPS = 36 / GROUP_LINKS;
 
   // ADDRESS DECODE
   logic       spy_window;
@@ -42,10 +44,15 @@ module ethernet_reads (
   logic [1:0] counter_kind;               // 0 CRC, 1 realign, 2 window, 3 disagreement
   logic       own;
 
-  assign spy_window     = bus_address[27:14] == 14'd4;
-  assign counter_window = bus_address[27:8] == 20'h00002 && bus_address[7:4] <= 4'h8;
-  assign counter_link   = bus_address[7:2];
-  assign counter_kind   = bus_address[1:0];
+  // The address settles a cycle before bus_start, so the windows are
+  // registered and the decoder's start takes one gate.
+  always_ff @(posedge clock) begin
+    spy_window     <= bus_address[27:14] == 14'd4;
+    counter_window <= bus_address[27:8] == 20'h00002 && bus_address[7:4] <= 4'h8;
+  end
+
+  assign counter_link = bus_address[7:2];
+  assign counter_kind = bus_address[1:0];
 
   // A spy access while the buffer is not frozen goes on to the decoder,
   // which answers it with status 5.
@@ -56,13 +63,19 @@ module ethernet_reads (
   // The address is held through the access, so the selected counter is a
   // single Gray-coded value and at most one of its bits can change while it
   // is sampled. A one-hot select with an AND-OR takes fewer LUTs than an
-  // indexed multiplexer over the 144 counters.
-  logic [3:0][35:0]       counter_select;
-  logic [3:0][35:0][15:0] counters;
-  logic [15:0]            selected_gray;
+  // indexed multiplexer over the 144 counters. The AND-OR is split into
+  // registered partial ORs of nine counters. Each partial register samples
+  // at most the one selected counter and the others hold zero, so a sample
+  // still differs from a count in at most one bit. The extra stage adds one
+  // cycle to COUNTER_CYCLES.
+  logic [3:0][35:0]              counter_select;
+  logic [3:0][35:0][15:0]        counters;
+  logic [3:0][GROUPS-1:0][15:0]  selected_gray;
+  (* async_reg = "true" *) logic [3:0][GROUPS-1:0][15:0] gray_partial;
+  logic [15:0]                   partial_or;
   (* async_reg = "true" *) logic [15:0] gray_meta;
   (* async_reg = "true" *) logic [15:0] gray_stable;
-  logic [15:0]            count;
+  logic [15:0]                   count;
 
   assign counters = {disagreements, window_errors, realignments, crc_failures};
 
@@ -75,12 +88,20 @@ module ethernet_reads (
     selected_gray = '0;
     for (int kind = 0; kind < 4; kind++)
       for (int link = 0; link < 36; link++)
-        selected_gray |= counters[kind][link] & {16{counter_select[kind][link]}};
+        selected_gray[kind][link / GROUP_LINKS] |= counters[kind][link] & {16{counter_select[kind][link]}};
+  end
+
+  always_comb begin
+    partial_or = '0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int group = 0; group < GROUPS; group++)
+        partial_or |= gray_partial[kind][group];
   end
 
   always_ff @(posedge clock) begin
-    gray_meta   <= selected_gray;
-    gray_stable <= gray_meta;
+    gray_partial <= selected_gray;
+    gray_meta    <= partial_or;
+    gray_stable  <= gray_meta;
   end
 
   always_comb

@@ -180,7 +180,10 @@ module mac_transmit (
 
   // The tables are constants whose entry p holds position p + 1, so the
   // lookup is registered one byte ahead. While idle the position stays at
-  // all ones, which selects position 0.
+  // all ones, which selects position 0. Both tables form one constant
+  // indexed by frame_udp, because yosys keeps the lookup register behind a
+  // single table, while with a multiplexer behind two it moved the position
+  // register in front of them and put the incrementer on the lookup path.
   typedef logic [63:0][13:0] header_table_t;
 
   function automatic header_table_t ahead_table(input logic udp);
@@ -193,8 +196,7 @@ module mac_transmit (
     end
   endfunction
 
-  localparam header_table_t UDP_AHEAD = ahead_table(1'b1);
-  localparam header_table_t ARP_AHEAD = ahead_table(1'b0);
+  localparam header_table_t [1:0] HEADER_AHEAD = {ahead_table(1'b1), ahead_table(1'b0)};
 
   logic [2:0]      source;
   logic [2:0]      source_index;
@@ -207,7 +209,7 @@ module mac_transmit (
   logic [7:0]      header_byte;
 
   always_ff @(posedge clock)
-    {source, source_index, source_value} <= frame_udp ? UDP_AHEAD[position[5:0]] : ARP_AHEAD[position[5:0]];
+    {source, source_index, source_value} <= HEADER_AHEAD[frame_udp][position[5:0]];
 
   // byte 0 of each field is sent first
   always_comb begin

@@ -23,7 +23,9 @@ module request_buffer (
   output logic [15:0] requests_dropped
 );
 
-  (* ram_style = "block" *) logic [7:0] memory [2048];
+  // A read that meets a write of its own address is never delivered, so the
+  // memory takes no bypass logic and request_data stays the RAM output.
+  (* ram_style = "block", no_rw_check *) logic [7:0] memory [2048];
 
   logic        delivering;
   logic        priming;

@@ -21,7 +21,7 @@ module request_engine #(
   // register bus
   output logic        bus_start,
   output logic        bus_write,
-  output logic [27:0] bus_address,        // held until bus_done
+  output logic [27:0] bus_address,        // from a cycle before bus_start until bus_done
   output logic [31:0] bus_write_data,     // held until bus_done
   input  logic        bus_done,
   input  logic [2:0]  bus_status,
@@ -85,31 +85,48 @@ module request_engine #(
 
   // REQUEST CHECK
   // Bytes are taken without a stall, and the operations start only once the
-  // whole request has passed the check.
+  // whole request has passed the check. Each byte is registered before it is
+  // checked or stored, because request_data comes straight from the request
+  // buffer's block RAM, so the last byte is judged one cycle after it is
+  // taken. The length and last-position compares are registered ahead of
+  // that, since count is known from byte 5.
   logic        take;
   logic [10:0] position;                  // request byte, then reply byte
+  logic        received;                  // a byte taken in the cycle before
+  logic [10:0] received_position;
+  logic [7:0]  received_data;
+  logic        ending;                    // the last byte was taken in the cycle before
   logic        header_good;
   logic [6:0]  count;                     // operations, 1 to 64
+  logic        length_good;
+  logic        final_position;            // received_position is 8 count + 7
   logic        request_good;
   logic        soft_wait;                 // reply_sent given, reset not yet seen
 
-  assign request_ready = (state == IDLE && !soft_wait) || state == RECEIVE;
+  assign request_ready = (state == IDLE && !soft_wait) || (state == RECEIVE && !ending);
   assign take          = request_valid && request_ready;
-  assign request_good  = header_good && position == 11'({count, 3'b111})
-                         && request_length == 16'({count, 3'b000}) + 16'd8;
+  assign request_good  = header_good && final_position && length_good;
 
   always_ff @(posedge clock) begin
-    if (take) begin
-      unique case (position)
-        11'd0:   header_good <= request_data == MAGIC[15:8];
-        11'd1:   header_good <= header_good && request_data == MAGIC[7:0];
-        11'd4:   header_good <= header_good && request_data == '0;
+    received          <= take;
+    received_position <= position;
+    received_data     <= request_data;
+    final_position    <= position == 11'({count, 3'b111});
+    length_good       <= request_length == 16'({count, 3'b000}) + 16'd8;
+  end
+
+  always_ff @(posedge clock) begin
+    if (received) begin
+      unique case (received_position)
+        11'd0:   header_good <= received_data == MAGIC[15:8];
+        11'd1:   header_good <= header_good && received_data == MAGIC[7:0];
+        11'd4:   header_good <= header_good && received_data == '0;
         11'd5: begin
-          header_good <= header_good && request_data != '0 && request_data <= 8'(MAXIMUM_OPERATIONS);
-          count       <= request_data[6:0];
+          header_good <= header_good && received_data != '0 && received_data <= 8'(MAXIMUM_OPERATIONS);
+          count       <= received_data[6:0];
         end
         11'd6,
-        11'd7:   header_good <= header_good && request_data == '0;
+        11'd7:   header_good <= header_good && received_data == '0;
         default: ;
       endcase
     end
@@ -122,7 +139,6 @@ module request_engine #(
   logic [6:0]  slot;
   logic [3:0]  step;
   logic [63:0] operation;
-  logic [3:0]  opcode;
   logic        operation_read;
   logic        operation_write;
   logic        local_register;
@@ -131,17 +147,22 @@ module request_engine #(
   logic [31:0] local_data;
   logic        soft_taken;                // this request took a new soft-reset tag
 
-  assign opcode          = operation[63:60];
-  assign operation_read  = opcode == 4'd1;
-  assign operation_write = opcode == 4'd2;
-  assign bus_address     = operation[59:32];
-  assign bus_write_data  = operation[31:0];
-  assign bus_write       = operation_write;
+  assign bus_address    = operation[59:32];
+  assign bus_write_data = operation[31:0];
+  assign bus_write      = operation_write;
 
   // ADDRESS DECODE
-  assign local_register      = bus_address[27:3] == '0 && bus_address[2:1] != 2'b01;
-  assign oscillator_register = bus_address[27:1] == 27'd1;
-  assign spy_window          = bus_address[27:14] == 14'd4;
+  // The opcode and address are complete in operation[31:0] at fetch step 6,
+  // four bytes before the whole operation, so their decodes are registered
+  // there and hold through the access.
+  always_ff @(posedge clock)
+    if (state == FETCH && step == 4'd6) begin
+      operation_read      <= operation[31:28] == 4'd1;
+      operation_write     <= operation[31:28] == 4'd2;
+      local_register      <= operation[27:3] == '0 && operation[2:1] != 2'b01;
+      oscillator_register <= operation[27:1] == 27'd1;
+      spy_window          <= operation[27:14] == 14'd4;
+    end
 
   always_comb begin
     unique case (bus_address[2:0])
@@ -166,9 +187,9 @@ module request_engine #(
   assign read_enable = state == FETCH || advance;
 
   always_comb begin
-    memory_write  = take || state == STORE;
-    write_address = state == STORE ? {slot, step[2:0]} : position[9:0];
-    write_data    = state == STORE ? operation[63:56] : request_data;
+    memory_write  = received || state == STORE;
+    write_address = state == STORE ? {slot, step[2:0]} : received_position[9:0];
+    write_data    = state == STORE ? operation[63:56] : received_data;
     if (state != REPLY) read_address = {slot, step[2:0]};
     else if (advance)   read_address = reply_next;
     else                read_address = position[9:0];
@@ -182,24 +203,27 @@ module request_engine #(
     if (reset) begin
       state       <= IDLE;
       position    <= '0;
+      ending      <= 1'b0;
       bus_start   <= 1'b0;
       reply_start <= 1'b0;
     end else begin
+      ending      <= 1'b0;
       bus_start   <= 1'b0;
       reply_start <= 1'b0;
       unique case (state)
-        IDLE, RECEIVE:
+        IDLE, RECEIVE: begin
           if (take && (state == RECEIVE || request_first)) begin
-            position <= position + 1'b1;
+            position <= request_last ? '0 : position + 1'b1;
+            ending   <= request_last;
             state    <= RECEIVE;
-            if (request_last) begin
-              position <= '0;
-              slot     <= 7'd1;
-              step     <= '0;
-              if (request_good) state <= FETCH;
-              else              state <= IDLE;
-            end
           end
+          if (ending) begin
+            slot <= 7'd1;
+            step <= '0;
+            if (request_good) state <= FETCH;
+            else              state <= IDLE;
+          end
+        end
 
         FETCH: begin
           step <= step + 1'b1;

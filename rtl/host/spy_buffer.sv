@@ -306,6 +306,26 @@ module spy_buffer import salado_pkg::*; #(
   logic [1:0][35:0] frame_data;
   logic [TRIPLES-1:0] decode_tail, decode_upper;
 
+  // Only the memories that hold the pair keep their word. The others are
+  // cleared by their read port's synchronous reset, so the towers of even and
+  // of odd triples each come out of an OR. The two triples of a pair are
+  // adjacent, so one is even and the other odd. The mask and number take
+  // bits 35:30 of tail memory 0 and of the first own memory of triples 1 to 7
+  // at group 0, which all stay selected.
+  logic [TRIPLES-1:0] pair_triples;
+  logic [TRIPLES-1:0][1:0] keep_own;
+  logic [1:0] keep_tail;
+
+  assign pair_triples = decode_kind == TOWERS ? LANE_SOURCE[decode_lane][13:6] : '1;
+
+  always_comb begin
+    for (int triple = 0; triple < TRIPLES; triple++)
+      for (int half = 0; half < 2; half++)
+        keep_own[triple][half] = pair_triples[triple] && !decode_tail[triple] && decode_upper[triple] == 1'(half);
+    for (int parity = 0; parity < 2; parity++)
+      keep_tail[parity] = (pair_triples & decode_tail & (parity == 0 ? 8'h55 : 8'hAA)) != '0;
+  end
+
   for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_own
     logic [3:0] write_index, read_index;
 
@@ -322,7 +342,8 @@ module spy_buffer import salado_pkg::*; #(
           memory[{event_slot, write_index[2:0]}] <= triple_word[triple];
 
       always_ff @(posedge read_clock)
-        if (decoded) own_data[triple][half] <= memory[{decode_event, read_index[2:0]}];
+        if (!keep_own[triple][half]) own_data[triple][half] <= '0;
+        else if (decoded)            own_data[triple][half] <= memory[{decode_event, read_index[2:0]}];
     end
   end
 
@@ -334,7 +355,8 @@ module spy_buffer import salado_pkg::*; #(
         memory[{event_slot, group_held[3:2], group_held[0]}] <= tail_word[parity];
 
     always_ff @(posedge read_clock)
-      if (decoded) tail_data[parity] <= memory[{decode_event, decode_group[3:2], decode_group[0]}];
+      if (!keep_tail[parity]) tail_data[parity] <= '0;
+      else if (decoded)       tail_data[parity] <= memory[{decode_event, decode_group[3:2], decode_group[0]}];
   end
 
   // Frame entry e holds concatenated frame words 3e to 3e + 2, link 0 first,
@@ -363,38 +385,24 @@ module spy_buffer import salado_pkg::*; #(
       if (decoded) frame_data[parity] <= memory[{decode_event, decode_frame[11-3*parity -: 3]}];
   end
 
-  // MEMORY SELECTION
-  // Only the memories that hold the pair keep their word, the others are
-  // cleared as they are registered, so the towers of even and of odd triples
-  // each come out of an OR. The two triples of a pair are adjacent, so one is
-  // even and the other odd. The mask and number take bits 35:30 of tail memory 0 and of the
-  // first own memory of triples 1 to 7 at group 0, which all stay selected.
-  logic [TRIPLES-1:0] pair_triples;
+  // READ PIPELINE
+  // The block RAM outputs go straight into flip-flops, because the
+  // clock-to-output delay leaves too little of the ethernet cycle for logic.
+  // The OR over the triples and the choice of frame memory are registered
+  // ahead of the final multiplexers, which splits the longest path of the
+  // read side.
   logic fetched;
   kind_t fetch_kind;
   logic [5:0] fetch_lane_source;
   logic [5:0] fetch_frame;
-  logic [TRIPLES-1:0][1:0] fetch_own;
-  logic [1:0] fetch_tail;
-
-  assign pair_triples = decode_kind == TOWERS ? LANE_SOURCE[decode_lane][13:6] : '1;
 
   always_ff @(posedge read_clock) begin
     fetched <= decoded;
     fetch_kind <= decode_kind;
     fetch_lane_source <= LANE_SOURCE[decode_lane][5:0];
     fetch_frame <= decode_frame[5:0];
-    for (int triple = 0; triple < TRIPLES; triple++)
-      for (int half = 0; half < 2; half++)
-        fetch_own[triple][half] <= pair_triples[triple] && !decode_tail[triple] && decode_upper[triple] == 1'(half);
-    for (int parity = 0; parity < 2; parity++)
-      fetch_tail[parity] <= (pair_triples & decode_tail & (parity == 0 ? 8'h55 : 8'hAA)) != '0;
   end
 
-  // READ PIPELINE
-  // The block RAM outputs go straight into flip-flops, whose synchronous
-  // clear does the selection, because the clock-to-output delay leaves too
-  // little of the ethernet cycle for logic.
   logic held;
   kind_t held_kind;
   logic [5:0] held_lane_source;
@@ -408,15 +416,12 @@ module spy_buffer import salado_pkg::*; #(
     held_kind <= fetch_kind;
     held_lane_source <= fetch_lane_source;
     held_frame <= fetch_frame;
-    for (int triple = 0; triple < TRIPLES; triple++)
-      for (int half = 0; half < 2; half++)
-        own_held[triple][half] <= fetch_own[triple][half] ? own_data[triple][half] : '0;
-    for (int parity = 0; parity < 2; parity++)
-      tail_held[parity] <= fetch_tail[parity] ? tail_data[parity] : '0;
+    own_held <= own_data;
+    tail_held <= tail_data;
     frame_held <= frame_data;
   end
 
-  // SELECTION
+  // MERGE
   logic [1:0][2:0][TOWER_WIDTH-1:0] side_towers;   // OR over even and over odd triples
   logic [47:0] read_spare;
 
@@ -429,24 +434,40 @@ module spy_buffer import salado_pkg::*; #(
     for (int triple = 1; triple < TRIPLES; triple++) read_spare[6*triple +: 6] = own_held[triple][0][35:30];
   end
 
+  logic merged;
+  kind_t merged_kind;
+  logic [5:0] merged_lane_source;
+  logic [3:0] merged_frame;                        // word positions of the low and high words
+  logic [1:0][2:0][TOWER_WIDTH-1:0] merged_towers;
+  logic [47:0] merged_spare;
+  logic [2:0][WORD_WIDTH-1:0] low_words, high_words;
+
+  always_ff @(posedge read_clock) begin
+    merged <= held;
+    merged_kind <= held_kind;
+    merged_lane_source <= held_lane_source;
+    merged_frame <= {held_frame[4:3], held_frame[1:0]};
+    merged_towers <= side_towers;
+    merged_spare <= read_spare;
+    low_words <= frame_held[held_frame[5]];
+    high_words <= frame_held[held_frame[2]];
+  end
+
+  // SELECTION
   logic selected;
   kind_t selected_kind;
   logic [TOWER_WIDTH-1:0] tower_low, tower_high;
   logic [47:0] spare;
   logic [WORD_WIDTH-1:0] frame_low, frame_high;
-  logic [2:0][WORD_WIDTH-1:0] low_words, high_words;
-
-  assign low_words = frame_held[held_frame[5]];
-  assign high_words = frame_held[held_frame[2]];
 
   always_ff @(posedge read_clock) begin
-    selected <= held;
-    selected_kind <= held_kind;
-    tower_low <= side_towers[held_lane_source[5]][held_lane_source[4:3]];
-    tower_high <= side_towers[held_lane_source[2]][held_lane_source[1:0]];
-    spare <= read_spare;
-    frame_low <= low_words[held_frame[4:3]];
-    frame_high <= high_words[held_frame[1:0]];
+    selected <= merged;
+    selected_kind <= merged_kind;
+    tower_low <= merged_towers[merged_lane_source[5]][merged_lane_source[4:3]];
+    tower_high <= merged_towers[merged_lane_source[2]][merged_lane_source[1:0]];
+    spare <= merged_spare;
+    frame_low <= low_words[merged_frame[3:2]];
+    frame_high <= high_words[merged_frame[1:0]];
   end
 
   // OUTPUT

@@ -849,12 +849,20 @@ module salado_jf_top import salado_pkg::*; #(
     .target_data  (right_realign_link)
   );
 
+  // Each link registers its own decoded realign, so that the crossing's
+  // output register, which is placed near its source, drives one gate only.
   for (genvar link = 0; link < 36; link++) begin : g_realign
+    logic requested;
+
     if (link < SIDE_LINKS) begin : g_left
-      assign realign[link] = left_realign && left_realign_link == 6'(link);
+      always_ff @(posedge left_sclk)
+        requested <= !left_reset && left_realign && left_realign_link == 6'(link);
     end else begin : g_right
-      assign realign[link] = right_realign && right_realign_link == 6'(link);
+      always_ff @(posedge right_sclk)
+        requested <= !right_reset && right_realign && right_realign_link == 6'(link);
     end
+
+    assign realign[link] = requested;
   end
 
   toggle_crossing #(.WIDTH(14)) offset_crossing (

@@ -10,7 +10,7 @@ module tb_spy_buffer;
   localparam int INTERVAL = 32;                   // processing cycles per event
   localparam int EVENT_WORDS = 256;
   localparam int SPY_WORDS = CAPTURED * EVENT_WORDS;
-  localparam int READ_LATENCY = 6;                // ethernet cycles
+  localparam int READ_LATENCY = 7;                // ethernet cycles
   localparam real MARGIN = 0.2;                   // ns either side of a clock edge
 
   // SETTINGS

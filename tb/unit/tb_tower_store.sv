@@ -185,12 +185,12 @@ module tb_tower_store;
   // previous record before it.
   task automatic check_cycle(input int current, input int s, input int previous);
     bit live = current >= 0;
-    bit reading = live && s >= 0 && s <= 4;
+    bit reading = live && (s >= 0 && s <= 4 || s >= 6 && s <= 9);
     int owner;
     if (deskew_read_enable !== reading)
       fail($sformatf("MISMATCH record %0d s = %0d: deskew_read_enable %b", current, s, deskew_read_enable));
     if (reading) begin
-      logic [4:0] address = {records[current].index[1:0], s == 0 ? 3'd4 : 3'(s - 1)};
+      logic [4:0] address = {records[current].index[1:0], s == 0 ? 3'd4 : s <= 4 ? 3'(s - 1) : 3'(s - 6)};
       if (deskew_read_address !== address)
         fail($sformatf("MISMATCH record %0d s = %0d: read address %0h, expected %0h", current, s,
                        deskew_read_address, address));
