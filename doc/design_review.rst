@@ -201,7 +201,7 @@ The change of row D7 was worked through cycle by cycle against the specification
 Review of the tower distribution
 --------------------------------
 
-No full-size route finished because every column's towers went from the tower store to its lane, to both overlap units and, through multiplier streams that each drew on three columns 12 apart, to the energy sums, so the placer spread each column's logic over the die (eighth full-size run record). Two changes were proposed. The energy sums take one stream per column, and the overlap units take their tower tables from the towers that the lanes are testing, one ring per cycle. Both were worked through against the specification's schedule, block RAM ports and resets. The table writes (ring ``r`` of bank ``b`` written at ``tower_first + 1 + r + i``, the plus side's last write at ``s = 27``, the first read at ``s = 29``, the next event's first write at ``s = 43`` after the last read at ``s = 36``), a reset in any cycle of the writes or of the sums' groups, and a held coefficient write in a reset were found sound. A held write is not lost in a reset, because the reset is synchronous and the write reaches the block RAM in the cycle after it was taken.
+No full-size route finished because every column's towers went from the tower store to its lane, to both overlap units and, through multiplier streams that each drew on three columns 12 apart, to the energy sums, so the placer spread each column's logic over the die (eighth full-size run record). Two changes were proposed. The energy sums take one stream per column, and the overlap units take their tower tables from the towers that the lanes are testing, one ring per cycle. Both were worked through against the specification's schedule, block RAM ports and resets. The table writes (ring ``r`` of bank ``b`` written at ``tower_first + 1 + r + i``, the plus side's last write at ``s = 27``, the first read at ``s = 29``, the next event's first write at ``s = 43`` after the last read at ``s = 36``), a reset in any cycle of the writes or of the sums' groups, and a held coefficient write in a reset were found sound. A held write is not lost in a reset, because the reset is synchronous and a write taken by the unit always completes. Since the host writes gained three register stages of their own, a write reaches the block RAM three cycles after it is taken, or four when it is held (specification, Host port of the core).
 
 .. list-table::
    :header-rows: 1

@@ -1,11 +1,12 @@
 # nextpnr-ecp5 --pre-place script: binds every cell named in the map that
 # flow/ff_legalise.py wrote (file name in PLACEMENT_MAP) to its bel. Logic
-# cells are bound with weak strength, so the static placer legalises nothing
-# and its simulated-annealing refinement still moves them, legally, to shorten
-# wires and critical paths. Every other cell is bound with user strength: with
-# weak strength the refinement swapped the edge clock synchronizers and
-# buffers between the banks, and the edge clocks could then not be routed on
-# their dedicated wires (run record of the sixteenth attempt).
+# cells and distributed RAM write ports are bound with weak strength, so the
+# static placer legalises nothing and its simulated-annealing refinement still
+# moves them, legally, to shorten wires and critical paths. Every other cell
+# is bound with user strength: with weak strength the refinement swapped the
+# edge clock synchronizers and buffers between the banks, and the edge clocks
+# could then not be routed on their dedicated wires (run record of the
+# sixteenth attempt).
 import json
 import os
 
@@ -30,7 +31,7 @@ for name, bel in placement.items():
     if cell.bel is not None and str(cell.bel) != "":
         kept += 1                      # placed by the packer or the constraints file
         continue
-    ctx.bindBel(bel, cell, weak if str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF") else user)
+    ctx.bindBel(bel, cell, weak if str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW") else user)
     bound += 1
 unbound = [name for name, cell in cells.items() if cell.bel is None or str(cell.bel) == ""]
 logic = [name for name in unbound if str(cells[name].type) in ("TRELLIS_COMB", "TRELLIS_FF")]

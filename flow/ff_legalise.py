@@ -27,8 +27,8 @@ matched by their place in the chain, never by name.
 `check` reads a placement written by nextpnr and fails on any tile or slice
 that breaks these rules, on a paired flip-flop away from its LUT, or on a
 carry link between logic cells that are not next to each other on the chain.
-Given the map, it also fails on any cell other than a logic cell that is not
-where the map put it.
+Given the map, it also fails on any cell other than a logic cell (or a
+distributed RAM's write port) that is not where the map put it.
 
 A tile is taken over at most once, so the step ends. On the design without
 flow/small_resets.py (1,624 clock and LSR groups) it runs out of tiles; with
@@ -417,11 +417,15 @@ def violations(real, place):
     return problems
 
 
+# The write-port cell of a distributed RAM moves with the RAM's logic cells.
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
 def moved_cells(cells, mapping):
     """Cells other than logic cells that are not on the bel the map gave them."""
     return [f"{name}: at {cell['attributes'].get('NEXTPNR_BEL')}, mapped to {mapping[name]}"
             for name, cell in cells.items()
-            if cell["type"] not in ("TRELLIS_COMB", "TRELLIS_FF") and name in mapping
+            if cell["type"] not in LOGIC_TYPES and name in mapping
             and cell["attributes"].get("NEXTPNR_BEL") != mapping[name]]
 
 

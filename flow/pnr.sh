@@ -56,7 +56,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --pack-only --lpf constraints/sa
 python3 flow/ff_legalise.py map "$out/first_placed.json" "$out/packed.json" "$out/placement_map.json" \
   | tee "$out/ff_legalise.txt"
 stamp ff_legalise
-rm -f "$out/uniform.json" "$out/packed.json" "$out/first_placed.json"
+rm -f "$out/uniform.json" "$out/packed.json"
 
 # Router1, because router2 diverges on this design (tenth full-size run record).
 # The placement is written before routing, so that a route that never ends can

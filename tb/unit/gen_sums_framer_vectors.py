@@ -17,8 +17,29 @@ EVENT_CYCLES = 32
 FIRST_EVENT = 16             # the tables are valid from power-on
 WRITE_SETTLE = 40            # a held write lands one cycle late
 READ_FIRST = 5               # coefficient group 0 is read at s = 5, one group per cycle
-TOWERS_PER_GROUP = 24
+GROUPS = 18
+STREAMS = 24
+WRITE_LATENCY = 3            # unit input to the lane RAM write port, one more when held
+READ_ANSWER = 3              # a host read is answered three cycles after it takes the read port
+READ_SPACING = 24            # the register bus leaves at least 22 cycles between accesses
 COEFFICIENT_MIN, COEFFICIENT_MAX = -(1 << 17), (1 << 17) - 1
+
+
+def tower_address(stream, group):
+    lane, parity = divmod(stream, 2)
+    sextet = lane // 2
+    if group < SIDES * RINGS:
+        side, ring = divmod(group, RINGS)
+        column = 6 * sextet + 4 * (lane % 2) + parity
+    else:
+        side, ring = lane % 2, group - SIDES * RINGS
+        column = 6 * sextet + 2 + parity
+    return (side * RINGS + ring) * COLUMNS + column
+
+
+# Coefficient addresses and rows that the lanes read in each group
+GROUP_WORDS = [frozenset(tower_address(stream, group) for stream in range(STREAMS)) for group in range(GROUPS)]
+GROUP_ROWS = [frozenset(address // COLUMNS for address in words) for words in GROUP_WORDS]
 
 
 def package_schedule(path=ROOT / "rtl" / "core" / "salado_pkg.sv"):
@@ -148,15 +169,25 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
         expectations.append((cycle, lines, energy_expectation(raw, jet_et, threshold, table)))
         cycle += gap
 
+    writes = []
+    reads = []
+
+    def entry(component, address):
+        side, rest = divmod(address, RINGS * COLUMNS)
+        ring, column = divmod(rest, COLUMNS)
+        return (table.sine if component else table.cosine)[side][ring], column
+
     def write(component, address, value):
         nonlocal cycle
         if not program.in_reset(cycle):
-            target = table.sine if component else table.cosine
-            side, rest = divmod(address, 216)
-            ring, column = divmod(rest, 36)
-            target[side][ring][column] = value
-        program.add(cycle, f"W {cycle:x} {component:x} {address:x} {value & 0x3FFFF:05x}")
+            row, column = entry(component, address)
+            row[column] = value
+        writes.append((cycle, component, address, value))
         cycle += 1
+
+    def read(component, address):
+        row, column = entry(component, address)
+        reads.append((cycle, component, address, row[column]))
 
     def settle():
         nonlocal cycle
@@ -234,27 +265,139 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
     # WRITES DURING EVENTS
     # Each event has towers on one side only and the writes, two or three cycles apart, go
     # to the other side, so the sums do not depend on when a write lands. Half of the writes
-    # aim at the group being read in that cycle, which forces the write to be held.
+    # aim at a word of the group that is read when the write reaches the lane RAMs, which
+    # forces the write to be held.
     for index in range(12):
         tower_side = index // 6
-        other_groups = range(9, 18) if tower_side == 0 else range(9)
+        written_side = 1 - tower_side
         grid = rng.choice(tower_patterns(rng))
-        grid[1 - tower_side] = zeros()[0]
+        grid[written_side] = zeros()[0]
         start = cycle
         event(grid, random_calibrated(rng), 10, gap=0)
         cycle = start + rng.randrange(1, 3)
         while cycle < start + EVENT_CYCLES - 2:
-            group = cycle - start - READ_FIRST
-            if group in other_groups and rng.random() < 0.5:
-                address = TOWERS_PER_GROUP * group + rng.randrange(TOWERS_PER_GROUP)
+            group = cycle + WRITE_LATENCY - start - READ_FIRST
+            words = []
+            if 0 <= group < GROUPS:
+                words = sorted(address for address in GROUP_WORDS[group]
+                               if address // (RINGS * COLUMNS) == written_side)
+            if words and rng.random() < 0.5:
+                address = rng.choice(words)
             else:
-                address = TOWERS_PER_GROUP * rng.choice(other_groups) + rng.randrange(TOWERS_PER_GROUP)
+                address = written_side * RINGS * COLUMNS + rng.randrange(RINGS * COLUMNS)
             write(rng.randrange(2), address, rng.randint(COEFFICIENT_MIN, COEFFICIENT_MAX))
             cycle += rng.randrange(1, 3)
         cycle = start + EVENT_CYCLES
+
+    # HELD WRITES AND RESETS
+    # A reset starts one to four cycles after a write into a word being read. The write is
+    # held only when the reset comes after the hold is decided, and it lands either way. A
+    # read in the first cycle after the reset returns the new entry.
+    for delay in range(1, 5):
+        written_side = delay % 2
+        grid = rng.choice(tower_patterns(rng))
+        grid[written_side] = zeros()[0]
+        start = cycle
+        event(grid, random_calibrated(rng), 10, gap=0)
+        group = SIDES * RINGS + rng.randrange(RINGS)
+        address = rng.choice(sorted(address for address in GROUP_WORDS[group]
+                                    if address // (RINGS * COLUMNS) == written_side))
+        component = rng.randrange(2)
+        cycle = start + READ_FIRST + group - WRITE_LATENCY
+        program.reset(cycle + delay, 4)
+        write(component, address, rng.randint(COEFFICIENT_MIN, COEFFICIENT_MAX))
+        cycle += delay + 3
+        read(component, address)
+        cycle = start + EVENT_CYCLES
+
+    # WRITES INTO EVERY ROW
+    # Every group meets a write into every row of the side without towers, first into a word
+    # that the group reads where it has one in that row, then into any word of the row. A
+    # group reads one row, or the same ring of both sides, so most of these writes must not
+    # be held.
+    written = []
+    for any_word in (False, True):
+        for written_side in range(SIDES):
+            rows = range(written_side * RINGS, (written_side + 1) * RINGS)
+            for parity in range(2):
+                for shift in range(RINGS):
+                    grid = rng.choice(tower_patterns(rng))
+                    grid[written_side] = zeros()[0]
+                    start = cycle
+                    event(grid, random_calibrated(rng), 10, gap=0)
+                    for group in range(parity, GROUPS, 2):
+                        row = rows[(group // 2 + shift) % RINGS]
+                        words = sorted(address for address in GROUP_WORDS[group] if address // COLUMNS == row)
+                        if words and not any_word:
+                            address = rng.choice(words)
+                        else:
+                            address = row * COLUMNS + rng.randrange(COLUMNS)
+                        component = rng.randrange(2)
+                        cycle = start + READ_FIRST + group - WRITE_LATENCY
+                        write(component, address, rng.randint(COEFFICIENT_MIN, COEFFICIENT_MAX))
+                        written.append((component, address))
+                    cycle = start + EVENT_CYCLES
     settle()
+
+    # HOST READS
+    # Entries just written and entries of every row are read back while events run, so
+    # that most reads wait for the lanes to leave the read port.
+    targets = rng.sample(written, 40) + [(rng.randrange(2), row * COLUMNS + rng.randrange(COLUMNS))
+                                         for row in range(SIDES * RINGS)]
+    for _ in range(4):
+        read(*targets.pop())
+        cycle += READ_SPACING
+    while targets:
+        start = cycle
+        event(rng.choice(tower_patterns(rng)), random_calibrated(rng), rng.randrange(1024))
+        cycle = max(start + rng.randrange(EVENT_CYCLES), reads[-1][0] + READ_SPACING)
+        read(*targets.pop())
+        cycle = start + EVENT_CYCLES
     for _ in range(20):
         event(rng.choice(tower_patterns(rng)), random_calibrated(rng), rng.randrange(1024))
+
+    # WRITE AND READ TIMING
+    # A write is held when the group read in the cycle it reaches the lane RAMs reads its
+    # word. A write into another word of a row that the group reads may be held as well.
+    starts = [start for start, _, _ in expectations]
+
+    def group_read(at):
+        groups = [at - start - READ_FIRST for start in starts
+                  if 0 <= at - start - READ_FIRST < GROUPS
+                  and not any(program.in_reset(before) for before in range(start, at))]
+        if len(groups) > 1:
+            sys.exit(f"two events read coefficients in cycle {at}")
+        return groups[0] if groups else None
+
+    previous = None
+    for at, component, address, value in writes:
+        group = group_read(at + WRITE_LATENCY)
+        if program.in_reset(at):
+            delays = 0
+        elif group is None or address // COLUMNS not in GROUP_ROWS[group]:
+            delays = 1
+        elif address in GROUP_WORDS[group]:
+            delays = 2
+        else:
+            delays = 3
+        if previous is not None and previous[1] & 2 and at - previous[0] < 2:
+            sys.exit(f"write in cycle {at} follows a held write, host writes must come two cycles apart")
+        previous = (at, delays)
+        program.add(at, f"W {at:x} {component:x} {address:x} {value & 0x3FFFF:05x} {delays:x}")
+
+    for index, (at, component, address, value) in enumerate(reads):
+        if index > 0 and at - reads[index - 1][0] < READ_SPACING:
+            sys.exit(f"read in cycle {at} comes too soon after the previous read")
+        if any(at - write_at < WRITE_LATENCY + 2 for write_at, _, _, _ in writes if write_at <= at):
+            sys.exit(f"read in cycle {at} comes too soon after a write")
+        issue = at + 1
+        while group_read(issue) is not None:
+            issue += 1
+        if any(program.in_reset(during) for during in range(at, issue + READ_ANSWER + 1)):
+            sys.exit(f"read in cycle {at} meets a reset")
+        if corrupt and index == len(reads) // 2:
+            value ^= 1
+        program.add(at, f"Q {at:x} {component:x} {address:x} {issue + READ_ANSWER:x} {value & 0x3FFFF:05x}")
 
     checked = 0
     for index, (start, lines, expected) in enumerate(expectations):

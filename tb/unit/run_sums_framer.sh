@@ -85,16 +85,25 @@ sums_tables=(-GCOSINE_FILE="\"$tables/cosine.mem\"" -GSINE_FILE="\"$tables/sine.
 build tb_energy_sums tb_energy_sums "${sums_tables[@]}" "${sums_sources[@]}"
 build tb_output_framer tb_output_framer -GRANK_FILE="\"$tables/rank_table.mem\"" "${framer_sources[@]}"
 
-# A copy of the coefficient store without the write hold, which the bench must catch
-mutant=$build/mutant
-mkdir -p "$mutant"
-sed "s/^  assign collision = .*/  assign collision = 1'b0;/" rtl/core/energy_coefficients.sv > "$mutant/energy_coefficients.sv"
-if cmp -s rtl/core/energy_coefficients.sv "$mutant/energy_coefficients.sv"; then
-  fail "the write hold could not be removed from the mutant copy"
-else
-  build tb_energy_sums_mutant tb_energy_sums "${sums_tables[@]}" \
-    "${sums_sources[@]/rtl\/core\/energy_coefficients.sv/$mutant/energy_coefficients.sv}"
-fi
+# PLANTED FAULTS
+# Copies of the coefficient store that the bench must catch
+declare -A faults=(
+  [no_hold]="without the write hold"
+  [ring_group]="that checks the minus side's rows against the plus side's ring groups"
+)
+plant() {
+  local name=$1 expression=$2
+  mkdir -p "$build/$name"
+  sed "$expression" rtl/core/energy_coefficients.sv > "$build/$name/energy_coefficients.sv"
+  if cmp -s rtl/core/energy_coefficients.sv "$build/$name/energy_coefficients.sv"; then
+    fail "the copy ${faults[$name]} could not be made"
+    return
+  fi
+  build "tb_energy_sums_$name" tb_energy_sums "${sums_tables[@]}" \
+    "${sums_sources[@]/rtl\/core\/energy_coefficients.sv/$build/$name/energy_coefficients.sv}"
+}
+plant no_hold "s/^  assign collision = .*/  assign collision = 1'b0;/"
+plant ring_group "s/(row < RINGS ? SIDES \* RINGS : RINGS)/(row < RINGS ? RINGS : RINGS)/"
 [ "$failed" -eq 0 ] || finish
 
 # RUNS
@@ -129,15 +138,18 @@ for top in tb_energy_sums tb_output_framer; do
   fi
 done
 
-# The mutant must fail, and report the write hazard
-log=$logs/tb_energy_sums_mutant.log
-if simulate tb_energy_sums_mutant "$build/vectors/sums_vectors.txt" "$log"; then
-  fail "tb_energy_sums passed without the coefficient write hold, see $log"
-elif grep -q "in the cycle its group" "$log" && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
-  pass "tb_energy_sums catches a coefficient write into the group being read, $(grep -E '^[0-9]+ passed' "$log")"
-else
-  tail -n 20 "$log"
-  fail "tb_energy_sums without the write hold did not report the hazard, see $log"
-fi
+# Each planted copy must fail, and report the write hazard
+for name in no_hold ring_group; do
+  log=$logs/tb_energy_sums_$name.log
+  if simulate "tb_energy_sums_$name" "$build/vectors/sums_vectors.txt" "$log"; then
+    fail "tb_energy_sums passed on the copy ${faults[$name]}, see $log"
+  elif grep -q "in the cycle its group" "$log" && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' "$log"; then
+    hazards=$(grep -Eo '[0-9]+ write hazards' "$log")
+    pass "tb_energy_sums catches the copy ${faults[$name]}, $hazards, $(grep -E '^[0-9]+ passed' "$log")"
+  else
+    tail -n 20 "$log"
+    fail "tb_energy_sums did not report the write hazard of the copy ${faults[$name]}, see $log"
+  fi
+done
 
 finish

@@ -84,6 +84,13 @@ module tb_energy_sums;
   logic write_component[$];
   logic [8:0] write_address[$];
   logic [17:0] write_data[$];
+  logic [1:0] write_delays[$];                        // bit 0 lands 3 cycles later, bit 1 lands 4
+
+  int read_cycle[$];
+  logic read_component[$];
+  logic [8:0] read_address[$];
+  int read_answer[$];
+  logic [17:0] read_data[$];
 
   int reset_start[$];
   int reset_count[$];
@@ -106,11 +113,22 @@ module tb_energy_sums;
           reset_count.push_back(int'(line_values[1]));
         end
         "W": begin
-          check_line("W", 4);
+          check_line("W", 5);
+          check_range(4, 32'h3);
           write_cycle.push_back(int'(line_values[0]));
           write_component.push_back(line_values[1][0]);
           write_address.push_back(line_values[2][8:0]);
           write_data.push_back(line_values[3][17:0]);
+          write_delays.push_back(line_values[4][1:0]);
+        end
+        "Q": begin
+          check_line("Q", 5);
+          if (line_values[3] <= line_values[0]) parse_error("read answered before it is made");
+          read_cycle.push_back(int'(line_values[0]));
+          read_component.push_back(line_values[1][0]);
+          read_address.push_back(line_values[2][8:0]);
+          read_answer.push_back(int'(line_values[3]));
+          read_data.push_back(line_values[4][17:0]);
         end
         "E": begin
           towers_t towers;
@@ -183,11 +201,18 @@ module tb_energy_sums;
   always @(posedge clock) begin
     logic read_now;
     read_now = 1'b0;
-    for (int lane = 0; lane < 12; lane++)
-      if (dut.coefficients.read_word[lane] == dut.coefficients.ram_address[8:1]) read_now = 1'b1;
-    if (dut.coefficients.ram_write && dut.coefficients.read_enable && read_now) begin
-      report($sformatf("coefficient write to %0d in the cycle its group %0d is read",
-                       dut.coefficients.ram_address, dut.coefficients.read_group));
+    if (dut.coefficients.read_enable)
+      for (int lane = 0; lane < 12; lane++)
+        if (dut.coefficients.read_word[lane] == dut.coefficients.ram_address[8:1]) read_now = 1'b1;
+    if (dut.coefficients.host_issue && dut.coefficients.read_word[0] == dut.coefficients.ram_address[8:1])
+      read_now = 1'b1;
+    if (dut.coefficients.ram_write && read_now) begin
+      if (dut.coefficients.host_issue)
+        report($sformatf("coefficient write to %0d in the cycle a host read takes its word",
+                         dut.coefficients.ram_address));
+      else
+        report($sformatf("coefficient write to %0d in the cycle its group %0d is read",
+                         dut.coefficients.ram_address, dut.coefficients.read_group));
       collisions++;
     end
     if (dut.coefficients.held_valid) held_writes++;
@@ -196,6 +221,7 @@ module tb_energy_sums;
   initial begin
     int last_cycle, cordic_checked;
     int next_start, next_towers, next_jets, next_ready, next_write;
+    int next_landing, next_read, next_answer, landed_writes;
     bit holding;
     sums_t held;
 
@@ -208,6 +234,10 @@ module tb_energy_sums;
     next_jets = 0;
     next_ready = 0;
     next_write = 0;
+    next_landing = 0;
+    next_read = 0;
+    next_answer = 0;
+    landed_writes = 0;
     holding = 1'b0;
     cordic_checked = 0;
 
@@ -230,6 +260,68 @@ module tb_energy_sums;
         coefficient_write_address = write_address[next_write];
         coefficient_write_data = write_data[next_write];
         next_write++;
+      end
+
+      // WRITE LANDINGS
+      // Each write must reach the lane RAM write port, in order, 3 or 4 cycles after it
+      // is made as its delays allow. A write made during a reset must never reach it.
+      while (next_landing < write_cycle.size() && write_delays[next_landing] == 2'b00) next_landing++;
+      if (dut.coefficients.ram_write === 1'b1) begin
+        if (next_landing < write_cycle.size() && cycle >= write_cycle[next_landing] + 3
+            && cycle <= write_cycle[next_landing] + 4) begin
+          int delay;
+          delay = cycle - write_cycle[next_landing];
+          if (!write_delays[next_landing][delay - 3]) begin
+            report($sformatf("cycle %0d: write of cycle %0d to %0d lands after %0d cycles, expected %0d", cycle,
+                             write_cycle[next_landing], write_address[next_landing], delay, 7 - delay));
+            failed++;
+          end else if (dut.coefficients.ram_component !== write_component[next_landing]
+                       || dut.coefficients.ram_address !== write_address[next_landing]
+                       || dut.coefficients.ram_data !== write_data[next_landing]) begin
+            report($sformatf("cycle %0d: write of cycle %0d lands as %0d %0d %05h, expected %0d %0d %05h",
+                             cycle, write_cycle[next_landing], dut.coefficients.ram_component,
+                             dut.coefficients.ram_address, dut.coefficients.ram_data, write_component[next_landing],
+                             write_address[next_landing], write_data[next_landing]));
+            failed++;
+          end else begin
+            passed++;
+            landed_writes++;
+          end
+          next_landing++;
+        end else begin
+          report($sformatf("cycle %0d: coefficient write to %0d out of schedule", cycle, dut.coefficients.ram_address));
+          failed++;
+        end
+      end else if (next_landing < write_cycle.size() && cycle == write_cycle[next_landing] + 4) begin
+        report($sformatf("cycle %0d: write of cycle %0d to %0d has not reached the lane RAMs", cycle,
+                         write_cycle[next_landing], write_address[next_landing]));
+        failed++;
+        next_landing++;
+      end
+
+      // HOST READS
+      coefficient_read_enable = 1'b0;
+      if (next_read < read_cycle.size() && read_cycle[next_read] == cycle) begin
+        coefficient_read_enable = 1'b1;
+        coefficient_read_component = read_component[next_read];
+        coefficient_read_address = read_address[next_read];
+        next_read++;
+      end
+      if (next_answer < read_cycle.size() && read_answer[next_answer] == cycle) begin
+        if (coefficient_read_done !== 1'b1) begin
+          report($sformatf("cycle %0d: read of cycle %0d has no answer", cycle, read_cycle[next_answer]));
+          failed++;
+        end else if (coefficient_read_data !== read_data[next_answer]) begin
+          report($sformatf("cycle %0d: read of %0d %0d gives %05h, expected %05h", cycle, read_component[next_answer],
+                           read_address[next_answer], coefficient_read_data, read_data[next_answer]));
+          failed++;
+        end else begin
+          passed++;
+        end
+        next_answer++;
+      end else if (cycle > reset_start[0] && coefficient_read_done !== 1'b0) begin
+        report($sformatf("cycle %0d: coefficient_read_done out of schedule", cycle));
+        failed++;
       end
 
       // EVENT INPUTS
@@ -314,7 +406,8 @@ module tb_energy_sums;
       end
     end
 
-    if (next_ready != event_cycle.size() || cordic_checked != cordic_input_ex.size()) begin
+    if (next_ready != event_cycle.size() || cordic_checked != cordic_input_ex.size()
+        || next_landing != write_cycle.size() || next_answer != read_cycle.size()) begin
       report("vectors left unchecked at the end of the run");
       failed++;
     end
@@ -323,8 +416,9 @@ module tb_energy_sums;
       report("no coefficient write was held, so the write hazard went untested");
       failed++;
     end
-    $display("tb_energy_sums: %0d events, %0d CORDIC vectors, %0d held coefficient writes",
-             event_cycle.size(), cordic_input_ex.size(), held_writes);
+    $display("tb_energy_sums: %0d events, %0d CORDIC vectors, %0d coefficient writes landed, %0d held",
+             event_cycle.size(), cordic_input_ex.size(), landed_writes, held_writes);
+    $display("tb_energy_sums: %0d coefficient reads, %0d write hazards", read_cycle.size(), collisions);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_energy_sums failed");
     $finish;
