@@ -422,7 +422,7 @@ Host protocol model
 The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run records of the host protocol model check and of the model with the busy level). Three models are run:
 
 - The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset.
-- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level and a link_status read that takes 3 to 14 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
+- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level, every stage of the processing registers including the registered tag compare, and a link_status read that takes 3 to 14 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
 - The soft-reset model holds the oscillator master and slave with the busy level, the soft-reset tag, access_cut, the reply toggle, the clock monitor's restart and the engine's wait for the bunch reset, with four to six Ethernet edges per oscillator edge.
 
 The first flop of each request, busy, acknowledge and access_cut synchronizer may resolve one edge late. The models check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, that a soft-reset tag taken by a cut access is released before the next oscillator access, and that the engine and the bus always return to idle.
@@ -433,7 +433,7 @@ The register bus follows these rules:
 - While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
 - After the 2 us time-out the master goes on to the next operation.
 - The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.
-- The slave stores a tag and starts its action in the same stage. The tag registers have a power-on reset only.
+- The slave compares a tag in one stage and registers the result. In the next stage it stores the tag and starts its action together, and does neither in reset. The tag registers have a power-on reset only.
 - The soft-reset tag is written over the oscillator register bus and compared there. The reset acts on the reply toggle that the engine gives after the reply's last byte, or at once on an Ethernet reset, and the engine takes no new request until the reset is asserted. An Ethernet reset that cuts an oscillator access raises access_cut until its quiet time has passed, so a tag taken by the cut write is released at once.
 
 The models leave out any meeting of the two masters, which share only the engine and the bunch reset, the realign register's link field, read data, status 3 against 4 and status 7, the run bit, spy reads and malformed requests, hosts choosing equal tags and the wrap of the tag window, more than one copy or disturbance per run in the message model, the length of the time-out, oscillator edges outside four to six Ethernet edges, and metastability of more than one edge or on the reset, reply and soft_reset_active synchronizers.
@@ -499,7 +499,7 @@ et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 4
 frame_word[3][16]                   12 each, frame_ready                   s = 48     framer to transmit buffer, word 0 from s = 29
 ==================================  =====================================  =========  ===============================================
 
-A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. The register bus leaves at least 22 (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
+A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. The register bus leaves at least 23 cycles between two accesses (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 
@@ -537,23 +537,23 @@ rank tables        2
 cosine, sine       4, or 5 when the write is held
 =================  ========================================
 
-A write that a table unit has taken completes even if a reset follows, so a write answered with status 0 is never lost. The next access reaches the core no sooner than cycle 22 at the nominal clocks. The master sees ``acknowledge`` through two flip-flops and drops ``request``, and the slave sees that through two more and clears ``busy`` from cycle 7. The master raises ``request`` again only after it has seen ``busy`` low through two flip-flops and waited its quiet time of 16 ethernet cycles, at least 144 ns after ``busy`` falls, so the slave first samples it in cycle 19. Its synchronizer, its capture register and the processing registers bring the access to the core three cycles later. A table read issued right after a write's acknowledge, in the same request or the next, therefore returns the new entry.
+A write that a table unit has taken completes even if a reset follows, so a write answered with status 0 is never lost. The next access reaches the core no sooner than cycle 23 at the nominal clocks. The master sees ``acknowledge`` through two flip-flops and drops ``request``, and the slave sees that through two more and clears ``busy`` from cycle 7. The master raises ``request`` again only after it has seen ``busy`` low through two flip-flops and waited its quiet time of 16 ethernet cycles, at least 144 ns after ``busy`` falls, so the slave first samples it in cycle 19. Its synchronizer, its capture register and the two stages of the processing registers bring the access to the core four cycles later. A table read issued right after a write's acknowledge, in the same request or the next, therefore returns the new entry.
 
 A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
 
 - A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 5`` to ``s = 22`` and leave the port free in the other 14 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
 - A rank read uses the second read port of the minus side's copy of the rank tables, which holds the tables of both sides. The framer reads that port in the rounds at ``s = 44`` to ``s = 46`` and uses each round's ranks in the cycle after it, so a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
 
-The time of a table read from the slave's ``access_valid`` to ``access_done`` is given below in processing cycles, against 3 for an ordinary register read.
+The time of a table read from the slave's ``access_valid`` to ``access_done`` is given below in processing cycles, against 4 for an ordinary register read. The processing registers register their address decode before they pass an access on, which adds one cycle to every access.
 
-============  ===========  =======  =======
+============  ===========  =======  ========
 Table         Port in use  Wait     Total
-============  ===========  =======  =======
-cosine, sine  18 of 32     0 to 18  9 to 27
-rank          3 of 32      0 to 3   8 to 11
-============  ===========  =======  =======
+============  ===========  =======  ========
+cosine, sine  18 of 32     0 to 18  10 to 28
+rank          3 of 32      0 to 3   9 to 12
+============  ===========  =======  ========
 
-The longest read, 27 cycles or 338 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
+The longest read, 28 cycles or 350 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
 
 The tower store gives ``link_disagreement`` at ``s = 7`` and holds it until the next event. Bit ``n`` is set when link ``n`` was eligible for the vote, the event had a majority and the link carried another number, which is the condition of the disagreement flag taken per link. The disagreement counters count these events in 16 bits per link. They wrap, only the configuration clears them, and they keep their counts through bunch-domain resets. Each counter holds its next value in binary and in Gray code beside its output register, as the receivers' fault counters do. It loads the Gray value at ``s = 7`` and works out the following value one bit per cycle in the next 16 cycles. Event markers come at least 30 cycles apart, so the work ends before the next count. An event that meets it is not counted, which only an event right after a reset can do. Out of context the 36 counters take 153 LUT4 and 1,776 flip-flops.
 
@@ -631,7 +631,7 @@ Block RAM, multipliers     24, 50   24, 50              24, 50              24, 
 Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz    120.3, 118.0 MHz
 =========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
 
-Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read were then decoded a cycle early. In the placed full design the host writes then set the worst processing paths, 18.2 and 16.5 ns against 12.5 ns by the estimate of ``scripts/placed_paths.py`` on seeds 1 and 2. They ran from the shared write registers through the division by 36 that gave the row, the compare with the rows being read and the held-write select into the byte enables of the lane RAMs, 21 logic levels in all. The unit now takes each write through three register stages of its own (Host port of the core). The row comes from a 128-word table on the address above its two low bits, because the division alone took 8.6 ns out of context, and the write is compared with the groups of the next cycle, so the lane RAMs' write addresses and data come straight from registers and their byte enables through one LUT4.
+Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read were then decoded a cycle early. In the placed full design (``flow/pnr.sh place``, seeds 1 and 2) the host writes then set paths of 17.3 and 15.1 ns against 12.5 ns by the estimate of ``scripts/placed_paths.py``, the worst of seed 1. They ran from the shared write registers through the division by 36 that gave the row, the compare with the rows being read and the held-write select into the byte enables of the lane RAMs, 21 logic levels in all. The unit now takes each write through three register stages of its own (Host port of the core). The row comes from a 128-word table on the address above its two low bits, because the division alone took 8.6 ns out of context, and the write is compared with the groups of the next cycle, so the lane RAMs' write addresses and data come straight from registers and their byte enables through one LUT4. Placements of the changed design on the same seeds give at most 6.8 and 7.0 ns into the lane RAMs' write ports, and the worst processing path of both is then the framer's rank lookup.
 
 The last column was made with ``flow/ooc.sh energy_sums 107 nowidelut 1 2``. The same command on the unit before the write stages gives 5,874 LUT4, 6,090 logic cells, 9,668 flip-flops and 119.3 and 125.8 MHz. After the change the worst path of both seeds lies in the CORDIC, which the change leaves alone, so the lower figure of seed 2 comes from the placement and not from the write path.
 

@@ -11,7 +11,7 @@ const
   -- The plant flags each insert one bug.
   plant_no_busy : false;              -- the master ignores the slave's busy level
   plant_tag_cleared_by_reset : false;
-  plant_action_at_compare : false;    -- spy arm fires with access_valid, tag stored a stage later
+  plant_action_at_compare : false;    -- spy arm fires with the tag compare, tag stored a stage later
 
 -- TYPES
 type
@@ -23,9 +23,10 @@ type
   master_t : enum { M_IDLE, M_ISSUE, M_WAIT };
 
   -- The one access in flight moves through access_valid, stage_valid,
-  -- result_valid and access_done to the acknowledge, or waits in S_READ
-  -- for two link_status samples that agree. Busy is high outside S_IDLE.
-  slave_t : enum { S_IDLE, S_VALID, S_STAGE, S_RESULT, S_READ, S_DONE, S_ACK };
+  -- the take registers, result_valid and access_done to the acknowledge, or
+  -- waits in S_READ for two link_status samples that agree. Busy is high
+  -- outside S_IDLE.
+  slave_t : enum { S_IDLE, S_VALID, S_STAGE, S_TAKE, S_RESULT, S_READ, S_DONE, S_ACK };
 
 -- STATE
 var
@@ -52,6 +53,7 @@ var
   slave : slave_t;
   captured : operation_t;             -- access_address and access_write_data
   read_wait : 0 .. read_last;         -- wait_count of processing_reads
+  arm_take : boolean;                 -- spy_arm_take
   arm_last : tag_t;                   -- power-on reset only
 
   -- RESETS AND CLOCKS
@@ -115,6 +117,7 @@ begin
   slave := S_IDLE;
   undefine captured;
   undefine read_wait;
+  undefine arm_take;
   arm_last := 0;
 
   bunch_reset := false;
@@ -309,6 +312,7 @@ ruleset request_holds : boolean; samples_agree : boolean do
       slave := S_IDLE;
       undefine captured;
       undefine read_wait;
+      undefine arm_take;
       if plant_tag_cleared_by_reset then arm_last := 0; endif;
     else
       switch slave
@@ -322,9 +326,6 @@ ruleset request_holds : boolean; samples_agree : boolean do
         endif;
 
       case S_VALID:
-        if plant_action_at_compare & captured = 1 & arm_last = 0 then
-          arm_acts := arm_acts + 1;
-        endif;
         if captured = 3 then
           read_wait := 0;
           slave := S_READ;
@@ -332,17 +333,22 @@ ruleset request_holds : boolean; samples_agree : boolean do
           slave := S_STAGE;
         endif;
 
-      -- TAG AND CORE WRITE
+      -- TAG COMPARE
       case S_STAGE:
+        arm_take := captured = 1 & arm_last = 0;
+        if plant_action_at_compare & arm_take then arm_acts := arm_acts + 1; endif;
+        slave := S_TAKE;
+
+      -- TAG AND CORE WRITE
+      case S_TAKE:
         assert processing_since_write = 2 "writes closer than two processing cycles";
         processing_since_write := 0;
-        if captured = 1 then
-          cover "the spy-arm tag arrives again and does nothing" arm_last != 0;
-          if arm_last = 0 then
-            arm_last := 1;
-            if !plant_action_at_compare then arm_acts := arm_acts + 1; endif;
-          endif;
+        cover "the spy-arm tag arrives again and does nothing" captured = 1 & !arm_take;
+        if arm_take then
+          arm_last := 1;
+          if !plant_action_at_compare then arm_acts := arm_acts + 1; endif;
         endif;
+        undefine arm_take;
         if issued & captured = step then executed := true; endif;
         slave := S_RESULT;
 
@@ -422,6 +428,7 @@ invariant "the spy-arm tag acts at most once"
 invariant "idle fields are undefined"
   (slave = S_IDLE -> isundefined(captured))
   & (slave != S_READ -> isundefined(read_wait))
+  & (slave != S_TAKE -> isundefined(arm_take))
   & forall i : 1 .. 2 do
       (!request_sync[i] -> isundefined(request_sync_operation[i]))
       & (!acknowledge_sync[i] -> isundefined(acknowledge_sync_operation[i]))

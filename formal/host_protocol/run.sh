@@ -76,7 +76,7 @@ check messages_tag_differs messages stuck "each spy-arm tag acts at most once" \
   's/^  tag_rule_newer : true;/  tag_rule_newer : false;/'
 check register_bus_quiet_7 register_bus off "acknowledge without a write" \
   's/^  quiet_cycles : 16; /  quiet_cycles : 7; /'
-check register_bus_no_busy register_bus off "stale acknowledge taken as done" \
+check register_bus_no_busy register_bus off "acknowledge without a write" \
   's/^  plant_no_busy : false; /  plant_no_busy : true; /'
 check soft_reset_quiet_15 soft_reset off "stale acknowledge taken as done" \
   's/^  quiet_cycles : 36; /  quiet_cycles : 15; /'

@@ -27,6 +27,9 @@ module processing_reads (
   localparam int LAST_CYCLE = 14;
 
   // ADDRESS DECODE
+  // Matched on hex digits, as in the processing registers, because range
+  // compares of the whole address take carry chains in front of
+  // register_valid and the selects.
   logic       offset_read;
   logic       status_read;
   logic [3:0] offset_index;
@@ -34,8 +37,22 @@ module processing_reads (
 
   assign offset_index = 4'(access_address[3:0] - 4'h8);
   assign status_index = access_address[5:0];
-  assign offset_read  = !access_write && access_address >= 28'h0000048 && access_address <= 28'h0000050;
-  assign status_read  = !access_write && access_address[27:6] == 22'h000004 && access_address[5:0] <= 6'd35;
+
+  always_comb begin
+    offset_read = 1'b0;
+    status_read = 1'b0;
+    casez (access_address)
+      28'h000004?:              offset_read = access_address[3];
+      28'h0000050:              offset_read = 1'b1;
+      28'h000010?, 28'h000011?: status_read = 1'b1;
+      28'h000012?:              status_read = access_address[3:2] == 2'b00;
+      default: ;
+    endcase
+    if (access_write) begin
+      offset_read = 1'b0;
+      status_read = 1'b0;
+    end
+  end
 
   assign register_valid = access_valid && !offset_read && !status_read;
 

@@ -91,24 +91,18 @@ module processing_registers (
     endcase
   end
 
-  // CAPTURE AND CORE WRITE
+  // CAPTURE
+  // The address and data are held through the access, so the decode is
+  // registered here and every later stage works from the stage registers.
   logic        stage_valid;
   logic        stage_write;
   register_t   stage_kind;
   logic [13:0] stage_data;                    // link and tag fields
   logic        stage_offset_valid;
-  logic        core_register;
-
-  assign core_register = kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, TABLE};
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      stage_valid       <= 1'b0;
-      host_write_enable <= 1'b0;
-    end else begin
-      stage_valid       <= access_valid;
-      host_write_enable <= access_valid && access_write && core_register;
-    end
+    if (reset) stage_valid <= 1'b0;
+    else       stage_valid <= access_valid;
     stage_write        <= access_write;
     stage_kind         <= kind;
     stage_data         <= access_write_data[13:0];
@@ -117,26 +111,49 @@ module processing_registers (
     host_write_data    <= access_write_data;
   end
 
+  // CORE WRITE
+  logic core_register;
+  logic table_read;
+
+  assign core_register = stage_kind inside {RUN, MASK_LOW, MASK_HIGH, PARAMETER, TABLE};
+  assign table_read    = stage_valid && !stage_write && stage_kind == TABLE;
+
+  always_ff @(posedge clock) begin
+    if (reset) host_write_enable <= 1'b0;
+    else       host_write_enable <= stage_valid && stage_write && core_register;
+  end
+
   // STORED OFFSETS
   // Refused like a table write while the run bit is set. Reads are answered
-  // in front of this block.
+  // in front of this block. The link and value load only with the strobe, so
+  // that synthesis cannot merge them with the core's copy of the address.
+  logic offset_take;
+
+  assign offset_take = stage_valid && stage_write && stage_kind == OFFSET && !running;
+
   always_ff @(posedge clock) begin
     if (reset) offset_write <= 1'b0;
-    else       offset_write <= stage_valid && stage_write && stage_kind == OFFSET && !running;
-    offset_link  <= 4'(host_write_address[4:0] - 5'h08);
-    offset_value <= {stage_offset_valid, stage_data[8:0]};
+    else       offset_write <= offset_take;
+    if (offset_take) begin
+      offset_link  <= 4'(host_write_address[4:0] - 5'h08);
+      offset_value <= {stage_offset_valid, stage_data[8:0]};
+    end
   end
 
   // ONE-SHOT TAGS
   // The tags are set only by the configuration and keep their value through
-  // bunch-domain resets, so that a repeated request never acts twice. A tag
-  // is stored in the same cycle as its pulse starts, and not at all in reset.
-  logic [7:0] realign_tag;
-  logic [5:0] realign_link;
-  logic [7:0] spy_arm_tag;
-  logic [7:0] tag_step;
-  logic       tag_ahead;
-  logic       tag_write;
+  // bunch-domain resets, so that a repeated request never acts twice. The tag
+  // compare is registered, and a tag is then stored in the same cycle as its
+  // pulse starts, and not at all in reset. The next access to a tag register
+  // comes long after the store.
+  logic [7:0]  realign_tag;
+  logic [5:0]  realign_link;
+  logic [7:0]  spy_arm_tag;
+  logic [7:0]  tag_step;
+  logic        tag_ahead;
+  logic        realign_take;
+  logic        spy_arm_take;
+  logic [35:0] realign_select;
 
   initial begin
     realign_tag  = '0;
@@ -146,14 +163,25 @@ module processing_registers (
 
   assign tag_step  = stage_data[7:0] - (stage_kind == REALIGN ? realign_tag : spy_arm_tag);
   assign tag_ahead = tag_step != 8'd0 && !tag_step[7];
-  assign tag_write = !reset && stage_valid && stage_write && tag_ahead;
+
+  // A link field above 35 shifts the select out, so no link realigns
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      realign_take <= 1'b0;
+      spy_arm_take <= 1'b0;
+    end else begin
+      realign_take <= stage_valid && stage_write && stage_kind == REALIGN && tag_ahead;
+      spy_arm_take <= stage_valid && stage_write && stage_kind == SPY_ARM && tag_ahead;
+    end
+    realign_select <= 36'd1 << stage_data[13:8];
+  end
 
   always_ff @(posedge clock) begin
-    if (tag_write && stage_kind == REALIGN) begin
+    if (!reset && realign_take) begin
       realign_tag  <= stage_data[7:0];
       realign_link <= stage_data[13:8];
     end
-    if (tag_write && stage_kind == SPY_ARM) spy_arm_tag <= stage_data[7:0];
+    if (!reset && spy_arm_take) spy_arm_tag <= stage_data[7:0];
   end
 
   // The strobes start low, as the configuration leaves them, because the
@@ -164,14 +192,13 @@ module processing_registers (
     offset_write  = 1'b0;
   end
 
-  // A link field above 35 shifts the pulse out, so no link realigns
   always_ff @(posedge clock) begin
     if (reset) begin
       realign_pulse <= '0;
       spy_arm_pulse <= 1'b0;
     end else begin
-      realign_pulse <= tag_write && stage_kind == REALIGN ? 36'd1 << stage_data[13:8] : '0;
-      spy_arm_pulse <= tag_write && stage_kind == SPY_ARM;
+      realign_pulse <= realign_select & {36{realign_take}};
+      spy_arm_pulse <= spy_arm_take;
     end
   end
 
@@ -221,24 +248,31 @@ module processing_registers (
       host_read_enable <= 1'b0;
       table_waiting    <= 1'b0;
     end else begin
-      host_read_enable <= access_valid && !access_write && kind == TABLE;
+      host_read_enable <= table_read;
       if (host_read_enable)  table_waiting <= 1'b1;
       else if (table_answer) table_waiting <= 1'b0;
     end
-    table_wait_count  <= host_read_enable ? '0 : table_wait_count + 1'b1;
-    host_read_address <= access_address[14:0];
+    table_wait_count <= host_read_enable ? '0 : table_wait_count + 1'b1;
+    if (table_read) host_read_address <= access_address[14:0];
   end
 
   // READ DATA AND STATUS
-  // A core write learns its status one cycle later from host_write_refused.
-  // The read data is held until the next access, so it is valid with done.
+  // A core write learns its status one cycle later from host_write_refused,
+  // so every other access waits a cycle as well. The status and the read
+  // data hold through that cycle because the access is held.
+  logic       result_waiting;
   logic       result_valid;
   logic       result_core;
   logic [2:0] result_status;
 
   always_ff @(posedge clock) begin
-    if (reset) result_valid <= 1'b0;
-    else       result_valid <= (stage_valid && !host_read_enable) || table_answer;
+    if (reset) begin
+      result_waiting <= 1'b0;
+      result_valid   <= 1'b0;
+    end else begin
+      result_waiting <= stage_valid && !table_read;
+      result_valid   <= result_waiting || table_answer;
+    end
     result_core <= host_write_enable;
 
     case (stage_kind)
