@@ -542,7 +542,7 @@ A write that a table unit has taken completes even if a reset follows, so a writ
 A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
 
 - A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 5`` to ``s = 22`` and leave the port free in the other 14 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
-- A rank read uses the second read port of the minus side's copy of the rank tables, which holds the tables of both sides. The framer reads that port in the rounds at ``s = 44`` to ``s = 46`` and uses each round's ranks in the cycle after it, so a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
+- A rank read uses the second read port of the first of the framer's three copies of the rank tables, each of which holds the tables of both sides. The framer reads its copies at ``s = 45`` and ``s = 46`` and uses each round's ranks in the cycle after it. A rank read still waits out ``s = 44`` to ``s = 46``, which keeps the waits below, and a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
 
 The time of a table read from the slave's ``access_valid`` to ``access_done`` is given below in processing cycles, against 4 for an ordinary register read. The processing registers register their address decode before they pass an access on, which adds one cycle to every access.
 
@@ -658,6 +658,31 @@ Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz
 =========================  =======  ==================  ==================
 
 The two units take about 9,100 logic cells against the estimate of 3,600 for both. The table write and the claimed sums alone need 3,888 for the two, so the estimate cannot be met with this tower table. The figures and commands are in the run record of the overlap unit area.
+
+Output framer
+~~~~~~~~~~~~~
+
+The framer's size is set by its rank tables. A copy of the tables holds all 12 tables, 12,288 entries of 6 bits, in six block RAMs of 16,384 by 1 bit, and gives two lookups per cycle. Each copy holds both sides because ``$readmemh`` cannot load one side's half of the table file. One side's tables alone would fit in three block RAMs, and four such copies would give the same lookups in 12.
+
+The jets arrive at ``s = 44`` and the frames load at the end of ``s = 47``, so every rank must leave the block RAMs by ``s = 47``. With two copies the 12 lookups took three rounds from ``s = 44``, and the first round's address came from the overlap unit's registers through the jet select, the position split and the table offset, seven or eight LUT4 levels in front of the block RAM address pins. In the placements of the full design described under Energy sums these were the worst processing paths, 15.4 to 18.6 ns against 12.5 ns by the estimate of ``scripts/placed_paths.py``. The address is now registered at the end of ``s = 44``, which leaves ``s = 45`` and ``s = 46`` for the lookups. Six lookups per cycle need three copies.
+
+- Copy ``c`` reads jet ``c`` of both sides at ``s = 45`` and jet ``c + 3`` at ``s = 46``, the minus side on its first port. The address pins come from the address registers through at most one LUT4, the host write or read select.
+- The ring is found from the position modulo 3, taken on each half of the position, and its parity in three LUT4 levels, so the address registers are four or five LUT4 levels from the overlap unit's outputs.
+- The frame CRC takes the header and the jets' positions from registers before the ranks arrive, so only the ranks of each round pass through a parity tree on their way from the block RAMs.
+
+The columns below were made with ``flow/ooc.sh output_framer 107 nowidelut 1 2``. Out of context the worst path of both seeds with three copies runs from a rank block RAM's data output through that parity tree, 8.4 and 8.5 ns, of which 4.1 to 4.3 ns is the block RAM's clock to output.
+
+=========================  ==================  ==================
+Figure                     Two copies          Three copies
+=========================  ==================  ==================
+LUT4 after synthesis       1,199               1,248
+Logic cells after packing  1,201               1,250
+Flip-flops                 733                 848
+Block RAM, multipliers     12, 0               18, 0
+Fmax, seeds 1 and 2        120.3, 116.6 MHz    119.1, 117.5 MHz
+=========================  ==================  ==================
+
+The rank tables now take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, the framer and the transmitters. The full design has not been placed with three copies.
 
 Host units
 ----------

@@ -1,4 +1,4 @@
-// Rank tables for the jets of one side, with one read port shared with host writes and one with host reads.
+// One copy of the rank tables, with one read port shared with host writes and one with host reads.
 module framer_rank_table import salado_pkg::*; #(
   parameter RANK_FILE = "rtl/tables/rank_table.mem"
 ) (
@@ -13,7 +13,7 @@ module framer_rank_table import salado_pkg::*; #(
 );
 
   // Every copy holds the tables of both sides, because $readmemh cannot start part way into
-  // the file. Only the half of its own side is ever read.
+  // the file. It takes six block RAMs where the tables of one side alone would need three.
   localparam int ENTRIES = SIDES * RINGS * (1 << JET_ET_WIDTH);
 
   // A read that meets a host write returns undefined data. Tables are written only while
@@ -32,7 +32,7 @@ module framer_rank_table import salado_pkg::*; #(
   // Cleared at power-on, because the register has no reset
   initial table_write = 1'b0;
 
-  // Kept, because the other copy and the coefficient store capture the same bits
+  // Kept, because the other copies and the coefficient store capture the same bits
   (* keep *) always_ff @(posedge clock) begin
     table_write <= write_enable;
     table_address <= write_address;

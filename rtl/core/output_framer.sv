@@ -26,22 +26,47 @@ module output_framer import salado_pkg::*; #(
   output logic frame_ready
 );
 
-  localparam int ROUNDS = SENT_JETS / 2;               // two lookups per side and cycle
   localparam int RANK_ENTRIES = SIDES * RINGS * (1 << JET_ET_WIDTH);
   localparam logic [2:0] EMPTY_RING = 3'd7;
 
   // POSITION SPLIT
-  // position = 6*column + ring, held as a 256-entry constant table
-  typedef logic [8:0] split_table_t [1 << POSITION_WIDTH];
+  // position = 6*column + ring, the column held as a 256-entry constant table
+  typedef logic [5:0] column_table_t [1 << POSITION_WIDTH];
 
-  function automatic split_table_t split_table();
-    split_table_t table_value;
+  function automatic column_table_t column_table();
+    column_table_t table_value;
     for (int position = 0; position < (1 << POSITION_WIDTH); position++)
-      table_value[position] = {6'(position / RINGS), 3'(position % RINGS)};
+      table_value[position] = 6'(position / RINGS);
     return table_value;
   endfunction
 
-  localparam split_table_t SPLIT = split_table();
+  localparam column_table_t COLUMN = column_table();
+
+  // The ring decides the table address, so it is found in three LUT levels from the residue
+  // modulo 3 of each half of the position, since 16 is 1 modulo 3, and the position's parity.
+  typedef logic [1:0] residue_table_t [16];
+  typedef logic [3:0] index_table_t [8];
+
+  function automatic residue_table_t residue_table(bit sum);
+    residue_table_t table_value;
+    for (int value = 0; value < 16; value++)
+      table_value[value] = 2'((sum ? (value >> 2) + (value & 3) : value) % 3);
+    return table_value;
+  endfunction
+
+  // Table number side*6 + ring, by {position % 3, position % 2}
+  function automatic index_table_t index_table(int side);
+    index_table_t table_value = '{default: '0};
+    for (int ring = 0; ring < RINGS; ring++) table_value[2 * (ring % 3) + ring % 2] = 4'(side * RINGS + ring);
+    return table_value;
+  endfunction
+
+  localparam residue_table_t NIBBLE_RESIDUE = residue_table(1'b0);
+  localparam residue_table_t SUM_RESIDUE = residue_table(1'b1);
+
+  function automatic logic [2:0] position_residue(logic [POSITION_WIDTH-1:0] position);
+    return {SUM_RESIDUE[{NIBBLE_RESIDUE[position[7:4]], NIBBLE_RESIDUE[position[3:0]]}], position[0]};
+  endfunction
 
   // SCHEDULE
   logic [FRAMES_READY-1:1] step;                       // step[k] is high in cycle s = k
@@ -72,44 +97,66 @@ module output_framer import salado_pkg::*; #(
     end
 
   // RANK LOOKUP
-  // Round r reads jets 2r and 2r + 1 of each side in cycle FINAL_READY + r.
-  logic [ROUNDS-1:0] round;
+  // Three copies of the tables give six lookups per cycle, so that the jets of both sides are
+  // read in two rounds from registered addresses, a cycle after their selection. Copy c reads
+  // jet c of each side at s = 45 and jet c + 3 at s = 46, the minus side on its first port.
+  localparam int ROUNDS = 2;
+  localparam int COPIES = SENT_JETS / ROUNDS;
+
   logic rank_write;
 
-  assign round = step[FINAL_READY+ROUNDS-1:FINAL_READY];
   assign rank_write = rank_write_enable && !reset && rank_write_address < 14'(RANK_ENTRIES);
 
   logic [SIDES-1:0][SENT_JETS-1:0] jet_valid;
   logic [SIDES-1:0][SENT_JETS-1:0][5:0] jet_column;
   logic [SIDES-1:0][SENT_JETS-1:0][2:0] jet_ring;
-  logic [SIDES-1:0][SENT_JETS-1:0][RANK_WIDTH-1:0] jet_rank;
-  logic [SIDES-1:0][1:0][RANK_WIDTH-1:0] table_rank;
-  logic host_issue;                                    // host read on port 1 of the minus side's copy
+  logic [SIDES-1:0][COPIES-1:0][RANK_WIDTH-1:0] jet_rank;     // first round
+  logic [COPIES-1:0][SIDES-1:0][RANK_WIDTH-1:0] table_rank;
+  logic host_issue;                                    // host read on the second port of copy 0
   logic [13:0] host_address;
 
-  for (genvar side = 0; side < SIDES; side++) begin : side_lookup
-    logic [1:0][13:0] read_address;
-    logic [1:0][RANK_WIDTH-1:0] rank;
-    logic [1:0] selected_valid;
-    logic [1:0][5:0] selected_column;
-    logic [1:0][2:0] selected_ring;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : copy_lookup
+    logic [SIDES-1:0][13:0] read_address;
+    logic [SIDES-1:0][RANK_WIDTH-1:0] rank;
+    logic [SIDES-1:0] selected_valid;
+    logic [SIDES-1:0][5:0] selected_column;
+    logic [SIDES-1:0][2:0] selected_ring;
+    logic [SIDES-1:0][JET_ET_WIDTH-1:0] selected_et;
 
-    for (genvar port = 0; port < 2; port++) begin : port_select
+    // Jet selection
+    for (genvar side = 0; side < SIDES; side++) begin : side_select
+      localparam int LATE_JET = COPIES + copy;
+      localparam index_table_t RING = index_table(0);
+      localparam index_table_t TABLE_NUMBER = index_table(side);
       logic [POSITION_WIDTH-1:0] position;
-      logic [JET_ET_WIDTH-1:0] jet_et;
+      logic [2:0] residue;
+      logic [3:0] table_number;
 
       always_comb begin
-        position = '0;
-        jet_et = '0;
-        selected_valid[port] = 1'b0;
-        for (int index = 0; index < ROUNDS; index++)
-          if (round[index]) begin
-            position = final_position[side][2*index + port];
-            jet_et = final_et[side][2*index + port];
-            selected_valid[port] = final_valid[side][2*index + port];
-          end
-        {selected_column[port], selected_ring[port]} = SPLIT[position];
-        read_address[port] = {4'(side * RINGS) + 4'(selected_ring[port]), jet_et};
+        if (step[FINAL_READY]) begin
+          position = final_position[side][copy];
+          selected_et[side] = final_et[side][copy];
+          selected_valid[side] = final_valid[side][copy];
+        end else begin
+          position = final_position[side][LATE_JET];
+          selected_et[side] = final_et[side][LATE_JET];
+          selected_valid[side] = final_valid[side][LATE_JET];
+        end
+        residue = position_residue(position);
+        selected_column[side] = COLUMN[position];
+        selected_ring[side] = RING[residue][2:0];
+        table_number = TABLE_NUMBER[residue];
+      end
+
+      always_ff @(posedge clock) begin
+        if (step[FINAL_READY] || step[FINAL_READY+1])
+          read_address[side] <= {table_number, selected_et[side]};
+        if (step[FINAL_READY])
+          {jet_valid[side][copy], jet_column[side][copy], jet_ring[side][copy]} <=
+              {selected_valid[side], selected_column[side], selected_ring[side]};
+        if (step[FINAL_READY+1])
+          {jet_valid[side][LATE_JET], jet_column[side][LATE_JET], jet_ring[side][LATE_JET]} <=
+              {selected_valid[side], selected_column[side], selected_ring[side]};
       end
     end
 
@@ -119,41 +166,36 @@ module output_framer import salado_pkg::*; #(
       .write_address(rank_write_address),
       .write_data(rank_write_data),
       .read_address,
-      .host_read(side == 0 && host_issue),
+      .host_read(copy == 0 && host_issue),
       .host_address,
       .rank
     );
 
-    assign table_rank[side] = rank;
-
-    always_ff @(posedge clock)
-      for (int index = 0; index < ROUNDS; index++)
-        for (int port = 0; port < 2; port++) begin
-          if (round[index]) begin
-            jet_valid[side][2*index + port] <= selected_valid[port];
-            jet_column[side][2*index + port] <= selected_column[port];
-            jet_ring[side][2*index + port] <= selected_ring[port];
-          end
-          if (index < ROUNDS - 1 && step[FINAL_READY+index+1])
-            jet_rank[side][2*index + port] <= rank[port];
-        end
+    assign table_rank[copy] = rank;
   end
 
-  // HOST READS
-  // A host read waits for a cycle outside the rounds. The copy of either side
-  // holds every table. The ranks of each round are used in the cycle after
-  // their read, so a host read right after the last round leaves them intact.
-  logic host_pending, host_delay;
+  always_ff @(posedge clock)
+    if (step[FINAL_READY+2])
+      for (int side = 0; side < SIDES; side++)
+        for (int copy = 0; copy < COPIES; copy++) jet_rank[side][copy] <= table_rank[copy][side];
 
-  assign host_issue = host_pending && round == '0;
+  // HOST READS
+  // A host read waits for a cycle outside s = 44 to 46 and takes the second port of copy 0,
+  // which holds every table. The lookups leave s = 44 free, but the read still waits it out
+  // so that its answer keeps the timing of the host port. The issue is registered a cycle
+  // ahead, so that the port's address select starts from a flip-flop.
+  logic host_pending, host_delay;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       host_pending <= 1'b0;
+      host_issue <= 1'b0;
       host_delay <= 1'b0;
       rank_read_done <= 1'b0;
     end else begin
       host_pending <= (host_pending || rank_read_enable) && !host_issue;
+      host_issue <= (host_pending || rank_read_enable) && !host_issue &&
+                    !(step[FINAL_READY-1] || step[FINAL_READY] || step[FINAL_READY+1]);
       host_delay <= host_issue;
       rank_read_done <= host_delay;
     end
@@ -174,7 +216,7 @@ module output_framer import salado_pkg::*; #(
       payload[side][0] = header;
       for (int jet = 0; jet < SENT_JETS; jet++)
         payload[side][1 + 2*jet +: 2] = jet_words(jet_valid[side][jet], jet_column[side][jet], jet_ring[side][jet],
-                                                  jet < 2 * (ROUNDS - 1) ? jet_rank[side][jet] : table_rank[side][jet % 2]);
+                                                  jet < COPIES ? jet_rank[side][jet] : table_rank[jet - COPIES][side]);
     end
 
     payload[2][0] = header;
@@ -190,11 +232,13 @@ module output_framer import salado_pkg::*; #(
 
   // CRC
   // The CRC is linear in its inputs, so each frame's CRC is put together from parts as they
-  // become known: the header from s = 29, the energy link at s = 46, and each round of jets
-  // in the cycle its ranks leave the block RAM. The last part goes straight into the frames.
+  // become known: the header from s = 29, the positions of each round's jets in the cycle after
+  // their selection, the energy link at s = 46, and the ranks of each round in the cycle they
+  // leave the block RAM. Every other part is registered before the ranks arrive, so the path
+  // from a block RAM ends in one parity tree.
   logic [11:0] header_crc, header_crc_value, energy_crc, energy_crc_value;
-  logic [SIDES-1:0][ROUNDS-1:0][11:0] round_crc;
-  logic [SIDES-1:0][ROUNDS-2:0][11:0] round_crc_held;
+  logic [SIDES-1:0][ROUNDS-1:0][11:0] position_crc, rank_crc;
+  logic [SIDES-1:0][11:0] first_crc, jet_crc, late_position_crc;
 
   crc12 #(.WORDS(13)) header_part (
     .crc_in(CRC_INITIAL), .word({{12{12'h000}}, header}), .crc_out(header_crc_value)
@@ -206,26 +250,37 @@ module output_framer import salado_pkg::*; #(
 
   for (genvar side = 0; side < SIDES; side++) begin : side_crc
     for (genvar index = 0; index < ROUNDS; index++) begin : round_part
-      logic [3:0][WORD_WIDTH-1:0] words;
+      logic [COPIES-1:0][1:0][WORD_WIDTH-1:0] position_words, rank_words;
 
-      assign words = {jet_words(jet_valid[side][2*index + 1], jet_column[side][2*index + 1],
-                                jet_ring[side][2*index + 1], table_rank[side][1]),
-                      jet_words(jet_valid[side][2*index], jet_column[side][2*index],
-                                jet_ring[side][2*index], table_rank[side][0])};
+      for (genvar copy = 0; copy < COPIES; copy++) begin : jet_part
+        localparam int JET = COPIES*index + copy;
 
-      crc12 #(.WORDS(13)) part (
-        .crc_in(12'h000), .word((13*WORD_WIDTH)'(words) << (WORD_WIDTH * (1 + 4*index))), .crc_out(round_crc[side][index])
+        assign position_words[copy] = jet_words(jet_valid[side][JET], jet_column[side][JET], jet_ring[side][JET], '0);
+        assign rank_words[copy] = {12'h000, jet_valid[side][JET] ? {table_rank[copy][side], 6'h00} : 12'h000};
+      end
+
+      crc12 #(.WORDS(13)) position_part (
+        .crc_in(12'h000), .word((13*WORD_WIDTH)'(position_words) << (WORD_WIDTH * (1 + 2*COPIES*index))),
+        .crc_out(position_crc[side][index])
+      );
+
+      crc12 #(.WORDS(13)) rank_part (
+        .crc_in(12'h000), .word((13*WORD_WIDTH)'(rank_words) << (WORD_WIDTH * (1 + 2*COPIES*index))),
+        .crc_out(rank_crc[side][index])
       );
     end
   end
 
-  // Each round's part is held on its own, so the path from the block RAM ends in one parity tree.
   always_ff @(posedge clock) begin
     header_crc <= header_crc_value;
     if (step[SUMS_READY]) energy_crc <= header_crc ^ energy_crc_value;
-    for (int index = 0; index < ROUNDS - 1; index++)
-      if (step[FINAL_READY+1+index])
-        for (int side = 0; side < SIDES; side++) round_crc_held[side][index] <= round_crc[side][index];
+    for (int side = 0; side < SIDES; side++) begin
+      if (step[FINAL_READY+1]) first_crc[side] <= header_crc ^ position_crc[side][0];
+      if (step[FINAL_READY+2]) begin
+        jet_crc[side] <= first_crc[side] ^ rank_crc[side][0];
+        late_position_crc[side] <= position_crc[side][1];
+      end
+    end
   end
 
   logic [2:0][FRAME_WORDS-1:0][WORD_WIDTH-1:0] frame;
@@ -234,7 +289,7 @@ module output_framer import salado_pkg::*; #(
     logic [11:0] crc;
 
     if (link < SIDES) begin : jet_link
-      assign crc = header_crc ^ round_crc_held[link][0] ^ round_crc_held[link][1] ^ round_crc[link][ROUNDS-1];
+      assign crc = jet_crc[link] ^ late_position_crc[link] ^ rank_crc[link][ROUNDS-1];
     end else begin : energy_link
       assign crc = energy_crc;
     end
