@@ -43,10 +43,11 @@ stamp() { echo "$1 $(( $(date +%s) - start ))" >> "$out/elapsed.txt"; }
 # end for a flip-flop whose clock and LSR group has no room left in any tile,
 # which at 75% of the flip-flops it does on this design, and it does not
 # legalise logic regions either. So it places a copy of the netlist whose
-# flip-flops have constant enables and no LSR, with the block RAM bindings of
-# the floorplan and no logic regions; flow/ff_legalise.py moves flip-flops until
-# every tile and slice is legal for the real controls; the real netlist is
-# bound to that placement, and the placer's annealing refines it.
+# flip-flops have no LSR but keep their enables (run record of the sixteenth
+# attempt), with the block RAM bindings of the floorplan and no logic regions;
+# flow/ff_legalise.py moves flip-flops until every tile and slice is legal for
+# the real controls; the real netlist is bound to that placement, and the
+# placer's annealing refines it.
 python3 flow/uniform_controls.py "$netlist" "$out/uniform.json"
 FLOORPLAN_REGIONS=none timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --placer static --threads 4 \
   --lpf constraints/salado_jf.lpf --pre-place flow/floorplan.py --json "$out/uniform.json" --no-route --write "$out/first_placed.json" \

@@ -72,7 +72,7 @@ Open:
 
 ## Known issues
 
-- **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy with constant flip-flop controls, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist. Until commit 920faaf that flow bound nextpnr's carry feed cells to other chains' places, because nextpnr numbers them differently in the two packings, and let the refinement move edge clock cells, block RAMs and I/O cells; both are fixed and checked after every placement (run record of the sixteenth attempt). The flip-flop step still moves about 34,000 flip-flops by a mean of 6.4 tiles (up to 48), and the right gearing clock's estimate falls from 117.8 to 129.3 MHz after the first placement to 54.7 to 63.2 MHz after it, because the first placement's copy has no enable or reset nets: of the 300 worst right-gearing paths after refinement, 216 end at an enable or LSR pin, led by 13.5 ns estimated into `grid.marker_toggle`'s enable, and the first placement neither sees nor places for them. The left gearing and processing clocks are limited before that step, in the first placement, by paths in the receivers, the overlap units, the sorters and the framer's rank lookup. At commit 38e499d the tower store takes 14,242 flip-flops alone (16,399 before its second deskew reads), the receivers about 15,490 (5,184 of them serial error counters) and the energy sums about 9,700. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 383 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
+- **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy with constant flip-flop controls, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist. Until commit 920faaf that flow bound nextpnr's carry feed cells to other chains' places, because nextpnr numbers them differently in the two packings, and let the refinement move edge clock cells, block RAMs and I/O cells; both are fixed and checked after every placement (run record of the sixteenth attempt). The flip-flop step still moves about 34,000 flip-flops by a mean of 6.4 tiles (up to 48), and the right gearing clock's estimate falls from 117.8 to 129.3 MHz after the first placement to 54.7 to 63.2 MHz after it, because the first placement's copy has no enable or reset nets: of the 300 worst right-gearing paths after refinement, 216 end at an enable or LSR pin, led by 13.5 ns estimated into `grid.marker_toggle`'s enable, and the first placement neither sees nor places for them. On one probe (seed 1) keeping the enables in the first placement raised the right and left gearing estimates after refinement from 61.6 and 87.1 to 85.0 and 97.1 MHz and lowered processing and Ethernet from 50.6 and 116.8 to 47.2 and 107.7 MHz, so `flow/uniform_controls.py` now keeps them (after commit 2321f6e); only the LSR inputs are tied off. The left gearing and processing clocks are limited before that step, in the first placement, by paths in the receivers, the overlap units, the sorters and the framer's rank lookup. At commit 38e499d the tower store takes 14,242 flip-flops alone (16,399 before its second deskew reads), the receivers about 15,490 (5,184 of them serial error counters) and the energy sums about 9,700. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 383 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
 - **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
 - **Timing at full size.** The processing clock's worst paths of the twelfth run ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing) and through the minus side's sorter, whose cells spread over up to 46 columns.
 - **Changes not yet placed.** Commits 7a1b1ee (processing registers) and 30376ca (framer rank lookup, 18 block RAMs for the rank tables instead of 12, 173 of 208 in all) came after the placements above, so their gain in the full design is not measured. The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters. Each host access through the processing registers takes one cycle more, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6. Still long in the placements and not changed: `processing_reads` from its link-status select into its synchronizer (12.2 to 12.4 ns estimated) and the parameter enables inside `rtl/core` (10.2 ns).

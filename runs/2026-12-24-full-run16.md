@@ -80,13 +80,26 @@ The picture shows the gearing logic along the left and right edges beside its ba
 - **Processing.** After refinement the worst processing paths of seed 1 end at the rank tables' address pins (17.2 ns estimated), which commit 30376ca takes off by registering the lookup addresses, and at flip-flops' direct data inputs in the overlap units and sorters. The kept first placement of seed 1 already has the rank lookup paths at 17.2 ns, so this clock is limited before the flip-flop step.
 - **Left gearing** is limited in the first placement too, by paths inside the receivers into their bias register (9.61 ns estimated on the kept first placement of seed 1) and in the left grid follower's cycle counters (8.6 ns).
 
+## Enables kept in the first step
+
+Since a slice takes one clock enable and the static placer does legalise that, a probe placed a copy of commit 38e499d's netlist that ties off only the LSR inputs and keeps the enables, with the same floorplan, seed 1 (`UNIFORM_KEEP_ENABLES=1`, a change to `flow/uniform_controls.py` made for the probe, then the flip-flop step and the bound refinement by hand as `flow/pnr.sh` runs them). The first placement legalised in about 17 minutes, the flip-flop step then had only the LSR groups to separate and moved 28,351 flip-flops instead of 33,799 (mean 6.60 tiles, largest 39), and `ff_legalise.py check` with the map passed.
+
+| Clock, seed 1 (MHz) | Enables tied off, after refinement | Enables kept, first placement | Enables kept, after refinement |
+|---|---|---|---|
+| processing | 50.58 | 46.62 | 47.15 |
+| left gearing | 87.10 | 92.07 | 97.06 |
+| right gearing | 61.59 | 90.02 | 84.98 |
+| Ethernet | 116.81 | 107.70 | 107.70 |
+
+The gearing clocks gain 10 and 23 MHz, and processing and Ethernet lose 3 and 9 MHz, on one seed. `flow/uniform_controls.py` now keeps the enables in every run, since the gearing clocks had fallen furthest; the other seeds were not placed this way.
+
 ## Routing
 
 The three routes of commit 38e499d (router1, one thread each, on a machine shared with syntheses, simulations and the CI run) had about 235,000 to 241,000 arcs left after 55 minutes, falling by about 6,000 every ten minutes, and were still running when this record was written. No routed figure of the design with the host exists yet.
 
 ## What follows
 
-The first step must see the control pins. Tying enables and resets off is what lets the static placer legalise, so their paths have to come back another way, for example by placing the drivers of the enable and reset nets of each clock near their loads in the flip-flop step, or by giving the first placement a stand-in load for each control net. Fewer flip-flops would shorten the flip-flop step's moves; the receivers' serial error counters and the energy sums' early-captured towers are the largest remaining users.
+The first step now sees the enables but still not the LSR inputs, whose groups are what stall the placer. Their paths have to come back another way, for example by placing the drivers of each LSR net near its loads in the flip-flop step. Fewer flip-flops would shorten the flip-flop step's moves; the receivers' serial error counters and the energy sums' early-captured towers are the largest remaining users.
 
 ## Not run
 
