@@ -67,7 +67,7 @@ Met:
 
 Open:
 
-- The design with the host places, legally, but its estimates after placement stay far from the clocks, and no route of it has finished. At commit 38e499d (`bash flow/pnr.sh route N`, seeds 1 to 3 side by side, run record of the sixteenth attempt) it takes 69,514 logic cells (83%), 60,928 flip-flops (72%), 167 block RAMs and 57 multipliers. nextpnr's estimates after the first placement, of the copy with constant flip-flop controls, are 46.6 to 48.3 MHz for the processing clock (80), 87.1 to 91.6 and 117.8 to 129.3 MHz for the left and right gearing clocks (120.02) and 105.6 to 116.8 MHz for Ethernet (125); after the flip-flop step and the refinement of the real netlist they are 45.9 to 50.6, 81.9 to 87.6, 54.7 to 63.2 and 105.6 to 116.8 MHz. RGMII receive, oscillator and bunch pass. The three routes (router1) were still running when this was written. So no clock of the design with the host is shown met at full size, and no bitstream of it exists.
+- The design with the host places, legally, but its estimates after placement stay far from the clocks, and no route of it has finished. At commit 38e499d (`bash flow/pnr.sh route N`, seeds 1 to 3 side by side, run record of the sixteenth attempt) it takes 69,514 logic cells (83%), 60,928 flip-flops (72%), 167 block RAMs and 57 multipliers. nextpnr's estimates after the first placement, of the copy with constant flip-flop controls, are 46.6 to 48.3 MHz for the processing clock (80), 87.1 to 91.6 and 117.8 to 129.3 MHz for the left and right gearing clocks (120.02) and 105.6 to 116.8 MHz for Ethernet (125); after the flip-flop step and the refinement of the real netlist they are 45.9 to 50.6, 81.9 to 87.6, 54.7 to 63.2 and 105.6 to 116.8 MHz. RGMII receive, oscillator and bunch pass. Its three routes (router1) still had 221,000 to 232,000 arcs to route after two hours and were not finished when this was written. So no clock of the design with the host is shown met at full size, and no bitstream of it exists.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test.
 
 ## Known issues

@@ -95,7 +95,7 @@ The gearing clocks gain 10 and 23 MHz, and processing and Ethernet lose 3 and 9 
 
 ## Routing
 
-The three routes of commit 38e499d (router1, one thread each, on a machine shared with syntheses, simulations and the CI run) had about 235,000 to 241,000 arcs left after 55 minutes, falling by about 6,000 every ten minutes, and were still running when this record was written. No routed figure of the design with the host exists yet.
+The three routes of commit 38e499d (router1, one thread each, on a machine shared with syntheses, simulations and the CI run) had about 235,000 to 241,000 arcs left after 55 minutes and 221,000 to 232,000 after about two hours (router1's own progress lines, 466,000 to 583,000 iterations), with 340 to 460 wires overused, and were still running when this record was written. At that rate they would not finish in a working day, so this placement is not one to route. No routed figure of the design with the host exists yet.
 
 ## What follows
 
