@@ -25,7 +25,8 @@ READ_PORT = re.compile(r"^(ADR|CER|OCER|CSR|RST)")
 
 def main():
     parser = argparse.ArgumentParser(description="Rank the register-to-register paths of a placed nextpnr-ecp5 "
-                                                 "design by an estimated delay, per clock of the endpoint.")
+                                                 "design by an estimated delay, per clock, from launches on the "
+                                                 "clock of the endpoint only.")
     parser.add_argument("placed")
     parser.add_argument("--top", default="top")
     parser.add_argument("--clock", action="append", default=[], help="clock net, repeatable; all when omitted")
@@ -69,12 +70,12 @@ def main():
         (x0, y0), (x1, y1) = position[source], position[sink_cell]
         return NET_BASE + NET_PER_TILE * (abs(x1 - x0) + abs(y1 - y0))
 
-    def clock_of(cell, port):
-        # A block RAM has a clock per port, so each pin takes the clock of its own side.
+    def clock_of(cell, port, output=False):
+        # A block RAM has a clock per port, so each pin, input or output, takes the clock of its own side.
         if cell["type"] == "DP16KD":
-            pins = ["CLKB" if PORT_B.match(port) else "CLKA"]
+            pins = ["CLKB" if (port.startswith("DOB") if output else PORT_B.match(port)) else "CLKA"]
         elif cell["type"] == "PDPW16KD":
-            pins = ["CLKR" if READ_PORT.match(port) else "CLKW"]
+            pins = ["CLKR" if output or READ_PORT.match(port) else "CLKW"]
         else:
             pins = sorted(CLOCK_PINS)
         for pin in pins:
@@ -83,77 +84,86 @@ def main():
                 return net_name.get(bits[0], "?")
         return None
 
-    # ARRIVAL TIMES, combinational cells in dependency order
-    arrival = {}   # output bit -> (time, previous bit or None)
-    for bit, (name, port) in driver.items():
-        kind = cells[name]["type"]
-        if kind in SEQUENTIAL:
-            arrival[bit] = (HARD_START.get(kind, CLOCK_TO_Q), None)
+    # ENDPOINT CLOCKS
+    captured = defaultdict(list)
+    for bit, users in sinks.items():
+        if bit not in driver or bit in constants:
+            continue
+        for name, port in users:
+            cell = cells[name]
+            if cell["type"] not in SEQUENTIAL or port in CLOCK_PINS:
+                continue
+            clock = clock_of(cell, port)
+            if clock is not None:
+                captured[clock].append((bit, name, port))
 
     inputs_of = defaultdict(list)
     for bit, users in sinks.items():
         for name, port in users:
             if cells[name]["type"] not in SEQUENTIAL:
                 inputs_of[name].append((bit, port))
-    pending = {name: len(inputs_of[name]) for name, cell in cells.items() if cell["type"] not in SEQUENTIAL}
-    ready = [name for name, count in pending.items() if count == 0]
-    for name in ready:
-        pending.pop(name)
-    resolved = defaultdict(int)
 
-    def settle(bit):
-        for name, port in sinks.get(bit, []):
-            if name in pending:
-                resolved[name] += 1
-                if resolved[name] == pending[name]:
-                    pending.pop(name)
-                    ready.append(name)
-
-    for bit in list(arrival):
-        settle(bit)
-    for bit in driver:
-        if bit not in arrival and driver[bit][0] not in pending and driver[bit][0] not in ready:
-            arrival.setdefault(bit, (0.0, None))
-    index = 0
-    while index < len(ready):
-        name = ready[index]
-        index += 1
-        best = (0.0, None, None)
-        for bit, port in inputs_of[name]:
-            if bit in driver and bit in arrival and bit not in constants:
-                source, source_port = driver[bit]
-                time = arrival[bit][0] + net_delay(bit, source, name, port, source_port)
-                if time > best[0]:
-                    best = (time, bit, port)
-        through = CARRY_STEP if best[2] == "FCI" else LUT
-        for port, bits in cells[name]["connections"].items():
-            if cells[name]["port_directions"].get(port) == "output":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        arrival[bit] = (best[0] + through, best[1])
-                        settle(bit)
-    if pending:
-        print(f"placed_paths: {len(pending)} combinational cells on loops were left out", file=sys.stderr)
-
-    # ENDPOINTS, grouped by the clock of the capturing cell
-    endpoints = defaultdict(list)
-    for bit, users in sinks.items():
-        if bit not in driver or bit not in arrival or bit in constants:
-            continue
-        source, source_port = driver[bit]
-        for name, port in users:
+    # Paths are timed from a launch to a capture on the same clock, as nextpnr
+    # does; a path that starts on another clock is a crossing and is left out.
+    def analyse(clock):
+        arrival = {}   # output bit -> (time, previous bit or None)
+        foreign = set()
+        for bit, (name, port) in driver.items():
             cell = cells[name]
-            if cell["type"] not in SEQUENTIAL or port in CLOCK_PINS:
-                continue
-            clock = clock_of(cell, port)
-            if clock is None:
-                continue
-            time = arrival[bit][0] + net_delay(bit, source, name, port, source_port) + SETUP
-            endpoints[clock].append((time, bit, name, port))
+            if cell["type"] in SEQUENTIAL:
+                if clock_of(cell, port, output=True) == clock:
+                    arrival[bit] = (HARD_START.get(cell["type"], CLOCK_TO_Q), None)
+                else:
+                    foreign.add(bit)
+        pending = {name: len(inputs_of[name]) for name, cell in cells.items() if cell["type"] not in SEQUENTIAL}
+        ready = [name for name, count in pending.items() if count == 0]
+        for name in ready:
+            pending.pop(name)
+        resolved = defaultdict(int)
 
-    clocks = arguments.clock or sorted(endpoints)
+        def settle(bit):
+            for name, port in sinks.get(bit, []):
+                if name in pending:
+                    resolved[name] += 1
+                    if resolved[name] == pending[name]:
+                        pending.pop(name)
+                        ready.append(name)
+
+        for bit in list(arrival) + list(foreign):
+            settle(bit)
+        index = 0
+        while index < len(ready):
+            name = ready[index]
+            index += 1
+            best = None
+            for bit, port in inputs_of[name]:
+                if bit in driver and bit in arrival and bit not in constants:
+                    source, source_port = driver[bit]
+                    time = arrival[bit][0] + net_delay(bit, source, name, port, source_port)
+                    if best is None or time > best[0]:
+                        best = (time, bit, port)
+            for port, bits in cells[name]["connections"].items():
+                if cells[name]["port_directions"].get(port) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            if best is not None:
+                                through = CARRY_STEP if best[2] == "FCI" else LUT
+                                arrival[bit] = (best[0] + through, best[1])
+                            settle(bit)
+        if pending:
+            print(f"placed_paths: {len(pending)} combinational cells on loops were left out", file=sys.stderr)
+
+        ranked = []
+        for bit, name, port in captured.get(clock, []):
+            if bit in arrival:
+                source, source_port = driver[bit]
+                time = arrival[bit][0] + net_delay(bit, source, name, port, source_port) + SETUP
+                ranked.append((time, bit, name, port))
+        return arrival, sorted(ranked, reverse=True)
+
+    clocks = arguments.clock or sorted(captured)
     for clock in clocks:
-        ranked = sorted(endpoints.get(clock, []), reverse=True)
+        arrival, ranked = analyse(clock)
         if not ranked:
             print(f"== {clock}: no endpoint")
             continue
