@@ -171,7 +171,7 @@ Address            Name         Access  Domain        Content                   
 0x10000-0x13FFF    spy          R       ethernet      64 events of 256 words, below                                      not cleared
 =================  ===========  ======  ============  =================================================================  ==============================
 
-In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 14 processing cycles.
+In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 15 processing cycles.
 
 The spy buffer captures 64 consecutive events, starting with the first event whose tower read begins after the arm. Each event takes 256 words: words 0 to 215 hold the raw towers two per word (tower ``2k`` in bits 9:0 and ``2k + 1`` in bits 25:16, tower index 216 side + 36 ring + column), words 216 and 217 the good-link mask, word 218 the event number and flags, and words 224 to 247 the three output frames, two 12-bit words per register word. The buffer then freezes until it is armed again.
 

@@ -390,9 +390,10 @@ gearing to processing, link data                        one dual-clock PDPW16KD 
 processing to right gearing, output frames              dual-clock buffer read at a fixed grid time
 grid event marker, right gearing to processing          two-flop capture of a toggle, one cycle of uncertainty
 grid event index, right to left gearing                 Gray-coded index through two flops
+grid bit, right to left gearing                         two flops for each left bank, changes only at acquisition
 link headers and states, left gearing to the grid       level and toggle synchronizers, acquisition decisions only
-link status, left and right gearing to processing       one link selected by the held address, two flops, taken when two samples agree
-stored offsets, right gearing to processing             one offset selected by the held address, two flops, taken when two samples agree
+link status, left and right gearing to processing       one link selected by the held address, through a partial-OR register and two flops, taken when two samples agree
+stored offsets, right gearing to processing             one offset selected by the held address, through a partial-OR register and two flops, taken when two samples agree
 grid status, right gearing to processing                two flops, the count taken when two samples agree
 stored offset write, processing to right gearing        toggle through two flops, link and value held from the toggle
 realign strobe, processing to left and right gearing    toggle through two flops on each side, link number held from the toggle
@@ -414,7 +415,7 @@ fault counters, gearing and processing to ethernet      Gray-coded counters, one
 
 Inside each IDDRX2F and ODDRX2F the edge clock hands the data to the gearing clock of its side, which the side's CLKDIVF divides from the same edge clock and starts while the ECLKSYNCB holds it stopped, so the two are related by construction. nextpnr-ecp5 gives the edge clock no timing and every sink of a global clock 0 ns (run record of the hold probe), so neither this transfer nor the skew of the gearing and processing trees at the deskew buffers and the transmit buffers is timed by a tool here. Both buffers are dual-clock block RAM read at a fixed grid time, which leaves whole cycles between write and read, and the transfers inside the I/O cells are checked only in simulation against the primitive models.
 
-Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. A Gray-coded counter then changes in one bit and gives the count before or after an increment. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 14 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
+Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. A Gray-coded counter then changes in one bit and gives the count before or after an increment. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 15 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
 
 Host protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -422,14 +423,14 @@ Host protocol model
 The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run records of the host protocol model check and of the model with the busy level). Three models are run:
 
 - The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset.
-- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level, every stage of the processing registers including the registered tag compare, and a link_status read that takes 3 to 14 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
+- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level, every stage of the processing registers including the registered tag compare, and a link_status read that takes 4 to 15 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
 - The soft-reset model holds the oscillator master and slave with the busy level, the soft-reset tag, access_cut, the reply toggle, the clock monitor's restart and the engine's wait for the bunch reset, with four to six Ethernet edges per oscillator edge.
 
 The first flop of each request, busy, acknowledge and access_cut synchronizer may resolve one edge late. The models check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, that a soft-reset tag taken by a cut access is released before the next oscillator access, and that the engine and the bus always return to idle.
 
 The register bus follows these rules:
 
-- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain. With the busy level the models fail at 7 and pass at 8 cycles towards the processing domain, and fail at 15 and pass at 16 towards the oscillator domain, because after an Ethernet reset the cut access's late acknowledge was taken as the answer to the next one. Without the busy level the processing master fails even at 40, because a link_status read holds the slave for up to 16 processing cycles, so the busy level is required there.
+- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain. With the busy level the models fail at 7 and pass at 8 cycles towards the processing domain, and fail at 15 and pass at 16 towards the oscillator domain, because after an Ethernet reset the cut access's late acknowledge was taken as the answer to the next one. Without the busy level the processing master fails even at 40, because a link_status read holds the slave for up to 17 processing cycles, so the busy level is required there.
 - While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
 - After the 2 us time-out the master goes on to the next operation.
 - The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.

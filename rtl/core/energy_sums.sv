@@ -58,7 +58,7 @@ module energy_sums import salado_pkg::*; #(
   logic read_active, group_active, next_active;
   logic [4:0] read_group, group, next_group;           // see tower_address
   logic [LANES-1:0] first_select;                      // group 0 selected
-  logic [GROUPS-1:1] next_clear;
+  logic next_clear;                                    // bit 1 of read_clear in the next cycle
   logic [LANES-1:0][GROUPS-1:1] read_clear;            // one-cold copy of read_group
   logic reset_delayed;
 
@@ -77,8 +77,7 @@ module energy_sums import salado_pkg::*; #(
       next_group = '0;
     end
 
-  always_comb
-    for (int index = 1; index < GROUPS; index++) next_clear[index] = !(next_active && next_group == 5'(index));
+  assign next_clear = !(next_active && next_group == 5'd1);
 
   always_ff @(posedge clock) begin
     read_active <= next_active;
@@ -99,11 +98,21 @@ module energy_sums import salado_pkg::*; #(
   (* keep *) always_ff @(posedge clock) reset_delayed <= reset;
 
   // Each lane keeps its own copy, because one copy of each select bit reached
-  // all 240 tower bits and led the router's congestion map.
+  // all 240 tower bits and led the router's congestion map. Bit g of a copy
+  // is low in the cycle after next_group was g. For g >= 2 that is the
+  // copy's own bit g - 1 of the cycle before, unless a reset or the read's
+  // start holds it high, so only bit 1 comes from the shared decode, and no
+  // path runs from the group counter through a decode to every lane.
+  logic clear_hold;
+
+  assign clear_hold = reset || step[RAW_READY-2];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
     (* keep *) always_ff @(posedge clock) begin
       first_select[lane] <= !reset && read_active && read_group == '0;
-      read_clear[lane] <= next_clear;
+      read_clear[lane][1] <= next_clear;
+      for (int index = 2; index < GROUPS; index++)
+        read_clear[lane][index] <= clear_hold || read_clear[lane][index - 1];
     end
   end
 

@@ -107,6 +107,13 @@ module seed_lanes import salado_pkg::*; (
     logic [SIDES-1:0][3:0] lane_feed;
     logic [SIDES-1:0] lane_compare;
 
+    // The threshold is loaded only while the card is stopped (interface,
+    // Requests that meet), so each lane takes it through a copy of its own
+    // instead of one register that drove all 36 lanes across the die.
+    logic [TOWER_WIDTH-1:0] lane_threshold;
+
+    (* keep *) always_ff @(posedge clock) lane_threshold <= threshold;
+
     (* keep *) always_ff @(posedge clock) begin
       if (reset) begin
         lane_feed <= '0;
@@ -125,7 +132,7 @@ module seed_lanes import salado_pkg::*; (
       .reset          (reset),
       .feed           (lane_feed),
       .compare        (lane_compare),
-      .threshold      (threshold),
+      .threshold      (lane_threshold),
       .tower          (tower),
       .rows           (rows[column]),
       .neighbour_rows ({rows[RIGHT_TWO], rows[RIGHT_ONE], rows[LEFT_ONE], rows[LEFT_TWO]}),

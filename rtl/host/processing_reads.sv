@@ -23,8 +23,10 @@ module processing_reads (
 );
 
   localparam logic [2:0] DONE = 3'd0;
-  localparam int SETTLE_CYCLES = 3;       // select settled and through the synchronizer
-  localparam int LAST_CYCLE = 14;
+  localparam int SETTLE_CYCLES = 4;       // select settled, through the partial ORs and the synchronizer
+  localparam int LAST_CYCLE = 15;
+  localparam int GROUP_LINKS = 9;         // links in one partial OR
+  localparam int GROUPS = 36 / GROUP_LINKS;
 
   // ADDRESS DECODE
   // Matched on hex digits, as in the processing registers, because range
@@ -60,12 +62,20 @@ module processing_reads (
   // The one-hot select is held from the capture on. A multi-bit field can
   // change while it is sampled, so a value is taken once two samples in a
   // row agree. Each source changes at most once in two gearing cycles, so
-  // this takes a few cycles, and LAST_CYCLE bounds it.
+  // this takes a few cycles, and LAST_CYCLE bounds it. The AND-OR is split
+  // into registered partial ORs of nine links and one of the offsets, each
+  // near its sources, because one AND-OR over the 36 links spanned the die
+  // in front of a single register. Each partial register samples at most the
+  // one selected source and the others hold zero, so their OR is the sample
+  // of the selected source a cycle later, as in the Ethernet domain's
+  // counter reads.
   logic        busy;
   logic        from_offsets;
   logic [8:0]  offset_select;
   logic [35:0] status_select;
-  logic [23:0] selected;
+  logic [GROUPS:0][23:0] selected;        // GROUPS: the offsets
+  (* async_reg = "true" *) logic [GROUPS:0][23:0] sample_partial;
+  logic [23:0] partial_or;
   (* async_reg = "true" *) logic [23:0] sample_meta;
   (* async_reg = "true" *) logic [23:0] sample_stable;
   logic [23:0] sample_last;
@@ -74,14 +84,21 @@ module processing_reads (
 
   always_comb begin
     selected = '0;
-    for (int link = 0; link < 9; link++) selected[9:0] |= offsets[link] & {10{offset_select[link]}};
-    for (int link = 0; link < 36; link++) selected |= link_status[link] & {24{status_select[link]}};
+    for (int link = 0; link < 9; link++) selected[GROUPS][9:0] |= offsets[link] & {10{offset_select[link]}};
+    for (int link = 0; link < 36; link++)
+      selected[link / GROUP_LINKS] |= link_status[link] & {24{status_select[link]}};
+  end
+
+  always_comb begin
+    partial_or = '0;
+    for (int group = 0; group <= GROUPS; group++) partial_or |= sample_partial[group];
   end
 
   always_ff @(posedge clock) begin
-    sample_meta   <= selected;
-    sample_stable <= sample_meta;
-    sample_last   <= sample_stable;
+    sample_partial <= selected;
+    sample_meta    <= partial_or;
+    sample_stable  <= sample_meta;
+    sample_last    <= sample_stable;
   end
 
   assign finished = busy && wait_count >= 4'(SETTLE_CYCLES)

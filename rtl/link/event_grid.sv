@@ -541,21 +541,33 @@ module event_grid #(
   // closer than 32 cycles.
   localparam int MARKER_LATE = 3;
 
+  // The compares of since_marker with 47 plus each lateness are registered
+  // from its value of the cycle before, and handled + 1 is kept beside
+  // handled, so that no adder or compare of a count stands in front of the
+  // marker's enables.
   logic [6:0] since_marker;
+  logic [MARKER_LATE:0] since_above;          // since_marker > 47 + k
+  logic [MARKER_LATE:0] since_equal;          // since_marker == 47 + k
   logic [1:0] marker_bit;                     // grid_bit of the last marker
   logic [7:0] handled;                        // last index given or dropped
+  logic [7:0] handled_after;                  // handled + 1
   logic [7:0] marker_next;
-  logic [6:0] lateness;
+  logic [1:0] lateness;
   logic       marker_open;
   logic       marker_clear;
+  logic       marker_given;
+
+  if (MARKER_LATE != 3) begin : lateness_width
+    $error("event_grid: the lateness index is two bits wide");
+  end
 
   always_comb begin
     marker_next  = grid_index - 8'd1;
-    lateness     = 7'(grid_cycle) - 7'(MARKER_CYCLE);
+    lateness     = 2'(grid_cycle - 6'(MARKER_CYCLE));
     marker_open  = grid_cycle >= 6'(MARKER_CYCLE) && grid_cycle <= 6'(MARKER_CYCLE + MARKER_LATE)
-                   && marker_next != handled;
-    marker_clear = since_marker > 7'd47 + lateness
-                   || (since_marker == 7'd47 + lateness && grid_bit >= marker_bit);
+                   && grid_index != handled_after;
+    marker_clear = since_above[lateness] || (since_equal[lateness] && grid_bit >= marker_bit);
+    marker_given = !restart && marker_open && marker_clear;
   end
 
   // A restart keeps the frames of the last two markers, which may still be
@@ -574,6 +586,7 @@ module event_grid #(
       marker_index  <= '0;
       marker_bit    <= '0;
       handled       <= '0;
+      handled_after <= 8'd1;
       frame_due     <= '0;
       since_marker  <= '0;
     end else begin
@@ -583,7 +596,8 @@ module event_grid #(
       end else begin
         if (grid_cycle == 6'd47) frame_due[2'(grid_index + 8'd1)] <= 1'b0;
         if (marker_open) begin
-          handled <= marker_next;
+          handled       <= marker_next;
+          handled_after <= grid_index;
           frame_due[marker_next[1:0]] <= acquired && marker_clear;
           if (marker_clear) begin
             marker_toggle <= !marker_toggle;
@@ -592,6 +606,20 @@ module event_grid #(
             since_marker  <= '0;
           end
         end
+      end
+    end
+  end
+
+  // since_marker of the next cycle is its value plus one, saturated, or zero
+  // after a reset or a given marker.
+  always_ff @(posedge clock) begin
+    for (int k = 0; k <= MARKER_LATE; k++) begin
+      if (reset || marker_given) begin
+        since_above[k] <= 1'b0;
+        since_equal[k] <= 1'b0;
+      end else begin
+        since_above[k] <= since_marker > 7'd46 + 7'(k);
+        since_equal[k] <= since_marker == 7'd46 + 7'(k);
       end
     end
   end

@@ -8,7 +8,7 @@ module grid_follower #(
   input  logic [1:0] grid_bit,         // right gearing domain, changes only at acquisition
   output logic [5:0] grid_cycle,
   output logic [1:0][5:0] bank_cycle,  // copies for links 0-8 and 9-17
-  output logic [1:0] grid_bit_local,
+  output logic [1:0][1:0] grid_bit_local,  // copies for links 0-8 and 9-17
   output logic [7:0] grid_index
 );
 
@@ -17,7 +17,21 @@ module grid_follower #(
   logic [7:0] index_binary;
 
   sync_level #(.WIDTH(8)) index_sync (.clock(clock), .in(index_gray), .out(gray_sync));
-  sync_level #(.WIDTH(2)) bit_sync (.clock(clock), .in(grid_bit), .out(grid_bit_local));
+
+  // One synchronizer of the bit per bank of receivers, so that each sits
+  // near its loads; the bit changes only at acquisition, long before the
+  // index that follows it. Kept, or synthesis merges the copies.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_bit
+    (* async_reg = "true" *) logic [1:0] bit_meta;
+    (* async_reg = "true" *) logic [1:0] bit_stable;
+
+    (* keep *) always_ff @(posedge clock) begin
+      bit_meta   <= grid_bit;
+      bit_stable <= bit_meta;
+    end
+
+    assign grid_bit_local[bank] = bit_stable;
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_binary
     assign index_binary[b] = ^(gray_sync >> b);

@@ -544,10 +544,12 @@ module link_receiver import salado_pkg::*; #(
   // The counters keep their values through bunch-domain resets, so only
   // the configuration clears them. Each counter holds its next value in
   // binary and in Gray code, and an event loads the Gray one into the
-  // output register two cycles later. The value after that is then worked
-  // out one bit per cycle in the next round of the step counter, so events
-  // of one counter must come at least two rounds apart. Every event comes
-  // at most once a frame, which leaves 16 cycles to spare.
+  // output register three cycles later. The event passes two registers on
+  // the way, because the placer puts the counters near the host's readers,
+  // which can be across the die from the receiver. The value after that is
+  // then worked out one bit per cycle in the next round of the step
+  // counter, so events of one counter must come at least two rounds apart.
+  // Every event comes at most once a frame, which leaves 16 cycles to spare.
   localparam int COUNTERS = 3;
   localparam int STEP_WIDTH = $clog2(COUNTER_WIDTH);
 
@@ -560,6 +562,7 @@ module link_receiver import salado_pkg::*; #(
 
   /* verilator lint_off PROCASSINIT */
   logic [STEP_WIDTH-1:0]    step = '0;
+  logic [COUNTERS-1:0]      noted = '0;     // event a cycle ago
   logic [COUNTERS-1:0]      loaded = '0;    // event two cycles ago
   logic [COUNTERS-1:0]      pending = '0;
   logic [COUNTERS-1:0]      busy = '0;
@@ -577,7 +580,8 @@ module link_receiver import salado_pkg::*; #(
 
   always_ff @(posedge clock) begin
     step   <= last_step ? '0 : step + 1'b1;
-    loaded <= count_event;
+    noted  <= count_event;
+    loaded <= noted;
     for (int c = 0; c < COUNTERS; c++) begin
       if (loaded[c]) gray[c] <= next_gray[c];
       pending[c] <= (pending[c] || loaded[c]) && !last_step;

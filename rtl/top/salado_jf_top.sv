@@ -153,7 +153,7 @@ module salado_jf_top import salado_pkg::*; #(
 
   logic [5:0]  left_grid_cycle;
   logic [1:0][5:0] left_bank_cycle;
-  logic [1:0]  left_grid_bit;
+  logic [1:0][1:0] left_grid_bit;
   logic [7:0]  left_grid_index;
 
   logic [35:0] link_locked;
@@ -278,7 +278,7 @@ module salado_jf_top import salado_pkg::*; #(
       .delay_move     (move),
       .delay_direction(direction),
       .grid_cycle     (RIGHT ? right_bank_cycle[link >= 27] : left_bank_cycle[link >= 9]),
-      .grid_bit       (RIGHT ? grid_bit : left_grid_bit),
+      .grid_bit       (RIGHT ? grid_bit : left_grid_bit[link >= 9]),
       .grid_index     (RIGHT ? grid_index : left_grid_index),
       .realign        (realign[link]),
       .write_enable   (write_enable),
