@@ -73,6 +73,7 @@ unit:
 	bash tb/unit/run.sh
 	bash tb/unit/run_store_lanes.sh
 	bash tb/unit/run_sums_framer.sh
+	bash tb/unit/run_event_counters.sh
 
 core:
 	bash tb/core/run.sh

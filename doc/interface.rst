@@ -171,7 +171,7 @@ Address            Name         Access  Domain        Content                   
 0x10000-0x13FFF    spy          R       ethernet      64 events of 256 words, below                                      not cleared
 =================  ===========  ======  ============  =================================================================  ==============================
 
-In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 15 processing cycles.
+In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 16 processing cycles.
 
 The spy buffer captures 64 consecutive events, starting with the first event whose tower read begins after the arm. Each event takes 256 words: words 0 to 215 hold the raw towers two per word (tower ``2k`` in bits 9:0 and ``2k + 1`` in bits 25:16, tower index 216 side + 36 ring + column), words 216 and 217 the good-link mask, word 218 the event number and flags, and words 224 to 247 the three output frames, two 12-bit words per register word. The buffer then freezes until it is armed again.
 
@@ -204,7 +204,7 @@ offset write as the grid stores measured offsets        the measured offsets are
 request arriving while another is handled               dropped, no reply
 two requests from two hosts                             the first to arrive is carried out. The other is dropped when it arrives before the first reply has been sent. The order between hosts is free
 late copy of a request already answered                 carried out again: reads return current values, writes store the same values, one-shot tags do nothing, and the host discards the reply
-counter read while it increments                        a value from before or after the increment, never a mix (Gray-coded crossing)
+counter read while it increments                        a value from before or after the increment, never a mix
 ======================================================  ==================================================================================================
 
 Reset of each domain

@@ -226,7 +226,7 @@ Search uses the tap that the last Alignment set, or tap 64 after a reset. The ta
 
 In frame terms, an Alignment succeeds when at least one of its 15 scan frames and both of its last 2 frames carry correct idle words, whatever frame 16 carries. This holds when the eye is open over at least a quarter of the scan, as in every test.
 
-Out of context (run record of the link receiver area, commit 43f1232), one receiver takes 377 LUT4 after synthesis, 383 logic cells after packing and 430 flip-flops, and reaches 188.3 and 202.4 MHz on seeds 1 and 2. The 36 receivers take 13,788 logic cells against the estimate of 7,900 LUTs for receivers, word alignment, CRC and deskew logic. We derived what each part needs, counting each LUT4 in the part whose registers it alone feeds, so the derived figures are lower bounds:
+Out of context (``flow/ooc.sh link_receiver 160 nowidelut 1 2``), one receiver takes 350 LUT4 after synthesis, 354 logic cells after packing and 273 flip-flops, and reaches 172.1 and 200.6 MHz on seeds 1 and 2. The 36 receivers take 12,744 logic cells against the estimate of 7,900 LUTs for receivers, word alignment, CRC and deskew logic. We derived what each part needs, counting each LUT4 in the part whose registers it alone feeds, so the derived figures are lower bounds. The rows other than the fault toggles were measured at commit 43f1232 (run record of the link receiver area), when the receiver still held its fault counters and took 377 LUT4 and 430 flip-flops, and the shared row is the remainder of the new total:
 
 =============================  ===========================================================  =======  =====  ===
 Part                           Derivation                                                   Derived  LUT4   FF
@@ -239,13 +239,13 @@ Delay stepping and tap         tap and step counters, settle table of 32 x 7 bit
 Eye scan record                run record enables, code compare                             15       18     28
 Eye choice                     nearest run, 5-bit sum, code select, confirmation            28       39     16
 Header position and window     bias, wrap and window tests, subtraction, index increment    30       31     44
-Fault counters                 step counter, event decodes, three serial adders             22       26     160
+Fault toggles                  event decodes, three toggles                                 3        3      3
 Deskew writes and watchdog     36-bit three-way data select, address, seen table            72       72     17
-Shared between parts                                                                        -        26     -
-Total                                                                                       319      377    430
+Shared between parts                                                                        -        22     -
+Total                                                                                       300      350    273
 =============================  ===========================================================  =======  =====  ===
 
-The parts that the estimate covers come to 177 LUT4. The eye scan with its tap control (117), the header position and window test (31) and the fault counters (26) make up the rest, so the estimate leaves out about half of the receiver's function. The counters keep their next value in binary and in Gray code beside the output register (144 flip-flops for the three), which costs fewer LUTs than parallel Gray counters.
+The parts that the estimate covers come to 177 LUT4. The eye scan with its tap control (117), the header position and window test (31) and the fault toggles (3) make up the rest, so the estimate leaves out about half of the receiver's function. The receiver counts no faults itself. Each CRC failure, realignment and window error flips one flip-flop of ``count_toggle``, and the counts are kept in block RAM in the Ethernet domain (Event counters). The toggles have no reset, because a cleared toggle would be counted as a fault.
 
 Frame rules
 ~~~~~~~~~~~
@@ -374,7 +374,7 @@ edge         240 MHz    PLL CLKOP (VCO 480 MHz) through ECLKSYNCB    IDDRX2F and
 gearing      120 MHz    CLKDIVF divide-by-2 of each side's edge      gearboxes, alignment, CRC, deskew writes, transmit reads
 processing   80 MHz     PLL CLKOS                                    tower store to framer, register bus slave
 oscillator   25 MHz     LVCMOS input                                 clock monitor, reset sequencer, soft-reset tag, clock register
-ethernet     125 MHz    second PLL from the oscillator               MAC transmit, UDP, request engine, register bus masters, spy and counter reads
+ethernet     125 MHz    second PLL from the oscillator               MAC transmit, UDP, request engine, register bus masters, spy reads, event counters
 rgmii_rx     125 MHz    PHY RXC                                      MAC receive
 ===========  =========  ===========================================  =====================================================
 
@@ -410,12 +410,13 @@ slot straps to ethernet                                 two-flop synchronizers, 
 cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
-fault counters, gearing and processing to ethernet      Gray-coded counters, one selected by the held address, through a partial-OR register and two flops
+fault toggles, left and right gearing to ethernet       toggle through two flops, one per link and fault, counted in block RAM (Event counters)
+disagreement toggles, processing to ethernet            toggle through two flops, one per link, counted in block RAM (Event counters)
 ======================================================  ============================================================
 
 Inside each IDDRX2F and ODDRX2F the edge clock hands the data to the gearing clock of its side, which the side's CLKDIVF divides from the same edge clock and starts while the ECLKSYNCB holds it stopped, so the two are related by construction. nextpnr-ecp5 gives the edge clock no timing and every sink of a global clock 0 ns (run record of the hold probe), so neither this transfer nor the skew of the gearing and processing trees at the deskew buffers and the transmit buffers is timed by a tool here. Both buffers are dual-clock block RAM read at a fixed grid time, which leaves whole cycles between write and read, and the transfers inside the I/O cells are checked only in simulation against the primitive models.
 
-Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. A Gray-coded counter then changes in one bit and gives the count before or after an increment. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 15 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
+Where a read selects one of many asynchronous sources, the select comes from the held bus address and is settled before the first synchronizer stage samples it, so only the selected source can change during the read. Status fields can change in several bits, so they are taken once two consecutive samples agree, within 16 processing cycles. A toggle crossing carries a strobe and holds its data from the toggle on, so its strobes must come at least four target cycles apart. Host strobes come from separate bus accesses, which are more than 16 ethernet cycles apart.
 
 Host protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -423,14 +424,14 @@ Host protocol model
 The replay and ordering rules of the host protocol, the register bus crossing and the soft-reset crossing are model-checked in Murphi with ``make model``, which runs outside CI (run records of the host protocol model check and of the model with the busy level). Three models are run:
 
 - The message model holds two hosts sending two and one requests, a network that drops, reorders and copies datagrams (two in flight, one copy per run), the engine, the spy-arm and soft-reset tags, a fault counter, and one clock loss or Ethernet reset.
-- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level, every stage of the processing registers including the registered tag compare, and a link_status read that takes 4 to 15 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
+- The register bus model follows the processing master, its synchronizers and the slave edge by edge, with the busy level, every stage of the processing registers including the registered tag compare, and a link_status read that takes 5 to 16 processing cycles. A spy_arm write, a parameter write and a link_status read are repeated once, with at most two clock losses or oscillator-domain resets and one Ethernet reset.
 - The soft-reset model holds the oscillator master and slave with the busy level, the soft-reset tag, access_cut, the reply toggle, the clock monitor's restart and the engine's wait for the bunch reset, with four to six Ethernet edges per oscillator edge.
 
 The first flop of each request, busy, acknowledge and access_cut synchronizer may resolve one edge late. The models check that each tag acts at most once, that status 0 means the write was done, that a reply carries its own request's sequence number and results, that counters never decrease as a host sees them, that no reply leaves after its request's soft reset, that the master never takes a stale acknowledge, that the slave never takes a changed address, that writes are at least two processing cycles apart, that a soft-reset tag taken by a cut access is released before the next oscillator access, and that the engine and the bus always return to idle.
 
 The register bus follows these rules:
 
-- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain. With the busy level the models fail at 7 and pass at 8 cycles towards the processing domain, and fail at 15 and pass at 16 towards the oscillator domain, because after an Ethernet reset the cut access's late acknowledge was taken as the answer to the next one. Without the busy level the processing master fails even at 40, because a link_status read holds the slave for up to 17 processing cycles, so the busy level is required there.
+- The master starts an access only after request, acknowledge and the slave's busy level have all been low for a quiet time: 16 Ethernet cycles towards the processing domain and 36 towards the oscillator domain. With the busy level the models fail at 7 and pass at 8 cycles towards the processing domain, and fail at 15 and pass at 16 towards the oscillator domain, because after an Ethernet reset the cut access's late acknowledge was taken as the answer to the next one. Without the busy level the processing master fails even at 40, because a link_status read holds the slave for up to 18 processing cycles, so the busy level is required there.
 - While the synchronized reset from the oscillator domain is asserted, the master answers at once without an access: status 4 when the bunch clock is absent, 3 otherwise.
 - After the 2 us time-out the master goes on to the next operation.
 - The address, data, toggle and synchronizer flip-flops of the Ethernet side have no reset.
@@ -450,7 +451,7 @@ Domain                                        Reset by                          
 oscillator                                    power-on                                    everything                                                   nothing
 bunch domains (edge, gearing, processing)     clock monitor, host soft reset              pipelines, link states, partial event, output frames         tables, parameters, run state, stored offsets, fault counters
 one link                                      loss of its idle words, CRC rule, host      that link's alignment, for Search and Alignment              everything else
-ethernet                                      power-on, loss of its PLL lock              MAC, UDP, engine, bus masters, counter and spy reads         the trigger path, untouched
+ethernet                                      power-on, loss of its PLL lock              MAC, UDP, engine, bus masters, counter and spy reads         the trigger path, untouched, and the fault counts
 rgmii_rx                                      ethernet reset, loss of RXC                 receive FIFO entries, the cut frame counted once             FIFO pointers, except on loss of RXC
 ============================================  ==========================================  ===========================================================  ================================================================
 
@@ -511,21 +512,21 @@ The overlap units take their tower tables from the lanes rather than from the to
 Host port of the core
 ~~~~~~~~~~~~~~~~~~~~~
 
-The processing registers reach the tables and parameters through the host port of ``salado_core``, and the core gives them the disagreement counts. Addresses are those of the register map.
+The processing registers reach the tables and parameters through the host port of ``salado_core``, and the core gives the Ethernet domain one disagreement toggle per link. Addresses are those of the register map.
 
-==================  =====  ======  =================================================================
-Signal              Dir    Width   Meaning
-==================  =====  ======  =================================================================
-host_write_enable   in     1       one cycle, a write of ``host_write_data`` to ``host_write_address``
-host_write_address  in     20      register address
-host_write_data     in     32      write data
-host_write_refused  out    1       one cycle after a table or parameter write while the run bit is set
-host_read_enable    in     1       one cycle, a read of the entry at ``host_read_address``
-host_read_address   in     15      cosine, sine or rank address only
-host_read_done      out    1       one cycle, with the entry in ``host_read_data``
-host_read_data      out    32      the entry in its low bits, zero above
-disagreements       out    36x16   disagreement count of each link, Gray code
-==================  =====  ======  =================================================================
+===================  =====  ======  =================================================================
+Signal               Dir    Width   Meaning
+===================  =====  ======  =================================================================
+host_write_enable    in     1       one cycle, a write of ``host_write_data`` to ``host_write_address``
+host_write_address   in     20      register address
+host_write_data      in     32      write data
+host_write_refused   out    1       one cycle after a table or parameter write while the run bit is set
+host_read_enable     in     1       one cycle, a read of the entry at ``host_read_address``
+host_read_address    in     15      cosine, sine or rank address only
+host_read_done       out    1       one cycle, with the entry in ``host_read_data``
+host_read_data       out    32      the entry in its low bits, zero above
+disagreement_toggle  out    36      one change per counted disagreement of each link, no reset
+===================  =====  ======  =================================================================
 
 Writes are taken only while the run bit is clear and refused otherwise, as above. The core registers the decode of a write once, and each table unit then takes the write into registers of its own next to its block RAMs, so that no path from the shared write registers reaches a block RAM. A write therefore reaches its target a few cycles after ``host_write_enable``, which is high in cycle 0, while the slave's ``acknowledge`` rises in cycle 3:
 
@@ -556,7 +557,7 @@ rank          3 of 32      0 to 3   9 to 12
 
 The longest read, 28 cycles or 350 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
 
-The tower store gives ``link_disagreement`` at ``s = 7`` and holds it until the next event. Bit ``n`` is set when link ``n`` was eligible for the vote, the event had a majority and the link carried another number, which is the condition of the disagreement flag taken per link. The disagreement counters count these events in 16 bits per link. They wrap, only the configuration clears them, and they keep their counts through bunch-domain resets. Each counter holds its next value in binary and in Gray code beside its output register, as the receivers' fault counters do. It loads the Gray value at ``s = 7`` and works out the following value one bit per cycle in the next 16 cycles. Event markers come at least 30 cycles apart, so the work ends before the next count. An event that meets it is not counted, which only an event right after a reset can do. Out of context the 36 counters take 153 LUT4 and 1,776 flip-flops.
+The tower store gives ``link_disagreement`` at ``s = 7`` and holds it until the next event. Bit ``n`` is set when link ``n`` was eligible for the vote, the event had a majority and the link carried another number, which is the condition of the disagreement flag taken per link. For each such event ``disagreement_counters`` flips bit ``n`` of ``disagreement_toggle`` at ``s = 7``, except during a reset, and the Ethernet domain counts the changes in 16 bits per link (Event counters). The toggles have no reset, as the receivers' fault toggles, so the counts wrap, only the configuration clears them, and they keep through bunch-domain resets. Event markers come at least 30 processing cycles apart, which leaves at least 45 Ethernet cycles between two changes of a toggle after both synchronizers. Out of context the unit takes 37 LUT4 and 43 flip-flops, against 153 LUT4 and 1,776 flip-flops for the serial Gray counters that it replaces.
 
 Unit sizes
 ----------
@@ -747,6 +748,39 @@ Spy buffer
 The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 24 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 7 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. The 144 tower words of an event fill 18 memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Read data follow a read by 7 ethernet cycles.
 
 An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2``) it takes 1,362 LUT4, 1,251 flip-flops and 20 block RAMs, at 209.2 and 210.6 MHz on the processing side and 170.0 and 174.6 MHz on the ethernet side.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The 144 fault and disagreement counts are kept in block RAM in the Ethernet domain. ``ethernet_reads`` holds four ``event_counters``, one for each kind in the order of the register map (CRC failures, realignments, window errors, disagreements), and each keeps the 16-bit counts of the 36 links in one DP16KD. A source reports an event by flipping its toggle, a single flip-flop in the link's receiver or in ``disagreement_counters``, so nothing is counted in the bunch domains.
+
+Each toggle passes two synchronizer flops and one more register, and a difference between the last two sets the link's pending flag. A scanner visits one link per cycle in turn and reads its count. When the link's flag is set, the scanner clears it and writes the count plus one two cycles after the read, and the link is not read again before that write. A host read takes the read port in the cycle in which it starts, and the scanner waits for that cycle. The counts start at zero from the configuration and wrap at 65,536. No register of the unit has a reset, so no reset of any domain changes a count.
+
+No event is lost or counted twice, for these reasons:
+
+- Host reads come from separate bus accesses, at least 17 Ethernet cycles apart. At most three of them fall between two visits of a link, so every link is visited at least once in 36 + 3 = 39 cycles.
+- A receiver's faults come at most once per frame of 400 ns (50 Ethernet cycles), and disagreements at least 45 Ethernet cycles apart. Two changes of one toggle are therefore at least 40 cycles apart at the synchronizer, and at least 39 after it when its first flop resolves one edge late.
+- A change in the cycle of its link's visit keeps the flag set, and the next visit serves it.
+
+A counter read is answered with ``{16'd0, count}`` four cycles after ``bus_start``. It includes every change made at least 44 Ethernet cycles (352 ns) before the access starts and no change made after it starts. A change needs up to four cycles to set its flag, its visit follows within 38 more, and the write two cycles after that. The memory is mapped without a read-during-write check, so a read that meets the write of its own count takes the written value from a register instead.
+
+The figures below were made with ``flow/ooc.sh ethernet_reads 125 nowidelut 1 2``, with ``rtl/host/event_counters.sv`` and ``rtl/host/ethernet_reads.sv`` in ``OOC_EXTRA_SOURCES``, beside those of the Gray-coded counters that the unit replaces. The worst path of both seeds runs from a block RAM's data output straight into its register, 5.1 ns, of which 4.3 ns is the clock to output.
+
+=====================================  ===================  ===================
+Figure                                 Gray-coded counters  Event counters
+=====================================  ===================  ===================
+``ethernet_reads``, LUT4               1,908                734
+``ethernet_reads``, flip-flops         476                  1,052
+``ethernet_reads``, block RAM          0                    4
+``ethernet_reads``, Fmax seeds 1, 2    307.2, 292.3 MHz     197.0, 197.1 MHz
+36 receivers, LUT4 and flip-flops      936, 5,760           108, 108
+Disagreements, LUT4 and flip-flops     153, 1,776           37, 43
+Whole design, LUT4 with carry as two   68,166               65,885
+Whole design, flip-flops               61,742               54,825
+Whole design, block RAM                173                  177
+=====================================  ===================  ===================
+
+The whole-design rows come from ``flow/synth.sh`` on the same sources with and without the change. The four block RAMs bring the Ethernet side (request ring, request engine, spy buffer and counters) to 26 against the estimate of 24 for Ethernet, register bus and spy buffer.
 
 Verification rules
 ------------------

@@ -1,8 +1,8 @@
 -- CONSTANTS
 const
   quiet_cycles : 16;                  -- QUIET_CYCLES of the processing master
-  read_settle : 4;                    -- SETTLE_CYCLES of a link_status read
-  read_last : 15;                     -- LAST_CYCLE of a link_status read
+  read_settle : 5;                    -- SETTLE_CYCLES of a link_status read
+  read_last : 16;                     -- LAST_CYCLE of a link_status read
   disturbance_limit : 2;              -- clock losses and resets from the oscillator domain
   ethernet_reset_limit : 1;
   repeat_limit : 1;                   -- the host sends the request once more

@@ -68,7 +68,7 @@ check() {
 # MODELS
 check messages messages stuck pass
 check register_bus register_bus off pass
-check register_bus_table_reads register_bus off pass 's/^  read_last : 15; /  read_last : 48; /'
+check register_bus_table_reads register_bus off pass 's/^  read_last : 16; /  read_last : 48; /'
 check soft_reset soft_reset off pass
 
 # FINDINGS

@@ -77,7 +77,10 @@ module energy_sums import salado_pkg::*; #(
       next_group = '0;
     end
 
-  assign next_clear = !(next_active && next_group == 5'd1);
+  // next_group is 1 with next_active only in the cycle after the read's
+  // start, when step[RAW_READY-1] is high, so the bit comes straight from
+  // the schedule and not through the group counter.
+  assign next_clear = reset || step[RAW_READY-2] || !step[RAW_READY-1];
 
   always_ff @(posedge clock) begin
     read_active <= next_active;

@@ -28,7 +28,7 @@ module salado_core import salado_pkg::*; (
   output logic [9:0] ht_threshold,
   output logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient,
   output logic [SIDES-1:0][RINGS-1:0][15:0] calibration,
-  output logic [COLUMNS-1:0][15:0] disagreements       // Gray code, for the Ethernet domain
+  output logic [COLUMNS-1:0] disagreement_toggle      // one change per disagreement, for the Ethernet domain
 );
 
   // HOST WRITES
@@ -164,7 +164,7 @@ module salado_core import salado_pkg::*; (
     .reset,
     .event_start,
     .link_disagreement,
-    .disagreements
+    .disagreement_toggle
   );
 
   // SEED LANES

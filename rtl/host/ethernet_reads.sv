@@ -1,4 +1,4 @@
-// Spy words and link fault counters read in the ethernet domain, in front of the bus decoder.
+// Spy words and fault counts read in the ethernet domain, in front of the bus decoder.
 module ethernet_reads (
   input  logic        clock,              // ethernet, 125 MHz
   input  logic        reset,
@@ -23,19 +23,14 @@ module ethernet_reads (
   input  logic [31:0] spy_read_data,
   input  logic        spy_frozen,         // ethernet domain
 
-  // link receivers, Gray code, asynchronous
-  input  logic [35:0][15:0] crc_failures,
-  input  logic [35:0][15:0] realignments,
-  input  logic [35:0][15:0] window_errors,
-  input  logic [35:0][15:0] disagreements       // processing domain, Gray code, asynchronous
+  // event toggles, asynchronous
+  input  logic [35:0][2:0] count_toggle,         // link receivers, 0 CRC, 1 realign, 2 window
+  input  logic [35:0]      disagreement_toggle   // processing domain
 );
 
   localparam logic [2:0] DONE = 3'd0;
   localparam logic [2:0] READ_ONLY = 3'd6;
   localparam int SPY_CYCLES = 9;          // spy read data follow the read by 7 cycles
-  localparam int COUNTER_CYCLES = 6;      // select register, partial OR, two synchronizer stages, settling
-  localparam int GROUP_LINKS = 9;         // counters in one partial OR
-  localparam int GROUPS = 36 / GROUP_LINKS;
 
   // ADDRESS DECODE
   logic       spy_window;
@@ -59,53 +54,36 @@ module ethernet_reads (
   assign own           = counter_window || (spy_window && spy_frozen);
   assign decoder_start = bus_start && !own;
 
-  // COUNTER SELECT AND SYNCHRONIZER
-  // The address is held through the access, so the selected counter is a
-  // single Gray-coded value and at most one of its bits can change while it
-  // is sampled. A one-hot select with an AND-OR takes fewer LUTs than an
-  // indexed multiplexer over the 144 counters. The AND-OR is split into
-  // registered partial ORs of nine counters. Each partial register samples
-  // at most the one selected counter and the others hold zero, so a sample
-  // still differs from a count in at most one bit. The extra stage adds one
-  // cycle to COUNTER_CYCLES.
-  logic [3:0][35:0]              counter_select;
-  logic [3:0][35:0][15:0]        counters;
-  logic [3:0][GROUPS-1:0][15:0]  selected_gray;
-  (* async_reg = "true" *) logic [3:0][GROUPS-1:0][15:0] gray_partial;
-  logic [15:0]                   partial_or;
-  (* async_reg = "true" *) logic [15:0] gray_meta;
-  (* async_reg = "true" *) logic [15:0] gray_stable;
-  logic [15:0]                   count;
+  // COUNTERS
+  logic             counter_start;
+  logic [3:0][35:0] toggles;
+  logic [3:0]       kind_done;
+  logic [3:0][15:0] kind_count;
+  logic             counter_done;
+  logic [15:0]      count;
 
-  assign counters = {disagreements, window_errors, realignments, crc_failures};
-
-  always_ff @(posedge clock)
-    for (int kind = 0; kind < 4; kind++)
-      for (int link = 0; link < 36; link++)
-        counter_select[kind][link] <= counter_kind == 2'(kind) && counter_link == 6'(link);
+  assign counter_start = !reset && bus_start && counter_window && !bus_write;
 
   always_comb begin
-    selected_gray = '0;
-    for (int kind = 0; kind < 4; kind++)
-      for (int link = 0; link < 36; link++)
-        selected_gray[kind][link / GROUP_LINKS] |= counters[kind][link] & {16{counter_select[kind][link]}};
+    for (int link = 0; link < 36; link++) begin
+      for (int kind = 0; kind < 3; kind++) toggles[kind][link] = count_toggle[link][kind];
+      toggles[3][link] = disagreement_toggle[link];
+    end
   end
 
-  always_comb begin
-    partial_or = '0;
-    for (int kind = 0; kind < 4; kind++)
-      for (int group = 0; group < GROUPS; group++)
-        partial_or |= gray_partial[kind][group];
+  for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+    event_counters counters (
+      .clock,
+      .event_toggle(toggles[kind]),
+      .read_start  (counter_start && counter_kind == 2'(kind)),
+      .read_source (counter_link),
+      .read_done   (kind_done[kind]),
+      .read_count  (kind_count[kind])
+    );
   end
 
-  always_ff @(posedge clock) begin
-    gray_partial <= selected_gray;
-    gray_meta    <= partial_or;
-    gray_stable  <= gray_meta;
-  end
-
-  always_comb
-    for (int bit_index = 0; bit_index < 16; bit_index++) count[bit_index] = ^(gray_stable >> bit_index);
+  assign counter_done = |kind_done;
+  assign count        = kind_count[counter_kind];
 
   // ACCESS
   logic       busy;
@@ -114,7 +92,7 @@ module ethernet_reads (
   logic       answered;                   // a write, refused without a wait
   logic       finished;
 
-  assign finished = busy && (answered || wait_count == 4'(spy_access ? SPY_CYCLES : COUNTER_CYCLES));
+  assign finished = busy && (answered || (spy_access ? wait_count == 4'(SPY_CYCLES) : counter_done));
 
   assign spy_read_address = bus_address[13:0];
 

@@ -23,8 +23,8 @@ module processing_reads (
 );
 
   localparam logic [2:0] DONE = 3'd0;
-  localparam int SETTLE_CYCLES = 4;       // select settled, through the partial ORs and the synchronizer
-  localparam int LAST_CYCLE = 15;
+  localparam int SETTLE_CYCLES = 5;       // select decoded, settled, through the partial ORs and the synchronizer
+  localparam int LAST_CYCLE = 16;
   localparam int GROUP_LINKS = 9;         // links in one partial OR
   localparam int GROUPS = 36 / GROUP_LINKS;
 
@@ -71,6 +71,8 @@ module processing_reads (
   // counter reads.
   logic        busy;
   logic        from_offsets;
+  logic [8:0]  offset_wanted;
+  logic [35:0] status_wanted;
   logic [8:0]  offset_select;
   logic [35:0] status_select;
   logic [GROUPS:0][23:0] selected;        // GROUPS: the offsets
@@ -107,17 +109,29 @@ module processing_reads (
   always_ff @(posedge clock) begin
     if (reset) begin
       busy          <= 1'b0;
-      offset_select <= '0;
-      status_select <= '0;
+      offset_wanted <= '0;
+      status_wanted <= '0;
     end else if (access_valid && (offset_read || status_read)) begin
       busy         <= 1'b1;
       from_offsets <= offset_read;
-      for (int link = 0; link < 9; link++) offset_select[link] <= offset_read && offset_index == 4'(link);
-      for (int link = 0; link < 36; link++) status_select[link] <= status_read && status_index == 6'(link);
+      for (int link = 0; link < 9; link++) offset_wanted[link] <= offset_read && offset_index == 4'(link);
+      for (int link = 0; link < 36; link++) status_wanted[link] <= status_read && status_index == 6'(link);
       wait_count   <= '0;
     end else if (busy) begin
       wait_count <= wait_count + 1'b1;
       if (finished) busy <= 1'b0;
+    end
+  end
+
+  // The selects sit at their partial ORs, across the die from the address
+  // decode, so they take the decoded select a cycle later.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      offset_select <= '0;
+      status_select <= '0;
+    end else begin
+      offset_select <= offset_wanted;
+      status_select <= status_wanted;
     end
   end
 

@@ -346,10 +346,21 @@ module event_grid #(
     else                                 restart_step <= 8'd0;
   end
 
-  // The restart values settle three cycles after the decision.
+  // The restart values settle three cycles after the decision. The restart
+  // is registered from the cycle before, in which restart_at has already
+  // settled and waiting, restart_settle and the cycle count move only as
+  // below, so it is high exactly when waiting, restart_settle == 0 and
+  // grid_cycle == restart_at, and it leaves the compare out of its loads.
   logic [2:0] restart_settle;
+  logic       restart_next;
 
-  assign restart = waiting && restart_settle == '0 && grid_cycle == restart_at;
+  assign restart_next = waiting && !restart && restart_settle <= 3'd1
+                        && (grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1) == restart_at;
+
+  always_ff @(posedge clock) begin
+    if (reset) restart <= 1'b0;
+    else       restart <= restart_next;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -1,8 +1,7 @@
 // Word alignment, eye scan, CRC check and deskew writes of one input link.
 module link_receiver import salado_pkg::*; #(
   parameter int WATCHDOG_CYCLE = 10,          // local grid cycle of the missing-entry check
-  parameter int WINDOW_EARLY = -12,           // earliest accepted header position, bits
-  parameter int COUNTER_WIDTH = 16
+  parameter int WINDOW_EARLY = -12            // earliest accepted header position, bits
 ) (
   input  logic                     clock,     // gearing clock of the link's side
   input  logic                     reset,
@@ -33,9 +32,7 @@ module link_receiver import salado_pkg::*; #(
   output logic signed [8:0]        header_position, // bits from the nearest grid boundary
   output logic [1:0]               header_skip,
   output logic                     window_miss,     // last Locked header outside its window
-  output logic [COUNTER_WIDTH-1:0] crc_failures,    // Gray code, for the Ethernet domain
-  output logic [COUNTER_WIDTH-1:0] realignments,    // Gray code
-  output logic [COUNTER_WIDTH-1:0] window_errors,   // Gray code
+  output logic [2:0]               count_toggle,    // 0 CRC failure, 1 realignment, 2 window error
   output logic [7:0]               event_index      // of the last frame, for host status
 );
 
@@ -541,67 +538,26 @@ module link_receiver import salado_pkg::*; #(
   end
 
   // COUNTERS
-  // The counters keep their values through bunch-domain resets, so only
-  // the configuration clears them. Each counter holds its next value in
-  // binary and in Gray code, and an event loads the Gray one into the
-  // output register three cycles later. The event passes two registers on
-  // the way, because the placer puts the counters near the host's readers,
-  // which can be across the die from the receiver. The value after that is
-  // then worked out one bit per cycle in the next round of the step
-  // counter, so events of one counter must come at least two rounds apart.
-  // Every event comes at most once a frame, which leaves 16 cycles to spare.
+  // Each event flips its toggle, and the Ethernet domain counts the flips.
+  // The toggles have no reset, because a cleared toggle would count as an
+  // event, so the counts keep through bunch-domain resets.
   localparam int COUNTERS = 3;
-  localparam int STEP_WIDTH = $clog2(COUNTER_WIDTH);
-
-  if (2 * COUNTER_WIDTH > 48) begin : counter_width_check
-    $error("counters wider than 24 bits need events more than a frame apart");
-  end
 
   logic [COUNTERS-1:0] count_event;
-  logic                last_step;
 
   /* verilator lint_off PROCASSINIT */
-  logic [STEP_WIDTH-1:0]    step = '0;
-  logic [COUNTERS-1:0]      noted = '0;     // event a cycle ago
-  logic [COUNTERS-1:0]      loaded = '0;    // event two cycles ago
-  logic [COUNTERS-1:0]      pending = '0;
-  logic [COUNTERS-1:0]      busy = '0;
-  logic [COUNTERS-1:0]      carry = '1;
-  logic [COUNTER_WIDTH-1:0] next_binary [COUNTERS] = '{default: COUNTER_WIDTH'(1)};
-  logic [COUNTER_WIDTH-1:0] next_gray [COUNTERS] = '{default: COUNTER_WIDTH'(1)};
-  logic [COUNTER_WIDTH-1:0] gray [COUNTERS] = '{default: '0};
+  logic [COUNTERS-1:0] toggle = '0;
   /* verilator lint_on PROCASSINIT */
 
   assign count_event[0] = !reset && crc_checked && !crc_good;
   assign count_event[1] = !reset && state == LOCKED && frame_cycle == 6'd47
                           && (!match[skip] || crc_limit || realign_pending);
   assign count_event[2] = !reset && header_strobe && !in_window;
-  assign last_step = step == STEP_WIDTH'(COUNTER_WIDTH - 1);
 
-  always_ff @(posedge clock) begin
-    step   <= last_step ? '0 : step + 1'b1;
-    noted  <= count_event;
-    loaded <= noted;
-    for (int c = 0; c < COUNTERS; c++) begin
-      if (loaded[c]) gray[c] <= next_gray[c];
-      pending[c] <= (pending[c] || loaded[c]) && !last_step;
-      if (last_step) busy[c] <= pending[c] || loaded[c];
+  always_ff @(posedge clock) toggle <= toggle ^ count_event;
 
-      // serial increment, least significant bit first
-      carry[c] <= busy[c] && !last_step ? next_binary[c][0] && carry[c] : 1'b1;
-      if (busy[c]) begin
-        automatic logic sum = next_binary[c][0] ^ carry[c];
-        automatic logic above = last_step ? 1'b0 : next_binary[c][1] ^ (next_binary[c][0] && carry[c]);
-        next_binary[c] <= {sum, next_binary[c][COUNTER_WIDTH-1:1]};
-        next_gray[c]   <= {sum ^ above, next_gray[c][COUNTER_WIDTH-1:1]};
-      end
-    end
-  end
-
-  assign event_index   = frame_index;
-  assign crc_failures  = gray[0];
-  assign realignments  = gray[1];
-  assign window_errors = gray[2];
+  assign event_index  = frame_index;
+  assign count_toggle = toggle;
 
   // WORDS, CRC AND WRITES
   // Word w of a Locked frame is in aligned[11:0] at frame cycle 3w + 4, so

@@ -225,9 +225,7 @@ module salado_jf_top import salado_pkg::*; #(
   logic [35:0][1:0]        link_state;
   logic [35:0][6:0]        link_tap;
   logic [35:0][1:0]        link_skip;
-  logic [35:0][15:0]       crc_failures;   // Gray code
-  logic [35:0][15:0]       realignments;
-  logic [35:0][15:0]       window_errors;
+  logic [35:0][2:0]        count_toggle;   // CRC failure, realignment, window error
   logic [35:0]             delay_limit;
   logic [35:0][7:0]        link_index;
   logic [35:0]             realign;
@@ -292,9 +290,7 @@ module salado_jf_top import salado_pkg::*; #(
       .header_position(header_position[link]),
       .header_skip    (header_skip[link]),
       .window_miss    (link_window_miss[link]),
-      .crc_failures   (crc_failures[link]),
-      .realignments   (realignments[link]),
-      .window_errors  (window_errors[link]),
+      .count_toggle   (count_toggle[link]),
       .event_index    (link_index[link])
     );
 
@@ -333,7 +329,7 @@ module salado_jf_top import salado_pkg::*; #(
   logic [9:0] ht_threshold;
   logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient;
   logic [SIDES-1:0][RINGS-1:0][15:0] calibration;
-  logic [35:0][15:0] disagreements;           // Gray code
+  logic [35:0] disagreement_toggle;
 
   event_marker marker (
     .clock         (processing_clk),
@@ -373,7 +369,7 @@ module salado_jf_top import salado_pkg::*; #(
     .ht_threshold       (ht_threshold),
     .pileup_coefficient (pileup_coefficient),
     .calibration        (calibration),
-    .disagreements      (disagreements)
+    .disagreement_toggle(disagreement_toggle)
   );
 
   // OUTPUT LINKS
@@ -527,26 +523,24 @@ module salado_jf_top import salado_pkg::*; #(
   logic        spy_read_frozen;
 
   ethernet_reads local_reads (
-    .clock            (ethernet_clk),
-    .reset            (ethernet_reset),
-    .bus_start        (bus_start),
-    .bus_write        (bus_write),
-    .bus_address      (bus_address),
-    .bus_done         (bus_done),
-    .bus_status       (bus_status),
-    .bus_read_data    (bus_read_data),
-    .decoder_start    (decoder_start),
-    .decoder_done     (decoder_done),
-    .decoder_status   (decoder_status),
-    .decoder_read_data(decoder_read_data),
-    .spy_read_enable  (spy_read_enable),
-    .spy_read_address (spy_read_address),
-    .spy_read_data    (spy_read_data),
-    .spy_frozen       (spy_read_frozen),
-    .crc_failures     (crc_failures),
-    .realignments     (realignments),
-    .window_errors    (window_errors),
-    .disagreements    (disagreements)
+    .clock              (ethernet_clk),
+    .reset              (ethernet_reset),
+    .bus_start          (bus_start),
+    .bus_write          (bus_write),
+    .bus_address        (bus_address),
+    .bus_done           (bus_done),
+    .bus_status         (bus_status),
+    .bus_read_data      (bus_read_data),
+    .decoder_start      (decoder_start),
+    .decoder_done       (decoder_done),
+    .decoder_status     (decoder_status),
+    .decoder_read_data  (decoder_read_data),
+    .spy_read_enable    (spy_read_enable),
+    .spy_read_address   (spy_read_address),
+    .spy_read_data      (spy_read_data),
+    .spy_frozen         (spy_read_frozen),
+    .count_toggle       (count_toggle),
+    .disagreement_toggle(disagreement_toggle)
   );
 
   logic        oscillator_start, oscillator_done, oscillator_taken;

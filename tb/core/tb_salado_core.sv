@@ -33,7 +33,7 @@ module tb_salado_core;
   /* verilator lint_off UNUSEDSIGNAL */
   logic host_read_done;
   logic [31:0] host_read_data;
-  logic [COLUMNS-1:0][15:0] disagreements;
+  logic [COLUMNS-1:0]       disagreement_toggle;
   logic [23:0][TOWER_WIDTH-1:0] spy_tower;
   logic [4:0] spy_group;
   logic spy_valid;

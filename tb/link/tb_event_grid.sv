@@ -113,7 +113,7 @@ module tb_event_grid;
   logic [LINKS-1:0][6:0]  tap;
 
   for (genvar i = 0; i < LINKS; i++) begin : g_link
-    logic [15:0] crc_failures, realignments, window_errors;
+    logic [2:0] count_toggle;
     link_rx #(.DELAY_VALUE(64)) pins (
       .pad(pad[i]), .eclk(eclk), .sclk(sclk), .reset(io_reset),
       .delay_load_n(load_n[i]), .delay_move(move[i]), .delay_direction(direction[i]),
@@ -127,7 +127,7 @@ module tb_event_grid;
       .state(state[i]), .tap(tap[i]), .skip(skip[i]), .locked(locked[i]),
       .header_strobe(strobe[i]), .header_position(position[i]), .header_skip(header_skip[i]),
       .window_miss(window_miss[i]),
-      .crc_failures(crc_failures), .realignments(realignments), .window_errors(window_errors)
+      .count_toggle(count_toggle)
     );
   end
 
@@ -262,6 +262,24 @@ module tb_event_grid;
     // a marker exactly one interval after the last one, with the grid bit lowered since
     if (!reset && grid.marker_open && grid.since_marker == 7'd47 + grid.lateness && grid.grid_bit < grid.marker_bit)
       boundary_markers++;
+  end
+
+  // The grid registers its restart a cycle ahead, and the registered marker
+  // compares likewise; both must equal the conditions they stand for.
+  int restart_checks = 0;
+
+  always @(posedge sclk) begin
+    if (!$isunknown(grid.restart_at)) begin
+      restart_checks++;
+      if (grid.restart != (grid.waiting && grid.restart_settle == '0 && grid.grid_cycle == grid.restart_at))
+        fail($sformatf("restart %0b against waiting %0b, settle %0d, cycle %0d, restart_at %0d", grid.restart,
+                       grid.waiting, grid.restart_settle, grid.grid_cycle, grid.restart_at));
+      if (!reset && grid.marker_open && grid.marker_clear !=
+          (grid.since_marker > 7'd47 + 7'(grid.lateness)
+           || (grid.since_marker == 7'd47 + 7'(grid.lateness) && grid.grid_bit >= grid.marker_bit)))
+        fail($sformatf("marker_clear %0b at since_marker %0d, lateness %0d", grid.marker_clear,
+                       grid.since_marker, grid.lateness));
+    end
   end
 
   // Bits by which an event's reference lies after its own early header
@@ -438,6 +456,8 @@ module tb_event_grid;
     if (headers_checked < 40) fail($sformatf("only %0d output headers", headers_checked));
     if (bodies_checked < 40) fail($sformatf("only %0d whole output frames", bodies_checked));
     if (starts_checked < 40) fail($sformatf("only %0d event starts", starts_checked));
+    if (restart_checks < 1000 || restarts == 0)
+      fail($sformatf("registered restart checked on %0d cycles with %0d restarts", restart_checks, restarts));
     $display("MEASURE phase %.3f ns, tap %0d, offset from the pin %.3f bits, event_start at cycle %.2f",
              phase_ns, tap_first, offset_first, start_first);
     if (errors == 0)

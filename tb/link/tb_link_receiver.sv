@@ -127,7 +127,7 @@ module tb_link_receiver;
   logic        locked, header_strobe, window_miss;
   logic signed [8:0] header_position;
   logic [1:0]  header_skip;
-  logic [15:0] crc_failures, realignments, window_errors;
+  logic [2:0]  count_toggle;                // CRC failure, realignment, window error
 
   link_rx #(.DELAY_VALUE(64)) receiver_io (
     .pad(pad), .eclk(eclk), .sclk(sclk), .reset(io_reset),
@@ -143,7 +143,7 @@ module tb_link_receiver;
     .state(state), .tap(tap), .skip(skip), .locked(locked),
     .header_strobe(header_strobe), .header_position(header_position), .header_skip(header_skip),
     .window_miss(window_miss),
-    .crc_failures(crc_failures), .realignments(realignments), .window_errors(window_errors)
+    .count_toggle(count_toggle)
   );
 
   // BENCH GRID
@@ -305,6 +305,30 @@ module tb_link_receiver;
     end
   end
 
+  // FAULT EVENTS
+  // Every change of a count_toggle bit is one event. The Ethernet-side
+  // counters need the changes of one bit at least 40 of their cycles (320 ns)
+  // apart, so closer changes fail here.
+  localparam real EVENT_SPACING_NS = 320.0;
+
+  int   fault_events [3] = '{0, 0, 0};
+  real  last_event [3] = '{-1.0e9, -1.0e9, -1.0e9};
+  logic [2:0] toggle_previous;
+  logic toggle_sampled = 1'b0;
+
+  always @(negedge sclk) begin
+    if (toggle_sampled)
+      for (int b = 0; b < 3; b++)
+        if (count_toggle[b] != toggle_previous[b]) begin
+          if ($realtime - last_event[b] < EVENT_SPACING_NS)
+            fail($sformatf("count_toggle[%0d] changed %.1f ns after its last change", b, $realtime - last_event[b]));
+          fault_events[b]++;
+          last_event[b] = $realtime;
+        end
+    toggle_previous = count_toggle;
+    toggle_sampled = 1'b1;
+  end
+
   // SEQUENCE
   initial begin
     repeat (20) @(posedge eclk);
@@ -325,10 +349,6 @@ module tb_link_receiver;
     else             $display("FAIL tb_link_receiver phase %.2f ns, %0d errors", phase_ns, errors);
     $finish;
   end
-
-  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-    for (int b = 15; b >= 0; b--) gray_to_binary[b] = ^(gray >> b);
-  endfunction
 
   // FRAME RULES
   // The expected goodness of every frame follows from the fault schedule
@@ -402,14 +422,14 @@ module tb_link_receiver;
     end
     $display("judged %0d frames from frame %0d", checked, base);
 
-    // Fault counters, Gray-coded. The eight CRC faults, the slip and the
-    // all-zero frame after the stream ends fail their CRC while Locked. The
-    // fourth CRC fault in sixteen frames, the slip, the idle fault and the
-    // end of the stream each start a realignment.
-    if (gray_to_binary(crc_failures) != 16'd10)
-      fail($sformatf("%0d CRC failures counted, expected 10", gray_to_binary(crc_failures)));
-    if (gray_to_binary(realignments) != 16'd4)
-      fail($sformatf("%0d realignments counted, expected 4", gray_to_binary(realignments)));
+    // Fault events. The eight CRC faults, the slip and the all-zero frame
+    // after the stream ends fail their CRC while Locked. The fourth CRC fault
+    // in sixteen frames, the slip, the idle fault and the end of the stream
+    // each start a realignment.
+    $display("fault events: %0d CRC failures, %0d realignments, %0d window errors",
+             fault_events[0], fault_events[1], fault_events[2]);
+    if (fault_events[0] != 10) fail($sformatf("%0d CRC failures counted, expected 10", fault_events[0]));
+    if (fault_events[1] != 4) fail($sformatf("%0d realignments counted, expected 4", fault_events[1]));
     if (checked < 150) fail("too few frames judged");
     if (alignments != 4) fail($sformatf("%0d alignments, expected 4", alignments));
     foreach (expected_first[i])

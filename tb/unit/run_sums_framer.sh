@@ -8,24 +8,7 @@ build=${SUMS_FRAMER_BUILD:-build/sums_framer}
 logs=$build/logs
 tables=${TABLES:-rtl/tables}
 mkdir -p "$logs" "$build/sim"
-passed=0
-failed=0
-
-pass() {
-  echo "PASS: $*"
-  passed=$((passed + 1))
-}
-
-fail() {
-  echo "FAIL: $*"
-  failed=$((failed + 1))
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ]
-  exit
-}
+source tb/unit/verdicts.sh
 
 # TOOLS AND TABLES
 for tool in verilator python3; do

@@ -78,7 +78,8 @@ Open:
 - **Changes not yet placed.** Commits 7a1b1ee (processing registers) and 30376ca (framer rank lookup, 18 block RAMs for the rank tables instead of 12, 173 of 208 in all) came after the placements above, so their gain in the full design is not measured. The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters. Each host access through the processing registers takes one cycle more, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6. Still long in the placements and not changed: `processing_reads` from its link-status select into its synchronizer (12.2 to 12.4 ns estimated) and the parameter enables inside `rtl/core` (10.2 ns).
 - **Checks that are weaker than they look.** The register bus model checks that a one-shot tag acts at most once, not at least once: a copy that stores a spy-arm tag in a reset without its pulse passes. The energy sums bench accepts either landing delay for a write into an unread word of a row being read, so the whole-row hold of the RTL is not pinned. The unit bench of the framer issues no host rank reads; the top-level runs do.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
-- **Host interface.** The card makes no PHY management access (MDC held low, MDIO released), so the PHY must come up from its straps in RGMII-ID. A soft reset restarts the edge clocks, so the outputs go low for its length, as after a clock loss. An offset write in the cycle in which the grid stores measured offsets is lost after status 0 (interface, Requests that meet). If the spy buffer unfreezes in the one Ethernet cycle between the engine's status check and the read, the host gets status 0 with zero data. A table read takes up to 27 processing cycles, longer than the 15 of the register bus model's link_status read, so the model was run again with 48. A disagreement that meets a counter's serial increment right after a reset is not counted, which is argued and not simulated. The processing and oscillator domains cannot be reset alone, so their resets are tested only with the bunch domains and at power-up. No first-cycle access is run after a clock-loss recovery or after an Ethernet reset. The host runs at the pins bound each disagreement count between the events that may fall on either side of a read, not to one value.
+- **Host interface.** The card makes no PHY management access (MDC held low, MDIO released), so the PHY must come up from its straps in RGMII-ID. A soft reset restarts the edge clocks, so the outputs go low for its length, as after a clock loss. An offset write in the cycle in which the grid stores measured offsets is lost after status 0 (interface, Requests that meet). If the spy buffer unfreezes in the one Ethernet cycle between the engine's status check and the read, the host gets status 0 with zero data. A table read takes up to 27 processing cycles, longer than the 16 of the register bus model's link_status read, so the model was run again with 48. The processing and oscillator domains cannot be reset alone, so their resets are tested only with the bunch domains and at power-up. No first-cycle access is run after a clock-loss recovery or after an Ethernet reset. The host runs at the pins bound each disagreement count between the events that may fall on either side of a read, not to one value.
+- **Event counters.** The fault and disagreement counts are kept in block RAM in the Ethernet domain (specification, Event counters). The scan bound has one cycle to spare: the unit's own bench passes with toggle changes 39 cycles apart and fails at 38, so the 40-cycle spacing of the sources is essential, and metastability itself is not simulated. The forwarding of a host read that meets the write of its own count cannot be shown by the benches, because the simulated array returns the old count, which is also a legal answer, so a copy without the forwarding passes them. `tb/unit/run_event_counters.sh` catches a declared lag of 40 cycles but not 43 against the real 44. The Ethernet side takes 26 block RAMs against the estimate of 24 for Ethernet, register bus and spy buffer.
 - **Pileup-density word.** The overlap stages run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows.
 - **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
