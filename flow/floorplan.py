@@ -174,8 +174,9 @@ print("floorplan: 72 tower-table block RAMs bound on rows", TABLE_ROWS)
 # the die's middle, leaving the sites nearest the centre to the tower store,
 # and its two coefficient RAMs the nearest block RAMs on the row above that.
 # The rank tables go between the overlap units and bank 3, the transmit buffer
-# beside bank 3, the request buffers beside the PHY in bank 7, and the spy
-# buffer's RAMs between the Ethernet logic and the die's centre.
+# beside bank 3, the request buffers and the event counters beside the PHY in
+# bank 7, and the spy buffer's RAMs between the Ethernet logic and the die's
+# centre.
 SUMS_ROW, COEFFICIENT_ROW = 34, 22
 CENTRE_SITES = 4
 row_multipliers = sorted(bel_rows("MULT18X18D")[SUMS_ROW])
@@ -233,11 +234,16 @@ for name in ("engine.memory.0.0", "network.core.requests.memory.0.0"):
 spy = sorted(name for name in cells if name.startswith("spy.") and str(cells[name].type) == "DP16KD")
 for name in spy:
     bind_near(name, 30, (22, 46, 70, 82))
+counters = sorted(name for name in cells if name.startswith("local_reads.") and str(cells[name].type) == "DP16KD")
+if len(counters) != 4:
+    raise RuntimeError(f"floorplan: {len(counters)} event-counter block RAMs, expected 4")
+for name in counters:
+    bind_near(name, 10, (22, 46, 70, 82))
 loose = [name for name, cell in cells.items()
          if str(cell.type) == "DP16KD" and (cell.bel is None or str(cell.bel) == "")]
 if loose:
     raise RuntimeError(f"floorplan: block RAMs without a place, e.g. {loose[:3]}")
-print(f"floorplan: 48 energy-sum multipliers on row {SUMS_ROW}, {24 + len(ranks) + len(spy) + 3} more block RAMs bound")
+print(f"floorplan: 48 energy-sum multipliers on row {SUMS_ROW}, {24 + len(ranks) + len(spy) + len(counters) + 3} more block RAMs bound")
 
 # COLUMN BANDS
 if columns != "none":
