@@ -2,7 +2,8 @@
 module seed_sorter
   import salado_pkg::*;
 #(
-  parameter int FIRST_RING = SEED_FIRST_RING  // cycle of this side's ring 0
+  parameter int FIRST_RING = SEED_FIRST_RING,  // cycle of this side's ring 0
+  parameter int INPUT_STAGE = 0               // 1: the inputs are registered once more
 ) (
   input  logic clock,
   input  logic reset,
@@ -21,12 +22,35 @@ module seed_sorter
   localparam int GROUPS = COLUMNS / 3;  // aligned three-column groups
   localparam int FEED = 3;              // slots inserted per cycle
   localparam int IDLE = 63;
-  localparam int FIRST_HALF_DONE = FIRST_RING + 2;  // ring 2
-  localparam int LAST_RING = FIRST_RING + 5;
+  localparam int FIRST = FIRST_RING + INPUT_STAGE;    // ring 0 inside the sorter
+  localparam int FIRST_HALF_DONE = FIRST + 2;         // ring 2
+  localparam int LAST_RING = FIRST + 5;
   localparam int LAST_INSERT = LAST_RING + 4;         // jets held from five cycles after the last ring
 
   if (LAST_INSERT + 1 > JETS_READY) begin : late
     $error("seed_sorter: jets are not ready when the overlap units read them");
+  end
+
+  // INPUTS
+  // The lanes lie across the die from the sorter, so a sorter with cycles to
+  // spare before JETS_READY takes its inputs through one more register.
+  logic ring_strobe;
+  logic [2:0] ring_number;
+  logic [COLUMNS-1:0] ring_valid;
+  logic [COLUMNS-1:0][SUM_WIDTH-1:0] ring_sum;
+
+  if (INPUT_STAGE == 1) begin : g_input_stage
+    always_ff @(posedge clock) begin
+      ring_strobe <= seed_strobe;
+      ring_number <= seed_ring;
+      ring_valid  <= seed_valid;
+      ring_sum    <= window_sum;
+    end
+  end else begin : g_input_direct
+    assign ring_strobe = seed_strobe;
+    assign ring_number = seed_ring;
+    assign ring_valid  = seed_valid;
+    assign ring_sum    = window_sum;
   end
 
   typedef struct packed {
@@ -60,7 +84,7 @@ module seed_sorter
     for (int column = 0; column < COLUMNS; column++) begin
       ring_position[column] = '0;
       for (int ring = 0; ring < RINGS; ring++)
-        if (seed_ring == 3'(ring))
+        if (ring_number == 3'(ring))
           ring_position[column] = POSITION_WIDTH'(RINGS * column + ring);
     end
   end
@@ -69,10 +93,10 @@ module seed_sorter
     for (int group = 0; group < GROUPS; group++) begin
       compact[group] = '0;
       for (int offset = 0; offset < 3; offset++)
-        if (seed_valid[3 * group + offset])
+        if (ring_valid[3 * group + offset])
           compact[group] = compact[group] | seed_t'{
               valid: 1'b1,
-              sum: window_sum[3 * group + offset],
+              sum: ring_sum[3 * group + offset],
               position: ring_position[3 * group + offset]};
     end
   end
@@ -88,10 +112,10 @@ module seed_sorter
     seed_t result;
     result = '0;
     for (int offset = 0; offset < 3; offset++)
-      if (seed_valid[3 * group + offset])
+      if (ring_valid[3 * group + offset])
         result = result | seed_t'{
             valid: 1'b1,
-            sum: window_sum[3 * group + offset],
+            sum: ring_sum[3 * group + offset],
             position: second_half ? POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS - 1)
                                   : POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS / 2 - 1)};
     return result;
@@ -109,8 +133,8 @@ module seed_sorter
   logic [1:0] half_shift;   // two cycles from ring 2, three from ring 5
   seed_t last_ring [GROUPS];
 
-  assign half_start = {seed_ring == 3'd3, seed_ring == 3'd0};
-  assign half_active = {seed_ring >= 3'd3, seed_ring < 3'd3};
+  assign half_start = {ring_number == 3'd3, ring_number == 3'd0};
+  assign half_active = {ring_number >= 3'd3, ring_number < 3'd3};
 
   always_ff @(posedge clock) begin
     half_last[0] <= step == 6'(FIRST_HALF_DONE - 1);
@@ -130,7 +154,7 @@ module seed_sorter
         if (half_shift[half]) begin
           if (group < GROUPS - FEED)
             slot[half][group] <= slot[half][group + FEED] | last_ring[group + FEED];
-        end else if (seed_strobe && half_active[half] && (half_start[half] || compact[group].valid)) begin
+        end else if (ring_strobe && half_active[half] && (half_start[half] || compact[group].valid)) begin
           slot[half][group] <= compact[group];
         end
   end

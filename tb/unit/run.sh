@@ -80,13 +80,14 @@ check_fault() {
 }
 
 # Each sorter is built for its own side's ring-0 cycle, SEED_FIRST_RING = 12 for the minus
-# side and SEED_FIRST_RING + SEED_SIDE_OFFSET = 18 for the plus side. Extra resets land
+# side, with its input register, and SEED_FIRST_RING + SEED_SIDE_OFFSET = 18 for the plus
+# side. Extra resets land
 # just before the first ring, after the last ring, and around the cycle the results load.
 # SORTER_SOURCES and OVERLAP_SOURCES can name other files for the unit under test.
 read -r -a sorter_sources <<< "${SORTER_SOURCES:-rtl/core/seed_sorter.sv}"
 read -r -a overlap_sources <<< "${OVERLAP_SOURCES:-rtl/core/overlap_unit.sv}"
 benches=(
-  "tb_seed_sorter_minus|tb_seed_sorter|sorter|-GFIRST_RING=12|11 18 21 22"
+  "tb_seed_sorter_minus|tb_seed_sorter|sorter|-GFIRST_RING=12 -GINPUT_STAGE=1|11 12 19 22 23"
   "tb_seed_sorter_plus|tb_seed_sorter|sorter|-GFIRST_RING=18|17 24 27 28"
   "tb_overlap_unit|tb_overlap_unit|overlap||27 28 43 44"
 )

@@ -3,9 +3,10 @@ module tb_seed_sorter;
 
   // SEED_FIRST_RING for the minus side's sorter, SEED_FIRST_RING + SEED_SIDE_OFFSET for the plus side's
   parameter int FIRST_RING = SEED_FIRST_RING;
+  parameter int INPUT_STAGE = 0;              // as the sorter's, one more input register
 
   localparam int EVENT_PERIOD = 32;
-  localparam int LATENCY = FIRST_RING + RINGS - 1 + 5;  // jets loaded five cycles after the last ring
+  localparam int LATENCY = FIRST_RING + INPUT_STAGE + RINGS - 1 + 5;  // jets loaded five cycles after the last ring
   localparam int FIRST_START = 6;                       // initial reset covers cycles 0 to 5
 
   // The package must carry the schedule of the specification
@@ -30,7 +31,7 @@ module tb_seed_sorter;
   logic seed_overflow;
   logic jets_ready;
 
-  seed_sorter #(.FIRST_RING(FIRST_RING)) dut (.*);
+  seed_sorter #(.FIRST_RING(FIRST_RING), .INPUT_STAGE(INPUT_STAGE)) dut (.*);
 
   always #6.25 clock = ~clock;
 
