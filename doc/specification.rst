@@ -762,7 +762,7 @@ No event is lost or counted twice, for these reasons:
 - A receiver's faults come at most once per frame of 400 ns (50 Ethernet cycles), and disagreements at least 45 Ethernet cycles apart. Two changes of one toggle are therefore at least 40 cycles apart at the synchronizer, and at least 39 after it when its first flop resolves one edge late.
 - A change in the cycle of its link's visit keeps the flag set, and the next visit serves it.
 
-A counter read is answered with ``{16'd0, count}`` four cycles after ``bus_start``. It includes every change made at least 44 Ethernet cycles (352 ns) before the access starts and no change made after it starts. A change needs up to four cycles to set its flag, its visit follows within 38 more, and the write two cycles after that. The memory is mapped without a read-during-write check, so a read that meets the write of its own count takes the written value from a register instead.
+A counter read is answered with ``{16'd0, count}`` five cycles after ``bus_start``, because each unit registers the read start, which comes from the request engine across the die, before it meets the scanner. It includes every change made at least 44 Ethernet cycles (352 ns) before the access starts and no change made after it starts. A change needs up to four cycles to set its flag, its visit follows within 38 more, and the write two cycles after that. The memory is mapped without a read-during-write check, so a read that meets the write of its own count takes the written value from a register instead.
 
 The figures below were made with ``flow/ooc.sh ethernet_reads 125 nowidelut 1 2``, with ``rtl/host/event_counters.sv`` and ``rtl/host/ethernet_reads.sv`` in ``OOC_EXTRA_SOURCES``, beside those of the Gray-coded counters that the unit replaces. The worst path of both seeds runs from a block RAM's data output straight into its register, 5.1 ns, of which 4.3 ns is the clock to output.
 

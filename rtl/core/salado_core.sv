@@ -208,7 +208,7 @@ module salado_core import salado_pkg::*; (
   for (genvar side = 0; side < SIDES; side++) begin : g_side
     // The minus side's sorter has six cycles to spare before JETS_READY and
     // takes one of them for a register at its inputs.
-    seed_sorter #(.FIRST_RING(SEED_FIRST_RING + side * SEED_SIDE_OFFSET), .INPUT_STAGE(side == 0)) sorter (
+    seed_sorter #(.FIRST_RING(SEED_FIRST_RING + side * SEED_SIDE_OFFSET), .INPUT_STAGE(side == 0 ? 1 : 0)) sorter (
       .clock,
       .reset,
       .event_start,

@@ -15,7 +15,7 @@ module event_counters #(
   // the write two cycles after that, and a read in the cycle of the write
   // takes the written count. The benches read both figures.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int READ_CYCLES = 3;
+  localparam int READ_CYCLES = 4;
   localparam int LAG_CYCLES = 44;
   /* verilator lint_on UNUSEDPARAM */
 
@@ -46,6 +46,15 @@ module event_counters #(
     toggle_last   <= toggle_stable;
   end
 
+  // HOST REQUEST
+  // The read start comes from the request engine across the die, so it is
+  // registered before it meets the scanner; the source is held until read_done.
+  /* verilator lint_off PROCASSINIT */
+  logic request = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) request <= read_start;
+
   // SCANNER
   // Host reads come at least 17 cycles apart, so at most three of them fall
   // between two visits of a source, and every source is visited at least
@@ -55,14 +64,14 @@ module event_counters #(
   logic       serve;
   logic [5:0] read_address;
 
-  assign serve        = !read_start && |(pending & scan_select);
-  assign read_address = read_start ? read_source : scan_source;
+  assign serve        = !request && |(pending & scan_select);
+  assign read_address = request ? read_source : scan_source;
 
   always_ff @(posedge clock) begin
     for (int source = 0; source < SOURCES; source++)
       pending[source] <= (toggle_stable[source] ^ toggle_last[source])
                          || (pending[source] && !(serve && scan_select[source]));
-    if (!read_start) begin
+    if (!request) begin
       scan_source <= scan_source == 6'(SOURCES - 1) ? '0 : scan_source + 1'b1;
       scan_select <= {scan_select[SOURCES-2:0], scan_select[SOURCES-1]};
     end
@@ -103,10 +112,10 @@ module event_counters #(
   logic [15:0] forward_count;
 
   always_ff @(posedge clock) begin
-    host_fetch   <= read_start;
+    host_fetch   <= request;
     host_fetched <= host_fetch;
     read_done    <= host_fetched;
-    if (read_start) begin
+    if (request) begin
       forward       <= write_valid && write_source == read_source;
       forward_count <= write_count;
     end

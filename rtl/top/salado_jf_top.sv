@@ -174,8 +174,13 @@ module salado_jf_top import salado_pkg::*; #(
     .clock(right_sclk), .in(link_window_miss[SIDE_LINKS-1:0]), .out(link_window_miss_right[SIDE_LINKS-1:0]));
   sync_level #(.WIDTH(36)) mask_sync (.clock(right_sclk), .in(link_mask), .out(link_mask_right));
 
-  assign link_locked_right[35:SIDE_LINKS]      = link_locked[35:SIDE_LINKS];
-  assign link_window_miss_right[35:SIDE_LINKS] = link_window_miss[35:SIDE_LINKS];
+  // The right links' levels are registered once, because the grid's link
+  // counts lay across the side from some receivers; the counts are taken
+  // well after the left links' synchronizers have settled.
+  always_ff @(posedge right_sclk) begin
+    link_locked_right[35:SIDE_LINKS]      <= link_locked[35:SIDE_LINKS];
+    link_window_miss_right[35:SIDE_LINKS] <= link_window_miss[35:SIDE_LINKS];
+  end
 
   event_grid #(
     .MARKER_CYCLE(MARKER_CYCLE)
