@@ -5,8 +5,9 @@ module processing_reads (
 
   // register bus slave
   input  logic        access_valid,
-  input  logic        access_write,
-  input  logic [27:0] access_address,
+  input  logic        copy_valid,         // the slave's copy of the access fields, for the decode here
+  input  logic        copy_write,
+  input  logic [27:0] copy_address,
   output logic        access_done,
   output logic [2:0]  access_status,
   output logic [31:0] access_read_data,
@@ -37,20 +38,20 @@ module processing_reads (
   logic [3:0] offset_index;
   logic [5:0] status_index;
 
-  assign offset_index = 4'(access_address[3:0] - 4'h8);
-  assign status_index = access_address[5:0];
+  assign offset_index = 4'(copy_address[3:0] - 4'h8);
+  assign status_index = copy_address[5:0];
 
   always_comb begin
     offset_read = 1'b0;
     status_read = 1'b0;
-    casez (access_address)
-      28'h000004?:              offset_read = access_address[3];
+    casez (copy_address)
+      28'h000004?:              offset_read = copy_address[3];
       28'h0000050:              offset_read = 1'b1;
       28'h000010?, 28'h000011?: status_read = 1'b1;
-      28'h000012?:              status_read = access_address[3:2] == 2'b00;
+      28'h000012?:              status_read = copy_address[3:2] == 2'b00;
       default: ;
     endcase
-    if (access_write) begin
+    if (copy_write) begin
       offset_read = 1'b0;
       status_read = 1'b0;
     end
@@ -111,7 +112,7 @@ module processing_reads (
       busy          <= 1'b0;
       offset_wanted <= '0;
       status_wanted <= '0;
-    end else if (access_valid && (offset_read || status_read)) begin
+    end else if (copy_valid && (offset_read || status_read)) begin
       busy         <= 1'b1;
       from_offsets <= offset_read;
       for (int link = 0; link < 9; link++) offset_wanted[link] <= offset_read && offset_index == 4'(link);

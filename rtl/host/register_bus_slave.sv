@@ -1,5 +1,7 @@
 // Register bus slave in the target domain, the far end of one register_bus_master.
-module register_bus_slave (
+module register_bus_slave #(
+  parameter bit ACCESS_COPY = 1'b0        // a second register set of the access fields
+) (
   input  logic        clock,              // processing or oscillator
   input  logic        reset,
 
@@ -20,7 +22,10 @@ module register_bus_slave (
   output logic [31:0] access_write_data,
   input  logic        access_done,
   input  logic [2:0]  access_status,
-  input  logic [31:0] access_read_data
+  input  logic [31:0] access_read_data,
+  output logic        copy_valid,         // the same as access_valid, access_write and access_address
+  output logic        copy_write,
+  output logic [27:0] copy_address
 );
 
   // REQUEST SYNCHRONIZER
@@ -68,6 +73,25 @@ module register_bus_slave (
         acknowledge <= 1'b0;
       end
     end
+  end
+
+  // ACCESS COPY
+  // A second decoder of the access takes its fields from registers of its
+  // own, because synthesis otherwise shares the two decoders' logic and the
+  // placer puts the shared part beside one of them.
+  if (ACCESS_COPY) begin : g_copy
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset) copy_valid <= 1'b0;
+      else       copy_valid <= capture;
+      if (capture) begin
+        copy_write   <= request_write;
+        copy_address <= request_address;
+      end
+    end
+  end else begin : g_no_copy
+    assign copy_valid   = 1'b0;
+    assign copy_write   = 1'b0;
+    assign copy_address = '0;
   end
 
   // ACCESS AND RESULT

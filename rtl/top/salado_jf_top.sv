@@ -588,6 +588,8 @@ module salado_jf_top import salado_pkg::*; #(
   logic        oscillator_cut;
   logic        oscillator_access_valid, oscillator_access_write, oscillator_access_done;
   logic [27:0] oscillator_access_address;
+  logic        oscillator_copy_valid, oscillator_copy_write;   // no copy in this slave, constant
+  logic [27:0] oscillator_copy_address;
   logic [31:0] oscillator_access_write_data, oscillator_access_read_data;
   logic [2:0]  oscillator_access_status;
 
@@ -634,7 +636,10 @@ module salado_jf_top import salado_pkg::*; #(
     .access_write_data    (oscillator_access_write_data),
     .access_done          (oscillator_access_done),
     .access_status        (oscillator_access_status),
-    .access_read_data     (oscillator_access_read_data)
+    .access_read_data     (oscillator_access_read_data),
+    .copy_valid           (oscillator_copy_valid),
+    .copy_write           (oscillator_copy_write),
+    .copy_address         (oscillator_copy_address)
   );
 
   oscillator_registers oscillator_block (
@@ -669,6 +674,8 @@ module salado_jf_top import salado_pkg::*; #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        access_valid, access_write, access_done;
   logic [27:0] access_address;
+  logic        copy_valid, copy_write;      // the slave's copy of the access fields, for processing_reads
+  logic [27:0] copy_address;
   logic [31:0] access_write_data, access_read_data;
   logic [2:0]  access_status;
 
@@ -696,7 +703,7 @@ module salado_jf_top import salado_pkg::*; #(
     .access_cut           (processing_cut)
   );
 
-  register_bus_slave processing_slave (
+  register_bus_slave #(.ACCESS_COPY(1'b1)) processing_slave (
     .clock                (processing_clk),
     .reset                (processing_reset),
     .request              (processing_request),
@@ -713,7 +720,10 @@ module salado_jf_top import salado_pkg::*; #(
     .access_write_data    (access_write_data),
     .access_done          (access_done),
     .access_status        (access_status),
-    .access_read_data     (access_read_data)
+    .access_read_data     (access_read_data),
+    .copy_valid           (copy_valid),
+    .copy_write           (copy_write),
+    .copy_address         (copy_address)
   );
 
   // PROCESSING REGISTERS
@@ -737,8 +747,9 @@ module salado_jf_top import salado_pkg::*; #(
     .clock             (processing_clk),
     .reset             (processing_reset),
     .access_valid      (access_valid),
-    .access_write      (access_write),
-    .access_address    (access_address),
+    .copy_valid        (copy_valid),
+    .copy_write        (copy_write),
+    .copy_address      (copy_address),
     .access_done       (access_done),
     .access_status     (access_status),
     .access_read_data  (access_read_data),
@@ -892,6 +903,7 @@ module salado_jf_top import salado_pkg::*; #(
   wire unused;
 
   assign unused = ^{mdio_level, delay_limit, left_grid_cycle, header_strobe[17:0], header_strobe[35:27],
+                         oscillator_copy_valid, oscillator_copy_write, oscillator_copy_address,
                          header_position[17:0], header_position[35:27], header_skip[17:0], header_skip[35:27]};
   /* verilator lint_on UNUSEDSIGNAL */
 
