@@ -78,12 +78,17 @@ module register_bus_slave #(
   // ACCESS COPY
   // A second decoder of the access takes its fields from registers of its
   // own, because synthesis otherwise shares the two decoders' logic and the
-  // placer puts the shared part beside one of them.
+  // placer puts the shared part beside one of them. The copy is cleared by
+  // the reset, which the access registers are not, so that synthesis cannot
+  // merge the two; the valid bit is shared.
   if (ACCESS_COPY) begin : g_copy
-    (* keep *) always_ff @(posedge clock) begin
-      if (reset) copy_valid <= 1'b0;
-      else       copy_valid <= capture;
-      if (capture) begin
+    assign copy_valid = access_valid;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        copy_write   <= 1'b0;
+        copy_address <= '0;
+      end else if (capture) begin
         copy_write   <= request_write;
         copy_address <= request_address;
       end
