@@ -226,7 +226,7 @@ Search uses the tap that the last Alignment set, or tap 64 after a reset. The ta
 
 In frame terms, an Alignment succeeds when at least one of its 15 scan frames and both of its last 2 frames carry correct idle words, whatever frame 16 carries. This holds when the eye is open over at least a quarter of the scan, as in every test.
 
-Out of context (``flow/ooc.sh link_receiver 160 nowidelut 1 2``), one receiver takes 350 LUT4 after synthesis, 354 logic cells after packing and 273 flip-flops, and reaches 172.1 and 200.6 MHz on seeds 1 and 2. The 36 receivers take 12,744 logic cells against the estimate of 7,900 LUTs for receivers, word alignment, CRC and deskew logic. We derived what each part needs, counting each LUT4 in the part whose registers it alone feeds, so the derived figures are lower bounds. The rows other than the fault toggles were measured at commit 43f1232 (run record of the link receiver area), when the receiver still held its fault counters and took 377 LUT4 and 430 flip-flops, and the shared row is the remainder of the new total:
+Out of context at commit ada136f (``flow/ooc.sh link_receiver 160 nowidelut 1 2``), one receiver takes 350 LUT4 after synthesis, 354 logic cells after packing and 273 flip-flops, and reaches 172.1 and 200.6 MHz on seeds 1 and 2. The 36 receivers take 12,744 logic cells against the estimate of 7,900 LUTs for receivers, word alignment, CRC and deskew logic. We derived what each part needs, counting each LUT4 in the part whose registers it alone feeds, so the derived figures are lower bounds. The rows other than the fault toggles were measured at commit 43f1232 (run record of the link receiver area), when the receiver still held its fault counters and took 377 LUT4 and 430 flip-flops, and the shared row is the remainder of the new total:
 
 =============================  ===========================================================  =======  =====  ===
 Part                           Derivation                                                   Derived  LUT4   FF
@@ -764,7 +764,7 @@ No event is lost or counted twice, for these reasons:
 
 A counter read is answered with ``{16'd0, count}`` five cycles after ``bus_start``, because each unit registers the read start, which comes from the request engine across the die, before it meets the scanner. It includes every change made at least 44 Ethernet cycles (352 ns) before the access starts and no change made after it starts. A change needs up to four cycles to set its flag, its visit follows within 38 more, and the write two cycles after that. The memory is mapped without a read-during-write check, so a read that meets the write of its own count takes the written value from a register instead.
 
-The figures below were made with ``flow/ooc.sh ethernet_reads 125 nowidelut 1 2``, with ``rtl/host/event_counters.sv`` and ``rtl/host/ethernet_reads.sv`` in ``OOC_EXTRA_SOURCES``, beside those of the Gray-coded counters that the unit replaces. The worst path of both seeds runs from a block RAM's data output straight into its register, 5.1 ns, of which 4.3 ns is the clock to output.
+The figures below were made at commit ada136f with ``flow/ooc.sh ethernet_reads 125 nowidelut 1 2``, with ``rtl/host/event_counters.sv`` and ``rtl/host/ethernet_reads.sv`` in ``OOC_EXTRA_SOURCES``, beside those of the Gray-coded counters that the unit replaces. The worst path of both seeds runs from a block RAM's data output straight into its register, 5.1 ns, of which 4.3 ns is the clock to output.
 
 =====================================  ===================  ===================
 Figure                                 Gray-coded counters  Event counters
@@ -780,7 +780,7 @@ Whole design, flip-flops               61,742               54,825
 Whole design, block RAM                173                  177
 =====================================  ===================  ===================
 
-The whole-design rows come from ``flow/synth.sh`` on the same sources with and without the change. The four block RAMs bring the Ethernet side (request ring, request engine, spy buffer and counters) to 26 against the estimate of 24 for Ethernet, register bus and spy buffer.
+The Gray-coded column comes from the same tree without the change, and the whole-design rows from ``flow/synth.sh`` on both. The four block RAMs bring the Ethernet side (request ring, request engine, spy buffer and counters) to 26 against the estimate of 24 for Ethernet, register bus and spy buffer.
 
 Verification rules
 ------------------

@@ -55,27 +55,28 @@ Every figure names the commit it comes from. The run records in runs/ give the c
 Met:
 
 - The host interface is complete as doc/interface.rst defines it: network layer on the RGMII pins, request engine, register bus into the processing and oscillator domains, every register of the map, table reads while running (commit 370c2c4), the disagreement counters, stored-offset load and the spy buffer. The top-level host runs at the pins (`bash tb/top/run.sh short`, commit b73cc14) cover design review rows R9, D4 and S2: table loads and read-back with the outputs matched against the model loaded alike, repeated, late and reordered one-shot requests, two hosts on one one-shot register in both orders, an Ethernet reset right after a new soft-reset tag, disagreement counts against the model, a read in the first cycle after a soft reset ends, a bunch-clock loss, an Ethernet reset and an RXC loss in mid request, and stored offsets with the earliest bank 3 link dead at power-up, after a clock loss and after a soft reset. Each host check fails on a planted expectation. The Murphi models of the host protocol pass, also with reads of up to 48 cycles (`make model`), and again at commit 7a1b1ee with the processing registers' added stage (register_bus 2,141,748 states).
-- At the pins the whole top level matches the model on all 79 short runs (commit b73cc14) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
+- At the pins the whole top level matches the model on all 79 short runs (commit 29a2aee, in the CI run below) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
 - Every trigger-path clock is met at full size on three seeds of commit a76c6ec, which has no host interface (twelfth full-size run record): processing 87.47, 87.80 and 87.51 MHz against 80, right gearing 132.43, 129.65 and 133.37 and left gearing 141.36, 137.25 and 135.69 MHz against 120.02, at 79% of the logic cells.
+- Out of context at commit ada136f the counter reads with their four block RAM event counters reach 197.0 and 197.1 MHz on seeds 1 and 2 against 125 (`flow/ooc.sh ethernet_reads 125 nowidelut 1 2` with the two files in `OOC_EXTRA_SOURCES`), and a link receiver without its counters 172.1 and 200.6 MHz against 160 (`flow/ooc.sh link_receiver 160 nowidelut 1 2`, 354 LUT4, 273 flip-flops).
 - Out of context at commit 38e499d the Ethernet domain as a whole (request engine, reads, decoder, both bus masters and the network layer) reaches 184.8 and 189.3 MHz on seeds 1 and 2 against 125 (122.2 and 122.7 before its pipelining), and at commit 7a1b1ee the processing registers with the slave and reads 190.4 and 190.9 MHz against 107; at commit 30376ca the output framer reaches 119.1 and 117.5 MHz (specification, Unit sizes).
 - Out of context, nowidelut: the energy sums reach 123.6, 117.1, 123.9 and 123.7 MHz on seeds 1 to 4 at commit ef5c2bf (107 needed), the processing registers 176.3 and 166.2, the output framer 120.5 and 111.2 and the disagreement counters 305.7 and 260.1 MHz at commit 370c2c4 (seeds 1 and 2). The seed lanes, sorters and overlap units pass at commit 50e6660, the tower store at 97063c9, the transmitter at e8c537d and the receiver at 6c493a9 (run record of every unit alone and the specification's unit sizes).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the whole top with the host, typical case, bench without the host sequences) passed at commit f44c79a: no mismatch, no unknown output sample, no off-grid frame.
-- `.ci/run` from a clean clone with an empty HOME passed in 19.7 minutes at commit 30376ca, with every planted fault caught, on a machine shared with three routes of the full design (13.3 minutes at commit e8c27a2 with one placement beside it).
+- `.ci/run` from a clean clone with an empty HOME passed in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with three routes and two placements of the full design (19.7 minutes at commit 30376ca beside three routes).
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 264 tests. `make lint` is clean.
 
 Open:
 
-- The design with the host places, legally, but its estimates after placement stay far from the clocks, and no route of it has finished. At commit 38e499d (`bash flow/pnr.sh route N`, seeds 1 to 3 side by side, run record of the sixteenth attempt) it takes 69,514 logic cells (83%), 60,928 flip-flops (72%), 167 block RAMs and 57 multipliers. nextpnr's estimates after the first placement, of the copy with constant flip-flop controls, are 46.6 to 48.3 MHz for the processing clock (80), 87.1 to 91.6 and 117.8 to 129.3 MHz for the left and right gearing clocks (120.02) and 105.6 to 116.8 MHz for Ethernet (125); after the flip-flop step and the refinement of the real netlist they are 45.9 to 50.6, 81.9 to 87.6, 54.7 to 63.2 and 105.6 to 116.8 MHz. RGMII receive, oscillator and bunch pass. Its three routes (router1) still had 221,000 to 232,000 arcs to route after two hours and were not finished when this was written. So no clock of the design with the host is shown met at full size, and no bitstream of it exists.
+- The design with the host places, legally, and routes faster than before, but no route of it has finished, its estimates after placement stay below the clocks, and so no clock of it is shown met at full size and no bitstream of it exists. At commit 524ddc5 it takes 47,828 LUT4, 9,040 carry cells, 55,474 flip-flops (66%), 177 block RAMs and 57 multipliers (`bash flow/synth.sh`). nextpnr's estimates after the flip-flop step and refinement (`bash flow/pnr.sh route N`, run record of the seventeenth attempt) are, at commit ada136f on seeds 1 to 3, 63.6, 60.7 and 68.7 MHz for the processing clock (80), 109.7, 105.4 and 85.0 MHz for the left gearing clock and 101.1, 100.9 and 98.6 MHz for the right (120.02), and 90.2, 94.4 and 89.2 MHz for Ethernet (125); at commit 29a2aee on seed 2 63.3, 107.5, 94.3 and 115.7 MHz, and at commit 524ddc5 on seed 1 60.9, 105.6, 94.9 and 111.7 MHz. RGMII receive, oscillator and bunch pass. The routes of commit ada136f had 145,558 to 157,561 of their 308,436 arcs left after 40 minutes and 115,156 to 133,830 after 80, where the route of commit bd0507b had 220,263 of 324,638 left after 40 minutes and 191,391 after 2.6 hours; none had finished when this was written. On the design without the host, the route of seed 1 in the twelfth run record came out 3 to 30% above these estimates, clock by clock.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test.
 
 ## Known issues
 
-- **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy with constant flip-flop controls, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist. Until commit 920faaf that flow bound nextpnr's carry feed cells to other chains' places, because nextpnr numbers them differently in the two packings, and let the refinement move edge clock cells, block RAMs and I/O cells; both are fixed and checked after every placement (run record of the sixteenth attempt). The flip-flop step still moves about 34,000 flip-flops by a mean of 6.4 tiles (up to 48), and the right gearing clock's estimate falls from 117.8 to 129.3 MHz after the first placement to 54.7 to 63.2 MHz after it, because the first placement's copy has no enable or reset nets: of the 300 worst right-gearing paths after refinement, 216 end at an enable or LSR pin, led by 13.5 ns estimated into `grid.marker_toggle`'s enable, and the first placement neither sees nor places for them. On one probe (seed 1) keeping the enables in the first placement raised the right and left gearing estimates after refinement from 61.6 and 87.1 to 85.0 and 97.1 MHz and lowered processing and Ethernet from 50.6 and 116.8 to 47.2 and 107.7 MHz, so `flow/uniform_controls.py` now keeps them (after commit 2321f6e); only the LSR inputs are tied off. The left gearing and processing clocks are limited before that step, in the first placement, by paths in the receivers, the overlap units, the sorters and the framer's rank lookup. At commit 38e499d the tower store takes 14,242 flip-flops alone (16,399 before its second deskew reads), the receivers about 15,490 (5,184 of them serial error counters) and the energy sums about 9,700. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 383 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
+- **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy whose LSR inputs are tied off, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist; `ff_legalise.py check` runs after every placement and fails on a broken carry link or a moved hard cell (run record of the sixteenth attempt). Since commit bd0507b the copy carries the LSR net of a flip-flop without an enable on its enable pin, so that those paths are timed in the first placement; 17,000 LSR inputs of flip-flops that have an enable as well stay unseen there. Making every synchronous reset logic instead would take the design from 49,866 to 75,889 LUT4 (run record of the seventeenth attempt). At commit ada136f the flip-flop step still moves about 22,700 flip-flops by a mean of 5.5 tiles (up to 39), and placed paths show registers moved away from their logic, for example a receiver's state register 15 to 22 tiles from the logic it feeds. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 354 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
 - **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
-- **Timing at full size.** The processing clock's worst paths of the twelfth run ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing) and through the minus side's sorter, whose cells spread over up to 46 columns.
-- **Changes not yet placed.** Commits 7a1b1ee (processing registers) and 30376ca (framer rank lookup, 18 block RAMs for the rank tables instead of 12, 173 of 208 in all) came after the placements above, so their gain in the full design is not measured. The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters. Each host access through the processing registers takes one cycle more, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6. Still long in the placements and not changed: `processing_reads` from its link-status select into its synchronizer (12.2 to 12.4 ns estimated) and the parameter enables inside `rtl/core` (10.2 ns).
+- **Timing at full size.** The paths that lead the placements of commits ada136f to 29a2aee (`scripts/placed_paths.py`, run record of the seventeenth attempt): the address decode of `processing_reads` into its link-status select registers, which are pulled towards their partial ORs across the die (15.1 ns at commit 29a2aee, where synthesis shared the decode with the processing registers' decode, and 13.9 ns at commit 524ddc5, seed 1, with a decode of its own); the processing reset into the seed lanes' enables across the die (13.7 ns); the minus side's sorter, whose new input registers were placed beside the lanes rather than the sorter, so that about 100 of the 300 worst processing paths still run into it (11.9 ns); the overlap units' first pair, from the sorter's positions through the column table and window decode (12.3 to 12.7 ns); and inside the receivers, 8 to 9.5 ns against 8.33, where moved registers lie far from their logic. The twelfth run's processing paths ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing). The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin.
+- **Block RAMs.** The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters; the design takes 177 of 208. Each host access through the processing registers takes one cycle more than before commit 7a1b1ee, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6.
 - **Checks that are weaker than they look.** The register bus model checks that a one-shot tag acts at most once, not at least once: a copy that stores a spy-arm tag in a reset without its pulse passes. The energy sums bench accepts either landing delay for a write into an unread word of a row being read, so the whole-row hold of the RTL is not pinned. The unit bench of the framer issues no host rank reads; the top-level runs do.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
 - **Host interface.** The card makes no PHY management access (MDC held low, MDIO released), so the PHY must come up from its straps in RGMII-ID. A soft reset restarts the edge clocks, so the outputs go low for its length, as after a clock loss. An offset write in the cycle in which the grid stores measured offsets is lost after status 0 (interface, Requests that meet). If the spy buffer unfreezes in the one Ethernet cycle between the engine's status check and the read, the host gets status 0 with zero data. A table read takes up to 27 processing cycles, longer than the 16 of the register bus model's link_status read, so the model was run again with 48. The processing and oscillator domains cannot be reset alone, so their resets are tested only with the bunch domains and at power-up. No first-cycle access is run after a clock-loss recovery or after an Ethernet reset. The host runs at the pins bound each disagreement count between the events that may fall on either side of a read, not to one value.
