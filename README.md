@@ -74,8 +74,8 @@ Open:
 ## Known issues
 
 - **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy whose LSR inputs are tied off, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist; `ff_legalise.py check` runs after every placement and fails on a broken carry link or a moved hard cell (run record of the sixteenth attempt). Since commit bd0507b the copy carries the LSR net of a flip-flop without an enable on its enable pin, so that those paths are timed in the first placement; 17,000 LSR inputs of flip-flops that have an enable as well stay unseen there. Making every synchronous reset logic instead would take the design from 49,866 to 75,889 LUT4 (run record of the seventeenth attempt). At commit ada136f the flip-flop step still moves about 22,700 flip-flops by a mean of 5.5 tiles (up to 39), and placed paths show registers moved away from their logic, for example a receiver's state register 15 to 22 tiles from the logic it feeds. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 354 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
-- **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1.
-- **Timing at full size.** The paths that lead the placements of commits ada136f to 29a2aee (`scripts/placed_paths.py`, run record of the seventeenth attempt): the address decode of `processing_reads` into its link-status select registers, which are pulled towards their partial ORs across the die (15.1 ns at commit 29a2aee, where synthesis shared the decode with the processing registers' decode, and 13.9 ns at commit 524ddc5, seed 1, with a decode of its own); the processing reset into the seed lanes' enables across the die (13.7 ns); the minus side's sorter, whose new input registers were placed beside the lanes rather than the sorter, so that about 100 of the 300 worst processing paths still run into it (11.9 ns); the overlap units' first pair, from the sorter's positions through the column table and window decode (12.3 to 12.7 ns); and inside the receivers, 8 to 9.5 ns against 8.33, where moved registers lie far from their logic. The twelfth run's processing paths ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing). The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin.
+- **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1. With the host, no route has finished yet: the routes of commit ada136f cleared about a third of their 308,436 arcs in 12 minutes and then slowed to under 1,000 arcs a minute, with 115,000 to 134,000 left after 80 minutes (run record of the seventeenth attempt).
+- **Timing at full size.** The paths that lead the placements of commits ada136f to 524ddc5 (`scripts/placed_paths.py`, run record of the seventeenth attempt): the address decode of `processing_reads` into its link-status select registers, which are pulled towards their partial ORs across the die (15.1 ns at commit 29a2aee, where synthesis shared the decode with the processing registers' decode, and 13.9 ns at commit 524ddc5, seed 1, with a decode of its own); the processing reset into the seed lanes' enables across the die (13.7 ns); the minus side's sorter, whose new input registers were placed beside the lanes rather than the sorter, so that about 100 of the 300 worst processing paths still run into it (11.9 ns); the overlap units' first pair, from the sorter's positions through the column table and window decode (12.3 to 12.7 ns); and inside the receivers, 8 to 9.5 ns against 8.33, where moved registers lie far from their logic. The twelfth run's processing paths ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing). The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin.
 - **Block RAMs.** The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters; the design takes 177 of 208. Each host access through the processing registers takes one cycle more than before commit 7a1b1ee, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6.
 - **Checks that are weaker than they look.** The register bus model checks that a one-shot tag acts at most once, not at least once: a copy that stores a spy-arm tag in a reset without its pulse passes. The energy sums bench accepts either landing delay for a write into an unread word of a row being read, so the whole-row hold of the RTL is not pinned. The unit bench of the framer issues no host rank reads; the top-level runs do.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
