@@ -59,10 +59,14 @@ python3 flow/ff_legalise.py map "$out/first_placed.json" "$out/packed.json" "$ou
 stamp ff_legalise
 rm -f "$out/uniform.json" "$out/packed.json"
 
-# Router1, because router2 diverges on this design (tenth full-size run record).
+# Router1, because router2 diverged on every placement up to the tenth
+# full-size run; ROUTER=router2 tries it again on a given placement.
 # The placement is written before routing, so that a route that never ends can
 # still be drawn; nextpnr checks every tile after placement and stops on a bad one.
-route=(--router router1 --textcfg "$out/$top.config" --write "$out/routed.json")
+router=${ROUTER:-router1}
+case "$router" in router1|router2) ;; *) echo "pnr.sh: unknown router $router" >&2; exit 2 ;; esac
+route=(--router "$router" --textcfg "$out/$top.config" --write "$out/routed.json")
+[ "$router" = router1 ] || route+=(--router2-heatmap "$out/heatmap")
 [ "$mode" = route ] || route=(--no-route --write "$out/placed_full.json")
 PLACEMENT_MAP="$out/placement_map.json" PLACEMENT_JSON="$out/placed.json" timeout "$limit" \
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" --placer static --threads 4 "${route[@]}" \
