@@ -117,6 +117,13 @@ module tower_store import salado_pkg::*; (
   // An ineligible link's number is cleared on capture, which takes one logic
   // level out of the bit counts in the next cycle.
   logic [COLUMNS-1:0] eligible;
+  logic [COLUMNS-1:0] mask_held;
+
+  // Parameters are written only while the card is stopped (interface,
+  // Requests that meet), so the mask is taken a cycle late into a register
+  // near the links' status logic. The parameter register sits with the host's
+  // registers across the die.
+  (* keep *) always_ff @(posedge clock) mask_held <= link_mask;
   logic [COLUMNS-1:0][11:0] number;
 
   // The index comparison is kept as four LUTs of two bits each and their AND,
@@ -139,7 +146,7 @@ module tower_store import salado_pkg::*; (
       logic [14:0] status;  // number and the three good bits
       logic accepted;
       status = deskew_read_data[link][27:13];
-      accepted = index_same[link] && &status[2:0] && !link_mask[link];
+      accepted = index_same[link] && &status[2:0] && !mask_held[link];
       if (at[1] && !accepted) begin
         eligible[link] <= 1'b0;
         number[link] <= '0;

@@ -72,8 +72,9 @@ module processing_reads (
   // counter reads.
   logic        busy;
   logic        from_offsets;
-  logic [8:0]  offset_wanted;
-  logic [35:0] status_wanted;
+  logic        offset_wanted;
+  logic        status_wanted;
+  logic [5:0]  wanted_index;
   logic [8:0]  offset_select;
   logic [35:0] status_select;
   logic [GROUPS:0][23:0] selected;        // GROUPS: the offsets
@@ -110,14 +111,15 @@ module processing_reads (
   always_ff @(posedge clock) begin
     if (reset) begin
       busy          <= 1'b0;
-      offset_wanted <= '0;
-      status_wanted <= '0;
+      offset_wanted <= 1'b0;
+      status_wanted <= 1'b0;
     end else if (copy_valid && (offset_read || status_read)) begin
-      busy         <= 1'b1;
-      from_offsets <= offset_read;
-      for (int link = 0; link < 9; link++) offset_wanted[link] <= offset_read && offset_index == 4'(link);
-      for (int link = 0; link < 36; link++) status_wanted[link] <= status_read && status_index == 6'(link);
-      wait_count   <= '0;
+      busy          <= 1'b1;
+      from_offsets  <= offset_read;
+      offset_wanted <= offset_read && offset_index < 4'd9;
+      status_wanted <= status_read;
+      wanted_index  <= offset_read ? 6'(offset_index) : status_index;
+      wait_count    <= '0;
     end else if (busy) begin
       wait_count <= wait_count + 1'b1;
       if (finished) busy <= 1'b0;
@@ -125,14 +127,16 @@ module processing_reads (
   end
 
   // The selects sit at their partial ORs, across the die from the address
-  // decode, so they take the decoded select a cycle later.
+  // decode, so the request is held as an index near the decode and each
+  // select compares it a cycle later. One-hot registers there were pulled
+  // to their selects, and the shared decode in front of them spanned the die.
   always_ff @(posedge clock) begin
     if (reset) begin
       offset_select <= '0;
       status_select <= '0;
     end else begin
-      offset_select <= offset_wanted;
-      status_select <= status_wanted;
+      for (int link = 0; link < 9; link++) offset_select[link] <= offset_wanted && wanted_index == 6'(link);
+      for (int link = 0; link < 36; link++) status_select[link] <= status_wanted && wanted_index == 6'(link);
     end
   end
 
