@@ -494,7 +494,8 @@ lane_tower[36]                      10 each, tower_first[2]                s = 1
 event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 7      tower store to framer
 link_disagreement[36]               1 each                                 s = 7      tower store to disagreement counters
 seed_valid[2][36], window_sum       1, 15 each, seed_strobe[2], seed_ring  s = 12-23  seed lanes to sorters, one ring per cycle
-jet_sum[16], jet_position[16]       15, 8 each, jet_valid[16]              s = 28     sorter to overlap unit, per side
+jet_sum[16], jet_valid[16]          15, 1 each                             s = 28     sorter to overlap unit, per side
+jet_column[16], jet_ring[16]        6, 3 each                              s = 28     sorter to overlap unit, per side
 final_et[6], final_position[6]      10, 8 each, final_valid[6]             s = 44     overlap unit to framer, per side
 calibrated_et[16]                   10 each, calibrated_valid[16]          s = 44     overlap unit to energy sums (Ht), per side
 et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 46     energy sums to framer
@@ -505,7 +506,7 @@ A reset of the processing domain ends every event in flight. A unit drives its v
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 
-The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``, of which each sorter has its own copy. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The minus side's sorter takes its inputs through one more register, because the lanes lie across the die from it and it has six cycles to spare, so its jets hold from ``s = 23``.
+The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``, of which each sorter has its own copy. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The minus side's sorter takes its inputs through one more register, because the lanes lie across the die from it and it has six cycles to spare, so its jets hold from ``s = 23``. A jet's seed is given as its column and ring rather than as the position index, so that no table splits the position on the way to the window decode. The plus side's sorter loads its jets at the end of ``s = 27``, so the overlap units take pair 0 straight from the sorters' registers and select each later pair a cycle ahead.
 
 The overlap units take their tower tables from the lanes rather than from the tower store, so that each column sends one tower per cycle towards them instead of twelve. Each lane puts the corrected tower of its column that it is testing on ``lane_tower``: ring ``r`` of the minus side at ``s = 10 + r``, with ``tower_first[0]`` high at ``s = 10`` only, and ring ``r`` of the plus side at ``s = 16 + r``, with ``tower_first[1]`` high at ``s = 16`` only. In other cycles ``lane_tower`` carries no meaning. An overlap unit takes the six rings that start with its side's ``tower_first`` pulse and writes them into its tower table in the eleven cycles after the pulse, so the plus side's table is complete at ``s = 27``, before the first jet pair is read at ``s = 29``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
 
@@ -647,19 +648,21 @@ Each jet reads 36 block RAM ports, so two parts of the unit are set by the tower
 - The table write takes one of six delayed columns for each of the 36 rings of the banks, 360 bits, so it needs 1,080 LUT4.
 - The claimed sums add 36 towers per jet in 35 two-operand adders, 864 for both jets of a pair.
 - The claim bits need five LUT4 per block RAM port once the column shared by both jets is formed per bank, 384 in all, and the claim map one per bit, 216.
-- Pair select, position tables, window and bank address decode need about 610, and the correction, the coefficient select, the clamp and the final sort about 700.
+- Pair select, position tables, window and bank address decode need about 610, and the correction, the coefficient select, the clamp and the final sort about 700. The position tables have since gone, because the sorters now give each jet's column and ring, but the estimate still counts them.
 
-=========================  =======  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit 7be6955   
-=========================  =======  ==================  ==================
-LUT4 after synthesis       3,950    5,091               4,184
-Logic cells after packing           5,381               4,538
-Flip-flops                 3,420    3,291               3,475
-Block RAM, multipliers     36, 2    36, 2               36, 2
-Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz
-=========================  =======  ==================  ==================
+=========================  =======  ==================  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit 7be6955      Column and ring
+=========================  =======  ==================  ==================  ==================
+LUT4 after synthesis       3,950    5,091               4,184               4,033
+Logic cells after packing           5,381               4,538               4,203
+Flip-flops                 3,420    3,291               3,475               3,457
+Block RAM, multipliers     36, 2    36, 2               36, 2               36, 2
+Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz    150.3, 142.4 MHz
+=========================  =======  ==================  ==================  ==================
 
 The two units take about 9,100 logic cells against the estimate of 3,600 for both. The table write and the claimed sums alone need 3,888 for the two, so the estimate cannot be met with this tower table. The figures and commands are in the run record of the overlap unit area.
+
+The last column is the unit that takes column and ring from the sorter (``flow/ooc.sh overlap_unit 107 nowidelut 1 2``). In the full placements of the seventeenth full-size run record, the first pair ran from the sorter's position registers through the column and ring tables and the window decode, 12.3 to 12.7 ns against 12.5 ns. The LUT4 levels left on that path are the first-pair select and the window decode. The unit before the change gives 4,354 logic cells and 136.6 and 137.1 MHz with the same tools, and the packing and Fmax figures compare with these rather than with the commit column. The seed sorter keeps its size (5,160 and 5,161 logic cells) and gives 121.3 to 125.0 MHz on seeds 1 to 6, against 117.2 to 128.6 MHz before.
 
 Output framer
 ~~~~~~~~~~~~~

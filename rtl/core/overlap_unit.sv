@@ -10,7 +10,8 @@ module overlap_unit
   input  logic jets_ready,
   input  logic [JETS-1:0] jet_valid,
   input  logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum,
-  input  logic [JETS-1:0][POSITION_WIDTH-1:0] jet_position,
+  input  logic [JETS-1:0][5:0] jet_column,
+  input  logic [JETS-1:0][2:0] jet_ring,
   input  logic [RINGS-1:0][15:0] calibration,
   output logic [SENT_JETS-1:0] final_valid,
   output logic [SENT_JETS-1:0][JET_ET_WIDTH-1:0] final_et,
@@ -196,77 +197,54 @@ module overlap_unit
 
   // STAGE A, pair select and window decode
   // The jets are read at s = 28 and pair 0 must reach the claim map at s = 29,
-  // so the pair select feeds the window decode directly. Column and ring come
-  // from tables on the position, which keeps carry chains out of this stage.
-  localparam int POSITIONS = 1 << POSITION_WIDTH;
-
-  typedef logic [5:0] column_table_t [POSITIONS];
-  typedef logic [2:0] ring_table_t [POSITIONS];
-
-  function automatic column_table_t column_table();
-    for (int position = 0; position < POSITIONS; position++)
-      column_table[position] = 6'(position < COLUMNS * RINGS ? position / RINGS : 0);
-  endfunction
-
-  function automatic ring_table_t ring_table();
-    for (int position = 0; position < POSITIONS; position++)
-      ring_table[position] = 3'(position < COLUMNS * RINGS ? position % RINGS : 0);
-  endfunction
-
-  localparam column_table_t COLUMN_OF = column_table();
-  localparam ring_table_t RING_OF = ring_table();
-
+  // so the pair select feeds the window decode directly. The sorter delivers
+  // column and ring apart, which keeps tables and carry chains out of this
+  // stage.
   logic [1:0] valid_a;
-  logic [POSITION_WIDTH-1:0] position_a [2];
   logic [5:0] column_a [2];
   logic [2:0] ring_a [2];
   logic [SUM_WIDTH-1:0] sum_a [2];
 
-  // Pair 0 takes jets 0 and 1 straight from the sorter, which holds every jet
-  // from s = 28 on. The later pairs are selected and looked up in the tables
-  // one cycle ahead, so that no select stands in front of a table.
-  logic [POSITION_WIDTH-1:0] position_next [2];
-  logic [POSITION_WIDTH-1:0] position_pair [2];
-  logic [POSITION_WIDTH-1:0] position_picked [2];
+  // Pair 0 takes jets 0 and 1 straight from the sorter's registers, because
+  // the plus side's sorter loads them at the end of s = 27. The later pairs
+  // are selected one cycle ahead.
+  logic [1:0] valid_next;
   logic [5:0] column_next [2];
   logic [2:0] ring_next [2];
 
-  always_comb begin
-    for (int jet = 0; jet < 2; jet++)
-      for (int bit_index = 0; bit_index < POSITION_WIDTH; bit_index++) begin
-        logic [7:0] position_bits;
-        for (int index = 0; index < JETS / 2; index++)
-          position_bits[index] = jet_position[2 * index + jet][bit_index];
-        position_picked[jet][bit_index] = pick_bit(position_bits, next_low, next_group);
-      end
-  end
-
   always_ff @(posedge clock) begin
     for (int jet = 0; jet < 2; jet++) begin
-      position_next[jet] <= position_picked[jet];
-      column_next[jet] <= COLUMN_OF[position_picked[jet]];
-      ring_next[jet] <= RING_OF[position_picked[jet]];
+      logic [7:0] valid_bits;
+      logic [7:0] column_bits [6];
+      logic [7:0] ring_bits [3];
+      for (int index = 0; index < JETS / 2; index++) begin
+        valid_bits[index] = jet_valid[2 * index + jet];
+        for (int bit_index = 0; bit_index < 6; bit_index++)
+          column_bits[bit_index][index] = jet_column[2 * index + jet][bit_index];
+        for (int bit_index = 0; bit_index < 3; bit_index++)
+          ring_bits[bit_index][index] = jet_ring[2 * index + jet][bit_index];
+      end
+      valid_next[jet] <= pick_bit(valid_bits, next_low, next_group);
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        column_next[jet][bit_index] <= pick_bit(column_bits[bit_index], next_low, next_group);
+      for (int bit_index = 0; bit_index < 3; bit_index++)
+        ring_next[jet][bit_index] <= pick_bit(ring_bits[bit_index], next_low, next_group);
     end
   end
 
   // The windows must be empty outside the pairs, because the claim map takes
-  // every window it sees. The decode below applies valid_a itself, so the
-  // tables take the position ahead of the gate.
+  // every window it sees. The decode below applies valid_a itself.
   always_comb begin
     for (int jet = 0; jet < 2; jet++) begin
-      logic [7:0] valid_bits, sum_bits;
-      for (int index = 0; index < JETS / 2; index++)
-        valid_bits[index] = jet_valid[2 * index + jet];
-      valid_a[jet] = in_stage(pair_step, 5'd0) && pick_bit(valid_bits, pair_low, pair_group);
-      position_pair[jet] = first_pair ? jet_position[jet] : position_next[jet];
-      position_a[jet] = valid_a[jet] ? position_pair[jet] : '0;
+      logic [7:0] sum_bits;
+      valid_a[jet] = in_stage(pair_step, 5'd0) && (first_pair ? jet_valid[jet] : valid_next[jet]);
       for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
         for (int index = 0; index < JETS / 2; index++)
           sum_bits[index] = jet_sum[2 * index + jet][bit_index];
         sum_a[jet][bit_index] = pick_bit(sum_bits, pair_low, pair_group);
       end
-      column_a[jet] = first_pair ? COLUMN_OF[jet_position[jet]] : column_next[jet];
-      ring_a[jet] = first_pair ? RING_OF[jet_position[jet]] : ring_next[jet];
+      column_a[jet] = first_pair ? jet_column[jet] : column_next[jet];
+      ring_a[jet] = first_pair ? jet_ring[jet] : ring_next[jet];
     end
   end
 
@@ -300,17 +278,17 @@ module overlap_unit
   logic [COLUMNS-1:0] column_window_b [2];
   logic [RINGS-1:0] ring_window_b [2];
   logic [SUM_WIDTH-1:0] sum_b [2];
+  logic [5:0] column_b [2];
   logic [2:0] ring_b [2];
   logic [1:0] valid_b;
-  logic [POSITION_WIDTH-1:0] position_b [2];
 
   always_ff @(posedge clock) begin
     read_address_b <= read_address_a;
     column_window_b <= column_window_a;
     ring_window_b <= ring_window_a;
     valid_b <= valid_a;
+    column_b <= column_a;
     ring_b <= ring_a;
-    position_b <= position_a;
     for (int jet = 0; jet < 2; jet++)
       if (valid_a[jet])
         sum_b[jet] <= sum_a[jet];
@@ -370,7 +348,7 @@ module overlap_unit
   logic [2:0] ring_e [2];
   logic [2:0] ring_group_f [2];    // one-hot ring / 2, the select code of pick_bit
   logic [1:0] ring_low_f;
-  logic [POSITION_WIDTH-1:0] position_c [2];
+  logic [POSITION_WIDTH-1:0] position_c [2];      // 6c + r, formed after stage A
   logic [POSITION_WIDTH-1:0] position_d [2];
   logic [POSITION_WIDTH-1:0] position_e [2];
   logic [POSITION_WIDTH-1:0] position_f [2];
@@ -390,8 +368,11 @@ module overlap_unit
     for (int jet = 0; jet < 2; jet++) begin
       ring_group_f[jet] <= 3'b1 << ring_e[jet][2:1];
       ring_low_f[jet] <= ring_e[jet][0];
+      // Shifts rather than a product by RINGS, which synthesis put in a multiplier
+      position_c[jet] <= valid_b[jet]
+          ? POSITION_WIDTH'({column_b[jet], 2'b0}) + POSITION_WIDTH'({column_b[jet], 1'b0}) + POSITION_WIDTH'(ring_b[jet])
+          : '0;
     end
-    position_c <= position_b;
     position_d <= position_c;
     position_e <= position_d;
     position_f <= position_e;

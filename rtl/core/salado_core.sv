@@ -192,7 +192,8 @@ module salado_core import salado_pkg::*; (
   // SORT AND OVERLAP, ONE PER SIDE
   logic [SIDES-1:0][JETS-1:0]                          jet_valid;
   logic [SIDES-1:0][JETS-1:0][SUM_WIDTH-1:0]           jet_sum;
-  logic [SIDES-1:0][JETS-1:0][POSITION_WIDTH-1:0]      jet_position;
+  logic [SIDES-1:0][JETS-1:0][5:0]                     jet_column;
+  logic [SIDES-1:0][JETS-1:0][2:0]                     jet_ring;
   logic [SIDES-1:0]                                    seed_overflow;
   logic [SIDES-1:0]                                    jets_ready;
   logic [SIDES-1:0][SENT_JETS-1:0]                     final_valid;
@@ -218,7 +219,8 @@ module salado_core import salado_pkg::*; (
       .window_sum   (window_sum[side]),
       .jet_valid    (jet_valid[side]),
       .jet_sum      (jet_sum[side]),
-      .jet_position (jet_position[side]),
+      .jet_column   (jet_column[side]),
+      .jet_ring     (jet_ring[side]),
       .seed_overflow(seed_overflow[side]),
       .jets_ready   (jets_ready[side])
     );
@@ -232,7 +234,8 @@ module salado_core import salado_pkg::*; (
       .jets_ready      (jets_ready[side]),
       .jet_valid       (jet_valid[side]),
       .jet_sum         (jet_sum[side]),
-      .jet_position    (jet_position[side]),
+      .jet_column      (jet_column[side]),
+      .jet_ring        (jet_ring[side]),
       .calibration     (calibration[side]),
       .final_valid     (final_valid[side]),
       .final_et        (final_et[side]),

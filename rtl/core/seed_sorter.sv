@@ -14,7 +14,8 @@ module seed_sorter
   input  logic [COLUMNS-1:0][SUM_WIDTH-1:0] window_sum,
   output logic [JETS-1:0] jet_valid,
   output logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum,
-  output logic [JETS-1:0][POSITION_WIDTH-1:0] jet_position,
+  output logic [JETS-1:0][5:0] jet_column,
+  output logic [JETS-1:0][2:0] jet_ring,
   output logic seed_overflow,
   output logic jets_ready
 );
@@ -53,10 +54,20 @@ module seed_sorter
     assign ring_sum    = window_sum;
   end
 
+  // Each seed carries its column and ring instead of the position 6c + r, so
+  // that the overlap units read both without a table. Ties compare the column
+  // and ring / 2 only, which orders two seeds as their positions do because
+  // seeds in one column lie at least three rings apart. With the valid bit
+  // the compare is then 24 bits wide, and an even width takes the result
+  // straight from the carry chain instead of through one more LUT4.
+  localparam int PLACE_WIDTH = 6 + 3;
+  localparam int TIE_WIDTH = 6 + 2;
+
   typedef struct packed {
     logic valid;
     logic [SUM_WIDTH-1:0] sum;
-    logic [POSITION_WIDTH-1:0] position;
+    logic [5:0] column;
+    logic [2:0] ring;
   } seed_t;
 
   // SCHEDULE
@@ -77,17 +88,6 @@ module seed_sorter
   // The strobe is left out here, because every use below is gated by it or
   // by the schedule.
   seed_t compact [GROUPS];
-  logic [POSITION_WIDTH-1:0] ring_position [COLUMNS];
-
-  // 6 * column + ring, as a lookup on the ring to keep carry chains out
-  always_comb begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      ring_position[column] = '0;
-      for (int ring = 0; ring < RINGS; ring++)
-        if (ring_number == 3'(ring))
-          ring_position[column] = POSITION_WIDTH'(RINGS * column + ring);
-    end
-  end
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -97,17 +97,18 @@ module seed_sorter
           compact[group] = compact[group] | seed_t'{
               valid: 1'b1,
               sum: ring_sum[3 * group + offset],
-              position: ring_position[3 * group + offset]};
+              column: 6'(3 * group + offset),
+              ring: ring_number};
     end
   end
 
   // KNOWN-RING COMPACTION
   // The feed, the preload and the slot shift take the compaction only at the
-  // last ring of a half, ring 2 or ring 5, so their positions come from a
-  // local register instead of the ring number. The ring number's register
-  // sits with the lanes, and its path through the position lookup, the
-  // compaction and the order network to the lane registers was the processing
-  // clock's worst path at full size (eleventh full-size run, seed 4).
+  // last ring of a half, ring 2 or ring 5, so their rings come from a local
+  // register instead of the ring number. The ring number's register sits with
+  // the lanes, and its path through the compaction and the order network to
+  // the lane registers was the processing clock's worst path at full size
+  // (eleventh full-size run, seed 4).
   function automatic seed_t compact_at(input int group, input logic second_half);
     seed_t result;
     result = '0;
@@ -116,8 +117,8 @@ module seed_sorter
         result = result | seed_t'{
             valid: 1'b1,
             sum: ring_sum[3 * group + offset],
-            position: second_half ? POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS - 1)
-                                  : POSITION_WIDTH'(RINGS * (3 * group + offset) + RINGS / 2 - 1)};
+            column: 6'(3 * group + offset),
+            ring: second_half ? 3'(RINGS - 1) : 3'(RINGS / 2 - 1)};
     return result;
   endfunction
 
@@ -202,7 +203,7 @@ module seed_sorter
   end
 
   // ORDER WITHIN THE TRIPLES
-  localparam int ITEM_WIDTH = SUM_WIDTH + POSITION_WIDTH;
+  localparam int ITEM_WIDTH = SUM_WIDTH + PLACE_WIDTH;
 
   logic [FEED-1:0] unsorted_valid;
   logic [FEED-1:0][ITEM_WIDTH-1:0] unsorted;
@@ -216,16 +217,16 @@ module seed_sorter
   always_comb begin
     for (int lane = 0; lane < FEED; lane++) begin
       unsorted_valid[lane] = feed_next[lane].valid;
-      unsorted[lane] = {feed_next[lane].sum, feed_next[lane].position};
+      unsorted[lane] = {feed_next[lane].sum, feed_next[lane].column, feed_next[lane].ring};
       preload_unsorted_valid[lane] = preload_next[lane].valid;
-      preload_unsorted[lane] = {preload_next[lane].sum, preload_next[lane].position};
+      preload_unsorted[lane] = {preload_next[lane].sum, preload_next[lane].column, preload_next[lane].ring};
     end
   end
 
   seed_sort_order #(
     .LANES(FEED),
     .KEY_WIDTH(SUM_WIDTH),
-    .TIE_WIDTH(POSITION_WIDTH),
+    .TIE_WIDTH(TIE_WIDTH),
     .WIDTH(ITEM_WIDTH)
   ) order (
     .item_valid(unsorted_valid),
@@ -237,7 +238,7 @@ module seed_sorter
   seed_sort_order #(
     .LANES(FEED),
     .KEY_WIDTH(SUM_WIDTH),
-    .TIE_WIDTH(POSITION_WIDTH),
+    .TIE_WIDTH(TIE_WIDTH),
     .WIDTH(ITEM_WIDTH)
   ) preload_order (
     .item_valid(preload_unsorted_valid),
@@ -273,7 +274,7 @@ module seed_sorter
     .ENTRIES(JETS),
     .LANES(FEED),
     .KEY_WIDTH(SUM_WIDTH),
-    .TIE_WIDTH(POSITION_WIDTH),
+    .TIE_WIDTH(TIE_WIDTH),
     .WIDTH(ITEM_WIDTH),
     .COPIES(2)
   ) insert (
@@ -342,10 +343,12 @@ module seed_sorter
     for (int index = 0; index < JETS; index++)
       if (reset) begin
         jet_sum[index] <= '0;
-        jet_position[index] <= '0;
+        jet_column[index] <= '0;
+        jet_ring[index] <= '0;
       end else if (step == 6'(LAST_INSERT)) begin
         jet_sum[index] <= inserted[index][ITEM_WIDTH-1 -: SUM_WIDTH];
-        jet_position[index] <= inserted[index][POSITION_WIDTH-1:0];
+        jet_column[index] <= inserted[index][PLACE_WIDTH-1 -: 6];
+        jet_ring[index] <= inserted[index][2:0];
       end
   end
 

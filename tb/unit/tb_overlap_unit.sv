@@ -24,7 +24,8 @@ module tb_overlap_unit;
   logic jets_ready = 1'b0;
   logic [JETS-1:0] jet_valid = '0;
   logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum = '0;
-  logic [JETS-1:0][POSITION_WIDTH-1:0] jet_position = '0;
+  logic [JETS-1:0][5:0] jet_column = '0;
+  logic [JETS-1:0][2:0] jet_ring = '0;
   logic [RINGS-1:0][15:0] calibration = '0;
   logic [SENT_JETS-1:0] final_valid;
   logic [SENT_JETS-1:0][JET_ET_WIDTH-1:0] final_et;
@@ -359,7 +360,8 @@ module tb_overlap_unit;
       for (int j = 0; j < JETS; j++) begin
         logic [23:0] word = k < record_count ? records[k].jets[j] : '0;
         jet_valid[j] = word[23];
-        jet_position[j] = word[22:15];
+        jet_column[j] = 6'(word[22:15] / 6);
+        jet_ring[j] = 3'(word[22:15] % 6);
         jet_sum[j] = word[14:0];
       end
     end

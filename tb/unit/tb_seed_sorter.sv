@@ -27,7 +27,8 @@ module tb_seed_sorter;
   logic [COLUMNS-1:0][SUM_WIDTH-1:0] window_sum = '0;
   logic [JETS-1:0] jet_valid;
   logic [JETS-1:0][SUM_WIDTH-1:0] jet_sum;
-  logic [JETS-1:0][POSITION_WIDTH-1:0] jet_position;
+  logic [JETS-1:0][5:0] jet_column;
+  logic [JETS-1:0][2:0] jet_ring;
   logic seed_overflow;
   logic jets_ready;
 
@@ -151,9 +152,15 @@ module tb_seed_sorter;
   int hold_cycles;
   int read_checks;  // checks at s = JETS_READY, where the overlap units read the jets
 
-  function automatic string describe(logic [23:0] word);
-    return $sformatf("valid %0d position %0d (column %0d ring %0d) sum %0d",
-                     word[23], word[22:15], word[22:15] / 6, word[22:15] % 6, word[14:0]);
+  // The sorter gives column and ring apart, so they are checked apart, and a
+  // ring of 6 or 7 cannot pass as the next column's ring 0 or 1.
+  function automatic logic [24:0] split_position(logic [23:0] word);
+    return {word[23], 6'(word[22:15] / 6), 3'(word[22:15] % 6), word[14:0]};
+  endfunction
+
+  function automatic string describe(logic [24:0] word);
+    return $sformatf("valid %0d column %0d ring %0d (position %0d) sum %0d",
+                     word[24], word[23:18], word[17:15], 6 * word[23:18] + 32'(word[17:15]), word[14:0]);
   endfunction
 
   function automatic string slot(int cycle);
@@ -190,13 +197,13 @@ module tb_seed_sorter;
     end
 
     for (int j = 0; j < JETS; j++) begin
-      logic [23:0] actual = {jet_valid[j], jet_position[j], jet_sum[j]};
+      logic [24:0] actual = {jet_valid[j], jet_column[j], jet_ring[j], jet_sum[j]};
       checks++;
-      if (actual !== expected.jets[j]) begin
+      if (actual !== split_position(expected.jets[j])) begin
         if (output_cycle) data_errors++;
         else hold_errors++;
         report($sformatf("MISMATCH %s %s jet %0d: expected %s, actual %s", kind, where(k, cycle), j,
-                         describe(expected.jets[j]), describe(actual)));
+                         describe(split_position(expected.jets[j])), describe(actual)));
       end
     end
     checks++;
