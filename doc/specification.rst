@@ -651,7 +651,7 @@ Each jet reads 36 block RAM ports, so two parts of the unit are set by the tower
 - Pair select, position tables, window and bank address decode need about 610, and the correction, the coefficient select, the clamp and the final sort about 700. The position tables have since gone, because the sorters now give each jet's column and ring, but the estimate still counts them.
 
 =========================  =======  ==================  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit 7be6955      Column and ring
+Figure, one unit           Derived  Commit 50e6660      Commit 7be6955      Commit aab75cd
 =========================  =======  ==================  ==================  ==================
 LUT4 after synthesis       3,950    5,091               4,184               4,033
 Logic cells after packing           5,381               4,538               4,203
@@ -662,7 +662,7 @@ Fmax, seeds 1 and 2        107      135.3, 127.0 MHz    137.0, 143.9 MHz    150.
 
 The two units take about 9,100 logic cells against the estimate of 3,600 for both. The table write and the claimed sums alone need 3,888 for the two, so the estimate cannot be met with this tower table. The figures and commands are in the run record of the overlap unit area.
 
-The last column is the unit that takes column and ring from the sorter (``flow/ooc.sh overlap_unit 107 nowidelut 1 2``). In the full placements of the seventeenth full-size run record, the first pair ran from the sorter's position registers through the column and ring tables and the window decode, 12.3 to 12.7 ns against 12.5 ns. The LUT4 levels left on that path are the first-pair select and the window decode. The unit before the change gives 4,354 logic cells and 136.6 and 137.1 MHz with the same tools, and the packing and Fmax figures compare with these rather than with the commit column. The seed sorter keeps its size (5,160 and 5,161 logic cells) and gives 121.3 to 125.0 MHz on seeds 1 to 6, against 117.2 to 128.6 MHz before.
+The last column is commit aab75cd, whose unit takes column and ring from the sorter (``flow/ooc.sh overlap_unit 107 nowidelut 1 2``). In the full placements of the seventeenth full-size run record, the first pair ran from the sorter's position registers through the column and ring tables and the window decode, 12.3 to 12.7 ns against 12.5 ns. The LUT4 levels left on that path are the first-pair select and the window decode. The unit before the change gives 4,354 logic cells and 136.6 and 137.1 MHz with the same tools, and the packing and Fmax figures compare with these rather than with the commit column. The seed sorter keeps its size (5,160 and 5,161 logic cells) and gives 121.3 to 125.0 MHz on seeds 1 to 6, against 117.2 to 128.6 MHz before.
 
 Output framer
 ~~~~~~~~~~~~~
