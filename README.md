@@ -55,7 +55,7 @@ Every figure names the commit it comes from. The run records in runs/ give the c
 Met:
 
 - The host interface is complete as doc/interface.rst defines it: network layer on the RGMII pins, request engine, register bus into the processing and oscillator domains, every register of the map, table reads while running (commit 370c2c4), the disagreement counters, stored-offset load and the spy buffer. The top-level host runs at the pins (`bash tb/top/run.sh short`, commit b73cc14) cover design review rows R9, D4 and S2: table loads and read-back with the outputs matched against the model loaded alike, repeated, late and reordered one-shot requests, two hosts on one one-shot register in both orders, an Ethernet reset right after a new soft-reset tag, disagreement counts against the model, a read in the first cycle after a soft reset ends, a bunch-clock loss, an Ethernet reset and an RXC loss in mid request, and stored offsets with the earliest bank 3 link dead at power-up, after a clock loss and after a soft reset. Each host check fails on a planted expectation. The Murphi models of the host protocol pass, also with reads of up to 48 cycles (`make model`), and again at commit 7a1b1ee with the processing registers' added stage (register_bus 2,141,748 states).
-- At the pins the whole top level matches the model on all 79 short runs (commit 29a2aee, in the CI run below) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
+- At the pins the whole top level matches the model on all 79 short runs (commit 29a2aee, in the CI run below, and again at commits 229260e and aab75cd with `bash tb/top/run.sh short`) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
 - Every trigger-path clock is met at full size on three seeds of commit a76c6ec, which has no host interface (twelfth full-size run record): processing 87.47, 87.80 and 87.51 MHz against 80, right gearing 132.43, 129.65 and 133.37 and left gearing 141.36, 137.25 and 135.69 MHz against 120.02, at 79% of the logic cells.
 - Out of context at commit ada136f the counter reads with their four block RAM event counters reach 197.0 and 197.1 MHz on seeds 1 and 2 against 125 (`flow/ooc.sh ethernet_reads 125 nowidelut 1 2` with the two files in `OOC_EXTRA_SOURCES`), and a link receiver without its counters 172.1 and 200.6 MHz against 160 (`flow/ooc.sh link_receiver 160 nowidelut 1 2`, 354 LUT4, 273 flip-flops).
 - Out of context at commit 38e499d the Ethernet domain as a whole (request engine, reads, decoder, both bus masters and the network layer) reaches 184.8 and 189.3 MHz on seeds 1 and 2 against 125 (122.2 and 122.7 before its pipelining), and at commit 7a1b1ee the processing registers with the slave and reads 190.4 and 190.9 MHz against 107; at commit 30376ca the output framer reaches 119.1 and 117.5 MHz (specification, Unit sizes).
@@ -68,14 +68,14 @@ Met:
 
 Open:
 
-- The design with the host places, legally, and routes faster than before, but no route of it has finished, its estimates after placement stay below the clocks, and so no clock of it is shown met at full size and no bitstream of it exists. At commit 524ddc5 it takes 47,828 LUT4, 9,040 carry cells, 55,474 flip-flops (66%), 177 block RAMs and 57 multipliers (`bash flow/synth.sh`). nextpnr's estimates after the flip-flop step and refinement (`bash flow/pnr.sh route N`, run record of the seventeenth attempt) are, at commit ada136f on seeds 1 to 3, 63.6, 60.7 and 68.7 MHz for the processing clock (80), 109.7, 105.4 and 85.0 MHz for the left gearing clock and 101.1, 100.9 and 98.6 MHz for the right (120.02), and 90.2, 94.4 and 89.2 MHz for Ethernet (125); at commit 29a2aee on seed 2 63.3, 107.5, 94.3 and 115.7 MHz, and at commit 524ddc5 on seed 1 60.9, 105.6, 94.9 and 111.7 MHz. RGMII receive, oscillator and bunch pass. The routes of commit ada136f had 145,558 to 157,561 of their 308,436 arcs left after 40 minutes and 115,156 to 133,830 after 80, where the route of commit bd0507b had 220,263 of 324,638 left after 40 minutes and 191,391 after 2.6 hours; none had finished when this was written. On the design without the host, the route of seed 1 in the twelfth run record came out 3 to 30% above these estimates, clock by clock.
+- The design with the host places legally, but no route of it has finished, its estimates after placement stay below the clocks, and so no clock of it is shown met at full size and no bitstream of it exists. At commit aab75cd it takes 47,543 LUT4, 9,057 carry cells, 55,511 flip-flops (66%), 177 block RAMs and 57 multipliers (`bash flow/synth.sh`). nextpnr's estimates after the flip-flop step and refinement (`bash flow/pnr.sh place N`, run record of the eighteenth attempt) are, on seeds 1 and 2, 69.79 and 65.54 MHz for the processing clock (80), 97.76 and 101.27 MHz for the left gearing clock and 86.30 and 88.72 MHz for the right (120.02), and 106.62 and 109.45 MHz for Ethernet (125); at commit 229260e 67.74 and 63.23, 104.20 and 96.02, 98.53 and 88.14, and 98.13 and 111.79 MHz. RGMII receive, oscillator and bunch pass. The routes of commit 229260e (router1, `bash flow/pnr.sh route N`) had 116,868 and 123,102 of their 308,914 and 308,925 arcs left after 4.5 hours and were clearing 50 to 140 arcs a minute at landing. Router2 diverged again on seed 3 of commit e4ac30a (`ROUTER=router2 bash flow/pnr.sh route 3`): fewest overused wires 74,728 at its fifth iteration, then rising. On the design without the host, the route of seed 1 in the twelfth run record came out 3 to 30% above these estimates, clock by clock.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test.
 
 ## Known issues
 
 - **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy whose LSR inputs are tied off, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist; `ff_legalise.py check` runs after every placement and fails on a broken carry link or a moved hard cell (run record of the sixteenth attempt). Since commit bd0507b the copy carries the LSR net of a flip-flop without an enable on its enable pin, so that those paths are timed in the first placement; 17,000 LSR inputs of flip-flops that have an enable as well stay unseen there. Making every synchronous reset logic instead would take the design from 49,866 to 75,889 LUT4 (run record of the seventeenth attempt). At commit ada136f the flip-flop step still moves about 22,700 flip-flops by a mean of 5.5 tiles (up to 39), and placed paths show registers moved away from their logic, for example a receiver's state register 15 to 22 tiles from the logic it feeds. Out of context the tower store takes 5,821 LUT4 and the energy sums 5,795 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 354 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
-- **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, about twice the aim of two hours. Router2 diverges on this design (fourth to tenth full-size run records), so `make pnr` uses router1. With the host, no route has finished yet: the routes of commit ada136f cleared about a third of their 308,436 arcs in 12 minutes and then slowed to under 1,000 arcs a minute, with 115,000 to 134,000 left after 80 minutes (run record of the seventeenth attempt).
-- **Timing at full size.** The paths that lead the placements of commits ada136f to 524ddc5 (`scripts/placed_paths.py`, run record of the seventeenth attempt): the address decode of `processing_reads` into its link-status select registers, which are pulled towards their partial ORs across the die (15.1 ns at commit 29a2aee, where synthesis shared the decode with the processing registers' decode, and 13.9 ns at commit 524ddc5, seed 1, with a decode of its own); the processing reset into the seed lanes' enables across the die (13.7 ns); the minus side's sorter, whose new input registers were placed beside the lanes rather than the sorter, so that about 100 of the 300 worst processing paths still run into it (11.9 ns); the overlap units' first pair, from the sorter's positions through the column table and window decode (12.3 to 12.7 ns); and inside the receivers, 8 to 9.5 ns against 8.33, where moved registers lie far from their logic. The twelfth run's processing paths ran from a deskew buffer's output through the tower store's eligibility check (11.43 ns, 5.98 ns of routing). The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin.
+- **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, without the host, about twice the aim of two hours. With the host it does not finish in a working day: the routes of commit 229260e cleared 60% of their 308,914 arcs in 4.5 hours and had slowed to 50 to 140 arcs a minute (run record of the eighteenth attempt). Router2 diverges on every placement tried, the two-step placements included (`ROUTER=router2`, fewest overused wires 74,728 against 24,921 to 32,266 on the tenth run's placements). At its fewest overuse the congestion falls to the seed sorters (18.3%), the tower store (15.6%), the energy sums (13.1%), the overlap units (12.4%) and the seed lanes (8.2%), hottest where the plus side's sorter, the tower store and the energy sums meet in the upper right. The routing-time aim stays unmet after the ninth to eighteenth attempts, and its cause is the placement's wire demand in those units (824,000 to 834,000 tiles of half-perimeter after refinement, against 671,291 on the tenth run).
+- **Timing at full size.** At commit aab75cd the 300 worst processing paths of the placements of seeds 1 and 2 lie almost all inside the seed sorters (up to 12.24 ns estimated against 12.5), from the minus side's input registers, which the placer put beside the lanes, through the compaction and order network and the insertion (`scripts/placed_paths.py`, run record of the eighteenth attempt). The link-status selects (13.9 ns at commit 524ddc5), the link mask into the eligibility check (11.7 ns) and the overlap units' first pair (12.3 to 12.7 ns) were changed in commits 229260e and aab75cd and are no longer among them. The gearing clocks' estimates are 86 to 105 MHz against 120.02, while `scripts/placed_paths.py` puts the worst right gearing path of commit 524ddc5 at 8.26 ns against 8.33; nextpnr writes no path report after placement, so which paths its estimate means is not known. The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin.
 - **Block RAMs.** The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters; the design takes 177 of 208. Each host access through the processing registers takes one cycle more than before commit 7a1b1ee, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6.
 - **Checks that are weaker than they look.** The register bus model checks that a one-shot tag acts at most once, not at least once: a copy that stores a spy-arm tag in a reset without its pulse passes. The energy sums bench accepts either landing delay for a write into an unread word of a row being read, so the whole-row hold of the RTL is not pinned. The unit bench of the framer issues no host rank reads; the top-level runs do.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
