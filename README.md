@@ -62,7 +62,7 @@ Met:
 - Out of context, nowidelut: the energy sums reach 123.6, 117.1, 123.9 and 123.7 MHz on seeds 1 to 4 at commit ef5c2bf (107 needed), the processing registers 176.3 and 166.2, the output framer 120.5 and 111.2 and the disagreement counters 305.7 and 260.1 MHz at commit 370c2c4 (seeds 1 and 2). The seed lanes, sorters and overlap units pass at commit 50e6660, the tower store at 97063c9, the transmitter at e8c537d and the receiver at 6c493a9 (run record of every unit alone and the specification's unit sizes).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the whole top with the host, typical case, bench without the host sequences) passed at commit f44c79a: no mismatch, no unknown output sample, no off-grid frame.
-- `.ci/run` from a clean clone with an empty HOME passed in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
+- `.ci/run` from a clean clone with an empty HOME passed in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 264 tests. `make lint` is clean.
 
