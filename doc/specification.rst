@@ -139,7 +139,7 @@ The default tables are written by the committed generator of the model, which th
 Raw towers
 ~~~~~~~~~~
 
-The raw tower of a link is its saturated word when the link is good for the event (see the link rules), and zero otherwise. The raw towers feed the energy sums and the spy buffer.
+The raw tower of a link is its saturated word when the link is good for the event (see the link rules), and zero otherwise. The raw towers feed the ring pileup estimate, the energy sums and the spy buffer.
 
 Ring pileup estimate
 ~~~~~~~~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ The processing-domain units share the clock ``clock`` (80 MHz), the synchronous 
 ==================================  =====================================  =========  ===============================================
 Signal                              Width                                  Valid at   From, to
 ==================================  =====================================  =========  ===============================================
-raw_tower[2][6][36]                 10 each                                s = 6      tower store to energy sums and spy buffer
+tower_stream[36]                    10 each                                s = 12-23  tower store to energy sums, one group per cycle
 corrected_tower[2][6][36]           10 each                                s = 9-12   tower store to seed lanes
 lane_tower[36]                      10 each, tower_first[2]                s = 10-21  seed lanes to overlap units, one ring per cycle
 event_number, event_flags           12, 6 (flags bits 0, 3, 4 and count)   s = 7      tower store to framer
@@ -503,6 +503,8 @@ frame_word[3][16]                   12 each, frame_ready                   s = 4
 ==================================  =====================================  =========  ===============================================
 
 A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. The register bus leaves at least 23 cycles between two accesses (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
+
+The tower store gives the raw towers to the energy sums as 36 streams, one per column, on ``tower_stream``. In cycle ``s = 12 + g``, for ``g`` from 0 to 11, stream ``c`` holds the raw tower of column ``c`` in the frame's tower word ``g``, that is ring ``g mod 6`` of side ``g / 6`` (minus side first). In other cycles ``tower_stream`` carries no meaning. The store reads each link's deskew slot a third time for the streams, entry ``k`` from ``s = 10 + 3k`` to ``s = 12 + 3k``, so the raw towers are not held in flip-flops. The energy sums register the streams once more and put them on ``spy_tower`` with ``spy_group = g`` and ``spy_valid`` at ``s = 13 + g``, for the spy buffer.
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 

@@ -24,10 +24,10 @@ package salado_pkg;
   localparam logic [11:0] CRC_INITIAL = 12'hFFF;
 
   // SCHEDULE, cycles after event_start
-  localparam int RAW_READY = 6;
   localparam int FLAGS_READY = 7;
   localparam int CORRECTED_FIRST = 9;          // minus side rings 0 to 2, one entry per cycle after
   localparam int CORRECTED_READY = 12;
+  localparam int STREAM_FIRST = 12;            // raw tower group 0 on tower_stream, one group per cycle after
   localparam int SEED_FIRST_RING = 12;         // minus side ring 0
   localparam int SEED_SIDE_OFFSET = 6;         // plus side ring 0 at SEED_FIRST_RING + 6
   localparam int JETS_READY = 28;
@@ -36,27 +36,15 @@ package salado_pkg;
   localparam int FRAMES_READY = 48;
 
   // ENERGY SUM STREAMS
-  // Stream s of the energy sums takes tower tower_address(s, g) in group g.
-  // Each group of six columns feeds four streams, and each stream draws on
-  // two columns of its group only: columns 6i + p and 6i + 4 + p take all
-  // twelve rings, and 6i + 2 + p gives its minus side to one stream and its
-  // plus side to another. Streams 2q and 2q + 1 read neighbouring columns of
-  // one side and ring, so one coefficient word serves both.
+  // Stream c of the energy sums carries column c, and group g the frame's
+  // tower word g, that is ring g mod 6 of side g / 6. Streams 2q and 2q + 1
+  // read neighbouring columns of one side and ring, so one coefficient word
+  // serves both.
+  localparam int STREAMS = COLUMNS;
+  localparam int STREAM_GROUPS = SIDES * RINGS;
+
   function automatic int tower_address(int stream, int group);
-    int lane, sextet, parity, side, ring, column;
-    lane = stream / 2;
-    parity = stream % 2;
-    sextet = lane / 2;
-    if (group < SIDES * RINGS) begin
-      side = group / RINGS;
-      ring = group % RINGS;
-      column = 6 * sextet + 4 * (lane % 2) + parity;
-    end else begin
-      side = lane % 2;
-      ring = group - SIDES * RINGS;
-      column = 6 * sextet + 2 + parity;
-    end
-    return (side * RINGS + ring) * COLUMNS + column;
+    return group * COLUMNS + stream;
   endfunction
 
   // PARAMETER DEFAULTS
