@@ -2,8 +2,8 @@
 module energy_coefficients import salado_pkg::*; #(
   parameter COSINE_FILE = "rtl/tables/cosine.mem",
   parameter SINE_FILE = "rtl/tables/sine.mem",
-  parameter int LANES = 12,                           // two towers per lane and group
-  parameter int GROUPS = 18
+  parameter int LANES = STREAMS / 2,                  // two towers per lane and group
+  parameter int GROUPS = STREAM_GROUPS
 ) (
   input  logic clock, reset,
   input  logic write_enable,
@@ -11,9 +11,9 @@ module energy_coefficients import salado_pkg::*; #(
   input  logic [8:0] write_address,                   // side*216 + ring*36 + column
   input  logic [17:0] write_data,
   input  logic read_enable,
-  input  logic [4:0] read_group,                      // see tower_address
+  input  logic [3:0] read_group,                      // see tower_address
   input  logic next_read_enable,                      // read_enable and read_group of the next cycle
-  input  logic [4:0] next_read_group,
+  input  logic [3:0] next_read_group,
   output logic [2*LANES-1:0][17:0] cosine, sine,      // two cycles after the read
   input  logic host_read_enable,                      // one cycle
   input  logic host_read_component,
@@ -23,9 +23,8 @@ module energy_coefficients import salado_pkg::*; #(
 );
 
   localparam int ENTRIES = SIDES * RINGS * COLUMNS;
-  localparam int STREAMS = 2 * LANES;
 
-  if (STREAMS * GROUPS != ENTRIES || STREAMS != 2 * COLUMNS / 3 || GROUPS != 3 * SIDES * RINGS / 2) begin : bad_split
+  if (2 * LANES != COLUMNS || GROUPS != SIDES * RINGS) begin : bad_split
     $error("energy_coefficients: lanes and groups must cover the towers");
   end
 
@@ -43,7 +42,7 @@ module energy_coefficients import salado_pkg::*; #(
   logic pending_component;
   logic [8:0] pending_address;
   logic [17:0] pending_data;
-  logic [4:0] row_group, ring_group;                  // the two groups that read the row written
+  logic [3:0] row_group;                              // the group that reads the row written
   logic collision;
   logic ram_valid, ram_blocked;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -73,19 +72,14 @@ module energy_coefficients import salado_pkg::*; #(
   end
 
   // Row decode
-  // Row r = side*6 + ring is read by group r, and again by group r + 12 (minus side)
-  // or r + 6 (plus side), where each group reads one ring of both sides. A row holds
-  // 36 entries, so the address above its two low bits gives both groups from a table
-  // of 128 words. A division by 36 became carry chains in series, 8.6 ns out of context.
-  typedef logic [9:0] group_table_t [128];                // ring_group, row_group
+  // Row r = side*6 + ring is read by group r. A row holds 36 entries, so the
+  // address above its two low bits gives the group from a table of 128 words.
+  // A division by 36 became carry chains in series, 8.6 ns out of context.
+  typedef logic [3:0] group_table_t [128];
 
   function automatic group_table_t group_table();
     group_table_t table_value;
-    for (int quarter = 0; quarter < 128; quarter++) begin
-      int row;
-      row = quarter / (COLUMNS / 4);
-      table_value[quarter] = {5'(row + (row < RINGS ? SIDES * RINGS : RINGS)), 5'(row)};
-    end
+    for (int quarter = 0; quarter < 128; quarter++) table_value[quarter] = 4'(quarter / (COLUMNS / 4));
     return table_value;
   endfunction
 
@@ -96,13 +90,13 @@ module energy_coefficients import salado_pkg::*; #(
     pending_component <= request_component;
     pending_address <= request_address;
     pending_data <= request_data;
-    {ring_group, row_group} <= READ_GROUPS[request_address[8:2]];
+    row_group <= READ_GROUPS[request_address[8:2]];
   end
 
   // Collision check
   // The write is compared with the groups of the next cycle, so that the RAM write
   // enables start from registers.
-  assign collision = pending_write && next_read_enable && (next_read_group == row_group || next_read_group == ring_group);
+  assign collision = pending_write && next_read_enable && next_read_group == row_group;
 
   always_ff @(posedge clock)
     if (ram_valid && ram_blocked) begin
@@ -164,7 +158,7 @@ module energy_coefficients import salado_pkg::*; #(
     always_comb begin
       read_word[lane] = '0;
       for (int group = 0; group < GROUPS; group++)
-        if (read_group == 5'(group)) read_word[lane] = 8'(tower_address(2 * lane, group) / 2);
+        if (read_group == 4'(group)) read_word[lane] = 8'(tower_address(2 * lane, group) / 2);
       if (lane == 0 && host_issue) read_word[lane] = host_address[8:1];
     end
 

@@ -4,7 +4,7 @@ module energy_sums import salado_pkg::*; #(
   parameter SINE_FILE = "rtl/tables/sine.mem"
 ) (
   input  logic clock, reset, event_start,
-  input  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower,
+  input  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower_stream,
   input  logic [SIDES-1:0][JETS-1:0] calibrated_valid,
   input  logic [SIDES-1:0][JETS-1:0][JET_ET_WIDTH-1:0] calibrated_et,
   input  logic [9:0] ht_threshold,
@@ -23,14 +23,13 @@ module energy_sums import salado_pkg::*; #(
   output logic [11:0] met_phi,
   output logic [14:0] ht,
   output logic sums_ready,
-  output logic [23:0][TOWER_WIDTH-1:0] spy_tower,   // tower streams of one group, for the spy buffer
-  output logic [4:0] spy_group,
+  output logic [STREAMS-1:0][TOWER_WIDTH-1:0] spy_tower,  // tower streams of one group, for the spy buffer
+  output logic [3:0] spy_group,
   output logic spy_valid
 );
 
-  localparam int LANES = 12;
-  localparam int STREAMS = 2 * LANES;                 // towers per cycle
-  localparam int GROUPS = SIDES * RINGS * COLUMNS / STREAMS;
+  localparam int LANES = STREAMS / 2;                 // two streams per coefficient word
+  localparam int GROUPS = STREAM_GROUPS;
   localparam int PRODUCT_WIDTH = TOWER_WIDTH + 18;    // signed, |tower * coefficient| < 2^27
   localparam int GROUP_SUM_WIDTH = PRODUCT_WIDTH + $clog2(STREAMS);
   localparam int ACCUMULATOR_WIDTH = 37;              // 432 products
@@ -39,9 +38,9 @@ module energy_sums import salado_pkg::*; #(
   localparam int TREE_LATENCY = $countones(TREE_REGISTERS);
   localparam int CORDIC_LATENCY = 11;
 
-  // The last group leaves the accumulators in cycle RAW_READY + GROUPS + 2 + TREE_LATENCY,
+  // The last group leaves the accumulators in cycle STREAM_FIRST + GROUPS + 2 + TREE_LATENCY,
   // and the CORDIC result must then be ready before the outputs load at SUMS_READY - 1.
-  if (RAW_READY + GROUPS + 2 + TREE_LATENCY + CORDIC_LATENCY > SUMS_READY - 1) begin : late
+  if (STREAM_FIRST + GROUPS + 2 + TREE_LATENCY + CORDIC_LATENCY > SUMS_READY - 1) begin : late
     $error("energy_sums: pipeline does not fit the schedule");
   end
 
@@ -54,33 +53,24 @@ module energy_sums import salado_pkg::*; #(
     if (reset) step <= '0;
     else step <= {step[SUMS_READY-2:1], event_start};
 
-  // The coefficients are read a cycle ahead of the tower selection.
+  // The coefficients are read a cycle ahead of the towers' register.
   logic read_active, group_active, next_active;
-  logic [4:0] read_group, group, next_group;           // see tower_address
-  logic [LANES-1:0] first_select;                      // group 0 selected
-  logic next_clear;                                    // bit 1 of read_clear in the next cycle
-  logic [LANES-1:0][GROUPS-1:1] read_clear;            // one-cold copy of read_group
-  logic reset_delayed;
+  logic [3:0] read_group, group, next_group;
 
   always_comb
     if (reset) begin
       next_active = 1'b0;
       next_group = '0;
-    end else if (step[RAW_READY-2]) begin
+    end else if (step[STREAM_FIRST-2]) begin
       next_active = 1'b1;
       next_group = '0;
-    end else if (read_active && read_group != 5'(GROUPS - 1)) begin
+    end else if (read_active && read_group != 4'(GROUPS - 1)) begin
       next_active = 1'b1;
-      next_group = read_group + 5'd1;
+      next_group = read_group + 4'd1;
     end else begin
       next_active = 1'b0;
       next_group = '0;
     end
-
-  // next_group is 1 with next_active only in the cycle after the read's
-  // start, when step[RAW_READY-1] is high, so the bit comes straight from
-  // the schedule and not through the group counter.
-  assign next_clear = reset || step[RAW_READY-2] || !step[RAW_READY-1];
 
   always_ff @(posedge clock) begin
     read_active <= next_active;
@@ -95,29 +85,6 @@ module energy_sums import salado_pkg::*; #(
       group_active <= read_active;
       group <= read_group;
     end
-
-  // The early towers below see a reset a cycle late, so the towers are also cleared
-  // in the cycle after it.
-  (* keep *) always_ff @(posedge clock) reset_delayed <= reset;
-
-  // Each lane keeps its own copy, because one copy of each select bit reached
-  // all 240 tower bits and led the router's congestion map. Bit g of a copy
-  // is low in the cycle after next_group was g. For g >= 2 that is the
-  // copy's own bit g - 1 of the cycle before, unless a reset or the read's
-  // start holds it high, so only bit 1 comes from the shared decode, and no
-  // path runs from the group counter through a decode to every lane.
-  logic clear_hold;
-
-  assign clear_hold = reset || step[RAW_READY-2];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    (* keep *) always_ff @(posedge clock) begin
-      first_select[lane] <= !reset && read_active && read_group == '0;
-      read_clear[lane][1] <= next_clear;
-      for (int index = 2; index < GROUPS; index++)
-        read_clear[lane][index] <= clear_hold || read_clear[lane][index - 1];
-    end
-  end
 
   // COEFFICIENTS
   logic [STREAMS-1:0][17:0] cosine, sine;
@@ -141,53 +108,21 @@ module energy_sums import salado_pkg::*; #(
       .host_read_data(coefficient_read_data)
     );
 
-  // TOWER SELECTION
-  // Stream k takes tower tower_address(k, g) in group g, so that each selection
-  // draws on two neighbouring columns only. Group tags are {last, valid}.
-  logic [SIDES*RINGS*COLUMNS-1:0][TOWER_WIDTH-1:0] raw_flat;
-  logic [STREAMS-1:0][GROUPS-1:1][TOWER_WIDTH-1:0] early_tower;
-  logic [STREAMS-1:0][TOWER_WIDTH-1:0] stream_tower;
-  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower;
+  // TOWERS
+  // Group tags are {last, valid}. The multipliers take their own copy of the
+  // streams, because a register shared with the tower tree was placed far from
+  // the multiplier rows. Both copies are kept, or synthesis merges them.
+  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower, multiplier_tower;
   logic [1:0] tower_tag;
-  logic [4:0] tower_group;
+  logic [3:0] tower_group;
 
-  assign raw_flat = raw_tower;
-
-  // Groups 1 to 17 are captured a cycle early, at s = 5 + g, into flip-flops that
-  // read_clear holds at zero, so each stream bit is an OR of 17 flip-flops and one
-  // gated tower, half the LUTs of an AND-OR on every tower. This needs the raw towers
-  // to hold from s = 6 to s = 23. Group 0 is gated directly, because at s = 5 the raw
-  // towers still hold the previous event.
-  always_ff @(posedge clock)
-    for (int stream = 0; stream < STREAMS; stream++)
-      for (int index = 1; index < GROUPS; index++)
-        if (read_clear[stream / 2][index]) early_tower[stream][index] <= '0;
-        else early_tower[stream][index] <= raw_flat[tower_address(stream, index)];
-
-  always_comb
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      stream_tower[stream] = raw_flat[tower_address(stream, 0)] & {TOWER_WIDTH{first_select[stream / 2]}};
-      for (int index = 1; index < GROUPS; index++) stream_tower[stream] |= early_tower[stream][index];
-    end
+  (* keep *) always_ff @(posedge clock) tower <= tower_stream;
+  (* keep *) always_ff @(posedge clock) multiplier_tower <= tower_stream;
 
   always_ff @(posedge clock) begin
-    if (reset_delayed) tower <= '0;
-    else tower <= stream_tower;
-    tower_tag <= {group == 5'(GROUPS - 1), group_active};
+    tower_tag <= {group == 4'(GROUPS - 1), group_active};
     tower_group <= group;
   end
-
-  // The multipliers take their own copy of the towers, because a register shared with
-  // the tower tree was placed far from the multiplier rows. The copy has its own reset
-  // register, and both reset registers are kept, or synthesis merges the copy into tower.
-  logic [STREAMS-1:0][TOWER_WIDTH-1:0] multiplier_tower;
-  logic multiplier_reset;
-
-  (* keep *) always_ff @(posedge clock) multiplier_reset <= reset;
-
-  (* keep *) always_ff @(posedge clock)
-    if (multiplier_reset) multiplier_tower <= '0;
-    else multiplier_tower <= stream_tower;
 
   // MULTIPLIERS
   logic [STREAMS-1:0][PRODUCT_WIDTH-1:0] cosine_product, sine_product;

@@ -20,8 +20,8 @@ module salado_core import salado_pkg::*; (
   output logic host_read_done,                         // one cycle, with host_read_data
   output logic [31:0] host_read_data,
   output logic running,
-  output logic [23:0][TOWER_WIDTH-1:0] spy_tower,      // energy sums' tower streams, one group a cycle
-  output logic [4:0] spy_group,
+  output logic [STREAMS-1:0][TOWER_WIDTH-1:0] spy_tower,  // energy sums' tower streams, one group a cycle
+  output logic [3:0] spy_group,
   output logic spy_valid,
   output logic [11:0] event_number,                    // s = 7
   output logic [9:0] seed_threshold,                   // parameters for host reads
@@ -123,7 +123,7 @@ module salado_core import salado_pkg::*; (
   );
 
   // TOWER STORE
-  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower;
+  logic [STREAMS-1:0][TOWER_WIDTH-1:0] tower_stream;
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower;
   logic        tower_clamped;
   logic        number_disagreement;
@@ -131,8 +131,7 @@ module salado_core import salado_pkg::*; (
   logic [5:0]  zeroed_count;
   logic [COLUMNS-1:0] link_disagreement;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        raw_ready;           // schedule markers, kept for probes
-  logic        corrected_ready;
+  logic        corrected_ready;     // schedule marker, kept for probes
   /* verilator lint_on UNUSEDSIGNAL */
 
   tower_store store (
@@ -145,7 +144,7 @@ module salado_core import salado_pkg::*; (
     .deskew_read_data,
     .link_mask,
     .pileup_coefficient,
-    .raw_tower,
+    .tower_stream,
     .corrected_tower,
     .event_number,
     .tower_clamped,
@@ -154,7 +153,6 @@ module salado_core import salado_pkg::*; (
     .zeroed_count,
     .link_good,
     .link_disagreement,
-    .raw_ready,
     .corrected_ready
   );
 
@@ -262,7 +260,7 @@ module salado_core import salado_pkg::*; (
     .clock,
     .reset,
     .event_start,
-    .raw_tower,
+    .tower_stream,
     .calibrated_valid,
     .calibrated_et,
     .ht_threshold,

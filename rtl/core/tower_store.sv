@@ -9,7 +9,7 @@ module tower_store import salado_pkg::*; (
   input  logic [COLUMNS-1:0][35:0] deskew_read_data,
   input  logic [COLUMNS-1:0] link_mask,
   input  logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient,
-  output logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower,
+  output logic [COLUMNS-1:0][TOWER_WIDTH-1:0] tower_stream,  // group g at s = STREAM_FIRST + g
   output logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower,
   output logic [11:0] event_number,
   output logic tower_clamped,
@@ -18,7 +18,6 @@ module tower_store import salado_pkg::*; (
   output logic [5:0] zeroed_count,
   output logic [COLUMNS-1:0] link_good,
   output logic [COLUMNS-1:0] link_disagreement,  // eligible links against the majority, s = 7
-  output logic raw_ready,
   output logic corrected_ready
 );
 
@@ -34,44 +33,38 @@ module tower_store import salado_pkg::*; (
   endfunction
 
   // SCHEDULE
-  // The pipeline below writes the raw towers at the end of s = 5, the flags at
-  // the end of s = 6 and entry k's corrected towers at the end of s = 8 + k.
-  if (RAW_READY != 6 || FLAGS_READY != 7 || CORRECTED_FIRST != 9 || CORRECTED_READY != CORRECTED_FIRST + 3)
+  // The pipeline below writes the flags at the end of s = 6, entry k's
+  // corrected towers at the end of s = 8 + k and stream group g at the end of
+  // s = 11 + g.
+  if (FLAGS_READY != 7 || CORRECTED_FIRST != 9 || CORRECTED_READY != CORRECTED_FIRST + 3 || STREAM_FIRST != 12)
   begin : schedule
     $error("tower_store: the package schedule differs from the store's pipeline");
   end
 
-  logic [12:1] at;  // at[k] is high in cycle s = k
+  logic [20:1] at;  // at[k] is high in cycle s = k
 
   // Kept, because the other units' schedule registers are identical and synthesis
   // would merge them into one register whose loads span the die.
   (* keep *) always_ff @(posedge clock) begin
     if (reset) at <= '0;
-    else       at <= {at[11:1], event_start};
+    else       at <= {at[19:1], event_start};
   end
 
-  // Each bank of nine columns loads its raw and corrected towers on its own
-  // copy of the schedule, because one copy enabled 4,320 flip-flops around the
-  // die and led the router's congestion map.
+  // Each bank of nine columns loads its corrected towers on its own copy of
+  // the schedule, because one copy enabled 4,320 flip-flops around the die and
+  // led the router's congestion map.
   localparam int LOAD_BANKS = 4;
   localparam int BANK_COLUMNS = COLUMNS / LOAD_BANKS;
 
-  logic [LOAD_BANKS-1:0] raw_load;                  // s = 5
   logic [LOAD_BANKS-1:0][3:0] corrected_load;       // entry k at s = 8 + k
 
   for (genvar bank = 0; bank < LOAD_BANKS; bank++) begin : g_load
     (* keep *) always_ff @(posedge clock) begin
-      if (reset) begin
-        raw_load[bank] <= 1'b0;
-        corrected_load[bank] <= '0;
-      end else begin
-        raw_load[bank] <= at[4];
-        corrected_load[bank] <= at[10:7];
-      end
+      if (reset) corrected_load[bank] <= '0;
+      else       corrected_load[bank] <= at[10:7];
     end
   end
 
-  assign raw_ready = at[RAW_READY];
   assign corrected_ready = at[CORRECTED_READY];
 
   // DESKEW READS
@@ -93,7 +86,8 @@ module tower_store import salado_pkg::*; (
       if (event_start) expected[bank] <= expected_index;
   end
 
-  // Tower entries are read at s = 1 to 4 and again at s = 6 to 9. Their
+  // Tower entries are read at s = 1 to 4, again at s = 6 to 9, and a third
+  // time for the streams, entry k from s = 10 + 3k to s = 12 + 3k. Their
   // enable and entry are registered a cycle ahead, which leaves one gate
   // before the 36 read ports.
   logic tower_read;
@@ -104,8 +98,9 @@ module tower_store import salado_pkg::*; (
       tower_read <= 1'b0;
       tower_entry <= '0;
     end else begin
-      tower_read <= event_start | (|at[3:1]) | (|at[8:5]);
-      tower_entry <= {at[2] | at[3] | at[7] | at[8], at[1] | at[3] | at[6] | at[8]};
+      tower_read <= event_start | (|at[3:1]) | (|at[20:5]);
+      tower_entry <= {at[2] | at[3] | at[7] | at[8] | (|at[20:15]),
+                      at[1] | at[3] | at[6] | at[8] | (|at[14:12]) | (|at[20:18])};
     end
   end
 
@@ -272,29 +267,9 @@ module tower_store import salado_pkg::*; (
     end
   end
 
-  // RAW TOWERS AND FLAGS
-  // Zeroing takes priority over the load enable so that it maps onto the
-  // flip-flops' synchronous reset, one gate per link rather than per bit.
-  always_ff @(posedge clock) begin
-    for (int link = 0; link < COLUMNS; link++) begin
-      for (int k = 0; k < ENTRY_TOWERS; k++) begin
-        if (raw_load[link / BANK_COLUMNS] && !good[link]) begin
-          raw_tower[0][k][link] <= '0;
-          raw_tower[0][3 + k][link] <= '0;
-          raw_tower[1][k][link] <= '0;
-          raw_tower[1][3 + k][link] <= '0;
-        end else if (raw_load[link / BANK_COLUMNS]) begin
-          raw_tower[0][k][link] <= gated[link][k];
-          raw_tower[0][3 + k][link] <= held[link][k];
-          raw_tower[1][k][link] <= arrived[link][k];
-          raw_tower[1][3 + k][link] <= saturated[link][k];
-        end
-      end
-    end
-  end
-
-  // The flags follow the raw towers by one cycle, so that the clamp of the
-  // last entry is registered before the OR over all links. Straight from the
+  // FLAGS
+  // The flags follow the last entry by one cycle, so that its clamp is
+  // registered before the OR over all links. Straight from the
   // block RAM read port that path failed the processing clock.
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -313,6 +288,30 @@ module tower_store import salado_pkg::*; (
       number_disagreement <= majority && disagreement;
       no_majority <= !majority;
       zeroed_count <= majority ? 6'(zeroed_base - agree_total) : 6'(COLUMNS);
+    end
+  end
+
+  // TOWER STREAMS
+  // Stream c takes word g mod 3 of the entry read for group g. The word select
+  // is registered per link with the link's agreement gate, and entry k's data
+  // holds on the read port from s = 11 + 3k to s = 13 + 3k.
+  logic [2:0] word_select;                          // word of the data read in the next cycle
+  logic [COLUMNS-1:0][2:0] stream_select;
+
+  always_ff @(posedge clock) begin
+    word_select <= {at[11] | at[14] | at[17] | at[20], at[10] | at[13] | at[16] | at[19],
+                    at[9] | at[12] | at[15] | at[18]};
+    for (int link = 0; link < COLUMNS; link++) stream_select[link] <= good[link] ? word_select : '0;
+  end
+
+  // An AND-OR rather than a priority select, so that no synchronous reset is
+  // inferred for each link's ten bits.
+  always_ff @(posedge clock) begin
+    for (int link = 0; link < COLUMNS; link++) begin
+      logic [TOWER_WIDTH-1:0] chosen;
+      chosen = '0;
+      for (int k = 0; k < ENTRY_TOWERS; k++) chosen |= saturated[link][k] & {TOWER_WIDTH{stream_select[link][k]}};
+      tower_stream[link] <= chosen;
     end
   end
 

@@ -326,8 +326,8 @@ module salado_jf_top import salado_pkg::*; #(
   logic       host_read_done;
   logic [31:0] host_read_data;
   logic       run_bit;
-  logic [23:0][9:0] spy_tower;                // spy buffer taps
-  logic [4:0] spy_group;
+  logic [35:0][9:0] spy_tower;                // spy buffer taps
+  logic [3:0] spy_group;
   logic       spy_valid;
   logic [11:0] event_number;
   logic [9:0] seed_threshold;                 // parameters for host reads
