@@ -355,7 +355,7 @@ Transmit gearbox and ODDRX2F to the pin                    4       96
 
 The schedule cycle ``s`` used in the unit interfaces below is ``s = cycle - 40``. Every stage accepts a new event every 32 cycles. The energy sums run beside the jet path and must be complete, Ht included, by cycle 86 (``s = 46``). The framer's complete frames, with their CRC, are ready at ``s = 48``. A stage that overruns its allotment takes the cycles from the reserve and the table is changed with it.
 
-Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and its four tower entries are read a second time from cycle 46 to 50 for the subtractors. The next write to the same slot comes four events later, so four slots still give well over two event intervals of margin. The transmit buffer holds two frames per link, one slot per event index parity.
+Deskew depth: a slot is written by cycle 37.3 and read from cycle 40 to 45, and its four tower entries are read a second time from cycle 46 to 50 for the subtractors and a third time from cycle 50 to 61 for the energy sums' streams. The next write to the same slot comes four events later, so four slots still give well over two event intervals of margin. The transmit buffer holds two frames per link, one slot per event index parity.
 
 - The header word is the event number (0x000 without a majority), which the framer gives from ``s = 29``. It is written into the event's slot at the end of cycle 70 (``s = 30``) and read from cycle 92. The previous event's words are all written by the end of cycle 68, and the slot's previous frame, two events back, has been read by cycle 56.
 - Word 1 is written at the end of cycle 88, together with ``frame_ready``, and words 2 to 13 follow one per cycle. Words 14 and 15 are not written, because the transmitter inserts the idle words itself.
@@ -546,7 +546,7 @@ A write that a table unit has taken completes even if a reset follows, so a writ
 
 A table read is taken at any time and returns the entry in use, because it reads the memory that the datapath reads. The read waits in its unit for a cycle in which the datapath leaves the read port free, so no datapath read is moved or changed and no block RAM is added:
 
-- A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 5`` to ``s = 22`` and leave the port free in the other 14 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
+- A cosine or sine read uses the read port of lane 0 of the energy sums, since every lane holds both tables. The lanes read their groups from ``s = 11`` to ``s = 22`` and leave the port free in the other 20 cycles of the event. The words of a host read reach the lane's multipliers in such a cycle with a tower of zero and no valid tag, so no sum takes them.
 - A rank read uses the second read port of the first of the framer's three copies of the rank tables, each of which holds the tables of both sides. The framer reads its copies at ``s = 45`` and ``s = 46`` and uses each round's ranks in the cycle after it. A rank read still waits out ``s = 44`` to ``s = 46``, which keeps the waits below, and a host read in any other cycle, ``s = 47`` included, leaves the frames unchanged.
 
 The time of a table read from the slave's ``access_valid`` to ``access_done`` is given below in processing cycles, against 4 for an ordinary register read. The processing registers register their address decode before they pass an access on, which adds one cycle to every access.
@@ -554,11 +554,11 @@ The time of a table read from the slave's ``access_valid`` to ``access_done`` is
 ============  ===========  =======  ========
 Table         Port in use  Wait     Total
 ============  ===========  =======  ========
-cosine, sine  18 of 32     0 to 18  10 to 28
+cosine, sine  12 of 32     0 to 12  10 to 22
 rank          3 of 32      0 to 3   9 to 12
 ============  ===========  =======  ========
 
-The longest read, 28 cycles or 350 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
+The longest read, 22 cycles or 275 ns, stays far below the 2 us time-out of the register bus master. The slave holds its busy level through the whole access, so the master's quiet time does not depend on its length. The register bus model is also run with reads of up to 48 cycles, and passes. A table read that has no answer after 48 cycles gets status 1 from the processing registers. That happens only without a core, as in the request engine's bench.
 
 The tower store gives ``link_disagreement`` at ``s = 7`` and holds it until the next event. Bit ``n`` is set when link ``n`` was eligible for the vote, the event had a majority and the link carried another number, which is the condition of the disagreement flag taken per link. For each such event ``disagreement_counters`` flips bit ``n`` of ``disagreement_toggle`` at ``s = 7``, except during a reset, and the Ethernet domain counts the changes in 16 bits per link (Event counters). The toggles have no reset, as the receivers' fault toggles, so the counts wrap, only the configuration clears them, and they keep through bunch-domain resets. Event markers come at least 30 processing cycles apart, which leaves at least 45 Ethernet cycles between two changes of a toggle after both synchronizers. Out of context the unit takes 37 LUT4 and 43 flip-flops, against 153 LUT4 and 1,776 flip-flops for the serial Gray counters that it replaces.
 
@@ -750,9 +750,9 @@ Out of context without the I/O cells (``flow/ooc.sh network_core 167 nowidelut 1
 Spy buffer
 ~~~~~~~~~~
 
-The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 24 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 7 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. The 144 tower words of an event fill 18 memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Read data follow a read by 7 ethernet cycles.
+The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 36 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 13 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. Triple ``t`` (streams ``3t`` to ``3t + 2``) keeps eight of its twelve groups in a memory of its own, groups 0 to 7 for an even triple and 4 to 11 for an odd one. Its other four groups go to a tail memory that it shares with its neighbour, which holds groups 8 to 11 of triple ``2m`` and groups 0 to 3 of triple ``2m + 1``. The two triples therefore never write the tail memory in the same cycle. A host word holds columns ``2w`` and ``2w + 1`` of one group, from one triple or from two neighbouring triples of different parity, and at most one of those triples has that group in its tail memory, so each word takes one read of each memory. The 144 tower words of an event fill 12 own and 6 tail memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words of triples 0 to 7, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Each block RAM output passes two ranks of flip-flops before the merge, so that the first rank can be placed beside its memory. Read data follow a read by 7 ethernet cycles.
 
-An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2``) it takes 1,362 LUT4, 1,251 flip-flops and 20 block RAMs, at 209.2 and 210.6 MHz on the processing side and 170.0 and 174.6 MHz on the ethernet side.
+An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2`` with the file in ``OOC_EXTRA_SOURCES``, commit COMMIT_SPY) it takes 1,344 LUT4, 2,149 flip-flops and 20 block RAMs, at 216.9 and 219.8 MHz on the processing side and 174.2 and 160.7 MHz on the ethernet side, so seed 2 misses the 167 MHz target.
 
 Event counters
 ~~~~~~~~~~~~~~

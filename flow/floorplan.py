@@ -40,7 +40,8 @@ COLUMN_ROWS = (1, 93)
 # Store nets named by tower index, and the column each index belongs to
 STORE_NETS = [
     (re.compile(r"^core\.store\.(?:arrived|held|gated|reread|saturated|difference)\[(\d+)\]$"), lambda i: i // 30),
-    (re.compile(r"^core\.(?:corrected_tower|raw_tower)\[(\d+)\]$"), lambda i: i // 10 % 36),
+    (re.compile(r"^core\.corrected_tower\[(\d+)\]$"), lambda i: i // 10 % 36),
+    (re.compile(r"^core\.tower_stream\[(\d+)\]$"), lambda i: i // 10),
     (re.compile(r"^deskew_read_data\[(\d+)\]$"), lambda i: i // 36),
     (re.compile(r"^core\.store\.number\[(\d+)\]$"), lambda i: i // 12),
 ]
@@ -170,18 +171,24 @@ print("floorplan: 72 tower-table block RAMs bound on rows", TABLE_ROWS)
 # Left to the placer, the energy sums' coefficient RAMs and multipliers and
 # the other block RAMs spread over whole rows, away from their logic, and the
 # transmit buffer landed on the left side (run record of the sixteenth attempt).
-# Each energy-sum lane takes four neighbouring multipliers on the DSP row above
-# the die's middle, leaving the sites nearest the centre to the tower store,
-# and its two coefficient RAMs the nearest block RAMs on the row above that.
-# The rank tables go between the overlap units and bank 3, the transmit buffer
-# beside bank 3, the request buffers and the event counters beside the PHY in
-# bank 7, and the spy buffer's RAMs between the Ethernet logic and the die's
-# centre.
-SUMS_ROW, COEFFICIENT_ROW = 34, 22
+# Energy-sum lane q takes the streams of columns 2q and 2q + 1, which leave the
+# tower store at their links' bank, so each lane takes four neighbouring
+# multipliers on the half of a middle DSP row nearest that bank, centre first,
+# and its two coefficient RAMs the nearest block RAMs beside that row. Row 34
+# keeps the sites nearest the centre for the tower store. The rank tables go
+# between the overlap units and bank 3, the transmit buffer beside bank 3, the
+# request buffers and the event counters beside the PHY in bank 7, and the spy
+# buffer's RAMs between the Ethernet logic and the die's centre.
 CENTRE_SITES = 4
-row_multipliers = sorted(bel_rows("MULT18X18D")[SUMS_ROW])
-centre = set(sorted(row_multipliers, key=lambda site: abs(site[0] - MIDDLE_X))[:CENTRE_SITES])
-row_multipliers = [site for site in row_multipliers if site not in centre]
+SUMS_LANES = 18
+LANE_ROWS = [                                   # DSP row, half, lanes, coefficient rows
+    (34, "left", range(0, 5), (22, 46)),
+    (58, "left", range(5, 9), (70, 82)),
+    (58, "right", range(9, 14), (70, 82)),
+    (34, "right", range(14, 18), (22, 46)),
+]
+multiplier_rows = bel_rows("MULT18X18D")
+centre = set(sorted(multiplier_rows[34], key=lambda site: abs(site[0] - MIDDLE_X))[:CENTRE_SITES])
 
 product = re.compile(r"^core\.sums\.(cosine|sine)\[(\d+)\]$")
 lane_multipliers = {}
@@ -197,14 +204,20 @@ for name, cell in cells.items():
         continue                                # the CORDIC's multipliers
     component, stream = found.pop()
     lane_multipliers.setdefault(stream // 2, []).append((stream % 2, component, name))
-if sorted(lane_multipliers) != list(range(12)) or any(len(v) != 4 for v in lane_multipliers.values()):
-    raise RuntimeError(f"floorplan: energy-sum multipliers not found as 12 lanes of four")
+if sorted(lane_multipliers) != list(range(SUMS_LANES)) or any(len(v) != 4 for v in lane_multipliers.values()):
+    raise RuntimeError(f"floorplan: energy-sum multipliers not found as {SUMS_LANES} lanes of four")
 lane_x = {}
-for lane in range(12):
-    for slot, (_, _, name) in enumerate(sorted(lane_multipliers[lane])):
-        x, site = row_multipliers[4 * lane + slot]
-        ctx.bindBel(site, cells[name], STRENGTH_USER)
-    lane_x[lane] = row_multipliers[4 * lane + 1][0]
+lane_coefficient_rows = {}
+for row, half, lanes, coefficient_rows in LANE_ROWS:
+    row_sites = [site for site in multiplier_rows[row] if site not in centre and (site[0] < MIDDLE_X) == (half == "left")]
+    row_sites.sort(key=lambda site: abs(site[0] - MIDDLE_X))
+    if len(row_sites) < 4 * len(lanes):
+        raise RuntimeError(f"floorplan: {len(row_sites)} multipliers on the {half} of row {row} for {len(lanes)} lanes")
+    for index, lane in enumerate(lanes):
+        for slot, (_, _, name) in enumerate(sorted(lane_multipliers[lane])):
+            ctx.bindBel(row_sites[4 * index + slot][1], cells[name], STRENGTH_USER)
+        lane_x[lane] = row_sites[4 * index + 1][0]
+        lane_coefficient_rows[lane] = coefficient_rows
 
 taken = {str(cell.bel) for cell in cells.values() if cell.bel is not None}
 
@@ -222,9 +235,10 @@ def bind_near(name, x, rows):
     taken.add(site)
 
 
-for lane in range(12):
+for lane in range(SUMS_LANES):
     for component in ("cosine", "sine"):
-        bind_near(f"core.sums.coefficients.lane_ram[{lane}].{component}_ram.0.0", lane_x[lane], (COEFFICIENT_ROW, 46))
+        bind_near(f"core.sums.coefficients.lane_ram[{lane}].{component}_ram.0.0", lane_x[lane],
+                  lane_coefficient_rows[lane])
 ranks = sorted(name for name in cells if name.startswith("core.framer.") and str(cells[name].type) == "DP16KD")
 for name in ranks:
     bind_near(name, 84, (82, 70))
@@ -243,7 +257,8 @@ loose = [name for name, cell in cells.items()
          if str(cell.type) == "DP16KD" and (cell.bel is None or str(cell.bel) == "")]
 if loose:
     raise RuntimeError(f"floorplan: block RAMs without a place, e.g. {loose[:3]}")
-print(f"floorplan: 48 energy-sum multipliers on row {SUMS_ROW}, {24 + len(ranks) + len(spy) + len(counters) + 3} more block RAMs bound")
+print(f"floorplan: {4 * SUMS_LANES} energy-sum multipliers on rows 34 and 58, "
+      f"{2 * SUMS_LANES + len(ranks) + len(spy) + len(counters) + 3} more block RAMs bound")
 
 # COLUMN BANDS
 if columns != "none":
