@@ -587,60 +587,60 @@ At commit d61f2e8 the pass opens 474 carry inputs and 702 carry outputs and keep
 Tower store
 ~~~~~~~~~~~
 
-The store's size is set by the 108 towers of a deskew entry, which it saturates, sums, subtracts from and holds in every cycle from ``s = 2`` to ``s = 11``, and not by the vote.
+The store's size is set by the 108 towers of a deskew entry, which it saturates, sums, subtracts from and streams in every cycle from ``s = 2`` to ``s = 22``, and not by the vote.
 
 - Saturation takes one LUT4 per bit of the last entry, which goes from the deskew buffers straight into the raw towers, so 1,080. The earlier entries and the second reads pass through the same LUTs.
 - The 108 subtractors take five carry cells each, and each corrected tower has its own reset gate for each of the four entries, so 1,512.
 - Each ring sum needs 35 two-operand adders on carry chains, 1,338 for the three rings. As carry-save logic in LUTs the same sums took 2,061.
 - The vote counts 14 sets of 36 bits at about 58 LUT4 each, compares 12 of the counts with half the eligible links, and compares every eligible number with the candidate in 8 LUT4 per link, about 1,200 in all.
+- Each stream bit takes one of the three saturated words on its link's read port through an AND-OR with a per-link select that carries the agreement gate, two LUT4 per bit, 720.
 - The status checks need 7 LUT4 per link (252) and the coefficient select 3 per bit (144). The clamp and output flags, the schedule and the limit take about 160.
 
-The flip-flops follow from the schedule. The raw and corrected towers hold 8,640 bits for a whole event, and the first three entries wait in 3,240 bits for the last one at ``s = 5``. The subtractors do not take their entries from that pipeline but from a second read of the deskew buffers, because each buffer still holds the event's slot and its read port is idle after ``s = 4``. Entry ``k`` is read again at ``s = 6 + k``, and its saturated towers are registered once, in 1,080 bits whose synchronous reset is the link's agreement gate, so that they meet the entry's limit at ``s = 8 + k``. Carrying the entries from the first reads to the subtractors took 3,240 bits, and reading them from the raw towers would need a one-of-four select, three LUT4 per bit.
+The flip-flops follow from the schedule. The corrected towers hold 4,320 bits for a whole event, and the first three entries wait in 3,240 bits for the last one at ``s = 5``. The subtractors do not take their entries from that pipeline but from a second read of the deskew buffers, because each buffer still holds the event's slot and its read port is idle after ``s = 4``. Entry ``k`` is read again at ``s = 6 + k``, and its saturated towers are registered once, in 1,080 bits whose synchronous reset is the link's agreement gate, so that they meet the entry's limit at ``s = 8 + k``. Carrying the entries from the first reads to the subtractors took 3,240 bits, and reading them from the held raw towers would need a one-of-four select, three LUT4 per bit. The energy sums' streams come from a third read, entry ``k`` from ``s = 10 + 3k`` to ``s = 12 + 3k``, in 360 bits. Until commit 7d7d2ef the store held the raw towers for the energy sums in 4,320 flip-flops, and the sums selected their streams from them through another 4,080.
 
-The second reads also enter the saturation pipeline from ``s = 8``. By then the last entry has left it for the ring sums and the clamp flags have been taken at ``s = 6``, so the raw towers, the sums, the limits and the flags see the first reads only. The second reads need each link's slot to hold until ``s = 9``, which the deskew depth gives (Latency budget).
+The second and third reads also enter the saturation pipeline from ``s = 8``. By then the last entry has left it for the ring sums and the clamp flags have been taken at ``s = 6``, so the ring sums, the limits and the flags see the first reads only. The third reads need each link's slot to hold until ``s = 21``, which the deskew depth gives (Latency budget).
 
-nextpnr adds a feed-in and a feed-out cell to every carry chain whose carry ends are connected, so in the two commit columns below, made before commit d61f2e8, the logic cells exceed the LUT4 count by four per chain. From that commit on, flow/open_carry.py opens the carry ends that no output needs (Carry chains, above). The last column was made with ``flow/ooc.sh tower_store 107 nowidelut 1 2`` on the store with the second reads.
+nextpnr adds a feed-in and a feed-out cell to every carry chain whose carry ends are connected, so in the two commit columns below, made before commit d61f2e8, the logic cells exceed the LUT4 count by four per chain. From that commit on, flow/open_carry.py opens the carry ends that no output needs (Carry chains, above). The last two columns were made with ``flow/ooc.sh tower_store 107 nowidelut 1 2``, on the store with the second reads and at commit 7d7d2ef.
 
-=========================  =======  ==================  ==================  ==================
-Figure                     Derived  Commit 43f1232      Commit 97063c9      Second reads
-=========================  =======  ==================  ==================  ==================
-LUT4 after synthesis       5,730    6,680               5,788               5,821
-Logic cells after packing  6,640    7,282               6,702               6,493
-Flip-flops                 14,200   16,297              16,363              14,242
-Block RAM, multipliers     0, 3     0, 3                0, 3                0, 3
-Fmax, seeds 1 and 2        107      120.1, 109.5 MHz    120.5, 124.3 MHz    125.7, 121.2 MHz
-=========================  =======  ==================  ==================  ==================
+=========================  =======  ==================  ==================  ==================  ==================
+Figure                     Derived  Commit 43f1232      Commit 97063c9      Second reads        Streams, 7d7d2ef
+=========================  =======  ==================  ==================  ==================  ==================
+LUT4 after synthesis       6,450    6,680               5,788               5,821               6,633
+Logic cells after packing  7,360    7,282               6,702               6,493               7,305
+Flip-flops                 10,350   16,297              16,363              14,242              10,433
+Block RAM, multipliers     0, 3     0, 3                0, 3                0, 3                0, 3
+Fmax, seeds 1 and 2        107      120.1, 109.5 MHz    120.5, 124.3 MHz    125.7, 121.2 MHz    126.8, 134.1 MHz
+=========================  =======  ==================  ==================  ==================  ==================
 
-The store needs about 5,700 LUT4 against the estimate of 4,200. Saturation, the subtractors and the ring sums alone need 3,930, so the estimate cannot be met with this schedule.
+The store needs about 6,400 LUT4 against the estimate of 4,200. Saturation, the subtractors and the ring sums alone need 3,930, so the estimate cannot be met with this schedule. The streams' 720 LUT4 replace 1,440 in the energy sums.
 
 Energy sums
 ~~~~~~~~~~~
 
-The energy sums read 24 raw towers per cycle in 18 groups, in the stream order that the spy buffer also stores, so most of the unit is set by that order and by the 48 products per cycle.
+The energy sums take 36 streams per cycle in 12 groups, one per column, from the tower store, so most of the unit is set by the 72 products per cycle.
 
-- Each of the 240 stream bits takes one of 18 towers. An AND-OR on a one-hot group needs 36 LUT inputs per bit, that is 12 LUT4 and 2,880 in all. Groups 1 to 17 are instead captured a cycle early, at ``s = 5 + g``, into flip-flops that a per-lane clear holds at zero outside their group, so each bit is an OR of 17 flip-flops and the gated tower of group 0. This takes 6 LUT4 and 17 flip-flops per bit, 1,440 LUT4 and 4,080 flip-flops in all. It needs ``raw_tower`` to hold from ``s = 6`` to ``s = 23``, which the tower store gives because it loads the raw towers only at the end of ``s = 5``.
-- The cosine and sine trees add 24 products of 28 bits in 23 adders each, 702 LUT4 per tree on carry chains, and the tower tree needs 288.
+- The store selects each stream's word at its link's read port (Tower store), so the unit holds no raw towers and selects none. Until commit 7d7d2ef it read 24 towers per cycle in 18 groups from the store's held raw towers, and the selection took 1,440 LUT4 and 4,080 flip-flops.
+- The cosine and sine trees add 36 products of 28 bits in 35 adders each, 1,047 LUT4 per tree on carry chains, and the tower tree needs 417.
 - Ht needs 32 comparisons, 320 gates and 31 adders, about 1,080 LUT4. The CORDIC runs two passes through four stages of two rotations, so that every shift is a choice of two and takes one LUT4 per bit together with the direction. Its eight rotations of 70 bits need about 1,220 LUT4.
-- The multipliers read their own 240-bit copy of the streams, because a register shared with the tower tree was placed far from the multiplier rows.
-- nextpnr adds a feed-in and a feed-out carry cell to every carry chain whose carry ends are connected, so in the commit columns below, all made before commit d61f2e8, each of the 145 chains costs four logic cells more after packing than after synthesis.
+- The multipliers read their own 360-bit copy of the streams, because a register shared with the tower tree was placed far from the multiplier rows.
+- Each of the 18 lanes reads one cosine and one sine word per cycle, each holding the coefficients of its two columns, so the lanes take 36 block RAMs, 12 more than with 24 streams.
+- nextpnr adds a feed-in and a feed-out carry cell to every carry chain whose carry ends are connected, so in the commit columns below made before commit d61f2e8, each of the 145 chains costs four logic cells more after packing than after synthesis.
 
-The selection trades 1,434 logic cells for 4,081 flip-flops, which pays because the device runs short of logic cells and not of flip-flops.
-
-=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
-Figure, one unit           Derived  Commit 50e6660      Commit c7836db      Commit 5a23f48      Commit 370c2c4      Commit ef5c2bf      Local write stages
-=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
-LUT4 after synthesis       5,700    7,036               7,024               5,590               5,653               5,874               5,795
-Logic cells after packing           7,574               7,562               6,128               6,191               6,460               6,009
-Flip-flops                          5,165               5,170               9,251               9,283               9,668               9,723
-Block RAM, multipliers     24, 50   24, 50              24, 50              24, 50              24, 50              24, 50              24, 50
-Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    106.9, 108.1 MHz    116.0, 109.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz    120.3, 118.0 MHz
-=========================  =======  ==================  ==================  ==================  ==================  ==================  ==================
+=========================  =======  ==================  ==================  ==================  ==================  ==================
+Figure, one unit           Derived  Commit 50e6660      Commit 370c2c4      Commit ef5c2bf      Local write stages  Commit 7d7d2ef
+=========================  =======  ==================  ==================  ==================  ==================  ==================
+LUT4 after synthesis       5,200    7,036               5,653               5,874               5,795               5,221
+Logic cells after packing           7,574               6,191               6,460               6,009               5,495
+Flip-flops                          5,165               9,283               9,668               9,723               7,686
+Block RAM, multipliers     36, 74   24, 50              24, 50              24, 50              24, 50              36, 74
+Fmax, seeds 1 and 2        107      110.4, 111.4 MHz    101.9, 103.1 MHz    123.6, 117.1 MHz    120.3, 118.0 MHz    133.0, 128.9 MHz
+=========================  =======  ==================  ==================  ==================  ==================  ==================
 
 Seeds 3 and 4 reach 103.7 and 105.3 MHz at commit 370c2c4 and 123.9 and 123.7 MHz at commit ef5c2bf. At commit 370c2c4 the worst paths ran from the tower register through a multiplier to its product register, with about 6.3 ns of routing, and through the two chained rotations of a CORDIC stage, with five LUT4 levels and two carry chains. With the CORDIC shortened, the decode of the group being read reached the block RAM write enables through nine LUT4 levels, so the rows being read were then decoded a cycle early. In the placed full design (``flow/pnr.sh place``, seeds 1 and 2) the host writes then set paths of 17.3 and 15.1 ns against 12.5 ns by the estimate of ``scripts/placed_paths.py``, the worst of seed 1. They ran from the shared write registers through the division by 36 that gave the row, the compare with the rows being read and the held-write select into the byte enables of the lane RAMs, 21 logic levels in all. The unit now takes each write through three register stages of its own (Host port of the core). The row comes from a 128-word table on the address above its two low bits, because the division alone took 8.6 ns out of context, and the write is compared with the groups of the next cycle, so the lane RAMs' write addresses and data come straight from registers and their byte enables through one LUT4. Placements of the changed design on the same seeds give at most 6.8 and 7.0 ns into the lane RAMs' write ports, and the worst processing path of both is then the framer's rank lookup.
 
-The last column was made with ``flow/ooc.sh energy_sums 107 nowidelut 1 2``. The same command on the unit before the write stages gives 5,874 LUT4, 6,090 logic cells, 9,668 flip-flops and 119.3 and 125.8 MHz. After the change the worst path of both seeds lies in the CORDIC, which the change leaves alone, so the lower figure of seed 2 comes from the placement and not from the write path.
+The last two columns were made with ``flow/ooc.sh energy_sums 107 nowidelut 1 2``. The same command on the unit before the write stages gives 5,874 LUT4, 6,090 logic cells, 9,668 flip-flops and 119.3 and 125.8 MHz. After the change the worst path of both seeds lies in the CORDIC, which the change leaves alone, so the lower figure of seed 2 comes from the placement and not from the write path.
 
-The unit takes about 6,500 logic cells against the estimate of 3,000. The tower selection and the three adder trees alone need 3,132 LUT4, so the estimate cannot be met with 24 streams.
+The unit takes about 5,500 logic cells against the estimate of 3,000. The three adder trees, Ht and the CORDIC alone need 4,811 LUT4, so the estimate cannot be met with 36 streams, and the 74 multipliers (72 and two in the CORDIC) are close to the estimate of 72.
 
 Overlap unit
 ~~~~~~~~~~~~

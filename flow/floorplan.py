@@ -172,9 +172,10 @@ print("floorplan: 72 tower-table block RAMs bound on rows", TABLE_ROWS)
 # the other block RAMs spread over whole rows, away from their logic, and the
 # transmit buffer landed on the left side (run record of the sixteenth attempt).
 # Energy-sum lane q takes the streams of columns 2q and 2q + 1, which leave the
-# tower store at their links' bank, so each lane takes four neighbouring
-# multipliers on the half of a middle DSP row nearest that bank, centre first,
-# and its two coefficient RAMs the nearest block RAMs beside that row. Row 34
+# tower store beside their links' deskew buffers, so each lane takes four
+# neighbouring multipliers on the half of a middle DSP row nearest that bank,
+# nearest the buffers' mean column first, and its two coefficient RAMs the
+# nearest block RAMs beside that row. Row 34
 # keeps the sites nearest the centre for the tower store. The rank tables go
 # between the overlap units and bank 3, the transmit buffer beside bank 3, the
 # request buffers and the event counters beside the PHY in bank 7, and the spy
@@ -208,9 +209,14 @@ if sorted(lane_multipliers) != list(range(SUMS_LANES)) or any(len(v) != 4 for v 
     raise RuntimeError(f"floorplan: energy-sum multipliers not found as {SUMS_LANES} lanes of four")
 lane_x = {}
 lane_coefficient_rows = {}
+buffer_x = {"left": [], "right": []}
+for column in range(36):
+    location = ctx.getBelLocation(cells[f"g_link[{column}].buffer.memory.0.0"].bel)
+    buffer_x["left" if column < 18 else "right"].append(location.x)
 for row, half, lanes, coefficient_rows in LANE_ROWS:
+    anchor = sum(buffer_x[half]) / len(buffer_x[half])
     row_sites = [site for site in multiplier_rows[row] if site not in centre and (site[0] < MIDDLE_X) == (half == "left")]
-    row_sites.sort(key=lambda site: abs(site[0] - MIDDLE_X))
+    row_sites.sort(key=lambda site: abs(site[0] - anchor))
     if len(row_sites) < 4 * len(lanes):
         raise RuntimeError(f"floorplan: {len(row_sites)} multipliers on the {half} of row {row} for {len(lanes)} lanes")
     for index, lane in enumerate(lanes):
