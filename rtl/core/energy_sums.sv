@@ -120,7 +120,7 @@ module energy_sums import salado_pkg::*; #(
   (* keep *) always_ff @(posedge clock) multiplier_tower <= tower_stream;
 
   always_ff @(posedge clock) begin
-    tower_tag <= {group == 4'(GROUPS - 1), group_active};
+    tower_tag <= reset ? 2'b00 : {group == 4'(GROUPS - 1), group_active};
     tower_group <= group;
   end
 

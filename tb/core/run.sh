@@ -22,7 +22,7 @@ fi
 run_case() {
   local scenario=$1 expect=$2
   shift 2
-  local vectors=$build/$scenario-$expect.txt log=$build/logs/$scenario-$expect.log
+  local vectors=$build/$scenario-$expect${*:+-${*#+}}.txt log=$build/logs/$scenario-$expect${*:+-${*#+}}.log
   python3 tb/core/gen_core_vectors.py "$scenario" --events 60 --out "$vectors" > /dev/null || return 1
   "$build/obj/sim" +vectors="$vectors" "$@" > "$log" 2>&1
   grep "^tb_salado_core" "$log"
@@ -38,9 +38,11 @@ for scenario in "${scenarios[@]}"; do
 done
 run_case typical FAIL +corrupt_word=20 &
 pids+=($!)
+run_case typical FAIL +corrupt_spy=7 &
+pids+=($!)
 
 index=0
-for scenario in "${scenarios[@]}" corrupted; do
+for scenario in "${scenarios[@]}" corrupted corrupted_spy; do
   if wait "${pids[$index]}"; then
     echo "core $scenario: as expected"
   else

@@ -4,11 +4,14 @@ module tb_salado_core;
   import salado_pkg::*;
 
   localparam int MAX_EVENTS = 4096;
+  localparam int SPY_FIRST = STREAM_FIRST + 1;
+  localparam int SLOT_LOAD = 24;                  // s of the next event's slot load, after the last stream read
 
   // The package must carry the schedule of the specification
   initial begin
-    if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != 12 || SEED_FIRST_RING != 12
-        || SEED_SIDE_OFFSET != 6 || JETS_READY != 28 || FINAL_READY != 44 || SUMS_READY != 46 || FRAMES_READY != 48)
+    if (STREAM_FIRST != 12 || STREAM_GROUPS != 12 || STREAMS != 36 || CORRECTED_FIRST != 9 || CORRECTED_READY != 12
+        || SEED_FIRST_RING != 12 || SEED_SIDE_OFFSET != 6 || JETS_READY != 28 || FINAL_READY != 44
+        || SUMS_READY != 46 || FRAMES_READY != 48)
       $fatal(1, "salado_pkg schedule differs from the specification");
   end
 
@@ -34,9 +37,11 @@ module tb_salado_core;
   logic host_read_done;
   logic [31:0] host_read_data;
   logic [COLUMNS-1:0]       disagreement_toggle;
-  logic [23:0][TOWER_WIDTH-1:0] spy_tower;
-  logic [4:0] spy_group;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] spy_tower;
+  logic [3:0] spy_group;
   logic spy_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] event_number;
   logic [9:0] seed_threshold;
   logic [9:0] ht_threshold;
@@ -132,6 +137,9 @@ module tb_salado_core;
   int unsigned cycle = 0;
   int unsigned start_cycle [$];
   int corrupt_word = -1;
+  int corrupt_spy = -1;                           // a stream whose expected spy tower is made wrong
+  int unsigned spy_mismatches = 0;
+  int unsigned spy_checked = 0;
 
   always_ff @(posedge clock) cycle <= cycle + 1;
 
@@ -167,11 +175,52 @@ module tb_salado_core;
     end
   end
 
+  // SPY TAP
+  // Group g of event n leaves the energy sums at s = 13 + g. Stream c is the
+  // saturated tower word g of link c's slot, or zero when link_good, held
+  // from s = 7, says that the link contributed zeros.
+  always @(posedge clock) begin
+    int number, group;
+    bit due;
+    due = 1'b0;
+    number = int'(start_cycle.size()) - 1;
+    if (number >= 0 && cycle - start_cycle[number] >= SPY_FIRST && cycle - start_cycle[number] < SPY_FIRST + STREAM_GROUPS)
+      due = 1'b1;
+    if (!reset && spy_valid !== due) begin
+      if (spy_mismatches < 8) $display("MISMATCH spy_valid %b at cycle %0d", spy_valid, cycle);
+      spy_mismatches++;
+    end else if (due) begin
+      int errors;
+      errors = 0;
+      group = cycle - start_cycle[number] - SPY_FIRST;
+      if (spy_group !== 4'(group)) begin
+        if (spy_mismatches < 8) $display("MISMATCH event %0d: spy_group %0d, expected %0d", number, spy_group, group);
+        errors++;
+      end
+      for (int column = 0; column < COLUMNS; column++) begin
+        logic [11:0] word;
+        logic [TOWER_WIDTH-1:0] expected;
+        word = slot_entry[number][column][group / 3][35 - 12 * (group % 3) -: 12];
+        expected = !link_good[column] ? '0 : word > 12'h3FF ? 10'h3FF : word[9:0];
+        if (number == 5 && column == corrupt_spy) expected ^= 10'h001;
+        if (spy_tower[column] !== expected) begin
+          if (spy_mismatches + errors < 8)
+            $display("MISMATCH event %0d group %0d: spy_tower[%0d] %03h, expected %03h", number, group, column,
+                     spy_tower[column], expected);
+          errors++;
+        end
+      end
+      if (errors != 0) spy_mismatches++;
+      spy_checked++;
+    end
+  end
+
   // STIMULUS
   initial begin
     string path;
     if (!$value$plusargs("vectors=%s", path)) $fatal(1, "no +vectors=");
     void'($value$plusargs("corrupt_word=%d", corrupt_word));
+    void'($value$plusargs("corrupt_spy=%d", corrupt_spy));
     read_vectors(path);
     repeat (8) @(posedge clock);
     reset <= 1'b0;
@@ -189,19 +238,24 @@ module tb_salado_core;
     repeat (4) @(posedge clock);
 
     // events back to back, one every 32 cycles
+    // The next slot is loaded once the store has read the current one for the
+    // last time, because two events can share a slot when the model skips some.
     load_slot(0);
     for (int number = 0; number < int'(event_count); number++) begin
       event_start <= 1'b1;
       expected_index <= event_index[number];
       @(posedge clock);
       event_start <= 1'b0;
+      repeat (SLOT_LOAD - 1) @(posedge clock);
       if (number + 1 < int'(event_count)) load_slot(number + 1);
-      repeat (31) @(posedge clock);
+      repeat (32 - SLOT_LOAD) @(posedge clock);
     end
     repeat (64) @(posedge clock);
 
-    $display("tb_salado_core events %0d compared %0d mismatches %0d", event_count, compared, mismatches);
-    if (compared != event_count || mismatches != 0) $display("FAIL");
+    $display("tb_salado_core events %0d compared %0d mismatches %0d spy groups %0d spy mismatches %0d", event_count,
+             compared, mismatches, spy_checked, spy_mismatches);
+    if (compared != event_count || mismatches != 0 || spy_checked != STREAM_GROUPS * event_count || spy_mismatches != 0)
+      $display("FAIL");
     else $display("PASS");
     $finish;
   end

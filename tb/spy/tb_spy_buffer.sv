@@ -4,8 +4,8 @@
 module tb_spy_buffer;
   import salado_pkg::*;
 
-  localparam int STREAMS = 24;
-  localparam int GROUPS = 18;
+  localparam int GROUPS = STREAM_GROUPS;
+  localparam int SPY_FIRST = STREAM_FIRST + 1;    // group 0 leaves the energy sums at s = 13
   localparam int CAPTURED = 64;                   // events in one capture
   localparam int INTERVAL = 32;                   // processing cycles per event
   localparam int EVENT_WORDS = 256;
@@ -132,7 +132,7 @@ module tb_spy_buffer;
   logic event_start = 1'b0;
   logic arm = 1'b0;
   logic [STREAMS-1:0][TOWER_WIDTH-1:0] spy_tower = '0;
-  logic [4:0] spy_group = '0;
+  logic [3:0] spy_group = '0;
   logic spy_valid = 1'b0;
   logic [COLUMNS-1:0] link_good = '0;
   logic [11:0] event_number = '0;
@@ -226,26 +226,33 @@ module tb_spy_buffer;
   endfunction
 
   // STREAM ORDER
-  // The energy sums put raw tower tower_address(k, g) of the packed raw array
-  // on stream k in group g. The bench drives the same selection.
+  // Stream c of group g carries column c of ring g mod 6 on side g / 6, which
+  // is raw tower 36 g + c of the packed raw array. The package's tower_address
+  // must give the same order, because the buffer's tables are built from it.
   int stream_source [GROUPS][STREAMS];
 
   function automatic void build_streams();
     int hits [SIDES*RINGS*COLUMNS];
     bit covered;
+    bit agrees;
 
     for (int group = 0; group < GROUPS; group++)
-      for (int stream = 0; stream < STREAMS; stream++) stream_source[group][stream] = tower_address(stream, group);
+      for (int stream = 0; stream < STREAMS; stream++)
+        stream_source[group][stream] = RINGS * COLUMNS * (group / RINGS) + COLUMNS * (group % RINGS) + stream;
     if (planted("streams")) stream_source[0][0] = stream_source[0][1];
 
     foreach (hits[k]) hits[k] = 0;
+    agrees = 1'b1;
     for (int group = 0; group < GROUPS; group++)
-      for (int stream = 0; stream < STREAMS; stream++)
+      for (int stream = 0; stream < STREAMS; stream++) begin
         if (stream_source[group][stream] >= 0 && stream_source[group][stream] < SIDES * RINGS * COLUMNS)
           hits[stream_source[group][stream]]++;
+        if (tower_address(stream, group) != stream_source[group][stream]) agrees = 1'b0;
+      end
     covered = 1'b1;
     foreach (hits[k]) if (hits[k] != 1) covered = 1'b0;
     if (!check("streams", covered)) report("streams", "the tower streams do not carry every tower exactly once");
+    if (!check("streams", agrees)) report("streams", "tower_address differs from the stream order");
   endfunction
 
   // PROCESSING SIDE
@@ -344,7 +351,7 @@ module tb_spy_buffer;
     int latest;
     longint offset;
     bit valid;
-    logic [4:0] group;
+    logic [3:0] group;
     logic [STREAMS-1:0][TOWER_WIDTH-1:0] towers;
     logic [SIDES*RINGS*COLUMNS-1:0][TOWER_WIDTH-1:0] flat;
 
@@ -388,15 +395,15 @@ module tb_spy_buffer;
 
     // taps
     valid = 1'b0;
-    group = 5'(random32());
-    towers = (STREAMS * TOWER_WIDTH)'({8{random32()}});
+    group = 4'(random32());
+    towers = (STREAMS * TOWER_WIDTH)'({12{random32()}});
     ready_serial = -1;
     for (int serial = history.size() - 3; serial < history.size(); serial++) begin
       if (serial < live_from || serial < 0) continue;
       offset = cycle - history[serial].start;
-      if (offset >= 7 && offset < 7 + GROUPS) begin
+      if (offset >= SPY_FIRST && offset < SPY_FIRST + GROUPS) begin
         valid = 1'b1;
-        group = 5'(offset - 7);
+        group = 4'(offset - SPY_FIRST);
         flat = history[serial].raw;
         for (int stream = 0; stream < STREAMS; stream++) towers[stream] = flat[stream_source[group][stream]];
       end

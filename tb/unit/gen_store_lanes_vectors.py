@@ -234,7 +234,8 @@ def store_records(rng, writer, count):
                 status[link] ^= 1 << 15
                 grid[rng.randrange(SIDES)][rng.randrange(RINGS)][link] = 0x400 + rng.randrange(0xC00)
         elif scenario == "reset":
-            reset = [rng.randint(1, 13), rng.randint(1, 3)]
+            # up to s = 23, so that a reset also cuts the tower streams and their reads
+            reset = [rng.randint(1, 23), rng.randint(1, 3)]
 
         writer.record(scenario, rng, grid, status, index, mask, coefficients, gap, reset)
 
@@ -464,6 +465,9 @@ def main():
     (arguments.out / "store.vec").write_text("\n".join(store.lines) + "\n")
     (arguments.out / "lanes.vec").write_text("\n".join(lanes.lines) + "\n")
     if arguments.plant:
+        streams = list(store.lines)
+        plant(streams, "W")
+        (arguments.out / "store_planted_stream.vec").write_text("\n".join(streams) + "\n")
         plant(store.lines, "C")
         plant_seed(lanes.lines)
         (arguments.out / "store_planted.vec").write_text("\n".join(store.lines) + "\n")

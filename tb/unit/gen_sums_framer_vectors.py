@@ -16,25 +16,17 @@ ORIGIN = "tb/unit/gen_sums_framer_vectors.py"
 EVENT_CYCLES = 32
 FIRST_EVENT = 16             # the tables are valid from power-on
 WRITE_SETTLE = 40            # a held write lands one cycle late
-READ_FIRST = 5               # coefficient group 0 is read at s = 5, one group per cycle
-GROUPS = 18
-STREAMS = 24
+GROUPS = SIDES * RINGS
+STREAMS = COLUMNS
 WRITE_LATENCY = 3            # unit input to the lane RAM write port, one more when held
 READ_ANSWER = 3              # a host read is answered three cycles after it takes the read port
-READ_SPACING = 24            # the register bus leaves at least 22 cycles between accesses
+READ_WAIT = GROUPS           # the longest wait for the lanes to leave the read port
+READ_SPACING = 24            # the register bus leaves at least 23 cycles between accesses
 COEFFICIENT_MIN, COEFFICIENT_MAX = -(1 << 17), (1 << 17) - 1
 
 
 def tower_address(stream, group):
-    lane, parity = divmod(stream, 2)
-    sextet = lane // 2
-    if group < SIDES * RINGS:
-        side, ring = divmod(group, RINGS)
-        column = 6 * sextet + 4 * (lane % 2) + parity
-    else:
-        side, ring = lane % 2, group - SIDES * RINGS
-        column = 6 * sextet + 2 + parity
-    return (side * RINGS + ring) * COLUMNS + column
+    return group * COLUMNS + stream
 
 
 # Coefficient addresses and rows that the lanes read in each group
@@ -43,14 +35,15 @@ GROUP_ROWS = [frozenset(address // COLUMNS for address in words) for words in GR
 
 
 def package_schedule(path=ROOT / "rtl" / "core" / "salado_pkg.sv"):
-    values = dict(re.findall(r"localparam int (\w+_READY) = (\d+);", path.read_text()))
+    values = dict(re.findall(r"localparam int (\w+_(?:READY|FIRST)) = (\d+);", path.read_text()))
     try:
-        return int(values["SUMS_READY"]), int(values["FRAMES_READY"])
+        return int(values["SUMS_READY"]), int(values["FRAMES_READY"]), int(values["STREAM_FIRST"])
     except KeyError as missing:
         sys.exit(f"{path} has no {missing}")
 
 
-SUMS_READY, FRAMES_READY = package_schedule()
+SUMS_READY, FRAMES_READY, STREAM_FIRST = package_schedule()
+READ_FIRST = STREAM_FIRST - 1  # coefficient group g is read at s = 11 + g, a cycle ahead of its stream
 
 
 def hexes(values, digits):
@@ -299,7 +292,7 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
         grid[written_side] = zeros()[0]
         start = cycle
         event(grid, random_calibrated(rng), 10, gap=0)
-        group = SIDES * RINGS + rng.randrange(RINGS)
+        group = written_side * RINGS + rng.randrange(RINGS)
         address = rng.choice(sorted(address for address in GROUP_WORDS[group]
                                     if address // (RINGS * COLUMNS) == written_side))
         component = rng.randrange(2)
@@ -313,8 +306,7 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
     # WRITES INTO EVERY ROW
     # Every group meets a write into every row of the side without towers, first into a word
     # that the group reads where it has one in that row, then into any word of the row. A
-    # group reads one row, or the same ring of both sides, so most of these writes must not
-    # be held.
+    # group reads one row, so most of these writes must not be held.
     written = []
     for any_word in (False, True):
         for written_side in range(SIDES):
@@ -341,7 +333,8 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
 
     # HOST READS
     # Entries just written and entries of every row are read back while events run, so
-    # that most reads wait for the lanes to leave the read port.
+    # that many reads wait for the lanes to leave the read port. A read is answered three
+    # cycles after it takes the port, and it waits 0 to 12 cycles for the port.
     targets = rng.sample(written, 40) + [(rng.randrange(2), row * COLUMNS + rng.randrange(COLUMNS))
                                          for row in range(SIDES * RINGS)]
     for _ in range(4):
@@ -390,14 +383,13 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
             sys.exit(f"read in cycle {at} comes too soon after the previous read")
         if any(at - write_at < WRITE_LATENCY + 2 for write_at, _, _, _ in writes if write_at <= at):
             sys.exit(f"read in cycle {at} comes too soon after a write")
-        issue = at + 1
-        while group_read(issue) is not None:
-            issue += 1
-        if any(program.in_reset(during) for during in range(at, issue + READ_ANSWER + 1)):
+        first = at + 1 + READ_ANSWER
+        last = first + READ_WAIT
+        if any(program.in_reset(during) for during in range(at, last + 1)):
             sys.exit(f"read in cycle {at} meets a reset")
         if corrupt and index == len(reads) // 2:
             value ^= 1
-        program.add(at, f"Q {at:x} {component:x} {address:x} {issue + READ_ANSWER:x} {value & 0x3FFFF:05x}")
+        program.add(at, f"Q {at:x} {component:x} {address:x} {first:x} {last:x} {value & 0x3FFFF:05x}")
 
     checked = 0
     for index, (start, lines, expected) in enumerate(expectations):

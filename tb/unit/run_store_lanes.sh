@@ -74,6 +74,14 @@ wait_all $store_build $!
 # One wrong expected value in each vector file, and a planted fault in each
 # design, must each make its testbench fail.
 must_fail "planted tower store vector" "$out/tb_tower_store/Vtb_tower_store" +vectors="$out/vectors/store_planted.vec"
+must_fail "planted raw tower on the streams" \
+  "$out/tb_tower_store/Vtb_tower_store" +vectors="$out/vectors/store_planted_stream.vec"
+if ! grep -Eq "^MISMATCH record [0-9]+ s = 23: tower_stream\\[35\\]" "$out/must_fail.log" \
+    || grep "^MISMATCH" "$out/must_fail.log" | grep -vq "tower_stream\[35\]"; then
+  grep "^MISMATCH" "$out/must_fail.log" | head -n 20
+  echo "run_store_lanes: the planted raw tower was not caught on stream 35 of group 11 alone" >&2
+  exit 1
+fi
 must_fail "planted seed lane vector" "$out/tb_seed_lanes/Vtb_seed_lanes" +vectors="$out/vectors/lanes_planted.vec"
 
 # The side boundary records expected as a lane that joins the two sides' rings in one

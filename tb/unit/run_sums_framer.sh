@@ -72,7 +72,7 @@ build tb_output_framer tb_output_framer -GRANK_FILE="\"$tables/rank_table.mem\""
 # Copies of the coefficient store that the bench must catch
 declare -A faults=(
   [no_hold]="without the write hold"
-  [ring_group]="that checks the minus side's rows against the plus side's ring groups"
+  [row_group]="that checks each row against the group of the next row"
 )
 plant() {
   local name=$1 expression=$2
@@ -86,7 +86,7 @@ plant() {
     "${sums_sources[@]/rtl\/core\/energy_coefficients.sv/$build/$name/energy_coefficients.sv}"
 }
 plant no_hold "s/^  assign collision = .*/  assign collision = 1'b0;/"
-plant ring_group "s/(row < RINGS ? SIDES \* RINGS : RINGS)/(row < RINGS ? RINGS : RINGS)/"
+plant row_group "s|table_value\[quarter\] = 4'(quarter / (COLUMNS / 4));|table_value[quarter] = 4'(quarter / (COLUMNS / 4) + 1);|"
 [ "$failed" -eq 0 ] || finish
 
 # RUNS
@@ -122,7 +122,7 @@ for top in tb_energy_sums tb_output_framer; do
 done
 
 # Each planted copy must fail, and report the write hazard
-for name in no_hold ring_group; do
+for name in no_hold row_group; do
   log=$logs/tb_energy_sums_$name.log
   if simulate "tb_energy_sums_$name" "$build/vectors/sums_vectors.txt" "$log"; then
     fail "tb_energy_sums passed on the copy ${faults[$name]}, see $log"

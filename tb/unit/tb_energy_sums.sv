@@ -8,18 +8,20 @@ module tb_energy_sums;
   localparam int CORDIC_LATENCY = 11;
   localparam int CORDIC_INTERVAL = 8;
   localparam int TAIL_CYCLES = 100;
+  localparam int LANES = COLUMNS / 2;            // one coefficient word serves two streams
+  localparam int SPY_FIRST = STREAM_FIRST + 1;
 
   // The package must carry the schedule of the specification
   initial begin
-    if (RAW_READY != 6 || FINAL_READY != 44 || SUMS_READY != 46)
-      $fatal(1, "salado_pkg schedule: RAW_READY %0d, FINAL_READY %0d, SUMS_READY %0d",
-             RAW_READY, FINAL_READY, SUMS_READY);
+    if (STREAM_FIRST != 12 || STREAM_GROUPS != 12 || STREAMS != 36 || FINAL_READY != 44 || SUMS_READY != 46)
+      $fatal(1, "salado_pkg schedule: STREAM_FIRST %0d, %0d groups of %0d, FINAL_READY %0d, SUMS_READY %0d",
+             STREAM_FIRST, STREAM_GROUPS, STREAMS, FINAL_READY, SUMS_READY);
   end
 
   logic clock;
   logic reset = 1'b0;
   logic event_start = 1'b0;
-  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower = '0;
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] tower_stream = '0;
   logic [SIDES-1:0][JETS-1:0] calibrated_valid = '0;
   logic [SIDES-1:0][JETS-1:0][JET_ET_WIDTH-1:0] calibrated_et = '0;
   logic [9:0] ht_threshold = '0;
@@ -36,13 +38,11 @@ module tb_energy_sums;
   logic [11:0] met_phi;
   logic [14:0] ht;
   logic sums_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0][TOWER_WIDTH-1:0] spy_tower;
-  logic [4:0] spy_group;
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] spy_tower;
+  logic [3:0] spy_group;
   logic spy_valid;
   logic coefficient_read_done;
   logic [17:0] coefficient_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   energy_sums #(.COSINE_FILE(COSINE_FILE), .SINE_FILE(SINE_FILE)) dut (.*);
 
@@ -89,7 +89,8 @@ module tb_energy_sums;
   int read_cycle[$];
   logic read_component[$];
   logic [8:0] read_address[$];
-  int read_answer[$];
+  int read_first[$];                                  // the answer may come in any cycle of this window
+  int read_last[$];
   logic [17:0] read_data[$];
 
   int reset_start[$];
@@ -122,13 +123,17 @@ module tb_energy_sums;
           write_delays.push_back(line_values[4][1:0]);
         end
         "Q": begin
-          check_line("Q", 5);
+          check_line("Q", 6);
           if (line_values[3] <= line_values[0]) parse_error("read answered before it is made");
+          if (line_values[4] < line_values[3]) parse_error("read window ends before it starts");
+          if (read_last.size() > 0 && int'(line_values[3]) <= read_last[$])
+            parse_error("read windows overlap");
           read_cycle.push_back(int'(line_values[0]));
           read_component.push_back(line_values[1][0]);
           read_address.push_back(line_values[2][8:0]);
-          read_answer.push_back(int'(line_values[3]));
-          read_data.push_back(line_values[4][17:0]);
+          read_first.push_back(int'(line_values[3]));
+          read_last.push_back(int'(line_values[4]));
+          read_data.push_back(line_values[5][17:0]);
         end
         "E": begin
           towers_t towers;
@@ -193,16 +198,38 @@ module tb_energy_sums;
   sums_t observed;
   assign observed = '{et: et, ex: ex, ey: ey, met: met, met_phi: met_phi, ht: ht};
 
+  // A reset driven in any cycle from an event's start to cycle - 1 ends that event.
+  function automatic bit cut_by_reset(input int start, input int cycle);
+    foreach (reset_start[index])
+      if (reset_start[index] < cycle && reset_start[index] + reset_count[index] > start) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The event whose group cycle - start - first is due, the latest one if two overlap
+  function automatic int event_in_group(input int cycle, input int first);
+    int found = -1;
+    foreach (event_cycle[index])
+      if (cycle - event_cycle[index] >= first && cycle - event_cycle[index] < first + STREAM_GROUPS) found = index;
+    return found;
+  endfunction
+
+  // Group g is ring g mod 6 of side g / 6, stream c its column c
+  function automatic logic [COLUMNS-1:0][TOWER_WIDTH-1:0] group_towers(input int index, input int group);
+    return event_towers[index][group / RINGS][group % RINGS];
+  endfunction
+
   // COEFFICIENT WRITE HAZARD
   // Simulation reads old data when a block RAM word is written and read in one cycle, but
   // the device does not, so every such cycle is an error here.
   int collisions, held_writes;
+  int streamed_groups, spy_groups;
+  int read_waits[STREAM_GROUPS + 1];
 
   always @(posedge clock) begin
     logic read_now;
     read_now = 1'b0;
     if (dut.coefficients.read_enable)
-      for (int lane = 0; lane < 12; lane++)
+      for (int lane = 0; lane < LANES; lane++)
         if (dut.coefficients.read_word[lane] == dut.coefficients.ram_address[8:1]) read_now = 1'b1;
     if (dut.coefficients.host_issue && dut.coefficients.read_word[0] == dut.coefficients.ram_address[8:1])
       read_now = 1'b1;
@@ -220,7 +247,7 @@ module tb_energy_sums;
 
   initial begin
     int last_cycle, cordic_checked;
-    int next_start, next_towers, next_jets, next_ready, next_write;
+    int next_start, next_jets, next_ready, next_write;
     int next_landing, next_read, next_answer, landed_writes;
     bit holding;
     sums_t held;
@@ -230,7 +257,6 @@ module tb_energy_sums;
     if (CORDIC_INTERVAL * (cordic_input_ex.size() + 2) + CORDIC_LATENCY > last_cycle)
       last_cycle = CORDIC_INTERVAL * (cordic_input_ex.size() + 2) + CORDIC_LATENCY;
     next_start = 0;
-    next_towers = 0;
     next_jets = 0;
     next_ready = 0;
     next_write = 0;
@@ -307,17 +333,21 @@ module tb_energy_sums;
         coefficient_read_address = read_address[next_read];
         next_read++;
       end
-      if (next_answer < read_cycle.size() && read_answer[next_answer] == cycle) begin
-        if (coefficient_read_done !== 1'b1) begin
-          report($sformatf("cycle %0d: read of cycle %0d has no answer", cycle, read_cycle[next_answer]));
-          failed++;
-        end else if (coefficient_read_data !== read_data[next_answer]) begin
+      // Each read is answered once, in its window of 0 to 12 cycles of waiting for the port
+      if (next_answer < read_cycle.size() && cycle >= read_first[next_answer] && cycle <= read_last[next_answer]
+          && coefficient_read_done === 1'b1) begin
+        if (coefficient_read_data !== read_data[next_answer]) begin
           report($sformatf("cycle %0d: read of %0d %0d gives %05h, expected %05h", cycle, read_component[next_answer],
                            read_address[next_answer], coefficient_read_data, read_data[next_answer]));
           failed++;
         end else begin
           passed++;
+          read_waits[cycle - read_first[next_answer]]++;
         end
+        next_answer++;
+      end else if (next_answer < read_cycle.size() && cycle == read_last[next_answer]) begin
+        report($sformatf("cycle %0d: read of cycle %0d has no answer", cycle, read_cycle[next_answer]));
+        failed++;
         next_answer++;
       end else if (cycle > reset_start[0] && coefficient_read_done !== 1'b0) begin
         report($sformatf("cycle %0d: coefficient_read_done out of schedule", cycle));
@@ -330,9 +360,19 @@ module tb_energy_sums;
         event_start = 1'b1;
         next_start++;
       end
-      if (next_towers < event_cycle.size() && event_cycle[next_towers] + RAW_READY == cycle) begin
-        raw_tower = event_towers[next_towers];
-        next_towers++;
+
+      // TOWER STREAMS
+      // Group g of an event at s = 12 + g, and random values in every other cycle, which
+      // carry no meaning
+      begin
+        int index;
+        index = event_in_group(cycle, STREAM_FIRST);
+        if (index >= 0) begin
+          tower_stream = group_towers(index, cycle - event_cycle[index] - STREAM_FIRST);
+          streamed_groups++;
+        end else begin
+          for (int column = 0; column < COLUMNS; column++) tower_stream[column] = TOWER_WIDTH'($urandom());
+        end
       end
       if (next_jets < event_cycle.size() && event_cycle[next_jets] + FINAL_READY == cycle) begin
         calibrated_valid = event_valid[next_jets];
@@ -377,6 +417,32 @@ module tb_energy_sums;
         holding = 1'b0;
       end
 
+      // SPY TAP
+      // Group g of every event that no reset has cut, at s = 13 + g, and spy_valid low in
+      // every other cycle once the first reset is in
+      begin
+        int index, group;
+        bit due;
+        index = event_in_group(cycle, SPY_FIRST);
+        due = index >= 0 && !cut_by_reset(event_cycle[index], cycle);
+        group = index >= 0 ? cycle - event_cycle[index] - SPY_FIRST : 0;
+        if (cycle > reset_start[0] && spy_valid !== due) begin
+          report($sformatf("cycle %0d: spy_valid %b, expected %b", cycle, spy_valid, due));
+          failed++;
+        end else if (due && (spy_group !== 4'(group) || spy_tower !== group_towers(index, group))) begin
+          report($sformatf("cycle %0d: event at %0d spy group %0d, expected %0d", cycle, event_cycle[index],
+                           spy_group, group));
+          for (int column = 0; column < COLUMNS; column++)
+            if (spy_tower[column] !== group_towers(index, group)[column])
+              report($sformatf("  spy_tower[%0d] %03h, expected %03h", column, spy_tower[column],
+                               group_towers(index, group)[column]));
+          failed++;
+        end else if (due) begin
+          passed++;
+          spy_groups++;
+        end
+      end
+
       // STANDALONE CORDIC
       // One vector every 8 cycles from cycle 16, checked 11 cycles later. Only the first
       // reset of the program reaches it.
@@ -419,6 +485,18 @@ module tb_energy_sums;
     $display("tb_energy_sums: %0d events, %0d CORDIC vectors, %0d coefficient writes landed, %0d held",
              event_cycle.size(), cordic_input_ex.size(), landed_writes, held_writes);
     $display("tb_energy_sums: %0d coefficient reads, %0d write hazards", read_cycle.size(), collisions);
+    $display("tb_energy_sums: %0d stream groups driven, %0d spy groups checked", streamed_groups, spy_groups);
+    begin
+      string line;
+      line = "tb_energy_sums: coefficient read answers after a wait of";
+      foreach (read_waits[wait_cycles])
+        if (read_waits[wait_cycles] > 0) line = {line, $sformatf(" %0d: %0d,", wait_cycles, read_waits[wait_cycles])};
+      $display("%s", line.substr(0, line.len() - 2));
+    end
+    if (spy_groups == 0) begin
+      report("no spy group was checked");
+      failed++;
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_energy_sums failed");
     $finish;

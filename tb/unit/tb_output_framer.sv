@@ -9,9 +9,9 @@ module tb_output_framer;
 
   // The package must carry the schedule of the specification
   initial begin
-    if (RAW_READY != 6 || JETS_READY != 28 || FINAL_READY != 44 || SUMS_READY != 46 || FRAMES_READY != 48)
-      $fatal(1, "salado_pkg schedule: RAW_READY %0d, JETS_READY %0d, FINAL_READY %0d, SUMS_READY %0d, FRAMES_READY %0d",
-             RAW_READY, JETS_READY, FINAL_READY, SUMS_READY, FRAMES_READY);
+    if (FLAGS_READY != 7 || JETS_READY != 28 || FINAL_READY != 44 || SUMS_READY != 46 || FRAMES_READY != 48)
+      $fatal(1, "salado_pkg schedule: FLAGS_READY %0d, JETS_READY %0d, FINAL_READY %0d, SUMS_READY %0d, FRAMES_READY %0d",
+             FLAGS_READY, JETS_READY, FINAL_READY, SUMS_READY, FRAMES_READY);
   end
 
   logic clock;
@@ -215,7 +215,7 @@ module tb_output_framer;
         event_start = 1'b1;
         next_start++;
       end
-      if (next_flags < event_cycle.size() && event_cycle[next_flags] + RAW_READY == cycle) begin
+      if (next_flags < event_cycle.size() && event_cycle[next_flags] + FLAGS_READY - 1 == cycle) begin
         event_number = event_flags[next_flags].event_number;
         tower_clamped = event_flags[next_flags].tower_clamped;
         number_disagreement = event_flags[next_flags].disagreement;

@@ -3,12 +3,16 @@ module tb_tower_store;
 
   localparam int EVENT_INTERVAL = 32;  // processing cycles
   localparam int ENTRIES = 4;          // corrected tower groups, minus rings 0-2 first
+  localparam int ENTRY_TOWERS = 3;     // tower words per deskew entry
+  localparam int STREAM_LAST = STREAM_FIRST + STREAM_GROUPS - 1;
+  localparam int STREAM_READ_FIRST = 10;
 
   // The package must carry the schedule of the specification
   initial begin
-    if (RAW_READY != 6 || CORRECTED_FIRST != 9 || CORRECTED_READY != 12)
-      $fatal(1, "salado_pkg schedule: RAW_READY %0d, CORRECTED_FIRST %0d, CORRECTED_READY %0d",
-             RAW_READY, CORRECTED_FIRST, CORRECTED_READY);
+    if (CORRECTED_FIRST != 9 || CORRECTED_READY != 12 || STREAM_FIRST != 12 || STREAM_GROUPS != 12
+        || STREAMS != 36)
+      $fatal(1, "salado_pkg schedule: CORRECTED_FIRST %0d, CORRECTED_READY %0d, STREAM_FIRST %0d, %0d groups of %0d",
+             CORRECTED_FIRST, CORRECTED_READY, STREAM_FIRST, STREAM_GROUPS, STREAMS);
   end
 
   logic clock = 1'b0;
@@ -20,7 +24,7 @@ module tb_tower_store;
   logic [COLUMNS-1:0][35:0] deskew_read_data;
   logic [COLUMNS-1:0] link_mask = '0;
   logic [SIDES-1:0][RINGS-1:0][15:0] pileup_coefficient = '0;
-  logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] raw_tower;
+  logic [COLUMNS-1:0][TOWER_WIDTH-1:0] tower_stream;
   logic [SIDES-1:0][RINGS-1:0][COLUMNS-1:0][TOWER_WIDTH-1:0] corrected_tower;
   logic [11:0] event_number;
   logic tower_clamped;
@@ -31,7 +35,6 @@ module tb_tower_store;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [COLUMNS-1:0] link_disagreement;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic raw_ready;
   logic corrected_ready;
 
   tower_store dut (.*);
@@ -148,7 +151,7 @@ module tb_tower_store;
 
   // CHECKS
   int errors;
-  int raw_checks, corrected_checks, hold_checks, reset_checks;
+  int stream_checks, corrected_checks, hold_checks, reset_checks, read_checks;
 
   task automatic fail(input string text);
     errors++;
@@ -179,36 +182,52 @@ module tb_tower_store;
                      wanted.zeroed));
   endtask
 
+  // Deskew entry read in cycle s, or -1 for none. The status comes first,
+  // then the four tower entries, a second pass for the subtractors from s = 6
+  // and a third for the streams, entry k from s = 10 + 3k to s = 12 + 3k.
+  function automatic int scheduled_entry(input int s);
+    if (s == 0) return 4;
+    if (s >= 1 && s <= ENTRIES) return s - 1;
+    if (s >= 6 && s < 6 + ENTRIES) return s - 6;
+    if (s >= STREAM_READ_FIRST && s < STREAM_READ_FIRST + ENTRY_TOWERS * ENTRIES)
+      return (s - STREAM_READ_FIRST) / ENTRY_TOWERS;
+    return -1;
+  endfunction
+
   // Checks one cycle. current is the record whose event started s cycles ago,
   // previous the one before it while its outputs must still hold. Each output
   // belongs to the current record from its own valid cycle on and to the
   // previous record before it.
   task automatic check_cycle(input int current, input int s, input int previous);
     bit live = current >= 0;
-    bit reading = live && (s >= 0 && s <= 4 || s >= 6 && s <= 9);
+    int entry_read = live ? scheduled_entry(s) : -1;
     int owner;
-    if (deskew_read_enable !== reading)
+    if (deskew_read_enable !== (entry_read >= 0))
       fail($sformatf("MISMATCH record %0d s = %0d: deskew_read_enable %b", current, s, deskew_read_enable));
-    if (reading) begin
-      logic [4:0] address = {records[current].index[1:0], s == 0 ? 3'd4 : s <= 4 ? 3'(s - 1) : 3'(s - 6)};
+    if (entry_read >= 0) begin
+      logic [4:0] address = {records[current].index[1:0], 3'(entry_read)};
       if (deskew_read_address !== address)
         fail($sformatf("MISMATCH record %0d s = %0d: read address %0h, expected %0h", current, s,
                        deskew_read_address, address));
+      read_checks++;
     end
-    if (raw_ready !== (live && s == RAW_READY))
-      fail($sformatf("MISMATCH record %0d s = %0d: raw_ready %b", current, s, raw_ready));
     if (corrected_ready !== (live && s == CORRECTED_READY))
       fail($sformatf("MISMATCH record %0d s = %0d: corrected_ready %b", current, s, corrected_ready));
 
-    // RAW TOWERS AND FLAGS
-    owner = live && s >= RAW_READY ? current : previous;
-    if (owner >= 0) begin
-      for (int side = 0; side < SIDES; side++)
-        compare_towers(owner == current ? "raw_tower" : "held raw_tower", owner, s, raw_tower,
-                       records[owner].raw, side, 0, RINGS - 1);
-      if (owner == current && s == RAW_READY) raw_checks++;
-      else hold_checks++;
+    // TOWER STREAMS
+    // Group g is ring g mod 6 of side g / 6, and carries no meaning outside s = 12 to 23.
+    if (live && s >= STREAM_FIRST && s <= STREAM_LAST) begin
+      int group = s - STREAM_FIRST;
+      for (int column = 0; column < COLUMNS; column++)
+        if (tower_stream[column] !== records[current].raw[group / RINGS][group % RINGS][column])
+          fail($sformatf("MISMATCH record %0d s = %0d: tower_stream[%0d] is %0h, model %0h (side %0d ring %0d)",
+                         current, s, column, tower_stream[column],
+                         records[current].raw[group / RINGS][group % RINGS][column], group / RINGS,
+                         group % RINGS));
+      stream_checks++;
     end
+
+    // FLAGS
     owner = live && s >= FLAGS_READY ? current : previous;
     if (owner >= 0) compare_flags(owner, s);
 
@@ -248,7 +267,7 @@ module tb_tower_store;
     reset_left = 4;
     first_after_reset = 1'b0;
 
-    while (next < records.size() || (current >= 0 && s <= CORRECTED_READY)) begin
+    while (next < records.size() || (current >= 0 && s <= STREAM_LAST)) begin
       @(negedge clock);
       event_start = 1'b0;
       s++;
@@ -293,13 +312,14 @@ module tb_tower_store;
 
     repeat (40) begin
       @(negedge clock);
-      if (raw_ready || corrected_ready || deskew_read_enable) fail("MISMATCH activity with no event");
+      if (corrected_ready || deskew_read_enable) fail("MISMATCH activity with no event");
     end
 
-    $display("tb_tower_store: %0d records, %0d raw checks, %0d corrected checks, %0d hold checks, %0d reset checks, %0d errors",
-             records.size(), raw_checks, corrected_checks, hold_checks, reset_checks, errors);
+    $display("tb_tower_store: %0d records, %0d stream checks, %0d corrected checks, %0d hold checks, %0d read checks, %0d reset checks, %0d errors",
+             records.size(), stream_checks, corrected_checks, hold_checks, read_checks, reset_checks, errors);
     if (errors != 0) $fatal(1, "tb_tower_store FAILED");
-    if (raw_checks == 0 || corrected_checks == 0 || hold_checks == 0) $fatal(1, "tb_tower_store checked nothing");
+    if (stream_checks == 0 || corrected_checks == 0 || hold_checks == 0 || read_checks == 0)
+      $fatal(1, "tb_tower_store checked nothing");
     $display("tb_tower_store PASSED");
     $finish;
   end
