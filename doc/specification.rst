@@ -508,7 +508,7 @@ The tower store gives the raw towers to the energy sums as 36 streams, one per c
 
 The tower store loads its corrected towers one deskew entry at a time, so the minus side's rings 0 to 2 are valid from ``s = 9``, rings 3 to 5 from ``s = 10``, and the plus side's from ``s = 11`` and ``s = 12``. Each group is held until the same cycle of the next event.
 
-The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``, of which each sorter has its own copy. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The minus side's sorter takes its inputs through one more register, because the lanes lie across the die from it and it has six cycles to spare, so its jets hold from ``s = 23``. A jet's seed is given as its column and ring rather than as the position index, so that no table splits the position on the way to the window decode. The plus side's sorter loads its jets at the end of ``s = 27``, so the overlap units take pair 0 straight from the sorters' registers and select each later pair a cycle ahead.
+The seed lanes take the minus side first and then the plus side through one set of comparisons and window sums, one ring per cycle. Ring ``r`` of the minus side is delivered with ``seed_strobe[0]`` high at ``s = 12 + r``, and ring ``r`` of the plus side with ``seed_strobe[1]`` high at ``s = 18 + r``, with its number on ``seed_ring``, of which each sorter has its own copy. Each sorter takes its side's six rings and holds its jets from five cycles after the last ring, and the overlap units start both sides at ``s = 28``. The minus side's sorter takes its inputs through one more register, because the lanes lie across the die from it and it has six cycles to spare, so its jets hold from ``s = 23``. The register comes after the compaction of each aligned group of three columns, so it holds a valid bit, the window sum and the seed's offset in the group for each of the 12 groups, 216 bits in place of the 576 of the lanes, and the seed's column is formed after it. A group holds at most one seed of a ring, because towers up to two columns apart lie in each other's windows, so the offset is taken straight from the group's two upper seed flags. A jet's seed is given as its column and ring rather than as the position index, so that no table splits the position on the way to the window decode. The plus side's sorter loads its jets at the end of ``s = 27``, so the overlap units take pair 0 straight from the sorters' registers and select each later pair a cycle ahead.
 
 The overlap units take their tower tables from the lanes rather than from the tower store, so that each column sends one tower per cycle towards them instead of twelve. Each lane puts the corrected tower of its column that it is testing on ``lane_tower``: ring ``r`` of the minus side at ``s = 10 + r``, with ``tower_first[0]`` high at ``s = 10`` only, and ring ``r`` of the plus side at ``s = 16 + r``, with ``tower_first[1]`` high at ``s = 16`` only. In other cycles ``lane_tower`` carries no meaning. An overlap unit takes the six rings that start with its side's ``tower_first`` pulse and writes them into its tower table in the eleven cycles after the pulse, so the plus side's table is complete at ``s = 27``, before the first jet pair is read at ``s = 29``. The overlap units, the energy sums and the framer keep the cycles of the latency budget.
 

@@ -32,28 +32,6 @@ module seed_sorter
     $error("seed_sorter: jets are not ready when the overlap units read them");
   end
 
-  // INPUTS
-  // The lanes lie across the die from the sorter, so a sorter with cycles to
-  // spare before JETS_READY takes its inputs through one more register.
-  logic ring_strobe;
-  logic [2:0] ring_number;
-  logic [COLUMNS-1:0] ring_valid;
-  logic [COLUMNS-1:0][SUM_WIDTH-1:0] ring_sum;
-
-  if (INPUT_STAGE == 1) begin : g_input_stage
-    always_ff @(posedge clock) begin
-      ring_strobe <= seed_strobe;
-      ring_number <= seed_ring;
-      ring_valid  <= seed_valid;
-      ring_sum    <= window_sum;
-    end
-  end else begin : g_input_direct
-    assign ring_strobe = seed_strobe;
-    assign ring_number = seed_ring;
-    assign ring_valid  = seed_valid;
-    assign ring_sum    = window_sum;
-  end
-
   // Each seed carries its column and ring instead of the position 6c + r, so
   // that the overlap units read both without a table. Ties compare the column
   // and ring / 2 only, which orders two seeds as their positions do because
@@ -86,20 +64,86 @@ module seed_sorter
   // At most one seed lies in an aligned block of three columns by three rings,
   // so each group holds one slot per half side and the choice is one-hot.
   // The strobe is left out here, because every use below is gated by it or
-  // by the schedule.
+  // by the schedule. The ring is added later, so that the ring-2 and ring-5
+  // slots can take a constant instead.
+  function automatic seed_t gather(input int group);
+    seed_t result;
+    result = '0;
+    for (int offset = 0; offset < 3; offset++)
+      if (seed_valid[3 * group + offset])
+        result = result | seed_t'{
+            valid: 1'b1,
+            sum: window_sum[3 * group + offset],
+            column: 6'(3 * group + offset),
+            ring: 3'd0};
+    return result;
+  endfunction
+
+  // INPUTS
+  logic ring_strobe;
+  logic [2:0] ring_number;
+  seed_t group_seed [GROUPS];  // ring left at zero
+
+  if (INPUT_STAGE == 1) begin : g_input_stage
+    // The lanes lie across the die from this sorter, and it has cycles to
+    // spare before JETS_READY, so it registers its inputs once more. The
+    // compaction is done in front of that register, which then holds one
+    // valid bit, sum and offset per group. With the 36 raw lanes registered,
+    // the register was placed beside the lanes, and the paths from it through
+    // the compaction and the order network were the processing clock's worst
+    // at full size (run record of the seventeenth attempt).
+    logic [GROUPS-1:0] group_valid;
+    logic [GROUPS-1:0][SUM_WIDTH-1:0] group_sum;
+    logic [GROUPS-1:0][1:0] group_offset;  // 0 to 2, as the choice is one-hot
+    seed_t gathered [GROUPS];
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++)
+        gathered[group] = gather(group);
+    end
+
+    always_ff @(posedge clock) begin
+      ring_strobe <= seed_strobe;
+      ring_number <= seed_ring;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_valid[group] <= gathered[group].valid;
+        group_sum[group] <= gathered[group].sum;
+        group_offset[group] <= {seed_valid[3 * group + 2], seed_valid[3 * group + 1]};
+      end
+    end
+
+    // An empty group must stay all zero, because slots are merged with OR
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_seed[group] = seed_t'{valid: group_valid[group], sum: group_sum[group], column: 6'd0, ring: 3'd0};
+        for (int offset = 0; offset < 3; offset++)
+          if (group_valid[group] && group_offset[group] == 2'(offset))
+            group_seed[group].column = 6'(3 * group + offset);
+      end
+    end
+  end else begin : g_input_direct
+    assign ring_strobe = seed_strobe;
+    assign ring_number = seed_ring;
+
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++)
+        group_seed[group] = gather(group);
+    end
+  end
+
+  // RING NUMBER
+  function automatic seed_t with_ring(input seed_t seed, input logic [2:0] ring);
+    seed_t result;
+    result = seed;
+    result.ring = seed.valid ? ring : 3'd0;
+    return result;
+  endfunction
+
   seed_t compact [GROUPS];
 
   always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      compact[group] = '0;
-      for (int offset = 0; offset < 3; offset++)
-        if (ring_valid[3 * group + offset])
-          compact[group] = compact[group] | seed_t'{
-              valid: 1'b1,
-              sum: ring_sum[3 * group + offset],
-              column: 6'(3 * group + offset),
-              ring: ring_number};
-    end
+    for (int group = 0; group < GROUPS; group++)
+      compact[group] = with_ring(group_seed[group], ring_number);
   end
 
   // KNOWN-RING COMPACTION
@@ -109,17 +153,8 @@ module seed_sorter
   // the lanes, and its path through the compaction and the order network to
   // the lane registers was the processing clock's worst path at full size
   // (eleventh full-size run, seed 4).
-  function automatic seed_t compact_at(input int group, input logic second_half);
-    seed_t result;
-    result = '0;
-    for (int offset = 0; offset < 3; offset++)
-      if (ring_valid[3 * group + offset])
-        result = result | seed_t'{
-            valid: 1'b1,
-            sum: ring_sum[3 * group + offset],
-            column: 6'(3 * group + offset),
-            ring: second_half ? 3'(RINGS - 1) : 3'(RINGS / 2 - 1)};
-    return result;
+  function automatic seed_t compact_at(input seed_t seed, input logic second_half);
+    return with_ring(seed, second_half ? 3'(RINGS - 1) : 3'(RINGS / 2 - 1));
   endfunction
 
   // SLOTS
@@ -146,7 +181,7 @@ module seed_sorter
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++)
-      last_ring[group] = half_last != '0 ? compact_at(group, half_last[1]) : '0;
+      last_ring[group] = half_last != '0 ? compact_at(group_seed[group], half_last[1]) : '0;
   end
 
   always_ff @(posedge clock) begin
@@ -182,7 +217,7 @@ module seed_sorter
 
   always_comb begin
     for (int lane = 0; lane < FEED; lane++)
-      feed_next[lane] = (feed_gate[lane][0] ? compact_at(lane, feed_second[lane]) : '0)
+      feed_next[lane] = (feed_gate[lane][0] ? compact_at(group_seed[lane], feed_second[lane]) : '0)
           | (feed_gate[lane][1] ? slot[0][lane] : '0) | (feed_gate[lane][2] ? slot[1][lane] : '0);
   end
 
@@ -199,7 +234,7 @@ module seed_sorter
   always_comb begin
     for (int index = 0; index < FEED; index++)
       preload_next[index] = preload_gate
-          ? slot[0][GROUPS - FEED + index] | compact_at(GROUPS - FEED + index, 1'b0) : '0;
+          ? slot[0][GROUPS - FEED + index] | compact_at(group_seed[GROUPS - FEED + index], 1'b0) : '0;
   end
 
   // ORDER WITHIN THE TRIPLES
