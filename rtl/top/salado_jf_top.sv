@@ -831,10 +831,12 @@ module salado_jf_top import salado_pkg::*; #(
   logic       left_realign, right_realign;
   logic [5:0] left_realign_link, right_realign_link;
 
+  // At most one pulse is high, since the register decodes one link number,
+  // so each bit of the number is an OR and not a priority chain.
   always_comb begin
     realign_link = '0;
     for (int link = 0; link < 36; link++)
-      if (realign_pulse[link]) realign_link = 6'(link);
+      realign_link |= realign_pulse[link] ? 6'(link) : 6'd0;
   end
 
   assign realign_strobe = |realign_pulse;
