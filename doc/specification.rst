@@ -502,7 +502,7 @@ et, ex, ey, met, met_phi, ht        19, 24, 24, 24, 12, 15                 s = 4
 frame_word[3][16]                   12 each, frame_ready                   s = 48     framer to transmit buffer, word 0 from s = 29
 ==================================  =====================================  =========  ===============================================
 
-A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. The register bus leaves at least 23 cycles between two accesses (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
+A reset of the processing domain ends every event in flight. A unit drives its valid flags and ready pulses low during the reset and until the first event whose ``event_start`` comes after the reset ends, and that event is processed in full. Parameters and tables change only while the run bit is clear, and a unit may take a new value at any cycle. Host writes must come at least two processing cycles apart, because a coefficient write that meets a read of the same block RAM word is held for one cycle. A write is also held when a reset that starts in the cycle before it reaches the block RAMs cancels such a read, because the reset is kept out of the hold's decode. The register bus leaves at least 23 cycles between two accesses (Host port of the core). Inputs outside their stated valid cycles (for example the seed inputs while ``seed_strobe`` is low) carry no meaning.
 
 The tower store gives the raw towers to the energy sums as 36 streams, one per column, on ``tower_stream``. In cycle ``s = 12 + g``, for ``g`` from 0 to 11, stream ``c`` holds the raw tower of column ``c`` in the frame's tower word ``g``, that is ring ``g mod 6`` of side ``g / 6`` (minus side first). In other cycles ``tower_stream`` carries no meaning. The store reads each link's deskew slot a third time for the streams, entry ``k`` from ``s = 10 + 3k`` to ``s = 12 + 3k``, so the raw towers are not held in flip-flops. The energy sums register the streams once more and put them on ``spy_tower`` with ``spy_group = g`` and ``spy_valid`` at ``s = 13 + g``, for the spy buffer.
 

@@ -266,6 +266,28 @@ if loose:
 print(f"floorplan: {4 * SUMS_LANES} energy-sum multipliers on rows 34 and 58, "
       f"{2 * SUMS_LANES + len(ranks) + len(spy) + len(counters) + 3} more block RAMs bound")
 
+# SORTER REGIONS
+# FLOORPLAN_SORTERS=centre holds each side's seed sorter in a box beside the
+# die's centre, on its overlap unit's side, as the plan places them. Left to
+# the placer, the sorters lay beside the lanes and links at the die's sides and
+# were the hottest areas of router2's congestion (run record of the
+# nineteenth attempt).
+SORTER_BOXES = {0: (34, 28, 62, 66), 1: (64, 28, 92, 66)}
+sorters = os.environ.get("FLOORPLAN_SORTERS", "none")
+if sorters not in ("none", "centre"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_SORTERS must be none or centre, not {sorters}")
+if sorters == "centre":
+    for side, box in SORTER_BOXES.items():
+        region = f"sorter{side}"
+        ctx.createRectangularRegion(region, *box)
+        prefix = f"core.g_side[{side}].sorter."
+        members = [name for name in names if name.startswith(prefix)]
+        if not members:
+            raise RuntimeError(f"floorplan: no cell of {prefix}")
+        for name in members:
+            ctx.constrainCellToRegion(name, region)
+        print(f"floorplan: {len(members)} cells of {prefix} in {box}")
+
 # COLUMN BANDS
 if columns != "none":
     lane = re.compile(r"^core\.lanes\.lane\[(\d+)\]\.")

@@ -57,11 +57,11 @@ module energy_sums import salado_pkg::*; #(
   logic read_active, group_active, next_active;
   logic [3:0] read_group, group, next_group;
 
+  // The reset is left out of next_active, which also feeds the coefficient
+  // RAMs' write hold, so that the reset net does not reach the hold register
+  // of all 36 RAMs. A write held in a reset only waits one more cycle.
   always_comb
-    if (reset) begin
-      next_active = 1'b0;
-      next_group = '0;
-    end else if (step[STREAM_FIRST-2]) begin
+    if (step[STREAM_FIRST-2]) begin
       next_active = 1'b1;
       next_group = '0;
     end else if (read_active && read_group != 4'(GROUPS - 1)) begin
@@ -73,7 +73,7 @@ module energy_sums import salado_pkg::*; #(
     end
 
   always_ff @(posedge clock) begin
-    read_active <= next_active;
+    read_active <= !reset && next_active;
     read_group <= next_group;
   end
 
@@ -133,7 +133,7 @@ module energy_sums import salado_pkg::*; #(
       cosine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, multiplier_tower[stream]}) * $signed(cosine[stream]));
       sine_product[stream] <= PRODUCT_WIDTH'($signed({1'b0, multiplier_tower[stream]}) * $signed(sine[stream]));
     end
-    product_tag <= tower_tag;
+    product_tag <= reset ? 2'b00 : tower_tag;
   end
 
   // GROUP SUMS

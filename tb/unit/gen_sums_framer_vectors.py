@@ -351,13 +351,14 @@ def sums_program(rng, cosine_file, sine_file, corrupt):
 
     # WRITE AND READ TIMING
     # A write is held when the group read in the cycle it reaches the lane RAMs reads its
-    # word. A write into another word of a row that the group reads may be held as well.
+    # word, also when a reset that starts in the cycle before cancels that read. A write
+    # into another word of a row that the group reads may be held as well.
     starts = [start for start, _, _ in expectations]
 
     def group_read(at):
         groups = [at - start - READ_FIRST for start in starts
                   if 0 <= at - start - READ_FIRST < GROUPS
-                  and not any(program.in_reset(before) for before in range(start, at))]
+                  and not any(program.in_reset(before) for before in range(start, at - 1))]
         if len(groups) > 1:
             sys.exit(f"two events read coefficients in cycle {at}")
         return groups[0] if groups else None

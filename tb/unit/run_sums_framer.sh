@@ -67,6 +67,7 @@ build() {
 sums_tables=(-GCOSINE_FILE="\"$tables/cosine.mem\"" -GSINE_FILE="\"$tables/sine.mem\"")
 build tb_energy_sums tb_energy_sums "${sums_tables[@]}" "${sums_sources[@]}"
 build tb_output_framer tb_output_framer -GRANK_FILE="\"$tables/rank_table.mem\"" "${framer_sources[@]}"
+build tb_energy_sums_sweep tb_energy_sums_sweep "${sums_sources[@]}"
 
 # PLANTED FAULTS
 # Copies of the coefficient store that the bench must catch
@@ -87,6 +88,18 @@ plant() {
 }
 plant no_hold "s/^  assign collision = .*/  assign collision = 1'b0;/"
 plant row_group "s|table_value\[quarter\] = 4'(quarter / (COLUMNS / 4));|table_value[quarter] = 4'(quarter / (COLUMNS / 4) + 1);|"
+
+# A copy whose product tags do not clear in a reset, which lets a one-cycle
+# reset carry a group into the next event's sums. The sweep must catch it.
+mkdir -p "$build/tag_reset"
+sed "s/^    product_tag <= reset ? 2'b00 : tower_tag;/    product_tag <= tower_tag;/" rtl/core/energy_sums.sv \
+  > "$build/tag_reset/energy_sums.sv"
+if cmp -s rtl/core/energy_sums.sv "$build/tag_reset/energy_sums.sv"; then
+  fail "the copy without the product tag reset could not be made"
+else
+  build tb_energy_sums_sweep_tag_reset tb_energy_sums_sweep \
+    "${sums_sources[@]/rtl\/core\/energy_sums.sv/$build/tag_reset/energy_sums.sv}"
+fi
 [ "$failed" -eq 0 ] || finish
 
 # RUNS
@@ -120,6 +133,24 @@ for top in tb_energy_sums tb_output_framer; do
     fail "$top did not reach its count line on corrupted vectors, see $log"
   fi
 done
+
+# SWEEP
+# Writes, reads and resets in every cycle of an event, on the unit and on the
+# copy without the product tag reset
+log=$logs/tb_energy_sums_sweep.log
+if timeout 600 "$build/sim/tb_energy_sums_sweep/sim" > "$log" 2>&1 && grep -qx PASS "$log"; then
+  pass "tb_energy_sums_sweep, $(grep '^CHECKS' "$log")"
+else
+  tail -n 20 "$log"
+  fail "tb_energy_sums_sweep, see $log"
+fi
+log=$logs/tb_energy_sums_sweep_tag_reset.log
+if timeout 600 "$build/sim/tb_energy_sums_sweep_tag_reset/sim" > "$log" 2>&1; grep -qx FAIL "$log"; then
+  pass "tb_energy_sums_sweep catches the copy without the product tag reset, $(grep '^CHECKS' "$log")"
+else
+  tail -n 20 "$log"
+  fail "tb_energy_sums_sweep did not catch the copy without the product tag reset, see $log"
+fi
 
 # Each planted copy must fail, and report the write hazard
 for name in no_hold row_group; do
