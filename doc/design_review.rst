@@ -236,3 +236,37 @@ No full-size route finished because every column's towers went from the tower st
      - With streams on neighbouring columns, the words read in one cycle are no longer one run of host addresses, so the old check of the write's group against the group being read missed writes into words being read, and a held write could meet a read of its word in the next cycle.
      - A write is held when its side and ring are read by any lane in that cycle. The words read in two consecutive groups never meet, so the held write goes in the next cycle.
      - Energy-sum unit bench, write-hazard probe on every lane's read word, and its mutant without the hold.
+
+Review of the energy-sum streams
+--------------------------------
+
+The eighteenth full-size attempt found the tower store and the energy sums first and third in the placement's wire and together at 28.7% of router2's overuse, because the store held all 432 raw towers for the sums and the sums selected their 24 streams from them. The store now reads each deskew slot a third time and gives one stream per column, and the sums take 36 streams in 12 groups with 72 multipliers and 36 coefficient block RAMs (specification, Tower store and Energy sums). This brings back the stream count of row T1 with the streams starting at the deskew buffers and the multipliers bound beside them, and rows T2 and T3 return with it: the trees are larger, and the CORDIC's gain stays a shift-and-add, its two multipliers coming on top of the 72. The change was worked through against the third read's slot lifetime (a realignment, a link two crossings late, a re-acquisition, event markers 30 cycles apart), the 46-cycle budget of the sums, host coefficient writes and reads in every cycle of an event, resets of three to six cycles in every cycle from ``s = 8`` to ``s = 45``, the spy buffer's arm and group-0 spare bits, and the device's block RAMs and multipliers, and no fault was found there. Placed, the design's wirelength fell by 11% instead of rising as in row T1's attempt (run record of the nineteenth attempt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U1
+     - critical
+     - At commit 4ff5397 the benches of the store, the sums, the spy buffer, the framer and the core still used the raw towers, 24 streams and 18 groups, so they did not build or failed without a fault, and seven of the eleven planted faults went uncaught.
+     - The benches take the streams (commit f3259a5), and fault F6 follows the sorter's compaction into its new function (commit af2261c).
+     - ``make test``; ``python3 scripts/run_faults.py``, 11 of 11 caught at commit af2261c.
+   * - U2
+     - major
+     - Placed at full size (seeds 1 and 2), the minus side's sorter paths lengthened from 12.24 and 12.01 ns to 13.69 and 13.29 ns, and the coefficient write hold, decoded from the processing reset and the next group, from 8.95 and 8.45 ns to 12.50 and 10.91 ns, because one hold register now serves 36 block RAMs on four half-rows.
+     - The minus side's sorter registers its inputs after the group compaction (commit 45ea792), and the reset is kept out of the hold's decode (commit af2261c), so that a write is also held when a reset cancels a read of its row.
+     - Run record of the nineteenth attempt: the sorter's worst path falls to 10.89 and 11.08 ns. Energy-sum unit bench with the hold in a reset. Commit af2261c is not placed.
+   * - U3
+     - minor
+     - Out of context the spy buffer's ethernet side reaches 174.2 and 160.7 MHz on seeds 1 and 2 against its 167 MHz target, from a tail block RAM's output to a first-rank flip-flop 25 rows away.
+     - None yet. Listed in the known issues.
+     - ``flow/ooc.sh spy_buffer 167 nowidelut 1 2``.
+   * - U4
+     - minor
+     - A reset of one or two cycles in the sums' groups let a group's products pass the cleared tags into the next event's Ex and Ey, so row T4's fix held only for longer resets.
+     - The product tags clear in a reset too (commit af2261c).
+     - Energy-sum sweep bench (``tb/unit/tb_energy_sums_sweep.sv``), resets of one to six cycles in every cycle from ``s = 8`` to ``s = 45``, which fails on a planted copy without the product tag reset.
