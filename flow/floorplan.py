@@ -213,8 +213,13 @@ buffer_x = {"left": [], "right": []}
 for column in range(36):
     location = ctx.getBelLocation(cells[f"g_link[{column}].buffer.memory.0.0"].bel)
     buffer_x["left" if column < 18 else "right"].append(location.x)
+# FLOORPLAN_SUMS=centre puts the lanes nearest the die's centre first instead,
+# beside the adder trees rather than beside the streams' sources.
+sums_anchor = os.environ.get("FLOORPLAN_SUMS", "buffers")
+if sums_anchor not in ("buffers", "centre"):
+    raise RuntimeError(f"floorplan: FLOORPLAN_SUMS must be buffers or centre, not {sums_anchor}")
 for row, half, lanes, coefficient_rows in LANE_ROWS:
-    anchor = sum(buffer_x[half]) / len(buffer_x[half])
+    anchor = sum(buffer_x[half]) / len(buffer_x[half]) if sums_anchor == "buffers" else MIDDLE_X
     row_sites = [site for site in multiplier_rows[row] if site not in centre and (site[0] < MIDDLE_X) == (half == "left")]
     row_sites.sort(key=lambda site: abs(site[0] - anchor))
     if len(row_sites) < 4 * len(lanes):
