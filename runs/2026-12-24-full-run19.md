@@ -70,9 +70,21 @@ Info:     iter=9 wires=1514295 overused=57634 overuse=59308 archfail=NA
 
 Its fewest overused wires, 48,730 at the sixth iteration against 74,728 on the eighteenth record's placement, then rose again, and it was stopped after the ninth. At the sixth iteration the overuse by net falls to the energy sums (14.8%, most of it the products on their way to the trees), the tower store (12.9%), the minus side's sorter (11.0%), the lanes (10.2%), the minus side's overlap unit (10.0%) and the plus side's sorter (8.0%). The hottest areas hold the sorters: at X = 8 to 31, Y = 40 to 63, 2,916 of 6,035 placed cells are the minus side's sorter, and at X = 96 to 119, Y = 32 to 47, 1,739 of 3,780 the plus side's. The plan puts the sorters at the centre of the die, but the placer puts them beside the lanes and links at the die's sides.
 
+Router2 on seed 1 of commit 45ea792 followed the same course a little lower, 117,515, 81,646, 61,672, 51,073, 46,559 and 45,664 overused wires at iterations 1 to 6 and 47,186 at the seventh, where it was stopped.
+
+Because the plan puts the sorters at the die's centre, `flow/floorplan.py` takes `FLOORPLAN_SORTERS=centre`, which holds each sorter in a 29 by 39 tile box beside the centre on its overlap unit's side during the first placement. The static placer legalised it (first placement 831 s against 645 s) on seed 1 of commit 45ea792, but the wirelength after refinement rose from 728,702 to 759,709 tiles, the estimates moved both ways (processing 67.74 against 62.98 MHz, left gearing 107.61 against 116.05, right gearing 87.37 against 97.99, Ethernet 121.20 against 102.49), and router2 was worse at every iteration (120,711, 84,985, 65,280 and 56,279 at iterations 1 to 4, against 117,515, 81,646, 61,672 and 51,073) and was stopped after the fourth. The option stays off.
+
 Router1 on seeds 1 to 3 of commit 4ff5397, one thread each, arcs left by nextpnr's own time column:
 
-ROUTE_TABLE
+| Router time, min | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| arcs to route at the start | 296,025 | 296,104 | 296,119 |
+| 10 | 186,319 | 177,457 | 190,604 |
+| 30 | 138,716 | 124,118 | 143,506 |
+| 60 | 87,505 | 92,012 | 99,497 |
+| about 99 | 56,884 | 60,460 | 69,272 |
+
+At the start of the eighteenth record's routes of commit 229260e, 60% of 308,914 arcs were cleared in 4.5 hours; here 79 to 81% were cleared in about 99 minutes. The routes were still running when the machine they ran on was shut down, so they did not finish, and their logs are lost with it; the figures above were read from the logs while they ran. Routed timing of commit 4ff5397 is therefore not known.
 
 ## Not run
 
