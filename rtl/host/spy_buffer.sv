@@ -308,32 +308,52 @@ module spy_buffer
 
   assign read_frozen = frozen_sync[1];
 
+  // The address is decoded ahead of the request registers, so that only one
+  // gate is left in front of the read-port controls beside the block RAMs.
+  // The read address comes straight from flip-flops in the request engine.
+  logic [7:0] address_word;
+  logic address_towers;
+  logic address_number;
+  kind_t address_kind;
+  logic [3:0] address_group;                      // 0 for the mask and number
+  logic [4:0] address_lane;
+
+  assign address_word = read_address[7:0];
+  assign address_group = TOWER_GROUP[address_word];
+  assign address_lane = TOWER_LANE[address_word];
+
+  // A read issued while the buffer is not frozen returns zero.
+  assign address_towers = read_frozen && address_word < 8'd216;
+  assign address_number = read_frozen && address_word == 8'd218;
+
+  always_comb
+    if (address_towers)                                  address_kind = TOWERS;
+    else if (address_number)                             address_kind = NUMBER;
+    else if (!read_frozen)                               address_kind = ZERO;
+    else if (address_word == 8'd216)                     address_kind = MASK_LOW;
+    else if (address_word == 8'd217)                     address_kind = MASK_HIGH;
+    else if (address_word >= 8'd224 && address_word < 8'd248) address_kind = FRAMES;
+    else                                                 address_kind = ZERO;
+
   logic requested;
-  logic [13:0] request_address;
-  logic request_frozen;
+  logic [5:0] request_event;
+  kind_t request_kind;
+  logic [5:0] request_lane_source;
+  logic [11:0] request_frame;
+  logic [1:0][3:0] request_place;                 // even and odd triples
+  logic [TRIPLES-1:0] request_triples;
 
   always_ff @(posedge read_clock) begin
     requested <= read_enable;
-    request_address <= read_address;
-    request_frozen <= read_frozen;
+    request_event <= read_address[13:8];
+    request_kind <= address_kind;
+    request_lane_source <= LANE_SOURCE[address_lane][5:0];
+    request_frame <= address_number ? NUMBER_DECODE : FRAME_DECODE[address_word[4:0]];
+    request_place <= {PLACE[1][address_group], PLACE[0][address_group]};
+    request_triples <= address_towers ? LANE_SOURCE[address_lane][TRIPLES+5:6] : '1;
   end
 
   // DECODE
-  // A read issued while the buffer is not frozen returns zero.
-  logic [7:0] request_word;
-  kind_t request_kind;
-
-  assign request_word = request_address[7:0];
-
-  always_comb
-    if (!request_frozen)                                 request_kind = ZERO;
-    else if (request_word < 8'd216)                      request_kind = TOWERS;
-    else if (request_word == 8'd216)                     request_kind = MASK_LOW;
-    else if (request_word == 8'd217)                     request_kind = MASK_HIGH;
-    else if (request_word == 8'd218)                     request_kind = NUMBER;
-    else if (request_word >= 8'd224 && request_word < 8'd248) request_kind = FRAMES;
-    else                                                 request_kind = ZERO;
-
   // The memory indices and read-port resets are registered here, so every
   // block RAM control comes straight from a flip-flop. Only the memories that
   // hold the pair keep their word. The others are cleared by their read
@@ -341,16 +361,6 @@ module spy_buffer
   // come out of an OR. The mask and number take bits 35:30 of the group-0
   // words of triples 0 to 7, from the own memories of the even triples and
   // the tail memories of the odd ones, which all stay selected.
-  logic [3:0] request_group;                      // 0 for the mask and number
-  logic [4:0] request_lane;
-  logic [1:0][3:0] request_place;                 // even and odd triples
-  logic [TRIPLES-1:0] request_triples;
-
-  assign request_group = TOWER_GROUP[request_word];
-  assign request_lane = TOWER_LANE[request_word];
-  assign request_place = {PLACE[1][request_group], PLACE[0][request_group]};
-  assign request_triples = request_kind == TOWERS ? LANE_SOURCE[request_lane][TRIPLES+5:6] : '1;
-
   logic decoded;
   logic [5:0] decode_event;
   kind_t decode_kind;
@@ -364,10 +374,10 @@ module spy_buffer
 
   always_ff @(posedge read_clock) begin
     decoded <= requested;
-    decode_event <= request_address[13:8];
+    decode_event <= request_event;
     decode_kind <= request_kind;
-    decode_lane_source <= LANE_SOURCE[request_lane][5:0];
-    decode_frame <= request_kind == NUMBER ? NUMBER_DECODE : FRAME_DECODE[request_word[4:0]];
+    decode_lane_source <= request_lane_source;
+    decode_frame <= request_frame;
     decode_index <= {request_place[1][2:0], request_place[0][2:0]};
     decode_tail_index <= request_place[0][3] ? request_place[0][2:0] : request_place[1][2:0];
     decode_tail_even <= request_place[0][3];

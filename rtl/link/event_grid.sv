@@ -7,7 +7,8 @@ module event_grid #(
   parameter int LEVEL_CYCLE = 31,      // link levels of the interval are all in by here
   parameter int RESTART_CYCLE = 33,    // cycle of the new timing at which the grid moves
   parameter int ACQUIRE_TIMEOUT = 256, // event intervals
-  parameter int REACQUIRE_EVENTS = 4
+  parameter int REACQUIRE_EVENTS = 4,
+  parameter int COPIES = 18            // receivers of links 18 to 35
 ) (
   input  logic                                   clock,          // right gearing clock
   input  logic                                   reset,          // bunch-domain reset
@@ -33,7 +34,8 @@ module event_grid #(
 
   // grid
   output logic [5:0]                             grid_cycle,
-  output logic [1:0][5:0]                        bank_cycle,     // copies for links 18-26 and 27-35
+  output logic [COPIES-1:0][5:0]                 link_cycle,     // one copy per receiver
+  output logic [COPIES-1:0][7:0]                 link_index,
   output logic [1:0]                             grid_bit,
   output logic [7:0]                             grid_index,
   output logic [7:0]                             grid_index_gray,
@@ -75,14 +77,22 @@ module event_grid #(
 
   always_ff @(posedge clock) grid_index_gray <= grid_index ^ (grid_index >> 1);
 
-  // Each bank of receivers has its own copy of the cycle, because with one
-  // register synthesis shared the receivers' window decode between the two
-  // banks, and the placed paths ran from one bank to the other and back.
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_cycle
+  // Each receiver has its own copy of the cycle and index. With one copy
+  // per bank, synthesis shared the receivers' window and watchdog decode
+  // between them, and the placed paths ran from the copy to one receiver's
+  // decode and on to the others.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     (* keep *) always_ff @(posedge clock) begin
-      if (reset)        bank_cycle[bank] <= '0;
-      else if (restart) bank_cycle[bank] <= restart_cycle;
-      else              bank_cycle[bank] <= bank_cycle[bank] == 6'd47 ? 6'd0 : bank_cycle[bank] + 6'd1;
+      if (reset) begin
+        link_cycle[copy] <= '0;
+        link_index[copy] <= '0;
+      end else if (restart) begin
+        link_cycle[copy] <= restart_cycle;
+        link_index[copy] <= link_index[copy] + restart_step;
+      end else begin
+        link_cycle[copy] <= link_cycle[copy] == 6'd47 ? 6'd0 : link_cycle[copy] + 6'd1;
+        if (link_cycle[copy] == 6'd47) link_index[copy] <= link_index[copy] + 8'd1;
+      end
     end
   end
 

@@ -1,13 +1,15 @@
 // Copy of the event grid in the left gearing domain, taken from the Gray-coded index.
 module grid_follower #(
-  parameter int SYNC_CYCLES = 3        // grid cycle shown after a new index is seen
+  parameter int SYNC_CYCLES = 3,      // grid cycle shown after a new index is seen
+  parameter int COPIES = 18            // receivers of links 0 to 17
 ) (
   input  logic       clock,            // left gearing clock
   input  logic       reset,
   input  logic [7:0] index_gray,       // right gearing domain, registered there
   input  logic [1:0] grid_bit,         // right gearing domain, changes only at acquisition
   output logic [5:0] grid_cycle,
-  output logic [1:0][5:0] bank_cycle,  // copies for links 0-8 and 9-17
+  output logic [COPIES-1:0][5:0] link_cycle,  // one copy per receiver
+  output logic [COPIES-1:0][7:0] link_index,
   output logic [1:0][1:0] grid_bit_local,  // copies for links 0-8 and 9-17
   output logic [7:0] grid_index
 );
@@ -57,12 +59,19 @@ module grid_follower #(
     end
   end
 
-  // One copy of the cycle per bank of receivers, as in the event grid
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_cycle
+  // One copy of the cycle and index per receiver, as in the event grid
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     (* keep *) always_ff @(posedge clock) begin
-      if (reset)                      bank_cycle[bank] <= '0;
-      else if (gray_sync != gray_last) bank_cycle[bank] <= 6'(SYNC_CYCLES);
-      else                            bank_cycle[bank] <= bank_cycle[bank] == 6'd47 ? 6'd0 : bank_cycle[bank] + 6'd1;
+      if (reset) begin
+        link_cycle[copy] <= '0;
+        link_index[copy] <= '0;
+      end else if (gray_sync != gray_last) begin
+        link_cycle[copy] <= 6'(SYNC_CYCLES);
+        link_index[copy] <= index_binary;
+      end else begin
+        link_cycle[copy] <= link_cycle[copy] == 6'd47 ? 6'd0 : link_cycle[copy] + 6'd1;
+        if (link_cycle[copy] == 6'd47) link_index[copy] <= link_index[copy] + 8'd1;
+      end
     end
   end
 

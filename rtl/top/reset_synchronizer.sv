@@ -11,7 +11,9 @@ module reset_synchronizer (
   // the power-on pulse still sees its reset.
   initial stages = '1;
 
-  always_ff @(posedge clock or posedge reset_in) begin
+  // Kept, or synthesis merges every synchronizer of one clock and input into
+  // one, whose output then reaches every load of the domain.
+  (* keep *) always_ff @(posedge clock or posedge reset_in) begin
     if (reset_in) stages <= '1;
     else          stages <= {stages[0], 1'b0};
   end

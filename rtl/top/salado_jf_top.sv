@@ -135,7 +135,8 @@ module salado_jf_top import salado_pkg::*; #(
 
   // EVENT GRID
   logic [5:0]  grid_cycle;
-  logic [1:0][5:0] right_bank_cycle;
+  logic [SIDE_LINKS-1:0][5:0] right_link_cycle;
+  logic [SIDE_LINKS-1:0][7:0] right_link_index;
   logic [1:0]  grid_bit;
   logic [7:0]  grid_index;
   logic [7:0]  grid_index_gray;
@@ -152,7 +153,8 @@ module salado_jf_top import salado_pkg::*; #(
   logic [9:0]  grid_offset_value;
 
   logic [5:0]  left_grid_cycle;
-  logic [1:0][5:0] left_bank_cycle;
+  logic [SIDE_LINKS-1:0][5:0] left_link_cycle;
+  logic [SIDE_LINKS-1:0][7:0] left_link_index;
   logic [1:0][1:0] left_grid_bit;
   logic [7:0]  left_grid_index;
 
@@ -199,7 +201,8 @@ module salado_jf_top import salado_pkg::*; #(
     .offset_value    (grid_offset_value),
     .offsets         (offsets),
     .grid_cycle      (grid_cycle),
-    .bank_cycle      (right_bank_cycle),
+    .link_cycle      (right_link_cycle),
+    .link_index      (right_link_index),
     .grid_bit        (grid_bit),
     .grid_index      (grid_index),
     .grid_index_gray (grid_index_gray),
@@ -218,7 +221,8 @@ module salado_jf_top import salado_pkg::*; #(
     .index_gray    (grid_index_gray),
     .grid_bit      (grid_bit),
     .grid_cycle    (left_grid_cycle),
-    .bank_cycle    (left_bank_cycle),
+    .link_cycle    (left_link_cycle),
+    .link_index    (left_link_index),
     .grid_bit_local(left_grid_bit),
     .grid_index    (left_grid_index)
   );
@@ -280,9 +284,9 @@ module salado_jf_top import salado_pkg::*; #(
       .delay_load_n   (load_n),
       .delay_move     (move),
       .delay_direction(direction),
-      .grid_cycle     (RIGHT ? right_bank_cycle[link >= 27] : left_bank_cycle[link >= 9]),
+      .grid_cycle     (RIGHT ? right_link_cycle[link % SIDE_LINKS] : left_link_cycle[link % SIDE_LINKS]),
       .grid_bit       (RIGHT ? grid_bit : left_grid_bit[link >= 9]),
-      .grid_index     (RIGHT ? grid_index : left_grid_index),
+      .grid_index     (RIGHT ? right_link_index[link % SIDE_LINKS] : left_link_index[link % SIDE_LINKS]),
       .realign        (realign[link]),
       .write_enable   (write_enable),
       .write_address  (write_address),
@@ -904,7 +908,7 @@ module salado_jf_top import salado_pkg::*; #(
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused;
 
-  assign unused = ^{mdio_level, delay_limit, left_grid_cycle, header_strobe[17:0], header_strobe[35:27],
+  assign unused = ^{mdio_level, delay_limit, left_grid_cycle, left_grid_index, header_strobe[17:0], header_strobe[35:27],
                          oscillator_copy_valid, oscillator_copy_write, oscillator_copy_address,
                          header_position[17:0], header_position[35:27], header_skip[17:0], header_skip[35:27]};
   /* verilator lint_on UNUSEDSIGNAL */

@@ -3,6 +3,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${LINK_TB_BUILD:-build/link/tb}
+jobs=${LINK_TB_JOBS:-8}
 mkdir -p "$out/logs"
 passed=0
 failed=0
@@ -37,10 +38,11 @@ result $? "lint clock_monitor"
 build() {
   local bench=$1
   timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
-    -Mdir "$out/$bench" -o sim -j 8 $sources $models "tb/link/$bench.sv" >"$out/logs/build-$bench.log" 2>&1
+    -Mdir "$out/$bench" -o sim -j "$jobs" $sources $models "tb/link/$bench.sv" >"$out/logs/build-$bench.log" 2>&1
 }
 build tb_link_receiver; result $? "build tb_link_receiver"
 build tb_event_grid; result $? "build tb_event_grid"
+build tb_left_reacquisition; result $? "build tb_left_reacquisition"
 
 run_case() {
   local bench=$1 plusargs=$2 log=$3
@@ -67,7 +69,8 @@ tb_event_grid|+PHASE_NS=0.7 +PROCESSING_PHASE_NS=1.0|PASS
 tb_event_grid|+PHASE_NS=1.3 +PROCESSING_PHASE_NS=3.0|PASS
 tb_event_grid|+PHASE_NS=1.9 +PROCESSING_PHASE_NS=5.5|PASS
 tb_event_grid|+CORRUPT=1|FAIL
-tb_event_grid|+BANK_CYCLE_FAULT=1|FAIL
+tb_event_grid|+COPY_FAULT=1|FAIL
+tb_event_grid|+COPY_FAULT=2|FAIL
 tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0 +FRAME_DELAY=6|FAIL
 LIST
 )
@@ -94,6 +97,41 @@ for step in $(seq 0 7); do
   processing=$(python3 -c "print(f'{0.4 + 0.75 * $step:.2f}')")
   cases+=$'\n'"tb_event_grid|+PHASE_NS=$phase +PROCESSING_PHASE_NS=$processing +CLKDIVF_PHASE=$((step % 2)) +FRAME_DELAY=3|PASS"
 done
+
+# LEFT-SIDE STATUS AFTER A RE-ACQUISITION
+# Every bank 3 and left link moves by MOVE_BITS, and each left status entry
+# that the processing side reads from two events before the move to twelve
+# after it must be good exactly when the header is in its window. A move of
+# more than 96 bits later is one of less than 96 earlier on the grid.
+cases+=$'\n'$(cat <<'LIST'
+tb_left_reacquisition|+MOVE_BITS=16|PASS
+tb_left_reacquisition|+MOVE_BITS=40 +PHASE_NS=0.03 +LEFT_SKEW_NS=0.0 +ECP5_SEED=2 +PROCESSING_PHASE_NS=2.0|PASS
+tb_left_reacquisition|+MOVE_BITS=60 +PHASE_NS=1.3 +LEFT_SKEW_NS=1.7 +ECP5_SEED=3 +PROCESSING_PHASE_NS=5.5|PASS
+tb_left_reacquisition|+MOVE_BITS=64|PASS
+tb_left_reacquisition|+MOVE_BITS=72 +PHASE_NS=1.9 +LEFT_SKEW_NS=0.4 +ECP5_SEED=4 +PROCESSING_PHASE_NS=3.0|PASS
+tb_left_reacquisition|+MOVE_BITS=80 +PHASE_NS=0.03 +LEFT_SKEW_NS=0.0 +ECP5_SEED=2 +PROCESSING_PHASE_NS=2.0|PASS
+tb_left_reacquisition|+MOVE_BITS=92 +PHASE_NS=1.3 +LEFT_SKEW_NS=1.7 +ECP5_SEED=3 +PROCESSING_PHASE_NS=5.5|PASS
+tb_left_reacquisition|+MOVE_BITS=100|PASS
+tb_left_reacquisition|+MOVE_BITS=150 +PHASE_NS=1.9 +LEFT_SKEW_NS=0.4 +ECP5_SEED=4 +PROCESSING_PHASE_NS=3.0|PASS
+tb_left_reacquisition|+MOVE_BITS=-2|PASS
+tb_left_reacquisition|+MOVE_BITS=-48 +PHASE_NS=1.3 +LEFT_SKEW_NS=1.7 +ECP5_SEED=3 +PROCESSING_PHASE_NS=5.5|PASS
+tb_left_reacquisition|+MOVE_BITS=64 +PLANT_DROP=1|FAIL|expected good with frame
+tb_left_reacquisition|+MOVE_BITS=64 +PLANT_MISSING=1|FAIL|written over its good status
+tb_left_reacquisition|+MOVE_BITS=64 +COPY_FAULT=1|FAIL|left copy 5 has
+LIST
+)
+
+# Known misses, expected to pass once the grid is fixed. At 94 bits later the
+# grid keeps the old index across the move and drops the marker of the
+# interval in which it moved. With the left links left at the old timing, the
+# left grid takes the restart's index change as a boundary, and its second
+# watchdog pass overwrites good status entries of that interval.
+cases+=$'\n'$(cat <<'LIST'
+tb_left_reacquisition|+MOVE_BITS=94 +CLKDIVF_PHASE=1|PASS
+tb_left_reacquisition|+MOVE_BITS=64 +LEFT_FOLLOW=0|PASS
+tb_left_reacquisition|+MOVE_BITS=72 +LEFT_FOLLOW=0 +PHASE_NS=1.9 +LEFT_SKEW_NS=0.4 +ECP5_SEED=4 +PROCESSING_PHASE_NS=3.0|PASS
+LIST
+)
 
 index=0
 while IFS='|' read -r bench plusargs expected message; do
@@ -152,6 +190,7 @@ for step in $(seq 0 11); do
   phase=$(python3 -c "print(f'{0.03 + $step * 0.17:.2f}')")
   for divider in 0 1; do
     log="$out/logs/sweep-$phase-$divider.log"
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
     ( timeout 600 "$out/tb_event_grid/sim" +PHASE_NS="$phase" +CLKDIVF_PHASE="$divider" \
         +PROCESSING_PHASE_NS="$(python3 -c "print(0.4 + 0.45 * $step)")" >"$log" 2>&1 ) &
     pids+=($!)

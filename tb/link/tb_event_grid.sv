@@ -13,7 +13,7 @@ module tb_event_grid;
   real processing_phase_ns = 1.0;             // processing clock edge after an ECLK edge
   int  corrupt = 0;
   int  frame_delay = 0;                       // processing cycles, as after a late marker
-  int  bank_cycle_fault = 0;                  // expect the receivers' cycle copies to differ
+  int  copy_fault = 0;                        // expect the receivers' grid copies to differ
   int  jump = 0;                              // every link moves earlier after the first acquisition
   int  jump_size = 0;                         // bits, the grid bit when zero
   int  lead = 40;                             // bits before the first frame
@@ -27,7 +27,7 @@ module tb_event_grid;
     void'($value$plusargs("PROCESSING_PHASE_NS=%f", processing_phase_ns));
     void'($value$plusargs("CORRUPT=%d", corrupt));
     void'($value$plusargs("FRAME_DELAY=%d", frame_delay));
-    void'($value$plusargs("BANK_CYCLE_FAULT=%d", bank_cycle_fault));
+    void'($value$plusargs("COPY_FAULT=%d", copy_fault));
     void'($value$plusargs("JUMP=%d", jump));
     void'($value$plusargs("JUMP_BITS=%d", jump_size));
     void'($value$plusargs("LEAD_BITS=%d", lead));
@@ -138,14 +138,15 @@ module tb_event_grid;
   logic restarted, acquired, provisional;
   logic [15:0] acquisitions;
   logic [LINKS-1:0][9:0] offsets;
-  logic [1:0][5:0] bank_cycle;
+  logic [17:0][5:0] link_cycle;
+  logic [17:0][7:0] link_index;
 
   event_grid grid (
     .clock(sclk), .reset(reset), .offset_reset(offset_reset),
     .header_strobe(strobe), .header_position(position), .header_skip(header_skip),
     .link_locked({9'd0, locked, 18'd0}), .link_window_miss({9'd0, window_miss, 18'd0}), .link_mask('0),
     .offset_write(1'b0), .offset_link(4'd0), .offset_value(10'd0), .offsets(offsets),
-    .grid_cycle(grid_cycle), .bank_cycle(bank_cycle), .grid_bit(grid_bit), .grid_index(grid_index),
+    .grid_cycle(grid_cycle), .link_cycle(link_cycle), .link_index(link_index), .grid_bit(grid_bit), .grid_index(grid_index),
     .grid_index_gray(grid_index_gray), .marker_toggle(marker_toggle), .marker_index(marker_index), .frame_due(frame_due),
     .restarted(restarted), .acquired(acquired), .provisional(provisional), .acquisitions(acquisitions)
   );
@@ -231,12 +232,15 @@ module tb_event_grid;
     errors++;
   endtask
 
-  // The receivers' copies of the grid cycle equal the grid's own on every cycle
-  int bank_cycle_checks = 0;
+  // The receivers' copies of the grid cycle and index equal the grid's own on every cycle
+  int copy_checks = 0;
   always @(posedge sclk) begin
-    bank_cycle_checks++;
-    if (bank_cycle !== {2{grid_cycle}} ^ {6'd0, 6'(bank_cycle_fault != 0)})
-      fail($sformatf("bank cycle copies %0d and %0d, grid cycle %0d", bank_cycle[1], bank_cycle[0], grid_cycle));
+    copy_checks++;
+    for (int copy = 0; copy < 18; copy++)
+      if (link_cycle[copy] !== (copy == 17 && copy_fault == 1 ? grid_cycle ^ 6'd1 : grid_cycle)
+          || link_index[copy] !== (copy == 0 && copy_fault == 2 ? grid_index ^ 8'd4 : grid_index))
+        fail($sformatf("copy %0d has cycle %0d and index %0d, grid cycle %0d and index %0d",
+                       copy, link_cycle[copy], link_index[copy], grid_cycle, grid_index));
   end
 
   // index to frame, from the earliest link's status entries
