@@ -263,7 +263,7 @@ The eighteenth full-size attempt found the tower store and the energy sums first
    * - U3
      - minor
      - Out of context the spy buffer's ethernet side reaches 174.2 and 160.7 MHz on seeds 1 and 2 against its 167 MHz target, from a tail block RAM's output to a first-rank flip-flop 25 rows away.
-     - None yet. Listed in the known issues.
+     - None for that path. At commit 1377991 both seeds pass at 171.6 and 187.2 MHz, with the same path worst, so the margin is the placement's. The read decode, which led the ethernet paths of the full-size placement, is registered ahead of the request stage. Listed in the known issues.
      - ``flow/ooc.sh spy_buffer 167 nowidelut 1 2``.
    * - U4
      - minor
