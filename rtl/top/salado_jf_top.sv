@@ -127,7 +127,14 @@ module salado_jf_top import salado_pkg::*; #(
   logic cadence_reset;                        // transmit cadence, with the edge clocks
 
   reset_synchronizer left_reset_sync (.clock(left_sclk), .reset_in(bunch_reset), .reset_out(left_reset));
-  reset_synchronizer right_reset_sync (.clock(right_sclk), .reset_in(bunch_reset), .reset_out(right_reset));
+  // The grid, the transmitter and the realign requests each take their own
+  // copy of the right reset, because one register placed at the bank 2 loads
+  // drove the transmitter from across the die.
+  logic transmitter_reset;
+  logic realign_reset;
+
+  reset_synchronizer #(.COPIES(3)) right_reset_sync (
+    .clock(right_sclk), .reset_in(bunch_reset), .reset_out({realign_reset, transmitter_reset, right_reset}));
   reset_synchronizer processing_reset_sync (.clock(processing_clk), .reset_in(bunch_reset),
                                             .reset_out(processing_reset));
   reset_synchronizer offset_reset_sync (.clock(right_sclk), .reset_in(osc_reset), .reset_out(offset_reset));
@@ -395,7 +402,7 @@ module salado_jf_top import salado_pkg::*; #(
     .frame_word      (frame_word),
     .clock           (right_sclk),
     .cadence_reset   (cadence_reset),
-    .reset           (right_reset),
+    .reset           (transmitter_reset),
     .grid_cycle      (grid_cycle),
     .grid_bit        (grid_bit),
     .grid_index      (grid_index),
@@ -860,7 +867,7 @@ module salado_jf_top import salado_pkg::*; #(
     .source_strobe(realign_strobe),
     .source_data  (realign_link),
     .target_clock (right_sclk),
-    .target_reset (right_reset),
+    .target_reset (realign_reset),
     .target_strobe(right_realign),
     .target_data  (right_realign_link)
   );
@@ -875,7 +882,7 @@ module salado_jf_top import salado_pkg::*; #(
         requested <= !left_reset && left_realign && left_realign_link == 6'(link);
     end else begin : g_right
       always_ff @(posedge right_sclk)
-        requested <= !right_reset && right_realign && right_realign_link == 6'(link);
+        requested <= !realign_reset && right_realign && right_realign_link == 6'(link);
     end
 
     assign realign[link] = requested;
