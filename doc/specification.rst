@@ -288,8 +288,9 @@ Step 1 applies to these acquisitions too, with the 256 event intervals counted f
 Each condition is judged on the event's own headers. The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. For a move of less than 76 bit times that point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
 
 - The headers of ``e + 1`` are judged against the old reference.
-- The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing only at the boundary of ``e + 2``, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
+- The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
 - Event ``e + 1`` does not count towards a re-acquisition, because it was collected before the grid moved.
+- A move is taken between 96 bit times earlier and 95 later, as a header position is, so the restart names the new interval after the old one whose boundary lies nearest, the grid bits included.
 
 Windows
 ~~~~~~~
@@ -326,7 +327,7 @@ Among the links that are good for the event, the event number held by more than 
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
 
 Latency budget
 --------------

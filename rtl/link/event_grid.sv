@@ -339,21 +339,29 @@ module event_grid #(
   // The new interval keeps the index of the old interval whose boundary lies
   // nearest to its own, so that an index names the same event before and
   // after the restart. With c the old cycle of the restart and r the new
-  // one, the new boundary lies c + 1 - r cycles after the old one, and the
-  // index steps when that is 24 or more, or below -24. The step is taken a
-  // cycle ahead against limits registered from r.
-  logic [6:0] step_high;                      // r + 22
-  logic [5:0] step_low;                       // r - 26, zero when r <= 26
-  logic       step_wrap;                      // r > 25
+  // one, the new boundary lies 4 (c + 1 - r) + restart_bit - grid_bit bits
+  // after the old one. The index steps back when that is below -96 and on
+  // when it is 96 or more, the same split as a header position's wrap. Only
+  // at c + 1 - r = -24 or 24 do the grid bits decide. The step is taken a
+  // cycle ahead, with the cycle before 0 counted as -1.
+  localparam int STEP_BACK_CYCLE = RESTART_CYCLE - 26;   // c - 1 where c + 1 - r = -24
+  localparam int STEP_ON_CYCLE = RESTART_CYCLE + 22;     // c - 1 where c + 1 - r = 24
+
+  logic signed [7:0] step_cycle;
+  logic              bit_back;                // the new grid bit below the old one
+
+  always_comb begin
+    step_cycle = grid_cycle == 6'd47 ? -8'sd1 : 8'(grid_cycle);
+    bit_back   = restart_bit < grid_bit;
+  end
 
   always_ff @(posedge clock) begin
-    step_high <= 7'(restart_cycle) + 7'd22;
-    step_low  <= restart_cycle > 6'd26 ? restart_cycle - 6'd26 : 6'd0;
-    step_wrap <= restart_cycle > 6'd25;
-    if (grid_cycle == 6'd47)             restart_step <= step_wrap ? 8'hFF : 8'd0;
-    else if (7'(grid_cycle) >= step_high) restart_step <= 8'd1;
-    else if (grid_cycle < step_low)      restart_step <= 8'hFF;
-    else                                 restart_step <= 8'd0;
+    if (step_cycle < 8'(STEP_BACK_CYCLE) || (step_cycle == 8'(STEP_BACK_CYCLE) && bit_back))
+      restart_step <= 8'hFF;
+    else if (step_cycle > 8'(STEP_ON_CYCLE) || (step_cycle == 8'(STEP_ON_CYCLE) && !bit_back))
+      restart_step <= 8'd1;
+    else
+      restart_step <= 8'd0;
   end
 
   // The restart values settle three cycles after the decision. The restart

@@ -16,23 +16,29 @@ module grid_follower #(
 
   logic [7:0] gray_sync;
   logic [7:0] gray_last;
+  logic [7:0] gray_back;                // the last index less one
   logic [7:0] index_binary;
+  logic       boundary;
 
   sync_level #(.WIDTH(8)) index_sync (.clock(clock), .in(index_gray), .out(gray_sync));
 
   // One synchronizer of the bit per bank of receivers, so that each sits
   // near its loads; the bit changes only at acquisition, long before the
-  // index that follows it. Kept, or synthesis merges the copies.
+  // index that follows it. Kept, or synthesis merges the copies. The bit
+  // is taken at the next boundary, together with the new timing, because
+  // the counter runs on the old timing until then.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_bit
     (* async_reg = "true" *) logic [1:0] bit_meta;
     (* async_reg = "true" *) logic [1:0] bit_stable;
+    logic [1:0] bit_taken;
 
     (* keep *) always_ff @(posedge clock) begin
       bit_meta   <= grid_bit;
       bit_stable <= bit_meta;
+      if (reset || boundary) bit_taken <= bit_stable;
     end
 
-    assign grid_bit_local[bank] = bit_stable;
+    assign grid_bit_local[bank] = bit_taken;
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_binary
@@ -42,14 +48,26 @@ module grid_follower #(
   // The index changes one right-side cycle after the boundary and is seen
   // two or three left-side cycles later, so the local counter lags the
   // grid by less than one cycle. The window guard band covers that.
+  // A restart can step the index back by one with no boundary, and the
+  // counter then keeps the old timing until the next change.
+  assign boundary = gray_sync != gray_last && gray_sync != gray_back;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      gray_last  <= '0;
+      gray_last <= '0;
+      gray_back <= 8'h80;
+    end else begin
+      gray_last <= gray_sync;
+      gray_back <= (index_binary - 8'd1) ^ ((index_binary - 8'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
       grid_cycle <= '0;
       grid_index <= '0;
     end else begin
-      gray_last <= gray_sync;
-      if (gray_sync != gray_last) begin
+      if (boundary) begin
         grid_cycle <= 6'(SYNC_CYCLES);
         grid_index <= index_binary;
       end else begin
@@ -65,7 +83,7 @@ module grid_follower #(
       if (reset) begin
         link_cycle[copy] <= '0;
         link_index[copy] <= '0;
-      end else if (gray_sync != gray_last) begin
+      end else if (boundary) begin
         link_cycle[copy] <= 6'(SYNC_CYCLES);
         link_index[copy] <= index_binary;
       end else begin

@@ -634,7 +634,10 @@ module link_receiver import salado_pkg::*; #(
   // The check of an event index comes once its window has closed, guard
   // band included, and well before the processing domain reads the slot.
   // An index without an in-window header gets a status entry with all flags
-  // clear, written in a cycle that the frame leaves free.
+  // clear, written in a cycle that the frame leaves free. The check clears
+  // the flag of the index two ahead rather than its own, because the left
+  // grid passes an index twice when it takes a later timing, and a second
+  // check must still find the header.
   assign missing_write = missing_pending && !tower_write && !status_write;
 
   always_ff @(posedge clock) begin
@@ -647,7 +650,7 @@ module link_receiver import salado_pkg::*; #(
         seen[frame_index[1:0]] <= 1'b1;
 
       if (grid_cycle == 6'(WATCHDOG_CYCLE)) begin
-        seen[grid_index[1:0]] <= 1'b0;
+        seen[2'(grid_index[1:0] + 2'd2)] <= 1'b0;
         if (!seen[grid_index[1:0]]) begin
           missing_pending <= 1'b1;
           missing_index   <= grid_index;

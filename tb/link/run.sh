@@ -121,13 +121,13 @@ tb_left_reacquisition|+MOVE_BITS=64 +COPY_FAULT=1|FAIL|left copy 5 has
 LIST
 )
 
-# Known misses, expected to pass once the grid is fixed. At 94 bits later the
-# grid keeps the old index across the move and drops the marker of the
-# interval in which it moved. With the left links left at the old timing, the
-# left grid takes the restart's index change as a boundary, and its second
-# watchdog pass overwrites good status entries of that interval.
+# A later move of 94 or 95 bits is named by the grid bits, and left links
+# kept on the old timing must not see the restart's index step as a boundary.
+# Each of these failed on the RTL of commit 1377991.
 cases+=$'\n'$(cat <<'LIST'
 tb_left_reacquisition|+MOVE_BITS=94 +CLKDIVF_PHASE=1|PASS
+tb_left_reacquisition|+MOVE_BITS=95|PASS
+tb_left_reacquisition|+MOVE_BITS=-9 +PHASE_NS=1.3 +LEFT_SKEW_NS=1.7 +ECP5_SEED=3 +PROCESSING_PHASE_NS=5.5|PASS
 tb_left_reacquisition|+MOVE_BITS=64 +LEFT_FOLLOW=0|PASS
 tb_left_reacquisition|+MOVE_BITS=72 +LEFT_FOLLOW=0 +PHASE_NS=1.9 +LEFT_SKEW_NS=0.4 +ECP5_SEED=4 +PROCESSING_PHASE_NS=3.0|PASS
 LIST
