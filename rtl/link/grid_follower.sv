@@ -19,6 +19,8 @@ module grid_follower #(
   logic [7:0] gray_back;                // the last index less one
   logic [7:0] index_binary;
   logic       boundary;
+  logic       boundary_taken;           // boundary of the cycle before
+  logic [7:0] index_taken;
 
   sync_level #(.WIDTH(8)) index_sync (.clock(clock), .in(index_gray), .out(gray_sync));
 
@@ -35,7 +37,7 @@ module grid_follower #(
     (* keep *) always_ff @(posedge clock) begin
       bit_meta   <= grid_bit;
       bit_stable <= bit_meta;
-      if (reset || boundary) bit_taken <= bit_stable;
+      if (reset || boundary_taken) bit_taken <= bit_stable;
     end
 
     assign grid_bit_local[bank] = bit_taken;
@@ -62,14 +64,23 @@ module grid_follower #(
     end
   end
 
+  // The boundary and its index are registered before they reach the 18
+  // copies, which lie along the whole left side, and the counters load one
+  // cycle more to make up for it. In steady state the counters then hold
+  // the same values as without the register.
+  always_ff @(posedge clock) begin
+    boundary_taken <= !reset && boundary;
+    index_taken <= index_binary;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       grid_cycle <= '0;
       grid_index <= '0;
     end else begin
-      if (boundary) begin
-        grid_cycle <= 6'(SYNC_CYCLES);
-        grid_index <= index_binary;
+      if (boundary_taken) begin
+        grid_cycle <= 6'(SYNC_CYCLES + 1);
+        grid_index <= index_taken;
       end else begin
         grid_cycle <= grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1;
         if (grid_cycle == 6'd47) grid_index <= grid_index + 8'd1;
@@ -83,9 +94,9 @@ module grid_follower #(
       if (reset) begin
         link_cycle[copy] <= '0;
         link_index[copy] <= '0;
-      end else if (boundary) begin
-        link_cycle[copy] <= 6'(SYNC_CYCLES);
-        link_index[copy] <= index_binary;
+      end else if (boundary_taken) begin
+        link_cycle[copy] <= 6'(SYNC_CYCLES + 1);
+        link_index[copy] <= index_taken;
       end else begin
         link_cycle[copy] <= link_cycle[copy] == 6'd47 ? 6'd0 : link_cycle[copy] + 6'd1;
         if (link_cycle[copy] == 6'd47) link_index[copy] <= link_index[copy] + 8'd1;
