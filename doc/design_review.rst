@@ -270,3 +270,37 @@ The eighteenth full-size attempt found the tower store and the energy sums first
      - A reset of one or two cycles in the sums' groups let a group's products pass the cleared tags into the next event's Ex and Ey, so row T4's fix held only for longer resets.
      - The product tags clear in a reset too (commit af2261c).
      - Energy-sum sweep bench (``tb/unit/tb_energy_sums_sweep.sv``), resets of one to six cycles in every cycle from ``s = 8`` to ``s = 45``, which fails on a planted copy without the product tag reset.
+
+Placed paths of every clock and the left re-acquisition
+-------------------------------------------------------
+
+The twentieth full-size attempt read the worst placed paths of every clock, not only of the processing clock, and a bench of the left links through a re-acquisition was written from the specification's Event grid rules. Both found faults that the earlier benches and runs could not show, because the first are in synthesis and placement and the second lie in moves that no bench had made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V1
+     - major
+     - Yosys merged every receiver's reset synchronizer with its side's own, because they share clock and input, so one register drove each side's receivers, grid and transmitter again. On seed 2 of commit f899ec8 it led the right gearing paths from the die's corner into the transmitter, 12.06 ns placed against 8.33.
+     - Every reset synchronizer is kept (commit 1377991), and the right one gives the grid, the transmitter and the realign requests each their own second stage from one first stage (commit eb32109).
+     - A two-instance synthesis gives 2 flip-flops without ``keep`` and 4 with it. Run record of the twentieth attempt.
+   * - V2
+     - major
+     - Synthesis shared the part of the receivers' window and watchdog decode that depends on the grid cycle alone between the nine receivers of a bank, and the right receivers' index decode with the grid's own, so placed paths ran from one receiver's decode to the others, up to 9.13 ns against 8.33.
+     - Every receiver takes its own copy of the grid cycle and index, counting exactly as the grid's own (commit 1377991). The left follower registers its boundary and index before its copies (commit ed4c3c5).
+     - Link bench, every copy against the grid on every cycle, failing on a planted copy. Run record of the twentieth attempt.
+   * - V3
+     - major
+     - With left links kept on the old timing, a move of 62 to 75 bits later made the left grid take the restart's index step back as a boundary, so it ran 33 cycles off and its second watchdog pass wrote missing entries over good left status. At 94 and 95 bits later the grid kept the old index and dropped an event, and at -9 and -5 bits one phase setting rejected a left header because the new grid bit met the old timing.
+     - The left grid does not take a step back as a boundary and takes the grid bit with the new timing, the grid names the move by the grid bits at 96 bit times, and a watchdog check clears the flag of the index two ahead (commit 79908d8).
+     - Left re-acquisition bench (``tb/link/tb_left_reacquisition.sv``), 16 cases and three planted failures in ``bash tb/link/run.sh``, and a sweep of 1,728 runs outside it.
+   * - V4
+     - minor
+     - The spy buffer's read decode put seven LUT levels and a 30-tile wire between its request register and the read-port controls, 8.14 ns placed against 8.0.
+     - The address is decoded ahead of the request registers (commit 1377991).
+     - Spy buffer bench, and an equivalence run of the old and new decode over every address, outside the repository.
