@@ -13,7 +13,7 @@ CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sor
 RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
-.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link top synth pack pnr full faults skeleton ooc clean
+.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link link-sweep top synth pack pnr full faults skeleton ooc clean
 
 all: test
 
@@ -80,6 +80,10 @@ core:
 
 link:
 	bash tb/link/run.sh
+
+# Re-acquisition sweep, after make link, outside CI
+link-sweep:
+	bash tb/link/sweep_left_reacquisition.sh
 
 host:
 	bash tb/host/run.sh

@@ -298,7 +298,7 @@ The twentieth full-size attempt read the worst placed paths of every clock, not 
      - major
      - With left links kept on the old timing, a move of 62 to 75 bits later made the left grid take the restart's index step back as a boundary, so it ran 33 cycles off and its second watchdog pass wrote missing entries over good left status. At 94 and 95 bits later the grid kept the old index and dropped an event, and at -9 and -5 bits one phase setting rejected a left header because the new grid bit met the old timing.
      - The left grid does not take a step back as a boundary and takes the grid bit with the new timing, the grid names the move by the grid bits at 96 bit times, and a watchdog check clears the flag of the index two ahead (commit 79908d8).
-     - Left re-acquisition bench (``tb/link/tb_left_reacquisition.sv``), 16 cases and three planted failures in ``bash tb/link/run.sh``, and a sweep of 1,728 runs outside it.
+     - Left re-acquisition bench (``tb/link/tb_left_reacquisition.sv``), 16 cases and three planted failures in ``bash tb/link/run.sh``, and ``make link-sweep``, 1,728 runs, which fails 60 of them on the RTL of commit 1377991.
    * - V4
      - minor
      - The spy buffer's read decode put seven LUT levels and a 30-tile wire between its request register and the read-port controls, 8.14 ns placed against 8.0.

@@ -45,5 +45,7 @@ step bash flow/skeleton.sh
 
 # LONG SIMULATIONS
 step bash tb/top/run.sh full
+step bash tb/link/run.sh
+step bash tb/link/sweep_left_reacquisition.sh
 
 exit $status
