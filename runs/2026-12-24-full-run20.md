@@ -59,7 +59,8 @@ Router1 on seeds 1 to 3, one thread each, arcs left by nextpnr's own time column
 | 60 | 107,651 | 136,756 | 106,488 |
 | 120 | 69,202 | 101,464 | 63,183 |
 | 180 | 48,072 | 83,211 | 41,820 |
-| last reading, at 200, 199, 199 min | 42,555 | 75,824 | 39,752 |
+| 240 | 29,829 | 65,670 | 23,293 |
+| last reading, at 266, 266, 266 min | 21,798 | 57,697 | 20,752 |
 
 The routes were still running at the last reading and did not finish in this record. They clear arcs more slowly than those of commit 4ff5397 in the nineteenth record (87,505 to 99,497 left after 60 minutes), but the machine carried up to nine place-and-route jobs, the CI run and simulations beside them, so router times here are not comparable between runs.
 
@@ -90,7 +91,9 @@ Router1 on seeds 1 to 3, started 80 minutes after those of commit f899ec8 on the
 | 10 | 223,724 | 249,709 | 235,970 |
 | 30 | 178,021 | 202,406 | 193,360 |
 | 60 | 152,099 | 172,360 | 163,123 |
-| last reading, at 116, 119, 118 min | 113,940 | 130,481 | 123,458 |
+| 120 | 112,031 | 130,481 | 121,102 |
+| 180 | 81,761 | 106,317 | 96,276 |
+| last reading, at 183, 186, 185 min | 80,231 | 102,763 | 91,858 |
 
 These routes were also still running at the last reading.
 
@@ -125,6 +128,18 @@ This commit adds the re-acquisition fixes of commit 79908d8 (design review, row 
 | Ethernet | 7.88 | 8.31 |
 
 The left gearing clock's worst placed path falls to 7.81 and 7.47 ns, and on seed 1 nextpnr's estimate passes 120.02 MHz for the first time with the host. The right gearing clock's worst path on seed 1 is now inside link 19's receiver, from its state through the confirm and skip decision, whose cells the placer spread over 16 rows (8.98 ns), and the worst Ethernet path of seed 2 is inside the counters' read scan (8.31 ns). The processing clock is led by the tower store's eligibility from the deskew buffer's unregistered read data into an LSR net, 12.04 and 11.89 ns against 12.5.
+
+Router1 on seeds 1 and 2, started two hours after those of commit f899ec8:
+
+| Router time, min | seed 1 | seed 2 |
+|---|---|---|
+| arcs to route at the start | 300,694 | 300,733 |
+| 10 | 240,925 | 240,095 |
+| 30 | 193,861 | 194,060 |
+| 60 | 158,801 | 161,469 |
+| last reading, at 76, 75 min | 145,778 | 152,961 |
+
+These routes were also still running at the last reading.
 
 ## Not run
 
