@@ -17,7 +17,7 @@ First review
    * - R1
      - critical
      - The grid expected event numbers stepping by one. A sender counting in steps of 16, or an upstream restart with the clock present, left every link misaligned and every output zero until a host reset.
-     - No sequence is assumed. The event number is the strict majority of the good links, a disagreeing link is zeroed, and the grid acquires again after four events with most Locked links outside their windows.
+     - No sequence is assumed. The event number is the strict majority of the eligible links, a disagreeing link is zeroed, and the grid acquires again after four events with most Locked links outside their windows.
      - Model tests (vote, step 1 and step 16 across the wrap, upstream jump). Top-level runs step_1_wrap, step_16_wrap and upstream_jump at the pins (upstream_jump a known miss).
    * - R2
      - major
@@ -121,7 +121,7 @@ Found while specifying and building
    * - D2
      - minor
      - The plan's majority left the result open when no number held a majority, so the model and the RTL could choose differently.
-     - A strict majority of the good links is required. Without one, every link is zeroed, the header is 0x000 and a flag is set.
+     - A strict majority of the eligible links is required. Without one, every link is zeroed, the header is 0x000 and a flag is set.
      - Model test of the vote.
    * - D3
      - minor

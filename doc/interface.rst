@@ -70,7 +70,7 @@ The assumed figures are marked as such. They must be replaced by the PHY's data 
 Host protocol
 -------------
 
-The card answers ARP and one UDP request and reply protocol on port 50000, and sends each reply to the MAC address, IP address and UDP port that its request came from. Its own MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), where slot is the value of the slot straps, so the sixteen cards of a crate differ. It answers ARP for its own address only, sends no ARP requests and no ICMP, and takes IPv4 without options or fragments. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. The card keeps no record of past requests.
+The card answers ARP and one UDP request and reply protocol on port 50000, and sends each reply to the MAC address, IP address and UDP port that its request came from. Its own MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), where slot is the value of the slot straps, so the sixteen cards of a crate differ. It answers ARP for its own address only, sends no ARP requests and no ICMP, and takes IPv4 without options or fragments. A frame with IPv4 options, a fragment or a bad IPv4 header checksum counts as an ignored frame. Every operation is idempotent, so a host may repeat any request after a lost reply. Reads have no side effects, nothing auto-increments, and fault counters are never cleared: the host takes differences modulo 65,536 and reads them at least once per 65,536 faults. The card keeps no record of past requests.
 
 Request and reply
 ~~~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Status  Meaning
 7       refused: the tag is not ahead of the register's last tag, no action
 ======  ===========================================================================
 
-Operations are carried out in order. A request whose operation count or length is wrong is dropped with no reply. The card handles one request at a time, from its arrival until its reply has been sent and, when the request took a new soft-reset tag, until the bunch domains are held in reset. A request arriving in that time is dropped with no reply, and the host repeats it.
+Operations are carried out in order. A request whose magic number, operation count or length is wrong is dropped with no reply. It counts only as a frame received. The card handles one request at a time, from its arrival until its reply has been sent and, when the request took a new soft-reset tag, until the bunch domains are held in reset. A request arriving in that time is dropped with no reply, and the host repeats it.
 
 Status 3 and 4 are given at once, with no effect, when the oscillator domain already holds the processing domain in reset: 4 while the bunch clock is absent and 3 otherwise. A reset or clock loss that begins during an access also ends it with status 3 or 4, and the write may then have been done once. The 2 us time-out gives status 4 with the same meaning. Because every write is idempotent, the host repeats such an operation, with the same tag for a one-shot action, once the clock register shows the bunch domains running.
 
@@ -135,13 +135,13 @@ Since the card keeps no record of requests, the hosts must follow these rules:
 Registers
 ---------
 
-Addresses are of 32-bit words. Writable tables, parameters and offsets accept writes only while the run bit is clear. All of them keep their contents through bunch-domain resets and clock loss, and power-on loads the defaults of the specification.
+Addresses are of 32-bit words. Bits outside a register's fields read as zero. Writable tables, parameters and offsets accept writes only while the run bit is clear. All of them keep their contents through bunch-domain resets and clock loss, and power-on loads the defaults of the specification.
 
 =================  ===========  ======  ============  =================================================================  ==============================
 Address            Name         Access  Domain        Content                                                            Reset
 =================  ===========  ======  ============  =================================================================  ==============================
 0x00000            identity     R       ethernet      0x5A1AD0F1                                                         constant
-0x00001            build        R       ethernet      build number of the image                                          constant
+0x00001            build        R       ethernet      the top level's BUILD parameter, 0 unless synthesis sets it        constant
 0x00002            clock        R       oscillator    0 bunch clock present, 1 PLL locked, 2 bunch domains running,      power-on
                                                       31:16 clock losses since power-on
 0x00003            soft_reset   RW      oscillator    7:0 tag. A new tag resets the bunch domains, after the reply       power-on: 0
@@ -158,7 +158,8 @@ Address            Name         Access  Domain        Content                   
 0x00030-0x0003B    calib        RW      processing    15:0 calibration, address 0x30 + 6 side + ring                     kept, power-on: 4096
 0x00040            grid         R       processing    0 acquired, 1 provisional, 31:16 acquisitions since power-on       bunch reset: bits 0, 1
 0x00048-0x00050    offset       RW      processing    31 valid, 8:0 signed offset in bits, links 18 to 26                kept, power-on: not valid
-0x00060            realign      RW      processing    13:8 link, 7:0 tag. A new tag realigns that link                   power-on: 0
+0x00060            realign      RW      processing    13:8 link, 7:0 tag. A new tag realigns that link. A link field     power-on: 0
+                                                      above 35 realigns no link
 0x00061            spy_arm      RW      processing    7:0 tag. A new tag arms the spy buffer                             power-on: 0
 0x00062            spy_status   R       processing    0 armed, 1 frozen, 27:16 event number of the first captured event  bunch reset: 0
 0x00100-0x00123    link_status  R       processing    per link: 1:0 state (0 Search, 1 Alignment, 2 Locked),             bunch reset: Search
@@ -173,7 +174,7 @@ Address            Name         Access  Domain        Content                   
 
 In link_status the bit offset is the gearbox offset within the four-bit gearing word (0 to 3), and the event index is the grid index of the link's last Locked header. A link_status or offset read returns the first of two consecutive samples that agree, so its fields come from one instant. A source changes at most once in two gearing cycles, so such a pair is found within the bound of 16 processing cycles.
 
-The spy buffer captures 64 consecutive events, starting with the first event whose tower read begins after the arm. Each event takes 256 words: words 0 to 215 hold the raw towers two per word (tower ``2k`` in bits 9:0 and ``2k + 1`` in bits 25:16, tower index 216 side + 36 ring + column), words 216 and 217 the good-link mask, word 218 the event number and flags, and words 224 to 247 the three output frames, two 12-bit words per register word. The buffer then freezes until it is armed again.
+The spy buffer captures 64 consecutive events, starting with the first event whose tower read begins after the arm. Each event takes 256 words: words 0 to 215 hold the raw towers two per word (tower ``2k`` in bits 9:0 and ``2k + 1`` in bits 25:16, tower index 216 side + 36 ring + column), words 216 and 217 the good-link mask (the links that contributed their towers to the event, none without a majority), word 218 the event number and flags, and words 224 to 247 the three output frames, two 12-bit words per register word. The other words of an event read as zero. The buffer then freezes until it is armed again.
 
 Requests that meet
 ------------------

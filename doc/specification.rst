@@ -107,8 +107,8 @@ Bit     Flag
 0       tower clamped: an accepted tower word was above 0x3FF
 1       jet clamped: a calibrated jet of either side was above 0x3FF before clamping
 2       seed overflow: a side had more than 16 seeds
-3       event number disagreement: a good link carried another number than the majority
-4       no majority: no event number was held by more than half of the good links
+3       event number disagreement: an eligible link carried another number than the majority
+4       no majority: no event number was held by more than half of the eligible links
 5       reserved, zero
 11:6    number of links that contributed zeros to this event (0 to 36), masked links included
 ======  ==========================================================================
@@ -252,7 +252,7 @@ Frame rules
 
 The rules are stated per frame, so that the model applies them from the injected fault schedule alone, never from a flag of the design.
 
-- A Locked frame whose CRC passes and whose header is in its window is good, unless the event-number vote rejects it.
+- A Locked frame whose CRC passes and whose header is in its window is eligible for the event vote. It is good, and contributes its towers, unless the vote rejects it.
 - A Locked frame whose CRC fails contributes zeros. The receiver stays Locked.
 - A Locked receiver that has seen 4 CRC failures within its last 16 frames (the failing frame included) enters Search in the next frame, so that a link whose sampling point has moved is scanned again. Its failure history is cleared.
 - The idle words of a frame arrive after its CRC. When they fail in a Locked frame, that frame is still judged by its CRC, and the receiver enters Search in the next frame.
@@ -295,7 +295,7 @@ Each condition is judged on the event's own headers. The grid decides once the h
 Windows
 ~~~~~~~
 
-A link's header is in its window when it starts between 12 bit times before and 24 bit times after the reference (one crossing before and two after). This bound applies to every link and includes the offset, so no link may be stored or arrive later than two crossings after the reference. The links of banks 6 and 7 on the left side see the grid through a synchronizer in the left gearing clock, so their decision is exact only outside a guard band of 8 bit times at each edge. The right-side links (banks 2 and 3) are judged exactly, guard bands included, so a header at +24 is accepted and one at +25 rejected. On the left side a header between -20 and -12 or between +24 and +32 bit times may be accepted or rejected. A left-side header accepted at up to +32 must still be written to the deskew buffer before its status is read. Tests place a left-side header in a guard band only where they accept either decision for it, the same for every header of that link until the next clock loss, because the left gearing clock restarts with another phase to the grid. A header outside its window is zeroed and counted.
+A link's header is in its window when it starts between 12 bit times before and 24 bit times after the reference (one crossing before and two after). This bound applies to every link and includes the offset, so no link may be stored or arrive later than two crossings after the reference. The links of banks 6 and 7 on the left side see the grid through a synchronizer in the left gearing clock, so their decision is exact only outside a guard band of 8 bit times at each edge. The right-side links (banks 2 and 3) are judged exactly, guard bands included, so a header at +24 is accepted and one at +25 rejected. On the left side a header between -20 and -12 or between +24 and +32 bit times may be accepted or rejected. A left-side header accepted at up to +32 must still be written to the deskew buffer before its status is read. Tests place a left-side header in a guard band only where they accept either decision for it, the same for every header of that link until the next clock loss, because the left gearing clock restarts with another phase to the grid. A header outside its window is zeroed and counted. Window errors counted before the first acquisition after a reset takes effect are not defined.
 
 Deskew buffer
 ~~~~~~~~~~~~~
@@ -317,17 +317,17 @@ Entry  Content (bits 35:0)
 
 The tower words are stored as received, and the tower store saturates them. A missing entry has every flag clear.
 
-The processing domain reads every link's slot at a fixed time after the grid's event marker, status first, and a link is good for the event only when that status entry has the event index it expects, CRC good, Locked and in window. Only that entry gates the event. Levels synchronized from the link domains are used for host status only, so a fault in a later frame can never zero part of an earlier one.
+The processing domain reads every link's slot at a fixed time after the grid's event marker, status first, and a link is eligible for the event vote only when that status entry has the event index it expects, CRC good, Locked and in window. Only that entry gates the event. Levels synchronized from the link domains are used for host status only, so a fault in a later frame can never zero part of an earlier one.
 
 Event number vote
 ~~~~~~~~~~~~~~~~~
 
-Among the links that are good for the event, the event number held by more than half of them is the event's number. A good link with another number contributes zeros and sets the disagreement flag. When no number has such a majority (including when no link is good), every link contributes zeros, the output headers carry 0x000 and the no-majority flag is set, while the disagreement flag stays clear. A masked link is never good.
+Among the links that are eligible for the event, the event number held by more than half of them is the event's number. An eligible link with another number contributes zeros and sets the disagreement flag. The other eligible links are good and contribute their towers. When no number has such a majority (including when no link is eligible), every link contributes zeros, the output headers carry 0x000 and the no-majority flag is set, while the disagreement flag stays clear. A masked link is never eligible.
 
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. With the simulation models of the I/O cells (IDDRX2F and ODDRX2F without delay of their own, and a DELAYF tap of 25 ps, a nominal figure rather than a data-sheet one, sampled at tap 64) the fixed offset is 1.600 ns, so the output header's first bit leaves at the pins between 576.77 and 577.77 bit times after the reference header's first bit. The top-level testbench fails every frame outside that window. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
 
 Latency budget
 --------------
@@ -397,6 +397,7 @@ link status, left and right gearing to processing       one link selected by the
 stored offsets, right gearing to processing             one offset selected by the held address, through a partial-OR register and two flops, taken when two samples agree
 grid status, right gearing to processing                two flops, the count taken when two samples agree
 stored offset write, processing to right gearing        toggle through two flops, link and value held from the toggle
+link mask, processing to right gearing                  two flip-flops per bit, written only while the run bit is clear
 realign strobe, processing to left and right gearing    toggle through two flops on each side, link number held from the toggle
 ethernet and processing or oscillator, registers        request and acknowledge handshake with a time-out
 oscillator resets and clock presence to ethernet        two-flop synchronizers in the bus masters and the request engine
@@ -700,7 +701,7 @@ The host units below are built and tested alone. The request engine, the registe
 Host network layer
 ~~~~~~~~~~~~~~~~~~
 
-The network layer (``udp_endpoint``) takes the PHY's RGMII, checks every frame and hands the UDP payload of a good request to the request engine, one byte per cycle. It answers ARP requests for the card's own address and sends the engine's replies. The receive side runs on ``rgmii_rxc`` as far as a 16-entry FIFO with Gray pointers, and everything after the FIFO runs on the ethernet clock. The card's MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), from the slot straps read after each Ethernet reset.
+The network layer (``udp_endpoint``) takes the PHY's RGMII, checks every frame and hands the UDP payload of a good request to the request engine, one byte per cycle. It answers ARP requests for the card's own address and sends the engine's replies. A frame is taken after one or more preamble bytes of 0x55 and the SFD. The receive side runs on ``rgmii_rxc`` as far as a 16-entry FIFO with Gray pointers, and everything after the FIFO runs on the ethernet clock. The card's MAC address is 02:5A:1A:00:00:(0x10 + slot) and its IPv4 address 10.74.1.(16 + slot), from the slot straps read after each Ethernet reset.
 
 ==================  =====  =====  ======================================================================
 Port                Dir    Width  Meaning
@@ -730,7 +731,7 @@ frames_received     out    16     frames with good FCS and length
 fcs_errors          out    16     frames with a bad FCS
 runt_frames         out    16     frames below 64 bytes
 oversize_frames     out    16     frames above 1,518 bytes
-receive_errors      out    16     bursts with RX_ER, and frames cut by a receive reset
+receive_errors      out    16     bursts with RX_ER while RX_DV is high (a false carrier is not counted), and frames cut by a receive reset
 ignored_frames      out    16     good frames that are neither a request nor an ARP request for the card
 requests_dropped    out    16     good requests not delivered
 frames_transmitted  out    16     ARP and UDP frames sent
