@@ -26,6 +26,7 @@ module processing_reads (
   localparam logic [2:0] DONE = 3'd0;
   localparam int SETTLE_CYCLES = 5;       // select decoded, settled, through the partial ORs and the synchronizer
   localparam int LAST_CYCLE = 16;
+  localparam int WAIT_WIDTH = $clog2(LAST_CYCLE + 1);
   localparam int GROUP_LINKS = 9;         // links in one partial OR
   localparam int GROUPS = 36 / GROUP_LINKS;
 
@@ -83,7 +84,7 @@ module processing_reads (
   (* async_reg = "true" *) logic [23:0] sample_meta;
   (* async_reg = "true" *) logic [23:0] sample_stable;
   logic [23:0] sample_last;
-  logic [3:0]  wait_count;
+  logic [WAIT_WIDTH-1:0] wait_count;
   logic        finished;
 
   always_comb begin
@@ -105,8 +106,8 @@ module processing_reads (
     sample_last    <= sample_stable;
   end
 
-  assign finished = busy && wait_count >= 4'(SETTLE_CYCLES)
-                    && (sample_stable == sample_last || wait_count == 4'(LAST_CYCLE));
+  assign finished = busy && wait_count >= WAIT_WIDTH'(SETTLE_CYCLES)
+                    && (sample_stable == sample_last || wait_count == WAIT_WIDTH'(LAST_CYCLE));
 
   always_ff @(posedge clock) begin
     if (reset) begin
