@@ -194,6 +194,7 @@ realign with the last tag and another link              status 0, nothing happen
 one one-shot register written by two hosts              each write is judged alone, in arrival order. Tag 5 from host A and then 6 from host B both act, and a repeat of A's 5 then gets status 7. If B's 6 arrives first, A's 5 gets status 7 and does not act
 realign of a link already realigning                    with a new tag, the link restarts Search at its next frame
 spy read while armed or capturing                       status 5, data zero
+spy read during a bunch-domain reset or clock loss      status 5, data zero (specification, Spy buffer)
 spy arm while capturing                                 with a new tag, the capture restarts with the next event, and the partial capture is lost
 spy arm followed by a bunch-domain reset                the buffer is disarmed and keeps the tag, so only a new tag arms it again
 soft reset                                              the reply is sent first, then the bunch domains reset while the Ethernet keeps running. The next request is taken once the bunch domains are held in reset

@@ -410,6 +410,7 @@ RXC presence, rgmii_rx to ethernet                      divided toggle through t
 slot straps to ethernet                                 two-flop synchronizers, read once after each reset
 cut bus access, ethernet to oscillator                  two-flop synchronizer, releases a taken soft-reset tag
 spy buffer frozen level, processing to ethernet         two-flop synchronizer
+processing reset to ethernet, spy buffer                two-flop synchronizer, clears the frozen level's synchronizer
 bunch and PLL lock to oscillator                        toggle and level synchronizers
 fault toggles, left and right gearing to ethernet       toggle through two flops, one per link and fault, counted in block RAM (Event counters)
 disagreement toggles, processing to ethernet            toggle through two flops, one per link, counted in block RAM (Event counters)
@@ -751,7 +752,7 @@ Out of context without the I/O cells (``flow/ooc.sh network_core 167 nowidelut 1
 Spy buffer
 ~~~~~~~~~~
 
-The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 36 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 13 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. Triple ``t`` (streams ``3t`` to ``3t + 2``) keeps eight of its twelve groups in a memory of its own, groups 0 to 7 for an even triple and 4 to 11 for an odd one. Its other four groups go to a tail memory that it shares with its neighbour, which holds groups 8 to 11 of triple ``2m`` and groups 0 to 3 of triple ``2m + 1``. The two triples therefore never write the tail memory in the same cycle. A host word holds columns ``2w`` and ``2w + 1`` of one group, from one triple or from two neighbouring triples of different parity, and at most one of those triples has that group in its tail memory, so each word takes one read of each memory. The 144 tower words of an event fill 12 own and 6 tail memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words of triples 0 to 7, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so only the frozen level crosses, through two flip-flops. Each block RAM output passes two ranks of flip-flops before the merge, so that the first rank can be placed beside its memory. Read data follow a read by 7 ethernet cycles.
+The spy buffer records the energy sums' tower streams in stream order, three towers to a 36-bit word, so it needs no multiplexer over the raw towers. The energy sums give their 36 streams of group ``g`` on ``spy_tower`` with ``spy_group`` and ``spy_valid`` at ``s = 13 + g``, and the spy takes ``link_good`` and ``event_number`` at ``s = 7`` and the frames with ``frame_ready`` at ``s = 48``. A block RAM of 512 words holds eight words of each of 64 events. Triple ``t`` (streams ``3t`` to ``3t + 2``) keeps eight of its twelve groups in a memory of its own, groups 0 to 7 for an even triple and 4 to 11 for an odd one. Its other four groups go to a tail memory that it shares with its neighbour, which holds groups 8 to 11 of triple ``2m`` and groups 0 to 3 of triple ``2m + 1``. The two triples therefore never write the tail memory in the same cycle. A host word holds columns ``2w`` and ``2w + 1`` of one group, from one triple or from two neighbouring triples of different parity, and at most one of those triples has that group in its tail memory, so each word takes one read of each memory. The 144 tower words of an event fill 12 own and 6 tail memories and the three output frames two more, 20 in all against a bound of 18 for 317,184 bits. The good-link mask and the event number use the spare bits of the group-0 words of triples 0 to 7, and the flags of word 218 are read from the stored frame of output link 2. The memories are written in the processing domain and read in the ethernet domain only while frozen, so their data need no synchronizer. The frozen level crosses through two flip-flops, and so does the processing reset, which clears the ethernet copy of the frozen level while it lasts, because in a clock loss the processing clock stops before the reset can clear ``frozen``. A spy read that starts four ethernet cycles (32 ns) or more after the processing reset is asserted is therefore refused, also while the bunch clock is absent. Each block RAM output passes two ranks of flip-flops before the merge, so that the first rank can be placed beside its memory. Read data follow a read by 7 ethernet cycles.
 
 An arm in the cycle of ``event_start`` or before it captures that event. ``armed`` stays high from the arm until the freeze, and a bunch-domain reset clears ``armed`` and ``frozen`` and keeps the memory. Word 216 holds links 31 to 0 and word 217 links 35 to 32, word 218 the event number in bits 11:0 and the flags in bits 27:16, and word ``224 + 8 link + j`` frame words ``2j`` and ``2j + 1`` in bits 11:0 and 27:16. Out of context (``flow/ooc.sh spy_buffer 167 nowidelut 1 2`` with the file in ``OOC_EXTRA_SOURCES``, commit f45fd68) it takes 1,344 LUT4, 2,149 flip-flops and 20 block RAMs, at 216.9 and 219.8 MHz on the processing side and 174.2 and 160.7 MHz on the ethernet side, so seed 2 misses the 167 MHz target. Since commit 1377991 the read address is decoded ahead of the request registers, which leaves one LUT level in front of the read-port controls instead of seven. With the same command it then takes 1,336 LUT4 and 2,169 flip-flops, at 241.2 and 233.8 MHz on the processing side and 171.6 and 187.2 MHz on the ethernet side. The worst ethernet path of both seeds still runs from a block RAM's output into the first register rank, so the pass of seed 2 comes from the placement and not from the change, and the margin on seed 1 is 3%.
 

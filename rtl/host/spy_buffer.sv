@@ -296,15 +296,25 @@ module spy_buffer
 
   // READ REQUEST
   (* async_reg = "true" *) logic [1:0] frozen_sync;
+  (* async_reg = "true" *) logic [1:0] reset_sync;   // processing reset, seen by the ethernet side
 
   // The configuration leaves both domains' copies low, so the ethernet side
   // sees a known level before the first processing reset.
   initial begin
     frozen = 1'b0;
     frozen_sync = '0;
+    reset_sync = '0;
   end
 
-  always_ff @(posedge read_clock) frozen_sync <= {frozen_sync[0], frozen};
+  // In a clock loss the processing clock stops before the reset can clear
+  // frozen, so the ethernet side clears its copy itself while it sees the
+  // reset. The reset is synchronized rather than used as an asynchronous
+  // clear, because read_frozen feeds the request registers and the choice
+  // between ethernet_reads and the decoder without a register between.
+  always_ff @(posedge read_clock) begin
+    reset_sync  <= {reset_sync[0], reset};
+    frozen_sync <= reset_sync[1] ? '0 : {frozen_sync[0], frozen};
+  end
 
   assign read_frozen = frozen_sync[1];
 

@@ -485,13 +485,23 @@ module tb_spy_buffer;
   end
 
   // FROZEN HISTORY
-  // Reads are judged on the processing-side frozen level. The two-flop
+  // Reads are judged on the processing-side frozen level, which the ethernet
+  // side also drops while it sees the processing reset. The two-flop
   // synchronizer may take a level at the edge before or the edge after a
-  // change, so reads whose sampling falls near a change are not judged.
+  // change, so reads whose sampling falls near a change are not judged. The
+  // reset passes one flip-flop more, so a fall that it causes is entered one
+  // ethernet cycle late, or when frozen falls, if that comes first.
   real frozen_changes [$];
+  bit  frozen_level = 1'b0;                       // frozen and not in reset
 
-  always @(frozen) begin
-    frozen_changes.push_back($realtime);
+  always @(frozen or processing_reset) begin
+    automatic bit level = frozen === 1'b1 && processing_reset !== 1'b1;
+    if (level != frozen_level) begin
+      frozen_changes.push_back(level || frozen !== 1'b1 ? $realtime : $realtime + ethernet_period);
+      frozen_level = level;
+    end else if (frozen !== 1'b1 && frozen_changes.size() > 0 && frozen_changes[$] > $realtime) begin
+      frozen_changes[$] = $realtime;
+    end
     while (frozen_changes.size() > 64) void'(frozen_changes.pop_front());
   end
 
@@ -502,7 +512,7 @@ module tb_spy_buffer;
   endfunction
 
   function automatic bit frozen_at(input real at);
-    bit value = frozen === 1'b1;
+    bit value = frozen_level;
     foreach (frozen_changes[k])
       if (frozen_changes[k] > at) value = !value;
     return value;
