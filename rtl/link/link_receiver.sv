@@ -107,7 +107,6 @@ module link_receiver import salado_pkg::*; #(
   logic       count_confirm;                  // frame 17, so frame 16 ended
   logic       ended_scan;                     // frames 0 to 14 ended
   logic       ended_middle;                   // frame 8 ended
-  logic       ended_last;                     // frame 17 ended
 
   always_ff @(posedge clock) begin
     count_first   <= frame_count == 5'd0;
@@ -118,7 +117,6 @@ module link_receiver import salado_pkg::*; #(
     count_confirm <= frame_count == 5'd17;
     ended_scan    <= count_scan;
     ended_middle  <= count_middle;
-    ended_last    <= count_confirm;
   end
 
   logic       deferred;                       // Search frame after a pattern inside a period
@@ -257,6 +255,7 @@ module link_receiver import salado_pkg::*; #(
   // STATE MACHINE
   logic [1:0] skip_next;
   logic       late_match;                     // pattern just after a failing Locked frame
+  logic       handover;                       // pattern that Search takes as Alignment fails
   logic       lock_start;                     // second confirmation frame found the pattern
   logic       expected_cycle;                 // the cycle of chosen_code's pattern end
 
@@ -379,9 +378,6 @@ module link_receiver import salado_pkg::*; #(
             end
             if (count_confirm)
               confirm_first <= observed && observed_code == chosen_code && chosen;
-            if (ended_last) begin
-              state <= SEARCH;
-            end
           end
 
           // run nearest tap 64
@@ -399,6 +395,18 @@ module link_receiver import salado_pkg::*; #(
             realign_pending <= 1'b0;
           end
 
+          // The last confirmation can still come at cycle 0, so a failed
+          // Alignment hands over to Search only then. Search takes a pattern
+          // that has ended since the period boundary, as after Locked, and a
+          // lock in the same cycle overrides the hand-over.
+          if (count_confirm && frame_cycle == 6'd0) state <= SEARCH;
+          if (handover) begin
+            state           <= SEARCH;
+            frame_cycle     <= '0;
+            deferred        <= 1'b1;
+            realign_pending <= 1'b0;
+          end
+
           // The second confirmation frame restarts the frame timing on the pattern.
           if (lock_start) begin
             frame_cycle <= '0;
@@ -410,6 +418,9 @@ module link_receiver import salado_pkg::*; #(
           // The choice holds through Locked, and the home plan is read only
           // in Alignment, so it is copied here rather than at lock_start.
           home_index <= chosen_sum;
+
+          // A hand-over in the cycle of the lock has set deferred.
+          deferred <= 1'b0;
 
           // A pattern that ends up to three bits after this frame is
           // visible only now, and it belongs to the first Search period.
@@ -477,9 +488,12 @@ module link_receiver import salado_pkg::*; #(
   assign late_match = state == LOCKED && frame_cycle == 6'd47 && !match[skip] && !realign_pending
                       && match_any && match_skip < skip;
 
+  assign handover = state == ALIGNMENT && count_confirm && match_any
+                    && (frame_cycle == 6'd0 || (frame_cycle == 6'd47 && match_skip < skip && !realign_pending));
+
   always_comb begin
     skip_next = skip;
-    if ((state == SEARCH && !deferred && match_any) || late_match)
+    if ((state == SEARCH && !deferred && match_any) || late_match || handover)
       skip_next = match_skip;
     if (lock_start) skip_next = match_skip;
   end
