@@ -187,10 +187,15 @@ module output_transmitter import salado_pkg::*; #(
   logic [1:0] old_pending;                    // due frames of hold_index and the slot after
   logic [1:0] hold_shift;
   logic       shift_late;                     // first group after a rejoin that lowers the shift
+  logic [1:0] shift_rise;                     // bits that a rejoin adds to the shift
   logic [1:0] send_shift;
 
   assign rejoin     = hold && releasing && tx_last;
   assign send_shift = hold || shift_late ? hold_shift : shift;
+
+  // Taken a cycle ahead. A restart in that cycle clears releasing, so shift
+  // and hold_shift have their rejoin values whenever a rejoin follows.
+  always_ff @(posedge clock) shift_rise <= shift > hold_shift ? shift - hold_shift : 2'd0;
 
   always_comb begin
     if (cadence_reset)                   tx_next = '0;
@@ -314,6 +319,11 @@ module output_transmitter import salado_pkg::*; #(
 
   assign idle_word = idle_odd ? IDLE_WORD_1 : IDLE_WORD_0;
 
+  // A rejoin that raises the shift would send bits of the old slot's last
+  // nibble a second time, inside the old frame's final idle word. previous
+  // therefore takes that nibble shifted up by the rise, so its bits leave
+  // once and zeros fill the added bit times, and a frame that starts at the
+  // rejoin still leaves whole.
   logic [2:0][3:0] group;
 
   always_ff @(posedge clock) begin
@@ -326,7 +336,7 @@ module output_transmitter import salado_pkg::*; #(
         automatic logic [3:0] current = sent[11 - 4 * int'(phase) -: 4];
         automatic logic [7:0] joined = {previous[link], current};
         automatic logic [3:0] shifted = joined[3 + int'(send_shift) -: 4];
-        previous[link] <= current;
+        previous[link] <= rejoin && !restarted ? current << shift_rise : current;
         group[link]    <= {shifted[0], shifted[1], shifted[2], shifted[3]};
       end
     end
