@@ -128,6 +128,40 @@ for entry in "${benches[@]}"; do
   done
 done
 
+# PROCESSING READS
+# Sources that hold, change once in two gearing cycles and change in every cycle, then one
+# wrong expectation of the value and of the cycle bound, each of which must fail alone
+reads=$BUILD/tb_processing_reads
+rm -rf "$reads"
+if timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique \
+    --top-module tb_processing_reads -Mdir "$reads" -o sim -j 4 rtl/host/processing_reads.sv \
+    tb/unit/tb_processing_reads.sv > "$LOGS/tb_processing_reads.build.log" 2>&1; then
+  for seed in 1 2; do
+    log=$LOGS/tb_processing_reads.seed$seed.log
+    if timeout 600 "$reads/sim" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" > "$log" 2>&1 \
+        && grep -qx PASS "$log"; then
+      echo "tb_processing_reads: $(grep "^tb_processing_reads " "$log" | cut -d' ' -f2-)"
+    else
+      grep "^tb_processing_reads " "$log" || tail -n 5 "$log"
+      grep "^MISMATCH" "$log" | head -n 20
+      fail "tb_processing_reads seed $seed, see $log"
+    fi
+  done
+  for kind in value bound; do
+    log=$LOGS/tb_processing_reads.plant_$kind.log
+    timeout 600 "$reads/sim" +verilator+rand+reset+2 +verilator+seed+1 +seed=1 +plant="$kind" > "$log" 2>&1
+    if grep -qx FAIL "$log" && grep -q "^fault injected: $kind" "$log" \
+        && grep -Eq "^tb_processing_reads .*mismatches 1 \(.*$kind 1" "$log"; then
+      echo "tb_processing_reads +plant=$kind: caught, $(grep "^MISMATCH" "$log")"
+    else
+      grep "^tb_processing_reads " "$log" || tail -n 5 "$log"
+      fail "tb_processing_reads with +plant=$kind did not fail in the $kind check alone, see $log"
+    fi
+  done
+else
+  fail "tb_processing_reads: Verilator build, see $LOGS/tb_processing_reads.build.log"
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "unit testbenches: $failures failures"
   exit 1
