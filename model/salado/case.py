@@ -1,6 +1,6 @@
 import os
 
-from .generator import guard_band_headers, link_inputs, simulate
+from .generator import guard_band_headers, link_inputs, simulate, undecided_moves
 from .params import write_params
 from .streams import write_expected, write_link_moves, write_link_streams
 from .vectors import write_overlap_vectors, write_sorter_vectors
@@ -28,6 +28,11 @@ def write_case(run, folder, origin="python3 -m salado"):
         event, link, offset = guarded[0]
         raise ValueError(f"{run.name}: {len(guarded)} headers in the window guard bands, "
                          f"first at event {event}, link {link}, offset {offset}")
+    undecided = undecided_moves(inputs)
+    if undecided:
+        event, bits = undecided[0]
+        raise ValueError(f"{run.name}: a move of {bits} bits decided at event {event}, after which the grid bit "
+                         f"decides the first event at the new reference")
     os.makedirs(folder, exist_ok=True)
     results = simulate(run, inputs)
     write_link_streams(run, os.path.join(folder, "links.txt"), origin)

@@ -526,6 +526,13 @@ def guard_band_headers(inputs, decided=()):
     return found
 
 
+def undecided_moves(inputs):
+    """Re-acquisitions whose first event at the new reference the design's grid bit decides, as (event, bits)."""
+    low = link_layer.LATE_MOVE - link_layer.GRID_BITS
+    return [(item.event, item.move) for item in inputs
+            if item.move is not None and low < item.move < link_layer.LATE_MOVE]
+
+
 def simulate(run, inputs=None):
     if inputs is None:
         inputs = link_inputs(run)

@@ -22,6 +22,10 @@ LEFT_LINKS = tuple(range(18))
 LEFT_OLD_BEFORE = 6
 LEFT_NEW_FROM = 16
 REACQUIRE_EVENTS = 4
+# A move this many bit times later or more, less the old grid bit (0 to 3), restarts the grid
+# after the marker of the next event, which is then still sent at the old reference
+LATE_MOVE = 92
+GRID_BITS = 4
 ACQUIRE_TIMEOUT = 256
 CARE_AFTER = 8
 LATENCY_BITS = 576
@@ -62,6 +66,7 @@ class EventInputs:
     acquisition: bool = False
     provisional: bool = False
     switch_band: list = field(default_factory=list)
+    move: int = None
 
 
 # SENDER SIDE
@@ -275,6 +280,7 @@ class LinkLayer:
         pending = None
         old_base = None
         moved_at = None
+        late_move = False
         results = []
 
         for event in range(events):
@@ -312,11 +318,15 @@ class LinkLayer:
             # The grid moves between the headers of the two events that follow a re-acquisition,
             # so the first of them is judged against the old reference although it is sent at the
             # new one, and the left side keeps the old timing until the boundary of the second.
+            # After a late move the first of them is also sent at the old reference.
             old_reference = None if moved_at is None else old_base + FRAME_BITS * event
             judged = [reference] * LINKS
+            sent = reference
             switch_band = []
             if moved_at is not None and event == moved_at + 1:
                 judged = [old_reference] * LINKS
+                if late_move:
+                    sent = old_reference
                 periods = [receivers[link].period(old_reference) for link in range(LINKS)]
             elif moved_at is not None and event == moved_at + 2:
                 for link in LEFT_LINKS:
@@ -374,7 +384,7 @@ class LinkLayer:
                               no_majority=number is None, zeroed=LINKS - good)
 
             care = event >= last_acquisition + CARE_AFTER
-            results.append(EventInputs(event, True, reference, raw, 0 if number is None else number, flags,
+            results.append(EventInputs(event, True, sent, raw, 0 if number is None else number, flags,
                                        reasons, care, headers, acquisition, provisional, switch_band))
             # The event after an acquisition was collected before the grid moved, so it counts for nothing
             if acquisition or event == last_acquisition + 1:
@@ -394,6 +404,8 @@ class LinkLayer:
                 new_reference, provisional = self._acquire(periods, reference_locked, offsets, all_locked)
                 old_base = reference_base
                 moved_at = event
+                late_move = new_reference - reference >= LATE_MOVE
+                results[-1].move = new_reference - reference
                 reference_base = new_reference - FRAME_BITS * event
                 results[-1].care = False
                 results[-1].acquisition = True

@@ -1,5 +1,8 @@
+import pytest
+
 import link_harness as harness
 from link_harness import Fault
+from salado.case import write_case
 
 EVENTS = 80
 SHIFT = 30
@@ -114,3 +117,43 @@ def test_provisional_reference_then_full_acquisition():
         assert starts[event] == 192 * event + 40 + LATENCY
     for event in final:
         assert starts[event] == 192 * event + 35 + LATENCY
+
+
+def late_move(delays, bits):
+    return [Fault(SHIFT, link, "delay", value=delays[link] + bits) for link in range(36)]
+
+
+def moved_event(inputs, bits):
+    moved = [item.event for item in inputs if item.move is not None]
+    assert len(moved) == 1 and inputs[moved[0]].move == bits
+    return moved[0]
+
+
+def test_late_move_sends_next_event_at_old_reference():
+    # Headers 93 bits late lie outside their windows. The grid restarts after the marker of
+    # e + 1, so e + 1 leaves at the old reference, zeroed, and e + 2 is the first at the new one.
+    delays = [20] * 36
+    inputs = harness.run_links(EVENTS, late_move(delays, 93), delays=delays)
+    event = moved_event(inputs, 93)
+    assert len(harness.zeroed(inputs[event + 1])) == 36
+    starts = {line[0]: line[2] for line in harness.expected_lines(harness.make_run(EVENTS, late_move(delays, 93),
+                                                                                    delays=delays))}
+    assert starts[event] == 192 * event + 20 + LATENCY
+    assert starts[event + 1] == 192 * (event + 1) + 20 + LATENCY
+    assert starts[event + 2] == 192 * (event + 2) + 113 + LATENCY
+
+
+def test_move_below_late_range_sends_next_event_at_new_reference():
+    delays = [20] * 36
+    inputs = harness.run_links(EVENTS, late_move(delays, 88), delays=delays)
+    event = moved_event(inputs, 88)
+    starts = {line[0]: line[2] for line in harness.expected_lines(harness.make_run(EVENTS, late_move(delays, 88),
+                                                                                    delays=delays))}
+    assert starts[event + 1] == 192 * (event + 1) + 108 + LATENCY
+
+
+@pytest.mark.parametrize("bits", [89, 91])
+def test_case_refuses_move_that_grid_bit_decides(tmp_path, bits):
+    delays = [20] * 36
+    with pytest.raises(ValueError, match="grid bit"):
+        write_case(harness.make_run(EVENTS, late_move(delays, bits), delays=delays), str(tmp_path))
