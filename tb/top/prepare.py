@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, simulate, typical_grid  # noqa: E402
-from salado.links import ACQUIRE_TIMEOUT, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
+from salado.links import ACQUIRE_TIMEOUT, ALIGNMENT_FRAMES, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 from salado.streams import write_expected  # noqa: E402
 
@@ -111,6 +111,61 @@ def late_reference_case(folder, name, events, seed):
 
 def scenario_case(folder, scenario, events, seed):
     write_case(make_run(scenario, seed, events), folder, ORIGIN)
+
+
+# RISING BIT SHIFT AND FAILED ALIGNMENT
+
+def stepped_shift_case(folder, name, steps, events, seed, early, late):
+    """Every sender restarts by the same number of bits at each (event, bits) of steps, from
+    headers between early and late bits of the reference. Each moved header must stay within
+    96 bits of the reference that it is judged against."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = default_delays(rng, early=early, late=late)
+    current = list(delays)
+    faults = []
+    for event, bits in steps:
+        current = [delay + bits for delay in current]
+        faults += [Fault(event, link, "delay", value=current[link]) for link in range(LINKS)]
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
+
+
+def failed_alignment_case(folder, name, events, seed):
+    """One link of every bank is dead for one frame f and repeats a bit inside the idle pattern
+    of f + 18, so its Alignment fails and the pattern of f + 19 ends on the first bit of f + 20."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = default_delays(rng)
+    reference = min(delays[link] for link in REFERENCE_LINKS)
+    faults = []
+    for index, (word, bit) in enumerate(((14, 8), (14, 3), (15, 11), (15, 0))):
+        first = 9 * index
+        link = rng.choice([link for link in range(first, first + 9) if delays[link] != reference])
+        dead = 30 + 3 * index
+        faults.append(Fault(dead, link, "dead", value=index % 2))
+        faults.append(Fault(dead + ALIGNMENT_FRAMES, link, "slip", word=word, bit=bit))
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
+
+
+def rising_shift_runs(cases, wanted):
+    runs = []
+
+    # Common restarts of -7, +5, -3 and +1 bits, which take the grid bit once through each of its steps up
+    if wanted("common_shift_rising"):
+        folder = os.path.join(cases, "common_shift_rising")
+        stepped_shift_case(folder, "common_shift_rising", ((30, -7), (70, 5), (110, -3), (150, 1)), 190, 1, -3, 15)
+        runs.append(("common_shift_rising", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
+
+    # The same with +93 and -47 bits, where e + 1 and e are the last events at the old reference
+    if wanted("common_shift_late"):
+        folder = os.path.join(cases, "common_shift_late")
+        stepped_shift_case(folder, "common_shift_late", ((30, 93), (70, -47), (110, 93), (150, -47)), 190, 1, -4, 2)
+        runs.append(("common_shift_late", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
+
+    # A failed Alignment on one link of every bank, whose next Search finds a pattern ending one bit into it
+    if wanted("failed_alignment_slip"):
+        folder = os.path.join(cases, "failed_alignment_slip")
+        failed_alignment_case(folder, "failed_alignment_slip", 90, 1)
+        runs.append(("failed_alignment_slip", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
+    return runs
 
 
 # HOST WRITES
@@ -439,6 +494,8 @@ def short_runs(build, wanted):
     runs.append(("oscillator_drift", "pass", typical,
                  ["+SEED=7", "+ECP5_SEED=7", "+OSC_PPM=-100", "+OSC_DRIFT_PPM=100", "+OSC_DRIFT_US=6",
                   "+RXC_PPM=100"]))
+
+    runs += rising_shift_runs(cases, wanted)
 
     # The checkers' own tests must fail
     runs.append(("check_bad_word", "fail", typical, ["+SEED=1", "+ECP5_SEED=1", "+BAD_WORD=1"]))

@@ -83,6 +83,18 @@ def test_one_bit_slip_inside_idle_pattern(word, bit):
     assert zeroed_between(inputs) == expect([(FIRST + 1, FIRST + 2, "search"), (FIRST + 3, FIRST + 20, "alignment")])
 
 
+@pytest.mark.parametrize("word, bit", [(14, 8), (15, 5), (15, 0)])
+def test_slip_inside_idle_pattern_fails_alignment(word, bit):
+    # Dead in f, so Search in f + 1 and Alignment in f + 2 to f + 19. The slip breaks the
+    # pattern of confirmation frame f + 18, and the pattern of f + 19 then ends on the first
+    # bit of the Search period f + 20, which it belongs to.
+    faults = [Fault(FIRST, LINK, "dead"), Fault(FIRST + 18, LINK, "slip", word=word, bit=bit)]
+    inputs = harness.run_links(EVENTS, faults)
+    spans = [(FIRST, FIRST, "crc")] + realignment(FIRST + 1) + realignment(FIRST + 20)
+    assert zeroed_between(inputs) == expect(spans)
+    assert harness.raw(inputs[FIRST + 39]) == harness.sent_raw(FIRST + 39)
+
+
 def test_slipped_link_stays_one_bit_later():
     inputs = harness.run_links(EVENTS, [Fault(FIRST, LINK, "slip", word=2, bit=11)])
     for event in range(FIRST + 20, EVENTS):

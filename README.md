@@ -85,7 +85,7 @@ Open:
 - **Event counters.** The fault and disagreement counts are kept in block RAM in the Ethernet domain (specification, Event counters). The scan bound has one cycle to spare: the unit's own bench passes with toggle changes 39 cycles apart and fails at 38, so the 40-cycle spacing of the sources is essential, and metastability itself is not simulated. The forwarding of a host read that meets the write of its own count cannot be shown by the benches, because the simulated array returns the old count, which is also a legal answer, so a copy without the forwarding passes them. `tb/unit/run_event_counters.sh` catches a declared lag of 40 cycles but not 43 against the real 44. The Ethernet side takes 26 block RAMs against the estimate of 24 for Ethernet, register bus and spy buffer.
 - **Pileup-density word.** The overlap stages run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows.
-- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The left re-acquisition bench (`tb/link/tb_left_reacquisition.sv`, in `bash tb/link/run.sh`) moves bank 3 and six left links by -48 to 150 bits and checks every left status entry that the processing side reads. On the RTL of commit 1377991 it showed three faults, which commit 79908d8 fixes: with left links kept on the old timing, moves of 62 to 75 bits later made the left grid take the restart's index step back as a boundary, and its second watchdog pass wrote missing entries over good left status; at 94 and 95 bits later the grid kept the old index and dropped an event; and at -9 and -5 bits one phase setting rejected a left header. A wider sweep of that bench (`make link-sweep` after `make link`, 1,728 runs, moves of 16 to 170 bits later and 2 to 90 earlier at four clock settings, 4.6 minutes with 6 jobs) fails 60 runs on the RTL of commit 1377991 and none at commit ed4c3c5. It runs in `make full` but not in `make test`, which runs 19 of the bench's cases, three of them planted failures. No output-frame bench covers later moves of 89 to 95 bits, where the first event at the new reference is `e + 2` (specification, Output). common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
+- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The left re-acquisition bench (`tb/link/tb_left_reacquisition.sv`, in `bash tb/link/run.sh`) moves bank 3 and six left links by -48 to 150 bits and checks every left status entry that the processing side reads. On the RTL of commit 1377991 it showed three faults, which commit 79908d8 fixes: with left links kept on the old timing, moves of 62 to 75 bits later made the left grid take the restart's index step back as a boundary, and its second watchdog pass wrote missing entries over good left status; at 94 and 95 bits later the grid kept the old index and dropped an event; and at -9 and -5 bits one phase setting rejected a left header. A wider sweep of that bench (`make link-sweep` after `make link`, 1,728 runs, moves of 16 to 170 bits later and 2 to 90 earlier at four clock settings, 4.6 minutes with 6 jobs) fails 60 runs on the RTL of commit 1377991 and none at commit ed4c3c5. It runs in `make full` but not in `make test`, which runs 19 of the bench's cases, three of them planted failures. At the pins only later moves of 93 bits are run (common_shift_late), where the first event at the new reference is `e + 2` (specification, Output), and none of 89 to 92, 94 or 95 bits. common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
 - **Four-state run.** Icarus 13 cannot read the RTL (variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top, on the typical case only, and the host sequences are left out of its bench.
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models. How a centre between two taps rounds is not stated in the specification; the RTL rounds down and the receiver bench accepts either.
 - **Tests not made.** Full-length runs longer than 2,000 events a case, apart from the stuck-link run and host_load_full. The recovery at the real wait lengths (`recovery_real_waits`) assumes a 15 ms PLL lock, the specification's assumed data-sheet figure.
