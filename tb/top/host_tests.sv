@@ -1175,6 +1175,77 @@
     $display("top_tb: host: %0d spy words compared, %0d differ", addresses.size(), mismatched);
   endtask
 
+  // A request of 64 spy reads whose last byte reaches the card just before the bunch clock
+  // stops. The loss is declared 0.96 us later and clears frozen, so every read that starts after
+  // that must be refused with zero data, and the reads before it must return the capture.
+  task automatic spy_reads_across_loss(int host, int first_row, int loss);
+    host_ops_t operations;
+    host_results_t results;
+    octets_t request, frame;
+    logic [15:0] sequence_number;
+    logic [31:0] expected;
+    int id, done_reads, refused, limit;
+    real sent_ns, arrived_ns;
+    bit answered;
+    if (first_row < 0 || first_row + SPY_EVENTS > spy_rows) begin
+      check_failed("spy", "no capture to read across the clock loss");
+      return;
+    end
+    for (int slot = 0; slot < SPY_EVENTS; slot++)
+      operations.push_back(read_op('h10000 + SPY_WORDS * slot + 218));
+    sequence_number = 16'(next_sequence[host]++);
+    request = request_bytes(sequence_number, operations);
+    frame = udp_request_frame(peer(host), card_mac(4'(host_slot)), card_ip(4'(host_slot)), request);
+
+    // Preamble, SFD and frame at 8 ns a byte, so that the last byte arrives 200 ns before the loss
+    phy.wait_wire_empty();
+    sent_ns = loss_start_ns[loss] - (frame.size() + 8) * 8.0 - 200.0;
+    if ($realtime > sent_ns)
+      check_failed("sequence", $sformatf("the host reached the clock loss at %0.3f ns too late for the spy reads",
+                                         loss_start_ns[loss]));
+    wait_time(sent_ns);
+    sent_ns = $realtime;
+    id = phy.queue_frame(frame);
+    requests_sent++;
+    phy.wait_sent(id);
+    arrived_ns = phy.frame_end[id];
+    if (arrived_ns > loss_start_ns[loss])
+      check_failed("sequence", $sformatf("the spy reads arrived at %0.3f ns, after the bunch clock stopped at %0.3f ns",
+                                         arrived_ns, loss_start_ns[loss]));
+    collect_reply(host, request, operations, sent_ns, results, answered);
+    if (!answered) begin
+      check_failed("reply", "no reply to the spy reads across the clock loss");
+      return;
+    end
+
+    // A spy read takes at least the 7 Ethernet cycles in which its data follow it, and the
+    // synchronizers of the loss and of frozen add less than 200 ns to the 0.96 us
+    limit = int'($floor((loss_start_ns[loss] + 960.0 + 200.0 - arrived_ns) / 56.0));
+    done_reads = 0;
+    refused = 0;
+    foreach (results[index]) begin
+      expected = spy_word[(first_row + index) * SPY_WORDS + 218];
+      if (results[index].status == 0) begin
+        done_reads++;
+        if (refused > 0)
+          check_failed("spy", $sformatf("spy read %0d done after a refused one", index));
+        if (results[index].data != expected)
+          check_failed("spy", $sformatf("spy read %0d across the clock loss: data %08h, expected %08h", index,
+                                        results[index].data, expected));
+      end else if (results[index].status == 5) begin
+        refused++;
+        if (results[index].data != 0)
+          check_failed("spy", $sformatf("spy read %0d refused with data %08h", index, results[index].data));
+      end else
+        check_failed("spy", $sformatf("spy read %0d across the clock loss: status %0d", index, results[index].status));
+    end
+    if (done_reads > limit)
+      check_failed("spy", $sformatf("%0d spy reads done across the clock loss, and at most %0d can start before it is declared",
+                                    done_reads, limit));
+    $display("top_tb: host: spy reads arrived %0.3f ns before the clock loss, %0d done and %0d refused",
+             loss_start_ns[loss] - arrived_ns, done_reads, refused);
+  endtask
+
   function automatic int faulty_slot(int first_row);
     for (int slot = 0; slot < SPY_EVENTS && first_row + slot < spy_rows; slot++) begin
       logic [35:0] good;
@@ -1566,7 +1637,8 @@
     host_ops_t long_request;
     octets_t request;
     logic [15:0] sequence_number;
-    real sent_ns, from_ns;
+    real sent_ns, from_ns, armed_ns;
+    int first_row;
     bit answered;
 
     wait_time(first_care_ns());
@@ -1583,6 +1655,19 @@
       wait_outputs_back(host, "clock loss");
     end else
       check_failed("running", "the run has no clock loss");
+
+    // SPY READS ACROSS A CLOCK LOSS
+    if (losses > 1) begin
+      spy_capture(host, 8'd1, first_row, armed_ns);
+      spy_reads_across_loss(host, first_row, 1);
+      wait_outputs_back(host, "second clock loss");
+      exchange(host, '{read_op('h62), read_op('h10000 + 218)}, results);
+      expect_value("spy", "spy status after the clock loss", results[0], 32'h0, 32'h3);
+      expect_status("spy", "spy read after the clock loss", results[1], 5);
+      if (results[1].data != 0)
+        check_failed("spy", "spy read after the clock loss refused with data");
+    end else
+      check_failed("running", "the run has no second clock loss");
 
     // SOFT RESET
     // Single reads right after the reply come nearest to the end of the reset, which the

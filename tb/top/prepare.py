@@ -329,13 +329,15 @@ def host_runs(build, wanted, full=False):
                                 f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}", "+SLOT=12", "+OTHER_SLOT=3",
                                 "+HOST_BUDGET_US=1000", "+SEED=3", "+ECP5_SEED=3"], ["+HOST_CORRUPT"])
 
-    # A reset of each domain in mid traffic, with accesses across it, slot 0
+    # A reset of each domain in mid traffic, with accesses across it, and spy reads across a
+    # second clock loss, slot 0
     if wants("host_resets"):
         folder = folder_of("host_resets")
         add("host_resets", folder, ["+HOST_TEST=resets", f"+HOST_DISAGREE={os.path.join(folder, 'disagree.txt')}",
-                                    "+SLOT=0", "+OTHER_SLOT=15", "+LOSS_AT=250",
-                                    "+LOSS_COUNT=1", "+LOSS_NS=20000", "+HOST_BUDGET_US=1000", "+SEED=4",
-                                    "+ECP5_SEED=4", phase_plusarg(4)], ["+HOST_CORRUPT"])
+                                    f"+HOST_SPY={os.path.join(folder, 'spy.txt')}", "+SLOT=0", "+OTHER_SLOT=15",
+                                    "+LOSS_AT=250", "+LOSS_COUNT=2", "+LOSS_EVERY=250", "+LOSS_NS=20000",
+                                    "+HOST_BUDGET_US=1000", "+SEED=4", "+ECP5_SEED=4", phase_plusarg(4)],
+            ["+HOST_CORRUPT"])
 
     # Offsets loaded before a power-up with the earliest bank 3 link dead, slot 15. Its check run
     # leaves the load out, so the card acquires a provisional reference one bit late.
