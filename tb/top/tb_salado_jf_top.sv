@@ -1260,6 +1260,9 @@ module tb_salado_jf_top;
         moved_bits = row_start_bit[row] - row_start_bit[row - 1] - FRAME_BITS * (row_event[row] - row_event[row - 1]);
         for (int index = row - 1; index < rows && row_event[index] < row_event[row] + 8; index++)
           row_checked[index] = 1;
+        // After a move of 92 bits or more later the row before is e + 1, still at the old reference
+        if (moved_bits >= 92 && row >= 2)
+          row_checked[row - 2] = 1;
         if (moved_bits < 0) begin
           row_checked[row] = 0;
           for (int output_index = 0; output_index < OUTPUTS; output_index++)
@@ -1270,7 +1273,7 @@ module tb_salado_jf_top;
             end
         end
         $display("top_tb: re-acquisition moves the reference by %0d bits from event %0d, compared from event %0d",
-                 moved_bits, row_event[row], row_event[row - 1]);
+                 moved_bits, row_event[row], row_event[moved_bits >= 92 && row >= 2 ? row - 2 : row - 1]);
       end
     for (row = 0; row < rows; row++) begin
       if (expected_start_ns(row) + FRAME_BITS * BIT_NS > score_until_ns)
