@@ -1,3 +1,5 @@
+import pytest
+
 import link_harness as harness
 from link_harness import Fault
 
@@ -114,3 +116,28 @@ def test_provisional_reference_then_full_acquisition():
         assert starts[event] == 192 * event + 40 + LATENCY
     for event in final:
         assert starts[event] == 192 * event + 35 + LATENCY
+
+
+@pytest.mark.parametrize("move", range(-96, -75))
+def test_move_far_earlier(move):
+    # Every sender restarts 192 + move bits later for an even move and -move bits earlier for
+    # an odd one. Link 0 starts 3 bits after the reference, link 1 exactly 16 and the others
+    # 17, bank 3 within 4.
+    later = move % 2 == 0
+    delays = [57] * 36
+    delays[18:27] = [40, 42, 44, 41, 43, 40, 44, 42, 41]
+    delays[0], delays[1] = 43, 56
+    step = move + (192 if later else 0)
+    faults = [Fault(SHIFT, link, "delay", value=delays[link] + step) for link in range(36)]
+    inputs = harness.run_links(EVENTS, faults, delays=delays)
+    first, last = [item.event for item in inputs if item.acquisition]
+    assert first == 19 and last == SHIFT + 23 + int(later)
+
+    # e leaves at the old reference, e + 1 is judged against it, e + 2 at the new one
+    assert inputs[last].reference == 192 * last + 40
+    assert inputs[last + 1].reference == 192 * (last + 1) + 40 + move
+    assert harness.zeroed(inputs[last + 1]) == {link: "window" for link in range(36)}
+    assert harness.zeroed(inputs[last + 2]) == {0: "window"}
+    assert inputs[last + 2].reference == inputs[last + 1].reference + 192
+    for event in range(last + 3, EVENTS):
+        assert harness.zeroed(inputs[event]) == {}
