@@ -133,6 +133,19 @@ tb_left_reacquisition|+MOVE_BITS=72 +LEFT_FOLLOW=0 +PHASE_NS=1.9 +LEFT_SKEW_NS=0
 LIST
 )
 
+# Every left header exactly 16 bits after the reference through moves of
+# 42, 46 and 50 bits earlier, with the left data early in the bit and the
+# left edge clock just before a right edge, where the left window decision
+# meets the left grid's load. Each must be good in the second event at the
+# new reference.
+cases+=$'\n'$(cat <<'LIST'
+tb_left_reacquisition|+MOVE_BITS=150 +LEFT_HEADER_BITS=16 +LEFT_PHASE_NS=0.2 +LEFT_SKEW_NS=2.0 +ECP5_SEED=1|PASS
+tb_left_reacquisition|+MOVE_BITS=146 +LEFT_HEADER_BITS=16 +LEFT_PHASE_NS=0.05 +LEFT_SKEW_NS=4.1 +ECP5_SEED=2|PASS
+tb_left_reacquisition|+MOVE_BITS=142 +LEFT_HEADER_BITS=16 +LEFT_PHASE_NS=0.1 +LEFT_SKEW_NS=1.9 +ECP5_SEED=3 +LEAD_BITS=42|PASS
+tb_left_reacquisition|+MOVE_BITS=-42 +LEFT_HEADER_BITS=16 +LEFT_PHASE_NS=0.3 +LEFT_SKEW_NS=4.0 +ECP5_SEED=1|PASS
+LIST
+)
+
 index=0
 while IFS='|' read -r bench plusargs expected message; do
   index=$((index + 1))

@@ -14,6 +14,7 @@ module tb_left_reacquisition;
 
   // OPTIONS
   real phase_ns = 0.7;                        // data edge after the right ECLK edge
+  real left_phase_ns;                         // the same for the left links, PHASE_NS if not given
   real left_skew_ns = 0.9;                    // left ECLK after the right one
   real processing_phase_ns = 1.0;
   int  move = 64;                             // bits, positive when every link moves later
@@ -29,6 +30,7 @@ module tb_left_reacquisition;
   // the reference, where the first event judged on the new grid is open.
   int  left_link [LEFT_LINKS] = '{0, 4, 8, 9, 13, 17};
   int  left_skew [LEFT_LINKS] = '{-6, 19, 4, -2, 17, 21};
+  int  left_header;                           // LEFT_HEADER_BITS puts every left link there
 
   initial begin
     void'($value$plusargs("PHASE_NS=%f", phase_ns));
@@ -40,6 +42,9 @@ module tb_left_reacquisition;
     void'($value$plusargs("PLANT_MISSING=%d", plant_missing));
     void'($value$plusargs("LEFT_FOLLOW=%d", left_follow));
     void'($value$plusargs("LEAD_BITS=%d", lead));
+    if (!$value$plusargs("LEFT_PHASE_NS=%f", left_phase_ns)) left_phase_ns = phase_ns;
+    if ($value$plusargs("LEFT_HEADER_BITS=%d", left_header))
+      foreach (left_skew[i]) left_skew[i] = left_header;
   end
 
   // CLOCKS
@@ -110,13 +115,29 @@ module tb_left_reacquisition;
       if (move > 0 && bit_count < jump_from + move) silent = 1'b1;
       base -= move;
     end
-    if (phase_ns > 0.0) #(phase_ns);
+    if (phase_ns <= left_phase_ns) begin
+      if (phase_ns > 0.0) #(phase_ns);
+      drive_right(base, silent);
+      if (left_phase_ns > phase_ns) #(left_phase_ns - phase_ns);
+      drive_left(base, unmoved, silent);
+    end else begin
+      if (left_phase_ns > 0.0) #(left_phase_ns);
+      drive_left(base, unmoved, silent);
+      #(phase_ns - left_phase_ns);
+      drive_right(base, silent);
+    end
+    bit_count++;
+  end
+
+  task automatic drive_right(input int base, input logic silent);
     for (int i = 0; i < RIGHT_LINKS; i++) right_pad[i] = !silent && stream_bit(base, right_skew[i], 1'b0);
+  endtask
+
+  task automatic drive_left(input int base, input int unmoved, input logic silent);
     for (int i = 0; i < LEFT_LINKS; i++)
       left_pad[i] = left_follow != 0 ? !silent && stream_bit(base, left_skew[i], plant_drop != 0 && i == 1)
                                      : stream_bit(unmoved, left_skew[i], plant_drop != 0 && i == 1);
-    bit_count++;
-  end
+  endtask
 
   // The grid places a header against its nearest boundary, so a move of
   // more than 96 bits later is one of 192 less than that earlier.
