@@ -47,5 +47,6 @@ step bash flow/skeleton.sh
 step bash tb/top/run.sh full
 step bash tb/link/run.sh
 step bash tb/link/sweep_left_reacquisition.sh
+step bash tb/top/run.sh sweep
 
 exit $status

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, simulate, typical_grid  # noqa: E402
-from salado.links import ACQUIRE_TIMEOUT, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
+from salado.links import ACQUIRE_TIMEOUT, LEFT_LINKS, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 from salado.streams import write_expected  # noqa: E402
 
@@ -106,6 +106,38 @@ def late_reference_case(folder, name, events, seed):
     rng = random.Random(f"{name}:{seed}")
     delays, _, earliest = host_cases.late_reference_delays(rng)
     faults = [Fault(0, earliest, "dead", length=ACQUIRE_TIMEOUT + 44, value=0)]
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
+
+
+# Restarts come from event 30 on, one every 36 events, which leaves room for the eight events
+# compared from each re-acquisition
+RESTART_FIRST = 30
+RESTART_EVERY = 36
+FAR_LEFT = (0, 3, 5, 17, 20)    # left offsets on both sides of the open band of e + 2
+
+
+def restart_case(folder, name, moves, reference, left, seed):
+    """Every sender restarts at once, and each restart moves the headers by the next of `moves`
+    (bits on the grid, negative for earlier). Moves earlier are sent in turn as a restart 192 + d
+    bits later and as one -d bits earlier, so the delays stay within an interval. The reference
+    link's first header is at bit `reference`, so references 40 to 43 put the grid at each of its
+    four bits for one power-up. The other bank 3 links follow within 4 bits, bank 2 within 17, and
+    each left link starts at one of the offsets in `left`."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = [reference + rng.randint(0, 17) for _ in range(LINKS)]
+    for link in REFERENCE_LINKS:
+        delays[link] = reference + rng.randint(0, 4)
+    delays[rng.choice(REFERENCE_LINKS)] = reference
+    for link in LEFT_LINKS:
+        delays[link] = reference + rng.choice(left)
+
+    current = list(delays)
+    faults = []
+    for index, move in enumerate(moves):
+        current = [delay + move + (192 if move < 0 and index % 2 == 0 else 0) for delay in current]
+        faults += [Fault(RESTART_FIRST + RESTART_EVERY * index, link, "delay", value=current[link])
+                   for link in range(LINKS)]
+    events = RESTART_FIRST + RESTART_EVERY * len(moves) + 4
     write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
 
 
@@ -417,6 +449,26 @@ def short_runs(build, wanted):
         scenario_case(folder, "common_shift", 110, 8)
         runs.append(("common_shift_within_cycle", "pass", folder, ["+SEED=1", "+ECP5_SEED=1"]))
 
+    # Restarts 76 to 96 bits earlier at four grid bits, where e + 1 gives way to idle words and
+    # e + 2 leaves at the new reference
+    for name, moves, reference, seed in (("restart_80_88_96", (-80, -88, -96), 40, 15),
+                                         ("restart_84_92_82", (-84, -92, -82), 41, 16),
+                                         ("restart_90_86_94", (-90, -86, -94), 42, 17),
+                                         ("restart_96_80_76", (-96, -80, -76), 43, 18)):
+        if wanted(name):
+            folder = os.path.join(cases, name)
+            restart_case(folder, name, moves, reference, FAR_LEFT, 1)
+            runs.append((name, "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+
+    # Every left header exactly 16 bits after the reference through restarts 42, 46 and 50 bits
+    # earlier, which must be good in e + 2. Both seeds give clock phases at which the left window
+    # decision meets the left grid's load after a move from grid bit 2 to 0.
+    for name, reference, seed in (("restart_left_16_a", 40, 23), ("restart_left_16_b", 42, 22)):
+        if wanted(name):
+            folder = os.path.join(cases, name)
+            restart_case(folder, name, (-42, -46, -50), reference, (16,), 1)
+            runs.append((name, "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+
     relock_folder = os.path.join(cases, "typical_relock")
     relock_plusargs = ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]
     if wanted("typical_relock") or wanted("check_restart_frame"):
@@ -531,9 +583,39 @@ def full_runs(build, events, wanted):
     return runs
 
 
+def sweep_runs(build, wanted):
+    """Restarts over moves, grid bits and link phases: every move from 76 to 96 bits earlier,
+    three to a case, and left headers exactly 16 bits after the reference through moves of
+    4k + 2 bits earlier, each case at references 40 to 43 and three seeds. The link phases keep
+    the margin of the short list."""
+    cases = os.path.join(build, "cases")
+    planned = []
+    for reference in range(40, 44):
+        for first in range(-76, -83, -1):
+            moves = (first, first - 7, first - 14)
+            planned.append((f"restart_{-moves[0]}_{-moves[1]}_{-moves[2]}_at_{reference}", moves, reference, FAR_LEFT))
+        for moves in ((-42, -46, -50), (-22, -70, -6), (-10, -38, -58)):
+            planned.append((f"restart_left_16_{-moves[0]}_{-moves[1]}_{-moves[2]}_at_{reference}", moves, reference,
+                            (16,)))
+
+    runs = []
+    for index, (name, _, _, _) in enumerate(planned):
+        folder = os.path.join(cases, name)
+        for seed in range(31 + 3 * index, 34 + 3 * index):
+            runs.append((f"{name}_seed_{seed}", "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+    runs = [run for run in runs if wanted(run[0])]
+    needed = {run[2] for run in runs}
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        jobs = [pool.submit(restart_case, os.path.join(cases, name), name, moves, reference, left, 1)
+                for name, moves, reference, left in planned if os.path.join(cases, name) in needed]
+        for job in jobs:
+            job.result()
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the cases and the run list of the top-level testbench.")
-    parser.add_argument("mode", choices=("short", "full"))
+    parser.add_argument("mode", choices=("short", "full", "sweep"))
     parser.add_argument("--build", required=True, help="build folder of the testbench")
     parser.add_argument("--events", type=int, default=2000, help="events of each full-length case")
     parser.add_argument("--only", nargs="+", metavar="RUN", help="list only these runs, all by default")
@@ -545,6 +627,8 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
     if arguments.mode == "short":
         runs = short_runs(arguments.build, wanted)
+    elif arguments.mode == "sweep":
+        runs = sweep_runs(arguments.build, wanted)
     else:
         runs = full_runs(arguments.build, arguments.events, wanted)
     if arguments.only:

@@ -66,7 +66,8 @@ SELECT=()
 case "$MODE" in
   short) RUNS=$BUILD/short; LIMIT=1200; python3 tb/top/prepare.py short --build $RUNS "${SELECT[@]}" ;;
   full)  RUNS=$BUILD/full; LIMIT=36000; python3 tb/top/prepare.py full --build $RUNS --events "${2:-2000}" "${SELECT[@]}" ;;
-  *) echo "run.sh: mode must be short, full [events] or icarus"; exit 1 ;;
+  sweep) RUNS=$BUILD/sweep; LIMIT=1200; python3 tb/top/prepare.py sweep --build $RUNS "${SELECT[@]}" ;;
+  *) echo "run.sh: mode must be short, full [events], sweep or icarus"; exit 1 ;;
 esac
 
 # Known misses, one a line: run name, then the reason. A name written mode:name holds in that mode only.
@@ -76,7 +77,7 @@ while read -r name reason; do
   [ -n "$name" ] || continue
   [ -n "$reason" ] || { echo "run.sh: $KNOWN_MISSES: no reason given for $name"; exit 1; }
   case "$name" in
-    short:* | full:*) [ "${name%%:*}" = "$MODE" ] || continue; name=${name#*:} ;;
+    short:* | full:* | sweep:*) [ "${name%%:*}" = "$MODE" ] || continue; name=${name#*:} ;;
     *:*) echo "run.sh: $KNOWN_MISSES: unknown mode in $name"; exit 1 ;;
   esac
   known[$name]=$reason
@@ -211,7 +212,7 @@ done < $RUNS/runs.txt
 for name in "${!known[@]}"; do
   if ! awk -v name="$name" '$1 == name { found = 1 } END { exit !found }' $RUNS/runs.txt; then
     echo "run.sh: known miss $name is not in the $MODE run list" | tee -a $RUNS/summary.txt
-    [ "$MODE" = full ] || [ -n "${ONLY:-}" ] || failed=$((failed + 1))
+    [ "$MODE" != short ] || [ -n "${ONLY:-}" ] || failed=$((failed + 1))
   fi
 done
 

@@ -47,6 +47,7 @@ It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis databa
 | `make skeleton` | the routed I/O skeleton that proved the pin plan |
 | `make ooc` | every unit alone, out of context, at a third above its clock |
 | `make link-sweep` | the left re-acquisition sweep, after `make link` |
+| `make top-sweep` | restarts at the pins over moves, grid bits and link phases |
 | `make full` | the release runs: four seeds, bitstream, every unit alone, the skeleton, long simulations |
 
 ## Status
