@@ -255,6 +255,7 @@ module link_receiver import salado_pkg::*; #(
   // STATE MACHINE
   logic [1:0] skip_next;
   logic       late_match;                     // pattern just after a failing Locked frame
+  logic       confirm_end;                    // cycle 0 after the last confirmation frame
   logic       handover;                       // pattern that Search takes as Alignment fails
   logic       lock_start;                     // second confirmation frame found the pattern
   logic       expected_cycle;                 // the cycle of chosen_code's pattern end
@@ -399,7 +400,7 @@ module link_receiver import salado_pkg::*; #(
           // Alignment hands over to Search only then. Search takes a pattern
           // that has ended since the period boundary, as after Locked, and a
           // lock in the same cycle overrides the hand-over.
-          if (count_confirm && frame_cycle == 6'd0) state <= SEARCH;
+          if (confirm_end) state <= SEARCH;
           if (handover) begin
             state           <= SEARCH;
             frame_cycle     <= '0;
@@ -488,8 +489,11 @@ module link_receiver import salado_pkg::*; #(
   assign late_match = state == LOCKED && frame_cycle == 6'd47 && !match[skip] && !realign_pending
                       && match_any && match_skip < skip;
 
-  assign handover = state == ALIGNMENT && count_confirm && match_any
-                    && (frame_cycle == 6'd0 || (frame_cycle == 6'd47 && match_skip < skip && !realign_pending));
+  // At cycle 0 of Alignment frame 0 the count flags still hold the count of
+  // the Search frame before it, so frame_count itself tells frame 18 apart.
+  assign confirm_end = state == ALIGNMENT && count_confirm && frame_count[4] && frame_cycle == 6'd0;
+  assign handover    = match_any && (confirm_end || (state == ALIGNMENT && count_confirm && frame_cycle == 6'd47
+                                                     && match_skip < skip && !realign_pending));
 
   always_comb begin
     skip_next = skip;
