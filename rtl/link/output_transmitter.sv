@@ -162,8 +162,13 @@ module output_transmitter import salado_pkg::*; #(
     for (int cycle = 0; cycle < 48; cycle++) next_words[cycle] = 4'((cycle + 2) / 3);
   endfunction
 
+  function automatic logic [47:0] odd_words();
+    for (int cycle = 0; cycle < 48; cycle++) odd_words[cycle] = 1'((cycle / 3) % 2);
+  endfunction
+
   localparam logic [47:0][1:0] PHASE = phases();
   localparam logic [47:0][3:0] NEXT_WORD = next_words();
+  localparam logic [47:0]      ODD_WORD = odd_words();
 
   // The grid position is taken a cycle ahead.
   always_ff @(posedge clock) begin
@@ -293,7 +298,9 @@ module output_transmitter import salado_pkg::*; #(
   // The block RAM output goes straight into word, and the idle words are put
   // in behind it, to keep a LUT off the RAM's unregistered output. On a rejoin
   // that moves the cadence, the slot of the old cadence that would start now
-  // carries idle words.
+  // carries idle words. A rejoin can land inside a word of the new cadence,
+  // so the idle word is then the one of the word that holds tx_grid, not of
+  // the next word of the old cadence.
   logic        word_idle;
   logic        idle_odd;                      // IDLE_WORD_1 rather than IDLE_WORD_0
   logic [11:0] idle_word;
@@ -308,7 +315,7 @@ module output_transmitter import salado_pkg::*; #(
     end else if (phase == 2'd2) begin
       automatic logic frame = (tx_last ? sending_next && !(rejoin && tx_grid != 6'd0) : sending) && !reset;
       word_idle <= !(frame && read_word < 4'd14);
-      idle_odd  <= read_word[0];
+      idle_odd  <= rejoin ? ODD_WORD[tx_grid] : read_word[0];
     end
   end
 
