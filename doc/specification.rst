@@ -285,7 +285,7 @@ The grid acquires again, keeping the stored offsets, when for four consecutive e
 
 Step 1 applies to these acquisitions too, with the 256 event intervals counted from the event that completes the four. The second condition catches a restart upstream that moves every header by less than the window, which would otherwise leave the latency wrong by the shift with no flag. Each acquisition increments a counter and sets a status bit.
 
-Each condition is judged on the event's own headers. The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. For a move of less than 76 bit times that point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
+Each condition is judged on the event's own headers. The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
 
 - The headers of ``e + 1`` are judged against the old reference.
 - The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.

@@ -153,10 +153,11 @@ module event_grid #(
   end
 
   // EVALUATION
-  // One pass per interval, one link per cycle: the earliest header, then
-  // the majority of header minus offset (the Boyer-Moore vote), then its
-  // count.
-  typedef enum logic [2:0] {IDLE, EARLIEST, VOTE, COUNT, FLUSH, PREPARE, DECIDE} pass_t;
+  // Two passes per interval, one link per cycle. The first takes the
+  // Boyer-Moore vote on header minus offset and checks each header for the
+  // earliest beside it, and the second counts the majority value. The
+  // decision falls in cycle 0 of the next interval.
+  typedef enum logic [2:0] {IDLE, VOTE, COUNT, FLUSH, PREPARE, DECIDE} pass_t;
 
   pass_t                  pass;
   logic [SELECT_BITS-1:0] select;
@@ -223,11 +224,11 @@ module event_grid #(
       check_candidate      <= 1'b0;
       follows_taken        <= '0;
     end else begin
-      selected_position    <= position[pass == EARLIEST && select != SELECT_BITS'(REFERENCE_LINKS - 1) ? select + 1'b1 : '0];
+      selected_position    <= position[pass == VOTE && select != SELECT_BITS'(REFERENCE_LINKS - 1) ? select + 1'b1 : '0];
       for (int j = 0; j < REFERENCE_LINKS; j++)
         difference[j] <= 10'(signed'(position[j])) - 10'(signed'(selected_position));
       difference_link      <= select;
-      difference_valid     <= pass == EARLIEST;
+      difference_valid     <= pass == VOTE;
       difference_candidate <= candidate[select];
       follows_taken        <= follows;
       checked              <= difference_link;
@@ -321,19 +322,23 @@ module event_grid #(
   // offset less the position. The move is made at the old cycle restart_at,
   // chosen so that the new grid then stands at RESTART_CYCLE. That cycle lies
   // between the last header of one event and the first of the next, so no
-  // event is judged on both grids. A move 76 bits earlier or more would need
-  // the restart before its values settle, and it then comes an event later.
+  // event is judged on both grids. Counted from the interval of the
+  // decision, the restart falls between its cycle 8, for a move 96 bits
+  // earlier, and cycle 8 of the following interval, for 95 bits later.
+  // restart_later marks the second case, since cycles 0 to 8 occur in both.
   logic signed [10:0] restart_lead;           // 4 - grid_bit + offset - position
   logic [5:0]         restart_at;
+  logic               restart_later;          // restart_at lies in the interval after the decision's
 
   assign restart_cycle = 6'(RESTART_CYCLE);
 
   always_ff @(posedge clock) begin
     automatic int steps = (int'(restart_lead) + 3) >>> 2;
     automatic int at = RESTART_CYCLE - steps;
-    restart_lead <= 11'sd4 - 11'(grid_bit) + 11'(chosen_offset) - 11'(chosen_position);
-    restart_bit  <= 2'(-restart_lead);
-    restart_at   <= 6'(at >= 48 ? at - 48 : at < 0 ? at + 48 : at);
+    restart_lead  <= 11'sd4 - 11'(grid_bit) + 11'(chosen_offset) - 11'(chosen_position);
+    restart_bit   <= 2'(-restart_lead);
+    restart_at    <= 6'(at >= 48 ? at - 48 : at < 0 ? at + 48 : at);
+    restart_later <= at >= 48;
   end
 
   // The new interval keeps the index of the old interval whose boundary lies
@@ -364,20 +369,29 @@ module event_grid #(
       restart_step <= 8'd0;
   end
 
-  // The restart values settle three cycles after the decision. The restart
-  // is registered from the cycle before, in which restart_at has already
-  // settled and waiting, restart_settle and the cycle count move only as
-  // below, so it is high exactly when waiting, restart_settle == 0 and
-  // grid_cycle == restart_at, and it leaves the compare out of its loads.
+  // The restart values settle three cycles after the decision, in cycle 3,
+  // before the earliest restart at cycle 8. The restart is registered from
+  // the cycle before, in which restart_at has already settled and waiting,
+  // restart_settle, restart_crossed and the cycle count move only as below,
+  // so it is high exactly when waiting, restart_settle == 0, grid_cycle ==
+  // restart_at and restart_crossed or not restart_later, and it leaves the
+  // compare out of its loads.
   logic [2:0] restart_settle;
+  logic       restart_crossed;                // a boundary since the decision
   logic       restart_next;
 
   assign restart_next = waiting && !restart && restart_settle <= 3'd1
-                        && (grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1) == restart_at;
+                        && (grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1) == restart_at
+                        && (!restart_later || restart_crossed || grid_cycle == 6'd47);
 
   always_ff @(posedge clock) begin
     if (reset) restart <= 1'b0;
     else       restart <= restart_next;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || !waiting)       restart_crossed <= 1'b0;
+    else if (grid_cycle == 6'd47) restart_crossed <= 1'b1;
   end
 
   always_ff @(posedge clock) begin
@@ -445,22 +459,13 @@ module event_grid #(
       case (pass)
         IDLE:
           if (collected) begin
-            pass           <= EARLIEST;
+            pass           <= VOTE;
             select         <= '0;
             earliest_found <= 1'b0;
             earliest       <= '0;
+            vote_weight    <= '0;
+            valid_count    <= '0;
           end
-
-        EARLIEST: begin
-          if (select == SELECT_BITS'(REFERENCE_LINKS - 1)) begin
-            pass        <= VOTE;
-            select      <= '0;
-            vote_weight <= '0;
-            valid_count <= '0;
-          end else begin
-            select <= select + 1'b1;
-          end
-        end
 
         VOTE: begin
           if (select == SELECT_BITS'(REFERENCE_LINKS - 1)) begin

@@ -88,6 +88,20 @@ tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1 +PLANT_IDLE=1|FAIL|carries mor
 LIST
 )
 
+# RE-ACQUISITION 76 TO 96 BITS EARLIER
+# The grid restarts in cycles 8 to 13 of the interval after its decision,
+# so the last marker before the restart must be the deciding event's, that
+# event must leave whole and the next one must not be sent. The lead sets
+# the grid bit, which these moves keep.
+step=0
+for move in 76 80 84 88 92 96; do
+  for lead in 40 41 42 43; do
+    phase=$(python3 -c "print(f'{0.03 + 0.31 * ($step % 6):.2f}')")
+    cases+=$'\n'"tb_event_grid|+JUMP=1 +JUMP_BITS=$move +LEAD_BITS=$lead +PHASE_NS=$phase +PROCESSING_PHASE_NS=$((step % 5)).7 +CLKDIVF_PHASE=$((step % 2))|PASS"
+    step=$((step + 1))
+  done
+done
+
 # TRANSMIT MARGIN
 # A marker may come two processing cycles late, so the transmit buffer must
 # still be written in time with the schedule one cycle later than that, at

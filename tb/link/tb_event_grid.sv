@@ -253,15 +253,31 @@ module tb_event_grid;
 
   // RE-ACQUISITION
   // The event of the last marker before the second restart is the last sent
-  // at the old reference, and the next index must not be sent at all.
+  // at the old reference, and the next index must not be sent at all. The
+  // grid moves in the interval after its decision, so after a move earlier
+  // that event is the one whose headers decided.
   int         restarts = 0;
   logic [7:0] last_old_index = '0;
   int         boundary_markers = 0;
+  logic [7:0] collect_index = '0;
+  logic [7:0] decided_index = '0;
+  logic       waiting_last = 1'b0;
+
+  always @(posedge sclk) begin
+    if (grid.collect) collect_index <= grid_index;
+    waiting_last <= grid.waiting;
+    if (grid.waiting && !waiting_last) decided_index <= collect_index;
+  end
 
   always @(posedge sclk) begin
     if (restarted) begin
       restarts++;
-      if (restarts == 2) last_old_index = marker_index;
+      if (restarts == 2) begin
+        last_old_index = marker_index;
+        if (marker_index != decided_index)
+          fail($sformatf("the grid moved after the marker of index %0d, decided on index %0d", marker_index,
+                         decided_index));
+      end
     end
     // a marker exactly one interval after the last one, with the grid bit lowered since
     if (!reset && grid.marker_open && grid.since_marker == 7'd47 + grid.lateness && grid.grid_bit < grid.marker_bit)
@@ -275,9 +291,11 @@ module tb_event_grid;
   always @(posedge sclk) begin
     if (!$isunknown(grid.restart_at)) begin
       restart_checks++;
-      if (grid.restart != (grid.waiting && grid.restart_settle == '0 && grid.grid_cycle == grid.restart_at))
-        fail($sformatf("restart %0b against waiting %0b, settle %0d, cycle %0d, restart_at %0d", grid.restart,
-                       grid.waiting, grid.restart_settle, grid.grid_cycle, grid.restart_at));
+      if (grid.restart != (grid.waiting && grid.restart_settle == '0 && grid.grid_cycle == grid.restart_at
+                           && (grid.restart_crossed || !grid.restart_later)))
+        fail($sformatf("restart %0b against waiting %0b, settle %0d, cycle %0d, restart_at %0d, crossed %0b, later %0b",
+                       grid.restart, grid.waiting, grid.restart_settle, grid.grid_cycle, grid.restart_at,
+                       grid.restart_crossed, grid.restart_later));
       if (!reset && grid.marker_open && grid.marker_clear !=
           (grid.since_marker > 7'd47 + 7'(grid.lateness)
            || (grid.since_marker == 7'd47 + 7'(grid.lateness) && grid.grid_bit >= grid.marker_bit)))
@@ -446,7 +464,8 @@ module tb_event_grid;
     if (provisional) fail("provisional reference with every link Locked");
     if (acquisitions != 16'(jump != 0 ? 2 : 1)) fail($sformatf("%0d acquisitions", acquisitions));
     if (jump != 0) begin
-      if (boundary_markers == 0) fail("no marker came exactly one interval after the last with a lower grid bit");
+      if (jump_bits < 4 && boundary_markers == 0)
+        fail("no marker came exactly one interval after the last with a lower grid bit");
       if (!old_last_whole) fail($sformatf("the frame of index %0d did not leave whole at the old reference", last_old_index));
       if (!resumed) fail($sformatf("no frame of index %0d at the new reference", 8'(last_old_index + 8'd2)));
       $display("re-acquisition %0d bits earlier: index %0d last at the old reference, %0d boundary markers",
