@@ -14,24 +14,9 @@ step() {
 step bash flow/synth.sh
 
 # PLACE AND ROUTE, committed seed and three others side by side
-seeds=(1 2 3 4)
-for seed in "${seeds[@]}"; do
-  bash flow/pnr.sh route "$seed" > "build/pnr-seed$seed.out" 2>&1 &
-done
-wait
-for seed in "${seeds[@]}"; do
-  echo "== seed $seed"
-  cat "build/pnr-seed$seed.out"
-done
-if grep -q "^FAIL" build/pnr-seed1.out; then
-  echo "FAIL: the committed seed 1 misses a clock"
-  status=1
-fi
-passing=0
-for seed in 2 3 4; do
-  grep -q "^FAIL" "build/pnr-seed$seed.out" || passing=$((passing + 1))
-done
-[ $passing -ge 1 ] || { echo "FAIL: none of seeds 2, 3 and 4 meets every clock"; status=1; }
+# The seed verdicts must first be seen to fail on planted seeds.
+step python3 -m pytest -q tests/flow/test_route_seeds.py
+step bash flow/route_seeds.sh
 
 # BITSTREAM OF THE COMMITTED SEED
 step ecppack --input build/pnr/seed1/salado_jf_top.config --bit build/pnr/seed1/salado_jf_top.bit

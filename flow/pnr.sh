@@ -32,6 +32,8 @@ fi
 # PLACE AND ROUTE, one seed
 case "$mode" in place|route) ;; *) echo "pnr.sh: unknown mode $mode" >&2; exit 2 ;; esac
 out=build/pnr/seed$seed
+# Nothing of an earlier run may stand in for a run that stops early
+rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
 limit=${PNR_TIME_LIMIT:-28800}

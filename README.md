@@ -49,6 +49,8 @@ It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis databa
 | `make link-sweep` | the left re-acquisition sweep, after `make link` |
 | `make full` | the release runs: four seeds, bitstream, every unit alone, the skeleton, long simulations |
 
+In `make full` the four seeds are routed side by side by `flow/route_seeds.sh`. A seed meets every clock only when its `flow/pnr.sh` exits with 0, its summary is complete and holds no FAIL line, and its configuration is written. `flow/pnr.sh` clears its seed's folder before it starts, so no result of an earlier run can stand in. The tests of `tests/flow` run the stage with a stub `flow/pnr.sh` and with the real one on a one-flip-flop netlist whose placement is stopped by a time limit of 1 s, and `make full` runs them before the seeds.
+
 ## Status
 
 Every figure names the commit it comes from. The run records in runs/ give the commands. The figures below are from commit 51a06d7 unless they name another.
