@@ -13,7 +13,7 @@ CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sor
 RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
-.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link link-sweep top synth pack pnr full faults skeleton ooc clean
+.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link link-sweep top four-state synth pack pnr full faults skeleton ooc clean
 
 all: test
 
@@ -92,6 +92,10 @@ host:
 
 top:
 	bash tb/top/run.sh short
+
+# Four-state run in Icarus, outside CI
+four-state:
+	bash tb/top/run.sh icarus
 
 # SYNTHESIS AND PLACEMENT
 $(BUILD)/synth/$(TOP).json: $(RTL_SOURCES) $(wildcard rtl/tables/*.mem) flow/synth.sh flow/open_carry.py sim/ecp5/CCU2C.sv

@@ -736,9 +736,9 @@ requests_dropped    out    16     good requests not delivered
 frames_transmitted  out    16     ARP and UDP frames sent
 ==================  =====  =====  ======================================================================
 
-A request is delivered once its whole frame has passed the FCS, header and length checks. Delivery starts only if ``request_ready`` is high at that moment, no other request is being delivered, and no reply is waiting for its frame to start. Otherwise the request is dropped and counted. The engine drives ``request_ready`` from a register, because it selects the RAM read address in the same cycle. A reply frame is built while it is sent, so the layer reads ``reply_data`` from frame byte 42 on. A waiting UDP reply goes out before a held ARP reply, and a newer ARP request replaces the held one. Each bad frame is counted once, in the order receive error, oversize, runt, FCS error. The counters wrap and only the configuration clears them.
+A request is delivered once its whole frame has passed the FCS, header and length checks. Delivery starts only if ``request_ready`` is high at that moment, no other request is being delivered, and no reply is waiting for its frame to start. Otherwise the request is dropped and counted. The engine drives ``request_ready`` from a register, because it selects the RAM read address in the same cycle. A reply frame is built while it is sent, so the layer reads ``reply_data`` from frame byte 42 on. A waiting UDP reply goes out before a held ARP reply, and a newer ARP request replaces the held one. Each bad frame is counted once, in the order receive error, oversize, runt, FCS error. The counters wrap and only the configuration clears them. TX_EN and TXD are low from the configuration on, because the output cells sample them at the first Ethernet clock edge, before the Ethernet reset has acted.
 
-Neither reset alone moves a FIFO pointer. A receive reset stops the writes, and the receive side then waits for RX_DV low and ends the cut frame with an error mark, so that frame is dropped and counted once. The Ethernet reset empties the FIFO by reading entries without passing them on. The pointers are cleared only by a flush handshake that the read side starts at configuration and when ``rgmii_rxc`` is lost: a monitor in the ethernet domain sees a divided copy of RXC stop for 511 cycles (4.1 us), holds the receive domain in reset, asserted without a clock and released on RXC, and lets it go 511 cycles after RXC has returned without a gap.
+Neither reset alone moves a FIFO pointer. A receive reset stops the writes, and the receive side then waits for RX_DV low and ends the cut frame with an error mark, so that frame is dropped and counted once. The Ethernet reset empties the FIFO by reading entries without passing them on. The pointers are cleared only by a flush handshake that the read side starts at configuration and when ``rgmii_rxc`` is lost: a monitor in the ethernet domain sees a divided copy of RXC stop for 511 cycles (4.1 us), holds the receive domain in reset, asserted without a clock and released on RXC, and lets it go 511 cycles after RXC has returned without a gap. The Ethernet reset holds the handshake in its state and loads the acknowledge synchronizer with the level that the handshake waits to see change, so only a real acknowledge moves it on after the reset.
 
 The layer was sized as follows:
 

@@ -30,6 +30,7 @@ step bash flow/skeleton.sh
 
 # LONG SIMULATIONS
 step bash tb/top/run.sh full
+step bash tb/top/run.sh icarus
 step bash tb/link/run.sh
 step bash tb/link/sweep_left_reacquisition.sh
 

@@ -30,8 +30,10 @@ module cdc_fifo #(
   // until the write side has acknowledged it, so that no pointer jumps while
   // the other side follows it. The read side opens again only after the
   // acknowledge has fallen, so a new request never meets an old acknowledge.
-  // The handshake has no reset, because a reset of either domain alone must
-  // not break the agreement between them.
+  // A reset of either domain alone must not break the agreement between them,
+  // so the read reset holds the handshake where it is. It loads the
+  // acknowledge synchronizer with the level that the handshake waits to see
+  // change, so that afterwards only a real acknowledge moves it on.
   logic request;
   logic releasing;
   logic request_next;
@@ -50,24 +52,31 @@ module cdc_fifo #(
   always_comb begin
     request_next   = request;
     releasing_next = releasing;
-    if (request) begin
-      if (!flush && acknowledge_stable) begin
-        request_next   = 1'b0;
-        releasing_next = 1'b1;
+    if (!read_reset) begin
+      if (request) begin
+        if (!flush && acknowledge_stable) begin
+          request_next   = 1'b0;
+          releasing_next = 1'b1;
+        end
+      end else if (releasing) begin
+        if (!acknowledge_stable) begin
+          request_next   = flush;
+          releasing_next = 1'b0;
+        end
+      end else begin
+        request_next = flush;
       end
-    end else if (releasing) begin
-      if (!acknowledge_stable) begin
-        request_next   = flush;
-        releasing_next = 1'b0;
-      end
-    end else begin
-      request_next = flush;
     end
   end
 
   always_ff @(posedge read_clock) begin
-    acknowledge_meta   <= acknowledge;
-    acknowledge_stable <= acknowledge_meta;
+    if (read_reset) begin
+      acknowledge_meta   <= releasing;
+      acknowledge_stable <= releasing;
+    end else begin
+      acknowledge_meta   <= acknowledge;
+      acknowledge_stable <= acknowledge_meta;
+    end
     request            <= request_next;
     releasing          <= releasing_next;
     crossing_request   <= request_next;

@@ -338,14 +338,18 @@ module mac_transmit (
     if (send_data)     crc <= crc_next;
     else if (send_fcs) crc <= {8'hFF, crc[31:8]};
     else               crc <= '1;
-    transmit_data <= send_fcs ? ~crc[7:0] : send_byte;
+    if (reset) transmit_data <= '0;
+    else       transmit_data <= send_fcs ? ~crc[7:0] : send_byte;
   end
 
   initial frames_transmitted = '0;
 
-  // TX_EN is low from the configuration on, because the output cell samples
-  // it at the first clock edge, before the reset has acted on it.
-  initial transmit_enable = 1'b0;
+  // TX_EN and TXD are low from the configuration on, because the output
+  // cells sample them at the first clock edge, before the reset has acted.
+  initial begin
+    transmit_enable = 1'b0;
+    transmit_data   = '0;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin

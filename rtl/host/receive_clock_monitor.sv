@@ -25,10 +25,18 @@ module receive_clock_monitor #(
   logic toggle_last;
   logic changed;
 
+  // The Ethernet reset can end after two clock cycles, before the samples
+  // have passed all three stages, so it clears them.
   always_ff @(posedge clock) begin
-    toggle_meta   <= divider[1];
-    toggle_stable <= toggle_meta;
-    toggle_last   <= toggle_stable;
+    if (reset) begin
+      toggle_meta   <= 1'b0;
+      toggle_stable <= 1'b0;
+      toggle_last   <= 1'b0;
+    end else begin
+      toggle_meta   <= divider[1];
+      toggle_stable <= toggle_meta;
+      toggle_last   <= toggle_stable;
+    end
   end
 
   assign changed = toggle_stable != toggle_last;

@@ -24,21 +24,26 @@ for file in rtl/top/salado_jf_top.sv "${PRIMITIVES[@]}" "${BENCH[@]}" tb/top/hos
   [ -f "$file" ] || { echo "run.sh: $file missing"; exit 1; }
 done
 
-# ICARUS FOUR-STATE SMOKE RUN
+# ICARUS FOUR-STATE RUN
 # Icarus cannot read the RTL itself, so yosys elaborates it first and writes it back as plain
 # Verilog with processes and memories kept, no cell mapping. The ECP5 models stay behavioural.
+# The hierarchy is kept, because Icarus takes over an hour to compile the flattened top and
+# half a minute with its modules. Icarus cannot build the host sequences either, so the bench
+# sends its one smoke request.
 if [ "$MODE" = icarus ]; then
   for tool in iverilog vvp yosys; do
     command -v "$tool" >/dev/null || { echo "run.sh: $tool not found"; exit 1; }
   done
+  [ -f tb/top/host_smoke.sv ] || { echo "run.sh: tb/top/host_smoke.sv missing"; exit 1; }
+  started=$SECONDS
   mkdir -p $BUILD/icarus
-  if iverilog -g2012 -DTB_NO_HOST -o $BUILD/icarus/rtl -s $TOP tb/top/$TOP.sv "${SOURCES[@]}" "${PRIMITIVES[@]}" \
-      > $BUILD/icarus/rtl.log 2>&1; then
+  if iverilog -g2012 -DTB_NO_HOST -DTB_HOST_SMOKE -Itb/top -o $BUILD/icarus/rtl -s $TOP tb/top/$TOP.sv "${SOURCES[@]}" \
+      "${PRIMITIVES[@]}" > $BUILD/icarus/rtl.log 2>&1; then
     DESIGN=()
   else
     echo "run.sh: Icarus does not compile the RTL ($(grep -c -E 'error|sorry' $BUILD/icarus/rtl.log) messages in $BUILD/icarus/rtl.log), using the yosys elaboration"
     yosys -q -l $BUILD/icarus/yosys.log -p "
-      read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes --blackboxed-module CCU2C sim/ecp5/CCU2C.sv ${SOURCES[*]} --top salado_jf_top -G STABLE_CYCLES=64 -G LOCK_CYCLES=32 -G PHY_RESET_CYCLES=16
+      read_slang --keep-hierarchy -v $(yosys-config --datdir)/ecp5/cells_bb.v --empty-blackboxes --blackboxed-module CCU2C sim/ecp5/CCU2C.sv ${SOURCES[*]} --top salado_jf_top -G STABLE_CYCLES=64 -G LOCK_CYCLES=32 -G PHY_RESET_CYCLES=16
       hierarchy -top salado_jf_top
       proc
       opt_clean
@@ -47,16 +52,22 @@ if [ "$MODE" = icarus ]; then
     DESIGN=(-DTB_TOP_PARAMETERS= -DTB_FLAT_DESIGN $BUILD/icarus/salado_jf_top.v)
   fi
   if [ ${#DESIGN[@]} -gt 0 ]; then
-    iverilog -g2012 -DTB_NO_HOST -o $BUILD/icarus/sim -s $TOP "${DESIGN[@]}" tb/top/$TOP.sv "${PRIMITIVES[@]}" \
-      > $BUILD/icarus/compile.log 2>&1 || { head -40 $BUILD/icarus/compile.log; echo "run.sh: icarus compile FAILED"; exit 1; }
+    iverilog -g2012 -DTB_NO_HOST -DTB_HOST_SMOKE -Itb/top -o $BUILD/icarus/sim -s $TOP "${DESIGN[@]}" tb/top/$TOP.sv \
+      "${PRIMITIVES[@]}" > $BUILD/icarus/compile.log 2>&1 || { head -40 $BUILD/icarus/compile.log; echo "run.sh: icarus compile FAILED"; exit 1; }
   else
     cp $BUILD/icarus/rtl $BUILD/icarus/sim
   fi
+  compiled=$SECONDS
+  echo "run.sh: icarus build took $(( (compiled - started) / 60 )) min $(( (compiled - started) % 60 )) s"
+  # ICARUS_PLUSARGS adds plusargs, for example +PLANT_UNKNOWN=rgmii_txd, with which the run must fail
+  rm -f $BUILD/icarus/report.txt
   timeout 7200 vvp -n $BUILD/icarus/sim +CASE=tests/cases/typical +REPORT=$BUILD/icarus/report.txt \
-    +SEED=1 +ECP5_SEED=1 +EHXPLLL_LOCK_NS=2000 +PRINT_LIMIT=10 > $BUILD/icarus/run.log 2>&1 || true
-  grep "top_tb:" $BUILD/icarus/run.log | grep -v NOTE | tail -12
-  grep -q "result=PASS" $BUILD/icarus/report.txt 2>/dev/null || { echo "run.sh: icarus smoke run FAILED"; exit 1; }
-  echo "run.sh: icarus smoke run passed"
+    +SEED=1 +ECP5_SEED=1 +EHXPLLL_LOCK_NS=2000 +PRINT_LIMIT=10 ${ICARUS_PLUSARGS:-} > $BUILD/icarus/run.log 2>&1 || true
+  echo "run.sh: icarus run took $(( (SECONDS - compiled) / 60 )) min $(( (SECONDS - compiled) % 60 )) s"
+  grep "top_tb: ERROR" $BUILD/icarus/run.log | head -10 || true
+  grep "top_tb:" $BUILD/icarus/run.log | grep -v -e NOTE -e ERROR | tail -14 || true
+  grep -q "result=PASS" $BUILD/icarus/report.txt 2>/dev/null || { echo "run.sh: icarus four-state run FAILED"; exit 1; }
+  echo "run.sh: icarus four-state run passed"
   exit 0
 fi
 

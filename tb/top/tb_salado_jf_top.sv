@@ -436,8 +436,8 @@ module tb_salado_jf_top;
     if (host_write_address.size() == 0)
       return;
 `ifdef TB_FLAT_DESIGN
-    // The elaborated netlist has no core instance, and its write port is folded into constants
-    host_error("no core write port in a flattened design");
+    // Names inside the yosys elaboration are read_slang's best effort, so nothing is forced there
+    host_error("host writes are not forced into the yosys elaboration");
     finish_run(1'b1);
 `else
     while (dut.core.reset !== 1'b0 && $realtime < startup_timeout_us * 1000.0)
@@ -480,6 +480,8 @@ module tb_salado_jf_top;
 
 `ifndef TB_NO_HOST
 `include "host_tests.sv"
+`elsif TB_HOST_SMOKE
+`include "host_smoke.sv"
 `else
   bit host_mode = 1'b0;
   real host_budget_us = 0.0;
@@ -858,6 +860,87 @@ module tb_salado_jf_top;
       if (unknown_samples <= 10)
         $display("top_tb: ERROR link_out is %b at %0.3f ns", link_out, $realtime);
     end
+
+  // FOUR-STATE CHECKS OF THE PHY PINS
+  // The management and reset pins are sampled at every oscillator edge after the power-on
+  // reset's four cycles. The transmit pins are sampled where an RGMII-ID PHY takes them, 2 ns
+  // after each TXC edge, from the first rising TXC edge on, and every change of TXC itself is
+  // checked. A group without samples has not been checked, which fails the run.
+  // +PLANT_UNKNOWN=<port> drives one of these pins unknown for 100 ns, to show the check firing.
+  int oscillator_edges = 0;
+  int phy_samples = 0;
+  int transmit_samples = 0;
+  bit transmit_started = 1'b0;
+
+  function automatic void unknown_pin(string name, string value);
+    unknown_samples++;
+    if (unknown_samples <= 10)
+      $display("top_tb: ERROR %s is %s at %0.3f ns", name, value, $realtime);
+  endfunction
+
+  always @(posedge osc_clk) begin
+    oscillator_edges++;
+    if (oscillator_edges > 4) begin
+      phy_samples++;
+      if ($isunknown(phy_reset_n)) unknown_pin("phy_reset_n", $sformatf("%b", phy_reset_n));
+      if ($isunknown(phy_mdc)) unknown_pin("phy_mdc", $sformatf("%b", phy_mdc));
+      // An unknown MDIO output enable shows through the pull-up as an unknown pin
+      if ($isunknown(phy_mdio)) unknown_pin("phy_mdio", $sformatf("%b", phy_mdio));
+    end
+  end
+
+  always @(rgmii_txc) begin
+    if (rgmii_txc === 1'b1)
+      transmit_started = 1'b1;
+    if (transmit_started && $isunknown(rgmii_txc))
+      unknown_pin("rgmii_txc", $sformatf("%b", rgmii_txc));
+    else if (transmit_started) begin
+      #2.0;
+      transmit_samples++;
+      if ($isunknown(rgmii_txd)) unknown_pin("rgmii_txd", $sformatf("%b", rgmii_txd));
+      if ($isunknown(rgmii_tx_ctl)) unknown_pin("rgmii_tx_ctl", $sformatf("%b", rgmii_tx_ctl));
+    end
+  end
+
+  function automatic void judge_phy_samples();
+    $display("top_tb: PHY pins sampled %0d times, transmit pins %0d times", phy_samples, transmit_samples);
+    if (phy_samples == 0 || transmit_samples == 0) begin
+      unknown_samples++;
+      $display("top_tb: ERROR the %s pins were never sampled", phy_samples == 0 ? "PHY" : "transmit");
+    end
+  endfunction
+
+  initial begin : planted_unknown
+    string port;
+    if ($value$plusargs("PLANT_UNKNOWN=%s", port)) begin
+      @(stream_go);
+      wait_until(stream_start_ns + 8 * FRAME_BITS * BIT_NS);
+      $display("top_tb: %s driven unknown on purpose from %0.3f ns", port, $realtime);
+      if (port == "rgmii_txc")
+        force rgmii_txc = 1'bx;
+      else if (port == "rgmii_txd")
+        force rgmii_txd = 4'bxxxx;
+      else if (port == "rgmii_tx_ctl")
+        force rgmii_tx_ctl = 1'bx;
+      else if (port == "phy_reset_n")
+        force phy_reset_n = 1'bx;
+      else if (port == "phy_mdc")
+        force phy_mdc = 1'bx;
+      else if (port == "link_out")
+        force link_out = 3'bxxx;
+      else begin
+        $display("top_tb: ERROR +PLANT_UNKNOWN names no output pin: %s", port);
+        unknown_samples++;
+      end
+      #100.0;
+      release rgmii_txc;
+      release rgmii_txd;
+      release rgmii_tx_ctl;
+      release phy_reset_n;
+      release phy_mdc;
+      release link_out;
+    end
+  end
 
   // FRAME RECOVERY
   int frames = 0;
@@ -1498,6 +1581,7 @@ module tb_salado_jf_top;
       dump_words(dump_ns);
     if (!aborted)
       score();
+    judge_phy_samples();
     offset_moved = compared > 0 && offset_max_ns - offset_min_ns > offset_spread_ns;
     if (offset_moved)
       $display("top_tb: ERROR the header offset moved by %0.0f ps within the run",

@@ -47,7 +47,8 @@ It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis databa
 | `make skeleton` | the routed I/O skeleton that proved the pin plan |
 | `make ooc` | every unit alone, out of context, at a third above its clock |
 | `make link-sweep` | the left re-acquisition sweep, after `make link` |
-| `make full` | the release runs: four seeds, bitstream, every unit alone, the skeleton, long simulations |
+| `make four-state` | the Icarus four-state run of the top level, about 5 minutes |
+| `make full` | the release runs: four seeds, bitstream, every unit alone, the skeleton, long simulations, the four-state run |
 
 In `make full` the four seeds are routed side by side by `flow/route_seeds.sh`. A seed meets every clock only when its `flow/pnr.sh` exits with 0, its summary is complete and holds no FAIL line, and its configuration is written. `flow/pnr.sh` clears its seed's folder before it starts, so no result of an earlier run can stand in. The tests of `tests/flow` run the stage with a stub `flow/pnr.sh` and with the real one on a one-flip-flop netlist whose placement is stopped by a time limit of 1 s, and `make full` runs them before the seeds.
 
@@ -65,7 +66,7 @@ Met:
 - Out of context, nowidelut: the energy sums reach 123.6, 117.1, 123.9 and 123.7 MHz on seeds 1 to 4 at commit ef5c2bf (107 needed), the processing registers 176.3 and 166.2, the output framer 120.5 and 111.2 and the disagreement counters 305.7 and 260.1 MHz at commit 370c2c4 (seeds 1 and 2). The seed lanes, sorters and overlap units pass at commit 50e6660, the tower store at 97063c9, the transmitter at e8c537d and the receiver at 6c493a9 (run record of every unit alone and the specification's unit sizes).
 - Through a re-acquisition every left-link status entry that the processing side reads is as the specification's Event grid rules give, for moves of -48 to 150 bits with the left links following and at 64 and 72 bits with them on the old timing (`bash tb/link/run.sh`, 60 of 60 cases at commit ed4c3c5, three planted failures among them), and in a sweep of 1,728 runs of moves from 90 bits earlier to 170 later (design review, row V3).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
-- The Icarus four-state run (`bash tb/top/run.sh icarus`, yosys elaboration of the whole top with the host, typical case, bench without the host sequences) passed at commit f44c79a: no mismatch, no unknown output sample, no off-grid frame.
+- The Icarus four-state run (`make four-state`, 4.5 to 5.1 minutes) shows no unknown sample on any output pin after reset, with host traffic, since the Ethernet domain's resets were mended on top of commit afa4bfc. It checks `link_out` at every edge and bunch clock edge after the outputs first move, `phy_reset_n`, `phy_mdc` and `phy_mdio` at every oscillator edge after the power-on cycles (725 samples), and `rgmii_txd` and `rgmii_tx_ctl` 2 ns after every edge of `rgmii_txc` from its first rising edge on (6,608 samples), and fails a group that was never sampled. Its one host request reads the ethernet, oscillator and processing registers and makes a refused write, and every field of the reply is checked. 21 events are compared with no mismatch. On the RTL of commit afa4bfc the same run fails with 7,788 unknown transmit samples and no reply, and a pin driven unknown on purpose (`ICARUS_PLUSARGS=+PLANT_UNKNOWN=<pin>`) fails it for each of the five PHY output pins tried.
 - `.ci/run` from a clean clone with an empty HOME passed in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 264 tests. `make lint` is clean.
@@ -88,7 +89,7 @@ Open:
 - **Pileup-density word.** The overlap stages run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows.
 - **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The left re-acquisition bench (`tb/link/tb_left_reacquisition.sv`, in `bash tb/link/run.sh`) moves bank 3 and six left links by -48 to 150 bits and checks every left status entry that the processing side reads. On the RTL of commit 1377991 it showed three faults, which commit 79908d8 fixes: with left links kept on the old timing, moves of 62 to 75 bits later made the left grid take the restart's index step back as a boundary, and its second watchdog pass wrote missing entries over good left status; at 94 and 95 bits later the grid kept the old index and dropped an event; and at -9 and -5 bits one phase setting rejected a left header. A wider sweep of that bench (`make link-sweep` after `make link`, 1,728 runs, moves of 16 to 170 bits later and 2 to 90 earlier at four clock settings, 4.6 minutes with 6 jobs) fails 60 runs on the RTL of commit 1377991 and none at commit ed4c3c5. It runs in `make full` but not in `make test`, which runs 19 of the bench's cases, three of them planted failures. No output-frame bench covers later moves of 89 to 95 bits, where the first event at the new reference is `e + 2` (specification, Output). common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
-- **Four-state run.** Icarus 13 cannot read the RTL (variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top, on the typical case only, and the host sequences are left out of its bench.
+- **Four-state run.** Icarus 13 cannot read the RTL (variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top with its hierarchy kept, on the typical case only. Icarus cannot build the host sequences of the top-level bench either, so the run sends one request of its own (`tb/top/host_smoke.sv`) instead of them, and no soft reset, clock loss or Ethernet reset after power-up is simulated in four states. The bench starts RXC at power-up, so a PHY that gives no RXC until it leaves reset is not simulated, and there the receive FIFO's acknowledge, which has no value before the first RXC edge, would make its flush request unknown in four states (run record of the four-state run).
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models. How a centre between two taps rounds is not stated in the specification; the RTL rounds down and the receiver bench accepts either.
 - **Tests not made.** Full-length runs longer than 2,000 events a case, apart from the stuck-link run and host_load_full. The recovery at the real wait lengths (`recovery_real_waits`) assumes a 15 ms PLL lock, the specification's assumed data-sheet figure.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason. The list is empty since the design packs.
