@@ -59,23 +59,32 @@ module event_grid #(
   logic [5:0] restart_cycle;
   logic [1:0] restart_bit;
   logic [7:0] restart_step;                   // -1, 0 or +1
+  logic [7:0] index_next;
+
+  always_comb begin
+    if (reset)                   index_next = '0;
+    else if (restart)            index_next = grid_index + restart_step;
+    else if (grid_cycle == 6'd47) index_next = grid_index + 8'd1;
+    else                         index_next = grid_index;
+  end
 
   always_ff @(posedge clock) begin
+    grid_index <= index_next;
     if (reset) begin
       grid_cycle <= '0;
       grid_bit   <= '0;
-      grid_index <= '0;
     end else if (restart) begin
       grid_cycle <= restart_cycle;
       grid_bit   <= restart_bit;
-      grid_index <= grid_index + restart_step;
     end else begin
       grid_cycle <= grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1;
-      if (grid_cycle == 6'd47) grid_index <= grid_index + 8'd1;
     end
   end
 
-  always_ff @(posedge clock) grid_index_gray <= grid_index ^ (grid_index >> 1);
+  // The left grid copy takes a new timing only when it sees the index
+  // change, so the Gray index is formed from the next index and changes
+  // together with grid_index rather than a cycle after it.
+  always_ff @(posedge clock) grid_index_gray <= index_next ^ (index_next >> 1);
 
   // Each receiver has its own copy of the cycle and index. With one copy
   // per bank, synthesis shared the receivers' window and watchdog decode

@@ -1,6 +1,6 @@
 // Copy of the event grid in the left gearing domain, taken from the Gray-coded index.
 module grid_follower #(
-  parameter int SYNC_CYCLES = 3,      // grid cycle shown after a new index is seen
+  parameter int SYNC_CYCLES = 3,      // grid cycles from an index change to the counters' load
   parameter int COPIES = 18            // receivers of links 0 to 17
 ) (
   input  logic       clock,            // left gearing clock
@@ -47,11 +47,12 @@ module grid_follower #(
     assign index_binary[b] = ^(gray_sync >> b);
   end
 
-  // The index changes one right-side cycle after the boundary and is seen
-  // two or three left-side cycles later, so the local counter lags the
-  // grid by less than one cycle. The window guard band covers that.
-  // A restart can step the index back by one with no boundary, and the
-  // counter then keeps the old timing until the next change.
+  // The Gray index changes at the grid's boundary and is seen one or two
+  // left-side cycles later. The counters load one cycle after that, so the
+  // local counter lags the grid by less than one cycle. The window guard
+  // band covers that. A restart can step the index back by one with no
+  // boundary, and the counter then keeps the old timing until the next
+  // change.
   assign boundary = gray_sync != gray_last && gray_sync != gray_back;
 
   always_ff @(posedge clock) begin
@@ -65,9 +66,7 @@ module grid_follower #(
   end
 
   // The boundary and its index are registered before they reach the 18
-  // copies, which lie along the whole left side, and the counters load one
-  // cycle more to make up for it. In steady state the counters then hold
-  // the same values as without the register.
+  // copies, which lie along the whole left side.
   always_ff @(posedge clock) begin
     boundary_taken <= !reset && boundary;
     index_taken <= index_binary;
@@ -79,7 +78,7 @@ module grid_follower #(
       grid_index <= '0;
     end else begin
       if (boundary_taken) begin
-        grid_cycle <= 6'(SYNC_CYCLES + 1);
+        grid_cycle <= 6'(SYNC_CYCLES);
         grid_index <= index_taken;
       end else begin
         grid_cycle <= grid_cycle == 6'd47 ? 6'd0 : grid_cycle + 6'd1;
@@ -95,7 +94,7 @@ module grid_follower #(
         link_cycle[copy] <= '0;
         link_index[copy] <= '0;
       end else if (boundary_taken) begin
-        link_cycle[copy] <= 6'(SYNC_CYCLES + 1);
+        link_cycle[copy] <= 6'(SYNC_CYCLES);
         link_index[copy] <= index_taken;
       end else begin
         link_cycle[copy] <= link_cycle[copy] == 6'd47 ? 6'd0 : link_cycle[copy] + 6'd1;

@@ -232,7 +232,8 @@ module tb_event_grid;
     errors++;
   endtask
 
-  // The receivers' copies of the grid cycle and index equal the grid's own on every cycle
+  // The receivers' copies of the grid cycle and index equal the grid's own
+  // on every cycle, and so does the Gray index that the left grid follows.
   int copy_checks = 0;
   always @(posedge sclk) begin
     copy_checks++;
@@ -241,6 +242,8 @@ module tb_event_grid;
           || link_index[copy] !== (copy == 0 && copy_fault == 2 ? grid_index ^ 8'd4 : grid_index))
         fail($sformatf("copy %0d has cycle %0d and index %0d, grid cycle %0d and index %0d",
                        copy, link_cycle[copy], link_index[copy], grid_cycle, grid_index));
+    if (grid_index_gray !== (grid_index ^ (grid_index >> 1)))
+      fail($sformatf("Gray index %02h at grid index %0d", grid_index_gray, grid_index));
   end
 
   // index to frame, from the earliest link's status entries
