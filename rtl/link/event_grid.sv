@@ -2,9 +2,9 @@
 module event_grid #(
   parameter int REFERENCE_LINKS = 9,   // bank 3, links 18 to 26
   parameter int LINKS = 36,
-  parameter int COLLECT_CYCLE = 26,    // headers of the interval are all in by here
+  parameter int COLLECT_CYCLE = 27,    // headers of the interval are all in by here
   parameter int MARKER_CYCLE = 6,      // one interval plus this after the boundary
-  parameter int LEVEL_CYCLE = 31,      // link levels of the interval are all in by here
+  parameter int LEVEL_CYCLE = 29,      // link levels of the interval are all in by here
   parameter int RESTART_CYCLE = 33,    // cycle of the new timing at which the grid moves
   parameter int ACQUIRE_TIMEOUT = 256, // event intervals
   parameter int REACQUIRE_EVENTS = 4,
@@ -107,9 +107,15 @@ module event_grid #(
 
   // HEADER COLLECTION
   // Positions are relative to the current grid, so after an acquisition the
-  // reference header sits at zero.
+  // reference header sits at zero. A header strobes two cycles after its
+  // frame cycle 0, so one at 95 bits strobes by cycle 27. One at -92 bits
+  // or earlier of the next event can strobe in cycle 26 or 27 too, and its
+  // negative position tells it apart, so it is held for the next collect.
   logic [REFERENCE_LINKS-1:0]             seen;
   logic [REFERENCE_LINKS-1:0][8:0]        seen_position;
+  logic [REFERENCE_LINKS-1:0]             ahead;         // next event's header, now
+  logic [REFERENCE_LINKS-1:0]             held;          // next event's header, a cycle before the collect
+  logic [REFERENCE_LINKS-1:0][8:0]        held_position;
   logic [REFERENCE_LINKS-1:0]             candidate;     // snapshot: Locked, unmasked, header seen
   logic [REFERENCE_LINKS-1:0][8:0]        position;
   logic [REFERENCE_LINKS-1:0]             unmasked;
@@ -121,6 +127,16 @@ module event_grid #(
 
   always_ff @(posedge clock) collected <= collect && !reset;
 
+  always_comb
+    for (int i = 0; i < REFERENCE_LINKS; i++)
+      ahead[i] = header_strobe[i] && header_position[i][8]
+                 && (grid_cycle == 6'(COLLECT_CYCLE - 1) || grid_cycle == 6'(COLLECT_CYCLE));
+
+  always_ff @(posedge clock) begin
+    held          <= ahead & {REFERENCE_LINKS{grid_cycle == 6'(COLLECT_CYCLE - 1) && !restart}};
+    held_position <= header_position;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       seen          <= '0;
@@ -130,17 +146,18 @@ module event_grid #(
       unmasked      <= '0;
     end else begin
       for (int i = 0; i < REFERENCE_LINKS; i++)
-        if (header_strobe[i]) begin
+        if (header_strobe[i] && !ahead[i]) begin
           seen[i]          <= 1'b1;
           seen_position[i] <= header_position[i];
         end
       if (collect) begin
         for (int i = 0; i < REFERENCE_LINKS; i++) begin
-          candidate[i] <= (seen[i] || header_strobe[i]) && !link_mask[18 + i];
-          position[i]  <= header_strobe[i] ? header_position[i] : seen_position[i];
-          unmasked[i]  <= !link_mask[18 + i];
+          candidate[i]     <= (seen[i] || (header_strobe[i] && !ahead[i])) && !link_mask[18 + i];
+          position[i]      <= header_strobe[i] && !ahead[i] ? header_position[i] : seen_position[i];
+          unmasked[i]      <= !link_mask[18 + i];
+          seen[i]          <= held[i] || ahead[i];
+          seen_position[i] <= ahead[i] ? header_position[i] : held_position[i];
         end
-        seen <= '0;
       end
     end
   end
@@ -165,7 +182,7 @@ module event_grid #(
   // Two passes per interval, one link per cycle. The first takes the
   // Boyer-Moore vote on header minus offset and checks each header for the
   // earliest beside it, and the second counts the majority value. The
-  // decision falls in cycle 0 of the next interval.
+  // decision falls in cycle 1 of the next interval.
   typedef enum logic [2:0] {IDLE, VOTE, COUNT, FLUSH, PREPARE, DECIDE} pass_t;
 
   pass_t                  pass;
@@ -317,8 +334,10 @@ module event_grid #(
   end
 
   // The counts are taken once per interval, when a header 80 bits late has
-  // reached them through the left synchronizers and one 80 bits early in the
-  // next interval has not, so each decision sees its own event's headers.
+  // reached them through the left synchronizers and one 96 bits early in the
+  // next interval has not, so each decision sees its own event's headers. A
+  // right link's level reaches the counts six cycles after its frame cycle 0
+  // and a left link's six or seven, and -96 bits is cycle 24.
   always_ff @(posedge clock)
     if (grid_cycle == 6'(LEVEL_CYCLE)) begin
       locked_taken  <= locked_count;
@@ -378,7 +397,7 @@ module event_grid #(
       restart_step <= 8'd0;
   end
 
-  // The restart values settle three cycles after the decision, in cycle 3,
+  // The restart values settle three cycles after the decision, in cycle 4,
   // before the earliest restart at cycle 8. The restart is registered from
   // the cycle before, in which restart_at has already settled and waiting,
   // restart_settle, restart_crossed and the cycle count move only as below,

@@ -89,10 +89,11 @@ LIST
 )
 
 # RE-ACQUISITION 76 TO 96 BITS EARLIER
-# The grid restarts in cycles 8 to 13 of the interval after its decision,
-# so the last marker before the restart must be the deciding event's, that
-# event must leave whole and the next one must not be sent. The lead sets
-# the grid bit, which these moves keep.
+# The grid restarts in cycles 8 to 13 of the interval after the deciding
+# collect, so the last marker before the restart must be the deciding
+# event's, that event must leave whole and the next one must not be sent.
+# At 96 bits a header of the next event can strobe in the collect cycle. The
+# lead sets the grid bit, which these moves keep.
 step=0
 for move in 76 80 84 88 92 96; do
   for lead in 40 41 42 43; do

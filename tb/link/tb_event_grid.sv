@@ -111,6 +111,7 @@ module tb_event_grid;
   logic [LINKS-1:0][4:0]  write_address;
   logic [LINKS-1:0][35:0] write_data;
   logic [LINKS-1:0][6:0]  tap;
+  logic [LINKS-1:0][7:0]  header_index;
 
   for (genvar i = 0; i < LINKS; i++) begin : g_link
     logic [2:0] count_toggle;
@@ -127,7 +128,7 @@ module tb_event_grid;
       .state(state[i]), .tap(tap[i]), .skip(skip[i]), .locked(locked[i]),
       .header_strobe(strobe[i]), .header_position(position[i]), .header_skip(header_skip[i]),
       .window_miss(window_miss[i]),
-      .count_toggle(count_toggle)
+      .count_toggle(count_toggle), .event_index(header_index[i])
     );
   end
 
@@ -257,8 +258,8 @@ module tb_event_grid;
   // RE-ACQUISITION
   // The event of the last marker before the second restart is the last sent
   // at the old reference, and the next index must not be sent at all. The
-  // grid moves in the interval after its decision, so after a move earlier
-  // that event is the one whose headers decided.
+  // grid moves in the interval after the deciding collect, so after a move
+  // earlier that event is the one whose headers decided.
   int         restarts = 0;
   logic [7:0] last_old_index = '0;
   int         boundary_markers = 0;
@@ -285,6 +286,45 @@ module tb_event_grid;
     // a marker exactly one interval after the last one, with the grid bit lowered since
     if (!reset && grid.marker_open && grid.since_marker == 7'd47 + grid.lateness && grid.grid_bit < grid.marker_bit)
       boundary_markers++;
+  end
+
+  // COLLECTED HEADERS
+  // The snapshot of each collect holds exactly the bank 3 headers of its own
+  // index, whatever their position. Indices within two of a restart are left
+  // out, since the headers around it are placed on either grid.
+  int         header_at [LINKS][256];         // position of the last header of an index, -1000 for none
+  int         snapshot_at [LINKS][256];       // position in the snapshot of its collect, -1000 for none
+  logic [255:0] snapshot_taken = '0;
+  logic [255:0] near_restart = '0;
+  int         snapshot_checks = 0;
+
+  initial foreach (header_at[i, n]) begin
+    header_at[i][n] = -1000;
+    snapshot_at[i][n] = -1000;
+  end
+
+  always @(posedge sclk) begin
+    for (int i = 0; i < LINKS; i++)
+      if (strobe[i]) header_at[i][header_index[i]] = int'(signed'(position[i]));
+    if (restarted)
+      for (int step = -2; step <= 2; step++) near_restart[8'(int'(grid_index) + step)] = 1'b1;
+    if (grid.collected) begin
+      automatic logic [7:0] checked_index = collect_index - 8'd1;
+      snapshot_taken[collect_index] = 1'b1;
+      snapshot_taken[8'(collect_index + 8'd2)] = 1'b0;
+      for (int i = 0; i < LINKS; i++) begin
+        snapshot_at[i][collect_index] = grid.candidate[i] ? int'(signed'(grid.position[i])) : -1000;
+        header_at[i][8'(collect_index + 8'd2)] = -1000;
+      end
+      // the previous index, whose headers are all in by now
+      if (snapshot_taken[checked_index] && !near_restart[checked_index] && !near_restart[collect_index]) begin
+        snapshot_checks++;
+        for (int i = 0; i < LINKS; i++)
+          if (snapshot_at[i][checked_index] != header_at[i][checked_index])
+            fail($sformatf("link %0d: the collect of index %0d took %0d, its header of that index lies at %0d",
+                           18 + i, checked_index, snapshot_at[i][checked_index], header_at[i][checked_index]));
+      end
+    end
   end
 
   // The grid registers its restart a cycle ahead, and the registered marker
@@ -482,6 +522,7 @@ module tb_event_grid;
     if (headers_checked < 40) fail($sformatf("only %0d output headers", headers_checked));
     if (bodies_checked < 40) fail($sformatf("only %0d whole output frames", bodies_checked));
     if (starts_checked < 40) fail($sformatf("only %0d event starts", starts_checked));
+    if (snapshot_checks < 40) fail($sformatf("only %0d collects checked", snapshot_checks));
     if (restart_checks < 1000 || restarts == 0)
       fail($sformatf("registered restart checked on %0d cycles with %0d restarts", restart_checks, restarts));
     $display("MEASURE phase %.3f ns, tap %0d, offset from the pin %.3f bits, event_start at cycle %.2f",
