@@ -18,14 +18,14 @@ SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 all: test
 
 # The CI entry point. Each step fails on a missing tool, file or result.
-# Synthesis takes one core for most of the run, so it goes beside the
-# simulations, which run one after another.
+# Synthesis takes one core for most of the run and the top-level runs about
+# ten, so both go beside the other checks, which run one after another.
 test: tools
-	$(MAKE) --no-print-directory -j2 checks implementation
+	$(MAKE) --no-print-directory -j3 checks top implementation
 	@echo "make test: every step passed"
 
 checks:
-	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core link host top faults
+	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core link host faults
 
 implementation:
 	$(MAKE) --no-print-directory -j1 synth pack
