@@ -336,8 +336,9 @@ module event_grid #(
   // The counts are taken once per interval, when a header 80 bits late has
   // reached them through the left synchronizers and one 96 bits early in the
   // next interval has not, so each decision sees its own event's headers. A
-  // right link's level reaches the counts six cycles after its frame cycle 0
-  // and a left link's six or seven, and -96 bits is cycle 24.
+  // level reaches the counts six or seven cycles after the header's frame
+  // cycle 0, a right link's through the top level's register, and a header
+  // 96 bits early has its frame cycle 0 at cycle 24.
   always_ff @(posedge clock)
     if (grid_cycle == 6'(LEVEL_CYCLE)) begin
       locked_taken  <= locked_count;
