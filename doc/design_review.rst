@@ -304,3 +304,57 @@ The twentieth full-size attempt read the worst placed paths of every clock, not 
      - The spy buffer's read decode put seven LUT levels and a 30-tile wire between its request register and the read-port controls, 8.14 ns placed against 8.0.
      - The address is decoded ahead of the request registers (commit 1377991).
      - Spy buffer bench, and an equivalence run of the old and new decode over every address, outside the repository.
+
+Re-acquisition limits, release checks and four small defects
+------------------------------------------------------------
+
+Tests written from the specification's Output, Event grid, Frame rules and Spy buffer sections found faults in moves, phases and resets that no earlier bench made, and two release checks were found weaker than the sign-off items they stand for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - W1
+     - major
+     - For a move of about 77 to 96 bit times earlier the evaluation pass and the settling of the restart values ended after the restart point, so the restart came an interval late, the status of ``e + 1`` was read on the old grid and ``e + 2`` was lost.
+     - The vote and the earliest-header check share one pass, so the decision falls in cycle 0 of the next interval, and a restart due in cycles 0 to 8 of the interval after it is told apart (commit 552c013).
+     - Top-level runs restart_80_88_96, restart_84_92_82, restart_90_86_94 and restart_96_80_76, which fail on the RTL of commit 4b99837, and ``make top-sweep`` (120 runs).
+   * - W2
+     - major
+     - A left header exactly 16 bit times after a new reference was judged in ``e + 2`` against the old one at some link phases, because the left grid copy loaded its counters in the cycle of the receivers' window decision.
+     - The grid forms its Gray index from the next index, so the left copy loads one cycle earlier (commit 2a2560e).
+     - Top-level runs restart_left_16_a and restart_left_16_b, four cases of the left re-acquisition bench, and 960 runs of ``make link-sweep``, all failing on the RTL of commit 4b99837.
+   * - W3
+     - major
+     - At a rejoin that raised the bit shift the last frame at the old reference sent bits of its last nibble twice (word 15 as 0x177), and a rejoin inside a word of the new cadence sent the idle word of the old cadence, so the slot of a dropped event did not carry idle words.
+     - The old slot's last nibble is shifted by the rise (commit 8370558), and the idle word is taken from the new cadence's word (commit 814e5b9).
+     - Top-level runs common_shift_rising and common_shift_late, and the event-grid bench.
+   * - W4
+     - minor
+     - A failed Alignment handed over to Search one cycle late, so a pattern that ended just after the period boundary was missed and the link came back one frame later than the frame rules give.
+     - Alignment hands over at cycle 0 and takes such a pattern as Search's find (commits d56b119 and 60cab44).
+     - Top-level run failed_alignment_slip, model test of the frame rules.
+   * - W5
+     - minor
+     - In a clock loss the processing clock stops before its reset can clear ``frozen``, so spy reads went on with status 0 for the whole loss.
+     - The processing reset crosses to the ethernet side through two flip-flops and clears the frozen level's copy (commit c37a3ae).
+     - host_resets, with 64 spy reads across a second clock loss, and the spy buffer bench.
+   * - W6
+     - minor
+     - The 16-cycle bound of a link_status or offset read compared a 4-bit counter with 16, so it never ended a read, and a source that never held for two samples would have stalled the processing bus.
+     - The counter is wide enough for its bound (commit d652c70).
+     - Unit bench of ``processing_reads`` with a source that changes every cycle.
+   * - W7
+     - major
+     - ``make full`` lost the exit status of every seed and judged a seed only by a FAIL line, so a seed whose placement stopped early counted as meeting every clock, and a configuration of an earlier run could be packed.
+     - ``flow/route_seeds.sh`` passes a seed only on a zero exit, a complete summary without FAIL and a new configuration (commit afa4bfc).
+     - ``tests/flow/test_route_seeds.py``, with a placement stopped by a 1 s limit, in ``make test``.
+   * - W8
+     - minor
+     - The four-state run checked ``link_out`` only. With every output checked and host traffic, the Ethernet side's flush handshake, receive clock monitor and transmit data had no reset and went unknown.
+     - Those registers take the Ethernet reset (commit 047a0f4).
+     - ``make four-state``, which fails on the RTL of commit afa4bfc and on a planted unknown on each PHY output.

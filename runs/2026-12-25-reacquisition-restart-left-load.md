@@ -54,7 +54,9 @@ A rejoin of the transmit cadence that lands inside an odd word of the new cadenc
 | With the restart tests merged: left sweep | 92 of 2,688 fail | 2,688 of 2,688 |
 | With the restart tests merged: short list | 6 new runs fail | 85 of 85 ok |
 | With the restart tests merged: restart sweep | 111 of 120 fail | 66 of 120 fail |
+| Merged with the transmitter's rejoin mend (commit 8370558): restart sweep | | 4 of 120 fail at 43799fb (before b3ba261), none at ca2288f |
+| Merged: short list, link bench, left sweep at ca2288f | | 88 of 88, 88 of 88, 2,688 of 2,688 |
 
 ## Left open
 
-The 66 failing runs of the restart sweep, and the 507 failing runs of the event grid bench copy, all come from the transmitter's rejoin at a move that changes the grid bit: the last idle word of `e` is broken (0x177 for 0x176), which cuts the frame of `e` at the pins, or a few bits at the junction belong to neither cadence. The fault is older than this work and lies outside the grid. No output-frame bench covers later moves of 89 to 95 bits. Synthesis and place-and-route were not run, so the Gray index's new input path (the index's next value) and the restart compare's interval term are not timed.
+The 66 failing runs of the restart sweep, and the 507 failing runs of the event grid bench copy, all came from the transmitter's rejoin at a move that changes the grid bit: the last idle word of `e` was broken (0x177 for 0x176), which cut the frame of `e` at the pins, or a few bits at the junction belonged to neither cadence. The fault is older than this work and lies outside the grid, and commit 8370558 mends it. Merged with it, the restart sweep failed 4 runs before b3ba261, each at a third move of 95 or 96 bits, and none after it. The event grid bench copy was not run again on the merge. No output-frame bench covers later moves of 89 to 95 bits. Synthesis and place-and-route were not run, so the Gray index's new input path (the index's next value) and the restart compare's interval term are not timed.
