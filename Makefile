@@ -13,19 +13,23 @@ CORE_SOURCES := rtl/core/salado_pkg.sv $(filter-out rtl/core/salado_pkg.sv,$(sor
 RTL_SOURCES := $(CORE_SOURCES) $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/io/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 SIM_PRIMITIVES := $(sort $(wildcard sim/ecp5/*.sv))
 
-.PHONY: all test checks implementation lint tools model model-tests host tables pinout primitives unit core link link-sweep top top-sweep four-state synth pack pnr full faults skeleton ooc clean
+.PHONY: all test checks link-host-faults implementation lint tools model model-tests host tables pinout primitives unit core link link-sweep top top-sweep four-state synth pack pnr full faults skeleton ooc clean
 
 all: test
 
 # The CI entry point. Each step fails on a missing tool, file or result.
-# Synthesis takes one core for most of the run and the top-level runs about
-# ten, so both go beside the other checks, which run one after another.
+# Every step writes its own build folder, so four chains run side by side:
+# the quick checks and unit benches, the link and host benches with the
+# planted faults, the top-level runs, and synthesis with packing.
 test: tools
-	$(MAKE) --no-print-directory -j3 checks top implementation
+	$(MAKE) --no-print-directory -j4 checks link-host-faults top implementation
 	@echo "make test: every step passed"
 
 checks:
-	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core link host faults
+	$(MAKE) --no-print-directory -j1 lint model-tests tables pinout primitives unit core
+
+link-host-faults:
+	$(MAKE) --no-print-directory -j1 link host faults
 
 implementation:
 	$(MAKE) --no-print-directory -j1 synth pack

@@ -36,7 +36,7 @@ make test
 
 It needs yosys with read_slang, nextpnr-ecp5 with ecppack and the Trellis database, Verilator 5.046, Icarus Verilog, and Python 3.11 with pytest and NumPy. `.ci/run` installs what is missing and then calls `make test`. The build output goes to `build/`, which we keep as a link to a folder under /var/cache so that it survives a new checkout.
 
-`make test` runs, in this order: Verilator lint of the whole top, the model tests, the default-table check, the pin check, its self-test and the flow tests, the primitive models' tests, the unit testbenches, the core testbench, the link testbench, the network layer, spy buffer and request engine benches, and the planted faults. The short top-level runs (host runs at the RGMII pins among them) and the synthesis of the whole design with packing for the device run beside them.
+`make test` runs four chains side by side. The first runs Verilator lint of the whole top, the model tests, the default-table check, the pin check, its self-test and the flow tests, the primitive models' tests, the unit testbenches and the core testbench. The second runs the link testbench, the network layer, spy buffer and request engine benches and the planted faults. The third runs the short top-level runs (host runs at the RGMII pins among them), and the fourth synthesizes the whole design and packs it for the device.
 
 | Target | What it does |
 |---|---|
