@@ -327,7 +327,7 @@ Among the links that are eligible for the event, the event number held by more t
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. With the simulation models of the I/O cells (IDDRX2F and ODDRX2F without delay of their own, and a DELAYF tap of 25 ps, a nominal figure rather than a data-sheet one, sampled at tap 64) the fixed offset is 1.600 ns, so the output header's first bit leaves at the pins between 576.77 and 577.77 bit times after the reference header's first bit. The top-level testbench fails every frame outside that window. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. With the simulation models of the I/O cells (IDDRX2F and ODDRX2F without delay of their own, and a DELAYF tap of 25 ps, a nominal figure rather than a data-sheet one) the sample takes a bit up to the tap at which the bit's leading edge reaches the sampling edge, so the leave time less 576 bit times equals the delay of the highest tap of the chosen eye. The chosen run always holds the scan step at tap 63, since a run that contains tap 64 holds it and otherwise the run that ends at tap 63 is nearer than the one that starts at tap 72. That eye's highest tap therefore lies between tap 63 and one bit time (83.3 taps) above it, and the output header's first bit leaves at the pins between 1.575 and 3.658 ns, that is between 576.756 and 577.756 bit times, after the reference header's first bit. The centres of such runs, rounded down to a whole tap, lie between taps 31 (a run from 0 to 63) and 94 (63 to 126), so the clamp does not act and the leave time rises with the Locked tap. The top-level testbench fails every frame outside that window. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
 
 Latency budget
 --------------

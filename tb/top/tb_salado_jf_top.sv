@@ -87,7 +87,7 @@ module tb_salado_jf_top;
   real rxc_ppm = 0.0;
   real start_margin_ns = 2000.0;
   real startup_timeout_us = 400.0;
-  real window_ns = 1.600;                          // W, header offset window [W, W + one bit)
+  real window_ns = 1.575;                          // W, header offset window [W, W + one bit)
   int latency_shift_bits = 0;
   int bad_word = 0;
   int plant_restart_frame = 0;
