@@ -290,7 +290,7 @@ Each condition is judged on the event's own headers. The grid decides once the h
 - The headers of ``e + 1`` are judged against the old reference.
 - The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
 - Event ``e + 1`` does not count towards a re-acquisition, because it was collected before the grid moved.
-- A move is taken between 96 bit times earlier and 95 later, as a header position is, so the restart names the new interval after the old one whose boundary lies nearest, the grid bits included.
+- A header position is counted from the nearest boundary of the current grid, from 96 bit times early to 95 late. ``header - reference - offset`` is reduced modulo 192 to the same range, both in the displacement condition and for the new reference of rule 2, so a move is taken between 96 bit times earlier and 95 later, and the restart names the new interval after the old one whose boundary lies nearest, the grid bits included.
 
 Windows
 ~~~~~~~

@@ -189,7 +189,7 @@ module event_grid #(
   logic [SELECT_BITS-1:0] select;
   logic                   earliest_found;
   logic [SELECT_BITS-1:0] earliest;
-  logic signed [9:0]      vote_value;
+  logic signed [7:0]      vote_value;
   logic [SELECT_BITS-1:0] vote_weight;
   logic [SELECT_BITS-1:0] vote_count;
   logic [SELECT_BITS-1:0] valid_count;
@@ -200,7 +200,7 @@ module event_grid #(
   logic [SELECT_BITS-1:0] checked;
   logic              check_valid;
   logic              check_ok;
-  logic signed [9:0] displacement [REFERENCE_LINKS];
+  logic signed [7:0] displacement [REFERENCE_LINKS];
   logic [REFERENCE_LINKS-1:0] with_offset;
   logic [REFERENCE_LINKS-1:0] follows;
   logic signed [9:0] difference [REFERENCE_LINKS];
@@ -226,10 +226,25 @@ module event_grid #(
     end
   end
 
-  // Header minus offset, registered because the snapshot holds for the pass
+  // Header minus offset, modulo 192 into -96 to 95, registered because the
+  // snapshot holds for the pass. Since 192 is three times 64, the low six
+  // bits of the difference stay, and a table of its bits 9:5 gives the two
+  // bits above them, so the wrap adds one LUT level to the subtraction.
+  function automatic logic [31:0][1:0] wrap_table();
+    for (int a = 0; a < 32; a++) begin
+      int high = a >= 16 ? (a >> 1) - 16 : a >> 1;        // bits 9:6, signed
+      int third = (high % 3 + 3) % 3;
+      wrap_table[a] = 2'(third == 0 ? 0 : third == 2 ? -1 : a % 2 == 1 ? -2 : 1);
+    end
+  endfunction
+
+  localparam logic [31:0][1:0] WRAP = wrap_table();
+
   always_ff @(posedge clock)
-    for (int i = 0; i < REFERENCE_LINKS; i++)
-      displacement[i] <= 10'(signed'(position[i])) - 10'(signed'(offsets[i][8:0]));
+    for (int i = 0; i < REFERENCE_LINKS; i++) begin
+      automatic logic [9:0] gap = 10'(signed'(position[i])) - 10'(signed'(offsets[i][8:0]));
+      displacement[i] <= {WRAP[gap[9:5]], gap[5:0]};
+    end
 
   // The check of one candidate takes two registered steps, the differences
   // and then their ranges, and is taken two cycles later.
@@ -268,7 +283,7 @@ module event_grid #(
   // One link of the vote or count pass, read out for the next cycle
   pass_t                  item_pass;
   logic                   item_valid;
-  logic signed [9:0]      item_displacement;
+  logic signed [7:0]      item_displacement;
   logic [SELECT_BITS-1:0] item_link;
 
   always_ff @(posedge clock) begin
@@ -287,8 +302,7 @@ module event_grid #(
   logic        pending;
   logic [8:0]  pending_age;
   logic        waiting;                       // for the restart cycle
-  logic signed [9:0] chosen_offset;
-  logic signed [8:0] chosen_position;
+  logic signed [7:0] chosen_move;             // bits, positive when the new reference is later
   logic        chosen_provisional;
   logic [6:0]  locked_count;
   logic [6:0]  outside_count;
@@ -346,16 +360,17 @@ module event_grid #(
     end
 
   // RESTART VALUES
-  // The chosen link's header lay at chosen_position under the current grid
-  // and must lie at its offset under the new one, so the grid moves by the
-  // offset less the position. The move is made at the old cycle restart_at,
-  // chosen so that the new grid then stands at RESTART_CYCLE. That cycle lies
-  // between the last header of one event and the first of the next, so no
-  // event is judged on both grids. Counted from the interval of the
-  // decision, the restart falls between its cycle 8, for a move 96 bits
-  // earlier, and cycle 8 of the following interval, for 95 bits later.
-  // restart_later marks the second case, since cycles 0 to 8 occur in both.
-  logic signed [10:0] restart_lead;           // 4 - grid_bit + offset - position
+  // The chosen link's header lies chosen_move bits after its offset, or
+  // after the reference when no offset is stored, and chosen_move lies
+  // between -96 and 95 as a header position does, so the grid moves by it.
+  // The move is made at the old cycle restart_at, chosen so that the new
+  // grid then stands at RESTART_CYCLE. That cycle lies between the last
+  // header of one event and the first of the next, so no event is judged on
+  // both grids. Counted from the interval of the decision, the restart falls
+  // between its cycle 8, for a move 96 bits earlier, and cycle 8 of the
+  // following interval, for 95 bits later. restart_later marks the second
+  // case, since cycles 0 to 8 occur in both.
+  logic signed [10:0] restart_lead;           // 4 - grid_bit - chosen_move
   logic [5:0]         restart_at;
   logic               restart_later;          // restart_at lies in the interval after the decision's
 
@@ -364,7 +379,7 @@ module event_grid #(
   always_ff @(posedge clock) begin
     automatic int steps = (int'(restart_lead) + 3) >>> 2;
     automatic int at = RESTART_CYCLE - steps;
-    restart_lead  <= 11'sd4 - 11'(grid_bit) + 11'(chosen_offset) - 11'(chosen_position);
+    restart_lead  <= 11'sd4 - 11'(grid_bit) - 11'(chosen_move);
     restart_bit   <= 2'(-restart_lead);
     restart_at    <= 6'(at >= 48 ? at - 48 : at < 0 ? at + 48 : at);
     restart_later <= at >= 48;
@@ -444,8 +459,7 @@ module event_grid #(
       pending_age        <= '0;
       waiting            <= 1'b0;
       restart_settle     <= '0;
-      chosen_offset      <= '0;
-      chosen_position    <= '0;
+      chosen_move        <= '0;
       pass_stale         <= 1'b0;
       chosen_provisional <= 1'b0;
       offset_store       <= 1'b0;
@@ -565,8 +579,7 @@ module event_grid #(
             if (want && !waiting) begin
               waiting            <= 1'b1;
               restart_settle     <= 3'd3;
-              chosen_offset      <= decide_stored ? 10'(signed'(offsets[decide_link][8:0])) : '0;
-              chosen_position    <= position[decide_link];
+              chosen_move        <= decide_stored ? displacement[decide_link] : 8'(signed'(position[decide_link]));
               chosen_provisional <= !decide_stored && !decide_all;
               if (decide_all && !decide_stored) offset_store <= 1'b1;
             end

@@ -84,7 +84,7 @@ tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1|PASS
 tb_event_grid|+PHASE_NS=0.2 +LEAD_BITS=42 +JUMP=1 +JUMP_BITS=2 +CLKDIVF_PHASE=1|PASS
 tb_event_grid|+PHASE_NS=1.3 +LEAD_BITS=43 +JUMP=1 +JUMP_BITS=1|PASS
 tb_event_grid|+PHASE_NS=1.9 +LEAD_BITS=43 +PROCESSING_PHASE_NS=5.5 +JUMP=1|PASS
-tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1 +PLANT_IDLE=1|FAIL|carries more than idle words
+tb_event_grid|+PHASE_NS=0.7 +LEAD_BITS=41 +JUMP=1 +PLANT_IDLE=1|FAIL|more than idle words between
 LIST
 )
 
@@ -102,6 +102,23 @@ for move in 76 80 84 88 92 96; do
     step=$((step + 1))
   done
 done
+
+# RE-ACQUISITION 72 TO 95 BITS LATER
+# The links' offsets reach 20 bits, so from a move of 76 bits later some of
+# their headers lie past 95 and are placed early, and from 87 bits on most
+# of them. The last marker before the restart must be the deciding event's,
+# or the next one's for 92 bits or more less the old grid bit, and the frame
+# after it must follow at the new reference. A rejoin that raises the bit
+# shift may send up to three zeros between the two idle cadences.
+step=0
+for move in 72 80 84 88 92 93 94 95; do
+  for lead in 40 41 42 43; do
+    phase=$(python3 -c "print(f'{0.11 + 0.29 * ($step % 7):.2f}')")
+    cases+=$'\n'"tb_event_grid|+JUMP=1 +JUMP_BITS=-$move +LEAD_BITS=$lead +PHASE_NS=$phase +PROCESSING_PHASE_NS=$((step % 5)).2 +CLKDIVF_PHASE=$((step % 2))|PASS"
+    step=$((step + 1))
+  done
+done
+cases+=$'\n'"tb_event_grid|+JUMP=1 +JUMP_BITS=-94 +LEAD_BITS=40 +PLANT_IDLE=1|FAIL|more than idle words between"
 
 # TRANSMIT MARGIN
 # A marker may come two processing cycles late, so the transmit buffer must

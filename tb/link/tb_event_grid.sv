@@ -14,8 +14,8 @@ module tb_event_grid;
   int  corrupt = 0;
   int  frame_delay = 0;                       // processing cycles, as after a late marker
   int  copy_fault = 0;                        // expect the receivers' grid copies to differ
-  int  jump = 0;                              // every link moves earlier after the first acquisition
-  int  jump_size = 0;                         // bits, the grid bit when zero
+  int  jump = 0;                              // every link moves after the first acquisition
+  int  jump_size = 0;                         // bits earlier, negative for later, the grid bit when zero
   int  lead = 40;                             // bits before the first frame
   int  plant_idle = 0;                        // one bit of the dropped slot made wrong on purpose
   int  frames = 120;
@@ -73,10 +73,11 @@ module tb_event_grid;
   real frame_time [MAX_FRAMES];               // first bit of frame k on the earliest link
 
   // An upstream restart moves every link jump_bits earlier from bit jump_from
-  // of the common base on, so those bits are never sent.
+  // of the common base on, so those bits are never sent. A negative jump_bits
+  // is a move later, and the bits before it are sent again.
   int  jump_from = -1;
   int  jump_bits = 0;
-  int  jump_frame = MAX_FRAMES;               // frames after this one arrive early
+  int  jump_frame = MAX_FRAMES;               // frames after this one arrive moved
 
   // Bit b of the common base is frame b / 192, bit b % 192. Link i lags by skew[i].
   // A zero delay is left out, since Verilator then woke the DELAYF models
@@ -257,11 +258,14 @@ module tb_event_grid;
 
   // RE-ACQUISITION
   // The event of the last marker before the second restart is the last sent
-  // at the old reference, and the next index must not be sent at all. The
-  // grid moves in the interval after the deciding collect, so after a move
-  // earlier that event is the one whose headers decided.
+  // at the old reference. After a move earlier the next index must not be
+  // sent at all, and after a move later it is the first at the new reference.
+  // The grid moves in the interval after the deciding collect, so the last
+  // event at the old reference is the one whose headers decided, or the one
+  // after it for a move of 92 bits later or more, less the old grid bit.
   int         restarts = 0;
   logic [7:0] last_old_index = '0;
+  logic [7:0] first_new_index = '0;
   int         boundary_markers = 0;
   logic [7:0] collect_index = '0;
   logic [7:0] decided_index = '0;
@@ -277,10 +281,12 @@ module tb_event_grid;
     if (restarted) begin
       restarts++;
       if (restarts == 2) begin
+        automatic logic [7:0] expected = -jump_bits >= 92 - int'(grid_bit) ? decided_index + 8'd1 : decided_index;
         last_old_index = marker_index;
-        if (marker_index != decided_index)
-          fail($sformatf("the grid moved after the marker of index %0d, decided on index %0d", marker_index,
-                         decided_index));
+        first_new_index = marker_index + (jump_bits > 0 ? 8'd2 : 8'd1);
+        if (marker_index != expected)
+          fail($sformatf("the grid moved after the marker of index %0d, decided on index %0d, so index %0d is the last at the old reference",
+                         marker_index, decided_index, expected));
       end
     end
     // a marker exactly one interval after the last one, with the grid bit lowered since
@@ -397,8 +403,10 @@ module tb_event_grid;
   endfunction
 
   // Idle words from the end of one frame to the next header, in the cadence of
-  // the first and then in that of the second, which allows one break.
-  function automatic logic idle_gap(input int from, input int to);
+  // the first and then in that of the second, which allows one break. Up to
+  // zero_bits bits between the two cadences may be zeros, which a rejoin that
+  // raises the bit shift sends.
+  function automatic logic idle_gap(input int from, input int to, input int zero_bits);
     localparam logic [23:0] PATTERN = {IDLE_WORD_0, IDLE_WORD_1};
     int old_end = to;
     int new_start = from;
@@ -413,7 +421,9 @@ module tb_event_grid;
         old_end = j;
         break;
       end
-    return new_start <= old_end;
+    for (int j = old_end; j < new_start; j++)
+      if (sent[j] !== 1'b0) return 1'b0;
+    return new_start <= old_end + zero_bits;
   endfunction
 
   always @(eclk) begin
@@ -423,7 +433,7 @@ module tb_event_grid;
     for (int j = 35; j > 0; j--) bit_times[j] = bit_times[j - 1];
     bit_times[0] = $realtime - BIT_NS / 2.0;
     recent = {recent[166:0], link_out};
-    if (restarts >= 2 && recent[167:156] == {4'hA, 8'(last_old_index + 8'd1)}) begin
+    if (restarts >= 2 && jump_bits > 0 && recent[167:156] == {4'hA, 8'(last_old_index + 8'd1)}) begin
       automatic logic whole = 1'b1;
       for (int w = 1; w < 14; w++) whole &= recent[167 - 12 * w -: 12] == mock_word(last_old_index + 8'd1, 0, w);
       if (whole)
@@ -455,11 +465,11 @@ module tb_event_grid;
         automatic real latency = (bit_times[11] - sampled) / BIT_NS - real'(old_shift(8'(n), k));
         automatic real offset = (bit_times[11] - frame_time[k]) / BIT_NS - 576.0 - real'(old_shift(8'(n), k));
         header_start[n] = sent.size() - 12;
-        if (restarts >= 2 && 8'(n) == 8'(last_old_index + 8'd2) && !resumed) begin
+        if (restarts >= 2 && 8'(n) == first_new_index && !resumed) begin
           resumed = 1'b1;
           if (plant_idle != 0) sent[header_start[n] - 30] = !sent[header_start[n] - 30];
-          if (!idle_gap(header_start[last_old_index] + 192, header_start[n]))
-            fail($sformatf("the slot of index %0d carries more than idle words", 8'(last_old_index + 8'd1)));
+          if (!idle_gap(header_start[last_old_index] + 192, header_start[n], jump_bits < 0 ? 3 : 0))
+            fail($sformatf("more than idle words between index %0d and index %0d", last_old_index, first_new_index));
         end
         body_left = 180;
         body_index = n;
@@ -494,7 +504,10 @@ module tb_event_grid;
       jump_bits  = jump_size != 0 ? jump_size : int'(grid_bit);
       jump_frame = (bit_count - lead) / 192 + 6;
       jump_from  = lead + 192 * jump_frame + 96;
-      $display("upstream restart %0d bits earlier from frame %0d, grid bit %0d", jump_bits, jump_frame, grid_bit);
+      if (jump_bits > 0)
+        $display("upstream restart %0d bits earlier from frame %0d, grid bit %0d", jump_bits, jump_frame, grid_bit);
+      else
+        $display("upstream restart %0d bits later from frame %0d, grid bit %0d", -jump_bits, jump_frame, grid_bit);
       if (jump_bits == 0) fail("grid bit 0 after the first acquisition, so no move earlier within one cycle");
     end
 
@@ -507,12 +520,13 @@ module tb_event_grid;
     if (provisional) fail("provisional reference with every link Locked");
     if (acquisitions != 16'(jump != 0 ? 2 : 1)) fail($sformatf("%0d acquisitions", acquisitions));
     if (jump != 0) begin
-      if (jump_bits < 4 && boundary_markers == 0)
+      if (jump_bits > 0 && jump_bits < 4 && boundary_markers == 0)
         fail("no marker came exactly one interval after the last with a lower grid bit");
       if (!old_last_whole) fail($sformatf("the frame of index %0d did not leave whole at the old reference", last_old_index));
-      if (!resumed) fail($sformatf("no frame of index %0d at the new reference", 8'(last_old_index + 8'd2)));
-      $display("re-acquisition %0d bits earlier: index %0d last at the old reference, %0d boundary markers",
-               jump_bits, last_old_index, boundary_markers);
+      if (!resumed) fail($sformatf("no frame of index %0d at the new reference", first_new_index));
+      $display("re-acquisition %0d bits %0s: index %0d last at the old reference, %0d first at the new, %0d boundary markers",
+               jump_bits > 0 ? jump_bits : -jump_bits, jump_bits > 0 ? "earlier" : "later", last_old_index, first_new_index,
+               boundary_markers);
     end
     for (int i = 0; i < LINKS; i++) begin
       if (!offsets[i][9]) fail($sformatf("offset of link %0d not valid", 18 + i));
