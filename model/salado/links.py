@@ -231,6 +231,11 @@ def in_guard_band(offset):
     return WINDOW_EARLY - GUARD <= offset <= WINDOW_EARLY or WINDOW_LATE <= offset <= WINDOW_LATE + GUARD
 
 
+def _nearest(bits, base):
+    """bits moved by whole intervals to lie 96 bits before to 95 after base, as a header position does"""
+    return base + (bits - base + FRAME_BITS // 2) % FRAME_BITS - FRAME_BITS // 2
+
+
 def _majority(values):
     if not values:
         return None
@@ -393,7 +398,7 @@ class LinkLayer:
             # RE-ACQUISITION
             if pending is None:
                 valid = [link for link in reference_locked if offsets[link] is not None]
-                shift = _majority([periods[link][0] - reference - offsets[link] for link in valid])
+                shift = _majority([_nearest(periods[link][0] - reference - offsets[link], 0) for link in valid])
                 if (locked and 2 * outside > len(locked)) or (shift is not None and shift != 0):
                     displaced += 1
                 else:
@@ -402,6 +407,7 @@ class LinkLayer:
                     pending = event
             if pending is not None and reference_locked and (all_locked or event - pending >= ACQUIRE_TIMEOUT):
                 new_reference, provisional = self._acquire(periods, reference_locked, offsets, all_locked)
+                new_reference = _nearest(new_reference, reference)
                 old_base = reference_base
                 moved_at = event
                 late_move = new_reference - reference >= LATE_MOVE
@@ -423,10 +429,9 @@ class LinkLayer:
         headers = {link: periods[link][0] for link in reference_locked}
         valid = [link for link in reference_locked if offsets[link] is not None]
         if valid:
-            reference = _majority([headers[link] - offsets[link] for link in valid])
-            if reference is None:
-                reference = headers[valid[0]] - offsets[valid[0]]
-            return reference, False
+            first = headers[valid[0]] - offsets[valid[0]]
+            reference = _majority([_nearest(headers[link] - offsets[link], first) for link in valid])
+            return first if reference is None else reference, False
         reference = min(headers.values())
         if all_locked:
             for link, header in headers.items():

@@ -182,3 +182,56 @@ def test_move_far_earlier(move):
     assert inputs[last + 2].reference == inputs[last + 1].reference + 192
     for event in range(last + 3, EVENTS):
         assert harness.zeroed(inputs[event]) == {}
+
+
+# BANK 3 HEADERS PAST +95 BITS
+# A later move pushes the headers of the late bank 3 links past +95 bits of the old
+# reference, where a header position wraps to -96, so their displacement must be taken
+# modulo the interval.
+
+SPREAD = (0, 1, 3, 17, 19, 21, 22, 24, 24)
+NARROW = (0, 3, 4, 4, 3, 4, 1, 4, 2)
+
+
+def bank_3_at(offsets, later=17):
+    delays = [45] * 36
+    delays[18:27] = [40 + offset for offset in offsets]
+    delays[:18] = [40 + later] * 18
+    return delays
+
+
+@pytest.mark.parametrize("bits", [76, 80, 84, 88])
+def test_later_move_with_wrapped_headers_sends_e_at_old_reference(bits):
+    delays = bank_3_at(SPREAD)
+    inputs = harness.run_links(EVENTS, late_move(delays, bits), delays=delays)
+    event = moved_event(inputs, bits)
+    assert inputs[event].reference == 192 * event + 40
+    assert inputs[event + 1].reference == 192 * (event + 1) + 40 + bits
+    assert harness.zeroed(inputs[event + 1]) == {link: "window" for link in range(36)}
+    for later in range(event + 2, EVENTS):
+        assert inputs[later].reference == 192 * later + 40 + bits
+        assert harness.zeroed(inputs[later]) == {}
+
+
+@pytest.mark.parametrize("bits", [92, 93, 94, 95])
+def test_late_move_with_wrapped_headers_sends_e_plus_1_at_old_reference(bits):
+    delays = bank_3_at(NARROW)
+    inputs = harness.run_links(EVENTS, late_move(delays, bits), delays=delays)
+    event = moved_event(inputs, bits)
+    assert inputs[event + 1].reference == 192 * (event + 1) + 40
+    assert harness.zeroed(inputs[event + 1]) == {link: "window" for link in range(36)}
+    assert inputs[event + 2].reference == 192 * (event + 2) + 40 + bits
+    assert harness.zeroed(inputs[event + 2]) == {}
+
+
+def test_displacement_vote_counts_wrapped_headers():
+    # Only bank 3 moves, link 26 is masked, and four of the other eight headers wrap, so the
+    # first re-acquisition comes from the displacement vote alone. The links left behind are
+    # then outside their windows, which starts more re-acquisitions that keep the reference.
+    delays = bank_3_at((0, 1, 3, 5, 17, 19, 21, 22, 24))
+    faults = [Fault(SHIFT, link, "delay", value=delays[link] + 84) for link in range(18, 26)]
+    inputs = harness.run_links(EVENTS, faults, delays=delays, mask=1 << 26)
+    moves = [(item.event, item.move) for item in inputs if item.move is not None]
+    event = moves[0][0]
+    assert moves[0][1] == 84 and all(move == 0 for _, move in moves[1:])
+    assert inputs[event + 2].reference == 192 * (event + 2) + 124
