@@ -141,6 +141,43 @@ def restart_case(folder, name, moves, reference, left, seed):
     write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
 
 
+# LATER RESTARTS PAST +95 BITS
+# After a later move of 72 to 95 bits, the bank 3 headers at large offsets start past +95 bits
+# of the old reference, so their header positions wrap to the early side while the move must
+# still be taken as later.
+
+def later_restart_case(folder, name, moves, offsets, reference, seed):
+    """Every sender restarts at once, each time the next of `moves` bits later, sent in turn as a
+    restart that many bits later and as one 192 less that many bits earlier, so the delays stay
+    within an interval. Bank 3 starts at `offsets` after bit `reference`, bank 2 up to 8 bits
+    after it and each left link 17 or 18 bits after it."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = [reference + rng.randint(0, 8) for _ in range(LINKS)]
+    for link, offset in zip(REFERENCE_LINKS, offsets):
+        delays[link] = reference + offset
+    for link in LEFT_LINKS:
+        delays[link] = reference + rng.choice((17, 18))
+
+    current = list(delays)
+    faults = []
+    for index, move in enumerate(moves):
+        current = [delay + move - (192 if index % 2 else 0) for delay in current]
+        faults += [Fault(RESTART_FIRST + RESTART_EVERY * index, link, "delay", value=current[link])
+                   for link in range(LINKS)]
+    events = RESTART_FIRST + RESTART_EVERY * len(moves) + 4
+    write_case(build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults), folder, ORIGIN)
+
+
+def wrapping_offsets(rng, moves, widest=WINDOW_LATE):
+    """Bank 3 offsets from 0 to `widest`, five to seven of them large enough that their headers
+    pass +95 bits after every move of `moves`."""
+    low = 96 - min(moves)
+    wrapped = rng.randint(5, 7)
+    offsets = [rng.randint(low, widest) for _ in range(wrapped)] + [rng.randint(0, widest) for _ in range(8 - wrapped)]
+    rng.shuffle(offsets)
+    return tuple([0] + offsets)
+
+
 def scenario_case(folder, scenario, events, seed):
     write_case(make_run(scenario, seed, events), folder, ORIGIN)
 
@@ -526,6 +563,18 @@ def short_runs(build, wanted):
             restart_case(folder, name, (-42, -46, -50), reference, (16,), 1)
             runs.append((name, "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
 
+    # Restarts 84, 93 and 88 bits later with bank 3 at +0 to +24 bits, six or seven headers past +95 bits after each
+    # Restarts 88, 95 and 84 bits later with bank 3 spread over the window, six to eight headers past +95 bits
+    # Restarts 93, 94 and 95 bits later with bank 3 within 4 bits, where e + 1 still leaves at the old reference
+    for name, moves, offsets, reference, seed in (
+            ("restart_later_84_93_88", (84, 93, 88), (0, 1, 3, 17, 19, 21, 22, 24, 24), 40, 27),
+            ("restart_later_88_95_84", (88, 95, 84), (0, 24, 12, 6, 20, 14, 2, 23, 16), 41, 28),
+            ("restart_later_93_94_95", (93, 94, 95), (0, 3, 4, 4, 1, 3, 4, 2, 4), 42, 29)):
+        if wanted(name):
+            folder = os.path.join(cases, name)
+            later_restart_case(folder, name, moves, offsets, reference, 1)
+            runs.append((name, "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+
     relock_folder = os.path.join(cases, "typical_relock")
     relock_plusargs = ["+SEED=6", "+ECP5_SEED=6", phase_plusarg(6), "+LOSS_AT=55", "+LOSS_COUNT=2", "+LOSS_EVERY=85"]
     if wanted("typical_relock") or wanted("check_restart_frame"):
@@ -667,6 +716,45 @@ def sweep_runs(build, wanted):
     with ProcessPoolExecutor(max_workers=4) as pool:
         jobs = [pool.submit(restart_case, os.path.join(cases, name), name, moves, reference, left, 1)
                 for name, moves, reference, left in planned if os.path.join(cases, name) in needed]
+        for job in jobs:
+            job.result()
+
+    # Restarts 72 to 95 bits later with bank 3 past +95 bits, over four grid bits and three seeds each
+    runs += later_restart_sweep(build, wanted)
+    return runs
+
+
+# Three moves to a case, each case with one of 84 to 88 or 92 to 95 bits. Moves of 89 to 91
+# bits are left out, because the grid bit decides their first event at the new reference.
+LATER_MOVES = ((72, 84, 79), (73, 92, 80), (74, 85, 81), (75, 93, 82), (76, 86, 83), (77, 94, 87), (78, 95, 88))
+NARROW_MOVES = ((93, 95, 94), (95, 92, 93))
+
+
+def later_restart_sweep(build, wanted):
+    """Later restarts with bank 3 over the window (LATER_MOVES) and within 4 bits
+    (NARROW_MOVES), each case at references 40 to 43 and three seeds."""
+    cases = os.path.join(build, "cases")
+    planned = []
+    for reference in range(40, 44):
+        for moves in LATER_MOVES:
+            planned.append((f"restart_later_{moves[0]}_{moves[1]}_{moves[2]}_at_{reference}", moves, reference, 24))
+        for moves in NARROW_MOVES:
+            planned.append((f"restart_narrow_{moves[0]}_{moves[1]}_{moves[2]}_at_{reference}", moves, reference, 4))
+
+    runs = []
+    for index, (name, _, _, _) in enumerate(planned):
+        folder = os.path.join(cases, name)
+        for seed in range(201 + 3 * index, 204 + 3 * index):
+            runs.append((f"{name}_seed_{seed}", "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+    runs = [run for run in runs if wanted(run[0])]
+    needed = {run[2] for run in runs}
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        jobs = []
+        for name, moves, reference, widest in planned:
+            if os.path.join(cases, name) in needed:
+                offsets = wrapping_offsets(random.Random(f"{name}:offsets"), moves, widest)
+                jobs.append(pool.submit(later_restart_case, os.path.join(cases, name), name, moves, offsets,
+                                        reference, 1))
         for job in jobs:
             job.result()
     return runs
