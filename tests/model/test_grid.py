@@ -235,3 +235,14 @@ def test_displacement_vote_counts_wrapped_headers():
     event = moves[0][0]
     assert moves[0][1] == 84 and all(move == 0 for _, move in moves[1:])
     assert inputs[event + 2].reference == 192 * (event + 2) + 124
+
+
+def test_stored_offsets_set_the_reference_with_wrapped_headers():
+    # Link 18 comes back 7 bits later than the others, and four of the other eight headers
+    # wrap, so only a vote modulo the interval gives the majority of header - offset
+    delays = bank_3_at((0, 1, 3, 5, 8, 17, 19, 21, 24))
+    faults = late_move(delays, 84)
+    faults[18] = Fault(SHIFT, 18, "delay", value=delays[18] + 91)
+    inputs = harness.run_links(EVENTS, faults, delays=delays)
+    event = moved_event(inputs, 84)
+    assert inputs[event + 1].reference == 192 * (event + 1) + 124
