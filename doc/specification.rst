@@ -285,7 +285,9 @@ The grid acquires again, keeping the stored offsets, when for four consecutive e
 
 Step 1 applies to these acquisitions too, with the 256 event intervals counted from the event that completes the four. The second condition catches a restart upstream that moves every header by less than the window, which would otherwise leave the latency wrong by the shift with no flag. Each acquisition increments a counter and sets a status bit.
 
-Each condition is judged on the event's own headers. The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
+Each condition is judged on the event's own headers. For the first, a link counts as Locked for an event when it gave a Locked header with that event's index, under which the header's status is also written (Deskew buffer). Each receiver keeps a Locked and an outside level for each index parity. A header sets the pair of its own event, and the pair of the next event is cleared at bit 12 of the local grid, which the left grid passes with every index it takes. The grid samples each event's pair at bit 168 of the event's interval. By then every header of the event from 96 bit times early to 95 late has reached the grid, through the synchronizers on the left side, and the next clear of the pair has not.
+
+The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
 
 - The headers of ``e + 1`` are judged against the old reference.
 - The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
@@ -392,7 +394,7 @@ processing to right gearing, output frames              dual-clock buffer read a
 grid event marker, right gearing to processing          two-flop capture of a toggle, one cycle of uncertainty
 grid event index, right to left gearing                 Gray-coded index through two flops
 grid bit, right to left gearing                         two flops for each left bank, changes only at acquisition
-link headers and states, left gearing to the grid       level and toggle synchronizers, acquisition decisions only
+left event levels, left gearing to the grid             two flops per bit, set by a header and cleared once per two intervals, sampled in between
 link status, left and right gearing to processing       one link selected by the held address, through a partial-OR register and two flops, taken when two samples agree
 stored offsets, right gearing to processing             one offset selected by the held address, through a partial-OR register and two flops, taken when two samples agree
 grid status, right gearing to processing                two flops, the count taken when two samples agree

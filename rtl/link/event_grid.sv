@@ -4,7 +4,7 @@ module event_grid #(
   parameter int LINKS = 36,
   parameter int COLLECT_CYCLE = 27,    // headers of the interval are all in by here
   parameter int MARKER_CYCLE = 6,      // one interval plus this after the boundary
-  parameter int LEVEL_CYCLE = 29,      // link levels of the interval are all in by here
+  parameter int LEVEL_CYCLE = 42,      // the event levels of the interval's own event are taken here
   parameter int RESTART_CYCLE = 33,    // cycle of the new timing at which the grid moves
   parameter int ACQUIRE_TIMEOUT = 256, // event intervals
   parameter int REACQUIRE_EVENTS = 4,
@@ -21,9 +21,9 @@ module event_grid #(
   input  logic [REFERENCE_LINKS-1:0][1:0]        header_skip,    // unused, the restart comes from the position
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // every link, synchronized levels
-  input  logic [LINKS-1:0]                       link_locked,
-  input  logic [LINKS-1:0]                       link_window_miss,
+  // every link, one pair of levels per index parity, synchronized
+  input  logic [LINKS-1:0][1:0]                  event_locked,
+  input  logic [LINKS-1:0][1:0]                  event_outside,
   input  logic [LINKS-1:0]                       link_mask,
 
   // host offset load, used at the next acquisition
@@ -304,8 +304,6 @@ module event_grid #(
   logic        waiting;                       // for the restart cycle
   logic signed [7:0] chosen_move;             // bits, positive when the new reference is later
   logic        chosen_provisional;
-  logic [6:0]  locked_count;
-  logic [6:0]  outside_count;
   logic [6:0]  locked_taken;
   logic [6:0]  outside_taken;
   logic        pass_stale;                    // the grid moved after the snapshot
@@ -325,39 +323,43 @@ module event_grid #(
     all_locked = all_locked && any_locked;
   end
 
-  // Link counts in two registered steps of six links each, since the
-  // levels change slowly.
-  logic [5:0][2:0] locked_part;
-  logic [5:0][2:0] outside_part;
+  // LINK COUNTS
+  // Each receiver sets the pair of levels of an event's index parity at its
+  // header of that event and clears the pair at cycle 3 of the interval
+  // before the event. The pair of the interval's own event has therefore
+  // settled by cycle 30, when a header 95 bits late has passed a left link's
+  // synchronizer, and holds until cycle 5 of the next interval, when the
+  // clear of a right link's pair has passed the top level's register. It is
+  // taken at LEVEL_CYCLE, and the sample is counted in two registered steps
+  // of six links each, ready for the decision.
+  logic [LINKS-1:0] locked_sample;
+  logic [LINKS-1:0] outside_sample;
+  logic [5:0][2:0]  locked_part;
+  logic [5:0][2:0]  outside_part;
+
+  always_ff @(posedge clock)
+    if (grid_cycle == 6'(LEVEL_CYCLE))
+      for (int i = 0; i < LINKS; i++) begin
+        locked_sample[i]  <= event_locked[i][grid_index[0]] && !link_mask[i];
+        outside_sample[i] <= event_outside[i][grid_index[0]] && !link_mask[i];
+      end
 
   always_ff @(posedge clock) begin
     for (int group = 0; group < 6; group++) begin
       automatic logic [2:0] locked_sum = '0;
       automatic logic [2:0] outside_sum = '0;
       for (int i = 6 * group; i < 6 * group + 6 && i < LINKS; i++) begin
-        locked_sum  = locked_sum + 3'(link_locked[i] && !link_mask[i]);
-        outside_sum = outside_sum + 3'(link_locked[i] && !link_mask[i] && link_window_miss[i]);
+        locked_sum  = locked_sum + 3'(locked_sample[i]);
+        outside_sum = outside_sum + 3'(outside_sample[i]);
       end
       locked_part[group]  <= locked_sum;
       outside_part[group] <= outside_sum;
     end
-    locked_count  <= 7'(locked_part[0]) + 7'(locked_part[1]) + 7'(locked_part[2])
+    locked_taken  <= 7'(locked_part[0]) + 7'(locked_part[1]) + 7'(locked_part[2])
                    + 7'(locked_part[3]) + 7'(locked_part[4]) + 7'(locked_part[5]);
-    outside_count <= 7'(outside_part[0]) + 7'(outside_part[1]) + 7'(outside_part[2])
+    outside_taken <= 7'(outside_part[0]) + 7'(outside_part[1]) + 7'(outside_part[2])
                    + 7'(outside_part[3]) + 7'(outside_part[4]) + 7'(outside_part[5]);
   end
-
-  // The counts are taken once per interval, when a header 80 bits late has
-  // reached them through the left synchronizers and one 96 bits early in the
-  // next interval has not, so each decision sees its own event's headers. A
-  // level reaches the counts six or seven cycles after the header's frame
-  // cycle 0, a right link's through the top level's register, and a header
-  // 96 bits early has its frame cycle 0 at cycle 24.
-  always_ff @(posedge clock)
-    if (grid_cycle == 6'(LEVEL_CYCLE)) begin
-      locked_taken  <= locked_count;
-      outside_taken <= outside_count;
-    end
 
   // RESTART VALUES
   // The chosen link's header lies chosen_move bits after its offset, or

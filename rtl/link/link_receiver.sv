@@ -1,6 +1,7 @@
 // Word alignment, eye scan, CRC check and deskew writes of one input link.
 module link_receiver import salado_pkg::*; #(
   parameter int WATCHDOG_CYCLE = 10,          // local grid cycle of the missing-entry check
+  parameter int CLEAR_CYCLE = 3,              // local grid cycle at which the next event's levels clear
   parameter int WINDOW_EARLY = -12            // earliest accepted header position, bits
 ) (
   input  logic                     clock,     // gearing clock of the link's side
@@ -32,6 +33,8 @@ module link_receiver import salado_pkg::*; #(
   output logic signed [8:0]        header_position, // bits from the nearest grid boundary
   output logic [1:0]               header_skip,
   output logic                     window_miss,     // last Locked header outside its window
+  output logic [1:0]               event_locked,    // per index parity, a Locked header of that event
+  output logic [1:0]               event_outside,   // per index parity, that header outside its window
   output logic [2:0]               count_toggle,    // 0 CRC failure, 1 realignment, 2 window error
   output logic [7:0]               event_index      // of the last frame, for host status
 );
@@ -692,6 +695,29 @@ module link_receiver import salado_pkg::*; #(
     end else begin
       write_address = {missing_index[1:0], 3'd4};
       write_data    = {missing_index, 28'd0};
+    end
+  end
+
+  // EVENT LEVELS
+  // The grid counts each event's Locked and outside links from one pair of
+  // levels per index parity. A Locked header sets the pair of its own event,
+  // and the pair of the next event is cleared at CLEAR_CYCLE, long after the
+  // grid has taken the event two before and long before the earliest header
+  // of the next one. Cycle 3 is the one that the left grid loads at each
+  // boundary, so every copy of the grid passes it with each index it takes.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      event_locked  <= '0;
+      event_outside <= '0;
+    end else begin
+      if (grid_cycle == 6'(CLEAR_CYCLE)) begin
+        event_locked[~grid_index[0]]  <= 1'b0;
+        event_outside[~grid_index[0]] <= 1'b0;
+      end
+      if (header_strobe) begin
+        event_locked[frame_index[0]]  <= 1'b1;
+        event_outside[frame_index[0]] <= !in_window;
+      end
     end
   end
 

@@ -167,8 +167,10 @@ module salado_jf_top import salado_pkg::*; #(
 
   logic [35:0] link_locked;
   logic [35:0] link_window_miss;
-  logic [35:0] link_locked_right;
-  logic [35:0] link_window_miss_right;
+  logic [35:0][1:0] event_locked;             // per index parity, from each receiver
+  logic [35:0][1:0] event_outside;
+  logic [35:0][1:0] event_locked_right;
+  logic [35:0][1:0] event_outside_right;
   logic [35:0] link_mask;
   logic [35:0] link_mask_right;
 
@@ -176,19 +178,18 @@ module salado_jf_top import salado_pkg::*; #(
   logic [35:0][8:0]  header_position;
   logic [35:0][1:0]  header_skip;
 
-  // left link levels and the host mask reach the grid through synchronizers
-  sync_level #(.WIDTH(SIDE_LINKS)) left_locked_sync (
-    .clock(right_sclk), .in(link_locked[SIDE_LINKS-1:0]), .out(link_locked_right[SIDE_LINKS-1:0]));
-  sync_level #(.WIDTH(SIDE_LINKS)) left_window_sync (
-    .clock(right_sclk), .in(link_window_miss[SIDE_LINKS-1:0]), .out(link_window_miss_right[SIDE_LINKS-1:0]));
+  // left event levels and the host mask reach the grid through synchronizers
+  sync_level #(.WIDTH(2 * SIDE_LINKS)) left_locked_sync (
+    .clock(right_sclk), .in(event_locked[SIDE_LINKS-1:0]), .out(event_locked_right[SIDE_LINKS-1:0]));
+  sync_level #(.WIDTH(2 * SIDE_LINKS)) left_outside_sync (
+    .clock(right_sclk), .in(event_outside[SIDE_LINKS-1:0]), .out(event_outside_right[SIDE_LINKS-1:0]));
   sync_level #(.WIDTH(36)) mask_sync (.clock(right_sclk), .in(link_mask), .out(link_mask_right));
 
   // The right links' levels are registered once, because the grid's link
-  // counts lay across the side from some receivers; the counts are taken
-  // well after the left links' synchronizers have settled.
+  // counts lay across the side from some receivers.
   always_ff @(posedge right_sclk) begin
-    link_locked_right[35:SIDE_LINKS]      <= link_locked[35:SIDE_LINKS];
-    link_window_miss_right[35:SIDE_LINKS] <= link_window_miss[35:SIDE_LINKS];
+    event_locked_right[35:SIDE_LINKS]  <= event_locked[35:SIDE_LINKS];
+    event_outside_right[35:SIDE_LINKS] <= event_outside[35:SIDE_LINKS];
   end
 
   event_grid #(
@@ -200,8 +201,8 @@ module salado_jf_top import salado_pkg::*; #(
     .header_strobe   (header_strobe[REFERENCE_FIRST +: REFERENCE_LINKS]),
     .header_position (header_position[REFERENCE_FIRST +: REFERENCE_LINKS]),
     .header_skip     (header_skip[REFERENCE_FIRST +: REFERENCE_LINKS]),
-    .link_locked     (link_locked_right),
-    .link_window_miss(link_window_miss_right),
+    .event_locked    (event_locked_right),
+    .event_outside   (event_outside_right),
     .link_mask       (link_mask_right),
     .offset_write    (grid_offset_write),
     .offset_link     (grid_offset_link),
@@ -306,6 +307,8 @@ module salado_jf_top import salado_pkg::*; #(
       .header_position(header_position[link]),
       .header_skip    (header_skip[link]),
       .window_miss    (link_window_miss[link]),
+      .event_locked   (event_locked[link]),
+      .event_outside  (event_outside[link]),
       .count_toggle   (count_toggle[link]),
       .event_index    (link_index[link])
     );
@@ -917,7 +920,8 @@ module salado_jf_top import salado_pkg::*; #(
 
   assign unused = ^{mdio_level, delay_limit, left_grid_cycle, left_grid_index, header_strobe[17:0], header_strobe[35:27],
                          oscillator_copy_valid, oscillator_copy_write, oscillator_copy_address,
-                         header_position[17:0], header_position[35:27], header_skip[17:0], header_skip[35:27]};
+                         header_position[17:0], header_position[35:27], header_skip[17:0], header_skip[35:27],
+                         link_locked};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -134,7 +134,9 @@ done
 # Every bank 3 and left link moves by MOVE_BITS, and each left status entry
 # that the processing side reads from two events before the move to twelve
 # after it must be good exactly when the header is in its window. A move of
-# more than 96 bits later is one of less than 96 earlier on the grid.
+# more than 96 bits later is one of less than 96 earlier on the grid. The
+# link counts of every decision away from a restart must be those of the
+# headers of its own event.
 cases+=$'\n'$(cat <<'LIST'
 tb_left_reacquisition|+MOVE_BITS=16|PASS
 tb_left_reacquisition|+MOVE_BITS=40 +PHASE_NS=0.03 +LEFT_SKEW_NS=0.0 +ECP5_SEED=2 +PROCESSING_PHASE_NS=2.0|PASS
@@ -150,6 +152,7 @@ tb_left_reacquisition|+MOVE_BITS=-48 +PHASE_NS=1.3 +LEFT_SKEW_NS=1.7 +ECP5_SEED=
 tb_left_reacquisition|+MOVE_BITS=64 +PLANT_DROP=1|FAIL|expected good with frame
 tb_left_reacquisition|+MOVE_BITS=64 +PLANT_MISSING=1|FAIL|written over its good status
 tb_left_reacquisition|+MOVE_BITS=64 +COPY_FAULT=1|FAIL|left copy 5 has
+tb_left_reacquisition|+MOVE_BITS=64 +PLANT_COUNT=1|FAIL|link counts of index
 LIST
 )
 

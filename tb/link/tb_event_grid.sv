@@ -113,6 +113,7 @@ module tb_event_grid;
   logic [LINKS-1:0][35:0] write_data;
   logic [LINKS-1:0][6:0]  tap;
   logic [LINKS-1:0][7:0]  header_index;
+  logic [LINKS-1:0][1:0]  event_locked, event_outside;
 
   for (genvar i = 0; i < LINKS; i++) begin : g_link
     logic [2:0] count_toggle;
@@ -128,7 +129,7 @@ module tb_event_grid;
       .write_enable(write_enable[i]), .write_address(write_address[i]), .write_data(write_data[i]),
       .state(state[i]), .tap(tap[i]), .skip(skip[i]), .locked(locked[i]),
       .header_strobe(strobe[i]), .header_position(position[i]), .header_skip(header_skip[i]),
-      .window_miss(window_miss[i]),
+      .window_miss(window_miss[i]), .event_locked(event_locked[i]), .event_outside(event_outside[i]),
       .count_toggle(count_toggle), .event_index(header_index[i])
     );
   end
@@ -146,7 +147,7 @@ module tb_event_grid;
   event_grid grid (
     .clock(sclk), .reset(reset), .offset_reset(offset_reset),
     .header_strobe(strobe), .header_position(position), .header_skip(header_skip),
-    .link_locked({9'd0, locked, 18'd0}), .link_window_miss({9'd0, window_miss, 18'd0}), .link_mask('0),
+    .event_locked({18'd0, event_locked, 36'd0}), .event_outside({18'd0, event_outside, 36'd0}), .link_mask('0),
     .offset_write(1'b0), .offset_link(4'd0), .offset_value(10'd0), .offsets(offsets),
     .grid_cycle(grid_cycle), .link_cycle(link_cycle), .link_index(link_index), .grid_bit(grid_bit), .grid_index(grid_index),
     .grid_index_gray(grid_index_gray), .marker_toggle(marker_toggle), .marker_index(marker_index), .frame_due(frame_due),

@@ -20,6 +20,7 @@ module tb_left_reacquisition;
   int  move = 64;                             // bits, positive when every link moves later
   int  plant_drop = 0;                        // one left frame after the move fails its CRC
   int  plant_missing = 0;                     // a missing entry written over a good left status
+  int  plant_count = 0;                       // one outside link more expected in one decision
   int  left_follow = 1;                       // the left links move with bank 3
   int  copy_fault = 0;                        // expect one left grid copy to differ
   int  lead = 40;
@@ -40,6 +41,7 @@ module tb_left_reacquisition;
     void'($value$plusargs("MOVE_BITS=%d", move));
     void'($value$plusargs("PLANT_DROP=%d", plant_drop));
     void'($value$plusargs("PLANT_MISSING=%d", plant_missing));
+    void'($value$plusargs("PLANT_COUNT=%d", plant_count));
     void'($value$plusargs("LEFT_FOLLOW=%d", left_follow));
     void'($value$plusargs("LEAD_BITS=%d", lead));
     if (!$value$plusargs("LEFT_PHASE_NS=%f", left_phase_ns)) left_phase_ns = phase_ns;
@@ -168,6 +170,9 @@ module tb_left_reacquisition;
   logic [RIGHT_LINKS-1:0][1:0]  header_skip;
   logic [RIGHT_LINKS-1:0][4:0]  right_write_address;
   logic [RIGHT_LINKS-1:0][35:0] right_write_data;
+  logic [RIGHT_LINKS-1:0][1:0]  right_event_locked, right_event_outside;
+  logic [RIGHT_LINKS-1:0][7:0]  right_index;
+  logic [RIGHT_LINKS-1:0]       right_in_window;
 
   for (genvar i = 0; i < RIGHT_LINKS; i++) begin : g_right
     logic [3:0] data;
@@ -190,8 +195,12 @@ module tb_left_reacquisition;
       .write_data(right_write_data[i]),
       .state(state), .tap(tap), .skip(skip), .locked(right_locked[i]),
       .header_strobe(strobe[i]), .header_position(position[i]), .header_skip(header_skip[i]),
-      .window_miss(right_window_miss[i]), .count_toggle(count_toggle), .event_index(event_index)
+      .window_miss(right_window_miss[i]), .event_locked(right_event_locked[i]),
+      .event_outside(right_event_outside[i]), .count_toggle(count_toggle), .event_index(event_index)
     );
+
+    assign right_index[i] = event_index;
+    assign right_in_window[i] = receiver.in_window;
   end
 
   // LEFT SIDE
@@ -203,6 +212,9 @@ module tb_left_reacquisition;
   logic [LEFT_LINKS-1:0]       left_locked, left_window_miss, left_write_enable;
   logic [LEFT_LINKS-1:0][4:0]  left_write_address;
   logic [LEFT_LINKS-1:0][35:0] left_write_data;
+  logic [LEFT_LINKS-1:0][1:0]  left_event_locked, left_event_outside;
+  logic [LEFT_LINKS-1:0]       left_strobe, left_in_window;
+  logic [LEFT_LINKS-1:0][7:0]  left_index;
 
   grid_follower follower (
     .clock(left_sclk), .reset(left_reset), .index_gray(grid_index_gray), .grid_bit(grid_bit),
@@ -235,13 +247,21 @@ module tb_left_reacquisition;
       .write_data(left_write_data[i]),
       .state(state), .tap(tap), .skip(skip), .locked(left_locked[i]),
       .header_strobe(strobe), .header_position(position), .header_skip(header_skip),
-      .window_miss(left_window_miss[i]), .count_toggle(count_toggle), .event_index(event_index)
+      .window_miss(left_window_miss[i]), .event_locked(left_event_locked[i]),
+      .event_outside(left_event_outside[i]), .count_toggle(count_toggle), .event_index(event_index)
     );
+
+    assign left_strobe[i] = strobe;
+    assign left_index[i] = event_index;
+    assign left_in_window[i] = receiver.in_window;
   end
 
   // GRID
-  logic [35:0] link_locked, link_window_miss;
-  logic [17:0] left_locked_wide, left_miss_wide, left_locked_sync, left_miss_sync;
+  // The left levels pass synchronizers and the right ones one register, as
+  // at the top level.
+  logic [35:0][1:0] event_locked, event_outside;
+  logic [17:0][1:0] left_locked_wide, left_outside_wide, left_locked_sync, left_outside_sync;
+  logic [RIGHT_LINKS-1:0][1:0] right_locked_taken, right_outside_taken;
   logic marker_toggle;
   logic [7:0] marker_index;
   logic [3:0] frame_due;
@@ -251,23 +271,28 @@ module tb_left_reacquisition;
 
   always_comb begin
     left_locked_wide = '0;
-    left_miss_wide = '0;
+    left_outside_wide = '0;
     for (int i = 0; i < LEFT_LINKS; i++) begin
-      left_locked_wide[left_link[i]] = left_locked[i];
-      left_miss_wide[left_link[i]] = left_window_miss[i];
+      left_locked_wide[left_link[i]] = left_event_locked[i];
+      left_outside_wide[left_link[i]] = left_event_outside[i];
     end
   end
 
-  sync_level #(.WIDTH(18)) locked_sync (.clock(sclk), .in(left_locked_wide), .out(left_locked_sync));
-  sync_level #(.WIDTH(18)) miss_sync (.clock(sclk), .in(left_miss_wide), .out(left_miss_sync));
+  sync_level #(.WIDTH(36)) locked_sync (.clock(sclk), .in(left_locked_wide), .out(left_locked_sync));
+  sync_level #(.WIDTH(36)) outside_sync (.clock(sclk), .in(left_outside_wide), .out(left_outside_sync));
 
-  assign link_locked = {9'd0, right_locked, left_locked_sync};
-  assign link_window_miss = {9'd0, right_window_miss, left_miss_sync};
+  always @(posedge sclk) begin
+    right_locked_taken <= right_event_locked;
+    right_outside_taken <= right_event_outside;
+  end
+
+  assign event_locked = {18'd0, right_locked_taken, left_locked_sync};
+  assign event_outside = {18'd0, right_outside_taken, left_outside_sync};
 
   event_grid grid (
     .clock(sclk), .reset(reset), .offset_reset(offset_reset),
     .header_strobe(strobe), .header_position(position), .header_skip(header_skip),
-    .link_locked(link_locked), .link_window_miss(link_window_miss), .link_mask('0),
+    .event_locked(event_locked), .event_outside(event_outside), .link_mask('0),
     .offset_write(1'b0), .offset_link(4'd0), .offset_value(10'd0), .offsets(offsets),
     .grid_cycle(grid_cycle), .link_cycle(link_cycle), .link_index(link_index), .grid_bit(grid_bit), .grid_index(grid_index),
     .grid_index_gray(grid_index_gray), .marker_toggle(marker_toggle), .marker_index(marker_index),
@@ -445,6 +470,85 @@ module tb_left_reacquisition;
           || left_link_index[copy] !== left_grid_index)
         fail($sformatf("left copy %0d has cycle %0d and index %0d, follower cycle %0d and index %0d",
                        copy, left_link_cycle[copy], left_link_index[copy], left_grid_cycle, left_grid_index));
+
+  // LINK COUNTS
+  // The counts that each decision reads hold exactly the Locked headers of
+  // its own event, and those of them outside their windows, whatever their
+  // position and side. Indices within two of a restart are left out, since
+  // the headers around it are placed on either grid.
+  localparam logic [2:0] PREPARE = 3'd4;      // the grid's pass state that reads the counts
+
+  logic right_header_locked [RIGHT_LINKS][256];
+  logic right_header_outside [RIGHT_LINKS][256];
+  logic left_header_locked [LEFT_LINKS][256];
+  logic left_header_outside [LEFT_LINKS][256];
+  logic [255:0] near_restart = '0;
+  logic [7:0] collect_index = '0;
+  int count_checks = 0;
+  int outside_checks = 0;                     // checked decisions with a link outside its window
+  int count_planted = -1;
+
+  initial begin
+    foreach (right_header_locked[i, n]) begin
+      right_header_locked[i][n] = 1'b0;
+      right_header_outside[i][n] = 1'b0;
+    end
+    foreach (left_header_locked[i, n]) begin
+      left_header_locked[i][n] = 1'b0;
+      left_header_outside[i][n] = 1'b0;
+    end
+  end
+
+  always @(posedge sclk)
+    for (int i = 0; i < RIGHT_LINKS; i++)
+      if (strobe[i]) begin
+        right_header_locked[i][right_index[i]] = 1'b1;
+        right_header_outside[i][right_index[i]] = !right_in_window[i];
+      end
+
+  always @(posedge left_sclk)
+    for (int i = 0; i < LEFT_LINKS; i++)
+      if (left_strobe[i]) begin
+        left_header_locked[i][left_index[i]] = 1'b1;
+        left_header_outside[i][left_index[i]] = !left_in_window[i];
+      end
+
+  always @(posedge sclk) begin
+    if (restarted)
+      for (int step = -2; step <= 2; step++) near_restart[8'(int'(grid_index) + step)] = 1'b1;
+    if (!reset && grid.pass == PREPARE && !near_restart[collect_index]) begin
+      automatic int locked_links = 0;
+      automatic int outside_links = 0;
+      for (int i = 0; i < RIGHT_LINKS; i++) begin
+        locked_links += int'(right_header_locked[i][collect_index]);
+        outside_links += int'(right_header_outside[i][collect_index]);
+      end
+      for (int i = 0; i < LEFT_LINKS; i++) begin
+        locked_links += int'(left_header_locked[i][collect_index]);
+        outside_links += int'(left_header_outside[i][collect_index]);
+      end
+      if (plant_count != 0 && count_planted < 0 && restarts == 1 && outside_links == 0) begin
+        count_planted = int'(collect_index);
+        outside_links++;
+      end
+      count_checks++;
+      if (outside_links != 0) outside_checks++;
+      if (int'(grid.locked_taken) != locked_links || int'(grid.outside_taken) != outside_links)
+        fail($sformatf("link counts of index %0d: %0d Locked and %0d outside, its headers give %0d and %0d",
+                       collect_index, grid.locked_taken, grid.outside_taken, locked_links, outside_links));
+    end
+    if (grid.collect) begin
+      collect_index <= grid_index;
+      for (int i = 0; i < RIGHT_LINKS; i++) begin
+        right_header_locked[i][8'(grid_index + 8'd2)] = 1'b0;
+        right_header_outside[i][8'(grid_index + 8'd2)] = 1'b0;
+      end
+      for (int i = 0; i < LEFT_LINKS; i++) begin
+        left_header_locked[i][8'(grid_index + 8'd2)] = 1'b0;
+        left_header_outside[i][8'(grid_index + 8'd2)] = 1'b0;
+      end
+    end
+  end
 
   // WATCHDOG PASSES
   // Passes of the left receivers' watchdog cycle per index, for the record
@@ -627,6 +731,10 @@ module tb_left_reacquisition;
     if (open_checks != 0) $display("%0d reads in a guard band or the open band, either outcome taken", open_checks);
     if (plant_drop != 0 && plant_frame < 0) fail("the planted CRC failure was not placed");
     if (plant_missing != 0 && !plant_done) fail("the planted missing entry was not written");
+    if (plant_count != 0 && count_planted < 0) fail("the planted link count was not placed");
+    $display("link counts of %0d decisions checked, %0d of them with links outside their windows", count_checks,
+             outside_checks);
+    if (count_checks < 60) fail($sformatf("link counts of only %0d decisions checked", count_checks));
 
     if (errors == 0)
       $display("PASS tb_left_reacquisition move %0d bits, phase %.2f ns, left skew %.2f ns", move, phase_ns, left_skew_ns);
