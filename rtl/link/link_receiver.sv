@@ -2,6 +2,7 @@
 module link_receiver import salado_pkg::*; #(
   parameter int WATCHDOG_CYCLE = 10,          // local grid cycle of the missing-entry check
   parameter int CLEAR_CYCLE = 3,              // local grid cycle at which the next event's levels clear
+  parameter int LEVEL_WRAP = 96,              // header position from which the next event's levels are set
   parameter int WINDOW_EARLY = -12            // earliest accepted header position, bits
 ) (
   input  logic                     clock,     // gearing clock of the link's side
@@ -512,19 +513,20 @@ module link_receiver import salado_pkg::*; #(
 
   // HEADER POSITION
   // The frame's cycle 0 is placed against the local grid and wrapped to
-  // the nearest boundary. The wrap and the window test depend on the grid
-  // cycle and the bias alone, so they come from one table.
-  function automatic logic [1:0] placement_table(input logic [8:0] address);
+  // the nearest boundary. The wrap, the window test and the event levels'
+  // wrap depend on the grid cycle and the bias alone, so they come from one
+  // table.
+  function automatic logic [2:0] placement_table(input logic [8:0] address);
     int raw = 4 * int'(address[8:3]) - int'(address[2:0]);
     int position = raw >= 96 ? raw - 192 : raw;
-    return {raw >= 96, position >= WINDOW_EARLY && position <= 24};
+    return {position >= LEVEL_WRAP, raw >= 96, position >= WINDOW_EARLY && position <= 24};
   endfunction
 
-  function automatic logic [511:0][1:0] placement_tables();
+  function automatic logic [511:0][2:0] placement_tables();
     for (int a = 0; a < 512; a++) placement_tables[a] = placement_table(9'(a));
   endfunction
 
-  localparam logic [511:0][1:0] PLACEMENT = placement_tables();
+  localparam logic [511:0][2:0] PLACEMENT = placement_tables();
 
   // Only a Locked frame's cycle 0 reads the bias. Skip changes before such a
   // cycle only at lock_start, where the match has the skip of chosen_code,
@@ -540,6 +542,7 @@ module link_receiver import salado_pkg::*; #(
   logic              header_taken;
   logic [7:0]        frame_index;
   logic              in_window;
+  logic              level_next;              // the header sets the next event's levels
 
   always_comb begin
     wrap = PLACEMENT[{grid_cycle, bias}][1];
@@ -608,6 +611,7 @@ module link_receiver import salado_pkg::*; #(
       header_strobe      <= 1'b0;
       header_position    <= '0;
       in_window          <= 1'b1;
+      level_next         <= 1'b0;
       header_skip        <= '0;
       frame_index        <= '0;
       window_miss        <= 1'b0;
@@ -625,10 +629,12 @@ module link_receiver import salado_pkg::*; #(
       status_write  <= state == LOCKED && frame_cycle == 6'd43;
       crc_checked   <= state == LOCKED && frame_cycle == 6'd43;
 
-      // The window flag is read from the header strobe on, so it is taken
-      // at cycle 0, a cycle before the position.
-      if (state == LOCKED && frame_cycle == 6'd0)
-        in_window <= PLACEMENT[{grid_cycle, bias}][0];
+      // The window flags are read from the header strobe on, so they are
+      // taken at cycle 0, a cycle before the position.
+      if (state == LOCKED && frame_cycle == 6'd0) begin
+        in_window  <= PLACEMENT[{grid_cycle, bias}][0];
+        level_next <= PLACEMENT[{grid_cycle, bias}][2];
+      end
 
       if (header_taken) begin
         header_position <= raw_position;
@@ -701,10 +707,11 @@ module link_receiver import salado_pkg::*; #(
   // EVENT LEVELS
   // The grid counts each event's Locked and outside links from one pair of
   // levels per index parity. A Locked header sets the pair of its own event,
-  // and the pair of the next event is cleared at CLEAR_CYCLE, long after the
-  // grid has taken the event two before and long before the earliest header
-  // of the next one. Cycle 3 is the one that the left grid loads at each
-  // boundary, so every copy of the grid passes it with each index it takes.
+  // or of the next one from LEVEL_WRAP on, and the pair of the next event is
+  // cleared at CLEAR_CYCLE, long after the grid has taken the event two
+  // before and long before the earliest header of the next one. Cycle 3 is
+  // the one that the left grid loads at each boundary, so every copy of the
+  // grid passes it with each index it takes.
   always_ff @(posedge clock) begin
     if (reset) begin
       event_locked  <= '0;
@@ -715,8 +722,8 @@ module link_receiver import salado_pkg::*; #(
         event_outside[~grid_index[0]] <= 1'b0;
       end
       if (header_strobe) begin
-        event_locked[frame_index[0]]  <= 1'b1;
-        event_outside[frame_index[0]] <= !in_window;
+        event_locked[frame_index[0] ^ level_next]  <= 1'b1;
+        event_outside[frame_index[0] ^ level_next] <= !in_window;
       end
     end
   end

@@ -282,8 +282,11 @@ module salado_jf_top import salado_pkg::*; #(
 
     // The left grid follows the right one up to a gearing cycle late, so
     // the left links accept headers from 16 bits early. Every window
-    // decision is then exact outside the 8-bit guard bands.
+    // decision is then exact outside the 8-bit guard bands. For the same
+    // reason a left header from 92 bits on sets the next event's levels,
+    // since it may start 96 bits early of the next event.
     link_receiver #(
+      .LEVEL_WRAP  (RIGHT ? 96 : 92),
       .WINDOW_EARLY(RIGHT ? -12 : -16)
     ) receiver (
       .clock          (sclk),

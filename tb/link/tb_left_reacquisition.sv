@@ -215,6 +215,7 @@ module tb_left_reacquisition;
   logic [LEFT_LINKS-1:0][1:0]  left_event_locked, left_event_outside;
   logic [LEFT_LINKS-1:0]       left_strobe, left_in_window;
   logic [LEFT_LINKS-1:0][7:0]  left_index;
+  logic [LEFT_LINKS-1:0][8:0]  left_position;
 
   grid_follower follower (
     .clock(left_sclk), .reset(left_reset), .index_gray(grid_index_gray), .grid_bit(grid_bit),
@@ -238,7 +239,7 @@ module tb_left_reacquisition;
       .delay_load_n(load_n), .delay_move(move_tap), .delay_direction(direction),
       .delay_limit(limit), .data(data)
     );
-    link_receiver #(.WINDOW_EARLY(-16)) receiver (
+    link_receiver #(.LEVEL_WRAP(92), .WINDOW_EARLY(-16)) receiver (
       .clock(left_sclk), .reset(left_reset), .data(data),
       .delay_load_n(load_n), .delay_move(move_tap), .delay_direction(direction),
       .grid_cycle(left_link_cycle[left_link[i]]), .grid_bit(left_grid_bit[BANK]), .grid_index(left_link_index[left_link[i]]),
@@ -253,6 +254,7 @@ module tb_left_reacquisition;
 
     assign left_strobe[i] = strobe;
     assign left_index[i] = event_index;
+    assign left_position[i] = position;
     assign left_in_window[i] = receiver.in_window;
   end
 
@@ -474,8 +476,9 @@ module tb_left_reacquisition;
   // LINK COUNTS
   // The counts that each decision reads hold exactly the Locked headers of
   // its own event, and those of them outside their windows, whatever their
-  // position and side. Indices within two of a restart are left out, since
-  // the headers around it are placed on either grid.
+  // position and side. A left header from 92 bits on belongs to the next
+  // event. Indices within two of a restart are left out, since the headers
+  // around it are placed on either grid.
   localparam logic [2:0] PREPARE = 3'd4;      // the grid's pass state that reads the counts
 
   logic right_header_locked [RIGHT_LINKS][256];
@@ -509,8 +512,9 @@ module tb_left_reacquisition;
   always @(posedge left_sclk)
     for (int i = 0; i < LEFT_LINKS; i++)
       if (left_strobe[i]) begin
-        left_header_locked[i][left_index[i]] = 1'b1;
-        left_header_outside[i][left_index[i]] = !left_in_window[i];
+        automatic logic [7:0] index = left_index[i] + 8'(signed'(left_position[i]) >= 92);
+        left_header_locked[i][index] = 1'b1;
+        left_header_outside[i][index] = !left_in_window[i];
       end
 
   always @(posedge sclk) begin
