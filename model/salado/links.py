@@ -31,7 +31,7 @@ CARE_AFTER = 8
 LATENCY_BITS = 576
 PATTERN = format(frame_format.IDLE_PATTERN, "024b")
 
-FAULT_KINDS = ("crc", "header", "idle", "slip", "dead", "delay", "number", "mask", "drift")
+FAULT_KINDS = ("crc", "header", "idle", "slip", "dead", "delay", "number", "mask", "drift", "offset")
 REASONS = ("good", "crc", "search", "alignment", "window", "disagree", "masked", "no_majority")
 
 LOCKED, SEARCH, ALIGNMENT = 0, 1, 2
@@ -236,6 +236,16 @@ def _nearest(bits, base):
     return base + (bits - base + FRAME_BITS // 2) % FRAME_BITS - FRAME_BITS // 2
 
 
+def _earliest(headers):
+    """The header that every other one follows within 96 bit times. The positions are compared
+    around the interval, because a header late in one interval follows one early in the next."""
+    headers = sorted(headers)
+    for header in headers:
+        if all((other - header) % FRAME_BITS <= FRAME_BITS // 2 for other in headers):
+            return header
+    return headers[0]
+
+
 def _majority(values):
     if not values:
         return None
@@ -275,6 +285,12 @@ class LinkLayer:
         receivers = self.receivers(sent_events, faults, delays)
         masks = self._mask(faults, events)
 
+        # A host write marks a bank 3 link's stored offset invalid from its event on
+        cleared = {}
+        for fault in faults:
+            if fault.kind == "offset":
+                cleared.setdefault(fault.event, []).append(fault.link)
+
         offsets = [None] * LINKS
         acquired = False
         provisional = False
@@ -289,6 +305,8 @@ class LinkLayer:
         results = []
 
         for event in range(events):
+            for link in cleared.get(event, ()):
+                offsets[link] = None
             mask = masks[event]
             centre = reference_base + FRAME_BITS * event if acquired else FRAME_BITS * event + FRAME_BITS // 2
             periods = [receivers[link].period(centre) for link in range(LINKS)]
@@ -432,9 +450,9 @@ class LinkLayer:
             first = headers[valid[0]] - offsets[valid[0]]
             reference = _majority([_nearest(headers[link] - offsets[link], first) for link in valid])
             return first if reference is None else reference, False
-        reference = min(headers.values())
+        reference = _earliest(headers.values())
         if all_locked:
             for link, header in headers.items():
-                offsets[link] = header - reference
+                offsets[link] = (header - reference) % FRAME_BITS
             return reference, False
         return reference, True

@@ -246,3 +246,83 @@ def test_stored_offsets_set_the_reference_with_wrapped_headers():
     inputs = harness.run_links(EVENTS, faults, delays=delays)
     event = moved_event(inputs, 84)
     assert inputs[event + 1].reference == 192 * (event + 1) + 124
+
+
+# STORED OFFSETS CLEARED
+# Bank 3 lies 0 to 4 bits after the reference, bank 2 up to 8 and the left links 17 or 18
+
+def cleared_delays():
+    delays = [40 + link % 9 for link in range(36)]
+    delays[18:27] = [40, 42, 44, 41, 43, 40, 44, 42, 41]
+    for link in range(18):
+        delays[link] = 57 + link % 2
+    return delays
+
+
+def cleared(event=SHIFT - 5):
+    return [Fault(event, link, "offset") for link in range(18, 27)]
+
+
+def restart(delays, step):
+    return [Fault(SHIFT, link, "delay", value=delays[link] + step) for link in range(36)]
+
+
+def first_locked(inputs):
+    return next(item.event for item in inputs[SHIFT + 1:]
+                if any(reason not in ("search", "alignment") for reason in item.reasons))
+
+
+def test_cleared_offsets_leave_a_shift_within_the_window():
+    # With the offsets kept, this shift re-acquires (test_common_shift_acquires_again)
+    delays = [20] * 36
+    inputs = harness.run_links(EVENTS, common_shift(delays, cleared()), delays=delays)
+    assert [item.event for item in inputs if item.acquisition] == [19]
+    assert all(harness.zeroed(item) == {} for item in inputs[SHIFT + 20:])
+
+
+@pytest.mark.parametrize("step", [95, 95 - 192])
+def test_earliest_header_follows_across_the_interval_boundary(step):
+    # After a move of 95 bits most bank 3 headers lie in the next interval, 96 to 99 bits
+    # after the old reference, and still follow the header at 95 bits
+    delays = cleared_delays()
+    inputs = harness.run_links(EVENTS, restart(delays, step) + cleared(), delays=delays)
+    event = moved_event(inputs, 95)
+    assert event == first_locked(inputs) + 3
+    assert inputs[event + 1].reference == 192 * (event + 1) + 40
+    assert inputs[event + 2].reference == 192 * (event + 2) + 135
+
+    # e + 2 carries the towers of the sender event that starts at the new reference
+    sent = event + 2 + (1 if step < 0 else 0)
+    assert harness.zeroed(inputs[event + 2]) == {}
+    assert harness.number(inputs[event + 2]) == harness.sent_number(sent)
+    assert harness.raw(inputs[event + 2]) == harness.sent_raw(sent)
+    # The card's last event would hold a sender event after the run
+    for item in inputs[event + 3:EVENTS - 1]:
+        assert harness.zeroed(item) == {}
+        assert item.headers[18:27] == [delay - 40 for delay in delays[18:27]]
+
+
+def test_offsets_kept_vote_across_the_interval_boundary():
+    delays = cleared_delays()
+    inputs = harness.run_links(EVENTS, restart(delays, 95), delays=delays)
+    event = moved_event(inputs, 95)
+    assert inputs[event + 2].reference == 192 * (event + 2) + 135
+
+
+@pytest.mark.parametrize("move", [*range(82, 89), *range(92, 96), *range(-96, -75)])
+def test_cleared_offsets_restart(move):
+    # Only the window count starts the re-acquisition, on the four events from the first
+    # Locked one. e leaves at the old reference, and e + 1 too after a move of 92 bits or more.
+    delays = cleared_delays()
+    step = move + 192 if move < 0 and move % 2 == 0 else move
+    inputs = harness.run_links(EVENTS, restart(delays, step) + cleared(), delays=delays)
+    event = moved_event(inputs, move)
+    assert event == first_locked(inputs) + 3
+    assert inputs[event].reference == 192 * event + 40
+    late = move >= 92
+    assert inputs[event + 1].reference == 192 * (event + 1) + 40 + (0 if late else move)
+    assert harness.zeroed(inputs[event + 1]) == {link: "window" for link in range(36)}
+    assert inputs[event + 1].link_flags.no_majority
+    assert inputs[event + 2].reference == 192 * (event + 2) + 40 + move
+    for item in inputs[event + 2:]:
+        assert harness.zeroed(item) == {}
