@@ -36,6 +36,8 @@
   int dead_link = -1;                              // bank 3 link held dead across the resets
   int dead_events = 0;
   int soft_reset_event = -1;
+  string offset_clears = "";                       // from-until event pairs, colon separated
+  int offsets_read_event = -1;
   real host_budget_us = 0.0;
   bit host_corrupt = 1'b0;                         // one expectation of every check made wrong
   bit host_mode = 1'b0;
@@ -50,6 +52,8 @@
     void'($value$plusargs("DEAD_LINK=%d", dead_link));
     void'($value$plusargs("DEAD_EVENTS=%d", dead_events));
     void'($value$plusargs("SOFT_RESET_EVENT=%d", soft_reset_event));
+    void'($value$plusargs("CLEAR_OFFSETS=%s", offset_clears));
+    void'($value$plusargs("OFFSETS_READ_AT=%d", offsets_read_event));
     void'($value$plusargs("SLOT=%d", host_slot));
     void'($value$plusargs("OTHER_SLOT=%d", host_other_slot));
     void'($value$plusargs("MASKED_LINK=%d", host_masked_link));
@@ -1749,6 +1753,85 @@
     return 18;
   endfunction
 
+  // STORED OFFSETS CLEARED BEFORE RESTARTS
+  // Each clear is sent from the input header of its first event and must be answered before
+  // the input header of its second, where the senders restart. Every re-acquisition measures
+  // the offsets again, and the next clear finds them valid with the first values.
+  function automatic real input_header_ns(int event_index);
+    return event_output_ns(event_index) - LATENCY_BITS * BIT_NS;
+  endfunction
+
+  task automatic expect_measured(int host, int acquisitions, string what);
+    host_ops_t operations;
+    host_results_t results;
+    operations.push_back(read_op('h40));
+    for (int index = 0; index < load_address.size(); index++)
+      operations.push_back(read_op(load_address[index]));
+    exchange(host, operations, results);
+    expect_value("grid", {what, ": grid register"}, results[0], {16'(acquisitions), 16'h1}, 32'hFFFF_0003);
+    for (int index = 0; index < load_address.size(); index++)
+      expect_value("offsets", $sformatf("%s, offset %05h", what, load_address[index]), results[1 + index],
+                   load_data[index], 32'h8000_01FF);
+  endtask
+
+  task automatic sequence_cleared_offsets(int host);
+    host_ops_t operations;
+    host_results_t results;
+    int from_events [$];
+    int until_events [$];
+    int start;
+    int dash;
+    if (host_measured_file == "" || offset_clears == "" || offsets_read_event < 0) begin
+      check_failed("sequence", "the run gives no measured offsets, clears or final read");
+      return;
+    end
+    // From-until pairs
+    start = 0;
+    dash = -1;
+    for (int index = 0; index <= offset_clears.len(); index++)
+      if (index < offset_clears.len() && offset_clears[index] == "-")
+        dash = index;
+      else if (index == offset_clears.len() || offset_clears[index] == ":") begin
+        if (dash <= start || dash >= index - 1) begin
+          check_failed("sequence", $sformatf("cannot read the clears %s", offset_clears));
+          return;
+        end
+        from_events.push_back(offset_clears.substr(start, dash - 1).atoi());
+        until_events.push_back(offset_clears.substr(dash + 1, index - 1).atoi());
+        start = index + 1;
+      end
+    read_load_file(host_measured_file);
+
+    foreach (from_events[clear]) begin
+      wait_time(input_header_ns(from_events[clear]));
+      expect_measured(host, 1 + clear, $sformatf("before restart %0d", clear));
+
+      // Clear with the run bit down, then read back
+      operations = {};
+      operations.push_back(write_op('h10, 32'h0));
+      for (int index = 0; index < load_address.size(); index++)
+        operations.push_back(write_op(load_address[index], 32'h0));
+      operations.push_back(write_op('h10, 32'h1));
+      for (int index = 0; index < load_address.size(); index++)
+        operations.push_back(read_op(load_address[index]));
+      exchange(host, operations, results);
+      for (int index = 0; index < load_address.size() + 2; index++)
+        expect_status("offsets", $sformatf("clear %0d, write %0d", clear, index), results[index], 0);
+      for (int index = 0; index < load_address.size(); index++)
+        expect_value("offsets", $sformatf("clear %0d, offset %05h", clear, load_address[index]),
+                     results[load_address.size() + 2 + index], 32'h0, 32'h8000_01FF);
+      if ($realtime > input_header_ns(until_events[clear]))
+        check_failed("sequence", $sformatf("clear %0d answered at %0.3f ns, after the restart of event %0d at %0.3f ns",
+                                           clear, $realtime, until_events[clear],
+                                           input_header_ns(until_events[clear])));
+      $display("top_tb: host: stored offsets cleared by %0.3f ns, senders restart with event %0d at %0.3f ns",
+               $realtime, until_events[clear], input_header_ns(until_events[clear]));
+    end
+
+    wait_time(input_header_ns(offsets_read_event));
+    expect_measured(host, 1 + from_events.size(), "after the last restart");
+  endtask
+
   // ONE-SHOT REGISTERS FROM TWO HOSTS
   // Each write is judged alone, in arrival order. Host A's tag and then host B's next one both
   // act, and a repeat of A's request then gets status 7. With B's tag first, A's gets status 7.
@@ -2181,6 +2264,7 @@
       "offsets": sequence_offsets(host);
       "meet": sequence_meet(host);
       "offsets_reset": sequence_offsets_reset(host);
+      "cleared_offsets": sequence_cleared_offsets(host);
       "tables": wait_time(first_care_ns() + 12 * FRAME_BITS * BIT_NS);
       default: check_failed("sequence", $sformatf("unknown host test %s", host_test));
     endcase

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from salado.case import write_case  # noqa: E402
 from salado.generator import SCENARIOS, build_run, default_delays, make_run, simulate, typical_grid  # noqa: E402
+from salado.generator import link_inputs  # noqa: E402
 from salado.links import ACQUIRE_TIMEOUT, ALIGNMENT_FRAMES, LEFT_LINKS, LINKS, REFERENCE_LINKS, WINDOW_LATE, Fault  # noqa: E402
 from salado.params import Params, read_params  # noqa: E402
 from salado.streams import write_expected  # noqa: E402
@@ -176,6 +177,88 @@ def wrapping_offsets(rng, moves, widest=WINDOW_LATE):
     offsets = [rng.randint(low, widest) for _ in range(wrapped)] + [rng.randint(0, widest) for _ in range(8 - wrapped)]
     rng.shuffle(offsets)
     return tuple([0] + offsets)
+
+
+# STORED OFFSETS CLEARED
+# The host clears every stored offset before each restart, so that only the window count can
+# start the re-acquisition. Its read and its clear take about 18 us at the RGMII pins (45
+# events), so the restarts lie 90 events apart and each clear starts 60 events ahead.
+
+CLEARED_FIRST = 90
+CLEARED_EVERY = 90
+CLEAR_LEAD = 60
+CLEARED_LEFT = (17, 18)
+CLEARED_LATER = (82, 83, 84, 85, 86, 87, 88, 92, 93, 94, 95)
+
+
+def cleared_offsets_case(folder, name, moves, reference, seed):
+    """Every sender restarts at once, each restart moving the headers by the next of `moves`
+    (bits on the grid, negative for earlier), and the stored offsets are cleared before it. A
+    restart is sent as d, 192 + d or d - 192 bits, whichever keeps the reference link nearest
+    the middle of the interval. The reference link's first header is at bit `reference`, the
+    other bank 3 links follow within 4 bits, bank 2 within 8 and the left links 17 or 18 bits
+    after it. Returns the host's clears as from-until event pairs, the event of its last read
+    and the offsets that the first acquisition measures."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = [reference + rng.randint(0, 8) for _ in range(LINKS)]
+    for link in REFERENCE_LINKS:
+        delays[link] = reference + rng.randint(0, 4)
+    delays[rng.choice(REFERENCE_LINKS)] = reference
+    for link in LEFT_LINKS:
+        delays[link] = reference + rng.choice(CLEARED_LEFT)
+
+    base = reference
+    current = list(delays)
+    faults = []
+    clears = []
+    for index, move in enumerate(moves):
+        restart = CLEARED_FIRST + CLEARED_EVERY * index
+        step = min((move, move + 192, move - 192), key=lambda bits: abs(base + bits - 96))
+        base += step
+        current = [delay + step for delay in current]
+        faults += [Fault(restart, link, "delay", value=current[link]) for link in range(LINKS)]
+        faults += [Fault(restart, link, "offset") for link in REFERENCE_LINKS]
+        clears.append((restart - CLEAR_LEAD, restart))
+    events = CLEARED_FIRST + CLEARED_EVERY * (len(moves) - 1) + 50
+    read_event = events - 16
+    run = build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults)
+
+    # One acquisition before the first clear and one for each restart with its move, each
+    # decided before the host's next read
+    acquisitions = [(item.event, item.move) for item in link_inputs(run) if item.acquisition]
+    reads = [start for start, _ in clears] + [read_event]
+    if [move for _, move in acquisitions] != [None, *moves] or \
+            any(event >= read - 2 for (event, _), read in zip(acquisitions, reads)):
+        raise RuntimeError(f"{name}: acquisitions at (event, move) {acquisitions} for moves {moves}")
+    write_case(run, folder, ORIGIN)
+    return clears, read_event, host_cases.measured_offsets(run)
+
+
+def cleared_offsets_plusargs(folder, clears, read_event, offsets, seed):
+    path = os.path.join(folder, "host_measured.txt")
+    write_host_file(path, offsets)
+    return ["+HOST_TEST=cleared_offsets", f"+HOST_MEASURED={path}",
+            "+CLEAR_OFFSETS=" + ":".join(f"{start}-{restart}" for start, restart in clears),
+            f"+OFFSETS_READ_AT={read_event}", "+SLOT=6", "+OTHER_SLOT=7", "+HOST_BUDGET_US=1000",
+            f"+SEED={seed}", f"+ECP5_SEED={seed}"]
+
+
+def cleared_offsets_runs(cases, wanted):
+    runs = []
+
+    def add(name, moves, reference, seed):
+        if wanted(name):
+            folder = os.path.join(cases, name)
+            made = cleared_offsets_case(folder, name, moves, reference, 1)
+            runs.append((name, "pass", folder, cleared_offsets_plusargs(folder, *made, seed)))
+
+    # Stored offsets cleared before restarts 95, 93 and 88 bits later, reference at bit 40
+    add("cleared_later_95_93_88", (95, 93, 88), 40, 51)
+    # The same moves in another order, reference at bit 42
+    add("cleared_later_88_95_93", (88, 95, 93), 42, 52)
+    # Stored offsets cleared before restarts 92, 86 and 94 bits later, reference at bit 41
+    add("cleared_later_92_86_94", (92, 86, 94), 41, 53)
+    return runs
 
 
 def scenario_case(folder, scenario, events, seed):
@@ -599,6 +682,7 @@ def short_runs(build, wanted):
                   "+RXC_PPM=100"]))
 
     runs += rising_shift_runs(cases, wanted)
+    runs += cleared_offsets_runs(cases, wanted)
 
     # The checkers' own tests must fail
     runs.append(("check_bad_word", "fail", typical, ["+SEED=1", "+ECP5_SEED=1", "+BAD_WORD=1"]))
@@ -721,7 +805,8 @@ def sweep_runs(build, wanted):
 
     # Restarts 72 to 95 bits later with bank 3 past +95 bits, over four grid bits and three seeds each
     runs += later_restart_sweep(build, wanted)
-    return runs
+    # The restarts of cleared_offsets_sweep follow, with the stored offsets cleared before each
+    return runs + cleared_offsets_sweep(build, wanted)
 
 
 # Three moves to a case, each case with one of 84 to 88 or 92 to 95 bits. Moves of 89 to 91
@@ -757,6 +842,38 @@ def later_restart_sweep(build, wanted):
                                         reference, 1))
         for job in jobs:
             job.result()
+    return runs
+
+
+def cleared_offsets_sweep(build, wanted):
+    """Restarts with the offsets cleared before each: every move from 82 to 88 bits later and
+    from 76 to 96 bits earlier, two to a case with one of 92 to 95 bits later among them, each
+    case at references 40 to 43 and two seeds."""
+    cases = os.path.join(build, "cases")
+    others = [move for move in CLEARED_LATER if move < 89] + list(range(-76, -97, -1))
+    latest = [move for move in CLEARED_LATER if move > 91]
+    planned = []
+    for reference in range(40, 44):
+        for index in range(len(others) // 2):
+            moves = [others[index], others[index + len(others) // 2]]
+            moves.insert(index % 3, latest[(index + reference) % len(latest)])
+            name = "cleared_" + "_".join(f"{'later' if move > 0 else 'earlier'}_{abs(move)}" for move in moves)
+            planned.append((f"{name}_at_{reference}", tuple(moves), reference))
+
+    seeds = {name: range(201 + 2 * index, 203 + 2 * index) for index, (name, _, _) in enumerate(planned)}
+    planned = [entry for entry in planned if any(wanted(f"{entry[0]}_seed_{seed}") for seed in seeds[entry[0]])]
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        jobs = {name: pool.submit(cleared_offsets_case, os.path.join(cases, name), name, moves, reference, 1)
+                for name, moves, reference in planned}
+        made = {name: job.result() for name, job in jobs.items()}
+
+    runs = []
+    for name, _, _ in planned:
+        folder = os.path.join(cases, name)
+        for seed in seeds[name]:
+            if wanted(f"{name}_seed_{seed}"):
+                plusargs = cleared_offsets_plusargs(folder, *made[name], seed)
+                runs.append((f"{name}_seed_{seed}", "pass", folder, plusargs))
     return runs
 
 
