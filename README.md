@@ -89,7 +89,7 @@ Open:
 - **Event counters.** The fault and disagreement counts are kept in block RAM in the Ethernet domain (specification, Event counters). The scan bound has one cycle to spare: the unit's own bench passes with toggle changes 39 cycles apart and fails at 38, so the 40-cycle spacing of the sources is essential, and metastability itself is not simulated. The forwarding of a host read that meets the write of its own count cannot be shown by the benches, because the simulated array returns the old count, which is also a legal answer, so a copy without the forwarding passes them. `tb/unit/run_event_counters.sh` catches a declared lag of 40 cycles but not 43 against the real 44. The Ethernet side takes 26 block RAMs against the estimate of 24 for Ethernet, register bus and spy buffer.
 - **Pileup-density word.** The overlap stages run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows.
-- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). In a bench copy outside the repository the band where a left header can go either way was 6 to 12 bits at commit 228c247, so the 6-bit side has no margin. In the follower's load cycle a left header is placed with the new cycle and the old grid bit, which moves its reported position by the bit change but changed no window decision in the benches. When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The link bench (`bash tb/link/run.sh`, 88 cases with planted failures) and `make link-sweep` (2,688 runs) pass at commit ca2288f. With left links kept on the old timing the left bench still checks only moves of less than 76 bits, a limit that the specification no longer has. At the pins `make top-sweep` restarts every sender three times in 120 runs, over moves of 6 to 96 bits earlier, the four grid bits and link phases; at commit 43799fb it failed 4 runs, each at a third move of 95 or 96 bits where a header of the next event was taken by the collect, which commit a141610 mends, and at commit ca2288f all 120 pass (`JOBS=8 bash tb/top/run.sh sweep`, run record of the re-acquisition mends). It failed 111 of the 120 on the RTL of commit 4b99837. The sweep keeps the short list's phase margin, and an earlier version with phases over the whole bit zeroed a link before any restart on one seed, which was not followed up. Later moves of 89 to 91 bits, where the grid bit decides whether `e + 1` or `e + 2` is the first event at the new reference, are refused by the model's case writer. Later moves of 72 to 88 and 92 to 95 bits that carry five or more bank 3 headers past +95 bits of the old reference are run at the pins in three short runs (restart_later_*) and in 108 further runs of `make top-sweep`, at the four grid bits and three seeds a case. All of them fail on the RTL of commit a8fe368, which takes such a move as one of 97 to 120 bits earlier. In the sweep every such re-acquisition of 84 bits or more went wrong on that RTL, and none of 72 to 80 bits. Merged with the event grid mend of commit 881452e, the three short runs and all 228 sweep runs pass (544 s at 4 jobs). A later move of 93 bits is run at the pins with the stored offsets kept (common_shift_late). The host clears them before each restart in three short runs, with later moves of 86, 88 and 92 to 95 bits, and in 112 runs of `make top-sweep`, which cover every move of 82 to 88 and 92 to 95 bits later and 76 to 96 bits earlier. Absurd host-loaded offsets can put the restart cycle outside the interval, and the grid then never restarts. common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
+- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). In a bench copy outside the repository the band where a left header can go either way was 6 to 12 bits at commit 228c247, so the 6-bit side has no margin. In the follower's load cycle a left header is placed with the new cycle and the old grid bit, which moves its reported position by the bit change but changed no window decision in the benches. When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The link bench (`bash tb/link/run.sh`, 88 cases with planted failures) and `make link-sweep` (2,688 runs) pass at commit ca2288f. With left links kept on the old timing the left bench still checks only moves of less than 76 bits, a limit that the specification no longer has. At the pins `make top-sweep` restarts every sender three times in 120 runs, over moves of 6 to 96 bits earlier, the four grid bits and link phases; at commit 43799fb it failed 4 runs, each at a third move of 95 or 96 bits where a header of the next event was taken by the collect, which commit a141610 mends, and at commit ca2288f all 120 pass (`JOBS=8 bash tb/top/run.sh sweep`, run record of the re-acquisition mends). It failed 111 of the 120 on the RTL of commit 4b99837. The sweep keeps the short list's phase margin, and an earlier version with phases over the whole bit zeroed a link before any restart on one seed, which was not followed up. Later moves of 89 to 91 bits, where the grid bit decides whether `e + 1` or `e + 2` is the first event at the new reference, are refused by the model's case writer. Later moves of 72 to 88 and 92 to 95 bits that carry five or more bank 3 headers past +95 bits of the old reference are run at the pins in three short runs (restart_later_*) and in 108 further runs of `make top-sweep`, at the four grid bits and three seeds a case. All of them fail on the RTL of commit a8fe368, which takes such a move as one of 97 to 120 bits earlier. In the sweep every such re-acquisition of 84 bits or more went wrong on that RTL, and none of 72 to 80 bits. Merged with the event grid mend of commit d910aa0, the three short runs and all 228 sweep runs pass (544 s at 4 jobs). A later move of 93 bits is run at the pins with the stored offsets kept (common_shift_late). The host clears them before each restart in three short runs, with later moves of 86, 88 and 92 to 95 bits, and in 112 runs of `make top-sweep`, which cover every move of 82 to 88 and 92 to 95 bits later and 76 to 96 bits earlier. Absurd host-loaded offsets can put the restart cycle outside the interval, and the grid then never restarts. common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
 - **Four-state run.** Icarus 13 cannot read the RTL (variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top with its hierarchy kept, on the typical case only. Icarus cannot build the host sequences of the top-level bench either, so the run sends one request of its own (`tb/top/host_smoke.sv`) instead of them, and no soft reset, clock loss or Ethernet reset after power-up is simulated in four states. The bench starts RXC at power-up, so a PHY that gives no RXC until it leaves reset is not simulated, and there the receive FIFO's acknowledge, which has no value before the first RXC edge, would make its flush request unknown in four states (run record of the four-state run).
 - **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models. How a centre between two taps rounds is not stated in the specification; the RTL rounds down and the receiver bench accepts either.
 - **Tests not made.** Full-length runs longer than 2,000 events a case, apart from the stuck-link run and host_load_full. The recovery at the real wait lengths (`recovery_real_waits`) assumes a 15 ms PLL lock, the specification's assumed data-sheet figure.

@@ -1,6 +1,6 @@
 # Re-acquisition: later moves past +95 bits and the link counts of each event
 
-Two faults were open at commit a8fe368. A later move that carried most bank 3 headers past +95 bits was taken as a move of 97 to 120 bits earlier, and without valid offsets a later move of 88 to 95 bits was decided one event late, so `e + 2` was lost. Commits 881452e, f439ca5 and fa8f04b fix them.
+Two faults were open at commit a8fe368. A later move that carried most bank 3 headers past +95 bits was taken as a move of 97 to 120 bits earlier, and without valid offsets a later move of 88 to 95 bits was decided one event late, so `e + 2` was lost. Commits d910aa0, 6863b57 and df74e6d fix them.
 
 ```
 make lint
@@ -38,14 +38,14 @@ top_tb: ERROR event 128 was sent on link_out[0], although the re-acquisition mov
 
 ## Results
 
-| Check | a8fe368 | 881452e | fa8f04b |
+| Check | a8fe368 | d910aa0 | df74e6d |
 |---|---|---|---|
 | Link bench | 88 of 88 | 121 of 121 | 122 of 122 |
 | its later moves of 88 to 95 bits, grid bits 0 and 3 | 6 fail | pass | pass |
 | Left bench count check, moves 72, 80, 92 and 95 bits later | | 4 fail | pass |
 | Left re-acquisition sweep | | 2,688 of 2,688 | 2,688 of 2,688 |
 | Top-level short list | | 12 re-acquisition runs ok | 88 of 88 ok |
-| Three restarts of 94 and 96 bits earlier, at f439ca5 | | ok | 3 fail at f439ca5, ok |
+| Three restarts of 94 and 96 bits earlier, at 6863b57 | | ok | 3 fail at 6863b57, ok |
 | Restart sweep (make top-sweep), 8 min 51 s at 4 jobs | | | 120 of 120 |
 | Top-level later restarts past +95 bits, written beside this work: short and sweep | | | 3 of 3, 228 of 228 |
 | Top-level restarts with the offsets cleared, written beside this work: short and sweep | | 3 fail | 3 of 3, 232 of 232 |
