@@ -358,3 +358,32 @@ Tests written from the specification's Output, Event grid, Frame rules and Spy b
      - The four-state run checked ``link_out`` only. With every output checked and host traffic, the Ethernet side's flush handshake, receive clock monitor and transmit data had no reset and went unknown.
      - Those registers take the Ethernet reset (commit 047a0f4).
      - ``make four-state``, which fails on the RTL of commit afa4bfc and on a planted unknown on each PHY output.
+
+Later moves and the link counts of each event
+---------------------------------------------
+
+Tests at the pins with bank 3 offsets spread over the window, and with the stored offsets cleared by the host, found two faults in how the grid relates a header to its event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - W9
+     - major
+     - After a later move whose bank 3 headers passed +95 bit times, the wrapped headers gave a displacement 192 below the others, so five or more of them won the vote and the restart was made as for a move of 97 to 120 bit times earlier, before the marker of ``e`` or ``e + 1``.
+     - Header minus offset is reduced to -96 to 95 before the vote, and the restart takes the chosen link's reduced value (commit d910aa0). The model reduces both the same way.
+     - Top-level runs restart_later_84_93_88, restart_later_88_95_84 and restart_later_93_94_95, and 108 runs of ``make top-sweep``, all failing on the RTL of commit a8fe368, and the event-grid bench.
+   * - W10
+     - major
+     - The first condition's counts were sampled at one cycle of each interval, which the levels of a header later than about 86 bit times reached only after the sample. Without valid offsets a later move of 88 to 95 bit times was decided one event late and ``e + 2`` was lost.
+     - Each receiver keeps a Locked and an outside level per index parity, set at its header of that event, and the grid samples the pair of the event it decides at cycle 42 (commit 6863b57).
+     - Top-level runs cleared_later_95_93_88, cleared_later_88_95_93 and cleared_later_92_86_94, and 112 runs of ``make top-sweep``, which fail on the RTL of commit d910aa0, and the count check of the left re-acquisition bench.
+   * - W11
+     - minor
+     - The left grid copy lags the right one by up to a gearing cycle, so a left header 93 to 96 bit times early of the next event is read at +92 to +95 of the event before and set the wrong event's levels, which decided restarts of 94 and 96 bit times earlier one event early.
+     - A left header read at +92 bit times or later sets the next event's levels (commit df74e6d). A left header that starts 92 to 95 bit times late may then be counted with the next event, and the specification states that band.
+     - restart_80_88_96, restart_90_86_94 and restart_96_80_76, which fail on the RTL of commit 6863b57. No run places a left header in the band.

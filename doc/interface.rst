@@ -201,7 +201,7 @@ spy arm followed by a bunch-domain reset                the buffer is disarmed a
 soft reset                                              the reply is sent first, then the bunch domains reset while the Ethernet keeps running. The next request is taken once the bunch domains are held in reset
 operation after a new soft-reset tag in its request     status 3 and no effect for a processing register
 Ethernet reset after a new soft-reset tag               the request is dropped without a reply, and the soft reset acts at once, before the next access to an oscillator register
-offset write                                            used at the next acquisition. A valid offset also enters the displacement rule at once (specification, Event grid), so offsets that differ from the measured ones by one amount on more than half of the links start an acquisition after four events
+offset write                                            used at the next acquisition. A valid offset also enters the displacement rule at once (specification, Event grid), so offsets that differ from the measured ones by one nonzero amount, taken modulo 192 bit times, on more than half of the links start an acquisition after four events
 offset write as the grid stores measured offsets        the measured offsets are kept and the write is lost, although it was answered with status 0
 request arriving while another is handled               dropped, no reply
 two requests from two hosts                             the first to arrive is carried out. The other is dropped when it arrives before the first reply has been sent. The order between hosts is free

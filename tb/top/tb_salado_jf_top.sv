@@ -416,7 +416,7 @@ module tb_salado_jf_top;
   endfunction
 
   // HOST WRITES
-  // The register bus does not exist yet, so the core's write port is forced from here, in the
+  // Table loads that need no host traffic force the core's write port from here, in the
   // processing clock, before the streams start. Writes go every other cycle, because the
   // energy coefficient tables hold a write that meets a read for one cycle.
   logic host_enable = 1'b0;
