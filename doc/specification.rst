@@ -220,7 +220,7 @@ Each input pair passes through DELAYF and IDDRX2F, which deliver four bits per g
 - **Search**: the receiver looks for the idle pattern at every bit offset with its current delay tap. A pattern belongs to the frame period in which its last bit arrives.
 - **Alignment**: a fixed procedure of ``R = 18`` frame periods, which starts in the frame after the one in which Search found the pattern. Its first 15 frames scan the delay taps from 0 to 126 in steps of 9, one step per frame, and record in which frames the pattern is found and at which bit offset. The scan runs from tap 63 down to 0 and then from 72 up to 126, each half starting with a load of tap 64, because one frame leaves time for only 24 steps. After the fifteenth frame's idle words the tap is loaded to 64 and moved to the centre of the chosen run. That takes at most 41 steps of two gearing cycles each, so it ends in the first confirmation frame at the latest, before its idle words. The last 2 frames must both show the pattern at the expected offset. If they do, the receiver is Locked from the next frame. If not, or if no step found the pattern, it returns to Search.
 
-A run is a sequence of scan steps that found the pattern at one bit offset. The chosen run is the one that contains tap 64, or else the one whose nearest end is closest to tap 64, with the lower run taken on a tie, and its centre is clamped to taps 23 to 105. Choosing the eye nearest a fixed tap, rather than the widest one, keeps the delay from the pin to the sample within one bit time of a fixed value for every link phase, so the output instant does not depend on which of two eyes the scan saw first.
+A run is a sequence of scan steps that found the pattern at one bit offset. The chosen run is the one that contains tap 64, or else the one whose nearest end is closest to tap 64, with the lower run taken on a tie, and its centre, rounded down to a whole tap, is clamped to taps 23 to 105. Choosing the eye nearest a fixed tap, rather than the widest one, keeps the delay from the pin to the sample within one bit time of a fixed value for every link phase, so the output instant does not depend on which of two eyes the scan saw first.
 
 Search uses the tap that the last Alignment set, or tap 64 after a reset. The tap is held while Locked, so a phase drift of about half a bit period moves the sample across a bit edge and the link realigns. From that point the receiver sees one bit repeated (the drift makes the link later) or one bit lost (earlier), and the frame rules below give the outcome. When the crossing falls in words 0 to 13, that frame fails its CRC and its idle words fail. A repeated bit then costs ``R + 1`` further zero frames, as a one-bit slip does. A lost bit costs ``R + 2``, because the next idle pattern ends one bit before the end of the Search period, so Alignment starts one period later. The drift run moves one link's phase by a whole bit over words 2 to 11 of a frame, so that the sample crosses exactly one edge inside that frame and ends at its old place in the bit.
 
@@ -331,7 +331,7 @@ Among the links that are eligible for the event, the event number held by more t
 Output
 ~~~~~~
 
-The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. With the simulation models of the I/O cells (IDDRX2F and ODDRX2F without delay of their own, and a DELAYF tap of 25 ps, a nominal figure rather than a data-sheet one) the sample takes a bit up to the tap at which the bit's leading edge reaches the sampling edge, so the leave time less 576 bit times equals the delay of the highest tap of the chosen eye. The chosen run always holds the scan step at tap 63, since a run that contains tap 64 holds it and otherwise the run that ends at tap 63 is nearer than the one that starts at tap 72. That eye's highest tap therefore lies between tap 63 and one bit time (83.3 taps) above it, and the output header's first bit leaves at the pins between 1.575 and 3.658 ns, that is between 576.756 and 577.756 bit times, after the reference header's first bit. The centres of such runs, rounded down to a whole tap, lie between taps 31 (a run from 0 to 63) and 94 (63 to 126), so the clamp does not act and the leave time rises with the Locked tap. The top-level testbench fails every frame outside that window. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
+The output header's first bit leaves at the pins 576 bit times after the reference header's first bit, as the reference is seen on bank 3's receive stream. Seen from the pins, the leave time less 576 bit times follows the reference header at the pin by a fixed offset plus a part of one bit time that depends on the link phase and the chosen tap. The fixed offset is set by the I/O cell and delay-line latencies and is the same for every acquisition, relock and CLKDIVF start phase. With the simulation models of the I/O cells (IDDRX2F and ODDRX2F without delay of their own, and a DELAYF tap of 25 ps, a nominal figure rather than a data-sheet one) the sample takes a bit up to the tap at which the bit's leading edge reaches the sampling edge, so the leave time less 576 bit times equals the delay of the highest tap of the chosen eye. The chosen run always holds the scan step at tap 63, since a run that contains tap 64 holds it and otherwise the run that ends at tap 63 is nearer than the one that starts at tap 72. That eye's highest tap therefore lies between tap 63 and one bit time (83.3 taps) above it, and the output header's first bit leaves at the pins between 1.575 and 3.658 ns, that is between 576.756 and 577.756 bit times, after the reference header's first bit. The centres of such runs lie between taps 31 (a run from 0 to 63) and 94 (63 to 126), so the clamp does not act and the leave time rises with the Locked tap. The top-level testbench fails every frame outside that window. For one link phase the output instant therefore never changes, and over all phases it stays within one bit time. While the bunch domains are in reset, before the first acquisition and while no frame is due, the output links repeat the idle words. Until the grid first acquires after a reset, the idle words keep the cadence that the transmitter started with the edge clocks, and the acquisition moves them onto the output grid, which breaks the idle pattern once. While the edge clocks are stopped the output pins are held low. A re-acquisition moves the reference by ``d`` bit times, counted positive when the new reference is later. Every event whose status was read before the grid restarts is sent at the old reference, including frames that have not yet left, and an event keeps its index across the restart. Events whose status is read after the restart follow the new reference. The status of event ``e`` (Event grid) is read before the grid moves and that of ``e + 1`` after it, so ``e`` is the last event sent at the old reference and ``e + 1`` the first at the new one. A later move of 92 bit times or more, less the old grid bit, is the exception, because the restart then comes after the marker of ``e + 1``, so ``e + 1``, whose headers then lie outside their windows, is read and sent at the old reference and ``e + 2`` is the first at the new one. Event ``e + 1`` is sent only if its output slot starts no earlier than the end of the previous frame, which is the case when ``d >= 0``, and it is then preceded by ``d`` bit times of filler, so the idle pattern is broken once. It carries what its headers gave against the old reference. When ``d < 0`` exactly that event is not sent and the links carry idle words in its slot, while the frame of ``e`` leaves whole. A re-acquisition therefore loses at most one event, and none when the new reference is later. Frames match the model from ``e`` on. After a power-up or a clock loss they are guaranteed to match from the eighth event after the acquisition.
 
 Latency budget
 --------------
