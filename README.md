@@ -68,7 +68,7 @@ Met:
 - Through a re-acquisition every left-link status entry that the processing side reads is as the specification's Event grid rules give, for moves of -48 to 150 bits with the left links following and at 64 and 72 bits with them on the old timing (`bash tb/link/run.sh`, 60 of 60 cases at commit ed4c3c5 and 88 of 88 at commit ca2288f, planted failures among them), and in a sweep of 2,688 runs of moves from 94 bits earlier to 170 later, 960 of them with every left header 16 bits after the new reference (`make link-sweep`, design review, rows V3 and W2).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14, 789 s in the CI run at commit 91096e8 on a loaded machine). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`make four-state`, 4.5 to 5.1 minutes) shows no unknown sample on any output pin after reset, with host traffic, since the Ethernet domain's resets were mended on top of commit afa4bfc, and again at commit 3d6f0b0. It checks `link_out` at every edge and bunch clock edge after the outputs first move, `phy_reset_n`, `phy_mdc` and `phy_mdio` at every oscillator edge after the power-on cycles (725 samples), and `rgmii_txd` and `rgmii_tx_ctl` 2 ns after every edge of `rgmii_txc` from its first rising edge on (6,608 samples), and fails a group that was never sampled. Its one host request reads the ethernet, oscillator and processing registers and makes a refused write, and every field of the reply is checked. 21 events are compared with no mismatch. On the RTL of commit afa4bfc the same run fails with 7,788 unknown transmit samples and no reply, and a pin driven unknown on purpose (`ICARUS_PLUSARGS=+PLANT_UNKNOWN=<pin>`) fails it for each of the five PHY output pins tried.
-- `.ci/run` from a clean clone with an empty HOME passed in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
+- `.ci/run` from a clean clone with an empty HOME passed in 24.2 minutes at commit 36781e3 with three routes beside it (11 of 11 planted faults caught in 947 s), in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 338 tests (commit f83c2ab). `make lint` is clean.
 
