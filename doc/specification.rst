@@ -289,10 +289,10 @@ Each condition is judged on the event's own headers. For the first, a link count
 
 The left grid lags the right one by up to one gearing cycle, so a left header's position reads up to 4 bit times early. A left header that reads 92 bit times late or more therefore sets the pair of the next event, which counts a left header that starts 96 to 93 bit times early with its own event. One that starts 92 to 95 bit times late may be counted with the next event, and tests place no left header there where the two events give different decisions.
 
-The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1`` and before every header of ``e + 2`` that starts less than 56 bit times early. Hence:
+The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1``. Hence:
 
 - The headers of ``e + 1`` are judged against the old reference.
-- The headers of ``e + 2`` and later are judged against the new reference, apart from one case on the left side. The left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
+- The headers of ``e + 2`` and later are judged against the new reference, apart from two cases. A bank 2 or 3 header of ``e + 2`` that starts ``64 + g`` bit times or more before the new reference, where ``g`` is the new grid bit (0 to 3), arrives before the restart and is judged against the old one. One that starts 67 bit times or more early is therefore always judged against the old reference and one that starts less than 64 early always against the new one, and tests place no header that starts 64 to 66 bit times early where the two references give different decisions. On the left side, the left gearing domain takes the new timing and the new grid bit only at the boundary of ``e + 2``, and a restart that steps the index back is not taken as a boundary there, so a header of a bank 6 or 7 link in ``e + 2`` that starts less than 6 bit times after the new reference is judged against the old one. From 16 bit times on it is judged against the new one. In between the decision can go either way, and tests place no such header where the two references give different decisions.
 - Event ``e + 1`` does not count towards a re-acquisition, because it was collected before the grid moved.
 - A header position is counted from the nearest boundary of the current grid, from 96 bit times early to 95 late. ``header - reference - offset`` is reduced modulo 192 to the same range, both in the displacement condition and for the new reference of rule 2, so a move is taken between 96 bit times earlier and 95 later, and the restart names the new interval after the old one whose boundary lies nearest, the grid bits included.
 

@@ -21,6 +21,10 @@ LEFT_LINKS = tuple(range(18))
 # before this bit of the new one, and against the new one from LEFT_NEW_FROM on
 LEFT_OLD_BEFORE = 6
 LEFT_NEW_FROM = 16
+# A bank 2 or 3 header of that event that starts 64 bit times or more before the new reference,
+# plus the new grid bit (0 to 3), is placed before the grid moves and judged against the old one
+RIGHT_NEW_EARLY = 64
+RIGHT_OLD_EARLY = 67
 REACQUIRE_EVENTS = 4
 # A move this many bit times later or more, less the old grid bit (0 to 3), restarts the grid
 # after the marker of the next event, which is then still sent at the old reference
@@ -340,7 +344,9 @@ class LinkLayer:
 
             # The grid moves between the headers of the two events that follow a re-acquisition,
             # so the first of them is judged against the old reference although it is sent at the
-            # new one, and the left side keeps the old timing until the boundary of the second.
+            # new one. The left side keeps the old timing until the boundary of the second, and a
+            # right header of the second that starts long before the new reference is placed
+            # before the move.
             # After a late move the first of them is also sent at the old reference.
             old_reference = None if moved_at is None else old_base + FRAME_BITS * event
             judged = [reference] * LINKS
@@ -352,14 +358,17 @@ class LinkLayer:
                     sent = old_reference
                 periods = [receivers[link].period(old_reference) for link in range(LINKS)]
             elif moved_at is not None and event == moved_at + 2:
-                for link in LEFT_LINKS:
+                for link in range(LINKS):
                     start, kind, _ = periods[link]
                     if start is None or kind != LOCKED:
                         continue
-                    if start - reference < LEFT_OLD_BEFORE:
+                    if link in LEFT_LINKS:
+                        old, new = start - reference < LEFT_OLD_BEFORE, start - reference >= LEFT_NEW_FROM
+                    else:
+                        old, new = reference - start >= RIGHT_OLD_EARLY, reference - start < RIGHT_NEW_EARLY
+                    if old:
                         judged[link] = old_reference
-                    elif start - reference < LEFT_NEW_FROM and \
-                            _in_window(start - reference) != _in_window(start - old_reference):
+                    elif not new and _in_window(start - reference) != _in_window(start - old_reference):
                         switch_band.append((link, start - reference))
 
             # LINK STATUS
@@ -416,7 +425,7 @@ class LinkLayer:
             # RE-ACQUISITION
             if pending is None:
                 valid = [link for link in reference_locked if offsets[link] is not None]
-                shift = _majority([_nearest(periods[link][0] - reference - offsets[link], 0) for link in valid])
+                shift = _majority([_nearest(periods[link][0] - judged[link] - offsets[link], 0) for link in valid])
                 if (locked and 2 * outside > len(locked)) or (shift is not None and shift != 0):
                     displaced += 1
                 else:

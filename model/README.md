@@ -80,7 +80,7 @@ This gives the counts of the specification for a slip (the frame fails, then exa
 
 Frames are judged on the bits received, so a cut idle or CRC word still passes when the new bits happen to match the dropped ones. A cut of 3 bits into the idle words, for example, passes whenever the header starts with the same 3 bits, and the realignment then begins a frame later. Shifts of about half a frame are ambiguous, so the generator's scenarios keep every shift below 80 bits.
 
-The grid acquires at the first event at which every unmasked bank 3 link is Locked. The reference is the earliest of their headers and the offsets of those links are stored. Before that, event `n` is taken as bit interval `n` of the stream file. After it, a link's frame for event `n` is the one whose header lies within 96 bits of the reference. It is good when the link is unmasked, Locked, its header lies from -12 to +24 bits of the reference (both ends included) and its CRC passes. The vote follows the specification. Re-acquisition counts consecutive events on which more than half of the unmasked Locked links are outside their windows, or more than half of the Locked bank 3 links with valid offsets show the same nonzero displacement. The displacement (`header - reference - offset`) and the new reference (`header - offset`) are taken modulo the interval, from 96 bits before to 95 after the reference, as the header is, so a later move that carries some bank 3 headers past +95 bits is still counted and taken as later. With zero Locked links neither condition holds. The fourth such event is still judged against the old reference, and the new one sets the output from the next event, `e + 1`. The earliest header is judged around the interval, so that one 95 bits after the old reference comes before one at 97 bits, which is found as -95 bits of the next event. The headers of `e + 1` are judged against the old reference. After a move of 92 bits or more later, `e + 1` is also sent at the old reference and `e + 2` is the first event at the new one, as the specification gives for every grid bit. From 89 to 91 bits that depends on the design's grid bit, so `write_case` refuses such a move. In `e + 2` a left-side header (links 0 to 17) that starts less than 6 bits after the new reference is judged against the old one, and `write_case` refuses a run with a left-side header from 6 to 15 bits there whose two decisions differ (`switch_band`). The event after an acquisition does not count towards the next one. Provisional acquisition after 256 events and the later acquisition by rule 3 are modelled but no committed case reaches them.
+The grid acquires at the first event at which every unmasked bank 3 link is Locked. The reference is the earliest of their headers and the offsets of those links are stored. Before that, event `n` is taken as bit interval `n` of the stream file. After it, a link's frame for event `n` is the one whose header lies within 96 bits of the reference. It is good when the link is unmasked, Locked, its header lies from -12 to +24 bits of the reference (both ends included) and its CRC passes. The vote follows the specification. Re-acquisition counts consecutive events on which more than half of the unmasked Locked links are outside their windows, or more than half of the Locked bank 3 links with valid offsets show the same nonzero displacement. The displacement (`header - reference - offset`) and the new reference (`header - offset`) are taken modulo the interval, from 96 bits before to 95 after the reference, as the header is, so a later move that carries some bank 3 headers past +95 bits is still counted and taken as later. With zero Locked links neither condition holds. The fourth such event is still judged against the old reference, and the new one sets the output from the next event, `e + 1`. The earliest header is judged around the interval, so that one 95 bits after the old reference comes before one at 97 bits, which is found as -95 bits of the next event. The headers of `e + 1` are judged against the old reference. After a move of 92 bits or more later, `e + 1` is also sent at the old reference and `e + 2` is the first event at the new one, as the specification gives for every grid bit. From 89 to 91 bits that depends on the design's grid bit, so `write_case` refuses such a move. In `e + 2` a left-side header (links 0 to 17) that starts less than 6 bits after the new reference is judged against the old one, and so is a bank 2 or 3 header that starts 67 bits or more before it. `write_case` refuses a run with a left-side header from 6 to 15 bits after the new reference, or a bank 2 or 3 header from 64 to 66 bits before it, whose two decisions differ (`switch_band`), because the design's grid bit decides the right-side band. The event after an acquisition does not count towards the next one. Provisional acquisition after 256 events and the later acquisition by rule 3 are modelled but no committed case reaches them.
 
 `care` is 0 from the acquisition event to seven events after it, and 1 from the eighth. After a re-acquisition the top-level testbench compares from the acquisition event on, as the specification requires, and finds it where `output_start_bit` moves.
 
