@@ -326,3 +326,72 @@ def test_cleared_offsets_restart(move):
     assert inputs[event + 2].reference == 192 * (event + 2) + 40 + move
     for item in inputs[event + 2:]:
         assert harness.zeroed(item) == {}
+
+
+# HEADERS OF E + 2 BEFORE THE RESTART
+# Bank 3 and the left links restart later while the links of `early` keep their timing, so in
+# e + 2 a header that starts 67 bit times or more before the new reference is judged against
+# the old one
+
+def keep_timing(move, early):
+    # early maps each link that keeps its timing to how far it starts before the new reference
+    delays = [57] * 36
+    delays[18:27] = [40, 42, 44, 41, 43, 40, 44, 42, 41]
+    for link, bits in early.items():
+        delays[link] = 40 + move - bits
+    faults = [Fault(SHIFT, link, "delay", value=delays[link] + move) for link in range(36) if link not in early]
+    return delays, faults
+
+
+@pytest.mark.parametrize("move", [68, 73, 77])
+def test_bank_2_header_far_before_new_reference_is_judged_against_old_one(move):
+    # Link 35 starts 63 bits early, too late to be placed before the grid moves
+    early = dict(zip(range(27, 36), (67, 68, 70, 72, 74, 75, 76, 77, 63)))
+    delays, faults = keep_timing(move, early)
+    inputs = harness.run_links(EVENTS, faults, delays=delays)
+
+    # Locked again 20 frames after the restart, then four displaced events
+    event = moved_event(inputs, move)
+    assert event == SHIFT + 23
+    assert harness.zeroed(inputs[event + 1]) == {link: "window" for link in range(27)}
+
+    following = inputs[event + 2]
+    assert following.reference == 192 * (event + 2) + 40 + move
+    assert following.switch_band == []
+    assert harness.zeroed(following) == {35: "window"}
+    assert harness.number(following) == harness.sent_number(event + 2)
+    assert harness.raw(following) == harness.sent_raw(event + 2, zeroed={35})
+
+    for item in inputs[event + 3:]:
+        assert harness.zeroed(item) == {link: "window" for link in range(27, 36)}
+
+
+def test_bank_3_link_that_keeps_its_timing_is_judged_against_old_reference():
+    # Link 26 stays at its offset of 1 bit, 71 bits before the new reference
+    early = {link: 70 for link in range(27, 36)} | {26: 71}
+    delays, faults = keep_timing(72, early)
+    inputs = harness.run_links(EVENTS, faults, delays=delays)
+    event = moved_event(inputs, 72)
+    assert harness.zeroed(inputs[event + 2]) == {}
+    assert harness.raw(inputs[event + 2]) == harness.sent_raw(event + 2)
+    for item in inputs[event + 3:]:
+        assert harness.zeroed(item) == {link: "window" for link in range(26, 36)}
+
+
+@pytest.mark.parametrize("early", [64, 65, 66])
+def test_case_refuses_bank_2_header_that_grid_bit_decides(tmp_path, early):
+    # Link 35 lies 72 - early bits after the old reference, inside its window
+    delays, faults = keep_timing(72, {link: 70 for link in range(27, 35)} | {35: early})
+    with pytest.raises(ValueError, match=f"link 35, offset {-early}"):
+        write_case(harness.make_run(EVENTS, faults, delays=delays), str(tmp_path))
+
+
+def test_case_takes_bank_2_header_in_band_when_decisions_agree(tmp_path):
+    # After a late move of 93 bits, link 35 starts 65 bits before the new reference and 28
+    # after the old one, outside its window against both
+    delays, faults = keep_timing(93, {link: 86 + link % 8 for link in range(27, 35)} | {35: 65})
+    write_case(harness.make_run(EVENTS, faults, delays=delays), str(tmp_path))
+    inputs = harness.run_links(EVENTS, faults, delays=delays)
+    event = moved_event(inputs, 93)
+    assert harness.zeroed(inputs[event + 2]) == {35: "window"}
+    assert harness.raw(inputs[event + 2]) == harness.sent_raw(event + 2, zeroed={35})
