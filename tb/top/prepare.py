@@ -805,6 +805,8 @@ def sweep_runs(build, wanted):
 
     # Restarts 72 to 95 bits later with bank 3 past +95 bits, over four grid bits and three seeds each
     runs += later_restart_sweep(build, wanted)
+    # Restarts 68 to 77 bits later with bank 2 kept still, e + 2 judged on the old grid before 64 + g bits
+    runs += kept_bank2_sweep(build, wanted)
     # The restarts of cleared_offsets_sweep follow, with the stored offsets cleared before each
     return runs + cleared_offsets_sweep(build, wanted)
 
@@ -840,6 +842,97 @@ def later_restart_sweep(build, wanted):
                 offsets = wrapping_offsets(random.Random(f"{name}:offsets"), moves, widest)
                 jobs.append(pool.submit(later_restart_case, os.path.join(cases, name), name, moves, offsets,
                                         reference, 1))
+        for job in jobs:
+            job.result()
+    return runs
+
+
+# BANK 2 KEPT STILL
+# Bank 3 and the left links restart later while bank 2 keeps its timing, so that bank 2's
+# headers of e + 2 start 60 to 63 or 67 to 77 bits before the new reference. From 64 + g bits
+# early they are judged against the old reference, inside their windows there.
+
+BANK_2 = tuple(range(27, 36))
+KEPT_FIRST = 30
+KEPT_EVERY = 60
+KEPT_REALIGN = 34     # bank 2 moves onto the next restart's offsets this many events after one
+
+
+def kept_bank2_case(folder, name, reference, plan, seed):
+    """Each restart of `plan` moves bank 3 and the left links d bits later and puts bank 2's
+    nine headers the listed numbers of bits before the new reference; between restarts bank 2
+    alone restarts onto the next offsets."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = [0] * LINKS
+    for link in REFERENCE_LINKS:
+        delays[link] = reference + rng.randint(0, 4)
+    delays[rng.choice(REFERENCE_LINKS)] = reference
+    for link in LEFT_LINKS:
+        delays[link] = reference + rng.choice((17, 18))
+    for link, early in zip(BANK_2, plan[0][1]):
+        delays[link] = reference + plan[0][0] - early
+
+    base = reference
+    current = list(delays)
+    faults = []
+    for index, (move, _) in enumerate(plan):
+        restart = KEPT_FIRST + KEPT_EVERY * index
+        step = min((move, move - 192), key=lambda bits: abs(base + bits - 96))
+        base += step
+        for link in range(LINKS):
+            if link not in BANK_2:
+                current[link] += step
+            elif step != move:
+                current[link] -= 192
+            else:
+                continue
+            faults.append(Fault(restart, link, "delay", value=current[link]))
+        if index + 1 < len(plan):
+            for link, early in zip(BANK_2, plan[index + 1][1]):
+                current[link] = base + plan[index + 1][0] - early
+                faults.append(Fault(restart + KEPT_REALIGN, link, "delay", value=current[link]))
+    events = KEPT_FIRST + KEPT_EVERY * (len(plan) - 1) + 40
+    run = build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults)
+
+    # Every restart is taken as planned, with bank 2 good around its decision
+    inputs = link_inputs(run)
+    moves = [(item.event, item.move) for item in inputs if item.move is not None]
+    if [move for _, move in moves] != [move for move, _ in plan]:
+        raise RuntimeError(f"{name}: moves {moves} for plan {plan}")
+    for event, _ in moves:
+        if any(inputs[at].reasons[link] != "good" for at in (event - 1, event + 1) for link in BANK_2):
+            raise RuntimeError(f"{name}: bank 2 not good around the decision on event {event}")
+    write_case(run, folder, ORIGIN)
+
+
+def kept_bank2_sweep(build, wanted):
+    """Three restarts of 68 to 77 bits to a case, bank 2 over 60 to 63 and 67 to 77 bits early,
+    each case at references 40 to 43 and two seeds."""
+    cases = os.path.join(build, "cases")
+    rng = random.Random("bank 2 kept")
+    spread = []
+    planned = []
+    for reference in range(40, 44):
+        plan = []
+        for _ in range(3):
+            if len(spread) < len(BANK_2):
+                values = [*range(60, 64), *range(67, 78)]
+                rng.shuffle(values)
+                spread += values
+            plan.append((rng.randint(68, 77), tuple(spread[:len(BANK_2)])))
+            spread = spread[len(BANK_2):]
+        planned.append((f"bank2_kept_at_{reference}", reference, tuple(plan)))
+
+    runs = []
+    for index, (name, _, _) in enumerate(planned):
+        folder = os.path.join(cases, name)
+        for seed in (301 + 2 * index, 302 + 2 * index):
+            runs.append((f"{name}_seed_{seed}", "pass", folder, [f"+SEED={seed}", f"+ECP5_SEED={seed}"]))
+    runs = [run for run in runs if wanted(run[0])]
+    needed = {run[2] for run in runs}
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        jobs = [pool.submit(kept_bank2_case, os.path.join(cases, name), name, reference, plan, 1)
+                for name, reference, plan in planned if os.path.join(cases, name) in needed]
         for job in jobs:
             job.result()
     return runs
