@@ -1774,6 +1774,16 @@
                    load_data[index], 32'h8000_01FF);
   endtask
 
+  // Each clock loss adds the acquisition that follows it
+  function automatic int losses_before(real time_ns);
+    int count;
+    count = 0;
+    for (int index = 0; index < losses; index++)
+      if (loss_start_ns[index] < time_ns)
+        count++;
+    return count;
+  endfunction
+
   task automatic sequence_cleared_offsets(int host);
     host_ops_t operations;
     host_results_t results;
@@ -1804,7 +1814,7 @@
 
     foreach (from_events[clear]) begin
       wait_time(input_header_ns(from_events[clear]));
-      expect_measured(host, 1 + clear, $sformatf("before restart %0d", clear));
+      expect_measured(host, 1 + clear + losses_before($realtime), $sformatf("before restart %0d", clear));
 
       // Clear with the run bit down, then read back
       operations = {};
@@ -1829,7 +1839,7 @@
     end
 
     wait_time(input_header_ns(offsets_read_event));
-    expect_measured(host, 1 + from_events.size(), "after the last restart");
+    expect_measured(host, 1 + from_events.size() + losses_before($realtime), "after the last restart");
   endtask
 
   // ONE-SHOT REGISTERS FROM TWO HOSTS
