@@ -362,7 +362,7 @@ Tests written from the specification's Output, Event grid, Frame rules and Spy b
 Later moves and the link counts of each event
 ---------------------------------------------
 
-Tests at the pins with bank 3 offsets spread over the window, and with the stored offsets cleared by the host, found two faults in how the grid relates a header to its event.
+Tests at the pins with bank 3 offsets spread over the window, with the stored offsets cleared by the host and with bank 2 kept still through a restart found these faults in how the grid relates a header to its event. Row W13 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +386,14 @@ Tests at the pins with bank 3 offsets spread over the window, and with the store
      - minor
      - The left grid copy lags the right one by up to a gearing cycle, so a left header 93 to 96 bit times early of the next event is read at +92 to +95 of the event before and set the wrong event's levels, which decided restarts of 94 and 96 bit times earlier one event early.
      - A left header read at +92 bit times or later sets the next event's levels (commit df74e6d). A left header that starts 92 to 95 bit times late may then be counted with the next event, and the specification states that band.
-     - restart_80_88_96, restart_90_86_94 and restart_96_80_76, which fail on the RTL of commit 6863b57. No run places a left header in the band.
+     - restart_80_88_96, restart_90_86_94 and restart_96_80_76, which fail on the RTL of commit 6863b57. The band that this leaves is row W13.
    * - W12
      - minor
      - The specification said that every header of ``e + 2`` but a left-side one is judged against the new reference. After a later move of bank 3 and the left links with bank 2 kept still, bank 2 headers 66 to 76 bit times before the new reference gave their towers in ``e + 2``, judged on the old grid, because they arrive before the restart.
      - The specification and the model state that a bank 2 or 3 header of ``e + 2`` that starts ``64 + g`` bit times or more before the new reference (``g`` the new grid bit) is judged against the old one, and the model's case writer refuses a header of 64 to 66 bit times whose two decisions differ (commit 91c8e4a). The RTL is unchanged.
      - Eight model tests, which fail on the model of commit 61d269b, and 8 runs of ``make top-sweep`` (bank2_kept_*). The edge at ``64 + g`` was checked at the pins over the four grid bits with a trace outside the repository (run record of the headers of ``e + 2`` before the restart).
+   * - W13
+     - major
+     - With the stored offsets cleared, bank 3 and the left links moved 77 bit times later and bank 2 kept still, the left headers start 95 bit times after the old reference. After a clock loss the left receivers read them at +92 or +93, so the first Locked event of the moved links lacks its left headers and does not count, the four end an event late, and the moved links' towers of ``e + 2`` are zeroed.
+     - None in the design. The left receivers sample their links in the left gearing clock and the grid counts in the right one, two clocks of one frequency whose phase is set at each start of the edge clocks. Every transfer of timing between them through flip-flops resolves to one gearing cycle, so a left header's place against the grid is known to within 4 bit times, and since header positions fill the whole interval, any rule for a left header's event leaves a 4-bit band at one boundary. No element of the device measures that phase finer than a cycle, and the frozen pinout has no spare pin to loop a right-side signal into a left input. The specification states the band.
+     - Top-level run cleared_left_band_relock, seven restarts with every left header 92 to 95 bit times late, a known miss of the short list. The rounds after three of its six clock losses fail.

@@ -261,6 +261,102 @@ def cleared_offsets_runs(cases, wanted):
     return runs
 
 
+# LEFT HEADERS 92 TO 95 BITS LATE
+# Bank 3 and both left banks restart later with the stored offsets cleared while bank 2 stays,
+# so the left headers start 92 to 95 bits after the old reference. At the first Locked event of
+# the moved links the window count exceeds half only with the left headers of that event. The
+# first round follows the power-up and each later one a clock loss, because the left gearing
+# clock takes a new phase to the grid at every lock. Bank 2 follows the previous move while the
+# clock is stopped, so that it lies 22 to 24 bits after the reference again.
+
+LEFT_BAND_FIRST = 90
+LEFT_BAND_EVERY = 160
+LEFT_BAND_LOSS_LEAD = 115      # from a loss to the next restart: recovery, then the host's clear
+LEFT_BAND_STILL = tuple(range(27, 36))
+LEFT_BAND_MOVED = LEFT_LINKS + REFERENCE_LINKS
+LEFT_BAND_MOVES = (77, 77, 76, 77, 75, 77, 74)
+
+
+def left_band_case(folder, name, moves, reference, seed):
+    """Each round clears the stored offsets and moves bank 3 and the left senders the next of
+    `moves` bits later. The reference link's first header is at bit `reference`, the other bank 3
+    links follow within 4 bits, every left link 18 bits and bank 2 22 to 24 bits after it.
+    Returns the host's clears as from-until event pairs, the event of its last read, the offsets
+    that the first acquisition measures and the event of the first clock loss."""
+    rng = random.Random(f"{name}:{seed}")
+    delays = [reference + rng.randint(22, 24) for _ in range(LINKS)]
+    for link in REFERENCE_LINKS:
+        delays[link] = reference + rng.randint(0, 4)
+    delays[rng.choice(REFERENCE_LINKS)] = reference
+    # One left header counted with its own event is enough for that event to count, so every
+    # left link starts at the same offset
+    for link in LEFT_LINKS:
+        delays[link] = reference + 18
+
+    current = list(delays)
+    faults = []
+    clears = []
+    restarts = []
+    losses = []
+    for index, move in enumerate(moves):
+        restart = LEFT_BAND_FIRST + LEFT_BAND_EVERY * index
+        if index:
+            losses.append(restart - LEFT_BAND_LOSS_LEAD)
+            for link in LEFT_BAND_STILL:
+                current[link] += moves[index - 1]
+                faults.append(Fault(losses[-1] + 1, link, "delay", value=current[link]))
+        for link in LEFT_BAND_MOVED:
+            current[link] += move
+            faults.append(Fault(restart, link, "delay", value=current[link]))
+        faults += [Fault(restart, link, "offset") for link in REFERENCE_LINKS]
+        clears.append((restart - CLEAR_LEAD, restart))
+        restarts.append(restart)
+    # The streams end one interval after the last event, which cuts the last frames of links
+    # that start intervals late, so the case runs on until the host's read has ended the scoring
+    read_event = restarts[-1] + 34
+    events = read_event + 16 + max(current) // 192
+    run = build_run(name, seed, rng, events, typical_grid, delays=delays, faults=faults)
+
+    inputs = link_inputs(run)
+    acquisitions = [(item.event, item.move) for item in inputs if item.acquisition]
+    reads = [start for start, _ in clears] + [read_event]
+    if [move for _, move in acquisitions] != [None, *moves] or \
+            any(event >= read - 2 for (event, _), read in zip(acquisitions, reads)):
+        raise RuntimeError(f"{name}: acquisitions at (event, move) {acquisitions} for moves {moves}")
+
+    # The four run from the first Locked event f of the moved links, so e = f + 3. Then e + 1
+    # carries bank 2 alone and e + 2 the moved links alone, against the new reference.
+    for restart, (decided, move) in zip(restarts, acquisitions[1:]):
+        first = next(item.event for item in inputs[restart + 2:]
+                     if all(item.reasons[link] == "window" for link in LEFT_BAND_MOVED))
+        after, second = inputs[decided + 1], inputs[decided + 2]
+        still = [link in LEFT_BAND_STILL for link in range(LINKS)]
+        if decided != first + 3 or \
+                any(not 92 <= inputs[first].headers[link] <= 95 for link in LEFT_LINKS) or \
+                after.reference != inputs[decided].reference + 192 + move or \
+                after.reasons != ["good" if kept else "window" for kept in still] or \
+                second.reasons != ["window" if kept else "good" for kept in still] or \
+                any(second.headers[link] <= -56 for link in LEFT_BAND_STILL):
+            raise RuntimeError(f"{name}: the restart of event {restart} is decided at event {decided}, "
+                               f"its moved links first Locked at event {first}")
+    write_case(run, folder, ORIGIN)
+    return clears, read_event, host_cases.measured_offsets(run), losses[0]
+
+
+def left_band_runs(cases, wanted):
+    runs = []
+
+    # Every left header at +95 bits at power-up, then at +95, +94, +95, +93, +95 and +92 after six losses
+    if wanted("cleared_left_band_relock"):
+        folder = os.path.join(cases, "cleared_left_band_relock")
+        clears, read_event, offsets, first_loss = left_band_case(folder, "cleared_left_band_relock",
+                                                                 LEFT_BAND_MOVES, 41, 1)
+        losses = [f"+LOSS_AT={first_loss}", f"+LOSS_COUNT={len(LEFT_BAND_MOVES) - 1}", f"+LOSS_EVERY={LEFT_BAND_EVERY}"]
+        runs.append(("cleared_left_band_relock", "pass", folder,
+                     cleared_offsets_plusargs(folder, clears, read_event, offsets, 54) + [phase_plusarg(54)] + losses))
+    return runs
+
+
 def scenario_case(folder, scenario, events, seed):
     write_case(make_run(scenario, seed, events), folder, ORIGIN)
 
@@ -683,6 +779,7 @@ def short_runs(build, wanted):
 
     runs += rising_shift_runs(cases, wanted)
     runs += cleared_offsets_runs(cases, wanted)
+    runs += left_band_runs(cases, wanted)
 
     # The checkers' own tests must fail
     runs.append(("check_bad_word", "fail", typical, ["+SEED=1", "+ECP5_SEED=1", "+BAD_WORD=1"]))
