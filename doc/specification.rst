@@ -287,7 +287,7 @@ Step 1 applies to these acquisitions too, with the 256 event intervals counted f
 
 Each condition is judged on the event's own headers. For the first, a link counts as Locked for an event when it gave a Locked header with that event's index, under which the header's status is also written (Deskew buffer). Each receiver keeps a Locked and an outside level for each index parity. A header sets the pair of its own event, and the pair of the next event is cleared at bit 12 of the local grid, which the left grid passes with every index it takes. The grid samples each event's pair at bit 168 of the event's interval. By then every header of the event from 96 bit times early to 95 late has reached the grid, through the synchronizers on the left side, and the next clear of the pair has not.
 
-The left grid lags the right one by up to one gearing cycle, so a left header's position reads up to 4 bit times early. A left header that reads 92 bit times late or more therefore sets the pair of the next event, which counts a left header that starts 96 to 93 bit times early with its own event. One that starts 92 to 95 bit times late may be counted with the next event, and tests place no left header there where the two events give different decisions.
+The left grid lags the right one by up to one gearing cycle, so a left header's position reads up to 4 bit times early. A left header that reads 92 bit times late or more therefore sets the pair of the next event, which counts a left header that starts 96 to 93 bit times early with its own event. One that starts 92 to 95 bit times late may be counted with the next event. When such headers decide the first event of the first condition's four, the four end one event late. The event that the rules make ``e + 1`` then leaves at the old reference, and the one they make ``e + 2`` is judged against the old reference, so the moved links give zeros in it.
 
 The grid decides once the headers of an event are in, so an acquisition decided on event ``e`` (the event that completes the four, or the one at which the last unmasked bank 3 link is Locked) moves the grid in the next interval, at bit 132 of the new timing of event ``e + 1``. That point lies after every header of ``e + 1``. Hence:
 

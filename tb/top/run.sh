@@ -212,7 +212,7 @@ while read -r name expect folder rest; do
     if [ "$verdict" = ok ]; then verdict="UNEXPECTED PASS"; else verdict="known miss"; misses=$((misses + 1)); fi
   fi
   case "$verdict" in ok | "known miss") ;; *) failed=$((failed + 1)) ;; esac
-  if [ "$expect" = pass ] && [ -n "$frames" ] && [ "$frames" -gt 0 ]; then
+  if [ "$expect" = pass ] && [ "$verdict" = ok ] && [ -n "$frames" ] && [ "$frames" -gt 0 ]; then
     [ -z "$window_low" ] || [ "$low" -lt "$window_low" ] && window_low=$low
     [ -z "$window_high" ] || [ "$high" -gt "$window_high" ] && window_high=$high
   fi
@@ -236,7 +236,7 @@ while read -r name expect folder rest; do
 done < $RUNS/runs.txt
 
 window=$(cat $RUNS/logs/*.report 2>/dev/null | sed -n 's/.* window_ps=\([-0-9]*\).*/\1/p' | head -1)
-echo "run.sh: header offset after the reference header plus 576 bit times, over every run: ${window_low:-none} to ${window_high:-none} ps, window ${window:-unknown} ps plus one bit" \
+echo "run.sh: header offset after the reference header plus 576 bit times, over every passing run: ${window_low:-none} to ${window_high:-none} ps, window ${window:-unknown} ps plus one bit" \
   | tee -a $RUNS/summary.txt
 
 # POWER-UP GROUPS
