@@ -63,6 +63,7 @@ tb_link_receiver|+PHASE_NS=1.5|PASS
 tb_link_receiver|+PHASE_NS=2.0 +CLKDIVF_PHASE=1|PASS
 tb_link_receiver|+CORRUPT=1|FAIL
 tb_link_receiver|+PHASE_NS=0.7 +PLANT_TAP=1|FAIL|FAIL locked tap
+tb_link_receiver|+PHASE_NS=0.0 +PLANT_ROUND=1|FAIL|FAIL locked tap
 tb_event_grid|+PHASE_NS=0.0 +PROCESSING_PHASE_NS=2.0|PASS
 tb_event_grid|+PHASE_NS=0.2 +PROCESSING_PHASE_NS=0.5|PASS
 tb_event_grid|+PHASE_NS=0.7 +PROCESSING_PHASE_NS=1.0|PASS

@@ -12,12 +12,14 @@ module tb_link_receiver;
   real phase_ns = 0.7;                        // data edge after the ECLK edge
   int  corrupt = 0;                           // 1: one expectation is made wrong on purpose
   int  plant_tap = 0;                         // 1: the expected tap is one scan step too high
+  int  plant_round = 0;                       // 1: a centre between two taps is expected rounded up
   int  errors = 0;
 
   initial begin
     void'($value$plusargs("PHASE_NS=%f", phase_ns));
     void'($value$plusargs("CORRUPT=%d", corrupt));
     void'($value$plusargs("PLANT_TAP=%d", plant_tap));
+    void'($value$plusargs("PLANT_ROUND=%d", plant_round));
   end
 
   // CLOCKS
@@ -175,8 +177,8 @@ module tb_link_receiver;
   // EYE CHOICE
   // Scan step t samples at tap 9t, and with a clean stream every step finds
   // the idle words at the bit offset of the bit it samples. A sample within a
-  // few picoseconds of a bit edge may take either bit, so both are allowed,
-  // and so are both roundings of a centre that falls between two taps.
+  // few picoseconds of a bit edge may take either bit, so both are allowed.
+  // A centre that falls between two taps is rounded down.
   localparam real TAP_NS = 0.025;
   localparam real EDGE_NS = 0.005;
 
@@ -202,6 +204,7 @@ module tb_link_receiver;
     int bit_at [15];
     int other [15];
     int unsure [$];
+    int centre;
     logic [127:0] taps = '0;
     for (int step = 0; step < 15; step++) begin
       automatic real arrival = phase + TAP_NS * 9 * step;
@@ -218,12 +221,10 @@ module tb_link_receiver;
       foreach (unsure[i])
         if (choice[i]) bits[unsure[i]] = other[unsure[i]];
       sum = chosen_sum(bits);
-      for (int up = 0; up <= 1; up++) begin
-        automatic int centre = (9 * sum + up) / 2;
-        if (centre < 23) centre = 23;
-        if (centre > 105) centre = 105;
-        taps[centre] = 1'b1;
-      end
+      centre = (9 * sum + (plant_round != 0 ? 1 : 0)) / 2;
+      if (centre < 23) centre = 23;
+      if (centre > 105) centre = 105;
+      taps[centre] = 1'b1;
     end
     return plant_tap != 0 ? taps << 9 : taps;
   endfunction
