@@ -60,7 +60,7 @@ Every figure names the commit it comes from. The run records in runs/ give the c
 Met:
 
 - The host interface is complete as doc/interface.rst defines it: network layer on the RGMII pins, request engine, register bus into the processing and oscillator domains, every register of the map, table reads while running (commit 370c2c4), the disagreement counters, stored-offset load and the spy buffer. The top-level host runs at the pins (`bash tb/top/run.sh short`, commit b73cc14) cover design review rows R9, D4 and S2: table loads and read-back with the outputs matched against the model loaded alike, repeated, late and reordered one-shot requests, two hosts on one one-shot register in both orders, an Ethernet reset right after a new soft-reset tag, disagreement counts against the model, a read in the first cycle after a soft reset ends, a bunch-clock loss, an Ethernet reset and an RXC loss in mid request, and stored offsets with the earliest bank 3 link dead at power-up, after a clock loss and after a soft reset. Each host check fails on a planted expectation. The Murphi models of the host protocol pass, also with reads of up to 48 cycles (`make model`), and again at commit 7a1b1ee with the processing registers' added stage (register_bus 2,141,748 states).
-- The RTL is unchanged since commit f83c2ab. The model of commit 91c8e4a writes every case of that commit's short, sweep and full lists unchanged, and the 8 runs that `make top-sweep` gained at commit 5d2c5ca (bank2_kept_*, bank 2 kept still through later restarts so that its headers of `e + 2` start 60 to 63 or 67 to 77 bits before the new reference) pass in 3 min 15 s at 4 jobs and all fail on the expectation of the model before it (run record of the headers of `e + 2` before the restart). At commit f83c2ab the whole top level matches the model at the pins on all 94 short runs (`JOBS=4 bash tb/top/run.sh short`), among them restarts of 76 to 96 bits earlier at the four grid bits, later restarts of 84 to 95 bits that carry bank 3 headers past +95 bits, later restarts with the stored offsets cleared by the host, left headers exactly 16 bits after a moved reference, moves that raise the transmitter's bit shift, a failed Alignment confirmation and spy reads across a clock loss, and on all 340 runs of `make top-sweep` (`JOBS=4 bash tb/top/run.sh sweep`, 22.3 minutes). Over every short run the output header leaves 1,636 to 3,654 ps after the reference header plus 576 bit times, that is 576.79 to 577.75 bit times, inside the window of 576.756 to 577.756 bit times that the specification's Output section derives from the tap rules. At commit ca2288f the 88 short runs of that time passed. Before that, the whole top level matched the model on all 79 short runs (commit 29a2aee, in the CI run below, and again at commits 229260e, aab75cd, f45fd68, 45ea792, 997b952, 1377991, eb32109 and ed4c3c5 with `bash tb/top/run.sh short`, and at 86f175e and ed4c3c5 in the CI runs) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
+- At commit 4e761a5, whose RTL is that of commit f83c2ab, the whole top level matches the model at the pins on 94 of the 95 short runs (`JOBS=4 bash tb/top/run.sh short`, 14.6 minutes beside the sweep and three routes), the other being the known miss cleared_left_band_relock, and on all 348 runs of `make top-sweep` (`JOBS=4 bash tb/top/run.sh sweep`, 28.3 minutes on the same loaded machine). Over the passing short runs the output header leaves 1,636 to 3,654 ps after the reference header plus 576 bit times. The model of commit 91c8e4a writes every case of the short, sweep and full lists of commit f83c2ab unchanged, and the 8 sweep runs added at commit 5d2c5ca (bank2_kept_*, bank 2 kept still through later restarts so that its headers of `e + 2` start 60 to 63 or 67 to 77 bits before the new reference) all fail on the expectation of the model before it (run record of the headers of `e + 2` before the restart). At commit f83c2ab the whole top level matches the model at the pins on all 94 short runs (`JOBS=4 bash tb/top/run.sh short`), among them restarts of 76 to 96 bits earlier at the four grid bits, later restarts of 84 to 95 bits that carry bank 3 headers past +95 bits, later restarts with the stored offsets cleared by the host, left headers exactly 16 bits after a moved reference, moves that raise the transmitter's bit shift, a failed Alignment confirmation and spy reads across a clock loss, and on all 340 runs of `make top-sweep` (`JOBS=4 bash tb/top/run.sh sweep`, 22.3 minutes). Over every short run the output header leaves 1,636 to 3,654 ps after the reference header plus 576 bit times, that is 576.79 to 577.75 bit times, inside the window of 576.756 to 577.756 bit times that the specification's Output section derives from the tap rules. At commit ca2288f the 88 short runs of that time passed. Before that, the whole top level matched the model on all 79 short runs (commit 29a2aee, in the CI run below, and again at commits 229260e, aab75cd, f45fd68, 45ea792, 997b952, 1377991, eb32109 and ed4c3c5 with `bash tb/top/run.sh short`, and at 86f175e and ed4c3c5 in the CI runs) and on all 59 runs of the full list at 2,000 events a case (commit 51a06d7, `bash tb/top/run.sh full`, 19.6 minutes with 8 jobs), among them host_load_full over 18,048 events, two links held constant for 10,000 events, late_reference_link, and the recovery at the real wait lengths, whose first output frame left 15,174.7 us after the bunch clock returned, against 50 ms. After a move of the output grid the bench now accepts only idle words or one whole frame with a good CRC in the slot that follows, and check_cut_frame, with a planted cut frame, must fail (commit 7fd8eb8).
 - Every trigger-path clock is met at full size on three seeds of commit a76c6ec, which has no host interface (twelfth full-size run record): processing 87.47, 87.80 and 87.51 MHz against 80, right gearing 132.43, 129.65 and 133.37 and left gearing 141.36, 137.25 and 135.69 MHz against 120.02, at 79% of the logic cells.
 - Out of context at commit ada136f the counter reads with their four block RAM event counters reach 197.0 and 197.1 MHz on seeds 1 and 2 against 125 (`flow/ooc.sh ethernet_reads 125 nowidelut 1 2` with the two files in `OOC_EXTRA_SOURCES`), and a link receiver without its counters 172.1 and 200.6 MHz against 160 (`flow/ooc.sh link_receiver 160 nowidelut 1 2`, 354 LUT4, 273 flip-flops).
 - Out of context at commit 38e499d the Ethernet domain as a whole (request engine, reads, decoder, both bus masters and the network layer) reaches 184.8 and 189.3 MHz on seeds 1 and 2 against 125 (122.2 and 122.7 before its pipelining), and at commit 7a1b1ee the processing registers with the slave and reads 190.4 and 190.9 MHz against 107; at commit 30376ca the output framer reaches 119.1 and 117.5 MHz (specification, Unit sizes).
@@ -68,7 +68,7 @@ Met:
 - Through a re-acquisition every left-link status entry that the processing side reads is as the specification's Event grid rules give, for moves of -48 to 150 bits with the left links following and at 64 and 72 bits with them on the old timing (`bash tb/link/run.sh`, 60 of 60 cases at commit ed4c3c5 and 88 of 88 at commit ca2288f, planted failures among them), and in a sweep of 2,688 runs of moves from 94 bits earlier to 170 later, 960 of them with every left header 16 bits after the new reference (`make link-sweep`, design review, rows V3 and W2).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14, 789 s in the CI run at commit 91096e8 on a loaded machine). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`make four-state`, 4.5 to 5.1 minutes) shows no unknown sample on any output pin after reset, with host traffic, since the Ethernet domain's resets were mended on top of commit afa4bfc, and again at commit 3d6f0b0. It checks `link_out` at every edge and bunch clock edge after the outputs first move, `phy_reset_n`, `phy_mdc` and `phy_mdio` at every oscillator edge after the power-on cycles (725 samples), and `rgmii_txd` and `rgmii_tx_ctl` 2 ns after every edge of `rgmii_txc` from its first rising edge on (6,608 samples), and fails a group that was never sampled. Its one host request reads the ethernet, oscillator and processing registers and makes a refused write, and every field of the reply is checked. 21 events are compared with no mismatch. On the RTL of commit afa4bfc the same run fails with 7,788 unknown transmit samples and no reply, and a pin driven unknown on purpose (`ICARUS_PLUSARGS=+PLANT_UNKNOWN=<pin>`) fails it for each of the five PHY output pins tried.
-- `.ci/run` from a clean clone with an empty HOME passed in 24.2 minutes at commit 36781e3 with three routes beside it (11 of 11 planted faults caught in 947 s), in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
+- `.ci/run` from a clean clone with an empty HOME passed in 23.9 minutes at commit 4e761a5 with three routes beside it (11 of 11 planted faults caught in 924 s, the short list's known miss listed), in 24.2 minutes at commit 36781e3 with three routes beside it (11 of 11 planted faults caught in 947 s), in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 346 tests (commit 0532d46). `make lint` is clean.
 
@@ -90,9 +90,9 @@ Open:
 - **Event counters.** The fault and disagreement counts are kept in block RAM in the Ethernet domain (specification, Event counters). The scan bound has one cycle to spare: the unit's own bench passes with toggle changes 39 cycles apart and fails at 38, so the 40-cycle spacing of the sources is essential, and metastability itself is not simulated. The forwarding of a host read that meets the write of its own count cannot be shown by the benches, because the simulated array returns the old count, which is also a legal answer, so a copy without the forwarding passes them. `tb/unit/run_event_counters.sh` catches a declared lag of 40 cycles but not 43 against the real 44. The Ethernet side takes 26 block RAMs against the estimate of 24 for Ethernet, register bus and spy buffer.
 - **Pileup-density word.** The overlap stages run to cycle 43 of an event, while the next event's pileup estimates form in cycles 40 to 43, so the later density word must hold a copy of the estimates per event (design review, row L6).
 - **Eye tracking.** The delay tap is held while a link is Locked (design-review row D1), so a drift across a bit edge costs 20 or 21 zero frames and a realignment, which the model predicts and the eye_drift run shows.
-- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). In a bench copy outside the repository the band where a left header can go either way was 6 to 12 bits at commit 228c247, so the 6-bit side has no margin. In the follower's load cycle a left header is placed with the new cycle and the old grid bit, which moves its reported position by the bit change but changed no window decision in the benches. When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The link bench (`bash tb/link/run.sh`, 122 cases with planted failures) passes at commit f83c2ab, and `make link-sweep` (2,688 runs) at commit df74e6d. With left links kept on the old timing the left bench still checks only moves of less than 76 bits, a limit that the specification no longer has. At the pins `make top-sweep` restarts every sender three times in 120 runs, over moves of 6 to 96 bits earlier, the four grid bits and link phases; at commit 43799fb it failed 4 runs, each at a third move of 95 or 96 bits where a header of the next event was taken by the collect, which commit a141610 mends, and at commit ca2288f all 120 pass (`JOBS=8 bash tb/top/run.sh sweep`, run record of the re-acquisition mends). It failed 111 of the 120 on the RTL of commit 4b99837. The sweep keeps the short list's phase margin, and an earlier version with phases over the whole bit zeroed a link before any restart on one seed, which was not followed up. Later moves of 89 to 91 bits, where the grid bit decides whether `e + 1` or `e + 2` is the first event at the new reference, are refused by the model's case writer. Later moves of 72 to 88 and 92 to 95 bits that carry five or more bank 3 headers past +95 bits of the old reference are run at the pins in three short runs (restart_later_*) and in 108 further runs of `make top-sweep`, at the four grid bits and three seeds a case. All of them fail on the RTL of commit a8fe368, which takes such a move as one of 97 to 120 bits earlier. In the sweep every such re-acquisition of 84 bits or more went wrong on that RTL, and none of 72 to 80 bits. Merged with the event grid mend of commit d910aa0, the three short runs and all 228 sweep runs pass (544 s at 4 jobs). A later move of 93 bits is run at the pins with the stored offsets kept (common_shift_late). The host clears them before each restart in three short runs, with later moves of 86, 88 and 92 to 95 bits, and in 112 runs of `make top-sweep`, which cover every move of 82 to 88 and 92 to 95 bits later and 76 to 96 bits earlier. At commit f83c2ab all 340 runs of `make top-sweep` pass (22.3 minutes at 4 jobs). The 112 runs with the offsets cleared fail on the RTL of commit a8fe368, and their three short runs also on that of commit d910aa0. Every such sweep case holds a later move of 92 to 95 bits, so its earlier moves never failed on the old RTL and serve only as regression runs. The host's clear starts 60 events ahead of each restart, and that its exact event does not change the outcome is argued from the rules, not tested. No later move is run with the real recovery waits. The first condition's counts come from each receiver's levels for the event's own index parity (specification, Event grid). On the left side a header that starts 92 to 95 bits late may be counted with the next event, because the left grid's lag is known only to within one gearing cycle. With the stored offsets cleared, a later move that puts every left header there and leaves too few right links outside is decided one event late, and the moved links' towers of `e + 2` are lost. The short run cleared_left_band_relock makes seven such restarts, one after power-up and one after each of six clock losses, and on the RTL of commit f83c2ab the rounds after the first, third and fifth loss fail, all with left headers at +95 bits, while the others pass on its seed. It is listed in `tb/top/known_misses.txt`, and whether a round fails depends on the phase that the bench's CLKDIVF models draw at each lock, so a change of that draw could make it pass without a fix. The band cannot be removed in this design (design review, row W13). The left receivers and the grid run on two gearing clocks of one frequency whose phase is set at each start of the edge clocks, every flip-flop transfer of timing between them resolves one gearing cycle, and no element of the device measures their phase more finely, so any rule for a left header's event leaves a 4-bit band at one boundary of the interval. A threshold of 96 instead of 92 would move the band to left headers that start 93 to 96 bits early, which would end some four one event early instead. The lag of 0 to 4 bits comes from the simulation models of the I/O cells. By reasoning, on a board the two dividers usually start on the same edge-clock edge, so the Gray index reaches the left side near coincident edges, and since the follower loads its counters at every boundary, its timing might differ by a cycle from one event to the next. The models never do that, so the statement that a left guard-band decision holds until the next clock loss rests on them. By reading the RTL, a left header of `e + 2` that is read on the old timing after a later move of more than about 84 bits might be counted as `e + 3`, which no run has tried. A bank 2 or 3 header of `e + 2` that starts `64 + g` bits or more before the new reference (`g` the new grid bit) arrives before the restart and is judged against the old one. The model does not know the grid bit, so its case writer refuses a header of 64 to 66 bits whose two window decisions differ, and it compares window decisions only, so a bank 3 header in that band whose displacement differs between the references is not refused. The edge at `64 + g` was found at the pins over the four grid bits with a trace that is not in the repository (run record of the headers of `e + 2` before the restart), and only the runs outside the band are in `make top-sweep`. A right header placed in the first cycle after the restart reports its position with the old grid bit, which changed no window decision there. Absurd host-loaded offsets can put the restart cycle outside the interval, and the grid then never restarts. common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
+- **Re-acquisition.** The left-side grid copy takes new timing only at the boundary of the second event, so left-side headers starting less than 6 bits after a moved reference are judged against the old one, and between 6 and 16 bits the outcome is undefined (specification, Event grid). In a bench copy outside the repository the band where a left header can go either way was 6 to 12 bits at commit 228c247, so the 6-bit side has no margin. In the follower's load cycle a left header is placed with the new cycle and the old grid bit, which moves its reported position by the bit change but changed no window decision in the benches. When a provisional reference is replaced, the card locks the earliest link one frame after the model on late_reference_link's seed and sends the model's first event at the new reference whole at the old one, which the specification allows and the bench accepts only in that case (commit e17a8da). The link bench (`bash tb/link/run.sh`, 123 cases with planted failures) passes at commit 04b0ef6 (122 at commit f83c2ab), and `make link-sweep` (2,688 runs) at commit df74e6d. With left links kept on the old timing the left bench still checks only moves of less than 76 bits, a limit that the specification no longer has. At the pins `make top-sweep` restarts every sender three times in 120 runs, over moves of 6 to 96 bits earlier, the four grid bits and link phases; at commit 43799fb it failed 4 runs, each at a third move of 95 or 96 bits where a header of the next event was taken by the collect, which commit a141610 mends, and at commit ca2288f all 120 pass (`JOBS=8 bash tb/top/run.sh sweep`, run record of the re-acquisition mends). It failed 111 of the 120 on the RTL of commit 4b99837. The sweep keeps the short list's phase margin, and an earlier version with phases over the whole bit zeroed a link before any restart on one seed, which was not followed up. Later moves of 89 to 91 bits, where the grid bit decides whether `e + 1` or `e + 2` is the first event at the new reference, are refused by the model's case writer. Later moves of 72 to 88 and 92 to 95 bits that carry five or more bank 3 headers past +95 bits of the old reference are run at the pins in three short runs (restart_later_*) and in 108 further runs of `make top-sweep`, at the four grid bits and three seeds a case. All of them fail on the RTL of commit a8fe368, which takes such a move as one of 97 to 120 bits earlier. In the sweep every such re-acquisition of 84 bits or more went wrong on that RTL, and none of 72 to 80 bits. Merged with the event grid mend of commit d910aa0, the three short runs and all 228 sweep runs pass (544 s at 4 jobs). A later move of 93 bits is run at the pins with the stored offsets kept (common_shift_late). The host clears them before each restart in three short runs, with later moves of 86, 88 and 92 to 95 bits, and in 112 runs of `make top-sweep`, which cover every move of 82 to 88 and 92 to 95 bits later and 76 to 96 bits earlier. At commit f83c2ab all 340 runs of `make top-sweep` pass (22.3 minutes at 4 jobs). The 112 runs with the offsets cleared fail on the RTL of commit a8fe368, and their three short runs also on that of commit d910aa0. Every such sweep case holds a later move of 92 to 95 bits, so its earlier moves never failed on the old RTL and serve only as regression runs. The host's clear starts 60 events ahead of each restart, and that its exact event does not change the outcome is argued from the rules, not tested. No later move is run with the real recovery waits. The first condition's counts come from each receiver's levels for the event's own index parity (specification, Event grid). On the left side a header that starts 92 to 95 bits late may be counted with the next event, because the left grid's lag is known only to within one gearing cycle. With the stored offsets cleared, a later move that puts every left header there and leaves too few right links outside is decided one event late, and the moved links' towers of `e + 2` are lost. The short run cleared_left_band_relock makes seven such restarts, one after power-up and one after each of six clock losses, and on the RTL of commit f83c2ab the rounds after the first, third and fifth loss fail, all with left headers at +95 bits, while the others pass on its seed. It is listed in `tb/top/known_misses.txt`, and whether a round fails depends on the phase that the bench's CLKDIVF models draw at each lock, so a change of that draw could make it pass without a fix. The band cannot be removed in this design (design review, row W13). The left receivers and the grid run on two gearing clocks of one frequency whose phase is set at each start of the edge clocks, every flip-flop transfer of timing between them resolves one gearing cycle, and no element of the device measures their phase more finely, so any rule for a left header's event leaves a 4-bit band at one boundary of the interval. A threshold of 96 instead of 92 would move the band to left headers that start 93 to 96 bits early, which would end some four one event early instead. The lag of 0 to 4 bits comes from the simulation models of the I/O cells. By reasoning, on a board the two dividers usually start on the same edge-clock edge, so the Gray index reaches the left side near coincident edges, and since the follower loads its counters at every boundary, its timing might differ by a cycle from one event to the next. The models never do that, so the statement that a left guard-band decision holds until the next clock loss rests on them. By reading the RTL, a left header of `e + 2` that is read on the old timing after a later move of more than about 84 bits might be counted as `e + 3`, which no run has tried. A bank 2 or 3 header of `e + 2` that starts `64 + g` bits or more before the new reference (`g` the new grid bit) arrives before the restart and is judged against the old one. The model does not know the grid bit, so its case writer refuses a header of 64 to 66 bits whose two window decisions differ, and it compares window decisions only, so a bank 3 header in that band whose displacement differs between the references is not refused. The edge at `64 + g` was found at the pins over the four grid bits with a trace that is not in the repository (run record of the headers of `e + 2` before the restart), and only the runs outside the band are in `make top-sweep`. A right header placed in the first cycle after the restart reports its position with the old grid bit, which changed no window decision there. Absurd host-loaded offsets can put the restart cycle outside the interval, and the grid then never restarts. common_shift_within_cycle reaches the marker-clear state that F9 changes only because its seeds put the grid bit at 1, and nothing checks that it still does.
 - **Four-state run.** Icarus 13 cannot read the RTL (variable indices into packed arrays of more than one dimension), so `bash tb/top/run.sh icarus` runs a yosys elaboration of the top with its hierarchy kept, on the typical case only. Icarus cannot build the host sequences of the top-level bench either, so the run sends one request of its own (`tb/top/host_smoke.sv`) instead of them, and no soft reset, clock loss or Ethernet reset after power-up is simulated in four states. The bench starts RXC at power-up, so a PHY that gives no RXC until it leaves reset is not simulated, and there the receive FIFO's acknowledge, which has no value before the first RXC edge, would make its flush request unknown in four states (run record of the four-state run).
-- **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models. The specification rounds a centre between two taps down, as the RTL does, but the receiver bench accepts either.
+- **Primitive models.** The IDDRX2F and ODDRX2F bit order, their latency, and the DELAYF step direction and size come from the project's reading of the Lattice documents, which could not be retrieved here, so the absolute output instant has been checked only against these models. The specification rounds a centre between two taps down, as the RTL does, and since commit 04b0ef6 the receiver bench accepts only that, with a planted expectation of rounding up that must fail.
 - **Tests not made.** Full-length runs longer than 2,000 events a case, apart from the stuck-link run and host_load_full. The recovery at the real wait lengths (`recovery_real_waits`) assumes a 15 ms PLL lock, the specification's assumed data-sheet figure.
 - **Packing check.** `make pack` fails on a design that does not fit, unless the miss is listed in flow/known_misses.txt with its reason. The list is empty since the design packs.
 - **Design-review rows with part of their test missing** are listed in doc/design_review.rst.
