@@ -68,13 +68,13 @@ Met:
 - Through a re-acquisition every left-link status entry that the processing side reads is as the specification's Event grid rules give, for moves of -48 to 150 bits with the left links following and at 64 and 72 bits with them on the old timing (`bash tb/link/run.sh`, 60 of 60 cases at commit ed4c3c5 and 88 of 88 at commit ca2288f, planted failures among them), and in a sweep of 2,688 runs of moves from 94 bits earlier to 170 later, 960 of them with every left header 16 bits after the new reference (`make link-sweep`, design review, rows V3 and W2).
 - All eleven planted faults are caught (`python3 scripts/run_faults.py`, 167 s in the CI run at commit b73cc14, 789 s in the CI run at commit 91096e8 on a loaded machine). F9 and F10 are caught since commit 4c21192 by the link benches: the event-grid bench moves the reference earlier within the grid's cycle, and the receiver bench checks every locked tap against the eye-choice rule.
 - The Icarus four-state run (`make four-state`, 4.5 to 5.1 minutes) shows no unknown sample on any output pin after reset, with host traffic, since the Ethernet domain's resets were mended on top of commit afa4bfc, and again at commit 3d6f0b0. It checks `link_out` at every edge and bunch clock edge after the outputs first move, `phy_reset_n`, `phy_mdc` and `phy_mdio` at every oscillator edge after the power-on cycles (725 samples), and `rgmii_txd` and `rgmii_tx_ctl` 2 ns after every edge of `rgmii_txc` from its first rising edge on (6,608 samples), and fails a group that was never sampled. Its one host request reads the ethernet, oscillator and processing registers and makes a refused write, and every field of the reply is checked. 21 events are compared with no mismatch. On the RTL of commit afa4bfc the same run fails with 7,788 unknown transmit samples and no reply, and a pin driven unknown on purpose (`ICARUS_PLUSARGS=+PLANT_UNKNOWN=<pin>`) fails it for each of the five PHY output pins tried.
-- `.ci/run` from a clean clone with an empty HOME passed in 23.9 minutes at commit 4e761a5 with three routes beside it (11 of 11 planted faults caught in 924 s, the short list's known miss listed), in 24.2 minutes at commit 36781e3 with three routes beside it (11 of 11 planted faults caught in 947 s), in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
+- `.ci/run` from a clean clone with an empty HOME passed in 20.2 minutes at commit 58ab62e with three routes beside it (11 of 11 planted faults caught in 796 s, link bench 123 of 123, the short list's known miss listed), in 23.9 minutes at commit 4e761a5 with three routes beside it (11 of 11 planted faults caught in 924 s, the short list's known miss listed), in 24.2 minutes at commit 36781e3 with three routes beside it (11 of 11 planted faults caught in 947 s), in 28.9 minutes at commit 3289a5c, which runs four chains of `make test` side by side, with three routes beside it (planted faults 1,171 s, the longest chain, so the 20-minute aim is not shown on a loaded machine), in 44.7 minutes at commit 91096e8, with three routes and this session's simulations beside it (load average 12 to 30 on 15 cores), in 42.0 minutes at commit 053a4ea (11 of 11 planted faults caught, on a machine shared with eight routes, which took the planted faults from 167 s to 726 s), in 42.9 minutes at commit ed4c3c5 with six routes and two placements beside it, in 21.7 minutes at commit 86f175e (11 of 11 planted faults caught, on a machine shared with three routes), in 18.5 minutes at commit ee9f003 (11 of 11 planted faults caught, on a machine shared with two routes), in 14.4 minutes at commit 9a60369 and in 17.1 minutes at commit 29a2aee, with every planted fault caught (11 of 11), on a machine shared with five routes of the full design, and at 29a2aee two placements besides.
 - Carry chains: `flow/open_carry.py` runs after yosys in the full flow and out of context and opens the carry ends that nextpnr would otherwise feed with two logic cells each, and `rtl/core/carry_compare.sv` places comparisons on one chain with no feed cell. At commit d61f2e8 the design packs into 68,855 logic cells instead of 72,707 at ef5c2bf, and the seed lanes alone into 13,119 at 159.1 and 138.5 MHz on seeds 1 and 2 (`flow/ooc.sh seed_lanes 107 nowidelut 1 2`). The chain is proved equal to the comparison it stands for with yosys's SAT solver on yosys's carry-cell model and on the simulation model (`tests/flow`), and the seed lane and core benches and the 79 short top-level runs pass at d61f2e8.
 - The pin plan is frozen and proved by a routed I/O skeleton (`make skeleton`), and `scripts/check_pinout.py` fails on any change of a pin, standard or input clock. The bit-exact model passes its 346 tests (commit 0532d46). `make lint` is clean.
 
 Open:
 
-- The design with the host places legally, but no route of it has finished, its estimates after placement stay below the clocks, and so no clock of it is shown met at full size and no bitstream of it exists. At commit 1377991 it takes 47,558 LUT4, 9,760 carry cells, 50,558 flip-flops (60%), 189 block RAMs and 81 multipliers (`bash flow/synth.sh`) and packs into 82% of the logic cells. Its placements (`bash flow/pnr.sh route N`, seeds 1 to 3, run record of the twentieth attempt) have 747,456 to 753,394 tiles of wire after refinement. nextpnr's estimates after refinement are 64.12 to 68.61 MHz for the processing clock (80), 97.23 to 106.89 MHz for the left gearing clock and 80.37 to 100.13 MHz for the right (120.02), and 94.17 to 102.49 MHz for Ethernet (125), while the worst paths by `scripts/placed_paths.py` are 11.59 to 11.81 ns for the processing clock (12.50), 8.05 to 8.40 ns for the left gearing clock and 10.01 to 11.76 ns for the right (8.33), and 7.75 to 8.88 ns for Ethernet (8.00). RGMII receive, oscillator and bunch pass. The right gearing paths were led by the grid's reset register, which commit eb32109 splits, and the left by the follower's index compare, which commit ed4c3c5 registers. Placed at commit ed4c3c5 on seeds 1 and 2, the worst paths are 12.04 and 11.89 ns for the processing clock, 7.81 and 7.47 ns for the left gearing clock, 8.98 and 8.04 ns for the right and 7.88 and 8.31 ns for Ethernet, and nextpnr's estimate of the left gearing clock passes on seed 1 (126.82 MHz). Router1 on the placements of commit f899ec8 (`bash flow/pnr.sh route N`, seeds 1 to 3) had 21,798, 57,697 and 20,752 of about 296,300 arcs left after 266 minutes and had not finished when these figures were taken, those of commit 1377991 80,231, 102,763 and 91,858 of about 300,600 after 183 minutes, and router2 diverged again (fewest overused wires 47,333). The routes of commit 4b99837, whose RTL is that of ed4c3c5, had 85,777, 95,001 and 90,363 of 300,694 arcs left after 223 to 226 minutes, still running at landing (`bash flow/pnr.sh route N`, seeds 1 to 3, run record of the twenty-first attempt). At commit a8fe368 (run record of the twenty-second attempt) the design takes 48,043 LUT4, 9,771 carry cells, 50,642 flip-flops, 189 block RAMs and 81 multipliers. nextpnr's estimates after refinement are 65.16 to 67.46 MHz for the processing clock, 104.26 to 113.60 MHz for the left gearing clock, 97.93 to 106.76 MHz for the right and 111.61 to 116.44 MHz for Ethernet, and the worst placed paths of seeds 1 and 3 are 11.84 and 11.59 ns (processing), 8.06 and 7.86 ns (left), 8.14 and 8.36 ns (right) and 7.37 and 7.57 ns (Ethernet). Its routes had 76,628, 85,327 and 93,995 of about 303,000 arcs left after 180 minutes (`PNR_TIME_LIMIT=36000 bash flow/pnr.sh route N`, seeds 1 to 3), against 41,820 to 83,211 for commit f899ec8 and 103,974 to 108,722 for commit 4b99837, and were still running at landing.
+- The design with the host places legally, but no route of it has finished, its estimates after placement stay below the clocks, and so no clock of it is shown met at full size and no bitstream of it exists. At commit 1377991 it takes 47,558 LUT4, 9,760 carry cells, 50,558 flip-flops (60%), 189 block RAMs and 81 multipliers (`bash flow/synth.sh`) and packs into 82% of the logic cells. Its placements (`bash flow/pnr.sh route N`, seeds 1 to 3, run record of the twentieth attempt) have 747,456 to 753,394 tiles of wire after refinement. nextpnr's estimates after refinement are 64.12 to 68.61 MHz for the processing clock (80), 97.23 to 106.89 MHz for the left gearing clock and 80.37 to 100.13 MHz for the right (120.02), and 94.17 to 102.49 MHz for Ethernet (125), while the worst paths by `scripts/placed_paths.py` are 11.59 to 11.81 ns for the processing clock (12.50), 8.05 to 8.40 ns for the left gearing clock and 10.01 to 11.76 ns for the right (8.33), and 7.75 to 8.88 ns for Ethernet (8.00). RGMII receive, oscillator and bunch pass. The right gearing paths were led by the grid's reset register, which commit eb32109 splits, and the left by the follower's index compare, which commit ed4c3c5 registers. Placed at commit ed4c3c5 on seeds 1 and 2, the worst paths are 12.04 and 11.89 ns for the processing clock, 7.81 and 7.47 ns for the left gearing clock, 8.98 and 8.04 ns for the right and 7.88 and 8.31 ns for Ethernet, and nextpnr's estimate of the left gearing clock passes on seed 1 (126.82 MHz). Router1 on the placements of commit f899ec8 (`bash flow/pnr.sh route N`, seeds 1 to 3) had 21,798, 57,697 and 20,752 of about 296,300 arcs left after 266 minutes and had not finished when these figures were taken, those of commit 1377991 80,231, 102,763 and 91,858 of about 300,600 after 183 minutes, and router2 diverged again (fewest overused wires 47,333). The routes of commit 4b99837, whose RTL is that of ed4c3c5, had 85,777, 95,001 and 90,363 of 300,694 arcs left after 223 to 226 minutes, still running at landing (`bash flow/pnr.sh route N`, seeds 1 to 3, run record of the twenty-first attempt). At commit a8fe368 (run record of the twenty-second attempt) the design takes 48,043 LUT4, 9,771 carry cells, 50,642 flip-flops, 189 block RAMs and 81 multipliers. nextpnr's estimates after refinement are 65.16 to 67.46 MHz for the processing clock, 104.26 to 113.60 MHz for the left gearing clock, 97.93 to 106.76 MHz for the right and 111.61 to 116.44 MHz for Ethernet, and the worst placed paths of seeds 1 and 3 are 11.84 and 11.59 ns (processing), 8.06 and 7.86 ns (left), 8.14 and 8.36 ns (right) and 7.37 and 7.57 ns (Ethernet). Its routes had 76,628, 85,327 and 93,995 of about 303,000 arcs left after 180 minutes (`PNR_TIME_LIMIT=36000 bash flow/pnr.sh route N`, seeds 1 to 3), against 41,820 to 83,211 for commit f899ec8 and 103,974 to 108,722 for commit 4b99837, and were still running at landing. At commit 61d269b, whose RTL is that of the current commit (run record of the twenty-third attempt), the design takes 48,461 LUT4, 9,764 carry cells, 50,940 flip-flops, 189 block RAMs and 81 multipliers. nextpnr's estimates after refinement are 65.54 to 66.08 MHz for the processing clock, 103.34 to 106.76 MHz for the left gearing clock, 85.71 to 94.28 MHz for the right and 95.23 to 102.49 MHz for Ethernet, the worst placed paths of seeds 1 to 3 are 11.74 to 12.19 ns (processing), 8.09 to 9.16 ns (left), 9.29 to 9.36 ns (right) and 8.18 to 8.79 ns (Ethernet), and its routes had 89,124, 118,090 and 100,069 of about 303,000 arcs left after 180 minutes, still running at landing.
 - Release runs are not made: four routed seeds with every clock met, the crossing report in routed delays, 90% line coverage and the netlist smoke test.
 - A left-side header that starts 92 to 95 bits late may be counted with the next event, so a re-acquisition that such headers decide comes one event late and loses the moved links' towers of `e + 2` (design review, row W13). The top-level run cleared_left_band_relock shows it and is a known miss of the short list. The design cannot remove the band, as the known issues below explain.
 
@@ -82,7 +82,7 @@ Open:
 
 - **Placement and size.** nextpnr-ecp5's static placer does not legalise this design on its own (run records of the thirteenth to fifteenth attempts): its logic regions stall it, and without them it stalls on the flip-flop control groups, because an ECP5 tile takes one clock and LSR net and a slice one clock enable. The flow therefore makes synchronous resets of fewer than eight flip-flops logic (`flow/small_resets.py`), places a copy whose LSR inputs are tied off, moves flip-flops until every tile and slice is legal (`flow/ff_legalise.py`), and binds and refines the real netlist; `ff_legalise.py check` runs after every placement and fails on a broken carry link or a moved hard cell (run record of the sixteenth attempt). Since commit bd0507b the copy carries the LSR net of a flip-flop without an enable on its enable pin, so that those paths are timed in the first placement; 17,000 LSR inputs of flip-flops that have an enable as well stay unseen there. Making every synchronous reset logic instead would take the design from 49,866 to 75,889 LUT4 (run record of the seventeenth attempt). At commit ada136f the flip-flop step moved about 22,700 flip-flops by a mean of 5.5 tiles (up to 39), and at commit 4ff5397 it moves 12,152 to 12,466 by a mean of 4.9 (up to 32), and placed paths show registers moved away from their logic, for example a receiver's state register 15 to 22 tiles from the logic it feeds. Out of context at commit 7d7d2ef the tower store takes 7,305 logic cells and the energy sums 5,495 against customer estimates of 4,200 and 3,000, the host interface about 5,700 LUT4 against about 4,500, the receivers 36 x 354 logic cells against 7,900 for all and the overlap units 2 x 4,538 against 3,600 for both; the specification derives each (Unit sizes). `make pnr` stops a run after `PNR_TIME_LIMIT` seconds (8 hours by default) and then fails.
 - **Routing time and router2.** Router1 took 3.3 to 4.4 hours on the tenth to twelfth runs, without the host, about twice the aim of two hours. With the host it does not finish in a working day: the routes of commit 229260e cleared 60% of their 308,914 arcs in 4.5 hours and had slowed to 50 to 140 arcs a minute (run record of the eighteenth attempt). Router2 diverges on every placement tried, the two-step placements included (`ROUTER=router2`, fewest overused wires 74,728 against 24,921 to 32,266 on the tenth run's placements). At its fewest overuse the congestion falls to the seed sorters (18.3%), the tower store (15.6%), the energy sums (13.1%), the overlap units (12.4%) and the seed lanes (8.2%), hottest where the plus side's sorter, the tower store and the energy sums meet in the upper right. The routing-time aim stays unmet after the ninth to nineteenth attempts, and its cause is the placement's wire demand in those units (824,000 to 834,000 tiles of half-perimeter after refinement, against 671,291 on the tenth run). Since commit 7d7d2ef the store no longer holds the raw towers for the sums, and the wirelength after refinement is 735,057 to 737,560 tiles at commit 4ff5397 (run record of the nineteenth attempt). Router2's fewest overused wires fell to 48,730 and it still diverges. The congestion then falls to the energy sums (14.8%, mostly the products on their way to the adder trees), the tower store (12.9%), the minus side's sorter (11.0%), the lanes (10.2%), the minus side's overlap unit (10.0%) and the plus side's sorter (8.0%), and the hottest areas hold the two sorters, which the placer puts beside the lanes at the die's sides rather than at the centre as the plan has them. Router1 cleared 79 to 81% of the arcs of commit 4ff5397 in about 99 minutes, against 60% in 4.5 hours at commit 229260e, but those routes were cut off unfinished. The routes of commit f899ec8 had 21,798, 57,697 and 20,752 arcs left after 266 minutes on a machine loaded with other runs (run record of the twentieth attempt), so the routing-time aim stays unmet. At router2's fewest overuse on that commit the energy sums lead (15.6%, the products, the coefficients and the first tree levels beside the two DSP rows), and moving their lanes to the die's centre (`FLOORPLAN_SUMS=centre`) changed the fewest overused wires by 4%, so the option stays off. With `--router2-alt-weights` on seed 4 of commit 4b99837 router2 reached 42,967 overused wires at iteration 19 and then rose and fell by about 1% an iteration, with the two sides' sorters and overlap units (33.5%), the energy sums (13.3%) and the tower store (12.5%) leading, so the flow keeps router1 (run record of the twenty-first attempt).
-- **Timing at full size.** At commits f899ec8 and 1377991 (run record of the twentieth attempt) the worst placed processing paths are the tower store's eligibility from a deskew buffer's read data into an LSR net, the host's status sample, whose partial ORs sit at the four corners of the die, and the energy sums' coefficient hold, 10.96 to 11.84 ns against 12.5, with less than the third of margin that a route usually takes back. The worst Ethernet path of seed 1 runs from the synchronizer of a right-side receiver's fault-count toggle, which the placer puts beside the receiver, across the die into the counter logic, 8.88 ns against 8.0, and nothing in the flow holds such a synchronizer near its reader. nextpnr's own estimates disagree with these paths by 25% or more on the processing clock, and nextpnr prints no path after placement, so which paths set its estimate is not known. With the right reset split (commit eb32109) the worst right gearing path falls to 8.10 and 7.77 ns, and with the follower's boundary registered (commit ed4c3c5) the worst left gearing path to 7.81 and 7.47 ns, where the right gearing clock is led on seed 1 by a receiver whose cells the placer spread over 16 rows (8.98 ns) and the processing clock by the store's eligibility (12.04 ns). At commit 4ff5397 the 300 worst processing paths of seeds 1 to 3 end 284 to 289 times in the minus side's sorter, worst 13.69, 13.29 and 13.69 ns. With its inputs registered after the group compaction (commit 45ea792) its worst path falls to 10.89 and 11.08 ns on seeds 1 and 2, and the worst become the realign link number's priority chain (12.96 and 12.61 ns, an OR since commit 997b952, not placed), the store's eligibility from a deskew read (12.24 and 11.74 ns) and the plus side's sorter (11.39 ns), which has no spare cycle for an input register. nextpnr's estimate of the processing clock stays at 63 to 66 MHz through these changes. At commit aab75cd the 300 worst processing paths of the placements of seeds 1 and 2 lie almost all inside the seed sorters (up to 12.24 ns estimated against 12.5), from the minus side's input registers, which the placer put beside the lanes, through the compaction and order network and the insertion (`scripts/placed_paths.py`, run record of the eighteenth attempt). The link-status selects (13.9 ns at commit 524ddc5), the link mask into the eligibility check (11.7 ns) and the overlap units' first pair (12.3 to 12.7 ns) were changed in commits 229260e and aab75cd and are no longer among them. The gearing clocks' estimates are 86 to 105 MHz against 120.02, while `scripts/placed_paths.py` puts the worst right gearing path of commit 524ddc5 at 8.26 ns against 8.33; nextpnr writes no path report after placement, so which paths its estimate means is not known. The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin. The RTL changes between commits 4b99837 and a8fe368 (the event grid's Gray index behind its next-index adder and the collect's hold registers, the receivers' Alignment hand-over, the transmitter's shifted nibble at a rejoin, the spy buffer's reset synchronizer and the Ethernet-domain resets) were placed in the twenty-second attempt. There the worst right gearing path of seed 1 runs from the grid's restart register to the receivers' cycle copies, 8.14 ns with 5.8 ns of wire, because one register drives all 18 copies across the side. The event grid and receiver changes after commit a8fe368 (the reduced displacement, and the per-event link levels with their synchronizers and sample) are synthesized and packed in CI but have not been placed, so their timing is not shown.
+- **Timing at full size.** At commits f899ec8 and 1377991 (run record of the twentieth attempt) the worst placed processing paths are the tower store's eligibility from a deskew buffer's read data into an LSR net, the host's status sample, whose partial ORs sit at the four corners of the die, and the energy sums' coefficient hold, 10.96 to 11.84 ns against 12.5, with less than the third of margin that a route usually takes back. The worst Ethernet path of seed 1 runs from the synchronizer of a right-side receiver's fault-count toggle, which the placer puts beside the receiver, across the die into the counter logic, 8.88 ns against 8.0, and nothing in the flow holds such a synchronizer near its reader. nextpnr's own estimates disagree with these paths by 25% or more on the processing clock, and nextpnr prints no path after placement, so which paths set its estimate is not known. With the right reset split (commit eb32109) the worst right gearing path falls to 8.10 and 7.77 ns, and with the follower's boundary registered (commit ed4c3c5) the worst left gearing path to 7.81 and 7.47 ns, where the right gearing clock is led on seed 1 by a receiver whose cells the placer spread over 16 rows (8.98 ns) and the processing clock by the store's eligibility (12.04 ns). At commit 4ff5397 the 300 worst processing paths of seeds 1 to 3 end 284 to 289 times in the minus side's sorter, worst 13.69, 13.29 and 13.69 ns. With its inputs registered after the group compaction (commit 45ea792) its worst path falls to 10.89 and 11.08 ns on seeds 1 and 2, and the worst become the realign link number's priority chain (12.96 and 12.61 ns, an OR since commit 997b952, not placed), the store's eligibility from a deskew read (12.24 and 11.74 ns) and the plus side's sorter (11.39 ns), which has no spare cycle for an input register. nextpnr's estimate of the processing clock stays at 63 to 66 MHz through these changes. At commit aab75cd the 300 worst processing paths of the placements of seeds 1 and 2 lie almost all inside the seed sorters (up to 12.24 ns estimated against 12.5), from the minus side's input registers, which the placer put beside the lanes, through the compaction and order network and the insertion (`scripts/placed_paths.py`, run record of the eighteenth attempt). The link-status selects (13.9 ns at commit 524ddc5), the link mask into the eligibility check (11.7 ns) and the overlap units' first pair (12.3 to 12.7 ns) were changed in commits 229260e and aab75cd and are no longer among them. The gearing clocks' estimates are 86 to 105 MHz against 120.02, while `scripts/placed_paths.py` puts the worst right gearing path of commit 524ddc5 at 8.26 ns against 8.33; nextpnr writes no path report after placement, so which paths its estimate means is not known. The spec's latency reserve is zero, so a further cycle in the jet path would come out of the transmit buffer's margin. The RTL changes between commits 4b99837 and a8fe368 (the event grid's Gray index behind its next-index adder and the collect's hold registers, the receivers' Alignment hand-over, the transmitter's shifted nibble at a rejoin, the spy buffer's reset synchronizer and the Ethernet-domain resets) were placed in the twenty-second attempt. There the worst right gearing path of seed 1 runs from the grid's restart register to the receivers' cycle copies, 8.14 ns with 5.8 ns of wire, because one register drives all 18 copies across the side. The event grid and receiver changes after commit a8fe368 (the reduced displacement, and the per-event link levels with their synchronizers and sample) were placed in the twenty-third attempt (commit 61d269b), where the right gearing clock lost about 1 ns. Its worst placed paths there, 9.29 to 9.36 ns against 8.33, run from receivers' state registers placed apart from their logic, from the grid's collect decode to the enables of the per-event sample registers, from the restart step to the 18 index copies and from the grid bit to the receivers' bias, and none of them was worked on.
 - **Block RAMs.** The rank tables take 18 block RAMs and the transmit buffer one more, against the estimate of 12 for the rank tables, framer and transmitters, and the energy sums' 36 coefficient RAMs take 12 more than the 24 streams before commit 7d7d2ef did; the design takes 189 of 208. Each host access through the processing registers takes one cycle more than before commit 7a1b1ee, Ethernet replies leave a cycle later and spy reads take 7 cycles instead of 6.
 - **Checks that are weaker than they look.** The register bus model checks that a one-shot tag acts at most once, not at least once: a copy that stores a spy-arm tag in a reset without its pulse passes. The energy sums bench accepts either landing delay for a write into an unread word of a row being read, so the whole-row hold of the RTL is not pinned. The core bench checks the spy tap against the unit's own `link_good` rather than the model's. The unit bench of the framer issues no host rank reads; the top-level runs do. `flow/pnr.sh` ignores nextpnr's exit status in its route step and relies on the summary's checks, `flow/route_seeds.sh` knows a complete summary by its hold line, and only the early-stop case of `tests/flow/test_route_seeds.py` runs the real `flow/pnr.sh`.
 - **Hold.** nextpnr-ecp5 0.11.1 checks hold on data paths and reports a planted late capture clock in general routing, so the flow summary fails on any hold line (`bash flow/hold_probe/run.sh`, run record of the hold probe). It gives every sink of a global clock 0 ns, ignores PLL phase and has no timing for the edge clock, so the ECLK-to-SCLK transfer in the DDR cells and the skew of the global trees are not checked by any tool here. Hold stays a listed check that cannot run in full.
